@@ -1,0 +1,20 @@
+# ============================================================================
+# ci.mk
+# Continuous integration target
+# ============================================================================
+
+.PHONY: ci unit-tests
+ci:
+	BUILD=$(BUILD) scripts/ci.sh
+
+unit-tests: lanes-unit-test port-unit-test
+
+.PHONY: mutation check-constraints check-flow
+mutation:
+	BUILD=$(BUILD) python3 scripts/mutation.py run
+
+check-constraints:
+	python3 scripts/check_constraints.py
+
+check-flow:
+	python3 scripts/check_flow.py
