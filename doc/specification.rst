@@ -94,7 +94,7 @@ byte first, and "x" marks the disparity-dependent byte of an EOF.
 =============== ============= ======== =================================
  IDLE            BC 95 B5 B5   FILL
  R_RDY           BC 95 4A 4A   SIGNAL
- VC_RDY          BC 95 F5 xx   SIGNAL   byte 3 is the virtual circuit
+ VC_RDY          BC F5 vv vv   SIGNAL   vv is the virtual circuit
  BB_SCs          BC 95 96 96   SIGNAL
  BB_SCr          BC 95 D6 D6   SIGNAL
  ARB(ff)         BC 94 FF FF   SIGNAL

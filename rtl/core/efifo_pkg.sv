@@ -5,6 +5,9 @@
 
 package efifo_pkg;
 
+  // Shared constants, not every unit uses all of them
+  /* verilator lint_off UNUSEDPARAM */
+
   // ------------------------------------------------------------------
   // Word classes
   // ------------------------------------------------------------------
@@ -95,5 +98,7 @@ package efifo_pkg;
     recognition: 2'd3,
     limit:       10'd1000
   };
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -1,0 +1,234 @@
+// ============================================================================
+// bit_align.sv
+// Input delay training to the centre of the eye
+// ============================================================================
+
+module bit_align #(
+  parameter int TAPS          = 128,
+  parameter int WINDOW        = 256,     // characters without error for a pass
+  parameter int SETTLE        = 16,      // characters ignored after a step
+  parameter int COMMA_TIMEOUT = 4096,    // characters, longer than a frame
+  parameter int STEP_SPACING  = 4,       // cycles between steps
+  parameter int MIN_EYE       = 8,       // taps
+  parameter int LOCK_TIMEOUT  = 16384    // characters
+) (
+  input  logic clock,
+  input  logic reset_n,
+  input  logic clear,
+  input  logic character_valid,
+  input  logic comma,
+  input  logic code_error,
+  input  logic realigned,
+  input  logic locked,
+  output logic delay_step,
+  output logic delay_up,
+  output logic trained
+);
+
+  localparam int TAP_BITS   = $clog2(TAPS);
+  localparam int TIMER_BITS = $clog2(LOCK_TIMEOUT > COMMA_TIMEOUT ? LOCK_TIMEOUT : COMMA_TIMEOUT);
+
+  typedef enum logic [2:0] {
+    DESCEND,
+    SETTLE_WAIT,
+    SEARCH,
+    MEASURE,
+    EVALUATE,
+    CENTRE,
+    ACQUIRE,
+    TRACK
+  } state_t;
+
+  state_t                state;
+  logic [TIMER_BITS-1:0] timer;
+  logic                  timer_zero;
+  logic [TAP_BITS-1:0]   tap;
+  logic                  tap_done;
+  logic                  tap_pass;
+
+  logic [TAP_BITS:0]     run_length;
+  logic [TAP_BITS-1:0]   run_start;
+  logic [TAP_BITS:0]     best_length;
+  logic [TAP_BITS-1:0]   best_start;
+  logic [TAP_BITS-1:0]   centre;
+
+  assign timer_zero = timer == '0;
+
+  // --------------------------------------------------------------------------
+  // Tap result
+  // --------------------------------------------------------------------------
+
+  // A tap passes when a comma is found after the step and the following
+  // window decodes cleanly at that alignment.
+  always_comb begin
+    tap_done = 1'b0;
+    tap_pass = 1'b0;
+    if (character_valid) begin
+      if (state == SEARCH)
+        tap_done = !comma && timer_zero;
+      if (state == MEASURE) begin
+        tap_pass = !code_error && !realigned;
+        tap_done = !tap_pass || timer_zero;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Passing window
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      run_length  <= '0;
+      run_start   <= '0;
+      best_length <= '0;
+      best_start  <= '0;
+    end else if (clear || state == DESCEND) begin
+      run_length  <= '0;
+      best_length <= '0;
+    end else if (tap_done) begin
+      if (tap_pass) begin
+        run_length <= run_length + 1'b1;
+        if (run_length == '0)
+          run_start <= tap;
+        if (run_length >= best_length) begin
+          best_length <= run_length + 1'b1;
+          best_start  <= (run_length == '0) ? tap : run_start;
+        end
+      end else begin
+        run_length <= '0;
+      end
+    end
+  end
+
+  assign centre = best_start + TAP_BITS'(best_length >> 1);
+
+  // --------------------------------------------------------------------------
+  // Training sequence
+  // --------------------------------------------------------------------------
+
+  // The delay line is first stepped down once per tap, because its setting
+  // after a reset or a lost lock is not known here. The delay cell ignores
+  // steps beyond its lower end.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state      <= DESCEND;
+      timer      <= TIMER_BITS'(STEP_SPACING - 1);
+      tap        <= TAP_BITS'(TAPS - 1);
+      delay_step <= 1'b0;
+      delay_up   <= 1'b0;
+    end else if (clear) begin
+      state      <= DESCEND;
+      timer      <= TIMER_BITS'(STEP_SPACING - 1);
+      tap        <= TAP_BITS'(TAPS - 1);
+      delay_step <= 1'b0;
+      delay_up   <= 1'b0;
+    end else begin
+      delay_step <= 1'b0;
+
+      case (state)
+        DESCEND: begin
+          if (!timer_zero) begin
+            timer <= timer - 1'b1;
+          end else if (tap != '0) begin
+            delay_step <= 1'b1;
+            tap        <= tap - 1'b1;
+            timer      <= TIMER_BITS'(STEP_SPACING - 1);
+          end else begin
+            state    <= SETTLE_WAIT;
+            timer    <= TIMER_BITS'(SETTLE - 1);
+            delay_up <= 1'b1;
+          end
+        end
+
+        SETTLE_WAIT: begin
+          if (character_valid) begin
+            if (timer_zero) begin
+              state <= SEARCH;
+              timer <= TIMER_BITS'(COMMA_TIMEOUT - 1);
+            end else begin
+              timer <= timer - 1'b1;
+            end
+          end
+        end
+
+        SEARCH: begin
+          if (character_valid) begin
+            if (comma) begin
+              state <= MEASURE;
+              timer <= TIMER_BITS'(WINDOW - 1);
+            end else begin
+              timer <= timer - 1'b1;
+            end
+          end
+        end
+
+        MEASURE: begin
+          if (character_valid)
+            timer <= timer - 1'b1;
+        end
+
+        EVALUATE: begin
+          timer    <= TIMER_BITS'(STEP_SPACING - 1);
+          delay_up <= 1'b0;
+          if (best_length >= (TAP_BITS+1)'(MIN_EYE)) begin
+            state <= CENTRE;
+          end else begin
+            state <= DESCEND;
+            tap   <= TAP_BITS'(TAPS - 1);
+          end
+        end
+
+        CENTRE: begin
+          if (!timer_zero) begin
+            timer <= timer - 1'b1;
+          end else if (tap != centre) begin
+            delay_step <= 1'b1;
+            tap        <= tap - 1'b1;
+            timer      <= TIMER_BITS'(STEP_SPACING - 1);
+          end else begin
+            state <= ACQUIRE;
+            timer <= TIMER_BITS'(LOCK_TIMEOUT - 1);
+          end
+        end
+
+        ACQUIRE: begin
+          if (locked) begin
+            state <= TRACK;
+          end else if (character_valid) begin
+            if (timer_zero) begin
+              state <= DESCEND;
+              timer <= TIMER_BITS'(STEP_SPACING - 1);
+              tap   <= TAP_BITS'(TAPS - 1);
+            end else begin
+              timer <= timer - 1'b1;
+            end
+          end
+        end
+
+        default: begin
+          if (!locked) begin
+            state <= DESCEND;
+            timer <= TIMER_BITS'(STEP_SPACING - 1);
+            tap   <= TAP_BITS'(TAPS - 1);
+          end
+        end
+      endcase
+
+      // Next tap or end of sweep
+      if (tap_done) begin
+        if (tap == TAP_BITS'(TAPS - 1)) begin
+          state <= EVALUATE;
+        end else begin
+          state      <= SETTLE_WAIT;
+          timer      <= TIMER_BITS'(SETTLE - 1);
+          tap        <= tap + 1'b1;
+          delay_step <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign trained = state == ACQUIRE || state == TRACK;
+
+endmodule
