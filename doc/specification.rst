@@ -42,7 +42,9 @@ following rules, and the subsystem relies on them.
 - Between two frames the source sends at least two IDLE columns. This is one
   column more than the default minimum gap register.
 - A lane alignment marker column is sent outside frames, within a gap or
-  within a sequence run, every 64 to 4,000 columns.
+  within a sequence run, every 64 to 4,000 columns. A receiver accepts a
+  spacing of 59 to 4,096 columns, which leaves room for the deletions and
+  insertions of the hops before it.
 
 A frame contains between 9 words (SOF, six header words, CRC and EOF) and
 537 words (2,112 payload bytes).
@@ -79,7 +81,9 @@ The class field is coded as shown in the following table.
 
 A column is formed by the compensation engine from four words. Its class is
 the common class of the four words, or MIXED when the lanes differ. Two SEQ
-words are the same sequence when their data fields are equal.
+words are the same sequence when their data fields are equal. A column is
+FILL, SEQ or MARK only when its four data fields are equal, and MIXED
+otherwise.
 
 2.3 Ordered Sets
 ----------------
@@ -233,7 +237,10 @@ recognition count register.
 ============ ======================== ====================================
 
 A deletion also needs a level of at least 2, so that the next column can be
-sent in the same slot. At most one column is deleted in a slot. A column is
+sent in the same slot, and K of at least 58. The last condition keeps the
+marker spacing at the output at 59 columns or more, which is more than twice
+the deskew window of section 3.7, while a source that marks every 64 columns
+still offers sites. At most one column is deleted in a slot. A column is
 sent once its deletion has been decided against, and the column after a
 deleted one is sent without a second deletion check.
 
@@ -245,8 +252,9 @@ slot as follows. The slot count K counts the columns sent since the last MARK
 column sent, generated or forwarded.
 
 FILLGEN. The engine sends generated fill and consumes nothing. The generated
-column is MARK when K is 63 and IDLE otherwise, so generated markers are sent
-every 64 columns. When the level is at or above W, the port is not flushed and
+column is MARK when K is 63 or more and IDLE otherwise, so generated markers
+are sent every 64 columns, and the first one follows at once when the engine
+returns to FILLGEN long after the last marker. When the level is at or above W, the port is not flushed and
 no clock is lost, the next slot is in SEEK.
 
 SEEK. The engine discards source columns until it finds a marker that can be
@@ -266,8 +274,9 @@ is examined as follows.
 - Any other column is consumed without being sent, and generated IDLE is
   sent.
 
-At a legal start the slot is handled as a TRAFFIC slot and the state becomes
-TRAFFIC.
+At a legal start every entry of the level history is set to the level of the
+slot, so that the fill phase does not bias the servo. The slot is then handled
+as a TRAFFIC slot and the state becomes TRAFFIC.
 
 TRAFFIC. The engine applies the rules of section 3.4 to the head column,
 sends a column and updates G and R.
@@ -346,7 +355,7 @@ synchronized write count at the current slot edge.
         return
     case state:
       FILLGEN:
-        send MARK if K == 63 else IDLE
+        send MARK if K >= 63 else IDLE
         if L >= W and not lost: state = SEEK
       SEEK:
         if L == 0: count underflow; send IDLE; state = FILLGEN
@@ -355,13 +364,14 @@ synchronized write count at the current slot edge.
       START:
         if L == 0: count underflow; send IDLE; state = FILLGEN
         elif head is MARK: send head; C += 1
-        elif legal start (section 3.5): state = TRAFFIC; do TRAFFIC
+        elif legal start (section 3.5):
+            history = L in all eight entries; state = TRAFFIC; do TRAFFIC
         else: last_consumed = head; C += 1; send IDLE
       TRAFFIC:
         if L == 0:
             if not lost: count underflow
             send abort if frame open else IDLE; state = FILLGEN
-        elif request == DELETE and L >= 2 and head deletable:
+        elif request == DELETE and L >= 2 and K >= 58 and head deletable:
             C += 1; count deletion; request = NONE
             send the next column; C += 1
         elif request == INSERT and last sent column eligible:
@@ -379,8 +389,10 @@ the slot edge. The transmit reset sets G, R and K to 0, closes the open frame,
 sets the state to FILLGEN and makes the last sent column an IDLE column. A
 flush leaves G, R and K unchanged, so generated markers keep their spacing.
 The last consumed column is cleared on entry to SEEK. K saturates at 4,095.
-In the deskew rule of section 3.7, 29 columns are 116 receive word cycles in
-8b/10b mode.
+In the deskew rule of section 3.7, four markers are within 29 columns when
+the first and the last were written at most 116 receive word cycles apart in
+8b/10b mode. The running disparity of every transmit lane is negative after
+the transmit reset.
 
 4 Registers
 ===========

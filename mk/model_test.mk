@@ -1,0 +1,21 @@
+# ============================================================================
+# model_test.mk
+# Unit tests of the reference model
+# ============================================================================
+
+MODEL_TEST_BUILD    := $(BUILD)/model_test
+MODEL_TEST_SOURCES  := $(sort $(wildcard model/tests/*.cpp))
+MODEL_TEST_HEADERS  := $(wildcard model/tests/*.h) model/include/efifo_model.h
+MODEL_TEST_OBJECTS  := $(patsubst model/tests/%.cpp,$(MODEL_TEST_BUILD)/%.o,$(MODEL_TEST_SOURCES))
+MODEL_TEST_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Imodel/include -Imodel/tests
+
+.PHONY: model-test
+model-test: $(MODEL_TEST_BUILD)/model_test
+	$(MODEL_TEST_BUILD)/model_test
+
+$(MODEL_TEST_BUILD)/%.o: model/tests/%.cpp $(MODEL_TEST_HEADERS)
+	@mkdir -p $(@D)
+	g++ $(MODEL_TEST_CXXFLAGS) -c $< -o $@
+
+$(MODEL_TEST_BUILD)/model_test: $(MODEL_TEST_OBJECTS) $(BUILD)/model/libefifo_model.a
+	g++ -o $@ $(MODEL_TEST_OBJECTS) $(BUILD)/model/libefifo_model.a
