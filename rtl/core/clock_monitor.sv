@@ -1,0 +1,89 @@
+// ============================================================================
+// clock_monitor.sv
+// Lost receive clock detection, transmit word clock
+// ============================================================================
+
+module clock_monitor #(
+  parameter int SIDES         = 2,
+  parameter int SILENT_CYCLES = 16,
+  parameter int PRESENT_CYCLES = 256
+) (
+  input  logic             reset_n,
+
+  input  logic [SIDES-1:0] rx_sclk,
+  input  logic [SIDES-1:0] rx_pll_locked,
+
+  input  logic             clock,
+  input  logic             clock_reset_n,
+  output logic [SIDES-1:0] lost
+);
+
+  for (genvar side = 0; side < SIDES; side++) begin : g_side
+    logic                              toggle_reset_n;
+    logic                              toggle;
+    logic                              toggle_synced;
+    logic                              toggle_previous;
+    logic                              locked_synced;
+    logic [$clog2(SILENT_CYCLES):0]    silent;
+    logic [$clog2(PRESENT_CYCLES)-1:0] present;
+    logic                              alive;
+
+    // ----------------------------------------------------------------
+    // Toggle flop in the receive half-rate clock
+    // ----------------------------------------------------------------
+    // Released by the device reset alone, because the receive domain
+    // resets are held while the side is lost.
+    lib_reset_sync u_toggle_reset (
+      .clock         (rx_sclk[side]),
+      .async_reset_n (reset_n),
+      .reset_n       (toggle_reset_n)
+    );
+
+    always_ff @(posedge rx_sclk[side] or negedge toggle_reset_n) begin
+      if (!toggle_reset_n) toggle <= 1'b0;
+      else                 toggle <= !toggle;
+    end
+
+    // ----------------------------------------------------------------
+    // Watch in the transmit word clock
+    // ----------------------------------------------------------------
+    lib_sync #(.STAGES(3)) u_toggle_sync (
+      .clock   (clock),
+      .reset_n (clock_reset_n),
+      .d       (toggle),
+      .q       (toggle_synced)
+    );
+
+    lib_sync u_lock_sync (
+      .clock   (clock),
+      .reset_n (clock_reset_n),
+      .d       (rx_pll_locked[side]),
+      .q       (locked_synced)
+    );
+
+    assign alive = silent < ($clog2(SILENT_CYCLES) + 1)'(SILENT_CYCLES);
+
+    always_ff @(posedge clock or negedge clock_reset_n) begin
+      if (!clock_reset_n) begin
+        toggle_previous <= 1'b0;
+        silent          <= '0;
+        present         <= '0;
+        lost[side]      <= 1'b1;
+      end else begin
+        toggle_previous <= toggle_synced;
+
+        if (toggle_synced != toggle_previous) silent <= '0;
+        else if (alive)                       silent <= silent + 1'b1;
+
+        if (!locked_synced || !alive) begin
+          present    <= '0;
+          lost[side] <= 1'b1;
+        end else if (lost[side]) begin
+          present <= present + 1'b1;
+          if (&present) lost[side] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,22 @@
+// ============================================================================
+// lib_clock_divider.sv
+// Divide-by-two edge clock divider on CLKDIVF
+// ============================================================================
+
+module lib_clock_divider (
+  input  logic clock_in,
+  input  logic reset,
+  output logic clock_out
+);
+
+  CLKDIVF #(
+    .GSR ("DISABLED"),
+    .DIV ("2.0")
+  ) u_divider (
+    .CLKI    (clock_in),
+    .RST     (reset),
+    .ALIGNWD (1'b0),
+    .CDIVX   (clock_out)
+  );
+
+endmodule

@@ -1,0 +1,31 @@
+// ============================================================================
+// lib_input_delay.sv
+// Adjustable input delay line on DELAYF
+// ============================================================================
+
+module lib_input_delay #(
+  parameter int TAPS      = 128,
+  parameter int TAP_DELAY = 25    // ps
+) (
+  input  logic data_in,
+  input  logic move,
+  input  logic increase,
+  output logic data_out
+);
+
+  // DELAYF samples DIRECTION on the falling edge of MOVE, and DIRECTION 1 decreases
+  /* verilator lint_off PINCONNECTEMPTY */
+  DELAYF #(
+    .DEL_MODE  ("USER_DEFINED"),
+    .DEL_VALUE (0)
+  ) u_delay (
+    .A         (data_in),
+    .LOADN     (1'b1),
+    .MOVE      (move),
+    .DIRECTION (!increase),
+    .Z         (data_out),
+    .CFLAG     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule

@@ -1,0 +1,251 @@
+// ============================================================================
+// efifo_top.sv
+// Device top level, pins, PLLs and I/O banks
+// ============================================================================
+
+module efifo_top (
+  // Host side, left edge
+  input  logic        host_rx_clock,
+  input  logic [7:0]  host_rx_lane,
+  output logic        host_tx_clock,
+  output logic [7:0]  host_tx_lane,
+
+  // Line side, right edge
+  input  logic        line_rx_clock,
+  input  logic [7:0]  line_rx_lane,
+  output logic        line_tx_clock,
+  output logic [7:0]  line_tx_lane,
+
+  // References
+  input  logic        reference_clock_left,
+  input  logic        reference_clock_right,
+
+  // SDRAM
+  output logic        sdram_clock,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  inout  wire  [31:0] sdram_dq,
+  output logic [3:0]  sdram_dqm,
+
+  // USB FIFO bridge
+  input  logic        usb_clock,
+  inout  wire  [7:0]  usb_data,
+  input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
+  output logic        usb_rd_n,
+  output logic        usb_wr_n,
+  output logic        usb_oe_n,
+  output logic        usb_siwu_n,
+
+  input  logic        reset_n
+);
+
+  // ------------------------------------------------------------------
+  // Transmit PLLs
+  // ------------------------------------------------------------------
+  logic [3:0] left_clocks;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] right_clocks;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0] tx_pll_locked;
+  logic       tx_word_clock;
+  logic       sdram_core_clock;
+
+  // 125 MHz in, VCO 500 MHz: 250, 50, 125 and 125 MHz at 90 degrees
+  lib_pll #(
+    .INPUT_DIVIDER    (1),
+    .FEEDBACK_DIVIDER (2),
+    .OUTPUT_DIVIDER   ('{2, 10, 4, 4}),
+    .OUTPUT_PHASE     ('{0, 0, 0, 1})
+  ) u_pll_ll (
+    .clock_in  (reference_clock_left),
+    .clock_out (left_clocks),
+    .locked    (tx_pll_locked[0])
+  );
+
+  // 125 MHz in, VCO 500 MHz: 250 and 125 MHz
+  lib_pll #(
+    .INPUT_DIVIDER    (1),
+    .FEEDBACK_DIVIDER (2),
+    .OUTPUT_DIVIDER   ('{2, 4, 0, 0}),
+    .OUTPUT_PHASE     ('{0, 0, 0, 0})
+  ) u_pll_lr (
+    .clock_in  (reference_clock_right),
+    .clock_out (right_clocks),
+    .locked    (tx_pll_locked[1])
+  );
+
+  assign tx_word_clock    = left_clocks[1];
+  assign sdram_core_clock = left_clocks[2];
+  assign sdram_clock      = left_clocks[2];
+
+  // ------------------------------------------------------------------
+  // Receive PLLs
+  // ------------------------------------------------------------------
+  logic [1:0] rx_word_clock;
+  logic [1:0] rx_pll_locked;
+
+  // Only the primary output of a receive PLL is enabled
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] host_word_clocks;
+  logic [3:0] line_word_clocks;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // 250 MHz forwarded clock in, VCO 600 MHz: 50 MHz word clock
+  lib_pll #(
+    .INPUT_DIVIDER    (5),
+    .FEEDBACK_DIVIDER (1),
+    .OUTPUT_DIVIDER   ('{12, 0, 0, 0}),
+    .OUTPUT_PHASE     ('{5, 0, 0, 0})
+  ) u_pll_ul (
+    .clock_in  (host_rx_clock),
+    .clock_out (host_word_clocks),
+    .locked    (rx_pll_locked[0])
+  );
+
+  lib_pll #(
+    .INPUT_DIVIDER    (5),
+    .FEEDBACK_DIVIDER (1),
+    .OUTPUT_DIVIDER   ('{12, 0, 0, 0}),
+    .OUTPUT_PHASE     ('{5, 0, 0, 0})
+  ) u_pll_ur (
+    .clock_in  (line_rx_clock),
+    .clock_out (line_word_clocks),
+    .locked    (rx_pll_locked[1])
+  );
+
+  assign rx_word_clock = {line_word_clocks[0], host_word_clocks[0]};
+
+  // ------------------------------------------------------------------
+  // Receive banks
+  // ------------------------------------------------------------------
+  logic [1:0]           rx_sclk;
+  logic [1:0]           rx_sclk_reset_n;
+  logic [1:0]           rx_word_reset_n;
+  logic [1:0][7:0]      delay_step;
+  logic [1:0][7:0]      delay_up;
+  logic [1:0][7:0][9:0] rx_group;
+  logic [1:0][7:0]      rx_group_valid;
+
+  rx_bank u_host_rx (
+    .clock_pin      (host_rx_clock),
+    .lane_pin       (host_rx_lane),
+    .sclk           (rx_sclk[0]),
+    .sclk_reset_n   (rx_sclk_reset_n[0]),
+    .word_clock     (rx_word_clock[0]),
+    .word_reset_n   (rx_word_reset_n[0]),
+    .delay_step     (delay_step[0]),
+    .delay_up       (delay_up[0]),
+    .rx_group       (rx_group[0]),
+    .rx_group_valid (rx_group_valid[0])
+  );
+
+  rx_bank u_line_rx (
+    .clock_pin      (line_rx_clock),
+    .lane_pin       (line_rx_lane),
+    .sclk           (rx_sclk[1]),
+    .sclk_reset_n   (rx_sclk_reset_n[1]),
+    .word_clock     (rx_word_clock[1]),
+    .word_reset_n   (rx_word_reset_n[1]),
+    .delay_step     (delay_step[1]),
+    .delay_up       (delay_up[1]),
+    .rx_group       (rx_group[1]),
+    .rx_group_valid (rx_group_valid[1])
+  );
+
+  // ------------------------------------------------------------------
+  // Transmit banks
+  // ------------------------------------------------------------------
+  logic [1:0]           tx_sclk;
+  logic [1:0]           tx_sclk_reset_n;
+  logic                 tx_word_reset_n;
+  logic [1:0][7:0][9:0] tx_group;
+
+  // The half-rate transmit clocks come from the PLLs, not from CLKDIVF,
+  // because nextpnr gives both banks of an edge ECLK0 and so only one CLKDIVF.
+  assign tx_sclk = {right_clocks[1], left_clocks[2]};
+
+  tx_bank u_host_tx (
+    .eclk_source  (left_clocks[0]),
+    .sclk         (tx_sclk[0]),
+    .sclk_reset_n (tx_sclk_reset_n[0]),
+    .word_clock   (tx_word_clock),
+    .word_reset_n (tx_word_reset_n),
+    .tx_group     (tx_group[0]),
+    .lane_pin     (host_tx_lane),
+    .clock_pin    (host_tx_clock)
+  );
+
+  tx_bank u_line_tx (
+    .eclk_source  (right_clocks[0]),
+    .sclk         (tx_sclk[1]),
+    .sclk_reset_n (tx_sclk_reset_n[1]),
+    .word_clock   (tx_word_clock),
+    .word_reset_n (tx_word_reset_n),
+    .tx_group     (tx_group[1]),
+    .lane_pin     (line_tx_lane),
+    .clock_pin    (line_tx_clock)
+  );
+
+  // ------------------------------------------------------------------
+  // Bidirectional pins
+  // ------------------------------------------------------------------
+  logic [31:0] sdram_dq_out;
+  logic        sdram_dq_enable;
+  logic [7:0]  usb_data_out;
+  logic        usb_data_enable;
+
+  assign sdram_dq = sdram_dq_enable ? sdram_dq_out : 'z;
+  assign usb_data = usb_data_enable ? usb_data_out : 'z;
+
+  // ------------------------------------------------------------------
+  // Core
+  // ------------------------------------------------------------------
+  efifo_core u_core (
+    .reset_n             (reset_n),
+    .rx_word_clock       (rx_word_clock),
+    .rx_sclk             (rx_sclk),
+    .rx_pll_locked       (rx_pll_locked),
+    .rx_word_reset_n     (rx_word_reset_n),
+    .rx_sclk_reset_n     (rx_sclk_reset_n),
+    .rx_group            (rx_group),
+    .rx_group_valid      (rx_group_valid),
+    .delay_step          (delay_step),
+    .delay_up            (delay_up),
+    .tx_word_clock       (tx_word_clock),
+    .tx_sclk             (tx_sclk),
+    .tx_pll_locked       (tx_pll_locked),
+    .tx_word_reset_n     (tx_word_reset_n),
+    .tx_sclk_reset_n     (tx_sclk_reset_n),
+    .tx_group            (tx_group),
+    .sdram_clock         (sdram_core_clock),
+    .sdram_capture_clock (left_clocks[3]),
+    .sdram_cke           (sdram_cke),
+    .sdram_cs_n          (sdram_cs_n),
+    .sdram_ras_n         (sdram_ras_n),
+    .sdram_cas_n         (sdram_cas_n),
+    .sdram_we_n          (sdram_we_n),
+    .sdram_ba            (sdram_ba),
+    .sdram_a             (sdram_a),
+    .sdram_dqm           (sdram_dqm),
+    .sdram_dq_in         (sdram_dq),
+    .sdram_dq_out        (sdram_dq_out),
+    .sdram_dq_enable     (sdram_dq_enable),
+    .usb_clock           (usb_clock),
+    .usb_data_in         (usb_data),
+    .usb_data_out        (usb_data_out),
+    .usb_data_enable     (usb_data_enable),
+    .usb_rxf_n           (usb_rxf_n),
+    .usb_txe_n           (usb_txe_n),
+    .usb_rd_n            (usb_rd_n),
+    .usb_wr_n            (usb_wr_n),
+    .usb_oe_n            (usb_oe_n),
+    .usb_siwu_n          (usb_siwu_n)
+  );
+
+endmodule
