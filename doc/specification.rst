@@ -408,7 +408,7 @@ does not change them. Each port has the registers in the following table.
  watermark        0         0, 8-30   nominal level W in columns, 0 selects
                                       12 in 8b/10b and 16 in 257b
  hysteresis       2         1 to 4    H in columns
- minimum gap      1         0 to 15   M in columns
+ minimum gap      1         1 to 15   M in columns
  recognition      3         1 to 3    N in columns
  overflow limit   1000      40-1000   level that forces an overflow
 ================ ========= ========= =====================================
