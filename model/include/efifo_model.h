@@ -115,6 +115,49 @@ const char *efifo_model_last_error(const efifo_model *model);
 unsigned efifo_classify(uint32_t data, unsigned control);
 uint32_t efifo_encode_8b10b(unsigned byte, int k, int *disparity);
 
+/* disparity holds -1 for RD- and +1 for RD+, and any value at or below 0
+ * reads as RD-. The decoder returns 0 for a code group that is invalid or
+ * breaks the running disparity, and then gives K30.7 (0xFE, k set). */
+int efifo_decode_8b10b(uint32_t code, int *disparity, unsigned *byte, int *k);
+
+/* Classifier of one lane, with the previous word other than MARK kept in
+ * history (zero it before the first word). Returns the 40-bit word. */
+typedef struct {
+  uint32_t data;
+  int sequence;
+} efifo_lane_history;
+
+uint64_t efifo_lane_word(efifo_lane_history *history, uint32_t data, unsigned control,
+                         int coding_error);
+unsigned efifo_column_class(const uint64_t words[EFIFO_LANES]);
+
+/* ---------------------------------------------------------------------------
+ * Port deskew
+ *
+ * efifo_deskew_write: one word written into the deskew bank of a lane at a
+ * receive word clock cycle. Cycles never decrease. efifo_deskew_pop_column
+ * returns the aligned columns in order, each with the cycle at which it can
+ * be read. window_cycles 0 selects 116 cycles, the 8b/10b window.
+ * ------------------------------------------------------------------------ */
+typedef struct efifo_deskew efifo_deskew;
+
+efifo_deskew *efifo_deskew_create(unsigned window_cycles);
+void efifo_deskew_destroy(efifo_deskew *deskew);
+void efifo_deskew_write(efifo_deskew *deskew, int lane, uint64_t cycle, uint64_t word);
+int efifo_deskew_pop_column(efifo_deskew *deskew, uint64_t words[EFIFO_LANES], uint64_t *cycle);
+uint64_t efifo_deskew_misaligned(const efifo_deskew *deskew);
+int efifo_deskew_aligned(const efifo_deskew *deskew);
+
+/* ---------------------------------------------------------------------------
+ * Output queues and interface misuse
+ *
+ * efifo_model_keep_output: 0 stops and empties the column or code queues,
+ * for long runs that read only the counters. efifo_model_misuse counts calls
+ * on ports that do not exist and calls out of time order.
+ * ------------------------------------------------------------------------ */
+void efifo_model_keep_output(efifo_model *model, int columns, int codes);
+uint64_t efifo_model_misuse(const efifo_model *model);
+
 /* ---------------------------------------------------------------------------
  * DPI entry points, with one global model for a testbench
  * ------------------------------------------------------------------------ */
@@ -129,6 +172,8 @@ int efifo_dpi_pop_column(int port, uint64_t *word0, uint64_t *word1,
                          uint64_t *word2, uint64_t *word3, int *op);
 uint64_t efifo_dpi_counter(int port, int index);
 int efifo_dpi_violations(void);
+void efifo_dpi_keep_output(int columns, int codes);
+const char *efifo_dpi_last_error(void);
 
 #ifdef __cplusplus
 }
