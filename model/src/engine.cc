@@ -29,10 +29,23 @@ void Engine::configure(const efifo_config &config) {
     else report_.note(port_, time_ps_, std::string(name) + " " + std::to_string(value) + " refused");
   };
 
+  int previous_mode = mode_;
+  int previous_watermark = watermark_register_;
+  int previous_hysteresis = hysteresis_;
   accept("mode", config.mode, 0, 1, mode_);
   if (config.watermark == 0) watermark_register_ = 0;
-  else accept("watermark", config.watermark, 8, 30, watermark_register_);
+  else accept("watermark", config.watermark, 8, mode_ ? 27 : 30, watermark_register_);
   accept("hysteresis", config.hysteresis, 1, 4, hysteresis_);
+
+  // A setting that leaves less than the lost-clock margin is refused whole
+  int nominal = watermark_register_ ? watermark_register_ : (mode_ ? 16 : 12);
+  if (nominal - hysteresis_ < 6) {
+    report_.note(port_, time_ps_, "watermark " + std::to_string(nominal) + " with hysteresis " +
+                 std::to_string(hysteresis_) + " refused");
+    mode_ = previous_mode;
+    watermark_register_ = previous_watermark;
+    hysteresis_ = previous_hysteresis;
+  }
   accept("minimum gap", config.min_gap, 1, 15, min_gap_);
   accept("recognition", config.recognition, 1, 3, recognition_);
   accept("overflow limit", config.limit, 40, 1000, limit_);
@@ -142,7 +155,7 @@ void Engine::slot(uint64_t time_ps, bool lost) {
           consumed_++;
           state_ = START;
         } else {
-          consume_head();
+          consume_head(slot_count_ >= 4031);
         }
         break;
 
@@ -159,7 +172,7 @@ void Engine::slot(uint64_t time_ps, bool lost) {
           state_ = TRAFFIC;
           traffic(level, lost);
         } else {
-          consume_head();
+          consume_head(false);
         }
         break;
 
@@ -208,14 +221,14 @@ void Engine::traffic(int64_t level, bool lost) {
 // ----------------------------------------------------------------------------
 // Column rules
 // ----------------------------------------------------------------------------
-void Engine::consume_head() {
+void Engine::consume_head(bool marker) {
   const Column &head = at(consumed_);
   if (column_class(head) != EFIFO_MARK) {
     last_consumed_ = head;
     have_last_consumed_ = true;
   }
   consumed_++;
-  send(idle_column(), OP_GENERATED);
+  send(marker ? mark_column() : idle_column(), OP_GENERATED);
 }
 
 bool Engine::legal_start(uint64_t snapshot) const {

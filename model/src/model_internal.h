@@ -165,7 +165,7 @@ class Engine {
   void send(const Column &column, int op, Event event = EVENT_NONE, uint64_t source = 0);
   void send_generated();
   void send_stop(Event event);
-  void consume_head();
+  void consume_head(bool marker);
   bool legal_start(uint64_t snapshot) const;
   bool deletable(const Column &head) const;
   bool insertable() const;

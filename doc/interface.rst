@@ -1,0 +1,580 @@
+==========================================================
+ Elasticity Subsystem Interface
+==========================================================
+
+1 Ports
+=======
+
+The subsystem meets the board through sixteen LVDS lanes in four ports with
+their forwarded clocks, two reference clock inputs, a 32-bit SDR SDRAM and an
+8-bit synchronous FIFO bridge. The bridge carries every register access and
+the readout of the capture. The pin of every port is given in Elasticity
+Subsystem Specification, section 8.3, and its bank plan in section 8.1.
+
+1.1 Port Functions
+------------------
+
+The top-level ports of efifo_top are listed in the following table. An LVDS
+port is one differential pair, named by its P side.
+
+======================= =========== =============== ====== ==================================================
+ Port                    Direction   Standard        Bank   Function
+======================= =========== =============== ====== ==================================================
+ host_rx_lane[7:0]       input       LVDS, 100 ohm   7      host receive lanes, H0 (port 0) lanes 0 to 3 in
+                                                            bits 3:0 and H1 (port 1) in bits 7:4
+ host_rx_clock           input       LVDS, 100 ohm   7      forwarded clock of the host receive lanes
+ host_tx_lane[7:0]       output      LVDS            6      host transmit lanes, L0 (port 2) in bits 3:0 and
+                                                            L1 (port 3) in bits 7:4
+ host_tx_clock           output      LVDS            6      forwarded clock of the host transmit lanes
+ line_rx_lane[7:0]       input       LVDS, 100 ohm   2      line receive lanes, L0 (port 2) in bits 3:0 and
+                                                            L1 (port 3) in bits 7:4
+ line_rx_clock           input       LVDS, 100 ohm   2      forwarded clock of the line receive lanes
+ line_tx_lane[7:0]       output      LVDS            3      line transmit lanes, H0 (port 0) in bits 3:0 and
+                                                            H1 (port 1) in bits 7:4
+ line_tx_clock           output      LVDS            3      forwarded clock of the line transmit lanes
+ reference_clock_left    input       LVDS, 100 ohm   6      125 MHz reference of PLL_LL
+ reference_clock_right   input       LVDS, 100 ohm   3      125 MHz reference of PLL_LR
+ sdram_clock             output      LVCMOS33        0      125 MHz SDRAM clock
+ sdram_cke               output      LVCMOS33        0      SDRAM clock enable
+ sdram_cs_n              output      LVCMOS33        0      SDRAM chip select
+ sdram_ras_n             output      LVCMOS33        0      SDRAM command, row strobe
+ sdram_cas_n             output      LVCMOS33        0      SDRAM command, column strobe
+ sdram_we_n              output      LVCMOS33        0      SDRAM command, write enable
+ sdram_ba[1:0]           output      LVCMOS33        0      SDRAM bank address
+ sdram_a[12:0]           output      LVCMOS33        0      SDRAM row and column address
+ sdram_dq[31:0]          inout       LVCMOS33        0, 1   SDRAM data, bit 31 in bank 1
+ sdram_dqm[3:0]          output      LVCMOS33        0      SDRAM byte masks
+ usb_clock               input       LVCMOS33        4      60 MHz clock of the bridge device, bus clock
+ usb_data[7:0]           inout       LVCMOS33        4      bridge FIFO data
+ usb_rxf_n               input       LVCMOS33        4      low when the bridge device holds a byte for the
+                                                            subsystem
+ usb_txe_n               input       LVCMOS33        4      low when the bridge device can take a byte
+ usb_rd_n                output      LVCMOS33        4      read strobe
+ usb_wr_n                output      LVCMOS33        4      write strobe
+ usb_oe_n                output      LVCMOS33        4      output enable of the bridge device data drivers
+ usb_siwu_n              output      LVCMOS33        4      send immediate
+ reset_n                 input       LVCMOS33        4      device reset, active low, asynchronous
+======================= =========== =============== ====== ==================================================
+
+1.2 Lanes
+---------
+
+Each lane carries 500 Mb/s, two bits in every period of its 250 MHz forwarded
+clock. Data change on both edges of the clock and are edge aligned with it.
+Bit 9 of a 10-bit code group, the bit named a, is sent first. A receive
+side's forwarded clock may differ from the reference by up to 200 ppm, and
+the lanes of a receive port may be up to 64 characters apart. The receiver
+centres each lane on its own, so no phase relation between a lane and its
+clock is needed within the 1.6 unit intervals of the input delay
+(specification section 2.6).
+
+A transmit port forwards its clock with the same edge alignment, and its
+four lanes leave within one character of each other. Port 0 (H0) leaves on
+line_tx_lane[3:0] and port 1 (H1) on line_tx_lane[7:4]. Port 2 (L0) leaves on
+host_tx_lane[3:0] and port 3 (L1) on host_tx_lane[7:4]. Lane l of a port
+uses bit l of its group of four.
+
+1.3 Reset
+---------
+
+A low level on reset_n asserts every domain reset at once, and each domain
+leaves reset on its own clock (specification section 7.2). While the
+transmit domain is in reset the transmit lanes are held at 0 and the
+forwarded transmit clocks keep running. The SDRAM and bridge pins stay idle
+as long as the bus or SDRAM domain is in reset, with the levels of section 7.
+
+2 Bridge
+========
+
+The bridge is not built. It connects a bridge device with a 245-style
+synchronous FIFO interface, such as the FT232H, to the register bus and to
+the readout of the SDRAM.
+
+2.1 Cycle Timing
+----------------
+
+Every bridge signal is sampled and launched at the rising edge of usb_clock.
+A byte moves from the bridge device to the subsystem at every rising edge at
+which usb_rxf_n, usb_oe_n and usb_rd_n are all low. The bridge drives
+usb_oe_n low at least one cycle before it drives usb_rd_n low, and it never
+drives usb_data while usb_oe_n is low.
+
+A byte moves from the subsystem to the bridge device at every rising edge at
+which usb_txe_n and usb_wr_n are both low, with the byte on usb_data. The
+bridge samples usb_txe_n at the same edge, so it knows whether its byte was
+taken, and offers it again otherwise. It drives usb_data only from the cycle
+after usb_oe_n has gone high.
+
+The bridge pulses usb_siwu_n low for one cycle after the last byte of every
+reply, so that a short reply reaches the host without waiting for the latency
+timer of the bridge device.
+
+2.2 Timing Budget
+-----------------
+
+The figures on which the interface budget rests are given in the following
+table. The assumed figures are those of an FT232H-style device and must be
+confirmed against the data sheet of the device used.
+
+============================================= ================ ==================
+ Parameter                                     Value            Basis
+============================================= ================ ==================
+ usb_clock period                              16.67 ns         60 MHz
+ usb_clock high and low time                   7.5 ns minimum   assumed
+ usb_clock to usb_data, usb_rxf_n and          1.0 to 7.15 ns   assumed
+ usb_txe_n valid
+ usb_data, usb_rd_n, usb_wr_n and usb_oe_n     8.0 ns           assumed
+ setup to usb_clock at the device
+ the same, hold at the device                  0 ns             assumed
+ board delay of the clock and of each signal   0.5 ns           assumed, matched
+============================================= ================ ==================
+
+The bus clock enters on a general-purpose pin and reaches the global network
+through general routing, so its insertion delay t_clk from the pin to the
+bridge registers counts in every path. With t_in the delay from an input pin
+to its register, t_out the delay from a register to its output pin, and t_su
+and t_h the setup and hold times of the registers, the routed design must
+meet the conditions in the following table.
+
+============== =========================================================
+ Path           Condition on the routed design
+============== =========================================================
+ input setup    t_in(max) - t_clk(min) + t_su <= 16.67 - 7.15 = 9.52 ns
+ input hold     t_in(min) - t_clk(max) - t_h >= -1.0 ns
+ output setup   t_clk(max) + t_out(max) <= 16.67 - 8.0 - 1.0 = 7.67 ns
+ output hold    t_clk(min) + t_out(min) >= 0 ns, met by any routing
+============== =========================================================
+
+Input delay cells are placed on the inputs where the hold condition needs
+them. The routed figures are open until the bridge is built.
+
+2.3 Packets
+-----------
+
+The host sends requests, and the bridge answers each with one reply. The
+bridge reads the next request only after the whole reply to the last one has
+been written, so requests never overlap. Fields of more than one byte are
+sent most significant byte first. Register addresses are byte addresses of
+32-bit registers. The packets are listed in the following table.
+
+================ ================================ =======================================
+ Command          Request                          Reply
+================ ================================ =======================================
+ register write   'W' (0x57), address (2 bytes),   'W', status
+                  data (4 bytes)
+ register read    'R' (0x52), address (2 bytes)    'R', status, data (4 bytes), which is
+                                                   zero unless the status is 0x00
+ bulk readout     'B' (0x42), start word address   'B', status, and when the status is
+                  (4 bytes), length in words       0x00, the words (4 bytes each)
+                  (4 bytes)
+================ ================================ =======================================
+
+A bulk readout sends the words of the SDRAM from the start address on,
+wrapping from 16,777,215 to 0. A byte that does not start a known command is
+dropped without a reply, and the next byte is taken as a command byte. A
+request that is not complete waits for its remaining bytes.
+
+2.4 Status
+----------
+
+The status byte of a reply takes the values in the following table. When
+several apply, the lowest code is given.
+
+====== ======================================================================
+ Code   Meaning
+====== ======================================================================
+ 0x00   done
+ 0x01   unmapped address: no register at the address, an address that is not
+        a multiple of four, or a write to a read-only register
+ 0x02   value out of range, register unchanged: a value outside the range of
+        the register, a reserved bit set, or a bulk readout whose start
+        address is above 16,777,215 or whose length is 0 or above
+        16,777,216 words
+ 0x03   domain in reset or without its clock, no effect, given within 64
+        bus cycles of the last request byte
+ 0x04   capture running, readout refused
+====== ======================================================================
+
+Only the arm and trigger bits of the trace control register and the bulk
+readout need a domain other than the bus domain. Every other register lives
+in the bus domain, so its access never returns 0x03.
+
+3 Register Map
+==============
+
+Registers are 32 bits wide at 16-bit byte addresses that are multiples of
+four. Reserved bits read as 0. RO registers are read-only, RW registers can
+be written, and RC registers are counters that any write clears. A write
+that sets a reserved bit of an RW register is refused with status 0x02. The
+range of a port register applies to the whole 32-bit value written.
+
+3.1 Global Registers
+--------------------
+
+The global registers are listed in the following table.
+
+========= ================ ====== ============ ======== =======================
+ Address   Register         Bits   Reset        Access   Domain
+========= ================ ====== ============ ======== =======================
+ 0x0000    identification   31:0   0x45464946   RO       constant
+ 0x0004    version          31:0   0x00000001   RO       constant
+ 0x0010    status           31:0   0x0F000003   RO       copies of all domains
+ 0x0014    domain reset     3:0    0x0          RW       bus
+ 0x0018    lane lock        15:0   0x0000       RO       copy of rx word
+========= ================ ====== ============ ======== =======================
+
+The identification register holds "EFIF" in ASCII, and the version register
+holds 1 for the map described here. The fields of the status register are
+given in the following table. The status register reads 0x0F000003 until the
+first copies arrive after the bus reset.
+
+======== ===================== =========================================================
+ Bits     Field                 Meaning
+======== ===================== =========================================================
+ 1:0      lost                  side reported lost by the clock monitor, bit 0 host
+                                receive and bit 1 line receive
+ 3:2      receive PLL locked    PLL_UL in bit 2, PLL_UR in bit 3
+ 5:4      transmit PLL locked   PLL_LL in bit 4, PLL_LR in bit 5
+ 11:8     aligned               deskew of port p aligned, in bit 8 + p
+ 23:16    engine state          state of port p in bits 17 + 2p and 16 + 2p: 0 FILLGEN,
+                                1 SEEK, 2 START, 3 TRAFFIC
+ 27:24    in reset              domain in reset or without its clock, with the bit
+                                order of the domain reset register
+ others   reserved              read as 0
+======== ===================== =========================================================
+
+The domain reset register holds a domain in reset while its bit is set. Its
+bits are listed in the following table, and the effect of each reset is that
+of specification section 7.2.
+
+===== ============== ======================================================
+ Bit   Domain         Effect while set
+===== ============== ======================================================
+ 0     host receive   side 0 reported lost, its receive domains in reset
+ 1     line receive   side 1 reported lost, its receive domains in reset
+ 2     transmit       transmit word and both transmit half-rate domains in
+                      reset
+ 3     SDRAM          SDRAM domain in reset
+===== ============== ======================================================
+
+The lane lock register holds the word or block lock of lane l of port p in
+bit 4p + l.
+
+3.2 Port Registers
+------------------
+
+The registers of port p start at 0x0100 + 0x40 x p, so port 0 is at 0x0100
+and port 3 at 0x01C0. Their offsets are listed in the following table. The
+ranges of the configuration registers are those of specification section 4,
+and the counters are described in section 4 of this document.
+
+======== ======================= ====== ======= ======== ===============================
+ Offset   Register                Bits   Reset   Access   Domain
+======== ======================= ====== ======= ======== ===============================
+ 0x00     mode                    0      0       RW       bus, copied to rx and tx word
+ 0x04     watermark               4:0    0       RW       bus, copied to rx and tx word
+ 0x08     hysteresis              2:0    2       RW       bus, copied to rx and tx word
+ 0x0C     minimum gap             3:0    1       RW       bus, copied to rx and tx word
+ 0x10     recognition             1:0    3       RW       bus, copied to rx and tx word
+ 0x14     overflow limit          9:0    1000    RW       bus, copied to rx and tx word
+ 0x18     dropped columns         31:0   0       RC       bus, events from rx word
+ 0x1C     marker spacing events   31:0   0       RC       bus, events from rx word
+ 0x20     deletions               31:0   0       RC       bus, events from tx word
+ 0x24     insertions              31:0   0       RC       bus, events from tx word
+ 0x28     underflows              31:0   0       RC       bus, events from tx word
+ 0x2C     overflows               31:0   0       RC       bus, events from tx word
+ 0x30     lost drains             31:0   0       RC       bus, events from tx word
+ 0x34     aborts                  31:0   0       RC       bus, events from tx word
+ 0x38     misaligned markers      31:0   0       RC       bus, events from rx word
+ 0x3C     coding errors           31:0   0       RC       bus, events from rx word
+======== ======================= ====== ======= ======== ===============================
+
+A watermark of 0 selects the default of the mode and reads back as 0.
+
+3.3 Trace Registers
+-------------------
+
+The trace registers are listed in the following table.
+
+========= ==================== ====== ============ ======== ==================================
+ Address   Register             Bits   Reset        Access   Domain
+========= ==================== ====== ============ ======== ==================================
+ 0x0200    control              9:0    0x000        RW       bus, copied to tx word and SDRAM
+ 0x0204    trigger mask         31:0   0x00000000   RW       bus, copied to tx word
+ 0x0208    trigger compare      31:0   0x00000000   RW       bus, copied to tx word
+ 0x020C    post-trigger count   21:0   1,800,000    RW       bus, copied to tx word
+ 0x0210    trace status         4:0    0x00         RO       copy of tx word and SDRAM
+ 0x0214    stop address         23:0   0x000000     RO       copy of SDRAM
+========= ==================== ====== ============ ======== ==================================
+
+The fields of the control register are given in the following table.
+
+======== ========== ==============================================================
+ Bits     Field      Meaning
+======== ========== ==============================================================
+ 1:0      port       port recorded, taken when the capture is armed
+ 4        arm        a write of 1 starts a capture, a write of 0 stops a running
+                     capture at once, and a read gives 1 while the capture runs
+ 5        trigger    a write of 1 triggers a running capture, reads as 0
+ 9:8      source     trigger source, taken when the capture is armed: 0 the
+                     trigger bit alone, 1 an event of a kind selected in the
+                     trigger mask, 2 a column whose lane 0 data, ANDed with the
+                     trigger mask, equal the trigger compare value ANDed with it,
+                     3 reserved
+ others   reserved   read as 0
+======== ========== ==============================================================
+
+For an event trigger, bit k of the trigger mask selects event kind k of
+section 5.3, for the recorded port. The post-trigger count is the number of
+column records written after the trigger column, from 0 to 3,600,000, which
+keeps the trigger within the 3,702,528 columns that the ring holds. The
+fields of the trace status register are given in the following table.
+
+===== =========== ======================================================
+ Bit   Field       Meaning
+===== =========== ======================================================
+ 0     running     armed and not yet stopped
+ 1     triggered   the trigger has been seen
+ 2     stopped     the capture has ended and the stop address is valid
+ 3     wrapped     the ring has been written around at least once
+ 4     overrun     units were dropped because the capture FIFO was full
+===== =========== ======================================================
+
+The stop address is the word address that follows the last group written. It
+reads as 0 until a capture has stopped.
+
+4 Counters
+==========
+
+Every port has the ten counters of section 3.2. A counter is 32 bits wide,
+counts up and saturates at 0xFFFFFFFF. Any write to its address clears it,
+whatever the value written, and the bus reset clears it. A domain reset does
+not change it.
+
+Each event source keeps a 3-bit Gray-coded count of its event pulses in its
+own domain, one count for every port and event, and one for every lane for
+coding errors. The bus domain synchronizes each count in two stages and adds
+the change since the last bus cycle, modulo 8, to the counter. A source
+pulses at most once per 50 MHz cycle and the bus samples at 60 MHz, so a
+count changes by at most 2 between two samples, well within the 7 that the
+modulo allows. An event reaches its counter within 4 bus cycles of its
+pulse. The Gray counts are cleared only by the device reset, so a domain
+reset adds no count.
+
+The events are listed in the following table.
+
+=================== ========= =========================================================
+ Event               Domain    Pulses
+=================== ========= =========================================================
+ deletion            tx word   once for each deleted column
+ insertion           tx word   once for each inserted copy
+ underflow           tx word   once for each underflow of section 3.5
+ overflow            tx word   once for each overflow of section 3.5
+ lost drain          tx word   once when the drain of a lost side ends (section 3.6)
+ abort               tx word   once for each abort column sent
+ misaligned marker   rx word   once for each misaligned marker column (section 3.7)
+ coding error        rx word   once for each character with a coding error on a locked
+                               lane, or each invalid block in 257b mode, per lane
+ dropped column      rx word   once for each aligned column not written because the
+                               elastic bank was full
+ marker spacing      rx word   once for each marker spacing event (section 6)
+=================== ========= =========================================================
+
+5 Capture Records
+=================
+
+The trace unit is not built. The records that it writes into the SDRAM ring
+are fixed here so that a readout can be decoded from this section.
+
+5.1 Groups and Units
+--------------------
+
+A capture is written as groups of 145 words, each holding a header word and
+16 units of nine words. Unit i is described by bits 2i + 1 and 2i of the
+header word, with the codes in the following table.
+
+====== =============== ===========================================
+ Code   Unit            Content
+====== =============== ===========================================
+ 0      column pair     two column records
+ 1      single column   one column record, the second record zero
+ 2      event unit      one to four event records
+ 3      padding         nine zero words
+====== =============== ===========================================
+
+Groups are written from word address 0 upward after the capture is armed.
+The ring holds 115,704 groups, or 16,777,080 words, and the group after the
+last starts at address 0 again. When the capture stops, its last group is
+completed with padding units, so the stop address is always the start of a
+group. The groups before it lie at the stop address less multiples of 145,
+modulo 16,777,080. Group 0 at address 0 is the oldest when the wrapped bit
+of the trace status is clear.
+
+5.2 Column Records
+------------------
+
+A column record holds the 32 data bits and 4 control bits of each of the
+four lanes of a column, 4 x 36 = 144 bits. The class and flag are not
+recorded, because the classifier rules of specification section 2.3 give
+them again. A column pair unit holds 288 bits, and word k of the unit holds
+unit bits 32k + 31 to 32k, for k from 0 to 8. The lanes of the two records
+are placed in the unit as shown in the following table.
+
+=========== =============== ======
+ Unit bits   Record          Lane
+=========== =============== ======
+ 35:0        first record    0
+ 71:36       first record    1
+ 107:72      first record    2
+ 143:108     first record    3
+ 179:144     second record   0
+ 215:180     second record   1
+ 251:216     second record   2
+ 287:252     second record   3
+=========== =============== ======
+
+Within the 36 bits of a lane, bits 31:0 hold the data and bits 35:32 the
+control bits, in the order of bits 35:32 of the internal word.
+
+Column records are written in the order of the stream. Every column sent is
+recorded, and so is every deleted column, before the column sent in its
+place. A deleted column and an inserted copy are marked by their event
+records.
+
+5.3 Event Records
+-----------------
+
+An event record is two words, laid out as shown in the following table.
+
+====== ======= ======== ========================================================
+ Word   Bits    Field    Meaning
+====== ======= ======== ========================================================
+ 0      31:28   kind     event kind from the table below
+ 0      27:26   port     port of the event, the recorded port for side lost and
+                         side present
+ 0      25:24   lane     lane for coding error and lane lock lost, 0 otherwise
+ 0      23:0    time     transmit word cycles since the capture was armed,
+                         modulo 2^24
+ 1      31:0    column   number of the column record that the event refers to,
+                         counted from 0 at arm, modulo 2^32
+====== ======= ======== ========================================================
+
+The time stamp wraps after 2^24 x 20 ns = 335.5 ms, which is longer than
+the 0.30 s that the ring holds at the lowest capture rate. The event kinds
+are listed in the following table.
+
+======== =================== ========================================================
+ Kind     Event               Column number
+======== =================== ========================================================
+ 0        deletion            the deleted column
+ 1        insertion           the inserted copy
+ 2        underflow           the column sent in the slot of the event
+ 3        overflow            the column sent in the slot of the event
+ 4        abort               the abort column
+ 5        lost drain          the next column recorded
+ 6        side lost           the next column recorded
+ 7        side present        the next column recorded
+ 8        misaligned marker   the next column recorded
+ 9        marker spacing      the next column recorded
+ 10       dropped column      the next column recorded
+ 11       coding error        the next column recorded
+ 12       lane lock lost      the next column recorded
+ 13       trigger             the column that triggered, or the next column recorded
+                              for the trigger bit and for an event trigger
+ 14, 15   reserved
+======== =================== ========================================================
+
+An event unit holds the number of its records, from 1 to 4, in bits 2:0 of
+its first word, and records 0 to 3 in words 1 and 2, 3 and 4, 5 and 6, and
+7 and 8. Unused words are zero. Events of the receive domains reach the
+trace unit through the event counts of section 4, so their column number is
+that of the next column recorded when they arrive.
+
+5.4 Interleaving
+----------------
+
+Event records are written in the order in which the events occur. The trace
+unit writes an event unit at the first unit boundary after an event, between
+two column units, and puts into it every event that is waiting, up to four.
+The column number of each record places it exactly in the column stream, so
+the position of an event unit among the column units needs no further rule.
+
+6 Contention Outcomes
+=====================
+
+Where two requests can meet on one address or resource, the outcome is given
+in the following table. Where the table says that the order is free, either
+order can occur and both are correct.
+
+=========================================== ===========================================================
+ Requests that meet                          Outcome
+=========================================== ===========================================================
+ counter clear and an increment in the       The clear is applied first, so the counter holds the
+ same bus cycle                              increment.
+ counter read and an increment in the        The read returns the value before the increment.
+ same bus cycle
+ events of several ports or lanes in one     Every event is counted.
+ bus cycle
+ counter at 0xFFFFFFFF and an increment      The counter stays at 0xFFFFFFFF.
+ configuration write while the domain of     The write completes with 0x00. The copy reaches the
+ the port is in reset or without its clock   domain when its clock runs, and the latest value always
+                                             arrives, while a value that is overwritten within about
+                                             six destination cycles may never be seen there.
+ trace arm or trigger write, or bulk         0x03, with no effect.
+ readout, while a domain that it needs is
+ in reset or without its clock
+ such an access in the first cycles after    The bus sees the release within 4 bus cycles. An access
+ the domain reset ends                       before that completes with 0x03 and one after it with
+                                             0x00.
+ a domain entering reset during such an      The access completes with 0x00 when the domain took it
+ access                                      before the reset, and with 0x03 otherwise. A reset of the
+                                             transmit or SDRAM domain ends a capture, so an arm that
+                                             was taken has no lasting effect either way.
+ bulk readout while a capture runs           0x04, with no data.
+ trace write or readout during another       Cannot happen, because requests are served one at a time.
+ request
+ trigger and readout                         Cannot meet, because readout is refused while the
+                                             capture runs and a trigger acts only while it runs.
+ a second trigger, or a trigger while not    Ignored.
+ running
+ arm write of 1 while running                No effect, status 0x00.
+ SDRAM reset during a bulk readout           The reply keeps its length, and words not yet read are
+                                             sent as zero.
+ capture and SDRAM refresh                   Refresh goes first, and the capture FIFO of 16 units
+                                             absorbs the stall (specification section 10.10). A unit
+                                             that finds the FIFO full is dropped and sets the overrun
+                                             bit.
+ a marker next to a deletion site            The FILL or SEQ column just before or after a marker
+                                             may be deleted. The marker is never deleted and keeps
+                                             its place among the other columns.
+ a deletion request and a lost clock         The deletion request is kept until an operation carries
+                                             it out. A pending insertion request is cleared, and none
+                                             is raised while the side is lost.
+ a deletion and an insertion request         The request raised last replaces the other
+                                             (specification section 3.2).
+ a write to a port register during           The new value applies from the first slot after the
+ traffic                                     copy arrives. The order of that slot against the write
+                                             is free.
+ reset_n during a request or reply           The request or reply is dropped and the bridge waits
+                                             for a new command byte.
+=========================================== ===========================================================
+
+7 Implementation Status
+=======================
+
+The pins, PLLs, receive and transmit banks, the 8b/10b lanes and the port
+units are built. The configuration registers exist in the bus domain with
+their copies, but no bridge reaches them yet, so they hold their reset
+values. The parts that are not built are listed in the following table with
+what is seen at the pins and registers meanwhile.
+
+===================================== ======================================================
+ Part                                  Seen at the pins and registers meanwhile
+===================================== ======================================================
+ 257b mode                             a port in 257b mode receives nothing and holds its
+                                       transmit lanes at zero
+ bridge, register map and counters     usb_rd_n, usb_wr_n, usb_oe_n and usb_siwu_n high,
+                                       usb_data released, every register at its reset value
+ trace, capture and SDRAM controller   sdram_cke low, sdram_cs_n and the command pins high,
+                                       sdram_dqm high, sdram_dq released
+===================================== ======================================================
