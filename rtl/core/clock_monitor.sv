@@ -5,7 +5,7 @@
 
 module clock_monitor #(
   parameter int SIDES         = 2,
-  parameter int SILENT_CYCLES = 16,
+  parameter int SILENT_CYCLES = 10,
   parameter int PRESENT_CYCLES = 256
 ) (
   input  logic             reset_n,
@@ -20,6 +20,7 @@ module clock_monitor #(
 
   for (genvar side = 0; side < SIDES; side++) begin : g_side
     logic                              toggle_reset_n;
+    logic [2:0]                        divider;
     logic                              toggle;
     logic                              toggle_synced;
     logic                              toggle_previous;
@@ -29,10 +30,12 @@ module clock_monitor #(
     logic                              alive;
 
     // ----------------------------------------------------------------
-    // Toggle flop in the receive half-rate clock
+    // Heartbeat in the receive half-rate clock
     // ----------------------------------------------------------------
-    // Released by the device reset alone, because the receive domain
-    // resets are held while the side is lost.
+    // Released by the device reset alone. The heartbeat changes every
+    // 32 ns, slower than the 20 ns sample period, so no change is missed
+    // by aliasing. Its last change, the three synchronizer stages, the
+    // silent count and the compare register add up to at most 16 cycles.
     lib_reset_sync u_toggle_reset (
       .clock         (rx_sclk[side]),
       .async_reset_n (reset_n),
@@ -40,9 +43,11 @@ module clock_monitor #(
     );
 
     always_ff @(posedge rx_sclk[side] or negedge toggle_reset_n) begin
-      if (!toggle_reset_n) toggle <= 1'b0;
-      else                 toggle <= !toggle;
+      if (!toggle_reset_n) divider <= '0;
+      else                 divider <= divider + 1'b1;
     end
+
+    assign toggle = divider[2];
 
     // ----------------------------------------------------------------
     // Watch in the transmit word clock

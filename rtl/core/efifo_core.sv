@@ -78,7 +78,6 @@ module efifo_core
   reset_control u_reset_control (
     .reset_n           (reset_n),
     .rx_pll_locked     (rx_pll_locked),
-    .rx_lost           (lost),
     .tx_pll_locked     (tx_pll_locked),
     .rx_word_clock     (rx_word_clock),
     .rx_sclk           (rx_sclk),

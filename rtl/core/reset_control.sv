@@ -7,7 +7,6 @@ module reset_control (
   input  logic       reset_n,
 
   input  logic [1:0] rx_pll_locked,
-  input  logic [1:0] rx_lost,
   input  logic [1:0] tx_pll_locked,
 
   input  logic [1:0] rx_word_clock,
@@ -34,8 +33,10 @@ module reset_control (
   // Sources
   // ------------------------------------------------------------------
   // The two domains of a crossing share one source so that both pointers
-  // clear together. Configuration copies see the device reset only.
-  assign rx_source_n = {2{reset_n}} & rx_pll_locked & ~rx_lost;
+  // clear together. Configuration copies see the device reset only. The
+  // monitor's lost flag stays out of the receive sources, because it starts
+  // as lost after every transmit reset and would make every lane retrain.
+  assign rx_source_n = {2{reset_n}} & rx_pll_locked;
   assign tx_source_n = reset_n & &tx_pll_locked;
 
   // ------------------------------------------------------------------
