@@ -65,8 +65,8 @@ void efifo_deskew::read() {
   while (aligned) {
     uint64_t cycle = 0;
     for (const Lane &lane : lanes) {
-      if (lane.words.size() < 2) return;
-      cycle = std::max(cycle, lane.words[1].cycle);
+      if (lane.words.empty()) return;
+      cycle = std::max(cycle, lane.words.front().cycle);
     }
 
     efifo::Column column;

@@ -141,6 +141,11 @@ unsigned efifo_column_class(const uint64_t words[EFIFO_LANES]) {
   unsigned word_class = EFIFO_WORD_CLASS(words[0]);
   for (int lane = 1; lane < EFIFO_LANES; lane++)
     if (EFIFO_WORD_CLASS(words[lane]) != word_class) return EFIFO_MIXED;
+
+  // Fill, sequence and marker columns need four equal words
+  if (word_class == EFIFO_FILL || word_class == EFIFO_SEQ || word_class == EFIFO_MARK)
+    for (int lane = 1; lane < EFIFO_LANES; lane++)
+      if (EFIFO_WORD_DATA(words[lane]) != EFIFO_WORD_DATA(words[0])) return EFIFO_MIXED;
   return word_class;
 }
 

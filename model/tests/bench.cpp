@@ -17,8 +17,15 @@ Bench::~Bench() { efifo_model_destroy(model); }
 
 void Bench::configure(const efifo_config &config) { efifo_model_configure(model, port, &config); }
 
+// Append in the common in-order case. With the checked standard library a
+// search on every call scans the whole queue, and a 215,000 column drift
+// run then ran into the test time-out.
 void Bench::write(uint64_t time_ps, const Column &column) {
-  auto position = std::upper_bound(writes_.begin() + next_write_, writes_.end(), time_ps,
+  if (writes_.size() == next_write_ || writes_.back().time <= time_ps) {
+    writes_.push_back(Write{time_ps, column});
+    return;
+  }
+  auto position = std::upper_bound(writes_.begin() + long(next_write_), writes_.end(), time_ps,
                                    [](uint64_t time, const Write &item) { return time < item.time; });
   writes_.insert(position, Write{time_ps, column});
 }
@@ -230,7 +237,18 @@ void write_steady(Bench &bench, const std::vector<Column> &source, size_t first,
     bench.write(start_ps + (index - first) * period_ps, source[index]);
 }
 
+// Plain bisection, because the checked library scans the whole range on
+// every std::lower_bound and a drift run calls this for each slot.
 uint64_t visible_writes(const std::vector<uint64_t> &times, size_t slot) {
   uint64_t limit = tick_time(slot_tick(slot) - 2);
-  return uint64_t(std::lower_bound(times.begin(), times.end(), limit) - times.begin());
+  size_t low = 0;
+  size_t high = times.size();
+  while (low < high) {
+    size_t middle = low + (high - low) / 2;
+    if (times[middle] < limit)
+      low = middle + 1;
+    else
+      high = middle;
+  }
+  return low;
 }

@@ -37,8 +37,11 @@ Column abort_column() {
 
 unsigned column_class(const Column &column) {
   unsigned first = EFIFO_WORD_CLASS(column[0]);
-  for (int lane = 1; lane < EFIFO_LANES; ++lane)
+  bool uniform_data = first == EFIFO_FILL || first == EFIFO_SEQ || first == EFIFO_MARK;
+  for (int lane = 1; lane < EFIFO_LANES; ++lane) {
     if (EFIFO_WORD_CLASS(column[lane]) != first) return EFIFO_MIXED;
+    if (uniform_data && EFIFO_WORD_DATA(column[lane]) != EFIFO_WORD_DATA(column[0])) return EFIFO_MIXED;
+  }
   return first;
 }
 

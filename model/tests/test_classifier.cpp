@@ -35,8 +35,9 @@ MODEL_TEST(classifier_ordered_sets) {
   static const Case cases[] = {
       {"IDLE", OS_IDLE, 0x8, EFIFO_FILL},
       {"R_RDY", OS_R_RDY, 0x8, EFIFO_SIGNAL},
-      {"VC_RDY 00", 0xBC95F500, 0x8, EFIFO_SIGNAL},
-      {"VC_RDY 07", 0xBC95F507, 0x8, EFIFO_SIGNAL},
+      {"VC_RDY 00", 0xBCF50000, 0x8, EFIFO_SIGNAL},
+      {"VC_RDY 07", 0xBCF50707, 0x8, EFIFO_SIGNAL},
+      {"VC_RDY F5", 0xBCF5F5F5, 0x8, EFIFO_SIGNAL},
       {"BB_SCs", OS_BB_SCS, 0x8, EFIFO_SIGNAL},
       {"BB_SCr", OS_BB_SCR, 0x8, EFIFO_SIGNAL},
       {"ARB(ff)", OS_ARB_FF, 0x8, EFIFO_SIGNAL},

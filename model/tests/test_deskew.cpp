@@ -89,12 +89,12 @@ bool expect_columns(TestContext &test, const Popped &popped, size_t offset, cons
 // Alignment
 // ---------------------------------------------------------------------------
 // Skew of up to 64 characters in both directions, with markers at the
-// shortest spacing. A column is read once every lane holds the word after it.
+// shortest spacing. A column is read once every lane has written its word.
 MODEL_TEST(r5_deskew_minimum_spacing) {
   static const int skews[][EFIFO_LANES] = {{0, 0, 0, 64},  {64, 64, 64, 0}, {0, 21, 43, 64},
                                            {64, 43, 21, 0}, {0, 64, 0, 64},  {3, 0, 64, 17}};
   Stream stream = marked_stream(10);
-  const size_t last = stream.size() - 2;
+  const size_t last = stream.size() - 1;
 
   for (const int *skew : skews) {
     efifo_deskew *deskew = efifo_deskew_create(0);
@@ -111,9 +111,9 @@ MODEL_TEST(r5_deskew_minimum_spacing) {
     for (size_t index = 0; index < popped.cycles.size(); ++index) {
       uint64_t ready = 0;
       for (int lane = 0; lane < EFIFO_LANES; ++lane)
-        ready = std::max(ready, write_cycle(FIRST_MARK + index + 1, skew, lane));
+        ready = std::max(ready, write_cycle(FIRST_MARK + index, skew, lane));
       if (!test.check(popped.cycles[index] >= ready && popped.cycles[index] <= ready + 1,
-                      "column %zu readable at cycle %llu, next words all written at %llu", index,
+                      "column %zu readable at cycle %llu, its words all written at %llu", index,
                       (unsigned long long)popped.cycles[index], (unsigned long long)ready))
         break;
     }
@@ -124,24 +124,29 @@ MODEL_TEST(r5_deskew_minimum_spacing) {
   }
 }
 
+// Markers written at most 116 cycles apart are within the window
 MODEL_TEST(deskew_window_limit) {
-  static const int inside[EFIFO_LANES] = {0, 0, 0, 112};
-  static const int outside[EFIFO_LANES] = {0, 0, 0, 120};
-  static const int early[EFIFO_LANES] = {120, 120, 120, 0};
+  static const int inside[][EFIFO_LANES] = {{0, 0, 0, 112}, {0, 0, 0, 116}, {116, 116, 116, 0}, {0, 58, 116, 30}};
+  static const int outside[][EFIFO_LANES] = {{0, 0, 0, 117}, {117, 117, 117, 0}, {0, 58, 117, 30}, {0, 0, 0, 120}};
   Stream stream = marked_stream(6);
 
-  efifo_deskew *deskew = efifo_deskew_create(0);
-  Popped popped = run_deskew(deskew, stream.columns, inside);
-  test.check(efifo_deskew_aligned(deskew) == 1, "not aligned with 112 cycles of skew");
-  expect_columns(test, popped, 0, stream.columns, FIRST_MARK, FIRST_MARK + 100);
-  efifo_deskew_destroy(deskew);
+  for (const int *skew : inside) {
+    efifo_deskew *deskew = efifo_deskew_create(0);
+    Popped popped = run_deskew(deskew, stream.columns, skew);
+    size_t failures = test.failures.size();
+    test.check(efifo_deskew_aligned(deskew) == 1, "not aligned");
+    expect_columns(test, popped, 0, stream.columns, FIRST_MARK, FIRST_MARK + 100);
+    if (test.failures.size() != failures)
+      test.fail("skew %d %d %d %d cycles", skew[0], skew[1], skew[2], skew[3]);
+    efifo_deskew_destroy(deskew);
+  }
 
-  for (const int *skew : {outside, early}) {
-    deskew = efifo_deskew_create(0);
-    popped = run_deskew(deskew, stream.columns, skew);
+  for (const int *skew : outside) {
+    efifo_deskew *deskew = efifo_deskew_create(0);
+    Popped popped = run_deskew(deskew, stream.columns, skew);
     test.check(efifo_deskew_aligned(deskew) == 0 && popped.columns.empty(),
-               "skew of 120 cycles on one side: aligned %d with %zu columns read", efifo_deskew_aligned(deskew),
-               popped.columns.size());
+               "skew %d %d %d %d cycles: aligned %d with %zu columns read", skew[0], skew[1], skew[2], skew[3],
+               efifo_deskew_aligned(deskew), popped.columns.size());
     efifo_deskew_destroy(deskew);
   }
 }
@@ -161,8 +166,8 @@ MODEL_TEST(deskew_misaligned_marker) {
     size_t failures = test.failures.size();
 
     if (expect_columns(test, popped, 0, stream.columns, FIRST_MARK, broken - 1))
-      expect_columns(test, popped, broken - FIRST_MARK, stream.columns, resumed, stream.size() - 2);
-    test.check(popped.columns.size() == (broken - FIRST_MARK) + (stream.size() - 1 - resumed),
+      expect_columns(test, popped, broken - FIRST_MARK, stream.columns, resumed, stream.size() - 1);
+    test.check(popped.columns.size() == (broken - FIRST_MARK) + (stream.size() - resumed),
                "%zu columns read", popped.columns.size());
     test.check(efifo_deskew_misaligned(deskew) == 1, "misaligned count %llu",
                (unsigned long long)efifo_deskew_misaligned(deskew));

@@ -3,7 +3,10 @@
 // 8b/10b encoder and transmit lane code groups
 // ============================================================================
 
+#include <algorithm>
+
 #include "bench.h"
+#include "checker.h"
 #include "harness.h"
 #include "line_code.h"
 
@@ -28,6 +31,29 @@ std::string bits(uint32_t code) {
 }
 
 bool is_negative(int disparity) { return disparity == NEGATIVE; }
+
+// Code groups of one lane for the predicted columns, byte 1 of every EOF
+// chosen from the running disparity. The disparity restarts negative at the
+// columns listed in restarts.
+std::vector<uint32_t> expected_codes(const std::vector<Output> &outputs, int lane, const std::vector<size_t> &restarts,
+                                     std::vector<int> *disparity_at_restart = nullptr) {
+  std::vector<uint32_t> codes;
+  int disparity = NEGATIVE;
+  for (size_t slot = 0; slot < outputs.size(); ++slot) {
+    if (std::find(restarts.begin(), restarts.end(), slot) != restarts.end()) {
+      if (disparity_at_restart) disparity_at_restart->push_back(disparity);
+      disparity = NEGATIVE;
+    }
+    uint64_t word = outputs[slot].column[lane];
+    uint32_t data = EFIFO_WORD_DATA(word);
+    unsigned control = EFIFO_WORD_CONTROL(word);
+    if (EFIFO_WORD_CLASS(word) == EFIFO_EOF)
+      data = (data & 0xFF00FFFF) | (uint32_t(is_negative(disparity) ? 0x95 : 0xB5) << 16);
+    for (int byte = 0; byte < 4; ++byte)
+      codes.push_back(reference_encode((data >> (24 - 8 * byte)) & 0xFF, (control >> (3 - byte)) & 1, disparity));
+  }
+  return codes;
+}
 
 }  // namespace
 
@@ -144,9 +170,8 @@ MODEL_TEST(encoder_end_of_frame_disparity) {
   int eof_positive = 0;
   for (int lane = 0; lane < EFIFO_LANES; ++lane) {
     const std::vector<uint32_t> &codes = bench.codes[lane];
-    int disparity = (codes[0] == 0x0FA) ? NEGATIVE : POSITIVE;
-    test.check(codes[0] == 0x0FA || codes[0] == 0x305, "lane %d: first code group %s is not K28.5", lane,
-               bits(codes[0]).c_str());
+    int disparity = NEGATIVE;
+    test.check(codes[0] == 0x0FA, "lane %d: first code group %s is not K28.5 at RD-", lane, bits(codes[0]).c_str());
 
     for (size_t slot = 0; slot < bench.outputs.size(); ++slot) {
       uint64_t word = bench.outputs[slot].column[lane];
@@ -174,4 +199,55 @@ MODEL_TEST(encoder_end_of_frame_disparity) {
 
   test.check(eof_negative > 0 && eof_positive > 0, "EOF words seen at RD- %d times and RD+ %d times",
              eof_negative, eof_positive);
+}
+
+// Transmit resets at varied phases during traffic. Every lane must restart
+// at RD- whatever its disparity was when the reset came.
+MODEL_TEST(encoder_disparity_after_reset) {
+  Stream stream;
+  random_traffic(stream, 8000, 31, TrafficShape{2, 6, 9, 120, 10, 20, 20, 64, 300});
+
+  Bench bench;
+  bench.collect_codes = true;
+  bench.configure(make_config(8, 1, 1, 3));
+  write_steady(bench, stream.columns, 0, stream.size() - 1, tick_time(20) + TX_PERIOD_PS / 2, COLUMN_PERIOD_PS);
+  std::vector<uint64_t> reset_ends;
+  for (int index = 1; index <= 16; ++index) {
+    uint64_t first = slot_tick(size_t(400 * index)) + uint64_t(index % 4);
+    uint64_t last = first + uint64_t(index % 3);
+    bench.hold_reset(first, last);
+    reset_ends.push_back(last);
+  }
+  bench.run_to_tick(slot_tick(400 * 17));
+
+  std::vector<size_t> restarts;
+  for (uint64_t end : reset_ends)
+    for (size_t slot = 0; slot < bench.outputs.size(); ++slot)
+      if (bench.outputs[slot].tick > end) {
+        restarts.push_back(slot);
+        break;
+      }
+  if (!test.check(restarts.size() == reset_ends.size(), "%zu of %zu resets followed by a column", restarts.size(),
+                  reset_ends.size()))
+    return;
+
+  size_t traffic = 0;
+  for (const Output &output : bench.outputs) traffic += output.op == OP_SENT;
+  test.check(traffic > 3000, "%zu columns of traffic", traffic);
+
+  int positive = 0;
+  for (int lane = 0; lane < EFIFO_LANES; ++lane) {
+    std::vector<int> at_restart;
+    std::vector<uint32_t> expected = expected_codes(bench.outputs, lane, restarts, &at_restart);
+    positive += int(std::count(at_restart.begin(), at_restart.end(), POSITIVE));
+    const std::vector<uint32_t> &codes = bench.codes[lane];
+    if (!test.check(codes.size() == expected.size(), "lane %d: %zu code groups for %zu columns", lane, codes.size(),
+                    bench.outputs.size()))
+      continue;
+    for (size_t index = 0; index < codes.size(); ++index)
+      if (!test.check(codes[index] == expected[index], "lane %d slot %zu byte %zu: expected %s, got %s", lane,
+                      index / 4, index % 4, bits(expected[index]).c_str(), bits(codes[index]).c_str()))
+        break;
+  }
+  test.check(positive > 0, "no reset came at RD+");
 }

@@ -153,6 +153,17 @@ MODEL_TEST(engine_seek_at_watermark) {
 // ---------------------------------------------------------------------------
 // SEEK and START
 // ---------------------------------------------------------------------------
+// A source without markers keeps the engine in SEEK. Its own markers come
+// when K reaches 4,031.
+MODEL_TEST(engine_seek_marker_at_4031) {
+  Stream stream;
+  stream.idle(8200);
+  Bench bench;
+  efifo_model_keep_output(bench.model, 1, 0);
+  run_start(bench, stream, make_config(8, 1, 1, 3), Feed(), 8100);
+  expect_generated(test, bench, 0, 8099, {4031, 8063});
+  test.check(bench.counters().underflows == 0, "underflow counted in SEEK");
+}
 MODEL_TEST(engine_seek_forwards_first_mark) {
   Stream stream = standard_prefix();
   stream.idle(40);
@@ -323,11 +334,11 @@ MODEL_TEST(engine_delete_one_per_slot) {
   stream.frame(9);
   stream.idle(20);
   const size_t base = REGIME_SOURCE;
-  deletion_case(test, stream, 0,
-                {{base + 1, OP_AFTER_DELETION}, {base + 3, OP_AFTER_DELETION}, {base + 5, OP_AFTER_DELETION},
-                 {base + 7, OP_AFTER_DELETION}, {base + 9, OP_AFTER_DELETION}, {base + 10, OP_SENT},
-                 {base + 11, OP_SENT}, {base + 12, OP_SENT}, {base + 14, OP_AFTER_DELETION},
-                 {base + 16, OP_AFTER_DELETION}, {base + 17, OP_SENT}, {base + 18, OP_SENT}});
+  deletion_case(test, stream, 1,
+                {{base, OP_SENT}, {base + 2, OP_AFTER_DELETION}, {base + 4, OP_AFTER_DELETION},
+                 {base + 6, OP_AFTER_DELETION}, {base + 8, OP_AFTER_DELETION}, {base + 10, OP_AFTER_DELETION},
+                 {base + 11, OP_SENT}, {base + 12, OP_SENT}, {base + 13, OP_SENT}, {base + 15, OP_AFTER_DELETION},
+                 {base + 16, OP_SENT}, {base + 17, OP_SENT}, {base + 18, OP_SENT}});
 }
 
 MODEL_TEST(engine_delete_sequence_above_recognition) {
@@ -390,34 +401,43 @@ MODEL_TEST(engine_delete_error_column_resets_gap) {
                  {base + 6, OP_AFTER_DELETION}, {base + 7, OP_SENT}, {base + 8, OP_SENT}, {base + 9, OP_SENT}});
 }
 
+// A forwarded MARK blocks deletions for 58 columns. Sixty R_RDY columns
+// keep the gap open that long without moving G, so the sites after them
+// still show where the MARK left the gap position.
 MODEL_TEST(engine_marker_transparent_in_gap) {
+  const int signals = 60;
   Stream stream = deletion_regime_stream();
   stream.idle(1);
   stream.mark();
-  stream.idle(3);
+  for (int index = 0; index < signals; ++index) stream.signal(OS_R_RDY);
+  stream.idle(4);
   stream.frame(9);
   stream.idle(2);
   const size_t base = REGIME_SOURCE;
-  deletion_case(test, stream, 2,
-                {{base, OP_SENT}, {base + 1, OP_SENT}, {base + 2, OP_SENT}, {base + 4, OP_AFTER_DELETION},
-                 {base + 5, OP_SENT}, {base + 6, OP_SENT}, {base + 7, OP_SENT}, {base + 8, OP_SENT}});
+  const size_t after = base + 2 + signals;
+  std::vector<std::pair<size_t, int>> expected;
+  for (size_t index = base; index <= after; ++index) expected.push_back({index, OP_SENT});
+  expected.insert(expected.end(), {{after + 2, OP_AFTER_DELETION}, {after + 4, OP_AFTER_DELETION},
+                                   {after + 5, OP_SENT}, {after + 6, OP_SENT}, {after + 7, OP_SENT},
+                                   {after + 8, OP_SENT}});
+  deletion_case(test, stream, 2, expected);
 }
 
+// No SEQ column can be deleted within 58 columns of a MARK, so the run
+// position across the MARK is seen through an insertion. OLS, OLS, MARK,
+// OLS reaches R = 3 only if the MARK leaves R alone.
 MODEL_TEST(engine_marker_transparent_in_run) {
-  Stream stream = deletion_regime_stream();
-  stream.idle(2);
+  Stream stream = insertion_stream();
   stream.sequence(OS_OLS, 2);
   stream.mark();
-  stream.sequence(OS_OLS, 3);
-  stream.idle(2);
-  stream.frame(9);
-  const size_t base = REGIME_SOURCE;
-  deletion_case(test, stream, 2,
-                {{base, OP_SENT}, {base + 1, OP_SENT}, {base + 2, OP_SENT}, {base + 3, OP_SENT}, {base + 4, OP_SENT},
-                 {base + 5, OP_SENT}, {base + 7, OP_AFTER_DELETION}, {base + 8, OP_SENT}, {base + 9, OP_SENT},
-                 {base + 10, OP_SENT}, {base + 11, OP_SENT}, {base + 12, OP_SENT}});
+  stream.sequence(OS_OLS, 1);
+  stream.signal(OS_R_RDY);
+  stream.idle(4);
+  insertion_case(test, stream, 3, INSERT_SOURCE + 3, INSERT_SOURCE + 3);
 }
 
+// The MARK goes out in the deletion slot and restarts K, so the IDLE after
+// it is sent even though its gap position would allow a deletion.
 MODEL_TEST(engine_marker_sent_after_deletion) {
   Stream stream = deletion_regime_stream();
   stream.idle(3);
@@ -428,9 +448,67 @@ MODEL_TEST(engine_marker_sent_after_deletion) {
   stream.frame(9);
   const size_t base = REGIME_SOURCE;
   deletion_case(test, stream, 2,
-                {{base, OP_SENT}, {base + 1, OP_SENT}, {base + 3, OP_AFTER_DELETION}, {base + 5, OP_AFTER_DELETION},
-                 {base + 6, OP_SENT}, {base + 7, OP_SENT}, {base + 8, OP_SENT}, {base + 9, OP_SENT},
-                 {base + 10, OP_SENT}, {base + 11, OP_SENT}, {base + 12, OP_SENT}});
+                {{base, OP_SENT}, {base + 1, OP_SENT}, {base + 3, OP_AFTER_DELETION}, {base + 4, OP_SENT},
+                 {base + 5, OP_SENT}, {base + 6, OP_SENT}, {base + 7, OP_SENT}, {base + 8, OP_SENT},
+                 {base + 9, OP_SENT}, {base + 10, OP_SENT}, {base + 11, OP_SENT}, {base + 12, OP_SENT}});
+}
+
+// A MARK right after the frame, then 56 frame columns and IDLE. The second
+// IDLE is a site with K = 57 and is sent, the third is deleted with K = 58.
+// With a MARK after the third IDLE, the markers leave 59 slots apart.
+MODEL_TEST(engine_delete_needs_k_58) {
+  const size_t base = REGIME_SOURCE;
+  {
+    Stream stream = deletion_regime_stream();
+    stream.mark();
+    stream.frame(224);
+    stream.idle(4);
+    stream.frame(9);
+    stream.idle(2);
+    std::vector<std::pair<size_t, int>> expected;
+    for (size_t index = base; index <= base + 58; ++index) expected.push_back({index, OP_SENT});
+    expected.insert(expected.end(), {{base + 60, OP_AFTER_DELETION}, {base + 61, OP_SENT}, {base + 62, OP_SENT},
+                                     {base + 63, OP_SENT}, {base + 64, OP_SENT}});
+    size_t failures = test.failures.size();
+    deletion_case(test, stream, 1, expected);
+    if (test.failures.size() != failures) test.fail("IDLE after the frame");
+  }
+  {
+    Stream stream = deletion_regime_stream();
+    stream.mark();
+    stream.frame(224);
+    stream.idle(3);
+    stream.mark();
+    stream.idle(3);
+    stream.frame(9);
+    std::vector<std::pair<size_t, int>> expected;
+    for (size_t index = base; index <= base + 58; ++index) expected.push_back({index, OP_SENT});
+    expected.insert(expected.end(), {{base + 60, OP_AFTER_DELETION}, {base + 61, OP_SENT}, {base + 62, OP_SENT},
+                                     {base + 63, OP_SENT}, {base + 64, OP_SENT}, {base + 65, OP_SENT}});
+    size_t failures = test.failures.size();
+    deletion_case(test, stream, 1, expected);
+    if (test.failures.size() != failures) test.fail("MARK after the deleted IDLE");
+  }
+}
+
+// OLS in lanes 0 to 2 and NOS in lane 3 form a MIXED column. It is no
+// deletion site and it ends the run.
+MODEL_TEST(engine_unequal_sequence_column) {
+  Stream stream = deletion_regime_stream();
+  stream.idle(2);
+  stream.sequence(OS_OLS, 3);
+  Column mixed = uniform_column(os_word(OS_OLS, EFIFO_SEQ));
+  mixed[3] = os_word(OS_NOS, EFIFO_SEQ);
+  stream.append(mixed, "OLS/NOS");
+  stream.sequence(OS_OLS, 4);
+  stream.idle(2);
+  stream.frame(9);
+  const size_t base = REGIME_SOURCE;
+  deletion_case(test, stream, 2,
+                {{base, OP_SENT}, {base + 1, OP_SENT}, {base + 2, OP_SENT}, {base + 3, OP_SENT}, {base + 4, OP_SENT},
+                 {base + 5, OP_SENT}, {base + 6, OP_SENT}, {base + 7, OP_SENT}, {base + 8, OP_SENT},
+                 {base + 10, OP_AFTER_DELETION}, {base + 11, OP_SENT}, {base + 12, OP_SENT}, {base + 13, OP_SENT},
+                 {base + 14, OP_SENT}});
 }
 
 MODEL_TEST(s4_signal_in_gap) {
@@ -451,36 +529,40 @@ MODEL_TEST(s4_signal_in_gap) {
                  {base + 10, OP_AFTER_DELETION}, {base + 11, OP_SENT}, {base + 12, OP_SENT}});
 }
 
-// FILL at the head, a DELETE request held and a level of 1 or 2. H = 4 keeps
-// the falling servo sum above the insertion threshold.
+// The second IDLE after a frame at the head, a DELETE request held, K = 82
+// and a level of 1 or 2. The level falls one column a slot, so its sum drops
+// below 8 x (W - H) for every legal setting before it reaches 2. The clock is
+// lost while the level falls, which keeps INSERT from replacing the request.
 MODEL_TEST(engine_delete_needs_level_two) {
   for (int variant = 0; variant < 2; ++variant) {
     Stream stream = standard_prefix();
-    stream.frame(157);
-    stream.idle(3);
-    const size_t end_of_frame = PATTERN_BASE + 39;
+    stream.frame(317);
+    stream.idle(4);
+    const size_t end_of_frame = PATTERN_BASE + 79;
     if (!test.check(column_has_class(stream.columns[end_of_frame], EFIFO_EOF), "stream layout")) return;
 
     Feed feed;
     for (int snapshot = 70; snapshot < 74; ++snapshot) feed.delta[snapshot] = 1;
-    feed.last_index = end_of_frame + 1 + variant;
+    feed.last_index = end_of_frame + 2 + variant;
 
     Bench bench;
-    run_start(bench, stream, make_config(8, 4, 0, 3), feed, 112);
+    bench.lose_clock(0, 4 * (feed.last_index - 8) + 2 + 16, 100000);
+    run_start(bench, stream, make_config(8, 1, 1, 3), feed, 160);
 
     ExpectList list;
-    list.add_range(stream, PATTERN_BASE, end_of_frame);
+    list.add_range(stream, PATTERN_BASE, end_of_frame + 1);
     if (variant == 0)
-      list.add(stream, end_of_frame + 1);
+      list.add(stream, end_of_frame + 2);
     else
-      list.add(stream, end_of_frame + 2, OP_AFTER_DELETION);
-    list.add(idle_column(), OP_GENERATED, "underflow IDLE");
+      list.add(stream, end_of_frame + 3, OP_AFTER_DELETION);
+    list.add(idle_column(), OP_GENERATED, "drained");
     expect_outputs(test, bench, PATTERN_SLOT, list);
 
     efifo_counters counters = bench.counters();
-    test.check(counters.deletions == uint64_t(variant) && counters.underflows == 1,
-               "level %d: deletions %llu underflows %llu", 1 + variant, (unsigned long long)counters.deletions,
-               (unsigned long long)counters.underflows);
+    test.check(counters.deletions == uint64_t(variant) && counters.underflows == 0 && counters.insertions == 0,
+               "level %d: deletions %llu underflows %llu insertions %llu", 1 + variant,
+               (unsigned long long)counters.deletions, (unsigned long long)counters.underflows,
+               (unsigned long long)counters.insertions);
   }
 }
 
@@ -559,16 +641,23 @@ MODEL_TEST(engine_insert_not_after_short_sequence) {
 // ---------------------------------------------------------------------------
 // Servo
 // ---------------------------------------------------------------------------
-// An all-IDLE stream offers a site in every slot. The level sits exactly on
-// each threshold for 200 slots, then a one-slot pulse crosses it.
+// An all-IDLE stream offers a site in every slot with K of 58 or more. The
+// level sits exactly on each threshold for 200 slots, then a one-slot pulse
+// crosses it. W = 10 enters SEEK two slots later than W = 8, so source n is
+// sent at slot n + offset. With source markers every 100 columns, K is 64 and
+// 62 at the deletion slots.
 MODEL_TEST(engine_servo_thresholds) {
   struct Variant {
+    int watermark;
     int hysteresis;
+    int offset;
+    int delete_slot;
     std::map<int, int> steps;
   };
   const Variant variants[] = {
-      {1, {{500, -1}}},
-      {4, {{200, 1}, {201, 1}, {202, 1}, {500, -1}, {501, -1}, {502, -1}, {503, -1}, {504, -1}, {505, -1}, {506, -1}}},
+      {8, 1, 5, 330, {{500, -1}}},
+      {10, 4, 7, 430,
+       {{200, 1}, {201, 1}, {202, 1}, {500, -1}, {501, -1}, {502, -1}, {503, -1}, {504, -1}, {505, -1}, {506, -1}}},
   };
 
   for (const Variant &variant : variants) {
@@ -581,27 +670,28 @@ MODEL_TEST(engine_servo_thresholds) {
 
     Feed feed;
     feed.delta = variant.steps;
-    int delete_slot = variant.hysteresis == 1 ? 301 : 401;
+    const int delete_slot = variant.delete_slot;
+    const int offset = variant.offset;
     feed.pulse(delete_slot - 1, 1);
     feed.pulse(700, -1);
 
     Bench bench;
-    run_start(bench, stream, make_config(8, variant.hysteresis, 1, 3), feed, 900);
+    run_start(bench, stream, make_config(variant.watermark, variant.hysteresis, 1, 3), feed, 900);
 
     ExpectList list;
-    for (int slot = 65; slot < 900; ++slot) {
+    for (int slot = 66; slot < 900; ++slot) {
       if (slot < delete_slot)
-        list.add(stream, size_t(slot - 5));
+        list.add(stream, size_t(slot - offset));
       else if (slot == delete_slot)
-        list.add(stream, size_t(slot - 4), OP_AFTER_DELETION);
+        list.add(stream, size_t(slot - offset + 1), OP_AFTER_DELETION);
       else if (slot <= 700)
-        list.add(stream, size_t(slot - 4));
+        list.add(stream, size_t(slot - offset + 1));
       else if (slot == 701)
-        list.add(stream.columns[696], OP_INSERTED, "copy of IDLE");
+        list.add(stream.columns[size_t(701 - offset)], OP_INSERTED, "copy of IDLE");
       else
-        list.add(stream, size_t(slot - 5));
+        list.add(stream, size_t(slot - offset));
     }
-    expect_outputs(test, bench, 65, list);
+    expect_outputs(test, bench, 66, list);
 
     efifo_counters counters = bench.counters();
     test.check(counters.deletions == 1 && counters.insertions == 1, "H = %d: deletions %llu insertions %llu",
@@ -630,8 +720,9 @@ MODEL_TEST(engine_request_held_until_site) {
   test.check(bench.counters().deletions == 1, "deletions %llu", (unsigned long long)bench.counters().deletions);
 }
 
-// A held DELETE is replaced by INSERT. With M = 0 the first IDLE would be a
-// deletion site, so the copy after it shows which request won.
+// A held DELETE is replaced by INSERT. With M = 1 the second IDLE would be a
+// deletion site, so the copy of the first IDLE in its slot shows which
+// request won.
 MODEL_TEST(engine_request_replaced) {
   Stream stream = standard_prefix();
   stream.frame(397);
@@ -644,7 +735,7 @@ MODEL_TEST(engine_request_replaced) {
   feed.delta[86] -= 1;
   feed.pulse(100, -1);
   Bench bench;
-  run_start(bench, stream, make_config(8, 1, 0, 3), feed, 175);
+  run_start(bench, stream, make_config(8, 1, 1, 3), feed, 175);
 
   ExpectList list;
   list.add_range(stream, PATTERN_BASE, REGIME_SOURCE);
@@ -655,6 +746,42 @@ MODEL_TEST(engine_request_replaced) {
   efifo_counters counters = bench.counters();
   test.check(counters.deletions == 0 && counters.insertions == 1, "deletions %llu insertions %llu",
              (unsigned long long)counters.deletions, (unsigned long long)counters.insertions);
+}
+
+// Columns arrive two a slot just before slot 126, so the level climbs from 0
+// to W = 8 in FILLGEN. SEEK starts with K = 63, forwards the MARK at once
+// and the next slot is a legal start. The history of the fill phase would
+// raise an insertion there, while the preset history holds exactly W.
+MODEL_TEST(engine_history_preset_at_start) {
+  Stream stream;
+  stream.idle();
+  stream.mark();
+  stream.idle(3);
+  for (int index = 0; index < 20; ++index) {
+    stream.frame(9);
+    stream.idle(3);
+  }
+  stream.idle(200);
+
+  Bench bench;
+  bench.configure(make_config(8, 1, 1, 3));
+  size_t index = 0;
+  for (int snapshot = 122; snapshot <= 125; ++snapshot)
+    for (int slot = 0; slot < 2; ++slot) bench.write(snapshot_time(snapshot, slot), stream.columns[index++]);
+  for (int snapshot = 127; index < stream.size(); ++snapshot)
+    bench.write(snapshot_time(snapshot, 0), stream.columns[index++]);
+  const size_t slots = 400;
+  bench.run_slots(slots);
+
+  expect_generated(test, bench, 0, 127, {63});
+  ExpectList list;
+  list.add_range(stream, 1, slots - 128);
+  expect_outputs(test, bench, 128, list);
+
+  efifo_counters counters = bench.counters();
+  test.check(counters.insertions == 0 && counters.deletions == 0 && counters.underflows == 0,
+             "insertions %llu deletions %llu underflows %llu", (unsigned long long)counters.insertions,
+             (unsigned long long)counters.deletions, (unsigned long long)counters.underflows);
 }
 
 // ---------------------------------------------------------------------------
@@ -799,6 +926,50 @@ MODEL_TEST(r6_lost_clock_positions) {
       return;
     }
   }
+}
+
+// The drain column goes out at slot last + 6 with K = last - 59. The first
+// generated MARK follows once K reaches 63, at once when it is already past.
+MODEL_TEST(engine_marker_after_drain) {
+  const size_t stops[] = {120, 121, 122, 300};
+  for (size_t last : stops) {
+    Stream stream = standard_prefix();
+    stream.idle(400);
+    Feed feed;
+    feed.last_index = last;
+    Bench bench;
+    bench.lose_clock(0, 4 * (last - 4) + 2 + 16, 100000);
+    run_start(bench, stream, make_config(8, 1, 1, 3), feed, 700);
+
+    size_t failures = test.failures.size();
+    ExpectList list;
+    list.add_range(stream, PATTERN_BASE, last);
+    list.add(idle_column(), OP_GENERATED, "drained");
+    expect_outputs(test, bench, PATTERN_SLOT, list);
+
+    size_t fill = last + 7;
+    size_t count = last - 58;
+    std::vector<size_t> markers;
+    for (size_t marker = count >= 63 ? fill : fill + 63 - count; marker < 700; marker += 64) markers.push_back(marker);
+    expect_generated(test, bench, fill, 699, markers);
+    if (test.failures.size() != failures) test.fail("clock lost after source %zu", last);
+  }
+
+  // Underflow inside a frame long after the last marker
+  Stream stream = standard_prefix();
+  stream.idle(150);
+  stream.frame(537);
+  stream.idle(40);
+  const size_t stop = PATTERN_BASE + 200;
+  Feed feed;
+  feed.last_index = stop;
+  Bench bench;
+  run_start(bench, stream, make_config(8, 1, 1, 3), feed, 500);
+  ExpectList list;
+  list.add_range(stream, PATTERN_BASE, stop);
+  list.add(abort_column(), OP_ABORT, "abort");
+  expect_outputs(test, bench, PATTERN_SLOT, list);
+  expect_generated(test, bench, stop + 7, 499, {stop + 7, stop + 71, stop + 135, stop + 199});
 }
 
 // IDLE, LR, LR, LRR with N = 3, then runs of 1 to N + 1 columns with the

@@ -115,7 +115,11 @@ size_t first_op_after(const std::vector<Output> &outputs, size_t slot, int op) {
   return slot;
 }
 
-bool check_spacing(TestContext &test, const char *name, const std::vector<Output> &outputs) {
+// Deletions may bring markers down to 59 columns apart. Without them every
+// marker is at least 64 after the one before.
+bool check_spacing(TestContext &test, const char *name, const Bench &bench) {
+  const std::vector<Output> &outputs = bench.outputs;
+  const size_t shortest = bench.counters().deletions ? 59 : 64;
   MarkerSpacing spacing = marker_spacing(outputs, 0, outputs.size());
   size_t first = 0;
   size_t last = 0;
@@ -126,7 +130,7 @@ bool check_spacing(TestContext &test, const char *name, const std::vector<Output
     }
   bool good = true;
   good &= test.check(spacing.markers > 0 && first <= 4096, "%s: first marker at slot %zu", name, first);
-  good &= test.check(spacing.markers < 2 || spacing.shortest >= 64, "%s: markers %zu apart at slot %zu", name,
+  good &= test.check(spacing.markers < 2 || spacing.shortest >= shortest, "%s: markers %zu apart at slot %zu", name,
                      spacing.shortest, spacing.shortest_at);
   good &= test.check(spacing.markers < 2 || spacing.longest <= 4096, "%s: markers %zu apart at slot %zu", name,
                      spacing.longest, spacing.longest_at);
@@ -344,7 +348,7 @@ MODEL_TEST(r9_marker_spacing) {
     const uint64_t period = COLUMN_PERIOD_PS + COLUMN_PERIOD_PS * 200 / 1000000;
     write_steady(bench, stream.columns, 0, stream.size() - 1, tick_time(20), period);
     bench.run_to_tick(20 + (stream.size() - 40) * period / TX_PERIOD_PS);
-    check_spacing(test, "-200 ppm", bench.outputs);
+    check_spacing(test, "-200 ppm", bench);
     StreamCheck check = check_stream(stream.columns, bench.outputs, 1, 3);
     test.check(check.errors.empty() && check.segment_ends.empty(), "-200 ppm traffic: %s",
                check.errors.empty() ? "restarted" : check.errors[0].c_str());
@@ -367,7 +371,7 @@ MODEL_TEST(r9_marker_spacing) {
     size_t abort_slot = first_op_after(bench.outputs, 66, OP_ABORT);
     test.check(abort_slot == stop + 6, "%s: abort at slot %zu, expected %zu", lost ? "lost clock" : "underflow",
                abort_slot, stop + 6);
-    check_spacing(test, lost ? "fill after a lost clock" : "fill after an underflow", bench.outputs);
+    check_spacing(test, lost ? "fill after a lost clock" : "fill after an underflow", bench);
   }
 }
 
@@ -404,7 +408,7 @@ MODEL_TEST(s3_marker_handover) {
           forwarded += output.op == OP_SENT && column_class(output.column) == EFIFO_MARK;
         size_t failures = test.failures.size();
         test.check(forwarded > 0, "%s: no source marker forwarded", name);
-        check_spacing(test, name, bench.outputs);
+        check_spacing(test, name, bench);
         failed += test.failures.size() != failures;
         ++runs;
       }
@@ -503,12 +507,15 @@ MODEL_TEST(r10_watermark_range) {
       {"watermark 31", make_config(31, 2, 1, 3), false},  {"watermark 1000", make_config(1000, 2, 1, 3), false},
       {"hysteresis 1", make_config(12, 1, 1, 3), true},   {"hysteresis 4", make_config(12, 4, 1, 3), true},
       {"hysteresis 0", make_config(12, 0, 1, 3), false},  {"hysteresis 5", make_config(12, 5, 1, 3), false},
-      {"minimum gap 0", make_config(12, 2, 0, 3), true},  {"minimum gap 15", make_config(12, 2, 15, 3), true},
+      {"minimum gap 1", make_config(12, 2, 1, 3), true},  {"minimum gap 15", make_config(12, 2, 15, 3), true},
+      {"minimum gap 0", make_config(12, 2, 0, 3), false},
       {"minimum gap 16", make_config(12, 2, 16, 3), false}, {"minimum gap -1", make_config(12, 2, -1, 3), false},
       {"recognition 1", make_config(12, 2, 1, 1), true},  {"recognition 0", make_config(12, 2, 1, 0), false},
       {"recognition 4", make_config(12, 2, 1, 4), false}, {"limit 40", make_config(12, 2, 1, 3, 40), true},
       {"limit 39", make_config(12, 2, 1, 3, 39), false},  {"limit 1001", make_config(12, 2, 1, 3, 1001), false},
       {"mode 2", make_config(12, 2, 1, 3, 1000, 2), false},
+      {"W 8, H 2", make_config(8, 2, 1, 3), true},        {"W 8, H 3", make_config(8, 3, 1, 3), false},
+      {"W 10, H 4", make_config(10, 4, 1, 3), true},      {"W 9, H 4", make_config(9, 4, 1, 3), false},
   };
   for (const Write &write : writes) {
     Bench bench;

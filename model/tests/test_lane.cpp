@@ -93,6 +93,18 @@ MODEL_TEST(column_class_common_or_mixed) {
   sequence[2] = os_word(OS_OLS, EFIFO_SEQ, 0);
   Column frame = uniform_column(data_word(1));
   frame[0] = os_word(OS_SOFN3, EFIFO_SOF);
+
+  // Class agrees in every lane, data does not
+  Column two_sequences = uniform_column(os_word(OS_OLS, EFIFO_SEQ));
+  two_sequences[3] = os_word(OS_NOS, EFIFO_SEQ);
+  Column odd_fill = idle_column();
+  odd_fill[1] = os_word(0xBC95B5B6, EFIFO_FILL);
+  Column odd_mark = mark_column();
+  odd_mark[2] = os_word(0xBCF0F0F1, EFIFO_MARK);
+  Column circuits = uniform_column(os_word(0xBCF50101, EFIFO_SIGNAL));
+  circuits[1] = os_word(0xBCF50202, EFIFO_SIGNAL);
+  Column words = uniform_column(data_word(7));
+  words[3] = data_word(8);
   const Case cases[] = {
       {"IDLE", idle_column(), EFIFO_FILL},
       {"MARK", mark_column(), EFIFO_MARK},
@@ -102,6 +114,11 @@ MODEL_TEST(column_class_common_or_mixed) {
       {"error", uniform_column(error_word()), EFIFO_ERROR},
       {"SOF and data", frame, EFIFO_MIXED},
       {"abort", abort_column(), EFIFO_MIXED},
+      {"OLS and NOS", two_sequences, EFIFO_MIXED},
+      {"FILL with unequal data", odd_fill, EFIFO_MIXED},
+      {"MARK with unequal data", odd_mark, EFIFO_MIXED},
+      {"VC_RDY of two circuits", circuits, EFIFO_SIGNAL},
+      {"data of four lanes", words, EFIFO_DATA},
   };
   for (const Case &item : cases) {
     unsigned got = efifo_column_class(item.column.data());

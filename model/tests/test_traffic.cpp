@@ -101,11 +101,41 @@ void check_invariants(TestContext &test, const std::vector<Column> &source, cons
     }
 }
 
-void drift_run(TestContext &test, int ppm, uint32_t seed) {
+// Markers exactly every 64 columns, with frames of 3 to 8 columns and gaps
+// of 2 to 4 IDLE between them
+Stream marked_every_64(size_t columns, uint32_t seed) {
+  uint64_t state = seed * 0x9E3779B97F4A7C15ull + 1;
+  auto next = [&](int low, int high) {
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return low + int((state >> 16) % uint64_t(high - low + 1));
+  };
+
+  Stream stream;
+  stream.idle(8);
+  while (stream.size() < columns) {
+    stream.mark();
+    int remaining = 63;
+    while (remaining > 0) {
+      int gap = std::min(remaining, next(2, 4));
+      stream.idle(gap);
+      remaining -= gap;
+      if (remaining < 5) {
+        stream.idle(remaining);
+        break;
+      }
+      int length = next(3, std::min(8, remaining - 2));
+      stream.frame(4 * length - next(0, 3));
+      remaining -= length;
+    }
+  }
+  return stream;
+}
+
+void drift_run(TestContext &test, int ppm, const Stream &stream) {
   const int watermark = 12;
   const int hysteresis = 2;
-  Stream stream;
-  random_traffic(stream, 215000, seed);
 
   Bench bench;
   efifo_model_keep_output(bench.model, 1, 0);
@@ -156,12 +186,13 @@ void drift_run(TestContext &test, int ppm, uint32_t seed) {
 
   check_invariants(test, stream.columns, bench.outputs, check, 1, 3);
 
+  // Deletions may bring markers down to 59 columns apart
   MarkerSpacing spacing = marker_spacing(bench.outputs, 0, bench.outputs.size());
+  const size_t shortest = counters.deletions ? 59 : 64;
+  test.check(spacing.markers > 1, "%zu markers sent", spacing.markers);
   test.check(spacing.longest <= 4096, "markers %zu apart at slot %zu", spacing.longest, spacing.longest_at);
-  if (ppm < 0)
-    test.check(spacing.shortest >= 64, "markers %zu apart at slot %zu", spacing.shortest, spacing.shortest_at);
-  else if (spacing.shortest < 64)
-    test.note("markers %zu apart at slot %zu after deletions", spacing.shortest, spacing.shortest_at);
+  test.check(spacing.shortest >= shortest, "markers %zu apart at slot %zu", spacing.shortest, spacing.shortest_at);
+  test.note("markers %zu to %zu columns apart", spacing.shortest, spacing.longest);
 }
 
 }  // namespace
@@ -169,9 +200,31 @@ void drift_run(TestContext &test, int ppm, uint32_t seed) {
 // ---------------------------------------------------------------------------
 // Drift
 // ---------------------------------------------------------------------------
-MODEL_TEST(invariants_plus_200_ppm) { drift_run(test, 200, 1); }
+MODEL_TEST(invariants_plus_200_ppm) {
+  Stream stream;
+  random_traffic(stream, 215000, 1);
+  drift_run(test, 200, stream);
+}
 
-MODEL_TEST(invariants_minus_200_ppm) { drift_run(test, -200, 2); }
+MODEL_TEST(invariants_minus_200_ppm) {
+  Stream stream;
+  random_traffic(stream, 215000, 2);
+  drift_run(test, -200, stream);
+}
+
+// Deletion sites only in the last columns before each marker
+MODEL_TEST(invariants_markers_every_64) {
+  Stream stream = marked_every_64(215000, 3);
+  size_t previous = 0;
+  for (size_t index = 1; index < stream.size(); ++index)
+    if (column_class(stream.columns[index]) == EFIFO_MARK) {
+      if (!test.check(previous == 0 || index - previous == 64, "source markers %zu apart at %zu", index - previous,
+                      index))
+        return;
+      previous = index;
+    }
+  drift_run(test, 200, stream);
+}
 
 // ---------------------------------------------------------------------------
 // Checker
