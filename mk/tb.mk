@@ -1,0 +1,75 @@
+# ============================================================================
+# tb.mk
+# Top-level testbench build and test runs
+# ============================================================================
+
+TB_BUILD   := $(BUILD)/tb
+TB_BINARY  := $(TB_BUILD)/obj/Vtb_top
+TB_LIST    := tests/top/tests.list
+TB_JOBS    ?= 4
+TB_TIMEOUT ?= 300
+TB_LONG_TIMEOUT ?= 86400
+
+MODEL_SOURCES ?= $(sort $(wildcard model/src/*.cc))
+
+TB_RTL := rtl/core/efifo_pkg.sv \
+          $(filter-out rtl/core/efifo_pkg.sv,$(sort $(wildcard rtl/core/*.sv))) \
+          $(sort $(wildcard rtl/lib/ecp5/*.sv)) \
+          $(sort $(wildcard rtl/io/*.sv)) \
+          $(sort $(wildcard rtl/top/*.sv))
+TB_SHELL := $(shell sed -e 's/\#.*//' -e '/^\/\//d' tb/files.f 2>/dev/null)
+TB_CPP   := $(sort $(wildcard tb/cpp/*.cc))
+TB_HEADERS := $(wildcard tb/cpp/*.h) model/include/efifo_model.h
+
+TB_SHORT := $(shell awk '!/^\#/ && $$2 == "short" {print $$1}' $(TB_LIST))
+TB_LONG  := $(shell awk '!/^\#/ && $$2 == "long" {print $$1}' $(TB_LIST))
+
+.PHONY: tb-build tb-short tb-long tb-run-short tb-run-long
+
+# ----------------------------------------------------------------------------
+# Verilator binary
+# ----------------------------------------------------------------------------
+tb-build: $(TB_BINARY)
+
+$(TB_BINARY): $(TB_RTL) $(TB_SHELL) tb/files.f $(TB_CPP) $(TB_HEADERS) $(MODEL_SOURCES)
+	mkdir -p $(TB_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_top -Mdir $(TB_BUILD)/obj -o Vtb_top --build-jobs 2 \
+	  -CFLAGS "-std=c++17 -O2 -I$(abspath tb/cpp) -I$(abspath model/include)" \
+	  -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
+	  $(TB_RTL) -f tb/files.f $(abspath $(TB_CPP) $(MODEL_SOURCES)) \
+	  2>&1 | tee $(TB_BUILD)/build.log; test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
+# Test runs, one log and one status line per test
+# ----------------------------------------------------------------------------
+$(TB_BUILD)/logs/%.status: $(TB_BINARY) $(TB_LIST)
+	@mkdir -p $(@D)
+	@echo "tb: running $*"
+	@args=$$(awk -v name=$* '$$1 == name {for (i = 3; i <= NF; i++) printf "%s ", $$i}' $(TB_LIST)); \
+	limit=$$(awk -v name=$* '$$1 == name {print $$2}' $(TB_LIST) | grep -qx long \
+	         && echo $(TB_LONG_TIMEOUT) || echo $(TB_TIMEOUT)); \
+	start=$$(date +%s); \
+	timeout $$limit $(TB_BINARY) +test=$* $$args > $(TB_BUILD)/logs/$*.log 2>&1; \
+	status=$$?; \
+	echo "$$status $$(( $$(date +%s) - start ))" > $@
+
+tb-run-short: $(TB_SHORT:%=$(TB_BUILD)/logs/%.status)
+tb-run-long: $(TB_LONG:%=$(TB_BUILD)/logs/%.status)
+
+tb-short tb-long: tb-%: tb-build
+	@rm -f $(addprefix $(TB_BUILD)/logs/,$(addsuffix .status,$(TB_$(shell echo $* | tr a-z A-Z))))
+	$(MAKE) --no-print-directory -j $(TB_JOBS) tb-run-$*
+	@failed=0; \
+	printf '%-20s %-6s %8s %12s  %s\n' test result wall simulated verdict; \
+	for name in $(TB_$(shell echo $* | tr a-z A-Z)); do \
+	  read -r status seconds < $(TB_BUILD)/logs/$$name.status; \
+	  verdict=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TB_BUILD)/logs/$$name.log | tail -n 1); \
+	  simulated=$$(sed -n 's/.* simulated \([0-9.]*\) us .*/\1 us/p' $(TB_BUILD)/logs/$$name.log | tail -n 1); \
+	  result=pass; \
+	  if [ "$$status" -ne 0 ] || [ -z "$$verdict" ] || ! echo "$$verdict" | grep -q ' 0 failed$$'; then \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-20s %-6s %7ss %12s  %s\n' $$name $$result $$seconds "$${simulated:-none}" "$${verdict:-no verdict}"; \
+	done; \
+	test $$failed -eq 0

@@ -1,0 +1,483 @@
+// ============================================================================
+// tb_bench.cc
+// Testbench state behind the DPI functions
+// ============================================================================
+
+#include "tb_bench.h"
+
+#include <algorithm>
+#include <cstdio>
+
+namespace tb {
+
+namespace {
+
+constexpr uint64_t QUIET_AFTER_RELEASE_PS = 2 * US;
+constexpr uint64_t LOST_REPORT_LIMIT_PS = 2 * US;
+constexpr uint64_t STOP_SEARCH_PS = 50 * US;
+constexpr uint64_t TRIM_INTERVAL_PS = 20 * US;
+constexpr uint64_t ERROR_LIMIT = 20000;
+constexpr int MINIMUM_GAP = 1;
+constexpr int RECOGNITION = 3;
+
+unsigned side_ports(int side) { return 3u << (2 * side); }
+int output_port(int side, int lane) { return (side == 1 ? 0 : 2) + lane / 4; }
+unsigned long long wide(uint64_t value) { return (unsigned long long)value; }
+
+}  // namespace
+
+Bench::Bench(const BenchOptions &options) : options_(options) {
+  wall_start_ = std::chrono::steady_clock::now();
+  if (!find_test(options.test, settings_)) {
+    std::printf("ERROR unknown test '%s', known tests:", options.test.c_str());
+    for (const std::string &name : test_names()) std::printf(" %s", name.c_str());
+    std::printf("\n");
+    return;
+  }
+  if (options.seed) settings_.seed = options.seed;
+  if (options.duration_us) settings_.duration_ps = options.duration_us * US;
+  if (options.lane_delay_max_ps >= 0) settings_.lane_delay_max_ps = options.lane_delay_max_ps;
+  if (options.jitter_ps >= 0) settings_.jitter_ps = options.jitter_ps;
+  valid_ = true;
+  configure();
+  std::printf("INFO  test %s: %s, seed %llu, %.0f us\n", settings_.name.c_str(),
+              settings_.summary.c_str(), wide(settings_.seed), double(settings_.duration_ps) * 1e-6);
+  std::fflush(stdout);
+}
+
+// ----------------------------------------------------------------------------
+// Set-up
+// ----------------------------------------------------------------------------
+void Bench::configure() {
+  random_.seed(settings_.seed * 0x9E3779B97F4A7C15ull + 1);
+  const TrafficPlan &traffic = settings_.traffic;
+
+  // Clocks and lane delays
+  for (int side = 0; side < 2; ++side) {
+    clocks_[side].set_offset(settings_.ppm[side]);
+    if (settings_.sweep) clocks_[side].set_sweep(200.0, settings_.sweep_period_ps, 0.5 * side + 0.25);
+    for (int lane = 0; lane < 8; ++lane)
+      lane_delay_ps_[side][lane] = int(random_() % uint64_t(settings_.lane_delay_max_ps + 1));
+  }
+
+  // Sources
+  for (int port = 0; port < 4; ++port) {
+    std::array<int, 4> skew = settings_.skew[port];
+    if (settings_.random_skew)
+      for (int &lane : skew) lane = int(random_() % uint64_t(settings_.skew_max + 1));
+    sources_[port].reset(new PortSource(port, traffic, skew, random_()));
+    report_.info(0, "port %d skew %d %d %d %d characters", port, skew[0], skew[1], skew[2], skew[3]);
+  }
+
+  // Checkers
+  model_.reset(new ModelLink(report_));
+  for (int port = 0; port < 4; ++port) {
+    probes_[port].reset(new ProbeChecker(port, *sources_[port], report_, windows_));
+    streams_[port].reset(new StreamChecker(port, *sources_[port], *probes_[port], report_, windows_,
+                                           MINIMUM_GAP, RECOGNITION));
+    assemblers_[port].restart(UINT64_MAX);
+    assemblers_[port].connect(
+        [this, port](const PortColumn &column) { streams_[port]->column(column); },
+        [this, port](uint64_t time_ps, uint64_t spread_ps, bool misaligned) {
+          if (transmit_quiet(time_ps)) return;
+          report_.evidence(CHECK_LANE_SKEW);
+          if (misaligned) {
+            report_.error(CHECK_LANE_SKEW, time_ps, "port %d output lanes disagree on a marker", port);
+            streams_[port]->restart_markers();
+          } else if (spread_ps > CHARACTER_PS) {
+            report_.error(CHECK_LANE_SKEW, time_ps, "port %d output lanes %llu ps apart", port,
+                          wide(spread_ps));
+          }
+        });
+  }
+  for (int side = 0; side < 2; ++side)
+    for (int lane = 0; lane < 8; ++lane) {
+      int port = output_port(side, lane);
+      int port_lane = lane % 4;
+      receivers_[side][lane].connect(
+          [this, port, port_lane](uint32_t code, uint64_t time_ps) {
+            model_->received(port, port_lane, code, time_ps);
+          },
+          [this, port, port_lane](const LaneWord &word) { received_word(port, port_lane, word); },
+          [this, port, port_lane](LaneEvent event, uint64_t time_ps, uint32_t code) {
+            lane_event(port, port_lane, event, time_ps, code);
+          });
+    }
+
+  // Expected disturbances
+  for (const ResetPulse &pulse : settings_.resets)
+    model_->quiet(pulse.start_ps - CHARACTER_PS, pulse.start_ps + pulse.width_ps);
+  windows_.open(0xF, 0, settings_.startup_ps);
+  for (const ResetPulse &pulse : settings_.resets)
+    windows_.open(0xF, pulse.start_ps, pulse.start_ps + pulse.width_ps + settings_.recovery_ps);
+  for (const BurstPlan &burst : settings_.bursts)
+    windows_.open(1u << burst.port, burst.armed_ps, burst.armed_ps + settings_.recovery_ps);
+  for (const StopPlan &stop : settings_.stops) {
+    StopEvent event;
+    event.plan = stop;
+    stops_.push_back(event);
+  }
+  bursts_armed_.assign(settings_.bursts.size(), false);
+
+  // Checks and the evidence each needs
+  bool frames = !traffic.sequences_only;
+  bool runs = traffic.sequences_only || traffic.run_chance > 0.0;
+  report_.enable(CHECK_STIMULUS, 4);
+  report_.enable(CHECK_PROBE, 1000);
+  report_.enable(CHECK_LINE_CODE, 1000);
+  report_.enable(CHECK_LANE_SKEW, 100);
+  report_.enable(CHECK_MODEL_CODES, 10000);
+  report_.enable(CHECK_MODEL_STATE, 1);
+  if (frames) report_.enable(CHECK_FRAMES, 20);
+  if (runs) report_.enable(CHECK_SEQUENCES, 5);
+  if (frames) report_.enable(CHECK_GAPS, 20);
+  report_.enable(CHECK_MARKERS, 8);
+  report_.enable(CHECK_FLOW, 1000);
+  report_.enable(CHECK_LATENCY, 8);
+  if (!settings_.stops.empty()) report_.enable(CHECK_LOST_CLOCK, settings_.stops.size());
+  if (!settings_.resets.empty()) report_.enable(CHECK_RESET, 4 * settings_.resets.size());
+  if (settings_.no_site) report_.enable(CHECK_NO_SITE, 4);
+}
+
+// ----------------------------------------------------------------------------
+// Pins
+// ----------------------------------------------------------------------------
+int Bench::reset_n(uint64_t time_ps) {
+  if (!valid_ || time_ps < settings_.reset_ps) return 0;
+  for (const ResetPulse &pulse : settings_.resets)
+    if (time_ps >= pulse.start_ps && time_ps < pulse.start_ps + pulse.width_ps) return 0;
+  return 1;
+}
+
+int Bench::forwarded_half_period(int side, uint64_t time_ps) {
+  return clocks_[side & 1].half_period(time_ps);
+}
+
+int Bench::source_code(int side, int lane, uint64_t time_ps) {
+  if (!valid_) return 0x0FA;
+  side &= 1;
+  int port = side * 2 + lane / 4;
+  uint32_t code = sources_[port]->next_code(lane % 4, time_ps);
+  if (lane == 0) check_stop_trigger(side, time_ps);
+  return int(code);
+}
+
+int Bench::jitter() {
+  int spread = settings_.jitter_ps;
+  if (spread <= 0) return 0;
+  return int(random_() % uint64_t(2 * spread + 1)) - spread;
+}
+
+void Bench::sink_bit(int side, int lane, int value, uint64_t time_ps) {
+  if (valid_) receivers_[side & 1][lane & 7].bit(value, time_ps);
+}
+
+void Bench::probe_write(int port, uint64_t time_ps, const std::array<uint64_t, 4> &words) {
+  if (!valid_) return;
+  model_->write(port, time_ps, words);
+  probes_[port]->write(time_ps, words);
+  streams_[port]->poll();
+}
+
+void Bench::tx_tick(uint64_t time_ps, int reset, int lost) {
+  if (!valid_) return;
+  model_->tick(time_ps, reset, lost);
+
+  if (reset && !transmit_in_reset_) transmit_reset(time_ps);
+  else if (!reset && transmit_in_reset_) transmit_release(time_ps);
+
+  for (int side = 0; side < 2; ++side) {
+    bool now = (lost >> side) & 1;
+    if (now != bool((lost_ >> side) & 1)) lost_changed(side, now, time_ps);
+  }
+  lost_ = lost;
+}
+
+// ----------------------------------------------------------------------------
+// Scenario
+// ----------------------------------------------------------------------------
+void Bench::check_stop_trigger(int side, uint64_t time_ps) {
+  for (StopEvent &event : stops_) {
+    if (event.triggered || event.plan.side != side || time_ps < event.plan.armed_ps) continue;
+    if (clocks_[side].stop_pending()) return;
+
+    const SourceColumn *column = sources_[side * 2]->current(0);
+    bool here = false;
+    if (column) {
+      switch (event.plan.position) {
+        case STOP_IN_FRAME: here = column->segment == SEGMENT_FRAME && column->position >= 1; break;
+        case STOP_IN_GAP: here = column->segment == SEGMENT_GAP; break;
+        case STOP_IN_RUN: here = column->segment == SEGMENT_RUN && column->position >= 9; break;
+      }
+    }
+    bool late = time_ps > event.plan.armed_ps + STOP_SEARCH_PS;
+    if (!here && !late) return;
+    if (late)
+      report_.error(CHECK_LOST_CLOCK, time_ps, "side %d never reached the planned stop position", side);
+
+    event.triggered = true;
+    event.stop_ps = time_ps;
+    event.restart_ps = time_ps + event.plan.duration_ps;
+    clocks_[side].stop(event.stop_ps, event.restart_ps);
+    windows_.open(side_ports(side), event.stop_ps, event.restart_ps + settings_.recovery_ps);
+    for (int index = 0; index < 2; ++index) event.synced[index] = streams_[side * 2 + index]->synced();
+    static const char *const names[] = {"a frame", "a gap", "a sequence run"};
+    report_.info(time_ps, "side %d forwarded clock stopped inside %s until %s", side,
+                 names[event.plan.position], format_time(event.restart_ps).c_str());
+    return;
+  }
+}
+
+// The pins go undefined as soon as reset_n falls, a few ticks before the
+// transmit reset is seen at a tick, so the quiet window starts at the pin.
+void Bench::transmit_reset(uint64_t time_ps) {
+  transmit_in_reset_ = true;
+  transmit_reset_ps_ = time_ps;
+  for (const ResetPulse &pulse : settings_.resets)
+    if (pulse.start_ps <= time_ps && time_ps <= pulse.start_ps + pulse.width_ps + US)
+      transmit_reset_ps_ = pulse.start_ps - CHARACTER_PS;
+  for (int port = 0; port < 4; ++port) {
+    streams_[port]->transmit_reset();
+    assemblers_[port].restart(UINT64_MAX);
+  }
+}
+
+void Bench::transmit_release(uint64_t time_ps) {
+  transmit_in_reset_ = false;
+  transmit_release_ps_ = time_ps;
+  transmit_resets_.push_back({transmit_reset_ps_, time_ps});
+  for (ColumnAssembler &assembler : assemblers_) assembler.restart(time_ps);
+  report_.info(time_ps, "transmit domain out of reset");
+}
+
+void Bench::lost_changed(int side, bool lost, uint64_t time_ps) {
+  report_.info(time_ps, "side %d reported %s", side, lost ? "lost" : "present");
+  StopEvent *current = nullptr;
+  for (StopEvent &event : stops_)
+    if (event.triggered && event.plan.side == side && time_ps >= event.stop_ps) current = &event;
+
+  if (lost) {
+    for (int index = 0; index < 2; ++index) streams_[side * 2 + index]->expect_drain(time_ps);
+    if (current && current->lost_ps == 0) {
+      current->lost_ps = time_ps;
+    } else if (!windows_.allowed(side * 2, time_ps)) {
+      report_.error(CHECK_FLOW, time_ps, "side %d reported lost while its clock runs", side);
+    }
+    return;
+  }
+  if (current && current->present_ps == 0) {
+    current->present_ps = time_ps;
+    for (int index = 0; index < 2; ++index) {
+      current->drain[index] = streams_[side * 2 + index]->drain();
+      current->drained[index] = true;
+    }
+  }
+}
+
+// ----------------------------------------------------------------------------
+// Received words
+// ----------------------------------------------------------------------------
+bool Bench::transmit_quiet(uint64_t time_ps) const {
+  if (transmit_in_reset_ && time_ps >= transmit_reset_ps_) return true;
+  for (const ResetPulse &pulse : settings_.resets)
+    if (time_ps + CHARACTER_PS > pulse.start_ps && time_ps < pulse.start_ps + pulse.width_ps) return true;
+  if (transmit_release_ps_ == UINT64_MAX || time_ps < transmit_release_ps_ + QUIET_AFTER_RELEASE_PS)
+    return true;
+  for (const auto &window : transmit_resets_)
+    if (time_ps >= window.first && time_ps < window.second + QUIET_AFTER_RELEASE_PS) return true;
+  return false;
+}
+
+void Bench::lane_event(int port, int lane, LaneEvent event, uint64_t time_ps, uint32_t code) {
+  if (transmit_quiet(time_ps)) return;
+  static const char *const names[] = {"invalid code group", "disparity error", "comma at a new alignment",
+                                      "K28.5 inside a word", "unexpected K character"};
+  report_.error(CHECK_LINE_CODE, time_ps, "port %d lane %d sent %s %03X", port, lane, names[event],
+                unsigned(code));
+}
+
+void Bench::received_word(int port, int lane, const LaneWord &word) {
+  if (!transmit_quiet(word.time_ps)) {
+    report_.evidence(CHECK_LINE_CODE);
+    if (classify(word.word) == CLASS_EOF) {
+      unsigned second = (word.word.data >> 16) & 0xFF;
+      if (word.disparity_before != 0 && second != (word.disparity_before < 0 ? 0x95u : 0xB5u))
+        report_.error(CHECK_LINE_CODE, word.time_ps, "port %d lane %d EOF byte %02X at %s disparity",
+                      port, lane, second, word.disparity_before < 0 ? "negative" : "positive");
+      if (word.disparity_after > 0)
+        report_.error(CHECK_LINE_CODE, word.time_ps, "port %d lane %d positive disparity after EOF", port, lane);
+    }
+  }
+  assemblers_[port].word(lane, word);
+}
+
+// ----------------------------------------------------------------------------
+// End of test
+// ----------------------------------------------------------------------------
+void Bench::trim() {
+  for (int port = 0; port < 4; ++port) {
+    uint64_t floor = std::min(probes_[port]->source_floor(), streams_[port]->source_floor());
+    sources_[port]->trim(floor > 256 ? floor - 256 : 0);
+  }
+}
+
+int Bench::done(uint64_t time_ps) {
+  if (!valid_) {
+    if (!finished_) {
+      finished_ = true;
+      failed_ = true;
+      std::printf("0 passed, 1 failed\n");
+      std::fflush(stdout);
+    }
+    return 2;
+  }
+  if (finished_) return failed_ ? 2 : 1;
+
+  for (size_t index = 0; index < settings_.bursts.size(); ++index) {
+    const BurstPlan &burst = settings_.bursts[index];
+    if (bursts_armed_[index] || time_ps < burst.armed_ps) continue;
+    bursts_armed_[index] = true;
+    sources_[burst.port]->request_errors(burst.lane, burst.words, true);
+    report_.info(time_ps, "port %d lane %d error burst of %d words", burst.port, burst.lane, burst.words);
+  }
+  if (time_ps >= last_trim_ps_ + TRIM_INTERVAL_PS) {
+    last_trim_ps_ = time_ps;
+    trim();
+  }
+
+  if (report_.errors() > ERROR_LIMIT) {
+    report_.info(time_ps, "stopping early after %llu errors", wide(report_.errors()));
+    finish(time_ps);
+  } else if (time_ps >= settings_.duration_ps) {
+    finish(time_ps);
+  }
+  if (!finished_) return 0;
+  return failed_ ? 2 : 1;
+}
+
+void Bench::finish(uint64_t time_ps) {
+  finished_ = true;
+
+  // Ports that must run without a restart after start-up
+  unsigned quiet = 0xF;
+  if (!settings_.resets.empty()) quiet = 0;
+  for (const StopPlan &stop : settings_.stops) quiet &= ~side_ports(stop.side);
+  for (const BurstPlan &burst : settings_.bursts) quiet &= ~(1u << burst.port);
+  model_->finish(time_ps, quiet);
+
+  // Start-up and statistics
+  for (int port = 0; port < 4; ++port) {
+    const StreamStatistics &statistics = streams_[port]->statistics();
+    uint64_t first = streams_[port]->first_sync_ps();
+    if (first == 0 || first > settings_.startup_ps)
+      report_.error(CHECK_FLOW, time_ps, "port %d did not pass traffic within %s", port,
+                    format_time(settings_.startup_ps).c_str());
+    report_.info(time_ps,
+                 "port %d: %llu written, first sent %s, %llu columns, %llu frames, %llu runs, %llu markers, "
+                 "%llu deleted, %llu inserted, %llu aborts, %llu restarts, latency max %.3f us",
+                 port, wide(probes_[port]->written_total()), first ? format_time(first).c_str() : "never",
+                 wide(statistics.columns), wide(statistics.frames),
+                 wide(statistics.runs), wide(statistics.markers), wide(statistics.deletions),
+                 wide(statistics.insertions), wide(statistics.aborts), wide(statistics.hunts),
+                 double(statistics.latency_max_ps) * 1e-6);
+  }
+
+  // Stimulus
+  for (int port = 0; port < 4; ++port) {
+    const PortSource &source = *sources_[port];
+    report_.evidence(CHECK_STIMULUS);
+    if (source.eof_disparity_faults())
+      report_.error(CHECK_STIMULUS, time_ps, "port %d source left positive disparity after %llu EOFs",
+                    port, wide(source.eof_disparity_faults()));
+    if (settings_.traffic.error_rate > 0.0 && source.errors_injected() == 0)
+      report_.error(CHECK_STIMULUS, time_ps, "port %d injected no coding error", port);
+  }
+
+  // Lost clocks
+  for (const StopEvent &event : stops_) {
+    int side = event.plan.side;
+    if (!event.triggered) {
+      report_.error(CHECK_LOST_CLOCK, time_ps, "side %d stop planned at %s never happened", side,
+                    format_time(event.plan.armed_ps).c_str());
+      continue;
+    }
+    bool good = true;
+    if (event.lost_ps == 0 || event.lost_ps > event.stop_ps + LOST_REPORT_LIMIT_PS) {
+      report_.error(CHECK_LOST_CLOCK, event.stop_ps, "side %d loss not reported within %s", side,
+                    format_time(LOST_REPORT_LIMIT_PS).c_str());
+      good = false;
+    }
+    if (event.present_ps == 0) {
+      report_.error(CHECK_LOST_CLOCK, event.restart_ps, "side %d never reported present again", side);
+      good = false;
+    }
+    for (int index = 0; index < 2; ++index) {
+      int port = side * 2 + index;
+      if (event.synced[index] && (!event.drained[index] || !event.drain[index].seen)) {
+        report_.error(CHECK_LOST_CLOCK, event.stop_ps, "port %d drain was not seen", port);
+        good = false;
+      }
+      uint64_t resumed = streams_[port]->sync_after(event.restart_ps);
+      if (resumed > event.restart_ps + settings_.recovery_ps) {
+        report_.error(CHECK_LOST_CLOCK, event.restart_ps, "port %d did not resume within %s", port,
+                      format_time(settings_.recovery_ps).c_str());
+        good = false;
+      }
+    }
+    if (good) report_.evidence(CHECK_LOST_CLOCK);
+  }
+
+  // Resets
+  for (const ResetPulse &pulse : settings_.resets) {
+    uint64_t end = pulse.start_ps + pulse.width_ps;
+    for (int port = 0; port < 4; ++port) {
+      uint64_t resumed = streams_[port]->sync_after(end);
+      if (resumed > end + settings_.recovery_ps)
+        report_.error(CHECK_RESET, end, "port %d did not resume within %s of the reset", port,
+                      format_time(settings_.recovery_ps).c_str());
+      else
+        report_.evidence(CHECK_RESET);
+    }
+  }
+
+  // Minimum gap stress
+  if (settings_.no_site) {
+    for (int port = 0; port < 4; ++port) {
+      const StreamStatistics &statistics = streams_[port]->statistics();
+      uint64_t span_ps = 0;
+      double rise = streams_[port]->level_rise(span_ps);
+      double ppm = settings_.ppm[port >> 1];
+      double expected = ppm * 1e-6 * double(span_ps) / 80000.0;
+      char text[160];
+      std::snprintf(text, sizeof text, "port %d: level rose %.2f columns over %.1f us, %.2f expected at %+.0f ppm",
+                    port, rise, double(span_ps) * 1e-6, expected, ppm);
+      report_.note(CHECK_NO_SITE, text);
+      if (statistics.deletions != 0)
+        report_.error(CHECK_NO_SITE, time_ps, "port %d deleted %llu columns with no legal site", port,
+                      wide(statistics.deletions));
+      else if (span_ps > 0)
+        report_.evidence(CHECK_NO_SITE);
+      if (expected >= 2.0 && rise < 0.5 * expected)
+        report_.error(CHECK_NO_SITE, time_ps, "port %d level rose %.2f columns, %.2f expected", port,
+                      rise, expected);
+    }
+  }
+
+  // Verdict
+  double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start_).count();
+  std::printf("\nINFO  test %s simulated %.1f us in %.1f s wall time\n", settings_.name.c_str(),
+              double(time_ps) * 1e-6, wall);
+  failed_ = report_.summarize() != 0;
+}
+
+int Bench::exit_status() {
+  if (!finished_) {
+    std::printf("ERROR simulation ended before the test finished\n0 passed, 1 failed\n");
+    std::fflush(stdout);
+    finished_ = true;
+    failed_ = true;
+  }
+  return failed_ ? 1 : 0;
+}
+
+}  // namespace tb

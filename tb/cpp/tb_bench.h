@@ -1,0 +1,108 @@
+// ============================================================================
+// tb_bench.h
+// Testbench state behind the DPI functions
+// ============================================================================
+
+#ifndef TB_BENCH_H
+#define TB_BENCH_H
+
+#include "tb_checks.h"
+#include "tb_clocks.h"
+#include "tb_model_link.h"
+#include "tb_receiver.h"
+#include "tb_report.h"
+#include "tb_stimulus.h"
+#include "tb_tests.h"
+
+#include <array>
+#include <chrono>
+#include <cstdint>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+namespace tb {
+
+struct BenchOptions {
+  std::string test;
+  uint64_t seed = 0;
+  uint64_t duration_us = 0;
+  int lane_delay_max_ps = -1;
+  int jitter_ps = -1;
+};
+
+class Bench {
+ public:
+  explicit Bench(const BenchOptions &options);
+
+  int reset_n(uint64_t time_ps);
+  int forwarded_half_period(int side, uint64_t time_ps);
+  int source_code(int side, int lane, uint64_t time_ps);
+  int lane_delay(int side, int lane) const { return lane_delay_ps_[side][lane]; }
+  int jitter();
+  void sink_bit(int side, int lane, int value, uint64_t time_ps);
+  void tx_tick(uint64_t time_ps, int reset, int lost);
+  void probe_write(int port, uint64_t time_ps, const std::array<uint64_t, 4> &words);
+  int done(uint64_t time_ps);
+  int exit_status();
+
+ private:
+  struct StopEvent {
+    StopPlan plan;
+    bool triggered = false;
+    uint64_t stop_ps = 0;
+    uint64_t restart_ps = 0;
+    uint64_t lost_ps = 0;
+    uint64_t present_ps = 0;
+    std::array<bool, 2> synced{};
+    std::array<bool, 2> drained{};
+    std::array<DrainResult, 2> drain{};
+  };
+
+  void configure();
+  void start_scenario(uint64_t time_ps);
+  void arm_events(uint64_t time_ps);
+  void check_stop_trigger(int side, uint64_t time_ps);
+  void transmit_reset(uint64_t time_ps);
+  void transmit_release(uint64_t time_ps);
+  void lost_changed(int side, bool lost, uint64_t time_ps);
+  void lane_event(int port, int lane, LaneEvent event, uint64_t time_ps, uint32_t code);
+  void received_word(int port, int lane, const LaneWord &word);
+  bool transmit_quiet(uint64_t time_ps) const;
+  void finish(uint64_t time_ps);
+  void trim();
+
+  BenchOptions options_;
+  TestSettings settings_;
+  bool valid_ = false;
+  Report report_;
+  std::mt19937_64 random_;
+
+  std::array<ForwardedClock, 2> clocks_;
+  std::array<std::array<int, 8>, 2> lane_delay_ps_{};
+  std::array<std::unique_ptr<PortSource>, 4> sources_;
+  std::array<std::array<LaneReceiver, 8>, 2> receivers_;
+  std::array<ColumnAssembler, 4> assemblers_;
+  std::unique_ptr<ModelLink> model_;
+  Disturbances windows_;
+  std::array<std::unique_ptr<ProbeChecker>, 4> probes_;
+  std::array<std::unique_ptr<StreamChecker>, 4> streams_;
+
+  std::vector<StopEvent> stops_;
+  std::vector<bool> bursts_armed_;
+  bool transmit_in_reset_ = true;
+  uint64_t transmit_reset_ps_ = 0;
+  uint64_t transmit_release_ps_ = UINT64_MAX;
+  std::vector<std::pair<uint64_t, uint64_t>> transmit_resets_;
+  int lost_ = 0;
+  uint64_t last_trim_ps_ = 0;
+
+  bool finished_ = false;
+  bool failed_ = false;
+  std::chrono::steady_clock::time_point wall_start_;
+};
+
+}  // namespace tb
+
+#endif

@@ -1,0 +1,552 @@
+// ============================================================================
+// tb_checks.cc
+// Probe and output stream checkers, independent of the model
+// ============================================================================
+
+#include "tb_checks.h"
+
+#include "tb_clocks.h"
+#include "tb_tests.h"
+
+#include <algorithm>
+#include <cstdlib>
+
+namespace tb {
+
+namespace {
+
+constexpr uint64_t WRITE_WINDOW_PS = 20 * US;
+constexpr uint64_t LATENCY_LIMIT_PS = 5 * US;
+constexpr int MARKER_SPACING_MIN = 64;
+constexpr int MARKER_SPACING_MAX = 4096;
+constexpr size_t PROBE_BUFFER_LIMIT = 20000;
+
+unsigned long long wide(uint64_t value) { return (unsigned long long)value; }
+
+bool uniform_of(const Column &column, uint32_t data) {
+  return same_column(column, uniform_column(data));
+}
+
+}  // namespace
+
+// ----------------------------------------------------------------------------
+// Disturbance windows
+// ----------------------------------------------------------------------------
+void Disturbances::open(unsigned ports, uint64_t start_ps, uint64_t end_ps) {
+  windows_.push_back({ports, start_ps, end_ps});
+}
+
+bool Disturbances::allowed(int port, uint64_t time_ps) const {
+  for (const Window &window : windows_)
+    if (((window.ports >> port) & 1) && time_ps >= window.start_ps && time_ps <= window.end_ps)
+      return true;
+  return false;
+}
+
+// ----------------------------------------------------------------------------
+// Probe checker
+// ----------------------------------------------------------------------------
+ProbeChecker::ProbeChecker(int port, PortSource &source, Report &report,
+                           const Disturbances &windows)
+    : port_(port), source_(source), report_(report), windows_(windows) {}
+
+bool ProbeChecker::matches(uint64_t source_index, const std::array<uint64_t, 4> &words) const {
+  const SourceColumn *column = source_.find(source_index);
+  if (!column) return false;
+  for (int lane = 0; lane < 4; ++lane)
+    if (column->expected[lane] != (words[lane] & 0xFFFFFFFFFFull)) return false;
+  return true;
+}
+
+// A column can only be written after its last lane has been sent
+bool ProbeChecker::plausible(uint64_t source_index, uint64_t time_ps) const {
+  const SourceColumn *column = source_.find(source_index);
+  if (!column) return false;
+  uint64_t latest = 0;
+  for (uint64_t lane_time : column->lane_time) {
+    if (lane_time == 0) return false;
+    latest = std::max(latest, lane_time);
+  }
+  return latest <= time_ps && time_ps - latest <= WRITE_WINDOW_PS;
+}
+
+void ProbeChecker::write(uint64_t time_ps, const std::array<uint64_t, 4> &words) {
+  if (synced_) {
+    if (matches(next_, words)) {
+      accept(next_, time_ps);
+      ++next_;
+      return;
+    }
+    if (!windows_.allowed(port_, time_ps)) {
+      const SourceColumn *column = source_.find(next_);
+      std::string expected = "none";
+      if (column) {
+        expected.clear();
+        for (uint64_t word : column->expected) {
+          char text[16];
+          std::snprintf(text, sizeof text, "%010llX ", wide(word));
+          expected += text;
+        }
+      }
+      report_.error(CHECK_PROBE, time_ps, "port %d column %llu written as %010llX %010llX %010llX %010llX, stimulus %s",
+                    port_, wide(next_), wide(words[0]), wide(words[1]), wide(words[2]),
+                    wide(words[3]), expected.c_str());
+    }
+    synced_ = false;
+    buffer_.clear();
+    candidates_.clear();
+  }
+  hunt(time_ps, words);
+}
+
+// Alignment is found again by narrowing the stimulus positions that match
+// every column written since the hunt began, because IDLE, sequence and
+// marker columns repeat.
+void ProbeChecker::hunt(uint64_t time_ps, const std::array<uint64_t, 4> &words) {
+  size_t offset = buffer_.size();
+  if (offset == 0) {
+    candidates_.clear();
+    for (uint64_t index = next_; index < source_.next_index(); ++index)
+      if (plausible(index, time_ps) && matches(index, words)) candidates_.push_back(index);
+    if (candidates_.empty()) {
+      report_.error(CHECK_PROBE, time_ps, "port %d wrote %010llX %010llX %010llX %010llX, found nowhere in the stimulus",
+                    port_, wide(words[0]), wide(words[1]), wide(words[2]), wide(words[3]));
+      return;
+    }
+  } else {
+    std::vector<uint64_t> kept;
+    for (uint64_t start : candidates_)
+      if (matches(start + offset, words)) kept.push_back(start);
+    if (kept.empty()) {
+      report_.error(CHECK_PROBE, time_ps, "port %d written columns stopped following the stimulus after %zu columns",
+                    port_, offset);
+      buffer_.clear();
+      hunt(time_ps, words);
+      return;
+    }
+    candidates_.swap(kept);
+  }
+  buffer_.push_back({words, time_ps});
+  if (candidates_.size() > 1 && buffer_.size() < PROBE_BUFFER_LIMIT) return;
+
+  uint64_t start = candidates_.front();
+  if (candidates_.size() > 1)
+    report_.error(CHECK_PROBE, time_ps, "port %d written columns stay ambiguous over %zu columns",
+                  port_, buffer_.size());
+  uint64_t first_time = buffer_.front().second;
+  if (ever_synced_ && start > next_ && !windows_.allowed(port_, first_time))
+    report_.error(CHECK_PROBE, first_time, "port %d lost %llu columns before stimulus column %llu",
+                  port_, wide(start - next_), wide(start));
+
+  for (size_t index = 0; index < buffer_.size(); ++index) accept(start + index, buffer_[index].second);
+  next_ = start + buffer_.size();
+  synced_ = true;
+  ever_synced_ = true;
+  buffer_.clear();
+  candidates_.clear();
+}
+
+void ProbeChecker::accept(uint64_t source_index, uint64_t time_ps) {
+  written_.push_back({source_index, time_ps});
+  report_.evidence(CHECK_PROBE);
+}
+
+const WrittenColumn *ProbeChecker::written(uint64_t index) const {
+  if (index < written_base_ || index >= written_total()) return nullptr;
+  return &written_[index - written_base_];
+}
+
+void ProbeChecker::trim_written(uint64_t keep_from) {
+  while (written_base_ < keep_from && !written_.empty()) {
+    written_.pop_front();
+    ++written_base_;
+  }
+}
+
+uint64_t ProbeChecker::source_floor() const { return next_; }
+
+// ----------------------------------------------------------------------------
+// Stream checker
+// ----------------------------------------------------------------------------
+StreamChecker::StreamChecker(int port, PortSource &source, ProbeChecker &probe, Report &report,
+                             const Disturbances &windows, int minimum_gap, int recognition)
+    : port_(port),
+      source_(source),
+      probe_(probe),
+      report_(report),
+      windows_(windows),
+      minimum_gap_(minimum_gap),
+      recognition_(recognition) {
+  last_sent_ = uniform_column(OS_IDLE);
+}
+
+const SourceColumn *StreamChecker::input(uint64_t index) const {
+  const WrittenColumn *written = probe_.written(index);
+  return written ? source_.find(written->source_index) : nullptr;
+}
+
+uint64_t StreamChecker::source_floor() const {
+  uint64_t index = synced_ ? cursor_ : std::min(cursor_, hunt_base_);
+  const WrittenColumn *written = probe_.written(index);
+  return written ? written->source_index : probe_.source_floor();
+}
+
+uint64_t StreamChecker::sync_after(uint64_t time_ps) const {
+  for (uint64_t sync : sync_times_)
+    if (sync >= time_ps) return sync;
+  return UINT64_MAX;
+}
+
+void StreamChecker::column(const PortColumn &column) {
+  waiting_.push_back(column);
+  poll();
+}
+
+void StreamChecker::poll() {
+  while (!waiting_.empty()) {
+    if (!process(waiting_.front())) return;
+    waiting_.pop_front();
+  }
+  uint64_t floor = synced_ ? cursor_ : std::min(cursor_, hunt_base_);
+  if (floor > 64) probe_.trim_written(floor - 64);
+}
+
+bool StreamChecker::process(const PortColumn &column) {
+  uint64_t time_ps = *std::max_element(column.time_ps.begin(), column.time_ps.end());
+  bool handled = synced_ ? track(column, time_ps) : hunt(column, time_ps);
+  if (!handled) return false;
+  update_positions(column.column, time_ps);
+  return true;
+}
+
+void StreamChecker::enter_hunt(uint64_t base) {
+  synced_ = false;
+  pending_run_ = false;
+  hunt_base_ = base;
+  cursor_ = base;
+  ++statistics_.hunts;
+}
+
+void StreamChecker::transmit_reset() {
+  enter_hunt(probe_.written_total());
+  waiting_.clear();
+  pending_run_ = false;
+  frame_open_ = false;
+  gap_ = 0;
+  run_ = 0;
+  last_sent_ = uniform_column(OS_IDLE);
+  marker_index_ = -1;
+  drain_expected_ = false;
+  abort_allowed_ = false;
+}
+
+void StreamChecker::expect_drain(uint64_t time_ps) {
+  drain_ = DrainResult();
+  drain_.time_ps = time_ps;
+  drain_expected_ = synced_;
+}
+
+// ----------------------------------------------------------------------------
+// Restart: generated fill until a column of the written stream appears
+// ----------------------------------------------------------------------------
+// The written column before index, MARK columns skipped, is the given sequence
+bool StreamChecker::after_run(uint64_t index, const Word &sequence) const {
+  while (index > hunt_base_) {
+    const SourceColumn *previous = input(--index);
+    if (previous->column_class == CLASS_MARK) continue;
+    return previous->column_class == CLASS_SEQ && previous->sent[0] == sequence;
+  }
+  return false;
+}
+
+int StreamChecker::run_before(uint64_t index) const {
+  int length = 0;
+  while (index > hunt_base_) {
+    const SourceColumn *previous = input(--index);
+    if (previous->column_class == CLASS_MARK) continue;
+    if (previous->column_class != CLASS_SEQ || previous->sent[0] != pending_word_) break;
+    ++length;
+  }
+  return length;
+}
+
+// A run can start anywhere inside a long run, so a restart that begins with
+// a sequence is anchored at the first column after that run instead.
+bool StreamChecker::hunt(const PortColumn &column, uint64_t time_ps) {
+  const Column &sent = column.column;
+  unsigned sent_class = column_class(sent);
+  if (pending_run_) {
+    if (sent_class == CLASS_MARK) return true;
+    if (sent_class == CLASS_SEQ && sent[0] == pending_word_) {
+      ++pending_count_;
+      return true;
+    }
+  } else {
+    if (is_abort(sent)) {
+      if (!abort_allowed_ && !windows_.allowed(port_, time_ps))
+        report_.error(CHECK_FLOW, time_ps, "port %d sent an abort column outside a drain", port_);
+      abort_allowed_ = false;
+      ++statistics_.aborts;
+      return true;
+    }
+    abort_allowed_ = false;
+    if (uniform_of(sent, OS_IDLE) || uniform_of(sent, OS_MARK)) return true;
+    if (sent_class == CLASS_SEQ) {
+      pending_run_ = true;
+      pending_word_ = sent[0];
+      pending_count_ = 1;
+      return true;
+    }
+  }
+
+  // Anchor at the written column closest to the expected read time
+  uint64_t total = probe_.written_total();
+  uint64_t best = UINT64_MAX;
+  uint64_t best_distance = UINT64_MAX;
+  for (uint64_t index = hunt_base_; index < total; ++index) {
+    const WrittenColumn *written = probe_.written(index);
+    if (!written || written->time_ps > time_ps) break;
+    const SourceColumn *source = source_.find(written->source_index);
+    if (!source || !same_column(sent, source->sent)) continue;
+    if (pending_run_ && !after_run(index, pending_word_)) continue;
+    uint64_t expected = written->time_ps + latency_estimate_ps_;
+    uint64_t distance = expected > time_ps ? expected - time_ps : time_ps - expected;
+    if (distance < best_distance) {
+      best = index;
+      best_distance = distance;
+    }
+  }
+  if (best == UINT64_MAX) {
+    if (probe_.hunting()) return false;
+    report_.error(CHECK_FLOW, time_ps, "port %d sent %s, which is not among the written columns",
+                  port_, format_column(sent).c_str());
+    pending_run_ = false;
+    return true;
+  }
+
+  // Legal start
+  const SourceColumn *anchor = input(best);
+  if (anchor->segment == SEGMENT_FRAME && anchor->position > 0)
+    report_.error(CHECK_FRAMES, time_ps, "port %d restarted inside frame %08X at its column %d",
+                  port_, unsigned(anchor->frame), anchor->position);
+  if (pending_run_) {
+    int written_run = run_before(best);
+    if (pending_count_ < std::min(written_run, recognition_))
+      report_.error(CHECK_SEQUENCES, time_ps, "port %d restarted with %d columns of a run of %d",
+                    port_, pending_count_, written_run);
+    pending_run_ = false;
+  }
+
+  synced_ = true;
+  cursor_ = best;
+  sync_times_.push_back(time_ps);
+  if (first_sync_ps_ == 0) first_sync_ps_ = time_ps;
+  return track(column, time_ps);
+}
+
+// ----------------------------------------------------------------------------
+// Normal traffic: equal columns, legal copies and legal deletions only
+// ----------------------------------------------------------------------------
+bool StreamChecker::track(const PortColumn &column, uint64_t time_ps) {
+  const Column &sent = column.column;
+  uint64_t deleted = 0;
+  for (;;) {
+    if (cursor_ >= probe_.written_total()) {
+      if (probe_.hunting()) {
+        cursor_ -= deleted;
+        return false;
+      }
+      if (drain_expected_) {
+        bool quiet = uniform_of(sent, OS_IDLE) || uniform_of(sent, OS_MARK);
+        drain_.seen = true;
+        drain_.frame_open = frame_open_;
+        drain_.clean = frame_open_ ? is_abort(sent) : quiet;
+        if (!drain_.clean)
+          report_.error(CHECK_LOST_CLOCK, time_ps, "port %d ended its drain with %s, frame %s",
+                        port_, format_column(sent).c_str(), frame_open_ ? "open" : "closed");
+        if (is_abort(sent)) ++statistics_.aborts;
+        drain_expected_ = false;
+        enter_hunt(cursor_);
+        return true;
+      }
+      if (!windows_.allowed(port_, time_ps))
+        report_.error(CHECK_FLOW, time_ps, "port %d sent %s with no written column left (underflow)",
+                      port_, format_column(sent).c_str());
+      enter_hunt(cursor_);
+      return hunt(column, time_ps);
+    }
+
+    const SourceColumn *head = input(cursor_);
+    if (!head) {
+      report_.error(CHECK_FLOW, time_ps, "port %d lost track of written column %llu", port_, wide(cursor_));
+      enter_hunt(probe_.written_total());
+      return true;
+    }
+    if (same_column(sent, head->sent)) {
+      statistics_.deletions += deleted;
+      consume(column, time_ps);
+      return true;
+    }
+
+    // Inserted copy of the last sent column
+    unsigned sent_class = column_class(sent);
+    if (deleted == 0 && same_column(sent, last_sent_) &&
+        (sent_class == CLASS_FILL || sent_class == CLASS_SEQ)) {
+      if (sent_class == CLASS_SEQ && run_ < recognition_)
+        report_.error(CHECK_SEQUENCES, time_ps, "port %d inserted a copy at run position %d", port_, run_);
+      if (drain_expected_)
+        report_.error(CHECK_LOST_CLOCK, time_ps, "port %d inserted a column while its clock was lost", port_);
+      ++statistics_.insertions;
+      return true;
+    }
+
+    // Deleted head column
+    bool fill_site = head->column_class == CLASS_FILL && gap_ >= minimum_gap_;
+    bool run_site = head->column_class == CLASS_SEQ && run_ >= recognition_ &&
+                    head->sent[0] == run_word_;
+    if (fill_site || run_site) {
+      ++deleted;
+      ++cursor_;
+      continue;
+    }
+
+    mismatch(column, time_ps);
+    return hunt(column, time_ps);
+  }
+}
+
+void StreamChecker::consume(const PortColumn &column, uint64_t time_ps) {
+  const SourceColumn *head = input(cursor_);
+  const WrittenColumn *written = probe_.written(cursor_);
+  ++statistics_.columns;
+  report_.evidence(CHECK_FLOW);
+
+  if (head->column_class == CLASS_MARK) {
+    uint64_t entered = *std::min_element(head->lane_time.begin(), head->lane_time.end());
+    uint64_t left = *std::max_element(column.time_ps.begin(), column.time_ps.end());
+    uint64_t latency = left - entered;
+    statistics_.latency_max_ps = std::max(statistics_.latency_max_ps, latency);
+    ++statistics_.latency_count;
+    report_.evidence(CHECK_LATENCY);
+    if (latency >= LATENCY_LIMIT_PS)
+      report_.error(CHECK_LATENCY, time_ps, "port %d marker column %llu took %.3f us pin to pin",
+                    port_, wide(head->index), double(latency) * 1e-6);
+  }
+  if (head->segment == SEGMENT_FRAME && head->position == 0) {
+    ++statistics_.frames;
+    report_.evidence(CHECK_FRAMES);
+  }
+
+  if (written->time_ps < time_ps)
+    latency_estimate_ps_ = (7 * latency_estimate_ps_ + (time_ps - written->time_ps)) / 8;
+  level_samples_.push_back({time_ps, double(probe_.written_total() - cursor_)});
+  ++cursor_;
+}
+
+void StreamChecker::mismatch(const PortColumn &column, uint64_t time_ps) {
+  const Column &sent = column.column;
+  const SourceColumn *head = input(cursor_);
+  bool excused = windows_.allowed(port_, time_ps);
+  enter_hunt(cursor_);
+  if (excused) return;
+
+  std::string got = format_column(sent);
+  std::string want = format_column(head->sent);
+  unsigned want_class = head->column_class;
+  if (is_abort(sent)) {
+    report_.error(CHECK_FLOW, time_ps, "port %d sent an abort column in place of %s", port_, want.c_str());
+  } else if (want_class == CLASS_MARK) {
+    report_.error(CHECK_MARKERS, time_ps, "port %d dropped a marker, sent %s", port_, got.c_str());
+  } else if (want_class == CLASS_FILL) {
+    report_.error(CHECK_GAPS, time_ps, "port %d sent %s in place of FILL at gap position %d",
+                  port_, got.c_str(), gap_);
+  } else if (want_class == CLASS_SEQ) {
+    report_.error(CHECK_SEQUENCES, time_ps, "port %d sent %s in place of %s at run position %d",
+                  port_, got.c_str(), want.c_str(), run_);
+  } else if (head->segment == SEGMENT_FRAME) {
+    report_.error(CHECK_FRAMES, time_ps, "port %d frame %08X column %d sent as %s, expected %s",
+                  port_, unsigned(head->frame), head->position, got.c_str(), want.c_str());
+  } else {
+    report_.error(CHECK_FLOW, time_ps, "port %d sent %s, expected %s", port_, got.c_str(), want.c_str());
+  }
+}
+
+// ----------------------------------------------------------------------------
+// Gap, run and marker positions of the sent stream
+// ----------------------------------------------------------------------------
+void StreamChecker::update_positions(const Column &column, uint64_t time_ps) {
+  unsigned column_kind = column_class(column);
+  ++output_index_;
+
+  if (run_ > 0 && column_kind != CLASS_MARK &&
+      !(column_kind == CLASS_SEQ && column[0] == run_word_) && synced_) {
+    ++statistics_.runs;
+    report_.evidence(CHECK_SEQUENCES);
+  }
+
+  switch (column_kind) {
+    case CLASS_FILL:
+      ++gap_;
+      run_ = 0;
+      break;
+    case CLASS_SIGNAL:
+      run_ = 0;
+      break;
+    case CLASS_MARK:
+      if (marker_index_ >= 0) {
+        int64_t spacing = output_index_ - marker_index_;
+        if (spacing < MARKER_SPACING_MIN || spacing > MARKER_SPACING_MAX)
+          report_.error(CHECK_MARKERS, time_ps, "port %d markers %lld columns apart", port_,
+                        (long long)spacing);
+        else
+          report_.evidence(CHECK_MARKERS);
+      }
+      marker_index_ = output_index_;
+      ++statistics_.markers;
+      break;
+    case CLASS_SEQ:
+      if (run_ > 0 && column[0] == run_word_) {
+        ++run_;
+      } else {
+        run_ = 1;
+        run_word_ = column[0];
+      }
+      gap_ = 0;
+      break;
+    default:
+      if (holds_class(column, CLASS_SOF)) {
+        if (gap_ < minimum_gap_)
+          report_.error(CHECK_GAPS, time_ps, "port %d started a frame after a gap of %d FILL columns",
+                        port_, gap_);
+        else
+          report_.evidence(CHECK_GAPS);
+        ++statistics_.gaps;
+      }
+      gap_ = 0;
+      run_ = 0;
+      break;
+  }
+
+  if (holds_class(column, CLASS_SOF)) frame_open_ = true;
+  if (holds_class(column, CLASS_EOF)) frame_open_ = false;
+  last_sent_ = column;
+}
+
+// Mean elastic level over the first and the last third of the synchronized
+// samples. The pipeline delay adds a constant that cancels in the difference.
+double StreamChecker::level_rise(uint64_t &span_ps) const {
+  span_ps = 0;
+  size_t count = level_samples_.size();
+  if (count < 30) return 0.0;
+  size_t third = count / 3;
+  double early = 0.0;
+  double late = 0.0;
+  for (size_t index = 0; index < third; ++index) {
+    early += level_samples_[index].second;
+    late += level_samples_[count - 1 - index].second;
+  }
+  span_ps = level_samples_[count - 1 - third / 2].first - level_samples_[third / 2].first;
+  return (late - early) / double(third);
+}
+
+}  // namespace tb

@@ -1,0 +1,170 @@
+// ============================================================================
+// tb_checks.h
+// Probe and output stream checkers, independent of the model
+// ============================================================================
+
+#ifndef TB_CHECKS_H
+#define TB_CHECKS_H
+
+#include "tb_receiver.h"
+#include "tb_report.h"
+#include "tb_stimulus.h"
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <vector>
+
+namespace tb {
+
+// ----------------------------------------------------------------------------
+// Times at which a port may lose columns or restart
+// ----------------------------------------------------------------------------
+class Disturbances {
+ public:
+  void open(unsigned ports, uint64_t start_ps, uint64_t end_ps);
+  bool allowed(int port, uint64_t time_ps) const;
+
+ private:
+  struct Window {
+    unsigned ports;
+    uint64_t start_ps;
+    uint64_t end_ps;
+  };
+  std::vector<Window> windows_;
+};
+
+// ----------------------------------------------------------------------------
+// Probe content against the stimulus
+// ----------------------------------------------------------------------------
+struct WrittenColumn {
+  uint64_t source_index;
+  uint64_t time_ps;
+};
+
+class ProbeChecker {
+ public:
+  ProbeChecker(int port, PortSource &source, Report &report, const Disturbances &windows);
+
+  void write(uint64_t time_ps, const std::array<uint64_t, 4> &words);
+  bool hunting() const { return !synced_; }
+
+  const WrittenColumn *written(uint64_t index) const;
+  uint64_t written_total() const { return written_base_ + written_.size(); }
+  void trim_written(uint64_t keep_from);
+  uint64_t source_floor() const;
+
+ private:
+  bool matches(uint64_t source_index, const std::array<uint64_t, 4> &words) const;
+  bool plausible(uint64_t source_index, uint64_t time_ps) const;
+  void hunt(uint64_t time_ps, const std::array<uint64_t, 4> &words);
+  void accept(uint64_t source_index, uint64_t time_ps);
+
+  int port_;
+  PortSource &source_;
+  Report &report_;
+  const Disturbances &windows_;
+
+  bool synced_ = false;
+  bool ever_synced_ = false;
+  uint64_t next_ = 0;
+  std::vector<uint64_t> candidates_;
+  std::vector<std::pair<std::array<uint64_t, 4>, uint64_t>> buffer_;
+
+  std::deque<WrittenColumn> written_;
+  uint64_t written_base_ = 0;
+};
+
+// ----------------------------------------------------------------------------
+// Output columns against the written columns
+// ----------------------------------------------------------------------------
+struct StreamStatistics {
+  uint64_t columns = 0;
+  uint64_t frames = 0;
+  uint64_t runs = 0;
+  uint64_t gaps = 0;
+  uint64_t markers = 0;
+  uint64_t deletions = 0;
+  uint64_t insertions = 0;
+  uint64_t aborts = 0;
+  uint64_t hunts = 0;
+  uint64_t latency_max_ps = 0;
+  uint64_t latency_count = 0;
+};
+
+struct DrainResult {
+  bool seen = false;
+  bool frame_open = false;
+  bool clean = false;
+  uint64_t time_ps = 0;
+};
+
+class StreamChecker {
+ public:
+  StreamChecker(int port, PortSource &source, ProbeChecker &probe, Report &report,
+                const Disturbances &windows, int minimum_gap, int recognition);
+
+  void column(const PortColumn &column);
+  void poll();
+  void transmit_reset();
+  void expect_drain(uint64_t time_ps);
+  void restart_markers() { marker_index_ = -1; }
+
+  bool synced() const { return synced_; }
+  uint64_t first_sync_ps() const { return first_sync_ps_; }
+  uint64_t sync_after(uint64_t time_ps) const;
+  uint64_t source_floor() const;
+  const DrainResult &drain() const { return drain_; }
+  const StreamStatistics &statistics() const { return statistics_; }
+  double level_rise(uint64_t &span_ps) const;
+
+ private:
+  bool process(const PortColumn &column);
+  bool hunt(const PortColumn &column, uint64_t time_ps);
+  bool track(const PortColumn &column, uint64_t time_ps);
+  void consume(const PortColumn &column, uint64_t time_ps);
+  void mismatch(const PortColumn &column, uint64_t time_ps);
+  void enter_hunt(uint64_t base);
+  bool after_run(uint64_t index, const Word &sequence) const;
+  int run_before(uint64_t index) const;
+  void update_positions(const Column &column, uint64_t time_ps);
+  const SourceColumn *input(uint64_t index) const;
+
+  int port_;
+  PortSource &source_;
+  ProbeChecker &probe_;
+  Report &report_;
+  const Disturbances &windows_;
+  int minimum_gap_;
+  int recognition_;
+
+  std::deque<PortColumn> waiting_;
+  bool synced_ = false;
+  uint64_t cursor_ = 0;
+  uint64_t hunt_base_ = 0;
+  bool abort_allowed_ = false;
+  bool pending_run_ = false;
+  Word pending_word_{};
+  int pending_count_ = 0;
+  bool drain_expected_ = false;
+  DrainResult drain_;
+  uint64_t first_sync_ps_ = 0;
+  std::vector<uint64_t> sync_times_;
+  uint64_t latency_estimate_ps_ = 2 * 1000 * 1000;
+
+  // Positions of the sent stream
+  int gap_ = 0;
+  int run_ = 0;
+  Word run_word_{};
+  Column last_sent_{};
+  bool frame_open_ = false;
+  int64_t output_index_ = 0;
+  int64_t marker_index_ = -1;
+
+  StreamStatistics statistics_;
+  std::vector<std::pair<uint64_t, double>> level_samples_;
+};
+
+}  // namespace tb
+
+#endif

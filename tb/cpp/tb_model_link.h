@@ -1,0 +1,64 @@
+// ============================================================================
+// tb_model_link.h
+// Reference model link and code group comparison
+// ============================================================================
+
+#ifndef TB_MODEL_LINK_H
+#define TB_MODEL_LINK_H
+
+#include "tb_report.h"
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <utility>
+#include <vector>
+
+struct efifo_model;
+
+namespace tb {
+
+class ModelLink {
+ public:
+  explicit ModelLink(Report &report);
+  ~ModelLink();
+  ModelLink(const ModelLink &) = delete;
+  ModelLink &operator=(const ModelLink &) = delete;
+
+  void write(int port, uint64_t time_ps, const std::array<uint64_t, 4> &words);
+  void tick(uint64_t time_ps, int reset, int lost);
+  void received(int port, int lane, uint32_t code, uint64_t time_ps);
+  void finish(uint64_t time_ps, unsigned quiet_ports);
+  void quiet(uint64_t start_ps, uint64_t end_ps) { quiet_.push_back({start_ps, end_ps}); }
+
+
+ private:
+  struct Code {
+    uint32_t code;
+    uint64_t time_ps;
+  };
+
+  struct Lane {
+    std::deque<Code> predicted;
+    std::deque<Code> received;
+    bool aligned = false;
+    uint64_t index = 0;
+    uint64_t mismatches = 0;
+    int consecutive = 0;
+  };
+
+  void compare(int port, int lane);
+  static bool seek_marker(std::deque<Code> &codes);
+
+  Report &report_;
+  efifo_model *model_ = nullptr;
+  std::array<std::array<Lane, 4>, 4> lanes_{};
+  bool in_reset_ = true;
+  uint64_t accept_after_ps_ = UINT64_MAX;
+  uint64_t ticks_ = 0;
+  std::vector<std::pair<uint64_t, uint64_t>> quiet_;
+};
+
+}  // namespace tb
+
+#endif

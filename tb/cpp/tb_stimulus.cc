@@ -1,0 +1,264 @@
+// ============================================================================
+// tb_stimulus.cc
+// Port column generator and lane encoders
+// ============================================================================
+
+#include "tb_stimulus.h"
+
+#include "tb_code.h"
+
+namespace tb {
+
+namespace {
+
+const uint32_t start_delimiters[] = {OS_SOFI3, OS_SOFN3, OS_SOFI2, OS_SOFN2, OS_SOFF};
+const uint32_t end_delimiters[] = {OS_EOFN, OS_EOFT, OS_EOFN, OS_EOFT, OS_EOFDT, OS_EOFA};
+const uint32_t sequences[] = {OS_NOS, OS_OLS, OS_LR, OS_LRR};
+const uint32_t signals[] = {OS_R_RDY, OS_R_RDY, OS_BB_SCS, OS_BB_SCR, OS_ARB_FF, OS_VC_RDY};
+
+}  // namespace
+
+PortSource::PortSource(int port, const TrafficPlan &plan, const std::array<int, 4> &skew,
+                       uint64_t seed)
+    : port_(port), plan_(plan), random_(seed) {
+  // Skew as leading characters, so later lanes run behind lane 0
+  for (int lane = 0; lane < 4; ++lane) {
+    Lane &state = lanes_[lane];
+    for (int count = 0; count < skew[lane]; ++count) {
+      uint32_t code = encode(D21_5, false, state.disparity);
+      state.codes.push_back({code, -1, 0});
+      state.last_code = code;
+    }
+  }
+  marker_distance_ = uniform(plan_.marker_min, plan_.marker_max);
+  last_marker_ = -int64_t(uniform(1, plan_.marker_min));
+  frame_next_ = false;
+}
+
+int PortSource::uniform(int low, int high) {
+  if (high <= low) return low;
+  return low + int(random_() % uint64_t(high - low + 1));
+}
+
+bool PortSource::chance(double probability) {
+  return double(random_() >> 11) * (1.0 / 9007199254740992.0) < probability;
+}
+
+uint32_t PortSource::random_word() { return uint32_t(random_()); }
+
+// ----------------------------------------------------------------------------
+// Code delivery
+// ----------------------------------------------------------------------------
+uint32_t PortSource::next_code(int lane, uint64_t time_ps) {
+  Lane &state = lanes_[lane];
+  while (state.codes.empty()) generate();
+
+  LaneCode next = state.codes.front();
+  state.codes.pop_front();
+  state.current_column = next.column;
+  if (next.column >= 0 && next.byte == 0 && uint64_t(next.column) >= base_) {
+    SourceColumn &column = columns_[next.column - base_];
+    column.lane_time[lane] = time_ps;
+  }
+  return next.code;
+}
+
+const SourceColumn *PortSource::find(uint64_t index) const {
+  if (index < base_ || index >= next_index()) return nullptr;
+  return &columns_[index - base_];
+}
+
+const SourceColumn *PortSource::current(int lane) const {
+  int64_t index = lanes_[lane].current_column;
+  return index < 0 ? nullptr : find(uint64_t(index));
+}
+
+void PortSource::trim(uint64_t keep_from) {
+  while (base_ < keep_from && !columns_.empty()) {
+    // Keep columns still waiting in a lane queue
+    bool sent = true;
+    for (const Lane &lane : lanes_)
+      if (lane.current_column < int64_t(base_)) sent = false;
+    if (!sent) break;
+    columns_.pop_front();
+    ++base_;
+  }
+}
+
+void PortSource::request_errors(int lane, int words, bool burst) {
+  lanes_[lane].pending_errors += words;
+  lanes_[lane].burst = burst;
+}
+
+// ----------------------------------------------------------------------------
+// Column stream
+// ----------------------------------------------------------------------------
+void PortSource::generate() {
+  if (pending_.empty()) plan_item();
+
+  int64_t index = int64_t(next_index());
+  if (!frame_open_ && index - last_marker_ >= marker_distance_) {
+    Draft marker{uniform_column(OS_MARK), SEGMENT_MARK, 0, 0};
+    emit(marker);
+    last_marker_ = index;
+    marker_distance_ = uniform(plan_.marker_min, plan_.marker_max);
+    return;
+  }
+
+  Draft draft = pending_.front();
+  pending_.pop_front();
+  if (draft.segment == SEGMENT_FRAME)
+    frame_open_ = !pending_.empty() && pending_.front().segment == SEGMENT_FRAME &&
+                  pending_.front().frame == draft.frame;
+  if (plan_.error_rate > 0.0 && chance(plan_.error_rate)) {
+    Lane &lane = lanes_[uniform(0, 3)];
+    if (!lane.burst) ++lane.pending_errors;
+  }
+  emit(draft);
+}
+
+void PortSource::plan_item() {
+  if (plan_.sequences_only) {
+    plan_run();
+    return;
+  }
+  if (frame_next_) {
+    plan_frame();
+    frame_next_ = false;
+    return;
+  }
+  plan_gap(uniform(plan_.gap_min, plan_.gap_max));
+  if (chance(plan_.run_chance)) {
+    plan_run();
+    plan_gap(uniform(plan_.gap_min, plan_.gap_max));
+  }
+  frame_next_ = true;
+}
+
+void PortSource::plan_frame() {
+  int size = uniform(plan_.frame_min, plan_.frame_max);
+  uint32_t frame = (uint32_t(port_) << 28) | (++frame_counter_ & 0x0FFFFFFF);
+
+  // SOF, six header words, payload, CRC, EOF
+  std::vector<Word> words;
+  words.push_back(ordered_set(start_delimiters[uniform(0, 4)]));
+  words.push_back(Word{0x22000000u | (uint32_t(port_) << 16) | (frame & 0xFFFF), 0});
+  words.push_back(Word{frame, 0});
+  for (int header = 2; header < 6; ++header) words.push_back(Word{random_word(), 0});
+  for (int payload = 0; payload < size - 9; ++payload) words.push_back(Word{random_word(), 0});
+  words.push_back(Word{random_word(), 0});
+  words.push_back(ordered_set(end_delimiters[uniform(0, 5)]));
+
+  // Striped, EOF column padded with IDLE
+  int columns = (size + 3) / 4;
+  for (int column = 0; column < columns; ++column) {
+    Draft draft{uniform_column(OS_IDLE), SEGMENT_FRAME, column, frame};
+    for (int lane = 0; lane < 4; ++lane) {
+      size_t word = size_t(column) * 4 + size_t(lane);
+      if (word < words.size()) draft.words[lane] = words[word];
+    }
+    pending_.push_back(draft);
+  }
+}
+
+void PortSource::plan_gap(int idle_columns) {
+  int signal_at = chance(plan_.signal_chance) ? uniform(0, idle_columns) : -1;
+  for (int position = 0; position <= idle_columns; ++position) {
+    if (position == signal_at) {
+      uint32_t signal = signals[uniform(0, 5)];
+      if (signal == OS_VC_RDY) signal |= uint32_t(uniform(0, 0x7F));
+      pending_.push_back({uniform_column(signal), SEGMENT_GAP, position, 0});
+    }
+    if (position < idle_columns)
+      pending_.push_back({uniform_column(OS_IDLE), SEGMENT_GAP, position + 1, 0});
+  }
+}
+
+void PortSource::plan_run() {
+  uint32_t sequence;
+  do {
+    sequence = sequences[uniform(0, 3)];
+  } while (plan_.sequences_only && sequence == last_sequence_);
+  last_sequence_ = sequence;
+
+  // Short runs around the recognition count are kept frequent
+  int length = (plan_.sequences_only && chance(0.4)) ? uniform(1, 4)
+                                                       : uniform(plan_.run_min, plan_.run_max);
+  for (int position = 1; position <= length; ++position)
+    pending_.push_back({uniform_column(sequence), SEGMENT_RUN, position, 0});
+}
+
+// ----------------------------------------------------------------------------
+// Encoding
+// ----------------------------------------------------------------------------
+void PortSource::emit(const Draft &draft) {
+  SourceColumn column;
+  column.index = next_index();
+  column.segment = draft.segment;
+  column.position = draft.position;
+  column.frame = draft.frame;
+  for (int lane = 0; lane < 4; ++lane) {
+    bool coding_error = false;
+    column.expected[lane] = encode_word(lane, draft.words[lane], coding_error, int64_t(column.index));
+    column.sent[lane] = unpack_word(column.expected[lane]);
+    column.coding_error |= coding_error;
+  }
+  column.column_class = column_class(column.sent);
+  columns_.push_back(column);
+}
+
+// An error replaces a balanced character sent at negative disparity, after a
+// character that ends in 0, so that it creates no comma and leaves the
+// receiver's disparity where the encoder's is. Bursts ignore these rules
+// because they are meant to break word lock.
+uint64_t PortSource::encode_word(int lane_index, Word word, bool &coding_error, int64_t column) {
+  Lane &lane = lanes_[lane_index];
+  unsigned word_class = classify(word);
+
+  if (word_class == CLASS_EOF) {
+    unsigned second = lane.disparity < 0 ? D21_4 : D21_5;
+    word.data = (word.data & 0xFF00FFFFu) | (second << 16);
+  }
+
+  bool want_error = lane.pending_errors > 0 && (lane.burst || word_class != CLASS_MARK);
+  Word decoded = word;
+  for (int byte = 0; byte < 4; ++byte) {
+    unsigned value = (word.data >> (24 - 8 * byte)) & 0xFF;
+    bool control = (word.control >> (3 - byte)) & 1;
+    int before = lane.disparity;
+    uint32_t code = encode(value, control, lane.disparity);
+
+    bool replace = false;
+    if (want_error && lane.burst) {
+      replace = byte == 2;
+    } else if (want_error) {
+      replace = before < 0 && code_balanced(code) && (lane.last_code & 1) == 0;
+    }
+    if (replace) {
+      code = INVALID_CODE;
+      want_error = false;
+      coding_error = true;
+      --lane.pending_errors;
+      if (lane.pending_errors == 0) lane.burst = false;
+      ++errors_injected_;
+      decoded.data = (decoded.data & ~(0xFFu << (24 - 8 * byte))) | (K30_7 << (24 - 8 * byte));
+      decoded.control |= 1u << (3 - byte);
+    }
+    lane.codes.push_back({code, column, byte});
+    lane.last_code = code;
+  }
+
+  if (word_class == CLASS_EOF && lane.disparity > 0) ++eof_disparity_faults_;
+
+  unsigned decoded_class = classify(decoded);
+  bool flag = false;
+  if (decoded_class == CLASS_ERROR) flag = coding_error;
+  if (decoded_class == CLASS_SEQ) flag = !lane.have_previous || lane.previous_word != decoded;
+  if (decoded_class != CLASS_MARK) {
+    lane.previous_word = decoded;
+    lane.have_previous = true;
+  }
+  return pack_word(decoded, decoded_class, flag);
+}
+
+}  // namespace tb

@@ -1,0 +1,94 @@
+// ============================================================================
+// tb_tests.h
+// Test settings and the test table
+// ============================================================================
+
+#ifndef TB_TESTS_H
+#define TB_TESTS_H
+
+#include <array>
+#include <cstdint>
+#include <string>
+#include <vector>
+
+namespace tb {
+
+constexpr uint64_t NS = 1000;
+constexpr uint64_t US = 1000 * NS;
+
+// ----------------------------------------------------------------------------
+// Source traffic of one port
+// ----------------------------------------------------------------------------
+struct TrafficPlan {
+  int frame_min = 9;
+  int frame_max = 64;
+  int gap_min = 2;
+  int gap_max = 6;
+  double signal_chance = 0.3;
+  double run_chance = 0.1;
+  int run_min = 1;
+  int run_max = 40;
+  bool sequences_only = false;
+  int marker_min = 64;
+  int marker_max = 400;
+  double error_rate = 0.0;
+};
+
+// ----------------------------------------------------------------------------
+// Scenario events
+// ----------------------------------------------------------------------------
+enum StopPosition { STOP_IN_FRAME, STOP_IN_GAP, STOP_IN_RUN };
+
+struct StopPlan {
+  int side;
+  StopPosition position;
+  uint64_t armed_ps;
+  uint64_t duration_ps;
+};
+
+struct ResetPulse {
+  uint64_t start_ps;
+  uint64_t width_ps;
+};
+
+struct BurstPlan {
+  int port;
+  int lane;
+  uint64_t armed_ps;
+  int words;
+};
+
+// ----------------------------------------------------------------------------
+// Test
+// ----------------------------------------------------------------------------
+struct TestSettings {
+  std::string name;
+  std::string summary;
+  uint64_t duration_ps = 200 * US;
+  uint64_t reset_ps = 1 * US;
+  uint64_t startup_ps = 150 * US;
+  uint64_t recovery_ps = 120 * US;
+  uint64_t seed = 1;
+
+  TrafficPlan traffic;
+  std::array<double, 2> ppm{{0.0, 0.0}};
+  bool sweep = false;
+  uint64_t sweep_period_ps = 1000 * US;
+  bool random_skew = true;
+  int skew_max = 8;
+  std::array<std::array<int, 4>, 4> skew{};
+  int lane_delay_max_ps = 1500;
+  int jitter_ps = 60;
+
+  std::vector<StopPlan> stops;
+  std::vector<ResetPulse> resets;
+  std::vector<BurstPlan> bursts;
+  bool no_site = false;
+};
+
+bool find_test(const std::string &name, TestSettings &settings);
+std::vector<std::string> test_names();
+
+}  // namespace tb
+
+#endif
