@@ -34,6 +34,7 @@ tb-build: $(TB_BINARY)
 $(TB_BINARY): $(TB_RTL) $(TB_SHELL) tb/files.f $(TB_CPP) $(TB_HEADERS) $(MODEL_SOURCES)
 	mkdir -p $(TB_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --no-sched-zero-delay --inline-mult -1 \
 	  --top-module tb_top -Mdir $(TB_BUILD)/obj -o Vtb_top --build-jobs 2 \
 	  -CFLAGS "-std=c++17 -O2 -I$(abspath tb/cpp) -I$(abspath model/include)" \
 	  -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \

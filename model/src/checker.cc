@@ -54,6 +54,15 @@ void Checker::add_input(const Column &column, uint64_t time_ps) {
   uint64_t index = input_base_ + inputs_.size();
   Input item{column, time_ps, column_class(column), -1, -1};
 
+  // A frame whose EOF was lost to a coding error ends at the first
+  // ordered-set column, and the gap after it cannot be measured.
+  bool ordered_set = item.word_class == EFIFO_FILL || item.word_class == EFIFO_SEQ ||
+                     item.word_class == EFIFO_SIGNAL || item.word_class == EFIFO_MARK;
+  if (input_frame_ >= 0 && ordered_set) {
+    input_frame_ = -1;
+    input_fills_ = -1;
+  }
+
   // Frames and the FILL gap ahead of each
   if (holds_class(column, EFIFO_SOF)) {
     input_frame_ = next_frame_id_++;
@@ -250,6 +259,14 @@ void Checker::report_skipped(uint64_t first, uint64_t last) {
 void Checker::track_frame(const Column &column, int op, int64_t index) {
   const Input *item = index >= 0 ? input(static_cast<uint64_t>(index)) : nullptr;
   bool eof = holds_class(column, EFIFO_EOF);
+
+  unsigned sent_class = column_class(column);
+  if (frame_open_ && (sent_class == EFIFO_FILL || sent_class == EFIFO_SEQ ||
+                      sent_class == EFIFO_SIGNAL || sent_class == EFIFO_MARK)) {
+    frame_open_ = false;
+    last_frame_ = frame_;
+    gap_valid_ = false;
+  }
 
   if (frame_open_) {
     bool in_order = op == OP_SENT && item && static_cast<uint64_t>(index) == frame_next_ &&

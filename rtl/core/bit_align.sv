@@ -5,7 +5,8 @@
 
 module bit_align #(
   parameter int TAPS          = 128,
-  parameter int WINDOW        = 256,     // characters without error for a pass
+  parameter int STRIDE        = 4,       // taps between tested settings
+  parameter int WINDOW        = 64,      // characters without error for a pass
   parameter int SETTLE        = 16,      // characters ignored after a step
   parameter int COMMA_TIMEOUT = 4096,    // characters, longer than a frame
   parameter int STEP_SPACING  = 4,       // cycles between steps
@@ -46,6 +47,8 @@ module bit_align #(
   logic                  tap_done;
   logic                  tap_pass;
 
+  logic [2:0]            steps_left;
+  logic                  alignment_held;
   logic [TAP_BITS:0]     run_length;
   logic [TAP_BITS-1:0]   run_start;
   logic [TAP_BITS:0]     best_length;
@@ -101,7 +104,8 @@ module bit_align #(
     end
   end
 
-  assign centre = best_start + TAP_BITS'(best_length >> 1);
+  // Runs are counted in tested settings, STRIDE taps apart
+  assign centre = best_start + TAP_BITS'(((32'(best_length) - 1) * STRIDE) >> 1);
 
   // --------------------------------------------------------------------------
   // Training sequence
@@ -115,14 +119,18 @@ module bit_align #(
       state      <= DESCEND;
       timer      <= TIMER_BITS'(STEP_SPACING - 1);
       tap        <= TAP_BITS'(TAPS - 1);
-      delay_step <= 1'b0;
-      delay_up   <= 1'b0;
+      steps_left     <= '0;
+      alignment_held <= 1'b0;
+      delay_step     <= 1'b0;
+      delay_up       <= 1'b0;
     end else if (clear) begin
       state      <= DESCEND;
       timer      <= TIMER_BITS'(STEP_SPACING - 1);
       tap        <= TAP_BITS'(TAPS - 1);
-      delay_step <= 1'b0;
-      delay_up   <= 1'b0;
+      steps_left     <= '0;
+      alignment_held <= 1'b0;
+      delay_step     <= 1'b0;
+      delay_up       <= 1'b0;
     end else begin
       delay_step <= 1'b0;
 
@@ -135,15 +143,28 @@ module bit_align #(
             tap        <= tap - 1'b1;
             timer      <= TIMER_BITS'(STEP_SPACING - 1);
           end else begin
-            state    <= SETTLE_WAIT;
-            timer    <= TIMER_BITS'(SETTLE - 1);
-            delay_up <= 1'b1;
+            state          <= SETTLE_WAIT;
+            timer          <= TIMER_BITS'(SETTLE - 1);
+            alignment_held <= 1'b0;
+            delay_up       <= 1'b1;
           end
         end
 
         SETTLE_WAIT: begin
-          if (character_valid) begin
-            if (timer_zero) begin
+          if (steps_left != '0) begin
+            if (!timer_zero) begin
+              timer <= timer - 1'b1;
+            end else begin
+              delay_step <= 1'b1;
+              steps_left <= steps_left - 1'b1;
+              timer      <= steps_left == 3'd1 ? TIMER_BITS'(SETTLE - 1)
+                                               : TIMER_BITS'(STEP_SPACING - 1);
+            end
+          end else if (character_valid) begin
+            if (timer_zero && alignment_held) begin
+              state <= MEASURE;
+              timer <= TIMER_BITS'(WINDOW - 1);
+            end else if (timer_zero) begin
               state <= SEARCH;
               timer <= TIMER_BITS'(COMMA_TIMEOUT - 1);
             end else begin
@@ -171,7 +192,7 @@ module bit_align #(
         EVALUATE: begin
           timer    <= TIMER_BITS'(STEP_SPACING - 1);
           delay_up <= 1'b0;
-          if (best_length >= (TAP_BITS+1)'(MIN_EYE)) begin
+          if (32'(best_length) * STRIDE >= MIN_EYE) begin
             state <= CENTRE;
           end else begin
             state <= DESCEND;
@@ -215,14 +236,20 @@ module bit_align #(
         end
       endcase
 
-      // Next tap or end of sweep
+      // Next setting or end of sweep
+      //
+      // A step inside the eye keeps the sampled bit, so a setting that follows
+      // a pass is measured at the held alignment without waiting for a comma.
+      // A step across a bit boundary then shows up as coding errors at once.
       if (tap_done) begin
-        if (tap == TAP_BITS'(TAPS - 1)) begin
+        alignment_held <= tap_pass;
+        if (tap >= TAP_BITS'(TAPS - STRIDE)) begin
           state <= EVALUATE;
         end else begin
           state      <= SETTLE_WAIT;
-          timer      <= TIMER_BITS'(SETTLE - 1);
-          tap        <= tap + 1'b1;
+          timer      <= TIMER_BITS'(STEP_SPACING - 1);
+          tap        <= tap + TAP_BITS'(STRIDE);
+          steps_left <= 3'(STRIDE - 1);
           delay_step <= 1'b1;
         end
       end

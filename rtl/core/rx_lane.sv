@@ -7,7 +7,7 @@ module rx_lane
   import efifo_pkg::*;
 #(
   parameter int TAPS          = 128,
-  parameter int WINDOW        = 256,
+  parameter int WINDOW        = 64,
   parameter int COMMA_TIMEOUT = 4096,
   parameter int LOCK_TIMEOUT  = 16384
 ) (

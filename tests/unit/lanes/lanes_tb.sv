@@ -570,6 +570,25 @@ module lanes_tb;
     return word;
   endfunction
 
+  bit port_traffic = 0;    // frames and gaps shaped like the port stimulus
+
+  // Frame of 9 to 64 words, then a gap of 2 to 6 words that can hold a
+  // SIGNAL word, sometimes followed by a sequence run
+  task automatic add_port_traffic();
+    int length = random_range(2, 6);
+    logic [31:0] sequence_word;
+    script.push_back(make_word(OS_SOFI3, 4'b1000));
+    repeat (random_range(7, 62)) script.push_back(make_word($urandom, 4'b0000));
+    script.push_back(make_word(32'hBC957575, 4'b1000));
+    for (int n = 0; n < length; n++)
+      script.push_back(make_word((n == 1 && random_range(0, 9) < 3) ? OS_R_RDY : OS_IDLE, 4'b1000));
+    if (random_range(0, 9) == 0) begin
+      sequence_word = random_range(0, 1) ? OS_NOS : OS_LR;
+      repeat (random_range(1, 40)) script.push_back(make_word(sequence_word, 4'b1000));
+      repeat (2) script.push_back(make_word(OS_IDLE, 4'b1000));
+    end
+  endtask
+
   task automatic add_traffic();
     int choice = random_range(0, 99);
     int length;
@@ -627,7 +646,14 @@ module lanes_tb;
   bit     locked_before  = 0;
   bit     hold_lock      = 0;     // a loss of lock is an error
   bit     verbose        = 0;
-  bit     phase_moved    = 0;     // words are not checked until lock is lost
+  bit     phase_moved    = 0;     // words not matched until lock is lost
+
+  // A coding error always leaves K30.7 in the word
+  function automatic bit has_k30_7(input logic [31:0] data, input logic [3:0] control);
+    for (int n = 0; n < 4; n++)
+      if (control[n] && data[8*n +: 8] == K30_7) return 1;
+    return 0;
+  endfunction
 
   task automatic receive_check();
     logic [2:0] expected_class;
@@ -652,6 +678,29 @@ module lanes_tb;
     if (verbose && rx_word.word_class == CLASS_ERROR) $display("  receive %08x at %0t", rx_word.data, $time);
     check(rx_locked, "receive: word without lock");
     rx_words++;
+
+    // Class from the received word, then the run flag
+    expected_class = reference_class(rx_word.data, rx_word.control);
+    if (rx_word.word_class == CLASS_ERROR && rx_word.flag) begin
+      expected_class = 3'd7;
+      rx_error_words++;
+      check(has_k30_7(rx_word.data, rx_word.control),
+            $sformatf("receive: %08x/%04b flagged without K30.7", rx_word.data, rx_word.control));
+    end
+    if (expected_class == 3'd5)
+      expected_flag = !(rx_last_seq && rx_last_data == rx_word.data);
+    else
+      expected_flag = expected_class == 3'd7 && rx_word.flag;
+    if (expected_class != 3'd6) begin
+      rx_last_seq  = expected_class == 3'd5;
+      rx_last_data = rx_word.data;
+    end
+    check(rx_word.word_class == word_class_t'(expected_class) && rx_word.flag == expected_flag,
+          $sformatf("receive: %08x/%04b class %0d flag %0d, expected %0d/%0d", rx_word.data,
+                    rx_word.control, rx_word.word_class, rx_word.flag, expected_class, expected_flag));
+
+    // The run history above follows every delivered word, but the words are
+    // matched to the sent list only while the word phase is known.
     if (phase_moved) return;
 
     // The first word after lock is found by its arrival time
@@ -673,25 +722,6 @@ module lanes_tb;
       return;
     end
     entry = sent.pop_front();
-
-    // Class from the received word, then the run flag
-    expected_class = reference_class(rx_word.data, rx_word.control);
-    if (rx_word.word_class == CLASS_ERROR && rx_word.flag) begin
-      expected_class = 3'd7;
-      rx_error_words++;
-    end
-    if (expected_class == 3'd5)
-      expected_flag = !(rx_last_seq && rx_last_data == rx_word.data);
-    else
-      expected_flag = expected_class == 3'd7 && rx_word.flag;
-    if (expected_class != 3'd6) begin
-      rx_last_seq  = expected_class == 3'd5;
-      rx_last_data = rx_word.data;
-    end
-    check(rx_word.word_class == word_class_t'(expected_class) && rx_word.flag == expected_flag,
-          $sformatf("receive: %08x/%04b class %0d flag %0d, expected %0d/%0d", rx_word.data,
-                    rx_word.control, rx_word.word_class, rx_word.flag, expected_class, expected_flag));
-
     if (entry.tainted) begin
       rx_tainted++;
       return;
@@ -766,7 +796,10 @@ module lanes_tb;
       // Next word
       tx_load = 1'b0;
       if (tx_reset_n && !tx_mode && (tx_cycles + 1) % 4 == load_slot) begin
-        if (script.size() < 8) add_traffic();
+        if (script.size() < 8) begin
+          if (port_traffic) add_port_traffic();
+          else add_traffic();
+        end
         tx_word = script.pop_front();
         tx_load = 1'b1;
         if (verbose && tx_word.data == 32'h12BC3456) $display("  load %08x at %0t", tx_word.data, $time);
@@ -793,9 +826,17 @@ module lanes_tb;
     check(rx_locked, $sformatf("%s: no lock after %0d cycles", name, limit));
   endtask
 
+  function automatic int sample_position();
+    return ((-static_delay - tap * TAP_PS) % UI_PS + UI_PS) % UI_PS;
+  endfunction
+
+  function automatic int centre_distance();
+    int position = sample_position();
+    return (position > UI_PS / 2) ? position - UI_PS / 2 : UI_PS / 2 - position;
+  endfunction
+
   task automatic check_centre(input string name);
-    int position = ((-static_delay - tap * TAP_PS) % UI_PS + UI_PS) % UI_PS;
-    int distance = (position > UI_PS / 2) ? position - UI_PS / 2 : UI_PS / 2 - position;
+    int distance = centre_distance();
     $display("  %s: tap %0d, sample %0d ps from the eye centre", name, tap, distance);
     check(distance <= 200, $sformatf("%s: sample %0d ps from the eye centre", name, distance));
   endtask
@@ -816,7 +857,10 @@ module lanes_tb;
       check(!rx_locked, "closed eye: locked");
     end
     check(up_steps >= 3 * 127, $sformatf("closed eye: %0d steps up, sweep not repeated", up_steps));
-    jitter = 300;
+
+    // The lane does not re-centre when the eye opens during a sweep, so the
+    // opened eye is trained from a receiver reset.
+    start_link(static_delay, 300, random_range(0, 127));
     wait_lock(100000, name);
     check_centre(name);
     run_cycles(2000);
@@ -840,6 +884,64 @@ module lanes_tb;
     script.delete();
     wait_lock(100000, name);
     run_cycles(2000);
+    loopback_run = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Training time and centring
+  // --------------------------------------------------------------------------
+
+  localparam int TRAINING_LIMIT = 5000;    // cycles, 100 us
+
+  bit training_run = 0;
+  int edge_passes  = 0;     // tested settings that passed inside the jitter band
+
+  always @(posedge clock) begin
+    if (training_run && u_rx.u_bit_align.tap_done && u_rx.u_bit_align.tap_pass &&
+        (sample_position() < jitter || sample_position() > UI_PS - jitter))
+      edge_passes++;
+  end
+
+  // Conditions of the top-level testbench, cycles counted from the release
+  // of the receive reset to lock. The distance limit covers a split eye,
+  // where the longest run is cut by an end of the delay line.
+  task automatic test_training(input int jitter_ps, input int distance_limit, input int trials);
+    int     cycles;
+    int     distance;
+    int     passes;
+    longint total_cycles  = 0;
+    int     most_cycles   = 0;
+    int     most_distance = 0;
+    int     total_passes  = 0;
+    $display("training jitter %0d ps", jitter_ps);
+    loopback_run = 1;
+    port_traffic = 1;
+    for (int trial = 0; trial < trials; trial++) begin
+      start_link(random_range(0, 1500), jitter_ps, random_range(0, 127));
+      edge_passes  = 0;
+      training_run = 1;
+      cycles       = 0;
+      while (!rx_locked && cycles < 20 * TRAINING_LIMIT) begin
+        step();
+        cycles++;
+      end
+      training_run = 0;
+      distance = centre_distance();
+      passes   = edge_passes;
+      $display("  delay %4d ps: %5d cycles, tap %3d, %3d ps from the centre, %0d edge passes",
+               static_delay, cycles, tap, distance, passes);
+      check(rx_locked && cycles <= TRAINING_LIMIT,
+            $sformatf("training: %0d cycles at delay %0d ps", cycles, static_delay));
+      check(distance <= distance_limit,
+            $sformatf("training: sample %0d ps from the eye centre at delay %0d ps", distance, static_delay));
+      total_cycles += cycles;
+      total_passes += passes;
+      if (cycles > most_cycles) most_cycles = cycles;
+      if (distance > most_distance) most_distance = distance;
+    end
+    $display("  training mean %0d cycles, longest %0d cycles, largest error %0d ps, %0d edge passes",
+             total_cycles / trials, most_cycles, most_distance, total_passes);
+    port_traffic = 0;
     loopback_run = 0;
   endtask
 
@@ -1009,6 +1111,8 @@ module lanes_tb;
     test_loopback(random_range(0, 19999), random_range(200, 450), random_range(0, 127));
     test_closed_eye();
     test_lock_timeout();
+    test_training(60, 200, 20);
+    test_training(0, 250, 10);
 
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0 && checks > 0) $display("PASS");

@@ -1,0 +1,193 @@
+// ============================================================================
+// tb_top.sv
+// Top-level testbench shell around efifo_top
+// ============================================================================
+
+module tb_top;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import tb_dpi_pkg::*;
+
+  localparam int RESET_POLL_PS = 10_000;
+  localparam int DONE_POLL_PS  = 1_000_000;
+  localparam int STOP_POLL_PS  = 1_000;
+
+  // ------------------------------------------------------------------
+  // Pins
+  // ------------------------------------------------------------------
+  logic [7:0]  host_rx_lane;
+  logic        host_rx_clock;
+  wire  [7:0]  host_tx_lane;
+  wire         host_tx_clock;
+  logic [7:0]  line_rx_lane;
+  logic        line_rx_clock;
+  wire  [7:0]  line_tx_lane;
+  wire         line_tx_clock;
+  logic        reference_clock_left;
+  logic        reference_clock_right;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire         sdram_clock;
+  wire         sdram_cke;
+  wire         sdram_cs_n;
+  wire         sdram_ras_n;
+  wire         sdram_cas_n;
+  wire         sdram_we_n;
+  wire  [1:0]  sdram_ba;
+  wire  [12:0] sdram_a;
+  tri0  [31:0] sdram_dq;
+  wire  [3:0]  sdram_dqm;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic        usb_clock;
+  tri0  [7:0]  usb_data;
+  logic        usb_rxf_n;
+  logic        usb_txe_n;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire         usb_rd_n;
+  wire         usb_wr_n;
+  wire         usb_oe_n;
+  wire         usb_siwu_n;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic        reset_n;
+
+  efifo_top dut (.*);
+
+  // ------------------------------------------------------------------
+  // Start-up
+  // ------------------------------------------------------------------
+  logic started;
+
+  initial begin
+    started = 1'b0;
+    tb_init();
+    started = 1'b1;
+  end
+
+  // Every delay is guarded to be positive
+  /* verilator lint_off ZERODLY */
+
+  // ------------------------------------------------------------------
+  // Reset pin
+  // ------------------------------------------------------------------
+  initial begin
+    reset_n = 1'b0;
+    wait (started);
+    forever begin
+      reset_n = tb_reset_n($time) != 0;
+      #(RESET_POLL_PS);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Reference oscillator, fanned out to both reference pins
+  // ------------------------------------------------------------------
+  logic reference_clock;
+
+  initial begin
+    int half;
+    reference_clock = 1'b0;
+    wait (started);
+    forever begin
+      half = tb_reference_half_period_ps($time);
+      if (half < 0) $fatal(1, "negative reference half period %0d ps", half);
+      if (half == 0) begin
+        #(STOP_POLL_PS);
+      end else begin
+        #(half);
+        reference_clock = !reference_clock;
+      end
+    end
+  end
+
+  assign reference_clock_left  = reference_clock;
+  assign reference_clock_right = reference_clock;
+
+  // ------------------------------------------------------------------
+  // Bridge clock and idle bridge inputs
+  // ------------------------------------------------------------------
+  initial begin
+    int half;
+    usb_clock = 1'b0;
+    wait (started);
+    half = tb_usb_clock_half_period_ps();
+    if (half <= 0) $fatal(1, "bridge clock half period %0d ps", half);
+    forever begin
+      #(half);
+      usb_clock = !usb_clock;
+    end
+  end
+
+  assign usb_rxf_n = 1'b1;
+  assign usb_txe_n = 1'b1;
+
+  /* verilator lint_on ZERODLY */
+
+  // ------------------------------------------------------------------
+  // Receive sides
+  // ------------------------------------------------------------------
+  tb_receive_side #(.SIDE(0)) u_host_receive (
+    .start (started),
+    .clock (host_rx_clock),
+    .lane  (host_rx_lane)
+  );
+
+  tb_receive_side #(.SIDE(1)) u_line_receive (
+    .start (started),
+    .clock (line_rx_clock),
+    .lane  (line_rx_lane)
+  );
+
+  // ------------------------------------------------------------------
+  // Transmit sides
+  // ------------------------------------------------------------------
+  tb_transmit_side #(.SIDE(0)) u_host_transmit (
+    .start (started),
+    .clock (host_tx_clock),
+    .lane  (host_tx_lane)
+  );
+
+  tb_transmit_side #(.SIDE(1)) u_line_transmit (
+    .start (started),
+    .clock (line_tx_clock),
+    .lane  (line_tx_lane)
+  );
+
+  // ------------------------------------------------------------------
+  // Probes
+  // ------------------------------------------------------------------
+  always @(posedge dut.u_core.tx_word_clock) begin
+    if (started)
+      tb_tx_tick($time, int'(dut.u_core.probe_tx_reset), int'(dut.u_core.probe_lost));
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_probe
+    always @(posedge dut.u_core.rx_word_clock[port / 2]) begin
+      if (started && dut.u_core.probe_write[port])
+        tb_probe_write(port, $time,
+                       64'(dut.u_core.probe_column[port][39:0]),
+                       64'(dut.u_core.probe_column[port][79:40]),
+                       64'(dut.u_core.probe_column[port][119:80]),
+                       64'(dut.u_core.probe_column[port][159:120]));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // End of run
+  // ------------------------------------------------------------------
+  initial begin
+    int verdict;
+    wait (started);
+    forever begin
+      #(DONE_POLL_PS);
+      verdict = tb_done($time);
+      if (verdict == 1) $finish;
+      if (verdict == 2) $fatal(1, "test failed");
+      if (verdict != 0) $fatal(1, "tb_done returned %0d", verdict);
+    end
+  end
+
+endmodule
