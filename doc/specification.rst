@@ -169,17 +169,37 @@ four receive word cycles apart.
 Training starts after a receive reset, after a loss of word lock, and when
 word lock is not gained within 16,384 characters of the end of training. The
 lane first steps down 127 times, which reaches tap 0 from any setting because
-the cell ignores steps beyond its ends. It then tests the taps 0 to 127 in
-turn. At each tap it ignores 16 characters, waits for a comma, aligns to it
-and decodes 256 characters. The tap passes when none of them holds a coding
-error and no comma appears at another alignment. A tap at which no comma
-arrives within 4,096 characters fails.
+the cell ignores steps beyond its ends. It then tests every fourth tap from 0
+to 124. The parameters of the sweep are given in the following table.
 
-The lane then takes the longest run of passing taps, the first one on a tie,
-and steps down to the start of the run plus half its length, rounded down. A
-run shorter than 8 taps restarts training. Training takes about 0.7 ms when
-ordered sets come every few words and up to about 6 ms with back-to-back
-maximum frames. The setting is not tracked after training.
+=============== ================ =========================================
+ Parameter       Value            Meaning
+=============== ================ =========================================
+ STRIDE          4 taps           distance between tested settings
+ SETTLE          16 characters    ignored after the last step to a setting
+ WINDOW          64 characters    decoded without error for a pass
+ COMMA_TIMEOUT   4,096 characters longest wait for a comma
+ MIN_EYE         8 taps           shortest accepted run, two settings
+=============== ================ =========================================
+
+At a setting that follows a failed one, the lane waits for a comma and aligns
+to it. At a setting that follows a passing one, it keeps the alignment,
+because a step inside the eye samples the same bits. A setting passes when
+the next WINDOW characters hold no coding error and no comma at another
+alignment. A setting at which no comma arrives within COMMA_TIMEOUT
+characters fails. A new alignment during the settle after a passing setting
+means that the step crossed a bit boundary, so the run of passing settings
+ends there and the setting is tested with a comma search.
+
+The lane then takes the longest run of passing settings, the first one on a
+tie, and steps down to the first setting of the run plus half the distance to
+its last setting, rounded down to a whole tap. A run of fewer than two
+settings restarts training. When the eye is split by an end of the delay
+line, the centre can be off by up to 200 ps with 60 ps of jitter and by up to
+250 ps without jitter. Training takes about 80 us with frames of up to 64
+words, and up to about 0.22 ms with back-to-back 537-word frames. The setting
+is not tracked after training, and the lane does not re-centre when the eye
+changes during a sweep.
 
 2.7 Lane Interfaces
 -------------------

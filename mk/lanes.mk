@@ -12,7 +12,7 @@ LANES_RX_SOURCES := rtl/core/efifo_pkg.sv rtl/core/encoder_8b10b.sv \
 LANES_TX_SOURCES := rtl/core/efifo_pkg.sv rtl/core/encoder_8b10b.sv rtl/core/tx_lane.sv
 LANES_SOURCES    := $(LANES_RX_SOURCES) rtl/core/tx_lane.sv
 LANES_TB         := tests/unit/lanes/lanes_tb.sv tests/unit/lanes/reference_8b10b.svh
-LANES_SEEDS      ?= 1 2 3
+LANES_SEEDS      ?= 1 2 3 4 5 6 7 8 9 10
 
 .PHONY: lanes-unit-test lanes-lint lanes-parse lanes-timing
 

@@ -46,6 +46,7 @@ module bit_align #(
   logic [TAP_BITS-1:0]   tap;
   logic                  tap_done;
   logic                  tap_pass;
+  logic                  slip;
 
   logic [2:0]            steps_left;
   logic                  alignment_held;
@@ -61,8 +62,8 @@ module bit_align #(
   // Tap result
   // --------------------------------------------------------------------------
 
-  // A tap passes when a comma is found after the step and the following
-  // window decodes cleanly at that alignment.
+  // A setting passes when its window decodes cleanly, at the alignment of a
+  // comma found after the step or at the alignment held from a pass.
   always_comb begin
     tap_done = 1'b0;
     tap_pass = 1'b0;
@@ -75,6 +76,10 @@ module bit_align #(
       end
     end
   end
+
+  // A new alignment after a step from a passing setting means that the step
+  // crossed a bit boundary, so the run of passing settings ends there
+  assign slip = state == SETTLE_WAIT && alignment_held && character_valid && realigned;
 
   // --------------------------------------------------------------------------
   // Passing window
@@ -89,6 +94,8 @@ module bit_align #(
     end else if (clear || state == DESCEND) begin
       run_length  <= '0;
       best_length <= '0;
+    end else if (slip) begin
+      run_length <= '0;
     end else if (tap_done) begin
       if (tap_pass) begin
         run_length <= run_length + 1'b1;
@@ -116,17 +123,17 @@ module bit_align #(
   // steps beyond its lower end.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      state      <= DESCEND;
-      timer      <= TIMER_BITS'(STEP_SPACING - 1);
-      tap        <= TAP_BITS'(TAPS - 1);
+      state          <= DESCEND;
+      timer          <= TIMER_BITS'(STEP_SPACING - 1);
+      tap            <= TAP_BITS'(TAPS - 1);
       steps_left     <= '0;
       alignment_held <= 1'b0;
       delay_step     <= 1'b0;
       delay_up       <= 1'b0;
     end else if (clear) begin
-      state      <= DESCEND;
-      timer      <= TIMER_BITS'(STEP_SPACING - 1);
-      tap        <= TAP_BITS'(TAPS - 1);
+      state          <= DESCEND;
+      timer          <= TIMER_BITS'(STEP_SPACING - 1);
+      tap            <= TAP_BITS'(TAPS - 1);
       steps_left     <= '0;
       alignment_held <= 1'b0;
       delay_step     <= 1'b0;
@@ -151,6 +158,9 @@ module bit_align #(
         end
 
         SETTLE_WAIT: begin
+          if (slip)
+            alignment_held <= 1'b0;
+
           if (steps_left != '0) begin
             if (!timer_zero) begin
               timer <= timer - 1'b1;
@@ -161,7 +171,7 @@ module bit_align #(
                                                : TIMER_BITS'(STEP_SPACING - 1);
             end
           end else if (character_valid) begin
-            if (timer_zero && alignment_held) begin
+            if (timer_zero && alignment_held && !slip) begin
               state <= MEASURE;
               timer <= TIMER_BITS'(WINDOW - 1);
             end else if (timer_zero) begin
@@ -240,7 +250,7 @@ module bit_align #(
       //
       // A step inside the eye keeps the sampled bit, so a setting that follows
       // a pass is measured at the held alignment without waiting for a comma.
-      // A step across a bit boundary then shows up as coding errors at once.
+      // A step across a bit boundary shows up as a slip or as coding errors.
       if (tap_done) begin
         alignment_held <= tap_pass;
         if (tap >= TAP_BITS'(TAPS - STRIDE)) begin
