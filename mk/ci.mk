@@ -11,7 +11,7 @@ unit-tests: lanes-unit-test port-unit-test
 
 .PHONY: mutation check-constraints check-flow
 mutation:
-	BUILD=$(BUILD) python3 scripts/mutation.py run
+	BUILD=$(BUILD) python3 scripts/mutation.py run --jobs 4
 
 check-constraints:
 	python3 scripts/check_constraints.py

@@ -158,17 +158,21 @@ def draw(count, seed, kind):
 # ---------------------------------------------------------------------------
 # Apply
 # ---------------------------------------------------------------------------
-def apply(ident, dest):
-    rows = {row["id"]: row for row in read_rows()}
-    if ident not in rows:
-        raise SystemExit(f"no fault {ident}")
-    row = rows[ident]
+def copy_tree(dest):
     if os.path.exists(dest):
         shutil.rmtree(dest)
     for path in tracked_files(["."]):
         target = os.path.join(dest, path)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copy2(os.path.join(ROOT, path), target)
+
+
+def apply(ident, dest):
+    rows = {row["id"]: row for row in read_rows()}
+    if ident not in rows:
+        raise SystemExit(f"no fault {ident}")
+    row = rows[ident]
+    copy_tree(dest)
     target = os.path.join(dest, row["file"])
     with open(target) as handle:
         lines = handle.read().split("\n")
@@ -190,38 +194,63 @@ def apply(ident, dest):
 # ---------------------------------------------------------------------------
 CHECKS = {
     "rtl": ["lint", "unit-tests", "tb-smoke"],
-    "constraint": ["check-constraints", "pack"],
-    "flow": ["check-flow", "pack"],
+    "constraint": ["check-constraints"],
+    "flow": ["check-flow"],
 }
+
+
+def run_checks(source, build, checks, stop_on_failure):
+    failed = []
+    for check in checks:
+        log = os.path.join(build, f"{check}.log")
+        os.makedirs(build, exist_ok=True)
+        with open(log, "w") as handle:
+            result = subprocess.run(["make", "-C", source, check,
+                                     f"BUILD={os.path.join(build, 'build')}"],
+                                    stdout=handle, stderr=subprocess.STDOUT)
+        if result.returncode != 0:
+            failed.append(check)
+            if stop_on_failure:
+                break
+    return failed
+
+
+def baseline(build, kinds):
+    # Every check must pass on the unchanged design, or a planted fault
+    # would look caught by a check that fails anyway.
+    dest = os.path.join(build, "mutation", "baseline")
+    source = os.path.join(dest, "tree")
+    copy_tree(source)
+    checks = sorted({check for kind in kinds for check in CHECKS[kind]})
+    return run_checks(source, dest, checks, False)
 
 
 def run_one(row, build):
     dest = os.path.join(build, "mutation", row["id"])
-    source = os.path.join(dest, "tree")
-    apply(row["id"], source)
-    caught = []
-    for check in CHECKS[row["kind"]]:
-        log = os.path.join(dest, f"{check}.log")
-        with open(log, "w") as handle:
-            result = subprocess.run(["make", "-C", source, check,
-                                     f"BUILD={os.path.join(dest, 'build')}"],
-                                    stdout=handle, stderr=subprocess.STDOUT)
-        if result.returncode != 0:
-            caught.append(check)
-            break
-    return caught
+    apply(row["id"], os.path.join(dest, "tree"))
+    return run_checks(os.path.join(dest, "tree"), dest, CHECKS[row["kind"]], True)
 
 
-def run(build):
+def run(build, jobs):
+    from concurrent.futures import ThreadPoolExecutor
     rows = [row for row in read_rows() if row["status"] == "active"]
     if len(rows) < 3:
         raise SystemExit("fewer than three active planted faults")
     kinds = {row["kind"] for row in rows}
     if not kinds & {"constraint", "flow"}:
         raise SystemExit("no planted fault in constraints or flow settings")
+    build = os.path.abspath(build)
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        base = pool.submit(baseline, build, kinds)
+        results = {row["id"]: pool.submit(run_one, row, build) for row in rows}
+        broken = base.result()
+    if broken:
+        print(f"baseline: {', '.join(broken)} fail on the unchanged design")
+        print(f"0 passed, {len(rows)} failed")
+        return 1
     missed = 0
     for row in rows:
-        caught = run_one(row, os.path.abspath(build))
+        caught = results[row["id"]].result()
         verdict = f"caught by {caught[0]}" if caught else "NOT CAUGHT"
         print(f"{row['id']} {row['kind']:10} {row['operator']:22} {row['file']}: {verdict}")
         missed += 0 if caught else 1
@@ -242,7 +271,8 @@ def main(argv):
         apply(argv[2], argv[3])
         return 0
     if command == "run":
-        return run(os.environ.get("BUILD", "build"))
+        options = dict(zip(argv[2::2], argv[3::2]))
+        return run(os.environ.get("BUILD", "build"), int(options.get("--jobs", "3")))
     raise SystemExit(__doc__)
 
 
