@@ -239,6 +239,13 @@ clock edge at time t is therefore seen by transmit logic at the third
 transmit edge strictly after t. A transmit edge at exactly time t does not
 sample the new count.
 
+Between two decisions the read logic fetches columns in order into a window
+as soon as the synchronized count covers them, up to six columns beyond C. A
+column reaches the window two cycles after its read, so every column from C
+to the lesser of C + 4 and Pp is present before each decision. This needs the
+count to grow by at most one column per cycle, which the receive side
+guarantees.
+
 At every slot decision the engine takes a snapshot P of the synchronized write
 count. The decisions of slot n use the snapshot taken at slot n-1, which gives
 the read logic one slot to prefetch. The count C holds the number of columns
@@ -371,15 +378,29 @@ the lowest level that the servo holds (section 4).
 In TRAFFIC the engine drains a lost side's ports by the normal rules, without
 insertions, until the level reaches 0. This is not counted as an underflow.
 The engine then closes an open frame with an abort column and enters FILLGEN.
+A drain that has started runs to a level of 0 and is followed by a flush, even
+if the side is reported present before it ends.
 In SEEK and START a lost clock moves the engine to FILLGEN at once.
 
 The elastic bank of a port is flushed while the transmit domain is in reset
-and while the engine is in FILLGEN with its side lost. A flush clears C, the
+and while the engine is in FILLGEN with its side lost or with a finished
+drain not yet flushed. A flush clears C, the
 write count, the snapshot P and the level history. The receive side holds its
 write count at zero and writes nothing while it sees the flush through its
 synchronizer. The write count is reset only by the flush, never by the
 receive domain reset, so a column that arrived whole before a lost clock is
 never lost or replayed.
+
+A flush ends only at a slot edge at which the acknowledge was already seen at
+the previous slot edge and the synchronized write count reads 0. The receive
+side returns the flush that it sees as the acknowledge, through a two-stage
+synchronizer that is held reset while the receive domain is in reset, so a
+side acknowledges only while its own domain runs. Until the flush ends, the
+engine stays in FILLGEN and keeps C, Pp and the level history cleared. The
+receive domains of a side are held in reset until its PLL has locked again,
+and after a receive domain reset the receive side writes nothing until it has
+seen a flush. Because nothing is written during a flush, its length does not
+change the columns sent.
 
 3.7 Deskew
 ----------
@@ -391,6 +412,9 @@ of the port holds a recorded marker, and the four markers were written within
 marker and starts reading aligned columns, beginning with the marker column.
 A column is read as soon as every lane has written the word at its read
 address, and every aligned column is written into the elastic bank.
+
+A lock loss on any lane ends the alignment, and markers recorded before a
+misaligned marker or a lock loss are not used.
 
 After alignment every column that holds a MARK word is checked. A column in
 which some but not all lanes hold MARK is a misaligned marker. It is counted,
@@ -408,15 +432,16 @@ synchronized write count at the current slot edge.
 
     if flush:
         C = 0; Pp = 0; history = 0; request = NONE; state = FILLGEN
-        send generated column; return
+        draining = 0; send generated column; return
     Pu = Pp; Pp = P                          # Pp is kept for the next slot
     L = Pu - C
     history = shift(history, L); S = sum(history)
     if lost and state in (SEEK, START): state = FILLGEN
     if state == TRAFFIC:
+        if lost: draining = 1
         if S > 8 * (W + H): request = DELETE
-        elif S < 8 * (W - H) and not lost: request = INSERT
-        if lost and request == INSERT: request = NONE
+        elif S < 8 * (W - H) and not (lost or draining): request = INSERT
+        if (lost or draining) and request == INSERT: request = NONE
     else:
         request = NONE
     if L > limit:
@@ -441,7 +466,7 @@ synchronized write count at the current slot edge.
         else: last_consumed = head; C += 1; send IDLE
       TRAFFIC:
         if L == 0:
-            if not lost: count underflow
+            if not (lost or draining): count underflow
             send abort if frame open else IDLE; state = FILLGEN
         elif request == DELETE and L >= 2 and K >= 58 and head deletable:
             C += 1; count deletion; request = NONE
@@ -456,8 +481,8 @@ Every sent column updates G, R, K, the open-frame state and the last sent
 column. A generated column is built with all four lanes equal. The generated
 fill of a port and its abort column are defined in section 3.5.
 
-The flush condition is evaluated with the state and the lost flag held before
-the slot edge. The transmit reset sets G, R and K to 0, closes the open frame,
+The flush condition is evaluated with the state, the draining flag and the
+lost flag held before the slot edge. An overflow clears the draining flag. The transmit reset sets G, R and K to 0, closes the open frame,
 sets the state to FILLGEN and makes the last sent column an IDLE column. A
 flush leaves G, R and K unchanged, so generated markers keep their spacing.
 The last consumed column is cleared on entry to SEEK. K saturates at 4,095.

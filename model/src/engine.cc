@@ -87,6 +87,7 @@ void Engine::reset(uint64_t time_ps) {
   time_ps_ = time_ps;
   flush(time_ps);
   gap_ = run_ = slot_count_ = 0;
+  draining_ = false;
   frame_open_ = false;
   last_sent_ = idle_column();
   disparity_.fill(-1);
@@ -101,7 +102,10 @@ void Engine::slot(uint64_t time_ps, bool lost) {
   time_ps_ = time_ps;
   if (!modelled_) return;
 
-  if (state_ == FILLGEN && lost) {
+  // A drain that has started runs to a level of 0 and is then flushed, even
+  // when the side is reported present before it ends.
+  if (state_ == FILLGEN && (lost || draining_)) {
+    draining_ = false;
     flush(time_ps);
     send_generated();
     return;
@@ -118,18 +122,21 @@ void Engine::slot(uint64_t time_ps, bool lost) {
   for (int64_t value : history_) sum += value;
 
   if (lost && (state_ == SEEK || state_ == START)) state_ = FILLGEN;
+  if (lost && state_ == TRAFFIC) draining_ = true;
+  bool drain = lost || draining_;
 
   if (state_ == TRAFFIC) {
     if (sum > 8 * (watermark_ + hysteresis_)) request_ = DELETE;
-    else if (sum < 8 * (watermark_ - hysteresis_) && !lost) request_ = INSERT;
-    if (lost && request_ == INSERT) request_ = NONE;
+    else if (sum < 8 * (watermark_ - hysteresis_) && !drain) request_ = INSERT;
+    if (drain && request_ == INSERT) request_ = NONE;
   } else {
     request_ = NONE;
   }
 
   // Overflow
   if (level > limit_) {
-    if (state_ == TRAFFIC && !lost) checker.fail("(e) overflow in traffic");
+    if (state_ == TRAFFIC && !drain) checker.fail("(e) overflow in traffic");
+    draining_ = false;
     consumed_ = used;
     counters.overflows++;
     send_stop(EVENT_OVERFLOW);
@@ -170,14 +177,14 @@ void Engine::slot(uint64_t time_ps, bool lost) {
         } else if (legal_start(used)) {
           history_.fill(level);
           state_ = TRAFFIC;
-          traffic(level, lost);
+          traffic(level, drain);
         } else {
           consume_head(false);
         }
         break;
 
       case TRAFFIC:
-        traffic(level, lost);
+        traffic(level, drain);
         break;
     }
   }

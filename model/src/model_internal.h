@@ -196,6 +196,7 @@ class Engine {
   Request request_ = NONE;
   State state_ = FILLGEN;
   bool flushing_ = false;
+  bool draining_ = false;
   uint64_t time_ps_ = 0;
 
   // sent stream bookkeeping

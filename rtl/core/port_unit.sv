@@ -1,0 +1,110 @@
+// ============================================================================
+// port_unit.sv
+// Port deskew, elastic bank and compensation engine
+// ============================================================================
+
+module port_unit
+  import efifo_pkg::*;
+#(
+  // Kept for the instance name pattern of the core, no logic depends on it
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int PORT = 0
+  /* verilator lint_on UNUSEDPARAM */
+) (
+  // Receive word clock
+  input  logic                   rx_clock,
+  input  logic                   rx_reset_n,
+  input  lane_word_t [LANES-1:0] rx_word,
+  input  logic       [LANES-1:0] rx_word_valid,
+  input  logic       [LANES-1:0] rx_locked,
+  input  port_config_t           rx_config,
+  output logic                   misaligned,
+  output logic                   dropped,
+  output logic                   probe_write,
+  output logic [159:0]           probe_column,
+
+  // Transmit word clock
+  input  logic                   tx_clock,
+  input  logic                   tx_reset_n,
+  input  logic                   tx_lost,
+  input  port_config_t           tx_config,
+  output lane_word_t [LANES-1:0] tx_word,
+  output logic                   tx_word_load,
+  output logic                   deletion,
+  output logic                   insertion,
+  output logic                   underflow,
+  output logic                   overflow,
+  // The port name is fixed by the core interface
+  /* verilator lint_off SYMRSVDWORD */
+  output logic                   abort,
+  /* verilator lint_on SYMRSVDWORD */
+  output logic                   lost_drain
+);
+
+  lane_word_t [LANES-1:0]  aligned_column;
+  logic                    aligned_valid;
+  logic                    read_enable;
+  logic [BANK_AWIDTH-1:0]  read_address;
+  lane_word_t [LANES-1:0]  read_column;
+  logic [BANK_AWIDTH:0]    write_count;
+  logic [BANK_AWIDTH:0]    consumed_count;
+  logic                    flush;
+  logic                    flush_seen;
+
+  // The receive mode does not change the deskew window
+  port_config_t unused_rx_config;
+  assign unused_rx_config = rx_config;
+
+  port_deskew u_deskew (
+    .rx_clock      (rx_clock),
+    .rx_reset_n    (rx_reset_n),
+    .rx_word       (rx_word),
+    .rx_word_valid (rx_word_valid),
+    .rx_locked     (rx_locked),
+    .column        (aligned_column),
+    .column_valid  (aligned_valid),
+    .misaligned    (misaligned)
+  );
+
+  port_elastic u_elastic (
+    .rx_clock       (rx_clock),
+    .rx_reset_n     (rx_reset_n),
+    .column         (aligned_column),
+    .column_valid   (aligned_valid),
+    .dropped        (dropped),
+    .probe_write    (probe_write),
+    .probe_column   (probe_column),
+    .tx_clock       (tx_clock),
+    .tx_reset_n     (tx_reset_n),
+    .flush          (flush),
+    .flush_seen     (flush_seen),
+    .read_enable    (read_enable),
+    .read_address   (read_address),
+    .read_column    (read_column),
+    .write_count    (write_count),
+    .consumed_count (consumed_count)
+  );
+
+  compensation_engine u_engine (
+    .tx_clock       (tx_clock),
+    .tx_reset_n     (tx_reset_n),
+    .tx_lost        (tx_lost),
+    .tx_config      (tx_config),
+    .read_enable    (read_enable),
+    .read_address   (read_address),
+    .read_column    (read_column),
+    .write_count    (write_count),
+    .consumed_count (consumed_count),
+    .flush          (flush),
+    .flush_seen     (flush_seen),
+    .tx_word        (tx_word),
+    .tx_word_load   (tx_word_load),
+    .deletion       (deletion),
+    .insertion      (insertion),
+    .underflow      (underflow),
+    .overflow       (overflow),
+    .abort          (abort),
+    .lost_drain     (lost_drain)
+  );
+
+endmodule
