@@ -447,7 +447,7 @@ synchronized write count at the current slot edge.
     if L > limit:
         C = Pu
         count overflow; send abort or IDLE; state = FILLGEN; request = NONE
-        return
+        draining = 0; return
     case state:
       FILLGEN:
         send MARK if K >= 63 else IDLE
