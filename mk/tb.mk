@@ -23,8 +23,9 @@ TB_HEADERS := $(wildcard tb/cpp/*.h) model/include/efifo_model.h
 
 TB_SHORT := $(shell awk '!/^\#/ && $$2 == "short" {print $$1}' $(TB_LIST))
 TB_LONG  := $(shell awk '!/^\#/ && $$2 == "long" {print $$1}' $(TB_LIST))
+TB_SMOKE := smoke
 
-.PHONY: tb-build tb-short tb-long tb-run-short tb-run-long
+.PHONY: tb-build tb-smoke tb-short tb-long tb-run-short tb-run-long
 
 # ----------------------------------------------------------------------------
 # Verilator binary
@@ -57,11 +58,15 @@ $(TB_BUILD)/logs/%.status: $(TB_BINARY) $(TB_LIST)
 
 tb-run-short: $(TB_SHORT:%=$(TB_BUILD)/logs/%.status)
 tb-run-long: $(TB_LONG:%=$(TB_BUILD)/logs/%.status)
+tb-run-smoke: $(TB_BUILD)/logs/smoke.status
 
-tb-short tb-long: tb-%: tb-build
+# ----------------------------------------------------------------------------
+# Result table, one verdict per test and a count of tests
+# ----------------------------------------------------------------------------
+tb-smoke tb-short tb-long: tb-%: tb-build
 	@rm -f $(addprefix $(TB_BUILD)/logs/,$(addsuffix .status,$(TB_$(shell echo $* | tr a-z A-Z))))
 	$(MAKE) --no-print-directory -j $(TB_JOBS) tb-run-$*
-	@failed=0; \
+	@passed=0; failed=0; \
 	printf '%-20s %-6s %8s %12s  %s\n' test result wall simulated verdict; \
 	for name in $(TB_$(shell echo $* | tr a-z A-Z)); do \
 	  read -r status seconds < $(TB_BUILD)/logs/$$name.status; \
@@ -70,7 +75,10 @@ tb-short tb-long: tb-%: tb-build
 	  result=pass; \
 	  if [ "$$status" -ne 0 ] || [ -z "$$verdict" ] || ! echo "$$verdict" | grep -q ' 0 failed$$'; then \
 	    result=FAIL; failed=$$((failed + 1)); \
+	  else \
+	    passed=$$((passed + 1)); \
 	  fi; \
 	  printf '%-20s %-6s %7ss %12s  %s\n' $$name $$result $$seconds "$${simulated:-none}" "$${verdict:-no verdict}"; \
 	done; \
+	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

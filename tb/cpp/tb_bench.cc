@@ -14,13 +14,21 @@ namespace {
 
 constexpr uint64_t QUIET_AFTER_RELEASE_PS = 2 * US;
 constexpr uint64_t LOST_REPORT_LIMIT_PS = 2 * US;
-constexpr uint64_t STOP_SEARCH_PS = 50 * US;
 constexpr uint64_t TRIM_INTERVAL_PS = 20 * US;
 constexpr uint64_t ERROR_LIMIT = 20000;
 constexpr int MINIMUM_GAP = 1;
 constexpr int RECOGNITION = 3;
 
 unsigned side_ports(int side) { return 3u << (2 * side); }
+
+// Independent streams of the test seed, so a run does not depend on the
+// order in which the simulator calls into the bench
+uint64_t stream_seed(uint64_t seed, uint64_t stream) {
+  uint64_t value = seed * 0x9E3779B97F4A7C15ull + stream * 0xBF58476D1CE4E5B9ull + 1;
+  value = (value ^ (value >> 30)) * 0xBF58476D1CE4E5B9ull;
+  value = (value ^ (value >> 27)) * 0x94D049BB133111EBull;
+  return value ^ (value >> 31);
+}
 int output_port(int side, int lane) { return (side == 1 ? 0 : 2) + lane / 4; }
 unsigned long long wide(uint64_t value) { return (unsigned long long)value; }
 
@@ -49,28 +57,40 @@ Bench::Bench(const BenchOptions &options) : options_(options) {
 // Set-up
 // ----------------------------------------------------------------------------
 void Bench::configure() {
-  random_.seed(settings_.seed * 0x9E3779B97F4A7C15ull + 1);
   const TrafficPlan &traffic = settings_.traffic;
+  for (int side = 0; side < 2; ++side)
+    for (int lane = 0; lane < 8; ++lane) {
+      lane_random_[side][lane].seed(stream_seed(settings_.seed, uint64_t(side * 8 + lane)));
+      jitter_random_[side][lane].seed(stream_seed(settings_.seed, uint64_t(16 + side * 8 + lane)));
+    }
 
   // Clocks and lane delays
   for (int side = 0; side < 2; ++side) {
     clocks_[side].set_offset(settings_.ppm[side]);
     if (settings_.sweep) clocks_[side].set_sweep(200.0, settings_.sweep_period_ps, 0.5 * side + 0.25);
     for (int lane = 0; lane < 8; ++lane)
-      lane_delay_ps_[side][lane] = int(random_() % uint64_t(settings_.lane_delay_max_ps + 1));
+      lane_delay_ps_[side][lane] =
+          int(lane_random_[side][lane]() % uint64_t(settings_.lane_delay_max_ps + 1));
   }
 
   // Sources
   for (int port = 0; port < 4; ++port) {
     std::array<int, 4> skew = settings_.skew[port];
-    if (settings_.random_skew)
-      for (int &lane : skew) lane = int(random_() % uint64_t(settings_.skew_max + 1));
-    sources_[port].reset(new PortSource(port, traffic, skew, random_()));
+    std::array<uint64_t, 4> lane_seeds{};
+    for (int lane = 0; lane < 4; ++lane) {
+      std::mt19937_64 &random = lane_random_[port >> 1][(port & 1) * 4 + lane];
+      if (settings_.random_skew) skew[lane] = int(random() % uint64_t(settings_.skew_max + 1));
+      lane_seeds[lane] = random();
+    }
+    sources_[port].reset(new PortSource(port, traffic, skew, stream_seed(settings_.seed, 32 + uint64_t(port)),
+                                        lane_seeds));
     report_.info(0, "port %d skew %d %d %d %d characters", port, skew[0], skew[1], skew[2], skew[3]);
   }
 
   // Checkers
-  model_.reset(new ModelLink(report_));
+  model_.reset(new ModelLink(report_, [this](int port, uint64_t time_ps) {
+    return windows_.allowed(port, time_ps);
+  }));
   for (int port = 0; port < 4; ++port) {
     probes_[port].reset(new ProbeChecker(port, *sources_[port], report_, windows_));
     streams_[port].reset(new StreamChecker(port, *sources_[port], *probes_[port], report_, windows_,
@@ -104,14 +124,26 @@ void Bench::configure() {
           });
     }
 
+  // Recovery bounds
+  startup_ps_ = startup_bound(settings_);
+  print_bound("power-up", recovery_bound(traffic, AFTER_POWER_UP));
+  stop_recovery_ps_ = recovery_bound(traffic, AFTER_CLOCK_STOP).total();
+  if (!settings_.stops.empty()) print_bound("clock stop", recovery_bound(traffic, AFTER_CLOCK_STOP));
+  reset_recovery_ps_ = recovery_bound(traffic, AFTER_RESET).total();
+  if (!settings_.resets.empty()) print_bound("reset_n pulse", recovery_bound(traffic, AFTER_RESET));
+  burst_recovery_ps_ = recovery_bound(traffic, AFTER_LOCK_LOSS).total();
+  if (!settings_.bursts.empty()) print_bound("lock loss", recovery_bound(traffic, AFTER_LOCK_LOSS));
+  report_.info(0, "start-up bound %s", format_time(startup_ps_).c_str());
+
   // Expected disturbances
   for (const ResetPulse &pulse : settings_.resets)
     model_->quiet(pulse.start_ps - CHARACTER_PS, pulse.start_ps + pulse.width_ps);
-  windows_.open(0xF, 0, settings_.startup_ps);
+  windows_.open(0xF, 0, startup_ps_);
   for (const ResetPulse &pulse : settings_.resets)
-    windows_.open(0xF, pulse.start_ps, pulse.start_ps + pulse.width_ps + settings_.recovery_ps);
+    windows_.open(0xF, pulse.start_ps, pulse.start_ps + pulse.width_ps + reset_recovery_ps_);
   for (const BurstPlan &burst : settings_.bursts)
-    windows_.open(1u << burst.port, burst.armed_ps, burst.armed_ps + settings_.recovery_ps);
+    windows_.open(1u << burst.port, burst.armed_ps,
+                  burst.armed_ps + uint64_t(burst.words) * 4 * CHARACTER_PS + burst_recovery_ps_);
   for (const StopPlan &stop : settings_.stops) {
     StopEvent event;
     event.plan = stop;
@@ -162,10 +194,10 @@ int Bench::source_code(int side, int lane, uint64_t time_ps) {
   return int(code);
 }
 
-int Bench::jitter() {
+int Bench::jitter(int side, int lane) {
   int spread = settings_.jitter_ps;
   if (spread <= 0) return 0;
-  return int(random_() % uint64_t(2 * spread + 1)) - spread;
+  return int(jitter_random_[side][lane]() % uint64_t(2 * spread + 1)) - spread;
 }
 
 void Bench::sink_bit(int side, int lane, int value, uint64_t time_ps) {
@@ -219,7 +251,7 @@ void Bench::check_stop_trigger(int side, uint64_t time_ps) {
     event.stop_ps = time_ps;
     event.restart_ps = time_ps + event.plan.duration_ps;
     clocks_[side].stop(event.stop_ps, event.restart_ps);
-    windows_.open(side_ports(side), event.stop_ps, event.restart_ps + settings_.recovery_ps);
+    windows_.open(side_ports(side), event.stop_ps, event.restart_ps + stop_recovery_ps_);
     for (int index = 0; index < 2; ++index) event.synced[index] = streams_[side * 2 + index]->synced();
     static const char *const names[] = {"a frame", "a gap", "a sequence run"};
     report_.info(time_ps, "side %d forwarded clock stopped inside %s until %s", side,
@@ -340,6 +372,15 @@ int Bench::done(uint64_t time_ps) {
     sources_[burst.port]->request_errors(burst.lane, burst.words, true);
     report_.info(time_ps, "port %d lane %d error burst of %d words", burst.port, burst.lane, burst.words);
   }
+  if (!plan_changed_ && time_ps >= settings_.later_ps) {
+    plan_changed_ = true;
+    for (auto &source : sources_) source->change_plan(settings_.later);
+    report_.info(time_ps, "sources change to the second traffic plan");
+  }
+  for (int port = 0; port < 4; ++port) {
+    uint64_t index = sources_[port]->plan_changed_at();
+    if (index != UINT64_MAX) streams_[port]->measure_from(index);
+  }
   if (time_ps >= last_trim_ps_ + TRIM_INTERVAL_PS) {
     last_trim_ps_ = time_ps;
     trim();
@@ -369,17 +410,20 @@ void Bench::finish(uint64_t time_ps) {
   for (int port = 0; port < 4; ++port) {
     const StreamStatistics &statistics = streams_[port]->statistics();
     uint64_t first = streams_[port]->first_sync_ps();
-    if (first == 0 || first > settings_.startup_ps)
-      report_.error(CHECK_FLOW, time_ps, "port %d did not pass traffic within %s", port,
-                    format_time(settings_.startup_ps).c_str());
+    if (first != 0)
+      report_.info(first, "port %d passed traffic first, bound %s", port, format_time(startup_ps_).c_str());
+    if (first == 0 || first > startup_ps_)
+      report_.error(CHECK_FLOW, time_ps, "port %d did not pass traffic within %s of power-up", port,
+                    format_time(startup_ps_).c_str());
     report_.info(time_ps,
                  "port %d: %llu written, first sent %s, %llu columns, %llu frames, %llu runs, %llu markers, "
-                 "%llu deleted, %llu inserted, %llu aborts, %llu restarts, latency max %.3f us",
+                 "%llu deleted, %llu inserted, %llu aborts, %llu restarts, latency max %.3f us, "
+                 "%llu alternate words",
                  port, wide(probes_[port]->written_total()), first ? format_time(first).c_str() : "never",
                  wide(statistics.columns), wide(statistics.frames),
                  wide(statistics.runs), wide(statistics.markers), wide(statistics.deletions),
                  wide(statistics.insertions), wide(statistics.aborts), wide(statistics.hunts),
-                 double(statistics.latency_max_ps) * 1e-6);
+                 double(statistics.latency_max_ps) * 1e-6, wide(probes_[port]->alternates_taken()));
   }
 
   // Stimulus
@@ -391,6 +435,14 @@ void Bench::finish(uint64_t time_ps) {
                     port, wide(source.eof_disparity_faults()));
     if (settings_.traffic.error_rate > 0.0 && source.errors_injected() == 0)
       report_.error(CHECK_STIMULUS, time_ps, "port %d injected no coding error", port);
+    int limit = marker_spacing_limit(settings_.traffic);
+    if (settings_.later_ps != UINT64_MAX) limit = std::max(limit, marker_spacing_limit(settings_.later));
+    if (source.longest_marker_spacing() > limit)
+      report_.error(CHECK_STIMULUS, time_ps, "port %d sent markers %d columns apart, the bound assumes %d",
+                    port, source.longest_marker_spacing(), limit);
+    if (source.errors_injected())
+      report_.info(time_ps, "port %d: %llu coding errors injected, %llu characters after them may be flagged",
+                   port, wide(source.errors_injected()), wide(source.spread_candidates()));
   }
 
   // Lost clocks
@@ -418,9 +470,12 @@ void Bench::finish(uint64_t time_ps) {
         good = false;
       }
       uint64_t resumed = streams_[port]->sync_after(event.restart_ps);
-      if (resumed > event.restart_ps + settings_.recovery_ps) {
+      if (resumed != UINT64_MAX)
+        report_.info(resumed, "port %d resumed %s after its clock returned, bound %s", port,
+                     format_time(resumed - event.restart_ps).c_str(), format_time(stop_recovery_ps_).c_str());
+      if (resumed > event.restart_ps + stop_recovery_ps_) {
         report_.error(CHECK_LOST_CLOCK, event.restart_ps, "port %d did not resume within %s", port,
-                      format_time(settings_.recovery_ps).c_str());
+                      format_time(stop_recovery_ps_).c_str());
         good = false;
       }
     }
@@ -432,9 +487,12 @@ void Bench::finish(uint64_t time_ps) {
     uint64_t end = pulse.start_ps + pulse.width_ps;
     for (int port = 0; port < 4; ++port) {
       uint64_t resumed = streams_[port]->sync_after(end);
-      if (resumed > end + settings_.recovery_ps)
+      if (resumed != UINT64_MAX)
+        report_.info(resumed, "port %d resumed %s after reset_n rose, bound %s", port,
+                     format_time(resumed - end).c_str(), format_time(reset_recovery_ps_).c_str());
+      if (resumed > end + reset_recovery_ps_)
         report_.error(CHECK_RESET, end, "port %d did not resume within %s of the reset", port,
-                      format_time(settings_.recovery_ps).c_str());
+                      format_time(reset_recovery_ps_).c_str());
       else
         report_.evidence(CHECK_RESET);
     }
@@ -452,12 +510,15 @@ void Bench::finish(uint64_t time_ps) {
       std::snprintf(text, sizeof text, "port %d: level rose %.2f columns over %.1f us, %.2f expected at %+.0f ppm",
                     port, rise, double(span_ps) * 1e-6, expected, ppm);
       report_.note(CHECK_NO_SITE, text);
-      if (statistics.deletions != 0)
+      if (statistics.late_deletions != 0)
         report_.error(CHECK_NO_SITE, time_ps, "port %d deleted %llu columns with no legal site", port,
-                      wide(statistics.deletions));
+                      wide(statistics.late_deletions));
       else if (span_ps > 0)
         report_.evidence(CHECK_NO_SITE);
-      if (expected >= 2.0 && rise < 0.5 * expected)
+      if (expected < 2.0)
+        report_.error(CHECK_NO_SITE, time_ps, "port %d ran %.1f us of traffic without sites, too short for a rise of 2 columns",
+                      port, double(span_ps) * 1e-6);
+      else if (rise < 0.5 * expected)
         report_.error(CHECK_NO_SITE, time_ps, "port %d level rose %.2f columns, %.2f expected", port,
                       rise, expected);
     }
@@ -468,6 +529,17 @@ void Bench::finish(uint64_t time_ps) {
   std::printf("\nINFO  test %s simulated %.1f us in %.1f s wall time\n", settings_.name.c_str(),
               double(time_ps) * 1e-6, wall);
   failed_ = report_.summarize() != 0;
+}
+
+void Bench::print_bound(const char *cause, const RecoveryBound &bound) {
+  report_.info(0,
+               "recovery after %s: present %.1f, training %.1f, word lock %.1f, deskew %.1f, fill %.1f, "
+               "seek %.1f, start %.1f, placed %.1f, latency %.1f, total %.1f us",
+               cause, double(bound.present_ps) * 1e-6, double(bound.training_ps) * 1e-6,
+               double(bound.word_lock_ps) * 1e-6, double(bound.deskew_ps) * 1e-6,
+               double(bound.fill_ps) * 1e-6, double(bound.seek_ps) * 1e-6, double(bound.start_ps) * 1e-6,
+               double(bound.anchor_ps) * 1e-6, double(bound.latency_ps) * 1e-6,
+               double(bound.total()) * 1e-6);
 }
 
 int Bench::exit_status() {

@@ -40,7 +40,7 @@ class Bench {
   int forwarded_half_period(int side, uint64_t time_ps);
   int source_code(int side, int lane, uint64_t time_ps);
   int lane_delay(int side, int lane) const { return lane_delay_ps_[side][lane]; }
-  int jitter();
+  int jitter(int side, int lane);
   void sink_bit(int side, int lane, int value, uint64_t time_ps);
   void tx_tick(uint64_t time_ps, int reset, int lost);
   void probe_write(int port, uint64_t time_ps, const std::array<uint64_t, 4> &words);
@@ -72,12 +72,20 @@ class Bench {
   bool transmit_quiet(uint64_t time_ps) const;
   void finish(uint64_t time_ps);
   void trim();
+  void print_bound(const char *cause, const RecoveryBound &bound);
 
   BenchOptions options_;
   TestSettings settings_;
   bool valid_ = false;
   Report report_;
-  std::mt19937_64 random_;
+  std::array<std::array<std::mt19937_64, 8>, 2> lane_random_;
+  std::array<std::array<std::mt19937_64, 8>, 2> jitter_random_;
+
+  uint64_t startup_ps_ = 0;
+  uint64_t stop_recovery_ps_ = 0;
+  uint64_t reset_recovery_ps_ = 0;
+  uint64_t burst_recovery_ps_ = 0;
+  bool plan_changed_ = false;
 
   std::array<ForwardedClock, 2> clocks_;
   std::array<std::array<int, 8>, 2> lane_delay_ps_{};

@@ -53,8 +53,11 @@ ProbeChecker::ProbeChecker(int port, PortSource &source, Report &report,
 bool ProbeChecker::matches(uint64_t source_index, const std::array<uint64_t, 4> &words) const {
   const SourceColumn *column = source_.find(source_index);
   if (!column) return false;
-  for (int lane = 0; lane < 4; ++lane)
-    if (column->expected[lane] != (words[lane] & 0xFFFFFFFFFFull)) return false;
+  for (int lane = 0; lane < 4; ++lane) {
+    uint64_t word = words[lane] & 0xFFFFFFFFFFull;
+    bool other = column->alternate[lane] != 0 && column->alternate[lane] == word;
+    if (column->expected[lane] != word && !other) return false;
+  }
   return true;
 }
 
@@ -73,7 +76,7 @@ bool ProbeChecker::plausible(uint64_t source_index, uint64_t time_ps) const {
 void ProbeChecker::write(uint64_t time_ps, const std::array<uint64_t, 4> &words) {
   if (synced_) {
     if (matches(next_, words)) {
-      accept(next_, time_ps);
+      accept(next_, time_ps, words);
       ++next_;
       return;
     }
@@ -138,7 +141,8 @@ void ProbeChecker::hunt(uint64_t time_ps, const std::array<uint64_t, 4> &words) 
     report_.error(CHECK_PROBE, first_time, "port %d lost %llu columns before stimulus column %llu",
                   port_, wide(start - next_), wide(start));
 
-  for (size_t index = 0; index < buffer_.size(); ++index) accept(start + index, buffer_[index].second);
+  for (size_t index = 0; index < buffer_.size(); ++index)
+    accept(start + index, buffer_[index].second, buffer_[index].first);
   next_ = start + buffer_.size();
   synced_ = true;
   ever_synced_ = true;
@@ -146,8 +150,24 @@ void ProbeChecker::hunt(uint64_t time_ps, const std::array<uint64_t, 4> &words) 
   candidates_.clear();
 }
 
-void ProbeChecker::accept(uint64_t source_index, uint64_t time_ps) {
-  written_.push_back({source_index, time_ps});
+// Both words of one variant must follow the same decoder disparity
+void ProbeChecker::accept(uint64_t source_index, uint64_t time_ps,
+                          const std::array<uint64_t, 4> &words) {
+  const SourceColumn *source = source_.find(source_index);
+  WrittenColumn column{source_index, time_ps, {}, CLASS_MIXED};
+  for (int lane = 0; lane < 4; ++lane) {
+    column.column[lane] = unpack_word(words[lane]);
+    uint64_t variant = source->variant[lane];
+    if (variant == 0) continue;
+    bool taken = (words[lane] & 0xFFFFFFFFFFull) == source->alternate[lane];
+    if (decisions_[lane].first == variant && decisions_[lane].second != taken)
+      report_.error(CHECK_PROBE, time_ps, "port %d lane %d column %llu flag %s the coding error of the word before",
+                    port_, lane, wide(source_index), taken ? "follows" : "ignores");
+    decisions_[lane] = {variant, taken};
+    if (taken) ++alternates_taken_;
+  }
+  column.column_class = column_class(column.column);
+  written_.push_back(column);
   report_.evidence(CHECK_PROBE);
 }
 
@@ -252,9 +272,9 @@ void StreamChecker::expect_drain(uint64_t time_ps) {
 // The written column before index, MARK columns skipped, is the given sequence
 bool StreamChecker::after_run(uint64_t index, const Word &sequence) const {
   while (index > hunt_base_) {
-    const SourceColumn *previous = input(--index);
+    const WrittenColumn *previous = probe_.written(--index);
     if (previous->column_class == CLASS_MARK) continue;
-    return previous->column_class == CLASS_SEQ && previous->sent[0] == sequence;
+    return previous->column_class == CLASS_SEQ && previous->column[0] == sequence;
   }
   return false;
 }
@@ -262,12 +282,25 @@ bool StreamChecker::after_run(uint64_t index, const Word &sequence) const {
 int StreamChecker::run_before(uint64_t index) const {
   int length = 0;
   while (index > hunt_base_) {
-    const SourceColumn *previous = input(--index);
+    const WrittenColumn *previous = probe_.written(--index);
     if (previous->column_class == CLASS_MARK) continue;
-    if (previous->column_class != CLASS_SEQ || previous->sent[0] != pending_word_) break;
+    if (previous->column_class != CLASS_SEQ || previous->column[0] != pending_word_) break;
     ++length;
   }
   return length;
+}
+
+// G of the written stream before a column, counted as far back as the
+// written columns are kept, which can only lower the required gap
+int StreamChecker::gap_before(uint64_t index) const {
+  int gap = 0;
+  while (index > 0) {
+    const WrittenColumn *previous = probe_.written(--index);
+    if (!previous) break;
+    if (previous->column_class == CLASS_FILL) ++gap;
+    else if (previous->column_class != CLASS_SIGNAL && previous->column_class != CLASS_MARK) break;
+  }
+  return gap;
 }
 
 // A run can start anywhere inside a long run, so a restart that begins with
@@ -306,8 +339,7 @@ bool StreamChecker::hunt(const PortColumn &column, uint64_t time_ps) {
   for (uint64_t index = hunt_base_; index < total; ++index) {
     const WrittenColumn *written = probe_.written(index);
     if (!written || written->time_ps > time_ps) break;
-    const SourceColumn *source = source_.find(written->source_index);
-    if (!source || !same_column(sent, source->sent)) continue;
+    if (!same_column(sent, written->column)) continue;
     if (pending_run_ && !after_run(index, pending_word_)) continue;
     uint64_t expected = written->time_ps + latency_estimate_ps_;
     uint64_t distance = expected > time_ps ? expected - time_ps : time_ps - expected;
@@ -350,6 +382,7 @@ bool StreamChecker::hunt(const PortColumn &column, uint64_t time_ps) {
 bool StreamChecker::track(const PortColumn &column, uint64_t time_ps) {
   const Column &sent = column.column;
   uint64_t deleted = 0;
+  uint64_t late = 0;
   for (;;) {
     if (cursor_ >= probe_.written_total()) {
       if (probe_.hunting()) {
@@ -376,14 +409,15 @@ bool StreamChecker::track(const PortColumn &column, uint64_t time_ps) {
       return hunt(column, time_ps);
     }
 
-    const SourceColumn *head = input(cursor_);
-    if (!head) {
+    const WrittenColumn *head = probe_.written(cursor_);
+    if (!head || !input(cursor_)) {
       report_.error(CHECK_FLOW, time_ps, "port %d lost track of written column %llu", port_, wide(cursor_));
       enter_hunt(probe_.written_total());
       return true;
     }
-    if (same_column(sent, head->sent)) {
+    if (same_column(sent, head->column)) {
       statistics_.deletions += deleted;
+      statistics_.late_deletions += late;
       consume(column, time_ps);
       return true;
     }
@@ -403,8 +437,9 @@ bool StreamChecker::track(const PortColumn &column, uint64_t time_ps) {
     // Deleted head column
     bool fill_site = head->column_class == CLASS_FILL && gap_ >= minimum_gap_;
     bool run_site = head->column_class == CLASS_SEQ && run_ >= recognition_ &&
-                    head->sent[0] == run_word_;
+                    head->column[0] == run_word_;
     if (fill_site || run_site) {
+      if (measure_from_ && head->source_index >= measure_from_) ++late;
       ++deleted;
       ++cursor_;
       continue;
@@ -421,7 +456,18 @@ void StreamChecker::consume(const PortColumn &column, uint64_t time_ps) {
   ++statistics_.columns;
   report_.evidence(CHECK_FLOW);
 
-  if (head->column_class == CLASS_MARK) {
+  // Only FILL columns of the written gap count towards the minimum
+  if (holds_class(written->column, CLASS_SOF)) {
+    int required = std::min(minimum_gap_, gap_before(cursor_));
+    if (gap_ < required)
+      report_.error(CHECK_GAPS, time_ps, "port %d started a frame after %d FILL columns, %d written before it",
+                    port_, gap_, gap_before(cursor_));
+    else
+      report_.evidence(CHECK_GAPS);
+    ++statistics_.gaps;
+  }
+
+  if (written->column_class == CLASS_MARK) {
     uint64_t entered = *std::min_element(head->lane_time.begin(), head->lane_time.end());
     uint64_t left = *std::max_element(column.time_ps.begin(), column.time_ps.end());
     uint64_t latency = left - entered;
@@ -439,20 +485,22 @@ void StreamChecker::consume(const PortColumn &column, uint64_t time_ps) {
 
   if (written->time_ps < time_ps)
     latency_estimate_ps_ = (7 * latency_estimate_ps_ + (time_ps - written->time_ps)) / 8;
-  level_samples_.push_back({time_ps, double(probe_.written_total() - cursor_)});
+  if (written->source_index >= measure_from_)
+    level_samples_.push_back({time_ps, double(probe_.written_total() - cursor_)});
   ++cursor_;
 }
 
 void StreamChecker::mismatch(const PortColumn &column, uint64_t time_ps) {
   const Column &sent = column.column;
   const SourceColumn *head = input(cursor_);
+  const WrittenColumn *written = probe_.written(cursor_);
   bool excused = windows_.allowed(port_, time_ps);
   enter_hunt(cursor_);
   if (excused) return;
 
   std::string got = format_column(sent);
-  std::string want = format_column(head->sent);
-  unsigned want_class = head->column_class;
+  std::string want = format_column(written->column);
+  unsigned want_class = written->column_class;
   if (is_abort(sent)) {
     report_.error(CHECK_FLOW, time_ps, "port %d sent an abort column in place of %s", port_, want.c_str());
   } else if (want_class == CLASS_MARK) {
@@ -514,14 +562,6 @@ void StreamChecker::update_positions(const Column &column, uint64_t time_ps) {
       gap_ = 0;
       break;
     default:
-      if (holds_class(column, CLASS_SOF)) {
-        if (gap_ < minimum_gap_)
-          report_.error(CHECK_GAPS, time_ps, "port %d started a frame after a gap of %d FILL columns",
-                        port_, gap_);
-        else
-          report_.evidence(CHECK_GAPS);
-        ++statistics_.gaps;
-      }
       gap_ = 0;
       run_ = 0;
       break;

@@ -40,6 +40,8 @@ class Disturbances {
 struct WrittenColumn {
   uint64_t source_index;
   uint64_t time_ps;
+  Column column;
+  unsigned column_class;
 };
 
 class ProbeChecker {
@@ -53,12 +55,13 @@ class ProbeChecker {
   uint64_t written_total() const { return written_base_ + written_.size(); }
   void trim_written(uint64_t keep_from);
   uint64_t source_floor() const;
+  uint64_t alternates_taken() const { return alternates_taken_; }
 
  private:
   bool matches(uint64_t source_index, const std::array<uint64_t, 4> &words) const;
   bool plausible(uint64_t source_index, uint64_t time_ps) const;
   void hunt(uint64_t time_ps, const std::array<uint64_t, 4> &words);
-  void accept(uint64_t source_index, uint64_t time_ps);
+  void accept(uint64_t source_index, uint64_t time_ps, const std::array<uint64_t, 4> &words);
 
   int port_;
   PortSource &source_;
@@ -73,6 +76,8 @@ class ProbeChecker {
 
   std::deque<WrittenColumn> written_;
   uint64_t written_base_ = 0;
+  std::array<std::pair<uint64_t, bool>, 4> decisions_{};
+  uint64_t alternates_taken_ = 0;
 };
 
 // ----------------------------------------------------------------------------
@@ -85,6 +90,7 @@ struct StreamStatistics {
   uint64_t gaps = 0;
   uint64_t markers = 0;
   uint64_t deletions = 0;
+  uint64_t late_deletions = 0;
   uint64_t insertions = 0;
   uint64_t aborts = 0;
   uint64_t hunts = 0;
@@ -109,6 +115,7 @@ class StreamChecker {
   void transmit_reset();
   void expect_drain(uint64_t time_ps);
   void restart_markers() { marker_index_ = -1; }
+  void measure_from(uint64_t source_index) { measure_from_ = source_index; }
 
   bool synced() const { return synced_; }
   uint64_t first_sync_ps() const { return first_sync_ps_; }
@@ -127,6 +134,7 @@ class StreamChecker {
   void enter_hunt(uint64_t base);
   bool after_run(uint64_t index, const Word &sequence) const;
   int run_before(uint64_t index) const;
+  int gap_before(uint64_t index) const;
   void update_positions(const Column &column, uint64_t time_ps);
   const SourceColumn *input(uint64_t index) const;
 
@@ -162,6 +170,7 @@ class StreamChecker {
   int64_t marker_index_ = -1;
 
   StreamStatistics statistics_;
+  uint64_t measure_from_ = 0;
   std::vector<std::pair<uint64_t, double>> level_samples_;
 };
 

@@ -70,7 +70,7 @@ int tb_source_code(int side, int lane, unsigned long long time_ps) {
 
 int tb_lane_delay_ps(int side, int lane) { return bench ? bench->lane_delay(side & 1, lane & 7) : 0; }
 
-int tb_jitter_ps(int, int) { return bench ? bench->jitter() : 0; }
+int tb_jitter_ps(int side, int lane) { return bench ? bench->jitter(side & 1, lane & 7) : 0; }
 
 void tb_sink_bit(int side, int lane, int value, unsigned long long time_ps) {
   if (bench) bench->sink_bit(side, lane, value, time_ps);

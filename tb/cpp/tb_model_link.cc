@@ -34,7 +34,7 @@ std::string describe(uint32_t code) {
 
 }  // namespace
 
-ModelLink::ModelLink(Report &report) : report_(report) {
+ModelLink::ModelLink(Report &report, Excuse disturbed) : report_(report), disturbed_(disturbed) {
   model_ = efifo_model_create();
 
   // Register defaults of the specification
@@ -63,6 +63,7 @@ void ModelLink::write(int port, uint64_t time_ps, const std::array<uint64_t, 4> 
 void ModelLink::tick(uint64_t time_ps, int reset, int lost) {
   efifo_model_tx_tick(model_, time_ps, reset, lost);
   ++ticks_;
+  check_violations(time_ps);
 
   if (reset && !in_reset_) {
     in_reset_ = true;
@@ -164,7 +165,32 @@ void ModelLink::compare(int port, int lane_index) {
 // ----------------------------------------------------------------------------
 // Final state of the model
 // ----------------------------------------------------------------------------
+// The model counts an underflow or overflow in traffic as a violation. One
+// that falls in a disturbance window of its port is expected and only
+// counted here, every other violation is reported at once.
+void ModelLink::check_violations(uint64_t time_ps) {
+  for (int port = 0; port < EFIFO_PORTS; ++port) {
+    efifo_counters counters;
+    std::memset(&counters, 0, sizeof counters);
+    efifo_model_counters(model_, port, &counters);
+    if (counters.violations == violations_[port]) continue;
+
+    uint64_t added = counters.violations - violations_[port];
+    violations_[port] = counters.violations;
+    std::string text = efifo_model_last_error(model_);
+    bool flow = text.find("(e) underflow") != std::string::npos ||
+                text.find("(e) overflow") != std::string::npos;
+    if (added == 1 && flow && disturbed_(port, time_ps)) {
+      ++excused_[port];
+      continue;
+    }
+    report_.error(CHECK_MODEL_STATE, time_ps, "model port %d counted %llu violations, last: %s", port,
+                  (unsigned long long)added, text.c_str());
+  }
+}
+
 void ModelLink::finish(uint64_t time_ps, unsigned quiet_ports) {
+  check_violations(time_ps);
   report_.evidence(CHECK_MODEL_STATE, ticks_ > 0 ? 1 : 0);
   if (efifo_model_misuse(model_) != 0)
     report_.error(CHECK_MODEL_STATE, time_ps, "model refused %llu calls",
@@ -181,9 +207,9 @@ void ModelLink::finish(uint64_t time_ps, unsigned quiet_ports) {
                  (unsigned long long)counters.underflows, (unsigned long long)counters.overflows,
                  (unsigned long long)counters.lost_drains, (unsigned long long)counters.aborts,
                  (unsigned long long)counters.flushes, (unsigned long long)counters.violations);
-    if (counters.violations != 0)
-      report_.error(CHECK_MODEL_STATE, time_ps, "model port %d counted %llu violations, last: %s", port,
-                    (unsigned long long)counters.violations, efifo_model_last_error(model_));
+    if (excused_[port] != 0)
+      report_.info(time_ps, "model port %d: %llu underflow or overflow violations inside disturbance windows",
+                   port, (unsigned long long)excused_[port]);
     if (((quiet_ports >> port) & 1) && (counters.underflows != 0 || counters.overflows != 0))
       report_.error(CHECK_MODEL_STATE, time_ps, "model port %d counted %llu underflows and %llu overflows",
                     port, (unsigned long long)counters.underflows, (unsigned long long)counters.overflows);

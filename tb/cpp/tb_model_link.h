@@ -11,6 +11,8 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <functional>
+#include <string>
 #include <utility>
 #include <vector>
 
@@ -20,7 +22,9 @@ namespace tb {
 
 class ModelLink {
  public:
-  explicit ModelLink(Report &report);
+  using Excuse = std::function<bool(int port, uint64_t time_ps)>;
+
+  ModelLink(Report &report, Excuse disturbed);
   ~ModelLink();
   ModelLink(const ModelLink &) = delete;
   ModelLink &operator=(const ModelLink &) = delete;
@@ -48,10 +52,14 @@ class ModelLink {
   };
 
   void compare(int port, int lane);
+  void check_violations(uint64_t time_ps);
   static bool seek_marker(std::deque<Code> &codes);
 
   Report &report_;
+  Excuse disturbed_;
   efifo_model *model_ = nullptr;
+  std::array<uint64_t, 4> violations_{};
+  std::array<uint64_t, 4> excused_{};
   std::array<std::array<Lane, 4>, 4> lanes_{};
   bool in_reset_ = true;
   uint64_t accept_after_ps_ = UINT64_MAX;

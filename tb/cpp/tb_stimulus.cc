@@ -7,6 +7,8 @@
 
 #include "tb_code.h"
 
+#include <algorithm>
+
 namespace tb {
 
 namespace {
@@ -19,11 +21,12 @@ const uint32_t signals[] = {OS_R_RDY, OS_R_RDY, OS_BB_SCS, OS_BB_SCR, OS_ARB_FF,
 }  // namespace
 
 PortSource::PortSource(int port, const TrafficPlan &plan, const std::array<int, 4> &skew,
-                       uint64_t seed)
+                       uint64_t seed, const std::array<uint64_t, 4> &lane_seeds)
     : port_(port), plan_(plan), random_(seed) {
   // Skew as leading characters, so later lanes run behind lane 0
   for (int lane = 0; lane < 4; ++lane) {
     Lane &state = lanes_[lane];
+    state.random.seed(lane_seeds[lane]);
     for (int count = 0; count < skew[lane]; ++count) {
       uint32_t code = encode(D21_5, false, state.disparity);
       state.codes.push_back({code, -1, 0});
@@ -90,16 +93,28 @@ void PortSource::request_errors(int lane, int words, bool burst) {
   lanes_[lane].burst = burst;
 }
 
+void PortSource::change_plan(const TrafficPlan &plan) {
+  next_plan_ = plan;
+  plan_pending_ = true;
+}
+
 // ----------------------------------------------------------------------------
 // Column stream
 // ----------------------------------------------------------------------------
 void PortSource::generate() {
   if (pending_.empty()) plan_item();
 
+  // A marker waits while a lane may still flag a disparity error, because a
+  // flagged K28.5 in one lane would make it a misaligned marker.
   int64_t index = int64_t(next_index());
-  if (!frame_open_ && index - last_marker_ >= marker_distance_) {
+  bool spreading = false;
+  for (const Lane &lane : lanes_) spreading |= lane.spread != 0;
+  if (!frame_open_ && !spreading && index - last_marker_ >= marker_distance_) {
     Draft marker{uniform_column(OS_MARK), SEGMENT_MARK, 0, 0};
     emit(marker);
+    if (marker_sent_)
+      longest_marker_spacing_ = std::max(longest_marker_spacing_, int(index - last_marker_));
+    marker_sent_ = true;
     last_marker_ = index;
     marker_distance_ = uniform(plan_.marker_min, plan_.marker_max);
     return;
@@ -110,14 +125,22 @@ void PortSource::generate() {
   if (draft.segment == SEGMENT_FRAME)
     frame_open_ = !pending_.empty() && pending_.front().segment == SEGMENT_FRAME &&
                   pending_.front().frame == draft.frame;
-  if (plan_.error_rate > 0.0 && chance(plan_.error_rate)) {
-    Lane &lane = lanes_[uniform(0, 3)];
-    if (!lane.burst) ++lane.pending_errors;
+  // Errors drawn per lane, about error_rate of the columns in all
+  if (plan_.error_rate > 0.0) {
+    for (Lane &lane : lanes_) {
+      double draw = double(lane.random() >> 11) * (1.0 / 9007199254740992.0);
+      if (draw < 0.25 * plan_.error_rate && !lane.burst) ++lane.pending_errors;
+    }
   }
   emit(draft);
 }
 
 void PortSource::plan_item() {
+  if (plan_pending_) {
+    plan_ = next_plan_;
+    plan_pending_ = false;
+    plan_changed_at_ = next_index();
+  }
   if (plan_.sequences_only) {
     plan_run();
     return;
@@ -199,7 +222,8 @@ void PortSource::emit(const Draft &draft) {
   column.frame = draft.frame;
   for (int lane = 0; lane < 4; ++lane) {
     bool coding_error = false;
-    column.expected[lane] = encode_word(lane, draft.words[lane], coding_error, int64_t(column.index));
+    column.expected[lane] = encode_word(lane, draft.words[lane], coding_error, int64_t(column.index),
+                                        column.alternate[lane], column.variant[lane]);
     column.sent[lane] = unpack_word(column.expected[lane]);
     column.coding_error |= coding_error;
   }
@@ -208,25 +232,37 @@ void PortSource::emit(const Draft &draft) {
 }
 
 // An error replaces a balanced character sent at negative disparity, after a
-// character that ends in 0, so that it creates no comma and leaves the
-// receiver's disparity where the encoder's is. Bursts ignore these rules
-// because they are meant to break word lock.
-uint64_t PortSource::encode_word(int lane_index, Word word, bool &coding_error, int64_t column) {
+// character that ends in 0, so that it creates no comma. The disparity of a
+// decoder after an invalid group is not defined, so a decoder that took the
+// other one may also flag the next character whose code group settles the
+// disparity. That word is recorded as an alternate. A flagged word also
+// changes the flag of a following SEQ word, which then gets an alternate of
+// the same variant. Bursts ignore these rules because they are meant to
+// break word lock.
+uint64_t PortSource::encode_word(int lane_index, Word word, bool &coding_error, int64_t column,
+                                 uint64_t &alternate, uint64_t &variant) {
   Lane &lane = lanes_[lane_index];
   unsigned word_class = classify(word);
+  alternate = 0;
+  variant = 0;
 
   if (word_class == CLASS_EOF) {
     unsigned second = lane.disparity < 0 ? D21_4 : D21_5;
     word.data = (word.data & 0xFF00FFFFu) | (second << 16);
   }
 
-  bool want_error = lane.pending_errors > 0 && (lane.burst || word_class != CLASS_MARK);
+  bool want_error = lane.pending_errors > 0 &&
+                    (lane.burst || (word_class != CLASS_MARK && lane.spread == 0));
   Word decoded = word;
+  Word flagged = word;
+  bool spread_here = false;
   for (int byte = 0; byte < 4; ++byte) {
     unsigned value = (word.data >> (24 - 8 * byte)) & 0xFF;
     bool control = (word.control >> (3 - byte)) & 1;
     int before = lane.disparity;
     uint32_t code = encode(value, control, lane.disparity);
+    uint32_t error_byte = K30_7 << (24 - 8 * byte);
+    uint32_t byte_mask = ~(0xFFu << (24 - 8 * byte));
 
     bool replace = false;
     if (want_error && lane.burst) {
@@ -234,6 +270,21 @@ uint64_t PortSource::encode_word(int lane_index, Word word, bool &coding_error, 
     } else if (want_error) {
       replace = before < 0 && code_balanced(code) && (lane.last_code & 1) == 0;
     }
+
+    // Decoder on the other disparity
+    if (lane.spread != 0 && !replace) {
+      Decoded other = decode(code, lane.spread);
+      if (!other.valid) {
+        spread_here = true;
+        flagged.data = (flagged.data & byte_mask) | error_byte;
+        flagged.control |= 1u << (3 - byte);
+        lane.spread = 0;
+        ++spread_candidates_;
+      } else if (lane.spread == lane.disparity) {
+        lane.spread = 0;
+      }
+    }
+
     if (replace) {
       code = INVALID_CODE;
       want_error = false;
@@ -241,8 +292,11 @@ uint64_t PortSource::encode_word(int lane_index, Word word, bool &coding_error, 
       --lane.pending_errors;
       if (lane.pending_errors == 0) lane.burst = false;
       ++errors_injected_;
-      decoded.data = (decoded.data & ~(0xFFu << (24 - 8 * byte))) | (K30_7 << (24 - 8 * byte));
+      decoded.data = (decoded.data & byte_mask) | error_byte;
       decoded.control |= 1u << (3 - byte);
+      flagged.data = (flagged.data & byte_mask) | error_byte;
+      flagged.control |= 1u << (3 - byte);
+      lane.spread = -lane.disparity;
     }
     lane.codes.push_back({code, column, byte});
     lane.last_code = code;
@@ -254,11 +308,29 @@ uint64_t PortSource::encode_word(int lane_index, Word word, bool &coding_error, 
   bool flag = false;
   if (decoded_class == CLASS_ERROR) flag = coding_error;
   if (decoded_class == CLASS_SEQ) flag = !lane.have_previous || lane.previous_word != decoded;
+  uint64_t packed = pack_word(decoded, decoded_class, flag);
+
+  if (spread_here) {
+    variant = ++lane.variants + (uint64_t(lane_index) << 60);
+    alternate = pack_word(flagged, CLASS_ERROR, true);
+    lane.follow_variant = variant;
+    lane.alternate_previous = flagged;
+  } else if (lane.follow_variant && decoded_class != CLASS_MARK) {
+    if (decoded_class == CLASS_SEQ) {
+      bool other_flag = lane.alternate_previous != decoded;
+      if (other_flag != flag) {
+        variant = lane.follow_variant;
+        alternate = pack_word(decoded, decoded_class, other_flag);
+      }
+    }
+    lane.follow_variant = 0;
+  }
+
   if (decoded_class != CLASS_MARK) {
     lane.previous_word = decoded;
     lane.have_previous = true;
   }
-  return pack_word(decoded, decoded_class, flag);
+  return packed;
 }
 
 }  // namespace tb

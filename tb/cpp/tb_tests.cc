@@ -5,6 +5,7 @@
 
 #include "tb_tests.h"
 
+#include <algorithm>
 #include <functional>
 #include <map>
 
@@ -14,6 +15,35 @@ namespace {
 
 using Builder = std::function<void(TestSettings &)>;
 
+// ----------------------------------------------------------------------------
+// Figures of the recovery bound
+// ----------------------------------------------------------------------------
+constexpr uint64_t CHARACTER_TIME_PS = 20 * NS;
+constexpr uint64_t COLUMN_TIME_PS = 80 * NS;
+constexpr uint64_t WORD_CYCLE_PS = 20 * NS;
+
+// The shell's PLL model locks 272 stable input periods after its input
+// returns, on the next interval edge, so one interval of up to 16 periods is
+// added. A reset_n pulse leaves the PLLs locked.
+constexpr uint64_t PLL_LOCK_PERIODS = 272 + 16;
+constexpr uint64_t RECEIVE_INPUT_PERIOD_PS = 4 * NS;
+constexpr uint64_t REFERENCE_PERIOD_PS = 8 * NS;
+constexpr uint64_t PRESENT_CYCLES = 256 + 4;
+
+constexpr int DELAY_TAPS = 128;
+constexpr int STEP_CYCLES = 4;
+constexpr int TAP_STRIDE = 4;
+constexpr int IGNORED_CHARACTERS = 16;
+constexpr int DECODED_CHARACTERS = 64;
+constexpr int LOCK_ORDERED_SETS = 3;
+constexpr int SKEW_COLUMNS = 16;
+constexpr int WATERMARK = 12;
+constexpr int RECOGNITION = 3;
+constexpr uint64_t LATENCY_LIMIT_PS = 5 * US;
+
+constexpr uint64_t TRAFFIC_PS = 200 * US;
+constexpr uint64_t SETTLE_PS = 50 * US;
+
 const std::array<std::array<int, 4>, 4> widest_skew = {{
     {{64, 0, 0, 0}},
     {{0, 0, 0, 64}},
@@ -21,91 +51,107 @@ const std::array<std::array<int, 4>, 4> widest_skew = {{
     {{64, 0, 64, 0}},
 }};
 
+uint64_t last_stop_end(const TestSettings &test) {
+  uint64_t end = 0;
+  for (const StopPlan &stop : test.stops)
+    end = std::max(end, stop.armed_ps + STOP_SEARCH_PS + stop.duration_ps +
+                            recovery_bound(test.traffic, AFTER_CLOCK_STOP).total());
+  return end;
+}
+
 // ----------------------------------------------------------------------------
 // Short tests
 // ----------------------------------------------------------------------------
 void smoke(TestSettings &test) {
   test.summary = "all 16 lanes, 0 ppm, short frames";
-  test.duration_ps = 200 * US;
+  test.duration_ps = startup_bound(test) + TRAFFIC_PS;
 }
 
 void drift(TestSettings &test) {
   test.summary = "+200 ppm host side, -200 ppm line side, 64-character skew";
-  test.duration_ps = 300 * US;
   test.ppm = {{200.0, -200.0}};
   test.random_skew = false;
   test.skew = {{{{0, 64, 17, 40}}, {{64, 3, 0, 22}}, {{31, 0, 64, 9}}, {{5, 48, 2, 64}}}};
+  test.duration_ps = startup_bound(test) + TRAFFIC_PS;
 }
 
 void servo(TestSettings &test) {
   test.summary = "+1,500 and -1,500 ppm to exercise deletion and insertion";
-  test.duration_ps = 300 * US;
   test.ppm = {{1500.0, -1500.0}};
   test.traffic.run_chance = 0.3;
   test.traffic.run_min = 1;
   test.traffic.run_max = 30;
   test.skew_max = 16;
+  test.duration_ps = startup_bound(test) + TRAFFIC_PS;
 }
 
 void errors(TestSettings &test) {
   test.summary = "coding errors, one lock-breaking burst on port 1";
-  test.duration_ps = 300 * US;
   test.ppm = {{100.0, -100.0}};
   test.traffic.error_rate = 0.01;
-  test.bursts.push_back({1, 2, 180 * US, 8});
+  uint64_t burst = startup_bound(test) + SETTLE_PS;
+  test.bursts.push_back({1, 2, burst, 8});
+  test.duration_ps = burst + recovery_bound(test.traffic, AFTER_LOCK_LOSS).total() + TRAFFIC_PS;
 }
 
 void r2_sequences(TestSettings &test) {
   test.summary = "start-up into continuous sequences with markers, no gaps";
-  test.duration_ps = 300 * US;
   test.ppm = {{1500.0, -1500.0}};
   test.traffic.sequences_only = true;
   test.traffic.run_min = 1;
   test.traffic.run_max = 300;
   test.traffic.marker_max = 300;
+  test.duration_ps = startup_bound(test) + TRAFFIC_PS;
 }
 
 void r5_skew(TestSettings &test) {
   test.summary = "64-character skew both ways, markers every 64 columns";
-  test.duration_ps = 300 * US;
   test.ppm = {{200.0, -200.0}};
   test.random_skew = false;
   test.skew = widest_skew;
   test.traffic.marker_min = 64;
   test.traffic.marker_max = 64;
+  test.duration_ps = startup_bound(test) + TRAFFIC_PS;
 }
 
+// The stop on side 1 falls into the recovery of side 0, which shows that
+// the host-to-line direction is left alone.
 void r6_lost_clock(TestSettings &test) {
   test.summary = "forwarded clock lost in a frame, a gap and a sequence run";
-  test.duration_ps = 400 * US;
   test.traffic.run_chance = 0.4;
   test.traffic.run_min = 12;
   test.traffic.run_max = 60;
   test.traffic.frame_min = 24;
-  test.stops.push_back({0, STOP_IN_FRAME, 60 * US, 10 * US});
-  test.stops.push_back({1, STOP_IN_GAP, 160 * US, 10 * US});
-  test.stops.push_back({0, STOP_IN_RUN, 260 * US, 10 * US});
+  uint64_t first = startup_bound(test) + SETTLE_PS;
+  test.stops.push_back({0, STOP_IN_FRAME, first, 10 * US});
+  test.stops.push_back({1, STOP_IN_GAP, first + SETTLE_PS, 10 * US});
+  test.stops.push_back({0, STOP_IN_RUN, last_stop_end(test) + SETTLE_PS, 10 * US});
+  test.duration_ps = last_stop_end(test) + TRAFFIC_PS;
 }
 
+// The link comes up on the default traffic, because the lanes train slowly
+// on maximum frames, and the minimum gap starts once every port runs.
 void r3_min_gap(TestSettings &test) {
   test.summary = "537-word frames, gaps at the minimum register, +200 ppm";
-  test.duration_ps = 300 * US;
   test.ppm = {{200.0, 200.0}};
-  test.traffic.frame_min = 537;
-  test.traffic.frame_max = 537;
-  test.traffic.gap_min = 1;
-  test.traffic.gap_max = 1;
-  test.traffic.signal_chance = 0.0;
-  test.traffic.run_chance = 0.0;
-  test.traffic.marker_max = 400;
+  test.later = test.traffic;
+  test.later.frame_min = 537;
+  test.later.frame_max = 537;
+  test.later.gap_min = 1;
+  test.later.gap_max = 1;
+  test.later.signal_chance = 0.0;
+  test.later.run_chance = 0.0;
+  test.later_ps = startup_bound(test);
+  test.duration_ps = test.later_ps + 1400 * US;
   test.no_site = true;
 }
 
 void reset_midtraffic(TestSettings &test) {
   test.summary = "reset_n pulsed in mid traffic";
-  test.duration_ps = 300 * US;
   test.ppm = {{200.0, -200.0}};
-  test.resets.push_back({120 * US, 2 * US});
+  uint64_t pulse = startup_bound(test) + SETTLE_PS;
+  test.resets.push_back({pulse, 2 * US});
+  test.duration_ps = pulse + 2 * US + recovery_bound(test.traffic, AFTER_RESET).total() + TRAFFIC_PS;
 }
 
 // ----------------------------------------------------------------------------
@@ -113,7 +159,6 @@ void reset_midtraffic(TestSettings &test) {
 // ----------------------------------------------------------------------------
 void long_sweep(TestSettings &test) {
   test.summary = "full-length traffic, both sides swept over +/-200 ppm";
-  test.duration_ps = 5000 * US;
   test.sweep = true;
   test.sweep_period_ps = 2000 * US;
   test.traffic.frame_max = 537;
@@ -122,23 +167,30 @@ void long_sweep(TestSettings &test) {
   test.traffic.run_max = 200;
   test.traffic.marker_max = 3800;
   test.skew_max = 64;
-  test.startup_ps = 700 * US;
+  test.duration_ps = std::max<uint64_t>(5000 * US, startup_bound(test) + 4000 * US);
 }
 
 void r3_min_gap_long(TestSettings &test) {
   r3_min_gap(test);
   test.summary = "537-word frames at the minimum gap for 3 ms at +200 ppm";
-  test.duration_ps = 3000 * US;
+  test.duration_ps = test.later_ps + 3000 * US;
 }
 
 void r6_lost_clock_long(TestSettings &test) {
   r6_lost_clock(test);
   test.summary = "forwarded clock lost twelve times, both sides, all positions";
-  test.duration_ps = 1400 * US;
   test.stops.clear();
-  for (int index = 0; index < 12; ++index)
-    test.stops.push_back({index & 1, StopPosition(index % 3), (60 + 110 * uint64_t(index)) * US,
-                          (5 + 3 * uint64_t(index)) * US});
+
+  // Each side waits for its own recovery before the next stop
+  std::array<uint64_t, 2> ready{{startup_bound(test) + SETTLE_PS, startup_bound(test) + 2 * SETTLE_PS}};
+  uint64_t back = recovery_bound(test.traffic, AFTER_CLOCK_STOP).total();
+  for (int index = 0; index < 12; ++index) {
+    int side = index & 1;
+    uint64_t duration = (5 + 3 * uint64_t(index)) * US;
+    test.stops.push_back({side, StopPosition(index % 3), ready[side], duration});
+    ready[side] += STOP_SEARCH_PS + duration + back + SETTLE_PS;
+  }
+  test.duration_ps = last_stop_end(test) + TRAFFIC_PS;
 }
 
 const std::map<std::string, Builder> &table() {
@@ -160,6 +212,71 @@ const std::map<std::string, Builder> &table() {
 }
 
 }  // namespace
+
+// ----------------------------------------------------------------------------
+// Recovery bound
+// ----------------------------------------------------------------------------
+int frame_columns(const TrafficPlan &plan) {
+  return plan.sequences_only ? 0 : (plan.frame_max + 3) / 4;
+}
+
+// Longest stretch of a lane without K28.5, in characters
+int comma_interval(const TrafficPlan &plan) { return 4 * (frame_columns(plan) + 1); }
+
+// A marker due inside a frame follows its EOF, and one due next to a
+// pending disparity error waits one more column.
+int marker_spacing_limit(const TrafficPlan &plan) {
+  return plan.marker_max + frame_columns(plan) + 1;
+}
+
+RecoveryBound recovery_bound(const TrafficPlan &plan, RecoveryCause cause) {
+  RecoveryBound bound;
+  switch (cause) {
+    case AFTER_POWER_UP:
+      bound.present_ps = PLL_LOCK_PERIODS * REFERENCE_PERIOD_PS + PRESENT_CYCLES * WORD_CYCLE_PS;
+      break;
+    case AFTER_RESET:
+      bound.present_ps = PRESENT_CYCLES * WORD_CYCLE_PS;
+      break;
+    case AFTER_CLOCK_STOP:
+      bound.present_ps = PLL_LOCK_PERIODS * RECEIVE_INPUT_PERIOD_PS + PRESENT_CYCLES * WORD_CYCLE_PS;
+      break;
+    case AFTER_LOCK_LOSS:
+      break;
+  }
+
+  // Step to tap 0, test every fourth tap, step back to the centre
+  int comma = comma_interval(plan);
+  int tested = DELAY_TAPS / TAP_STRIDE;
+  uint64_t training = uint64_t(DELAY_TAPS - 1) * STEP_CYCLES +
+                      uint64_t(tested) * (TAP_STRIDE * STEP_CYCLES + IGNORED_CHARACTERS + comma +
+                                          DECODED_CHARACTERS) +
+                      uint64_t(DELAY_TAPS - TAP_STRIDE) * STEP_CYCLES;
+  bound.training_ps = training * CHARACTER_TIME_PS;
+  bound.word_lock_ps = uint64_t(LOCK_ORDERED_SETS) * comma * CHARACTER_TIME_PS;
+
+  // Deskew and SEEK each wait for a source marker
+  uint64_t spacing = uint64_t(marker_spacing_limit(plan));
+  bound.deskew_ps = (spacing + SKEW_COLUMNS) * COLUMN_TIME_PS;
+  bound.fill_ps = uint64_t(WATERMARK + 1) * COLUMN_TIME_PS;
+  bound.seek_ps = spacing * COLUMN_TIME_PS;
+  bound.start_ps = uint64_t(frame_columns(plan) + RECOGNITION + 1) * COLUMN_TIME_PS;
+
+  // Fill and a run are placed only at the first column after them
+  bool runs = plan.sequences_only || plan.run_chance > 0.0;
+  uint64_t anchor = uint64_t(plan.gap_max + 2) + (runs ? uint64_t(plan.run_max + 2) : 0);
+  bound.anchor_ps = anchor * COLUMN_TIME_PS;
+  bound.latency_ps = LATENCY_LIMIT_PS;
+  return bound;
+}
+
+// The PLLs lock from time 0, and the transmit reset ends with reset_n or
+// with the lock of the transmit PLL, whichever is later.
+uint64_t startup_bound(const TestSettings &settings) {
+  RecoveryBound bound = recovery_bound(settings.traffic, AFTER_POWER_UP);
+  uint64_t lock = PLL_LOCK_PERIODS * REFERENCE_PERIOD_PS;
+  return std::max(settings.reset_ps, lock) - lock + bound.total();
+}
 
 bool find_test(const std::string &name, TestSettings &settings) {
   auto entry = table().find(name);

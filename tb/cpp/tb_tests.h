@@ -35,6 +35,33 @@ struct TrafficPlan {
 };
 
 // ----------------------------------------------------------------------------
+// Time for a port to pass traffic again
+// ----------------------------------------------------------------------------
+enum RecoveryCause { AFTER_POWER_UP, AFTER_RESET, AFTER_CLOCK_STOP, AFTER_LOCK_LOSS };
+
+struct RecoveryBound {
+  uint64_t present_ps = 0;
+  uint64_t training_ps = 0;
+  uint64_t word_lock_ps = 0;
+  uint64_t deskew_ps = 0;
+  uint64_t fill_ps = 0;
+  uint64_t seek_ps = 0;
+  uint64_t start_ps = 0;
+  uint64_t anchor_ps = 0;
+  uint64_t latency_ps = 0;
+
+  uint64_t total() const {
+    return present_ps + training_ps + word_lock_ps + deskew_ps + fill_ps + seek_ps + start_ps +
+           anchor_ps + latency_ps;
+  }
+};
+
+int frame_columns(const TrafficPlan &plan);
+int comma_interval(const TrafficPlan &plan);
+int marker_spacing_limit(const TrafficPlan &plan);
+RecoveryBound recovery_bound(const TrafficPlan &plan, RecoveryCause cause);
+
+// ----------------------------------------------------------------------------
 // Scenario events
 // ----------------------------------------------------------------------------
 enum StopPosition { STOP_IN_FRAME, STOP_IN_GAP, STOP_IN_RUN };
@@ -66,11 +93,11 @@ struct TestSettings {
   std::string summary;
   uint64_t duration_ps = 200 * US;
   uint64_t reset_ps = 1 * US;
-  uint64_t startup_ps = 150 * US;
-  uint64_t recovery_ps = 120 * US;
   uint64_t seed = 1;
 
   TrafficPlan traffic;
+  TrafficPlan later;
+  uint64_t later_ps = UINT64_MAX;
   std::array<double, 2> ppm{{0.0, 0.0}};
   bool sweep = false;
   uint64_t sweep_period_ps = 1000 * US;
@@ -86,6 +113,9 @@ struct TestSettings {
   bool no_site = false;
 };
 
+constexpr uint64_t STOP_SEARCH_PS = 50 * US;
+
+uint64_t startup_bound(const TestSettings &settings);
 bool find_test(const std::string &name, TestSettings &settings);
 std::vector<std::string> test_names();
 
