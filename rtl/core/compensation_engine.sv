@@ -27,7 +27,7 @@ module compensation_engine
   output logic                   insertion,
   output logic                   underflow,
   output logic                   overflow,
-  output logic                   abort,
+  output logic                   aborted,
   output logic                   lost_drain
 );
 
@@ -590,7 +590,7 @@ module compensation_engine
       insertion      <= 1'b0;
       underflow      <= 1'b0;
       overflow       <= 1'b0;
-      abort          <= 1'b0;
+      aborted        <= 1'b0;
       lost_drain     <= 1'b0;
     end else begin
       tx_word_load <= decide;
@@ -601,7 +601,7 @@ module compensation_engine
       insertion    <= decide && event_insertion;
       underflow    <= decide && event_underflow;
       overflow     <= decide && event_overflow;
-      abort        <= decide && send == SEND_ABORT;
+      aborted        <= decide && send == SEND_ABORT;
       lost_drain   <= decide && event_lost_drain;
 
       if (decide) begin

@@ -194,7 +194,7 @@ module efifo_core
   logic       [PORTS-1:0]            insertion;
   logic       [PORTS-1:0]            underflow;
   logic       [PORTS-1:0]            overflow;
-  logic       [PORTS-1:0]            abort;
+  logic       [PORTS-1:0]            aborted;
   logic       [PORTS-1:0]            lost_drain;
   logic       [PORTS-1:0]            misaligned;
   logic       [PORTS-1:0]            dropped;
@@ -221,7 +221,7 @@ module efifo_core
       .insertion     (insertion[port]),
       .underflow     (underflow[port]),
       .overflow      (overflow[port]),
-      .abort         (abort[port]),
+      .aborted       (aborted[port]),
       .lost_drain    (lost_drain[port])
     );
   end
@@ -255,7 +255,7 @@ module efifo_core
     .insertion   (insertion),
     .underflow   (underflow),
     .overflow    (overflow),
-    .abort       (abort),
+    .aborted     (aborted),
     .lost_drain  (lost_drain),
     .lost        (lost),
     .misaligned  (misaligned),

@@ -36,7 +36,7 @@ module port_unit
   output logic                   overflow,
   // The port name is fixed by the core interface
   /* verilator lint_off SYMRSVDWORD */
-  output logic                   abort,
+  output logic                   aborted,
   /* verilator lint_on SYMRSVDWORD */
   output logic                   lost_drain
 );
@@ -103,7 +103,7 @@ module port_unit
     .insertion      (insertion),
     .underflow      (underflow),
     .overflow       (overflow),
-    .abort          (abort),
+    .aborted        (aborted),
     .lost_drain     (lost_drain)
   );
 

@@ -14,7 +14,7 @@ module trace_idle
   input  logic [PORTS-1:0] insertion,
   input  logic [PORTS-1:0] underflow,
   input  logic [PORTS-1:0] overflow,
-  input  logic [PORTS-1:0] abort,
+  input  logic [PORTS-1:0] aborted,
   input  logic [PORTS-1:0] lost_drain,
   input  logic [1:0]       lost,
   input  logic [PORTS-1:0] misaligned,

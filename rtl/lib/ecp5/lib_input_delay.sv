@@ -3,10 +3,13 @@
 // Adjustable input delay line on DELAYF
 // ============================================================================
 
+// The tap parameters describe the generic model and are fixed in the cell
+/* verilator lint_off UNUSEDPARAM */
 module lib_input_delay #(
   parameter int TAPS      = 128,
   parameter int TAP_DELAY = 25    // ps
 ) (
+/* verilator lint_on UNUSEDPARAM */
   input  logic data_in,
   input  logic move,
   input  logic increase,

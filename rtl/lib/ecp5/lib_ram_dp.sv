@@ -26,7 +26,10 @@ module lib_ram_dp #(
   logic [9:0]             write_row;
   logic [9:0]             read_row;
   logic [PIECES*18-1:0]   write_padded;
+  // The padding bits above WIDTH are read back and dropped
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [PIECES*18-1:0]   read_padded;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign write_row    = 10'(write_address);
   assign read_row     = 10'(read_address);
