@@ -121,7 +121,7 @@ module port_unit_tb
     .insertion     (insertion),
     .underflow     (underflow),
     .overflow      (overflow),
-    .abort         (abort),
+    .aborted       (abort),
     .lost_drain    (lost_drain)
   );
 
