@@ -19,9 +19,10 @@ const
   K_MAX       : 3;
 
   -- Clock stops, PLL unlocks and transmit resets in one run
-  FAULTS      : 1;
-  FAULT_CLOCK : true;
-  FAULT_RESET : true;
+  FAULTS       : 1;
+  FAULT_CLOCK  : true;
+  FAULT_UNLOCK : true;
+  FAULT_RESET  : true;
 
   -- Column kinds sent by the source besides fill, sequences, markers, SOF, EOF
   SOURCE_SIGNAL : false;
@@ -30,7 +31,7 @@ const
   SOURCE_SEQ_B  : true;
   SOURCE_FRAMES : true;
 
-  -- Proposed specification changes, false gives the text as written
+  -- Changes to the slot procedure and flush, false for the original rule
   FIX_MARKER_REPEAT : true;
   FIX_FLUSH_ACK     : true;
   FIX_LOST_QUALIFY  : true;
@@ -76,6 +77,7 @@ var
   faults        : 0..FAULTS;
   lost          : boolean;
   lost_flushed  : boolean;
+  lost_seen     : boolean;
 
   -- engine
   tx_reset      : boolean;
@@ -393,6 +395,8 @@ var
   head  : column_t;
   drain : boolean;
 begin
+  if lost then lost_seen := true; end;
+
   -- flush
   if (state = FILLGEN & (lost | draining)) | flushing then
     flushing := FIX_FLUSH_ACK & !(flush_ack & synced = 0);
@@ -630,10 +634,11 @@ rule "forwarded clock stops"
   clock_running := false;
 endrule;
 
+-- An unlock that follows a clock stop is part of the same fault.
 rule "receive PLL unlocks"
-  FAULT_CLOCK & !rx_reset & faults < FAULTS
+  !rx_reset & (!clock_running | (FAULT_UNLOCK & faults < FAULTS))
 ==>
-  faults := faults + 1;
+  if clock_running then faults := faults + 1; end;
   rx_reset := true;
   rx_flush := false;
   rx_wait := FIX_RX_WAIT;
@@ -661,6 +666,7 @@ rule "monitor reports lost"
 ==>
   lost := true;
   lost_flushed := false;
+  lost_seen := false;
 endrule;
 
 -- The 256-cycle qualification spans many slots, so the engine has flushed
@@ -668,7 +674,7 @@ endrule;
 rule "monitor reports present"
   !tx_reset & lost & clock_running & !rx_reset & rx_flush = tx_flush() &
   flush_ack = rx_flush & !clearing & synced = write_count &
-  (state = TRAFFIC | lost_flushed)
+  lost_seen & (state = TRAFFIC | lost_flushed)
 ==>
   lost := false;
 endrule;
@@ -690,6 +696,7 @@ rule "transmit reset asserts"
   flush_ack := false;
   lost := false;
   lost_flushed := false;
+  lost_seen := false;
   request := NONE;
   draining := false;
   gap_position := 0;
@@ -753,6 +760,7 @@ startstate "power up"
   flush_ack := false;
   lost := false;
   lost_flushed := false;
+  lost_seen := false;
 
   tx_reset := false;
   flushing := false;

@@ -18,11 +18,11 @@ const
   -- Edges from a receive write to its first use by the transmit side
   CROSSING    : 3;
 
-  -- Windows reads are issued in the cycles with phase 0 to READ_LAST
+  -- Window reads are issued in the cycles with phase 0 to READ_LAST
   READ_LAST   : 2;
 
   -- Lost clock, drain and flush
-  LOST_CLOCK   : false;
+  LOST_CLOCK  : false;
 
   -- Column kinds sent by the source besides fill, sequence A, markers, SOF, EOF
   SOURCE_SEQ_B  : false;
@@ -45,6 +45,7 @@ type
 var
   -- source
   source_frame : boolean;
+  source_k     : 0..SEEK_K - 1;
   source_gap   : 0..2;
   source_seq   : kind_t;
   source_pos   : 1..RECOGNITION;
@@ -510,6 +511,7 @@ endrule;
 -- Receive side
 -- ----------------------------------------------------------------------------
 
+-- Source markers are at least SEEK_K columns apart, as at full size.
 -- One write in flight at a time bounds the writes seen per slot to two, which
 -- covers one column per four receive cycles at any phase and drift.
 ruleset kind : kind_t do
@@ -519,6 +521,7 @@ ruleset kind : kind_t do
     isundefined(bank[write_count % BANK].kind) &
     (kind = FILL | kind = SIGNAL | kind = SEQ_A | kind = SEQ_B | kind = MARK
        -> !source_frame) &
+    (kind = MARK -> source_k = SEEK_K - 1) &
     (kind = SOF -> !source_frame & source_gap = 2) &
     (kind = EOF -> source_frame)
   ==>
@@ -545,6 +548,11 @@ ruleset kind : kind_t do
       source_gap := 0;
     else
     endswitch;
+    if kind = MARK then
+      source_k := 0;
+    elsif source_k < SEEK_K - 1 then
+      source_k := source_k + 1;
+    end;
     write_count := (write_count + 1) % COUNT;
     write_age := 1;
   endrule;
@@ -567,14 +575,16 @@ rule "monitor reports present"
   lost := false;
 endrule;
 
+-- The request is read only at the decision edge, so it is raised only in the
+-- cycle before one.
 rule "servo requests a deletion"
-  state = TRAFFIC & request != DELETE
+  phase = 3 & state = TRAFFIC & request != DELETE
 ==>
   request := DELETE;
 endrule;
 
 rule "servo requests an insertion"
-  state = TRAFFIC & request != INSERT & !lost & !draining
+  phase = 3 & state = TRAFFIC & request != INSERT & !lost & !draining
 ==>
   request := INSERT;
 endrule;
@@ -586,6 +596,7 @@ endrule;
 startstate "transmit reset released"
   undefine bank;
   source_frame := false;
+  source_k := SEEK_K - 1;
   source_gap := 2;
   source_seq := FILL;
   source_pos := 1;

@@ -51,16 +51,21 @@ module bank_fifo #(
   // ------------------------------------------------------------------
   // Write side
   // ------------------------------------------------------------------
+  // The synchronizers carry no reset. Both sides share one reset source, so
+  // a synchronizer has sampled the other side's reset values for longer than
+  // its own depth before its own side is released. Without the reset, the
+  // release of a bank's half-rate reset no longer has to reach synchronizer
+  // flops that the placer puts near the far edge of the die.
   lib_sync #(.WIDTH(ADDRESS + 1)) u_read_pointer_sync (
     .clock   (write_clock),
-    .reset_n (write_reset_n),
+    .reset_n (1'b1),
     .d       (read_gray),
     .q       (read_gray_synced)
   );
 
   lib_sync u_reader_running_sync (
     .clock   (write_clock),
-    .reset_n (write_reset_n),
+    .reset_n (1'b1),
     .d       (read_awake),
     .q       (reader_running)
   );
@@ -94,14 +99,14 @@ module bank_fifo #(
   // ------------------------------------------------------------------
   lib_sync #(.WIDTH(ADDRESS + 1)) u_write_pointer_sync (
     .clock   (read_clock),
-    .reset_n (read_reset_n),
+    .reset_n (1'b1),
     .d       (write_gray),
     .q       (write_gray_synced)
   );
 
   lib_sync u_writer_running_sync (
     .clock   (read_clock),
-    .reset_n (read_reset_n),
+    .reset_n (1'b1),
     .d       (write_awake),
     .q       (writer_running)
   );
