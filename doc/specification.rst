@@ -416,6 +416,13 @@ address, and every aligned column is written into the elastic bank.
 A lock loss on any lane ends the alignment, and markers recorded before a
 misaligned marker or a lock loss are not used.
 
+A port without alignment writes nothing. Its alignment state reaches the
+transmit word clock through a synchronizer that resets to not aligned, and
+the engine of the port treats a port without alignment exactly like a port
+whose side is lost (section 3.6). A lane that loses lock therefore ends in a
+drain, an abort of an open frame, generated fill with markers and a flush,
+and traffic restarts by the rule of section 3.5 after the next alignment.
+
 After alignment every column that holds a MARK word is checked. A column in
 which some but not all lanes hold MARK is a misaligned marker. It is counted,
 the column is not written, and the port waits for a new alignment.

@@ -76,7 +76,8 @@ void efifo_model_configure(efifo_model *model, int port, const efifo_config *con
  * efifo_model_tx_tick: one rising edge of the transmit word clock at time_ps.
  * reset is the transmit domain reset as seen by the flops at that edge, and
  * lost holds the clock monitor's lost flag of side 0 in bit 0 and side 1 in
- * bit 1, as held before the edge.
+ * bit 1, and the synchronized not-aligned flag of port p in bit 4 + p, all as
+ * held before the edge.
  *
  * Calls are made in time order, except that a write and a tick at the same
  * time may come in either order: the model orders them by time_ps.

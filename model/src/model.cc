@@ -85,10 +85,13 @@ void efifo_model_tx_tick(efifo_model *model, uint64_t time_ps, int reset, int lo
   if (model->edges >= 2)
     for (auto &port : model->ports) port->synchronize(model->edge_before_ps);
 
-  int rising = lost & ~model->lost;
+  // A port is lost with its side, or while it has no alignment
+  auto port_lost = [](int flags, int port) {
+    return ((flags >> EFIFO_SIDE_OF_PORT(port)) | (flags >> (4 + port))) & 1;
+  };
   uint64_t raised_ps = model->edges ? model->last_edge_ps : time_ps;
   for (int port = 0; port < EFIFO_PORTS; port++)
-    if (rising >> EFIFO_SIDE_OF_PORT(port) & 1) model->ports[port]->lost(raised_ps);
+    if (port_lost(lost, port) && !port_lost(model->lost, port)) model->ports[port]->lost(raised_ps);
   model->lost = lost;
 
   if (reset) {
@@ -97,7 +100,7 @@ void efifo_model_tx_tick(efifo_model *model, uint64_t time_ps, int reset, int lo
   } else {
     if (model->phase == 3)
       for (int port = 0; port < EFIFO_PORTS; port++)
-        model->ports[port]->slot(time_ps, lost >> EFIFO_SIDE_OF_PORT(port) & 1);
+        model->ports[port]->slot(time_ps, port_lost(lost, port));
     model->phase = (model->phase + 1) % 4;
   }
 

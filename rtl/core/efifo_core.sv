@@ -62,6 +62,7 @@ module efifo_core
   /* verilator lint_off UNUSEDSIGNAL */
   logic              probe_tx_reset;
   logic [1:0]        probe_lost;
+  logic [3:0]        probe_unaligned;
   logic [3:0]        probe_write;
   logic [3:0][159:0] probe_column;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -222,7 +223,8 @@ module efifo_core
       .underflow     (underflow[port]),
       .overflow      (overflow[port]),
       .aborted       (aborted[port]),
-      .lost_drain    (lost_drain[port])
+      .lost_drain    (lost_drain[port]),
+      .probe_unaligned (probe_unaligned[port])
     );
   end
 

@@ -13,7 +13,8 @@ module port_deskew
   input  logic       [LANES-1:0] rx_locked,
   output lane_word_t [LANES-1:0] column,
   output logic                   column_valid,
-  output logic                   misaligned
+  output logic                   misaligned,
+  output logic                   port_aligned
 );
 
   // 29 columns of four receive word cycles, for 8b/10b only
@@ -171,5 +172,7 @@ module port_deskew
   assign misaligned_now = stage_valid && |stage_mark && !(&stage_mark);
   assign column         = stage_column;
   assign column_valid   = stage_valid && !misaligned_now;
+
+  assign port_aligned = aligned;
 
 endmodule

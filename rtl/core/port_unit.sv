@@ -38,7 +38,8 @@ module port_unit
   /* verilator lint_off SYMRSVDWORD */
   output logic                   aborted,
   /* verilator lint_on SYMRSVDWORD */
-  output logic                   lost_drain
+  output logic                   lost_drain,
+  output logic                   probe_unaligned
 );
 
   lane_word_t [LANES-1:0]  aligned_column;
@@ -50,6 +51,9 @@ module port_unit
   logic [BANK_AWIDTH:0]    consumed_count;
   logic                    flush;
   logic                    flush_seen;
+  logic                    port_aligned;
+  logic                    tx_aligned;
+  logic                    engine_lost;
 
   // The receive mode does not change the deskew window
   port_config_t unused_rx_config;
@@ -63,8 +67,25 @@ module port_unit
     .rx_locked     (rx_locked),
     .column        (aligned_column),
     .column_valid  (aligned_valid),
-    .misaligned    (misaligned)
+    .misaligned    (misaligned),
+    .port_aligned  (port_aligned)
   );
+
+  // ------------------------------------------------------------------
+  // Alignment into the transmit word clock
+  // ------------------------------------------------------------------
+  // A port without alignment writes nothing, so its engine handles it like
+  // a lost clock: drain, abort an open frame, generated fill and a flush.
+  // The synchronizer resets to not aligned.
+  lib_sync u_aligned_sync (
+    .clock   (tx_clock),
+    .reset_n (tx_reset_n),
+    .d       (port_aligned),
+    .q       (tx_aligned)
+  );
+
+  assign engine_lost     = tx_lost || !tx_aligned;
+  assign probe_unaligned = !tx_aligned;
 
   port_elastic u_elastic (
     .rx_clock       (rx_clock),
@@ -88,7 +109,7 @@ module port_unit
   compensation_engine u_engine (
     .tx_clock       (tx_clock),
     .tx_reset_n     (tx_reset_n),
-    .tx_lost        (tx_lost),
+    .tx_lost        (engine_lost),
     .tx_config      (tx_config),
     .read_enable    (read_enable),
     .read_address   (read_address),

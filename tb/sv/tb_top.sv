@@ -161,7 +161,8 @@ module tb_top;
   // ------------------------------------------------------------------
   always @(posedge dut.u_core.tx_word_clock) begin
     if (started)
-      tb_tx_tick($time, int'(dut.u_core.probe_tx_reset), int'(dut.u_core.probe_lost));
+      tb_tx_tick($time, int'(dut.u_core.probe_tx_reset),
+                 int'({dut.u_core.probe_unaligned, 2'b00, dut.u_core.probe_lost}));
   end
 
   for (genvar port = 0; port < 4; port++) begin : g_probe

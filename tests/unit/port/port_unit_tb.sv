@@ -122,7 +122,8 @@ module port_unit_tb
     .underflow     (underflow),
     .overflow      (overflow),
     .aborted       (abort),
-    .lost_drain    (lost_drain)
+    .lost_drain    (lost_drain),
+    .probe_unaligned ()
   );
 
   // --------------------------------------------------------------------------
@@ -251,7 +252,8 @@ module port_unit_tb
   always @(posedge tx_clock) begin
     longint unsigned words[LANES];
     int              op;
-    if (rx_cycle < source_end) efifo_dpi_tx_tick(longint'($time), int'(!tx_reset_n), int'(tx_lost));
+    if (rx_cycle < source_end)
+      efifo_dpi_tx_tick(longint'($time), int'(!tx_reset_n), int'({u_dut.probe_unaligned, 3'b000, tx_lost}));
     if (tx_word_load && rx_cycle < source_end) begin
       if (efifo_dpi_pop_column(0, words[0], words[1], words[2], words[3], op) == 0) begin
         if (model_errors++ < 10) $display("ERROR %0t model has no column", $time);
@@ -283,9 +285,11 @@ module port_unit_tb
     end
   end
 
+  // The engine flushes until the alignment has crossed into its clock, so
+  // the first written column can follow the alignment marker.
   task automatic check_written();
     foreach (source[start]) begin
-      if (source[start][0].word_class == CLASS_MARK) begin
+      if (written.size() > 0 && source[start] == written[0]) begin
         // Columns that arrive during a flush are not written
         int matched = 0;
         int position = start;
@@ -295,12 +299,12 @@ module port_unit_tb
           position++;
         end
         if (matched == written.size()) begin
-          $display("written columns follow the source from marker column %0d", start);
+          $display("written columns follow the source from column %0d", start);
           return;
         end
       end
     end
-    $display("ERROR written columns do not follow the source from any marker");
+    $display("ERROR written columns do not follow the source");
     errors++;
   endtask
 

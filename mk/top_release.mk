@@ -1,0 +1,24 @@
+# ============================================================================
+# top_release.mk
+# Full-size place and route on four seeds
+# ============================================================================
+
+RELEASE_SEEDS  ?= 1 2 3 4
+RELEASE_PLACER ?= heap
+RELEASE_PNR    := $(BUILD)/release/$(RELEASE_PLACER)
+
+.PHONY: pnr-seeds
+
+$(RELEASE_PNR)/seed%/route.sha: FORCE
+	$(call content_stamp,$(TOP_SYNTH)/efifo_top.json $(TOP_LPF),$(TOP_DEVICE) --placer $(RELEASE_PLACER) --seed $*)
+
+$(RELEASE_PNR)/seed%/route.log: $(RELEASE_PNR)/seed%/route.sha $(TOP_SYNTH)/efifo_top.json
+	nextpnr-ecp5 $(TOP_DEVICE) --json $(TOP_SYNTH)/efifo_top.json \
+	  $(addprefix --lpf ,$(TOP_LPF)) --placer $(RELEASE_PLACER) --seed $* \
+	  --textcfg $(@D)/efifo_top.config --report $(@D)/report.json \
+	  -l $@.new > /dev/null || true
+	mv $@.new $@
+
+pnr-seeds: $(TOP_SYNTH)/efifo_top.json
+	$(MAKE) --no-print-directory -j 4 $(RELEASE_SEEDS:%=$(RELEASE_PNR)/seed%/route.log)
+	python3 scripts/pnr_summary.py $(RELEASE_SEEDS:%=$(RELEASE_PNR)/seed%/route.log)
