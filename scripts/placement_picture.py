@@ -6,8 +6,8 @@
 """Usage: placement_picture.py ROUTED.config OUTPUT.png
 
 Each device tile becomes a square whose shade grows with the number of
-configuration words set in it: logic tiles in grey, block RAM tiles in blue,
-I/O and clock tiles in red."""
+configuration settings in it other than routing arcs: logic tiles in grey,
+block RAM tiles in blue, I/O and clock tiles in red."""
 
 import re
 import struct
@@ -22,11 +22,11 @@ def read_tiles(path):
     current = None
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\.tile R(\d+)C(\d+):(\S+)", line)
+            match = re.match(r"\.tile (?:\w+_)?R(\d+)C(\d+):(\S+)", line)
             if match:
                 current = (int(match.group(1)), int(match.group(2)), match.group(3))
                 tiles[current] = 0
-            elif current and line.strip() and not line.startswith("."):
+            elif current and line.strip() and not line.startswith((".", "arc:")):
                 tiles[current] += 1
             elif line.startswith("."):
                 current = None

@@ -6,8 +6,10 @@
 """Usage: pnr_summary.py ROUTE.log [ROUTE.log ...]
 
 Reads the final timing block of each routed run and prints one table of
-clocks by run. Fails when a run did not finish, when a report section is
-missing or a line cannot be parsed, or when any clock misses its target."""
+clocks by run, and checks every routed clock-crossing path against one period
+of its destination clock. Fails when a run did not finish, when a report
+section is missing, when any clock misses its target or a crossing its
+bound."""
 
 import re
 import sys
@@ -77,12 +79,43 @@ def main():
         print(clock.ljust(42) + f"{target:8.2f}" + "".join(cells))
     for index, path in enumerate(runs):
         print(f"run {index + 1}: {path}")
+    # Crossings: every routed path between two clocks within one period of
+    # the destination clock, the bound of the clock-crossing list
+    crossing_failures = set()
+    for index, (clocks, crossings, _) in enumerate(runs.values()):
+        checked = 0
+        for (source, destination), delay in sorted(crossings.items()):
+            if source == "<async>":
+                continue
+            source_clock = source.split(" ", 1)[1]
+            destination_clock = destination.split(" ", 1)[1]
+            if source_clock == destination_clock:
+                continue
+            if destination_clock not in clocks:
+                print(f"run {index + 1}: crossing into unknown clock {destination_clock}")
+                failed += 1
+                crossing_failures.add(index)
+                continue
+            bound = 1000.0 / clocks[destination_clock][2]
+            checked += 1
+            if delay > bound:
+                print(f"run {index + 1}: crossing {source_clock} -> {destination_clock} "
+                      f"{delay:.2f} ns exceeds {bound:.2f} ns")
+                failed += 1
+                crossing_failures.add(index)
+        if checked == 0:
+            print(f"run {index + 1}: no clock crossing found in the report")
+            failed += 1
+            crossing_failures.add(index)
+        else:
+            print(f"run {index + 1}: {checked} clock crossings within one destination period")
+
     first = next(iter(runs.values()), None)
     if first:
         print("utilisation of run 1: " + ", ".join(
             f"{name} {used}/{total}" for name, (used, total) in sorted(first[2].items())))
-    passed = len(runs) - sum(1 for clocks, _, _ in runs.values()
-                             if any(v[1] != "PASS" for v in clocks.values()))
+    passed = sum(1 for index, (clocks, _, _) in enumerate(runs.values())
+                 if index not in crossing_failures and all(v[1] == "PASS" for v in clocks.values()))
     print(f"{passed} passed, {len(sys.argv) - 1 - passed} failed")
     sys.exit(1 if failed else 0)
 
