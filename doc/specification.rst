@@ -172,15 +172,15 @@ lane first steps down 127 times, which reaches tap 0 from any setting because
 the cell ignores steps beyond its ends. It then tests every fourth tap from 0
 to 124. The parameters of the sweep are given in the following table.
 
-=============== ================ =========================================
- Parameter       Value            Meaning
-=============== ================ =========================================
- STRIDE          4 taps           distance between tested settings
- SETTLE          16 characters    ignored after the last step to a setting
- WINDOW          64 characters    decoded without error for a pass
- COMMA_TIMEOUT   4,096 characters longest wait for a comma
- MIN_EYE         8 taps           shortest accepted run, two settings
-=============== ================ =========================================
+=============== ================== =========================================
+ Parameter       Value              Meaning
+=============== ================== =========================================
+ STRIDE          4 taps             distance between tested settings
+ SETTLE          16 characters      ignored after the last step to a setting
+ WINDOW          64 characters      decoded without error for a pass
+ COMMA_TIMEOUT   4,096 characters   longest wait for a comma
+ MIN_EYE         8 taps             shortest accepted run, two settings
+=============== ================== =========================================
 
 At a setting that follows a failed one, the lane waits for a comma and aligns
 to it. At a setting that follows a passing one, it keeps the alignment,
