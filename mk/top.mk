@@ -85,7 +85,7 @@ synth: $(TOP_SYNTH)/efifo_top.json
 # ----------------------------------------------------------------------------
 # Pack
 # ----------------------------------------------------------------------------
-$(TOP_PNR)/pack.sha: FORCE
+$(TOP_PNR)/pack.sha: FORCE $(TOP_SYNTH)/efifo_top.json
 	$(call content_stamp,$(TOP_SYNTH)/efifo_top.json $(TOP_LPF),$(TOP_DEVICE) --pack-only)
 
 $(TOP_PNR)/pack.json: $(TOP_PNR)/pack.sha $(TOP_SYNTH)/efifo_top.json
@@ -99,7 +99,7 @@ pack: $(TOP_PNR)/pack.json
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
-$(TOP_PNR)/route.sha: FORCE
+$(TOP_PNR)/route.sha: FORCE $(TOP_SYNTH)/efifo_top.json
 	$(call content_stamp,$(TOP_SYNTH)/efifo_top.json $(TOP_LPF),$(TOP_DEVICE) --placer $(TOP_PLACER) --seed $(TOP_SEED))
 
 $(TOP_PNR)/efifo_top.config: $(TOP_PNR)/route.sha $(TOP_SYNTH)/efifo_top.json

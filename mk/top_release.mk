@@ -9,7 +9,7 @@ RELEASE_PNR    := $(BUILD)/release/$(RELEASE_PLACER)
 
 .PHONY: pnr-seeds
 
-$(RELEASE_PNR)/seed%/route.sha: FORCE
+$(RELEASE_PNR)/seed%/route.sha: FORCE $(TOP_SYNTH)/efifo_top.json
 	$(call content_stamp,$(TOP_SYNTH)/efifo_top.json $(TOP_LPF),$(TOP_DEVICE) --placer $(RELEASE_PLACER) --seed $*)
 
 $(RELEASE_PNR)/seed%/route.log: $(RELEASE_PNR)/seed%/route.sha $(TOP_SYNTH)/efifo_top.json
