@@ -1,0 +1,101 @@
+# cordierite-efifo
+
+Elasticity subsystem of a Fibre Channel retimer, prototyped on a Lattice
+LFE5U-85F, speed grade 8, CABGA756. Sixteen 500 Mb/s LVDS lanes in four
+ports are re-clocked from two forwarded receive clocks to a local reference,
+with fill deletion and insertion under a watermark servo, port deskew on lane
+alignment markers and lost-clock recovery. The core is technology-independent
+SystemVerilog. SRAMs, synchronizers, clock gates, dividers, PLLs and DDR I/O
+cells are reached only through the wrappers in `rtl/lib`.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/specification.rst` | line formats, classifier, compensation rules and slot procedure, deskew, lost clock, registers, 257b format, clocks and resets, pins, clock crossings, derived sizes and budgets |
+| `doc/interface.rst` | top-level ports, bridge protocol, register map, counters, capture records, contention outcomes |
+| `doc/design_review.rst` | review findings with their failing case, fix and covering test |
+| `model/README.rst` | reference model |
+| `tb/README.rst` | top-level testbench and its tests |
+| `runs/` | records of the runs that decided something |
+
+## Test command
+
+CI runs `.ci/run`, which installs its packages and calls
+
+    make ci
+
+`make ci` runs these steps, the first six in parallel, and prints one line
+per step and a closing `N passed, M failed` line.
+
+| Step | Make target | Content |
+|---|---|---|
+| lint | `lint` | Verilator `-Wall` lint of the core and of the top level with both wrapper sets |
+| parse | `parse` | yosys `read_slang` of every RTL file |
+| model-test | `model-test` | unit tests of the reference model, judged against `tests/known_failures.txt` |
+| unit-tests | `unit-tests` | lane and port unit testbenches, the port unit compared with the model |
+| tb-short | `tb-short` | short top-level tests on Verilator through the real pins |
+| pack | `pack` | `synth_ecp5 -nowidelut` of the whole design and `nextpnr-ecp5 --pack-only` |
+| mutation | `mutation` | planted faults of `tests/mutation/faults.csv`, each of which must be caught |
+
+Other targets: `make pnr` (full place and route, seed and placer by
+`TOP_SEED` and `TOP_PLACER`), `make port-ooc` and `make lanes-timing`
+(out-of-context timing), `make tb-long` (full-length runs), `make model`
+(Murphi protocol models, needs the `rumur` package), `make pin-plan`
+(regenerates the pin plan from the Trellis database).
+
+The build folder is `build/`. Stages are redone when the content of their
+inputs changes.
+
+## Status
+
+Figures name the commit or run that made them. The design as built covers the
+8b/10b data path of all sixteen lanes, from the LVDS pins through bit
+alignment, word lock, classification, deskew, the elastic bank and the
+compensation engine to the re-encoded transmit pins. 257b mode, the trace
+unit, the SDRAM controller and the USB bridge are not built.
+
+### Met
+
+| Item | Figure | Source |
+|---|---|---|
+| All sixteen lanes end to end through the pins, every code group compared with the reference model | 153,968 code groups in `smoke`, 0 mismatches | `make tb-short`, commit 0bcc91c |
+| +200 ppm on one receive clock, -200 ppm on the other, 64 characters of lane skew | `drift` 12 of 12 checks | same |
+| Six invariants, output lane skew within one character, pin-to-pin latency under 5 us | checked in every short test; latency at most 3.14 us with 64 characters of skew in `drift` and `r5_skew` (specification estimate 3.18 us) | same |
+| Review tests R2, R3 (level rise without a site), R5, R6 on the real pins | `r2_sequences`, `r3_min_gap`, `r5_skew`, `r6_lost_clock` pass | same |
+| Reference model unit tests | 75 of 77 pass, the two 257b tests fail and are listed | `make model-test`, commit c445ff3 |
+| Protocol models of the column protocol and the engine pipeline | six runs pass within five minutes each | `make model`, `runs/model/record.rst` |
+| Port unit out of context, target 66.7 MHz | 83.7 to 85.8 MHz on both clocks, two seeds | `make port-ooc`, `runs/ooc_port/record.rst` |
+| Receive and transmit lane out of context, target 66.7 MHz | 153.1 and 98.4 MHz | `make lanes-timing` |
+| Lint and parse of all RTL | clean | `make lint`, `make parse` |
+| Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, CI dry run on commit c445ff3 |
+| Pins: every port placed with its I/O standard | 111 ports, 149 pins | `scripts/check_constraints.py` |
+| First full-size place and route | every clock met with the heap placer on seed 1 | `runs/pnr_first/record.rst` |
+
+### Known issues
+
+Each open item is listed with its reason.
+
+| Item | Reason |
+|---|---|
+| 257b mode (block lock, descrambler, transcoders) | not built; model tests `r1_mask_location` and `r4_257b_ripple` fail and are listed in `tests/known_failures.txt` |
+| Trace unit, SDRAM controller, USB FIFO bridge and register bus | not built; their pins are driven to idle levels and the registers hold their reset values |
+| Register writes, range refusal (R10) and per-domain resets through the register bus | not testable without the bridge; only the device reset and lost clocks reset a domain in the tests |
+| Overflow response at the top level (R3) | the overflow limit register cannot be written without the bridge; the response is tested in the model only |
+| Configuration kept across a receive reset in 257b (R8) | needs the bridge and 257b |
+| Transmit half-rate clocks | come from PLL outputs, not CLKDIVF, because nextpnr 0.11 gives both banks of an edge ECLK0; the ODDRX2F pairing of a PLL clock with its edge clock is a hardware risk |
+| PLL output phases | ecppll and the Lattice convention for CPHASE differ; no interface may rely on the SDRAM read-capture phase yet |
+| DELAYF tap delay | 25 ps per tap is assumed; the lane does not track the eye after training and does not re-centre when the eye changes during a sweep |
+| ECP5 gearing start-up | the ECLKSYNCB stop and CLKDIVF reset sequence that fixes the word phase of IDDRX2F and ODDRX2F is not implemented; bit alignment absorbs the offset |
+| Hold timing | nextpnr does not report hold for the ECP5, so hold is unchecked |
+| Edge-clock paths | the 250 MHz paths into IDDRX2F and ODDRX2F are not timed by nextpnr |
+| Clock-crossing bounds | checked against one destination period from nextpnr's cross-domain report, which gives only the worst path per clock pair |
+| Release checks | line coverage, a smoke test on the synthesized netlist, a four-state Icarus run, interface timing budgets (SDRAM, bridge, R13) and full-length runs with capture are not done |
+| Port unit size | four port units take about 27,300 logic cells out of context, more than the estimate allows for the elastic FIFOs, engines and port deskew; the six-column prefetch window and SECDED are most of it |
+| Marker spacing and SECDED event counters | specified but without a port on the port unit, so not counted |
+| Register block address map | the placeholder uses 8-bit addresses and 16-bit data, not the map of the interface document |
+| Protocol models | SIGNAL and DATA columns, the servo sums, deskew and 257b are left out to keep each run under five minutes |
+| Testbench | the stream check cannot tell generated fill from inserted IDLE copies; an insertion decided just before a side is reported lost can be reported as a false failure |
+
+The place-and-route release runs on four seeds are recorded in `runs/` when
+they finish.
