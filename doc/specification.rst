@@ -919,6 +919,8 @@ built.
                                                                                                       pointer 8 ns
  X23   reset release                 reset sources to every      lib_reset_sync per domain            one period of
                                      domain                                                           the domain
+ X24   port alignment                rx_word_clock to            one bit, two stages, reset to not    20 ns
+                                     tx_word_clock               aligned
 ===== ============================= =========================== ==================================== =================
 
 The elastic bank needs no routed bound (X6), because a column is written at
@@ -935,7 +937,10 @@ in the following table.
 ============= ================================================================
  X1 to X4      Both sides share one reset source. A write is dropped until the
                read side has left reset, and a read waits until the write
-               side has left reset.
+               side has left reset. The synchronizers themselves carry no
+               reset, because with a shared source they have sampled the other
+               side's reset values for longer than their depth before their
+               own side is released.
  X5, X6        A receive side in reset writes no column, so the count holds.
                While the transmit side is in reset the bank is flushed, the
                count is held at zero and the transmit copy is zero.
@@ -957,6 +962,8 @@ in the following table.
  X22           A reset of the SDRAM side during a readout fills the rest of
                the reply with zero words.
  X23           Not applicable.
+ X24           A receive side in reset reads as not aligned, so its ports
+               are handled as lost. The transmit copy resets to not aligned.
 ============= ================================================================
 
 10 Sizes and Budgets
