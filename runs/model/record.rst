@@ -251,3 +251,26 @@ Add to section 3.1: "Between two decisions the read logic fetches the columns
 from C up to the lesser of C + 4 and Pp into the window, with one RAM read in
 each of the cycles with phase 0 and 1. This needs the synchronized count to
 grow by at most two columns a slot, which holds in 8b/10b mode."
+
+7 Replay at Full Size
+=====================
+
+The five cases are replayed on the port unit by ``make port-unit-test``
+(``+case=FILE`` in the port unit testbench), with every sent column compared
+with the reference model. As first written, four cases failed their
+``traffic_within`` check because their source traffic broke the stream rules
+of the specification: one case sent no marker at all, and the three unlock
+cases sent their only marker after the lock while the port was still flushed
+or aligning, so SEEK found no marker to forward. Markers were added at legal
+spacings (one after 100 OLS columns, and one 140 or 160 columns after the
+marker that follows the lock, or a longer fill before it). With that, all five
+pass, and every other check held on the cases as first written.
+
+At full size two cases no longer reach the fault that they came from. The
+flush clears the write count asynchronously, so the short transmit reset of
+``flush_after_short_transmit_reset`` passes even with the acknowledge rule
+removed, and ``pll_unlock_in_traffic`` passes with the lost report made
+immediate, because the receive reset removes the port's alignment and the
+W - H limit of 6 keeps the drain longer than the synchronizer delay. The
+``no_replay`` check was never seen to fail. The cases stay as regression
+tests.

@@ -24,6 +24,7 @@ module port_unit_tb
                                                    output longint unsigned word1,
                                                    output longint unsigned word2,
                                                    output longint unsigned word3, output int op);
+  import "DPI-C" function longint unsigned efifo_dpi_counter(int port, int index);
   import "DPI-C" function int efifo_dpi_violations();
   import "DPI-C" function string efifo_dpi_last_error();
 
@@ -31,21 +32,39 @@ module port_unit_tb
   // Clocks and resets
   // --------------------------------------------------------------------------
 
-  int   rx_period = 20000;
-  int   tx_period = 20100;
-  int   seed = 1;
-  logic rx_clock = 1'b0;
-  logic tx_clock = 1'b0;
-  logic rx_reset_n = 1'b0;
-  logic tx_reset_n = 1'b0;
+  int           rx_period = 20000;
+  int           tx_period = 20100;
+  int           seed = 1;
+  logic         rx_clock = 1'b0;
+  logic         tx_clock = 1'b0;
+  logic         rx_reset_n = 1'b0;
+  logic         tx_reset_n = 1'b0;
+  logic         rx_running = 1'b1;
+  port_config_t port_config = PORT_CONFIG_RESET;
 
   initial begin
+    case_mode = $value$plusargs("case=%s", case_file);
+    if (case_mode) tx_period = 20000;
     void'($value$plusargs("rx_period=%d", rx_period));
     void'($value$plusargs("tx_period=%d", tx_period));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lost_delay=%d", lost_delay));
     random_state = seed;
-    build_source();
-    forever #(rx_period / 2) rx_clock = !rx_clock;
+    if (case_mode) begin
+      source_end = 1 << 30;
+      read_case();
+    end else begin
+      build_source();
+    end
+
+    efifo_dpi_create();
+    efifo_dpi_configure(0, 0, int'(port_config.watermark), int'(port_config.hysteresis),
+                        int'(port_config.min_gap), int'(port_config.recognition), int'(port_config.limit));
+
+    forever begin
+      #(rx_period / 2) if (rx_running) rx_clock = 1'b1;
+      #(rx_period - rx_period / 2) rx_clock = 1'b0;
+    end
   end
 
   initial begin
@@ -72,11 +91,28 @@ module port_unit_tb
       repeat (3) @(posedge tx_clock);
       tx_reset_n <= 1'b1;
     end
+
+    // Transmit resets of a case
+    forever begin
+      @(posedge tx_clock);
+      if (reset_request > 0) begin
+        tx_reset_n <= 1'b0;
+        repeat (reset_request) @(posedge tx_clock);
+        tx_reset_n     <= 1'b1;
+        reset_request  = 0;
+        fault_end_slot = slot_index;
+        $display("%0t slot %0d: transmit reset released", $time, slot_index);
+      end
+    end
   end
 
   initial begin
     repeat (8) @(posedge rx_clock);
     rx_reset_n <= 1'b1;
+    if (case_mode) begin
+      if (parse_errors == 0) run_case();
+      else case_done = 1'b1;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -106,7 +142,7 @@ module port_unit_tb
     .rx_word       (rx_word),
     .rx_word_valid (rx_word_valid),
     .rx_locked     (4'b1111),
-    .rx_config     (PORT_CONFIG_RESET),
+    .rx_config     (port_config),
     .misaligned    (misaligned),
     .dropped       (dropped),
     .probe_write   (probe_write),
@@ -114,7 +150,7 @@ module port_unit_tb
     .tx_clock      (tx_clock),
     .tx_reset_n    (tx_reset_n),
     .tx_lost       (tx_lost),
-    .tx_config     (PORT_CONFIG_RESET),
+    .tx_config     (port_config),
     .tx_word       (tx_word),
     .tx_word_load  (tx_word_load),
     .deletion      (deletion),
@@ -208,24 +244,45 @@ module port_unit_tb
 
   initial void'($value$plusargs("pause_at=%d", pause_at));
 
-  always_ff @(posedge rx_clock) begin
+  always @(posedge rx_clock) begin
     rx_cycle <= rx_cycle + 1;
     for (int lane = 0; lane < LANES; lane++) begin
-      automatic int offset = lane_cycle[lane] - skew[lane] - 40;
+      automatic int   offset = lane_cycle[lane] - skew[lane] - 40;
       automatic logic paused = pause_at > 0 && rx_cycle >= pause_at + skew[lane] &&
                                rx_cycle < pause_at + skew[lane] + 400;
-      if (!paused) lane_cycle[lane] <= lane_cycle[lane] + 1;
+      automatic int   slot = rx_cycle - segment_base - skew[lane];
       rx_word_valid[lane] <= 1'b0;
-      if (!paused && offset >= 0 && offset % 4 == 0 && offset / 4 < source.size()) begin
-        rx_word[lane]       <= source[offset / 4][lane];
-        rx_word_valid[lane] <= 1'b1;
+      if (case_mode) begin
+        if (segment_running && slot >= 0 && slot % 4 == 0 && slot / 4 < segment_valid.size() &&
+            segment_valid[slot / 4]) begin
+          rx_word[lane]       <= segment_column[slot / 4][lane];
+          rx_word_valid[lane] <= 1'b1;
+        end
+      end else begin
+        if (!paused) lane_cycle[lane] <= lane_cycle[lane] + 1;
+        if (!paused && offset >= 0 && offset % 4 == 0 && offset / 4 < source.size()) begin
+          rx_word[lane]       <= source[offset / 4][lane];
+          rx_word_valid[lane] <= 1'b1;
+        end
       end
     end
   end
 
-  always_ff @(posedge tx_clock) begin
-    if (pause_at > 0 && rx_cycle == pause_at + 100) tx_lost <= 1'b1;
-    if (pause_at > 0 && rx_cycle == pause_at + 600) tx_lost <= 1'b0;
+  // A case reports its side lost a fixed delay after the loss and present
+  // again after the lock qualification
+  always @(posedge tx_clock) begin
+    tx_cycle++;
+    if (case_mode) begin
+      if (loss_pending && tx_cycle >= loss_cycle + lost_delay) begin
+        tx_lost      <= 1'b1;
+        loss_pending = 1'b0;
+      end else if (!loss_pending && side_up && tx_lost && tx_cycle >= lock_cycle + PRESENT_CYCLES) begin
+        tx_lost <= 1'b0;
+      end
+    end else begin
+      if (pause_at > 0 && rx_cycle == pause_at + 100) tx_lost <= 1'b1;
+      if (pause_at > 0 && rx_cycle == pause_at + 600) tx_lost <= 1'b0;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -234,13 +291,6 @@ module port_unit_tb
 
   int model_compared = 0;
   int model_errors = 0;
-
-  initial begin
-    efifo_dpi_create();
-    efifo_dpi_configure(0, 0, int'(PORT_CONFIG_RESET.watermark), int'(PORT_CONFIG_RESET.hysteresis),
-                        int'(PORT_CONFIG_RESET.min_gap), int'(PORT_CONFIG_RESET.recognition),
-                        int'(PORT_CONFIG_RESET.limit));
-  end
 
   always @(posedge rx_clock) begin
     if (probe_write) begin
@@ -252,9 +302,9 @@ module port_unit_tb
   always @(posedge tx_clock) begin
     longint unsigned words[LANES];
     int              op;
-    if (rx_cycle < source_end)
+    if (rx_cycle < source_end && !case_done)
       efifo_dpi_tx_tick(longint'($time), int'(!tx_reset_n), int'({u_dut.probe_unaligned, 3'b000, tx_lost}));
-    if (tx_word_load && rx_cycle < source_end) begin
+    if (tx_word_load && rx_cycle < source_end && !case_done) begin
       if (efifo_dpi_pop_column(0, words[0], words[1], words[2], words[3], op) == 0) begin
         if (model_errors++ < 10) $display("ERROR %0t model has no column", $time);
       end else begin
@@ -319,7 +369,7 @@ module port_unit_tb
   int      drains = 0;
 
   always @(posedge tx_clock) begin
-    if (rx_cycle < source_end) begin
+    if (rx_cycle < source_end && !case_done) begin
       if (tx_word_load) sent.push_back(tx_word);
       if (deletion) deletions++;
       if (insertion) insertions++;
@@ -374,8 +424,17 @@ module port_unit_tb
     $display("compared %0d frame and signal columns from source column %0d", actual.size(), start);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Results
+  // --------------------------------------------------------------------------
+
   initial begin
-    wait (rx_cycle > source_end + 400);
+    if (case_mode) begin
+      wait (case_done);
+      repeat (2) @(posedge tx_clock);
+      finish_case();
+    end else begin
+      wait (rx_cycle > source_end + 400);
     check_written();
     compare_streams();
     if (written.size() < COLUMNS / 2) begin
@@ -404,6 +463,17 @@ module port_unit_tb
     if (errors == 0) $display("PASS");
     else             $display("FAIL %0d errors", errors);
     $finish;
+    end
   end
+
+  // Watchdog
+  initial begin
+    #200ms;
+    $display("ERROR time-out");
+    $display("FAIL");
+    $finish;
+  end
+
+  `include "port_unit_case.svh"
 
 endmodule
