@@ -88,9 +88,8 @@ The release runs use both placers on seeds 1 to 4 (``make pnr-seeds`` with
 ``RELEASE_PLACER``), because the two placers differ by 28 MHz on the failing
 clock at equal run time.
 
-The placement picture (``placement.png``, from the heap run) shows the logic
-in the upper two thirds of the die, block RAM rows in blue and the used I/O
-in red along all four edges.
+The placement picture of the release runs (Full-Size Place and Route on Four
+Seeds) replaces the one of this run.
 
 5 Not Checked
 =============

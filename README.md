@@ -70,7 +70,11 @@ unit, the SDRAM controller and the USB bridge are not built.
 | Lint and parse of all RTL | clean | `make lint`, `make parse` |
 | Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, CI dry run on commit c445ff3 |
 | Pins: every port placed with its I/O standard | 111 ports, 149 pins | `scripts/check_constraints.py` |
-| First full-size place and route | every clock met with the heap placer on seed 1 | `runs/pnr_first/record.rst` |
+| Full-size place and route, every clock at its real frequency, no allow-fail option | every clock met on seeds 1 to 4 with both the heap and the static placer; least margin 64.54 MHz on the 50 MHz transmit word clock | `make pnr-seeds`, commit 0bcc91c, `runs/pnr_release/record.rst` |
+| Clock crossings in the routed design | worst path of each of 14 clock pairs within one destination period, longest 1.91 ns | same |
+| Utilisation of the built units | 43,279 logic cells (52 %), 14,985 flip-flops, 96 of 208 DP16KD, 4 of 4 PLLs, 111 of 365 I/O | same |
+| Long runs on all sixteen lanes | 5.1 ms swept over +/-200 ppm, 4.1 million code groups matched the model | `make tb-long`, commit 0bcc91c, `runs/tb_long/record.rst` |
+| Protocol-model counterexamples replayed on the port unit | 5 of 5 pass, compared column by column with the model | `make port-unit-test` |
 
 ### Known issues
 
@@ -97,5 +101,5 @@ Each open item is listed with its reason.
 | Protocol models | SIGNAL and DATA columns, the servo sums, deskew and 257b are left out to keep each run under five minutes |
 | Testbench | the stream check cannot tell generated fill from inserted IDLE copies; an insertion decided just before a side is reported lost can be reported as a false failure |
 
-The place-and-route release runs on four seeds are recorded in `runs/` when
-they finish.
+The first place and route, which missed one clock with the static placer, is
+recorded in `runs/pnr_first/record.rst` with the fix that followed.
