@@ -26,13 +26,39 @@ counted no violation. The latency was at most 2.995 us::
     INFO   5136.000 us  port 0: 60862 written, first sent 445.936 us, 58625 columns,
                         667 frames, 66 runs, 79 markers, 0 deleted, 0 inserted, 0 aborts
 
-2 What It Does Not Show
+2 Drift Run at +/-200 ppm
+=========================
+
+To exercise the servo at the specification's offset, the short test ``drift``
+was run for 25 ms (``+duration_us=25000``) on the same commit, with the host
+receive clock at +200 ppm, the line receive clock at -200 ppm and 64
+characters of lane skew. It passed all 12 checks in 1,014 s of wall time
+(24.7 simulated us per second). The results per port are given in the
+following table.
+
+====== ========== ========= ========== ================
+ Port   Columns    Deleted   Inserted   Latency maximum
+====== ========== ========= ========== ================
+ H0     311,577    61        0          3.184 us
+ H1     311,547    61        0          3.184 us
+ L0     311,393    0         60         3.106 us
+ L1     311,253    0         60         3.065 us
+====== ========== ========= ========== ================
+
+At 200 ppm one column in 5,000 must go, so 311,500 columns need about 62
+operations, and 60 to 61 were made. The model predicted 19,993,968 code
+groups, all of which matched, and counted no underflow, overflow or
+violation::
+
+    model_codes    pass     19993968          0
+    INFO  25000.000 us  model port 0: in 311577 out 312472 deleted 61 inserted 0
+                        underflow 0 overflow 0 drains 0 aborts 0 flushes 1 violations 0
+
+3 What It Does Not Show
 =======================
 
 No port deleted or inserted a column in ``long_sweep``. At 200 ppm a port
 drifts by one column every 5,000 columns, and over 5 ms the swept offset keeps
 the averaged level inside the hysteresis band, so the servo is not exercised
-by this run. Operations are exercised by the short test ``servo``, which
-offsets the clocks by 1,500 ppm. A run long enough for several operations at
-200 ppm (tens of milliseconds) was not made. Capture is not built, so the
+by that run. The 25 ms drift run of section 2 exercises it at 200 ppm. Capture is not built, so the
 runs carry no capture traffic, and 257b mode was not run.

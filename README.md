@@ -68,12 +68,14 @@ unit, the SDRAM controller and the USB bridge are not built.
 | Port unit out of context, target 66.7 MHz | 83.7 to 85.8 MHz on both clocks, two seeds | `make port-ooc`, `runs/ooc_port/record.rst` |
 | Receive and transmit lane out of context, target 66.7 MHz | 153.1 and 98.4 MHz | `make lanes-timing` |
 | Lint and parse of all RTL | clean | `make lint`, `make parse` |
-| Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, CI dry run on commit c445ff3 |
+| Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, CI dry run on commit 9868f2d |
+| CI on a clean clone with an empty HOME | 7 of 7 steps pass in about 9 minutes | `.ci/run`, commit 9868f2d |
 | Pins: every port placed with its I/O standard | 111 ports, 149 pins | `scripts/check_constraints.py` |
 | Full-size place and route, every clock at its real frequency, no allow-fail option | every clock met on seeds 1 to 4 with both the heap and the static placer; least margin 64.54 MHz on the 50 MHz transmit word clock | `make pnr-seeds`, commit 0bcc91c, `runs/pnr_release/record.rst` |
 | Clock crossings in the routed design | worst path of each of 14 clock pairs within one destination period, longest 1.91 ns | same |
 | Utilisation of the built units | 43,279 logic cells (52 %), 14,985 flip-flops, 96 of 208 DP16KD, 4 of 4 PLLs, 111 of 365 I/O | same |
 | Long runs on all sixteen lanes | 5.1 ms swept over +/-200 ppm, 4.1 million code groups matched the model | `make tb-long`, commit 0bcc91c, `runs/tb_long/record.rst` |
+| Servo at +/-200 ppm with 64 characters of skew | 25 ms: 61 deletions per host port and 60 insertions per line port against about 62 needed, 20.0 million code groups matched, latency at most 3.184 us | `drift` with `+duration_us=25000`, commit 0bcc91c, same record |
 | Protocol-model counterexamples replayed on the port unit | 5 of 5 pass, compared column by column with the model | `make port-unit-test` |
 
 ### Known issues
