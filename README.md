@@ -96,7 +96,8 @@ Each open item is listed with its reason.
 | Hold timing | nextpnr does not report hold for the ECP5, so hold is unchecked |
 | Edge-clock paths | the 250 MHz paths into IDDRX2F and ODDRX2F are not timed by nextpnr |
 | Clock-crossing bounds | checked against one destination period from nextpnr's cross-domain report, which gives only the worst path per clock pair |
-| Release checks | line coverage, a smoke test on the synthesized netlist, a four-state Icarus run, interface timing budgets (SDRAM, bridge, R13) and full-length runs with capture are not done |
+| Line coverage of the RTL | 88.16 % of 1,174 lines by the short tests on commit 9868f2d, below the 90 % release bar; `runs/coverage/record.rst` lists the 139 lines left (257b hooks, unbuilt units, register changes, error paths) |
+| Release checks | a smoke test on the synthesized netlist, a four-state Icarus run (Icarus 13 rejects named assignment patterns and packed array parameters used in the RTL), interface timing budgets (SDRAM, bridge, R13) and full-length runs with capture are not done |
 | Port unit size | four port units take about 27,300 logic cells out of context, more than the estimate allows for the elastic FIFOs, engines and port deskew; the six-column prefetch window and SECDED are most of it |
 | Marker spacing and SECDED event counters | specified but without a port on the port unit, so not counted |
 | Register block address map | the placeholder uses 8-bit addresses and 16-bit data, not the map of the interface document |
