@@ -760,39 +760,40 @@ following table.
 ========================= =================== ============================ =================================================
  Domain                    Clock               Asserted while               Effect of this reset alone
 ========================= =================== ============================ =================================================
- receive, side s           rx_word_clock[s],   reset_n is low, the          The lanes of the side lose lock and train
-                           rx_sclk[s]          receive PLL is unlocked,     again, deskew of its two ports restarts and the
-                                               the side is reported lost,   receive bank crossing empties. The elastic bank
-                                               or the side's domain reset   write count and the configuration copies are
-                                               bit is set                   kept. Apart from the device reset this reset is
-                                                                            asserted only while the side is reported lost,
-                                                                            so the engines drain and then send generated fill
-                                                                            (section 3.6). The other side and the transmit
-                                                                            lanes are not disturbed.
+ receive, side s           rx_word_clock[s],   reset_n is low, the receive  The lanes of the side lose lock and train again,
+                           rx_sclk[s]          PLL is unlocked, or the      deskew of its two ports restarts and the receive
+                                               side's domain reset bit is   bank crossing empties. The elastic bank write
+                                               set                          count and the configuration copies are kept. The
+                                                                            ports lose their alignment, and a PLL unlock is
+                                                                            also reported as a lost side, so the engines
+                                                                            drain and then send generated fill (section
+                                                                            3.6). The other side and the transmit lanes are
+                                                                            not disturbed.
  receive configuration     rx_word_clock[s]    reset_n is low               The port configuration copies of the side hold
                                                                             the register reset values.
- transmit                  tx_word_clock,      reset_n is low, either       Every engine enters FILLGEN and every elastic bank
-                           tx_sclk[1:0]        transmit PLL is unlocked,    is flushed. Both transmit bank crossings empty and
-                                               or the transmit domain       the lanes are held at 0, while the forwarded
-                                               reset bit is set             transmit clocks keep running. The clock monitor
-                                                                            restarts with both sides lost, so both receive
-                                                                            sides are held in reset until 256 transmit word
-                                                                            cycles after the release and their lanes train
-                                                                            again. Registers and counters are kept.
+ transmit                  tx_word_clock,      reset_n is low, either       Every engine enters FILLGEN and every elastic
+                           tx_sclk[1:0]        transmit PLL is unlocked,    bank is flushed. Both transmit bank crossings
+                                               or the transmit domain       empty and the lanes are held at 0, while the
+                                               reset bit is set             forwarded transmit clocks keep running. The
+                                                                            clock monitor restarts with both sides lost, so
+                                                                            the engines stay in FILLGEN for 256 transmit
+                                                                            word cycles after the release. The receive sides
+                                                                            are not reset and their lanes keep lock.
+                                                                            Registers and counters are kept.
  transmit configuration    tx_word_clock       reset_n is low               The port configuration copies of the transmit
                                                                             side hold the register reset values.
  SDRAM                     SDRAM clock         reset_n is low, PLL_LL is    The controller starts its power-up sequence
-                                               unlocked, or the SDRAM       again, a running capture ends and the contents of
-                                               domain reset bit is set      the ring are lost. As built, the SDRAM pins are
-                                                                            held idle.
+                                               unlocked, or the SDRAM       again, a running capture ends and the contents
+                                               domain reset bit is set      of the ring are lost. As built, the SDRAM pins
+                                                                            are held idle.
  bus                       usb_clock           reset_n is low               Registers return to their reset values, counters
                                                                             to zero, and the bridge drops a request that it
                                                                             has not finished.
- clock monitor toggle      rx_sclk[s]          reset_n is low               The toggle stops, and the side is reported lost
-                                                                            until its clock has toggled for 256 transmit
-                                                                            word cycles.
- flush, port p             rx_word_clock of    the engine flushes the       The elastic bank write count and the receive copy
-                           the port's side     port (section 3.6)           of the read count are held at zero.
+ clock monitor heartbeat   rx_sclk[s]          reset_n is low               The heartbeat stops, and the side is reported
+                                                                            lost until its clock has toggled for 256
+                                                                            transmit word cycles.
+ flush, port p             rx_word_clock of    the engine flushes the port  The elastic bank write count and the receive
+                           the port's side     (section 3.6)                copy of the read count are held at zero.
 ========================= =================== ============================ =================================================
 
 The domain reset bits are part of the register map of Elasticity Subsystem
