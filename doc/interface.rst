@@ -86,7 +86,7 @@ as long as the bus or SDRAM domain is in reset, with the levels of section 7.
 2 Bridge
 ========
 
-The bridge is not built. It connects a bridge device with a 245-style
+The bridge connects a bridge device with a 245-style
 synchronous FIFO interface, such as the FT232H, to the register bus and to
 the readout of the SDRAM.
 
@@ -562,19 +562,26 @@ order can occur and both are correct.
 7 Implementation Status
 =======================
 
-The pins, PLLs, receive and transmit banks, the 8b/10b lanes and the port
-units are built. The configuration registers exist in the bus domain with
-their copies, but no bridge reaches them yet, so they hold their reset
-values. The parts that are not built are listed in the following table with
-what is seen at the pins and registers meanwhile.
+The pins, PLLs, receive and transmit banks, the 8b/10b lanes, the port units,
+the bridge, the register map and the counters are built. The bridge registers
+the device flags before it uses them, so it moves one byte every two bus
+cycles, at most 30 MB/s. The parts that are not built are listed in the
+following table with what is seen at the pins and registers meanwhile.
 
 ===================================== ======================================================
  Part                                  Seen at the pins and registers meanwhile
 ===================================== ======================================================
  257b mode                             a port in 257b mode receives nothing and holds its
                                        transmit lanes at zero
- bridge, register map and counters     usb_rd_n, usb_wr_n, usb_oe_n and usb_siwu_n high,
-                                       usb_data released, every register at its reset value
  trace, capture and SDRAM controller   sdram_cke low, sdram_cs_n and the command pins high,
-                                       sdram_dqm high, sdram_dq released
+                                       sdram_dqm high, sdram_dq released. The trace
+                                       registers hold the values written, a control write
+                                       that sets the arm or trigger bit answers 0x03, and
+                                       the trace status and stop address read 0. Status bit
+                                       27 (SDRAM in reset) reads 1, and a bulk readout within
+                                       range answers 0x03
+ marker spacing events                 the marker spacing counter reads 0, because no unit
+                                       raises the event yet
 ===================================== ======================================================
+
+A receive side reported lost reads as in reset in status bits 25 and 24.

@@ -521,7 +521,8 @@ does not change them. Each port has the registers in the following table.
 A write of a value outside the range is refused with an error status and
 leaves the register unchanged. A write that would leave W - H below 6 is
 refused in the same way, so that the bank holds more than the 16 cycles of
-lost-clock detection. The 257b limit of 27 keeps the pin-to-pin latency within
+lost-clock detection, and so is a mode write of 1 while the watermark is
+above 27. The 257b limit of 27 keeps the pin-to-pin latency within
 5 us (section 10.6). The addresses of these registers and the other
 registers of the design are given in Elasticity Subsystem Interface,
 section 3.
@@ -797,8 +798,8 @@ following table.
 ========================= =================== ============================ =================================================
 
 The domain reset bits are part of the register map of Elasticity Subsystem
-Interface, section 3.1, and are not built. Setting a receive bit reports the
-side lost, so it acts as a lost clock of that side.
+Interface, section 3.1. Setting a receive bit reports the side lost, so it
+acts as a lost clock of that side.
 
 No port and no crossing accepts a transfer while the logic behind it is in
 reset. Section 9 gives the behaviour of each crossing while either of its
@@ -903,12 +904,12 @@ built.
  X12   configuration copies          usb_clock to each           handshake copy (config_sync) of      20 ns data and
                                      rx_word_clock and           port_config_t, 25 bits               request, 16.7 ns
                                      tx_word_clock                                                    acknowledge
- X13   status copies (planned)       each domain to usb_clock    handshake copy                       16.7 ns
- X14   event counts (planned)        rx_word_clock and           3-bit Gray count per event source,   16.7 ns skew
+ X13   status copies                 each domain to usb_clock    handshake copy                       16.7 ns
+ X14   event counts                  rx_word_clock and           3-bit Gray count per event source,   16.7 ns skew
                                      tx_word_clock to usb_clock  two stages
  X15   trace control (planned)       usb_clock to tx_word_clock  handshake copy                       20 ns, 8 ns
                                      and SDRAM clock
- X16   domain ready (planned)        each domain to usb_clock    one bit, two stages                  16.7 ns
+ X16   domain ready                  each domain to usb_clock    one bit, two stages                  16.7 ns
  X17   transmit bank data            tx_word_clock to tx_sclk    16-entry memory, read after the      8 ns
                                                                  write pointer has crossed
  X18   transmit bank write pointer   tx_word_clock to tx_sclk    5-bit Gray, two stages               8 ns skew

@@ -12,6 +12,7 @@ module clock_monitor #(
 
   input  logic [SIDES-1:0] rx_sclk,
   input  logic [SIDES-1:0] rx_pll_locked,
+  input  logic [SIDES-1:0] force_lost,
 
   input  logic             clock,
   input  logic             clock_reset_n,
@@ -25,6 +26,7 @@ module clock_monitor #(
     logic                              toggle_synced;
     logic                              toggle_previous;
     logic                              locked_synced;
+    logic                              force_synced;
     logic [$clog2(SILENT_CYCLES):0]    silent;
     logic [$clog2(PRESENT_CYCLES)-1:0] present;
     logic                              alive;
@@ -66,6 +68,13 @@ module clock_monitor #(
       .q       (locked_synced)
     );
 
+    lib_sync u_force_sync (
+      .clock   (clock),
+      .reset_n (clock_reset_n),
+      .d       (force_lost[side]),
+      .q       (force_synced)
+    );
+
     assign alive = silent < ($clog2(SILENT_CYCLES) + 1)'(SILENT_CYCLES);
 
     always_ff @(posedge clock or negedge clock_reset_n) begin
@@ -80,7 +89,7 @@ module clock_monitor #(
         if (toggle_synced != toggle_previous) silent <= '0;
         else if (alive)                       silent <= silent + 1'b1;
 
-        if (!locked_synced || !alive) begin
+        if (!locked_synced || !alive || force_synced) begin
           present    <= '0;
           lost[side] <= 1'b1;
         end else if (lost[side]) begin

@@ -28,7 +28,8 @@ module compensation_engine
   output logic                   underflow,
   output logic                   overflow,
   output logic                   aborted,
-  output logic                   lost_drain
+  output logic                   lost_drain,
+  output logic [1:0]             engine_state
 );
 
   localparam int COUNT_BITS = BANK_AWIDTH + 1;
@@ -702,5 +703,7 @@ module compensation_engine
     end
   end
 `endif
+
+  assign engine_state = state;
 
 endmodule

@@ -70,6 +70,7 @@ module efifo_core
   // ------------------------------------------------------------------
   // Resets and clock monitor
   // ------------------------------------------------------------------
+  logic [3:0] domain_reset;
   logic [1:0] lost;
   logic [1:0] rx_config_reset_n;
   logic       tx_config_reset_n;
@@ -78,6 +79,7 @@ module efifo_core
 
   reset_control u_reset_control (
     .reset_n           (reset_n),
+    .domain_reset      (domain_reset),
     .rx_pll_locked     (rx_pll_locked),
     .tx_pll_locked     (tx_pll_locked),
     .rx_word_clock     (rx_word_clock),
@@ -100,6 +102,7 @@ module efifo_core
     .reset_n       (reset_n),
     .rx_sclk       (rx_sclk),
     .rx_pll_locked (rx_pll_locked),
+    .force_lost    (domain_reset[1:0]),
     .clock         (tx_word_clock),
     .clock_reset_n (tx_word_reset_n),
     .lost          (lost)
@@ -109,29 +112,81 @@ module efifo_core
   assign probe_lost     = lost;
 
   // ------------------------------------------------------------------
-  // Registers and their copies
+  // Bridge and registers
   // ------------------------------------------------------------------
+  logic         bus_request;
   logic         bus_write;
-  logic [7:0]   bus_address;
-  logic [15:0]  bus_write_data;
-  logic [15:0]  bus_read_data;
-  logic         bus_error;
+  logic [15:0]  bus_address;
+  logic [31:0]  bus_write_data;
+  logic         bus_done;
+  logic [31:0]  bus_read_data;
+  logic [1:0]   bus_status;
+
+  logic [1:0]                        status_lost;
+  logic [1:0]                        status_rx_pll_locked;
+  logic [1:0]                        status_tx_pll_locked;
+  logic [PORTS-1:0]                  status_aligned;
+  logic [PORTS-1:0][1:0]             engine_state;
+  logic [PORTS-1:0][1:0]             status_engine_state;
+  logic [3:0]                        status_in_reset;
+  logic [PORTS-1:0][LANES-1:0]       status_lane_locked;
+  logic [PORTS-1:0][8:0][2:0]        event_gray;
+  logic [PORTS-1:0][LANES-1:0][2:0]  code_error_gray;
 
   port_config_t [PORTS-1:0] bus_config;
   port_config_t [PORTS-1:0] rx_config;
   port_config_t [PORTS-1:0] tx_config;
 
-  register_block u_registers (
+  bridge u_bridge (
     .clock          (usb_clock),
     .reset_n        (bus_reset_n),
+    .data_in        (usb_data_in),
+    .rxf_n          (usb_rxf_n),
+    .txe_n          (usb_txe_n),
+    .data_out       (usb_data_out),
+    .data_enable    (usb_data_enable),
+    .rd_n           (usb_rd_n),
+    .wr_n           (usb_wr_n),
+    .oe_n           (usb_oe_n),
+    .siwu_n         (usb_siwu_n),
+    .bus_request    (bus_request),
     .bus_write      (bus_write),
     .bus_address    (bus_address),
     .bus_write_data (bus_write_data),
+    .bus_done       (bus_done),
     .bus_read_data  (bus_read_data),
-    .bus_error      (bus_error),
-    .port_config    (bus_config)
+    .bus_status     (bus_status)
   );
 
+  // The engine state is not brought out of the port unit, so it reads as
+  // FILLGEN.
+  register_block u_registers (
+    .clock           (usb_clock),
+    .reset_n         (bus_reset_n),
+    .bus_request     (bus_request),
+    .bus_write       (bus_write),
+    .bus_address     (bus_address),
+    .bus_write_data  (bus_write_data),
+    .bus_done        (bus_done),
+    .bus_read_data   (bus_read_data),
+    .bus_status      (bus_status),
+    .port_config     (bus_config),
+    .domain_reset    (domain_reset),
+    .trace_ready     (!status_in_reset[2] && !status_in_reset[3]),
+    .lost            (status_lost),
+    .rx_pll_locked   (status_rx_pll_locked),
+    .tx_pll_locked   (status_tx_pll_locked),
+    .aligned         (status_aligned),
+    .engine_state    (status_engine_state),
+    .in_reset        (status_in_reset),
+    .lane_locked     (status_lane_locked),
+    .event_gray      (event_gray),
+    .code_error_gray (code_error_gray)
+  );
+
+  // ------------------------------------------------------------------
+  // Configuration copies
+  // ------------------------------------------------------------------
   for (genvar port = 0; port < PORTS; port++) begin : g_config
     config_sync #(
       .WIDTH       ($bits(port_config_t)),
@@ -224,6 +279,7 @@ module efifo_core
       .overflow      (overflow[port]),
       .aborted       (aborted[port]),
       .lost_drain    (lost_drain[port]),
+      .engine_state  (engine_state[port]),
       .probe_unaligned (probe_unaligned[port])
     );
   end
@@ -248,7 +304,102 @@ module efifo_core
   end
 
   // ------------------------------------------------------------------
-  // Trace, SDRAM and bridge placeholders
+  // Status copies into the bus domain
+  // ------------------------------------------------------------------
+  logic [1:0]       bus_side_ready;
+  logic             bus_tx_ready;
+
+  config_sync #(
+    .WIDTH       (3 * PORTS + 2),
+    .RESET_VALUE ({{(3 * PORTS){1'b0}}, 2'b11})
+  ) u_tx_status (
+    .source_clock        (tx_word_clock),
+    .source_reset_n      (tx_config_reset_n),
+    .source_data         ({engine_state, ~probe_unaligned, lost}),
+    .destination_clock   (usb_clock),
+    .destination_reset_n (bus_reset_n),
+    .destination_data    ({status_engine_state, status_aligned, status_lost})
+  );
+
+  for (genvar side = 0; side < 2; side++) begin : g_lane_lock
+    config_sync #(
+      .WIDTH (2 * LANES)
+    ) u_copy (
+      .source_clock        (rx_word_clock[side]),
+      .source_reset_n      (rx_config_reset_n[side]),
+      .source_data         (rx_locked[2 * side +: 2]),
+      .destination_clock   (usb_clock),
+      .destination_reset_n (bus_reset_n),
+      .destination_data    (status_lane_locked[2 * side +: 2])
+    );
+  end
+
+  lib_sync #(.WIDTH(4)) u_pll_sync (
+    .clock   (usb_clock),
+    .reset_n (bus_reset_n),
+    .d       ({tx_pll_locked, rx_pll_locked}),
+    .q       ({status_tx_pll_locked, status_rx_pll_locked})
+  );
+
+  lib_sync #(.WIDTH(3)) u_ready_sync (
+    .clock   (usb_clock),
+    .reset_n (bus_reset_n),
+    .d       ({tx_word_reset_n, rx_word_reset_n}),
+    .q       ({bus_tx_ready, bus_side_ready})
+  );
+
+  // The SDRAM domain has no controller yet and reads as held in reset. A
+  // receive side reported lost is without its clock and reads as in reset.
+  assign status_in_reset = {1'b1, !bus_tx_ready, ~bus_side_ready | status_lost};
+
+  // ------------------------------------------------------------------
+  // Event counts
+  // ------------------------------------------------------------------
+  // The counts see the device reset alone, so a domain reset adds no count.
+  logic [5:0][PORTS-1:0][2:0] tx_event_gray;
+
+  event_counter_source #(.SOURCES(6 * PORTS)) u_tx_events (
+    .clock   (tx_word_clock),
+    .reset_n (tx_config_reset_n),
+    .pulse   ({aborted, lost_drain, overflow, underflow, insertion, deletion}),
+    .gray    (tx_event_gray)
+  );
+
+  for (genvar side = 0; side < 2; side++) begin : g_rx_events
+    logic [1:0][1:0][2:0] port_gray;
+
+    event_counter_source #(.SOURCES(4)) u_port_events (
+      .clock   (rx_word_clock[side]),
+      .reset_n (rx_config_reset_n[side]),
+      .pulse   ({misaligned[2 * side +: 2], dropped[2 * side +: 2]}),
+      .gray    (port_gray)
+    );
+
+    event_counter_source #(.SOURCES(2 * LANES)) u_lane_events (
+      .clock   (rx_word_clock[side]),
+      .reset_n (rx_config_reset_n[side]),
+      .pulse   (code_error[2 * side +: 2]),
+      .gray    (code_error_gray[2 * side +: 2])
+    );
+
+    // No unit raises marker spacing events yet, so that count stays at 0.
+    for (genvar index = 0; index < 2; index++) begin : g_port
+      localparam int PORT = 2 * side + index;
+
+      assign event_gray[PORT][0] = port_gray[0][index];
+      assign event_gray[PORT][1] = '0;
+      assign event_gray[PORT][8] = port_gray[1][index];
+    end
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_tx_events
+    assign event_gray[port][7:2] = {tx_event_gray[5][port], tx_event_gray[4][port],
+                                    tx_event_gray[3][port], tx_event_gray[2][port],
+                                    tx_event_gray[1][port], tx_event_gray[0][port]};
+  end
+
+  // ------------------------------------------------------------------
+  // Trace and SDRAM placeholders
   // ------------------------------------------------------------------
   trace_idle u_trace (
     .tx_clock    (tx_word_clock),
@@ -281,25 +432,6 @@ module efifo_core
     .dqm           (sdram_dqm),
     .dq_out        (sdram_dq_out),
     .dq_enable     (sdram_dq_enable)
-  );
-
-  bridge_idle u_bridge (
-    .clock          (usb_clock),
-    .reset_n        (bus_reset_n),
-    .data_in        (usb_data_in),
-    .rxf_n          (usb_rxf_n),
-    .txe_n          (usb_txe_n),
-    .bus_read_data  (bus_read_data),
-    .bus_error      (bus_error),
-    .data_out       (usb_data_out),
-    .data_enable    (usb_data_enable),
-    .rd_n           (usb_rd_n),
-    .wr_n           (usb_wr_n),
-    .oe_n           (usb_oe_n),
-    .siwu_n         (usb_siwu_n),
-    .bus_write      (bus_write),
-    .bus_address    (bus_address),
-    .bus_write_data (bus_write_data)
   );
 
 endmodule

@@ -39,6 +39,7 @@ module port_unit
   output logic                   aborted,
   /* verilator lint_on SYMRSVDWORD */
   output logic                   lost_drain,
+  output logic [1:0]             engine_state,
   output logic                   probe_unaligned
 );
 
@@ -125,7 +126,8 @@ module port_unit
     .underflow      (underflow),
     .overflow       (overflow),
     .aborted        (aborted),
-    .lost_drain     (lost_drain)
+    .lost_drain     (lost_drain),
+    .engine_state   (engine_state)
   );
 
 endmodule

@@ -5,6 +5,7 @@
 
 module reset_control (
   input  logic       reset_n,
+  input  logic [3:0] domain_reset,
 
   input  logic [1:0] rx_pll_locked,
   input  logic [1:0] tx_pll_locked,
@@ -36,8 +37,10 @@ module reset_control (
   // clear together. Configuration copies see the device reset only. The
   // monitor's lost flag stays out of the receive sources, because it starts
   // as lost after every transmit reset and would make every lane retrain.
-  assign rx_source_n = {2{reset_n}} & rx_pll_locked;
-  assign tx_source_n = reset_n & &tx_pll_locked;
+  // The domain reset bits come straight from bus domain flops, which are
+  // glitch free, so they join the sources without a synchronizer of their own.
+  assign rx_source_n = {2{reset_n}} & rx_pll_locked & ~domain_reset[1:0];
+  assign tx_source_n = reset_n & &tx_pll_locked & !domain_reset[2];
 
   // ------------------------------------------------------------------
   // Receive domains
@@ -90,7 +93,7 @@ module reset_control (
   // ------------------------------------------------------------------
   lib_reset_sync u_sdram (
     .clock         (sdram_clock),
-    .async_reset_n (reset_n & tx_pll_locked[0]),
+    .async_reset_n (reset_n & tx_pll_locked[0] & !domain_reset[3]),
     .reset_n       (sdram_reset_n)
   );
 
