@@ -16,8 +16,7 @@ constexpr uint64_t QUIET_AFTER_RELEASE_PS = 2 * US;
 constexpr uint64_t LOST_REPORT_LIMIT_PS = 2 * US;
 constexpr uint64_t TRIM_INTERVAL_PS = 20 * US;
 constexpr uint64_t ERROR_LIMIT = 20000;
-constexpr int MINIMUM_GAP = 1;
-constexpr int RECOGNITION = 3;
+constexpr uint64_t WRITE_HISTORY_PS = 100 * US;
 
 unsigned side_ports(int side) { return 3u << (2 * side); }
 
@@ -67,6 +66,7 @@ void Bench::configure() {
   // Clocks and lane delays
   for (int side = 0; side < 2; ++side) {
     clocks_[side].set_offset(settings_.ppm[side]);
+    if (settings_.hold_ps) clocks_[side].stop(0, settings_.hold_ps);
     if (settings_.sweep) clocks_[side].set_sweep(200.0, settings_.sweep_period_ps, 0.5 * side + 0.25);
     for (int lane = 0; lane < 8; ++lane)
       lane_delay_ps_[side][lane] =
@@ -88,13 +88,14 @@ void Bench::configure() {
   }
 
   // Checkers
-  model_.reset(new ModelLink(report_, [this](int port, uint64_t time_ps) {
-    return windows_.allowed(port, time_ps);
-  }));
+  model_.reset(new ModelLink(
+      report_, [this](int port, uint64_t time_ps) { return windows_.allowed(port, time_ps); },
+      settings_.registers));
   for (int port = 0; port < 4; ++port) {
     probes_[port].reset(new ProbeChecker(port, *sources_[port], report_, windows_));
     streams_[port].reset(new StreamChecker(port, *sources_[port], *probes_[port], report_, windows_,
-                                           MINIMUM_GAP, RECOGNITION));
+                                           settings_.registers[port].minimum_gap,
+                                           settings_.registers[port].recognition));
     assemblers_[port].restart(UINT64_MAX);
     assemblers_[port].connect(
         [this, port](const PortColumn &column) { streams_[port]->column(column); },
@@ -125,12 +126,15 @@ void Bench::configure() {
     }
 
   // Recovery bounds
+  int watermark = largest_watermark(settings_);
   startup_ps_ = startup_bound(settings_);
-  print_bound("power-up", recovery_bound(traffic, AFTER_POWER_UP));
-  stop_recovery_ps_ = recovery_bound(traffic, AFTER_CLOCK_STOP).total();
-  if (!settings_.stops.empty()) print_bound("clock stop", recovery_bound(traffic, AFTER_CLOCK_STOP));
-  reset_recovery_ps_ = recovery_bound(traffic, AFTER_RESET).total();
-  if (!settings_.resets.empty()) print_bound("reset_n pulse", recovery_bound(traffic, AFTER_RESET));
+  print_bound("power-up", recovery_bound(traffic, AFTER_POWER_UP, watermark));
+  stop_recovery_ps_ = recovery_bound(traffic, AFTER_CLOCK_STOP, watermark).total();
+  if (!settings_.stops.empty())
+    print_bound("clock stop", recovery_bound(traffic, AFTER_CLOCK_STOP, watermark));
+  reset_recovery_ps_ = recovery_bound(traffic, AFTER_RESET, watermark).total();
+  if (!settings_.resets.empty() || settings_.bus == BUS_DOMAIN_RESET)
+    print_bound("reset", recovery_bound(traffic, AFTER_RESET, watermark));
   burst_recovery_ps_ = recovery_bound(traffic, AFTER_LOCK_LOSS).total();
   if (!settings_.bursts.empty()) print_bound("lock loss", recovery_bound(traffic, AFTER_LOCK_LOSS));
   report_.info(0, "start-up bound %s", format_time(startup_ps_).c_str());
@@ -150,6 +154,7 @@ void Bench::configure() {
     stops_.push_back(event);
   }
   bursts_armed_.assign(settings_.bursts.size(), false);
+  if (settings_.overflow_from_ps != UINT64_MAX) windows_.open(0xF, settings_.overflow_from_ps, settings_.duration_ps);
 
   // Checks and the evidence each needs
   bool frames = !traffic.sequences_only;
@@ -169,6 +174,12 @@ void Bench::configure() {
   if (!settings_.stops.empty()) report_.enable(CHECK_LOST_CLOCK, settings_.stops.size());
   if (!settings_.resets.empty()) report_.enable(CHECK_RESET, 4 * settings_.resets.size());
   if (settings_.no_site) report_.enable(CHECK_NO_SITE, 4);
+
+  // Bridge device, idle unless the test has a bus scenario
+  BridgeTraffic bus_traffic;
+  bridge_.reset(new BridgeDevice(report_, stream_seed(settings_.seed, 48), bus_traffic));
+  report_.enable(CHECK_BRIDGE, settings_.bus == BUS_IDLE ? 0 : 100);
+  start_bus();
 }
 
 // ----------------------------------------------------------------------------
@@ -201,13 +212,29 @@ int Bench::jitter(int side, int lane) {
 }
 
 void Bench::sink_bit(int side, int lane, int value, uint64_t time_ps) {
-  if (valid_) receivers_[side & 1][lane & 7].bit(value, time_ps);
+  if (!valid_) return;
+  side &= 1;
+  receivers_[side][lane & 7].bit(value, time_ps);
+  if (!watch_.active || time_ps < watch_.from_ps) return;
+  uint64_t &last = watch_.last_bit_ps[side];
+  uint64_t start = last ? last : watch_.from_ps;
+  watch_.longest_gap_ps[side] = std::max(watch_.longest_gap_ps[side], time_ps - start);
+  last = time_ps;
+  if (value && watch_.ones.size() < 64) watch_.ones.push_back({time_ps, side * 8 + lane});
+}
+
+int Bench::bridge_edge(uint64_t time_ps, int strobes, int data) {
+  if (!valid_) return 0x3FF;
+  return bridge_->edge(time_ps, strobes, data);
 }
 
 void Bench::probe_write(int port, uint64_t time_ps, const std::array<uint64_t, 4> &words) {
   if (!valid_) return;
   model_->write(port, time_ps, words);
   probes_[port]->write(time_ps, words);
+  std::deque<uint64_t> &history = write_times_[port];
+  history.push_back(time_ps);
+  while (history.front() + WRITE_HISTORY_PS < time_ps) history.pop_front();
   streams_[port]->poll();
 }
 
@@ -215,8 +242,13 @@ void Bench::tx_tick(uint64_t time_ps, int reset, int lost) {
   if (!valid_) return;
   model_->tick(time_ps, reset, lost);
 
-  if (reset && !transmit_in_reset_) transmit_reset(time_ps);
-  else if (!reset && transmit_in_reset_) transmit_release(time_ps);
+  if (reset && !transmit_in_reset_) {
+    tx_reset_tick_ps_ = time_ps;
+    transmit_reset(time_ps);
+  } else if (!reset && transmit_in_reset_) {
+    tx_release_tick_ps_ = time_ps;
+    transmit_release(time_ps);
+  }
 
   for (int side = 0; side < 2; ++side) {
     bool now = (lost >> side) & 1;
@@ -311,6 +343,7 @@ void Bench::lost_changed(int side, bool lost, uint64_t time_ps) {
 // ----------------------------------------------------------------------------
 bool Bench::transmit_quiet(uint64_t time_ps) const {
   if (transmit_in_reset_ && time_ps >= transmit_reset_ps_) return true;
+  if (quiet_window(time_ps)) return true;
   for (const ResetPulse &pulse : settings_.resets)
     if (time_ps + CHARACTER_PS > pulse.start_ps && time_ps < pulse.start_ps + pulse.width_ps) return true;
   if (transmit_release_ps_ == UINT64_MAX || time_ps < transmit_release_ps_ + QUIET_AFTER_RELEASE_PS)
@@ -381,6 +414,15 @@ int Bench::done(uint64_t time_ps) {
     uint64_t index = sources_[port]->plan_changed_at();
     if (index != UINT64_MAX) streams_[port]->measure_from(index);
   }
+  for (size_t index = 0; index < deferred_.size();) {
+    if (deferred_[index].first > time_ps) {
+      ++index;
+      continue;
+    }
+    std::function<void(uint64_t)> action = std::move(deferred_[index].second);
+    deferred_.erase(deferred_.begin() + long(index));
+    action(time_ps);
+  }
   if (time_ps >= last_trim_ps_ + TRIM_INTERVAL_PS) {
     last_trim_ps_ = time_ps;
     trim();
@@ -402,6 +444,7 @@ void Bench::finish(uint64_t time_ps) {
   // Ports that must run without a restart after start-up
   unsigned quiet = 0xF;
   if (!settings_.resets.empty()) quiet = 0;
+  if (settings_.bus == BUS_DOMAIN_RESET || settings_.bus == BUS_OVERFLOW) quiet = 0;
   for (const StopPlan &stop : settings_.stops) quiet &= ~side_ports(stop.side);
   for (const BurstPlan &burst : settings_.bursts) quiet &= ~(1u << burst.port);
   model_->finish(time_ps, quiet);
@@ -523,6 +566,8 @@ void Bench::finish(uint64_t time_ps) {
                       rise, expected);
     }
   }
+
+  finish_bus(time_ps);
 
   // Verdict
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start_).count();

@@ -6,6 +6,7 @@
 #ifndef TB_BENCH_H
 #define TB_BENCH_H
 
+#include "tb_bridge.h"
 #include "tb_checks.h"
 #include "tb_clocks.h"
 #include "tb_model_link.h"
@@ -17,6 +18,8 @@
 #include <array>
 #include <chrono>
 #include <cstdint>
+#include <deque>
+#include <functional>
 #include <memory>
 #include <random>
 #include <string>
@@ -44,6 +47,7 @@ class Bench {
   void sink_bit(int side, int lane, int value, uint64_t time_ps);
   void tx_tick(uint64_t time_ps, int reset, int lost);
   void probe_write(int port, uint64_t time_ps, const std::array<uint64_t, 4> &words);
+  int bridge_edge(uint64_t time_ps, int strobes, int data);
   int done(uint64_t time_ps);
   int exit_status();
 
@@ -73,6 +77,43 @@ class Bench {
   void finish(uint64_t time_ps);
   void trim();
   void print_bound(const char *cause, const RecoveryBound &bound);
+
+  // Register bus scenarios
+  struct BusWindow {
+    uint64_t request_end_ps = 0;
+    uint64_t end_ps = 0;
+  };
+
+  struct CounterSnapshot {
+    std::array<std::array<uint32_t, 10>, 4> value{};
+    std::array<std::array<BusWindow, 10>, 4> window{};
+  };
+
+  struct TransmitWatch {
+    bool active = false;
+    uint64_t from_ps = 0;
+    std::array<uint64_t, 2> last_bit_ps{};
+    std::array<uint64_t, 2> longest_gap_ps{};
+    std::vector<std::pair<uint64_t, int>> ones;
+  };
+
+  void start_bus();
+  void expect(const Request &request, int status, int64_t data, CheckId check);
+  void expect_then(const Request &request, int status, int64_t data, CheckId check,
+                   std::function<void(const Reply &)> then);
+  void write_registers(CheckId check);
+  void read_registers(int port, const PortRegisters &registers, CheckId check);
+  void check_count(int port, int counter, uint32_t value, BusWindow from, BusWindow to, CheckId check);
+  void later(uint64_t time_ps, std::function<void(uint64_t)> action);
+  uint64_t pin_delay_ps() const;
+  void script_registers();
+  void script_counters();
+  void script_domain_reset();
+  void script_domain_bit(int bit);
+  void script_overflow();
+  void script_config_kept();
+  void finish_bus(uint64_t time_ps);
+  bool quiet_window(uint64_t time_ps) const;
 
   BenchOptions options_;
   TestSettings settings_;
@@ -105,6 +146,15 @@ class Bench {
   std::vector<std::pair<uint64_t, uint64_t>> transmit_resets_;
   int lost_ = 0;
   uint64_t last_trim_ps_ = 0;
+
+  std::unique_ptr<BridgeDevice> bridge_;
+  std::vector<std::pair<uint64_t, std::function<void(uint64_t)>>> deferred_;
+  std::vector<std::pair<uint64_t, uint64_t>> quiet_;
+  std::array<std::deque<uint64_t>, 4> write_times_;
+  TransmitWatch watch_;
+  uint64_t tx_reset_tick_ps_ = 0;
+  uint64_t tx_release_tick_ps_ = 0;
+  std::array<int, 2> counted_{};
 
   bool finished_ = false;
   bool failed_ = false;

@@ -320,6 +320,7 @@ bool StreamChecker::hunt(const PortColumn &column, uint64_t time_ps) {
         report_.error(CHECK_FLOW, time_ps, "port %d sent an abort column outside a drain", port_);
       abort_allowed_ = false;
       ++statistics_.aborts;
+      abort_times_.push_back(time_ps);
       return true;
     }
     abort_allowed_ = false;
@@ -350,8 +351,9 @@ bool StreamChecker::hunt(const PortColumn &column, uint64_t time_ps) {
   }
   if (best == UINT64_MAX) {
     if (probe_.hunting()) return false;
-    report_.error(CHECK_FLOW, time_ps, "port %d sent %s, which is not among the written columns",
-                  port_, format_column(sent).c_str());
+    if (!windows_.allowed(port_, time_ps))
+      report_.error(CHECK_FLOW, time_ps, "port %d sent %s, which is not among the written columns",
+                    port_, format_column(sent).c_str());
     pending_run_ = false;
     return true;
   }
@@ -397,7 +399,10 @@ bool StreamChecker::track(const PortColumn &column, uint64_t time_ps) {
         if (!drain_.clean)
           report_.error(CHECK_LOST_CLOCK, time_ps, "port %d ended its drain with %s, frame %s",
                         port_, format_column(sent).c_str(), frame_open_ ? "open" : "closed");
-        if (is_abort(sent)) ++statistics_.aborts;
+        if (is_abort(sent)) {
+          ++statistics_.aborts;
+          abort_times_.push_back(time_ps);
+        }
         drain_expected_ = false;
         enter_hunt(cursor_);
         return true;
@@ -418,6 +423,7 @@ bool StreamChecker::track(const PortColumn &column, uint64_t time_ps) {
     if (same_column(sent, head->column)) {
       statistics_.deletions += deleted;
       statistics_.late_deletions += late;
+      deletion_times_.insert(deletion_times_.end(), deleted, time_ps);
       consume(column, time_ps);
       return true;
     }
@@ -431,6 +437,7 @@ bool StreamChecker::track(const PortColumn &column, uint64_t time_ps) {
       if (drain_expected_)
         report_.error(CHECK_LOST_CLOCK, time_ps, "port %d inserted a column while its clock was lost", port_);
       ++statistics_.insertions;
+      insertion_times_.push_back(time_ps);
       return true;
     }
 
@@ -473,6 +480,7 @@ void StreamChecker::consume(const PortColumn &column, uint64_t time_ps) {
     uint64_t latency = left - entered;
     statistics_.latency_max_ps = std::max(statistics_.latency_max_ps, latency);
     ++statistics_.latency_count;
+    latencies_.push_back({time_ps, latency});
     report_.evidence(CHECK_LATENCY);
     if (latency >= LATENCY_LIMIT_PS)
       report_.error(CHECK_LATENCY, time_ps, "port %d marker column %llu took %.3f us pin to pin",

@@ -125,6 +125,12 @@ class StreamChecker {
   const StreamStatistics &statistics() const { return statistics_; }
   double level_rise(uint64_t &span_ps) const;
 
+  // Pin times of the operations and of every marker latency sample
+  const std::vector<uint64_t> &deletion_times() const { return deletion_times_; }
+  const std::vector<uint64_t> &insertion_times() const { return insertion_times_; }
+  const std::vector<uint64_t> &abort_times() const { return abort_times_; }
+  const std::vector<std::pair<uint64_t, uint64_t>> &latencies() const { return latencies_; }
+
  private:
   bool process(const PortColumn &column);
   bool hunt(const PortColumn &column, uint64_t time_ps);
@@ -172,6 +178,10 @@ class StreamChecker {
   StreamStatistics statistics_;
   uint64_t measure_from_ = 0;
   std::vector<std::pair<uint64_t, double>> level_samples_;
+  std::vector<uint64_t> deletion_times_;
+  std::vector<uint64_t> insertion_times_;
+  std::vector<uint64_t> abort_times_;
+  std::vector<std::pair<uint64_t, uint64_t>> latencies_;
 };
 
 }  // namespace tb

@@ -85,6 +85,10 @@ void tb_probe_write(int port, unsigned long long time_ps, unsigned long long wor
   if (bench) bench->probe_write(port & 3, time_ps, {word0, word1, word2, word3});
 }
 
+int tb_bridge_edge(unsigned long long time_ps, int strobes, int data) {
+  return bench ? bench->bridge_edge(time_ps, strobes, data) : 0x3FF;
+}
+
 int tb_done(unsigned long long time_ps) { return bench ? bench->done(time_ps) : 2; }
 
 int tb_usb_clock_half_period_ps() { return tb::USB_HALF_PERIOD_PS; }

@@ -34,19 +34,30 @@ std::string describe(uint32_t code) {
 
 }  // namespace
 
-ModelLink::ModelLink(Report &report, Excuse disturbed) : report_(report), disturbed_(disturbed) {
+// The registers are written before any port aligns, so the model holds the
+// test's values from the start.
+ModelLink::ModelLink(Report &report, Excuse disturbed, const std::array<PortRegisters, 4> &registers)
+    : report_(report), disturbed_(disturbed) {
   model_ = efifo_model_create();
+  for (int port = 0; port < EFIFO_PORTS; ++port) {
+    efifo_config config;
+    std::memset(&config, 0, sizeof config);
+    config.mode = registers[port].mode;
+    config.watermark = registers[port].watermark;
+    config.hysteresis = registers[port].hysteresis;
+    config.min_gap = registers[port].minimum_gap;
+    config.recognition = registers[port].recognition;
+    config.limit = registers[port].limit;
+    efifo_model_configure(model_, port, &config);
+  }
+}
 
-  // Register defaults of the specification
-  efifo_config config;
-  std::memset(&config, 0, sizeof config);
-  config.mode = 0;
-  config.watermark = 0;
-  config.hysteresis = 2;
-  config.min_gap = 1;
-  config.recognition = 3;
-  config.limit = 1000;
-  for (int port = 0; port < EFIFO_PORTS; ++port) efifo_model_configure(model_, port, &config);
+std::array<uint64_t, 6> ModelLink::counters(int port) const {
+  efifo_counters counters;
+  std::memset(&counters, 0, sizeof counters);
+  efifo_model_counters(model_, port, &counters);
+  return {counters.deletions, counters.insertions, counters.underflows,
+          counters.overflows, counters.lost_drains, counters.aborts};
 }
 
 ModelLink::~ModelLink() {
@@ -182,6 +193,7 @@ void ModelLink::check_violations(uint64_t time_ps) {
                 text.find("(e) overflow") != std::string::npos;
     if (added == 1 && flow && disturbed_(port, time_ps)) {
       ++excused_[port];
+      flow_times_[port].push_back(time_ps);
       continue;
     }
     report_.error(CHECK_MODEL_STATE, time_ps, "model port %d counted %llu violations, last: %s", port,

@@ -7,6 +7,7 @@
 #define TB_MODEL_LINK_H
 
 #include "tb_report.h"
+#include "tb_tests.h"
 
 #include <array>
 #include <cstdint>
@@ -24,7 +25,7 @@ class ModelLink {
  public:
   using Excuse = std::function<bool(int port, uint64_t time_ps)>;
 
-  ModelLink(Report &report, Excuse disturbed);
+  ModelLink(Report &report, Excuse disturbed, const std::array<PortRegisters, 4> &registers);
   ~ModelLink();
   ModelLink(const ModelLink &) = delete;
   ModelLink &operator=(const ModelLink &) = delete;
@@ -34,6 +35,10 @@ class ModelLink {
   void received(int port, int lane, uint32_t code, uint64_t time_ps);
   void finish(uint64_t time_ps, unsigned quiet_ports);
   void quiet(uint64_t start_ps, uint64_t end_ps) { quiet_.push_back({start_ps, end_ps}); }
+
+  // Model counters as deletions, insertions, underflows, overflows, drains, aborts
+  std::array<uint64_t, 6> counters(int port) const;
+  const std::vector<uint64_t> &flow_times(int port) const { return flow_times_[port]; }
 
 
  private:
@@ -60,6 +65,7 @@ class ModelLink {
   efifo_model *model_ = nullptr;
   std::array<uint64_t, 4> violations_{};
   std::array<uint64_t, 4> excused_{};
+  std::array<std::vector<uint64_t>, 4> flow_times_;
   std::array<std::array<Lane, 4>, 4> lanes_{};
   bool in_reset_ = true;
   uint64_t accept_after_ps_ = UINT64_MAX;

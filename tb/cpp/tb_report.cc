@@ -18,6 +18,8 @@ const char *const check_names[CHECK_COUNT] = {
     "stimulus",     "probe_content", "line_code",   "lane_skew",  "model_codes",
     "model_state",  "frames",        "sequences",   "gaps",       "markers",
     "flow",         "latency",       "lost_clock",  "reset",      "no_site",
+    "bridge",       "registers",     "counters",    "domain_reset", "overflow",
+    "config_kept",
 };
 
 }  // namespace

@@ -37,12 +37,17 @@ constexpr int IGNORED_CHARACTERS = 16;
 constexpr int DECODED_CHARACTERS = 64;
 constexpr int LOCK_ORDERED_SETS = 3;
 constexpr int SKEW_COLUMNS = 16;
-constexpr int WATERMARK = 12;
 constexpr int RECOGNITION = 3;
 constexpr uint64_t LATENCY_LIMIT_PS = 5 * US;
 
 constexpr uint64_t TRAFFIC_PS = 200 * US;
 constexpr uint64_t SETTLE_PS = 50 * US;
+
+// Bus scenarios
+constexpr uint64_t REGISTER_HOLD_PS = 250 * US;
+constexpr uint64_t COUNTER_SETTLE_PS = 30 * US;
+constexpr int OVERFLOW_LIMIT = 40;
+constexpr double OVERFLOW_PPM = 200.0;
 
 const std::array<std::array<int, 4>, 4> widest_skew = {{
     {{64, 0, 0, 0}},
@@ -55,7 +60,7 @@ uint64_t last_stop_end(const TestSettings &test) {
   uint64_t end = 0;
   for (const StopPlan &stop : test.stops)
     end = std::max(end, stop.armed_ps + STOP_SEARCH_PS + stop.duration_ps +
-                            recovery_bound(test.traffic, AFTER_CLOCK_STOP).total());
+                            recovery_bound(test.traffic, AFTER_CLOCK_STOP, largest_watermark(test)).total());
   return end;
 }
 
@@ -155,6 +160,69 @@ void reset_midtraffic(TestSettings &test) {
 }
 
 // ----------------------------------------------------------------------------
+// Register bus tests
+// ----------------------------------------------------------------------------
+// The forwarded clocks are held stopped while registers are written, so no
+// engine runs with a value that the model does not share.
+void registers(TestSettings &test) {
+  test.summary = "register map through the bridge, clocks held during the writes";
+  test.bus = BUS_REGISTERS;
+  test.hold_ps = REGISTER_HOLD_PS;
+  test.duration_ps = startup_bound(test) + TRAFFIC_PS;
+}
+
+void counters(TestSettings &test) {
+  servo(test);
+  test.summary = "event counters against the operations seen at the pins, +/-1,500 ppm";
+  test.bus = BUS_COUNTERS;
+  test.duration_ps = startup_bound(test) + TRAFFIC_PS + COUNTER_SETTLE_PS;
+}
+
+void domain_reset(TestSettings &test) {
+  test.summary = "each domain reset bit alone in mid traffic";
+  test.ppm = {{200.0, -200.0}};
+  test.bus = BUS_DOMAIN_RESET;
+  for (PortRegisters &registers : test.registers) registers.limit = 999;
+  test.duration_ps = domain_reset_time(test, 3) + DOMAIN_RESET_HELD_PS + TRAFFIC_PS;
+}
+
+// At +200 ppm with no deletion site the level rises one column in 5,000
+// columns, or 400 us per column. From one below the lowest level of the
+// servo band it passes the limit after (limit + 1 - (W - H - 1)) x 400 us.
+void r3_overflow(TestSettings &test) {
+  r3_min_gap(test);
+  test.summary = "overflow limit 40, 537-word frames at the minimum gap, +200 ppm";
+  test.no_site = false;
+  test.bus = BUS_OVERFLOW;
+  for (PortRegisters &registers : test.registers) registers.limit = OVERFLOW_LIMIT;
+
+  const PortRegisters &registers = test.registers[0];
+  uint64_t column_rise_ps = uint64_t(double(COLUMN_TIME_PS) / (OVERFLOW_PPM * 1e-6));
+  int lowest = registers.nominal() - registers.hysteresis - 1;
+  int highest = registers.nominal() + registers.hysteresis + 1;
+  test.overflow_from_ps = test.later_ps + uint64_t(OVERFLOW_LIMIT + 1 - highest - 1) * column_rise_ps;
+  test.overflow_due_ps = test.later_ps + uint64_t(OVERFLOW_LIMIT + 1 - lowest) * column_rise_ps +
+                         uint64_t(frame_columns(test.later) + 1) * COLUMN_TIME_PS;
+  test.duration_ps = test.overflow_due_ps + recovery_bound(test.later, AFTER_LOCK_LOSS).total() + TRAFFIC_PS;
+}
+
+// Port 0 runs at a watermark of 30 and port 1 at the default, with the same
+// lane skew, so their latencies differ by the level alone.
+void r8_config_kept(TestSettings &test) {
+  servo(test);
+  test.summary = "port 0 registers kept through a lost clock, latency follows the watermark";
+  test.bus = BUS_CONFIG_KEPT;
+  test.random_skew = false;
+  test.skew = {{{{0, 3, 1, 2}}, {{0, 3, 1, 2}}, {{5, 0, 9, 2}}, {{0, 7, 1, 16}}}};
+  test.registers[0].watermark = 30;
+  test.registers[0].hysteresis = 3;
+  test.registers[0].minimum_gap = 3;
+  uint64_t stop = startup_bound(test) + SETTLE_PS;
+  test.stops.push_back({0, STOP_IN_GAP, stop, 10 * US});
+  test.duration_ps = last_stop_end(test) + TRAFFIC_PS;
+}
+
+// ----------------------------------------------------------------------------
 // Long tests
 // ----------------------------------------------------------------------------
 void long_sweep(TestSettings &test) {
@@ -207,6 +275,11 @@ const std::map<std::string, Builder> &table() {
       {"long_sweep", long_sweep},
       {"r3_min_gap_long", r3_min_gap_long},
       {"r6_lost_clock_long", r6_lost_clock_long},
+      {"registers", registers},
+      {"counters", counters},
+      {"domain_reset", domain_reset},
+      {"r3_overflow", r3_overflow},
+      {"r8_config_kept", r8_config_kept},
   };
   return tests;
 }
@@ -229,7 +302,7 @@ int marker_spacing_limit(const TrafficPlan &plan) {
   return plan.marker_max + frame_columns(plan) + 1;
 }
 
-RecoveryBound recovery_bound(const TrafficPlan &plan, RecoveryCause cause) {
+RecoveryBound recovery_bound(const TrafficPlan &plan, RecoveryCause cause, int watermark) {
   RecoveryBound bound;
   switch (cause) {
     case AFTER_POWER_UP:
@@ -258,7 +331,7 @@ RecoveryBound recovery_bound(const TrafficPlan &plan, RecoveryCause cause) {
   // Deskew and SEEK each wait for a source marker
   uint64_t spacing = uint64_t(marker_spacing_limit(plan));
   bound.deskew_ps = (spacing + SKEW_COLUMNS) * COLUMN_TIME_PS;
-  bound.fill_ps = uint64_t(WATERMARK + 1) * COLUMN_TIME_PS;
+  bound.fill_ps = uint64_t(watermark + 1) * COLUMN_TIME_PS;
   bound.seek_ps = spacing * COLUMN_TIME_PS;
   bound.start_ps = uint64_t(frame_columns(plan) + RECOGNITION + 1) * COLUMN_TIME_PS;
 
@@ -273,9 +346,30 @@ RecoveryBound recovery_bound(const TrafficPlan &plan, RecoveryCause cause) {
 // The PLLs lock from time 0, and the transmit reset ends with reset_n or
 // with the lock of the transmit PLL, whichever is later.
 uint64_t startup_bound(const TestSettings &settings) {
-  RecoveryBound bound = recovery_bound(settings.traffic, AFTER_POWER_UP);
+  int watermark = largest_watermark(settings);
+  RecoveryBound bound = recovery_bound(settings.traffic, AFTER_POWER_UP, watermark);
   uint64_t lock = PLL_LOCK_PERIODS * REFERENCE_PERIOD_PS;
-  return std::max(settings.reset_ps, lock) - lock + bound.total();
+  uint64_t startup = std::max(settings.reset_ps, lock) - lock + bound.total();
+  if (settings.hold_ps)
+    startup = std::max(startup, settings.hold_ps +
+                                    recovery_bound(settings.traffic, AFTER_CLOCK_STOP, watermark).total());
+  return startup;
+}
+
+int largest_watermark(const TestSettings &settings) {
+  int watermark = 0;
+  for (const PortRegisters &registers : settings.registers)
+    watermark = std::max(watermark, registers.nominal());
+  return watermark;
+}
+
+// Bits 0 to 3 in turn, each after the recovery from the one before
+uint64_t domain_reset_time(const TestSettings &settings, int bit) {
+  uint64_t recovery = recovery_bound(settings.traffic, AFTER_RESET, largest_watermark(settings)).total();
+  uint64_t time = startup_bound(settings) + SETTLE_PS;
+  for (int earlier = 0; earlier < bit; ++earlier)
+    time += DOMAIN_RESET_HELD_PS + (earlier < 3 ? recovery : 0) + SETTLE_PS;
+  return time;
 }
 
 bool find_test(const std::string &name, TestSettings &settings) {

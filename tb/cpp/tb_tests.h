@@ -56,10 +56,13 @@ struct RecoveryBound {
   }
 };
 
+constexpr int DEFAULT_WATERMARK = 12;
+
 int frame_columns(const TrafficPlan &plan);
 int comma_interval(const TrafficPlan &plan);
 int marker_spacing_limit(const TrafficPlan &plan);
-RecoveryBound recovery_bound(const TrafficPlan &plan, RecoveryCause cause);
+RecoveryBound recovery_bound(const TrafficPlan &plan, RecoveryCause cause,
+                             int watermark = DEFAULT_WATERMARK);
 
 // ----------------------------------------------------------------------------
 // Scenario events
@@ -83,6 +86,29 @@ struct BurstPlan {
   int lane;
   uint64_t armed_ps;
   int words;
+};
+
+// ----------------------------------------------------------------------------
+// Port registers and the bus scenario
+// ----------------------------------------------------------------------------
+struct PortRegisters {
+  int mode = 0;
+  int watermark = 0;
+  int hysteresis = 2;
+  int minimum_gap = 1;
+  int recognition = 3;
+  int limit = 1000;
+
+  int nominal() const { return watermark ? watermark : (mode ? 16 : DEFAULT_WATERMARK); }
+};
+
+enum BusScenario {
+  BUS_IDLE,
+  BUS_REGISTERS,
+  BUS_COUNTERS,
+  BUS_DOMAIN_RESET,
+  BUS_OVERFLOW,
+  BUS_CONFIG_KEPT,
 };
 
 // ----------------------------------------------------------------------------
@@ -111,11 +137,20 @@ struct TestSettings {
   std::vector<ResetPulse> resets;
   std::vector<BurstPlan> bursts;
   bool no_site = false;
+
+  BusScenario bus = BUS_IDLE;
+  std::array<PortRegisters, 4> registers{};
+  uint64_t hold_ps = 0;
+  uint64_t overflow_from_ps = UINT64_MAX;
+  uint64_t overflow_due_ps = UINT64_MAX;
 };
 
 constexpr uint64_t STOP_SEARCH_PS = 50 * US;
+constexpr uint64_t DOMAIN_RESET_HELD_PS = 20 * US;
 
 uint64_t startup_bound(const TestSettings &settings);
+int largest_watermark(const TestSettings &settings);
+uint64_t domain_reset_time(const TestSettings &settings, int bit);
 bool find_test(const std::string &name, TestSettings &settings);
 std::vector<std::string> test_names();
 

@@ -10,9 +10,14 @@ module tb_top;
 
   import tb_dpi_pkg::*;
 
-  localparam int RESET_POLL_PS = 10_000;
-  localparam int DONE_POLL_PS  = 1_000_000;
-  localparam int STOP_POLL_PS  = 1_000;
+  // Bridge device, strobes as {reset_n, siwu_n, oe_n, wr_n, rd_n}
+  import "DPI-C" function int tb_bridge_edge(input longint unsigned time_ps, input int strobes,
+                                             input int data);
+
+  localparam int RESET_POLL_PS    = 10_000;
+  localparam int DONE_POLL_PS     = 1_000_000;
+  localparam int STOP_POLL_PS     = 1_000;
+  localparam int BRIDGE_OUTPUT_PS = 3_000;
 
   // ------------------------------------------------------------------
   // Pins
@@ -45,12 +50,10 @@ module tb_top;
   tri0  [7:0]  usb_data;
   logic        usb_rxf_n;
   logic        usb_txe_n;
-  /* verilator lint_off UNUSEDSIGNAL */
   wire         usb_rd_n;
   wire         usb_wr_n;
   wire         usb_oe_n;
   wire         usb_siwu_n;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic        reset_n;
 
@@ -107,22 +110,37 @@ module tb_top;
   assign reference_clock_right = reference_clock;
 
   // ------------------------------------------------------------------
-  // Bridge clock and idle bridge inputs
+  // Bridge clock and bridge device
   // ------------------------------------------------------------------
+  logic [7:0] device_data;
+
+  // The pins are read just before the rising edge, which avoids a race with
+  // the values that the DUT launches at that edge.
   initial begin
     int half;
-    usb_clock = 1'b0;
+    int drive;
+    usb_clock   = 1'b0;
+    device_data = 8'h00;
+    usb_rxf_n   = 1'b1;
+    usb_txe_n   = 1'b1;
     wait (started);
     half = tb_usb_clock_half_period_ps();
-    if (half <= 0) $fatal(1, "bridge clock half period %0d ps", half);
+    if (half <= BRIDGE_OUTPUT_PS) $fatal(1, "bridge clock half period %0d ps", half);
     forever begin
       #(half);
-      usb_clock = !usb_clock;
+      drive = tb_bridge_edge($time, int'({reset_n, usb_siwu_n, usb_oe_n, usb_wr_n, usb_rd_n}),
+                             int'(usb_data));
+      usb_clock = 1'b1;
+      #(BRIDGE_OUTPUT_PS);
+      device_data = drive[7:0];
+      usb_rxf_n   = drive[8];
+      usb_txe_n   = drive[9];
+      #(half - BRIDGE_OUTPUT_PS);
+      usb_clock = 1'b0;
     end
   end
 
-  assign usb_rxf_n = 1'b1;
-  assign usb_txe_n = 1'b1;
+  assign usb_data = usb_oe_n ? 8'hzz : device_data;
 
   /* verilator lint_on ZERODLY */
 
