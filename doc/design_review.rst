@@ -29,9 +29,9 @@ The findings of the first review are listed in the following table.
                  down.                                          equal columns waiting (specification sections
                                                                 3.3, 3.5).
  R3    serious   Back-to-back maximum frames with gaps at the   The source gap assumption is stated and the        model test r3_min_gap_overflow, top-level
-                 register minimum at +200 ppm offer no          overflow response is specified (section 3.5).      test r3_min_gap (shortened in CI)
-                 deletion site, and the level climbs until
-                 overflow.
+                 register minimum at +200 ppm offer no          overflow response is specified (section 3.5).      tests r3_min_gap (level rise without a
+                 deletion site, and the level climbs until                                                         site) and r3_overflow (long suite, overflow
+                 overflow.                                                                                         limit 40)
  R4    serious   In 257b columns arrive eight per block, and    The servo sums eight slot levels. The 257b         model test r4_257b_ripple (fails, 257b not
                  the level ripple exceeds the hysteresis band,  default watermark is 16 columns (sections 3.2,     modelled)
                  so every block triggers an operation at 0      4).
@@ -46,14 +46,14 @@ The findings of the first review are listed in the following table.
  R7    serious   With N = 3 and input IDLE, LR, LR, LRR, a      A copy is inserted after a SEQ column only at run  model test r7_short_run_insertion
                  copy inserted after the second LR completes a  position N or above (section 3.4).
                  Link Reset that the source never sent.
- R8    serious   A receive domain reset during a lost clock     Configuration lives in the bus domain and is       top-level test planned with the bridge
-                 clears a 257b mode register, and the port      copied through synchronizers (section 4).
-                 never locks again without a register write.
+ R8    serious   A receive domain reset during a lost clock     Configuration lives in the bus domain and is       top-level test r8_config_kept (8b/10b
+                 clears a 257b mode register, and the port      copied through synchronizers (section 4).          registers across a lost clock); the 257b
+                 never locks again without a register write.                                                       mode part is planned with the 257b datapath
  R9    minor     Marker spacing grows by the insertions of      Sources mark every 4,000 columns at most,          model test r9_marker_spacing
                  each hop, and generated fill has no markers.   receivers accept 4,096, and generated fill
                                                                 carries markers every 64 columns (section 3.5).
- R10   minor     The watermark register has no range. Above     The register accepts 8 to 30 columns (section 4).  model test r10_watermark_range, bridge test
-                 about 1,000 it is never reached and below 5                                                       planned
+ R10   minor     The watermark register has no range. Above     The register accepts 8 to 30 columns (section 4).  model test r10_watermark_range, top-level
+                 about 1,000 it is never reached and below 5                                                       test registers
                  the bank drains before a lost clock is
                  detected.
  R11   minor     Capture records with flags do not pack two     Column records hold the 144 column bits, and       full-length capture run planned with the
@@ -63,8 +63,8 @@ The findings of the first review are listed in the following table.
                                                                 of an edge ECLK0 too, so the transmit half-rate    check_constraints.py
                                                                 clocks come from the PLLs (a listed risk).
  R13   minor     The bridge clock has neither a clock pin nor   The bridge interface budget is taken from routed   bridge timing budget planned with the
-                 a PLL, so its input hold depends on the        delays, with input delay cells where hold needs    bridge
-                 insertion delay of general routing.            them.
+                 a PLL, so its input hold depends on the        delays, with input delay cells where hold needs    routed bridge figures (interface section
+                 insertion delay of general routing.            them.                                              2.2)
 ===== ========= ============================================== ================================================== ============================================
 
 3 Second Review

@@ -52,8 +52,9 @@ inputs changes.
 Figures name the commit or run that made them. The design as built covers the
 8b/10b data path of all sixteen lanes, from the LVDS pins through bit
 alignment, word lock, classification, deskew, the elastic bank and the
-compensation engine to the re-encoded transmit pins. 257b mode, the trace
-unit, the SDRAM controller and the USB bridge are not built.
+compensation engine to the re-encoded transmit pins, and the USB FIFO bridge
+with the register map, the counters and the domain resets. 257b mode, the
+trace unit and the SDRAM controller are not built.
 
 ### Met
 
@@ -77,6 +78,8 @@ unit, the SDRAM controller and the USB bridge are not built.
 | Long runs on all sixteen lanes | 5.1 ms swept over +/-200 ppm, 4.1 million code groups matched the model | `make tb-long`, commit 0bcc91c, `runs/tb_long/record.rst` |
 | Servo at +/-200 ppm with 64 characters of skew | 25 ms: 61 deletions per host port and 60 insertions per line port against about 62 needed, 20.0 million code groups matched, latency at most 3.184 us | `drift` with `+duration_us=25000`, commit 0bcc91c, same record |
 | Protocol-model counterexamples replayed on the port unit | 5 of 5 pass, compared column by column with the model | `make port-unit-test` |
+| Register bus through the bridge pins | `registers` (R10 range refusal), `counters`, `domain_reset` (each domain alone in mid-traffic, an access in the first bus cycle after release), `r8_config_kept` pass; `r3_overflow` (long suite, limit 40) passes with the overflow response within its derived window | commit 8afe0b3 with the tests of f56d931 |
+| Bridge out of context, target 80 MHz | usb_clock 110.2 MHz | `make bridge-ooc` |
 
 ### Known issues
 
@@ -85,10 +88,10 @@ Each open item is listed with its reason.
 | Item | Reason |
 |---|---|
 | 257b mode (block lock, descrambler, transcoders) | not built; model tests `r1_mask_location` and `r4_257b_ripple` fail and are listed in `tests/known_failures.txt` |
-| Trace unit, SDRAM controller, USB FIFO bridge and register bus | not built; their pins are driven to idle levels and the registers hold their reset values |
-| Register writes, range refusal (R10) and per-domain resets through the register bus | not testable without the bridge; only the device reset and lost clocks reset a domain in the tests |
-| Overflow response at the top level (R3) | the overflow limit register cannot be written without the bridge; the response is tested in the model only |
-| Configuration kept across a receive reset in 257b (R8) | needs the bridge and 257b |
+| Trace unit and SDRAM controller | not built; the SDRAM pins are idle, the trace registers hold the values written, arm and trigger and bulk readout answer 0x03 |
+| Configuration kept across a receive reset in 257b (R8) | needs 257b; `r8_config_kept` covers the 8b/10b registers |
+| Bridge throughput | the bridge registers the device flags before use and moves one byte every two bus cycles, 30 MB/s, half the rate that the readout budget of the specification (section 10.11) assumes |
+| Bridge size | the bridge, register block and 40 counters take about 5,200 LUT-equivalents out of context, against the estimate of 2,000; the counters are flip-flop counters, not block RAM |
 | Transmit half-rate clocks | come from PLL outputs, not CLKDIVF, because nextpnr 0.11 gives both banks of an edge ECLK0; the ODDRX2F pairing of a PLL clock with its edge clock is a hardware risk |
 | PLL output phases | ecppll and the Lattice convention for CPHASE differ; no interface may rely on the SDRAM read-capture phase yet |
 | DELAYF tap delay | 25 ps per tap is assumed; the lane does not track the eye after training and does not re-centre when the eye changes during a sweep |
@@ -99,8 +102,7 @@ Each open item is listed with its reason.
 | Line coverage of the RTL | 88.16 % of 1,174 lines by the short tests on commit 9868f2d, below the 90 % release bar; `runs/coverage/record.rst` lists the 139 lines left (257b hooks, unbuilt units, register changes, error paths) |
 | Release checks | a smoke test on the synthesized netlist, a four-state Icarus run (Icarus 13 rejects named assignment patterns and packed array parameters used in the RTL), interface timing budgets (SDRAM, bridge, R13) and full-length runs with capture are not done |
 | Port unit size | four port units take about 27,300 logic cells out of context, more than the estimate allows for the elastic FIFOs, engines and port deskew; the six-column prefetch window and SECDED are most of it |
-| Marker spacing and SECDED event counters | specified but without a port on the port unit, so not counted |
-| Register block address map | the placeholder uses 8-bit addresses and 16-bit data, not the map of the interface document |
+| Marker spacing and SECDED event counters | specified, but no unit raises the events yet, so the marker spacing counter reads 0 and SECDED errors are not counted |
 | Protocol models | SIGNAL and DATA columns, the servo sums, deskew and 257b are left out to keep each run under five minutes |
 | Testbench | the stream check cannot tell generated fill from inserted IDLE copies; an insertion decided just before a side is reported lost can be reported as a false failure |
 
