@@ -235,7 +235,9 @@ first copies arrive after the bus reset.
                                 receive and bit 1 line receive
  3:2      receive PLL locked    PLL_UL in bit 2, PLL_UR in bit 3
  5:4      transmit PLL locked   PLL_LL in bit 4, PLL_LR in bit 5
- 11:8     aligned               deskew of port p aligned, in bit 8 + p
+ 11:8     aligned               deskew of port p aligned, in bit 8 + p, as seen in
+                                the transmit word clock, so 0 while the transmit
+                                domain is in reset
  23:16    engine state          state of port p in bits 17 + 2p and 16 + 2p: 0 FILLGEN,
                                 1 SEEK, 2 START, 3 TRAFFIC
  27:24    in reset              domain in reset or without its clock, with the bit
