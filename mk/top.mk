@@ -17,7 +17,7 @@ TOP_LPF          := constraints/pins.lpf constraints/timing.lpf
 
 TOP_DEVICE := --85k --package CABGA756 --speed 8
 TOP_SEED   ?= 1
-TOP_PLACER ?= heap
+TOP_PLACER ?= static
 
 .PHONY: lint parse synth pack pnr pin-plan FORCE
 

@@ -4,7 +4,7 @@
 # ============================================================================
 
 RELEASE_SEEDS  ?= 1 2 3 4
-RELEASE_PLACER ?= heap
+RELEASE_PLACER ?= static
 RELEASE_PNR    := $(BUILD)/release/$(RELEASE_PLACER)
 
 .PHONY: pnr-seeds

@@ -5,23 +5,44 @@
 1 Run
 =====
 
-Commit 0bcc91c was synthesized once and placed and routed with
-``make pnr-seeds`` on seeds 1 to 4, with the heap placer and with the static
-placer, eight runs side by side. Every clock of ``constraints/timing.lpf`` was
-constrained at its real frequency, with no allow-fail option. Each run took
-about 18 minutes on one core while the others ran. The committed seed and
-placer of ``make pnr`` are seed 1 and the heap placer.
+Commit 49f4ca2 was synthesized once and placed and routed with
+``make pnr-seeds`` on seeds 1 to 4 with the static placer, four runs side by
+side while CI and the heap runs shared the machine. Every clock of
+``constraints/timing.lpf`` was constrained at its real frequency, with no
+allow-fail option. The committed placer and seed of ``make pnr`` are the
+static placer and seed 1.
+
+The runs that led here are given in the following table. The first release
+runs, before the bridge was built, met every clock with both placers. Adding
+the bridge made static seed 3 miss the host transmit half-rate clock in the
+transmit gearbox, whose output select and group take formed one cone of
+eight LUT levels. The gearbox now selects both candidate outputs by its
+registered count alone, and group_take chooses last.
+
+========= =============== ======== =========== ============================================
+ Commit    Design          Placer   Seeds met   Least margin (MHz)
+========= =============== ======== =========== ============================================
+ 0bcc91c   data path       heap     4 of 4      65.62 on transmit word
+ 0bcc91c   data path       static   4 of 4      64.54 on transmit word
+ 8afe0b3   with bridge     static   3 of 4      124.41 on host transmit half-rate (seed 3)
+ 49f4ca2   gearbox fixed   static   4 of 4      61.21 on transmit word
+========= =============== ======== =========== ============================================
+
+The heap placer was also run on 49f4ca2. With the bridge its routing
+converged far more slowly than the static placer's (over 100,000 arcs still
+unrouted after 15 minutes against none for static), so the committed placer
+changed to static.
 
 2 Utilisation
 =============
 
-All eight runs use the device as shown in the following table.
+The runs on 49f4ca2 use the device as shown in the following table.
 
 ================ ============= =========
  Resource         Used          Share
 ================ ============= =========
- TRELLIS_COMB     43,279        52 %
- TRELLIS_FF       14,985        18 %
+ TRELLIS_COMB     49,138        59 %
+ TRELLIS_FF       17,727        21 %
  DP16KD           96 of 208     46 %
  EHXPLLL          4 of 4        100 %
  TRELLIS_IO       111 of 365    30 %
@@ -31,49 +52,54 @@ All eight runs use the device as shown in the following table.
 3 Timing
 ========
 
-Every clock met its target in all eight runs. The routed maximum frequencies
+Every clock met its target on all four seeds. The routed maximum frequencies
 in MHz are given in the following table.
 
-============================================ ======== ======== ======== ======== ======== ======== ======== ======== ========
- Clock                                        Target   heap 1   heap 2   heap 3   heap 4   stat 1   stat 2   stat 3   stat 4
-============================================ ======== ======== ======== ======== ======== ======== ======== ======== ========
- receive word, host (host_word_clocks)        50       80.30    83.61    80.59    78.33    84.46    89.15    86.07    87.30
- receive word, line (line_word_clocks)        50       84.39    76.18    83.00    82.73    85.07    85.98    88.15    85.27
- transmit word (left_clocks[1])               50       66.68    73.00    69.91    65.62    64.54    68.28    68.73    68.36
- receive half-rate, host (rx_sclk[0])         125      231.37   291.38   247.65   239.69   234.69   232.72   223.02   247.40
- receive half-rate, line (rx_sclk[1])         125      289.94   229.83   220.56   241.08   228.26   217.63   236.74   236.80
- transmit half-rate, line (right_clocks[1])   125      134.93   141.16   135.08   133.17   155.52   134.19   144.34   136.13
- transmit half-rate, host, and SDRAM          125      140.00   135.24   149.93   145.31   146.07   146.99   135.21   139.16
- bus (usb_clock)                              60       1416     1406     1406     1230     1416     1406     1412     1282
-============================================ ======== ======== ======== ======== ======== ======== ======== ======== ========
+============================================ ======== ======== ======== ======== ========
+ Clock                                        Target   seed 1   seed 2   seed 3   seed 4
+============================================ ======== ======== ======== ======== ========
+ receive word, host (host_word_clocks)        50       86.68    85.62    87.00    87.59
+ receive word, line (line_word_clocks)        50       83.92    79.99    86.61    81.18
+ transmit word (left_clocks[1])               50       64.00    63.97    62.39    61.21
+ receive half-rate, host (rx_sclk[0])         125      204.62   229.36   205.80   176.62
+ receive half-rate, line (rx_sclk[1])         125      176.90   177.30   177.53   212.68
+ transmit half-rate, line (right_clocks[1])   125      149.50   146.41   157.28   166.83
+ transmit half-rate, host, and SDRAM          125      152.44   147.73   144.99   148.50
+ bus (usb_clock)                              60       75.33    77.30    85.01    81.36
+============================================ ======== ======== ======== ======== ========
 
-The transmit word clock has the least margin, 29 % over 50 MHz in the worst
-run. Its critical path runs from the synchronized alignment flag of port 3
-through the engine's slot decision into the enable of its sent-word
-register, with most of its delay in routing::
+The transmit word clock keeps the least margin, 22 % over 50 MHz in the worst
+run. Its critical path on commit 0bcc91c ran from the synchronized alignment
+flag of a port through the engine's slot decision into the enable of its
+sent-word register, with most of its delay in routing::
 
     Info:   clk-to-q  0.40  0.40 Source u_core.g_port[3].u_port.tx_aligned_..._TRELLIS_FF_Q.Q
     Info:      setup  0.00  15.49 Source u_core.g_port[3].u_port.u_engine.sent_words_..._TRELLIS_FF_Q_1.CE
     Info: 3.10 ns logic, 12.40 ns routing
 
-The failing reset path of the first place and route is gone: the host
-transmit half-rate clock now reaches 135 to 150 MHz.
+The failing path of static seed 3 on 8afe0b3 was local to the host transmit
+bank::
+
+    Info:   clk-to-q  0.40  0.40 Source u_host_tx.u_crossing.memory.0.2_..._TRELLIS_FF_Q.Q
+    Info:      setup  0.00  8.04 Source u_host_tx.u_gearbox.bits_TRELLIS_FF_Q_31.DI
+    Info: 2.02 ns logic, 6.02 ns routing
 
 4 Clock Crossings
 =================
 
-``scripts/pnr_summary.py`` checked the worst routed path of each of the 14
-clock pairs that nextpnr reports against one period of the destination clock.
-All are within it in every run. The longest is 1.91 ns, from the line receive
-word clock into the line receive half-rate clock, against 8 ns.
+``scripts/pnr_summary.py`` checked the worst routed path of each of the 24
+clock pairs that nextpnr reports on 49f4ca2 against one period of the
+destination clock. All are within it in every run. The longest is 3.09 ns,
+from the transmit word clock into the host receive word clock, against
+20 ns.
 
 5 Placement
 ===========
 
-The placement picture (``placement.png``, heap seed 1) shades each tile by
-its configuration settings other than routing: logic in grey, block RAM in
-blue and I/O in red. The logic fills the upper two thirds of the die and the
-used I/O lie along all four edges.
+The placement picture (``placement.png``, static seed 1 on 49f4ca2) shades
+each tile by its configuration settings other than routing: logic in grey,
+block RAM in blue and I/O in red. The logic spreads over the whole die, and
+the used I/O lie along all four edges.
 
 6 Not Checked
 =============
@@ -81,3 +107,5 @@ used I/O lie along all four edges.
 nextpnr reports no hold analysis for the ECP5, so hold is unchecked. The
 250 MHz edge-clock paths into IDDRX2F and ODDRX2F are not timed. The crossing
 check covers only the worst path of each clock pair, as nextpnr reports it.
+The routed input and output delays of the bridge pins, which its timing
+budget needs, were not extracted.

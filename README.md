@@ -60,7 +60,7 @@ trace unit and the SDRAM controller are not built.
 
 | Item | Figure | Source |
 |---|---|---|
-| All sixteen lanes end to end through the pins, every code group compared with the reference model | 153,968 code groups in `smoke`, 0 mismatches | `make tb-short`, commit 0bcc91c |
+| All sixteen lanes end to end through the pins, every code group compared with the reference model | 153,968 code groups in `smoke`, 0 mismatches; 13 of 13 short tests pass | `make tb-short`, commits 0bcc91c and 49f4ca2 |
 | +200 ppm on one receive clock, -200 ppm on the other, 64 characters of lane skew | `drift` 12 of 12 checks | same |
 | Six invariants, output lane skew within one character, pin-to-pin latency under 5 us | checked in every short test; latency at most 3.14 us with 64 characters of skew in `drift` and `r5_skew` (specification estimate 3.18 us) | same |
 | Review tests R2, R3 (level rise without a site), R5, R6 on the real pins | `r2_sequences`, `r3_min_gap`, `r5_skew`, `r6_lost_clock` pass | same |
@@ -69,12 +69,12 @@ trace unit and the SDRAM controller are not built.
 | Port unit out of context, target 66.7 MHz | 83.7 to 85.8 MHz on both clocks, two seeds | `make port-ooc`, `runs/ooc_port/record.rst` |
 | Receive and transmit lane out of context, target 66.7 MHz | 153.1 and 98.4 MHz | `make lanes-timing` |
 | Lint and parse of all RTL | clean | `make lint`, `make parse` |
-| Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, CI dry run on commit 9868f2d |
-| CI on a clean clone with an empty HOME | 7 of 7 steps pass in about 9 minutes | `.ci/run`, commit 9868f2d |
+| Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, CI dry runs on commits 9868f2d and a76ceec |
+| CI on a clean clone with an empty HOME | 7 of 7 steps pass in 9 minutes on an idle machine and 14 minutes on a loaded one | `.ci/run`, commits 9868f2d and a76ceec |
 | Pins: every port placed with its I/O standard | 111 ports, 149 pins | `scripts/check_constraints.py` |
-| Full-size place and route, every clock at its real frequency, no allow-fail option | every clock met on seeds 1 to 4 with both the heap and the static placer; least margin 64.54 MHz on the 50 MHz transmit word clock | `make pnr-seeds`, commit 0bcc91c, `runs/pnr_release/record.rst` |
-| Clock crossings in the routed design | worst path of each of 14 clock pairs within one destination period, longest 1.91 ns | same |
-| Utilisation of the built units | 43,279 logic cells (52 %), 14,985 flip-flops, 96 of 208 DP16KD, 4 of 4 PLLs, 111 of 365 I/O | same |
+| Full-size place and route, every clock at its real frequency, no allow-fail option | every clock met on seeds 1 to 4 with the static placer, the committed one; least margin 61.21 MHz on the 50 MHz transmit word clock | `make pnr-seeds`, commit 49f4ca2, `runs/pnr_release/record.rst` |
+| Clock crossings in the routed design | worst path of each of 24 clock pairs within one destination period, longest 3.09 ns | same |
+| Utilisation of the built units | 49,138 logic cells (59 %), 17,727 flip-flops, 96 of 208 DP16KD, 4 of 4 PLLs, 111 of 365 I/O | same |
 | Long runs on all sixteen lanes | 5.1 ms swept over +/-200 ppm, 4.1 million code groups matched the model | `make tb-long`, commit 0bcc91c, `runs/tb_long/record.rst` |
 | Servo at +/-200 ppm with 64 characters of skew | 25 ms: 61 deletions per host port and 60 insertions per line port against about 62 needed, 20.0 million code groups matched, latency at most 3.184 us | `drift` with `+duration_us=25000`, commit 0bcc91c, same record |
 | Protocol-model counterexamples replayed on the port unit | 5 of 5 pass, compared column by column with the model | `make port-unit-test` |
@@ -97,6 +97,7 @@ Each open item is listed with its reason.
 | DELAYF tap delay | 25 ps per tap is assumed; the lane does not track the eye after training and does not re-centre when the eye changes during a sweep |
 | ECP5 gearing start-up | the ECLKSYNCB stop and CLKDIVF reset sequence that fixes the word phase of IDDRX2F and ODDRX2F is not implemented; bit alignment absorbs the offset |
 | Hold timing | nextpnr does not report hold for the ECP5, so hold is unchecked |
+| Heap placer | with the bridge built, its routing converged far more slowly than the static placer's, so the committed placer is static; the heap placer met every clock on all four seeds before the bridge (commit 0bcc91c) |
 | Edge-clock paths | the 250 MHz paths into IDDRX2F and ODDRX2F are not timed by nextpnr |
 | Clock-crossing bounds | checked against one destination period from nextpnr's cross-domain report, which gives only the worst path per clock pair |
 | Line coverage of the RTL | 88.16 % of 1,174 lines by the short tests on commit 9868f2d, below the 90 % release bar; `runs/coverage/record.rst` lists the 139 lines left (257b hooks, unbuilt units, register changes, error paths) |
