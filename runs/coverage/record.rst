@@ -96,6 +96,24 @@ The closing lines of the report are::
     not covered: rtl/top/efifo_top.sv: 203-204
     line coverage 88.16 % (1035/1174), minimum 90 %: FAIL
 
+3.1 After the Bridge
+--------------------
+
+The target was run again on commit 65c6642, whose RTL is that of 49f4ca2,
+with the bridge, the register block and the counters built and thirteen
+short tests, all of which passed. The report closes with these lines::
+
+    rtl/core/                             1256     1161     92.4
+    rtl/lib/ecp5/                           10        6     60.0
+    rtl/io/                                117      106     90.6
+    rtl/top/                                 2        1     50.0
+    total                                 1385     1274     92.0
+    line coverage 91.98 % (1274/1385), minimum 90 %: pass
+
+The register tests reach the configuration changes of section 4.3. The lines
+left are those of sections 4.1, 4.2, 4.5 (the overflow response is reached
+only by the long test r3_overflow), 4.6 and 4.7.
+
 4 Lines Not Covered
 ===================
 

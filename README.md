@@ -80,6 +80,7 @@ trace unit and the SDRAM controller are not built.
 | Protocol-model counterexamples replayed on the port unit | 5 of 5 pass, compared column by column with the model | `make port-unit-test` |
 | Register bus through the bridge pins | `registers` (R10 range refusal), `counters`, `domain_reset` (each domain alone in mid-traffic, an access in the first bus cycle after release), `r8_config_kept` pass; `r3_overflow` (long suite, limit 40) passes with the overflow response within its derived window | commit 8afe0b3 with the tests of f56d931 |
 | Bridge out of context, target 80 MHz | usb_clock 110.2 MHz | `make bridge-ooc` |
+| Line coverage of the RTL by the short top-level tests, release bar 90 % | 91.98 % (1,274 of 1,385 lines); it was 88.16 % before the register tests | `make coverage`, commit 65c6642, `runs/coverage/record.rst` |
 
 ### Known issues
 
@@ -100,7 +101,6 @@ Each open item is listed with its reason.
 | Heap placer | with the bridge built, its routing converged far more slowly than the static placer's, so the committed placer is static; the heap placer met every clock on all four seeds before the bridge (commit 0bcc91c) |
 | Edge-clock paths | the 250 MHz paths into IDDRX2F and ODDRX2F are not timed by nextpnr |
 | Clock-crossing bounds | checked against one destination period from nextpnr's cross-domain report, which gives only the worst path per clock pair |
-| Line coverage of the RTL | 88.16 % of 1,174 lines by the short tests on commit 9868f2d, below the 90 % release bar; `runs/coverage/record.rst` lists the 139 lines left (257b hooks, unbuilt units, register changes, error paths) |
 | Release checks | a smoke test on the synthesized netlist, a four-state Icarus run (Icarus 13 rejects named assignment patterns and packed array parameters used in the RTL), interface timing budgets (SDRAM, bridge, R13) and full-length runs with capture are not done |
 | Port unit size | four port units take about 27,300 logic cells out of context, more than the estimate allows for the elastic FIFOs, engines and port deskew; the six-column prefetch window and SECDED are most of it |
 | Marker spacing and SECDED event counters | specified, but no unit raises the events yet, so the marker spacing counter reads 0 and SECDED errors are not counted |
