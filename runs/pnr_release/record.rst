@@ -29,9 +29,12 @@ registered count alone, and group_take chooses last.
 ========= =============== ======== =========== ============================================
 
 The heap placer was also run on 49f4ca2. With the bridge its routing
-converged far more slowly than the static placer's (over 100,000 arcs still
-unrouted after 15 minutes against none for static), so the committed placer
-changed to static.
+converged far more slowly than the static placer's. Seed 3 finished after
+about 38 minutes and met every clock (least margin 63.24 MHz on the transmit
+word clock), while seeds 1, 2 and 4 still had 20,000 to 46,000 arcs to
+route after 48 minutes and were not waited for. The static runs took about
+25 minutes on the same loaded machine, so the committed placer changed to
+static.
 
 2 Utilisation
 =============
