@@ -99,7 +99,8 @@ from the transmit word clock into the host receive word clock, against
 5 Placement
 ===========
 
-The placement picture (``placement.png``, static seed 1 on 49f4ca2) shades
+The placement picture (``placement.png``, static seed 1 on 49f4ca2, drawn by
+``scripts/placement_picture.py`` from the routed configuration) shades
 each tile by its configuration settings other than routing: logic in grey,
 block RAM in blue and I/O in red. The logic spreads over the whole die, and
 the used I/O lie along all four edges.
