@@ -22,3 +22,14 @@ $(RELEASE_PNR)/seed%/route.log: $(RELEASE_PNR)/seed%/route.sha $(TOP_SYNTH)/efif
 pnr-seeds: $(TOP_SYNTH)/efifo_top.json
 	$(MAKE) --no-print-directory -j 4 $(RELEASE_SEEDS:%=$(RELEASE_PNR)/seed%/route.log)
 	python3 scripts/pnr_summary.py $(RELEASE_SEEDS:%=$(RELEASE_PNR)/seed%/route.log)
+
+# ----------------------------------------------------------------------------
+# Every full-size result, outside CI
+# ----------------------------------------------------------------------------
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory pnr-seeds
+	$(MAKE) --no-print-directory tb-long
+	$(MAKE) --no-print-directory coverage
+	$(MAKE) --no-print-directory port-ooc lanes-timing bridge-ooc
+	$(MAKE) --no-print-directory model

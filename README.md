@@ -38,11 +38,14 @@ per step and a closing `N passed, M failed` line.
 | pack | `pack` | `synth_ecp5 -nowidelut` of the whole design and `nextpnr-ecp5 --pack-only` |
 | mutation | `mutation` | planted faults of `tests/mutation/faults.csv`, each of which must be caught |
 
-Other targets: `make pnr` (full place and route, seed and placer by
-`TOP_SEED` and `TOP_PLACER`), `make port-ooc` and `make lanes-timing`
-(out-of-context timing), `make tb-long` (full-length runs), `make model`
-(Murphi protocol models, needs the `rumur` package), `make pin-plan`
-(regenerates the pin plan from the Trellis database).
+Other targets: `make release` rebuilds every full-size result from the
+committed files, outside CI: `make pnr-seeds` (place and route on seeds 1 to
+4, placer by `RELEASE_PLACER`), `make tb-long` (long top-level runs), `make
+coverage` (line coverage, 90 % bar), `make port-ooc`, `make lanes-timing` and
+`make bridge-ooc` (out-of-context timing) and `make model` (Murphi protocol
+models, needs the `rumur` package). `make pnr` places and routes once, with
+`TOP_SEED` and `TOP_PLACER`, and `make pin-plan` regenerates the pin plan
+from the Trellis database.
 
 The build folder is `build/`. Stages are redone when the content of their
 inputs changes.
