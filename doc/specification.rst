@@ -724,16 +724,16 @@ phases. The clocks are listed in the following table as built.
                                                      ECLKSYNCB
  left transmit half-rate    tx_sclk[0]         125   PLL_LL CLKOS2 (divider 4)       transmit bank crossing read
                                                                                      side and gearbox of bank 6
- SDRAM                      tx_sclk[0]         125   PLL_LL CLKOS2, the same         SDRAM controller and
-                                                     net                             sdram_clock
- SDRAM capture              left_clocks[3]     125   PLL_LL CLKOS3 (divider 4,       SDRAM read data capture
-                                                     90 degrees)
  right transmit edge        u_line_tx.eclk     250   PLL_LR CLKOP from               ODDRX2F of bank 3
                                                      reference_clock_right
                                                      (VCO 500 MHz, divider 2),
                                                      ECLKSYNCB
  right transmit half-rate   tx_sclk[1]         125   PLL_LR CLKOS (divider 4)        transmit bank crossing read
                                                                                      side and gearbox of bank 3
+ SDRAM                      sdram_core_clock   125   PLL_LR CLKOS2 (divider 4)       SDRAM controller, ring
+                                                                                     writer, sdram_clock pin
+ SDRAM capture              right_clocks[3]    125   PLL_LR CLKOS3 (divider 4,       SDRAM read data capture
+                                                     90 degrees)
  bus                        usb_clock          60    usb_clock pin (AM28),           bridge, registers, counters,
                                                      general routing                 readout
 ========================== ================== ===== =============================== ==============================
@@ -783,7 +783,7 @@ following table.
                                                                             Registers and counters are kept.
  transmit configuration    tx_word_clock       reset_n is low               The port configuration copies of the transmit
                                                                             side hold the register reset values.
- SDRAM                     SDRAM clock         reset_n is low, PLL_LL is    The controller starts its power-up sequence
+ SDRAM                     SDRAM clock         reset_n is low, PLL_LR is    The controller starts its power-up sequence
                                                unlocked, or the SDRAM       again, a running capture ends and the contents
                                                domain reset bit is set      of the ring are lost. As built, the SDRAM pins
                                                                             are held idle.
@@ -874,62 +874,39 @@ constraints/pins.lpf.
 
 Every signal that crosses between clock domains is listed in the following
 table with its synchronizer and the bound that the routed design must meet.
-A bound on a Gray-coded bus limits the skew between its bits, from the source
-register to the first synchronizer stage. A bound on a single bit or on the
-data of a handshake or a FIFO limits the delay of that path. Every bound is
-one period of the destination clock: 20 ns at 50 MHz, 16.7 ns at 60 MHz and
-8 ns at 125 MHz. Crossings marked as planned belong to units that are not
-built.
+The bound depends on the kind of crossing. The bits of a Gray-coded pointer
+or count must arrive together, so their skew, from the source register to the
+first synchronizer stage, must stay below the source period, and the worst
+path below the smaller of the two periods. The data of a handshake copy are
+held stable until the acknowledge returns, and their worst path must stay
+below the smaller period. A single synchronized bit and the asynchronous
+assertion of a reset must arrive within one destination period. A crossing
+inside a RAM has no routed path at all. The periods are 20 ns at 50 MHz,
+16.67 ns at 60 MHz and 8 ns at 125 MHz.
 
-===== ============================= =========================== ==================================== =================
- No.   Crossing                      From, to                    Synchronizer                         Bound
-===== ============================= =========================== ==================================== =================
- X1    receive bank data             rx_sclk to rx_word_clock    16-entry memory, read after the      20 ns
-                                                                 write pointer has crossed
- X2    receive bank write pointer    rx_sclk to rx_word_clock    5-bit Gray, two stages               20 ns skew
- X3    receive bank read pointer     rx_word_clock to rx_sclk    5-bit Gray, two stages               8 ns skew
- X4    receive bank awake flags      both ways                   one bit each, two stages             20 ns, 8 ns
- X5    elastic write count           rx_word_clock to            11-bit Gray, two stages              20 ns skew
-                                     tx_word_clock
- X6    elastic bank data             rx_word_clock to            DP16KD with two clocks, read at      none
-                                     tx_word_clock               least two cycles after X5
- X7    elastic read count            tx_word_clock to            11-bit Gray stepped by one per       20 ns skew
-                                     rx_word_clock               cycle, two stages
- X8    flush                         tx_word_clock to            lib_reset_sync, asserted at once,    20 ns
-                                     rx_word_clock               released after two stages
- X9    flush seen                    rx_word_clock to            one bit, two stages                  20 ns
-                                     tx_word_clock
- X10   clock monitor toggle          rx_sclk to tx_word_clock    one bit, three stages                20 ns
- X11   receive PLL lock              PLL to tx_word_clock        one bit, two stages                  20 ns
- X12   configuration copies          usb_clock to each           handshake copy (config_sync) of      20 ns data and
-                                     rx_word_clock and           port_config_t, 25 bits               request, 16.7 ns
-                                     tx_word_clock                                                    acknowledge
- X13   status copies                 each domain to usb_clock    handshake copy                       16.7 ns
- X14   event counts                  rx_word_clock and           3-bit Gray count per event source,   16.7 ns skew
-                                     tx_word_clock to usb_clock  two stages
- X15   trace control (planned)       usb_clock to tx_word_clock  handshake copy                       20 ns, 8 ns
-                                     and SDRAM clock
- X16   domain ready                  each domain to usb_clock    one bit, two stages                  16.7 ns
- X17   transmit bank data            tx_word_clock to tx_sclk    16-entry memory, read after the      8 ns
-                                                                 write pointer has crossed
- X18   transmit bank write pointer   tx_word_clock to tx_sclk    5-bit Gray, two stages               8 ns skew
- X19   transmit bank read pointer    tx_sclk to tx_word_clock    5-bit Gray, two stages               20 ns skew
- X20   transmit bank awake flags     both ways                   one bit each, two stages             8 ns, 20 ns
- X21   capture FIFO (planned)        tx_word_clock to SDRAM      Gray-pointer FIFO                    8 ns, read
-                                     clock                                                            pointer 20 ns
- X22   readout FIFO (planned)        SDRAM clock to usb_clock    Gray-pointer FIFO                    16.7 ns, read
-                                                                                                      pointer 8 ns
- X23   reset release                 reset sources to every      lib_reset_sync per domain            one period of
-                                     domain                                                           the domain
- X24   port alignment                rx_word_clock to            one bit, two stages, reset to not    20 ns
-                                     tx_word_clock               aligned
-===== ============================= =========================== ==================================== =================
+.. include:: crossings.inc.rst
 
-The elastic bank needs no routed bound (X6), because a column is written at
-least two transmit word cycles before it is read, far more than the write to
-read time of the DP16KD. The SDRAM capture clock and the SDRAM clock come
-from one PLL with a fixed phase of 90 degrees, so the transfer of read data
-between them is an ordinary timed path of 6 ns and not a crossing.
+The table is generated from constraints/crossings.csv, which
+scripts/pnr_summary.py also reads to check every routed run. Each row is
+matched by its clock pair and its source register. A row with no routed path
+fails the check, and so does a routed path between two clocks that no row
+claims.
+The receive PLL lock (X11) comes from the PLL itself, with no source
+register, and is synchronized in two stages into the transmit word clock, so
+it has no routed bound. The release of each domain reset (X23) is
+synchronized by the lib_reset_sync of that domain. The crossings of the
+trace unit and the SDRAM controller (X15 trace control, X21 capture FIFO and
+X22 readout FIFO) are planned with those units and join the table when they
+are built.
+
+The crossings inside a RAM (X1, X6 and X17) need no routed bound, because a
+word is written at least two read cycles before the pointer that covers it
+has crossed, far more than the write to read time of the RAM. nextpnr gives
+the distributed RAM of X1 and X17 no timing arc from its write clock, so the
+check confirms only that no routed path joins the two clocks there. The SDRAM
+capture clock and the SDRAM clock come from one PLL with a fixed phase of 90
+degrees, so the transfer of read data between them is bounded by the 6 ns
+from a capture edge to the next SDRAM clock edge.
 
 The behaviour of every crossing while one of its sides is in reset is given
 in the following table.

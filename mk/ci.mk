@@ -7,7 +7,7 @@
 ci:
 	BUILD=$(BUILD) scripts/ci.sh
 
-unit-tests: lanes-unit-test port-unit-test bridge-unit-test
+unit-tests: lanes-unit-test port-unit-test bridge-unit-test summary-test hold-probe
 
 .PHONY: mutation check-constraints check-flow
 mutation:

@@ -15,13 +15,14 @@ $(RELEASE_PNR)/seed%/route.sha: FORCE $(TOP_SYNTH)/efifo_top.json
 $(RELEASE_PNR)/seed%/route.log: $(RELEASE_PNR)/seed%/route.sha $(TOP_SYNTH)/efifo_top.json
 	nextpnr-ecp5 $(TOP_DEVICE) --json $(TOP_SYNTH)/efifo_top.json \
 	  $(addprefix --lpf ,$(TOP_LPF)) --placer $(RELEASE_PLACER) --seed $* \
-	  --textcfg $(@D)/efifo_top.config --report $(@D)/report.json \
+	  --textcfg $(@D)/efifo_top.config --report $(@D)/report.json --detailed-timing-report \
 	  -l $@.new > /dev/null || true
 	mv $@.new $@
 
 pnr-seeds: $(TOP_SYNTH)/efifo_top.json
 	$(MAKE) --no-print-directory -j 4 $(RELEASE_SEEDS:%=$(RELEASE_PNR)/seed%/route.log)
-	python3 scripts/pnr_summary.py $(RELEASE_SEEDS:%=$(RELEASE_PNR)/seed%/route.log)
+	python3 scripts/pnr_summary.py --crossings constraints/crossings.csv \
+	  $(RELEASE_SEEDS:%=$(RELEASE_PNR)/seed%/route.log)
 
 # ----------------------------------------------------------------------------
 # Every full-size result, outside CI

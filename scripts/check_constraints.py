@@ -14,18 +14,18 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Clock plan frequencies by net or port name
 CLOCK_RULES = [
-    (r"rx_clock$|\.eclk$",                          250.0),
-    (r"^rx_sclk\[|^tx_sclk\[|^left_clocks\[3\]$",  125.0),
-    (r"^reference_clock_",                         125.0),
-    (r"word_clock",                                 50.0),
-    (r"^usb_clock$",                                60.0),
+    (r"rx_clock$|\.eclk$",                                            250.0),
+    (r"^rx_sclk\[|^tx_sclk\[|^sdram_core_clock$|^right_clocks\[3\]$", 125.0),
+    (r"^reference_clock_",                                           125.0),
+    (r"word_clock",                                                   50.0),
+    (r"^usb_clock$",                                                  60.0),
 ]
 
 REQUIRED_CLOCKS = [
     "host_rx_clock", "line_rx_clock", "reference_clock_left",
     "reference_clock_right", "usb_clock", "tx_word_clock",
     "rx_word_clock[0]", "rx_word_clock[1]", "rx_sclk[0]", "rx_sclk[1]",
-    "tx_sclk[0]", "tx_sclk[1]",
+    "tx_sclk[0]", "tx_sclk[1]", "sdram_core_clock", "right_clocks[3]",
 ]
 
 
@@ -69,6 +69,17 @@ def main():
             checks += 1
             if open(generated).read() != open(os.path.join(ROOT, committed)).read():
                 errors.append(f"{committed} differs from the output of scripts/pin_plan.py")
+
+    # Crossing table of the specification up to date
+    with tempfile.TemporaryDirectory() as folder:
+        table = os.path.join(folder, "crossings.inc.rst")
+        result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts/crossing_table.py"), table],
+                                capture_output=True, text=True)
+        checks += 1
+        if result.returncode != 0:
+            errors.append(f"crossing_table.py failed: {result.stdout}{result.stderr}")
+        elif open(table).read() != open(os.path.join(ROOT, "doc/crossings.inc.rst")).read():
+            errors.append("doc/crossings.inc.rst differs from the output of scripts/crossing_table.py")
 
     # Every port placed with an I/O standard
     pins = open(os.path.join(ROOT, "constraints/pins.lpf")).read()

@@ -93,7 +93,7 @@ module reset_control (
   // ------------------------------------------------------------------
   lib_reset_sync u_sdram (
     .clock         (sdram_clock),
-    .async_reset_n (reset_n & tx_pll_locked[0] & !domain_reset[3]),
+    .async_reset_n (reset_n & tx_pll_locked[1] & !domain_reset[3]),
     .reset_n       (sdram_reset_n)
   );
 

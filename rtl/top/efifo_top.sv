@@ -48,32 +48,33 @@ module efifo_top (
   // ------------------------------------------------------------------
   // Transmit PLLs
   // ------------------------------------------------------------------
-  logic [3:0] left_clocks;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] right_clocks;
+  logic [3:0] left_clocks;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0] right_clocks;
   logic [1:0] tx_pll_locked;
   logic       tx_word_clock;
   logic       sdram_core_clock;
 
-  // 125 MHz in, VCO 500 MHz: 250, 50, 125 and 125 MHz at 90 degrees
+  // 125 MHz in, VCO 500 MHz: 250, 50 and 125 MHz
   lib_pll #(
     .INPUT_DIVIDER    (1),
     .FEEDBACK_DIVIDER (2),
-    .OUTPUT_DIVIDER   ('{2, 10, 4, 4}),
-    .OUTPUT_PHASE     ('{0, 0, 0, 1})
+    .OUTPUT_DIVIDER   ('{2, 10, 4, 0}),
+    .OUTPUT_PHASE     ('{0, 0, 0, 0})
   ) u_pll_ll (
     .clock_in  (reference_clock_left),
     .clock_out (left_clocks),
     .locked    (tx_pll_locked[0])
   );
 
-  // 125 MHz in, VCO 500 MHz: 250 and 125 MHz
+  // 125 MHz in, VCO 500 MHz: 250, 125, and 125 MHz for the SDRAM, the
+  // last one at 90 degrees for its read data
   lib_pll #(
     .INPUT_DIVIDER    (1),
     .FEEDBACK_DIVIDER (2),
-    .OUTPUT_DIVIDER   ('{2, 4, 0, 0}),
-    .OUTPUT_PHASE     ('{0, 0, 0, 0})
+    .OUTPUT_DIVIDER   ('{2, 4, 4, 4}),
+    .OUTPUT_PHASE     ('{0, 0, 0, 1})
   ) u_pll_lr (
     .clock_in  (reference_clock_right),
     .clock_out (right_clocks),
@@ -81,8 +82,8 @@ module efifo_top (
   );
 
   assign tx_word_clock    = left_clocks[1];
-  assign sdram_core_clock = left_clocks[2];
-  assign sdram_clock      = left_clocks[2];
+  assign sdram_core_clock = right_clocks[2];
+  assign sdram_clock      = right_clocks[2];
 
   // ------------------------------------------------------------------
   // Receive PLLs
@@ -224,7 +225,7 @@ module efifo_top (
     .tx_sclk_reset_n     (tx_sclk_reset_n),
     .tx_group            (tx_group),
     .sdram_clock         (sdram_core_clock),
-    .sdram_capture_clock (left_clocks[3]),
+    .sdram_capture_clock (right_clocks[3]),
     .sdram_cke           (sdram_cke),
     .sdram_cs_n          (sdram_cs_n),
     .sdram_ras_n         (sdram_ras_n),
