@@ -24,7 +24,7 @@ import sys
 FREQUENCY = re.compile(r"^(?:Info|ERROR|Warning): Max frequency for clock\s+'([^']+)': "
                        r"([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 HOLD = re.compile(r"^Info: (\d+) Hold/min time violations")
-HOLD_PATH = re.compile(r"^(?:ERROR|Warning): Hold/min time violation for (?:clock|path) '(.+)'")
+HOLD_PATH = re.compile(r"^(?:ERROR|Warning): Hold/min time violation for (?:clock|path) (.+):$")
 ROUTED = re.compile(r"^Info: Routing complete\.")
 UTILISATION = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
 
