@@ -7,7 +7,7 @@ MODEL_SOURCES  := $(abspath $(sort $(wildcard model/src/*.cc)))
 MODEL_INCLUDE  := $(abspath model/include)
 MODEL_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -I$(MODEL_INCLUDE)
 MODEL_OBJECTS  := $(patsubst %.cc,$(BUILD)/model/%.o,$(notdir $(MODEL_SOURCES)))
-MODEL_HEADERS  := $(wildcard model/src/*.h) $(MODEL_INCLUDE)/efifo_model.h
+MODEL_HEADERS  := $(wildcard model/src/*.h) $(wildcard $(MODEL_INCLUDE)/*.h)
 
 .PHONY: model-lib
 model-lib: $(BUILD)/model/libefifo_model.a

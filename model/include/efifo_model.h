@@ -77,7 +77,19 @@ void efifo_model_configure(efifo_model *model, int port, const efifo_config *con
  * reset is the transmit domain reset as seen by the flops at that edge, and
  * lost holds the clock monitor's lost flag of side 0 in bit 0 and side 1 in
  * bit 1, and the synchronized not-aligned flag of port p in bit 4 + p, all as
- * held before the edge.
+ * held before the edge. An 8b/10b port decides its slots on its phase
+ * counter and a 257b port on the block schedule of efifo_257b_decision.
+ *
+ * efifo_model_tx_tick_slots: as efifo_model_tx_tick, except that bit p of
+ * slots marks a slot decision of port p at this edge, as the design made it.
+ * The bit is used for a 257b port and ignored for an 8b/10b port. A given
+ * decision that differs from the block schedule is still followed, and it
+ * counts a violation of the port.
+ *
+ * efifo_model_configure with a mode other than the port's current one acts
+ * as a transmit reset of that port alone at the next tick, so the testbench
+ * calls it at the edge where the transmit copy of the mode changes. The edge
+ * after that reset is edge 0 of the new mode.
  *
  * Calls are made in time order, except that a write and a tick at the same
  * time may come in either order: the model orders them by time_ps.
@@ -85,20 +97,27 @@ void efifo_model_configure(efifo_model *model, int port, const efifo_config *con
 void efifo_model_write(efifo_model *model, int port, uint64_t time_ps,
                        const uint64_t words[EFIFO_LANES]);
 void efifo_model_tx_tick(efifo_model *model, uint64_t time_ps, int reset, int lost);
+void efifo_model_tx_tick_slots(efifo_model *model, uint64_t time_ps, int reset, int lost,
+                               int slots);
 
 /* ---------------------------------------------------------------------------
  * Predictions
  *
  * efifo_model_pop_column: the next column sent by the engine of a port, in
  * order. Returns 1 and fills words and op (0 sent, 1 inserted copy, 2 sent
- * after a deletion, 3 generated, 4 abort), or 0 when none is pending.
+ * after a deletion, 3 generated, 4 abort, 5 deleted), or 0 when none is
+ * pending. Op 5 appears only after efifo_model_keep_deleted(model, 1). It
+ * carries the deleted head column, just before the column sent in its slot.
  *
  * efifo_model_pop_code: the next 10-bit code group sent on a lane, first bit
- * in bit 9, as the transmit lane encodes it with its running disparity.
- * Returns 1 or 0 as above.
+ * in bit 9. On an 8b/10b port these are four code groups per sent column, as
+ * the transmit lane encodes them with its running disparity. On a 257b port
+ * they are the tx_group values of the lane, one per transmit edge from edge
+ * 8 after a transmit reset or a mode change. Returns 1 or 0 as above.
  * ------------------------------------------------------------------------ */
 int efifo_model_pop_column(efifo_model *model, int port, uint64_t words[EFIFO_LANES], int *op);
 int efifo_model_pop_code(efifo_model *model, int port, int lane, uint32_t *code);
+void efifo_model_keep_deleted(efifo_model *model, int keep);
 
 /* ---------------------------------------------------------------------------
  * Results
@@ -133,13 +152,111 @@ uint64_t efifo_lane_word(efifo_lane_history *history, uint32_t data, unsigned co
 unsigned efifo_column_class(const uint64_t words[EFIFO_LANES]);
 
 /* ---------------------------------------------------------------------------
+ * 256b/257b line code
+ *
+ * A block is 257 line bits, bits[0] the header and bits[1..256] the payload,
+ * in the order of transmission. Words are 40-bit words of which only the data
+ * and control fields are read.
+ *
+ * efifo_scrambler holds the last 58 scrambled bits, the latest in bit 0. It
+ * serves the scrambler x^58 + x^39 + 1 and the descrambler alike.
+ * efifo_scrambler_reset sets it to all ones, the transmitter state at edge 0.
+ * efifo_scramble_bit takes a payload bit and returns the bit sent, and
+ * efifo_descramble_bit takes a received payload bit and returns the data
+ * bit. The descrambler is correct from the 59th bit whatever its start.
+ *
+ * efifo_257b_encode packs eight words of one lane into a block and scrambles
+ * its payload on scrambler, or leaves it plain when scrambler is NULL. A
+ * block with a word that is neither data (control 0000) nor an ordered set
+ * (control 1000, first byte 0xBC) is sent as an error block, and the call
+ * returns 0. It returns 1 for a valid block.
+ *
+ * efifo_257b_decision returns 1 when edge, counted from edge 0 of a 257b
+ * port, is a slot decision edge. Column 8b + w is decided at edge
+ * 2 + floor((257 b + 32 w) / 10), so decisions are 3 or 4 edges apart.
+ * ------------------------------------------------------------------------ */
+#define EFIFO_BLOCK_BITS 257
+#define EFIFO_BLOCK_WORDS 8
+
+typedef struct {
+  uint64_t history;
+} efifo_scrambler;
+
+void efifo_scrambler_reset(efifo_scrambler *scrambler);
+unsigned efifo_scramble_bit(efifo_scrambler *scrambler, unsigned bit);
+unsigned efifo_descramble_bit(efifo_scrambler *scrambler, unsigned bit);
+int efifo_257b_encode(const uint64_t words[EFIFO_BLOCK_WORDS], efifo_scrambler *scrambler,
+                      uint8_t bits[EFIFO_BLOCK_BITS]);
+int efifo_257b_decision(uint64_t edge);
+
+/* ---------------------------------------------------------------------------
+ * 257b receive lane
+ *
+ * efifo_257b_decode_bit takes one line bit of a lane, first bit first, and
+ * returns a set of the flags below. With EFIFO_257B_WORD it has written the
+ * delivered word, classified as by efifo_lane_word, to *word.
+ *
+ * The decoder hunts for the block boundary. The block after a reset or a
+ * slip is skipped while the descrambler fills, and an invalid block slips
+ * the boundary by one bit at its end. Lock is gained at the end of the 64th
+ * consecutive valid block, and words are delivered from the next block on,
+ * each at its last bit. While locked, blocks are counted in windows of 64
+ * from the lock, and the end of the 16th invalid block of a window loses
+ * lock and slips the boundary.
+ *
+ * A block is invalid at its mask when the header is 0 and the mask 0x00, and
+ * at the first byte of an ordered set after the first that is not 0xBC.
+ * From there to the end of the block every word is delivered as an ERROR
+ * word (data 0xFEFEFEFE, control 1111, flag set), and an invalid block while
+ * locked returns EFIFO_257B_CODE_ERROR once, at that bit. In a block with
+ * header 0 and mask 0x00 word 0 is taken as 24 bits long, as if it were the
+ * first ordered set, so the eight words still fill the payload. The history
+ * of the classifier is cleared while the decoder is not locked.
+ *
+ * The fields are read-only for the caller. efifo_257b_decoder_reset clears
+ * them, which starts a hunt at the next bit.
+ * ------------------------------------------------------------------------ */
+#define EFIFO_257B_WORD       1
+#define EFIFO_257B_CODE_ERROR 2
+#define EFIFO_257B_LOCK       4
+#define EFIFO_257B_UNLOCK     8
+
+typedef struct {
+  int locked;
+  uint64_t slips;
+  uint64_t invalid_blocks;
+  efifo_scrambler descrambler;
+  efifo_lane_history classifier;
+  unsigned position;
+  unsigned header;
+  unsigned mask;
+  unsigned first;
+  unsigned word;
+  unsigned count;
+  uint32_t data;
+  int invalid;
+  int skip;
+  int slip;
+  unsigned valid_run;
+  unsigned window;
+  unsigned window_invalid;
+} efifo_257b_decoder;
+
+void efifo_257b_decoder_reset(efifo_257b_decoder *decoder);
+int efifo_257b_decode_bit(efifo_257b_decoder *decoder, unsigned bit, uint64_t *word);
+
+/* ---------------------------------------------------------------------------
  * Port deskew
  *
  * efifo_deskew_write: one word written into the deskew bank of a lane at a
  * receive word clock cycle. Cycles never decrease. efifo_deskew_pop_column
  * returns the aligned columns in order, each with the cycle at which it can
- * be read. window_cycles 0 selects 116 cycles, the 8b/10b window.
+ * be read. window_cycles 0 selects 116 cycles, the 8b/10b window, and a
+ * 257b port takes EFIFO_DESKEW_WINDOW_257B.
  * ------------------------------------------------------------------------ */
+#define EFIFO_DESKEW_WINDOW_8B10B 116
+#define EFIFO_DESKEW_WINDOW_257B  93
+
 typedef struct efifo_deskew efifo_deskew;
 
 efifo_deskew *efifo_deskew_create(unsigned window_cycles);
@@ -168,6 +285,8 @@ void efifo_dpi_configure(int port, int mode, int watermark, int hysteresis,
 void efifo_dpi_write(int port, uint64_t time_ps, uint64_t word0, uint64_t word1,
                      uint64_t word2, uint64_t word3);
 void efifo_dpi_tx_tick(uint64_t time_ps, int reset, int lost);
+void efifo_dpi_tx_tick_slots(uint64_t time_ps, int reset, int lost, int slots);
+void efifo_dpi_keep_deleted(int keep);
 int efifo_dpi_pop_code(int port, int lane, int *code);
 int efifo_dpi_pop_column(int port, uint64_t *word0, uint64_t *word1,
                          uint64_t *word2, uint64_t *word3, int *op);

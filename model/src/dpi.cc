@@ -45,6 +45,12 @@ void efifo_dpi_tx_tick(uint64_t time_ps, int reset, int lost) {
   efifo_model_tx_tick(model(), time_ps, reset, lost);
 }
 
+void efifo_dpi_tx_tick_slots(uint64_t time_ps, int reset, int lost, int slots) {
+  efifo_model_tx_tick_slots(model(), time_ps, reset, lost, slots);
+}
+
+void efifo_dpi_keep_deleted(int keep) { efifo_model_keep_deleted(model(), keep); }
+
 int efifo_dpi_pop_code(int port, int lane, int *code) {
   uint32_t value = 0;
   int found = efifo_model_pop_code(model(), port, lane, &value);

@@ -18,6 +18,7 @@ unsigned increment(unsigned value) { return value < count_limit ? value + 1 : co
 Engine::Engine(int port, Report &report) : checker(port, report), port_(port), report_(report) {
   last_sent_ = idle_column();
   disparity_.fill(-1);
+  for (efifo_scrambler &scrambler : scramblers_) efifo_scrambler_reset(&scrambler);
 }
 
 // ----------------------------------------------------------------------------
@@ -46,16 +47,18 @@ void Engine::configure(const efifo_config &config) {
     watermark_register_ = previous_watermark;
     hysteresis_ = previous_hysteresis;
   }
+
+  // A watermark kept from 8b/10b above the 257b limit refuses the mode
+  if (mode_ == 1 && watermark_register_ > 27) {
+    report_.note(port_, time_ps_, "mode 1 with watermark " + std::to_string(watermark_register_) + " refused");
+    mode_ = previous_mode;
+  }
   accept("minimum gap", config.min_gap, 1, 15, min_gap_);
   accept("recognition", config.recognition, 1, 3, recognition_);
   accept("overflow limit", config.limit, 40, 1000, limit_);
 
   watermark_ = watermark_register_ ? watermark_register_ : (mode_ ? 16 : 12);
   checker.configure(min_gap_, recognition_);
-
-  // A 257b port would pass silently with no predictions, so it fails instead
-  if (mode_ == 1 && modelled_) checker.fail("257b mode is not modelled");
-  modelled_ = mode_ == 0;
 }
 
 // ----------------------------------------------------------------------------
@@ -91,16 +94,53 @@ void Engine::reset(uint64_t time_ps) {
   frame_open_ = false;
   last_sent_ = idle_column();
   disparity_.fill(-1);
+
+  phase_ = 0;
+  edge_ = 0;
+  line_columns_.clear();
+  line_base_ = blocks_ = 0;
+  block_bit_ = EFIFO_BLOCK_BITS;
+  for (efifo_scrambler &scrambler : scramblers_) efifo_scrambler_reset(&scrambler);
 }
 
 void Engine::lost(uint64_t time_ps) { checker.lost(time_ps); }
+
+// ----------------------------------------------------------------------------
+// Transmit edge
+// ----------------------------------------------------------------------------
+// A mode change resets this port alone, at the first edge after the
+// configuration call.
+void Engine::edge(uint64_t time_ps, bool reset_edge, bool lost, int given_slot) {
+  time_ps_ = time_ps;
+  if (reset_edge || line_mode_ != mode_) {
+    line_mode_ = mode_;
+    reset(time_ps);
+    return;
+  }
+
+  if (line_mode_ == 0) {
+    if (phase_ == 3) slot(time_ps, lost);
+    phase_ = (phase_ + 1) % 4;
+    return;
+  }
+
+  bool scheduled = efifo_257b_decision(edge_) != 0;
+  bool decided = given_slot < 0 ? scheduled : given_slot != 0;
+  if (decided != scheduled) {
+    checker.violations++;
+    report_.note(port_, time_ps, std::string(decided ? "slot decision at" : "no slot decision at") +
+                 " edge " + std::to_string(edge_) + " against the 257b schedule");
+  }
+  if (decided) slot(time_ps, lost);
+  transmit_group();
+  edge_++;
+}
 
 // ----------------------------------------------------------------------------
 // Slot decision
 // ----------------------------------------------------------------------------
 void Engine::slot(uint64_t time_ps, bool lost) {
   time_ps_ = time_ps;
-  if (!modelled_) return;
 
   // A drain that has started runs to a level of 0 and is then flushed, even
   // when the side is reported present before it ends.
@@ -209,6 +249,7 @@ void Engine::traffic(int64_t level, bool lost) {
   }
 
   if (request_ == DELETE && level >= 2 && slot_count_ >= 58 && deletable(at(consumed_))) {
+    if (keep_deleted && keep_columns) columns.emplace_back(at(consumed_), OP_DELETED);
     consumed_++;
     counters.deletions++;
     request_ = NONE;
@@ -324,6 +365,11 @@ void Engine::send(const Column &column, int op, Event event, uint64_t source) {
 }
 
 void Engine::encode(const Column &column) {
+  if (line_mode_ == 1) {
+    line_columns_.push_back(column);
+    return;
+  }
+
   for (int lane = 0; lane < EFIFO_LANES; lane++) {
     uint64_t word = column[lane];
     uint32_t data = EFIFO_WORD_DATA(word);
@@ -339,6 +385,50 @@ void Engine::encode(const Column &column) {
       if (keep_codes) codes[lane].push_back(code);
     }
   }
+}
+
+// ----------------------------------------------------------------------------
+// 257b transmit lanes
+// ----------------------------------------------------------------------------
+// Line block 0 is IDLE, and block j carries columns 8 (j - 1) to 8 (j - 1) + 7.
+// A column that the schedule has not delivered in time goes out as IDLE, and
+// one that comes after its block was built is dropped.
+void Engine::build_block() {
+  std::array<Column, EFIFO_BLOCK_WORDS> block;
+  block.fill(idle_column());
+  if (blocks_ > 0) {
+    uint64_t first = EFIFO_BLOCK_WORDS * (blocks_ - 1);
+    while (line_base_ < first && !line_columns_.empty()) {
+      line_columns_.pop_front();
+      line_base_++;
+    }
+    for (int word = 0; word < EFIFO_BLOCK_WORDS && !line_columns_.empty() && line_base_ == first + word; word++) {
+      block[word] = line_columns_.front();
+      line_columns_.pop_front();
+      line_base_++;
+    }
+  }
+
+  for (int lane = 0; lane < EFIFO_LANES; lane++) {
+    uint64_t words[EFIFO_BLOCK_WORDS];
+    for (int word = 0; word < EFIFO_BLOCK_WORDS; word++) words[word] = block[word][lane];
+    efifo_257b_encode(words, &scramblers_[lane], block_[lane].data());
+  }
+  blocks_++;
+  block_bit_ = 0;
+}
+
+// Line bit n goes out in tx_group bit 9 - n mod 10 at edge 8 + n / 10
+void Engine::transmit_group() {
+  if (edge_ < 8) return;
+  std::array<uint32_t, EFIFO_LANES> groups{};
+  for (int bit = 0; bit < 10; bit++) {
+    if (block_bit_ == EFIFO_BLOCK_BITS) build_block();
+    for (int lane = 0; lane < EFIFO_LANES; lane++) groups[lane] = groups[lane] << 1 | block_[lane][block_bit_];
+    block_bit_++;
+  }
+  if (keep_codes)
+    for (int lane = 0; lane < EFIFO_LANES; lane++) codes[lane].push_back(groups[lane]);
 }
 
 }  // namespace efifo

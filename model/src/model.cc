@@ -13,7 +13,6 @@ struct efifo_model {
   uint64_t last_edge_ps = 0;
   uint64_t edge_before_ps = 0;
   uint64_t edges = 0;
-  unsigned phase = 0;
   int lost = 0;
 };
 
@@ -47,6 +46,10 @@ void efifo_model_configure(efifo_model *model, int port, const efifo_config *con
   if (target && config) target->configure(*config);
 }
 
+void efifo_model_keep_deleted(efifo_model *model, int keep) {
+  for (auto &port : model->ports) port->keep_deleted = keep != 0;
+}
+
 void efifo_model_keep_output(efifo_model *model, int columns, int codes) {
   for (auto &port : model->ports) {
     port->keep_columns = columns != 0;
@@ -74,9 +77,11 @@ void efifo_model_write(efifo_model *model, int port, uint64_t time_ps,
   target->write(time_ps, column);
 }
 
+}  // extern "C"
+
 // A write is seen at the third edge strictly after it, that is when it is
 // older than the edge two before the current one.
-void efifo_model_tx_tick(efifo_model *model, uint64_t time_ps, int reset, int lost) {
+static void tick(efifo_model *model, uint64_t time_ps, int reset, int lost, bool given, int slots) {
   if (model->edges && time_ps <= model->last_edge_ps) {
     model->report.misuse++;
     model->report.note(-1, time_ps, "transmit edge out of time order");
@@ -94,19 +99,24 @@ void efifo_model_tx_tick(efifo_model *model, uint64_t time_ps, int reset, int lo
     if (port_lost(lost, port) && !port_lost(model->lost, port)) model->ports[port]->lost(raised_ps);
   model->lost = lost;
 
-  if (reset) {
-    for (auto &port : model->ports) port->reset(time_ps);
-    model->phase = 0;
-  } else {
-    if (model->phase == 3)
-      for (int port = 0; port < EFIFO_PORTS; port++)
-        model->ports[port]->slot(time_ps, port_lost(lost, port));
-    model->phase = (model->phase + 1) % 4;
+  for (int port = 0; port < EFIFO_PORTS; port++) {
+    int slot = given ? (slots >> port) & 1 : -1;
+    model->ports[port]->edge(time_ps, reset != 0, port_lost(lost, port), slot);
   }
 
   model->edge_before_ps = model->last_edge_ps;
   model->last_edge_ps = time_ps;
   model->edges++;
+}
+
+extern "C" {
+
+void efifo_model_tx_tick(efifo_model *model, uint64_t time_ps, int reset, int lost) {
+  tick(model, time_ps, reset, lost, false, 0);
+}
+
+void efifo_model_tx_tick_slots(efifo_model *model, uint64_t time_ps, int reset, int lost, int slots) {
+  tick(model, time_ps, reset, lost, true, slots);
 }
 
 // ----------------------------------------------------------------------------

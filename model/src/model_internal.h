@@ -31,7 +31,9 @@ const Column &idle_column();
 const Column &mark_column();
 const Column &abort_column();
 
-enum Op { OP_SENT = 0, OP_INSERTED = 1, OP_AFTER_DELETION = 2, OP_GENERATED = 3, OP_ABORT = 4 };
+enum Op {
+  OP_SENT = 0, OP_INSERTED = 1, OP_AFTER_DELETION = 2, OP_GENERATED = 3, OP_ABORT = 4, OP_DELETED = 5
+};
 enum Event { EVENT_NONE, EVENT_UNDERFLOW, EVENT_OVERFLOW, EVENT_LOST_DRAIN };
 
 // ----------------------------------------------------------------------------
@@ -140,9 +142,8 @@ class Engine {
   void configure(const efifo_config &config);
   void write(uint64_t time_ps, const Column &column);
   void synchronize(uint64_t threshold_ps);
-  void reset(uint64_t time_ps);
   void lost(uint64_t time_ps);
-  void slot(uint64_t time_ps, bool lost);
+  void edge(uint64_t time_ps, bool reset, bool lost, int given_slot);
 
   efifo_counters counters{};
   Checker checker;
@@ -150,6 +151,7 @@ class Engine {
   std::array<std::deque<uint32_t>, EFIFO_LANES> codes;
   bool keep_columns = true;
   bool keep_codes = true;
+  bool keep_deleted = false;
 
  private:
   enum State { FILLGEN, SEEK, START, TRAFFIC };
@@ -162,6 +164,8 @@ class Engine {
   const Column &at(uint64_t index) const { return bank_[index - base_].column; }
   uint64_t written() const { return base_ + bank_.size(); }
   void flush(uint64_t time_ps);
+  void reset(uint64_t time_ps);
+  void slot(uint64_t time_ps, bool lost);
   void send(const Column &column, int op, Event event = EVENT_NONE, uint64_t source = 0);
   void send_generated();
   void send_stop(Event event);
@@ -171,10 +175,11 @@ class Engine {
   bool insertable() const;
   void traffic(int64_t level, bool lost);
   void encode(const Column &column);
+  void transmit_group();
+  void build_block();
 
   int port_;
   Report &report_;
-  bool modelled_ = true;
   int watermark_ = 12;
   int hysteresis_ = 2;
   int min_gap_ = 1;
@@ -182,6 +187,11 @@ class Engine {
   int limit_ = 1000;
   int mode_ = 0;
   int watermark_register_ = 0;
+  int line_mode_ = 0;
+
+  // slot timing since the last transmit reset
+  unsigned phase_ = 0;
+  uint64_t edge_ = 0;
 
   // elastic bank of the current flush segment
   std::deque<Write> bank_;
@@ -209,6 +219,14 @@ class Engine {
   Column last_consumed_{};
   bool have_last_consumed_ = false;
   std::array<int, EFIFO_LANES> disparity_{};
+
+  // 257b transmit lanes, which share one block timing
+  std::deque<Column> line_columns_;
+  uint64_t line_base_ = 0;
+  uint64_t blocks_ = 0;
+  unsigned block_bit_ = EFIFO_BLOCK_BITS;
+  std::array<efifo_scrambler, EFIFO_LANES> scramblers_{};
+  std::array<std::array<uint8_t, EFIFO_BLOCK_BITS>, EFIFO_LANES> block_{};
 };
 
 }  // namespace efifo

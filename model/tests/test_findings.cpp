@@ -27,8 +27,8 @@ bool configure_257b(TestContext &test, Bench &bench, const efifo_config &config)
 // ---------------------------------------------------------------------------
 // Header bit first, then 256 payload bits through the x^58 + x^39 + 1
 // self-synchronizing descrambler. A header of 0 starts the payload with the
-// ordered-set mask (bit w for word w), and the first ordered set leaves out
-// its K28.5 byte.
+// ordered-set mask (payload bit w for word w), and the first ordered set
+// leaves out its K28.5 byte.
 bool decode_block(const std::vector<uint8_t> &payload, int header, std::vector<uint64_t> &words) {
   size_t position = 0;
   auto take = [&](int count) {
@@ -42,7 +42,9 @@ bool decode_block(const std::vector<uint8_t> &payload, int header, std::vector<u
     return true;
   }
 
-  unsigned mask = take(8);
+  // Payload bit w of the mask marks word w, so the first bit sent is word 0
+  unsigned mask = 0;
+  for (int word = 0; word < 8; ++word) mask |= take(1) << word;
   if (!mask) return false;
   int first = __builtin_ctz(mask);
   for (int word = 0; word < 8; ++word) {
