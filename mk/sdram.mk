@@ -1,0 +1,157 @@
+# ============================================================================
+# sdram.mk
+# SDRAM controller unit test, model check and timing
+# ============================================================================
+
+SDRAM_BUILD := $(BUILD)/sdram
+
+SDRAM_RTL := rtl/core/sdram_readout.sv rtl/core/sdram_controller.sv
+
+SDRAM_SOURCES      := rtl/lib/generic/lib_sync.sv \
+                      rtl/lib/generic/lib_reset_sync.sv \
+                      rtl/lib/generic/lib_ram_dp.sv \
+                      $(SDRAM_RTL)
+SDRAM_ECP5_SOURCES := rtl/lib/ecp5/lib_sync.sv \
+                      rtl/lib/ecp5/lib_reset_sync.sv \
+                      rtl/lib/ecp5/lib_ram_dp.sv \
+                      $(SDRAM_RTL)
+
+SDRAM_MODEL    := tb/models/sdram/sdram_model.cc tb/models/sdram/sdram_dpi.cc
+SDRAM_MODEL_SV := tb/models/sdram/sdram_model_pkg.sv tb/models/sdram/sdram_model.sv
+SDRAM_HEADERS  := tb/models/sdram/sdram_model.h
+SDRAM_TB       := tests/unit/sdram/sdram_tb.sv
+SDRAM_CELLS    := /usr/local/share/yosys/ecp5
+
+SDRAM_TESTS := power_up stream capture_rate wrap partial readout reset_readout stall
+
+# Each check of the testbench with the test that spoils it
+SDRAM_SPOILS := power_up:power_up stream:efficiency stream:data stream:address \
+                capture_rate:stall_bound wrap:wrap partial:masked partial:flushed \
+                readout:readout readout:length reset_readout:zero_fill stall:stall
+
+.PHONY: sdram-lint sdram-parse sdram-unit-test sdram-ooc sdram-io
+
+# ----------------------------------------------------------------------------
+# Lint and parse
+# ----------------------------------------------------------------------------
+$(SDRAM_BUILD)/DP16KD.v: $(SDRAM_CELLS)/cells_sim.v
+	@mkdir -p $(@D)
+	{ echo '(* blackbox *)'; sed -n '/^module DP16KD(/,/^endmodule/p' $<; } > $@
+	grep -q '^endmodule' $@
+
+sdram-lint: $(SDRAM_SOURCES) $(SDRAM_ECP5_SOURCES) $(SDRAM_BUILD)/DP16KD.v
+	@mkdir -p $(SDRAM_BUILD)
+	verilator --lint-only -Wall --top-module sdram_controller $(SDRAM_SOURCES) \
+	  >$(SDRAM_BUILD)/lint_generic.log 2>&1 || { cat $(SDRAM_BUILD)/lint_generic.log; exit 1; }
+	verilator --lint-only -Wall --top-module sdram_controller syn/lint_cells.vlt $(SDRAM_ECP5_SOURCES) \
+	  $(SDRAM_CELLS)/cells_bb.v $(SDRAM_BUILD)/DP16KD.v \
+	  >$(SDRAM_BUILD)/lint_ecp5.log 2>&1 || { cat $(SDRAM_BUILD)/lint_ecp5.log; exit 1; }
+	! grep -h '^%' $(SDRAM_BUILD)/lint_generic.log $(SDRAM_BUILD)/lint_ecp5.log
+
+sdram-parse: $(SDRAM_SOURCES)
+	@mkdir -p $(SDRAM_BUILD)
+	yosys -q -l $(SDRAM_BUILD)/parse.log -p "read_slang $(SDRAM_SOURCES) --top sdram_controller; hierarchy -check"
+
+# ----------------------------------------------------------------------------
+# Model self-test and testbench
+# ----------------------------------------------------------------------------
+$(SDRAM_BUILD)/model_test: tests/unit/sdram/model_test.cc tb/models/sdram/sdram_model.cc $(SDRAM_HEADERS)
+	@mkdir -p $(@D)
+	g++ -std=c++17 -O2 -Wall -Wextra -Werror -Itb/models/sdram -o $@ \
+	  tests/unit/sdram/model_test.cc tb/models/sdram/sdram_model.cc
+
+# Builds the testbench around the controller source given as the first
+# argument into the folder given as the second.
+define sdram_testbench
+	@mkdir -p $(2)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 \
+	  --top-module sdram_tb -Mdir $(2) -o sdram_tb \
+	  -CFLAGS "-std=c++17 -O2 -I$(abspath tb/models/sdram)" \
+	  $(filter-out rtl/core/sdram_controller.sv,$(SDRAM_SOURCES)) $(1) $(SDRAM_MODEL_SV) $(SDRAM_TB) \
+	  $(abspath $(SDRAM_MODEL)) >$(2)/build.log 2>&1 || { tail -n 30 $(2)/build.log; exit 1; }
+endef
+
+$(SDRAM_BUILD)/obj/sdram_tb: $(SDRAM_SOURCES) $(SDRAM_MODEL) $(SDRAM_MODEL_SV) $(SDRAM_HEADERS) $(SDRAM_TB)
+	$(call sdram_testbench,rtl/core/sdram_controller.sv,$(SDRAM_BUILD)/obj)
+
+# Planted fault: ACTIVE to WRITE or READ one clock short of tRCD
+$(SDRAM_BUILD)/mutant/sdram_controller.sv: rtl/core/sdram_controller.sv
+	@mkdir -p $(@D)
+	sed 's/localparam int T_RCD          = 3;/localparam int T_RCD          = 2;/' $< > $@
+	! cmp -s $< $@
+
+$(SDRAM_BUILD)/mutant/obj/sdram_tb: $(SDRAM_BUILD)/mutant/sdram_controller.sv $(SDRAM_SOURCES) $(SDRAM_MODEL) \
+                                    $(SDRAM_MODEL_SV) $(SDRAM_HEADERS) $(SDRAM_TB)
+	$(call sdram_testbench,$(SDRAM_BUILD)/mutant/sdram_controller.sv,$(SDRAM_BUILD)/mutant/obj)
+
+# Every step runs even after a failing one. The model's planted faults must
+# each be named, every test must pass, every spoilt check must fail with its
+# own name, and the model must report tRCD on the controller mutant.
+sdram-unit-test: sdram-lint sdram-parse $(SDRAM_BUILD)/model_test $(SDRAM_BUILD)/obj/sdram_tb \
+                 $(SDRAM_BUILD)/mutant/obj/sdram_tb
+	@failed=0; \
+	$(SDRAM_BUILD)/model_test > $(SDRAM_BUILD)/model_test.log 2>&1; \
+	grep -E '^(caught|MISSED|FAIL)' $(SDRAM_BUILD)/model_test.log; \
+	if grep -qx PASS $(SDRAM_BUILD)/model_test.log; then echo "PASS model_test"; \
+	else echo "FAIL model_test"; failed=1; fi; \
+	for name in $(SDRAM_TESTS); do \
+	  timeout 600 $(SDRAM_BUILD)/obj/sdram_tb +test=$$name > $(SDRAM_BUILD)/$$name.log 2>&1; \
+	  grep -E '^(write|capture at|reset during|power-up|idle)' $(SDRAM_BUILD)/$$name.log; \
+	  if grep -qx PASS $(SDRAM_BUILD)/$$name.log; then echo "PASS $$name"; \
+	  else echo "FAIL $$name"; grep -E '^(FAIL|SDRAM VIOLATION)' $(SDRAM_BUILD)/$$name.log | head -5; failed=1; fi; \
+	done; \
+	for pair in $(SDRAM_SPOILS); do \
+	  name=$${pair%%:*}; check=$${pair##*:}; \
+	  timeout 600 $(SDRAM_BUILD)/obj/sdram_tb +test=$$name +spoil=$$check +words=20000 \
+	    > $(SDRAM_BUILD)/spoil_$$check.log 2>&1; \
+	  if grep -q "^FAIL $$check:" $(SDRAM_BUILD)/spoil_$$check.log \
+	     && ! grep -qx PASS $(SDRAM_BUILD)/spoil_$$check.log; then \
+	    echo "caught $$check: $$(grep -m 1 "^FAIL $$check:" $(SDRAM_BUILD)/spoil_$$check.log)"; \
+	  else echo "MISSED $$check"; failed=1; fi; \
+	done; \
+	timeout 600 $(SDRAM_BUILD)/mutant/obj/sdram_tb +test=stream +words=20000 > $(SDRAM_BUILD)/mutant.log 2>&1; \
+	if grep -q '^SDRAM VIOLATION .*: tRCD: ' $(SDRAM_BUILD)/mutant.log && ! grep -qx PASS $(SDRAM_BUILD)/mutant.log; then \
+	  echo "caught mutant: $$(grep -m 1 '^SDRAM VIOLATION' $(SDRAM_BUILD)/mutant.log)"; \
+	else echo "MISSED mutant: the model did not report tRCD"; failed=1; fi; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing on the device
+# ----------------------------------------------------------------------------
+# The SDRAM clocks aim a third above 125 MHz and the bus clock is held to
+# the 80 MHz of the bridge. The static placer is the one the release uses.
+SDRAM_OOC_SEEDS ?= 1 2
+
+sdram-ooc: $(SDRAM_ECP5_SOURCES) $(SDRAM_BUILD)/DP16KD.v tests/unit/sdram/sdram_ooc.sdc
+	@mkdir -p $(SDRAM_BUILD)/ooc
+	yosys -q -l $(SDRAM_BUILD)/ooc/synth.log \
+	  -p "read_slang $(SDRAM_BUILD)/DP16KD.v $(SDRAM_ECP5_SOURCES) --top sdram_controller; synth_ecp5 -nowidelut -top sdram_controller -json $(SDRAM_BUILD)/ooc/sdram_controller.json; stat"
+	rm -f $(SDRAM_BUILD)/ooc/report_seed*.json
+	for seed in $(SDRAM_OOC_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $$seed \
+	    --sdc tests/unit/sdram/sdram_ooc.sdc --json $(SDRAM_BUILD)/ooc/sdram_controller.json \
+	    --report $(SDRAM_BUILD)/ooc/report_seed$$seed.json -l $(SDRAM_BUILD)/ooc/pnr_seed$$seed.log \
+	    --quiet || echo "seed $$seed failed"; \
+	done
+	python3 tests/unit/sdram/ooc_summary.py --synth $(SDRAM_BUILD)/ooc/synth.log \
+	  --target clock=166.7 --target usb_clock=80 \
+	  $(addprefix $(SDRAM_BUILD)/ooc/report_seed,$(addsuffix .json,$(SDRAM_OOC_SEEDS)))
+
+# ----------------------------------------------------------------------------
+# Pin registers in the I/O cells
+# ----------------------------------------------------------------------------
+# The controller is packed on the real SDRAM pins of the pin plan. Its clock
+# and capture clock take two bridge sites, which only the packer sees.
+sdram-io: $(SDRAM_ECP5_SOURCES) $(SDRAM_BUILD)/DP16KD.v tests/unit/sdram/sdram_io_harness.sv constraints/pins.lpf
+	@mkdir -p $(SDRAM_BUILD)/io
+	{ grep -E '"(sdram_(cke|cs_n|ras_n|cas_n|we_n|ba|a|dq|dqm)(\[[0-9]+\])?|usb_data\[[0-9]\]|reset_n)"' constraints/pins.lpf; \
+	  grep -E '"usb_clock"' constraints/pins.lpf | sed 's/"usb_clock"/"clock"/'; \
+	  grep -E '"usb_rxf_n"' constraints/pins.lpf | sed 's/"usb_rxf_n"/"capture_clock"/'; } > $(SDRAM_BUILD)/io/pins.lpf
+	test $$(grep -c '^LOCATE' $(SDRAM_BUILD)/io/pins.lpf) -eq 67
+	yosys -q -l $(SDRAM_BUILD)/io/synth.log \
+	  -p "read_slang $(SDRAM_BUILD)/DP16KD.v $(SDRAM_ECP5_SOURCES) tests/unit/sdram/sdram_io_harness.sv --top sdram_io_harness; synth_ecp5 -nowidelut -top sdram_io_harness -json $(SDRAM_BUILD)/io/harness.json"
+	python3 tests/unit/sdram/io_registers.py mark $(SDRAM_BUILD)/io/harness.json $(SDRAM_BUILD)/io/marked.json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(SDRAM_BUILD)/io/marked.json \
+	  --lpf $(SDRAM_BUILD)/io/pins.lpf --pack-only --report $(SDRAM_BUILD)/io/pack.json \
+	  -l $(SDRAM_BUILD)/io/pack.log --quiet || { grep ERROR $(SDRAM_BUILD)/io/pack.log; exit 1; }
+	python3 tests/unit/sdram/io_registers.py check $(SDRAM_BUILD)/io/pack.json

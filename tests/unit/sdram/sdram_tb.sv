@@ -1,0 +1,595 @@
+// ============================================================================
+// sdram_tb.sv
+// SDRAM controller and readout unit testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module sdram_tb;
+  import sdram_model_pkg::*;
+
+  localparam int          RING_WORDS     = 16_777_080;
+  localparam real         CLOCK_MHZ      = 125.0;
+  localparam real         PEAK_MB_S      = 500.0;
+  localparam real         EFFICIENCY_MIN = 96.9;
+  localparam real         REQUIRED_MB_S  = 350.0;
+  localparam real         CAPTURE_RATE   = 73.75 / 125.0;
+  localparam int          STALL_BOUND    = 31;
+
+  // ------------------------------------------------------------------
+  // Clocks and resets
+  // ------------------------------------------------------------------
+  logic sdram_clock   = 1'b0;
+  logic capture_clock = 1'b0;
+  logic usb_clock     = 1'b0;
+
+  always #4.0   sdram_clock = !sdram_clock;
+  always #8.333 usb_clock   = !usb_clock;
+
+  // 90 degrees behind the SDRAM clock
+  initial begin
+    #2.0;
+    forever #4.0 capture_clock = !capture_clock;
+  end
+
+  logic device_reset_n = 1'b0;
+  logic sdram_hold     = 1'b0;
+  logic sdram_reset_n;
+  logic bus_reset_n;
+
+  lib_reset_sync u_sdram_reset (
+    .clock         (sdram_clock),
+    .async_reset_n (device_reset_n && !sdram_hold),
+    .reset_n       (sdram_reset_n)
+  );
+
+  lib_reset_sync u_bus_reset (
+    .clock         (usb_clock),
+    .async_reset_n (device_reset_n),
+    .reset_n       (bus_reset_n)
+  );
+
+  // ------------------------------------------------------------------
+  // Device under test and SDRAM model
+  // ------------------------------------------------------------------
+  logic        capture_arm   = 1'b0;
+  logic [31:0] capture_word  = '0;
+  logic        capture_valid = 1'b0;
+  logic        capture_last  = 1'b0;
+  logic        capture_ready;
+  logic [23:0] capture_address;
+  logic        capture_wrapped;
+  logic        capture_flushed;
+  logic        stall = 1'b0;
+
+  logic        readout_request = 1'b0;
+  logic [23:0] readout_address = '0;
+  logic [24:0] readout_length  = '0;
+  logic [31:0] readout_word;
+  logic        readout_valid;
+  logic        readout_ready   = 1'b0;
+  logic        readout_available;
+
+  logic        cke;
+  logic        cs_n;
+  logic        ras_n;
+  logic        cas_n;
+  logic        we_n;
+  logic [1:0]  ba;
+  logic [12:0] a;
+  logic [3:0]  dqm;
+  logic [31:0] dq_out;
+  logic        dq_enable;
+  logic [31:0] dq_in;
+  logic [31:0] dq_read;
+  logic        dq_read_enable;
+  int          violations;
+
+  sdram_controller dut (
+    .clock             (sdram_clock),
+    .reset_n           (sdram_reset_n),
+    .capture_clock     (capture_clock),
+    .capture_arm       (capture_arm),
+    .capture_word      (capture_word),
+    .capture_valid     (capture_valid),
+    .capture_last      (capture_last),
+    .capture_ready     (capture_ready),
+    .capture_address   (capture_address),
+    .capture_wrapped   (capture_wrapped),
+    .capture_flushed   (capture_flushed),
+    .stall             (stall),
+    .usb_clock         (usb_clock),
+    .bus_reset_n       (bus_reset_n),
+    .readout_request   (readout_request),
+    .readout_address   (readout_address),
+    .readout_length    (readout_length),
+    .readout_word      (readout_word),
+    .readout_valid     (readout_valid),
+    .readout_ready     (readout_ready),
+    .readout_available (readout_available),
+    .cke               (cke),
+    .cs_n              (cs_n),
+    .ras_n             (ras_n),
+    .cas_n             (cas_n),
+    .we_n              (we_n),
+    .ba                (ba),
+    .a                 (a),
+    .dqm               (dqm),
+    .dq_out            (dq_out),
+    .dq_enable         (dq_enable),
+    .dq_in             (dq_in)
+  );
+
+  sdram_model #(.NAME("unit")) u_model (
+    .clock           (sdram_clock),
+    .cke             (cke),
+    .cs_n            (cs_n),
+    .ras_n           (ras_n),
+    .cas_n           (cas_n),
+    .we_n            (we_n),
+    .ba              (ba),
+    .a               (a),
+    .dqm             (dqm),
+    .dq_write        (dq_out),
+    .dq_write_enable (dq_enable),
+    .dq_read         (dq_read),
+    .dq_read_enable  (dq_read_enable),
+    .violations      (violations)
+  );
+
+  // An undriven bus reads as a marker that no stored word carries
+  assign dq_in = dq_read_enable ? dq_read : 32'hBAD0_BAD0;
+
+  // ------------------------------------------------------------------
+  // Verdicts
+  // ------------------------------------------------------------------
+  string test;
+  string spoil;
+  int    checks   = 0;
+  int    failures = 0;
+
+  function automatic void check(string name, bit condition, string message);
+    checks++;
+    if (!condition) begin
+      failures++;
+      if (failures <= 20) $display("FAIL %s: %s at %.3f us", name, message, $realtime / 1000.0);
+    end
+  endfunction
+
+  function automatic bit spoiled(string name);
+    return spoil == name;
+  endfunction
+
+  function automatic logic [31:0] pattern(int unsigned index, int unsigned seed);
+    return 32'(index * 32'h9E37_79B1 + seed * 32'h0100_0193 + 32'h1234_5677);
+  endfunction
+
+  function automatic int unsigned ring_address(int unsigned start, int unsigned index);
+    return (start + index) % RING_WORDS;
+  endfunction
+
+  function automatic bit peek(int unsigned address, output logic [31:0] value);
+    int word;
+    int written;
+    written = sdram_model_peek(u_model.handle, int'(address), word);
+    value   = 32'(word);
+    return written != 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Capture source
+  // ------------------------------------------------------------------
+  // Offers the words of one capture at a given rate and checks the address
+  // that the controller gives each accepted word.
+  int unsigned source_total    = 0;
+  int unsigned source_sent     = 0;
+  int unsigned source_start    = 0;
+  int unsigned source_seed     = 0;
+  bit          source_last     = 1'b0;
+  real         source_rate     = 1.0;
+  bit          source_running  = 1'b0;
+  longint      first_accept    = -1;
+  longint      last_accept     = -1;
+  longint      sdram_cycle     = 0;
+  int          stall_run       = 0;
+  int          longest_stall   = 0;
+  int          flushed_pulses  = 0;
+  bit          wrap_seen       = 1'b0;
+  int unsigned wrap_sequence   = 0;
+
+  always @(posedge sdram_clock) begin
+    sdram_cycle++;
+    if (capture_flushed) flushed_pulses++;
+
+    if (capture_valid && !capture_ready) begin
+      stall_run++;
+      if (stall_run > longest_stall) longest_stall = stall_run;
+    end else begin
+      stall_run = 0;
+    end
+
+    if (!capture_wrapped) wrap_seen = 1'b0;
+    else if (!wrap_seen) begin
+      wrap_seen     = 1'b1;
+      wrap_sequence = source_sent;
+    end
+
+    if (capture_valid && capture_ready) begin
+      automatic int unsigned expected = ring_address(source_start, source_sent);
+      if (spoiled("address") && source_sent == 100) expected++;
+      check("address", capture_address == 24'(expected),
+            $sformatf("word %0d accepted at %0d, expected %0d", source_sent, capture_address, expected));
+      if (first_accept < 0) first_accept = sdram_cycle;
+      last_accept = sdram_cycle;
+      source_sent++;
+    end
+
+    if (!capture_valid || capture_ready) begin
+      automatic bit offer = source_running && source_sent < source_total
+                         && (source_rate >= 1.0 || $urandom_range(9999) < int'(source_rate * 10000.0));
+      capture_valid <= offer;
+      capture_word  <= pattern(source_sent, source_seed);
+      capture_last  <= offer && source_last && source_sent == source_total - 1;
+    end
+  end
+
+  task automatic arm(int unsigned start);
+    @(posedge sdram_clock) #1 capture_arm = 1'b1;
+    @(posedge sdram_clock) #1 capture_arm = 1'b0;
+    wait (!dut.arm_pending);
+    // A start near the end of the ring is forced into the address registers
+    // once the arm has cleared them, so the wrap needs no 64 MB of data.
+    if (start != 0) begin
+      @(negedge sdram_clock);
+      force dut.head            = 24'(start);
+      force dut.capture_address = 24'(start);
+      @(negedge sdram_clock);
+      release dut.head;
+      release dut.capture_address;
+    end
+  endtask
+
+  task automatic capture(int unsigned start, int unsigned words, int unsigned seed, bit last, real rate);
+    arm(start);
+    source_start   = start;
+    source_total   = words;
+    source_sent    = 0;
+    source_seed    = seed;
+    source_last    = last;
+    source_rate    = rate;
+    first_accept   = -1;
+    longest_stall  = 0;
+    flushed_pulses = 0;
+    @(posedge sdram_clock);
+    source_running = 1'b1;
+  endtask
+
+  task automatic wait_capture(string name, int limit_us);
+    longint deadline = $time + longint'(limit_us) * 1000;
+    int     pulses   = spoiled("flushed") ? 2 : 1;
+    while (source_sent < source_total && $time < deadline) @(posedge sdram_clock);
+    source_running = 1'b0;
+    check(name, source_sent == source_total,
+          $sformatf("%0d of %0d words accepted within %0d us", source_sent, source_total, limit_us));
+    if (source_last) begin
+      while (flushed_pulses == 0 && $time < deadline + 10_000) @(posedge sdram_clock);
+      repeat (10) @(posedge sdram_clock);
+      check("flushed", flushed_pulses == pulses,
+            $sformatf("%0d flushed pulses after the last word, expected %0d", flushed_pulses, pulses));
+    end else begin
+      repeat (64) @(posedge sdram_clock);
+    end
+  endtask
+
+  task automatic verify_capture(string name, int unsigned start, int unsigned words, int unsigned seed);
+    int errors = 0;
+    for (int unsigned index = 0; index < words; index++) begin
+      logic [31:0] value;
+      logic [31:0] expected = pattern(index, seed);
+      automatic int unsigned address = ring_address(start, index);
+      bit written = peek(address, value);
+      if (spoiled("data") && index == words / 2) expected = ~expected;
+      if (!written || value != expected) begin
+        errors++;
+        if (errors <= 5)
+          check(name, 1'b0, $sformatf("word %0d at %0d reads %08h (written %0d), expected %08h",
+                                      index, address, value, written, expected));
+      end
+    end
+    check(name, errors == 0, $sformatf("%0d of %0d words wrong", errors, words));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Readout consumer
+  // ------------------------------------------------------------------
+  logic [31:0] received [$];
+  bit          consumer_running = 1'b0;
+  int          ready_percent    = 50;
+
+  always @(posedge usb_clock) begin
+    if (readout_valid && readout_ready) received.push_back(readout_word);
+    readout_ready <= consumer_running && $urandom_range(99) < ready_percent;
+  end
+
+  task automatic readout(int unsigned start, int unsigned length);
+    received.delete();
+    @(posedge usb_clock) #1;
+    readout_request = 1'b1;
+    readout_address = 24'(start);
+    readout_length  = 25'(length);
+    @(posedge usb_clock) #1 readout_request = 1'b0;
+    consumer_running = 1'b1;
+  endtask
+
+  task automatic wait_readout(string name, int unsigned length, int limit_us);
+    longint      deadline = $time + longint'(limit_us) * 1000;
+    int unsigned expected = spoiled("length") ? length + 1 : length;
+    while (received.size() < length && $time < deadline) @(posedge usb_clock);
+    repeat (200) @(posedge usb_clock);
+    consumer_running = 1'b0;
+    check(name, received.size() == expected,
+          $sformatf("%0d words delivered, expected %0d", received.size(), expected));
+  endtask
+
+  task automatic verify_readout(string name, int unsigned start, int unsigned length);
+    int errors = 0;
+    for (int unsigned index = 0; index < length && index < received.size(); index++) begin
+      logic [31:0] value;
+      automatic int unsigned address = (start + index) % 32'h0100_0000;
+      bit written = peek(address, value);
+      if (spoiled("readout") && index == length / 2) value = ~value;
+      if (!written || received[index] != value) begin
+        errors++;
+        if (errors <= 5)
+          check(name, 1'b0, $sformatf("word %0d from %0d reads %08h, stored %08h (written %0d)",
+                                      index, address, received[index], value, written));
+      end
+    end
+    check(name, errors == 0, $sformatf("%0d of %0d readout words wrong", errors, length));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Power-up
+  // ------------------------------------------------------------------
+  realtime released;
+  realtime initialized_at;
+
+  task automatic power_up();
+    repeat (4) @(posedge usb_clock);
+    device_reset_n = 1'b1;
+    released = $realtime;
+    wait (dut.initialized);
+    initialized_at = $realtime;
+    wait (readout_available);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+  task automatic test_power_up();
+    real    microseconds = (initialized_at - released) / 1000.0;
+    real    shortest     = spoiled("power_up") ? 101.0 : 100.0;
+    longint refreshes;
+    $display("power-up sequence done %.2f us after reset release", microseconds);
+    check("power_up", microseconds >= shortest && microseconds < 101.0,
+          $sformatf("power-up took %.2f us, expected %.0f us to 101 us", microseconds, shortest));
+    check("power_up", sdram_model_count(u_model.handle, COMMAND_REFRESH) == 8
+                   && sdram_model_count(u_model.handle, COMMAND_MODE) == 1
+                   && sdram_model_ready(u_model.handle) != 0,
+          "eight refreshes and one mode register load before the part is ready");
+    repeat (12_500) @(posedge sdram_clock);
+    refreshes = sdram_model_count(u_model.handle, COMMAND_REFRESH) - 8;
+    $display("idle for 100 us: %0d refreshes", refreshes);
+    check("power_up", refreshes >= 12 && refreshes <= 13,
+          $sformatf("%0d refreshes in 100 us idle, expected 12 or 13", refreshes));
+  endtask
+
+  task automatic test_stream(int unsigned words);
+    real efficiency;
+    real rate;
+    real bound = spoiled("efficiency") ? 100.0 : EFFICIENCY_MIN;
+    longint refreshes = sdram_model_count(u_model.handle, COMMAND_REFRESH);
+    capture(0, words, 1, 1'b0, 1.0);
+    wait_capture("stream", words / 100 + 200);
+    efficiency = 100.0 * real'(words) / real'(last_accept - first_accept + 1);
+    rate       = efficiency / 100.0 * PEAK_MB_S;
+    refreshes  = sdram_model_count(u_model.handle, COMMAND_REFRESH) - refreshes;
+    $display("write stream: %0d words in %0d clocks with %0d refreshes", words,
+             last_accept - first_accept + 1, refreshes);
+    $display("write efficiency %.2f %% (%.1f MB/s), section 10.9 bound %.1f %%, requirement %.0f MB/s",
+             efficiency, rate, EFFICIENCY_MIN, REQUIRED_MB_S);
+    check("efficiency", efficiency >= bound && rate >= REQUIRED_MB_S,
+          $sformatf("efficiency %.2f %% below %.1f %%", efficiency, bound));
+    verify_capture("data", 0, words, 1);
+  endtask
+
+  task automatic test_capture_rate(int unsigned words);
+    int bound = spoiled("stall_bound") ? 5 : STALL_BOUND;
+    capture(0, words, 2, 1'b1, CAPTURE_RATE);
+    wait_capture("capture_rate", words / 50 + 200);
+    $display("capture at %.1f M words/s: longest stall of the source %0d clocks, bound %0d",
+             CAPTURE_RATE * CLOCK_MHZ, longest_stall, STALL_BOUND);
+    check("stall_bound", longest_stall <= bound,
+          $sformatf("source held for %0d clocks, more than %0d", longest_stall, bound));
+    verify_capture("data", 0, words, 2);
+  endtask
+
+  task automatic test_wrap();
+    int unsigned start = RING_WORDS - 2000;
+    int unsigned words = 5003;
+    int unsigned expected_wrap = spoiled("wrap") ? 2001 : 2000;
+    int          stray = 0;
+    capture(start, words, 3, 1'b1, 1.0);
+    wait_capture("wrap", 200);
+    check("wrap", capture_wrapped && wrap_sequence == expected_wrap,
+          $sformatf("wrapped %0d after %0d words, expected after %0d", capture_wrapped, wrap_sequence,
+                    expected_wrap));
+    check("wrap", capture_address == 24'(ring_address(start, words)),
+          $sformatf("next address %0d, expected %0d", capture_address, ring_address(start, words)));
+    verify_capture("data", start, words, 3);
+    for (int unsigned address = RING_WORDS; address < 32'h0100_0000; address++) begin
+      logic [31:0] value;
+      if (peek(address, value)) stray++;
+    end
+    check("wrap", stray == 0, $sformatf("%0d words written above the ring", stray));
+  endtask
+
+  task automatic test_partial();
+    logic [31:0] value;
+    int unsigned words = 1005;
+    int          unmasked = 0;
+    capture(0, words, 4, 1'b1, 1.0);
+    wait_capture("partial", 100);
+    verify_capture("data", 0, words, 4);
+    for (int unsigned address = words; address < 1008; address++)
+      if (peek(address, value)) unmasked++;
+    if (spoiled("masked")) unmasked = unmasked == 0 ? 1 : 0;
+    check("masked", unmasked == 0, $sformatf("%0d words of the last burst written past the end", unmasked));
+    check("masked", capture_address == 24'(words), $sformatf("next address %0d", capture_address));
+
+    // A second capture starts again at 0
+    capture(0, 21, 5, 1'b1, 0.5);
+    wait_capture("partial", 50);
+    verify_capture("data", 0, 21, 5);
+    check("partial", capture_address == 24'd21 && !capture_wrapped,
+          $sformatf("next address %0d after the second capture", capture_address));
+
+    // Words left without a last word are written before the next arm applies
+    capture(4096, 13, 11, 1'b0, 1.0);
+    wait_capture("partial", 50);
+    capture(0, 9, 12, 1'b1, 1.0);
+    wait_capture("partial", 50);
+    verify_capture("data", 4096, 13, 11);
+    verify_capture("data", 0, 9, 12);
+  endtask
+
+  task automatic test_readout();
+    capture(0, 3000, 6, 1'b1, 1.0);
+    wait_capture("readout", 100);
+    // The top of the part lies outside the ring and is filled by the backdoor
+    for (int unsigned address = RING_WORDS; address < 32'h0100_0000; address++)
+      sdram_model_poke(u_model.handle, int'(address), int'(pattern(address, 7)));
+
+    readout(16_777_100, 1000);
+    wait_readout("length", 1000, 200);
+    verify_readout("readout", 16_777_100, 1000);
+
+    readout(5, 1);
+    wait_readout("length", 1, 20);
+    verify_readout("readout", 5, 1);
+
+    readout(13, 13);
+    wait_readout("length", 13, 20);
+    verify_readout("readout", 13, 13);
+
+    readout(0, 3000);
+    wait_readout("length", 3000, 500);
+    verify_readout("readout", 0, 3000);
+
+    ready_percent = 100;
+    readout(16_777_215, 2);
+    wait_readout("length", 2, 20);
+    verify_readout("readout", 16_777_215, 2);
+  endtask
+
+  task automatic test_reset_readout();
+    int unsigned length = 3000;
+    int          good   = 0;
+    int          zeros  = 0;
+    int          tail   = 0;
+    capture(0, length, 8, 1'b1, 1.0);
+    wait_capture("reset_readout", 100);
+
+    ready_percent = 25;
+    readout(0, length);
+    while (received.size() < 500) @(posedge usb_clock);
+    @(negedge sdram_clock);
+    sdram_hold = 1'b1;
+    #2000;
+    sdram_hold = 1'b0;
+    wait_readout("length", length, 5000);
+
+    // Stored words up to the reset, zeros after it
+    for (int index = 0; index < received.size(); index++) begin
+      if (tail == 0 && received[index] == pattern(index, 8)) good++;
+      else if (received[index] == '0) begin
+        zeros++;
+        tail = 1;
+      end else tail = 2;
+    end
+    if (spoiled("zero_fill")) zeros = 0;
+    $display("reset during readout: %0d stored words, then %0d zero words", good, zeros);
+    check("zero_fill", tail == 1 && good >= 500 && zeros > 0 && good + zeros == int'(length),
+          $sformatf("%0d stored and %0d zero words of %0d, order %0d", good, zeros, length, tail));
+
+    // The controller comes back after its power-up sequence
+    wait (readout_available);
+    check("zero_fill", sdram_model_resets(u_model.handle) == 1, "the model did not see the SDRAM reset");
+    capture(0, 100, 9, 1'b1, 1.0);
+    wait_capture("reset_readout", 50);
+    readout(0, 100);
+    wait_readout("length", 100, 50);
+    verify_readout("readout", 0, 100);
+  endtask
+
+  task automatic test_stall();
+    int unsigned words = 40_000;
+    longint      writes;
+    int          ready_high = 0;
+    capture(0, words, 10, 1'b1, 1.0);
+    while (source_sent < 10_000) @(posedge sdram_clock);
+    #1 stall = 1'b1;
+    repeat (100) @(posedge sdram_clock);
+    writes = sdram_model_count(u_model.handle, COMMAND_WRITE);
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      @(posedge sdram_clock);
+      if (capture_ready) ready_high++;
+    end
+    if (spoiled("stall")) ready_high++;
+    check("stall", ready_high == 0 && sdram_model_count(u_model.handle, COMMAND_WRITE) == writes,
+          $sformatf("ready high for %0d clocks and %0d bursts written while stalled", ready_high,
+                    sdram_model_count(u_model.handle, COMMAND_WRITE) - writes));
+    #1 stall = 1'b0;
+    wait_capture("stall", 1000);
+    verify_capture("data", 0, words, 10);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sequence
+  // ------------------------------------------------------------------
+  initial begin
+    int unsigned words;
+    if (!$value$plusargs("test=%s", test)) test = "stream";
+    if (!$value$plusargs("spoil=%s", spoil)) spoil = "";
+    if (!$value$plusargs("words=%d", words)) words = 200_000;
+    if (spoil != "") $display("spoilt check %s", spoil);
+
+    power_up();
+    case (test)
+      "power_up":      test_power_up();
+      "stream":        test_stream(words);
+      "capture_rate":  test_capture_rate(words);
+      "wrap":          test_wrap();
+      "partial":       test_partial();
+      "readout":       test_readout();
+      "reset_readout": test_reset_readout();
+      "stall":         test_stall();
+      default:         check("test", 1'b0, {"unknown test ", test});
+    endcase
+
+    repeat (100) @(posedge sdram_clock);
+    check("model", sdram_model_finish(u_model.handle, longint'($realtime * 1000.0)) == 0,
+          $sformatf("%0d SDRAM command violations", sdram_model_violations(u_model.handle)));
+    $display("%s: %0d checks, %0d failed, simulated %.1f us", test, checks, failures, $realtime / 1000.0);
+    if (failures == 0) $display("PASS");
+    $finish;
+  end
+
+  // Nothing may hang a run
+  initial begin
+    #50ms;
+    check("timeout", 1'b0, "run did not end within 50 ms");
+    $finish;
+  end
+
+endmodule
