@@ -1,6 +1,6 @@
 # ============================================================================
 # port.mk
-# Port unit bring-up testbench and out-of-context timing
+# Port unit testbench, planted faults and out-of-context timing
 # ============================================================================
 
 PORT_BUILD := $(BUILD)/port
@@ -16,7 +16,7 @@ PORT_SOURCES := rtl/core/efifo_pkg.sv \
                 rtl/core/compensation_engine.sv \
                 rtl/core/port_unit.sv
 
-.PHONY: port-unit-test port-lint port-parse port-ooc
+.PHONY: port-unit-test port-faults port-lint port-parse port-ooc
 
 # ----------------------------------------------------------------------------
 # Lint and parse
@@ -37,13 +37,16 @@ port-parse: $(PORT_SOURCES)
 # Bring-up testbench
 # ----------------------------------------------------------------------------
 
-# Every sent column is compared with the reference model through its DPI
-$(PORT_BUILD)/unit/port_unit_tb: $(PORT_SOURCES) tests/unit/port/port_unit_tb.sv tests/unit/port/port_unit_case.svh \
+# Every sent column, and every 257b line group of the transmit lanes, is
+# compared with the reference model through its DPI
+PORT_TB_SOURCES := $(PORT_SOURCES) rtl/core/encoder_8b10b.sv rtl/core/tx_lane.sv
+
+$(PORT_BUILD)/unit/port_unit_tb: $(PORT_TB_SOURCES) tests/unit/port/port_unit_tb.sv tests/unit/port/port_unit_case.svh \
                                  $(BUILD)/model/libefifo_model.a
 	@mkdir -p $(PORT_BUILD)/unit
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module port_unit_tb -Mdir $(PORT_BUILD)/unit/obj -Itests/unit/port \
-	  -o ../port_unit_tb $(PORT_SOURCES) tests/unit/port/port_unit_tb.sv \
+	  -o ../port_unit_tb $(PORT_TB_SOURCES) tests/unit/port/port_unit_tb.sv \
 	  $(abspath $(BUILD)/model/libefifo_model.a) >$(PORT_BUILD)/unit/build.log
 
 PORT_CASES := flush_after_short_transmit_reset \
@@ -52,24 +55,89 @@ PORT_CASES := flush_after_short_transmit_reset \
               present_during_drain \
               write_after_relock
 
-# Receive clock slower, then faster than the transmit clock, a transmit
-# reset in mid-traffic and a paused source reported lost, then the model
-# check counterexamples. Every case runs even after a failing one.
+# Runs as name:plusargs, with commas for spaces. 8b/10b first: receive clock
+# slower, then faster than the transmit clock, a transmit reset in
+# mid-traffic and a paused source reported lost. Then the same four in 257b,
+# a mode change in mid-traffic each way and a 257b run with long frames and a
+# slow receive clock that runs the level down to underflows.
+PORT_RUNS := slow_rx:+rx_period=20000,+tx_period=19900,+seed=1 \
+             fast_rx:+rx_period=19900,+tx_period=20000,+seed=2 \
+             tx_reset:+rx_period=20000,+tx_period=20050,+seed=3,+tx_reset_at=12000 \
+             lost:+rx_period=20000,+tx_period=19950,+seed=4,+pause_at=12000 \
+             slow_rx_257b:+mode=1,+rx_period=20000,+tx_period=19900,+seed=5 \
+             fast_rx_257b:+mode=1,+rx_period=19900,+tx_period=20000,+seed=6 \
+             tx_reset_257b:+mode=1,+rx_period=20000,+tx_period=20050,+seed=13,+tx_reset_at=12000 \
+             lost_257b:+mode=1,+rx_period=20000,+tx_period=19950,+seed=14,+pause_at=12000,+pause_lost=60 \
+             to_257b:+rx_period=20000,+seed=7,+mode_change_at=8000 \
+             to_8b10b:+mode=1,+rx_period=20000,+seed=8,+mode_change_at=9000 \
+             starved_257b:+mode=1,+rx_period=24000,+tx_period=20000,+seed=12,+frame_shortest=400,+frame_spread=138,+starved=1
+
+# Every run and case runs even after a failing one
 port-unit-test: port-lint port-parse $(PORT_BUILD)/unit/port_unit_tb
-	$(PORT_BUILD)/unit/port_unit_tb +rx_period=20000 +tx_period=19900 +seed=1 | tee $(PORT_BUILD)/unit/slow_rx.log
-	grep -qx PASS $(PORT_BUILD)/unit/slow_rx.log
-	$(PORT_BUILD)/unit/port_unit_tb +rx_period=19900 +tx_period=20000 +seed=2 | tee $(PORT_BUILD)/unit/fast_rx.log
-	grep -qx PASS $(PORT_BUILD)/unit/fast_rx.log
-	$(PORT_BUILD)/unit/port_unit_tb +rx_period=20000 +tx_period=20050 +seed=3 +tx_reset_at=12000 | tee $(PORT_BUILD)/unit/tx_reset.log
-	grep -qx PASS $(PORT_BUILD)/unit/tx_reset.log
-	$(PORT_BUILD)/unit/port_unit_tb +rx_period=20000 +tx_period=19950 +seed=4 +pause_at=12000 | tee $(PORT_BUILD)/unit/lost.log
-	grep -qx PASS $(PORT_BUILD)/unit/lost.log
 	@failed=0; \
+	for run in $(PORT_RUNS); do \
+	  name=$${run%%:*}; arguments=$$(echo $${run#*:} | tr ',' ' '); \
+	  $(PORT_BUILD)/unit/port_unit_tb $$arguments >$(PORT_BUILD)/unit/$$name.log 2>&1; \
+	  if grep -qx PASS $(PORT_BUILD)/unit/$$name.log; then echo "PASS $$name: $$(grep '^mode ' $(PORT_BUILD)/unit/$$name.log)"; \
+	  else echo "FAIL $$name"; grep -E '^ERROR|%Error' $(PORT_BUILD)/unit/$$name.log | head -5; failed=1; fi; \
+	done; \
 	for name in $(PORT_CASES); do \
 	  $(PORT_BUILD)/unit/port_unit_tb +case=tests/cases/murphi/$$name.case >$(PORT_BUILD)/unit/$$name.log 2>&1; \
 	  if grep -qx PASS $(PORT_BUILD)/unit/$$name.log; then echo "PASS $$name"; \
-	  else echo "FAIL $$name"; grep '^ERROR' $(PORT_BUILD)/unit/$$name.log | head -5; failed=1; fi; \
+	  else echo "FAIL $$name"; grep -E '^ERROR|%Error' $(PORT_BUILD)/unit/$$name.log | head -5; failed=1; fi; \
 	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+# Each fault is an edit of the engine and a run that must fail on it: the 257b
+# schedule without the extra bit of the header, window reads that wait for
+# the write count, which leave the last column of a snapshot a cycle late for
+# slots three cycles apart, a mode change that does not restart the engine,
+# and the column after the deleted one given as the deleted column.
+PORT_FAULTS := schedule late_read no_restart deleted_next
+
+PORT_FAULT_schedule_EDIT  := s/block_lead + (block_word == 3'd7 ? 6'd23 : 6'd22)/block_lead + 6'd22/
+PORT_FAULT_schedule_RUN   := slow_rx_257b
+PORT_FAULT_late_read_EDIT := s/= !flush_held \&\& !rebase \&\& fetch_room;/= !flush_held \&\& !rebase \&\& fetch_room \&\& !speculative;/
+PORT_FAULT_late_read_RUN  := starved_257b
+PORT_FAULT_no_restart_EDIT := s/end else if (restart) begin/end else if (1'b0) begin/
+PORT_FAULT_no_restart_RUN  := to_257b
+PORT_FAULT_deleted_next_EDIT := s/assign deleted_word = head.words;/assign deleted_word = next.words;/
+PORT_FAULT_deleted_next_RUN  := fast_rx_257b
+
+define port_fault
+	mkdir -p $(PORT_BUILD)/faults/$(1); \
+	sed "$(PORT_FAULT_$(1)_EDIT)" rtl/core/compensation_engine.sv >$(PORT_BUILD)/faults/$(1)/compensation_engine.sv; \
+	arguments="$(subst $(PORT_COMMA), ,$(patsubst $(PORT_FAULT_$(1)_RUN):%,%,$(filter $(PORT_FAULT_$(1)_RUN):%,$(PORT_RUNS))))"; \
+	if cmp -s rtl/core/compensation_engine.sv $(PORT_BUILD)/faults/$(1)/compensation_engine.sv; then \
+	  echo "FAIL $(1): the edit does not apply"; failed=1; \
+	elif [ -z "$$arguments" ]; then \
+	  echo "FAIL $(1): no run $(PORT_FAULT_$(1)_RUN)"; failed=1; \
+	elif ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module port_unit_tb -Mdir $(PORT_BUILD)/faults/$(1)/obj -Itests/unit/port -o ../port_unit_tb \
+	    $(subst rtl/core/compensation_engine.sv,$(PORT_BUILD)/faults/$(1)/compensation_engine.sv,$(PORT_TB_SOURCES)) \
+	    tests/unit/port/port_unit_tb.sv $(abspath $(BUILD)/model/libefifo_model.a) \
+	    >$(PORT_BUILD)/faults/$(1)/build.log 2>&1; then \
+	  echo "FAIL $(1): no build"; failed=1; \
+	else \
+	  $(PORT_BUILD)/faults/$(1)/port_unit_tb $$arguments >$(PORT_BUILD)/faults/$(1)/run.log 2>&1; \
+	  if grep -qx PASS $(PORT_BUILD)/faults/$(1)/run.log; then \
+	    echo "FAIL $(1): not caught by $(PORT_FAULT_$(1)_RUN)"; failed=1; \
+	  else \
+	    echo "PASS $(1) caught by $(PORT_FAULT_$(1)_RUN): $$(grep -m1 -E '^ERROR|%Error' $(PORT_BUILD)/faults/$(1)/run.log)"; \
+	  fi; \
+	fi;
+endef
+
+PORT_COMMA := ,
+
+port-faults: $(PORT_TB_SOURCES) tests/unit/port/port_unit_tb.sv tests/unit/port/port_unit_case.svh \
+             $(BUILD)/model/libefifo_model.a
+	@failed=0; \
+	$(foreach fault,$(PORT_FAULTS),$(call port_fault,$(fault))) \
 	exit $$failed
 
 # ----------------------------------------------------------------------------

@@ -8,6 +8,7 @@ module compensation_engine
 (
   input  logic                   tx_clock,
   input  logic                   tx_reset_n,
+  input  logic                   restart,
   input  logic                   tx_lost,
   input  port_config_t           tx_config,
 
@@ -29,7 +30,9 @@ module compensation_engine
   output logic                   overflow,
   output logic                   aborted,
   output logic                   lost_drain,
-  output logic [1:0]             engine_state
+  output logic [1:0]             engine_state,
+  output logic                   decide,
+  output lane_word_t [LANES-1:0] deleted_word
 );
 
   localparam int COUNT_BITS = BANK_AWIDTH + 1;
@@ -108,18 +111,42 @@ module compensation_engine
   endfunction
 
   // --------------------------------------------------------------------------
-  // Slot phase
+  // Slot schedule
   // --------------------------------------------------------------------------
 
+  // In 257b column 8b + w is decided at edge 2 + floor((257 b + 32 w) / 10)
+  // after the reset. block_lead holds the line bit offset of the next column
+  // less ten bits for every edge still to come before its decision, so the
+  // decision falls at the first edge that finds it below 10.
   logic [1:0] phase;
-  logic       decide;
+  logic [5:0] block_lead;
+  logic [2:0] block_word;
+  logic       block_decide;
+  logic       decide_next;
 
   always_ff @(posedge tx_clock or negedge tx_reset_n) begin
-    if (!tx_reset_n) phase <= '0;
-    else             phase <= phase + 1'b1;
+    if (!tx_reset_n) begin
+      phase      <= '0;
+      block_lead <= 6'd20;
+      block_word <= '0;
+    end else if (restart) begin
+      phase      <= '0;
+      block_lead <= 6'd20;
+      block_word <= '0;
+    end else begin
+      phase <= phase + 1'b1;
+      if (block_decide) begin
+        block_lead <= block_lead + (block_word == 3'd7 ? 6'd23 : 6'd22);
+        block_word <= block_word + 1'b1;
+      end else begin
+        block_lead <= block_lead - 6'd10;
+      end
+    end
   end
 
-  assign decide = phase == 2'd3;
+  assign block_decide = block_lead < 6'd10;
+  assign decide       = !restart && (tx_config.mode ? block_decide : phase == 2'd3);
+  assign decide_next  = tx_config.mode ? block_lead >= 6'd10 && block_lead < 6'd20 : phase == 2'd2;
 
   // --------------------------------------------------------------------------
   // Engine state
@@ -149,12 +176,13 @@ module compensation_engine
   // Level and servo, precomputed between slots
   // --------------------------------------------------------------------------
 
-  // Snapshot, consumed count and history change only at a decision, so the
-  // three cycles after it settle the level, the sum and the thresholds
+  // Snapshot, consumed count and history change only at a decision. The
+  // level settles on the first edge after it and the flags and the sum on the
+  // second, so decisions may come three cycles apart.
   logic [COUNT_BITS-1:0] level;
+  logic [SUM_BITS-1:0]   sum_now;
   logic [SUM_BITS-1:0]   sum_next;
   logic                  level_zero;
-  logic                  level_two;
   logic                  level_watermark;
   logic                  level_over;
   logic                  servo_delete;
@@ -162,32 +190,27 @@ module compensation_engine
   logic [SUM_BITS-1:0]   delete_threshold;
   logic [SUM_BITS-1:0]   insert_threshold;
 
-  // Only 8b/10b slots are built
-  logic unused_mode;
-  assign unused_mode = tx_config.mode;
-
   assign delete_threshold = SUM_BITS'(tx_config.watermark + tx_config.hysteresis) << 3;
   assign insert_threshold = SUM_BITS'(tx_config.watermark - tx_config.hysteresis) << 3;
+  assign sum_now          = level_sum + SUM_BITS'(level) - SUM_BITS'(history[7]);
 
   always_ff @(posedge tx_clock or negedge tx_reset_n) begin
     if (!tx_reset_n) begin
       level           <= '0;
       sum_next        <= '0;
       level_zero      <= 1'b1;
-      level_two       <= 1'b0;
       level_watermark <= 1'b0;
       level_over      <= 1'b0;
       servo_delete    <= 1'b0;
       servo_insert    <= 1'b0;
     end else begin
       level           <= snapshot - consumed;
-      sum_next        <= level_sum + SUM_BITS'(level) - SUM_BITS'(history[7]);
+      sum_next        <= sum_now;
       level_zero      <= level == '0;
-      level_two       <= level >= COUNT_BITS'(2);
       level_watermark <= level >= COUNT_BITS'(tx_config.watermark);
       level_over      <= level > COUNT_BITS'(tx_config.limit);
-      servo_delete    <= sum_next > delete_threshold;
-      servo_insert    <= sum_next < insert_threshold;
+      servo_delete    <= sum_now > delete_threshold;
+      servo_insert    <= sum_now < insert_threshold;
     end
   end
 
@@ -197,16 +220,28 @@ module compensation_engine
 
   // The window holds the columns from the consumed count on, head in entry 0.
   // A read reaches the window two cycles after it is issued, one to decode and
-  // one to classify. Reads run up to six columns ahead of the consumed count,
-  // so after a decision that consumes two, the four columns that the next
-  // decision may look at have all been read by the decision edge and land two
-  // cycles before the next one. This needs the snapshot to grow by at most one
-  // column per cycle, as it does with one column per slot. A pop is applied on
-  // the cycle after the decision.
+  // one to classify, and a pop is applied on the cycle after the decision.
+  // Reads run up to six columns ahead of the consumed count, so after a
+  // decision that consumes two, the four columns that the next one may look
+  // at are read by the time they are counted.
+  //
+  // When every visible column has been read, the next address is read before
+  // the write count shows it. The read counts only if the count has moved
+  // past it at the following edge, which means that the column was written
+  // before the edge ahead of the read. A column then lands on the second edge
+  // after it becomes visible, so slots three cycles apart see every column
+  // of their snapshot. This needs the count to grow by at most one column per
+  // cycle.
   entry_t [DEPTH-1:0]     window;
   logic [COUNT_BITS-1:0]  fetch;
+  logic [COUNT_BITS-1:0]  fetch_now;
   logic [COUNT_BITS-1:0]  fetch_depth;
+  logic                   fetch_advance;
+  logic                   fetch_room;
+  logic                   speculative;
   logic                   read_valid;
+  logic                   read_speculative;
+  logic                   read_confirmed;
   logic [COUNT_BITS-1:0]  read_index;
   logic                   landing_valid;
   logic [COUNT_BITS-1:0]  landing_index;
@@ -214,35 +249,48 @@ module compensation_engine
   logic [COUNT_BITS-1:0]  landing_offset;
   entry_t                 landing;
 
+  assign read_confirmed = read_valid && (!read_speculative || write_count != read_index);
+  assign fetch_advance  = read_valid && read_speculative && read_confirmed;
+  assign fetch_now      = fetch_advance ? fetch + 1'b1 : fetch;
+  assign speculative    = fetch_advance ? fetch + 1'b1 == write_count : fetch == write_count;
+
+  // The depth is taken from the registers, the advance only picks the bound
   assign fetch_depth  = fetch - consumed;
-  assign read_enable  = !flush_held && !rebase && fetch != write_count && fetch_depth < COUNT_BITS'(DEPTH);
-  assign read_address = fetch[BANK_AWIDTH-1:0];
+  assign fetch_room   = fetch_advance ? fetch_depth < COUNT_BITS'(DEPTH - 1) : fetch_depth < COUNT_BITS'(DEPTH);
+  assign read_enable  = !flush_held && !rebase && fetch_room;
+  assign read_address = fetch_now[BANK_AWIDTH-1:0];
 
   assign landing        = make_entry(landing_words);
   assign landing_offset = landing_index - consumed;
 
   always_ff @(posedge tx_clock or negedge tx_reset_n) begin
     if (!tx_reset_n) begin
-      fetch         <= '0;
-      read_valid    <= 1'b0;
-      read_index    <= '0;
-      landing_valid <= 1'b0;
-      landing_index <= '0;
-      landing_words <= '0;
-      window        <= '0;
+      fetch            <= '0;
+      read_valid       <= 1'b0;
+      read_speculative <= 1'b0;
+      read_index       <= '0;
+      landing_valid    <= 1'b0;
+      landing_index    <= '0;
+      landing_words    <= '0;
+      window           <= '0;
     end else begin
-      read_valid    <= read_enable;
-      read_index    <= fetch;
-      landing_index <= read_index;
+      read_valid       <= read_enable && !restart;
+      read_speculative <= speculative;
+      read_index       <= fetch_now;
+      landing_index    <= read_index;
       if (read_valid) landing_words <= read_column;
 
-      if (rebase || flush_held) begin
+      if (restart) begin
+        fetch         <= '0;
+        landing_valid <= 1'b0;
+        window        <= '0;
+      end else if (rebase || flush_held) begin
         fetch         <= consumed;
         landing_valid <= 1'b0;
         window        <= '0;
       end else begin
-        landing_valid <= read_valid;
-        if (read_enable) fetch <= fetch + 1'b1;
+        landing_valid <= read_confirmed;
+        fetch         <= fetch_now + COUNT_BITS'(read_enable && !speculative);
         for (int slot = 0; slot < DEPTH; slot++) begin
           if (popped && slot + int'(pop) < DEPTH) window[slot] <= window[slot + int'(pop)];
           else if (popped)                        window[slot] <= '0;
@@ -319,7 +367,7 @@ module compensation_engine
       head_deletable = (head_same_run ? 3'(run_position) + 3'd1 : 3'd1) > 3'(tx_config.recognition);
   end
 
-  assign can_delete = level_two && slot_count >= 12'd58 && head_deletable;
+  assign can_delete = level >= COUNT_BITS'(2) && slot_count >= 12'd58 && head_deletable;
   assign can_insert = last_kind == KIND_FILL ||
                       (last_kind == KIND_SEQ && run_position >= tx_config.recognition);
 
@@ -593,6 +641,33 @@ module compensation_engine
       overflow       <= 1'b0;
       aborted        <= 1'b0;
       lost_drain     <= 1'b0;
+    end else if (restart) begin
+      // The run, consumed and sent column data are read only behind the
+      // positions, flags and states cleared here, so they are kept
+      state          <= STATE_FILLGEN;
+      request        <= REQUEST_NONE;
+      consumed       <= '0;
+      snapshot       <= '0;
+      history        <= '{default: '0};
+      level_sum      <= '0;
+      draining       <= 1'b0;
+      flushing       <= 1'b1;
+      acknowledged   <= 1'b0;
+      gap_position   <= '0;
+      run_position   <= '0;
+      slot_count     <= '0;
+      frame_open     <= 1'b0;
+      consumed_seq   <= 1'b0;
+      last_kind      <= KIND_FILL;
+      tx_word_load   <= 1'b0;
+      popped         <= 1'b0;
+      rebase         <= 1'b0;
+      deletion       <= 1'b0;
+      insertion      <= 1'b0;
+      underflow      <= 1'b0;
+      overflow       <= 1'b0;
+      aborted        <= 1'b0;
+      lost_drain     <= 1'b0;
     end else begin
       tx_word_load <= decide;
       popped       <= decide;
@@ -602,7 +677,7 @@ module compensation_engine
       insertion    <= decide && event_insertion;
       underflow    <= decide && event_underflow;
       overflow     <= decide && event_overflow;
-      aborted        <= decide && send == SEND_ABORT;
+      aborted      <= decide && send == SEND_ABORT;
       lost_drain   <= decide && event_lost_drain;
 
       if (decide) begin
@@ -675,6 +750,10 @@ module compensation_engine
 
   assign consumed_count = consumed;
 
+  // The head moves on at the edge after the decision, so in the cycle of the
+  // deletion pulse it is still the deleted column
+  assign deleted_word = head.words;
+
   // --------------------------------------------------------------------------
   // Flush
   // --------------------------------------------------------------------------
@@ -683,9 +762,10 @@ module compensation_engine
   // an OR of flops and cannot glitch high. Its registered part follows the
   // lost flag one cycle late, which only matters while no column arrives.
   always_ff @(posedge tx_clock or negedge tx_reset_n) begin
-    if (!tx_reset_n) flush_register <= 1'b1;
-    else if (decide) flush_register <= state_next == STATE_FILLGEN && (tx_lost || draining_next);
-    else             flush_register <= state == STATE_FILLGEN && (tx_lost || draining);
+    if (!tx_reset_n)  flush_register <= 1'b1;
+    else if (restart) flush_register <= 1'b1;
+    else if (decide)  flush_register <= state_next == STATE_FILLGEN && (tx_lost || draining_next);
+    else              flush_register <= state == STATE_FILLGEN && (tx_lost || draining);
   end
 
   assign flush_held = flush_register || flushing;
@@ -695,7 +775,7 @@ module compensation_engine
   // Every column that the next decision may look at has landed when the
   // column tests are registered
   always_ff @(posedge tx_clock) begin
-    if (phase == 2'd2 && state != STATE_FILLGEN && !flushing) begin
+    if (decide_next && !restart && state != STATE_FILLGEN && !flushing) begin
       for (int slot = 0; slot < WINDOW; slot++) begin
         if (COUNT_BITS'(slot) < level && !window[slot].valid)
           $error("window entry %0d missing before a decision with level %0d", slot, level);

@@ -65,6 +65,8 @@ module efifo_core
   logic [3:0]        probe_unaligned;
   logic [3:0]        probe_write;
   logic [3:0][159:0] probe_column;
+  logic [3:0]        probe_decision;
+  logic [3:0]        probe_mode;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // ------------------------------------------------------------------
@@ -255,6 +257,11 @@ module efifo_core
   logic       [PORTS-1:0]            misaligned;
   logic       [PORTS-1:0]            dropped;
 
+  // The deleted column of each port, for the trace unit
+  /* verilator lint_off UNUSEDSIGNAL */
+  lane_word_t [PORTS-1:0][LANES-1:0] deleted_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     port_unit #(.PORT(port)) u_port (
       .rx_clock      (rx_word_clock[port / 2]),
@@ -280,7 +287,10 @@ module efifo_core
       .aborted       (aborted[port]),
       .lost_drain    (lost_drain[port]),
       .engine_state  (engine_state[port]),
-      .probe_unaligned (probe_unaligned[port])
+      .deleted_word  (deleted_word[port]),
+      .probe_unaligned (probe_unaligned[port]),
+      .probe_decision  (probe_decision[port]),
+      .probe_mode      (probe_mode[port])
     );
   end
 

@@ -40,7 +40,10 @@ module port_unit
   /* verilator lint_on SYMRSVDWORD */
   output logic                   lost_drain,
   output logic [1:0]             engine_state,
-  output logic                   probe_unaligned
+  output lane_word_t [LANES-1:0] deleted_word,
+  output logic                   probe_unaligned,
+  output logic                   probe_decision,
+  output logic                   probe_mode
 );
 
   lane_word_t [LANES-1:0]  aligned_column;
@@ -55,8 +58,12 @@ module port_unit
   logic                    port_aligned;
   logic                    tx_aligned;
   logic                    engine_lost;
+  logic                    tx_mode_held;
+  logic                    restart;
 
-  // The receive mode does not change the deskew window
+  // The deskew window will follow the receive mode through the mode port of
+  // port_deskew. Until that port exists the connection below stays out and
+  // the receive copy is unused here.
   port_config_t unused_rx_config;
   assign unused_rx_config = rx_config;
 
@@ -66,6 +73,7 @@ module port_unit
     .rx_word       (rx_word),
     .rx_word_valid (rx_word_valid),
     .rx_locked     (rx_locked),
+    // .mode          (rx_config.mode),
     .column        (aligned_column),
     .column_valid  (aligned_valid),
     .misaligned    (misaligned),
@@ -87,6 +95,19 @@ module port_unit
 
   assign engine_lost     = tx_lost || !tx_aligned;
   assign probe_unaligned = !tx_aligned;
+
+  // ------------------------------------------------------------------
+  // Transmit mode change
+  // ------------------------------------------------------------------
+  // A new transmit copy of the mode restarts the engine at the first edge
+  // that holds it, as a transmit reset of this port alone. The held copy
+  // has no reset, so it follows the copy through a transmit reset and a
+  // reset release never reads as a change. The transmit lanes of the port
+  // detect the change from the same copy in the same way.
+  always_ff @(posedge tx_clock) tx_mode_held <= tx_config.mode;
+
+  assign restart    = tx_config.mode != tx_mode_held;
+  assign probe_mode = tx_config.mode;
 
   port_elastic u_elastic (
     .rx_clock       (rx_clock),
@@ -110,6 +131,7 @@ module port_unit
   compensation_engine u_engine (
     .tx_clock       (tx_clock),
     .tx_reset_n     (tx_reset_n),
+    .restart        (restart),
     .tx_lost        (engine_lost),
     .tx_config      (tx_config),
     .read_enable    (read_enable),
@@ -127,7 +149,9 @@ module port_unit
     .overflow       (overflow),
     .aborted        (aborted),
     .lost_drain     (lost_drain),
-    .engine_state   (engine_state)
+    .engine_state   (engine_state),
+    .decide         (probe_decision),
+    .deleted_word   (deleted_word)
   );
 
 endmodule

@@ -191,7 +191,7 @@
       "min_gap":     if (value >= 1 && value <= 15)    port_config.min_gap     = 4'(value);  else parse_error("min_gap out of range", line);
       "recognition": if (value >= 1 && value <= 3)     port_config.recognition = 2'(value);  else parse_error("recognition out of range", line);
       "limit":       if (value >= 40 && value <= 1000) port_config.limit       = 10'(value); else parse_error("limit out of range", line);
-      "mode":        if (value == 0)                   port_config.mode        = 1'b0;       else parse_error("only 8b/10b mode is built", line);
+      "mode":        if (value == 0)                   port_config.mode        = 1'b0;       else parse_error("case files run in 8b/10b mode", line);
       default:       parse_error($sformatf("unknown register %s", key), line);
     endcase
     if (int'(port_config.watermark) - int'(port_config.hysteresis) < 6) parse_error("W - H below 6", line);
@@ -785,6 +785,14 @@
                  model_counts[index]);
         errors++;
       end
+    end
+    if (schedule_errors != 0) begin
+      $display("ERROR schedule: %0d of %0d edges wrong", schedule_errors, schedule_checked);
+      errors++;
+    end
+    if (deleted_compared != deletions) begin
+      $display("ERROR %0d deleted columns compared for %0d deletions", deleted_compared, deletions);
+      errors++;
     end
     if (model_compared == 0 || model_errors != 0 || efifo_dpi_violations() != 0) begin
       $display("ERROR model: %0d of %0d columns differ, %0d violations %s", model_errors,

@@ -1,6 +1,6 @@
 // ============================================================================
 // port_unit_tb.sv
-// Port unit bring-up testbench, skewed lanes and two clocks
+// Port unit testbench, skewed lanes, two clocks, both modes
 // ============================================================================
 
 `timescale 1ps / 1ps
@@ -19,7 +19,11 @@ module port_unit_tb
   import "DPI-C" function void efifo_dpi_write(int port, longint unsigned time_ps,
                                                longint unsigned word0, longint unsigned word1,
                                                longint unsigned word2, longint unsigned word3);
-  import "DPI-C" function void efifo_dpi_tx_tick(longint unsigned time_ps, int reset, int lost);
+  import "DPI-C" function void efifo_dpi_tx_tick_slots(longint unsigned time_ps, int reset, int lost,
+                                                     int slots);
+  import "DPI-C" function void efifo_dpi_keep_deleted(int keep);
+  import "DPI-C" function void efifo_dpi_keep_output(int columns, int codes);
+  import "DPI-C" function int efifo_dpi_pop_code(int port, int lane, output int code);
   import "DPI-C" function int efifo_dpi_pop_column(int port, output longint unsigned word0,
                                                    output longint unsigned word1,
                                                    output longint unsigned word2,
@@ -42,6 +46,11 @@ module port_unit_tb
   logic         rx_running = 1'b1;
   port_config_t port_config = PORT_CONFIG_RESET;
 
+  // Outside case files the watermark register is 0, so the copy carries the
+  // default of the mode and the model is given 0
+  int start_mode = 0;
+  int mode_change_at = 0;
+
   initial begin
     case_mode = $value$plusargs("case=%s", case_file);
     if (case_mode) tx_period = 20000;
@@ -49,17 +58,29 @@ module port_unit_tb
     void'($value$plusargs("tx_period=%d", tx_period));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("lost_delay=%d", lost_delay));
+    void'($value$plusargs("mode=%d", start_mode));
+    void'($value$plusargs("mode_change_at=%d", mode_change_at));
+    void'($value$plusargs("frame_shortest=%d", frame_shortest));
+    void'($value$plusargs("frame_spread=%d", frame_spread));
+    void'($value$plusargs("starved=%d", starved));
     random_state = seed;
     if (case_mode) begin
       source_end = 1 << 30;
       read_case();
     end else begin
+      port_config.mode      = start_mode != 0;
+      port_config.watermark = start_mode != 0 ? 5'(WATERMARK_257B) : 5'(WATERMARK_8B10B);
       build_source();
+      build_arrivals();
     end
 
     efifo_dpi_create();
-    efifo_dpi_configure(0, 0, int'(port_config.watermark), int'(port_config.hysteresis),
-                        int'(port_config.min_gap), int'(port_config.recognition), int'(port_config.limit));
+    efifo_dpi_keep_deleted(1);
+    model_mode = int'(port_config.mode);
+    efifo_dpi_keep_output(1, model_mode);
+    efifo_dpi_configure(0, model_mode, case_mode ? int'(port_config.watermark) : 0,
+                        int'(port_config.hysteresis), int'(port_config.min_gap),
+                        int'(port_config.recognition), int'(port_config.limit));
 
     forever begin
       #(rx_period / 2) if (rx_running) rx_clock = 1'b1;
@@ -79,7 +100,7 @@ module port_unit_tb
   logic tx_lost = 1'b0;
   logic interrupted;
 
-  assign interrupted = tx_reset_at > 0 || pause_at > 0;
+  assign interrupted = tx_reset_at > 0 || pause_at > 0 || mode_change_at > 0 || starved > 0;
 
   initial begin
     void'($value$plusargs("tx_reset_at=%d", tx_reset_at));
@@ -133,6 +154,10 @@ module port_unit_tb
   logic                   overflow;
   logic                   abort;
   logic                   lost_drain;
+  lane_word_t [LANES-1:0] deleted_word;
+  logic                   probe_decision;
+  logic                   probe_mode;
+  logic       [LANES-1:0] lanes_locked = '1;
 
   port_unit #(
     .PORT (0)
@@ -141,7 +166,7 @@ module port_unit_tb
     .rx_reset_n    (rx_reset_n),
     .rx_word       (rx_word),
     .rx_word_valid (rx_word_valid),
-    .rx_locked     (4'b1111),
+    .rx_locked     (lanes_locked),
     .rx_config     (port_config),
     .misaligned    (misaligned),
     .dropped       (dropped),
@@ -159,15 +184,39 @@ module port_unit_tb
     .overflow      (overflow),
     .aborted       (abort),
     .lost_drain    (lost_drain),
-    .probe_unaligned ()
+    .engine_state  (),
+    .deleted_word  (deleted_word),
+    .probe_unaligned (),
+    .probe_decision  (probe_decision),
+    .probe_mode      (probe_mode)
   );
+
+  // The port's transmit lanes, for their line groups in 257b
+  logic [LANES-1:0][9:0] tx_group;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    tx_lane u_lane (
+      .tx_clock   (tx_clock),
+      .tx_reset_n (tx_reset_n),
+      .word       (tx_word[lane]),
+      .word_load  (tx_word_load),
+      .mode       (port_config.mode),
+      .tx_group   (tx_group[lane])
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Source stream
   // --------------------------------------------------------------------------
 
+  // Frames of up to 537 words with a slow receive clock starve the servo of
+  // sites, so the level runs down to an underflow inside a frame while
+  // columns still arrive
   column_t source[$];
   int      random_state = 1;
+  int      frame_shortest = 9;
+  int      frame_spread = 60;
+  int      starved = 0;
 
   function automatic int next_random(int limit);
     random_state = random_state * 1103515245 + 12345;
@@ -201,7 +250,7 @@ module port_unit_tb
       int choice = next_random(10);
       repeat (2 + next_random(4)) push(whole(ordered_set(OS_IDLE, CLASS_FILL, 1'b0)), 1'b0);
       if (choice < 7) begin
-        int words = 9 + next_random(60);
+        int words = frame_shortest + next_random(frame_spread);
         column_t column;
         for (int index = 0; index < words; index++) begin
           lane_word_t word;
@@ -228,8 +277,16 @@ module port_unit_tb
   endtask
 
   // --------------------------------------------------------------------------
-  // Skewed lanes, one word every four receive cycles
+  // Skewed lanes
   // --------------------------------------------------------------------------
+
+  // In 8b/10b a lane delivers a word every four receive cycles. In 257b it
+  // delivers each word when its last bit has arrived, in blocks of eight
+  // words that start at a bit offset of the lane's own, so words come two to
+  // five cycles apart. A mode change drops the lock of every lane, and after
+  // RELOCK cycles the lanes pick up the source further on in the new format.
+  localparam int RELOCK = 400;
+  localparam int RELOCK_SKIP = 60;
 
   int skew[LANES] = '{5, 37, 0, 62};
   int rx_cycle = 0;
@@ -238,16 +295,80 @@ module port_unit_tb
   int source_end = 40 + 4 * COLUMNS;
 
   // Each lane pauses for the same 400 cycles, shifted by its skew, so the
-  // lanes stay aligned. The side is reported lost 100 cycles into the pause
-  // and present again 500 cycles later.
+  // lanes stay aligned. The side is reported lost pause_lost cycles into the
+  // pause and present again 500 cycles later. The default of 100 is short
+  // enough for the 8b/10b level. 257b spends its level in about 3.2 cycles a
+  // column and needs an earlier report to drain rather than underflow.
+  int pause_lost = 100;
   int lane_cycle[LANES] = '{default: 0};
+  int arrival_cycle[LANES][$];
+  int arrival_column[LANES][$];
+  int next_arrival[LANES] = '{default: 0};
 
-  initial void'($value$plusargs("pause_at=%d", pause_at));
+  // Last bit of word w in a 257b block, counted from the header
+  function automatic int word_end(column_t block[8], int lane, int word);
+    int first = 8;
+    for (int index = 7; index >= 0; index--)
+      if (block[index][lane].control == OS_CONTROL) first = index;
+    return 32 * word + 31 + (first < 8 ? (word < first ? 9 : 1) : 1);
+  endfunction
+
+  // Columns first to last - 1 from receive cycle start on, in one mode
+  task automatic add_segment(int lane, int mode, int first, int last, int start, int stop);
+    if (mode == 0) begin
+      for (int column = first; column < last; column++) begin
+        int cycle = start + skew[lane] + 4 * (column - first);
+        if (cycle >= stop) break;
+        arrival_cycle[lane].push_back(cycle);
+        arrival_column[lane].push_back(column);
+      end
+    end else begin
+      // The lane's first word sits at word slot offset of a block whose
+      // header is bit_offset bits into the segment, earlier words are data
+      int offset = next_random(8);
+      int bit_offset = next_random(257);
+      for (int column = first; column < last; column++) begin
+        int     slot = offset + column - first;
+        int     block_first = column - slot % 8;
+        column_t block[8];
+        int     cycle;
+        for (int index = 0; index < 8; index++)
+          block[index] = block_first + index >= first && block_first + index < source.size() ?
+                         source[block_first + index] : '0;
+        cycle = start + skew[lane] + (bit_offset + 257 * (slot / 8) + word_end(block, lane, slot % 8)) / 10;
+        if (cycle >= stop) break;
+        arrival_cycle[lane].push_back(cycle);
+        arrival_column[lane].push_back(column);
+      end
+    end
+  endtask
+
+  task automatic build_arrivals();
+    int last_cycle = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (mode_change_at == 0) begin
+        add_segment(lane, start_mode, 0, source.size(), 40, 1 << 30);
+      end else begin
+        int resume;
+        add_segment(lane, start_mode, 0, source.size(), 40, mode_change_at);
+        resume = (mode_change_at - 40) / (start_mode != 0 ? 3 : 4) + RELOCK_SKIP;
+        add_segment(lane, 1 - start_mode, resume, source.size(), mode_change_at + RELOCK, 1 << 30);
+      end
+      if (arrival_cycle[lane][$] > last_cycle) last_cycle = arrival_cycle[lane][$];
+    end
+    source_end = last_cycle + 1;
+  endtask
+
+  initial begin
+    void'($value$plusargs("pause_at=%d", pause_at));
+    void'($value$plusargs("pause_lost=%d", pause_lost));
+  end
 
   always @(posedge rx_clock) begin
     rx_cycle <= rx_cycle + 1;
+    if (mode_change_at > 0 && !case_mode)
+      lanes_locked <= rx_cycle < mode_change_at || rx_cycle >= mode_change_at + RELOCK ? '1 : '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      automatic int   offset = lane_cycle[lane] - skew[lane] - 40;
       automatic logic paused = pause_at > 0 && rx_cycle >= pause_at + skew[lane] &&
                                rx_cycle < pause_at + skew[lane] + 400;
       automatic int   slot = rx_cycle - segment_base - skew[lane];
@@ -260,11 +381,24 @@ module port_unit_tb
         end
       end else begin
         if (!paused) lane_cycle[lane] <= lane_cycle[lane] + 1;
-        if (!paused && offset >= 0 && offset % 4 == 0 && offset / 4 < source.size()) begin
-          rx_word[lane]       <= source[offset / 4][lane];
+        if (!paused && next_arrival[lane] < arrival_cycle[lane].size() &&
+            arrival_cycle[lane][next_arrival[lane]] == lane_cycle[lane]) begin
+          rx_word[lane]       <= source[arrival_column[lane][next_arrival[lane]]][lane];
           rx_word_valid[lane] <= 1'b1;
+          next_arrival[lane]++;
         end
       end
+    end
+  end
+
+  // The transmit copy of the mode follows the receive side at the same cycle
+  int tx_count = 0;
+
+  always @(posedge tx_clock) begin
+    tx_count <= tx_count + 1;
+    if (mode_change_at > 0 && !case_mode && tx_count == mode_change_at) begin
+      port_config.mode      <= !port_config.mode;
+      port_config.watermark <= port_config.mode ? 5'(WATERMARK_8B10B) : 5'(WATERMARK_257B);
     end
   end
 
@@ -280,8 +414,8 @@ module port_unit_tb
         tx_lost <= 1'b0;
       end
     end else begin
-      if (pause_at > 0 && rx_cycle == pause_at + 100) tx_lost <= 1'b1;
-      if (pause_at > 0 && rx_cycle == pause_at + 600) tx_lost <= 1'b0;
+      if (pause_at > 0 && rx_cycle == pause_at + pause_lost) tx_lost <= 1'b1;
+      if (pause_at > 0 && rx_cycle == pause_at + pause_lost + 500) tx_lost <= 1'b0;
     end
   end
 
@@ -289,8 +423,16 @@ module port_unit_tb
   // Reference model, fed with the written columns and the transmit edges
   // --------------------------------------------------------------------------
 
+  // The model takes the decisions of the port at each edge, and a new
+  // transmit copy of the mode at the edge that first holds it, which is the
+  // edge of the restart. With deleted columns kept, a deletion slot pops the
+  // deleted column (op 5) before the column sent in its place.
+  int model_mode = 0;
   int model_compared = 0;
   int model_errors = 0;
+  int deleted_compared = 0;
+  int mode_compared[2] = '{0, 0};
+  int groups_compared = 0;
 
   always @(posedge rx_clock) begin
     if (probe_write) begin
@@ -299,15 +441,54 @@ module port_unit_tb
     end
   end
 
+  function automatic logic pop_model(output longint unsigned words[LANES], output int op);
+    if (efifo_dpi_pop_column(0, words[0], words[1], words[2], words[3], op) == 0) begin
+      if (model_errors++ < 10) $display("ERROR %0t model has no column", $time);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // In 257b the model gives the line group of every lane from edge 8 on, in
+  // the tick of the edge that registers it, so it is compared one edge later.
+  // Its 8b/10b code groups are not kept.
   always @(posedge tx_clock) begin
     longint unsigned words[LANES];
     int              op;
-    if (rx_cycle < source_end && !case_done)
-      efifo_dpi_tx_tick(longint'($time), int'(!tx_reset_n), int'({u_dut.probe_unaligned, 3'b000, tx_lost}));
+    int              code;
+    if (rx_cycle < source_end && !case_done) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (efifo_dpi_pop_code(0, lane, code) != 0) begin
+          groups_compared++;
+          if (10'(code) != tx_group[lane]) begin
+            if (model_errors++ < 10)
+              $display("ERROR %0t lane %0d line group %010b, model %010b", $time, lane, tx_group[lane], 10'(code));
+          end
+        end
+      end
+      if (int'(probe_mode) != model_mode) begin
+        model_mode = int'(probe_mode);
+        efifo_dpi_keep_output(1, model_mode);
+        efifo_dpi_configure(0, model_mode, 0, int'(port_config.hysteresis), int'(port_config.min_gap),
+                            int'(port_config.recognition), int'(port_config.limit));
+      end
+      efifo_dpi_tx_tick_slots(longint'($time), int'(!tx_reset_n),
+                              int'({u_dut.probe_unaligned, 3'b000, tx_lost}), int'(probe_decision));
+    end
+    if (deletion && rx_cycle < source_end && !case_done) begin
+      if (pop_model(words, op)) begin
+        deleted_compared++;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (op != 5 || words[lane] != 64'(deleted_word[lane])) begin
+            if (model_errors++ < 10)
+              $display("ERROR %0t deleted column lane %0d: %010h, model %010h (op %0d)",
+                       $time, lane, deleted_word[lane], words[lane], op);
+          end
+        end
+      end
+    end
     if (tx_word_load && rx_cycle < source_end && !case_done) begin
-      if (efifo_dpi_pop_column(0, words[0], words[1], words[2], words[3], op) == 0) begin
-        if (model_errors++ < 10) $display("ERROR %0t model has no column", $time);
-      end else begin
+      if (pop_model(words, op)) begin
         for (int lane = 0; lane < LANES; lane++) begin
           if (words[lane] != 64'(tx_word[lane])) begin
             if (model_errors++ < 10)
@@ -317,6 +498,83 @@ module port_unit_tb
         end
       end
       model_compared++;
+      mode_compared[model_mode]++;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot decisions against the schedule
+  // --------------------------------------------------------------------------
+
+  // Edge 0 is the first edge out of a transmit reset, or the edge after the
+  // one that first holds a new mode. 8b/10b decides at edges 3, 7, 11 and so
+  // on, 257b decides column 8 b + w at edge 2 + floor((257 b + 32 w) / 10).
+  int   schedule_edge = 0;
+  int   schedule_column = 0;
+  int   schedule_mode = -1;
+  int   schedule_checked = 0;
+  int   schedule_decisions = 0;
+  int   schedule_errors = 0;
+
+  function automatic int decision_edge(int column);
+    return 2 + (257 * (column / 8) + 32 * (column % 8)) / 10;
+  endfunction
+
+  always @(posedge tx_clock) begin
+    if (!tx_reset_n || int'(probe_mode) != schedule_mode) begin
+      schedule_mode   = int'(probe_mode);
+      schedule_edge   = 0;
+      schedule_column = 0;
+      if (probe_decision && tx_reset_n) begin
+        if (schedule_errors++ < 5) $display("ERROR %0t decision at the edge of a mode change", $time);
+      end
+    end else begin
+      automatic logic expected = schedule_mode != 0 ? schedule_edge == decision_edge(schedule_column)
+                                                   : schedule_edge % 4 == 3;
+      schedule_checked++;
+      if (expected) schedule_column++;
+      if (probe_decision) schedule_decisions++;
+      if (probe_decision != expected) begin
+        if (schedule_errors++ < 5)
+          $display("ERROR %0t edge %0d in mode %0d: decision %0b, schedule %0b", $time, schedule_edge,
+                   schedule_mode, probe_decision, expected);
+      end
+      schedule_edge++;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Level under the servo
+  // --------------------------------------------------------------------------
+
+  // From the hundredth TRAFFIC slot after entry the level of every slot stays
+  // within three columns of the band W - H to W + H. The band needs the level
+  // sum of eight slots beyond 8 (W + H) or below 8 (W - H), and a pending
+  // request waits for a site, which the source offers every 20 columns or so.
+  int level_slots = 0;
+  int level_low = 1 << 30;
+  int level_high = 0;
+  int level_sum = 0;
+  int traffic_slots = 0;
+  int low_slots = 0;
+  int traffic_underflows = 0;
+
+  always @(posedge tx_clock) begin
+    if (!case_mode && rx_cycle < source_end && u_dut.u_engine.decide) begin
+      if (int'(u_dut.u_engine.state) == 3) begin
+        automatic int level = int'(u_dut.u_engine.level);
+        traffic_slots++;
+        if (level > 0 && level <= 4) low_slots++;
+        if (level == 0 && !u_dut.engine_lost && !u_dut.u_engine.draining) traffic_underflows++;
+        if (traffic_slots > 100) begin
+          level_slots++;
+          level_sum += level;
+          if (level < level_low)  level_low = level;
+          if (level > level_high) level_high = level;
+        end
+      end else begin
+        traffic_slots = 0;
+      end
     end
   end
 
@@ -366,6 +624,7 @@ module port_unit_tb
   int      deletions = 0;
   int      insertions = 0;
   int      events_bad = 0;
+  int      underflow_count = 0;
   int      drains = 0;
 
   always @(posedge tx_clock) begin
@@ -373,7 +632,8 @@ module port_unit_tb
       if (tx_word_load) sent.push_back(tx_word);
       if (deletion) deletions++;
       if (insertion) insertions++;
-      if (underflow || overflow || (!interrupted && (abort || lost_drain))) events_bad++;
+      if ((underflow && starved == 0) || overflow || (!interrupted && (abort || lost_drain))) events_bad++;
+      if (underflow) underflow_count++;
       if (lost_drain) drains++;
     end
   end
@@ -428,6 +688,12 @@ module port_unit_tb
   // Results
   // --------------------------------------------------------------------------
 
+  function automatic logic contains(string text, string part);
+    for (int index = 0; index + part.len() <= text.len(); index++)
+      if (text.substr(index, index + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
   initial begin
     if (case_mode) begin
       wait (case_done);
@@ -439,6 +705,10 @@ module port_unit_tb
     compare_streams();
     if (written.size() < COLUMNS / 2) begin
       $display("ERROR only %0d columns written", written.size());
+      errors++;
+    end
+    if (starved > 0 && underflow_count == 0) begin
+      $display("ERROR no underflow in a starved run");
       errors++;
     end
     if (pause_at > 0 && drains != 1) begin
@@ -453,13 +723,59 @@ module port_unit_tb
       $display("ERROR only %0d columns compared with the model", model_compared);
       errors++;
     end
-    if (model_errors != 0 || efifo_dpi_violations() != 0) begin
-      $display("ERROR model: %0d of %0d columns differ, %0d violations %s", model_errors,
-               model_compared, efifo_dpi_violations(), efifo_dpi_last_error());
+    if (schedule_errors != 0 || schedule_decisions < COLUMNS / 2) begin
+      $display("ERROR schedule: %0d of %0d edges wrong, %0d decisions", schedule_errors, schedule_checked,
+               schedule_decisions);
       errors++;
     end
-    $display("rx %0d ps tx %0d ps: %0d written, %0d sent, %0d compared with the model, %0d deletions, %0d insertions",
-             rx_period, tx_period, written.size(), sent.size(), model_compared, deletions, insertions);
+    if (deleted_compared != deletions) begin
+      $display("ERROR %0d deleted columns compared for %0d deletions", deleted_compared, deletions);
+      errors++;
+    end
+    $display("columns compared: %0d in 8b/10b, %0d in 257b, %0d line groups of the lanes", mode_compared[0],
+             mode_compared[1], groups_compared);
+    if (mode_compared[1] > 0 && groups_compared < 4 * mode_compared[1]) begin
+      $display("ERROR too few line groups compared");
+      errors++;
+    end
+    if (mode_change_at > 0 && (mode_compared[0] < COLUMNS / 8 || mode_compared[1] < COLUMNS / 8)) begin
+      $display("ERROR too few columns compared in one of the modes");
+      errors++;
+    end
+    if (!interrupted) begin
+      automatic int low  = int'(port_config.watermark) - int'(port_config.hysteresis) - 3;
+      automatic int high = int'(port_config.watermark) + int'(port_config.hysteresis) + 3;
+      $display("level over %0d TRAFFIC slots from %0d to %0d, mean %0.2f", level_slots, level_low, level_high,
+               level_slots > 0 ? real'(level_sum) / real'(level_slots) : 0.0);
+      if (level_slots < COLUMNS / 2 || level_low < low || level_high > high) begin
+        $display("ERROR level outside %0d to %0d", low, high);
+        errors++;
+      end
+      if (deletions + insertions == 0) begin
+        $display("ERROR the servo made no deletion or insertion");
+        errors++;
+      end
+    end
+    // The model counts every underflow in TRAFFIC as a broken invariant, and
+    // a starved run has them on purpose
+    if (model_errors != 0 || efifo_dpi_violations() != traffic_underflows ||
+        traffic_underflows > 0 && !contains(efifo_dpi_last_error(), "underflow in traffic")) begin
+      $display("ERROR model: %0d of %0d columns differ, %0d violations for %0d underflows in TRAFFIC %s",
+               model_errors, model_compared, efifo_dpi_violations(), traffic_underflows,
+               efifo_dpi_last_error());
+      errors++;
+    end
+    if (starved > 0) begin
+      $display("starved: %0d underflows in TRAFFIC, %0d TRAFFIC slots at a level of 1 to 4",
+               traffic_underflows, low_slots);
+      if (traffic_underflows == 0 || low_slots == 0) begin
+        $display("ERROR the level never ran low in TRAFFIC");
+        errors++;
+      end
+    end
+    $display("mode %0d rx %0d ps tx %0d ps: %0d written, %0d sent, %0d compared with the model, %0d deletions, %0d insertions, %0d decisions checked",
+             start_mode, rx_period, tx_period, written.size(), sent.size(), model_compared, deletions, insertions,
+             schedule_checked);
     if (errors == 0) $display("PASS");
     else             $display("FAIL %0d errors", errors);
     $finish;
