@@ -21,11 +21,14 @@ TB_SHELL := $(shell sed -e 's/\#.*//' -e '/^\/\//d' tb/files.f 2>/dev/null)
 TB_CPP   := $(sort $(wildcard tb/cpp/*.cc))
 TB_HEADERS := $(wildcard tb/cpp/*.h) model/include/efifo_model.h
 
+# The 257b tests need the decision probe of the port units
+TB_DEFINES := $(if $(shell grep -l probe_decision rtl/core/efifo_core.sv 2>/dev/null),+define+TB_DECISION_PROBE)
+
 TB_SHORT := $(shell awk '!/^\#/ && $$2 == "short" {print $$1}' $(TB_LIST))
 TB_LONG  := $(shell awk '!/^\#/ && $$2 == "long" {print $$1}' $(TB_LIST))
 TB_SMOKE := smoke
 
-.PHONY: tb-build tb-smoke tb-short tb-long tb-run-short tb-run-long
+.PHONY: tb-build tb-smoke tb-short tb-long tb-run-short tb-run-long tb-codec-test
 
 # ----------------------------------------------------------------------------
 # Verilator binary
@@ -36,11 +39,24 @@ $(TB_BINARY): $(TB_RTL) $(TB_SHELL) tb/files.f $(TB_CPP) $(TB_HEADERS) $(MODEL_S
 	mkdir -p $(TB_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --no-sched-zero-delay --inline-mult -1 \
-	  --top-module tb_top -Mdir $(TB_BUILD)/obj -o Vtb_top --build-jobs 2 \
+	  --top-module tb_top -Mdir $(TB_BUILD)/obj -o Vtb_top --build-jobs 2 $(TB_DEFINES) \
 	  -CFLAGS "-std=c++17 -O2 -I$(abspath tb/cpp) -I$(abspath model/include)" \
 	  -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
 	  $(TB_RTL) -f tb/files.f $(abspath $(TB_CPP) $(MODEL_SOURCES)) \
 	  2>&1 | tee $(TB_BUILD)/build.log; test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
+# 257b codec self-test, without the simulator
+# ----------------------------------------------------------------------------
+TB_CODEC_SOURCES := tb/test/tb_257b_test.cc tb/cpp/tb_257b.cc tb/cpp/tb_receiver_257b.cc \
+                    tb/cpp/tb_words.cc tb/cpp/tb_code.cc
+
+$(TB_BUILD)/codec/tb_257b_test: $(TB_CODEC_SOURCES) $(TB_HEADERS) $(MODEL_SOURCES)
+	mkdir -p $(@D)
+	g++ -std=c++17 -O2 -Wall -Wextra -Itb/cpp -Imodel/include -o $@ $(TB_CODEC_SOURCES) $(MODEL_SOURCES)
+
+tb-codec-test: $(TB_BUILD)/codec/tb_257b_test
+	$<
 
 # ----------------------------------------------------------------------------
 # Test runs, one log and one status line per test
@@ -67,7 +83,7 @@ tb-smoke tb-short tb-long: tb-%: tb-build
 	@rm -f $(addprefix $(TB_BUILD)/logs/,$(addsuffix .status,$(TB_$(shell echo $* | tr a-z A-Z))))
 	$(MAKE) --no-print-directory -j $(TB_JOBS) tb-run-$*
 	@passed=0; failed=0; \
-	printf '%-20s %-6s %8s %12s  %s\n' test result wall simulated verdict; \
+	printf '%-22s %-6s %8s %12s  %s\n' test result wall simulated verdict; \
 	for name in $(TB_$(shell echo $* | tr a-z A-Z)); do \
 	  read -r status seconds < $(TB_BUILD)/logs/$$name.status; \
 	  verdict=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TB_BUILD)/logs/$$name.log | tail -n 1); \
@@ -78,7 +94,7 @@ tb-smoke tb-short tb-long: tb-%: tb-build
 	  else \
 	    passed=$$((passed + 1)); \
 	  fi; \
-	  printf '%-20s %-6s %7ss %12s  %s\n' $$name $$result $$seconds "$${simulated:-none}" "$${verdict:-no verdict}"; \
+	  printf '%-22s %-6s %7ss %12s  %s\n' $$name $$result $$seconds "$${simulated:-none}" "$${verdict:-no verdict}"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

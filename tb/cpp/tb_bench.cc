@@ -82,8 +82,8 @@ void Bench::configure() {
       if (settings_.random_skew) skew[lane] = int(random() % uint64_t(settings_.skew_max + 1));
       lane_seeds[lane] = random();
     }
-    sources_[port].reset(new PortSource(port, traffic, skew, stream_seed(settings_.seed, 32 + uint64_t(port)),
-                                        lane_seeds));
+    sources_[port].reset(new PortSource(port, settings_.registers[port].mode, traffic, skew,
+                                        stream_seed(settings_.seed, 32 + uint64_t(port)), lane_seeds));
     report_.info(0, "port %d skew %d %d %d %d characters", port, skew[0], skew[1], skew[2], skew[3]);
   }
 
@@ -100,7 +100,7 @@ void Bench::configure() {
     assemblers_[port].connect(
         [this, port](const PortColumn &column) { streams_[port]->column(column); },
         [this, port](uint64_t time_ps, uint64_t spread_ps, bool misaligned) {
-          if (transmit_quiet(time_ps)) return;
+          if (transmit_quiet(time_ps) || port_quiet(port, time_ps)) return;
           report_.evidence(CHECK_LANE_SKEW);
           if (misaligned) {
             report_.error(CHECK_LANE_SKEW, time_ps, "port %d output lanes disagree on a marker", port);
@@ -127,16 +127,18 @@ void Bench::configure() {
 
   // Recovery bounds
   int watermark = largest_watermark(settings_);
+  int mode = bound_mode(settings_);
   startup_ps_ = startup_bound(settings_);
-  print_bound("power-up", recovery_bound(traffic, AFTER_POWER_UP, watermark));
-  stop_recovery_ps_ = recovery_bound(traffic, AFTER_CLOCK_STOP, watermark).total();
+  print_bound("power-up", recovery_bound(traffic, AFTER_POWER_UP, watermark, mode));
+  stop_recovery_ps_ = recovery_bound(traffic, AFTER_CLOCK_STOP, watermark, mode).total();
   if (!settings_.stops.empty())
-    print_bound("clock stop", recovery_bound(traffic, AFTER_CLOCK_STOP, watermark));
-  reset_recovery_ps_ = recovery_bound(traffic, AFTER_RESET, watermark).total();
+    print_bound("clock stop", recovery_bound(traffic, AFTER_CLOCK_STOP, watermark, mode));
+  reset_recovery_ps_ = recovery_bound(traffic, AFTER_RESET, watermark, mode).total();
   if (!settings_.resets.empty() || settings_.bus == BUS_DOMAIN_RESET)
-    print_bound("reset", recovery_bound(traffic, AFTER_RESET, watermark));
-  burst_recovery_ps_ = recovery_bound(traffic, AFTER_LOCK_LOSS).total();
-  if (!settings_.bursts.empty()) print_bound("lock loss", recovery_bound(traffic, AFTER_LOCK_LOSS));
+    print_bound("reset", recovery_bound(traffic, AFTER_RESET, watermark, mode));
+  burst_recovery_ps_ = recovery_bound(traffic, AFTER_LOCK_LOSS, mode ? watermark : DEFAULT_WATERMARK, mode).total();
+  if (!settings_.bursts.empty() || !settings_.mode_changes.empty())
+    print_bound("lock loss", recovery_bound(traffic, AFTER_LOCK_LOSS, mode ? watermark : DEFAULT_WATERMARK, mode));
   report_.info(0, "start-up bound %s", format_time(startup_ps_).c_str());
 
   // Expected disturbances
@@ -145,9 +147,10 @@ void Bench::configure() {
   windows_.open(0xF, 0, startup_ps_);
   for (const ResetPulse &pulse : settings_.resets)
     windows_.open(0xF, pulse.start_ps, pulse.start_ps + pulse.width_ps + reset_recovery_ps_);
-  for (const BurstPlan &burst : settings_.bursts)
-    windows_.open(1u << burst.port, burst.armed_ps,
-                  burst.armed_ps + uint64_t(burst.words) * 4 * CHARACTER_PS + burst_recovery_ps_);
+  for (const BurstPlan &burst : settings_.bursts) {
+    uint64_t unit = settings_.registers[burst.port].mode ? BLOCK_PS : 4 * CHARACTER_PS;
+    windows_.open(1u << burst.port, burst.armed_ps, burst.armed_ps + uint64_t(burst.words) * unit + burst_recovery_ps_);
+  }
   for (const StopPlan &stop : settings_.stops) {
     StopEvent event;
     event.plan = stop;
@@ -179,6 +182,7 @@ void Bench::configure() {
   BridgeTraffic bus_traffic;
   bridge_.reset(new BridgeDevice(report_, stream_seed(settings_.seed, 48), bus_traffic));
   report_.enable(CHECK_BRIDGE, settings_.bus == BUS_IDLE ? 0 : 100);
+  configure_257b();
   start_bus();
 }
 
@@ -214,7 +218,9 @@ int Bench::jitter(int side, int lane) {
 void Bench::sink_bit(int side, int lane, int value, uint64_t time_ps) {
   if (!valid_) return;
   side &= 1;
-  receivers_[side][lane & 7].bit(value, time_ps);
+  lane &= 7;
+  if (output_modes_[output_port(side, lane)]) block_receivers_[side][lane].bit(value, time_ps);
+  else receivers_[side][lane].bit(value, time_ps);
   if (!watch_.active || time_ps < watch_.from_ps) return;
   uint64_t &last = watch_.last_bit_ps[side];
   uint64_t start = last ? last : watch_.from_ps;
@@ -238,9 +244,14 @@ void Bench::probe_write(int port, uint64_t time_ps, const std::array<uint64_t, 4
   streams_[port]->poll();
 }
 
-void Bench::tx_tick(uint64_t time_ps, int reset, int lost) {
+void Bench::tx_tick(uint64_t time_ps, int reset, int lost, int decision, int mode) {
   if (!valid_) return;
-  model_->tick(time_ps, reset, lost);
+  model_->tick(time_ps, reset, lost, decision, mode);
+  check_schedule(time_ps, reset, decision, mode);
+  for (int port = 0; port < 4; ++port) {
+    int now = mode < 0 ? settings_.registers[port].mode : (mode >> port) & 1;
+    if (now != output_modes_[port]) output_mode(port, now, time_ps);
+  }
 
   if (reset && !transmit_in_reset_) {
     tx_reset_tick_ps_ = time_ps;
@@ -304,6 +315,8 @@ void Bench::transmit_reset(uint64_t time_ps) {
     streams_[port]->transmit_reset();
     assemblers_[port].restart(UINT64_MAX);
   }
+  for (auto &side : block_receivers_)
+    for (BlockReceiver &receiver : side) receiver.stop();
 }
 
 void Bench::transmit_release(uint64_t time_ps) {
@@ -311,6 +324,8 @@ void Bench::transmit_release(uint64_t time_ps) {
   transmit_release_ps_ = time_ps;
   transmit_resets_.push_back({transmit_reset_ps_, time_ps});
   for (ColumnAssembler &assembler : assemblers_) assembler.restart(time_ps);
+  for (int port = 0; port < 4; ++port)
+    if (output_modes_[port]) restart_receivers(port, time_ps);
   report_.info(time_ps, "transmit domain out of reset");
 }
 
@@ -354,7 +369,7 @@ bool Bench::transmit_quiet(uint64_t time_ps) const {
 }
 
 void Bench::lane_event(int port, int lane, LaneEvent event, uint64_t time_ps, uint32_t code) {
-  if (transmit_quiet(time_ps)) return;
+  if (transmit_quiet(time_ps) || port_quiet(port, time_ps)) return;
   static const char *const names[] = {"invalid code group", "disparity error", "comma at a new alignment",
                                       "K28.5 inside a word", "unexpected K character"};
   report_.error(CHECK_LINE_CODE, time_ps, "port %d lane %d sent %s %03X", port, lane, names[event],
@@ -362,9 +377,9 @@ void Bench::lane_event(int port, int lane, LaneEvent event, uint64_t time_ps, ui
 }
 
 void Bench::received_word(int port, int lane, const LaneWord &word) {
-  if (!transmit_quiet(word.time_ps)) {
+  if (!transmit_quiet(word.time_ps) && !port_quiet(port, word.time_ps)) {
     report_.evidence(CHECK_LINE_CODE);
-    if (classify(word.word) == CLASS_EOF) {
+    if (classify(word.word) == CLASS_EOF && !output_modes_[port]) {
       unsigned second = (word.word.data >> 16) & 0xFF;
       if (word.disparity_before != 0 && second != (word.disparity_before < 0 ? 0x95u : 0xB5u))
         report_.error(CHECK_LINE_CODE, word.time_ps, "port %d lane %d EOF byte %02X at %s disparity",
@@ -427,6 +442,7 @@ int Bench::done(uint64_t time_ps) {
     last_trim_ps_ = time_ps;
     trim();
   }
+  if (settings_.anchored) check_checkpoints(time_ps);
 
   if (report_.errors() > ERROR_LIMIT) {
     report_.info(time_ps, "stopping early after %llu errors", wide(report_.errors()));
@@ -445,6 +461,8 @@ void Bench::finish(uint64_t time_ps) {
   unsigned quiet = 0xF;
   if (!settings_.resets.empty()) quiet = 0;
   if (settings_.bus == BUS_DOMAIN_RESET || settings_.bus == BUS_OVERFLOW) quiet = 0;
+  if (settings_.bus == BUS_CONFIG_KEPT_257B) quiet &= ~0x3u;
+  for (const ModeChange &change : settings_.mode_changes) quiet &= ~(1u << change.port);
   for (const StopPlan &stop : settings_.stops) quiet &= ~side_ports(stop.side);
   for (const BurstPlan &burst : settings_.bursts) quiet &= ~(1u << burst.port);
   model_->finish(time_ps, quiet);
@@ -548,7 +566,7 @@ void Bench::finish(uint64_t time_ps) {
       uint64_t span_ps = 0;
       double rise = streams_[port]->level_rise(span_ps);
       double ppm = settings_.ppm[port >> 1];
-      double expected = ppm * 1e-6 * double(span_ps) / 80000.0;
+      double expected = ppm * 1e-6 * double(span_ps) / double(column_ps(settings_.registers[port].mode));
       char text[160];
       std::snprintf(text, sizeof text, "port %d: level rose %.2f columns over %.1f us, %.2f expected at %+.0f ppm",
                     port, rise, double(span_ps) * 1e-6, expected, ppm);
@@ -568,6 +586,7 @@ void Bench::finish(uint64_t time_ps) {
   }
 
   finish_bus(time_ps);
+  finish_257b(time_ps);
 
   // Verdict
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start_).count();

@@ -11,6 +11,7 @@
 #include "tb_clocks.h"
 #include "tb_model_link.h"
 #include "tb_receiver.h"
+#include "tb_receiver_257b.h"
 #include "tb_report.h"
 #include "tb_stimulus.h"
 #include "tb_tests.h"
@@ -45,7 +46,7 @@ class Bench {
   int lane_delay(int side, int lane) const { return lane_delay_ps_[side][lane]; }
   int jitter(int side, int lane);
   void sink_bit(int side, int lane, int value, uint64_t time_ps);
-  void tx_tick(uint64_t time_ps, int reset, int lost);
+  void tx_tick(uint64_t time_ps, int reset, int lost, int decision, int mode);
   void probe_write(int port, uint64_t time_ps, const std::array<uint64_t, 4> &words);
   int bridge_edge(uint64_t time_ps, int strobes, int data);
   int done(uint64_t time_ps);
@@ -109,11 +110,42 @@ class Bench {
   void script_registers();
   void script_counters();
   void script_domain_reset();
-  void script_domain_bit(int bit);
+  void script_domain_bit(int bit, uint64_t set_ps);
   void script_overflow();
   void script_config_kept();
   void finish_bus(uint64_t time_ps);
   bool quiet_window(uint64_t time_ps) const;
+
+  // 257b ports, mode changes and the anchored schedule
+  struct SlotSchedule {
+    bool running = false;
+    int mode = 0;
+    uint64_t edge = 0;
+    uint64_t decisions = 0;
+    uint64_t faults = 0;
+  };
+
+  struct BlockSkew {
+    uint64_t index = 0;
+    int lanes = 0;
+    uint64_t earliest_ps = 0;
+    uint64_t latest_ps = 0;
+  };
+
+  void configure_257b();
+  void block_event(int port, int lane, const BlockEvent &block);
+  void output_mode(int port, int mode, uint64_t time_ps);
+  void restart_receivers(int port, uint64_t time_ps);
+  void check_schedule(uint64_t time_ps, int reset, int decision, int mode);
+  bool port_quiet(int port, uint64_t time_ps) const;
+  void check_checkpoints(uint64_t time_ps);
+  void shift_schedule(uint64_t from_ps, uint64_t delta_ps);
+  void script_configure();
+  void script_mode_changes();
+  void script_config_kept_257b();
+  void finish_257b(uint64_t time_ps);
+  void finish_config_kept_257b(uint64_t time_ps);
+  void finish_operations(uint64_t time_ps);
 
   BenchOptions options_;
   TestSettings settings_;
@@ -155,6 +187,19 @@ class Bench {
   uint64_t tx_reset_tick_ps_ = 0;
   uint64_t tx_release_tick_ps_ = 0;
   std::array<int, 2> counted_{};
+
+  std::array<std::array<BlockReceiver, 8>, 2> block_receivers_;
+  std::array<int, 4> output_modes_{};
+  std::array<uint64_t, 4> port_restart_ps_{};
+  std::array<SlotSchedule, 4> schedules_;
+  std::array<BlockSkew, 4> block_skew_;
+  std::array<uint64_t, 4> r1_output_blocks_{};
+  std::array<uint64_t, 4> invalid_output_blocks_{};
+  int last_decision_modes_ = -1;
+  bool probe_checked_ = false;
+  size_t next_checkpoint_ = 0;
+  std::vector<std::pair<uint64_t, uint64_t>> anchors_;
+  std::vector<uint64_t> mode_change_ps_;
 
   bool finished_ = false;
   bool failed_ = false;

@@ -100,6 +100,11 @@ void BridgeDevice::when(Ready ready, Action action) {
   steps_.push_back(std::move(step));
 }
 
+void BridgeDevice::shift(uint64_t from_ps, uint64_t delta_ps) {
+  for (Step &step : steps_)
+    if (!step.is_access && step.time_ps >= from_ps) step.time_ps -= delta_ps;
+}
+
 int BridgeDevice::edge(uint64_t time_ps, int strobes, int data) {
   ++cycle_;
   int rd_n = strobes & 1;

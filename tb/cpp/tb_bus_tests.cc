@@ -215,6 +215,8 @@ void Bench::start_bus() {
     case BUS_DOMAIN_RESET: script_domain_reset(); break;
     case BUS_OVERFLOW: script_overflow(); break;
     case BUS_CONFIG_KEPT: script_config_kept(); break;
+    case BUS_CONFIGURE: script_configure(); break;
+    case BUS_CONFIG_KEPT_257B: script_config_kept_257b(); break;
   }
 }
 
@@ -301,8 +303,8 @@ void Bench::script_registers() {
   expect(write_request(port_address(1, OFFSET_WATERMARK), 0), STATUS_DONE, -1, CHECK_REGISTERS);
   expect(write_request(port_address(1, OFFSET_HYSTERESIS), 2), STATUS_DONE, -1, CHECK_REGISTERS);
 
-  // A port in 257b mode holds its transmit lanes at zero, which the model
-  // does not follow, so the mode is written with the transmit domain in reset.
+  // Every mode write restarts the transmit side of its port, so the mode is
+  // written with the transmit domain in reset.
   bridge_->at(0, [this](uint64_t time_ps) {
     quiet_.push_back({time_ps, time_ps + 5 * US});
     model_->quiet(time_ps, time_ps + 5 * US);
@@ -531,12 +533,11 @@ void Bench::script_domain_reset() {
   report_.enable(CHECK_LOST_CLOCK, 2);
   bridge_->at(settings_.reset_ps + US, nullptr);
   write_registers(CHECK_REGISTERS);
-  for (int bit = 0; bit < 4; ++bit) script_domain_bit(bit);
+  for (int bit = 0; bit < 4; ++bit) script_domain_bit(bit, domain_reset_time(settings_, bit));
 }
 
-void Bench::script_domain_bit(int bit) {
+void Bench::script_domain_bit(int bit, uint64_t set_ps) {
   static const char *const names[] = {"host receive", "line receive", "transmit", "SDRAM"};
-  uint64_t set_ps = domain_reset_time(settings_, bit);
   uint64_t held_ps = DOMAIN_RESET_HELD_PS;
   bool receive = bit < 2;
   bool transmit = bit == 2;

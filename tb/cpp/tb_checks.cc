@@ -6,6 +6,7 @@
 #include "tb_checks.h"
 
 #include "tb_clocks.h"
+#include "tb_code.h"
 #include "tb_tests.h"
 
 #include <algorithm>
@@ -17,7 +18,10 @@ namespace {
 
 constexpr uint64_t WRITE_WINDOW_PS = 20 * US;
 constexpr uint64_t LATENCY_LIMIT_PS = 5 * US;
+// Markers are at least 64 columns apart, less the deletions between them,
+// which need K of 58 and so leave at least 59 (specification section 3.4)
 constexpr int MARKER_SPACING_MIN = 64;
+constexpr int MARKER_SPACING_SITE = 59;
 constexpr int MARKER_SPACING_MAX = 4096;
 constexpr size_t PROBE_BUFFER_LIMIT = 20000;
 
@@ -27,6 +31,23 @@ bool uniform_of(const Column &column, uint32_t data) {
   return same_column(column, uniform_column(data));
 }
 
+// A wild word of an invalid 257b block matches any word
+bool fits(const PortColumn &column, const Column &candidate) {
+  for (int lane = 0; lane < 4; ++lane)
+    if (!column.wild[lane] && canonical(column.column[lane]) != canonical(candidate[lane])) return false;
+  return true;
+}
+
+Column abort_column() {
+  Column column = uniform_column(OS_IDLE);
+  column[0] = ordered_set(OS_EOFA);
+  return column;
+}
+
+bool carried(const Word &word) {
+  return word.control == 0 || (word.control == OS_CONTROL && (word.data >> 24) == K28_5);
+}
+
 }  // namespace
 
 // ----------------------------------------------------------------------------
@@ -34,6 +55,21 @@ bool uniform_of(const Column &column, uint32_t data) {
 // ----------------------------------------------------------------------------
 void Disturbances::open(unsigned ports, uint64_t start_ps, uint64_t end_ps) {
   windows_.push_back({ports, start_ps, end_ps});
+}
+
+// A checkpoint of an anchored test ends every open window, and moves the
+// windows of later events with the rest of the schedule
+void Disturbances::close(uint64_t time_ps) {
+  for (Window &window : windows_)
+    if (window.start_ps <= time_ps && window.end_ps > time_ps) window.end_ps = time_ps;
+}
+
+void Disturbances::shift(uint64_t from_ps, uint64_t delta_ps) {
+  for (Window &window : windows_)
+    if (window.start_ps >= from_ps) {
+      window.start_ps -= delta_ps;
+      window.end_ps -= delta_ps;
+    }
 }
 
 bool Disturbances::allowed(int port, uint64_t time_ps) const {
@@ -233,10 +269,32 @@ void StreamChecker::poll() {
 
 bool StreamChecker::process(const PortColumn &column) {
   uint64_t time_ps = *std::max_element(column.time_ps.begin(), column.time_ps.end());
+  resolved_ = column.column;
+  resolved_known_ = true;
   bool handled = synced_ ? track(column, time_ps) : hunt(column, time_ps);
   if (!handled) return false;
-  update_positions(column.column, time_ps);
+  error_blocks(column, time_ps);
+  update_positions(resolved_, time_ps);
   return true;
+}
+
+// An invalid 257b block at the output must hold a word that 257b cannot
+// carry, among the words that the stream check matched its wild words to
+void StreamChecker::error_blocks(const PortColumn &column, uint64_t time_ps) {
+  for (int lane = 0; lane < 4; ++lane) {
+    OutputBlock &block = output_blocks_[lane];
+    if (column.block[lane] != block.index) {
+      if (block.wild && block.known && !block.justified)
+        report_.error(CHECK_LINE_CODE, time_ps, "port %d lane %d sent an invalid block for words that 257b carries",
+                      port_, lane);
+      block = OutputBlock();
+      block.index = column.block[lane];
+    }
+    if (!column.wild[lane]) continue;
+    block.wild = true;
+    if (!resolved_known_) block.known = false;
+    else if (!carried(resolved_[lane])) block.justified = true;
+  }
 }
 
 void StreamChecker::enter_hunt(uint64_t base) {
@@ -248,6 +306,7 @@ void StreamChecker::enter_hunt(uint64_t base) {
 }
 
 void StreamChecker::transmit_reset() {
+  output_blocks_.fill(OutputBlock());
   enter_hunt(probe_.written_total());
   waiting_.clear();
   pending_run_ = false;
@@ -315,16 +374,21 @@ bool StreamChecker::hunt(const PortColumn &column, uint64_t time_ps) {
       return true;
     }
   } else {
-    if (is_abort(sent)) {
+    if (fits(column, abort_column())) {
       if (!abort_allowed_ && !windows_.allowed(port_, time_ps))
         report_.error(CHECK_FLOW, time_ps, "port %d sent an abort column outside a drain", port_);
       abort_allowed_ = false;
       ++statistics_.aborts;
       abort_times_.push_back(time_ps);
+      resolved_ = abort_column();
       return true;
     }
     abort_allowed_ = false;
-    if (uniform_of(sent, OS_IDLE) || uniform_of(sent, OS_MARK)) return true;
+    for (uint32_t fill : {OS_IDLE, OS_MARK})
+      if (fits(column, uniform_column(fill))) {
+        resolved_ = uniform_column(fill);
+        return true;
+      }
     if (sent_class == CLASS_SEQ) {
       pending_run_ = true;
       pending_word_ = sent[0];
@@ -340,7 +404,7 @@ bool StreamChecker::hunt(const PortColumn &column, uint64_t time_ps) {
   for (uint64_t index = hunt_base_; index < total; ++index) {
     const WrittenColumn *written = probe_.written(index);
     if (!written || written->time_ps > time_ps) break;
-    if (!same_column(sent, written->column)) continue;
+    if (!fits(column, written->column)) continue;
     if (pending_run_ && !after_run(index, pending_word_)) continue;
     uint64_t expected = written->time_ps + latency_estimate_ps_;
     uint64_t distance = expected > time_ps ? expected - time_ps : time_ps - expected;
@@ -355,6 +419,7 @@ bool StreamChecker::hunt(const PortColumn &column, uint64_t time_ps) {
       report_.error(CHECK_FLOW, time_ps, "port %d sent %s, which is not among the written columns",
                     port_, format_column(sent).c_str());
     pending_run_ = false;
+    resolved_known_ = false;
     return true;
   }
 
@@ -392,14 +457,17 @@ bool StreamChecker::track(const PortColumn &column, uint64_t time_ps) {
         return false;
       }
       if (drain_expected_) {
-        bool quiet = uniform_of(sent, OS_IDLE) || uniform_of(sent, OS_MARK);
+        bool idle = fits(column, uniform_column(OS_IDLE));
+        bool mark = fits(column, uniform_column(OS_MARK));
+        bool abort = fits(column, abort_column());
         drain_.seen = true;
         drain_.frame_open = frame_open_;
-        drain_.clean = frame_open_ ? is_abort(sent) : quiet;
+        drain_.clean = frame_open_ ? abort : idle || mark;
         if (!drain_.clean)
           report_.error(CHECK_LOST_CLOCK, time_ps, "port %d ended its drain with %s, frame %s",
                         port_, format_column(sent).c_str(), frame_open_ ? "open" : "closed");
-        if (is_abort(sent)) {
+        resolved_ = abort ? abort_column() : idle ? uniform_column(OS_IDLE) : mark ? uniform_column(OS_MARK) : sent;
+        if (abort) {
           ++statistics_.aborts;
           abort_times_.push_back(time_ps);
         }
@@ -420,7 +488,8 @@ bool StreamChecker::track(const PortColumn &column, uint64_t time_ps) {
       enter_hunt(probe_.written_total());
       return true;
     }
-    if (same_column(sent, head->column)) {
+    if (fits(column, head->column)) {
+      resolved_ = head->column;
       statistics_.deletions += deleted;
       statistics_.late_deletions += late;
       deletion_times_.insert(deletion_times_.end(), deleted, time_ps);
@@ -429,9 +498,10 @@ bool StreamChecker::track(const PortColumn &column, uint64_t time_ps) {
     }
 
     // Inserted copy of the last sent column
-    unsigned sent_class = column_class(sent);
-    if (deleted == 0 && same_column(sent, last_sent_) &&
+    unsigned sent_class = column_class(last_sent_);
+    if (deleted == 0 && fits(column, last_sent_) &&
         (sent_class == CLASS_FILL || sent_class == CLASS_SEQ)) {
+      resolved_ = last_sent_;
       if (sent_class == CLASS_SEQ && run_ < recognition_)
         report_.error(CHECK_SEQUENCES, time_ps, "port %d inserted a copy at run position %d", port_, run_);
       if (drain_expected_)
@@ -493,7 +563,7 @@ void StreamChecker::consume(const PortColumn &column, uint64_t time_ps) {
 
   if (written->time_ps < time_ps)
     latency_estimate_ps_ = (7 * latency_estimate_ps_ + (time_ps - written->time_ps)) / 8;
-  if (written->source_index >= measure_from_)
+  if (measure_from_ && written->source_index >= measure_from_)
     level_samples_.push_back({time_ps, double(probe_.written_total() - cursor_)});
   ++cursor_;
 }
@@ -551,13 +621,16 @@ void StreamChecker::update_positions(const Column &column, uint64_t time_ps) {
     case CLASS_MARK:
       if (marker_index_ >= 0) {
         int64_t spacing = output_index_ - marker_index_;
-        if (spacing < MARKER_SPACING_MIN || spacing > MARKER_SPACING_MAX)
-          report_.error(CHECK_MARKERS, time_ps, "port %d markers %lld columns apart", port_,
-                        (long long)spacing);
+        int64_t deleted = int64_t(statistics_.deletions - marker_deletions_);
+        int64_t lowest = std::max<int64_t>(MARKER_SPACING_SITE, MARKER_SPACING_MIN - deleted);
+        if (spacing < lowest || spacing > MARKER_SPACING_MAX)
+          report_.error(CHECK_MARKERS, time_ps, "port %d markers %lld columns apart, %lld deleted between them",
+                        port_, (long long)spacing, (long long)deleted);
         else
           report_.evidence(CHECK_MARKERS);
       }
       marker_index_ = output_index_;
+      marker_deletions_ = statistics_.deletions;
       ++statistics_.markers;
       break;
     case CLASS_SEQ:

@@ -24,6 +24,8 @@ class Disturbances {
  public:
   void open(unsigned ports, uint64_t start_ps, uint64_t end_ps);
   bool allowed(int port, uint64_t time_ps) const;
+  void close(uint64_t time_ps);
+  void shift(uint64_t from_ps, uint64_t delta_ps);
 
  private:
   struct Window {
@@ -119,6 +121,7 @@ class StreamChecker {
 
   bool synced() const { return synced_; }
   uint64_t first_sync_ps() const { return first_sync_ps_; }
+  uint64_t last_sync_ps() const { return sync_times_.empty() ? 0 : sync_times_.back(); }
   uint64_t sync_after(uint64_t time_ps) const;
   uint64_t source_floor() const;
   const DrainResult &drain() const { return drain_; }
@@ -133,6 +136,7 @@ class StreamChecker {
 
  private:
   bool process(const PortColumn &column);
+  void error_blocks(const PortColumn &column, uint64_t time_ps);
   bool hunt(const PortColumn &column, uint64_t time_ps);
   bool track(const PortColumn &column, uint64_t time_ps);
   void consume(const PortColumn &column, uint64_t time_ps);
@@ -174,6 +178,19 @@ class StreamChecker {
   bool frame_open_ = false;
   int64_t output_index_ = 0;
   int64_t marker_index_ = -1;
+  uint64_t marker_deletions_ = 0;
+
+  // Column that the wild words of an output column were matched to
+  Column resolved_{};
+  bool resolved_known_ = true;
+
+  struct OutputBlock {
+    uint64_t index = 0;
+    bool wild = false;
+    bool known = true;
+    bool justified = false;
+  };
+  std::array<OutputBlock, 4> output_blocks_{};
 
   StreamStatistics statistics_;
   uint64_t measure_from_ = 0;

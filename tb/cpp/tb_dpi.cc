@@ -76,8 +76,8 @@ void tb_sink_bit(int side, int lane, int value, unsigned long long time_ps) {
   if (bench) bench->sink_bit(side, lane, value, time_ps);
 }
 
-void tb_tx_tick(unsigned long long time_ps, int reset, int lost) {
-  if (bench) bench->tx_tick(time_ps, reset, lost);
+void tb_tx_tick(unsigned long long time_ps, int reset, int lost, int decision, int mode) {
+  if (bench) bench->tx_tick(time_ps, reset, lost, decision, mode);
 }
 
 void tb_probe_write(int port, unsigned long long time_ps, unsigned long long word0,

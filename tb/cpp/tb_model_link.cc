@@ -35,14 +35,15 @@ std::string describe(uint32_t code) {
 }  // namespace
 
 // The registers are written before any port aligns, so the model holds the
-// test's values from the start.
+// test's values from the start. The mode follows the transmit copy of the
+// design, which starts at the reset value 8b/10b.
 ModelLink::ModelLink(Report &report, Excuse disturbed, const std::array<PortRegisters, 4> &registers)
-    : report_(report), disturbed_(disturbed) {
+    : report_(report), disturbed_(disturbed), registers_(registers) {
   model_ = efifo_model_create();
   for (int port = 0; port < EFIFO_PORTS; ++port) {
     efifo_config config;
     std::memset(&config, 0, sizeof config);
-    config.mode = registers[port].mode;
+    config.mode = 0;
     config.watermark = registers[port].watermark;
     config.hysteresis = registers[port].hysteresis;
     config.min_gap = registers[port].minimum_gap;
@@ -50,6 +51,29 @@ ModelLink::ModelLink(Report &report, Excuse disturbed, const std::array<PortRegi
     config.limit = registers[port].limit;
     efifo_model_configure(model_, port, &config);
   }
+}
+
+// A 257b lane is compared from line bit 0, which the receiver finds after
+// the restart, so it needs no marker to align on
+void ModelLink::change_mode(int port, int mode, uint64_t time_ps) {
+  efifo_config config;
+  std::memset(&config, 0, sizeof config);
+  config.mode = mode;
+  config.watermark = registers_[port].watermark;
+  config.hysteresis = registers_[port].hysteresis;
+  config.min_gap = registers_[port].minimum_gap;
+  config.recognition = registers_[port].recognition;
+  config.limit = registers_[port].limit;
+  efifo_model_configure(model_, port, &config);
+  modes_[port] = mode;
+  for (Lane &lane : lanes_[port]) {
+    lane.predicted.clear();
+    lane.received.clear();
+    lane.aligned = mode != 0;
+    lane.consecutive = 0;
+    lane.groups = 0;
+  }
+  report_.info(time_ps, "model port %d in %s mode", port, mode ? "257b" : "8b/10b");
 }
 
 std::array<uint64_t, 6> ModelLink::counters(int port) const {
@@ -71,8 +95,20 @@ void ModelLink::write(int port, uint64_t time_ps, const std::array<uint64_t, 4> 
 
 // Comparison restarts at the first marker after each transmit reset, because
 // the transmit lanes send nothing defined while they are held in reset.
-void ModelLink::tick(uint64_t time_ps, int reset, int lost) {
-  efifo_model_tx_tick(model_, time_ps, reset, lost);
+void ModelLink::tick(uint64_t time_ps, int reset, int lost, int slots, int modes) {
+  if (modes < 0 && !probe_missing_) {
+    probe_missing_ = true;
+    for (int port = 0; port < EFIFO_PORTS; ++port)
+      if (registers_[port].mode)
+        report_.error(CHECK_MODEL_STATE, time_ps, "port %d is in 257b mode, and the design has no decision probe",
+                      port);
+  }
+  for (int port = 0; port < EFIFO_PORTS; ++port) {
+    int mode = modes < 0 ? registers_[port].mode : (modes >> port) & 1;
+    if (mode != modes_[port]) change_mode(port, mode, time_ps);
+  }
+  if (slots < 0) efifo_model_tx_tick(model_, time_ps, reset, lost);
+  else efifo_model_tx_tick_slots(model_, time_ps, reset, lost, slots);
   ++ticks_;
   check_violations(time_ps);
 
@@ -85,10 +121,13 @@ void ModelLink::tick(uint64_t time_ps, int reset, int lost) {
         lane.received.clear();
         lane.aligned = false;
         lane.consecutive = 0;
+        lane.groups = 0;
       }
   } else if (!reset && in_reset_) {
     in_reset_ = false;
     accept_after_ps_ = time_ps;
+    for (int port = 0; port < EFIFO_PORTS; ++port)
+      for (Lane &lane : lanes_[port]) lane.aligned = modes_[port] != 0;
   }
 
   for (int port = 0; port < 4; ++port)
@@ -104,7 +143,25 @@ void ModelLink::tick(uint64_t time_ps, int reset, int lost) {
     }
 }
 
+// The pins go undefined in a quiet window, and a restart always follows, so
+// a 257b lane stops comparing until then
+void ModelLink::received_group(int port, int lane, uint32_t group, uint64_t time_ps) {
+  if (in_reset_ || modes_[port] == 0) return;
+  Lane &state = lanes_[port][lane];
+  for (const auto &window : quiet_)
+    if (time_ps >= window.first && time_ps < window.second) {
+      state.aligned = false;
+      state.predicted.clear();
+      state.received.clear();
+      return;
+    }
+  ++state.groups;
+  state.received.push_back({group, time_ps});
+  compare(port, lane);
+}
+
 void ModelLink::received(int port, int lane, uint32_t code, uint64_t time_ps) {
+  if (modes_[port] != 0) return;
   if (time_ps < accept_after_ps_) return;
   for (const auto &window : quiet_)
     if (time_ps >= window.first && time_ps < window.second) return;
@@ -127,6 +184,11 @@ bool ModelLink::seek_marker(std::deque<Code> &codes) {
 
 void ModelLink::compare(int port, int lane_index) {
   Lane &lane = lanes_[port][lane_index];
+  if (modes_[port] && !lane.aligned) {
+    lane.predicted.clear();
+    lane.received.clear();
+    return;
+  }
   if (!lane.aligned) {
     bool predicted = seek_marker(lane.predicted);
     bool received = seek_marker(lane.received);
@@ -148,14 +210,18 @@ void ModelLink::compare(int port, int lane_index) {
     }
 
     ++lane.mismatches;
-    if (lane.mismatches <= PRINTED_PER_LANE)
+    if (lane.mismatches <= PRINTED_PER_LANE && modes_[port])
+      report_.error(CHECK_MODEL_CODES, got.time_ps, "port %d lane %d tx_group %llu: model %03X, DUT %03X",
+                    port, lane_index, (unsigned long long)lane.index, unsigned(expected.code), unsigned(got.code));
+    else if (lane.mismatches <= PRINTED_PER_LANE)
       report_.error(CHECK_MODEL_CODES, got.time_ps, "port %d lane %d character %llu: model %s, DUT %s",
                     port, lane_index, (unsigned long long)lane.index, describe(expected.code).c_str(),
                     describe(got.code).c_str());
     else
       report_.error(CHECK_MODEL_CODES, got.time_ps, "port %d lane %d mismatch", port, lane_index);
 
-    if (++lane.consecutive >= OUT_OF_STEP) {
+    // A 257b lane is cut at fixed positions, so there is nothing to realign on
+    if (!modes_[port] && ++lane.consecutive >= OUT_OF_STEP) {
       report_.info(got.time_ps, "port %d lane %d out of step with the model, aligning on the next marker",
                    port, lane_index);
       lane.aligned = false;
@@ -230,7 +296,10 @@ void ModelLink::finish(uint64_t time_ps, unsigned quiet_ports) {
 
     for (int lane = 0; lane < 4; ++lane) {
       Lane &state = lanes_[port][lane];
-      if (!state.aligned) {
+      if (modes_[port] && state.groups == 0) {
+        report_.error(CHECK_MODEL_CODES, time_ps, "port %d lane %d sent no line block 0 since its last restart",
+                      port, lane);
+      } else if (!modes_[port] && !state.aligned) {
         bool predicted = seek_marker(state.predicted);
         bool received = seek_marker(state.received);
         report_.error(CHECK_MODEL_CODES, time_ps, "port %d lane %d never aligned, marker %s from the model, %s from the DUT",

@@ -30,11 +30,22 @@ class ModelLink {
   ModelLink(const ModelLink &) = delete;
   ModelLink &operator=(const ModelLink &) = delete;
 
+  // slots and modes hold bit p for port p, or -1 when the design has no
+  // decision probe
   void write(int port, uint64_t time_ps, const std::array<uint64_t, 4> &words);
-  void tick(uint64_t time_ps, int reset, int lost);
+  void tick(uint64_t time_ps, int reset, int lost, int slots, int modes);
   void received(int port, int lane, uint32_t code, uint64_t time_ps);
+  void received_group(int port, int lane, uint32_t group, uint64_t time_ps);
+  int mode(int port) const { return modes_[port]; }
   void finish(uint64_t time_ps, unsigned quiet_ports);
   void quiet(uint64_t start_ps, uint64_t end_ps) { quiet_.push_back({start_ps, end_ps}); }
+  void shift_quiet(uint64_t from_ps, uint64_t delta_ps) {
+    for (auto &window : quiet_)
+      if (window.first >= from_ps) {
+        window.first -= delta_ps;
+        window.second -= delta_ps;
+      }
+  }
 
   // Model counters as deletions, insertions, underflows, overflows, drains, aborts
   std::array<uint64_t, 6> counters(int port) const;
@@ -51,6 +62,7 @@ class ModelLink {
     std::deque<Code> predicted;
     std::deque<Code> received;
     bool aligned = false;
+    uint64_t groups = 0;
     uint64_t index = 0;
     uint64_t mismatches = 0;
     int consecutive = 0;
@@ -58,10 +70,14 @@ class ModelLink {
 
   void compare(int port, int lane);
   void check_violations(uint64_t time_ps);
+  void change_mode(int port, int mode, uint64_t time_ps);
   static bool seek_marker(std::deque<Code> &codes);
 
   Report &report_;
   Excuse disturbed_;
+  std::array<PortRegisters, 4> registers_;
+  std::array<int, 4> modes_{};
+  bool probe_missing_ = false;
   efifo_model *model_ = nullptr;
   std::array<uint64_t, 4> violations_{};
   std::array<uint64_t, 4> excused_{};

@@ -21,6 +21,15 @@ void LaneReceiver::connect(CodeSink codes, WordSink words, EventSink events) {
   event_sink_ = std::move(events);
 }
 
+void LaneReceiver::restart() {
+  shift_ = 0;
+  bit_count_ = 0;
+  phase_ = 0;
+  aligned_ = false;
+  disparity_ = 0;
+  byte_ = -1;
+}
+
 // Samples are taken half a unit interval after each edge, so the character
 // time is moved back to the edge that launched its first bit.
 void LaneReceiver::bit(int value, uint64_t time_ps) {
@@ -119,19 +128,23 @@ void ColumnAssembler::drain() {
   while (std::all_of(lanes_.begin(), lanes_.end(), [](const auto &queue) { return !queue.empty(); })) {
     PortColumn column;
     int markers = 0;
+    int wild = 0;
     uint64_t earliest = UINT64_MAX;
     uint64_t latest = 0;
     for (int lane = 0; lane < 4; ++lane) {
       const LaneWord &word = lanes_[lane].front();
       column.column[lane] = word.word;
       column.time_ps[lane] = word.time_ps;
+      column.wild[lane] = word.wild;
+      column.block[lane] = word.block;
       markers += word.word == ordered_set(OS_MARK);
+      wild += column.wild[lane];
       earliest = std::min(earliest, word.time_ps);
       latest = std::max(latest, word.time_ps);
       lanes_[lane].pop_front();
     }
 
-    bool misaligned = markers != 0 && markers != 4;
+    bool misaligned = markers != 0 && markers + wild != 4;
     if (skew_sink_) skew_sink_(latest, latest - earliest, misaligned);
     if (misaligned) {
       paired_ = false;

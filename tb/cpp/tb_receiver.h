@@ -18,12 +18,16 @@ namespace tb {
 // ----------------------------------------------------------------------------
 // One received transmission word
 // ----------------------------------------------------------------------------
+// In 257b wild marks a word of an invalid block, and block counts the
+// blocks of the lane since its restart
 struct LaneWord {
   Word word;
   uint64_t time_ps = 0;
   int disparity_before = 0;
   int disparity_after = 0;
   bool code_error = false;
+  bool wild = false;
+  uint64_t block = 0;
 };
 
 enum LaneEvent {
@@ -42,6 +46,7 @@ class LaneReceiver {
 
   void connect(CodeSink codes, WordSink words, EventSink events);
   void bit(int value, uint64_t time_ps);
+  void restart();
 
  private:
   void character(uint32_t code, uint64_t time_ps);
@@ -64,9 +69,12 @@ class LaneReceiver {
 // ----------------------------------------------------------------------------
 // Four lanes of a port paired into columns on their first marker
 // ----------------------------------------------------------------------------
+// A wild word came from an invalid 257b block and stands for any word
 struct PortColumn {
   Column column{};
   std::array<uint64_t, 4> time_ps{};
+  std::array<bool, 4> wild{};
+  std::array<uint64_t, 4> block{};
 };
 
 class ColumnAssembler {

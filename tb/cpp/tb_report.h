@@ -34,6 +34,9 @@ enum CheckId {
   CHECK_DOMAIN_RESET,
   CHECK_OVERFLOW,
   CHECK_CONFIG_KEPT,
+  CHECK_SCHEDULE,
+  CHECK_OPERATIONS,
+  CHECK_MODE_CHANGE,
   CHECK_COUNT
 };
 
@@ -42,6 +45,7 @@ class Report {
   Report();
 
   void enable(CheckId check, uint64_t minimum_evidence);
+  bool enabled(CheckId check) const { return checks_[check].enabled; }
   void error(CheckId check, uint64_t time_ps, const char *format, ...)
       __attribute__((format(printf, 4, 5)));
   void evidence(CheckId check, uint64_t count = 1) { checks_[check].evidence += count; }

@@ -5,6 +5,7 @@
 
 #include "tb_stimulus.h"
 
+#include "tb_257b.h"
 #include "tb_code.h"
 
 #include <algorithm>
@@ -20,22 +21,24 @@ const uint32_t signals[] = {OS_R_RDY, OS_R_RDY, OS_BB_SCS, OS_BB_SCR, OS_ARB_FF,
 
 }  // namespace
 
-PortSource::PortSource(int port, const TrafficPlan &plan, const std::array<int, 4> &skew,
+PortSource::PortSource(int port, int mode, const TrafficPlan &plan, const std::array<int, 4> &skew,
                        uint64_t seed, const std::array<uint64_t, 4> &lane_seeds)
-    : port_(port), plan_(plan), random_(seed) {
-  // Skew as leading characters, so later lanes run behind lane 0
+    : port_(port), mode_(mode), next_mode_(mode), plan_(plan), random_(seed) {
+  // Skew as leading characters, so later lanes run behind lane 0. D21.5 is
+  // the same in both disparities, so it also serves as 257b line bits.
   for (int lane = 0; lane < 4; ++lane) {
     Lane &state = lanes_[lane];
     state.random.seed(lane_seeds[lane]);
     for (int count = 0; count < skew[lane]; ++count) {
       uint32_t code = encode(D21_5, false, state.disparity);
-      state.codes.push_back({code, -1, 0});
+      state.codes.push_back({code, -1, -1});
       state.last_code = code;
     }
   }
   marker_distance_ = uniform(plan_.marker_min, plan_.marker_max);
   last_marker_ = -int64_t(uniform(1, plan_.marker_min));
   frame_next_ = false;
+  if (mode_) start_blocks();
 }
 
 int PortSource::uniform(int low, int high) {
@@ -58,10 +61,10 @@ uint32_t PortSource::next_code(int lane, uint64_t time_ps) {
 
   LaneCode next = state.codes.front();
   state.codes.pop_front();
-  state.current_column = next.column;
-  if (next.column >= 0 && next.byte == 0 && uint64_t(next.column) >= base_) {
+  if (next.column >= 0) state.current_column = next.column;
+  if (next.column >= 0 && next.start_bit >= 0 && uint64_t(next.column) >= base_) {
     SourceColumn &column = columns_[next.column - base_];
-    column.lane_time[lane] = time_ps;
+    column.lane_time[lane] = time_ps + uint64_t(next.start_bit) * 2000;
   }
   return next.code;
 }
@@ -88,7 +91,12 @@ void PortSource::trim(uint64_t keep_from) {
   }
 }
 
+// A 257b burst is a run of error blocks, counted in blocks
 void PortSource::request_errors(int lane, int words, bool burst) {
+  if (mode_ && burst && block_lanes_[lane]) {
+    block_lanes_[lane]->error_blocks += words;
+    return;
+  }
   lanes_[lane].pending_errors += words;
   lanes_[lane].burst = burst;
 }
@@ -102,6 +110,24 @@ void PortSource::change_plan(const TrafficPlan &plan) {
 // Column stream
 // ----------------------------------------------------------------------------
 void PortSource::generate() {
+  if (next_mode_ != mode_) {
+    mode_ = next_mode_;
+    mode_changed_at_ = next_index();
+    if (mode_) {
+      start_blocks();
+    } else {
+      for (int lane = 0; lane < 4; ++lane) flush_bits(lane);
+    }
+  }
+  if (!mode_) {
+    generate_column();
+    return;
+  }
+  while (block_fill_ < 8) generate_column();
+  encode_blocks();
+}
+
+void PortSource::generate_column() {
   if (pending_.empty()) plan_item();
 
   // A marker waits while a lane may still flag a disparity error, because a
@@ -109,7 +135,7 @@ void PortSource::generate() {
   int64_t index = int64_t(next_index());
   bool spreading = false;
   for (const Lane &lane : lanes_) spreading |= lane.spread != 0;
-  if (!frame_open_ && !spreading && index - last_marker_ >= marker_distance_) {
+  if (!frame_open_ && !spreading && !pending_.front().glued && index - last_marker_ >= marker_distance_) {
     Draft marker{uniform_column(OS_MARK), SEGMENT_MARK, 0, 0};
     emit(marker);
     if (marker_sent_)
@@ -117,6 +143,13 @@ void PortSource::generate() {
     marker_sent_ = true;
     last_marker_ = index;
     marker_distance_ = uniform(plan_.marker_min, plan_.marker_max);
+    return;
+  }
+
+  // IDLE until the block column that the next draft waits for
+  int align = pending_.front().align;
+  if (mode_ && align >= 0 && int((next_index() - block_base_) % 8) != align) {
+    emit({uniform_column(OS_IDLE), SEGMENT_GAP, 0, 0});
     return;
   }
 
@@ -146,7 +179,8 @@ void PortSource::plan_item() {
     return;
   }
   if (frame_next_) {
-    plan_frame();
+    if (plan_.r1_pairs) plan_r1_pair();
+    else plan_frame(uniform(plan_.frame_min, plan_.frame_max));
     frame_next_ = false;
     return;
   }
@@ -158,8 +192,7 @@ void PortSource::plan_item() {
   frame_next_ = true;
 }
 
-void PortSource::plan_frame() {
-  int size = uniform(plan_.frame_min, plan_.frame_max);
+void PortSource::plan_frame(int size) {
   uint32_t frame = (uint32_t(port_) << 28) | (++frame_counter_ & 0x0FFFFFFF);
 
   // SOF, six header words, payload, CRC, EOF
@@ -184,6 +217,19 @@ void PortSource::plan_frame() {
   }
 }
 
+// Review case R1 in lane 0: a 14-word frame whose column 1 starts a block,
+// with 0x01 in the first byte of its data word there, followed at once by a
+// frame whose SOF is word 3 of that block
+void PortSource::plan_r1_pair() {
+  size_t first = pending_.size();
+  plan_frame(14);
+  pending_[first].align = 7;
+  pending_[first + 1].words[0].data = 0x01000000u | (random_word() & 0xFFFFFF);
+  size_t second = pending_.size();
+  plan_frame(uniform(plan_.frame_min, plan_.frame_max));
+  pending_[second].glued = true;
+}
+
 void PortSource::plan_gap(int idle_columns) {
   int signal_at = chance(plan_.signal_chance) ? uniform(0, idle_columns) : -1;
   for (int position = 0; position <= idle_columns; ++position) {
@@ -198,6 +244,14 @@ void PortSource::plan_gap(int idle_columns) {
 }
 
 void PortSource::plan_run() {
+  // Review case R7: two LR columns, one short of the recognition count
+  if (plan_.r7_pattern) {
+    pending_.push_back({uniform_column(OS_LR), SEGMENT_RUN, 1, 0});
+    pending_.push_back({uniform_column(OS_LR), SEGMENT_RUN, 2, 0});
+    pending_.push_back({uniform_column(OS_LRR), SEGMENT_RUN, 1, 0});
+    return;
+  }
+
   uint32_t sequence;
   do {
     sequence = sequences[uniform(0, 3)];
@@ -220,6 +274,15 @@ void PortSource::emit(const Draft &draft) {
   column.segment = draft.segment;
   column.position = draft.position;
   column.frame = draft.frame;
+  if (mode_) {
+    column.sent = draft.words;
+    for (Word &word : column.sent)
+      if (classify(word) == CLASS_EOF)
+        word.data = (word.data & 0xFF00FFFFu) | ((random_() & 1 ? D21_5 : D21_4) << 16);
+    columns_.push_back(column);
+    ++block_fill_;
+    return;
+  }
   for (int lane = 0; lane < 4; ++lane) {
     bool coding_error = false;
     column.expected[lane] = encode_word(lane, draft.words[lane], coding_error, int64_t(column.index),
@@ -298,7 +361,7 @@ uint64_t PortSource::encode_word(int lane_index, Word word, bool &coding_error, 
       flagged.control |= 1u << (3 - byte);
       lane.spread = -lane.disparity;
     }
-    lane.codes.push_back({code, column, byte});
+    lane.codes.push_back({code, column, byte == 0 ? 0 : -1});
     lane.last_code = code;
   }
 

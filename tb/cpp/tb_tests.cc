@@ -40,8 +40,16 @@ constexpr int SKEW_COLUMNS = 16;
 constexpr int RECOGNITION = 3;
 constexpr uint64_t LATENCY_LIMIT_PS = 5 * US;
 
+// 257b lock of section 5.3: a setting passes with lock within 1,000 blocks
+// and 64 valid blocks after it
+constexpr uint64_t TAP_BLOCKS_257B = 1000 + 64;
+constexpr uint64_t LOCK_BLOCKS_257B = 1000;
+constexpr int SKEW_COLUMNS_257B = 28;
+constexpr int R1_PAIR_EXTRA_COLUMNS = 4 + 8;
+
 constexpr uint64_t TRAFFIC_PS = 200 * US;
 constexpr uint64_t SETTLE_PS = 50 * US;
+constexpr uint64_t LATENCY_SPAN_PS = 150 * US;
 
 // Bus scenarios
 constexpr uint64_t REGISTER_HOLD_PS = 250 * US;
@@ -60,8 +68,13 @@ uint64_t last_stop_end(const TestSettings &test) {
   uint64_t end = 0;
   for (const StopPlan &stop : test.stops)
     end = std::max(end, stop.armed_ps + STOP_SEARCH_PS + stop.duration_ps +
-                            recovery_bound(test.traffic, AFTER_CLOCK_STOP, largest_watermark(test)).total());
+                            recovery_bound(test.traffic, AFTER_CLOCK_STOP, largest_watermark(test),
+                                           bound_mode(test)).total());
   return end;
+}
+
+uint64_t bound_of(const TestSettings &test, RecoveryCause cause) {
+  return recovery_bound(test.traffic, cause, largest_watermark(test), bound_mode(test)).total();
 }
 
 // ----------------------------------------------------------------------------
@@ -96,7 +109,7 @@ void errors(TestSettings &test) {
   test.traffic.error_rate = 0.01;
   uint64_t burst = startup_bound(test) + SETTLE_PS;
   test.bursts.push_back({1, 2, burst, 8});
-  test.duration_ps = burst + recovery_bound(test.traffic, AFTER_LOCK_LOSS).total() + TRAFFIC_PS;
+  test.duration_ps = burst + bound_of(test, AFTER_LOCK_LOSS) + TRAFFIC_PS;
 }
 
 void r2_sequences(TestSettings &test) {
@@ -156,7 +169,7 @@ void reset_midtraffic(TestSettings &test) {
   test.ppm = {{200.0, -200.0}};
   uint64_t pulse = startup_bound(test) + SETTLE_PS;
   test.resets.push_back({pulse, 2 * US});
-  test.duration_ps = pulse + 2 * US + recovery_bound(test.traffic, AFTER_RESET).total() + TRAFFIC_PS;
+  test.duration_ps = pulse + 2 * US + bound_of(test, AFTER_RESET) + TRAFFIC_PS;
 }
 
 // ----------------------------------------------------------------------------
@@ -261,6 +274,221 @@ void r6_lost_clock_long(TestSettings &test) {
   test.duration_ps = last_stop_end(test) + TRAFFIC_PS;
 }
 
+// ----------------------------------------------------------------------------
+// 257b tests
+// ----------------------------------------------------------------------------
+// The ports leave reset in 8b/10b, and the mode registers are written at
+// once over the bus, so lanes and engines restart in 257b before traffic.
+void in_257b(TestSettings &test, unsigned ports = 0xF) {
+  for (int port = 0; port < 4; ++port)
+    if ((ports >> port) & 1) test.registers[port].mode = 1;
+  if (test.bus == BUS_IDLE) test.bus = BUS_CONFIGURE;
+  test.anchored = true;
+}
+
+void checkpoint(TestSettings &test, uint64_t due_ps, unsigned ports, uint64_t from_ps) {
+  Checkpoint point{due_ps, {}};
+  for (int port = 0; port < 4; ++port) point.from_ps[port] = ((ports >> port) & 1) ? from_ps : 0;
+  test.checkpoints.push_back(point);
+}
+
+void power_up(TestSettings &test) { checkpoint(test, startup_bound(test), 0, 0); }
+
+void smoke_257b(TestSettings &test) {
+  in_257b(test);
+  smoke(test);
+  test.summary = "all 16 lanes in 257b, 0 ppm, short frames";
+  power_up(test);
+}
+
+void drift_257b(TestSettings &test) {
+  in_257b(test);
+  drift(test);
+  test.summary = "257b, +200 ppm host side, -200 ppm line side, 64-character skew";
+  power_up(test);
+}
+
+void servo_257b(TestSettings &test) {
+  in_257b(test);
+  servo(test);
+  test.summary = "257b, +1,500 and -1,500 ppm to exercise deletion and insertion";
+  power_up(test);
+}
+
+// Header and payload bit errors, and 40 error blocks on port 1 lane 2, of
+// which 16 in one window of 64 blocks break its block lock
+void errors_257b(TestSettings &test) {
+  in_257b(test);
+  test.summary = "257b header and payload bit errors, block lock lost on port 1 lane 2";
+  test.ppm = {{100.0, -100.0}};
+  test.traffic.error_rate = 0.01;
+  uint64_t burst = startup_bound(test) + SETTLE_PS;
+  test.bursts.push_back({1, 2, burst, 40});
+  power_up(test);
+  uint64_t due = burst + 40 * BLOCK_PS + bound_of(test, AFTER_LOCK_LOSS);
+  checkpoint(test, due, 1u << 1, burst);
+  test.duration_ps = due + TRAFFIC_PS;
+}
+
+void r2_sequences_257b(TestSettings &test) {
+  in_257b(test);
+  r2_sequences(test);
+  test.summary = "257b, start-up into continuous sequences with markers, no gaps";
+  power_up(test);
+}
+
+void r3_min_gap_257b(TestSettings &test) {
+  in_257b(test);
+  r3_min_gap(test);
+  test.summary = "257b, 537-word frames, gaps at the minimum register, +200 ppm";
+  power_up(test);
+}
+
+void r5_skew_257b(TestSettings &test) {
+  in_257b(test);
+  r5_skew(test);
+  test.summary = "257b, 64-character skew both ways, markers every 64 columns";
+  power_up(test);
+}
+
+void r6_lost_clock_257b(TestSettings &test) {
+  in_257b(test);
+  test.summary = "257b, forwarded clock lost in a frame, a gap and a sequence run";
+  test.traffic.run_chance = 0.4;
+  test.traffic.run_min = 12;
+  test.traffic.run_max = 60;
+  test.traffic.frame_min = 24;
+  uint64_t first = startup_bound(test) + SETTLE_PS;
+  test.stops.push_back({0, STOP_IN_FRAME, first, 10 * US});
+  test.stops.push_back({1, STOP_IN_GAP, first + SETTLE_PS, 10 * US});
+  power_up(test);
+  Checkpoint both{last_stop_end(test), {{first, first, first + SETTLE_PS, first + SETTLE_PS}}};
+  test.checkpoints.push_back(both);
+  uint64_t third = last_stop_end(test) + SETTLE_PS;
+  test.stops.push_back({0, STOP_IN_RUN, third, 10 * US});
+  checkpoint(test, last_stop_end(test), 0x3, third);
+  test.duration_ps = last_stop_end(test) + TRAFFIC_PS;
+}
+
+void reset_midtraffic_257b(TestSettings &test) {
+  in_257b(test);
+  test.summary = "257b, reset_n pulsed in mid traffic";
+  test.ppm = {{200.0, -200.0}};
+  uint64_t pulse = startup_bound(test) + SETTLE_PS;
+  test.resets.push_back({pulse, 2 * US});
+  power_up(test);
+  uint64_t due = pulse + 2 * US + bound_of(test, AFTER_RESET);
+  checkpoint(test, due, 0xF, pulse);
+  test.duration_ps = due + TRAFFIC_PS;
+}
+
+void domain_reset_257b(TestSettings &test) {
+  test.bus = BUS_DOMAIN_RESET;
+  in_257b(test);
+  domain_reset(test);
+  test.summary = "257b, each domain reset bit alone in mid traffic";
+  power_up(test);
+  static const unsigned ports[] = {0x3, 0xC, 0xF};
+  for (int bit = 0; bit < 3; ++bit) {
+    uint64_t set = domain_reset_time(test, bit);
+    checkpoint(test, set + DOMAIN_RESET_HELD_PS + bound_of(test, AFTER_RESET), ports[bit], set);
+  }
+}
+
+// H0 and L1 in 257b, H1 and L0 in 8b/10b, so each side and each direction
+// carries both formats
+void mixed_modes(TestSettings &test) {
+  in_257b(test, 0x9);
+  drift(test);
+  test.summary = "257b on H0 and L1, 8b/10b on H1 and L0, +/-200 ppm, 64-character skew";
+  power_up(test);
+}
+
+// H1 changes to 257b and back in mid traffic, with one register write each
+void mode_change(TestSettings &test) {
+  test.bus = BUS_CONFIGURE;
+  test.anchored = true;
+  test.summary = "H1 changes from 8b/10b to 257b and back in mid traffic";
+  test.ppm = {{200.0, -200.0}};
+  test.mode_changes.push_back({1, 1, 0});
+  power_up(test);
+  uint64_t first = startup_bound(test) + SETTLE_PS;
+  test.mode_changes.front().time_ps = first;
+  uint64_t due = first + bound_of(test, AFTER_LOCK_LOSS);
+  checkpoint(test, due, 1u << 1, first);
+  uint64_t second = due + SETTLE_PS;
+  test.mode_changes.push_back({1, 0, second});
+  due = second + bound_of(test, AFTER_LOCK_LOSS);
+  checkpoint(test, due, 1u << 1, second);
+  test.duration_ps = due + TRAFFIC_PS;
+}
+
+void r1_mask_257b(TestSettings &test) {
+  in_257b(test);
+  test.summary = "257b, review case R1: SOF in word 3 of a block whose data word 0 starts with 0x01";
+  test.traffic.r1_pairs = true;
+  test.traffic.frame_max = 48;
+  test.duration_ps = startup_bound(test) + TRAFFIC_PS;
+  power_up(test);
+}
+
+// Port 0 at watermark 27, hysteresis 3 and minimum gap 3 in 257b. The mode
+// must survive a lost clock and then a receive domain reset of side 0.
+void r8_config_kept_257b(TestSettings &test) {
+  servo(test);
+  in_257b(test);
+  test.bus = BUS_CONFIG_KEPT_257B;
+  test.summary = "257b mode and port 0 registers kept through a lost clock and a receive domain reset";
+  test.random_skew = false;
+  test.skew = {{{{0, 3, 1, 2}}, {{0, 3, 1, 2}}, {{5, 0, 9, 2}}, {{0, 7, 1, 16}}}};
+  test.registers[0].watermark = 27;
+  test.registers[0].hysteresis = 3;
+  test.registers[0].minimum_gap = 3;
+  power_up(test);
+  uint64_t stop = startup_bound(test) + LATENCY_SPAN_PS;
+  test.stops.push_back({0, STOP_IN_GAP, stop, 10 * US});
+  checkpoint(test, last_stop_end(test), 0x3, stop);
+  uint64_t reset = last_stop_end(test) + LATENCY_SPAN_PS;
+  test.domain_bits.push_back({0, reset});
+  uint64_t due = reset + DOMAIN_RESET_HELD_PS + bound_of(test, AFTER_RESET);
+  checkpoint(test, due, 0x3, reset);
+  test.duration_ps = due + TRAFFIC_PS;
+}
+
+// Review case R7: IDLE, LR, LR, LRR with N = 3 under insertion pressure
+void r7_short_runs(TestSettings &test) {
+  test.summary = "review case R7: IDLE, LR, LR, LRR at -1,500 ppm, no copy completes a run";
+  test.ppm = {{-1500.0, -1500.0}};
+  test.traffic.r7_pattern = true;
+  test.traffic.run_chance = 0.6;
+  test.traffic.run_min = 1;
+  test.traffic.run_max = 3;
+  test.duration_ps = startup_bound(test) + TRAFFIC_PS;
+}
+
+void r7_short_runs_257b(TestSettings &test) {
+  in_257b(test);
+  r7_short_runs(test);
+  test.summary = "257b, review case R7: IDLE, LR, LR, LRR at -1,500 ppm, no copy completes a run";
+  power_up(test);
+}
+
+void latency_257b(TestSettings &test) {
+  in_257b(test);
+  test.summary = "257b pin-to-pin latency at the nominal watermark, 64-character skew, 0 ppm";
+  test.random_skew = false;
+  test.skew = widest_skew;
+  test.duration_ps = startup_bound(test) + TRAFFIC_PS;
+  power_up(test);
+}
+
+void drift_257b_long(TestSettings &test) {
+  drift_257b(test);
+  test.summary = "257b, 25 ms at +200 ppm host side and -200 ppm line side, operations counted";
+  test.duration_ps = startup_bound(test) + 25000 * US;
+  test.count_operations = true;
+}
+
 const std::map<std::string, Builder> &table() {
   static const std::map<std::string, Builder> tests = {
       {"smoke", smoke},
@@ -280,6 +508,24 @@ const std::map<std::string, Builder> &table() {
       {"domain_reset", domain_reset},
       {"r3_overflow", r3_overflow},
       {"r8_config_kept", r8_config_kept},
+      {"smoke_257b", smoke_257b},
+      {"drift_257b", drift_257b},
+      {"servo_257b", servo_257b},
+      {"errors_257b", errors_257b},
+      {"r2_sequences_257b", r2_sequences_257b},
+      {"r3_min_gap_257b", r3_min_gap_257b},
+      {"r5_skew_257b", r5_skew_257b},
+      {"r6_lost_clock_257b", r6_lost_clock_257b},
+      {"reset_midtraffic_257b", reset_midtraffic_257b},
+      {"domain_reset_257b", domain_reset_257b},
+      {"mixed_modes", mixed_modes},
+      {"mode_change", mode_change},
+      {"r1_mask_257b", r1_mask_257b},
+      {"r8_config_kept_257b", r8_config_kept_257b},
+      {"r7_short_runs", r7_short_runs},
+      {"r7_short_runs_257b", r7_short_runs_257b},
+      {"latency_257b", latency_257b},
+      {"drift_257b_long", drift_257b_long},
   };
   return tests;
 }
@@ -289,6 +535,7 @@ const std::map<std::string, Builder> &table() {
 // ----------------------------------------------------------------------------
 // Recovery bound
 // ----------------------------------------------------------------------------
+// A pair of review case R1 adds a 14-word frame and up to a block of fill
 int frame_columns(const TrafficPlan &plan) {
   return plan.sequences_only ? 0 : (plan.frame_max + 3) / 4;
 }
@@ -299,10 +546,10 @@ int comma_interval(const TrafficPlan &plan) { return 4 * (frame_columns(plan) + 
 // A marker due inside a frame follows its EOF, and one due next to a
 // pending disparity error waits one more column.
 int marker_spacing_limit(const TrafficPlan &plan) {
-  return plan.marker_max + frame_columns(plan) + 1;
+  return plan.marker_max + frame_columns(plan) + 1 + (plan.r1_pairs ? R1_PAIR_EXTRA_COLUMNS : 0);
 }
 
-RecoveryBound recovery_bound(const TrafficPlan &plan, RecoveryCause cause, int watermark) {
+RecoveryBound recovery_bound(const TrafficPlan &plan, RecoveryCause cause, int watermark, int mode) {
   RecoveryBound bound;
   switch (cause) {
     case AFTER_POWER_UP:
@@ -321,24 +568,30 @@ RecoveryBound recovery_bound(const TrafficPlan &plan, RecoveryCause cause, int w
   // Step to tap 0, test every fourth tap, step back to the centre
   int comma = comma_interval(plan);
   int tested = DELAY_TAPS / TAP_STRIDE;
-  uint64_t training = uint64_t(DELAY_TAPS - 1) * STEP_CYCLES +
-                      uint64_t(tested) * (TAP_STRIDE * STEP_CYCLES + IGNORED_CHARACTERS + comma +
-                                          DECODED_CHARACTERS) +
-                      uint64_t(DELAY_TAPS - TAP_STRIDE) * STEP_CYCLES;
-  bound.training_ps = training * CHARACTER_TIME_PS;
-  bound.word_lock_ps = uint64_t(LOCK_ORDERED_SETS) * comma * CHARACTER_TIME_PS;
+  uint64_t steps = uint64_t(DELAY_TAPS - 1) * STEP_CYCLES + uint64_t(DELAY_TAPS - TAP_STRIDE) * STEP_CYCLES;
+  if (mode) {
+    uint64_t characters = steps + uint64_t(tested) * (TAP_STRIDE * STEP_CYCLES + IGNORED_CHARACTERS);
+    bound.training_ps = characters * CHARACTER_TIME_PS + uint64_t(tested) * TAP_BLOCKS_257B * BLOCK_PS;
+    bound.word_lock_ps = LOCK_BLOCKS_257B * BLOCK_PS;
+  } else {
+    uint64_t training = steps + uint64_t(tested) * (TAP_STRIDE * STEP_CYCLES + IGNORED_CHARACTERS + comma +
+                                                    DECODED_CHARACTERS);
+    bound.training_ps = training * CHARACTER_TIME_PS;
+    bound.word_lock_ps = uint64_t(LOCK_ORDERED_SETS) * comma * CHARACTER_TIME_PS;
+  }
 
   // Deskew and SEEK each wait for a source marker
+  uint64_t column = mode ? COLUMN_257B_PS : COLUMN_TIME_PS;
   uint64_t spacing = uint64_t(marker_spacing_limit(plan));
-  bound.deskew_ps = (spacing + SKEW_COLUMNS) * COLUMN_TIME_PS;
-  bound.fill_ps = uint64_t(watermark + 1) * COLUMN_TIME_PS;
-  bound.seek_ps = spacing * COLUMN_TIME_PS;
-  bound.start_ps = uint64_t(frame_columns(plan) + RECOGNITION + 1) * COLUMN_TIME_PS;
+  bound.deskew_ps = (spacing + (mode ? SKEW_COLUMNS_257B : SKEW_COLUMNS)) * column;
+  bound.fill_ps = uint64_t(watermark + 1) * column;
+  bound.seek_ps = spacing * column;
+  bound.start_ps = uint64_t(frame_columns(plan) + RECOGNITION + 1 + (plan.r1_pairs ? R1_PAIR_EXTRA_COLUMNS : 0)) * column;
 
   // Fill and a run are placed only at the first column after them
   bool runs = plan.sequences_only || plan.run_chance > 0.0;
   uint64_t anchor = uint64_t(plan.gap_max + 2) + (runs ? uint64_t(plan.run_max + 2) : 0);
-  bound.anchor_ps = anchor * COLUMN_TIME_PS;
+  bound.anchor_ps = anchor * column;
   bound.latency_ps = LATENCY_LIMIT_PS;
   return bound;
 }
@@ -347,12 +600,13 @@ RecoveryBound recovery_bound(const TrafficPlan &plan, RecoveryCause cause, int w
 // with the lock of the transmit PLL, whichever is later.
 uint64_t startup_bound(const TestSettings &settings) {
   int watermark = largest_watermark(settings);
-  RecoveryBound bound = recovery_bound(settings.traffic, AFTER_POWER_UP, watermark);
+  int mode = bound_mode(settings);
+  RecoveryBound bound = recovery_bound(settings.traffic, AFTER_POWER_UP, watermark, mode);
   uint64_t lock = PLL_LOCK_PERIODS * REFERENCE_PERIOD_PS;
   uint64_t startup = std::max(settings.reset_ps, lock) - lock + bound.total();
   if (settings.hold_ps)
     startup = std::max(startup, settings.hold_ps +
-                                    recovery_bound(settings.traffic, AFTER_CLOCK_STOP, watermark).total());
+                                    recovery_bound(settings.traffic, AFTER_CLOCK_STOP, watermark, mode).total());
   return startup;
 }
 
@@ -363,9 +617,18 @@ int largest_watermark(const TestSettings &settings) {
   return watermark;
 }
 
+// Bounds follow 257b lock when any port runs in 257b at any time
+int bound_mode(const TestSettings &settings) {
+  for (const PortRegisters &registers : settings.registers)
+    if (registers.mode) return 1;
+  for (const ModeChange &change : settings.mode_changes)
+    if (change.mode) return 1;
+  return 0;
+}
+
 // Bits 0 to 3 in turn, each after the recovery from the one before
 uint64_t domain_reset_time(const TestSettings &settings, int bit) {
-  uint64_t recovery = recovery_bound(settings.traffic, AFTER_RESET, largest_watermark(settings)).total();
+  uint64_t recovery = bound_of(settings, AFTER_RESET);
   uint64_t time = startup_bound(settings) + SETTLE_PS;
   for (int earlier = 0; earlier < bit; ++earlier)
     time += DOMAIN_RESET_HELD_PS + (earlier < 3 ? recovery : 0) + SETTLE_PS;

@@ -32,6 +32,8 @@ struct TrafficPlan {
   int marker_min = 64;
   int marker_max = 400;
   double error_rate = 0.0;
+  bool r1_pairs = false;
+  bool r7_pattern = false;
 };
 
 // ----------------------------------------------------------------------------
@@ -57,12 +59,17 @@ struct RecoveryBound {
 };
 
 constexpr int DEFAULT_WATERMARK = 12;
+constexpr uint64_t COLUMN_8B10B_PS = 80000;
+constexpr uint64_t COLUMN_257B_PS = 64250;
+constexpr uint64_t BLOCK_PS = 514000;
+
+inline uint64_t column_ps(int mode) { return mode ? COLUMN_257B_PS : COLUMN_8B10B_PS; }
 
 int frame_columns(const TrafficPlan &plan);
 int comma_interval(const TrafficPlan &plan);
 int marker_spacing_limit(const TrafficPlan &plan);
 RecoveryBound recovery_bound(const TrafficPlan &plan, RecoveryCause cause,
-                             int watermark = DEFAULT_WATERMARK);
+                             int watermark = DEFAULT_WATERMARK, int mode = 0);
 
 // ----------------------------------------------------------------------------
 // Scenario events
@@ -109,6 +116,26 @@ enum BusScenario {
   BUS_DOMAIN_RESET,
   BUS_OVERFLOW,
   BUS_CONFIG_KEPT,
+  BUS_CONFIGURE,
+  BUS_CONFIG_KEPT_257B,
+};
+
+// ----------------------------------------------------------------------------
+// Anchored schedule of the 257b tests
+// ----------------------------------------------------------------------------
+// A checkpoint is reached when every port passes traffic, and every port
+// with a from time has passed traffic again since then. Every later time of
+// the test then moves forward by what was left to due_ps, so a test does
+// not wait out the worst-case training of 257b lock.
+struct Checkpoint {
+  uint64_t due_ps;
+  std::array<uint64_t, 4> from_ps;
+};
+
+struct ModeChange {
+  int port;
+  int mode;
+  uint64_t time_ps;
 };
 
 // ----------------------------------------------------------------------------
@@ -143,6 +170,12 @@ struct TestSettings {
   uint64_t hold_ps = 0;
   uint64_t overflow_from_ps = UINT64_MAX;
   uint64_t overflow_due_ps = UINT64_MAX;
+
+  bool anchored = false;
+  std::vector<Checkpoint> checkpoints;
+  std::vector<ModeChange> mode_changes;
+  std::vector<std::pair<int, uint64_t>> domain_bits;
+  bool count_operations = false;
 };
 
 constexpr uint64_t STOP_SEARCH_PS = 50 * US;
@@ -150,6 +183,7 @@ constexpr uint64_t DOMAIN_RESET_HELD_PS = 20 * US;
 
 uint64_t startup_bound(const TestSettings &settings);
 int largest_watermark(const TestSettings &settings);
+int bound_mode(const TestSettings &settings);
 uint64_t domain_reset_time(const TestSettings &settings, int bit);
 bool find_test(const std::string &name, TestSettings &settings);
 std::vector<std::string> test_names();

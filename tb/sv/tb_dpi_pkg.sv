@@ -34,7 +34,7 @@ package tb_dpi_pkg;
   import "DPI-C" function void tb_sink_bit(input int side, input int lane, input int value,
                                            input longint unsigned time_ps);
   import "DPI-C" function void tb_tx_tick(input longint unsigned time_ps, input int reset,
-                                          input int lost);
+                                          input int lost, input int decision, input int mode);
   import "DPI-C" function void tb_probe_write(input int port, input longint unsigned time_ps,
                                               input longint unsigned word0,
                                               input longint unsigned word1,

@@ -177,10 +177,21 @@ module tb_top;
   // ------------------------------------------------------------------
   // Probes
   // ------------------------------------------------------------------
+  // A design without the decision probe gives -1, which fails every test
+  // with a 257b port
+`ifdef TB_DECISION_PROBE
+  wire [31:0] probe_decision = 32'(dut.u_core.probe_decision);
+  wire [31:0] probe_mode     = 32'(dut.u_core.probe_mode);
+`else
+  wire [31:0] probe_decision = '1;
+  wire [31:0] probe_mode     = '1;
+`endif
+
   always @(posedge dut.u_core.tx_word_clock) begin
     if (started)
       tb_tx_tick($time, int'(dut.u_core.probe_tx_reset),
-                 int'({dut.u_core.probe_unaligned, 2'b00, dut.u_core.probe_lost}));
+                 int'({dut.u_core.probe_unaligned, 2'b00, dut.u_core.probe_lost}),
+                 int'(probe_decision), int'(probe_mode));
   end
 
   for (genvar port = 0; port < 4; port++) begin : g_probe
