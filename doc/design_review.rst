@@ -129,4 +129,24 @@ RTL were written and run. Each was fixed where the table says.
  D8    minor     The first full place and route missed the      Bank-crossing synchronizers carry no reset         runs/pnr_first, release runs
                  host transmit half-rate clock at 114 MHz on a  (section 9).
                  reset release that crossed the die twice.
+ D9    minor     The model test of R1 read the 257b mask with   The test reads the mask in transmission order,     model tests r1_mask_location, b257_blocks
+                 its first bit as word 7, against the rule      and section 5.1 states that the first mask bit
+                 that payload bit i marks word i, so it failed  sent belongs to word 0.
+                 against a correct transmitter.
+ D10   serious   With 257b slots three cycles apart the last    The window reads one address ahead of the          port unit test starved_257b, planted fault
+                 column of a count snapshot reached the engine  synchronized count and keeps the read only when    late window reads
+                 window one cycle too late, so a decision       the count has passed it at the next edge
+                 could see a short window.                      (sections 3.1, 9).
+ D11   minor     The capture FIFO of 16 units cannot hold one   The FIFO holds 1,024 half-unit entries in 9        trace unit test, forced overflow
+                 group, because a group header needs all 16     DP16KD, and section 10.10 derives the 22 units
+                 unit codes before it is written.               needed.
+ D12   minor     nextpnr 0.11.1 applies the clock-to-clock      No clock of the design is derived through logic.   make hold-probe, runs/timing_checks
+                 delay of clocks related through logic with     The hold probe records the behaviour, and the
+                 the opposite sign, so a late capture clock     summary fails on any reported hold violation.
+                 hides a hold violation and a late launch
+                 clock reports a false one.
+ D13   minor     One destination period is too loose a bound    Each crossing is listed with the bound of its      scripts/test_pnr_summary.py, make pnr-seeds
+                 for a Gray pointer, whose bits must arrive     kind in constraints/crossings.csv and checked per
+                 together, and the worst path per clock pair    source register in the routed report (section 9).
+                 hides the crossing it belongs to.
 ===== ========= ============================================== ================================================== ============================================

@@ -95,19 +95,50 @@ the readout of the SDRAM.
 
 Every bridge signal is sampled and launched at the rising edge of usb_clock.
 A byte moves from the bridge device to the subsystem at every rising edge at
-which usb_rxf_n, usb_oe_n and usb_rd_n are all low. The bridge drives
-usb_oe_n low at least one cycle before it drives usb_rd_n low, and it never
-drives usb_data while usb_oe_n is low.
+which usb_rxf_n, usb_oe_n and usb_rd_n are all low, and from the subsystem to
+the bridge device at every rising edge at which usb_txe_n and usb_wr_n are
+both low. While the flags allow it, the bridge moves one byte per cycle in
+either direction, or 60 MB/s.
 
-A byte moves from the subsystem to the bridge device at every rising edge at
-which usb_txe_n and usb_wr_n are both low, with the byte on usb_data. The
-bridge samples usb_txe_n at the same edge, so it knows whether its byte was
-taken, and offers it again otherwise. It drives usb_data only from the cycle
-after usb_oe_n has gone high.
+The bridge drives usb_oe_n low one cycle before its first read strobe, and it
+never drives usb_data while usb_oe_n is low. It registers usb_rxf_n and
+usb_data in the I/O cells, so it learns whether a byte moved one cycle after
+the edge, when the strobe for the next edge has already left. It therefore
+holds usb_rd_n low, whatever usb_rxf_n does, only while the request needs
+more bytes than the strobe in flight, and it never reads a byte of the next
+request. A byte strobed while usb_rxf_n is high is not taken. When this
+happens to the strobe of the last byte of a request, the next strobe comes
+one cycle later.
+
+The device samples usb_txe_n at the edge of the write strobe, and a byte
+offered while usb_txe_n is high is offered again at the next edge. The bridge
+takes usb_txe_n straight from its pin to choose the byte and the strobe for
+the next edge, through two LUT ahead of the pin registers, and all its other
+logic follows a registered copy of the flag one cycle later. A skid buffer of four
+bytes between the reply and the pins holds the byte on the pins, the byte
+after it and one byte more for the refill, so a reply leaves at one byte per
+cycle. The bridge drives usb_data from the cycle after usb_oe_n has gone
+high, raises its first write strobe one cycle after that, and turns its
+drivers off one cycle before usb_oe_n goes low again.
 
 The bridge pulses usb_siwu_n low for one cycle after the last byte of every
-reply, so that a short reply reaches the host without waiting for the latency
-timer of the bridge device.
+reply, two cycles after the edge that took it, so that a short reply reaches
+the host without waiting for the latency timer of the bridge device.
+
+The turnaround of the bridge with both flags low is given in the following
+table. The first read strobe after the bus reset comes at the third rising
+edge after the release, and a trace control write adds the time that the
+trace unit takes for its commands.
+
+===================================================== ============
+ Interval                                              Bus cycles
+===================================================== ============
+ last request byte to first reply byte, register       7
+ write or read
+ the same, counter read                                9
+ the same, bulk readout                                5
+ last reply byte to first byte of the next request     4
+===================================================== ============
 
 2.2 Timing Budget
 -----------------
@@ -146,7 +177,40 @@ meet the conditions in the following table.
 ============== =========================================================
 
 Input delay cells are placed on the inputs where the hold condition needs
-them. The routed figures are open until the bridge is built.
+them.
+
+The bridge keeps its pin registers in the I/O cells wherever the protocol
+allows, so that t_in and t_out are the delays of the I/O cells alone. The
+place of every register is given in the following table, with the routed
+delay of the two paths that pass through the fabric.
+
+========================== ========== ========================================
+ Pin                        Register   Routed path in the fabric
+========================== ========== ========================================
+ usb_data, input            I/O cell
+ usb_data, output           I/O cell
+ usb_data, output enable    fabric     register to pin, 2.28 ns through 1 LUT
+ usb_rxf_n                  I/O cell
+ usb_txe_n                  fabric     pin to the usb_wr_n register, 4.12 ns
+                                       through 2 LUT
+ usb_rd_n, usb_wr_n,        I/O cell
+ usb_oe_n, usb_siwu_n
+========================== ========== ========================================
+
+usb_txe_n must reach the usb_data and usb_wr_n registers in the cycle of its
+edge (section 2.1), so it is not registered at the pin. The output enable
+serves all eight data pins from one register and reaches their tristate
+control through an inverter, which keeps it out of the I/O cells. It leads
+the first write strobe and trails the last by a cycle, so its path has a
+cycle of slack.
+
+The figures come from the bridge and the register block placed alone with
+the bridge pins on their sites (make bridge-pins, seed 1). They leave out the
+I/O buffers, and nextpnr reports neither t_clk nor hold, so the conditions
+above are still open. An input registered in its I/O cell has a t_in(min) of
+the input buffer alone, so the input hold condition allows a t_clk(max) of
+only about 1.0 ns more than that. A longer insertion delay must be made up by
+the input delay cells of usb_data and usb_rxf_n.
 
 2.3 Packets
 -----------
@@ -241,7 +305,9 @@ first copies arrive after the bus reset.
  23:16    engine state          state of port p in bits 17 + 2p and 16 + 2p: 0 FILLGEN,
                                 1 SEEK, 2 START, 3 TRAFFIC
  27:24    in reset              domain in reset or without its clock, with the bit
-                                order of the domain reset register
+                                order of the domain reset register. The SDRAM bit
+                                stays 1 until the power-up sequence of the SDRAM is
+                                done
  others   reserved              read as 0
 ======== ===================== =========================================================
 
@@ -345,23 +411,48 @@ fields of the trace status register are given in the following table.
 The stop address is the word address that follows the last group written. It
 reads as 0 until a capture has stopped.
 
+3.4 Bank Error Counters
+-----------------------
+
+The bank error counters of port p start at 0x0400 + 0x10 x p, so port 0 is
+at 0x0400 and port 3 at 0x0430. Their offsets are listed in the following
+table. Offsets 0x08 and 0x0C of each port are unmapped.
+
+======== ======================== ====== ======= ======== ==============================
+ Offset   Register                 Bits   Reset   Access   Domain
+======== ======================== ====== ======= ======== ==============================
+ 0x00     corrected bank errors    31:0   0       RC       bus, events from rx and tx word
+ 0x04     uncorrectable bank       31:0   0       RC       bus, events from rx and tx word
+          errors
+======== ======================== ====== ======= ======== ==============================
+
 4 Counters
 ==========
 
-Every port has the ten counters of section 3.2. A counter is 32 bits wide,
-counts up and saturates at 0xFFFFFFFF. Any write to its address clears it,
-whatever the value written, and the bus reset clears it. A domain reset does
-not change it.
+Every port has the ten counters of section 3.2 and the two bank error
+counters of section 3.4. A counter is 32 bits wide, counts up and saturates
+at 0xFFFFFFFF. Any write to its address clears it, whatever the value
+written, and the bus reset clears it. A domain reset does not change it.
 
 Each event source keeps a 3-bit Gray-coded count of its event pulses in its
-own domain, one count for every port and event, and one for every lane for
-coding errors. The bus domain synchronizes each count in two stages and adds
-the change since the last bus cycle, modulo 8, to the counter. A source
-pulses at most once per 50 MHz cycle and the bus samples at 60 MHz, so a
-count changes by at most 2 between two samples, well within the 7 that the
-modulo allows. An event reaches its counter within 4 bus cycles of its
-pulse. The Gray counts are cleared only by the device reset, so a domain
-reset adds no count.
+own domain, one count for every port and event, one for every lane for
+coding errors and one for every lane of each bank for bank errors. The
+counts are cleared only by the device reset, so a domain reset adds no
+count. The bus domain synchronizes each count in two stages and extends it
+to a small count of its own, 6 bits for a single source, 8 bits for the
+four lanes of the coding errors and 9 bits for the eight bank sources of a
+port. A count of several sources adds the change of each source since the
+last bus cycle, which is at most 2 because a source pulses at most once per
+50 MHz cycle and the bus samples at 60 MHz.
+
+The 48 counters keep their 32-bit values in one block RAM and share one
+saturating adder. The adder visits the counters in turn and adds the events
+of each since its last visit, and a counter read visits its counter next and
+returns the stored value plus the events not yet added. The sweep visits
+every counter within 51 bus cycles even with a counter read in every
+request, in which time a single source adds at most 45 events, four lanes
+180 and eight bank sources 360, well within the small counts. An event
+reaches its counter within 4 bus cycles of its pulse.
 
 The events are listed in the following table.
 
@@ -380,13 +471,18 @@ The events are listed in the following table.
  dropped column      rx word   once for each aligned column not written because the
                                elastic bank was full
  marker spacing      rx word   once for each marker spacing event (section 6)
+ corrected bank      rx word,  once for each bank word read with one flipped bit, in the
+ error               tx word   deskew bank (rx word) or the elastic bank (tx word)
+                               of each lane, at its first read (specification section 4)
+ uncorrectable       rx word,  once for each bank word read with two flipped bits, which
+ bank error          tx word   is delivered as an ERROR word
 =================== ========= =========================================================
 
 5 Capture Records
 =================
 
-The trace unit is not built. The records that it writes into the SDRAM ring
-are fixed here so that a readout can be decoded from this section.
+The trace unit writes its records into the SDRAM ring in the groups and units
+of this section, so that a readout can be decoded from it alone.
 
 5.1 Groups and Units
 --------------------
@@ -408,9 +504,11 @@ Groups are written from word address 0 upward after the capture is armed.
 The ring holds 115,704 groups, or 16,777,080 words, and the group after the
 last starts at address 0 again. When the capture stops, its last group is
 completed with padding units, so the stop address is always the start of a
-group. The groups before it lie at the stop address less multiples of 145,
-modulo 16,777,080. Group 0 at address 0 is the oldest when the wrapped bit
-of the trace status is clear.
+group. Padding units appear only at the end of the last group, and a capture
+that stops before any unit is written holds one group of 16 padding units.
+The groups before the stop address lie at the stop address less multiples of
+145, modulo 16,777,080. Group 0 at address 0 is the oldest when the wrapped
+bit of the trace status is clear.
 
 5.2 Column Records
 ------------------
@@ -441,7 +539,8 @@ control bits, in the order of bits 35:32 of the internal word.
 Column records are written in the order of the stream. Every column sent is
 recorded, and so is every deleted column, before the column sent in its
 place. A deleted column and an inserted copy are marked by their event
-records.
+records. A single column unit is written only as the last column unit of a
+capture that stops after the first column of a pair.
 
 5.3 Event Records
 -----------------
@@ -454,7 +553,8 @@ An event record is two words, laid out as shown in the following table.
  0      31:28   kind     event kind from the table below
  0      27:26   port     port of the event, the recorded port for side lost and
                          side present
- 0      25:24   lane     lane for coding error and lane lock lost, 0 otherwise
+ 0      25:24   lane     lane for coding error, lane lock lost and bank error, 0
+                         otherwise
  0      23:0    time     transmit word cycles since the capture was armed,
                          modulo 2^24
  1      31:0    column   number of the column record that the event refers to,
@@ -462,8 +562,9 @@ An event record is two words, laid out as shown in the following table.
 ====== ======= ======== ========================================================
 
 The time stamp wraps after 2^24 x 20 ns = 335.5 ms, which is longer than
-the 0.30 s that the ring holds at the lowest capture rate. The event kinds
-are listed in the following table.
+the 0.30 s that the ring holds at the lowest capture rate. The next column
+recorded is the first column recorded in or after the cycle of the event.
+The event kinds are listed in the following table.
 
 ======== =================== ========================================================
  Kind     Event               Column number
@@ -483,7 +584,8 @@ are listed in the following table.
  12       lane lock lost      the next column recorded
  13       trigger             the column that triggered, or the next column recorded
                               for the trigger bit and for an event trigger
- 14, 15   reserved
+ 14       overrun             the first column recorded after the dropped records
+ 15       bank error          the next column recorded
 ======== =================== ========================================================
 
 An event unit holds the number of its records, from 1 to 4, in bits 2:0 of
@@ -492,14 +594,41 @@ its first word, and records 0 to 3 in words 1 and 2, 3 and 4, 5 and 6, and
 trace unit through the event counts of section 4, so their column number is
 that of the next column recorded when they arrive.
 
+An overrun record marks records lost for want of room, in the capture FIFO
+or in the queue of event records of the trace unit. It has no time, and its
+two words are laid out as shown in the following table.
+
+====== ======= ========= =======================================================
+ Word   Bits    Field     Meaning
+====== ======= ========= =======================================================
+ 0      31:28   kind      14
+ 0      27:26   port      the recorded port
+ 0      25:24   zero
+ 0      23:12   columns   column records dropped since the last overrun record,
+                          saturating at 4,095
+ 0      11:0    events    event records dropped since the last overrun record,
+                          saturating at 4,095
+ 1      31:0    column    number of the first column record after the dropped
+                          ones
+====== ======= ========= =======================================================
+
+The overrun record is the only record of its event unit, and that unit comes
+before every unit recorded after the loss. The column records that follow it
+therefore continue from its column number, and the dropped columns lie
+between the column count of the reader and that number.
+
 5.4 Interleaving
 ----------------
 
-Event records are written in the order in which the events occur. The trace
-unit writes an event unit at the first unit boundary after an event, between
-two column units, and puts into it every event that is waiting, up to four.
-The column number of each record places it exactly in the column stream, so
-the position of an event unit among the column units needs no further rule.
+Event records are written in the order in which the events occur, and the
+records of one transmit word cycle in the order of their kinds and, for one
+kind, of their lanes. The trace unit writes an event unit at the first unit
+boundary after an event, between two column units, and puts into it every
+event that is waiting, up to four. The column number of each record places
+it exactly in the column stream, so the position of an event unit among the
+column units needs no further rule. Every column record before the column
+that an event names is written in an earlier unit. An overrun record stands
+outside the order of events, because it has no time.
 
 6 Contention Outcomes
 =====================
@@ -542,10 +671,9 @@ order can occur and both are correct.
  arm write of 1 while running                No effect, status 0x00.
  SDRAM reset during a bulk readout           The reply keeps its length, and words not yet read are
                                              sent as zero.
- capture and SDRAM refresh                   Refresh goes first, and the capture FIFO of 16 units
-                                             absorbs the stall (specification section 10.10). A unit
-                                             that finds the FIFO full is dropped and sets the overrun
-                                             bit.
+ capture and SDRAM refresh                   Refresh goes first, and the capture FIFO absorbs the
+                                             stall (specification section 10.10). A unit that finds
+                                             the FIFO full is dropped and sets the overrun bit.
  a marker next to a deletion site            The FILL or SEQ column just before or after a marker
                                              may be deleted. The marker is never deleted and keeps
                                              its place among the other columns.
@@ -565,25 +693,24 @@ order can occur and both are correct.
 =======================
 
 The pins, PLLs, receive and transmit banks, the 8b/10b lanes, the port units,
-the bridge, the register map and the counters are built. The bridge registers
-the device flags before it uses them, so it moves one byte every two bus
-cycles, at most 30 MB/s. The parts that are not built are listed in the
-following table with what is seen at the pins and registers meanwhile.
+the bridge, the register map, the counters, the trace unit and the SDRAM
+controller are built. The bridge moves one byte per bus cycle while the
+device flags allow it (section 2.1). The register block sends the arm, stop
+and trigger commands of the trace control register to the trace unit and
+reads the trace status and stop address from it, and the bridge asks the
+readout unit of the SDRAM controller for the words of a bulk readout. The 48
+counters share one adder and keep their counts in a block RAM (section 4).
+The parts that are not built are listed in the following table with what is
+seen at the pins and registers meanwhile.
 
 ===================================== ======================================================
  Part                                  Seen at the pins and registers meanwhile
 ===================================== ======================================================
  257b mode                             a port in 257b mode receives nothing and holds its
                                        transmit lanes at zero
- trace, capture and SDRAM controller   sdram_cke low, sdram_cs_n and the command pins high,
-                                       sdram_dqm high, sdram_dq released. The trace
-                                       registers hold the values written, a control write
-                                       that sets the arm or trigger bit answers 0x03, and
-                                       the trace status and stop address read 0. Status bit
-                                       27 (SDRAM in reset) reads 1, and a bulk readout within
-                                       range answers 0x03
- marker spacing events                 the marker spacing counter reads 0, because no unit
-                                       raises the event yet
 ===================================== ======================================================
 
 A receive side reported lost reads as in reset in status bits 25 and 24.
+Status bit 27 reads 1 while the SDRAM domain is in reset and until the
+power-up sequence of the SDRAM is done, 100.6 us after its release, and a
+bulk readout answers 0x03 meanwhile.

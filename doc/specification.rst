@@ -166,11 +166,14 @@ The lane moves the cell one tap at a time. It asserts delay_step for one cycle
 and gives the direction on delay_up, where 1 adds delay. Steps are at least
 four receive word cycles apart.
 
-Training starts after a receive reset, after a loss of word lock, and when
-word lock is not gained within 16,384 characters of the end of training. The
-lane first steps down 127 times, which reaches tap 0 from any setting because
-the cell ignores steps beyond its ends. It then tests every fourth tap from 0
-to 124. The parameters of the sweep are given in the following table.
+Training starts after a receive reset, after a change of the mode of the
+port, after a loss of lock, and when lock is not gained in time after the end
+of training, within 16,384 characters in 8b/10b mode. The lane first steps
+down 127 times, which reaches tap 0 from any setting because the cell ignores
+steps beyond its ends. It then tests every fourth tap from 0 to 124. The
+parameters of the sweep are given in the following table, and the test of a
+setting below is that of 8b/10b mode. In 257b mode a setting is judged by
+block validity (section 5.3).
 
 =============== ================== =========================================
  Parameter       Value              Meaning
@@ -197,17 +200,21 @@ its last setting, rounded down to a whole tap. A run of fewer than two
 settings restarts training. When the eye is split by an end of the delay
 line, the centre can be off by up to 200 ps with 60 ps of jitter and by up to
 250 ps without jitter. Training takes about 80 us with frames of up to 64
-words, and up to about 0.22 ms with back-to-back 537-word frames. The setting
+words, and up to about 0.22 ms with back-to-back 537-word frames. In 257b
+mode it takes about 0.84 ms and at most 1.67 ms (section 5.3). The setting
 is not tracked after training, and the lane does not re-centre when the eye
 changes during a sweep.
 
 2.7 Lane Interfaces
 -------------------
 
-A receive lane delivers words only while it is locked, starting with the
-ordered set that completed lock. It pulses code_error once for every
-character with a coding error while it is locked. The run history of the
-classifier is cleared while the lane is not locked.
+A receive lane delivers words only while it is locked. In 8b/10b mode it
+starts with the ordered set that completed lock and pulses code_error once
+for every character with a coding error. In 257b mode it starts with word 0
+of the block after the one that completed lock and pulses code_error once for
+every invalid block (section 5.3). The run history of the classifier is
+cleared while the lane is not locked. A change of the mode of the port clears
+the lane, which then trains and locks in the new format.
 
 The transmit lane sends byte 31:24 of a word first. The first character of a
 word appears on tx_group two cycles after the cycle in which word_load is
@@ -217,8 +224,7 @@ is sent as K30.7. After a transmit reset the lane sends D21.5 and then IDLE
 words with negative running disparity, placed so that a load sampled at the
 fifth edge after the reset starts a word.
 
-In 257b mode, which is not built, the receive lane stays cleared and the
-transmit lane holds tx_group at zero.
+The transmit lane in 257b mode follows section 5.4.
 
 3 Compensation
 ==============
@@ -227,10 +233,31 @@ transmit lane holds tx_group at zero.
 ------------------------
 
 The compensation engine of a port works in column slots of the transmit word
-clock. In 8b/10b mode a slot lasts four cycles. A phase counter is cleared by
-the transmit reset and counts modulo four on every cycle out of reset. A slot
-decision is made at every clock edge at which the counter holds 3, so the
-first decision falls on the fourth edge after the reset is released.
+clock. Edge 0 is the first rising edge at which the port is out of transmit
+reset in its current mode. Slot decisions are made at the edges given in the
+following table, counted from edge 0.
+
+======== ================================================== =================
+ Mode     Decision edges                                     Slot length
+======== ================================================== =================
+ 8b/10b   3, 7, 11 and every fourth edge on                  4 cycles
+ 257b     column 8b + w, w from 0 to 7, at edge              3 or 4 cycles
+          2 + floor((257 b + 32 w) / 10)
+======== ================================================== =================
+
+The 8b/10b edges come from a phase counter that counts modulo four, so the
+first decision falls on the fourth edge after the reset is released. The
+257b edges follow the line bits of the transmit lanes, eight columns to 257
+bits or 25.7 cycles (section 5.4). The first 257b decisions fall on edges 2,
+5, 8, 11, 14 and 18. In both modes the decided column is loaded into the four
+transmit lanes of the port in the cycle after its decision edge.
+
+A change of the transmit copy of the mode acts as a transmit reset of that
+port alone, at the first edge at which the new value is held. No decision is
+made at that edge. The engine enters FILLGEN with its elastic bank flushed,
+G, R and K are cleared, an open frame is closed, and the transmit lanes of
+the port restart in the new mode. The next edge is edge 0 of the new mode.
+The other ports are not disturbed.
 
 The receive side writes one column at a time into the elastic bank and
 increments the port write count. The count crosses to the transmit domain as
@@ -239,18 +266,25 @@ clock edge at time t is therefore seen by transmit logic at the third
 transmit edge strictly after t. A transmit edge at exactly time t does not
 sample the new count.
 
-Between two decisions the read logic fetches columns in order into a window
-as soon as the synchronized count covers them, up to six columns beyond C. A
-column reaches the window two cycles after its read, so every column from C
-to the lesser of C + 4 and Pp is present before each decision. This needs the
-count to grow by at most one column per cycle, which the receive side
-guarantees.
+Between two decisions the read logic fetches columns in order into a window,
+up to six columns beyond C. Once every column that the count covers has been
+read, the next address is read ahead of the count, and the read is kept only
+if the count covers the column at the next edge. The column was then written
+before the edge ahead of the read. A column therefore reaches the window on
+the second edge after the count covers it, and every column from C to the
+lesser of C + 4 and Pp is present in the cycle before each decision, also
+when decisions are three cycles apart. This needs the count to grow by at
+most one column per cycle, so the receive side must write at most one column
+every two receive cycles. The words of a lane are at least 24 line bits
+apart in 257b mode and 40 in 8b/10b mode, which keeps to that.
 
 At every slot decision the engine takes a snapshot P of the synchronized write
 count. The decisions of slot n use the snapshot taken at slot n-1, which gives
 the read logic one slot to prefetch. The count C holds the number of columns
 consumed, which are the columns sent or deleted. The level of slot n is
-L = P - C, before the decision.
+L = P - C, before the decision. The level settles on the first edge after a
+decision and the servo sum of section 3.2 on the second, so both are ready
+for a decision three cycles later.
 
 3.2 Servo
 ---------
@@ -527,6 +561,17 @@ above 27. The 257b limit of 27 keeps the pin-to-pin latency within
 registers of the design are given in Elasticity Subsystem Interface,
 section 3.
 
+Every word of a deskew or elastic bank is stored with seven SECDED check
+bits (section 10.3). A word read with one flipped bit is corrected, and a
+word read with two is delivered as an ERROR word with its data and control
+bits as read, so the transmit lane sends them as ordinary characters. Each
+such word is counted
+once per port as a corrected or an uncorrectable bank error, at its first
+read that the write count covers, so the read ahead of the engine and a
+read again after an overflow add nothing. The counters are described in
+Elasticity Subsystem Interface, section 4, and an uncorrectable word is also
+recorded by the trace unit (section 11.1).
+
 5 Transcoded Blocks
 ===================
 
@@ -560,7 +605,8 @@ numbered from 0 in the order of transmission.
 
 Every Fibre Channel ordered set begins with K28.5, so the byte that is left
 out carries no information. The mask always sits in payload bits 0 to 7,
-whatever the words hold. The payload has the same length for every mask,
+whatever the words hold, and its first bit sent belongs to word 0, so the
+mask of a block whose only ordered set is word 3 is sent as 00010000. The payload has the same length for every mask,
 8 + 8 x 32 - 8 = 256 bits. The ordered sets after the first keep their
 first byte, which is always 0xBC. A decoded ordered set has the control bits
 1000, and a decoded data word the control bits 0000.
@@ -570,6 +616,8 @@ byte other than 0xBC, cannot be carried. The block that holds it is sent as
 an error block, with a header of 0, a mask of 0x00 and the other 248 payload
 bits at 0. A receiver delivers an error block as eight ERROR words, each with
 data 0xFEFEFEFE (K30.7 in every byte), control bits 1111 and the flag set.
+An EOF is carried as it is, because the disparity rule of section 2.3
+applies only to 8b/10b lanes.
 
 5.2 Scrambler
 -------------
@@ -581,9 +629,10 @@ payload bit before scrambling and s(n) the bit sent, the transmitter sends
 s(n) = d(n) XOR s(n-39) XOR s(n-58) and the receiver recovers
 d(n) = s(n) XOR s(n-39) XOR s(n-58).
 
-The initial state of the scrambler is free. The descrambler holds only
-received bits, so its output is correct from the 59th payload bit after a
-reset or a slip. The scrambler gives the bit alignment its transitions on any
+The transmitter starts with every earlier bit s(n) at 1, after the transmit
+reset and after a change to 257b mode, which makes every transmitted bit
+predictable. The descrambler holds only received bits, so its output is
+correct from the 59th payload bit after a reset or a slip. The scrambler gives the bit alignment its transitions on any
 traffic, including long runs of one ordered set.
 
 5.3 Block Lock
@@ -591,50 +640,177 @@ traffic, including long runs of one ordered set.
 
 A block is valid when its header is 1, or when its header is 0, its mask is
 not zero and every ordered set after the first carries 0xBC in its first
-byte. An error block is therefore invalid.
+byte. An error block is therefore invalid. A block becomes invalid at the
+last bit of its mask, or at the last bit of the first byte that is not 0xBC.
 
-The receive lane hunts for the block boundary one bit position at a time.
-After each slip the next block is skipped, because the descrambler is not yet
-in step, and the blocks after it are checked. An invalid block slips the
-position by one bit. Lock is gained after 64 consecutive valid blocks
-(32.9 us).
+The receive lane hunts for the block boundary one bit position at a time. An
+invalid block slips the position by one bit at once, so the block after it
+starts one bit later. That block is not judged, because the descrambler is
+not yet in step, and the blocks after it are checked. Lock is gained at the
+end of the 64th consecutive valid block (32.9 us).
 
-At a wrong position the payload descrambles to random bits. A block is then
-valid with a probability of about 0.5 + 0.5 x 0.03 = 0.52, where 0.03 is the
-chance that a random block with a header of 0 is valid, almost all of it
-from masks with a single ordered set (8/256). A run of 64 valid blocks at a
-wrong position has a probability of about 0.52^64 = 4 x 10^-19. A wrong
-position is left after about three blocks, so a hunt over all 257 positions
-gains lock within about 257 x 3 + 65 = 836 blocks, or 0.43 ms.
+At a wrong position the header is a payload bit and the mask a piece of the
+data. With frame traffic a block is then valid with a probability of about
+0.5 + 0.5 x 0.03 = 0.52, where 0.03 is the chance that a random block with a
+header of 0 is valid, almost all of it from masks with a single ordered set
+(8/256). A run of 64 valid blocks at a wrong position has a probability of
+about 0.52^64 = 4 x 10^-19. A wrong position is left after about three
+blocks, so a hunt over all 257 positions gains lock within about
+257 x 3 + 65 = 836 blocks, or 0.43 ms. Over 2,570 hunts from every starting
+position the lane testbench measured 465 blocks on average and 910 at most.
 
 While the lane is locked, blocks are counted in consecutive windows of 64,
-the first starting at lock. When 16 blocks of one window are invalid, lock is
-lost and the hunt restarts one bit further on. An invalid block received
-while locked is delivered as eight ERROR words and pulses code_error once.
+the first starting with the block after the one that completed lock. When
+16 blocks of one window are invalid, the position slips by one bit at the
+16th, and lock is lost at the end of that block, which the slip makes one bit
+longer. Fifteen invalid blocks at the end of one window and fifteen at the
+start of the next keep lock.
 
-Bit alignment in 257b mode follows section 2.6, except that a tap passes when
-block lock is gained within 1,000 blocks and the next 64 blocks are valid.
+A locked lane delivers each word as soon as its last bit has arrived, from
+word 0 of the block after the one that completed lock. The mask of a block
+with a header of 0 comes before its words, so no word waits for the end of
+its block. The words before the point at which a block became invalid are
+delivered as decoded. The word that holds that point and every later word of
+the block are ERROR words (section 5.1). In a block with a header of 0 and a
+mask of 0x00, word 0 is taken as 24 bits long, as if it were the first
+ordered set, so the eight words still end at the end of the block. An invalid
+block pulses code_error once while the lane is locked, at the point at which
+it became invalid. A lane carries 500 x 10^6 / 257 x 8 = 15.56 M words/s,
+which is a column every 64.25 ns or every 3.21 transmit word cycles.
 
-A locked lane delivers each word as soon as its last bit has arrived. The
-mask of a block with a header of 0 comes before its words, so no word waits
-for the end of its block. A lane carries 500 x 10^6 / 257 x 8 = 15.56 M
-words/s, which is a column every 64.25 ns or every 3.21 transmit word cycles.
+Bit alignment in 257b mode uses the sweep of section 2.6, with its steps,
+stride, choice of run and centring, but judges a setting by block validity.
+The lane keeps the block position from one setting to the next. A step of
+delay that stays inside the eye samples the same bits, and a step up across
+a bit edge makes the boundary one bit later, which is a slip. The parameters
+of the setting test are given in the following table.
 
-5.4 Transmit Slot Schedule
---------------------------
+=============== ============== ===============================================
+ Parameter       Value          Meaning
+=============== ============== ===============================================
+ BLOCK_WINDOW    32 blocks      valid blocks in a row for a pass at a known
+                                position
+ BLOCK_TIMEOUT   1,024 blocks   longest hunt at one setting, and longest wait
+                                for lock after training
+ PROBE           40 taps        step to the second hunt, half a unit interval
+=============== ============== ===============================================
 
-In 257b mode the slot decisions of section 3.1 are set by the transcoder
-instead of the phase counter. The transcoder of lane 0 of a port requests one
-column at a time with a one-cycle request, and the engine makes a slot
-decision at every edge that samples a request. The column is loaded on the
-next cycle, as in 8b/10b mode. The other three transcoders of the port follow
-the block timing of lane 0, so the four lanes start their blocks together.
+At tap 0 the position is not known. The lane hunts as for block lock, and the
+setting passes when lock is gained within BLOCK_TIMEOUT blocks. A hunt that
+fails at tap 0 means that tap 0 lies in the jitter of a bit edge, so the lane
+steps up PROBE taps, where the eye is open for any jitter below 500 ps, and
+hunts again. It then steps back down to tap 4. The probe is not a tested
+setting. The edge at tap 0 lies below the first setting that passes after it,
+and the next edge lies more than 500 ps above the probe, so the position
+found holds at that setting. When the probe fails too, every later setting
+hunts in the same way until one passes.
 
-A block of 257 bits lasts 25.7 transmit word cycles at 10 bits per cycle, so
-eight requests come in 25.7 cycles, and they are at least three cycles
-apart. The slot procedure of section 3.8 is unchanged. The reference model
-is given the decision edges of the design, as it is given the elastic bank
-writes.
+At a setting with a known position, the block that ends first after the last
+step is not judged. The setting passes when BLOCK_WINDOW blocks in a row are
+valid at the position of the last pass. After an invalid block the lane slips
+one bit and needs BLOCK_WINDOW valid blocks in a row there, because the step
+may have crossed a bit edge. A pass at the slipped position starts a new run
+of passing settings, as a new alignment does in section 2.6. A second invalid
+block fails the setting, and the next setting again tries the position of
+the last pass and the one after it. The lane reaches a position by slipping,
+and it goes one position back with 256 slips, one per cycle.
+
+The longest run keeps the position at which it passed. After the step to the
+centre the lane slips to that position, lets one block go by and enables
+block lock. Lock is expected within BLOCK_TIMEOUT blocks, or training starts
+again. BLOCK_WINDOW is long because the block checks see only the header, the
+mask and the first byte of each ordered set, so a setting in the jitter of an
+edge shows its errors less often than in 8b/10b mode.
+
+The time of one training is derived in the following table, in blocks of
+25.7 receive word cycles (514 ns). The worst case is a tap 0 in the jitter
+of an edge with a hunt at the probe over all 257 positions. Settings that
+fail or cross an edge take at most two tries of BLOCK_WINDOW blocks and 256
+slips. With the 60 ps jitter of the top-level testbench at most three of
+them occur in a sweep, two in the jitter of an edge and one crossing.
+
+================================== ============ =========== ===============
+ Stage                              Worst case   Typical     Basis
+================================== ============ =========== ===============
+ step down to tap 0                 20           20          127 steps of 4
+                                                             cycles
+ hunt at tap 0                      1,024        460         BLOCK_TIMEOUT,
+                                                             half a hunt
+ probe steps and hunt               922          0           76 steps, 910
+                                                             blocks
+ 31 settings of 4 to 124            1,054        1,054       34 blocks each
+ failing and crossing settings      126          0           3 x 42 blocks
+                                                             more
+ step to the centre                 20           20          up to 124 steps
+ back to the position and lock      76           76          256 slips, 2 +
+                                                             64 blocks
+ total                              3,242        1,630
+ time                               1.67 ms      0.84 ms
+================================== ============ =========== ===============
+
+With a closed eye every setting hunts for BLOCK_TIMEOUT blocks, so a sweep
+takes about 32 x 1,024 blocks, or 17 ms, before it starts again. In the lane
+testbench, with the eye model of the top-level testbench, 200 trainings took
+0.84 ms on average and 1.49 ms at most, and 10 trainings with tap 0 on a bit
+edge took at most 1.54 ms.
+
+5.4 Transmit Schedule and Line Bits
+-----------------------------------
+
+The four transmit lanes of a 257b port follow the block schedule of the
+engine of the port, so they start their blocks together. Edges are counted
+from edge 0 of section 3.1, the first edge at which the lanes are out of
+transmit reset with the port's transmit copy in 257b mode, after a transmit
+reset or at the edge after a mode change took effect. The engine makes
+exactly the 257b slot decisions of section 3.1 and no other.
+
+The line stream of a lane is numbered from bit 0. Line bit n is sent in
+tx_group bit 9 - (n mod 10) of the group registered at edge
+8 + floor(n / 10), so the first bit sent is in tx_group[9] as in 8b/10b mode.
+Before edge 8 the lane holds tx_group at 0. Line block j occupies bits 257 j
+to 257 j + 256, header first. Line block 0 is an IDLE block generated by the
+lane, with a header of 0, a mask of 0xFF and eight IDLE words of which the
+first leaves out its K28.5. Line block b + 1 carries columns 8b to 8b + 7.
+Each word is coded by section 5.1. Payload bits are scrambled by section 5.2
+and numbered across blocks from the payload of line block 0.
+
+Each load pushes the word into an eight-word register of the lane and takes
+out the word loaded eight loads before. That word becomes payload slot w of
+line block b + 1, the 32 payload bits from 32 w, with the header in front of
+slot 0. Up to the first ordered set of a header-0 block, a slot starts with
+the last byte of the word before it, or with the mask in slot 0, and the
+K28.5 of the first ordered set is left out, so every slot has 32 bits. The
+slot is scrambled 32 bits at a time and placed in a line register of 82 bits
+that shifts ten bits out to tx_group every cycle. The timing of column
+8b + w is given in the following table.
+
+=========================================== =======================================
+ Event                                       Edge
+=========================================== =======================================
+ decision                                    2 + floor((257 b + 32 w) / 10)
+ load into the lanes                         3 + floor((257 b + 32 w) / 10)
+ last word of line block b + 1 loaded        3 + floor((257 b + 224) / 10)
+ handed to the scrambler as slot w           load of column 8b + w + 8
+ first line bit n of slot w sent, with       8 + floor(n / 10), where
+ the header for w = 0                        n = 257 (b + 1) + 32 w, plus 1 for
+                                             w > 0
+=========================================== =======================================
+
+A slot handed off at the load of column 8 (b + 1) + w lands
+41 + ((257 (b + 1) + 32 w) mod 10) bits ahead of the next bit to leave, or
+one bit less with its header for w = 0, so the line register needs
+82 bits. The last word of a block is loaded at least eight cycles before its
+header leaves, which leaves room to form the mask. Bits that the line
+register still holds at a change to 257b mode reach tx_group by edge 7, while
+it is held at 0, so they never meet the first slot of line block 0, which is
+placed at edge 3. The scrambler is filled with ones at edges 0 and 1, which
+gives the starting state of section 5.2.
+
+At the edge of a mode change tx_group is 0. After a change to 8b/10b mode the
+lane continues as after the release of a transmit reset (section 2.7), and
+after a change to 257b mode the next edge is edge 0. The testbench passes the
+decision edges of the design to the reference model, which counts an edge
+that differs from this schedule as a violation.
 
 6 Lane Alignment Markers
 ========================
@@ -666,7 +842,8 @@ insertions. At 200 ppm a hop inserts one column in 5,000, which is less than
 one per marker interval.
 
 The port checks the spacing on the aligned columns that it writes into the
-elastic bank, from the first marker after alignment. A spacing below 59 is
+elastic bank, from the first marker written after alignment or after a flush
+of the elastic bank. A spacing below 59 is
 counted as a marker spacing event when the second marker is written. A
 spacing above 4,096 is counted once, when the 4,097th column after the last
 marker is written, and the check starts again at the next marker. A spacing
@@ -783,10 +960,14 @@ following table.
                                                                             Registers and counters are kept.
  transmit configuration    tx_word_clock       reset_n is low               The port configuration copies of the transmit
                                                                             side hold the register reset values.
- SDRAM                     SDRAM clock         reset_n is low, PLL_LR is    The controller starts its power-up sequence
-                                               unlocked, or the SDRAM       again, a running capture ends and the contents
-                                               domain reset bit is set      of the ring are lost. As built, the SDRAM pins
-                                                                            are held idle.
+ SDRAM                     SDRAM clock         reset_n is low, PLL_LR is    The controller drops CKE at once, holds the
+                                               unlocked, or the SDRAM       pins idle and runs its power-up sequence again
+                                               domain reset bit is set      after the release. A running capture ends and
+                                                                            the contents of the ring are lost. A bulk
+                                                                            readout in progress is completed with zero
+                                                                            words. Status bit 27 reads 1 until the
+                                                                            power-up sequence is done, 100.6 us after the
+                                                                            release.
  bus                       usb_clock           reset_n is low               Registers return to their reset values, counters
                                                                             to zero, and the bridge drops a request that it
                                                                             has not finished.
@@ -888,25 +1069,29 @@ inside a RAM has no routed path at all. The periods are 20 ns at 50 MHz,
 
 The table is generated from constraints/crossings.csv, which
 scripts/pnr_summary.py also reads to check every routed run. Each row is
-matched by its clock pair and its source register. A row with no routed path
-fails the check, and so does a routed path between two clocks that no row
-claims.
+matched by its clock pair and by the cell that drives the last net into the
+destination register, as nextpnr reports it. For a Gray count or a
+synchronized bit that cell is the source register. The held fields of a
+request (X15 and X22) are used by logic of the destination domain, so their
+rows name the cells of that logic as yosys names them. A row with no routed
+path fails the check, and so does a routed path between two clocks that no
+row claims.
 The receive PLL lock (X11) comes from the PLL itself, with no source
 register, and is synchronized in two stages into the transmit word clock, so
 it has no routed bound. The release of each domain reset (X23) is
-synchronized by the lib_reset_sync of that domain. The crossings of the
-trace unit and the SDRAM controller (X15 trace control, X21 capture FIFO and
-X22 readout FIFO) are planned with those units and join the table when they
-are built.
+synchronized by the lib_reset_sync of that domain. The status copies of the
+trace unit see the device reset pin alone, so their resets cross no clock.
 
-The crossings inside a RAM (X1, X6 and X17) need no routed bound, because a
-word is written at least two read cycles before the pointer that covers it
-has crossed, far more than the write to read time of the RAM. nextpnr gives
+The crossings inside a RAM (X1, X6, X17, X21 and X22) need no routed bound,
+because a word is read at least one read cycle after it was written, far more than the
+write to read time of the RAM. The engine may read the elastic bank one
+address ahead of the synchronized write count, but it keeps such a read only
+when the count has passed the address at the next edge. nextpnr gives
 the distributed RAM of X1 and X17 no timing arc from its write clock, so the
 check confirms only that no routed path joins the two clocks there. The SDRAM
 capture clock and the SDRAM clock come from one PLL with a fixed phase of 90
-degrees, so the transfer of read data between them is bounded by the 6 ns
-from a capture edge to the next SDRAM clock edge.
+degrees, so the transfer of read data between them (X29) is bounded by the
+6 ns from a capture edge to the next SDRAM clock edge.
 
 The behaviour of every crossing while one of its sides is in reset is given
 in the following table.
@@ -934,15 +1119,32 @@ in the following table.
  X13, X16      The bus side sees the domain as in reset and not ready.
  X14           The counts are reset only by the device reset, so a domain
                reset adds no count.
- X15           A request to a domain in reset is refused by the bridge.
+ X15           An arm or a trigger is refused with 0x03 while the bus side sees
+               the transmit word or SDRAM domain in reset, and a command not
+               echoed within 48 bus cycles is withdrawn. After a reset of its
+               domain the transmit side takes no command for 16 cycles, so a
+               withdrawn command is never carried out later. The echo sees the
+               device reset alone.
  X17 to X20    As X1 to X4.
- X21           A reset of either side ends the capture and clears both
-               pointers.
+ X21           Both sides are held in the capture reset while either domain is
+               in reset, so a reset of either side ends the capture and clears
+               both pointers.
  X22           A reset of the SDRAM side during a readout fills the rest of
-               the reply with zero words.
+               the reply with zero words, and a request taken while the power-up
+               sequence is not done is answered with zeros alone. The SDRAM
+               side takes a request only after its power-up sequence, and its
+               write pointer, which no reset clears, is loaded again at every
+               request.
  X23           Not applicable.
  X24           A receive side in reset reads as not aligned, so its ports
                are handled as lost. The transmit copy resets to not aligned.
+ X27           The counts are reset only by the device reset. The recorder's
+               copies of them are cleared by the capture reset and catch up
+               within eight cycles, before a command can be taken.
+ X28           A receive side in reset reads as unlocked, which a running
+               capture records as a lane lock loss.
+ X29           Both clocks come from PLL_LR, and the read data pass with no
+               reset.
 ============= ================================================================
 
 10 Sizes and Budgets
@@ -1122,6 +1324,8 @@ the servo produces.
 The SDRAM runs at 125 MHz with 32 data bits, which gives 500 MB/s at its
 peak. The timing figures assumed for the part are given in the following
 table. They must be replaced by the data sheet figures of the part chosen.
+The controller is built from them, and the SDRAM model of the testbench
+checks every command against them.
 
 =================================== ============ ==========
  Parameter                           Assumed      Clocks
@@ -1131,28 +1335,84 @@ table. They must be replaced by the data sheet figures of the part chosen.
  refresh cycle time tRFC             72 ns        9
  write recovery tWR                  16 ns        2
  CAS latency                                      3
+ activate to precharge tRAS          42 ns        6
+ activate to activate, one bank tRC  60 ns        8
+ activate to activate, two banks     12 ns        2
+ tRRD
+ mode register to command tMRD                    2
+ longest row open time               120 us
+ read data valid after the clock     6 ns
+ edge, with the board
+ wait after power and clock are      100 us       12,500
+ stable
+ AUTO REFRESH commands in the        8
+ power-up sequence
+ refresh interval, mean              7.8125 us    976.5
+ refresh commands postponed or       8
+ pulled in, at most
 =================================== ============ ==========
 
-The part needs 8,192 refresh commands in 64 ms, one every 7.81 us or 976
-clocks. A refresh takes a precharge of all banks, the refresh itself and the
-activation of the open row again, 3 + 9 + 3 = 15 clocks, so refresh costs
-15 / 976 = 1.5%. Captured data fill the ring in address order, and a row of
-512 words takes 64 BL8 bursts or 512 clocks. Consecutive rows lie in the
-four banks in turn, so the next row is activated during the last bursts of
-the current one and a row change costs nothing. Without that overlap it
-would cost tWR + tRP + tRCD = 8 clocks per row, or 1.6%. The write efficiency
-is therefore at least 96.9%, or 484 MB/s, above the 350 MB/s assumed by the
-requirements.
+The part needs 8,192 refresh commands in 64 ms. The controller issues one
+every 975 clocks, or 7.80 us, which is 8,205 in 64 ms. A refresh lets the
+burst on the bus finish and waits out its write recovery, closes every bank,
+refreshes and opens the capture row again. Counted from the WRITE before
+it, the next WRITE follows after 8 + tWR - 1 + tRP + tRFC + tRCD = 24
+clocks instead of 8, so a refresh costs at least 16 clocks. A stream of
+200,000 words in the unit testbench loses 3,426 clocks to 208 refreshes,
+16.5 clocks each, so refresh takes 16.5 / 975 = 1.7% of the clocks.
+
+Captured data fill the ring in address order, and a row of 512 words takes
+64 BL8 bursts or 512 clocks. Consecutive rows lie in the four banks in turn,
+so the next row is activated during the last bursts of the current one and
+a row change costs nothing. Without that overlap it would cost
+tWR + tRP + tRCD = 8 clocks per row, or 1.6%.
+
+The write efficiency is therefore 98.3%, or 491 MB/s, well above the
+350 MB/s assumed by the requirements. The unit testbench measures it on a
+stream that offers a word at every clock, and fails below 96.9%. A row
+change that loses its overlap at every row would bring it to 96.7%.
 
 10.10 Capture FIFO
 ------------------
 
-Refresh has priority over the capture, and the capture FIFO absorbs the
-stall. The longest stall is a refresh, a row change without overlap and a
-burst in progress, 15 + 8 + 8 = 31 clocks or 248 ns. At 295 MB/s, or
-73.75 M words/s, 18.3 words arrive in that time, which is 2.03 units of nine
-words. The pointer crossing adds about 0.7 units, so 3 units are needed. The
-FIFO holds 16 units, which leaves 13 units for bursts of event records.
+The capture FIFO carries entries of 146 bits, a tag of 2 bits and half a
+unit of 144 bits, which is exactly one column record. A column pair, a single
+column and an event unit take two entries each, a padding unit none, and
+every group one entry for its header. The FIFO is nine DP16KD in 1,024 x 18
+mode. A block costs the same at any depth up to 1,024, so the FIFO holds
+1,024 entries.
+
+Refresh has priority over the capture, and the FIFO absorbs the stall. The
+longest stall is a refresh, a row change without overlap and a burst in
+progress, 15 + 8 + 8 = 31 clocks or 248 ns. The header of a group holds the
+codes of all 16 units and is sent before them, so a group can pass to the
+SDRAM clock only once it is complete. Its header is written when the next
+unit is taken or when the capture stops. The depth needed at the highest
+capture rate of section 10.8, 295 MB/s or 73.75 M words/s, which is
+16.4 M entries/s at 4.5 words per entry, is derived in the following table.
+
+========== =================================================================
+ Entries    Item
+========== =================================================================
+ 33         a complete group, its header and 16 units of two entries
+ 2          the next unit, which releases the header
+ 4.1        arrivals during the longest stall, 248 ns x 16.4 M/s
+ 1.7        arrivals while the counts cross, four transmit word cycles and
+            three SDRAM clocks
+ 3          kept in hand, because the free count is registered and one unit
+            of up to three entries can be taken in the cycle it trails
+ 43.8       total, so 44 entries or 22 units
+========== =================================================================
+
+A FIFO of 16 units could not hold one complete group, so the FIFO must be
+larger. The 1,024 entries leave about 980 for bursts. The unit testbench
+measures 159 clocks per group from a full FIFO with a stall of 31 clocks in
+every 976, so the ring writer sends a group in about 154 clocks when the
+controller is ready, 118 M words/s or 26.8 M entries/s. The recorder writes
+at most one entry per transmit word cycle, 50 M entries/s. A burst at that
+rate fills the spare entries after 980 / (50 - 26.8) M/s = 42 us. A unit
+that finds the FIFO full is dropped, and an overrun record marks the gap
+(Elasticity Subsystem Interface, section 5.3).
 
 10.11 Readout Time
 ------------------
@@ -1165,9 +1425,11 @@ readout takes 1.68 s.
 11 Trace, SDRAM and Bridge
 ==========================
 
-The units of this section are not built. Their outputs are held idle in the
-current design, and Elasticity Subsystem Interface, sections 2 to 5, gives
-their behaviour at the ports and registers.
+The trace unit records one port into a ring in the SDRAM, the SDRAM
+controller writes the ring and reads it back for the bulk readout, and the
+bridge carries the register accesses and the readout to the host.
+Elasticity Subsystem Interface, sections 2 to 5, gives their behaviour at the
+pins and registers.
 
 11.1 Trace
 ----------
@@ -1186,6 +1448,102 @@ capture goes on for the post-trigger count of column records, completes its
 last group and stops. The stop address then tells where the capture ends in
 the ring.
 
+The unit spans three clock domains. Its blocks are listed in the following
+table.
+
+=================== =============== ==============================================
+ Block               Clock           Function
+=================== =============== ==============================================
+ trace_control       usb_clock       commands of the register block, status and
+                                     stop address
+ trace_recorder      tx_word_clock   port selection, receive event counts,
+                                     trigger and the records of each cycle
+ trace_packer        tx_word_clock   event records, units, groups and FIFO writes
+ trace_fifo          both            capture FIFO of section 10.10
+ trace_ring_writer   SDRAM clock     groups in address order to the SDRAM
+                                     controller
+=================== =============== ==============================================
+
+Commands. An arm or a trigger needs the transmit word and SDRAM domains. It
+is refused with status 0x03 and has no effect while either domain is in
+reset, as the bus side sees it through a two-stage synchronizer of the
+domain's reset. A stop is never refused, because a reset of either domain
+ends the capture anyway. An arm while a capture runs, a trigger while none
+runs and a second trigger complete with 0x00 and have no effect. A command
+crosses to the transmit word clock as a 2-bit Gray sequence count, with its
+fields held from one bus cycle before the count steps until the answer. It
+completes when the count comes back as the echo in the status copy. The echo
+sees the device reset alone, and after a reset of its domain the transmit
+side takes no command for 16 cycles, so a command that the bus side has
+withdrawn is never carried out later. A command not echoed within 48 bus
+cycles is refused, which keeps trace_done within 64 bus cycles of the
+request.
+
+Records. The arm clears the time and the column count, and recording starts
+within two transmit word cycles. Each record takes the time of the transmit
+word cycle in which it is recorded, as listed in the following table.
+
+=========================================== =================================================
+ Source                                      Cycle of the record
+=========================================== =================================================
+ column sent and deleted column,             the cycle of tx_word_load, the deleted column
+ deletion, insertion, underflow, overflow,   first
+ abort, lost drain
+ side lost, side present                     the cycle in which lost of the side of the
+                                             recorded port shows the change
+ misaligned marker, marker spacing,          the cycle in which the change leaves the
+ dropped column, coding error, lane lock     two-stage synchronizer, two cycles after it
+ lost, bank error                            when the clocks are in step, with at most one
+                                             record per count and cycle
+ trigger bit                                 the cycle in which the command is taken
+=========================================== =================================================
+
+The column number of an event is that of the first column recorded in or
+after its cycle. The records of one cycle are ordered by kind and, for one
+kind, by lane, and the trigger record comes last. A lane lock loss is a
+falling lock bit. A bank error is an uncorrectable word read from the deskew
+or the elastic bank of a lane (section 4). Both banks of a lane share one
+record per cycle, so an elastic bank error that meets a deskew bank error of
+its lane is recorded one cycle later.
+
+Trigger. Bits 0 to 12 and 15 of the trigger mask select event kinds. For a compare
+trigger every column record is compared, and when both columns of a deletion
+slot match the deleted one triggers. The trigger column is the matching
+column, or for the trigger bit and an event trigger the first column
+recorded in or after the trigger cycle. The capture records every column up
+to the trigger column plus the post-trigger count and the events of the cycle
+of that column, and then stops. A stop request ends the capture before the
+cycle in which it is taken.
+
+Units. The events of one cycle enter a batch queue of 16 cycles as one entry.
+Their records leave the queue one per cycle into the event unit under
+assembly, which is written at the next unit boundary once it holds four
+records or no further record waits. A column record is written as soon as it
+is recorded, into the unit of its pair, so an event unit never falls between
+the two columns of a pair. A cycle whose events find the batch queue full
+loses them, and a unit that finds the FIFO full is dropped. Both losses are
+counted in an overrun record. After a dropped unit every further unit is
+dropped until the overrun unit has been written, so the overrun record comes
+before every unit recorded after the gap.
+
+Stop. When the capture stops, a pair with one column becomes a single column
+unit, the waiting events and any overrun record are written, and the last
+group is completed with padding units and marked as the last in its FIFO
+entry. The ring writer sends capture_last with the last word of that group.
+On capture_flushed it takes capture_address as the stop address and reports
+the capture as stopped. A capture that stops before any unit is written ends
+with one group of padding units.
+
+Resets and status. Both sides of the capture path leave reset only when both
+domains are out of reset. A reset of either domain therefore ends a capture
+and clears both FIFO pointers, and the ring keeps nothing usable. The status
+comes from two handshake copies, one from each domain, whose source sides see
+the device reset alone. The bus side reads the status as 0 while either
+domain is in reset and for 15 bus cycles after both have left it, until both
+copies are fresh. A capture runs from the arm until the SDRAM side reports
+it stopped, including the time in which the SDRAM side has not yet taken the
+arm.
+
 11.2 SDRAM Controller
 ---------------------
 
@@ -1199,6 +1557,208 @@ priority over the capture. The ring holds 115,704 groups of 145 words, or
 written. Read data are captured in the 90 degree clock and moved into the
 SDRAM clock. After the SDRAM reset the controller runs the power-up sequence
 of the part and loads its mode register.
+
+The controller (sdram_controller) runs in the SDRAM clock with the SDRAM
+reset. It contains the readout crossing (sdram_readout), whose bus side runs
+in usb_clock with the bus reset. Its ports are listed in the following
+table.
+
+================================ ====== ========= ==============================================
+ Port                             Dir.   Clock     Function
+================================ ====== ========= ==============================================
+ clock, reset_n                   in     SDRAM     SDRAM clock and SDRAM reset
+ capture_clock                    in               SDRAM capture clock, 90 degrees behind
+ capture_arm                      in     SDRAM     pulse, the next word goes to address 0 and
+                                                   the wrapped flag clears
+ capture_word[31:0]               in     SDRAM     capture word
+ capture_valid                    in     SDRAM     a word is offered, and it moves in a clock
+                                                   with capture_ready high
+ capture_last                     in     SDRAM     with the last word of a stopped capture
+ capture_ready                    out    SDRAM     the controller takes a word
+ capture_address[23:0]            out    SDRAM     address of the next word taken
+ capture_wrapped                  out    SDRAM     the ring has been written around since the
+                                                   arm
+ capture_flushed                  out    SDRAM     pulse, every word up to capture_last is in
+                                                   the part
+ stall                            in     SDRAM     holds new capture bursts back, for tests,
+                                                   tied low in the design
+ usb_clock, bus_reset_n           in     bus       bus clock and bus reset
+ readout_request                  in     bus       pulse that starts a readout
+ readout_address[23:0]            in     bus       first word, taken with the request
+ readout_length[24:0]             in     bus       1 to 16,777,216 words, taken with the
+                                                   request
+ readout_word[31:0]               out    bus       readout word
+ readout_valid                    out    bus       a word is offered, and it moves in a clock
+                                                   with readout_ready high
+ readout_ready                    in     bus       the bridge takes a word
+ readout_available                out    bus       the power-up sequence is done and the SDRAM
+                                                   side is out of reset
+ cke, cs_n, ras_n, cas_n, we_n    out    SDRAM     command pins
+ ba[1:0], a[12:0]                 out    SDRAM     bank and address pins
+ dqm[3:0]                         out    SDRAM     byte masks
+ dq_out[31:0]                     out    SDRAM     write data
+ dq_enable                        out    SDRAM     output enable of the data pins
+ dq_in[31:0]                      in     capture   data pins
+================================ ====== ========= ==============================================
+
+11.2.1 Power-Up
+~~~~~~~~~~~~~~~
+
+In reset the pins hold CKE low, INHIBIT, DQM high and the data bus
+released. After the reset the controller waits 12,500 clocks, or 100 us,
+and raises CKE halfway through the wait under NOP. It then issues
+PRECHARGE ALL, eight AUTO REFRESH commands tRFC apart and LOAD MODE REGISTER
+with 0x033, which selects burst length 8, sequential bursts, CAS latency 3
+and burst writes. The part is ready 100.6 us after the reset release. A
+reset during operation drops CKE at once, refresh stops and the contents of
+the ring are lost (section 7.2), so the whole sequence runs again.
+
+11.2.2 Command Choice
+~~~~~~~~~~~~~~~~~~~~~
+
+A command is chosen in one clock, held in the command register in the next,
+and reaches the pin registers and the bank state at the end of that clock.
+No command is chosen while one is held. Commands are therefore at least two
+clocks apart, and every choice sees the state after the last command. Each
+candidate command is checked against the bank state and the waits of the
+next clock and registered as a flag, so the choice itself is a priority
+among flags. The candidates are listed in the following table, highest
+priority first.
+
+========== ================================ ===================================================
+ Priority   Candidate                        Condition
+========== ================================ ===================================================
+ 1          PRECHARGE ALL                    a refresh is owed, a bank is open and every bank
+                                             is past tRAS, its write recovery and its READ
+ 2          AUTO REFRESH                     a refresh is owed and every bank is closed and
+                                             past tRP and tRFC
+ 3          WRITE                            a capture burst is due, its row is open, tRCD
+                                             has passed, 8 clocks have passed since the last
+                                             READ or WRITE and 12 since the last READ
+ 4          PRECHARGE or ACTIVE of the       a capture burst is due and its bank holds
+            capture row                      another row or none
+ 5          READ                             a readout burst is wanted, no capture burst is
+                                             due, its row is open and tRCD and 8 clocks
+                                             since the last READ or WRITE have passed
+ 6          PRECHARGE or ACTIVE of the       as 5, with its bank holding another row or none
+            readout row
+ 7          PRECHARGE or ACTIVE of the       the capture is in the last four bursts of its
+            next capture row                 row and no WRITE can be chosen in the next clock
+========== ================================ ===================================================
+
+A wait is a counter per bank or for the part, loaded with its figure less
+two when its command reaches the pins. The bank of a WRITE may be
+precharged 9 clocks after it, at the end of its write recovery, and the
+bank of a READ 8 clocks after it. A WRITE waits 12 clocks after a READ, so
+that its data never meet the last read beat on the bus. No candidate other
+than a refresh is taken while a refresh is owed.
+
+11.2.3 Refresh
+~~~~~~~~~~~~~~
+
+A counter adds an owed refresh every 975 clocks from the end of the
+power-up sequence. The owed count is kept, so a refresh that waits is never
+lost, and in operation it stays at one. A refresh waits for the burst on
+the bus and its write recovery, closes every bank and refreshes. The capture
+buffer of the controller and the capture FIFO take the stall (section
+10.10).
+
+11.2.4 Capture Writes
+~~~~~~~~~~~~~~~~~~~~~
+
+Capture words enter a buffer of 16 words and receive the address
+capture_address, which counts to 16,777,079 and returns to 0 with
+capture_wrapped set. capture_ready is low during the power-up sequence,
+from the clock after the buffer reaches 15 words, in the clock of
+capture_arm, and until that arm has taken effect. A burst is due when the buffer holds the
+words to the end of the eight-word block of its oldest word. Its WRITE
+carries the column of the block, and its words follow on the data pins in
+the same clock and the seven after it.
+
+After capture_last every word in the buffer is written, and the words of
+the last burst beyond the end of the capture are masked by DQM.
+capture_flushed pulses in the clock after the last data beat. An arm takes
+effect once the buffer is empty, so words left by a capture that ended
+without capture_last are written at their addresses first. While stall is
+high no new WRITE is chosen, the buffer fills and capture_ready falls, and
+refresh goes on.
+
+11.2.5 Bank Interleave
+~~~~~~~~~~~~~~~~~~~~~~
+
+When the oldest buffered word lies in the last 32 words of its row, the
+controller prepares the next row of the ring, with a PRECHARGE of its bank
+if another row is open there and then its ACTIVE. Both go into the free
+command slots between the WRITE commands, never into the clock before a
+WRITE can be chosen, so the next WRITE finds its row open. A row stays open
+after the capture has moved on, until a refresh or a row change in its bank
+closes it. The last row of the ring holds 376 words, and the change from it
+to address 0 is not prepared ahead, which costs one row change per pass of
+the ring.
+
+11.2.6 Reads and Read Capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readout asks for bursts of eight words from the eight-word block that
+holds the readout address. A READ carries the column of its block and is
+chosen when no capture burst is due. DQM stays low outside write bursts, so
+no read beat is masked. The register on each data pin samples in the 90
+degree clock, near the middle of the data eye, and a register in the SDRAM
+clock takes the word 6 ns later. The first word of a burst is valid in the
+SDRAM clock 5 clocks after its READ reaches the pins, CAS latency 3 and the
+two registers, and the other seven follow in consecutive clocks.
+
+11.2.7 Readout Crossing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus side takes readout_request with its address and length, and hands
+them with its own FIFO read pointer to the SDRAM side by a four-phase
+request and acknowledge. The SDRAM side takes a request only after the
+power-up sequence, loads its FIFO write pointer from the bus side's read
+pointer and raises the acknowledge a clock later. It asks for one burst
+after another while the FIFO has room for eight more words, and writes
+every word of every burst into the FIFO of 512 words, two DP16KD, with
+Gray-coded pointers (crossing X22). The bus side drops the words before the
+readout address, hands over exactly readout_length words, and leaves the
+rest of the last burst, which the pointer load of the next request
+discards.
+
+readout_available is the end of the power-up sequence synchronized into the
+bus clock. When it falls during a readout, the bus side hands over the
+remaining words as zero, and a request taken while it is low is answered
+with zeros alone. Every SDRAM reset is seen, because the power-up sequence
+that follows it lasts far longer than the synchronizer. The FIFO write
+pointer is not cleared by the SDRAM reset, because a pointer that jumps to
+zero could be read as a valid level by a bus side still running. It is
+loaded again at the next request.
+
+11.2.8 Pins, Size and Timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every command, address and mask register drives its pin alone and can be
+placed in the I/O cell of its pin. The four mask registers hold one value
+and are kept apart in synthesis for that reason. The data pins hold the 90
+degree capture register in their I/O cells. The write data and output
+enable registers stay in the fabric, because an ECP5 I/O cell has one clock
+for its input and output registers. ``make sdram-io`` packs the controller
+on the pins of the pin plan, with the attribute syn_useioff set on these 56
+registers, and requires all of them in I/O cells. The full-design synthesis
+sets the attribute on the same 56 registers, found by the same rule, and
+stops when it finds another number or another load on one of these pins.
+Out of context the controller takes the resources and reaches the clock
+frequencies given in the following table (``make sdram-ooc``, static placer,
+seeds 1 and 2).
+
+=========================== ================== =====================
+ Item                        Result             Target or estimate
+=========================== ================== =====================
+ LUTs, carry and RAM LUTs    1,242              1,500
+ included
+ flip-flops                  721
+ DP16KD                      2                  2
+ SDRAM clock                 186.5, 180.3 MHz   166.7 MHz
+ bus clock                   203.3, 209.5 MHz   80 MHz
+=========================== ================== =====================
 
 11.3 Bridge
 -----------

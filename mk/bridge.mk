@@ -8,6 +8,7 @@ BRIDGE_BUILD := $(BUILD)/bridge
 BRIDGE_SOURCES := rtl/core/efifo_pkg.sv \
                   rtl/lib/generic/lib_sync.sv \
                   rtl/lib/generic/lib_reset_sync.sv \
+                  rtl/lib/generic/lib_ram_dp.sv \
                   rtl/core/event_counter_source.sv \
                   rtl/core/event_counter.sv \
                   rtl/core/register_block.sv \
@@ -17,11 +18,13 @@ BRIDGE_TB      := rtl/core/reset_control.sv tests/unit/bridge/bridge_tb.sv
 
 # Every check of the testbench, each run once with a spoilt stimulus or a
 # forced fault
-BRIDGE_MUTATIONS := identification status reset_values write_read range watermark_rules \
-                    unmapped trace dropped_byte bulk counters saturation coincident_clear \
-                    domain_reset reset_request back_to_back siwu protocol
+BRIDGE_MUTATIONS := first_cycle identification status reset_values write_read range watermark_rules \
+                    unmapped trace trace_fields dropped_byte bulk bulk_wrap bulk_range bulk_reset \
+                    bulk_running zero_fill bulk_length counters bank_counters bank_width saturation \
+                    coincident_clear domain_reset reset_request rx_flags tx_flags tx_sequence \
+                    read_ahead flag_edges throughput back_to_back siwu protocol
 
-.PHONY: bridge-unit-test bridge-lint bridge-parse bridge-ooc
+.PHONY: bridge-unit-test bridge-lint bridge-parse bridge-ooc bridge-pins
 
 # ----------------------------------------------------------------------------
 # Lint and parse
@@ -46,11 +49,22 @@ $(BRIDGE_BUILD)/obj/bridge_tb: $(BRIDGE_SOURCES) $(BRIDGE_TB)
 	  $(BRIDGE_SOURCES) $(BRIDGE_TB) >$(BRIDGE_BUILD)/build.log 2>&1 \
 	  || { tail -n 30 $(BRIDGE_BUILD)/build.log; exit 1; }
 
+# The device flags change at random, so the run is repeated on further
+# seeds, with the initial values of the registers drawn at random as well.
 # A mutation passes when the named check reports its failure and the run
 # ends without PASS.
+BRIDGE_SEEDS := 1 2 3 4
+
 bridge-unit-test: bridge-lint bridge-parse $(BRIDGE_BUILD)/obj/bridge_tb
 	set -o pipefail; $(BRIDGE_BUILD)/obj/bridge_tb | tee $(BRIDGE_BUILD)/unit.log
 	grep -qx PASS $(BRIDGE_BUILD)/unit.log
+	@for seed in $(BRIDGE_SEEDS); do \
+	  $(BRIDGE_BUILD)/obj/bridge_tb +verilator+seed+$$seed +verilator+rand+reset+2 \
+	    >$(BRIDGE_BUILD)/unit_seed_$$seed.log 2>&1; \
+	  grep -qx PASS $(BRIDGE_BUILD)/unit_seed_$$seed.log \
+	    || { echo "seed $$seed failed"; grep -m 5 '^FAIL' $(BRIDGE_BUILD)/unit_seed_$$seed.log; exit 1; }; \
+	  echo "seed $$seed: $$(grep 'checks,' $(BRIDGE_BUILD)/unit_seed_$$seed.log)"; \
+	done
 	@failed=0; \
 	for name in $(BRIDGE_MUTATIONS); do \
 	  $(BRIDGE_BUILD)/obj/bridge_tb +mutate=$$name >$(BRIDGE_BUILD)/mutate_$$name.log 2>&1; \
@@ -66,13 +80,64 @@ bridge-unit-test: bridge-lint bridge-parse $(BRIDGE_BUILD)/obj/bridge_tb
 # ----------------------------------------------------------------------------
 # Out-of-context timing on the device
 # ----------------------------------------------------------------------------
-BRIDGE_FREQUENCY ?= 80
+# The target is the 60 MHz bus clock with a third of margin. The ECP5
+# wrappers are read, so the counter RAM is a DP16KD as in the device. Out
+# of context there are no I/O cells, so the I/O register attribute is
+# dropped before placement. A second synthesis keeps the hierarchy for the
+# size of each unit.
+BRIDGE_FREQUENCY   ?= 80
+BRIDGE_CELLS       := /usr/local/share/yosys/ecp5
+BRIDGE_OOC         := $(BRIDGE_BUILD)/ooc
+BRIDGE_OOC_SOURCES := rtl/core/efifo_pkg.sv \
+                      rtl/lib/ecp5/lib_sync.sv \
+                      rtl/lib/ecp5/lib_ram_dp.sv \
+                      rtl/core/event_counter_source.sv \
+                      rtl/core/event_counter.sv \
+                      rtl/core/register_block.sv \
+                      rtl/core/bridge.sv \
+                      tests/unit/bridge/bus_harness.sv \
+                      $(BRIDGE_CELLS)/cells_bb.v \
+                      $(BRIDGE_OOC)/DP16KD.v
 
-bridge-ooc: $(BRIDGE_SOURCES)
-	@mkdir -p $(BRIDGE_BUILD)/ooc
-	yosys -q -l $(BRIDGE_BUILD)/ooc/synth.log \
-	  -p "read_slang $(BRIDGE_SOURCES) --top bus_harness; synth_ecp5 -nowidelut -top bus_harness -json $(BRIDGE_BUILD)/ooc/bus_harness.json; stat"
+$(BRIDGE_OOC)/DP16KD.v: $(BRIDGE_CELLS)/cells_sim.v
+	@mkdir -p $(@D)
+	{ echo '(* blackbox *)'; sed -n '/^module DP16KD(/,/^endmodule/p' $<; } > $@
+	grep -q '^endmodule' $@
+
+bridge-ooc: $(BRIDGE_OOC_SOURCES) tests/unit/bridge/ooc_summary.py
+	yosys -q -l $(BRIDGE_OOC)/synth.log \
+	  -p "read_slang $(BRIDGE_OOC_SOURCES) --top bus_harness; synth_ecp5 -nowidelut -top bus_harness; stat" \
+	  -p "setattr -unset syn_useioff t:TRELLIS_FF; write_json $(BRIDGE_OOC)/bus_harness.json"
+	yosys -q -l $(BRIDGE_OOC)/units.log \
+	  -p "read_slang $(BRIDGE_OOC_SOURCES) --top bus_harness --keep-hierarchy; synth_ecp5 -nowidelut -noflatten -top bus_harness; stat"
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed 1 \
-	  --freq $(BRIDGE_FREQUENCY) --json $(BRIDGE_BUILD)/ooc/bus_harness.json \
-	  --report $(BRIDGE_BUILD)/ooc/timing.json -l $(BRIDGE_BUILD)/ooc/pnr.log
-	python3 tests/unit/bridge/ooc_summary.py $(BRIDGE_FREQUENCY) $(BRIDGE_BUILD)/ooc/synth.log $(BRIDGE_BUILD)/ooc/pnr.log
+	  --freq $(BRIDGE_FREQUENCY) --json $(BRIDGE_OOC)/bus_harness.json \
+	  --report $(BRIDGE_OOC)/timing.json -l $(BRIDGE_OOC)/pnr.log
+	python3 tests/unit/bridge/ooc_summary.py $(BRIDGE_FREQUENCY) $(BRIDGE_OOC)/synth.log $(BRIDGE_OOC)/units.log \
+	  $(BRIDGE_OOC)/pnr.log
+
+# ----------------------------------------------------------------------------
+# Bridge pins at their sites
+# ----------------------------------------------------------------------------
+# The harness with the bridge pins on their bank 4 sites is placed and
+# routed, so that nextpnr packs the I/O registers or stops, and the worst
+# input and output paths are reported.
+BRIDGE_PINS         := $(BRIDGE_BUILD)/pins
+BRIDGE_PINS_SOURCES := $(filter-out $(BRIDGE_CELLS)/cells_bb.v $(BRIDGE_OOC)/DP16KD.v,$(BRIDGE_OOC_SOURCES)) \
+                       rtl/lib/ecp5/lib_reset_sync.sv \
+                       tests/unit/bridge/bridge_pins.sv \
+                       $(BRIDGE_CELLS)/cells_bb.v \
+                       $(BRIDGE_OOC)/DP16KD.v
+
+$(BRIDGE_PINS)/bridge_pins.lpf: constraints/pins.lpf
+	@mkdir -p $(@D)
+	{ grep -E '"(usb_[a-z_]+|usb_data\[[0-7]\]|reset_n)"' $<; echo 'FREQUENCY PORT "usb_clock" 60.000000 MHz;'; } > $@
+	test $$(grep -c '^LOCATE' $@) -eq 16
+
+bridge-pins: $(BRIDGE_PINS_SOURCES) $(BRIDGE_PINS)/bridge_pins.lpf tests/unit/bridge/pins_summary.py
+	yosys -q -l $(BRIDGE_PINS)/synth.log \
+	  -p "read_slang $(BRIDGE_PINS_SOURCES) --top bridge_pins; synth_ecp5 -nowidelut -top bridge_pins -json $(BRIDGE_PINS)/bridge_pins.json"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1 \
+	  --json $(BRIDGE_PINS)/bridge_pins.json --lpf $(BRIDGE_PINS)/bridge_pins.lpf \
+	  --report $(BRIDGE_PINS)/timing.json -l $(BRIDGE_PINS)/pnr.log
+	python3 tests/unit/bridge/pins_summary.py $(BRIDGE_PINS)/pnr.log $(BRIDGE_PINS)/timing.json

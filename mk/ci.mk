@@ -7,7 +7,8 @@
 ci:
 	BUILD=$(BUILD) scripts/ci.sh
 
-unit-tests: lanes-unit-test port-unit-test bridge-unit-test summary-test hold-probe
+unit-tests: lanes-unit-test port-unit-test tx257-unit-test bridge-unit-test sdram-unit-test \
+            trace-unit-test summary-test hold-probe
 
 .PHONY: mutation check-constraints check-flow
 mutation:

@@ -32,4 +32,24 @@ read_slang --top efifo_top {*}$sources
 # ----------------------------------------------------------------------------
 synth_ecp5 -nowidelut -top efifo_top -json $output/efifo_top.json
 
+# ----------------------------------------------------------------------------
+# SDRAM pin registers
+# ----------------------------------------------------------------------------
+# The command, address and mask registers drive their pins alone, and each
+# read capture register is the only load of its data pin, so nextpnr places
+# them in the I/O cells. The write data and output enable registers stay in
+# the fabric, because an I/O cell has one clock for both directions. The
+# bridge sets the attribute on its own pin registers in its source.
+select -set pin_outputs w:sdram_cke w:sdram_cs_n w:sdram_ras_n w:sdram_cas_n w:sdram_we_n \
+  w:sdram_ba w:sdram_a w:sdram_dqm
+select -assert-none @pin_outputs %co1 t:* %i
+select -assert-count 24 @pin_outputs %ci1:+TRELLIS_FF\[Q\] t:TRELLIS_FF %i
+setattr -set syn_useioff 1 @pin_outputs %ci1:+TRELLIS_FF\[Q\] t:TRELLIS_FF %i
+
+select -assert-count 32 w:sdram_dq %co1 t:* %i
+select -assert-count 32 w:sdram_dq %co1:+TRELLIS_FF\[DI\] t:TRELLIS_FF %i
+setattr -set syn_useioff 1 w:sdram_dq %co1:+TRELLIS_FF\[DI\] t:TRELLIS_FF %i
+
+write_json $output/efifo_top.json
+
 tee -o $output/utilization.txt stat

@@ -11,25 +11,35 @@ module bit_align #(
   parameter int COMMA_TIMEOUT = 4096,    // characters, longer than a frame
   parameter int STEP_SPACING  = 4,       // cycles between steps
   parameter int MIN_EYE       = 8,       // taps
-  parameter int LOCK_TIMEOUT  = 16384    // characters
+  parameter int LOCK_TIMEOUT  = 16384,   // characters
+  parameter int BLOCK_WINDOW  = 32,      // valid blocks for a pass in 257b
+  parameter int BLOCK_TIMEOUT = 1024,    // blocks, longest hunt or lock wait
+  parameter int PROBE         = 40       // taps, half a unit interval
 ) (
   input  logic clock,
   input  logic reset_n,
   input  logic clear,
+  input  logic mode,
   input  logic character_valid,
   input  logic comma,
   input  logic code_error,
   input  logic realigned,
+  input  logic block_end,
+  input  logic block_pass,
+  input  logic block_fail,
+  input  logic block_slipped,
   input  logic locked,
   output logic delay_step,
   output logic delay_up,
+  output logic block_slip,
+  output logic block_hunt,
   output logic trained
 );
 
   localparam int TAP_BITS   = $clog2(TAPS);
   localparam int TIMER_BITS = $clog2(LOCK_TIMEOUT > COMMA_TIMEOUT ? LOCK_TIMEOUT : COMMA_TIMEOUT);
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     DESCEND,
     SETTLE_WAIT,
     SEARCH,
@@ -37,8 +47,13 @@ module bit_align #(
     EVALUATE,
     CENTRE,
     ACQUIRE,
-    TRACK
+    TRACK,
+    HUNT,
+    TRY
   } state_t;
+
+  localparam int BLOCK_POSITIONS = 257;
+  localparam int BLOCK_BITS      = $clog2(BLOCK_TIMEOUT);
 
   state_t                state;
   logic [TIMER_BITS-1:0] timer;
@@ -48,7 +63,7 @@ module bit_align #(
   logic                  tap_pass;
   logic                  slip;
 
-  logic [2:0]            steps_left;
+  logic [5:0]            steps_left;
   logic                  alignment_held;
   logic [TAP_BITS:0]     run_length;
   logic [TAP_BITS-1:0]   run_start;
@@ -56,7 +71,23 @@ module bit_align #(
   logic [TAP_BITS-1:0]   best_start;
   logic [TAP_BITS-1:0]   centre;
 
-  assign timer_zero = timer == '0;
+  // 257b block position, counted in slips modulo the block length
+  logic                  position_known;
+  logic                  probing;
+  logic                  returning;
+  logic                  neighbour;
+  logic                  settled;
+  logic                  moved;
+  logic [8:0]            position;
+  logic [8:0]            good_position;
+  logic [8:0]            best_position;
+  logic [8:0]            target;
+  logic                  restoring;
+  logic [BLOCK_BITS-1:0] blocks;
+  logic                  blocks_zero;
+
+  assign timer_zero  = timer == '0;
+  assign blocks_zero = blocks == '0;
 
   // --------------------------------------------------------------------------
   // Tap result
@@ -64,10 +95,23 @@ module bit_align #(
 
   // A setting passes when its window decodes cleanly, at the alignment of a
   // comma found after the step or at the alignment held from a pass.
+  //
+  // In 257b a setting passes when a hunt gains block lock, or, once a block
+  // position is known, when BLOCK_WINDOW blocks in a row are valid at the
+  // position of the last pass or one bit after it.
   always_comb begin
     tap_done = 1'b0;
     tap_pass = 1'b0;
-    if (character_valid) begin
+    if (mode) begin
+      if (state == HUNT) begin
+        tap_pass = locked;
+        tap_done = locked || (block_end && blocks_zero);
+      end
+      if (state == TRY && !restoring) begin
+        tap_pass = block_pass;
+        tap_done = (block_pass && blocks_zero) || (block_fail && neighbour);
+      end
+    end else if (character_valid) begin
       if (state == SEARCH)
         tap_done = !comma && timer_zero;
       if (state == MEASURE) begin
@@ -78,8 +122,46 @@ module bit_align #(
   end
 
   // A new alignment after a step from a passing setting means that the step
-  // crossed a bit boundary, so the run of passing settings ends there
-  assign slip = state == SETTLE_WAIT && alignment_held && character_valid && realigned;
+  // crossed a bit boundary, so the run of passing settings ends there. In
+  // 257b a failed block at the held position means the same.
+  assign slip  = !mode && state == SETTLE_WAIT && alignment_held && character_valid && realigned;
+  assign moved = mode && state == TRY && !restoring && block_fail && !neighbour;
+
+  // --------------------------------------------------------------------------
+  // Block position
+  // --------------------------------------------------------------------------
+
+  // Every slip moves the block boundary one bit later, so a held position is
+  // reached again by slipping until the count matches. The neighbour is one
+  // slip away.
+  assign target     = state == ACQUIRE ? best_position : good_position;
+  assign restoring  = mode && ((state == TRY && !neighbour) || (state == ACQUIRE && !settled)) &&
+                      position != target;
+  assign block_slip = restoring || moved;
+  assign block_hunt = mode && (state == HUNT || (state == ACQUIRE && settled) || state == TRACK);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      position <= '0;
+    else if (block_slipped)
+      position <= (position == 9'(BLOCK_POSITIONS - 1)) ? '0 : position + 1'b1;
+  end
+
+  // Blocks left at a setting or before lock: passes in a row at a known
+  // position, every block end in a hunt and in the wait for lock
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      blocks <= '0;
+    else if (state == SETTLE_WAIT)
+      blocks <= position_known ? BLOCK_BITS'(BLOCK_WINDOW - 1) : BLOCK_BITS'(BLOCK_TIMEOUT - 1);
+    else if (state == CENTRE)
+      blocks <= BLOCK_BITS'(BLOCK_TIMEOUT - 1);
+    else if (moved)
+      blocks <= BLOCK_BITS'(BLOCK_WINDOW - 1);
+    else if (!blocks_zero && ((state == TRY && !restoring && block_pass) || (state == HUNT && block_end) ||
+                              (state == ACQUIRE && settled && block_end)))
+      blocks <= blocks - 1'b1;
+  end
 
   // --------------------------------------------------------------------------
   // Passing window
@@ -87,23 +169,25 @@ module bit_align #(
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      run_length  <= '0;
-      run_start   <= '0;
-      best_length <= '0;
-      best_start  <= '0;
+      run_length    <= '0;
+      run_start     <= '0;
+      best_length   <= '0;
+      best_start    <= '0;
+      best_position <= '0;
     end else if (clear || state == DESCEND) begin
       run_length  <= '0;
       best_length <= '0;
-    end else if (slip) begin
+    end else if (slip || moved) begin
       run_length <= '0;
-    end else if (tap_done) begin
+    end else if (tap_done && !probing) begin
       if (tap_pass) begin
         run_length <= run_length + 1'b1;
         if (run_length == '0)
           run_start <= tap;
         if (run_length >= best_length) begin
-          best_length <= run_length + 1'b1;
-          best_start  <= (run_length == '0) ? tap : run_start;
+          best_length   <= run_length + 1'b1;
+          best_start    <= (run_length == '0) ? tap : run_start;
+          best_position <= position;
         end
       end else begin
         run_length <= '0;
@@ -130,6 +214,12 @@ module bit_align #(
       alignment_held <= 1'b0;
       delay_step     <= 1'b0;
       delay_up       <= 1'b0;
+      position_known <= 1'b0;
+      probing        <= 1'b0;
+      returning      <= 1'b0;
+      neighbour      <= 1'b0;
+      settled        <= 1'b0;
+      good_position  <= '0;
     end else if (clear) begin
       state          <= DESCEND;
       timer          <= TIMER_BITS'(STEP_SPACING - 1);
@@ -138,6 +228,11 @@ module bit_align #(
       alignment_held <= 1'b0;
       delay_step     <= 1'b0;
       delay_up       <= 1'b0;
+      position_known <= 1'b0;
+      probing        <= 1'b0;
+      returning      <= 1'b0;
+      neighbour      <= 1'b0;
+      settled        <= 1'b0;
     end else begin
       delay_step <= 1'b0;
 
@@ -153,6 +248,7 @@ module bit_align #(
             state          <= SETTLE_WAIT;
             timer          <= TIMER_BITS'(SETTLE - 1);
             alignment_held <= 1'b0;
+            position_known <= 1'b0;
             delay_up       <= 1'b1;
           end
         end
@@ -167,8 +263,17 @@ module bit_align #(
             end else begin
               delay_step <= 1'b1;
               steps_left <= steps_left - 1'b1;
-              timer      <= steps_left == 3'd1 ? TIMER_BITS'(SETTLE - 1)
+              timer      <= steps_left == 6'd1 ? TIMER_BITS'(SETTLE - 1)
                                                : TIMER_BITS'(STEP_SPACING - 1);
+            end
+          end else if (returning) begin
+            delay_up  <= 1'b1;
+            returning <= 1'b0;
+          end else if (mode) begin
+            // The block in progress at the last step is not judged
+            if (block_end) begin
+              state     <= position_known ? TRY : HUNT;
+              neighbour <= 1'b0;
             end
           end else if (character_valid) begin
             if (timer_zero && alignment_held && !slip) begin
@@ -199,6 +304,13 @@ module bit_align #(
             timer <= timer - 1'b1;
         end
 
+        HUNT: begin
+        end
+
+        TRY: begin
+          if (moved) neighbour <= 1'b1;
+        end
+
         EVALUATE: begin
           timer    <= TIMER_BITS'(STEP_SPACING - 1);
           delay_up <= 1'b0;
@@ -218,14 +330,27 @@ module bit_align #(
             tap        <= tap - 1'b1;
             timer      <= TIMER_BITS'(STEP_SPACING - 1);
           end else begin
-            state <= ACQUIRE;
-            timer <= TIMER_BITS'(LOCK_TIMEOUT - 1);
+            state   <= ACQUIRE;
+            timer   <= TIMER_BITS'(LOCK_TIMEOUT - 1);
+            settled <= 1'b0;
           end
         end
 
         ACQUIRE: begin
           if (locked) begin
             state <= TRACK;
+          end else if (mode) begin
+            // Back to the position of the chosen run, one block to settle,
+            // then the block lock hunts from there
+            if (!restoring && block_end) begin
+              if (!settled) begin
+                settled <= 1'b1;
+              end else if (blocks_zero) begin
+                state <= DESCEND;
+                timer <= TIMER_BITS'(STEP_SPACING - 1);
+                tap   <= TAP_BITS'(TAPS - 1);
+              end
+            end
           end else if (character_valid) begin
             if (timer_zero) begin
               state <= DESCEND;
@@ -251,15 +376,40 @@ module bit_align #(
       // A step inside the eye keeps the sampled bit, so a setting that follows
       // a pass is measured at the held alignment without waiting for a comma.
       // A step across a bit boundary shows up as a slip or as coding errors.
+      //
+      // When the hunt at tap 0 finds no block position, the lane hunts again
+      // half a unit interval later, where the eye is open whenever tap 0 sat
+      // in the jitter of a bit edge. That edge lies below the first setting
+      // that passes after tap 0 and the next edge above the probe, so the
+      // position found holds there. The probe itself counts as no setting.
       if (tap_done) begin
         alignment_held <= tap_pass;
-        if (tap >= TAP_BITS'(TAPS - STRIDE)) begin
+        if (mode && tap_pass) begin
+          position_known <= 1'b1;
+          good_position  <= position;
+        end
+        if (probing) begin
+          state      <= SETTLE_WAIT;
+          timer      <= TIMER_BITS'(STEP_SPACING - 1);
+          tap        <= TAP_BITS'(STRIDE);
+          steps_left <= 6'(PROBE - STRIDE);
+          delay_up   <= 1'b0;
+          probing    <= 1'b0;
+          returning  <= 1'b1;
+        end else if (mode && !tap_pass && !position_known && tap == '0) begin
+          state      <= SETTLE_WAIT;
+          timer      <= TIMER_BITS'(STEP_SPACING - 1);
+          tap        <= TAP_BITS'(PROBE);
+          steps_left <= 6'(PROBE - 1);
+          delay_step <= 1'b1;
+          probing    <= 1'b1;
+        end else if (tap >= TAP_BITS'(TAPS - STRIDE)) begin
           state <= EVALUATE;
         end else begin
           state      <= SETTLE_WAIT;
           timer      <= TIMER_BITS'(STEP_SPACING - 1);
           tap        <= tap + TAP_BITS'(STRIDE);
-          steps_left <= 3'(STRIDE - 1);
+          steps_left <= 6'(STRIDE - 1);
           delay_step <= 1'b1;
         end
       end

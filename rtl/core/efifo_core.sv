@@ -124,47 +124,55 @@ module efifo_core
   logic [31:0]  bus_read_data;
   logic [1:0]   bus_status;
 
-  logic [1:0]                        status_lost;
-  logic [1:0]                        status_rx_pll_locked;
-  logic [1:0]                        status_tx_pll_locked;
-  logic [PORTS-1:0]                  status_aligned;
-  logic [PORTS-1:0][1:0]             engine_state;
-  logic [PORTS-1:0][1:0]             status_engine_state;
-  logic [3:0]                        status_in_reset;
-  logic [PORTS-1:0][LANES-1:0]       status_lane_locked;
-  logic [PORTS-1:0][8:0][2:0]        event_gray;
-  logic [PORTS-1:0][LANES-1:0][2:0]  code_error_gray;
+  logic [1:0]                              status_lost;
+  logic [1:0]                              status_rx_pll_locked;
+  logic [1:0]                              status_tx_pll_locked;
+  logic [PORTS-1:0]                        status_aligned;
+  logic [PORTS-1:0][1:0]                   engine_state;
+  logic [PORTS-1:0][1:0]                   status_engine_state;
+  logic [3:0]                              status_in_reset;
+  logic [PORTS-1:0][LANES-1:0]             status_lane_locked;
+  logic [PORTS-1:0][8:0][2:0]              event_gray;
+  logic [PORTS-1:0][LANES-1:0][2:0]        code_error_gray;
+  logic [PORTS-1:0][1:0][2*LANES-1:0][2:0] bank_error_gray;
+  logic                                    sdram_status;
+
+  logic        trace_request;
+  logic [1:0]  trace_command;
+  logic [1:0]  trace_port;
+  logic [1:0]  trace_source;
+  logic [31:0] trace_mask;
+  logic [31:0] trace_compare;
+  logic [21:0] trace_post;
+  logic        trace_done;
+  logic        trace_refused;
+  logic [4:0]  trace_status;
+  logic [23:0] trace_stop_address;
+
+  logic        readout_request;
+  logic [23:0] readout_address;
+  logic [24:0] readout_length;
+  logic [31:0] readout_word;
+  logic        readout_valid;
+  logic        readout_ready;
+  logic        readout_available;
 
   port_config_t [PORTS-1:0] bus_config;
   port_config_t [PORTS-1:0] rx_config;
   port_config_t [PORTS-1:0] tx_config;
 
   bridge u_bridge (
-    .clock          (usb_clock),
-    .reset_n        (bus_reset_n),
-    .data_in        (usb_data_in),
-    .rxf_n          (usb_rxf_n),
-    .txe_n          (usb_txe_n),
-    .data_out       (usb_data_out),
-    .data_enable    (usb_data_enable),
-    .rd_n           (usb_rd_n),
-    .wr_n           (usb_wr_n),
-    .oe_n           (usb_oe_n),
-    .siwu_n         (usb_siwu_n),
-    .bus_request    (bus_request),
-    .bus_write      (bus_write),
-    .bus_address    (bus_address),
-    .bus_write_data (bus_write_data),
-    .bus_done       (bus_done),
-    .bus_read_data  (bus_read_data),
-    .bus_status     (bus_status)
-  );
-
-  // The engine state is not brought out of the port unit, so it reads as
-  // FILLGEN.
-  register_block u_registers (
     .clock           (usb_clock),
     .reset_n         (bus_reset_n),
+    .data_in         (usb_data_in),
+    .rxf_n           (usb_rxf_n),
+    .txe_n           (usb_txe_n),
+    .data_out        (usb_data_out),
+    .data_enable     (usb_data_enable),
+    .rd_n            (usb_rd_n),
+    .wr_n            (usb_wr_n),
+    .oe_n            (usb_oe_n),
+    .siwu_n          (usb_siwu_n),
     .bus_request     (bus_request),
     .bus_write       (bus_write),
     .bus_address     (bus_address),
@@ -172,18 +180,49 @@ module efifo_core
     .bus_done        (bus_done),
     .bus_read_data   (bus_read_data),
     .bus_status      (bus_status),
-    .port_config     (bus_config),
-    .domain_reset    (domain_reset),
-    .trace_ready     (!status_in_reset[2] && !status_in_reset[3]),
-    .lost            (status_lost),
-    .rx_pll_locked   (status_rx_pll_locked),
-    .tx_pll_locked   (status_tx_pll_locked),
-    .aligned         (status_aligned),
-    .engine_state    (status_engine_state),
-    .in_reset        (status_in_reset),
-    .lane_locked     (status_lane_locked),
-    .event_gray      (event_gray),
-    .code_error_gray (code_error_gray)
+    .readout_request (readout_request),
+    .readout_address (readout_address),
+    .readout_length  (readout_length),
+    .readout_word    (readout_word),
+    .readout_valid   (readout_valid),
+    .readout_ready   (readout_ready),
+    .sdram_in_reset  (sdram_status),
+    .capture_running (trace_status[0])
+  );
+
+  register_block u_registers (
+    .clock              (usb_clock),
+    .reset_n            (bus_reset_n),
+    .bus_request        (bus_request),
+    .bus_write          (bus_write),
+    .bus_address        (bus_address),
+    .bus_write_data     (bus_write_data),
+    .bus_done           (bus_done),
+    .bus_read_data      (bus_read_data),
+    .bus_status         (bus_status),
+    .port_config        (bus_config),
+    .domain_reset       (domain_reset),
+    .trace_request      (trace_request),
+    .trace_command      (trace_command),
+    .trace_port         (trace_port),
+    .trace_source       (trace_source),
+    .trace_mask         (trace_mask),
+    .trace_compare      (trace_compare),
+    .trace_post         (trace_post),
+    .trace_done         (trace_done),
+    .trace_refused      (trace_refused),
+    .trace_status       (trace_status),
+    .trace_stop_address (trace_stop_address),
+    .lost               (status_lost),
+    .rx_pll_locked      (status_rx_pll_locked),
+    .tx_pll_locked      (status_tx_pll_locked),
+    .aligned            (status_aligned),
+    .engine_state       (status_engine_state),
+    .in_reset           (status_in_reset),
+    .lane_locked        (status_lane_locked),
+    .event_gray         (event_gray),
+    .code_error_gray    (code_error_gray),
+    .bank_error_gray    (bank_error_gray)
   );
 
   // ------------------------------------------------------------------
@@ -256,41 +295,47 @@ module efifo_core
   logic       [PORTS-1:0]            lost_drain;
   logic       [PORTS-1:0]            misaligned;
   logic       [PORTS-1:0]            dropped;
-
-  // The deleted column of each port, for the trace unit
-  /* verilator lint_off UNUSEDSIGNAL */
+  logic       [PORTS-1:0]            marker_spacing;
   lane_word_t [PORTS-1:0][LANES-1:0] deleted_word;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic       [PORTS-1:0][LANES-1:0] deskew_corrected;
+  logic       [PORTS-1:0][LANES-1:0] deskew_uncorrectable;
+  logic       [PORTS-1:0][LANES-1:0] elastic_corrected;
+  logic       [PORTS-1:0][LANES-1:0] elastic_uncorrectable;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     port_unit #(.PORT(port)) u_port (
-      .rx_clock      (rx_word_clock[port / 2]),
-      .rx_reset_n    (rx_word_reset_n[port / 2]),
-      .rx_word       (rx_word[port]),
-      .rx_word_valid (rx_word_valid[port]),
-      .rx_locked     (rx_locked[port]),
-      .rx_config     (rx_config[port]),
-      .misaligned    (misaligned[port]),
-      .dropped       (dropped[port]),
-      .probe_write   (probe_write[port]),
-      .probe_column  (probe_column[port]),
-      .tx_clock      (tx_word_clock),
-      .tx_reset_n    (tx_word_reset_n),
-      .tx_lost       (lost[port / 2]),
-      .tx_config     (tx_config[port]),
-      .tx_word       (tx_word[port]),
-      .tx_word_load  (tx_word_load[port]),
-      .deletion      (deletion[port]),
-      .insertion     (insertion[port]),
-      .underflow     (underflow[port]),
-      .overflow      (overflow[port]),
-      .aborted       (aborted[port]),
-      .lost_drain    (lost_drain[port]),
-      .engine_state  (engine_state[port]),
-      .deleted_word  (deleted_word[port]),
-      .probe_unaligned (probe_unaligned[port]),
-      .probe_decision  (probe_decision[port]),
-      .probe_mode      (probe_mode[port])
+      .rx_clock              (rx_word_clock[port / 2]),
+      .rx_reset_n            (rx_word_reset_n[port / 2]),
+      .rx_word               (rx_word[port]),
+      .rx_word_valid         (rx_word_valid[port]),
+      .rx_locked             (rx_locked[port]),
+      .rx_config             (rx_config[port]),
+      .misaligned            (misaligned[port]),
+      .dropped               (dropped[port]),
+      .marker_spacing        (marker_spacing[port]),
+      .deskew_corrected      (deskew_corrected[port]),
+      .deskew_uncorrectable  (deskew_uncorrectable[port]),
+      .probe_write           (probe_write[port]),
+      .probe_column          (probe_column[port]),
+      .tx_clock              (tx_word_clock),
+      .tx_reset_n            (tx_word_reset_n),
+      .tx_lost               (lost[port / 2]),
+      .tx_config             (tx_config[port]),
+      .tx_word               (tx_word[port]),
+      .tx_word_load          (tx_word_load[port]),
+      .deletion              (deletion[port]),
+      .insertion             (insertion[port]),
+      .underflow             (underflow[port]),
+      .overflow              (overflow[port]),
+      .aborted               (aborted[port]),
+      .lost_drain            (lost_drain[port]),
+      .engine_state          (engine_state[port]),
+      .deleted_word          (deleted_word[port]),
+      .elastic_corrected     (elastic_corrected[port]),
+      .elastic_uncorrectable (elastic_uncorrectable[port]),
+      .probe_unaligned       (probe_unaligned[port]),
+      .probe_decision        (probe_decision[port]),
+      .probe_mode            (probe_mode[port])
     );
   end
 
@@ -318,6 +363,7 @@ module efifo_core
   // ------------------------------------------------------------------
   logic [1:0]       bus_side_ready;
   logic             bus_tx_ready;
+  logic             bus_sdram_ready;
 
   config_sync #(
     .WIDTH       (3 * PORTS + 2),
@@ -351,16 +397,18 @@ module efifo_core
     .q       ({status_tx_pll_locked, status_rx_pll_locked})
   );
 
-  lib_sync #(.WIDTH(3)) u_ready_sync (
+  lib_sync #(.WIDTH(4)) u_ready_sync (
     .clock   (usb_clock),
     .reset_n (bus_reset_n),
-    .d       ({tx_word_reset_n, rx_word_reset_n}),
-    .q       ({bus_tx_ready, bus_side_ready})
+    .d       ({sdram_reset_n, tx_word_reset_n, rx_word_reset_n}),
+    .q       ({bus_sdram_ready, bus_tx_ready, bus_side_ready})
   );
 
-  // The SDRAM domain has no controller yet and reads as held in reset. A
-  // receive side reported lost is without its clock and reads as in reset.
-  assign status_in_reset = {1'b1, !bus_tx_ready, ~bus_side_ready | status_lost};
+  // The SDRAM domain reads as in reset until its power-up sequence is done,
+  // and a receive side reported lost reads as in reset because its clock
+  // may be gone.
+  assign sdram_status    = !bus_sdram_ready || !readout_available;
+  assign status_in_reset = {sdram_status, !bus_tx_ready, ~bus_side_ready | status_lost};
 
   // ------------------------------------------------------------------
   // Event counts
@@ -376,12 +424,13 @@ module efifo_core
   );
 
   for (genvar side = 0; side < 2; side++) begin : g_rx_events
-    logic [1:0][1:0][2:0] port_gray;
+    logic [2:0][1:0][2:0]            port_gray;
+    logic [1:0][1:0][LANES-1:0][2:0] bank_gray;
 
-    event_counter_source #(.SOURCES(4)) u_port_events (
+    event_counter_source #(.SOURCES(6)) u_port_events (
       .clock   (rx_word_clock[side]),
       .reset_n (rx_config_reset_n[side]),
-      .pulse   ({misaligned[2 * side +: 2], dropped[2 * side +: 2]}),
+      .pulse   ({marker_spacing[2 * side +: 2], misaligned[2 * side +: 2], dropped[2 * side +: 2]}),
       .gray    (port_gray)
     );
 
@@ -392,13 +441,38 @@ module efifo_core
       .gray    (code_error_gray[2 * side +: 2])
     );
 
-    // No unit raises marker spacing events yet, so that count stays at 0.
+    event_counter_source #(.SOURCES(4 * LANES)) u_bank_events (
+      .clock   (rx_word_clock[side]),
+      .reset_n (rx_config_reset_n[side]),
+      .pulse   ({deskew_uncorrectable[2 * side +: 2], deskew_corrected[2 * side +: 2]}),
+      .gray    (bank_gray)
+    );
+
     for (genvar index = 0; index < 2; index++) begin : g_port
       localparam int PORT = 2 * side + index;
 
       assign event_gray[PORT][0] = port_gray[0][index];
-      assign event_gray[PORT][1] = '0;
+      assign event_gray[PORT][1] = port_gray[2][index];
       assign event_gray[PORT][8] = port_gray[1][index];
+
+      for (genvar kind = 0; kind < 2; kind++) begin : g_kind
+        assign bank_error_gray[PORT][kind][LANES-1:0] = bank_gray[kind][index];
+      end
+    end
+  end
+
+  logic [1:0][PORTS-1:0][LANES-1:0][2:0] tx_bank_gray;
+
+  event_counter_source #(.SOURCES(2 * PORTS * LANES)) u_tx_bank_events (
+    .clock   (tx_word_clock),
+    .reset_n (tx_config_reset_n),
+    .pulse   ({elastic_uncorrectable, elastic_corrected}),
+    .gray    (tx_bank_gray)
+  );
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_tx_bank
+    for (genvar kind = 0; kind < 2; kind++) begin : g_kind
+      assign bank_error_gray[port][kind][2*LANES-1:LANES] = tx_bank_gray[kind][port];
     end
   end
 
@@ -409,39 +483,115 @@ module efifo_core
   end
 
   // ------------------------------------------------------------------
-  // Trace and SDRAM placeholders
+  // Trace unit
   // ------------------------------------------------------------------
-  trace_idle u_trace (
-    .tx_clock    (tx_word_clock),
-    .tx_reset_n  (tx_word_reset_n),
-    .deletion    (deletion),
-    .insertion   (insertion),
-    .underflow   (underflow),
-    .overflow    (overflow),
-    .aborted     (aborted),
-    .lost_drain  (lost_drain),
-    .lost        (lost),
-    .misaligned  (misaligned),
-    .dropped     (dropped),
-    .lane_locked (rx_locked),
-    .code_error  (code_error)
+  logic        capture_arm;
+  logic [31:0] capture_word;
+  logic        capture_valid;
+  logic        capture_ready;
+  logic        capture_last;
+  logic [23:0] capture_address;
+  logic        capture_wrapped;
+  logic        capture_flushed;
+
+  logic [PORTS-1:0][2:0]              misaligned_gray;
+  logic [PORTS-1:0][2:0]              spacing_gray;
+  logic [PORTS-1:0][2:0]              dropped_gray;
+  logic [PORTS-1:0][2*LANES-1:0][2:0] uncorrectable_gray;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_trace_counts
+    assign misaligned_gray[port]    = event_gray[port][8];
+    assign spacing_gray[port]       = event_gray[port][1];
+    assign dropped_gray[port]       = event_gray[port][0];
+    assign uncorrectable_gray[port] = bank_error_gray[port][1];
+  end
+
+  trace_unit u_trace (
+    .reset_n            (reset_n),
+    .bus_clock          (usb_clock),
+    .bus_reset_n        (bus_reset_n),
+    .trace_request      (trace_request),
+    .trace_command      (trace_command),
+    .trace_port         (trace_port),
+    .trace_source       (trace_source),
+    .trace_mask         (trace_mask),
+    .trace_compare      (trace_compare),
+    .trace_post         (trace_post),
+    .trace_done         (trace_done),
+    .trace_refused      (trace_refused),
+    .trace_status       (trace_status),
+    .trace_stop_address (trace_stop_address),
+    .tx_clock           (tx_word_clock),
+    .tx_reset_n         (tx_word_reset_n),
+    .tx_word            (tx_word),
+    .tx_word_load       (tx_word_load),
+    .deletion           (deletion),
+    .deleted_word       (deleted_word),
+    .insertion          (insertion),
+    .underflow          (underflow),
+    .overflow           (overflow),
+    .aborted            (aborted),
+    .lost_drain         (lost_drain),
+    .lost               (lost),
+    .misaligned_gray    (misaligned_gray),
+    .spacing_gray       (spacing_gray),
+    .dropped_gray       (dropped_gray),
+    .code_error_gray    (code_error_gray),
+    .bank_error_gray    (uncorrectable_gray),
+    .lane_locked        (rx_locked),
+    .sdram_clock        (sdram_clock),
+    .sdram_reset_n      (sdram_reset_n),
+    .capture_arm        (capture_arm),
+    .capture_word       (capture_word),
+    .capture_valid      (capture_valid),
+    .capture_ready      (capture_ready),
+    .capture_last       (capture_last),
+    .capture_address    (capture_address),
+    .capture_wrapped    (capture_wrapped),
+    .capture_flushed    (capture_flushed)
   );
 
-  sdram_idle u_sdram (
-    .clock         (sdram_clock),
-    .reset_n       (sdram_reset_n),
-    .capture_clock (sdram_capture_clock),
-    .dq_in         (sdram_dq_in),
-    .cke           (sdram_cke),
-    .cs_n          (sdram_cs_n),
-    .ras_n         (sdram_ras_n),
-    .cas_n         (sdram_cas_n),
-    .we_n          (sdram_we_n),
-    .ba            (sdram_ba),
-    .a             (sdram_a),
-    .dqm           (sdram_dqm),
-    .dq_out        (sdram_dq_out),
-    .dq_enable     (sdram_dq_enable)
+  // ------------------------------------------------------------------
+  // SDRAM controller
+  // ------------------------------------------------------------------
+  // A testbench forces the stall to hold capture bursts back
+  logic sdram_stall;
+
+  assign sdram_stall = 1'b0;
+
+  sdram_controller u_sdram (
+    .clock             (sdram_clock),
+    .reset_n           (sdram_reset_n),
+    .capture_clock     (sdram_capture_clock),
+    .capture_arm       (capture_arm),
+    .capture_word      (capture_word),
+    .capture_valid     (capture_valid),
+    .capture_last      (capture_last),
+    .capture_ready     (capture_ready),
+    .capture_address   (capture_address),
+    .capture_wrapped   (capture_wrapped),
+    .capture_flushed   (capture_flushed),
+    .stall             (sdram_stall),
+    .usb_clock         (usb_clock),
+    .bus_reset_n       (bus_reset_n),
+    .readout_request   (readout_request),
+    .readout_address   (readout_address),
+    .readout_length    (readout_length),
+    .readout_word      (readout_word),
+    .readout_valid     (readout_valid),
+    .readout_ready     (readout_ready),
+    .readout_available (readout_available),
+    .cke               (sdram_cke),
+    .cs_n              (sdram_cs_n),
+    .ras_n             (sdram_ras_n),
+    .cas_n             (sdram_cas_n),
+    .we_n              (sdram_we_n),
+    .ba                (sdram_ba),
+    .a                 (sdram_a),
+    .dqm               (sdram_dqm),
+    .dq_out            (sdram_dq_out),
+    .dq_enable         (sdram_dq_enable),
+    .dq_in             (sdram_dq_in)
   );
 
 endmodule

@@ -1,23 +1,22 @@
 // ============================================================================
 // event_counter.sv
-// Saturating 32-bit event counter, bus clock domain
+// Extended event count for the shared counter bank
 // ============================================================================
 
 module event_counter #(
-  parameter int SOURCES = 1
+  parameter int SOURCES = 1,
+  parameter int WIDTH   = 6
 ) (
   input  logic                    clock,
   input  logic                    reset_n,
   input  logic [SOURCES-1:0][2:0] gray,
-  input  logic                    clear,
-  output logic [31:0]             value
+  input  logic                    drain,
+  output logic [WIDTH-1:0]        count,
+  output logic [WIDTH-1:0]        drained
 );
 
   logic [SOURCES-1:0][2:0] gray_synced;
   logic [SOURCES-1:0][2:0] binary;
-  logic [SOURCES-1:0][2:0] binary_previous;
-  logic [5:0]              increment;
-  logic [32:0]             sum;
 
   lib_sync #(.WIDTH(3 * SOURCES)) u_sync (
     .clock   (clock),
@@ -26,34 +25,52 @@ module event_counter #(
     .q       (gray_synced)
   );
 
-  // ------------------------------------------------------------------
-  // Change since the last sample
-  // ------------------------------------------------------------------
-  always_comb begin
-    increment = '0;
-    for (int source = 0; source < SOURCES; source++) begin
-      binary[source][2] = gray_synced[source][2];
-      binary[source][1] = gray_synced[source][2] ^ gray_synced[source][1];
-      binary[source][0] = gray_synced[source][2] ^ gray_synced[source][1] ^ gray_synced[source][0];
-      increment += 6'(3'(binary[source] - binary_previous[source]));
-    end
+  for (genvar source = 0; source < SOURCES; source++) begin : g_binary
+    assign binary[source][2] = gray_synced[source][2];
+    assign binary[source][1] = gray_synced[source][2] ^ gray_synced[source][1];
+    assign binary[source][0] = gray_synced[source][2] ^ gray_synced[source][1] ^ gray_synced[source][0];
   end
 
   // ------------------------------------------------------------------
-  // Count
+  // Count modulo 2^WIDTH
   // ------------------------------------------------------------------
-  // A clear in the same cycle as an increment keeps the increment.
-  assign sum = {1'b0, value} + 33'(increment);
+  // A Gray count moves by less than 8 between two samples. A single
+  // source extends its own count, because a binary value below the last
+  // one means it has wrapped. Several sources add their changes.
+  logic [WIDTH-1:0] count_next;
 
+  if (SOURCES == 1) begin : g_single
+    logic wrapped;
+
+    assign wrapped    = binary[0] < count[2:0];
+    assign count_next = {count[WIDTH-1:3] + (WIDTH-3)'(wrapped), binary[0]};
+  end else begin : g_sum
+    logic [SOURCES-1:0][2:0] binary_previous;
+    logic [WIDTH-1:0]        increment;
+
+    always_comb begin
+      increment = '0;
+      for (int source = 0; source < SOURCES; source++)
+        increment += WIDTH'(3'(binary[source] - binary_previous[source]));
+    end
+
+    assign count_next = count + increment;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) binary_previous <= '0;
+      else          binary_previous <= binary;
+    end
+  end
+
+  // The bank takes count less drained as the pending events. A drain
+  // leaves the events of its own cycle pending.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      binary_previous <= '0;
-      value           <= '0;
+      count   <= '0;
+      drained <= '0;
     end else begin
-      binary_previous <= binary;
-      if (clear)        value <= 32'(increment);
-      else if (sum[32]) value <= '1;
-      else              value <= sum[31:0];
+      count <= count_next;
+      if (drain) drained <= count;
     end
   end
 

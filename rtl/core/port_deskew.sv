@@ -8,18 +8,24 @@ module port_deskew
 (
   input  logic                   rx_clock,
   input  logic                   rx_reset_n,
+  input  logic                   mode,
   input  lane_word_t [LANES-1:0] rx_word,
   input  logic       [LANES-1:0] rx_word_valid,
   input  logic       [LANES-1:0] rx_locked,
   output lane_word_t [LANES-1:0] column,
   output logic                   column_valid,
   output logic                   misaligned,
-  output logic                   port_aligned
+  output logic                   port_aligned,
+  output logic       [LANES-1:0] corrected,
+  output logic       [LANES-1:0] uncorrectable
 );
 
-  // 29 columns of four receive word cycles, for 8b/10b only
-  localparam int MARKER_WINDOW = 116;
-  localparam int AGE_BITS      = 7;
+  // 29 columns of four receive word cycles in 8b/10b and of 3.21 in 257b
+  localparam int WINDOW_8B10B = 116;
+  localparam int WINDOW_257B  = 93;
+  localparam int AGE_BITS     = 7;
+
+  logic [AGE_BITS-1:0] marker_window;
 
   logic [LANES-1:0][BANK_AWIDTH-1:0] write_address;
   logic [LANES-1:0][BANK_AWIDTH-1:0] read_address;
@@ -32,6 +38,7 @@ module port_deskew
   logic [LANES-1:0][46:0]            write_code;
   logic [LANES-1:0][46:0]            read_code;
   lane_word_t [LANES-1:0]            read_word;
+  logic [LANES-1:0]                  read_corrected;
   logic [LANES-1:0]                  read_double_error;
 
   logic                   aligned;
@@ -44,7 +51,8 @@ module port_deskew
   logic                   misaligned_now;
   logic                   all_locked;
 
-  assign all_locked = &rx_locked;
+  assign all_locked    = &rx_locked;
+  assign marker_window = mode ? AGE_BITS'(WINDOW_257B) : AGE_BITS'(WINDOW_8B10B);
 
   // --------------------------------------------------------------------------
   // Deskew banks
@@ -52,7 +60,6 @@ module port_deskew
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [39:0] decoded;
-    logic        unused_corrected;
 
     secded_encoder u_encoder (
       .data (rx_word[lane]),
@@ -76,7 +83,7 @@ module port_deskew
     secded_decoder u_decoder (
       .code         (read_code[lane]),
       .data         (decoded),
-      .corrected    (unused_corrected),
+      .corrected    (read_corrected[lane]),
       .double_error (read_double_error[lane])
     );
 
@@ -87,7 +94,7 @@ module port_deskew
     end
 
     assign marker_write[lane]  = rx_word_valid[lane] && rx_word[lane].word_class == CLASS_MARK;
-    assign marker_recent[lane] = marker_seen[lane] && marker_age[lane] <= AGE_BITS'(MARKER_WINDOW);
+    assign marker_recent[lane] = marker_seen[lane] && marker_age[lane] <= marker_window;
     assign word_ready[lane]    = write_address[lane] != read_address[lane];
   end
 
@@ -174,5 +181,9 @@ module port_deskew
   assign column_valid   = stage_valid && !misaligned_now;
 
   assign port_aligned = aligned;
+
+  // One pulse per lane for every word read with a check bit error
+  assign corrected     = read_valid ? read_corrected : '0;
+  assign uncorrectable = read_valid ? read_double_error : '0;
 
 endmodule

@@ -11,7 +11,9 @@ module port_elastic
   input  logic                   rx_reset_n,
   input  lane_word_t [LANES-1:0] column,
   input  logic                   column_valid,
+  input  logic                   aligned,
   output logic                   dropped,
+  output logic                   marker_spacing,
   output logic                   probe_write,
   output logic [159:0]           probe_column,
 
@@ -24,10 +26,14 @@ module port_elastic
   input  logic [BANK_AWIDTH-1:0] read_address,
   output lane_word_t [LANES-1:0] read_column,
   output logic [BANK_AWIDTH:0]   write_count,
-  input  logic [BANK_AWIDTH:0]   consumed_count
+  input  logic [BANK_AWIDTH:0]   consumed_count,
+  output logic [LANES-1:0]       corrected,
+  output logic [LANES-1:0]       uncorrectable
 );
 
-  localparam int COUNT_BITS = BANK_AWIDTH + 1;
+  localparam int COUNT_BITS   = BANK_AWIDTH + 1;
+  localparam int SPACING_LOW  = 59;
+  localparam int SPACING_HIGH = 4096;
 
   function automatic logic [COUNT_BITS-1:0] to_gray(logic [COUNT_BITS-1:0] value);
     return value ^ (value >> 1);
@@ -119,6 +125,49 @@ module port_elastic
   assign probe_write  = write_enable;
   assign probe_column = column;
 
+  // --------------------------------------------------------------------------
+  // Marker spacing
+  // --------------------------------------------------------------------------
+
+  // A written column holds a marker in every lane or in none, because a
+  // partial marker column is misaligned and never written. The check starts
+  // at the first marker written after alignment or a flush, and again after
+  // a spacing above the limit.
+  logic        spacing_armed;
+  logic [12:0] spacing_count;
+  logic [12:0] spacing_next;
+  logic        column_mark;
+
+  assign column_mark  = column[0].word_class == CLASS_MARK;
+  assign spacing_next = spacing_count + 13'd1;
+
+  always_ff @(posedge rx_clock or negedge flush_reset_n) begin
+    if (!flush_reset_n) begin
+      spacing_armed  <= 1'b0;
+      spacing_count  <= '0;
+      marker_spacing <= 1'b0;
+    end else begin
+      marker_spacing <= 1'b0;
+      if (!aligned || waiting) begin
+        spacing_armed <= 1'b0;
+      end else if (write_enable) begin
+        if (column_mark) begin
+          marker_spacing <= spacing_armed && (spacing_next < 13'(SPACING_LOW) ||
+                                              spacing_next > 13'(SPACING_HIGH));
+          spacing_armed  <= 1'b1;
+          spacing_count  <= '0;
+        end else if (spacing_armed) begin
+          if (spacing_next > 13'(SPACING_HIGH)) begin
+            marker_spacing <= 1'b1;
+            spacing_armed  <= 1'b0;
+          end else begin
+            spacing_count <= spacing_next;
+          end
+        end
+      end
+    end
+  end
+
   lib_sync #(
     .WIDTH  (COUNT_BITS),
     .STAGES (2)
@@ -166,12 +215,14 @@ module port_elastic
   // Lane banks
   // --------------------------------------------------------------------------
 
+  logic [LANES-1:0] lane_corrected;
+  logic [LANES-1:0] lane_double;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [46:0] write_code;
     logic [46:0] read_code;
     logic [39:0] decoded;
     logic        double_error;
-    logic        unused_corrected;
 
     secded_encoder u_encoder (
       .data (column[lane]),
@@ -195,14 +246,52 @@ module port_elastic
     secded_decoder u_decoder (
       .code         (read_code),
       .data         (decoded),
-      .corrected    (unused_corrected),
+      .corrected    (lane_corrected[lane]),
       .double_error (double_error)
     );
+
+    assign lane_double[lane] = double_error;
 
     always_comb begin
       read_column[lane] = decoded;
       if (double_error) read_column[lane].word_class = CLASS_ERROR;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Bank errors
+  // --------------------------------------------------------------------------
+
+  // The engine reads ahead of the write count and reads a column again after
+  // a rebase, so an error is counted only at the first read of a column that
+  // the write count covers. checked is the number of the next such column.
+  logic                   read_issued;
+  logic [BANK_AWIDTH-1:0] issued_address;
+  logic [COUNT_BITS-1:0]  checked;
+  logic [COUNT_BITS-1:0]  checked_behind;
+  logic                   check_read;
+
+  assign check_read     = read_issued && issued_address == checked[BANK_AWIDTH-1:0] && write_count != checked;
+  assign checked_behind = consumed_count - checked;
+
+  always_ff @(posedge tx_clock or negedge tx_reset_n) begin
+    if (!tx_reset_n) begin
+      read_issued    <= 1'b0;
+      issued_address <= '0;
+      checked        <= '0;
+    end else begin
+      read_issued    <= read_enable;
+      issued_address <= read_address;
+      if (flush)
+        checked <= '0;
+      else if (check_read)
+        checked <= checked + 1'b1;
+      else if (checked_behind != '0 && !checked_behind[BANK_AWIDTH])
+        checked <= consumed_count;
+    end
+  end
+
+  assign corrected     = check_read ? lane_corrected : '0;
+  assign uncorrectable = check_read ? lane_double : '0;
 
 endmodule

@@ -17,9 +17,15 @@ module port_unit
   input  lane_word_t [LANES-1:0] rx_word,
   input  logic       [LANES-1:0] rx_word_valid,
   input  logic       [LANES-1:0] rx_locked,
+  // The receive side takes the mode alone
+  /* verilator lint_off UNUSEDSIGNAL */
   input  port_config_t           rx_config,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                   misaligned,
   output logic                   dropped,
+  output logic                   marker_spacing,
+  output logic [LANES-1:0]       deskew_corrected,
+  output logic [LANES-1:0]       deskew_uncorrectable,
   output logic                   probe_write,
   output logic [159:0]           probe_column,
 
@@ -41,6 +47,8 @@ module port_unit
   output logic                   lost_drain,
   output logic [1:0]             engine_state,
   output lane_word_t [LANES-1:0] deleted_word,
+  output logic [LANES-1:0]       elastic_corrected,
+  output logic [LANES-1:0]       elastic_uncorrectable,
   output logic                   probe_unaligned,
   output logic                   probe_decision,
   output logic                   probe_mode
@@ -61,23 +69,19 @@ module port_unit
   logic                    tx_mode_held;
   logic                    restart;
 
-  // The deskew window will follow the receive mode through the mode port of
-  // port_deskew. Until that port exists the connection below stays out and
-  // the receive copy is unused here.
-  port_config_t unused_rx_config;
-  assign unused_rx_config = rx_config;
-
   port_deskew u_deskew (
     .rx_clock      (rx_clock),
     .rx_reset_n    (rx_reset_n),
+    .mode          (rx_config.mode),
     .rx_word       (rx_word),
     .rx_word_valid (rx_word_valid),
     .rx_locked     (rx_locked),
-    // .mode          (rx_config.mode),
     .column        (aligned_column),
     .column_valid  (aligned_valid),
     .misaligned    (misaligned),
-    .port_aligned  (port_aligned)
+    .port_aligned  (port_aligned),
+    .corrected     (deskew_corrected),
+    .uncorrectable (deskew_uncorrectable)
   );
 
   // ------------------------------------------------------------------
@@ -114,7 +118,9 @@ module port_unit
     .rx_reset_n     (rx_reset_n),
     .column         (aligned_column),
     .column_valid   (aligned_valid),
+    .aligned        (port_aligned),
     .dropped        (dropped),
+    .marker_spacing (marker_spacing),
     .probe_write    (probe_write),
     .probe_column   (probe_column),
     .tx_clock       (tx_clock),
@@ -125,7 +131,9 @@ module port_unit
     .read_address   (read_address),
     .read_column    (read_column),
     .write_count    (write_count),
-    .consumed_count (consumed_count)
+    .consumed_count (consumed_count),
+    .corrected      (elastic_corrected),
+    .uncorrectable  (elastic_uncorrectable)
   );
 
   compensation_engine u_engine (

@@ -9,7 +9,9 @@ module rx_lane
   parameter int TAPS          = 128,
   parameter int WINDOW        = 64,
   parameter int COMMA_TIMEOUT = 4096,
-  parameter int LOCK_TIMEOUT  = 16384
+  parameter int LOCK_TIMEOUT  = 16384,
+  parameter int BLOCK_WINDOW  = 32,
+  parameter int BLOCK_TIMEOUT = 1024
 ) (
   input  logic       rx_clock,
   input  logic       rx_reset_n,
@@ -24,7 +26,9 @@ module rx_lane
   output logic       code_error
 );
 
-  logic        idle_mode;
+  logic        block_mode;
+  logic        mode_last;
+  logic        mode_change;
   logic        trained;
 
   logic [9:0]  character;
@@ -49,9 +53,43 @@ module rx_lane
   logic [3:0]  lock_control;
   logic        lock_error;
   logic        lock_valid;
+  logic        word_locked;
 
-  // 257b mode is not built, so the lane stays cleared and never locks
-  assign idle_mode = mode != 1'b0;
+  logic [31:0] block_data;
+  logic [3:0]  block_control;
+  logic        block_error;
+  logic        block_word_valid;
+  logic        block_end;
+  logic        block_pass;
+  logic        block_fail;
+  logic        block_locked;
+  logic        block_locked_late;
+  logic        align_locked;
+  logic        block_hunt;
+  logic        align_slip;
+  logic        lock_slip;
+  logic        slip;
+
+  logic [31:0] class_data;
+  logic [3:0]  class_control;
+  logic        class_error;
+  logic        class_valid;
+
+  // --------------------------------------------------------------------------
+  // Mode
+  // --------------------------------------------------------------------------
+
+  // The path of the other mode is held cleared. A change of mode also starts
+  // bit alignment again.
+  assign block_mode  = mode != 1'b0;
+  assign mode_change = mode != mode_last;
+
+  always_ff @(posedge rx_clock or negedge rx_reset_n) begin
+    if (!rx_reset_n)
+      mode_last <= 1'b0;
+    else
+      mode_last <= mode;
+  end
 
   // --------------------------------------------------------------------------
   // Character alignment
@@ -60,7 +98,7 @@ module rx_lane
   rx_comma_align u_align (
     .clock           (rx_clock),
     .reset_n         (rx_reset_n),
-    .clear           (idle_mode),
+    .clear           (block_mode),
     .group           (rx_group),
     .group_valid     (rx_group_valid),
     .realign_enable  (!locked),
@@ -92,7 +130,7 @@ module rx_lane
       decoded_comma     <= 1'b0;
       decoded_realigned <= 1'b0;
       decoded_valid     <= 1'b0;
-    end else if (idle_mode) begin
+    end else if (block_mode) begin
       disparity     <= 1'b0;
       decoded_valid <= 1'b0;
     end else begin
@@ -116,18 +154,27 @@ module rx_lane
     .TAPS          (TAPS),
     .WINDOW        (WINDOW),
     .COMMA_TIMEOUT (COMMA_TIMEOUT),
-    .LOCK_TIMEOUT  (LOCK_TIMEOUT)
+    .LOCK_TIMEOUT  (LOCK_TIMEOUT),
+    .BLOCK_WINDOW  (BLOCK_WINDOW),
+    .BLOCK_TIMEOUT (BLOCK_TIMEOUT)
   ) u_bit_align (
     .clock           (rx_clock),
     .reset_n         (rx_reset_n),
-    .clear           (idle_mode),
+    .clear           (mode_change),
+    .mode            (mode),
     .character_valid (decoded_valid),
     .comma           (decoded_comma),
     .code_error      (decoded_error),
     .realigned       (decoded_realigned),
-    .locked          (locked),
+    .block_end       (block_end),
+    .block_pass      (block_pass),
+    .block_fail      (block_fail),
+    .block_slipped   (slip),
+    .locked          (align_locked),
     .delay_step      (delay_step),
     .delay_up        (delay_up),
+    .block_slip      (align_slip),
+    .block_hunt      (block_hunt),
     .trained         (trained)
   );
 
@@ -138,7 +185,7 @@ module rx_lane
   word_lock u_word_lock (
     .clock           (rx_clock),
     .reset_n         (rx_reset_n),
-    .clear           (idle_mode || !trained),
+    .clear           (block_mode || !trained),
     .data            (decoded_data),
     .control         (decoded_control),
     .code_error      (decoded_error),
@@ -148,12 +195,61 @@ module rx_lane
     .word_control    (lock_control),
     .word_error      (lock_error),
     .word_valid      (lock_valid),
-    .locked          (locked)
+    .locked          (word_locked)
   );
+
+  // --------------------------------------------------------------------------
+  // 257b blocks
+  // --------------------------------------------------------------------------
+
+  assign slip = align_slip || lock_slip;
+
+  rx_block_decode u_block_decode (
+    .clock        (rx_clock),
+    .reset_n      (rx_reset_n),
+    .clear        (!block_mode),
+    .group        (rx_group),
+    .group_valid  (rx_group_valid),
+    .slip         (slip),
+    .word_data    (block_data),
+    .word_control (block_control),
+    .word_error   (block_error),
+    .word_valid   (block_word_valid),
+    .block_end    (block_end),
+    .block_pass   (block_pass),
+    .block_fail   (block_fail)
+  );
+
+  rx_block_lock u_block_lock (
+    .clock      (rx_clock),
+    .reset_n    (rx_reset_n),
+    .enable     (block_hunt),
+    .block_end  (block_end),
+    .block_pass (block_pass),
+    .block_fail (block_fail),
+    .slip       (lock_slip),
+    .locked     (block_locked)
+  );
+
+  // Block lock also judges the settings during training, when the lane
+  // does not yet count as locked. The lane output follows one cycle late, in
+  // step with the classifier, so the last word of a block that loses lock is
+  // still delivered.
+  always_ff @(posedge rx_clock or negedge rx_reset_n) begin
+    if (!rx_reset_n)
+      block_locked_late <= 1'b0;
+    else
+      block_locked_late <= block_locked && block_mode;
+  end
+
+  assign align_locked = block_mode ? block_locked : word_locked;
+  assign locked       = block_mode ? block_locked_late && trained : word_locked;
 
   always_ff @(posedge rx_clock or negedge rx_reset_n) begin
     if (!rx_reset_n)
       code_error <= 1'b0;
+    else if (block_mode)
+      code_error <= block_fail && block_locked;
     else
       code_error <= decoded_valid && decoded_error && locked;
   end
@@ -162,14 +258,28 @@ module rx_lane
   // Classifier
   // --------------------------------------------------------------------------
 
+  always_comb begin
+    if (block_mode) begin
+      class_data    = block_data;
+      class_control = block_control;
+      class_error   = block_error;
+      class_valid   = block_word_valid && block_locked;
+    end else begin
+      class_data    = lock_data;
+      class_control = lock_control;
+      class_error   = lock_error;
+      class_valid   = lock_valid;
+    end
+  end
+
   classifier u_classifier (
     .clock      (rx_clock),
     .reset_n    (rx_reset_n),
-    .clear      (idle_mode || !locked),
-    .data       (lock_data),
-    .control    (lock_control),
-    .code_error (lock_error),
-    .valid      (lock_valid),
+    .clear      (!locked),
+    .data       (class_data),
+    .control    (class_control),
+    .code_error (class_error),
+    .valid      (class_valid),
     .word       (word),
     .word_valid (word_valid)
   );

@@ -20,7 +20,7 @@ module trace_packer #(
   input  logic [1:0]               record_count,
   input  logic [143:0]             first_record,
   input  logic [143:0]             second_record,
-  input  logic [19:0]              event_slots,
+  input  logic [23:0]              event_slots,
   input  logic                     trigger_second,
   input  logic [23:0]              time_stamp,
   input  logic [31:0]              event_column,
@@ -35,7 +35,7 @@ module trace_packer #(
 
   localparam int ADDRESS     = $clog2(DEPTH);
   localparam int BATCH_BITS  = $clog2(BATCH_ENTRIES);
-  localparam int SLOTS       = 20;
+  localparam int SLOTS       = 24;
   localparam int BATCH_WIDTH = 1 + SLOTS + 24 + 32;
 
   localparam logic [1:0] TAG_DATA        = 2'd0;
@@ -51,6 +51,7 @@ module trace_packer #(
   localparam logic [3:0] KIND_LOCK_LOST    = 4'd12;
   localparam logic [3:0] KIND_TRIGGER      = 4'd13;
   localparam logic [3:0] KIND_OVERRUN      = 4'd14;
+  localparam logic [3:0] KIND_BANK_ERROR   = 4'd15;
 
   typedef enum logic [2:0] {
     FINISH_NONE,
@@ -68,10 +69,10 @@ module trace_packer #(
     return sum[12] ? 12'hFFF : sum[11:0];
   endfunction
 
-  function automatic logic [4:0] slot_count(logic [19:0] slots);
+  function automatic logic [4:0] slot_count(logic [SLOTS-1:0] slots);
     logic [4:0] total;
     total = '0;
-    for (int slot = 0; slot < 20; slot++) total += 5'(slots[slot]);
+    for (int slot = 0; slot < SLOTS; slot++) total += 5'(slots[slot]);
     return total;
   endfunction
 
@@ -177,6 +178,9 @@ module trace_packer #(
     end else if (pick_index <= 5'd18) begin
       kind = KIND_LOCK_LOST;
       lane = 2'(pick_index - 5'd15);
+    end else if (pick_index <= 5'd22) begin
+      kind = KIND_BANK_ERROR;
+      lane = 2'(pick_index - 5'd19);
     end else begin
       kind = KIND_TRIGGER;
     end

@@ -37,6 +37,7 @@ module trace_recorder
   input  logic [PORTS-1:0][2:0]             spacing_gray,
   input  logic [PORTS-1:0][2:0]             dropped_gray,
   input  logic [PORTS-1:0][LANES-1:0][2:0]  code_error_gray,
+  input  logic [PORTS-1:0][2*LANES-1:0][2:0] bank_error_gray,
   input  logic [PORTS-1:0][LANES-1:0]       lane_locked,
 
   // Capture state
@@ -52,7 +53,7 @@ module trace_recorder
   output logic [1:0]                        record_count,
   output logic [143:0]                      first_record,
   output logic [143:0]                      second_record,
-  output logic [19:0]                       event_slots,
+  output logic [23:0]                       event_slots,
   output logic                              trigger_second,
   output logic [23:0]                       time_stamp,
   output logic [31:0]                       event_column
@@ -66,7 +67,8 @@ module trace_recorder
   localparam logic [1:0] SOURCE_COMPARE = 2'd2;
 
   localparam int PRIME_CYCLES = 16;
-  localparam int RX_SOURCES   = 3 + LANES;
+  localparam int RX_SOURCES   = 3 + 3 * LANES;
+  localparam int BANK_FIRST   = 3 + LANES;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -129,11 +131,15 @@ module trace_recorder
   // Receive events
   // ------------------------------------------------------------------
   // Every count is followed by a consumed copy that steps once per cycle,
-  // so two changes seen in one cycle give records in two cycles.
+  // so two changes seen in one cycle give records in two cycles. The deskew
+  // and elastic bank errors of a lane share one record slot, so an elastic
+  // bank error waits a cycle when the deskew bank of its lane has one.
   logic [PORTS-1:0][RX_SOURCES-1:0][2:0] rx_gray;
   logic [PORTS-1:0][RX_SOURCES-1:0][2:0] rx_gray_synced;
   logic [PORTS-1:0][RX_SOURCES-1:0][2:0] rx_consumed;
+  logic [PORTS-1:0][RX_SOURCES-1:0]      rx_change;
   logic [PORTS-1:0][RX_SOURCES-1:0]      rx_event;
+  logic [PORTS-1:0][LANES-1:0]           bank_event;
   logic [PORTS-1:0][LANES-1:0]           locked_synced;
   logic [PORTS-1:0][LANES-1:0]           locked_previous;
   logic [1:0]                            lost_previous;
@@ -144,6 +150,9 @@ module trace_recorder
     assign rx_gray[p][2] = dropped_gray[p];
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       assign rx_gray[p][3 + lane] = code_error_gray[p][lane];
+    end
+    for (genvar source = 0; source < 2 * LANES; source++) begin : g_bank
+      assign rx_gray[p][BANK_FIRST + source] = bank_error_gray[p][source];
     end
   end
 
@@ -162,9 +171,15 @@ module trace_recorder
   );
 
   always_comb begin
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       for (int source = 0; source < RX_SOURCES; source++)
-        rx_event[p][source] = gray_to_binary(rx_gray_synced[p][source]) != rx_consumed[p][source];
+        rx_change[p][source] = gray_to_binary(rx_gray_synced[p][source]) != rx_consumed[p][source];
+      rx_event[p] = rx_change[p];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (rx_change[p][BANK_FIRST + lane]) rx_event[p][BANK_FIRST + LANES + lane] = 1'b0;
+        bank_event[p][lane] = rx_event[p][BANK_FIRST + lane] || rx_event[p][BANK_FIRST + LANES + lane];
+      end
+    end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -194,6 +209,7 @@ module trace_recorder
   logic [2:0]   input_port_events;
   logic [3:0]   input_code_errors;
   logic [3:0]   input_lock_lost;
+  logic [3:0]   input_bank_errors;
   logic         side;
 
   assign side = port[1];
@@ -210,6 +226,7 @@ module trace_recorder
       input_port_events  <= '0;
       input_code_errors  <= '0;
       input_lock_lost    <= '0;
+      input_bank_errors  <= '0;
     end else begin
       input_load         <= tx_word_load[port];
       input_deletion     <= deletion[port];
@@ -220,8 +237,9 @@ module trace_recorder
       input_side_lost    <= lost[side] && !lost_previous[side];
       input_side_present <= !lost[side] && lost_previous[side];
       input_port_events  <= {rx_event[port][2], rx_event[port][1], rx_event[port][0]};
-      input_code_errors  <= rx_event[port][RX_SOURCES-1:3];
+      input_code_errors  <= rx_event[port][BANK_FIRST-1:3];
       input_lock_lost    <= locked_previous[port] & ~locked_synced[port];
+      input_bank_errors  <= bank_event[port];
     end
   end
 
@@ -242,8 +260,8 @@ module trace_recorder
   logic [31:0] stop_column_before;
 
   // Records, slots and trigger of the cycle
-  logic [12:0] kinds;
-  logic [19:0] slots;
+  logic [15:0] kinds;
+  logic [23:0] slots;
   logic        first_present;
   logic        second_present;
   logic [31:0] first_data;
@@ -265,7 +283,7 @@ module trace_recorder
   assign first_data     = input_deletion ? input_deleted[31:0] : input_sent[31:0];
   assign second_data    = input_sent[31:0];
 
-  assign kinds = {|input_lock_lost, |input_code_errors, input_port_events[2],
+  assign kinds = {|input_bank_errors, 2'b00, |input_lock_lost, |input_code_errors, input_port_events[2],
                   input_port_events[1], input_port_events[0], input_side_present,
                   input_side_lost, input_tx_events[4], input_tx_events[3],
                   input_tx_events[2], input_tx_events[1], input_tx_events[0],
@@ -279,7 +297,7 @@ module trace_recorder
                   && (first_data & mask) == (compare & mask);
     compare_second = source == SOURCE_COMPARE && second_present
                   && (second_data & mask) == (compare & mask);
-    event_match    = source == SOURCE_EVENT && (kinds & mask[12:0]) != '0;
+    event_match    = source == SOURCE_EVENT && (kinds & mask[15:0]) != '0;
 
     fire        = record_cycle && !triggered && (trigger_request || event_match
                                               || compare_first || compare_second);
@@ -302,7 +320,7 @@ module trace_recorder
     else if (second_present)       count = 2'd2;
     else                           count = 2'd1;
 
-    slots = {fire, input_lock_lost, input_code_errors, input_port_events[2],
+    slots = {fire, input_bank_errors, input_lock_lost, input_code_errors, input_port_events[2],
              input_port_events[1], input_port_events[0], input_side_present,
              input_side_lost, input_tx_events, input_deletion && input_load};
 

@@ -42,6 +42,7 @@ module trace_unit
   input  logic [PORTS-1:0][2:0]             spacing_gray,
   input  logic [PORTS-1:0][2:0]             dropped_gray,
   input  logic [PORTS-1:0][LANES-1:0][2:0]  code_error_gray,
+  input  logic [PORTS-1:0][2*LANES-1:0][2:0] bank_error_gray,
   input  logic [PORTS-1:0][LANES-1:0]       lane_locked,
 
   // SDRAM clock
@@ -199,7 +200,7 @@ module trace_unit
   logic [1:0]   record_count;
   logic [143:0] first_record;
   logic [143:0] second_record;
-  logic [19:0]  event_slots;
+  logic [23:0]  event_slots;
   logic         trigger_second;
   logic [23:0]  time_stamp;
   logic [31:0]  event_column;
@@ -236,6 +237,7 @@ module trace_unit
     .spacing_gray     (spacing_gray),
     .dropped_gray     (dropped_gray),
     .code_error_gray  (code_error_gray),
+    .bank_error_gray  (bank_error_gray),
     .lane_locked      (lane_locked),
     .arm              (arm),
     .capture_id       (tx_capture_id),

@@ -116,6 +116,72 @@ module DP16KD #(
   endfunction
 
   // ------------------------------------------------------------------
+  // Error injection
+  // ------------------------------------------------------------------
+  // +ram_flip0=PATH:WRITE:BIT[:BIT] up to +ram_flip7 flips the given bits,
+  // 0 to 17, of the word stored by port A write number WRITE, counted from
+  // 1, in the block whose instance path ends in PATH.
+  localparam int FLIPS = 8;
+
+  int unsigned flip_write [FLIPS];
+  logic [17:0] flip_mask  [FLIPS];
+  int unsigned writes_a;
+  logic [17:0] flip_a;
+  string       instance_path;
+  string       flip_spec;
+  string       flip_fields [$];
+  int          flip_bit;
+
+  function automatic bit path_matches(string path, string wanted);
+    int offset;
+    if (wanted.len() == 0 || wanted.len() > path.len()) return 0;
+    offset = path.len() - wanted.len();
+    if (path.substr(offset, path.len() - 1) != wanted) return 0;
+    return offset == 0 || path.getc(offset - 1) == ".";
+  endfunction
+
+  function automatic void split(string text, ref string fields [$]);
+    string field = "";
+    fields.delete();
+    for (int position = 0; position < text.len(); position++) begin
+      if (text.getc(position) == ":") begin
+        fields.push_back(field);
+        field = "";
+      end else begin
+        field = {field, text.substr(position, position)};
+      end
+    end
+    fields.push_back(field);
+  endfunction
+
+  initial begin
+    instance_path = $sformatf("%m");
+    writes_a      = 0;
+    for (int index = 0; index < FLIPS; index++) begin
+      flip_write[index] = 0;
+      flip_mask[index]  = '0;
+      if (!$value$plusargs($sformatf("ram_flip%0d=%%s", index), flip_spec)) continue;
+      split(flip_spec, flip_fields);
+      if (flip_fields.size() < 3 || flip_fields.size() > 4)
+        $fatal(1, "ram_flip%0d: expected PATH:WRITE:BIT[:BIT], got %s", index, flip_spec);
+      if (!path_matches(instance_path, flip_fields[0])) continue;
+      flip_write[index] = flip_fields[1].atoi();
+      for (int field = 2; field < flip_fields.size(); field++) begin
+        flip_bit = flip_fields[field].atoi();
+        if (flip_bit < 0 || flip_bit > 17)
+          $fatal(1, "ram_flip%0d: bit %0d outside the 18-bit word of %s", index, flip_bit, instance_path);
+        flip_mask[index][flip_bit] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    flip_a = '0;
+    for (int index = 0; index < FLIPS; index++)
+      if (flip_write[index] != 0 && flip_write[index] == writes_a + 1) flip_a |= flip_mask[index];
+  end
+
+  // ------------------------------------------------------------------
   // Port A
   // ------------------------------------------------------------------
   always @(posedge CLKA) begin
@@ -123,9 +189,13 @@ module DP16KD #(
       data_out_a <= '0;
     end else if (CEA && selected_a) begin
       if (WEA) begin
-        memory[row_a] <= merge(memory[row_a], data_in_a, byte_enable_a);
+        writes_a      <= writes_a + 1;
+        memory[row_a] <= merge(memory[row_a], data_in_a ^ flip_a, byte_enable_a);
+        if (flip_a != '0)
+          $display("%0t %m: write %0d to row %0d stored with bits %h flipped", $time, writes_a + 1, row_a,
+                   flip_a);
         if (WRITEMODE_A == "WRITETHROUGH")
-          data_out_a <= merge(memory[row_a], data_in_a, byte_enable_a);
+          data_out_a <= merge(memory[row_a], data_in_a ^ flip_a, byte_enable_a);
         else if (WRITEMODE_A == "READBEFOREWRITE")
           data_out_a <= memory[row_a];
       end else begin

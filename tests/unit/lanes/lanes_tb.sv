@@ -8,6 +8,7 @@ module lanes_tb;
   import efifo_pkg::*;
 
   `include "reference_8b10b.svh"
+  `include "reference_257b.svh"
 
   int errors = 0;
   int checks = 0;
@@ -397,7 +398,6 @@ module lanes_tb;
 
   logic       tx_reset_n = 1'b0;
   logic       rx_reset_n = 1'b0;
-  logic       tx_mode    = 1'b0;
   logic       rx_mode    = 1'b0;
   lane_word_t tx_word    = '0;
   logic       tx_load    = 1'b0;
@@ -416,7 +416,7 @@ module lanes_tb;
     .tx_reset_n (tx_reset_n),
     .word       (tx_word),
     .word_load  (tx_load),
-    .mode       (tx_mode),
+    .mode       (1'b0),
     .tx_group   (tx_group)
   );
 
@@ -655,9 +655,31 @@ module lanes_tb;
     return 0;
   endfunction
 
-  task automatic receive_check();
+  // Class from the received word, then the run flag
+  task automatic check_class(input lane_word_t word);
     logic [2:0] expected_class;
     bit         expected_flag;
+    expected_class = reference_class(word.data, word.control);
+    if (word.word_class == CLASS_ERROR && word.flag) begin
+      expected_class = 3'd7;
+      rx_error_words++;
+      check(has_k30_7(word.data, word.control),
+            $sformatf("receive: %08x/%04b flagged without K30.7", word.data, word.control));
+    end
+    if (expected_class == 3'd5)
+      expected_flag = !(rx_last_seq && rx_last_data == word.data);
+    else
+      expected_flag = expected_class == 3'd7 && word.flag;
+    if (expected_class != 3'd6) begin
+      rx_last_seq  = expected_class == 3'd5;
+      rx_last_data = word.data;
+    end
+    check(word.word_class == word_class_t'(expected_class) && word.flag == expected_flag,
+          $sformatf("receive: %08x/%04b class %0d flag %0d, expected %0d/%0d", word.data,
+                    word.control, word.word_class, word.flag, expected_class, expected_flag));
+  endtask
+
+  task automatic receive_check();
     longint     first;
     int         found;
     sent_word_t entry;
@@ -678,26 +700,7 @@ module lanes_tb;
     if (verbose && rx_word.word_class == CLASS_ERROR) $display("  receive %08x at %0t", rx_word.data, $time);
     check(rx_locked, "receive: word without lock");
     rx_words++;
-
-    // Class from the received word, then the run flag
-    expected_class = reference_class(rx_word.data, rx_word.control);
-    if (rx_word.word_class == CLASS_ERROR && rx_word.flag) begin
-      expected_class = 3'd7;
-      rx_error_words++;
-      check(has_k30_7(rx_word.data, rx_word.control),
-            $sformatf("receive: %08x/%04b flagged without K30.7", rx_word.data, rx_word.control));
-    end
-    if (expected_class == 3'd5)
-      expected_flag = !(rx_last_seq && rx_last_data == rx_word.data);
-    else
-      expected_flag = expected_class == 3'd7 && rx_word.flag;
-    if (expected_class != 3'd6) begin
-      rx_last_seq  = expected_class == 3'd5;
-      rx_last_data = rx_word.data;
-    end
-    check(rx_word.word_class == word_class_t'(expected_class) && rx_word.flag == expected_flag,
-          $sformatf("receive: %08x/%04b class %0d flag %0d, expected %0d/%0d", rx_word.data,
-                    rx_word.control, rx_word.word_class, rx_word.flag, expected_class, expected_flag));
+    check_class(rx_word);
 
     // The run history above follows every delivered word, but the words are
     // matched to the sent list only while the word phase is known.
@@ -732,6 +735,291 @@ module lanes_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // 257b line
+  // --------------------------------------------------------------------------
+
+  localparam int BLOCK_PIPELINE = 3;      // group cycle to word output, one more to lock
+
+  typedef struct {
+    longint      start;                   // line bit of the header
+    logic [31:0] data [8];
+    logic [3:0]  control [8];
+  } line_block_t;
+
+  typedef struct {
+    logic [31:0] data;
+    logic [3:0]  control;
+    bit          error;
+    longint      last_bit;
+    longint      block;
+    int          index;
+    logic [31:0] sent_data;
+  } expected_word_t;
+
+  bit             block_line     = 0;     // the line carries blocks of the reference transcoder
+  bit             line_bits [$];
+  logic [57:0]    line_scrambler;
+  longint         line_blocks    = 0;     // blocks encoded since the link started
+  line_block_t    line_pending [$];       // encoded, not yet decoded by the reference
+  bit             line_errors [longint];  // blocks sent as error blocks
+  bit             line_flips [longint];   // line bits inverted on the way
+  logic [57:0]    oracle_state;
+  longint         block_start [$];        // by block number
+  bit             block_invalid [$];
+  expected_word_t expected [$];
+  longint         faults [$];             // line bits at which a block became invalid
+  longint         last_step_cycle = 0;
+  bit             line_dead       = 0;    // the line sends zeros
+  longint         line_origin     = 0;    // line bit of the header of block 0
+
+  // Lock bookkeeping of the reference, windows of 64 blocks from the lock
+  longint         window_first   = -1;
+  longint         watch_block    = -1;
+  int             window_invalid = 0;
+  longint         loss_bit       = -1;
+  bit             predict_loss   = 1;     // every loss of lock must be predicted
+  bit             fault_sync     = 0;
+  longint         lock_block     = -1;    // first block of the last lock
+  longint         compare_block  = -1;    // rx words of this block are also compared with the sent words
+  int             compare_bits   = 0;
+  longint         compare_positions [$];
+
+  task automatic line_reset();
+    line_bits.delete();
+    line_pending.delete();
+    line_errors.delete();
+    line_flips.delete();
+    block_start.delete();
+    block_invalid.delete();
+    expected.delete();
+    faults.delete();
+    line_scrambler = '1;
+    oracle_state   = '1;
+    line_blocks    = 0;
+    window_first   = -1;
+    watch_block    = -1;
+    loss_bit       = -1;
+    fault_sync     = 0;
+    lock_block     = -1;
+    compare_block  = -1;
+  endtask
+
+  // Eight script words into one block, scrambled, header first
+  task automatic line_encode(input longint start);
+    line_block_t block;
+    lane_word_t  word;
+    bit          plain [257];
+    for (int w = 0; w < 8; w++) begin
+      if (script.size() == 0) begin
+        if (port_traffic) add_port_traffic();
+        else add_traffic();
+      end
+      word             = script.pop_front();
+      block.data[w]    = word.data;
+      block.control[w] = word.control;
+    end
+    if (line_errors.exists(line_blocks)) block.control[0] = 4'b0100;
+    void'(reference_block(block.data, block.control, plain));
+    for (int n = 0; n < 257; n++)
+      line_bits.push_back(n == 0 ? plain[0] : reference_scramble(line_scrambler, plain[n]));
+    block.start = start;
+    line_pending.push_back(block);
+    line_blocks++;
+  endtask
+
+  task automatic next_line_bit(input longint index, output bit value);
+    if (line_bits.size() == 0) line_encode(index);
+    value = line_bits.pop_front();
+  endtask
+
+  // Reference decode of every block whose bits are all on the line. A block
+  // whose bits and the 58 payload bits before it were not disturbed must
+  // decode to the words that were sent.
+  task automatic decode_line(input longint last_index);
+    line_block_t    block;
+    decoded_block_t decoded;
+    bit             line [257];
+    bit             clean;
+    while (line_pending.size() != 0 && line_pending[0].start + 256 <= last_index) begin
+      block = line_pending.pop_front();
+      for (int n = 0; n < 257; n++) line[n] = serial[(block.start + n) % BIT_BUFFER];
+      clean   = last_flip < block.start - 60;
+      decoded = reference_decode(line, oracle_state);
+      block_start.push_back(block.start);
+      block_invalid.push_back(!decoded.valid);
+      if (!decoded.valid) faults.push_back(block.start + decoded.fault_bit);
+      for (int w = 0; w < 8; w++) begin
+        expected.push_back('{data: decoded.words[w].data, control: decoded.words[w].control,
+                             error: decoded.words[w].error, last_bit: block.start + decoded.words[w].last_bit,
+                             block: block_start.size() - 1, index: w, sent_data: block.data[w]});
+        if (clean && decoded.valid)
+          check(decoded.words[w].data == block.data[w] && decoded.words[w].control == block.control[w],
+                $sformatf("reference: block %0d word %0d decodes to %08x/%04b, sent %08x/%04b",
+                          block_start.size() - 1, w, decoded.words[w].data, decoded.words[w].control,
+                          block.data[w], block.control[w]));
+      end
+      if (clean)
+        check(decoded.valid == !line_errors.exists(block_start.size() - 1),
+              $sformatf("reference: block %0d validity %0d", block_start.size() - 1, decoded.valid));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // 257b receive check
+  // --------------------------------------------------------------------------
+
+  int block_checked = 0;
+  int block_faults  = 0;
+
+  function automatic bit in_group(input longint bit_index, input longint first);
+    return first >= 0 && bit_index >= first && bit_index < first + 10;
+  endfunction
+
+  function automatic longint header_bit(input longint block);
+    return line_origin + 257 * block;
+  endfunction
+
+  // Lock completes in the group where the block after the lock block starts,
+  // and the windows of 64 blocks start with that block
+  task automatic block_lock_gained(input longint first);
+    longint found = (first + 9 - line_origin) / 257;
+    if (first < line_origin || !in_group(header_bit(found), first)) begin
+      fail($sformatf("257b: lock gained with no block starting near bit %0d", first));
+      return;
+    end
+    lock_block     = found;
+    window_first   = found;
+    watch_block    = found;
+    window_invalid = 0;
+    loss_bit       = -1;
+    fault_sync     = 1;
+    while (faults.size() != 0 && faults[0] < first) void'(faults.pop_front());
+    while (expected.size() != 0 && expected[0].block < found) void'(expected.pop_front());
+    rx_sync = 1;
+    if (verbose) $display("  257b lock at block %0d, bit %0d, %0t", found, header_bit(found), $time);
+  endtask
+
+  // Lock is lost at the end of the 16th invalid block of a window
+  task automatic block_watch();
+    while (watch_block >= 0 && loss_bit < 0 && watch_block < block_start.size()) begin
+      if ((watch_block - window_first) % 64 == 0) window_invalid = 0;
+      if (block_invalid[watch_block]) begin
+        window_invalid++;
+        // The slip at the 16th invalid block makes that block one bit longer
+        if (window_invalid == 16) loss_bit = header_bit(watch_block + 1) + 1;
+      end
+      watch_block++;
+    end
+  endtask
+
+  // What the lane shows in a cycle, kept until the reference has decoded
+  // every bit of the group that it belongs to
+  typedef struct {
+    longint     first;        // first line bit of the group, -1 for a gap
+    longint     lock_first;   // the same for a change of lock
+    longint     last;         // latest line bit that the lane can have used
+    bit         locked;
+    bit         code_error;
+    bit         word_valid;
+    lane_word_t word;
+  } rx_event_t;
+
+  rx_event_t rx_events [$];
+  longint    last_first = 0;
+
+  task automatic receive_check_257b();
+    rx_event_t event_now;
+    event_now.first      = group_first[(cycle - BLOCK_PIPELINE) % 4096];
+    event_now.lock_first = group_first[(cycle - BLOCK_PIPELINE - 1) % 4096];
+    if (event_now.first >= 0) last_first = event_now.first;
+    event_now.last       = last_first + 9;
+    event_now.locked     = rx_locked;
+    event_now.code_error = rx_code_error;
+    event_now.word_valid = rx_word_valid;
+    event_now.word       = rx_word;
+    rx_events.push_back(event_now);
+    while (rx_events.size() != 0 && rx_events[0].last < header_bit(block_start.size()))
+      receive_event(rx_events.pop_front());
+  endtask
+
+  task automatic receive_event(input rx_event_t event_now);
+    longint         first = event_now.first;
+    expected_word_t entry;
+    logic [31:0]    difference;
+
+    if (event_now.code_error) rx_code_errors++;
+    if (event_now.code_error) check(event_now.locked, "257b: code_error without lock");
+
+    // Lock changes against the reference
+    if (!locked_before && event_now.locked) block_lock_gained(event_now.lock_first);
+    if (locked_before && !event_now.locked) begin
+      lock_losses++;
+      if (verbose) $display("  257b lock lost at %0t, predicted bit %0d, group %0d", $time, loss_bit,
+                            event_now.lock_first);
+      if (hold_lock) fail("257b: lock lost");
+      else if (predict_loss && !in_group(loss_bit, event_now.lock_first))
+        fail($sformatf("257b: lock lost near bit %0d, predicted at bit %0d", event_now.lock_first, loss_bit));
+      rx_sync     = 0;
+      fault_sync  = 0;
+      watch_block = -1;
+      loss_bit    = -1;
+    end
+    if (event_now.locked && predict_loss && loss_bit >= 0 && event_now.lock_first > loss_bit + 9) begin
+      fail($sformatf("257b: lock kept after the loss predicted at bit %0d", loss_bit));
+      loss_bit = -1;
+    end
+    locked_before = event_now.locked;
+    if (!event_now.locked) rx_last_seq = 0;
+    if (event_now.locked) block_watch();
+
+    // One code_error pulse for every invalid block while locked. A mask that
+    // ends in the group of its own header is reported one cycle later.
+    if (fault_sync && event_now.locked) begin
+      while (faults.size() != 0 && faults[0] + 20 < event_now.last - 9) begin
+        fail($sformatf("257b: no code_error for the invalid block at bit %0d", faults[0]));
+        void'(faults.pop_front());
+      end
+      if (event_now.code_error) begin
+        block_faults++;
+        if (faults.size() != 0 && faults[0] <= event_now.last)
+          void'(faults.pop_front());
+        else
+          fail($sformatf("257b: code_error near bit %0d without an invalid block", event_now.last));
+      end
+    end
+
+    if (!event_now.word_valid) return;
+    check(event_now.locked, "257b: word without lock");
+    rx_words++;
+    check_class(event_now.word);
+
+    if (!rx_sync || expected.size() == 0) begin
+      fail($sformatf("257b: word %08x/%04b with nothing expected", event_now.word.data, event_now.word.control));
+      return;
+    end
+    entry = expected.pop_front();
+    if (entry.block == lock_block)
+      check(entry.index == 0, $sformatf("257b: first word after lock is word %0d", entry.index));
+    lock_block = -1;
+    check(in_group(entry.last_bit, first),
+          $sformatf("257b: word of bit %0d delivered with the group of bit %0d", entry.last_bit, first));
+    check(event_now.word.data == entry.data && event_now.word.control == entry.control &&
+          (event_now.word.word_class == CLASS_ERROR && event_now.word.flag) == entry.error,
+          $sformatf("257b: block %0d word %0d %08x/%04b, expected %08x/%04b error %0d", entry.block, entry.index,
+                    event_now.word.data, event_now.word.control, entry.data, entry.control, entry.error));
+    block_checked++;
+
+    if (entry.block == compare_block) begin
+      difference = event_now.word.data ^ entry.sent_data;
+      for (int b = 31; b >= 0; b--)
+        if (difference[b]) begin
+          compare_bits++;
+          compare_positions.push_back(32 * entry.index + 31 - b);
+        end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Cycle loop
   // --------------------------------------------------------------------------
 
@@ -750,17 +1038,24 @@ module lanes_tb;
       // Transmit side
       word_last   = tx_word;
       loaded_last = tx_load;
-      if (tx_reset_n && !tx_mode) begin
+      if (tx_reset_n) begin
         reference_edge();
         tx_cycles++;
-      end else if (tx_mode) begin
-        check(tx_group == 10'd0, "transmit: output in 257b mode");
       end
 
       // Channel, a flip taints the words that can see it
       for (int n = 0; n < 10; n++) begin
         index = 10 * cycle + n;
-        value = tx_group[9 - n];
+        if (block_line) next_line_bit(index, value);
+        else value = tx_group[9 - n];
+        if (line_dead) begin
+          value     = 1'b0;
+          last_flip = index;
+        end
+        if (line_flips.exists(index)) begin
+          value     = !value;
+          last_flip = index;
+        end
         if (index < burst_end) begin
           value     = 1'($urandom % 2);
           last_flip = index;
@@ -769,16 +1064,20 @@ module lanes_tb;
           last_flip = index;
           flip_at   = (flip_gap != 0) ? index + 1 + longint'($urandom % (2 * flip_gap)) : -1;
         end
-        if (last_flip == index && sent.size() != 0 && sent[$].start >= index - 9)
+        if (!block_line && last_flip == index && sent.size() != 0 && sent[$].start >= index - 9)
           sent[$].tainted = 1;
         serial[index % BIT_BUFFER] = value;
       end
+      if (block_line) decode_line(10 * cycle + 9);
 
       // Receive side
       if (rx_mode && delay_step) mode_delay_steps++;
       if (delay_step && delay_up) up_steps++;
+      if (delay_step) last_step_cycle = cycle;
       if (rx_reset_n && !rx_mode) receive_check();
-      else check(!rx_word_valid && !rx_locked, "receive: output in reset or 257b mode");
+      else if (rx_reset_n && block_line) receive_check_257b();
+      else if (rx_reset_n) check(!rx_word_valid && !rx_locked, "receive: lock in 257b mode without blocks");
+      else check(!rx_word_valid && !rx_locked, "receive: output in reset");
 
       rx_valid = gap_chance == 0 || random_range(0, 9999) >= gap_chance;
       first    = -1000;
@@ -795,7 +1094,7 @@ module lanes_tb;
 
       // Next word
       tx_load = 1'b0;
-      if (tx_reset_n && !tx_mode && (tx_cycles + 1) % 4 == load_slot) begin
+      if (tx_reset_n && (tx_cycles + 1) % 4 == load_slot) begin
         if (script.size() < 8) begin
           if (port_traffic) add_port_traffic();
           else add_traffic();
@@ -1037,19 +1336,13 @@ module lanes_tb;
     wait_lock(100000, name);
     run_cycles(2000);
 
-    // 257b mode is not built
+    // In 257b mode a line of 8b/10b words is trained on but never locked
     rx_mode          = 1'b1;
-    tx_mode          = 1'b1;
     mode_delay_steps = 0;
     run_cycles(2000);
-    check(mode_delay_steps == 0, "loopback: delay steps in 257b mode");
-    tx_mode = 1'b0;
+    check(mode_delay_steps > 0, "loopback: no training in 257b mode");
     rx_mode = 1'b0;
-    reference_reset();
-    sent.delete();
-    tx_cycles = 0;
-    load_slot = 1;
-    rx_sync   = 0;
+    rx_sync = 0;
     wait_lock(100000, name);
     run_cycles(2000);
 
@@ -1086,6 +1379,571 @@ module lanes_tb;
   endtask
 
   // ==========================================================================
+  // 257b receive
+  // ==========================================================================
+
+  localparam int BLOCK_CYCLES         = 26;        // receive word cycles per block, rounded up
+  localparam int BLOCK_LOCK_LIMIT     = 150000;    // cycles, 3 ms
+  localparam int BLOCK_TRAINING_LIMIT = 100000;    // cycles, 2 ms
+
+
+  // A link that carries reference blocks, with the transmit lane held in
+  // reset. Random bits before the first block put the true boundary at any
+  // distance from where the lane starts its hunt.
+  task automatic start_block_link(input int delay_ps, input int jitter_ps, input int first_tap);
+    int lead = random_range(0, 256);
+    static_delay = delay_ps;
+    jitter       = jitter_ps;
+    tap          = first_tap;
+    flip_gap     = 0;
+    flip_at      = -1;
+    burst_end    = -1;
+    rx_sync      = 0;
+    hold_lock    = 0;
+    predict_loss = 1;
+    gap_chance   = 0;
+    rx_words     = 0;
+    line_dead    = 0;
+    tx_reset_n   = 1'b0;
+    rx_reset_n   = 1'b0;
+    rx_mode      = 1'b1;
+    block_line   = 0;
+    run_cycles(3);
+    sent.delete();
+    script.delete();
+    line_reset();
+    rx_events.delete();
+    repeat (lead) line_bits.push_back(1'($urandom));
+    last_flip     = -1000;
+    rx_bits       = 10 * (cycle + 1);
+    line_origin   = 10 * (cycle + 1) + lead;
+    locked_before = 0;
+    block_line    = 1;
+    rx_reset_n    = 1'b1;
+  endtask
+
+  // Number of the block that the next script word goes into, after padding
+  // the script to a whole block
+  function automatic longint script_block();
+    while (script.size() % 8 != 0) script.push_back(make_word(OS_IDLE, 4'b1000));
+    return line_blocks + script.size() / 8;
+  endfunction
+
+  task automatic push_block(input logic [31:0] data [8], input logic [3:0] control [8]);
+    for (int w = 0; w < 8; w++) script.push_back(make_word(data[w], control[w]));
+  endtask
+
+  task automatic run_to_block(input longint block);
+    while (block_start.size() <= block + 2) step();
+    run_cycles(10);
+  endtask
+
+  // Words of one block compared with the words that were sent
+  task automatic compare_start(input longint block);
+    compare_block = block;
+    compare_bits  = 0;
+    compare_positions.delete();
+  endtask
+
+  task automatic test_block_loopback(input int delay_ps, input int jitter_ps, input int first_tap);
+    logic [31:0] data [8];
+    logic [3:0]  control [8];
+    longint      block;
+    longint      window;
+    int          losses;
+    int          faults_before;
+    int          error_words;
+    int          checked_before;
+    int          payload;
+    string name = $sformatf("257b loopback delay %0d ps jitter %0d ps tap %0d", delay_ps, jitter_ps, first_tap);
+    $display("%s", name);
+    loopback_run = 1;
+    start_block_link(delay_ps, jitter_ps, first_tap);
+
+    // Training and lock
+    wait_lock(BLOCK_LOCK_LIMIT, name);
+    check_centre(name);
+    hold_lock = 1;
+    checked_before = block_checked;
+    run_cycles(20000);
+    check(block_checked - checked_before > 5000, "257b loopback: too few words");
+
+    // R1: the first data word starts with 0x01 and the first ordered set is
+    // word 3, so a mask read from word 0 would turn the SOF into data
+    block = script_block();
+    for (int w = 0; w < 8; w++) begin
+      data[w]    = {8'h01, 8'hA5, 8'(block), 8'(w)};
+      control[w] = 4'b0000;
+    end
+    data[3]    = OS_SOFI3;
+    control[3] = 4'b1000;
+    push_block(data, control);
+    compare_start(block);
+    run_to_block(block);
+    check(compare_bits == 0, $sformatf("257b R1: %0d bits of block %0d differ from the sent words", compare_bits, block));
+
+    // Error blocks, no more than eight in a window
+    faults_before = block_faults;
+    error_words   = rx_error_words;
+    block = script_block() + 2;
+    for (int n = 0; n < 8; n++) line_errors[block + 9 * n] = 1;
+    run_to_block(block + 70);
+    check(block_faults - faults_before >= 8, $sformatf("257b error blocks: %0d code errors", block_faults - faults_before));
+    check(rx_error_words - error_words >= 64, "257b error blocks: too few ERROR words");
+
+    // Bad headers: data blocks read as header 0 with masks 0x00 and 0x01,
+    // and a block of ordered sets read as data
+    block = script_block();
+    for (int n = 0; n < 3; n++) begin
+      for (int w = 0; w < 8; w++) begin
+        data[w]    = n == 2 ? OS_IDLE : {8'(n), 8'h3C, 8'(block), 8'(w)};
+        control[w] = n == 2 ? 4'b1000 : 4'b0000;
+      end
+      push_block(data, control);
+      line_flips[header_bit(block + n)] = 1;
+    end
+    faults_before = block_faults;
+    run_to_block(block + 3);
+    check(block_faults - faults_before == 1, $sformatf("257b bad headers: %0d code errors, expected 1",
+                                                       block_faults - faults_before));
+
+    // One line bit in a data block spreads to three payload bits
+    block   = script_block();
+    payload = random_range(0, 197);
+    for (int w = 0; w < 8; w++) begin
+      data[w]    = $urandom;
+      control[w] = 4'b0000;
+    end
+    push_block(data, control);
+    line_flips[header_bit(block) + 1 + payload] = 1;
+    compare_start(block);
+    run_to_block(block);
+    check(compare_bits == 3 && compare_positions.size() == 3 && compare_positions[0] == payload &&
+          compare_positions[1] == payload + 39 && compare_positions[2] == payload + 58,
+          $sformatf("257b descrambler: flip at payload bit %0d gave %0d bits %p", payload, compare_bits,
+                    compare_positions));
+    compare_block = -1;
+
+    // Sparse bit errors
+    hold_lock = 0;
+    flip_gap  = 20000;
+    flip_at   = 10 * cycle + 100;
+    run_cycles(40000);
+    flip_gap  = 0;
+    flip_at   = -1;
+    run_cycles(500);
+
+    // Fifteen invalid blocks on each side of a window boundary keep lock,
+    // sixteen in one window lose it
+    if (!rx_locked) wait_lock(BLOCK_LOCK_LIMIT, name);
+    run_cycles(500);
+    losses = lock_losses;
+    block  = script_block() + 2;
+    window = window_first + 64 * ((block + 64 - window_first + 63) / 64);
+    for (longint b = window - 15; b < window + 15; b++) line_errors[b] = 1;
+    run_to_block(window + 20);
+    check(lock_losses == losses, "257b: lock lost with 15 invalid blocks in each of two windows");
+    window += 128;
+    for (longint b = window; b < window + 16; b++) line_errors[b] = 1;
+    run_to_block(window + 20);
+    check(lock_losses == losses + 1, "257b: lock kept with 16 invalid blocks in a window");
+    wait_lock(BLOCK_LOCK_LIMIT, name);
+    check_centre(name);
+    run_cycles(2000);
+
+    // Gaps in the group stream
+    hold_lock  = 1;
+    gap_chance = 20;
+    run_cycles(5000);
+    gap_chance = 0;
+    run_cycles(500);
+
+    // A change of mode clears the lane, which then trains in the new format
+    hold_lock    = 0;
+    predict_loss = 0;
+    rx_mode      = 1'b0;
+    repeat (3000) begin
+      step();
+      check(!rx_locked, "257b: 8b/10b lock on a 257b line");
+    end
+    rx_mode = 1'b1;
+    wait_lock(BLOCK_LOCK_LIMIT, name);
+    predict_loss = 1;
+    run_cycles(2000);
+
+    // Receive reset in traffic
+    predict_loss = 0;
+    rx_reset_n   = 1'b0;
+    run_cycles(5);
+    rx_reset_n   = 1'b1;
+    wait_lock(BLOCK_LOCK_LIMIT, name);
+    predict_loss = 1;
+    run_cycles(2000);
+
+    $display("  words %0d, checked %0d, error words %0d, code errors %0d, lock losses %0d",
+             rx_words, block_checked, rx_error_words, rx_code_errors, lock_losses);
+    block_line   = 0;
+    rx_mode      = 1'b0;
+    loopback_run = 0;
+  endtask
+
+  // A closed eye never passes. Every setting without a known block position
+  // hunts for at most BLOCK_TIMEOUT blocks, so the sweep still moves on.
+  task automatic test_block_closed_eye();
+    string  name = "257b closed eye";
+    longint longest = 0;
+    $display("%s", name);
+    loopback_run = 1;
+    start_block_link(random_range(0, 19999), 1100, random_range(0, 127));
+    run_cycles(1000);
+    up_steps        = 0;
+    last_step_cycle = cycle;
+    repeat (5 * 1024 * BLOCK_CYCLES) begin
+      step();
+      check(!rx_locked, "257b closed eye: locked");
+      if (cycle - last_step_cycle > longest) longest = cycle - last_step_cycle;
+    end
+    $display("  %0d steps up, longest %0d cycles without a step", up_steps, longest);
+    check(longest <= 1030 * BLOCK_CYCLES, $sformatf("257b closed eye: %0d cycles at one setting", longest));
+    check(up_steps >= 4 * 4, $sformatf("257b closed eye: %0d steps up", up_steps));
+
+    start_block_link(static_delay, 60, random_range(0, 127));
+    wait_lock(BLOCK_LOCK_LIMIT, name);
+    check_centre(name);
+    run_cycles(2000);
+    block_line   = 0;
+    rx_mode      = 1'b0;
+    loopback_run = 0;
+  endtask
+
+  // The line dies once the sweep has ended, so block lock never comes and the
+  // lane trains again after BLOCK_TIMEOUT blocks
+  task automatic test_block_acquire_timeout();
+    string  name = "257b lock timeout";
+    longint dead_cycle;
+    longint waited;
+    $display("%s", name);
+    loopback_run = 1;
+    start_block_link(random_range(0, 1500), 60, random_range(0, 127));
+    waited = 0;
+    while (!u_rx.u_bit_align.trained && waited < BLOCK_LOCK_LIMIT) begin
+      step();
+      waited++;
+    end
+    check(u_rx.u_bit_align.trained, "257b lock timeout: training did not end");
+    line_dead  = 1;
+    dead_cycle = cycle;
+    while (!(delay_step && !delay_up) && cycle - dead_cycle < 1100 * BLOCK_CYCLES) begin
+      step();
+      check(!rx_locked, "257b lock timeout: locked on a dead line");
+    end
+    waited = cycle - dead_cycle;
+    $display("  training restarted %0d cycles after the line died", waited);
+    check(waited >= 1000 * BLOCK_CYCLES - 1000 && waited <= 1030 * BLOCK_CYCLES,
+          $sformatf("257b lock timeout: training restarted after %0d cycles", waited));
+    line_dead = 0;
+    wait_lock(BLOCK_LOCK_LIMIT, name);
+    run_cycles(2000);
+    block_line   = 0;
+    rx_mode      = 1'b0;
+    loopback_run = 0;
+  endtask
+
+  // Tap 0 on a bit edge, so the first hunt fails and the probe finds the
+  // block position half a unit interval later
+  bit probe_seen = 0;
+  always @(posedge clock) if (u_rx.u_bit_align.probing) probe_seen <= 1;
+
+  task automatic test_block_probe();
+    string name = "257b probe";
+    int    cycles = 0;
+    $display("%s", name);
+    loopback_run = 1;
+    port_traffic = 1;
+    start_block_link(2000 * random_range(0, 9), 60, random_range(0, 127));
+    probe_seen = 0;
+    while (!rx_locked && cycles < BLOCK_TRAINING_LIMIT) begin
+      step();
+      cycles++;
+    end
+    $display("  %0d cycles, tap %0d, %0d ps from the centre", cycles, tap, centre_distance());
+    check(rx_locked && probe_seen, $sformatf("257b probe: lock %0d after %0d cycles, probe %0d", rx_locked, cycles,
+                                             probe_seen));
+    check(centre_distance() <= 200, $sformatf("257b probe: sample %0d ps from the eye centre", centre_distance()));
+    run_cycles(2000);
+    port_traffic = 0;
+    block_line   = 0;
+    rx_mode      = 1'b0;
+    loopback_run = 0;
+  endtask
+
+  // Conditions of the top-level testbench, as for 8b/10b
+  task automatic test_block_training(input int jitter_ps, input int distance_limit, input int trials);
+    int     cycles;
+    int     trained_at;
+    int     distance;
+    int     passes;
+    longint total_cycles  = 0;
+    int     most_cycles   = 0;
+    int     most_distance = 0;
+    int     total_passes  = 0;
+    $display("257b training jitter %0d ps", jitter_ps);
+    loopback_run = 1;
+    port_traffic = 1;
+    for (int trial = 0; trial < trials; trial++) begin
+      start_block_link(random_range(0, 1500), jitter_ps, random_range(0, 127));
+      edge_passes  = 0;
+      training_run = 1;
+      cycles       = 0;
+      trained_at   = -1;
+      while (!rx_locked && cycles < 2 * BLOCK_TRAINING_LIMIT) begin
+        step();
+        cycles++;
+        if (u_rx.u_bit_align.trained && trained_at < 0) trained_at = cycles;
+      end
+      training_run = 0;
+      distance = centre_distance();
+      passes   = edge_passes;
+      $display("  delay %4d ps: %6d cycles, tap %3d, %3d ps from the centre, %0d edge passes",
+               static_delay, cycles, tap, distance, passes);
+      // Back at the position of the run, lock needs the settle, the skip and 64 blocks
+      check(trained_at >= 0 && cycles - trained_at <= 80 * BLOCK_CYCLES,
+            $sformatf("257b training: lock %0d cycles after the centre", cycles - trained_at));
+      check(rx_locked && cycles <= BLOCK_TRAINING_LIMIT,
+            $sformatf("257b training: %0d cycles at delay %0d ps", cycles, static_delay));
+      check(distance <= distance_limit,
+            $sformatf("257b training: sample %0d ps from the eye centre at delay %0d ps", distance, static_delay));
+      total_cycles += cycles;
+      total_passes += passes;
+      if (cycles > most_cycles) most_cycles = cycles;
+      if (distance > most_distance) most_distance = distance;
+    end
+    $display("  257b training mean %0d cycles, longest %0d cycles, largest error %0d ps, %0d edge passes",
+             total_cycles / trials, most_cycles, most_distance, total_passes);
+    port_traffic = 0;
+    block_line   = 0;
+    rx_mode      = 1'b0;
+    loopback_run = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Block lock at every bit offset
+  // --------------------------------------------------------------------------
+
+  localparam int OFFSETS       = 257;
+  localparam int OFFSET_LANES  = 16;
+  localparam int OFFSET_BLOCKS = 1200;
+  localparam int OFFSET_BITS   = OFFSET_BLOCKS * 257;
+
+  // The lanes are clocked only during their own test
+  logic        offset_run     = 1'b0;
+  logic        offset_clock;
+  logic        offset_reset_n = 1'b0;
+  logic        offset_valid   = 1'b0;
+  logic [9:0]  offset_group      [OFFSET_LANES];
+  logic [31:0] offset_data       [OFFSET_LANES];
+  logic [3:0]  offset_control    [OFFSET_LANES];
+  logic        offset_error      [OFFSET_LANES];
+  logic        offset_word_valid [OFFSET_LANES];
+  logic        offset_locked     [OFFSET_LANES];
+
+  assign offset_clock = clock && offset_run;
+
+  int offset_skip_errors = 0;
+
+  for (genvar lane = 0; lane < OFFSET_LANES; lane++) begin : g_offset
+    logic slip;
+    logic block_end;
+    logic block_pass;
+    logic block_fail;
+
+    rx_block_decode u_decode (
+      .clock        (offset_clock),
+      .reset_n      (offset_reset_n),
+      .clear        (1'b0),
+      .group        (offset_group[lane]),
+      .group_valid  (offset_valid),
+      .slip         (slip),
+      .word_data    (offset_data[lane]),
+      .word_control (offset_control[lane]),
+      .word_error   (offset_error[lane]),
+      .word_valid   (offset_word_valid[lane]),
+      .block_end    (block_end),
+      .block_pass   (block_pass),
+      .block_fail   (block_fail)
+    );
+
+    rx_block_lock u_lock (
+      .clock      (offset_clock),
+      .reset_n    (offset_reset_n),
+      .enable     (1'b1),
+      .block_end  (block_end),
+      .block_pass (block_pass),
+      .block_fail (block_fail),
+      .slip       (slip),
+      .locked     (offset_locked[lane])
+    );
+
+    // After a slip neither the block in progress nor the next one is judged
+    int ends_after_slip = 2;
+    always @(posedge offset_clock) begin
+      if (offset_reset_n) begin
+        if (ends_after_slip < 2 && !slip && (block_pass || block_fail)) offset_skip_errors++;
+        if (slip) ends_after_slip <= 0;
+        else if (block_end && ends_after_slip < 2) ends_after_slip <= ends_after_slip + 1;
+      end
+    end
+  end
+
+  bit          offset_line [OFFSET_BITS];
+  logic [36:0] offset_word  [longint];    // {error, control, data} by last line bit
+  int          offset_order [longint];    // word number by last line bit
+
+  // A lane that sees the line o bits late starts its hunt o bits from the
+  // true boundary, so every distance and every header slot is covered
+  task automatic test_offsets();
+    logic [57:0]    scrambler = '1;
+    logic [57:0]    state     = '1;
+    bit             plain [257];
+    bit             line [257];
+    logic [31:0]    data [8];
+    logic [3:0]     control [8];
+    lane_word_t     word;
+    decoded_block_t decoded;
+    longint         fed [4];
+    longint         position;
+    longint         last;
+    int             offset     [OFFSET_LANES];
+    int             next_word  [OFFSET_LANES];
+    int             lock_steps [OFFSET_LANES];
+    int             words      [OFFSET_LANES];
+    int             step_count;
+    int             most_steps  = 0;
+    longint         total_steps = 0;
+    int             found;
+    bit             gap;
+    bit             done;
+
+    $display("257b block lock at every offset");
+    script.delete();
+    offset_word.delete();
+    offset_order.delete();
+    for (int b = 0; b < OFFSET_BLOCKS; b++) begin
+      for (int w = 0; w < 8; w++) begin
+        if (script.size() == 0) add_traffic();
+        word       = script.pop_front();
+        data[w]    = word.data;
+        control[w] = word.control;
+      end
+      check(reference_block(data, control, plain), "offsets: traffic block not carried");
+      for (int n = 0; n < 257; n++) begin
+        offset_line[257 * b + n] = n == 0 ? plain[0] : reference_scramble(scrambler, plain[n]);
+        line[n] = offset_line[257 * b + n];
+      end
+      decoded = reference_decode(line, state);
+      for (int w = 0; w < 8; w++) begin
+        check(decoded.valid && decoded.words[w].data == data[w] && decoded.words[w].control == control[w],
+              $sformatf("offsets: reference decode of block %0d word %0d", b, w));
+        last = 257 * b + decoded.words[w].last_bit;
+        offset_word[last]  = {decoded.words[w].error, decoded.words[w].control, decoded.words[w].data};
+        offset_order[last] = 8 * b + w;
+      end
+    end
+    script.delete();
+
+    for (int round = 0; round * OFFSET_LANES < OFFSETS; round++) begin
+      for (int lane = 0; lane < OFFSET_LANES; lane++) begin
+        offset[lane]     = (round * OFFSET_LANES + lane) % OFFSETS;
+        next_word[lane]  = -1;
+        lock_steps[lane] = -1;
+        words[lane]      = 0;
+      end
+      for (int n = 0; n < 4; n++) fed[n] = -1;
+      offset_run     = 1'b1;
+      offset_reset_n = 1'b0;
+      offset_valid   = 1'b0;
+      run_cycles(3);
+      offset_reset_n = 1'b1;
+
+      // Until every lane has delivered three blocks after its lock
+      position   = 0;
+      step_count = 0;
+      done       = 0;
+      while (!done && position + 10 <= OFFSET_BITS) begin
+        step();
+        step_count++;
+
+        // Words of the group fed three steps ago
+        done = 1;
+        for (int lane = 0; lane < OFFSET_LANES; lane++) begin
+          // At the true boundary from the start, the first block after the
+          // reset is skipped and lock comes at the end of block 64
+          if (offset_locked[lane] && lock_steps[lane] < 0 && offset[lane] == 0)
+            check(fed[step_count % 4] >= 0 && fed[step_count % 4] <= 257 * 65 && fed[step_count % 4] + 10 > 257 * 65,
+                  $sformatf("offsets: offset 0 locked in the group of bit %0d, expected bit %0d", fed[step_count % 4],
+                            257 * 65));
+          if (offset_locked[lane] && lock_steps[lane] < 0) lock_steps[lane] = step_count;
+          if (lock_steps[lane] >= 0 && !offset_locked[lane]) begin
+            fail($sformatf("offsets: offset %0d lost lock on a clean line", offset[lane]));
+            lock_steps[lane] = step_count;
+          end
+          if (words[lane] < 24) done = 0;
+          if (!offset_word_valid[lane] || !offset_locked[lane]) continue;
+          found = -1;
+          if (fed[(step_count + 1) % 4] >= 0)
+            for (longint b = fed[(step_count + 1) % 4] - offset[lane]; b < fed[(step_count + 1) % 4] - offset[lane] + 10; b++)
+              if (offset_word.exists(b)) found = int'(b);
+          if (found < 0) begin
+            fail($sformatf("offsets: offset %0d word %08x with no word ending in its group", offset[lane],
+                           offset_data[lane]));
+            continue;
+          end
+          check(offset_word[found] == {offset_error[lane], offset_control[lane], offset_data[lane]},
+                $sformatf("offsets: offset %0d word %0d %08x/%04b, expected %09x", offset[lane], offset_order[found],
+                          offset_data[lane], offset_control[lane], offset_word[found]));
+          if (next_word[lane] < 0)
+            check(offset_order[found] % 8 == 0, $sformatf("offsets: offset %0d starts at word %0d of a block",
+                                                         offset[lane], offset_order[found] % 8));
+          else
+            check(offset_order[found] == next_word[lane],
+                  $sformatf("offsets: offset %0d word %0d after word %0d", offset[lane], offset_order[found],
+                            next_word[lane] - 1));
+          next_word[lane] = offset_order[found] + 1;
+          words[lane]++;
+        end
+
+        // Next group, with a gap now and then
+        gap = random_range(0, 99) == 0;
+        offset_valid = !gap;
+        fed[step_count % 4] = gap ? -1 : position;
+        if (!gap) begin
+          for (int lane = 0; lane < OFFSET_LANES; lane++)
+            for (int n = 0; n < 10; n++)
+              offset_group[lane][9 - n] = (position + n - offset[lane] >= 0) ? offset_line[position + n - offset[lane]]
+                                                                              : 1'b0;
+          position += 10;
+        end
+      end
+
+      for (int lane = 0; lane < OFFSET_LANES; lane++) begin
+        if (round * OFFSET_LANES + lane >= OFFSETS) continue;
+        check(lock_steps[lane] >= 0 && words[lane] >= 24,
+              $sformatf("offsets: offset %0d locked at step %0d with %0d words", offset[lane], lock_steps[lane],
+                        words[lane]));
+        if (lock_steps[lane] > most_steps) most_steps = lock_steps[lane];
+        total_steps += lock_steps[lane];
+      end
+    end
+    offset_valid = 1'b0;
+    offset_run   = 1'b0;
+
+    $display("  lock after %0d blocks on average, %0d at most", int'(total_steps * 10 / 257 / OFFSETS),
+             most_steps * 10 / 257);
+    check(offset_skip_errors == 0, $sformatf("offsets: %0d blocks judged within a block of a slip", offset_skip_errors));
+    check(most_steps * 10 / 257 < 1000, $sformatf("offsets: lock after %0d blocks", most_steps * 10 / 257));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -1113,6 +1971,16 @@ module lanes_tb;
     test_lock_timeout();
     test_training(60, 200, 20);
     test_training(0, 250, 10);
+
+    test_offsets();
+    test_block_loopback(random_range(0, 19999), 60, 0);
+    test_block_loopback(random_range(0, 19999), 250, 127);
+    test_block_loopback(random_range(0, 19999), random_range(60, 450), random_range(0, 127));
+    test_block_closed_eye();
+    test_block_acquire_timeout();
+    test_block_probe();
+    test_block_training(60, 200, 20);
+    test_block_training(0, 250, 10);
 
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0 && checks > 0) $display("PASS");

@@ -63,6 +63,8 @@ module port_unit_tb
     void'($value$plusargs("frame_shortest=%d", frame_shortest));
     void'($value$plusargs("frame_spread=%d", frame_spread));
     void'($value$plusargs("starved=%d", starved));
+    void'($value$plusargs("spacing=%d", spacing_test));
+    read_flips();
     random_state = seed;
     if (case_mode) begin
       source_end = 1 << 30;
@@ -155,6 +157,11 @@ module port_unit_tb
   logic                   abort;
   logic                   lost_drain;
   lane_word_t [LANES-1:0] deleted_word;
+  logic                   marker_spacing;
+  logic       [LANES-1:0] deskew_corrected;
+  logic       [LANES-1:0] deskew_uncorrectable;
+  logic       [LANES-1:0] elastic_corrected;
+  logic       [LANES-1:0] elastic_uncorrectable;
   logic                   probe_decision;
   logic                   probe_mode;
   logic       [LANES-1:0] lanes_locked = '1;
@@ -170,6 +177,9 @@ module port_unit_tb
     .rx_config     (port_config),
     .misaligned    (misaligned),
     .dropped       (dropped),
+    .marker_spacing       (marker_spacing),
+    .deskew_corrected     (deskew_corrected),
+    .deskew_uncorrectable (deskew_uncorrectable),
     .probe_write   (probe_write),
     .probe_column  (probe_column),
     .tx_clock      (tx_clock),
@@ -186,6 +196,8 @@ module port_unit_tb
     .lost_drain    (lost_drain),
     .engine_state  (),
     .deleted_word  (deleted_word),
+    .elastic_corrected     (elastic_corrected),
+    .elastic_uncorrectable (elastic_uncorrectable),
     .probe_unaligned (),
     .probe_decision  (probe_decision),
     .probe_mode      (probe_mode)
@@ -244,10 +256,35 @@ module port_unit_tb
     end
   endtask
 
+  // Marker spacings around both limits, with IDLE between the markers.
+  // 40, 58 and 4,097 are events, 59 and 4,096 are not, and 4,200 is one
+  // event at its 4,097th column.
+  int spacing_plan[6] = '{40, 58, 59, 4097, 4096, 4200};
+  int spacing_test = 0;
+  int spacing_section = 0;
+
+  task automatic add_spacing_section();
+    column_t idle = whole(ordered_set(OS_IDLE, CLASS_FILL, 1'b0));
+    column_t mark = whole(ordered_set(OS_MARK, CLASS_MARK, 1'b0));
+    while (since_mark < 64) push(idle, 1'b0);
+    spacing_section = source.size();
+    source.push_back(mark);
+    foreach (spacing_plan[index]) begin
+      repeat (spacing_plan[index] - 1) source.push_back(idle);
+      source.push_back(mark);
+    end
+    since_mark = 0;
+  endtask
+
   task automatic build_source();
     logic [31:0] sequences[4] = '{OS_NOS, OS_OLS, OS_LR, OS_LRR};
-    while (source.size() < COLUMNS) begin
+    int          length = COLUMNS;
+    while (source.size() < length) begin
       int choice = next_random(10);
+      if (spacing_test != 0 && spacing_section == 0 && source.size() >= COLUMNS / 2) begin
+        add_spacing_section();
+        length = COLUMNS + source.size() - spacing_section;
+      end
       repeat (2 + next_random(4)) push(whole(ordered_set(OS_IDLE, CLASS_FILL, 1'b0)), 1'b0);
       if (choice < 7) begin
         int words = frame_shortest + next_random(frame_spread);
@@ -437,6 +474,8 @@ module port_unit_tb
   always @(posedge rx_clock) begin
     if (probe_write) begin
       automatic column_t column = column_t'(probe_column);
+      elastic_writes++;
+      column = as_read(column, elastic_writes);
       efifo_dpi_write(0, longint'($time), 64'(column[0]), 64'(column[1]), 64'(column[2]), 64'(column[3]));
     end
   end
@@ -602,7 +641,7 @@ module port_unit_tb
         int matched = 0;
         int position = start;
         while (matched < written.size() && position < source.size()) begin
-          if (written[matched] == source[position]) matched++;
+          if (same_column(source[position], written[matched])) matched++;
           else if (!interrupted) break;
           position++;
         end
@@ -652,10 +691,12 @@ module port_unit_tb
       if (!removable(source[index]) && source[index][0].word_class != CLASS_MARK)
         expected.push_back(source[index]);
     // The source sends no EOFa, so an abort column is the engine's own
-    foreach (sent[index])
-      if (!removable(sent[index]) && sent[index][0].word_class != CLASS_MARK &&
-          sent[index][0].data != OS_EOFA)
+    foreach (sent[index]) begin
+      if (has_error(sent[index])) error_columns++;
+      else if (!removable(sent[index]) && sent[index][0].word_class != CLASS_MARK &&
+               sent[index][0].data != OS_EOFA)
         actual.push_back(sent[index]);
+    end
     if (actual.size() == 0) begin
       $display("ERROR nothing sent");
       errors++;
@@ -671,7 +712,8 @@ module port_unit_tb
     begin
       int position = start;
       foreach (actual[index]) begin
-        while (interrupted && position < expected.size() && expected[position] != actual[index])
+        while ((interrupted || flips.size() > 0) && position < expected.size() &&
+               expected[position] != actual[index])
           position++;
         if (position >= expected.size() || expected[position] != actual[index]) begin
           $display("ERROR sent column %0d differs", index);
@@ -682,6 +724,193 @@ module port_unit_tb
       end
     end
     $display("compared %0d frame and signal columns from source column %0d", actual.size(), start);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bank errors injected by the RAM model
+  // --------------------------------------------------------------------------
+
+  // The same +ram_flipN=PATH:WRITE:BIT[:BIT] arguments that the RAM model
+  // takes. A double error reaches the engine as an ERROR word, so the model
+  // is given the column as the elastic bank returns it.
+  typedef struct {
+    logic        elastic;
+    int          lane;
+    int          write;
+    int          bits;
+    logic [46:0] mask;
+  } flip_t;
+
+  flip_t flips[$];
+  int    elastic_writes = 0;
+  int    deskew_writes[LANES] = '{default: 0};
+  int    flips_reached[2][2];
+  int    flip_errors = 0;
+  int    error_columns = 0;
+
+  function automatic int find(string text, string part);
+    for (int index = 0; index + part.len() <= text.len(); index++)
+      if (text.substr(index, index + part.len() - 1) == part) return index;
+    return -1;
+  endfunction
+
+  function automatic void read_flips();
+    string spec;
+    for (int index = 0; index < 8; index++) begin
+      automatic flip_t flip;
+      automatic int    field[$];
+      automatic int    lane_at;
+      if (!$value$plusargs($sformatf("ram_flip%0d=%%s", index), spec)) continue;
+      for (int position = 0; position < spec.len(); position++)
+        if (spec.getc(position) == ":") field.push_back(position);
+      lane_at = find(spec, "g_lane[");
+      if (field.size() < 2 || lane_at < 0 || (find(spec, "u_elastic") < 0 && find(spec, "u_deskew") < 0)) begin
+        $display("ERROR ram_flip%0d: %s names no bank lane", index, spec);
+        flip_errors++;
+        continue;
+      end
+      flip.elastic = find(spec, "u_elastic") >= 0;
+      flip.lane    = spec.getc(lane_at + 7) - "0";
+      flip.write   = spec.substr(field[0] + 1, field[1] - 1).atoi();
+      flip.bits    = field.size() - 1;
+      flip.mask    = '0;
+      for (int bit_field = 1; bit_field < field.size(); bit_field++)
+        flip.mask[spec.substr(field[bit_field] + 1,
+                              bit_field + 1 < field.size() ? field[bit_field + 1] - 1 : spec.len() - 1).atoi()] = 1'b1;
+      flips.push_back(flip);
+      $display("bank error %0d: %s bank lane %0d, write %0d, %0d bits", index, flip.elastic ? "elastic" : "deskew",
+               flip.lane, flip.write, flip.bits);
+    end
+  endfunction
+
+  function automatic logic has_error(column_t column);
+    foreach (column[lane]) if (column[lane].word_class == CLASS_ERROR) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // An ERROR word from a double error stands for any source word
+  function automatic logic same_column(column_t expected, column_t actual);
+    if (flips.size() == 0) return expected == actual;
+    foreach (expected[lane])
+      if (expected[lane] != actual[lane] && actual[lane].word_class != CLASS_ERROR) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic column_t as_read(column_t column, int write);
+    foreach (flips[index]) begin
+      if (flips[index].elastic && flips[index].write == write) begin
+        flips_reached[1][flips[index].bits - 1]++;
+        if (flips[index].bits == 2) begin
+          column[flips[index].lane]            = column[flips[index].lane] ^ flips[index].mask[39:0];
+          column[flips[index].lane].word_class = CLASS_ERROR;
+        end
+      end
+    end
+    return column;
+  endfunction
+
+  // A deskew bank word is read once alignment has started, and a double
+  // error in a marker would make a misaligned marker
+  always @(posedge rx_clock) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rx_word_valid[lane]) begin
+        deskew_writes[lane]++;
+        foreach (flips[index]) begin
+          if (!flips[index].elastic && flips[index].lane == lane && flips[index].write == deskew_writes[lane]) begin
+            flips_reached[0][flips[index].bits - 1]++;
+            if (!u_dut.port_aligned || (flips[index].bits == 2 && rx_word[lane].word_class == CLASS_MARK)) begin
+              $display("ERROR deskew write %0d of lane %0d is before alignment or a marker", flips[index].write,
+                       lane);
+              flip_errors++;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  int bank_events[2][2][LANES];
+
+  always @(posedge rx_clock) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      bank_events[0][0][lane] += int'(deskew_corrected[lane]);
+      bank_events[0][1][lane] += int'(deskew_uncorrectable[lane]);
+    end
+  end
+
+  always @(posedge tx_clock) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      bank_events[1][0][lane] += int'(elastic_corrected[lane]);
+      bank_events[1][1][lane] += int'(elastic_uncorrectable[lane]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Marker spacing of the written columns
+  // --------------------------------------------------------------------------
+
+  // The reference counts positions in the written stream. It starts again
+  // when the port is not aligned or its elastic bank not written.
+  int spacing_seen = 0;
+  int spacing_expected = 0;
+  int written_position = 0;
+  int last_marker = -1;
+
+  always @(posedge rx_clock) begin
+    if (marker_spacing) spacing_seen++;
+    if (!u_dut.port_aligned || u_dut.u_elastic.waiting || !u_dut.u_elastic.flush_reset_n) begin
+      last_marker = -1;
+    end else if (probe_write) begin
+      automatic column_t column = column_t'(probe_column);
+      written_position++;
+      if (last_marker >= 0 && written_position - last_marker == 4097) begin
+        spacing_expected++;
+        last_marker = -1;
+        if (column[0].word_class == CLASS_MARK) last_marker = written_position;
+      end else if (column[0].word_class == CLASS_MARK) begin
+        if (last_marker >= 0 && written_position - last_marker < 59) spacing_expected++;
+        last_marker = written_position;
+      end
+    end
+  end
+
+  task automatic check_bank_events();
+    string kinds[2] = '{"corrected", "uncorrectable"};
+    string banks[2] = '{"deskew", "elastic"};
+    $display("marker spacing events: %0d, expected %0d", spacing_seen, spacing_expected);
+    if (spacing_seen != spacing_expected || (spacing_test != 0 && spacing_expected != 4)) begin
+      $display("ERROR %0d marker spacing events, expected %0d%s", spacing_seen, spacing_expected,
+               spacing_test != 0 ? " and 4 in the spacing plan" : "");
+      errors++;
+    end
+    errors += flip_errors;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        automatic int expected[LANES] = '{default: 0};
+        automatic int total = 0;
+        foreach (flips[index])
+          if (int'(flips[index].elastic) == bank && flips[index].bits == kind + 1) expected[flips[index].lane]++;
+        for (int lane = 0; lane < LANES; lane++) begin
+          total += bank_events[bank][kind][lane];
+          if (bank_events[bank][kind][lane] != expected[lane]) begin
+            $display("ERROR %s bank lane %0d: %0d %s errors, %0d injected", banks[bank], lane,
+                     bank_events[bank][kind][lane], kinds[kind], expected[lane]);
+            errors++;
+          end
+        end
+        if (flips_reached[bank][kind] != expected.sum()) begin
+          $display("ERROR %s bank: %0d of %0d %s errors written", banks[bank], flips_reached[bank][kind],
+                   expected.sum(), kinds[kind]);
+          errors++;
+        end
+        $display("%s bank %s errors: %0d", banks[bank], kinds[kind], total);
+      end
+    end
+    if (error_columns != flips_reached[0][1] + flips_reached[1][1]) begin
+      $display("ERROR %0d sent columns hold an ERROR word for %0d double errors", error_columns,
+               flips_reached[0][1] + flips_reached[1][1]);
+      errors++;
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -732,6 +961,7 @@ module port_unit_tb
       $display("ERROR %0d deleted columns compared for %0d deletions", deleted_compared, deletions);
       errors++;
     end
+    check_bank_events();
     $display("columns compared: %0d in 8b/10b, %0d in 257b, %0d line groups of the lanes", mode_compared[0],
              mode_compared[1], groups_compared);
     if (mode_compared[1] > 0 && groups_compared < 4 * mode_compared[1]) begin

@@ -1,0 +1,117 @@
+// ============================================================================
+// bridge_pins.sv
+// Bridge pins at their sites for I/O register placement
+// ============================================================================
+
+module bridge_pins
+  import efifo_pkg::*;
+(
+  input  logic       usb_clock,
+  input  logic       reset_n,
+  inout  wire  [7:0] usb_data,
+  input  logic       usb_rxf_n,
+  input  logic       usb_txe_n,
+  output logic       usb_rd_n,
+  output logic       usb_wr_n,
+  output logic       usb_oe_n,
+  output logic       usb_siwu_n
+);
+
+  logic       bus_reset_n;
+  logic [7:0] usb_data_out;
+  logic       usb_data_enable;
+
+  lib_reset_sync u_reset_sync (
+    .clock         (usb_clock),
+    .async_reset_n (reset_n),
+    .reset_n       (bus_reset_n)
+  );
+
+  assign usb_data = usb_data_enable ? usb_data_out : 'z;
+
+  // ------------------------------------------------------------------
+  // Stand-in for the rest of the core
+  // ------------------------------------------------------------------
+  // A sequence drives every other input of the harness, and every output
+  // folds into one kept flop, so that no logic behind the bridge is
+  // removed and only the bridge pins leave the device.
+  logic [63:0] sequence_state;
+
+  always_ff @(posedge usb_clock or negedge bus_reset_n) begin
+    if (!bus_reset_n) sequence_state <= 64'h1;
+    else              sequence_state <= {sequence_state[62:0], sequence_state[63] ^ sequence_state[62]
+                                         ^ sequence_state[60] ^ sequence_state[59]};
+  end
+
+  port_config_t [PORTS-1:0] port_config;
+  logic [3:0]               domain_reset;
+  logic                     trace_request;
+  logic [1:0]               trace_command;
+  logic [1:0]               trace_port;
+  logic [1:0]               trace_source;
+  logic [31:0]              trace_mask;
+  logic [31:0]              trace_compare;
+  logic [21:0]              trace_post;
+  logic                     readout_request;
+  logic [23:0]              readout_address;
+  logic [24:0]              readout_length;
+  logic                     readout_ready;
+  (* keep *) logic          activity;
+
+  bus_harness u_harness (
+    .usb_clock          (usb_clock),
+    .bus_reset_n        (bus_reset_n),
+    .usb_data_in        (usb_data),
+    .usb_data_out       (usb_data_out),
+    .usb_data_enable    (usb_data_enable),
+    .usb_rxf_n          (usb_rxf_n),
+    .usb_txe_n          (usb_txe_n),
+    .usb_rd_n           (usb_rd_n),
+    .usb_wr_n           (usb_wr_n),
+    .usb_oe_n           (usb_oe_n),
+    .usb_siwu_n         (usb_siwu_n),
+    .port_config        (port_config),
+    .domain_reset       (domain_reset),
+    .trace_request      (trace_request),
+    .trace_command      (trace_command),
+    .trace_port         (trace_port),
+    .trace_source       (trace_source),
+    .trace_mask         (trace_mask),
+    .trace_compare      (trace_compare),
+    .trace_post         (trace_post),
+    .trace_done         (sequence_state[0]),
+    .trace_refused      (sequence_state[1]),
+    .trace_status       (sequence_state[6:2]),
+    .trace_stop_address (sequence_state[30:7]),
+    .readout_request    (readout_request),
+    .readout_address    (readout_address),
+    .readout_length     (readout_length),
+    .readout_word       (sequence_state[63:32]),
+    .readout_valid      (sequence_state[31]),
+    .readout_ready      (readout_ready),
+    .lost               (sequence_state[33:32]),
+    .rx_pll_locked      (sequence_state[35:34]),
+    .tx_pll_locked      (sequence_state[37:36]),
+    .aligned            (sequence_state[41:38]),
+    .engine_state       (sequence_state[49:42]),
+    .in_reset           (sequence_state[53:50]),
+    .lane_locked        (sequence_state[15:0]),
+    .tx_clock           (usb_clock),
+    .tx_reset_n         (bus_reset_n),
+    .tx_event           (sequence_state[47:24]),
+    .rx_clock           (usb_clock),
+    .rx_reset_n         (bus_reset_n),
+    .rx_event           (sequence_state[59:48]),
+    .code_error         (sequence_state[63:48]),
+    .deskew_error       (sequence_state[31:0]),
+    .elastic_error      (sequence_state[63:32])
+  );
+
+  always_ff @(posedge usb_clock or negedge bus_reset_n) begin
+    if (!bus_reset_n) activity <= 1'b0;
+    else              activity <= ^{port_config, domain_reset, trace_request, trace_command, trace_port,
+                                    trace_source, trace_mask, trace_compare, trace_post, readout_request,
+                                    readout_address, readout_length, readout_ready};
+  end
+
+endmodule
