@@ -692,23 +692,14 @@ order can occur and both are correct.
 7 Implementation Status
 =======================
 
-The pins, PLLs, receive and transmit banks, the 8b/10b lanes, the port units,
-the bridge, the register map, the counters, the trace unit and the SDRAM
-controller are built. The bridge moves one byte per bus cycle while the
-device flags allow it (section 2.1). The register block sends the arm, stop
+Every unit is built: the pins, PLLs, receive and transmit banks, the lanes
+in both modes, the port units, the bridge, the register map, the counters,
+the trace unit and the SDRAM controller. The bridge moves one byte per bus
+cycle while the device flags allow it (section 2.1). The register block sends the arm, stop
 and trigger commands of the trace control register to the trace unit and
 reads the trace status and stop address from it, and the bridge asks the
 readout unit of the SDRAM controller for the words of a bulk readout. The 48
 counters share one adder and keep their counts in a block RAM (section 4).
-The parts that are not built are listed in the following table with what is
-seen at the pins and registers meanwhile.
-
-===================================== ======================================================
- Part                                  Seen at the pins and registers meanwhile
-===================================== ======================================================
- 257b mode                             a port in 257b mode receives nothing and holds its
-                                       transmit lanes at zero
-===================================== ======================================================
 
 A receive side reported lost reads as in reset in status bits 25 and 24.
 Status bit 27 reads 1 while the SDRAM domain is in reset and until the

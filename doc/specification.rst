@@ -529,7 +529,7 @@ flush leaves G, R and K unchanged, so generated markers keep their spacing.
 The last consumed column is cleared on entry to SEEK. K saturates at 4,095.
 In the deskew rule of section 3.7, four markers are within 29 columns when
 the first and the last were written at most 116 receive word cycles apart in
-8b/10b mode. The running disparity of every transmit lane is negative after
+8b/10b mode and 93 in 257b mode. The running disparity of every transmit lane is negative after
 the transmit reset.
 
 4 Registers
@@ -574,9 +574,6 @@ recorded by the trace unit (section 11.1).
 
 5 Transcoded Blocks
 ===================
-
-The 257b datapath is not built. This section fixes its format so that the
-model, the testbench and the design agree on it when it is written.
 
 5.1 Block Format
 ----------------
@@ -1258,15 +1255,14 @@ those marked as assumed.
  940            fixed total
 ============== =========================================== ===============================
 
-In 257b mode, which is not built, each side adds up to one block of
-514 ns, because a block fills before it is read and empties as it is sent.
+In 257b mode each side adds up to one block of 514 ns, because a block fills before it is read and empties as it is sent.
 The fixed latency is then about 0.94 + 2 x 0.514 = 1.97 us, and a column of
 level lasts 64.25 ns. The earliest lane waits in the deskew bank for the
 latest, 64 characters or 1.28 us more. The totals are given in the following
 table.
 
 ======================================= =================== ===================
- Item                                    8b/10b              257b (estimate)
+ Item                                    8b/10b              257b
 ======================================= =================== ===================
  fixed latency                           0.94 us             1.97 us
  level at the default watermark          12 x 80 ns          16 x 64.25 ns
@@ -1278,7 +1274,10 @@ table.
 ======================================= =================== ===================
 
 The limit of 5 us at the nominal watermark therefore holds for every
-watermark register value in 8b/10b mode. In 257b mode it holds up to a
+watermark register value in 8b/10b mode. The top-level tests measure at most
+3.14 us in 8b/10b and 3.80 us in 257b with 64 characters of skew at the
+default watermarks, below these totals because the skew of the tests'
+lanes and the block phases rarely add up to the worst case. In 257b mode it holds up to a
 watermark of 27 columns, which is why section 4 caps the 257b watermark at
 27.
 
@@ -1289,7 +1288,7 @@ The four transmit lanes of a port take one load pulse, one transmit bank
 crossing and one gearbox, so they leave the logic in the same cycle. Their
 remaining skew is that of the edge clock and the output buffers of one bank,
 assumed below 0.5 ns, against the limit of one character (20 ns). In 257b
-mode the four transcoders of a port share the block timing of lane 0
+mode the four transcoders of a port share the block schedule of the port
 (section 5.4), so the skew is the same.
 
 10.8 Capture Bandwidth
