@@ -18,8 +18,13 @@ COVERAGE_RTL := rtl/core/efifo_pkg.sv \
                 $(sort $(wildcard rtl/io/*.sv)) \
                 $(sort $(wildcard rtl/top/*.sv))
 COVERAGE_SHELL := $(shell sed -e 's/\#.*//' -e '/^\/\//d' tb/files.f 2>/dev/null)
-COVERAGE_CPP   := $(sort $(wildcard tb/cpp/*.cc)) $(sort $(wildcard model/src/*.cc))
-COVERAGE_HEADERS := $(wildcard tb/cpp/*.h) model/include/efifo_model.h
+COVERAGE_CPP   := $(sort $(wildcard tb/cpp/*.cc)) $(sort $(wildcard model/src/*.cc)) \
+                  tb/models/sdram/sdram_model.cc tb/models/sdram/sdram_dpi.cc
+COVERAGE_HEADERS := $(wildcard tb/cpp/*.h) model/include/efifo_model.h model/include/efifo_capture.h \
+                    tb/models/sdram/sdram_model.h
+
+# The 257b tests need the decision probe of the port units
+COVERAGE_DEFINES := $(if $(shell grep -l probe_decision rtl/core/efifo_core.sv 2>/dev/null),+define+TB_DECISION_PROBE)
 COVERAGE_TESTS := $(shell awk '!/^\#/ && $$2 == "short" {print $$1}' $(COVERAGE_LIST))
 
 .PHONY: coverage coverage-build coverage-run
@@ -33,8 +38,8 @@ $(COVERAGE_BINARY): $(COVERAGE_RTL) $(COVERAGE_SHELL) tb/files.f $(COVERAGE_CPP)
 	mkdir -p $(COVERAGE_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --no-sched-zero-delay --inline-mult -1 --coverage-line \
-	  --top-module tb_top -Mdir $(COVERAGE_BUILD)/obj -o Vtb_top --build-jobs 2 \
-	  -CFLAGS "-std=c++17 -O2 -I$(abspath tb/cpp) -I$(abspath model/include)" \
+	  --top-module tb_top -Mdir $(COVERAGE_BUILD)/obj -o Vtb_top --build-jobs 2 $(COVERAGE_DEFINES) \
+	  -CFLAGS "-std=c++17 -O2 -I$(abspath tb/cpp) -I$(abspath model/include) -I$(abspath tb/models/sdram)" \
 	  -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
 	  $(COVERAGE_RTL) -f tb/files.f $(abspath $(COVERAGE_CPP)) \
 	  2>&1 | tee $(COVERAGE_BUILD)/build.log; test $${PIPESTATUS[0]} -eq 0

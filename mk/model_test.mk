@@ -5,7 +5,7 @@
 
 MODEL_TEST_BUILD    := $(BUILD)/model_test
 MODEL_TEST_SOURCES  := $(sort $(wildcard model/tests/*.cpp))
-MODEL_TEST_HEADERS  := $(wildcard model/tests/*.h) $(wildcard model/include/*.h)
+MODEL_TEST_HEADERS  := $(wildcard model/tests/*.h) $(wildcard model/include/*.h) model/src/model_internal.h
 MODEL_TEST_OBJECTS  := $(patsubst model/tests/%.cpp,$(MODEL_TEST_BUILD)/%.o,$(MODEL_TEST_SOURCES))
 MODEL_TEST_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Imodel/include -Imodel/tests
 

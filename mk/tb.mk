@@ -6,8 +6,8 @@
 TB_BUILD   := $(BUILD)/tb
 TB_BINARY  := $(TB_BUILD)/obj/Vtb_top
 TB_LIST    := tests/top/tests.list
-TB_JOBS    ?= 4
-TB_TIMEOUT ?= 300
+TB_JOBS    ?= 8
+TB_TIMEOUT ?= 600
 TB_LONG_TIMEOUT ?= 86400
 
 MODEL_SOURCES ?= $(sort $(wildcard model/src/*.cc))
@@ -18,8 +18,9 @@ TB_RTL := rtl/core/efifo_pkg.sv \
           $(sort $(wildcard rtl/io/*.sv)) \
           $(sort $(wildcard rtl/top/*.sv))
 TB_SHELL := $(shell sed -e 's/\#.*//' -e '/^\/\//d' tb/files.f 2>/dev/null)
-TB_CPP   := $(sort $(wildcard tb/cpp/*.cc))
-TB_HEADERS := $(wildcard tb/cpp/*.h) model/include/efifo_model.h
+TB_CPP   := $(sort $(wildcard tb/cpp/*.cc)) tb/models/sdram/sdram_model.cc tb/models/sdram/sdram_dpi.cc
+TB_HEADERS := $(wildcard tb/cpp/*.h) model/include/efifo_model.h model/include/efifo_capture.h \
+              tb/models/sdram/sdram_model.h
 
 # The 257b tests need the decision probe of the port units
 TB_DEFINES := $(if $(shell grep -l probe_decision rtl/core/efifo_core.sv 2>/dev/null),+define+TB_DECISION_PROBE)
@@ -40,7 +41,7 @@ $(TB_BINARY): $(TB_RTL) $(TB_SHELL) tb/files.f $(TB_CPP) $(TB_HEADERS) $(MODEL_S
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --no-sched-zero-delay --inline-mult -1 \
 	  --top-module tb_top -Mdir $(TB_BUILD)/obj -o Vtb_top --build-jobs 2 $(TB_DEFINES) \
-	  -CFLAGS "-std=c++17 -O2 -I$(abspath tb/cpp) -I$(abspath model/include)" \
+	  -CFLAGS "-std=c++17 -O2 -I$(abspath tb/cpp) -I$(abspath model/include) -I$(abspath tb/models/sdram)" \
 	  -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
 	  $(TB_RTL) -f tb/files.f $(abspath $(TB_CPP) $(MODEL_SOURCES)) \
 	  2>&1 | tee $(TB_BUILD)/build.log; test $${PIPESTATUS[0]} -eq 0
@@ -82,7 +83,7 @@ tb-run-smoke: $(TB_BUILD)/logs/smoke.status
 tb-smoke tb-short tb-long: tb-%: tb-build
 	@rm -f $(addprefix $(TB_BUILD)/logs/,$(addsuffix .status,$(TB_$(shell echo $* | tr a-z A-Z))))
 	$(MAKE) --no-print-directory -j $(TB_JOBS) tb-run-$*
-	@passed=0; failed=0; \
+	@passed=0; failed=0; results=$(TB_BUILD)/logs/results_$*.log; rm -f $$results; \
 	printf '%-22s %-6s %8s %12s  %s\n' test result wall simulated verdict; \
 	for name in $(TB_$(shell echo $* | tr a-z A-Z)); do \
 	  read -r status seconds < $(TB_BUILD)/logs/$$name.status; \
@@ -90,11 +91,12 @@ tb-smoke tb-short tb-long: tb-%: tb-build
 	  simulated=$$(sed -n 's/.* simulated \([0-9.]*\) us .*/\1 us/p' $(TB_BUILD)/logs/$$name.log | tail -n 1); \
 	  result=pass; \
 	  if [ "$$status" -ne 0 ] || [ -z "$$verdict" ] || ! echo "$$verdict" | grep -q ' 0 failed$$'; then \
-	    result=FAIL; failed=$$((failed + 1)); \
+	    result=FAIL; failed=$$((failed + 1)); echo "FAIL  $$name" >> $$results; \
 	  else \
-	    passed=$$((passed + 1)); \
+	    passed=$$((passed + 1)); echo "PASS  $$name" >> $$results; \
 	  fi; \
 	  printf '%-22s %-6s %7ss %12s  %s\n' $$name $$result $$seconds "$${simulated:-none}" "$${verdict:-no verdict}"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "$$passed passed, $$failed failed" >> $$results; \
+	python3 scripts/check_results.py tb-$* $$results

@@ -32,5 +32,6 @@ release:
 	$(MAKE) --no-print-directory pnr-seeds
 	$(MAKE) --no-print-directory tb-long
 	$(MAKE) --no-print-directory coverage
-	$(MAKE) --no-print-directory port-ooc lanes-timing bridge-ooc
+	$(MAKE) --no-print-directory port-ooc lanes-timing tx257-timing bridge-ooc bridge-pins \
+	  trace-ooc sdram-ooc sdram-io hold-probe
 	$(MAKE) --no-print-directory model

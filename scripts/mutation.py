@@ -193,7 +193,7 @@ def apply(ident, dest):
 # Run
 # ---------------------------------------------------------------------------
 CHECKS = {
-    "rtl": ["lint", "unit-tests", "tb-smoke"],
+    "rtl": ["lint", "lanes-unit-test", "port-unit-test", "tb-smoke"],
     "constraint": ["check-constraints"],
     "flow": ["check-flow"],
 }

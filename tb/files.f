@@ -1,6 +1,6 @@
 // ============================================================================
 // files.f
-// Testbench shell and ECP5 primitive models
+// Testbench shell, ECP5 primitive models and SDRAM model
 // ============================================================================
 
 tb/models/ecp5/CLKDIVF.sv
@@ -11,6 +11,9 @@ tb/models/ecp5/ECLKSYNCB.sv
 tb/models/ecp5/EHXPLLL.sv
 tb/models/ecp5/IDDRX2F.sv
 tb/models/ecp5/ODDRX2F.sv
+
+tb/models/sdram/sdram_model_pkg.sv
+tb/models/sdram/sdram_model.sv
 
 tb/sv/tb_dpi_pkg.sv
 tb/sv/tb_receive_side.sv

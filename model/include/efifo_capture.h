@@ -34,7 +34,7 @@ enum efifo_event_kind {
   EFIFO_EVENT_OVERFLOW = 3, EFIFO_EVENT_ABORT = 4, EFIFO_EVENT_LOST_DRAIN = 5,
   EFIFO_EVENT_SIDE_LOST = 6, EFIFO_EVENT_SIDE_PRESENT = 7, EFIFO_EVENT_MISALIGNED = 8,
   EFIFO_EVENT_MARKER_SPACING = 9, EFIFO_EVENT_DROPPED = 10, EFIFO_EVENT_CODING_ERROR = 11,
-  EFIFO_EVENT_LOCK_LOST = 12, EFIFO_EVENT_TRIGGER = 13
+  EFIFO_EVENT_LOCK_LOST = 12, EFIFO_EVENT_TRIGGER = 13, EFIFO_EVENT_BANK_ERROR = 15
 };
 
 enum efifo_trigger_source {
@@ -95,10 +95,12 @@ typedef struct {
  * just before the column sent in its place, at the same cycle. Deletion,
  * insertion and abort records are made from ops 5, 1 and 4.
  *
- * efifo_capture_event: one event of kind 2, 3 or 5 to 12 at the cycle at
- * which the trace unit sees it, with underflow and overflow at the cycle of
- * their slot. The lane is recorded for kinds 11 and 12 only, and side lost
- * and side present carry the recorded port whatever port is given.
+ * efifo_capture_event: one event of kind 2, 3, 5 to 12 or 15 at the cycle
+ * at which the trace unit sees it, with underflow and overflow at the cycle
+ * of their slot. The lane is recorded for kinds 11, 12 and 15 only, and side
+ * lost and side present carry the recorded port whatever port is given. The
+ * caller gives a bank error at the cycle of its record, one cycle late when
+ * the other bank of its lane has one in the same cycle.
  *
  * efifo_capture_trigger and efifo_capture_stop: a write of the trigger bit,
  * or of 0 to the arm bit, as taken at cycle. The trigger bit acts in every
@@ -179,8 +181,8 @@ const char *efifo_capture_last_error(const efifo_capture *capture);
  * are nine zero words and appear only at the end of the newest group, a
  * single column unit holds zero in its second record, an event unit holds
  * a count of 1 to 4 in bits 2:0 of its first word and zero in bits 31:3,
- * every record has a kind of 0 to 13 and a lane of 0 unless its kind is 11
- * or 12, and the words of unused records are zero.
+ * every record has a kind of 0 to 13 or 15 and a lane of 0 unless its kind
+ * is 11, 12 or 15, and the words of unused records are zero.
  *
  * efifo_ring_groups counts the groups decoded before any error, oldest
  * first, and efifo_ring_unit gives one of their units.

@@ -31,6 +31,10 @@ const int op_event[EFIFO_OP_DELETED + 1] = {-1, EFIFO_EVENT_INSERTION, -1, -1, E
 
 uint32_t groups_or_default(uint32_t ring_groups) { return ring_groups ? ring_groups : EFIFO_RING_GROUPS; }
 
+bool has_lane(unsigned kind) {
+  return kind == EFIFO_EVENT_CODING_ERROR || kind == EFIFO_EVENT_LOCK_LOST || kind == EFIFO_EVENT_BANK_ERROR;
+}
+
 // ----------------------------------------------------------------------------
 // Unit layout
 // ----------------------------------------------------------------------------
@@ -353,9 +357,9 @@ bool check_group(efifo_ring *ring, uint32_t index, const uint32_t *group, uint32
           }
           unsigned kind = head >> 28;
           unsigned lane = (head >> 24) & 3u;
-          if (kind > EFIFO_EVENT_TRIGGER)
+          if (kind > EFIFO_EVENT_TRIGGER && kind != EFIFO_EVENT_BANK_ERROR)
             return fail_at(ring, index, unit, at, "event record %u of reserved kind %u", record, kind);
-          if (lane && kind != EFIFO_EVENT_CODING_ERROR && kind != EFIFO_EVENT_LOCK_LOST)
+          if (lane && !has_lane(kind))
             return fail_at(ring, index, unit, at, "event record %u of kind %u gives lane %u", record, kind, lane);
         }
         break;
@@ -433,7 +437,8 @@ int efifo_capture_column(efifo_capture *capture, uint64_t cycle, const uint64_t 
 
 int efifo_capture_event(efifo_capture *capture, uint64_t cycle, int kind, int port, int lane) {
   bool timed = kind == EFIFO_EVENT_UNDERFLOW || kind == EFIFO_EVENT_OVERFLOW ||
-               (kind >= EFIFO_EVENT_LOST_DRAIN && kind <= EFIFO_EVENT_LOCK_LOST);
+               (kind >= EFIFO_EVENT_LOST_DRAIN && kind <= EFIFO_EVENT_LOCK_LOST) ||
+               kind == EFIFO_EVENT_BANK_ERROR;
   if (!timed) return capture->refuse("event of kind " + std::to_string(kind) + " is not given by a call");
   if (port < 0 || port >= EFIFO_PORTS) return capture->refuse("event of port " + std::to_string(port));
   if (lane < 0 || lane >= EFIFO_LANES) return capture->refuse("event of lane " + std::to_string(lane));
@@ -441,7 +446,7 @@ int efifo_capture_event(efifo_capture *capture, uint64_t cycle, int kind, int po
   if (admitted <= 0) return admitted;
 
   bool side = kind == EFIFO_EVENT_SIDE_LOST || kind == EFIFO_EVENT_SIDE_PRESENT;
-  bool with_lane = kind == EFIFO_EVENT_CODING_ERROR || kind == EFIFO_EVENT_LOCK_LOST;
+  bool with_lane = has_lane(unsigned(kind));
   capture->events.push_back({unsigned(kind), side ? capture->port : unsigned(port), with_lane ? unsigned(lane) : 0u,
                              capture->next_column});
   return 0;

@@ -54,11 +54,11 @@ void Checker::add_input(const Column &column, uint64_t time_ps) {
   uint64_t index = input_base_ + inputs_.size();
   Input item{column, time_ps, column_class(column), -1, -1};
 
-  // A frame whose EOF was lost to a coding error ends at the first
-  // ordered-set column, and the gap after it cannot be measured.
+  // A frame whose EOF was lost to a line error ends at the first
+  // ordered-set column or SOF, and the gap after it cannot be measured.
   bool ordered_set = item.word_class == EFIFO_FILL || item.word_class == EFIFO_SEQ ||
                      item.word_class == EFIFO_SIGNAL || item.word_class == EFIFO_MARK;
-  if (input_frame_ >= 0 && ordered_set) {
+  if (input_frame_ >= 0 && (ordered_set || holds_class(column, EFIFO_SOF))) {
     input_frame_ = -1;
     input_fills_ = -1;
   }
@@ -263,6 +263,16 @@ void Checker::track_frame(const Column &column, int op, int64_t index) {
   unsigned sent_class = column_class(column);
   if (frame_open_ && (sent_class == EFIFO_FILL || sent_class == EFIFO_SEQ ||
                       sent_class == EFIFO_SIGNAL || sent_class == EFIFO_MARK)) {
+    frame_open_ = false;
+    last_frame_ = frame_;
+    gap_valid_ = false;
+  }
+
+  // An SOF sent in order ends a frame whose EOF never reached the input.
+  // Anywhere else it means that a frame whole at the input lost its end.
+  if (frame_open_ && holds_class(column, EFIFO_SOF)) {
+    bool in_order = op == OP_SENT && item && static_cast<uint64_t>(index) == frame_next_;
+    if (!in_order) fail(std::string("(a) frame cut by an SOF column ") + op_name(op));
     frame_open_ = false;
     last_frame_ = frame_;
     gap_valid_ = false;

@@ -289,6 +289,7 @@ MODEL_TEST(capture_every_event_kind) {
   efifo_capture_event(capture, 5002, EFIFO_EVENT_SIDE_LOST, 3, 2);
   feed(capture, 5004, numbered(1), OP_SENT);
   efifo_capture_event(capture, 5006, EFIFO_EVENT_LOCK_LOST, 2, 1);
+  efifo_capture_event(capture, 5006, EFIFO_EVENT_BANK_ERROR, 2, 2);
   efifo_capture_event(capture, 5006, EFIFO_EVENT_CODING_ERROR, 2, 3);
   efifo_capture_event(capture, 5006, EFIFO_EVENT_MISALIGNED, 2, 3);
   feed(capture, 5008, numbered(2), EFIFO_OP_DELETED);
@@ -312,7 +313,8 @@ MODEL_TEST(capture_every_event_kind) {
 
   expect_columns(test, capture, 0, 0, EFIFO_UNIT_PAIR, {0, 1});
   expect_events(test, capture, 0, 1, {event(6, port, 0, 2, 1)});
-  expect_events(test, capture, 0, 2, {event(8, port, 0, 6, 2), event(11, port, 3, 6, 2), event(12, port, 1, 6, 2)});
+  expect_events(test, capture, 0, 2,
+                {event(8, port, 0, 6, 2), event(11, port, 3, 6, 2), event(12, port, 1, 6, 2), event(15, port, 2, 6, 2)});
   expect_events(test, capture, 0, 3, {event(0, port, 0, 8, 2)});
   expect_columns(test, capture, 0, 4, EFIFO_UNIT_PAIR, {2, 3});
   expect_events(test, capture, 0, 5, {event(1, port, 0, 12, 4)});
@@ -407,6 +409,30 @@ MODEL_TEST(capture_trigger_on_event) {
   expect_events(test, capture, 0, 1, {event(7, 0, 0, 1, 1), event(11, 1, 2, 1, 1)});
   expect_events(test, capture, 0, 2, {event(6, 0, 0, 6, 2), event(13, 0, 0, 6, 2)});
   expect_columns(test, capture, 0, 3, EFIFO_UNIT_SINGLE, {2});
+  expect_round_trip(test, capture);
+  efifo_capture_destroy(capture);
+}
+
+// A bank error of another port or an unselected kind does not trigger, and
+// the trigger record follows the bank error record of its cycle
+MODEL_TEST(capture_trigger_on_bank_error) {
+  efifo_capture *capture = efifo_capture_create(4);
+  efifo_capture_arm(capture, 200, 1, EFIFO_TRIGGER_EVENT, 1u << EFIFO_EVENT_BANK_ERROR, 0, 1);
+  feed(capture, 200, numbered(0), 0);
+  efifo_capture_event(capture, 201, EFIFO_EVENT_BANK_ERROR, 0, 3);
+  efifo_capture_event(capture, 201, EFIFO_EVENT_CODING_ERROR, 1, 3);
+  feed(capture, 204, numbered(1), 0);
+  test.check(!(efifo_capture_status(capture) & EFIFO_TRACE_TRIGGERED), "triggered by an unselected kind or port");
+  efifo_capture_event(capture, 206, EFIFO_EVENT_BANK_ERROR, 1, 3);
+  efifo_capture_event(capture, 206, EFIFO_EVENT_LOCK_LOST, 1, 0);
+  feed(capture, 208, numbered(2), 0);
+  feed(capture, 212, numbered(3), 0);
+
+  expect_status(test, capture, EFIFO_TRACE_TRIGGERED | EFIFO_TRACE_STOPPED, 145, 1);
+  expect_codes(test, capture, 0, {0, 2, 2, 0, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
+  expect_events(test, capture, 0, 1, {event(11, 1, 3, 1, 1), event(15, 0, 3, 1, 1)});
+  expect_events(test, capture, 0, 2, {event(12, 1, 0, 6, 2), event(15, 1, 3, 6, 2), event(13, 1, 0, 6, 2)});
+  expect_columns(test, capture, 0, 3, EFIFO_UNIT_PAIR, {2, 3});
   expect_round_trip(test, capture);
   efifo_capture_destroy(capture);
 }
@@ -608,7 +634,6 @@ MODEL_TEST(capture_decoder_format_errors) {
       {"event count 5", 10, 5, 10},
       {"event count word bit 3", 10, 9, 10},
       {"reserved kind 14", 11, 0xE4000002, 11},
-      {"reserved kind 15", 11, 0xF4000002, 11},
       {"lane on a trigger record", 11, 0xD6000002, 11},
       {"unused event head", 13, 1, 13},
       {"unused event column", 18, 7, 18},
@@ -633,6 +658,11 @@ MODEL_TEST(capture_decoder_format_errors) {
   ring[11] = 0xC7000002;
   decoded = efifo_ring_decode(ring.data(), 4, 145, 0);
   test.check(efifo_ring_error(decoded, nullptr) == 0, "lane lock lost on lane 3 refused: %s",
+             efifo_ring_error_text(decoded));
+  efifo_ring_destroy(decoded);
+  ring[11] = 0xF5000002;
+  decoded = efifo_ring_decode(ring.data(), 4, 145, 0);
+  test.check(efifo_ring_error(decoded, nullptr) == 0, "bank error on lane 1 refused: %s",
              efifo_ring_error_text(decoded));
   efifo_ring_destroy(decoded);
 
@@ -726,9 +756,11 @@ MODEL_TEST(capture_refused_calls) {
   test.check(efifo_capture_arm(capture, 0, 0, 3, 0, 0, 0) == -1, "reserved trigger source taken");
   test.check(efifo_capture_arm(capture, 50, 0, 0, 0, 0, 10) == 0, "arm refused");
   test.check(efifo_capture_column(capture, 50, words, 6) == -1, "op 6 taken");
-  for (int kind : {0, 1, 4, 13, 14, 15, -1})
+  for (int kind : {0, 1, 4, 13, 14, 16, -1})
     test.check(efifo_capture_event(capture, 50, kind, 0, 0) == -1, "event kind %d taken", kind);
   test.check(efifo_capture_event(capture, 50, EFIFO_EVENT_CODING_ERROR, 0, 4) == -1, "lane 4 taken");
+  test.check(efifo_capture_event(capture, 50, EFIFO_EVENT_BANK_ERROR, 0, 4) == -1, "bank error of lane 4 taken");
+  test.check(efifo_capture_event(capture, 50, EFIFO_EVENT_BANK_ERROR, 0, 3) == 0, "bank error refused");
   test.check(efifo_capture_event(capture, 50, EFIFO_EVENT_DROPPED, 5, 0) == -1, "port 5 taken");
   test.check(efifo_capture_column(capture, 49, words, 0) == -1, "column before the arm taken");
   test.check(efifo_capture_column(capture, 54, words, 0) == 0, "column refused");
@@ -773,8 +805,11 @@ MODEL_TEST(capture_random_streams) {
       std::vector<uint32_t> offsets;
       for (uint32_t extra = next(3); extra > 0; --extra) offsets.push_back(next(4));
       std::sort(offsets.rbegin(), offsets.rend());
-      for (uint32_t offset : offsets)
-        efifo_capture_event(capture, cycle - offset, int(next(8)) + 5, int(next(4)), int(next(4)));
+      for (uint32_t offset : offsets) {
+        int kind = int(next(9)) + 5;
+        if (kind == EFIFO_EVENT_TRIGGER) kind = EFIFO_EVENT_BANK_ERROR;
+        efifo_capture_event(capture, cycle - offset, kind, int(next(4)), int(next(4)));
+      }
       if (source == EFIFO_TRIGGER_EVENT && number == trigger_number)
         efifo_capture_event(capture, cycle, EFIFO_EVENT_DROPPED, int(port), 0);
       if (source == EFIFO_TRIGGER_BIT && number == trigger_number) efifo_capture_trigger(capture, cycle);

@@ -60,5 +60,47 @@ violation::
 No port deleted or inserted a column in ``long_sweep``. At 200 ppm a port
 drifts by one column every 5,000 columns, and over 5 ms the swept offset keeps
 the averaged level inside the hysteresis band, so the servo is not exercised
-by that run. The 25 ms drift run of section 2 exercises it at 200 ppm. Capture is not built, so the
-runs carry no capture traffic, and 257b mode was not run.
+by that run. The 25 ms drift run of section 2 exercises it at 200 ppm. The
+runs of sections 1 and 2 carry no capture traffic and no 257b port.
+
+4 Runs With 257b Built
+======================
+
+``make tb-long`` was run on commit 19bb387, with 257b, the trace unit and the
+SDRAM controller built. Every long test passed, as given in the following
+table. ``capture_wrap_long`` joined the long suite after this run and was
+not run.
+
+==================== ============ ========== ========
+ Test                 Simulated    Wall       Checks
+==================== ============ ========== ========
+ long_sweep           5,136 us     545 s      14 of 14
+ r3_min_gap_long      3,217 us     294 s      15 of 15
+ r6_lost_clock_long   2,507 us     188 s      15 of 15
+ r3_overflow          13,794 us    1,539 s    16 of 16
+ drift_257b_long      26,301 us    2,220 s    16 of 16
+==================== ============ ========== ========
+
+``drift_257b_long`` runs every port in 257b mode with +200 ppm on the host
+receive clock, -200 ppm on the line receive clock and 64 characters of lane
+skew. Its results per port are given in the following table.
+
+====== ========== ========= ========== ================
+ Port   Columns    Deleted   Inserted   Latency maximum
+====== ========== ========= ========== ================
+ H0     389,265    78        0          3.808 us
+ H1     393,277    78        0          3.808 us
+ L0     393,119    0         77         3.701 us
+ L1     395,022    0         77         3.659 us
+====== ========== ========= ========== ================
+
+The ports needed 78.0, 78.7, 78.7 and 79.0 operations for the columns they
+received, and made 78, 78, 77 and 77. The model predicted 21,036,180 transmit
+groups, all of which matched::
+
+    model_codes    pass     21036180          0
+    port 0: 389751 written, 78.0 operations needed at +200 ppm, 78 deletions, 0 insertions
+    port 2: 393555 written, 78.7 operations needed at -200 ppm, 77 insertions, 0 deletions
+
+The training of a 257b port after power-up took up to about 1.3 ms of the run
+before traffic passed, within the bound of 18.1 ms that the test allows.

@@ -67,7 +67,8 @@ void Bench::configure() {
   for (int side = 0; side < 2; ++side) {
     clocks_[side].set_offset(settings_.ppm[side]);
     if (settings_.hold_ps) clocks_[side].stop(0, settings_.hold_ps);
-    if (settings_.sweep) clocks_[side].set_sweep(200.0, settings_.sweep_period_ps, 0.5 * side + 0.25);
+    if (settings_.sweep)
+      clocks_[side].set_sweep(settings_.sweep_ppm[side], settings_.sweep_period_ps, settings_.sweep_phase[side]);
     for (int lane = 0; lane < 8; ++lane)
       lane_delay_ps_[side][lane] =
           int(lane_random_[side][lane]() % uint64_t(settings_.lane_delay_max_ps + 1));
@@ -180,6 +181,8 @@ void Bench::configure() {
 
   // Bridge device, idle unless the test has a bus scenario
   BridgeTraffic bus_traffic;
+  if (settings_.bridge_fast) bus_traffic.full_chance = 0.05;
+  if (!settings_.captures.empty()) model_->keep_deleted();
   bridge_.reset(new BridgeDevice(report_, stream_seed(settings_.seed, 48), bus_traffic));
   report_.enable(CHECK_BRIDGE, settings_.bus == BUS_IDLE ? 0 : 100);
   configure_257b();
@@ -231,6 +234,7 @@ void Bench::sink_bit(int side, int lane, int value, uint64_t time_ps) {
 
 int Bench::bridge_edge(uint64_t time_ps, int strobes, int data) {
   if (!valid_) return 0x3FF;
+  sdram_edge(time_ps);
   return bridge_->edge(time_ps, strobes, data);
 }
 
@@ -449,6 +453,9 @@ int Bench::done(uint64_t time_ps) {
     finish(time_ps);
   } else if (time_ps >= settings_.duration_ps) {
     finish(time_ps);
+  } else if (capture_script_end_ps_ && time_ps >= capture_script_end_ps_ + 10 * US) {
+    report_.info(time_ps, "every capture read back, the test ends");
+    finish(time_ps);
   }
   if (!finished_) return 0;
   return failed_ ? 2 : 1;
@@ -587,6 +594,7 @@ void Bench::finish(uint64_t time_ps) {
 
   finish_bus(time_ps);
   finish_257b(time_ps);
+  finish_sdram(time_ps);
 
   // Verdict
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start_).count();

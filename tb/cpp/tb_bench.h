@@ -16,6 +16,9 @@
 #include "tb_stimulus.h"
 #include "tb_tests.h"
 
+#include "efifo_capture.h"
+#include "sdram_model.h"
+
 #include <array>
 #include <chrono>
 #include <cstdint>
@@ -49,6 +52,9 @@ class Bench {
   void tx_tick(uint64_t time_ps, int reset, int lost, int decision, int mode);
   void probe_write(int port, uint64_t time_ps, const std::array<uint64_t, 4> &words);
   int bridge_edge(uint64_t time_ps, int strobes, int data);
+  void attach_sdram(sdram::Model *model) { sdram_ = model; }
+  int core_force(uint64_t time_ps) const;
+  void trace_tick(uint64_t time_ps, int loads, int deletions, int recorder, uint64_t events);
   int done(uint64_t time_ps);
   int exit_status();
 
@@ -113,8 +119,75 @@ class Bench {
   void script_domain_bit(int bit, uint64_t set_ps);
   void script_overflow();
   void script_config_kept();
+  void script_secded();
   void finish_bus(uint64_t time_ps);
   bool quiet_window(uint64_t time_ps) const;
+
+  // SDRAM model and status bit 27
+  void sdram_edge(uint64_t time_ps);
+  int sdram_busy(uint64_t from_ps, uint64_t to_ps) const;
+  void expect_status(uint32_t value, uint32_t mask, CheckId check);
+  void finish_sdram(uint64_t time_ps);
+
+  // Capture path
+  struct CaptureColumn {
+    uint64_t cycle;
+    std::array<uint64_t, 4> words;
+    int op;
+  };
+
+  struct CaptureEvent {
+    uint64_t cycle;
+    int kind;
+    int lane;
+  };
+
+  struct CaptureRun {
+    CapturePlan plan;
+    uint64_t arm_cycle = 0;
+    uint64_t last_cycle = 0;
+    uint64_t trigger_cycle = UINT64_MAX;
+    uint64_t stop_cycle = UINT64_MAX;
+    bool finished = false;
+    std::vector<CaptureColumn> columns;
+    std::vector<CaptureEvent> events;
+  };
+
+  struct CaptureResult {
+    int status = -1;
+    int64_t stop_address = -1;
+    bool failed = false;
+    uint32_t first = 0;
+    uint32_t words = 0;
+    std::vector<uint32_t> ring;
+  };
+
+  struct WalkColumn {
+    uint64_t number = 0;
+    std::array<uint64_t, 4> words{};
+  };
+
+  struct CaptureWalk {
+    std::vector<WalkColumn> columns;
+    std::vector<efifo_event_record> events;
+    std::vector<std::string> faults;
+    uint64_t dropped_columns = 0;
+    uint64_t dropped_events = 0;
+    uint64_t overruns = 0;
+    uint64_t padding = 0;
+    std::vector<uint64_t> event_units;
+    std::vector<uint64_t> event_positions;
+  };
+
+  void match_columns();
+  void script_capture();
+  void poll_capture(size_t index, std::shared_ptr<CaptureResult> result, uint64_t deadline_ps);
+  void read_ring(size_t index, std::shared_ptr<CaptureResult> result, uint64_t time_ps);
+  bool same_records(size_t index, const CaptureWalk &read, const CaptureWalk &want, uint64_t time_ps);
+  std::string event_kinds(const CaptureWalk &walk) const;
+  void walk_ring(const CaptureResult &result, CaptureWalk &walk) const;
+  void compare_capture(size_t index, CaptureResult &result, uint64_t time_ps);
+  void script_capture_resets();
 
   // 257b ports, mode changes and the anchored schedule
   struct SlotSchedule {
@@ -200,6 +273,19 @@ class Bench {
   size_t next_checkpoint_ = 0;
   std::vector<std::pair<uint64_t, uint64_t>> anchors_;
   std::vector<uint64_t> mode_change_ps_;
+
+  sdram::Model *sdram_ = nullptr;
+  bool sdram_ready_ = false;
+  std::vector<std::pair<uint64_t, bool>> sdram_changes_;
+  std::vector<std::pair<uint64_t, uint64_t>> stalls_;
+  std::vector<std::pair<uint64_t, uint64_t>> sdram_resets_;
+  uint64_t trace_cycle_ = 0;
+  std::deque<std::pair<uint64_t, bool>> dut_loads_;
+  std::deque<std::pair<std::array<uint64_t, 4>, int>> model_columns_;
+  std::vector<CaptureRun> runs_;
+  bool capture_extra_ = false;
+  uint64_t capture_script_end_ps_ = 0;
+  uint64_t column_faults_ = 0;
 
   bool finished_ = false;
   bool failed_ = false;

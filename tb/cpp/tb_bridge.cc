@@ -5,6 +5,7 @@
 
 #include "tb_bridge.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace tb {
@@ -103,6 +104,13 @@ void BridgeDevice::when(Ready ready, Action action) {
 void BridgeDevice::shift(uint64_t from_ps, uint64_t delta_ps) {
   for (Step &step : steps_)
     if (!step.is_access && step.time_ps >= from_ps) step.time_ps -= delta_ps;
+}
+
+// Steps added by script go ahead of every step already waiting
+void BridgeDevice::run_next(const std::function<void()> &script) {
+  size_t before = steps_.size();
+  script();
+  std::rotate(steps_.begin(), steps_.begin() + long(before), steps_.end());
 }
 
 int BridgeDevice::edge(uint64_t time_ps, int strobes, int data) {

@@ -84,6 +84,7 @@ class BridgeDevice {
   void at(uint64_t time_ps, Action action);
   void when(Ready ready, Action action);
   void shift(uint64_t from_ps, uint64_t delta_ps);
+  void run_next(const std::function<void()> &script);
 
   bool script_done() const { return steps_.empty() && sending_.empty() && waiting_.empty(); }
   uint64_t bytes_read() const { return bytes_read_; }

@@ -54,14 +54,26 @@ const char *const counter_names[COUNTERS] = {
     "overflows",       "lost drains",           "aborts",    "misaligned markers", "coding errors",
 };
 
-// Status fields: lost, PLL locks, aligned, engine state, in reset. The SDRAM
-// controller is not built and its domain reads as in reset.
+// Status fields: lost, PLL locks, aligned, engine state, in reset. Bit 27
+// follows the SDRAM model and is added by expect_status.
 constexpr uint32_t PLLS_LOCKED     = 0x0000003C;
 constexpr uint32_t TRANSMIT_LOCKED = 0x00000030;
 constexpr uint32_t ALIGNED_FIELD   = 0x00000F00;
 constexpr uint32_t SDRAM_IN_RESET  = 0x08000000;
-constexpr uint32_t ALL_TRAFFIC     = 0x00FF0F3C | SDRAM_IN_RESET;
+constexpr uint32_t ALL_TRAFFIC     = 0x00FF0F3C;
 constexpr uint32_t IN_RESET_SHIFT  = 24;
+
+// Trace control fields
+constexpr uint32_t TRACE_ARM     = 0x10;
+constexpr uint32_t TRACE_TRIGGER = 0x20;
+constexpr uint32_t TRACE_RUNNING   = 0x01;
+constexpr uint32_t TRACE_TRIGGERED = 0x02;
+constexpr uint32_t TRACE_STOPPED   = 0x04;
+constexpr uint64_t CAPTURE_FLUSH_PS = 20 * US;
+
+// The controller finishes its power-up sequence a few clocks after the
+// mode register load at the pins, and the bus sees it within 4 bus cycles.
+constexpr uint64_t SDRAM_STATUS_SLACK_PS = 2 * US;
 
 constexpr uint64_t CHECK_DELAY_PS = 1 * US;
 constexpr uint64_t DOMAIN_SETTLE_PS = 10 * US;
@@ -83,8 +95,7 @@ uint32_t receive_reset_status(int side) {
   uint32_t states = 0;
   for (int port = 0; port < 4; ++port)
     if ((aligned >> port) & 1) states |= 3u << (2 * port);
-  return (1u << side) | PLLS_LOCKED | (aligned << 8) | (states << 16) | (1u << (IN_RESET_SHIFT + side)) |
-         SDRAM_IN_RESET;
+  return (1u << side) | PLLS_LOCKED | (aligned << 8) | (states << 16) | (1u << (IN_RESET_SHIFT + side));
 }
 
 unsigned long long wide(uint64_t value) { return (unsigned long long)value; }
@@ -114,6 +125,41 @@ void Bench::expect_then(const Request &request, int status, int64_t data, CheckI
     else
       report_.evidence(check);
     if (then) then(reply);
+  });
+}
+
+// ----------------------------------------------------------------------------
+// SDRAM readiness and status bit 27
+// ----------------------------------------------------------------------------
+void Bench::sdram_edge(uint64_t time_ps) {
+  bool ready = sdram_ && sdram_->ready();
+  if (ready != sdram_ready_) sdram_changes_.push_back({time_ps, ready});
+  sdram_ready_ = ready;
+}
+
+// 1 when the model was powering up or in reset for the whole window, 0 when
+// it was ready for all of it, -1 when it changed inside
+int Bench::sdram_busy(uint64_t from_ps, uint64_t to_ps) const {
+  bool ready = false;
+  for (const auto &change : sdram_changes_) {
+    if (change.first > to_ps) break;
+    if (change.first >= from_ps) return -1;
+    ready = change.second;
+  }
+  return ready ? 0 : 1;
+}
+
+void Bench::expect_status(uint32_t value, uint32_t mask, CheckId check) {
+  bridge_->access(read_request(ADDRESS_STATUS), [this, value, mask, check](const Reply &reply) {
+    uint64_t from = reply.request_end_ps > SDRAM_STATUS_SLACK_PS ? reply.request_end_ps - SDRAM_STATUS_SLACK_PS : 0;
+    int busy = sdram_busy(from, reply.end_ps);
+    uint32_t expected = value | (busy == 1 ? SDRAM_IN_RESET : 0);
+    uint32_t compared = mask & (busy < 0 ? ~SDRAM_IN_RESET : ~0u);
+    if (!reply.complete || reply.status != STATUS_DONE || (reply.data & compared) != (expected & compared))
+      report_.error(check, reply.end_ps, "status reads %08X with status %02X, expected %08X under mask %08X",
+                    unsigned(reply.data), unsigned(reply.status), unsigned(expected), unsigned(compared));
+    else
+      report_.evidence(check);
   });
 }
 
@@ -210,6 +256,9 @@ void Bench::check_count(int port, int counter, uint32_t value, BusWindow from, B
 void Bench::start_bus() {
   switch (settings_.bus) {
     case BUS_IDLE: break;
+    case BUS_CAPTURE: script_capture(); break;
+    case BUS_CAPTURE_RESETS: script_capture_resets(); break;
+    case BUS_SECDED: script_secded(); break;
     case BUS_REGISTERS: script_registers(); break;
     case BUS_COUNTERS: script_counters(); break;
     case BUS_DOMAIN_RESET: script_domain_reset(); break;
@@ -249,8 +298,7 @@ void Bench::script_registers() {
   expect(read_request(ADDRESS_STOP_ADDRESS), STATUS_DONE, 0, CHECK_REGISTERS);
 
   // Both sides lost with their receive PLLs unlocked and domains in reset
-  expect(read_request(ADDRESS_STATUS), STATUS_DONE, 0x03000000 | SDRAM_IN_RESET | TRANSMIT_LOCKED | 0x3,
-         CHECK_REGISTERS);
+  expect_status(0x03000000 | TRANSMIT_LOCKED | 0x3, ~0u, CHECK_REGISTERS);
 
   // Write and read back every configuration register
   const std::array<std::pair<uint32_t, std::vector<uint32_t>>, 5> legal = {{
@@ -334,8 +382,7 @@ void Bench::script_registers() {
   }
   expect(write_request(ADDRESS_DOMAIN_RESET, 0), STATUS_DONE, -1, CHECK_REGISTERS);
 
-  // Trace registers hold what is written, arm and trigger need the
-  // unbuilt capture and answer 0x03, a reserved bit answers 0x02 first
+  // Trace registers hold what is written, a reserved bit answers 0x02
   const std::array<std::pair<uint32_t, std::vector<uint32_t>>, 3> trace = {{
       {ADDRESS_TRACE_CONTROL + 0x04, {0xFFFFFFFF, 0x00000000}},
       {ADDRESS_TRACE_CONTROL + 0x08, {0xA5A5A5A5, 0x00000000}},
@@ -350,8 +397,6 @@ void Bench::script_registers() {
   expect(read_request(ADDRESS_TRACE_CONTROL + 0x0C), STATUS_DONE, 1800000, CHECK_REGISTERS);
   expect(write_request(ADDRESS_TRACE_CONTROL, 0x102), STATUS_DONE, -1, CHECK_REGISTERS);
   expect(read_request(ADDRESS_TRACE_CONTROL), STATUS_DONE, 0x102, CHECK_REGISTERS);
-  expect(write_request(ADDRESS_TRACE_CONTROL, 0x112), STATUS_RESET, -1, CHECK_REGISTERS);
-  expect(write_request(ADDRESS_TRACE_CONTROL, 0x022), STATUS_RESET, -1, CHECK_REGISTERS);
   expect(write_request(ADDRESS_TRACE_CONTROL, 0x014), STATUS_RANGE, -1, CHECK_REGISTERS);
   expect(write_request(ADDRESS_TRACE_CONTROL, 0x1000), STATUS_RANGE, -1, CHECK_REGISTERS);
   expect(read_request(ADDRESS_TRACE_CONTROL), STATUS_DONE, 0x102, CHECK_REGISTERS);
@@ -412,8 +457,8 @@ void Bench::script_registers() {
   expect(bulk_request(0, 0), STATUS_RANGE, -1, CHECK_REGISTERS);
   expect(bulk_request(0, 0x01000001), STATUS_RANGE, -1, CHECK_REGISTERS);
 
-  // Nothing captures, so a legal readout answers 0x03 while the status
-  // shows the SDRAM domain in reset and 0x00 with its words otherwise
+  // A legal readout answers 0x03 while the status shows the SDRAM domain in
+  // reset or powering up, and 0x00 with its words otherwise
   auto sdram_in_reset = std::make_shared<bool>(false);
   bridge_->access(read_request(ADDRESS_STATUS), [sdram_in_reset](const Reply &reply) {
     *sdram_in_reset = reply.complete && ((reply.data >> (IN_RESET_SHIFT + 3)) & 1);
@@ -449,7 +494,7 @@ void Bench::script_registers() {
 
   // Link up: status, lane lock and counters
   bridge_->at(startup_ps_, [this](uint64_t time_ps) { report_.info(time_ps, "register reads with traffic"); });
-  expect(read_request(ADDRESS_STATUS), STATUS_DONE, ALL_TRAFFIC, CHECK_REGISTERS);
+  expect_status(ALL_TRAFFIC, ~0u, CHECK_REGISTERS);
   expect(read_request(ADDRESS_LANE_LOCK), STATUS_DONE, 0xFFFF, CHECK_REGISTERS);
   expect(read_request(ADDRESS_DOMAIN_RESET), STATUS_DONE, 0, CHECK_REGISTERS);
   expect(read_request(ADDRESS_IDENTIFICATION), STATUS_DONE, IDENTIFICATION, CHECK_REGISTERS);
@@ -466,8 +511,44 @@ void Bench::script_registers() {
                     CHECK_REGISTERS);
       });
   }
+  // Arm, trigger and stop with both domains running. Port 2 is armed on
+  // the event source with an empty mask, so only the trigger bit fires.
   bridge_->at(startup_ps_ + TRAFFIC_HALF_PS, nullptr);
-  expect(read_request(ADDRESS_STATUS), STATUS_DONE, ALL_TRAFFIC, CHECK_REGISTERS);
+  expect_status(ALL_TRAFFIC, ~0u, CHECK_REGISTERS);
+  expect(write_request(ADDRESS_TRACE_CONTROL + 0x0C, 100), STATUS_DONE, -1, CHECK_REGISTERS);
+  expect(write_request(ADDRESS_TRACE_CONTROL, 0x102 | TRACE_ARM), STATUS_DONE, -1, CHECK_REGISTERS);
+  expect(read_request(ADDRESS_TRACE_CONTROL), STATUS_DONE, 0x102 | TRACE_ARM, CHECK_REGISTERS);
+  expect(read_request(ADDRESS_TRACE_STATUS), STATUS_DONE, TRACE_RUNNING, CHECK_REGISTERS);
+  expect(read_request(ADDRESS_STOP_ADDRESS), STATUS_DONE, 0, CHECK_REGISTERS);
+  expect(write_request(ADDRESS_TRACE_CONTROL, 0x003 | TRACE_ARM), STATUS_DONE, -1, CHECK_REGISTERS);
+  expect(read_request(ADDRESS_TRACE_STATUS), STATUS_DONE, TRACE_RUNNING, CHECK_REGISTERS);
+  expect(write_request(ADDRESS_TRACE_CONTROL, 0x102 | TRACE_ARM | TRACE_TRIGGER), STATUS_DONE, -1,
+         CHECK_REGISTERS);
+  expect(write_request(ADDRESS_TRACE_CONTROL, 0x102 | TRACE_ARM | TRACE_TRIGGER), STATUS_DONE, -1,
+         CHECK_REGISTERS);
+  expect(bulk_request(0, 4), STATUS_RUNNING, -1, CHECK_REGISTERS);
+  bridge_->at(startup_ps_ + TRAFFIC_HALF_PS + CAPTURE_FLUSH_PS, nullptr);
+  expect(read_request(ADDRESS_TRACE_CONTROL), STATUS_DONE, 0x102, CHECK_REGISTERS);
+  expect(read_request(ADDRESS_TRACE_STATUS), STATUS_DONE, TRACE_TRIGGERED | TRACE_STOPPED, CHECK_REGISTERS);
+  bridge_->access(read_request(ADDRESS_STOP_ADDRESS), [this](const Reply &reply) {
+    if (!reply.complete || reply.status != STATUS_DONE || reply.data == 0 || reply.data % EFIFO_GROUP_WORDS ||
+        reply.data >= EFIFO_RING_WORDS)
+      report_.error(CHECK_REGISTERS, reply.end_ps, "stop address reads %u with status %02X after a capture of "
+                    "100 columns past the trigger", unsigned(reply.data), unsigned(reply.status));
+    else
+      report_.evidence(CHECK_REGISTERS);
+  });
+
+  // A stop while none runs, then an arm stopped at once
+  expect(write_request(ADDRESS_TRACE_CONTROL, 0x102), STATUS_DONE, -1, CHECK_REGISTERS);
+  expect(write_request(ADDRESS_TRACE_CONTROL, 0x001 | TRACE_ARM), STATUS_DONE, -1, CHECK_REGISTERS);
+  expect(write_request(ADDRESS_TRACE_CONTROL, 0x001), STATUS_DONE, -1, CHECK_REGISTERS);
+  bridge_->at(startup_ps_ + TRAFFIC_HALF_PS + 2 * CAPTURE_FLUSH_PS, nullptr);
+  expect(read_request(ADDRESS_TRACE_CONTROL), STATUS_DONE, 0x001, CHECK_REGISTERS);
+  expect(read_request(ADDRESS_TRACE_STATUS), STATUS_DONE, TRACE_STOPPED, CHECK_REGISTERS);
+  expect(write_request(ADDRESS_TRACE_CONTROL + 0x0C, 1800000), STATUS_DONE, -1, CHECK_REGISTERS);
+  expect(write_request(ADDRESS_TRACE_CONTROL, 0), STATUS_DONE, -1, CHECK_REGISTERS);
+  expect_status(ALL_TRAFFIC, ~0u, CHECK_REGISTERS);
 }
 
 // ----------------------------------------------------------------------------
@@ -548,7 +629,7 @@ void Bench::script_domain_bit(int bit, uint64_t set_ps) {
 
   // Counters and status before
   bridge_->at(set_ps - 4 * US, nullptr);
-  expect(read_request(ADDRESS_STATUS), STATUS_DONE, ALL_TRAFFIC, CHECK_DOMAIN_RESET);
+  expect_status(ALL_TRAFFIC, ~0u, CHECK_DOMAIN_RESET);
   for (int port = 0; port < 4; ++port)
     for (int counter : {COUNTER_DELETIONS, COUNTER_INSERTIONS, COUNTER_DRAINS, COUNTER_ABORTS})
       bridge_->access(read_request(counter_address(port, counter)), [before, port, counter](const Reply &reply) {
@@ -587,20 +668,21 @@ void Bench::script_domain_bit(int bit, uint64_t set_ps) {
   bridge_->at(set_ps + held_ps / 2, nullptr);
   expect(read_request(ADDRESS_DOMAIN_RESET), STATUS_DONE, 1u << bit, CHECK_DOMAIN_RESET);
   if (receive) {
-    expect(read_request(ADDRESS_STATUS), STATUS_DONE, receive_reset_status(bit), CHECK_DOMAIN_RESET);
+    expect_status(receive_reset_status(bit), ~0u, CHECK_DOMAIN_RESET);
   } else {
     // Both sides read as lost and so as in reset during a transmit reset.
     // Their lanes keep lock, and whether deskew then reads as aligned is not
     // given, so that field is not compared.
-    bridge_->access(read_request(ADDRESS_STATUS), [this, transmit](const Reply &reply) {
-      uint32_t expected = transmit ? 0x0F000000 | PLLS_LOCKED | 0x3 : ALL_TRAFFIC;
-      uint32_t mask = transmit ? ~ALIGNED_FIELD : ~0u;
-      if (!reply.complete || reply.status != STATUS_DONE || (reply.data & mask) != expected)
-        report_.error(CHECK_DOMAIN_RESET, reply.end_ps, "status reads %08X with status %02X, expected %08X",
-                      unsigned(reply.data), unsigned(reply.status), unsigned(expected));
-      else
-        report_.evidence(CHECK_DOMAIN_RESET);
-    });
+    expect_status(transmit ? 0x07000000 | PLLS_LOCKED | 0x3 : ALL_TRAFFIC, transmit ? ~ALIGNED_FIELD : ~0u,
+                  CHECK_DOMAIN_RESET);
+  }
+
+  // Arm and trigger need the transmit and SDRAM domains
+  if (bit >= 2) {
+    expect(write_request(ADDRESS_TRACE_CONTROL, TRACE_ARM), STATUS_RESET, -1, CHECK_DOMAIN_RESET);
+    expect(write_request(ADDRESS_TRACE_CONTROL, TRACE_ARM | TRACE_TRIGGER), STATUS_RESET, -1, CHECK_DOMAIN_RESET);
+    expect(read_request(ADDRESS_TRACE_STATUS), STATUS_DONE, 0, CHECK_DOMAIN_RESET);
+    expect(read_request(ADDRESS_STOP_ADDRESS), STATUS_DONE, 0, CHECK_DOMAIN_RESET);
   }
   for (int port = 0; port < 4; ++port)
     expect(read_request(port_address(port, OFFSET_LIMIT)), STATUS_DONE, settings_.registers[port].limit,
@@ -672,11 +754,12 @@ void Bench::script_domain_bit(int bit, uint64_t set_ps) {
                 report_.info(reply.request_start_ps, "%s release: next request read %.0f bus cycles after the reply",
                              names[bit], double(reply.request_start_ps - release->end_ps) / double(BUS_CYCLE_PS));
               });
+  // The SDRAM powers up for 100.6 us after its release, and a readout is
+  // refused meanwhile
   if (bit == 3) {
     Request request = bulk_request(0, 2);
     bridge_->access(request, [this, request](const Reply &reply) {
-      bool good = reply.complete && (reply.status == STATUS_RESET ||
-                                     (reply.status == STATUS_DONE && reply.words.size() == 2));
+      bool good = reply.complete && reply.status == STATUS_RESET;
       if (!good)
         report_.error(CHECK_DOMAIN_RESET, reply.end_ps, "%s just after the release answered %02X with %zu words",
                       request.label.c_str(), unsigned(reply.status), reply.words.size());
@@ -688,7 +771,7 @@ void Bench::script_domain_bit(int bit, uint64_t set_ps) {
   // After the recovery: status, registers and counters kept
   uint64_t recovery = receive || transmit ? std::max(reset_recovery_ps_, stop_recovery_ps_) : DOMAIN_SETTLE_PS;
   bridge_->at(set_ps + held_ps + recovery, nullptr);
-  expect(read_request(ADDRESS_STATUS), STATUS_DONE, ALL_TRAFFIC, CHECK_DOMAIN_RESET);
+  expect_status(ALL_TRAFFIC, ~0u, CHECK_DOMAIN_RESET);
   for (int port = 0; port < 4; ++port)
     expect(read_request(port_address(port, OFFSET_LIMIT)), STATUS_DONE, settings_.registers[port].limit,
            CHECK_DOMAIN_RESET);
@@ -765,6 +848,25 @@ void Bench::script_config_kept() {
   const StopPlan &stop = settings_.stops.front();
   bridge_->at(stop.armed_ps + STOP_SEARCH_PS + stop.duration_ps + stop_recovery_ps_, nullptr);
   for (int port = 0; port < 2; ++port) read_registers(port, settings_.registers[port], CHECK_CONFIG_KEPT);
+}
+
+// ----------------------------------------------------------------------------
+// secded_top
+// ----------------------------------------------------------------------------
+// The flips of the test's plusargs are stored in the bank RAMs, so every
+// counter must read the words flipped in its port and nothing else, while
+// the pins stay as the model predicts.
+void Bench::script_secded() {
+  report_.enable(CHECK_SECDED, 16);
+  bridge_->at(startup_ps_, nullptr);
+  for (int port = 0; port < 4; ++port)
+    for (int kind = 0; kind < 2; ++kind)
+      expect(read_request(0x0400 + 0x10 * uint32_t(port) + 4 * uint32_t(kind)), STATUS_DONE, 0, CHECK_SECDED);
+  bridge_->at(settings_.duration_ps - 30 * US, nullptr);
+  for (int port = 0; port < 4; ++port)
+    for (int kind = 0; kind < 2; ++kind)
+      expect(read_request(0x0400 + 0x10 * uint32_t(port) + 4 * uint32_t(kind)), STATUS_DONE,
+             settings_.bank_errors[port][kind], CHECK_SECDED);
 }
 
 // ----------------------------------------------------------------------------

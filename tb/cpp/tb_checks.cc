@@ -24,6 +24,18 @@ constexpr int MARKER_SPACING_MIN = 64;
 constexpr int MARKER_SPACING_SITE = 59;
 constexpr int MARKER_SPACING_MAX = 4096;
 constexpr size_t PROBE_BUFFER_LIMIT = 20000;
+// Decision edge to the time of the column at the pins: load, transmit lane,
+// transmit bank crossing and gearbox to the last character (specification
+// section 10.6), and in 257b the block schedule of section 5.4 as well
+constexpr uint64_t FLIGHT_8B10B_PS = 300 * NS;
+constexpr uint64_t FLIGHT_257B_PS = 900 * NS;
+// Forwarded markers tried as the one that SEEK sent
+constexpr size_t RESTART_MARKERS = 16;
+// TRAFFIC starts with every level history entry at the level of START,
+// which FILLGEN left at W or more, so copies soon after it need a level that
+// fell by more than H. A few are allowed for the jitter of the write count.
+constexpr size_t RESTART_COPIES = 4;
+constexpr size_t HUNT_OUTPUT_LIMIT = 1 << 20;
 
 unsigned long long wide(uint64_t value) { return (unsigned long long)value; }
 
@@ -297,17 +309,21 @@ void StreamChecker::error_blocks(const PortColumn &column, uint64_t time_ps) {
   }
 }
 
-void StreamChecker::enter_hunt(uint64_t base) {
+void StreamChecker::enter_hunt(uint64_t base, bool restart) {
   synced_ = false;
   pending_run_ = false;
   hunt_base_ = base;
   cursor_ = base;
+  restart_expected_ = restart;
+  hunt_outputs_.clear();
   ++statistics_.hunts;
 }
 
+uint64_t StreamChecker::flight_ps() const { return source_.mode() ? FLIGHT_257B_PS : FLIGHT_8B10B_PS; }
+
 void StreamChecker::transmit_reset() {
   output_blocks_.fill(OutputBlock());
-  enter_hunt(probe_.written_total());
+  enter_hunt(probe_.written_total(), true);
   waiting_.clear();
   pending_run_ = false;
   frame_open_ = false;
@@ -323,6 +339,7 @@ void StreamChecker::expect_drain(uint64_t time_ps) {
   drain_ = DrainResult();
   drain_.time_ps = time_ps;
   drain_expected_ = synced_;
+  lost_ps_ = time_ps;
 }
 
 // ----------------------------------------------------------------------------
@@ -378,6 +395,7 @@ bool StreamChecker::hunt(const PortColumn &column, uint64_t time_ps) {
       if (!abort_allowed_ && !windows_.allowed(port_, time_ps))
         report_.error(CHECK_FLOW, time_ps, "port %d sent an abort column outside a drain", port_);
       abort_allowed_ = false;
+      restart_expected_ = true;
       ++statistics_.aborts;
       abort_times_.push_back(time_ps);
       resolved_ = abort_column();
@@ -387,6 +405,9 @@ bool StreamChecker::hunt(const PortColumn &column, uint64_t time_ps) {
     for (uint32_t fill : {OS_IDLE, OS_MARK})
       if (fits(column, uniform_column(fill))) {
         resolved_ = uniform_column(fill);
+        bool wild = std::find(column.wild.begin(), column.wild.end(), true) != column.wild.end();
+        hunt_outputs_.push_back({fill == OS_MARK, wild, time_ps});
+        if (hunt_outputs_.size() > HUNT_OUTPUT_LIMIT) hunt_outputs_.pop_front();
         return true;
       }
     if (sent_class == CLASS_SEQ) {
@@ -399,8 +420,7 @@ bool StreamChecker::hunt(const PortColumn &column, uint64_t time_ps) {
 
   // Anchor at the written column closest to the expected read time
   uint64_t total = probe_.written_total();
-  uint64_t best = UINT64_MAX;
-  uint64_t best_distance = UINT64_MAX;
+  std::vector<std::pair<uint64_t, uint64_t>> anchors;
   for (uint64_t index = hunt_base_; index < total; ++index) {
     const WrittenColumn *written = probe_.written(index);
     if (!written || written->time_ps > time_ps) break;
@@ -408,11 +428,34 @@ bool StreamChecker::hunt(const PortColumn &column, uint64_t time_ps) {
     if (pending_run_ && !after_run(index, pending_word_)) continue;
     uint64_t expected = written->time_ps + latency_estimate_ps_;
     uint64_t distance = expected > time_ps ? expected - time_ps : time_ps - expected;
-    if (distance < best_distance) {
-      best = index;
-      best_distance = distance;
-    }
+    anchors.push_back({distance, index});
   }
+  std::stable_sort(anchors.begin(), anchors.end(),
+                   [](const std::pair<uint64_t, uint64_t> &left, const std::pair<uint64_t, uint64_t> &right) {
+                     return left.first < right.first;
+                   });
+  uint64_t best = anchors.empty() ? UINT64_MAX : anchors.front().second;
+
+  // After generated fill, the closest anchor that SEEK and START can reach
+  if (best != UINT64_MAX && restart_expected_) {
+    RestartPath path;
+    for (const auto &anchor : anchors) {
+      RestartPath tried = restart_path(anchor.second, time_ps);
+      if (tried.valid) {
+        best = anchor.second;
+        path = tried;
+        break;
+      }
+      if (anchor.second == best) path = tried;
+    }
+    if (path.valid)
+      take_restart(path, best);
+    else if (!windows_.allowed(port_, time_ps))
+      report_.error(CHECK_FLOW, time_ps, "port %d left generated fill with %s %s", port_,
+                    format_column(sent).c_str(), path.fault.c_str());
+    restart_expected_ = false;
+  }
+
   if (best == UINT64_MAX) {
     if (probe_.hunting()) return false;
     if (!windows_.allowed(port_, time_ps))
@@ -444,6 +487,166 @@ bool StreamChecker::hunt(const PortColumn &column, uint64_t time_ps) {
 }
 
 // ----------------------------------------------------------------------------
+// Restart through SEEK and START
+// ----------------------------------------------------------------------------
+// Generated fill ends only where SEEK forwards a written marker. START then
+// sends generated IDLE for every column that it discards and forwards MARK
+// columns, and TRAFFIC takes over at the first FILL column. The last MARK
+// columns sent while hunting therefore forward the last written markers,
+// and the first of those is the one that SEEK sent.
+RestartPath StreamChecker::restart_path(uint64_t anchor, uint64_t time_ps) const {
+  RestartPath path;
+  std::vector<uint64_t> markers;
+  for (uint64_t index = anchor; index > hunt_base_ && markers.size() < RESTART_MARKERS;) {
+    const WrittenColumn *previous = probe_.written(--index);
+    if (!previous) break;
+    if (previous->column_class == CLASS_MARK) markers.push_back(index);
+  }
+  std::vector<size_t> sent;
+  bool wild = false;
+  for (size_t index = hunt_outputs_.size(); index > 0 && sent.size() < RESTART_MARKERS;) {
+    const HuntOutput &output = hunt_outputs_[--index];
+    if (output.mark) sent.push_back(index);
+    wild |= output.wild;
+  }
+
+  // A wild column of an invalid 257b block can stand for any column
+  if (sent.empty() && wild) {
+    path.valid = true;
+    return path;
+  }
+  if (sent.empty()) {
+    path.fault = "before any MARK column was sent";
+    return path;
+  }
+  if (markers.empty()) {
+    path.fault = "with no MARK column written since the fill began";
+    return path;
+  }
+
+  // A run that starts the traffic is checked by its length instead
+  if (pending_run_) {
+    path.valid = true;
+    path.marker = markers.front();
+    return path;
+  }
+
+  RestartPath first;
+  for (size_t count = 0; count < std::min(markers.size(), sent.size()); ++count) {
+    path = RestartPath();
+    if (replay(markers[count], sent[count], anchor, time_ps, path)) return path;
+    if (count == 0) first = path;
+  }
+  return first;
+}
+
+bool StreamChecker::replay(uint64_t marker, size_t output, uint64_t anchor, uint64_t time_ps,
+                           RestartPath &path) const {
+  char text[160];
+  path.marker = marker;
+  uint64_t index = marker + 1;
+  size_t next = output + 1;
+  for (size_t position = next; position < hunt_outputs_.size(); ++position)
+    if (hunt_outputs_[position].wild) {
+      path.valid = true;
+      return true;
+    }
+
+  // START
+  for (;; ++index) {
+    if (index == anchor) {
+      path.fault = "at a column that START discards";
+      return false;
+    }
+    unsigned kind = probe_.written(index)->column_class;
+    if (kind == CLASS_FILL) break;
+    if (next >= hunt_outputs_.size()) {
+      std::snprintf(text, sizeof text, "before START reached a FILL column, %llu columns after written marker %llu",
+                    wide(index - marker), wide(marker));
+      path.fault = text;
+      return false;
+    }
+    if (hunt_outputs_[next].mark != (kind == CLASS_MARK)) {
+      std::snprintf(text, sizeof text, "after sending %s for written column %llu in START",
+                    hunt_outputs_[next].mark ? "MARK" : "IDLE", wide(index));
+      path.fault = text;
+      return false;
+    }
+    ++next;
+  }
+  path.start = index;
+
+  // TRAFFIC, one stretch of FILL columns up to each MARK column and the anchor
+  for (;;) {
+    uint64_t fills = 0;
+    uint64_t end = index;
+    for (; end < anchor; ++end) {
+      unsigned kind = probe_.written(end)->column_class;
+      if (kind == CLASS_MARK) break;
+      if (kind != CLASS_FILL) {
+        std::snprintf(text, sizeof text, "after leaving out written column %llu in TRAFFIC", wide(end));
+        path.fault = text;
+        return false;
+      }
+      ++fills;
+    }
+    size_t idles = 0;
+    while (next + idles < hunt_outputs_.size() && !hunt_outputs_[next + idles].mark) ++idles;
+    bool written_mark = end < anchor;
+    bool sent_mark = next + idles < hunt_outputs_.size();
+    if (written_mark != sent_mark) {
+      path.fault = written_mark ? "after leaving out a written MARK column" : "after a MARK column that was not written";
+      return false;
+    }
+
+    // Copies follow a sent FILL column, and one column is deleted a slot at most
+    int64_t surplus = int64_t(idles) - int64_t(fills);
+    if (surplus > 0 && fills == 0) {
+      path.fault = "after copying a MARK column";
+      return false;
+    }
+    if (-surplus > int64_t(idles) + 1) {
+      std::snprintf(text, sizeof text, "after %zu columns for %llu FILL columns", idles, wide(fills));
+      path.fault = text;
+      return false;
+    }
+    for (int64_t count = 0; count < surplus; ++count)
+      path.insertion_times.push_back(hunt_outputs_[next + idles - 1 - size_t(count)].time_ps);
+    for (int64_t count = 0; count < -surplus; ++count) {
+      size_t slot = next + size_t(count);
+      path.deletion_times.push_back(slot < hunt_outputs_.size() ? hunt_outputs_[slot].time_ps : time_ps);
+    }
+    if (!written_mark) break;
+    next += idles + 1;
+    index = end + 1;
+  }
+
+  size_t traffic = hunt_outputs_.size() - (output + 1) - (path.start - marker - 1);
+  if (path.insertion_times.size() > RESTART_COPIES + traffic / 1024) {
+    std::snprintf(text, sizeof text, "after %zu IDLE columns more than the FILL columns written after START",
+                  path.insertion_times.size());
+    path.fault = text;
+    return false;
+  }
+  if (!path.deletion_times.empty() && gap_ < minimum_gap_) {
+    path.fault = "after deleting FILL columns of a short gap";
+    return false;
+  }
+  path.valid = true;
+  return true;
+}
+
+void StreamChecker::take_restart(const RestartPath &path, uint64_t anchor) {
+  statistics_.insertions += path.insertion_times.size();
+  insertion_times_.insert(insertion_times_.end(), path.insertion_times.begin(), path.insertion_times.end());
+  statistics_.deletions += path.deletion_times.size();
+  deletion_times_.insert(deletion_times_.end(), path.deletion_times.begin(), path.deletion_times.end());
+  const WrittenColumn *written = probe_.written(anchor);
+  if (measure_from_ && written && written->source_index >= measure_from_)
+    statistics_.late_deletions += path.deletion_times.size();
+}
+
+// ----------------------------------------------------------------------------
 // Normal traffic: equal columns, legal copies and legal deletions only
 // ----------------------------------------------------------------------------
 bool StreamChecker::track(const PortColumn &column, uint64_t time_ps) {
@@ -472,20 +675,20 @@ bool StreamChecker::track(const PortColumn &column, uint64_t time_ps) {
           abort_times_.push_back(time_ps);
         }
         drain_expected_ = false;
-        enter_hunt(cursor_);
+        enter_hunt(cursor_, true);
         return true;
       }
       if (!windows_.allowed(port_, time_ps))
         report_.error(CHECK_FLOW, time_ps, "port %d sent %s with no written column left (underflow)",
                       port_, format_column(sent).c_str());
-      enter_hunt(cursor_);
+      enter_hunt(cursor_, true);
       return hunt(column, time_ps);
     }
 
     const WrittenColumn *head = probe_.written(cursor_);
     if (!head || !input(cursor_)) {
       report_.error(CHECK_FLOW, time_ps, "port %d lost track of written column %llu", port_, wide(cursor_));
-      enter_hunt(probe_.written_total());
+      enter_hunt(probe_.written_total(), false);
       return true;
     }
     if (fits(column, head->column)) {
@@ -504,7 +707,8 @@ bool StreamChecker::track(const PortColumn &column, uint64_t time_ps) {
       resolved_ = last_sent_;
       if (sent_class == CLASS_SEQ && run_ < recognition_)
         report_.error(CHECK_SEQUENCES, time_ps, "port %d inserted a copy at run position %d", port_, run_);
-      if (drain_expected_)
+      // A copy decided before the loss was reported can still be on its way
+      if (drain_expected_ && time_ps > lost_ps_ + flight_ps())
         report_.error(CHECK_LOST_CLOCK, time_ps, "port %d inserted a column while its clock was lost", port_);
       ++statistics_.insertions;
       insertion_times_.push_back(time_ps);
@@ -573,7 +777,7 @@ void StreamChecker::mismatch(const PortColumn &column, uint64_t time_ps) {
   const SourceColumn *head = input(cursor_);
   const WrittenColumn *written = probe_.written(cursor_);
   bool excused = windows_.allowed(port_, time_ps);
-  enter_hunt(cursor_);
+  enter_hunt(cursor_, false);
   if (excused) return;
 
   std::string got = format_column(sent);

@@ -13,6 +13,7 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <string>
 #include <vector>
 
 namespace tb {
@@ -100,6 +101,23 @@ struct StreamStatistics {
   uint64_t latency_count = 0;
 };
 
+// Way back from generated fill to traffic, through the MARK column that
+// SEEK forwards and the discards of START
+struct RestartPath {
+  bool valid = false;
+  uint64_t marker = 0;
+  uint64_t start = 0;
+  std::vector<uint64_t> insertion_times;
+  std::vector<uint64_t> deletion_times;
+  std::string fault;
+};
+
+struct HuntOutput {
+  bool mark;
+  bool wild;
+  uint64_t time_ps;
+};
+
 struct DrainResult {
   bool seen = false;
   bool frame_open = false;
@@ -141,7 +159,11 @@ class StreamChecker {
   bool track(const PortColumn &column, uint64_t time_ps);
   void consume(const PortColumn &column, uint64_t time_ps);
   void mismatch(const PortColumn &column, uint64_t time_ps);
-  void enter_hunt(uint64_t base);
+  void enter_hunt(uint64_t base, bool restart);
+  RestartPath restart_path(uint64_t anchor, uint64_t time_ps) const;
+  bool replay(uint64_t marker, size_t output, uint64_t anchor, uint64_t time_ps, RestartPath &path) const;
+  void take_restart(const RestartPath &path, uint64_t anchor);
+  uint64_t flight_ps() const;
   bool after_run(uint64_t index, const Word &sequence) const;
   int run_before(uint64_t index) const;
   int gap_before(uint64_t index) const;
@@ -161,10 +183,17 @@ class StreamChecker {
   uint64_t cursor_ = 0;
   uint64_t hunt_base_ = 0;
   bool abort_allowed_ = false;
+
+  // Fill columns sent while hunting, and whether the engine must come back
+  // from them through SEEK and START
+  bool restart_expected_ = true;
+  std::deque<HuntOutput> hunt_outputs_;
+
   bool pending_run_ = false;
   Word pending_word_{};
   int pending_count_ = 0;
   bool drain_expected_ = false;
+  uint64_t lost_ps_ = 0;
   DrainResult drain_;
   uint64_t first_sync_ps_ = 0;
   std::vector<uint64_t> sync_times_;

@@ -93,4 +93,14 @@ int tb_done(unsigned long long time_ps) { return bench ? bench->done(time_ps) : 
 
 int tb_usb_clock_half_period_ps() { return tb::USB_HALF_PERIOD_PS; }
 
+void tb_sdram_attach(void *model) {
+  if (bench) bench->attach_sdram(static_cast<sdram::Model *>(model));
+}
+
+int tb_core_force(unsigned long long time_ps) { return bench ? bench->core_force(time_ps) : 0; }
+
+void tb_trace_tick(unsigned long long time_ps, int loads, int deletions, int recorder, unsigned long long events) {
+  if (bench) bench->trace_tick(time_ps, loads, deletions, recorder, events);
+}
+
 }  // extern "C"

@@ -312,4 +312,16 @@ void ModelLink::finish(uint64_t time_ps, unsigned quiet_ports) {
   }
 }
 
+// ----------------------------------------------------------------------------
+// Columns sent, for the capture predictor
+// ----------------------------------------------------------------------------
+void ModelLink::keep_deleted() { efifo_model_keep_deleted(model_, 1); }
+
+bool ModelLink::pop_column(int port, std::array<uint64_t, 4> &words, int &op) {
+  uint64_t values[EFIFO_LANES];
+  if (!efifo_model_pop_column(model_, port, values, &op)) return false;
+  for (int lane = 0; lane < 4; ++lane) words[lane] = values[lane];
+  return true;
+}
+
 }  // namespace tb

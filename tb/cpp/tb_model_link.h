@@ -49,6 +49,8 @@ class ModelLink {
 
   // Model counters as deletions, insertions, underflows, overflows, drains, aborts
   std::array<uint64_t, 6> counters(int port) const;
+  bool pop_column(int port, std::array<uint64_t, 4> &words, int &op);
+  void keep_deleted();
   const std::vector<uint64_t> &flow_times(int port) const { return flow_times_[port]; }
 
 

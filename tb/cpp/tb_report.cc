@@ -19,7 +19,8 @@ const char *const check_names[CHECK_COUNT] = {
     "model_state",  "frames",        "sequences",   "gaps",       "markers",
     "flow",         "latency",       "lost_clock",  "reset",      "no_site",
     "bridge",       "registers",     "counters",    "domain_reset", "overflow",
-    "config_kept",  "slot_schedule", "operations",  "mode_change",
+    "config_kept",  "slot_schedule", "operations",  "mode_change",  "sdram",
+    "capture",      "secded",
 };
 
 }  // namespace

@@ -489,6 +489,137 @@ void drift_257b_long(TestSettings &test) {
   test.count_operations = true;
 }
 
+// ----------------------------------------------------------------------------
+// Capture tests
+// ----------------------------------------------------------------------------
+// A readout moves about 0.9 bytes per bus cycle with the device rarely
+// full, and a column takes about 4.6 ring words with its share of headers
+// and events.
+constexpr uint64_t CAPTURE_SETTLE_PS = 20 * US;
+constexpr uint64_t CAPTURE_MARGIN_PS = 300 * US;
+constexpr uint32_t EFIFO_RING_WORDS_TB = 16777080;
+
+uint64_t readout_time(uint64_t capture_ps) {
+  uint64_t words = capture_ps / COLUMN_TIME_PS * 46 / 10 + 2 * 145;
+  return words * 4 * 16667 * 10 / 9 + CAPTURE_SETTLE_PS;
+}
+
+CapturePlan bit_capture(uint64_t arm_ps, uint64_t trigger_ps, uint32_t post) {
+  CapturePlan plan;
+  plan.source = 0;
+  plan.post = post;
+  plan.arm_ps = arm_ps;
+  plan.trigger_ps = trigger_ps;
+  plan.read_ps = trigger_ps + uint64_t(post) * COLUMN_TIME_PS + CAPTURE_SETTLE_PS;
+  return plan;
+}
+
+// Port 0 sees its side swept over +/-12,000 ppm in 200 us, about 7 columns
+// of drift each way. The sweep falls through 0 ppm near the arm, so the
+// servo inserts and then deletes before the clock of side 0 is stopped, and
+// the trigger comes 100 us after the stop, in the recovery.
+void capture_midtraffic(TestSettings &test) {
+  test.summary = "port 0 captured over a swept and a lost clock, register trigger";
+  test.sweep = true;
+  test.sweep_period_ps = 200 * US;
+  test.sweep_ppm = {{12000.0, 0.0}};
+  test.sweep_phase = {{0.67, 0.75}};
+  test.bus = BUS_CAPTURE;
+  test.bridge_fast = true;
+  uint64_t start = startup_bound(test);
+  test.stops.push_back({0, STOP_IN_GAP, start + 160 * US, 10 * US});
+  uint64_t trigger = start + 160 * US + STOP_SEARCH_PS + 10 * US + 100 * US;
+  test.captures.push_back(bit_capture(start, trigger, 300));
+  uint64_t read = test.captures.back().read_ps;
+  test.duration_ps = std::max(last_stop_end(test) + TRAFFIC_PS, read + readout_time(read - start)) + CAPTURE_MARGIN_PS;
+}
+
+// The trigger bit, a deletion through the trigger mask and an IDLE column
+// in lane 0, one capture after another on port 0 at +1,500 ppm
+void capture_triggers(TestSettings &test) {
+  test.summary = "trigger bit, event kind and lane 0 compare, post-trigger count and stop address";
+  test.ppm = {{1500.0, -1500.0}};
+  test.bus = BUS_CAPTURE;
+  test.bridge_fast = true;
+  uint64_t start = startup_bound(test);
+  test.captures.push_back(bit_capture(start, start + 20 * US, 300));
+  uint64_t next = test.captures.back().read_ps + readout_time(44 * US);
+
+  CapturePlan event = bit_capture(next, 0, 200);
+  event.source = 1;
+  event.mask = 1u << 0;
+  event.read_ps = next + 150 * US;
+  test.captures.push_back(event);
+  next = event.read_ps + readout_time(150 * US);
+
+  CapturePlan column = bit_capture(next, 0, 250);
+  column.source = 2;
+  column.mask = 0xFFFFFFFF;
+  column.compare = 0xBC95B5B5;
+  column.read_ps = next + 50 * US;
+  test.captures.push_back(column);
+  test.duration_ps = column.read_ps + readout_time(30 * US) + CAPTURE_MARGIN_PS;
+}
+
+// The controller is held for 150 us, far longer than the 1,024 entries of
+// the capture FIFO last at 12.5 M entries per second.
+void capture_overflow(TestSettings &test) {
+  test.summary = "capture FIFO overrun with the SDRAM controller stalled";
+  test.bus = BUS_CAPTURE;
+  test.bridge_fast = true;
+  uint64_t start = startup_bound(test);
+  CapturePlan plan = bit_capture(start, start + 200 * US, 300);
+  plan.stall_from_ps = start + 5 * US;
+  plan.stall_ps = 150 * US;
+  plan.expect_overrun = true;
+  plan.predicted = false;
+  test.captures.push_back(plan);
+  test.duration_ps = plan.read_ps + readout_time(200 * US) + CAPTURE_MARGIN_PS;
+}
+
+// Single flips in data bits of the port 0 banks and double flips in check
+// bits of the port 1 banks, written well after link-up, by the plusargs of
+// tests/top/tests.list. The double flips leave the data intact, so only the
+// counters and the ERROR class tell them.
+void secded_top(TestSettings &test) {
+  test.summary = "single and double bit errors in elastic and deskew bank RAMs";
+  test.bus = BUS_SECDED;
+  test.bank_errors[0] = {{2, 0}};
+  test.bank_errors[1] = {{0, 2}};
+  test.duration_ps = startup_bound(test) + 400 * US;
+}
+
+// The first capture is ended by the SDRAM domain reset bit 20 us after its
+// arm, and the second is armed 20 us after the release, in the power-up
+// sequence of 100.6 us, so it is written only once the part is ready.
+void capture_resets(TestSettings &test) {
+  test.summary = "SDRAM domain reset in a capture and in a readout";
+  test.ppm = {{200.0, -200.0}};
+  test.bus = BUS_CAPTURE_RESETS;
+  test.bridge_fast = true;
+  uint64_t start = startup_bound(test);
+  CapturePlan first = bit_capture(start, 0, 200);
+  first.stop_ps = start + 20 * US;
+  first.read_ps = first.stop_ps + DOMAIN_RESET_HELD_PS;
+  test.captures.push_back(first);
+  uint64_t arm = first.read_ps + 20 * US;
+  test.captures.push_back(bit_capture(arm, arm + 20 * US, 200));
+  test.duration_ps = arm + 200 * US + readout_time(40 * US) + 2 * 500 * US + CAPTURE_MARGIN_PS;
+}
+
+// The ring of 16,777,080 words fills in about 0.3 s of 8b/10b traffic, so a
+// trigger at 300 ms leaves it wrapped, and the whole ring is read back.
+void capture_wrap_long(TestSettings &test) {
+  test.summary = "capture around the full ring, read back whole";
+  test.bus = BUS_CAPTURE;
+  test.bridge_fast = true;
+  uint64_t start = startup_bound(test);
+  CapturePlan plan = bit_capture(start, start + 300000 * US, 1000);
+  plan.wrapped_words = EFIFO_RING_WORDS_TB;
+  test.captures.push_back(plan);
+  test.duration_ps = plan.read_ps + 1500000 * US;
+}
+
 const std::map<std::string, Builder> &table() {
   static const std::map<std::string, Builder> tests = {
       {"smoke", smoke},
@@ -526,6 +657,12 @@ const std::map<std::string, Builder> &table() {
       {"r7_short_runs_257b", r7_short_runs_257b},
       {"latency_257b", latency_257b},
       {"drift_257b_long", drift_257b_long},
+      {"capture_midtraffic", capture_midtraffic},
+      {"capture_triggers", capture_triggers},
+      {"capture_overflow", capture_overflow},
+      {"capture_resets", capture_resets},
+      {"secded_top", secded_top},
+      {"capture_wrap_long", capture_wrap_long},
   };
   return tests;
 }

@@ -111,6 +111,9 @@ struct PortRegisters {
 
 enum BusScenario {
   BUS_IDLE,
+  BUS_CAPTURE,
+  BUS_CAPTURE_RESETS,
+  BUS_SECDED,
   BUS_REGISTERS,
   BUS_COUNTERS,
   BUS_DOMAIN_RESET,
@@ -130,6 +133,31 @@ enum BusScenario {
 struct Checkpoint {
   uint64_t due_ps;
   std::array<uint64_t, 4> from_ps;
+};
+
+// ----------------------------------------------------------------------------
+// Captures through the bridge
+// ----------------------------------------------------------------------------
+// A capture is armed at arm_ps, triggered by register at trigger_ps and
+// stopped by register at stop_ps when these are not 0, and read back from
+// read_ps on. A plan that is not predicted is compared column by column
+// with the model, for captures with an overrun, which the predictor leaves
+// out.
+struct CapturePlan {
+  int port = 0;
+  int source = 0;
+  uint32_t mask = 0;
+  uint32_t compare = 0;
+  uint32_t post = 100;
+  uint64_t arm_ps = 0;
+  uint64_t trigger_ps = 0;
+  uint64_t stop_ps = 0;
+  uint64_t read_ps = 0;
+  uint64_t stall_from_ps = 0;
+  uint64_t stall_ps = 0;
+  bool expect_overrun = false;
+  bool predicted = true;
+  uint32_t wrapped_words = 0;
 };
 
 struct ModeChange {
@@ -154,6 +182,8 @@ struct TestSettings {
   std::array<double, 2> ppm{{0.0, 0.0}};
   bool sweep = false;
   uint64_t sweep_period_ps = 1000 * US;
+  std::array<double, 2> sweep_ppm{{200.0, 200.0}};
+  std::array<double, 2> sweep_phase{{0.25, 0.75}};
   bool random_skew = true;
   int skew_max = 8;
   std::array<std::array<int, 4>, 4> skew{};
@@ -176,6 +206,13 @@ struct TestSettings {
   std::vector<ModeChange> mode_changes;
   std::vector<std::pair<int, uint64_t>> domain_bits;
   bool count_operations = false;
+
+  std::vector<CapturePlan> captures;
+  bool bridge_fast = false;
+
+  // Bank words flipped by the +ram_flip plusargs of the test, as corrected
+  // and uncorrectable errors of each port
+  std::array<std::array<uint32_t, 2>, 4> bank_errors{};
 };
 
 constexpr uint64_t STOP_SEARCH_PS = 50 * US;

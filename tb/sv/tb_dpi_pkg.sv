@@ -10,6 +10,8 @@ package tb_dpi_pkg;
   // ------------------------------------------------------------------
   import "DPI-C" function void tb_init();
   import "DPI-C" function int  tb_done(input longint unsigned time_ps);
+  import "DPI-C" function void tb_sdram_attach(input chandle model);
+  import "DPI-C" function int  tb_core_force(input longint unsigned time_ps);
 
   // ------------------------------------------------------------------
   // Clocks and reset
@@ -40,5 +42,8 @@ package tb_dpi_pkg;
                                               input longint unsigned word1,
                                               input longint unsigned word2,
                                               input longint unsigned word3);
+  import "DPI-C" function void tb_trace_tick(input longint unsigned time_ps, input int loads,
+                                             input int deletions, input int recorder,
+                                             input longint unsigned events);
 
 endpackage

@@ -18,6 +18,7 @@ module tb_top;
   localparam int DONE_POLL_PS     = 1_000_000;
   localparam int STOP_POLL_PS     = 1_000;
   localparam int BRIDGE_OUTPUT_PS = 3_000;
+  localparam int FORCE_POLL_PS    = 100_000;
 
   // ------------------------------------------------------------------
   // Pins
@@ -33,7 +34,6 @@ module tb_top;
   logic        reference_clock_left;
   logic        reference_clock_right;
 
-  /* verilator lint_off UNUSEDSIGNAL */
   wire         sdram_clock;
   wire         sdram_cke;
   wire         sdram_cs_n;
@@ -42,9 +42,8 @@ module tb_top;
   wire         sdram_we_n;
   wire  [1:0]  sdram_ba;
   wire  [12:0] sdram_a;
-  tri0  [31:0] sdram_dq;
+  tri   [31:0] sdram_dq;
   wire  [3:0]  sdram_dqm;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic        usb_clock;
   tri0  [7:0]  usb_data;
@@ -145,6 +144,46 @@ module tb_top;
   /* verilator lint_on ZERODLY */
 
   // ------------------------------------------------------------------
+  // SDRAM
+  // ------------------------------------------------------------------
+  logic [31:0] sdram_read;
+  logic        sdram_read_enable;
+  int          sdram_violations;
+
+  sdram_model #(.NAME("sdram")) u_sdram (
+    .clock           (sdram_clock),
+    .cke             (sdram_cke),
+    .cs_n            (sdram_cs_n),
+    .ras_n           (sdram_ras_n),
+    .cas_n           (sdram_cas_n),
+    .we_n            (sdram_we_n),
+    .ba              (sdram_ba),
+    .a               (sdram_a),
+    .dqm             (sdram_dqm),
+    .dq_write        (sdram_dq),
+    .dq_write_enable (dut.sdram_dq_enable),
+    .dq_read         (sdram_read),
+    .dq_read_enable  (sdram_read_enable),
+    .violations      (sdram_violations)
+  );
+
+  assign sdram_dq = sdram_read_enable ? sdram_read : 'z;
+
+  // Controller stall and SDRAM domain reset, forced by the capture tests
+  initial begin
+    int forced;
+    wait (started);
+    forever begin
+      #(FORCE_POLL_PS);
+      forced = tb_core_force($time);
+      if (forced[0]) force dut.u_core.sdram_stall = 1'b1;
+      else release dut.u_core.sdram_stall;
+      if (forced[1]) force dut.u_core.sdram_reset_n = 1'b0;
+      else release dut.u_core.sdram_reset_n;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Receive sides
   // ------------------------------------------------------------------
   tb_receive_side #(.SIDE(0)) u_host_receive (
@@ -194,6 +233,25 @@ module tb_top;
                  int'(probe_decision), int'(probe_mode));
   end
 
+  // Trace recorder of the recorded port, with the engine loads of every
+  // port a cycle ahead of its input register
+  always @(posedge dut.u_core.tx_word_clock) begin
+    if (started)
+      tb_trace_tick($time, int'(dut.u_core.tx_word_load), int'(dut.u_core.deletion),
+                    int'({dut.u_core.u_trace.u_recorder.fire,
+                         dut.u_core.u_trace.u_recorder.running,
+                         dut.u_core.u_trace.u_recorder.trigger_request,
+                         dut.u_core.u_trace.u_recorder.stop_request,
+                         dut.u_core.u_trace.u_recorder.recording}),
+                    64'({dut.u_core.u_trace.u_recorder.input_bank_errors,
+                         dut.u_core.u_trace.u_recorder.input_lock_lost,
+                         dut.u_core.u_trace.u_recorder.input_code_errors,
+                         dut.u_core.u_trace.u_recorder.input_port_events,
+                         dut.u_core.u_trace.u_recorder.input_side_present,
+                         dut.u_core.u_trace.u_recorder.input_side_lost,
+                         dut.u_core.u_trace.u_recorder.input_tx_events}));
+  end
+
   for (genvar port = 0; port < 4; port++) begin : g_probe
     always @(posedge dut.u_core.rx_word_clock[port / 2]) begin
       if (started && dut.u_core.probe_write[port])
@@ -211,6 +269,7 @@ module tb_top;
   initial begin
     int verdict;
     wait (started);
+    tb_sdram_attach(u_sdram.handle);
     forever begin
       #(DONE_POLL_PS);
       verdict = tb_done($time);

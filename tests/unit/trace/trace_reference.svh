@@ -17,6 +17,7 @@ typedef struct packed {
 localparam int GROUP_WORDS = 145;
 localparam int KIND_TRIGGER_RECORD = 13;
 localparam int KIND_OVERRUN_RECORD = 14;
+localparam int KIND_BANK_ERROR     = 15;
 
 // Capture settings as armed
 typedef struct {
@@ -35,6 +36,7 @@ trace_event_t expected_events  [$];
 bit           expected_stopped;
 int           expected_trigger_column;
 int           expected_last_cycle;
+int           reference_first_cycle;
 
 function automatic logic [31:0] lane0_data(logic [143:0] column);
   return column[31:0];
@@ -52,6 +54,27 @@ function automatic bit lost_at(int cycle, int side);
   return lost_log[cycle][side];
 endfunction
 
+// Bank errors of one lane share a record slot. An elastic bank error that
+// meets a deskew bank error of its lane waits, so it is counted here until a
+// cycle without one.
+int bank_waiting [4];
+
+function automatic logic [3:0] bank_records(stimulus_t receive);
+  logic [3:0] lanes;
+  for (int lane = 0; lane < 4; lane++) begin
+    bank_waiting[lane] += int'(receive.elastic_errors[lane]);
+    lanes[lane] = receive.deskew_errors[lane] || bank_waiting[lane] > 0;
+    if (!receive.deskew_errors[lane] && bank_waiting[lane] > 0) bank_waiting[lane]--;
+  end
+  return lanes;
+endfunction
+
+function automatic stimulus_t logged(int cycle, int port);
+  int key;
+  key = cycle * 4 + port;
+  return stimulus.exists(key) ? stimulus[key] : '0;
+endfunction
+
 // A column recorded in cycle c and the events of that cycle. Receive
 // events driven in cycle k leave the synchronizer in cycle k + 2.
 function automatic void build_reference(capture_t capture, int first_cycle, int trigger_cycle,
@@ -67,15 +90,24 @@ function automatic void build_reference(capture_t capture, int first_cycle, int 
   int           next;
   int           trigger_at;
   bit           fire;
+  logic [3:0]   bank;
+  int           log_first;
 
   expected_columns.delete();
   expected_events.delete();
   expected_stopped        = 0;
   expected_trigger_column = -1;
   expected_last_cycle     = -1;
+  reference_first_cycle   = first_cycle;
   triggered = 0;
   last      = 0;
   side      = capture.port / 2;
+
+  // Elastic bank errors still waiting at the first cycle
+  for (int lane = 0; lane < 4; lane++) bank_waiting[lane] = 0;
+  log_first = first_cycle;
+  if (stimulus.first(key)) log_first = key / 4 + 2;
+  for (int cycle = log_first; cycle < first_cycle; cycle++) void'(bank_records(logged(cycle - 2, capture.port)));
 
   for (int cycle = first_cycle; cycle < end_cycle; cycle++) begin
     if (stop_cycle >= 0 && cycle >= stop_cycle) begin
@@ -84,10 +116,9 @@ function automatic void build_reference(capture_t capture, int first_cycle, int 
       break;
     end
 
-    key     = cycle * 4 + capture.port;
-    now     = stimulus.exists(key) ? stimulus[key] : '0;
-    key     = (cycle - 2) * 4 + capture.port;
-    receive = stimulus.exists(key) ? stimulus[key] : '0;
+    now     = logged(cycle, capture.port);
+    receive = logged(cycle - 2, capture.port);
+    bank    = bank_records(receive);
 
     columns.delete();
     if (now.load) begin
@@ -111,6 +142,8 @@ function automatic void build_reference(capture_t capture, int first_cycle, int 
     for (int lane = 0; lane < 4; lane++)
       if (lane_locked_at(capture.port, cycle - 3, lane) && !lane_locked_at(capture.port, cycle - 2, lane))
         cycle_events.push_back('{kind: 12, port: 2'(capture.port), lane: 2'(lane), stamp: 0, column: 0});
+    for (int lane = 0; lane < 4; lane++)
+      if (bank[lane]) cycle_events.push_back('{kind: 4'(KIND_BANK_ERROR), port: 2'(capture.port), lane: 2'(lane), stamp: 0, column: 0});
 
     // Trigger, at the earliest candidate column of the cycle
     next       = expected_columns.size();
@@ -120,7 +153,7 @@ function automatic void build_reference(capture_t capture, int first_cycle, int 
       if (cycle == trigger_cycle) fire = 1;
       if (capture.source == 1)
         foreach (cycle_events[index])
-          if (cycle_events[index].kind <= 12 && capture.mask[cycle_events[index].kind]) fire = 1;
+          if (cycle_events[index].kind != KIND_TRIGGER_RECORD && capture.mask[cycle_events[index].kind]) fire = 1;
       if (!fire && capture.source == 2) begin
         if (columns.size() > 0 && (lane0_data(columns[0]) & capture.mask) == (capture.compare & capture.mask)) begin
           fire = 1;

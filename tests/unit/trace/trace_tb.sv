@@ -79,6 +79,7 @@ module trace_tb;
   logic [PORTS-1:0][2:0]             spacing_gray    = '0;
   logic [PORTS-1:0][2:0]             dropped_gray    = '0;
   logic [PORTS-1:0][LANES-1:0][2:0]  code_error_gray = '0;
+  logic [PORTS-1:0][2*LANES-1:0][2:0] bank_error_gray = '0;
   logic [PORTS-1:0][LANES-1:0]       lane_locked     = '1;
 
   logic        capture_arm;
@@ -121,6 +122,7 @@ module trace_tb;
     .spacing_gray       (spacing_gray),
     .dropped_gray       (dropped_gray),
     .code_error_gray    (code_error_gray),
+    .bank_error_gray    (bank_error_gray),
     .lane_locked        (lane_locked),
     .sdram_clock        (sdram_clock),
     .sdram_reset_n      (sdram_reset_n),
@@ -152,7 +154,8 @@ module trace_tb;
   // Stimulus log of the recorded port
   // ------------------------------------------------------------------
   // port_events: misaligned, spacing, dropped. tx_events: insertion,
-  // underflow, overflow, abort, lost drain.
+  // underflow, overflow, abort, lost drain. Bank errors are per lane, of
+  // the deskew and of the elastic bank.
   typedef struct packed {
     logic         load;
     logic         deletion;
@@ -161,6 +164,8 @@ module trace_tb;
     logic [4:0]   tx_events;
     logic [2:0]   port_events;
     logic [3:0]   code_errors;
+    logic [3:0]   deskew_errors;
+    logic [3:0]   elastic_errors;
     logic [3:0]   locked;
   } stimulus_t;
 
@@ -199,6 +204,10 @@ module trace_tb;
     return column;
   endfunction
 
+  function automatic logic [2:0] gray(logic [2:0] count);
+    return count ^ (count >> 1);
+  endfunction
+
   function automatic lane_word_t [LANES-1:0] to_words(logic [143:0] column);
     lane_word_t [LANES-1:0] words;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -225,10 +234,16 @@ module trace_tb;
   logic [143:0] force_deleted;
   logic [143:0] force_sent;
 
+  // Receive counts: port events, coding errors, deskew and elastic bank errors
+  localparam int RX_SOURCES    = 15;
+  localparam int CODE_FIRST    = 3;
+  localparam int DESKEW_FIRST  = 7;
+  localparam int ELASTIC_FIRST = 11;
+
   int           countdown    [PORTS] = '{1, 2, 3, 4};
   int           pattern_step [PORTS] = '{0, 0, 0, 0};
   logic [143:0] last_sent    [PORTS];
-  logic [2:0]   rx_count     [PORTS][7];
+  logic [2:0]   rx_count     [PORTS][RX_SOURCES];
   int           relock_at    [PORTS][LANES];
   int           lost_hold    [2] = '{0, 0};
 
@@ -237,7 +252,7 @@ module trace_tb;
   initial begin
     for (int p = 0; p < PORTS; p++) begin
       last_sent[p] = whole_column(LANE_IDLE);
-      for (int source = 0; source < 7; source++) rx_count[p][source] = '0;
+      for (int source = 0; source < RX_SOURCES; source++) rx_count[p][source] = '0;
       for (int lane = 0; lane < LANES; lane++) relock_at[p][lane] = 0;
     end
   end
@@ -302,11 +317,13 @@ module trace_tb;
       end
 
       // Receive counts, at most one step per cycle
-      for (int source = 0; source < 7; source++) begin
+      for (int source = 0; source < RX_SOURCES; source++) begin
         if (!quiet && (storm || $urandom_range(999) < rx_per_mille)) begin
           rx_count[p][source] = rx_count[p][source] + 3'd1;
-          if (source < 3) entry.port_events[source] = 1'b1;
-          else            entry.code_errors[source - 3] = 1'b1;
+          if (source < CODE_FIRST)         entry.port_events[source] = 1'b1;
+          else if (source < DESKEW_FIRST)  entry.code_errors[source - CODE_FIRST] = 1'b1;
+          else if (source < ELASTIC_FIRST) entry.deskew_errors[source - DESKEW_FIRST] = 1'b1;
+          else                             entry.elastic_errors[source - ELASTIC_FIRST] = 1'b1;
         end
       end
 
@@ -333,8 +350,11 @@ module trace_tb;
       misaligned_gray[p] = rx_count[p][0] ^ (rx_count[p][0] >> 1);
       spacing_gray[p]    = rx_count[p][1] ^ (rx_count[p][1] >> 1);
       dropped_gray[p]    = rx_count[p][2] ^ (rx_count[p][2] >> 1);
-      for (int lane = 0; lane < LANES; lane++)
-        code_error_gray[p][lane] = rx_count[p][3 + lane] ^ (rx_count[p][3 + lane] >> 1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        code_error_gray[p][lane]         = gray(rx_count[p][CODE_FIRST + lane]);
+        bank_error_gray[p][lane]         = gray(rx_count[p][DESKEW_FIRST + lane]);
+        bank_error_gray[p][LANES + lane] = gray(rx_count[p][ELASTIC_FIRST + lane]);
+      end
 
       if (p == log_port) stimulus[cycle * 4 + p] = entry;
     end
@@ -525,9 +545,10 @@ module trace_tb;
              stop_request: -1, stop_done: -1};
   endfunction
 
-  int kinds_seen       [15];
+  int kinds_seen       [16];
   int event_units_seen [5];
   int singles_seen = 0;
+  int bank_meetings_seen = 0;
 
   task automatic verify_capture(string name, capture_t capture, windows_t window, bit expect_triggered);
     string message;
@@ -604,6 +625,11 @@ module trace_tb;
       if (decoded_overruns > 0) kinds_seen[KIND_OVERRUN_RECORD] += decoded_overruns;
       singles_seen += decoded_singles;
       for (int size = 1; size <= 4; size++) event_units_seen[size] += decoded_unit_sizes[size];
+      for (int cycle = reference_first_cycle - 2; cycle <= expected_last_cycle - 2; cycle++) begin
+        stimulus_t entry;
+        entry = logged(cycle, capture.port);
+        if ((entry.deskew_errors & entry.elastic_errors) != '0) bank_meetings_seen++;
+      end
     end
 
     $display("%s: %0d groups, %0d columns, %0d events, %0d singles, %0d overrun records, %0d and %0d dropped, stop address %0d",
@@ -666,6 +692,19 @@ module trace_tb;
     expect_accepted(ARM, capture, window.arm_request, window.arm_done, "receive_trigger");
     wait_stopped("receive_trigger", 60000);
     verify_capture("receive_trigger", capture, window, 1);
+  endtask
+
+  // Event trigger on a bank error
+  task automatic scenario_bank_trigger();
+    capture_t capture;
+    windows_t window;
+    capture = settings(0, 1, 32'h0000_8000, '0, 160);
+    window  = no_windows();
+    start_log(0);
+    wait_tx(50);
+    expect_accepted(ARM, capture, window.arm_request, window.arm_done, "bank_trigger");
+    wait_stopped("bank_trigger", 60000);
+    verify_capture("bank_trigger", capture, window, 1);
   endtask
 
   // Compare trigger on a deleted column, 257b slot timing
@@ -1020,6 +1059,7 @@ module trace_tb;
     scenario_bit_trigger();
     scenario_event_trigger();
     scenario_receive_trigger();
+    scenario_bank_trigger();
     scenario_compare_deleted();
     scenario_compare_second();
     scenario_post_zero();
@@ -1036,18 +1076,20 @@ module trace_tb;
     scenario_reset_during(0);
 
     // Every kind and unit shape has been recorded and checked at least once
-    for (int kind = 0; kind < 15; kind++)
+    for (int kind = 0; kind < 16; kind++)
       check("coverage", kinds_seen[kind] > 0, $sformatf("no record of kind %0d checked", kind));
     for (int size = 1; size <= 4; size++)
       check("coverage", event_units_seen[size] > 0, $sformatf("no event unit of %0d records checked", size));
     check("coverage", singles_seen > 0, "no single column unit checked");
+    check("coverage", bank_meetings_seen > 0, "no deskew and elastic bank error of one lane in one cycle checked");
     begin
       string line;
       line = "records checked by kind:";
-      for (int kind = 0; kind < 15; kind++) line = {line, $sformatf(" %0d", kinds_seen[kind])};
+      for (int kind = 0; kind < 16; kind++) line = {line, $sformatf(" %0d", kinds_seen[kind])};
       $display("%s", line);
       $display("event units checked by size: %0d %0d %0d %0d, single column units: %0d",
                event_units_seen[1], event_units_seen[2], event_units_seen[3], event_units_seen[4], singles_seen);
+      $display("bank errors of both banks of a lane in one cycle: %0d", bank_meetings_seen);
     end
 
     $display("%0d checks, %0d failures", checks, failures);

@@ -1,0 +1,52 @@
+==========================================================
+ Out-of-Context Timing of the Units
+==========================================================
+
+1 Runs
+======
+
+Each unit was synthesized alone and placed and routed with
+``nextpnr-ecp5 --out-of-context`` and the static placer on commit 19bb387,
+whose RTL is that of commit 0cba99a. The targets carry about a third of
+margin over the real clocks (66.7 MHz for the 50 MHz word clocks, 166.7 MHz
+for the 125 MHz SDRAM clock, 80 MHz for the 60 MHz bus clock), which a full
+device takes back. The machine ran four full-size routes and the long tests
+at the same time, which changes no figure. The results are given in the
+following table.
+
+=================== ============================ ============ ============ ==========
+ Unit                Command                      Logic         Clock        Fmax
+=================== ============================ ============ ============ ==========
+ port unit           ``make port-ooc``, seed 1    7,271 LUT4    rx word      82.3 MHz
+                                                                tx word      83.9 MHz
+ port unit           ``make port-ooc``, seed 2    7,271 LUT4    rx word      82.9 MHz
+                                                                tx word      76.3 MHz
+ receive lane        ``make lanes-timing``        1,482 LUT eq. rx word      109.4 MHz
+ transmit lane       ``make lanes-timing``        478 LUT4      tx word      88.0 MHz
+ trace unit          ``make trace-ooc``           4,689 COMB    tx word      87.9 MHz
+                                                                SDRAM        155.8 MHz
+                                                                bus          236.0 MHz
+ SDRAM controller    ``make sdram-ooc``, seed 1   1,360 COMB    SDRAM        186.5 MHz
+                                                                bus          203.3 MHz
+ SDRAM controller    ``make sdram-ooc``, seed 2   1,360 COMB    SDRAM        180.3 MHz
+                                                                bus          209.5 MHz
+ bridge, registers   ``make bridge-ooc``          3,626 LUT eq. bus          93.9 MHz
+ and counters
+=================== ============================ ============ ============ ==========
+
+2 Misses
+========
+
+The SDRAM-clock side of the trace unit reached 155.8 MHz against the
+166.7 MHz target, so ``make trace-ooc`` fails. It had reached 168.4 MHz
+before the bank error event (record kind 15) was added to the recorder. The
+worst path starts at the capture FIFO's DP16KD, whose clock-to-out of
+4.26 ns the project's RAM wrapper does not register. The real clock of
+125 MHz still has 25 % of margin, and the full-size runs show whether it
+holds. The port unit's second seed gave 76.3 MHz on the transmit word clock,
+a 14 % margin where a third was aimed for.
+
+The bridge figure includes 263 LUT equivalents of test event sources in the
+harness. Without them the bridge, the register block and the counters take
+about 3,360 LUT equivalents against the estimate of 2,000, most of it in the
+front ends of the 48 counters.

@@ -1,0 +1,594 @@
+// ============================================================================
+// tb_capture.cc
+// Capture path through the pins against the capture predictor
+// ============================================================================
+
+#include "tb_bench.h"
+
+#include <algorithm>
+#include <cstdio>
+#include <memory>
+
+namespace tb {
+
+namespace {
+
+// ----------------------------------------------------------------------------
+// Trace registers
+// ----------------------------------------------------------------------------
+constexpr uint32_t ADDRESS_CONTROL      = 0x0200;
+constexpr uint32_t ADDRESS_MASK         = 0x0204;
+constexpr uint32_t ADDRESS_COMPARE      = 0x0208;
+constexpr uint32_t ADDRESS_POST         = 0x020C;
+constexpr uint32_t ADDRESS_TRACE_STATUS = 0x0210;
+constexpr uint32_t ADDRESS_STOP         = 0x0214;
+
+constexpr uint32_t CONTROL_ARM     = 0x10;
+constexpr uint32_t CONTROL_TRIGGER = 0x20;
+
+// The bridge device queues four requests, so a request waits for three
+// replies of 1 KB, well within the 4,000 bus cycles that it allows
+constexpr uint32_t READOUT_CHUNK = 256;
+constexpr uint64_t POLL_PS = 2 * US;
+constexpr uint64_t POLL_LIMIT_PS = 500 * US;
+constexpr uint32_t RESET_READOUT_WORDS = 6000;
+constexpr uint64_t RESET_READOUT_DELAY_PS = 150 * US;
+
+// Recorder probe bits
+constexpr int PROBE_RECORDING = 1 << 0;
+constexpr int PROBE_STOP      = 1 << 1;
+constexpr int PROBE_TRIGGER   = 1 << 2;
+constexpr int PROBE_RUNNING   = 1 << 3;
+
+// Event probe bits, as the input register of the recorder holds them
+constexpr int EVENT_UNDERFLOW    = 1;
+constexpr int EVENT_OVERFLOW     = 2;
+constexpr int EVENT_DRAIN        = 4;
+constexpr int EVENT_SIDE_LOST    = 5;
+constexpr int EVENT_SIDE_PRESENT = 6;
+constexpr int EVENT_PORT_FIRST   = 7;
+constexpr int EVENT_CODING_FIRST = 10;
+constexpr int EVENT_LOCK_FIRST   = 14;
+constexpr int EVENT_BANK_FIRST   = 18;
+
+constexpr unsigned KIND_OVERRUN    = 14;
+constexpr unsigned KIND_BANK_ERROR = 15;
+
+uint64_t unit_bits(const uint32_t *words, unsigned position, unsigned width) {
+  uint64_t value = 0;
+  for (unsigned bit = 0; bit < width; ++bit)
+    value |= uint64_t((words[(position + bit) / 32] >> ((position + bit) % 32)) & 1) << bit;
+  return value;
+}
+
+unsigned long long wide(uint64_t value) { return (unsigned long long)value; }
+
+}  // namespace
+
+// ----------------------------------------------------------------------------
+// Probes
+// ----------------------------------------------------------------------------
+// The engine load of a column reaches the input register of the recorder one
+// cycle later, which is the cycle whose record it becomes.
+void Bench::trace_tick(uint64_t, int loads, int deletions, int recorder, uint64_t events) {
+  ++trace_cycle_;
+  if (settings_.captures.empty()) return;
+  uint64_t cycle = trace_cycle_;
+  int port = settings_.captures.front().port;
+  if ((loads >> port) & 1) dut_loads_.push_back({cycle + 1, ((deletions >> port) & 1) != 0});
+  match_columns();
+
+  bool recording = recorder & PROBE_RECORDING;
+  bool running = recorder & PROBE_RUNNING;
+  bool record_cycle = recording && !(recorder & PROBE_STOP);
+  if (recording && (runs_.empty() || runs_.back().finished)) {
+    if (runs_.size() >= settings_.captures.size()) {
+      if (!capture_extra_) report_.error(CHECK_CAPTURE, 0, "the recorder started a capture that no write armed");
+      capture_extra_ = true;
+      return;
+    }
+    CaptureRun run;
+    run.plan = settings_.captures[runs_.size()];
+    run.arm_cycle = cycle;
+    runs_.push_back(run);
+  }
+  if (runs_.empty() || runs_.back().finished) return;
+
+  CaptureRun &run = runs_.back();
+  if ((recorder & PROBE_TRIGGER) && record_cycle && run.trigger_cycle == UINT64_MAX) run.trigger_cycle = cycle;
+  if ((recorder & PROBE_STOP) && run.stop_cycle == UINT64_MAX) run.stop_cycle = cycle;
+  if (record_cycle) {
+    run.last_cycle = cycle;
+    auto bit = [events](int index) { return ((events >> index) & 1) != 0; };
+    if (bit(EVENT_UNDERFLOW)) run.events.push_back({cycle, EFIFO_EVENT_UNDERFLOW, 0});
+    if (bit(EVENT_OVERFLOW)) run.events.push_back({cycle, EFIFO_EVENT_OVERFLOW, 0});
+    if (bit(EVENT_DRAIN)) run.events.push_back({cycle, EFIFO_EVENT_LOST_DRAIN, 0});
+    if (bit(EVENT_SIDE_LOST)) run.events.push_back({cycle, EFIFO_EVENT_SIDE_LOST, 0});
+    if (bit(EVENT_SIDE_PRESENT)) run.events.push_back({cycle, EFIFO_EVENT_SIDE_PRESENT, 0});
+    for (int index = 0; index < 3; ++index)
+      if (bit(EVENT_PORT_FIRST + index)) run.events.push_back({cycle, EFIFO_EVENT_MISALIGNED + index, 0});
+    for (int lane = 0; lane < 4; ++lane) {
+      if (bit(EVENT_CODING_FIRST + lane)) run.events.push_back({cycle, EFIFO_EVENT_CODING_ERROR, lane});
+      if (bit(EVENT_LOCK_FIRST + lane)) run.events.push_back({cycle, EFIFO_EVENT_LOCK_LOST, lane});
+      if (bit(EVENT_BANK_FIRST + lane)) run.events.push_back({cycle, int(KIND_BANK_ERROR), lane});
+    }
+  }
+  if (!running) run.finished = true;
+}
+
+// Every column of the recorded port is paired with the model's column of
+// the same slot, a deleted column with the column sent in its place.
+void Bench::match_columns() {
+  int port = settings_.captures.front().port;
+  std::array<uint64_t, 4> words{};
+  int op = 0;
+  while (model_->pop_column(port, words, op)) model_columns_.push_back({words, op});
+
+  while (!dut_loads_.empty() && !model_columns_.empty()) {
+    bool deleted = model_columns_.front().second == EFIFO_OP_DELETED;
+    if (deleted && model_columns_.size() < 2) break;
+    std::pair<uint64_t, bool> load = dut_loads_.front();
+    dut_loads_.pop_front();
+    if (deleted != load.second && column_faults_++ < 4)
+      report_.error(CHECK_CAPTURE, 0, "cycle %llu: the engine %s a column, the model %s", wide(load.first),
+                    load.second ? "deleted" : "sent", deleted ? "deleted one" : "sent one");
+    for (int count = deleted ? 2 : 1; count > 0; --count) {
+      const auto &entry = model_columns_.front();
+      if (!runs_.empty()) {
+        CaptureRun &run = runs_.back();
+        if (load.first >= run.arm_cycle && (!run.finished || load.first <= run.last_cycle))
+          run.columns.push_back({load.first, entry.first, entry.second});
+      }
+      model_columns_.pop_front();
+    }
+  }
+}
+
+// ----------------------------------------------------------------------------
+// Bus script
+// ----------------------------------------------------------------------------
+void Bench::script_capture() {
+  report_.enable(CHECK_CAPTURE, settings_.captures.size());
+  report_.enable(CHECK_REGISTERS, 4);
+  bridge_->at(settings_.reset_ps + US, nullptr);
+  write_registers(CHECK_REGISTERS);
+
+  for (size_t index = 0; index < settings_.captures.size(); ++index) {
+    const CapturePlan &plan = settings_.captures[index];
+    uint32_t control = uint32_t(plan.port) | uint32_t(plan.source) << 8;
+    if (plan.stall_ps) stalls_.push_back({plan.stall_from_ps, plan.stall_from_ps + plan.stall_ps});
+
+    bridge_->at(plan.arm_ps, [this, index](uint64_t time_ps) { report_.info(time_ps, "capture %zu armed", index); });
+    expect(write_request(ADDRESS_MASK, plan.mask), STATUS_DONE, -1, CHECK_REGISTERS);
+    expect(write_request(ADDRESS_COMPARE, plan.compare), STATUS_DONE, -1, CHECK_REGISTERS);
+    expect(write_request(ADDRESS_POST, plan.post), STATUS_DONE, -1, CHECK_REGISTERS);
+    expect(write_request(ADDRESS_CONTROL, control | CONTROL_ARM), STATUS_DONE, -1, CHECK_CAPTURE);
+    expect(read_request(ADDRESS_CONTROL), STATUS_DONE, control | CONTROL_ARM, CHECK_CAPTURE);
+    if (plan.trigger_ps) {
+      bridge_->at(plan.trigger_ps, nullptr);
+      expect(write_request(ADDRESS_CONTROL, control | CONTROL_ARM | CONTROL_TRIGGER), STATUS_DONE, -1,
+             CHECK_CAPTURE);
+    }
+    if (plan.stop_ps) {
+      bridge_->at(plan.stop_ps, nullptr);
+      expect(write_request(ADDRESS_CONTROL, control), STATUS_DONE, -1, CHECK_CAPTURE);
+    }
+
+    // Status until the capture has stopped, the stop address, then the ring
+    bridge_->at(plan.read_ps, nullptr);
+    poll_capture(index, std::make_shared<CaptureResult>(), plan.read_ps + POLL_LIMIT_PS);
+  }
+  bridge_->at(0, [this](uint64_t time_ps) { capture_script_end_ps_ = time_ps; });
+}
+
+void Bench::poll_capture(size_t index, std::shared_ptr<CaptureResult> result, uint64_t deadline_ps) {
+  bridge_->access(read_request(ADDRESS_TRACE_STATUS), [result](const Reply &reply) {
+    result->status = reply.complete && reply.status == STATUS_DONE ? int(reply.data) : -1;
+  });
+  bridge_->at(0, [this, index, result, deadline_ps](uint64_t time_ps) {
+    bool stopped = result->status >= 0 && (result->status & EFIFO_TRACE_STOPPED) &&
+                   !(result->status & EFIFO_TRACE_RUNNING);
+    bridge_->run_next([this, index, result, deadline_ps, time_ps, stopped]() {
+      if (!stopped && time_ps < deadline_ps) {
+        bridge_->at(time_ps + POLL_PS, nullptr);
+        poll_capture(index, result, deadline_ps);
+        return;
+      }
+      bridge_->access(read_request(ADDRESS_STOP), [result](const Reply &reply) {
+        result->stop_address = reply.complete && reply.status == STATUS_DONE ? int64_t(reply.data) : -1;
+      });
+      bridge_->at(0, [this, index, result](uint64_t at_ps) { read_ring(index, result, at_ps); });
+    });
+  });
+}
+
+// The groups from address 0 to the stop address, in bulk readouts of
+// READOUT_CHUNK words, then the comparison
+void Bench::read_ring(size_t index, std::shared_ptr<CaptureResult> result, uint64_t time_ps) {
+  if (result->status < 0 || result->stop_address < 0) {
+    report_.error(CHECK_CAPTURE, time_ps, "capture %zu: trace status or stop address read failed", index);
+    return;
+  }
+  report_.info(time_ps, "capture %zu: trace status %02X, stop address %lld", index, unsigned(result->status),
+               (long long)result->stop_address);
+  if (!(result->status & EFIFO_TRACE_STOPPED) || (result->status & EFIFO_TRACE_RUNNING)) {
+    report_.error(CHECK_CAPTURE, time_ps, "capture %zu has not stopped, trace status %02X", index,
+                  unsigned(result->status));
+    return;
+  }
+  uint32_t words = uint32_t(result->stop_address);
+  if (result->status & EFIFO_TRACE_WRAPPED) words = std::min<uint32_t>(EFIFO_RING_WORDS, settings_.captures[index].wrapped_words);
+  uint32_t start = (result->status & EFIFO_TRACE_WRAPPED)
+                       ? uint32_t((int64_t(result->stop_address) + EFIFO_RING_WORDS - words) % EFIFO_RING_WORDS)
+                       : 0;
+  result->ring.assign(EFIFO_RING_WORDS, 0);
+  result->first = start;
+  result->words = words;
+
+  bridge_->run_next([this, index, result, start, words]() {
+    for (uint32_t offset = 0; offset < words; offset += READOUT_CHUNK) {
+      uint32_t length = std::min(READOUT_CHUNK, words - offset);
+      uint32_t address = (start + offset) % EFIFO_RING_WORDS;
+      Request request = bulk_request(address, length);
+      bridge_->access(request, [this, result, address, length, request](const Reply &reply) {
+        if (!reply.complete || reply.status != STATUS_DONE || reply.words.size() != length) {
+          report_.error(CHECK_CAPTURE, reply.end_ps, "%s answered %02X with %zu words", request.label.c_str(),
+                        unsigned(reply.status), reply.words.size());
+          result->failed = true;
+          return;
+        }
+        for (uint32_t word = 0; word < length; ++word)
+          result->ring[(address + word) % EFIFO_RING_WORDS] = reply.words[word];
+      });
+    }
+    bridge_->at(0, [this, index, result](uint64_t time_ps) {
+      compare_capture(index, *result, time_ps);
+      result->ring.clear();
+      result->ring.shrink_to_fit();
+    });
+  });
+}
+
+// ----------------------------------------------------------------------------
+// Ring walk
+// ----------------------------------------------------------------------------
+// The testbench's own reading of the groups, which knows the overrun record
+// and the bank error kind. Column records are numbered from the arm, and an
+// overrun record moves the count to the column that it names.
+void Bench::walk_ring(const CaptureResult &result, CaptureWalk &walk) const {
+  uint32_t groups = result.words / EFIFO_GROUP_WORDS;
+  uint64_t number = 0;
+  for (uint32_t group = 0; group < groups; ++group) {
+    uint32_t base = (result.first + group * EFIFO_GROUP_WORDS) % EFIFO_RING_WORDS;
+    uint32_t header = result.ring[base];
+    for (int unit = 0; unit < EFIFO_GROUP_UNITS; ++unit) {
+      uint32_t words[EFIFO_UNIT_WORDS];
+      for (int word = 0; word < EFIFO_UNIT_WORDS; ++word)
+        words[word] = result.ring[(base + 1 + EFIFO_UNIT_WORDS * unit + word) % EFIFO_RING_WORDS];
+      int code = int(header >> (2 * unit)) & 3;
+      if (code == EFIFO_UNIT_PAIR || code == EFIFO_UNIT_SINGLE) {
+        for (int record = 0; record < (code == EFIFO_UNIT_PAIR ? 2 : 1); ++record) {
+          WalkColumn column;
+          column.number = number++;
+          for (int lane = 0; lane < 4; ++lane) column.words[lane] = unit_bits(words, 144 * record + 36 * lane, 36);
+          walk.columns.push_back(column);
+        }
+      } else if (code == EFIFO_UNIT_EVENTS) {
+        walk.event_units.push_back(number);
+        unsigned count = words[0] & 7u;
+        if (count < 1 || count > 4 || (words[0] >> 3)) {
+          walk.faults.push_back("group " + std::to_string(group) + " unit " + std::to_string(unit) +
+                                " holds an event count word of " + std::to_string(words[0]));
+          count = std::min(count, 4u);
+        }
+        for (unsigned record = 0; record < count; ++record) {
+          efifo_event_record event{};
+          uint32_t head = words[1 + 2 * record];
+          event.kind = head >> 28;
+          event.port = (head >> 26) & 3u;
+          event.lane = (head >> 24) & 3u;
+          event.time = head & 0xFFFFFFu;
+          event.column = words[2 + 2 * record];
+          if (event.kind == KIND_OVERRUN) {
+            uint32_t columns = (head >> 12) & 0xFFFu;
+            if (event.column < number || event.column - number != columns)
+              walk.faults.push_back("overrun record names column " + std::to_string(event.column) + " and " +
+                                    std::to_string(columns) + " dropped columns after column " +
+                                    std::to_string(number));
+            walk.dropped_columns += columns;
+            walk.dropped_events += head & 0xFFFu;
+            walk.overruns++;
+            number = event.column;
+          }
+          walk.events.push_back(event);
+          walk.event_positions.push_back(number);
+        }
+      } else {
+        walk.padding++;
+      }
+    }
+  }
+}
+
+// ----------------------------------------------------------------------------
+// Comparison
+// ----------------------------------------------------------------------------
+bool Bench::same_records(size_t index, const CaptureWalk &read, const CaptureWalk &want, uint64_t time_ps) {
+  size_t columns = std::min(read.columns.size(), want.columns.size());
+  for (size_t column = 0; column < columns; ++column)
+    for (int lane = 0; lane < 4; ++lane)
+      if (read.columns[column].words[lane] != want.columns[column].words[lane]) {
+        report_.error(CHECK_CAPTURE, time_ps, "capture %zu: column record %zu lane %d reads %09llX, predicted %09llX",
+                      index, column, lane, (unsigned long long)read.columns[column].words[lane],
+                      (unsigned long long)want.columns[column].words[lane]);
+        return false;
+      }
+  size_t events = std::min(read.events.size(), want.events.size());
+  for (size_t event = 0; event < events; ++event) {
+    const efifo_event_record &left = read.events[event];
+    const efifo_event_record &right = want.events[event];
+    if (left.kind != right.kind || left.port != right.port || left.lane != right.lane || left.time != right.time ||
+        left.column != right.column) {
+      report_.error(CHECK_CAPTURE, time_ps, "capture %zu: event record %zu reads kind %u port %u lane %u time %u "
+                    "column %u, predicted kind %u port %u lane %u time %u column %u", index, event, left.kind,
+                    left.port, left.lane, left.time, left.column, right.kind, right.port, right.lane, right.time,
+                    right.column);
+      return false;
+    }
+  }
+  if (read.columns.size() != want.columns.size() || read.events.size() != want.events.size()) {
+    report_.error(CHECK_CAPTURE, time_ps, "capture %zu: %zu column and %zu event records read, %zu and %zu predicted",
+                  index, read.columns.size(), read.events.size(), want.columns.size(), want.events.size());
+    return false;
+  }
+  return true;
+}
+void Bench::compare_capture(size_t index, CaptureResult &result, uint64_t time_ps) {
+  if (result.failed) return;
+  if (index >= runs_.size()) {
+    report_.error(CHECK_CAPTURE, time_ps, "capture %zu was never seen recording at the probe", index);
+    return;
+  }
+  CaptureRun &run = runs_[index];
+  const CapturePlan &plan = run.plan;
+  report_.info(time_ps, "capture %zu: armed at cycle %llu, %zu columns and %zu events at the probes, %u words read",
+               index, wide(run.arm_cycle), run.columns.size(), run.events.size(), result.words);
+
+  CaptureWalk walk;
+  walk_ring(result, walk);
+  report_.info(time_ps, "capture %zu: %zu column records and %zu event records read, events:%s", index,
+               walk.columns.size(), walk.events.size(), event_kinds(walk).c_str());
+  for (size_t fault = 0; fault < walk.faults.size() && fault < 4; ++fault)
+    report_.error(CHECK_CAPTURE, time_ps, "capture %zu: %s", index, walk.faults[fault].c_str());
+
+  // Overrun: every column record read equals the model's column of its
+  // number, and the gaps are the ones that overrun records announce
+  bool overrun = (result.status & EFIFO_TRACE_OVERRUN) != 0;
+  if (overrun != plan.expect_overrun || (walk.overruns != 0) != plan.expect_overrun) {
+    report_.error(CHECK_CAPTURE, time_ps, "capture %zu: overrun bit %d and %llu overrun records, %s expected",
+                  index, int(overrun), wide(walk.overruns), plan.expect_overrun ? "an overrun" : "none");
+    return;
+  }
+  if (!plan.predicted) {
+    uint64_t checked = 0;
+    for (const WalkColumn &column : walk.columns) {
+      if (column.number >= run.columns.size()) {
+        report_.error(CHECK_CAPTURE, time_ps, "capture %zu: column record %llu read, the probes saw %zu", index,
+                      wide(column.number), run.columns.size());
+        return;
+      }
+      const auto &expected = run.columns[column.number].words;
+      for (int lane = 0; lane < 4; ++lane)
+        if (column.words[lane] != (expected[lane] & 0xFFFFFFFFFull)) {
+          report_.error(CHECK_CAPTURE, time_ps, "capture %zu: column %llu lane %d reads %09llX, the model %09llX",
+                        index, wide(column.number), lane, (unsigned long long)column.words[lane],
+                        (unsigned long long)(expected[lane] & 0xFFFFFFFFFull));
+          return;
+        }
+      ++checked;
+    }
+    uint64_t last = walk.columns.empty() ? 0 : walk.columns.back().number + 1;
+    report_.info(time_ps, "capture %zu: %llu column records matched the model, %llu columns and %llu events "
+                 "dropped in %llu overrun records, %llu columns to the last record",
+                 index, wide(checked), wide(walk.dropped_columns), wide(walk.dropped_events), wide(walk.overruns),
+                 wide(last));
+    if (checked + walk.dropped_columns != last)
+      report_.error(CHECK_CAPTURE, time_ps, "capture %zu: %llu columns read and %llu dropped, but %llu numbered",
+                    index, wide(checked), wide(walk.dropped_columns), wide(last));
+    else
+      report_.evidence(CHECK_CAPTURE);
+    return;
+  }
+
+  // The predictor is fed in cycle order, events before the columns of their
+  // cycle and a register trigger or stop with them
+  std::unique_ptr<efifo_capture, void (*)(efifo_capture *)> prediction(efifo_capture_create(0),
+                                                                       efifo_capture_destroy);
+  auto refused = [&](int value, const char *call) {
+    if (value >= 0) return false;
+    report_.error(CHECK_CAPTURE, time_ps, "capture %zu: predictor refused %s: %s", index, call,
+                  efifo_capture_last_error(prediction.get()));
+    return true;
+  };
+  if (refused(efifo_capture_arm(prediction.get(), run.arm_cycle, plan.port, plan.source, plan.mask, plan.compare,
+                                plan.post),
+              "the arm"))
+    return;
+  size_t next_event = 0;
+  size_t next_column = 0;
+  uint64_t cycle = run.arm_cycle;
+  uint64_t end = run.last_cycle + 1;
+  while (cycle <= end) {
+    for (; next_event < run.events.size() && run.events[next_event].cycle == cycle; ++next_event) {
+      const CaptureEvent &event = run.events[next_event];
+      if (event.kind == int(KIND_BANK_ERROR)) {
+        report_.error(CHECK_CAPTURE, time_ps, "capture %zu: a bank error at cycle %llu, which the predictor does "
+                      "not take", index, wide(cycle));
+        return;
+      }
+      if (refused(efifo_capture_event(prediction.get(), cycle, event.kind, plan.port, event.lane), "an event"))
+        return;
+    }
+    if (cycle == run.trigger_cycle && refused(efifo_capture_trigger(prediction.get(), cycle), "the trigger")) return;
+    if (cycle == run.stop_cycle && refused(efifo_capture_stop(prediction.get(), cycle), "the stop")) return;
+    for (; next_column < run.columns.size() && run.columns[next_column].cycle == cycle; ++next_column) {
+      const CaptureColumn &column = run.columns[next_column];
+      if (refused(efifo_capture_column(prediction.get(), cycle, column.words.data(), column.op), "a column"))
+        return;
+    }
+    uint64_t following = end + 1;
+    if (next_event < run.events.size()) following = std::min(following, run.events[next_event].cycle);
+    if (next_column < run.columns.size()) following = std::min(following, run.columns[next_column].cycle);
+    if (run.trigger_cycle > cycle) following = std::min(following, run.trigger_cycle);
+    if (run.stop_cycle > cycle) following = std::min(following, run.stop_cycle);
+    cycle = std::max(cycle + 1, following);
+  }
+
+  unsigned status = efifo_capture_status(prediction.get());
+  uint32_t stop = efifo_capture_stop_address(prediction.get());
+  report_.info(time_ps, "capture %zu: predicted status %02X, stop address %u, %llu column records", index, status,
+               stop, wide(efifo_capture_columns(prediction.get())));
+  if (unsigned(result.status) != status || int64_t(stop) != result.stop_address)
+    report_.error(CHECK_CAPTURE, time_ps, "capture %zu: trace status %02X and stop address %lld, predicted %02X and %u",
+                  index, unsigned(result.status), (long long)result.stop_address, status, stop);
+
+  // Records in stream order, wherever their units lie
+  CaptureResult expected;
+  expected.ring.assign(EFIFO_RING_WORDS, 0);
+  uint32_t groups = efifo_capture_groups(prediction.get());
+  for (uint32_t group = 0; group < groups; ++group) {
+    uint32_t address = 0;
+    uint32_t words[EFIFO_GROUP_WORDS];
+    efifo_capture_group(prediction.get(), group, &address, words);
+    if (group == 0) expected.first = address;
+    std::copy(words, words + EFIFO_GROUP_WORDS, expected.ring.begin() + address);
+  }
+  expected.words = groups * EFIFO_GROUP_WORDS;
+  CaptureWalk want;
+  walk_ring(expected, want);
+  expected.ring.clear();
+  expected.ring.shrink_to_fit();
+  if (!same_records(index, walk, want, time_ps)) return;
+
+  // Every column before the one that an event names lies in an earlier unit
+  for (size_t event = 0; event < walk.events.size(); ++event)
+    if (walk.events[event].kind != KIND_OVERRUN && walk.event_positions[event] < walk.events[event].column) {
+      report_.error(CHECK_CAPTURE, time_ps, "capture %zu: event record %zu of kind %u names column %u, but its "
+                    "unit follows column record %llu", index, event, walk.events[event].kind,
+                    walk.events[event].column, wide(walk.event_positions[event]));
+      return;
+    }
+
+  std::unique_ptr<efifo_ring, void (*)(efifo_ring *)> decoded(
+      efifo_ring_decode(result.ring.data(), 0, uint32_t(result.stop_address),
+                        (result.status & EFIFO_TRACE_WRAPPED) != 0),
+      efifo_ring_destroy);
+  efifo_capture_mismatch mismatch;
+  if (efifo_capture_compare(prediction.get(), decoded.get(), &mismatch)) {
+    report_.error(CHECK_CAPTURE, time_ps, "capture %zu: every record equals the prediction, but a unit lies "
+                  "elsewhere: %s", index, mismatch.text);
+    return;
+  }
+  report_.info(time_ps, "capture %zu: %u groups, %llu column records and %zu event records equal the prediction",
+               index, efifo_ring_groups(decoded.get()), wide(efifo_capture_columns(prediction.get())),
+               walk.events.size());
+  report_.evidence(CHECK_CAPTURE);
+}
+
+// Event records of each kind, for the log
+std::string Bench::event_kinds(const CaptureWalk &walk) const {
+  std::array<int, 16> kinds{};
+  for (const efifo_event_record &event : walk.events) kinds[event.kind & 15]++;
+  std::string text;
+  for (int kind = 0; kind < 16; ++kind)
+    if (kinds[kind]) text += " " + std::to_string(kinds[kind]) + " of kind " + std::to_string(kind) + ",";
+  if (text.empty()) return " none";
+  text.pop_back();
+  return text;
+}
+
+
+
+}  // namespace tb
+
+namespace tb {
+
+// ----------------------------------------------------------------------------
+// capture_resets
+// ----------------------------------------------------------------------------
+// The SDRAM domain reset bit ends the first capture, a register access and
+// a readout request follow its release at once, and a second capture armed
+// during the power-up sequence is read back and compared. A forced SDRAM
+// reset then cuts a readout, which must keep its length and end in zeros.
+void Bench::script_capture_resets() {
+  report_.enable(CHECK_CAPTURE, 12);
+  const CapturePlan &first = settings_.captures[0];
+  uint32_t control = uint32_t(first.port);
+
+  bridge_->at(first.arm_ps, nullptr);
+  expect(write_request(ADDRESS_POST, first.post), STATUS_DONE, -1, CHECK_CAPTURE);
+  expect(write_request(ADDRESS_CONTROL, control | CONTROL_ARM), STATUS_DONE, -1, CHECK_CAPTURE);
+  expect(read_request(ADDRESS_TRACE_STATUS), STATUS_DONE, EFIFO_TRACE_RUNNING, CHECK_CAPTURE);
+
+  // Mid-capture: the capture ends and every command that needs the domain
+  // is refused
+  bridge_->at(first.stop_ps, nullptr);
+  expect(write_request(0x0014, 0x8), STATUS_DONE, -1, CHECK_CAPTURE);
+  expect(read_request(ADDRESS_TRACE_STATUS), STATUS_DONE, 0, CHECK_CAPTURE);
+  expect(write_request(ADDRESS_CONTROL, control | CONTROL_ARM), STATUS_RESET, -1, CHECK_CAPTURE);
+  expect(write_request(ADDRESS_CONTROL, control | CONTROL_ARM | CONTROL_TRIGGER), STATUS_RESET, -1, CHECK_CAPTURE);
+  expect(bulk_request(0, 8), STATUS_RESET, -1, CHECK_CAPTURE);
+  expect(read_request(ADDRESS_CONTROL), STATUS_DONE, control, CHECK_CAPTURE);
+
+  // Release with a register access and a readout right behind it
+  bridge_->at(first.read_ps, nullptr);
+  expect(write_request(0x0014, 0), STATUS_DONE, -1, CHECK_CAPTURE);
+  expect(read_request(ADDRESS_TRACE_STATUS), STATUS_DONE, 0, CHECK_CAPTURE);
+  expect(bulk_request(0, 8), STATUS_RESET, -1, CHECK_CAPTURE);
+  expect(read_request(ADDRESS_STOP), STATUS_DONE, 0, CHECK_CAPTURE);
+
+  // A capture armed during the power-up sequence
+  const CapturePlan &second = settings_.captures[1];
+  bridge_->at(second.arm_ps, nullptr);
+  expect(write_request(ADDRESS_CONTROL, control | CONTROL_ARM), STATUS_DONE, -1, CHECK_CAPTURE);
+  bridge_->at(second.trigger_ps, nullptr);
+  expect(write_request(ADDRESS_CONTROL, control | CONTROL_ARM | CONTROL_TRIGGER), STATUS_DONE, -1, CHECK_CAPTURE);
+  bridge_->at(second.read_ps, nullptr);
+  poll_capture(1, std::make_shared<CaptureResult>(), second.read_ps + POLL_LIMIT_PS);
+
+  // The same readout twice, the second cut by a forced SDRAM reset
+  auto reference = std::make_shared<std::vector<uint32_t>>();
+  Request long_read = bulk_request(0, RESET_READOUT_WORDS);
+  bridge_->access(long_read, [reference](const Reply &reply) {
+    if (reply.complete && reply.status == STATUS_DONE) *reference = reply.words;
+  });
+  bridge_->at(0, [this](uint64_t time_ps) {
+    stalls_.clear();
+    sdram_resets_.push_back({time_ps + RESET_READOUT_DELAY_PS, time_ps + RESET_READOUT_DELAY_PS + US});
+  });
+  bridge_->access(long_read, [this, reference](const Reply &reply) {
+    if (!reply.complete || reply.status != STATUS_DONE || reply.words.size() != RESET_READOUT_WORDS ||
+        reference->size() != RESET_READOUT_WORDS) {
+      report_.error(CHECK_CAPTURE, reply.end_ps, "readouts of %u words answered %02X with %zu words, and %zu words",
+                    RESET_READOUT_WORDS, unsigned(reply.status), reply.words.size(), reference->size());
+      return;
+    }
+    size_t same = 0;
+    while (same < reply.words.size() && reply.words[same] == (*reference)[same]) ++same;
+    size_t zero = same;
+    while (zero < reply.words.size() && reply.words[zero] == 0) ++zero;
+    report_.info(reply.end_ps, "readout cut by the SDRAM reset: %zu words as before, then %zu zero words of %u",
+                 same, zero - same, RESET_READOUT_WORDS);
+    if (same == reply.words.size())
+      report_.error(CHECK_CAPTURE, reply.end_ps, "readout of %u words with a forced SDRAM reset equals the one "
+                    "before, so the reset cut nothing", RESET_READOUT_WORDS);
+    else if (same == 0 || zero != reply.words.size())
+      report_.error(CHECK_CAPTURE, reply.end_ps, "readout cut by the SDRAM reset: word %zu of %u is %08X, "
+                    "neither the word read before nor zero", zero, RESET_READOUT_WORDS, unsigned(reply.words[zero]));
+    else
+      report_.evidence(CHECK_CAPTURE);
+  });
+  bridge_->at(0, [this](uint64_t time_ps) { capture_script_end_ps_ = time_ps; });
+}
+
+}  // namespace tb
