@@ -19,12 +19,12 @@ The findings of the first review are listed in the following table.
 ===== ========= ============================================== ================================================== ============================================
  Id    Severity  Failing case                                   Fix                                                Covered by
 ===== ========= ============================================== ================================================== ============================================
- R1    serious   A 257b block whose first data word starts      The mask is the first payload byte, followed by    model test r1_mask_location (fails, 257b
-                 with 0x01 and whose first ordered set is word  the eight words with the first ordered set's       not modelled), top-level test planned with
-                 3 is read with word 0 as the mask, so an SOF   K28.5 byte left out (specification section 5).     the 257b datapath
+ R1    serious   A 257b block whose first data word starts      The mask is the first payload byte, followed by    model test r1_mask_location, lane unit test
+                 with 0x01 and whose first ordered set is word  the eight words with the first ordered set's       R1 case, top-level test r1_mask_257b
+                 3 is read with word 0 as the mask, so an SOF   K28.5 byte left out (specification section 5).
                  turns into data.
- R2    serious   After start-up the source sends NOS or OLS     Markers are sent inside runs and are transparent   model test r2_continuous_sequences,
-                 for 100 ms with no fill. The engine waits for  to gap and run positions. The engine may start at  top-level test r2_sequences
+ R2    serious   After start-up the source sends NOS or OLS     Markers are sent inside runs and are transparent   model test r2_continuous_sequences, top-
+                 for 100 ms with no fill. The engine waits for  to gap and run positions. The engine may start at  level tests r2_sequences, r2_sequences_257b
                  a gap that never comes and the link stays      the first column of a run or inside a run with N
                  down.                                          equal columns waiting (specification sections
                                                                 3.3, 3.5).
@@ -32,23 +32,23 @@ The findings of the first review are listed in the following table.
                  register minimum at +200 ppm offer no          overflow response is specified (section 3.5).      tests r3_min_gap (level rise without a
                  deletion site, and the level climbs until                                                         site) and r3_overflow (long suite, overflow
                  overflow.                                                                                         limit 40)
- R4    serious   In 257b columns arrive eight per block, and    The servo sums eight slot levels. The 257b         model test r4_257b_ripple (fails, 257b not
-                 the level ripple exceeds the hysteresis band,  default watermark is 16 columns (sections 3.2,     modelled)
-                 so every block triggers an operation at 0      4).
+ R4    serious   In 257b columns arrive eight per block, and    The servo sums eight slot levels. The 257b         model tests r4_257b_ripple, b257_servo,
+                 the level ripple exceeds the hysteresis band,  default watermark is 16 columns (sections 3.2,     top-level tests servo_257b, drift_257b_long
+                 so every block triggers an operation at 0      4).                                                (long suite)
                  ppm.
- R5    serious   Minimum frames with a marker in every          Markers are 64 to 4,000 columns apart, more than   model test r5_deskew_minimum_spacing,
-                 three-column gap and 16 columns of skew pair   twice the 29-column deskew window. After the       top-level test r5_skew
-                 lane 3 with the wrong marker.                  first alignment markers are checked (section
+ R5    serious   Minimum frames with a marker in every three-   Markers are 64 to 4,000 columns apart, more than   model test r5_deskew_minimum_spacing, top-
+                 column gap and 16 columns of skew pair lane 3  twice the 29-column deskew window. After the       level tests r5_skew, r5_skew_257b
+                 with the wrong marker.                         first alignment markers are checked (section
                                                                 3.7).
- R6    serious   An OLS run starts nine columns before the      The crossing stops at empty, the write count       model test r6_lost_clock_positions,
-                 clock stops. Switching to fill at detection    freezes, the engine drains every whole column and  top-level test r6_lost_clock
-                 drops eight whole columns and cuts the run.    aborts only an open frame (section 3.6).
- R7    serious   With N = 3 and input IDLE, LR, LR, LRR, a      A copy is inserted after a SEQ column only at run  model test r7_short_run_insertion
-                 copy inserted after the second LR completes a  position N or above (section 3.4).
-                 Link Reset that the source never sent.
- R8    serious   A receive domain reset during a lost clock     Configuration lives in the bus domain and is       top-level test r8_config_kept (8b/10b
-                 clears a 257b mode register, and the port      copied through synchronizers (section 4).          registers across a lost clock); the 257b
-                 never locks again without a register write.                                                       mode part is planned with the 257b datapath
+ R6    serious   An OLS run starts nine columns before the      The crossing stops at empty, the write count       model test r6_lost_clock_positions, top-
+                 clock stops. Switching to fill at detection    freezes, the engine drains every whole column and  level tests r6_lost_clock,
+                 drops eight whole columns and cuts the run.    aborts only an open frame (section 3.6).           r6_lost_clock_257b
+ R7    serious   With N = 3 and input IDLE, LR, LR, LRR, a      A copy is inserted after a SEQ column only at run  model test r7_short_run_insertion, top-
+                 copy inserted after the second LR completes a  position N or above (section 3.4).                 level tests r7_short_runs,
+                 Link Reset that the source never sent.                                                            r7_short_runs_257b
+ R8    serious   A receive domain reset during a lost clock     Configuration lives in the bus domain and is       top-level tests r8_config_kept,
+                 clears a 257b mode register, and the port      copied through synchronizers (section 4).          r8_config_kept_257b
+                 never locks again without a register write.
  R9    minor     Marker spacing grows by the insertions of      Sources mark every 4,000 columns at most,          model test r9_marker_spacing
                  each hop, and generated fill has no markers.   receivers accept 4,096, and generated fill
                                                                 carries markers every 64 columns (section 3.5).
@@ -56,15 +56,18 @@ The findings of the first review are listed in the following table.
                  about 1,000 it is never reached and below 5                                                       test registers
                  the bank drains before a lost clock is
                  detected.
- R11   minor     Capture records with flags do not pack two     Column records hold the 144 column bits, and       full-length capture run planned with the
-                 records into nine SDRAM words.                 deletions and insertions are event records.        trace unit
+ R11   minor     Capture records with flags do not pack two     Column records hold the 144 column bits, and       capture tests of the top level
+                 records into nine SDRAM words.                 deletions and insertions are event records.        (capture_midtraffic and capture_triggers
+                                                                                                                   fail on event unit placement); the full-
+                                                                                                                   length capture run is not done
  R12   minor     The reference inputs were not on GPLL input    The reference clocks use the C/D pairs. Receive    first full place and route
                  pairs, and CLKDIV_x1 cannot divide ECLK0.      banks use ECLK0. nextpnr gives the transmit bank   (runs/pnr_first), pin plan check
                                                                 of an edge ECLK0 too, so the transmit half-rate    check_constraints.py
                                                                 clocks come from the PLLs (a listed risk).
- R13   minor     The bridge clock has neither a clock pin nor   The bridge interface budget is taken from routed   bridge timing budget planned with the
-                 a PLL, so its input hold depends on the        delays, with input delay cells where hold needs    routed bridge figures (interface section
-                 insertion delay of general routing.            them.                                              2.2)
+ R13   minor     The bridge clock has neither a clock pin nor   The bridge pin registers sit in the I/O cells,     make bridge-pins; the routed budget is
+                 a PLL, so its input hold depends on the        and the interface budget is taken from routed      open, because nextpnr reports no clock
+                 insertion delay of general routing.            delays, with input delay cells where hold needs    insertion delay
+                                                                them.
 ===== ========= ============================================== ================================================== ============================================
 
 3 Second Review

@@ -1275,7 +1275,7 @@ table.
 
 The limit of 5 us at the nominal watermark therefore holds for every
 watermark register value in 8b/10b mode. The top-level tests measure at most
-3.14 us in 8b/10b and 3.80 us in 257b with 64 characters of skew at the
+3.14 us in 8b/10b and 3.81 us in 257b with 64 characters of skew at the
 default watermarks, below these totals because the skew of the tests'
 lanes and the block phases rarely add up to the worst case. In 257b mode it holds up to a
 watermark of 27 columns, which is why section 4 caps the 257b watermark at

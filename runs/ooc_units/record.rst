@@ -44,7 +44,7 @@ worst path starts at the capture FIFO's DP16KD, whose clock-to-out of
 4.26 ns the project's RAM wrapper does not register. The real clock of
 125 MHz still has 25 % of margin, and the full-size runs show whether it
 holds. The port unit's second seed gave 76.3 MHz on the transmit word clock,
-a 14 % margin where a third was aimed for.
+above the target but 12 % lower than its first seed.
 
 The bridge figure includes 263 LUT equivalents of test event sources in the
 harness. Without them the bridge, the register block and the counters take

@@ -33,57 +33,58 @@ per step and a closing `N passed, M failed` line.
 | lint | `lint` | Verilator `-Wall` lint of the core and of the top level with both wrapper sets |
 | parse | `parse` | yosys `read_slang` of every RTL file |
 | model-test | `model-test` | unit tests of the reference model, judged against `tests/known_failures.txt` |
-| unit-tests | `unit-tests` | lane and port unit testbenches, the port unit compared with the model |
-| tb-short | `tb-short` | short top-level tests on Verilator through the real pins |
+| unit-tests | `unit-tests` | unit testbenches of the lanes, the transmit lane in 257b, the port unit (compared with the model), the bridge, the SDRAM controller with its checking model and the trace unit, the self-test of the place-and-route summary and the hold probe, four at a time |
+| tb-short | `tb-short` | short top-level tests on Verilator through the real pins, in 8b/10b and 257b |
 | pack | `pack` | `synth_ecp5 -nowidelut` of the whole design and `nextpnr-ecp5 --pack-only` |
 | mutation | `mutation` | planted faults of `tests/mutation/faults.csv`, each of which must be caught |
 
 Other targets: `make release` rebuilds every full-size result from the
 committed files, outside CI: `make pnr-seeds` (place and route on seeds 1 to
-4, placer by `RELEASE_PLACER`), `make tb-long` (long top-level runs), `make
-coverage` (line coverage, 90 % bar), `make port-ooc`, `make lanes-timing` and
-`make bridge-ooc` (out-of-context timing) and `make model` (Murphi protocol
-models, needs the `rumur` package). `make pnr` places and routes once, with
-`TOP_SEED` and `TOP_PLACER`, and `make pin-plan` regenerates the pin plan
-from the Trellis database.
+4, placer by `RELEASE_PLACER`, then clocks, hold and every clock crossing
+checked by `scripts/pnr_summary.py` against `constraints/crossings.csv`),
+`make tb-long` (long top-level runs), `make coverage` (line coverage, 90 %
+bar), the out-of-context runs `make port-ooc`, `make lanes-timing`, `make
+tx257-timing`, `make bridge-ooc`, `make trace-ooc` and `make sdram-ooc`, the
+I/O register checks `make bridge-pins` and `make sdram-io`, `make
+hold-probe` and `make model` (Murphi protocol models, needs the `rumur`
+package). `make pnr` places and routes once, with `TOP_SEED` and
+`TOP_PLACER`, and `make pin-plan` regenerates the pin plan from the Trellis
+database.
 
 The build folder is `build/`. Stages are redone when the content of their
 inputs changes.
 
 ## Status
 
-Figures name the commit or run that made them. The design as built covers the
-8b/10b data path of all sixteen lanes, from the LVDS pins through bit
-alignment, word lock, classification, deskew, the elastic bank and the
-compensation engine to the re-encoded transmit pins, and the USB FIFO bridge
-with the register map, the counters and the domain resets. 257b mode, the
-trace unit and the SDRAM controller are not built.
+Figures name the commit or run that made them. Every unit of the
+requirements is built: all sixteen lanes in 8b/10b and 257b mode, from the
+LVDS pins through bit alignment, word or block lock, classification,
+deskew, the elastic bank and the compensation engine to the re-encoded or
+re-transcoded transmit pins; the trace unit with its capture FIFO, the SDR
+SDRAM controller with the bulk readout, and the USB FIFO bridge with the
+register map, the counters and the domain resets.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| All sixteen lanes end to end through the pins, every code group compared with the reference model | 153,968 code groups in `smoke`, 0 mismatches; 13 of 13 short tests pass | `make tb-short`, commits 0bcc91c and 49f4ca2 |
-| +200 ppm on one receive clock, -200 ppm on the other, 64 characters of lane skew | `drift` 12 of 12 checks | same |
-| Six invariants, output lane skew within one character, pin-to-pin latency under 5 us | checked in every short test; latency at most 3.14 us with 64 characters of skew in `drift` and `r5_skew` (specification estimate 3.18 us) | same |
-| Review tests R2, R3 (level rise without a site), R5, R6 on the real pins | `r2_sequences`, `r3_min_gap`, `r5_skew`, `r6_lost_clock` pass | same |
-| Reference model unit tests | 75 of 77 pass, the two 257b tests fail and are listed | `make model-test`, commit c445ff3 |
-| Protocol models of the column protocol and the engine pipeline | six runs pass within five minutes each | `make model`, `runs/model/record.rst` |
-| Port unit out of context, target 66.7 MHz | 83.7 to 85.8 MHz on both clocks, two seeds | `make port-ooc`, `runs/ooc_port/record.rst` |
-| Receive and transmit lane out of context, target 66.7 MHz | 153.1 and 98.4 MHz | `make lanes-timing` |
-| Lint and parse of all RTL | clean | `make lint`, `make parse` |
-| Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, CI dry runs on commits 9868f2d and a76ceec |
-| CI on a clean clone with an empty HOME | 7 of 7 steps pass in 9 minutes on an idle machine and 14 minutes on a loaded one | `.ci/run`, commits 9868f2d and a76ceec |
+| All sixteen lanes end to end through the pins in both modes, every code group compared with the reference model | 35 short tests: 32 pass and the three listed failures below fail; 257b tests compare 1.2 to 3.7 million transmit groups each | `make tb-short`, CI dry run on commit 04ff3f7 |
+| 257b: smoke, drift (+200/-200 ppm, 64 characters of skew), servo, errors, R2, R3, R5, R6, resets, mixed modes, mode change on one port, R1, R7 and R8 on the pins | each test passes | same |
+| Pin-to-pin latency with 64 characters of skew, limit 5 us | at most 3.14 us in 8b/10b and 3.81 us in 257b (specification estimates 3.18 and 4.28 us) | `drift`, `r5_skew`, `latency_257b` |
+| Long runs on all sixteen lanes | `long_sweep` (5.1 ms swept over +/-200 ppm), `r3_min_gap_long`, `r6_lost_clock_long` and `r3_overflow` pass | `make tb-long`, commit 19bb387 |
+| 257b servo over 25 ms at +/-200 ppm | 26.3 ms: 78 deletions per host port against 78.0 and 78.7 needed, 77 insertions per line port against 78.7 and 79.0, 21.0 million transmit groups matched, latency at most 3.808 us | `drift_257b_long`, commit 19bb387, `runs/tb_long/record.rst` |
+| Reference model unit tests | 105 of 105 pass, including `r1_mask_location` and `r4_257b_ripple` | `make model-test` |
+| Unit testbenches | lanes (10 seeds, 257b training 0.84 ms mean and 1.49 ms longest over 200 trainings), transmit lane in 257b (4 seeds), port unit (16 runs and 5 protocol cases), bridge (288,817 checks, 34 planted faults caught), SDRAM controller (8 tests; a controller with tRCD shortened by one clock is caught), trace unit (3 seeds, planted faults caught) | `make unit-tests` |
+| Capture path at the top level | `capture_overflow` (906 dropped columns announced in 2 overrun records, nothing lost silently) and `capture_resets` (SDRAM domain reset in mid-capture and in a readout, the reply keeping its length with zeros) pass; the SDRAM model on the pins sees no command violation in any test | `make tb-short` |
+| SDRAM write efficiency, 96.9 % required by the budget | 98.32 % (491.6 MB/s) with refresh | `make sdram-unit-test` |
+| Bridge throughput, one byte per bus cycle | 60.0 MB/s with free flags | `make bridge-unit-test` |
+| Out-of-context timing | every unit meets its clock with a third of margin except the trace unit's SDRAM side (155.8 MHz against 166.7); port unit 76.3 to 83.9 MHz, receive lane 109.4 MHz, transmit lane 88.0 MHz, SDRAM controller 180.3 to 186.5 MHz, bridge 93.9 MHz | commit 19bb387, `runs/ooc_units/record.rst` |
+| Hold check of the place-and-route summary | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
+| Clock crossings | each crossing of `constraints/crossings.csv` checked against its own bound; the released 8b/10b netlist (49f4ca2) met every row | `make summary-test`, `runs/timing_checks/record.rst` |
+| CI on a clean clone with an empty HOME | 7 of 7 steps pass in 23 minutes while four full-size routes shared the machine | `.ci/run`, commit 04ff3f7 |
+| Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, same run |
 | Pins: every port placed with its I/O standard | 111 ports, 149 pins | `scripts/check_constraints.py` |
-| Full-size place and route, every clock at its real frequency, no allow-fail option | every clock met on seeds 1 to 4 with the static placer, the committed one; least margin 61.21 MHz on the 50 MHz transmit word clock | `make pnr-seeds`, commit 49f4ca2, `runs/pnr_release/record.rst` |
-| Clock crossings in the routed design | worst path of each of 24 clock pairs within one destination period, longest 3.09 ns | same |
-| Utilisation of the built units | 49,138 logic cells (59 %), 17,727 flip-flops, 96 of 208 DP16KD, 4 of 4 PLLs, 111 of 365 I/O | same |
-| Long runs on all sixteen lanes | 5.1 ms swept over +/-200 ppm, 4.1 million code groups matched the model | `make tb-long`, commit 0bcc91c, `runs/tb_long/record.rst` |
-| Servo at +/-200 ppm with 64 characters of skew | 25 ms: 61 deletions per host port and 60 insertions per line port against about 62 needed, 20.0 million code groups matched, latency at most 3.184 us | `drift` with `+duration_us=25000`, commit 0bcc91c, same record |
-| Protocol-model counterexamples replayed on the port unit | 5 of 5 pass, compared column by column with the model | `make port-unit-test` |
-| Register bus through the bridge pins | `registers` (R10 range refusal), `counters`, `domain_reset` (each domain alone in mid-traffic, an access in the first bus cycle after release), `r8_config_kept` pass; `r3_overflow` (long suite, limit 40) passes with the overflow response within its derived window | commit 8afe0b3 with the tests of f56d931 |
-| Bridge out of context, target 80 MHz | usb_clock 110.2 MHz | `make bridge-ooc` |
-| Line coverage of the RTL by the short top-level tests, release bar 90 % | 91.98 % (1,274 of 1,385 lines); it was 88.16 % before the register tests | `make coverage`, commit 65c6642, `runs/coverage/record.rst` |
+| Protocol models of the column protocol and the engine pipeline | six runs pass within five minutes each | `make model`, `runs/model/record.rst` |
 
 ### Known issues
 
@@ -91,24 +92,26 @@ Each open item is listed with its reason.
 
 | Item | Reason |
 |---|---|
-| 257b mode (block lock, descrambler, transcoders) | not built; model tests `r1_mask_location` and `r4_257b_ripple` fail and are listed in `tests/known_failures.txt` |
-| Trace unit and SDRAM controller | not built; the SDRAM pins are idle, the trace registers hold the values written, arm and trigger and bulk readout answer 0x03 |
-| Configuration kept across a receive reset in 257b (R8) | needs 257b; `r8_config_kept` covers the 8b/10b registers |
-| Bridge throughput | the bridge registers the device flags before use and moves one byte every two bus cycles, 30 MB/s, half the rate that the readout budget of the specification (section 10.11) assumes |
-| Bridge size | the bridge, register block and 40 counters take about 5,200 LUT-equivalents out of context, against the estimate of 2,000; the counters are flip-flop counters, not block RAM |
+| Full-size place and route of the whole design | not met on commit 0cba99a: 72,380 logic cells (86 %), 33,887 flip-flops, 109 of 208 DP16KD; the placer's estimates miss the SDRAM clock on every seed (75.1 to 92.3 MHz against 125) and the transmit half-rate clocks (98.4 to 124.2 MHz against 125); routing was slowed by congestion and had not finished on any seed at the stop, so hold and the crossing bounds of this netlist are not reported; a trial netlist with the 257b lanes but without the trace unit and the SDRAM controller (70,148 cells) met every clock on seed 1 (`runs/pnr_257b/record.rst`); the last netlist that met every clock on four seeds is the 8b/10b one of commit 49f4ca2 (`runs/pnr_release/record.rst`) |
+| `capture_midtraffic`, `capture_triggers` (listed failures) | every column and event record matches the prediction, but the design writes the column pair recorded meanwhile before an event unit, while the predictor places the event unit one unit boundary earlier; the interface (section 5.4) and the specification (section 11.1) disagree on this placement, and one of them, with the predictor or the RTL, must be changed |
+| `secded_top` (listed failure) | the bank error counters read the injected counts and the pins match the model, but the testbench's probe check does not accept the ERROR class that a double error in a deskew bank gives the written word |
+| Full-length run with capture | the run that fills the 64 MB ring and wraps it (about 0.27 s of traffic, hours of simulation) is not done; `capture_wrap_long` is in the long suite but was not run to the end, so the simulated capture rate and the readout time of the full ring are not measured |
+| Capture resets | the bus domain cannot be reset alone from the pins (only `reset_n` resets it), so the bus-domain case of `capture_resets` is not done; the access after an SDRAM reset arrives a few bus cycles after the release rather than in the first cycle |
+| Trace unit timing | its SDRAM-clock side reaches 155.8 MHz out of context against the 166.7 MHz target; the capture FIFO's DP16KD output is not registered by the RAM wrapper |
+| Sizes against the estimates | receive lane 1,482 LUT equivalents (about 23,700 for sixteen lanes against 16,000), trace unit about 4,700 against 2,500, bridge, registers and counters about 3,360 against 2,000, port units above their share; the design uses 86 % of the logic cells, which makes routing slow |
 | Transmit half-rate clocks | come from PLL outputs, not CLKDIVF, because nextpnr 0.11 gives both banks of an edge ECLK0; the ODDRX2F pairing of a PLL clock with its edge clock is a hardware risk |
 | PLL output phases | ecppll and the Lattice convention for CPHASE differ; no interface may rely on the SDRAM read-capture phase yet |
-| DELAYF tap delay | 25 ps per tap is assumed; the lane does not track the eye after training and does not re-centre when the eye changes during a sweep |
+| DELAYF tap delay | 25 ps per tap is assumed; the lane does not track the eye after training and does not re-centre when the eye changes |
 | ECP5 gearing start-up | the ECLKSYNCB stop and CLKDIVF reset sequence that fixes the word phase of IDDRX2F and ODDRX2F is not implemented; bit alignment absorbs the offset |
-| Hold timing | nextpnr does not report hold for the ECP5, so hold is unchecked |
-| Heap placer | with the bridge built, its routing converged far more slowly than the static placer's, so the committed placer is static; the heap placer met every clock on all four seeds before the bridge (commit 0bcc91c) |
+| Hold analysis | nextpnr applies the clock-to-clock delay of clocks related through logic with the opposite sign (`runs/timing_checks/record.rst`); no clock of the design is derived through logic, so the reported hold figures stand, but a clean report would not prove hold for such a clock |
+| Crossings inside distributed RAM | nextpnr gives the bank-crossing RAM (X1, X17) no timing arc from its write clock, so those crossings rest on the read following the pointer, not on a routed figure |
 | Edge-clock paths | the 250 MHz paths into IDDRX2F and ODDRX2F are not timed by nextpnr |
-| Clock-crossing bounds | checked against one destination period from nextpnr's cross-domain report, which gives only the worst path per clock pair |
-| Release checks | a smoke test on the synthesized netlist, a four-state Icarus run (Icarus 13 rejects named assignment patterns and packed array parameters used in the RTL), interface timing budgets (SDRAM, bridge, R13) and full-length runs with capture are not done |
-| Port unit size | four port units take about 27,300 logic cells out of context, more than the estimate allows for the elastic FIFOs, engines and port deskew; the six-column prefetch window and SECDED are most of it |
-| Marker spacing and SECDED event counters | specified, but no unit raises the events yet, so the marker spacing counter reads 0 and SECDED errors are not counted |
+| Release checks | a smoke test on the synthesized netlist, a four-state Icarus run (Icarus 13 rejects named assignment patterns and packed array parameters used in the RTL), interface timing budgets (SDRAM, bridge R13) and line coverage of the current RTL are not done; coverage was 91.98 % on commit 65c6642, before 257b and the capture path |
+| Testbench | the restart check added to the stream checker never fires in the short tests, because every restart falls inside a disturbance window where stream errors are excused; the allowance for an insertion decided just before a loss report can hide an insertion in the first slot after the report; FILLGEN marker spacing and the SEEK conditions are left to the model comparison and the marker spacing check |
+| Trace event floods | receive events leave a 16-entry queue at one record per cycle, so a flood loses records (counted in an overrun record); a receive count with 8 or more unconsumed steps would be lost silently, which cannot happen at +/-200 ppm |
+| Lane lock into the trace | `rx_lane.locked` is a LUT output feeding the trace's lane-lock synchronizer (X28), so a glitch could record a false lane lock loss |
+| Heap placer | not run on the current design; with the bridge built its routing converged far more slowly than the static placer's |
 | Protocol models | SIGNAL and DATA columns, the servo sums, deskew and 257b are left out to keep each run under five minutes |
-| Testbench | the stream check cannot tell generated fill from inserted IDLE copies; an insertion decided just before a side is reported lost can be reported as a false failure |
 
 The first place and route, which missed one clock with the static placer, is
 recorded in `runs/pnr_first/record.rst` with the fix that followed.
