@@ -92,7 +92,7 @@ Each open item is listed with its reason.
 
 | Item | Reason |
 |---|---|
-| Full-size place and route of the whole design | not met on commit 0cba99a: 72,380 logic cells (86 %), 33,887 flip-flops, 109 of 208 DP16KD; the placer's estimates miss the SDRAM clock on every seed (75.1 to 92.3 MHz against 125) and the transmit half-rate clocks (98.4 to 124.2 MHz against 125); routing was slowed by congestion and had not finished on any seed at the stop, so hold and the crossing bounds of this netlist are not reported; a trial netlist with the 257b lanes but without the trace unit and the SDRAM controller (70,148 cells) met every clock on seed 1 (`runs/pnr_257b/record.rst`); the last netlist that met every clock on four seeds is the 8b/10b one of commit 49f4ca2 (`runs/pnr_release/record.rst`) |
+| Full-size place and route of the whole design | not met on commit 0cba99a: seeds 1 and 4 meet every clock except the SDRAM clock (112.13 and 108.97 MHz against 125), with no hold violation; least margin elsewhere 61.26 MHz on the 50 MHz transmit word clock; 72,380 logic cells (86 %), 33,887 flip-flops, 109 of 208 DP16KD; the SDRAM path is the combinational ready between the controller and the trace ring writer across the die, which needs a registered stage; seeds 2 and 3 did not finish routing because of congestion; the crossing check fails on one X23 row without a routed path and on 192 unlisted paths from the bus clock into trace-unit enables that are not yet analysed (`runs/pnr_257b/record.rst`); the last netlist that met every clock on four seeds is the 8b/10b one of commit 49f4ca2 |
 | `capture_midtraffic`, `capture_triggers` (listed failures) | every column and event record matches the prediction, but the design writes the column pair recorded meanwhile before an event unit, while the predictor places the event unit one unit boundary earlier; the interface (section 5.4) and the specification (section 11.1) disagree on this placement, and one of them, with the predictor or the RTL, must be changed |
 | `secded_top` (listed failure) | the bank error counters read the injected counts and the pins match the model, but the testbench's probe check does not accept the ERROR class that a double error in a deskew bank gives the written word |
 | Full-length run with capture | the run that fills the 64 MB ring and wraps it (about 0.27 s of traffic, hours of simulation) is not done; `capture_wrap_long` is in the long suite but was not run to the end, so the simulated capture rate and the readout time of the full ring are not measured |
