@@ -83,6 +83,119 @@ transmit domain is in reset the transmit lanes are held at 0 and the
 forwarded transmit clocks keep running. The SDRAM and bridge pins stay idle
 as long as the bus or SDRAM domain is in reset, with the levels of section 7.
 
+1.4 SDRAM Timing Budget
+-----------------------
+
+The controller launches commands, addresses and byte masks from registers in
+the I/O cells on the SDRAM clock, and write data and the data output enable
+from fabric registers on the same clock. Read data are captured in the I/O
+cells on the capture clock, 90 degrees behind, and taken into the SDRAM clock
+by a fabric register (specification section 11.2.8). PLL_LR CLKOS2 reaches
+the controller registers through one global buffer, and the sdram_clock pin
+is driven from the same global network, so the pin and the registers share
+their insertion delay. CLKOS3 reaches the capture registers through a second
+global buffer.
+
+The figures on which the budget rests are given in the following table. A
+figure marked assumed is not given by the routed design. The SDRAM figures are
+those of a PC133-class part at CAS latency 3 and must be confirmed against
+the data sheet of the device used, and the FPGA figures against the ECP5
+family data sheet. The FPGA figures serve the bridge budget of section 2.2
+as well.
+
+=============================================== ================ ===================================
+ Parameter                                       Value            Basis
+=============================================== ================ ===================================
+ SDRAM clock period                              8.0 ns           125 MHz
+ access time from clock tAC, CAS latency 3       5.4 ns maximum   assumed
+ output hold from clock tOH                      2.7 ns minimum   assumed
+ input setup tIS at the SDRAM                    1.5 ns           assumed
+ input hold tIH at the SDRAM                     0.8 ns           assumed
+ board delay b of the clock and of each signal   0.4 to 0.6 ns    assumed
+ LVCMOS33 input buffer t_ib                      0.5 to 1.2 ns    assumed, no delay in the model
+ LVCMOS33 output buffer t_ob, 8 mA               1.5 to 3.5 ns    assumed, no delay in the model
+ skew between two pads of one bank               0.3 ns           assumed
+ DCC and primary clock network t_g               0.5 to 1.5 ns    assumed, the model gives 0 ns
+ I/O cell output register to its buffer t_co     0.3 to 0.6 ns    assumed, no arc in the model
+ I/O cell input register setup t_su              0.2 ns           assumed, no check in the model
+ I/O cell input register hold t_h                0.6 ns           assumed, no check in the model
+ fabric register hold                            0.25 ns          0.21 to 0.23 ns in the model
+ phase error between two outputs of one PLL      0.25 ns          assumed, either way
+=============================================== ================ ===================================
+
+Buffers of one standard and the clock network track each other across the
+die. Each of t_ib, t_ob and t_g is therefore taken as one value at either end
+of its range, and two pads differ by the skew alone. Every condition is
+checked at all eight corners, and the worst margin is given.
+
+C is the insertion delay from PLL_LR to the controller registers, Q the
+insertion delay of the capture clock, and K the delay from PLL_LR to the
+clock pin of the SDRAM, with t_ob and the board. t_wd is the routed delay
+from a write data or output enable register to its pad, and t_rt the routed
+delay from a capture register to the SDRAM clock register. The capture edge
+is the 90 degree edge after the next SDRAM clock edge, 10.0 ns after the edge
+that launches the data. The routed design must meet the conditions in the
+following table.
+
+=============================== ==================================================================
+ Path                            Condition on the routed design
+=============================== ==================================================================
+ command setup at the SDRAM      C(max) + t_co(max) + t_ob + b(max) + tIS <= 8.0 + K(min)
+ command hold at the SDRAM       C(min) + t_co(min) + t_ob + b(min) - K(max) >= tIH
+ write data setup at the SDRAM   C(max) + t_wd(max) + t_ob + b(max) + tIS <= 8.0 + K(min)
+ write data hold at the SDRAM    C(min) + t_wd(min) + t_ob + b(min) - K(max) >= tIH
+ read capture setup              K(max) + b(max) + t_ib + tAC + t_su <= 10.0 + Q(min) - 0.25
+ read capture hold               K(min) + b(min) + t_ib + 8.0 + tOH - 10.0 - Q(max) - 0.25 >= t_h
+ read transfer setup             2.0 + Q(max) + 0.25 + t_rt(max) <= 8.0 + C(min)
+ read transfer hold              2.0 + Q(min) - 0.25 + t_rt(min) - C(max) >= 0.25
+=============================== ==================================================================
+
+nextpnr writes the data paths into its report (--detailed-timing-report),
+but the routes of the clock nets only into its delay file (--sdf). The
+full-size run of commit 0cba99a, seed 1, wrote no delay file, so C, K and Q
+are missing from it and ``make io-budget`` fails on that run. The SDRAM
+controller and PLL_LR were therefore placed alone on the SDRAM pins with
+their pin registers marked as in the full-design synthesis, with the
+controller and library sources of commit 0cba99a (``make io-budget-sdram-pins``,
+seed 1). The routed figures
+of both runs are given in the following table.
+
+============================================= =================== =====================
+ Figure                                        0cba99a, seed 1     SDRAM pins alone
+============================================= =================== =====================
+ PLL_LR to the DCC, routed part of C, K, Q     not reported        0.15 ns
+ DCC and global network to every sink          not reported        0 ns in the model
+ write data register to pad, t_wd              1.07 to 1.87 ns     1.07 to 1.57 ns
+ output enable register to pad, t_wd           1.62 to 4.15 ns     2.25 to 4.28 ns
+ capture register to SDRAM clock register,     1.17 to 1.36 ns     1.18 to 1.51 ns
+ t_rt
+============================================= =================== =====================
+
+With the assumed figures, the run of the SDRAM pins alone gives the results
+in the following table.
+
+=============================== ========== ============= ==========
+ Path                            Figure     Bound         Margin
+=============================== ========== ============= ==========
+ command setup at the SDRAM      5.00 ns    <= 10.40 ns   5.40 ns
+ command hold at the SDRAM       -0.20 ns   >= 0.80 ns    -1.00 ns
+ write data setup at the SDRAM   8.68 ns    <= 10.40 ns   1.72 ns
+ write data hold at the SDRAM    0.57 ns    >= 0.80 ns    -0.23 ns
+ read capture setup              12.45 ns   <= 10.40 ns   -2.05 ns
+ read capture hold               2.95 ns    >= 0.60 ns    2.35 ns
+ read transfer setup             4.41 ns    <= 8.65 ns    4.24 ns
+ read transfer hold              2.93 ns    >= 0.25 ns    2.68 ns
+=============================== ========== ============= ==========
+
+The budget is not met. The sdram_clock pin shares the insertion delay of the
+pin registers, so commands and write data change at the SDRAM within t_co
+and the pad skew of its clock edge, and both hold conditions fail. At the
+slow buffer corner the read data arrive after the capture edge. The read
+capture margins add up to 0.30 ns, so a capture edge about 2 ns later would
+meet both, with nothing to spare. The SDRAM clock at the pin and the capture
+phase must be chosen again before the interface is relied on, and the PLL
+output phases themselves are not yet confirmed on the device.
+
 2 Bridge
 ========
 
@@ -162,37 +275,40 @@ confirmed against the data sheet of the device used.
 
 The bus clock enters on a general-purpose pin and reaches the global network
 through general routing, so its insertion delay t_clk from the pin to the
-bridge registers counts in every path. With t_in the delay from an input pin
-to its register, t_out the delay from a register to its output pin, and t_su
-and t_h the setup and hold times of the registers, the routed design must
-meet the conditions in the following table.
+bridge registers counts in every path. t_clk holds the input buffer t_ib, the
+routed delay from the pin to the DCC and the network delay t_g of section
+1.4. With t_in the delay from an input pin to its register, t_out the delay
+from a register to its output pin, and t_su and t_h the setup and hold times
+of the registers, the routed design must meet the conditions in the
+following table. The conditions are checked at the corners of section 1.4.
 
-============== =========================================================
- Path           Condition on the routed design
-============== =========================================================
- input setup    t_in(max) - t_clk(min) + t_su <= 16.67 - 7.15 = 9.52 ns
- input hold     t_in(min) - t_clk(max) - t_h >= -1.0 ns
- output setup   t_clk(max) + t_out(max) <= 16.67 - 8.0 - 1.0 = 7.67 ns
- output hold    t_clk(min) + t_out(min) >= 0 ns, met by any routing
-============== =========================================================
-
-Input delay cells are placed on the inputs where the hold condition needs
-them.
+=================== ==============================================================
+ Path                Condition on the routed design
+=================== ==============================================================
+ input setup         t_in(max) - t_clk(min) + t_su <= 16.67 - 7.15 = 9.52 ns
+ input hold          t_in(min) - t_clk(max) - t_h >= -1.0 ns
+ output setup        t_clk(max) + t_out(max) <= 16.67 - 8.0 - 1.0 = 7.67 ns
+ output hold         t_clk(min) + t_out(min) >= 0 ns
+ output enable       t_clk(max) + t_out(max) <= 7.67 + 16.67 = 24.33 ns
+ setup
+=================== ==============================================================
 
 The bridge keeps its pin registers in the I/O cells wherever the protocol
-allows, so that t_in and t_out are the delays of the I/O cells alone. The
-place of every register is given in the following table, with the routed
-delay of the two paths that pass through the fabric.
+allows, so that t_in and t_out are the delays of the I/O cells and buffers
+alone. The place of every register is given in the following table, with the
+routed delay of the two paths that pass through the fabric in the full-size
+run of commit 0cba99a, seed 1.
 
 ========================== ========== ========================================
  Pin                        Register   Routed path in the fabric
 ========================== ========== ========================================
  usb_data, input            I/O cell
  usb_data, output           I/O cell
- usb_data, output enable    fabric     register to pin, 2.28 ns through 1 LUT
+ usb_data, output enable    fabric     register to pin, 4.77 to 5.65 ns
+                                       through 1 LUT
  usb_rxf_n                  I/O cell
- usb_txe_n                  fabric     pin to the usb_wr_n register, 4.12 ns
-                                       through 2 LUT
+ usb_txe_n                  fabric     pin to the usb_wr_n register, 9.16 ns
+                                       through 2 LUT with setup
  usb_rd_n, usb_wr_n,        I/O cell
  usb_oe_n, usb_siwu_n
 ========================== ========== ========================================
@@ -204,13 +320,45 @@ control through an inverter, which keeps it out of the I/O cells. It leads
 the first write strobe and trails the last by a cycle, so its path has a
 cycle of slack.
 
-The figures come from the bridge and the register block placed alone with
-the bridge pins on their sites (make bridge-pins, seed 1). They leave out the
-I/O buffers, and nextpnr reports neither t_clk nor hold, so the conditions
-above are still open. An input registered in its I/O cell has a t_in(min) of
-the input buffer alone, so the input hold condition allows a t_clk(max) of
-only about 1.0 ns more than that. A longer insertion delay must be made up by
-the input delay cells of usb_data and usb_rxf_n.
+The full-size run of commit 0cba99a, seed 1, wrote no delay file, so t_clk
+is missing from it and ``make io-budget`` fails on that run. The bridge and
+the register block were therefore placed alone with the bridge pins on their
+sites, from the sources of commit 0cba99a (``make io-budget-bridge-pins``,
+seed 1). The routed figures of both runs are given in the following table.
+
+============================================= =================== =====================
+ Figure                                        0cba99a, seed 1     bridge pins alone
+============================================= =================== =====================
+ usb_clock pin to the DCC, routed part of      not reported        1.51 to 1.61 ns
+ t_clk
+ DCC and global network to every sink          not reported        0 ns in the model
+ t_clk with t_ib and t_g                       not reported        2.36 to 4.46 ns
+ usb_txe_n pin to every register it reaches    9.06 ns maximum     1.55 to 4.44 ns
+ usb_data output enable register to pad        4.77 to 5.65 ns     1.81 to 2.19 ns
+============================================= =================== =====================
+
+With the assumed figures, the run of the bridge pins alone gives the results
+in the following table.
+
+========================================= ========== ============= ==========
+ Path                                      Figure     Bound         Margin
+========================================= ========== ============= ==========
+ input setup, I/O cell registers           -1.51 ns   <= 9.52 ns    11.02 ns
+ input hold, I/O cell registers            -4.01 ns   >= -1.00 ns   -3.01 ns
+ input setup, usb_txe_n                    2.83 ns    <= 9.52 ns    6.68 ns
+ input hold, usb_txe_n                     -2.12 ns   >= -1.00 ns   -1.12 ns
+ output setup, I/O cell registers          8.71 ns    <= 7.67 ns    -1.05 ns
+ output hold, I/O cell registers           4.01 ns    >= 0 ns       4.01 ns
+ output enable setup                       10.30 ns   <= 24.33 ns   14.03 ns
+ output enable hold                        5.51 ns    >= 0 ns       5.51 ns
+========================================= ========== ============= ==========
+
+The budget is not met. The insertion delay of the bus clock exceeds the
+1.0 ns that the device leaves for input hold, by 3.01 ns at the I/O cell
+registers of usb_data and usb_rxf_n, and no input delay cell is placed on
+these pins. At the slow corner the output registers miss the device setup
+by 1.05 ns. In the full-size run the usb_txe_n path is 4.62 ns longer than
+alone, which leaves its input setup about 2 ns of margin.
 
 2.3 Packets
 -----------
@@ -622,13 +770,15 @@ between the column count of the reader and that number.
 
 Event records are written in the order in which the events occur, and the
 records of one transmit word cycle in the order of their kinds and, for one
-kind, of their lanes. The trace unit writes an event unit at the first unit
-boundary after an event, between two column units, and puts into it every
-event that is waiting, up to four. The column number of each record places
-it exactly in the column stream, so the position of an event unit among the
-column units needs no further rule. Every column record before the column
-that an event names is written in an earlier unit. An overrun record stands
-outside the order of events, because it has no time.
+kind, of their lanes, with the trigger record last. An event unit holds up
+to four records and never falls between the two records of a pair. Every
+column record before the column that an event names is written in an earlier
+unit, and the column number of each record places it exactly in the column
+stream, so a reader needs no other rule. The unit boundary at which an event
+unit is written depends on the column records and the other units around it,
+and is given in Elasticity Subsystem Specification, section 11.1. An event
+unit can therefore follow column records of cycles after its events. An
+overrun record stands outside the order of events, because it has no time.
 
 6 Contention Outcomes
 =====================

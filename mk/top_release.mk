@@ -16,6 +16,7 @@ $(RELEASE_PNR)/seed%/route.log: $(RELEASE_PNR)/seed%/route.sha $(TOP_SYNTH)/efif
 	nextpnr-ecp5 $(TOP_DEVICE) --json $(TOP_SYNTH)/efifo_top.json \
 	  $(addprefix --lpf ,$(TOP_LPF)) --placer $(RELEASE_PLACER) --seed $* \
 	  --textcfg $(@D)/efifo_top.config --report $(@D)/report.json --detailed-timing-report \
+	  --sdf $(@D)/route.sdf \
 	  -l $@.new > /dev/null || true
 	mv $@.new $@
 
@@ -34,4 +35,5 @@ release:
 	$(MAKE) --no-print-directory coverage
 	$(MAKE) --no-print-directory port-ooc lanes-timing tx257-timing bridge-ooc bridge-pins \
 	  trace-ooc sdram-ooc sdram-io hold-probe
+	$(MAKE) --no-print-directory io-budget
 	$(MAKE) --no-print-directory model

@@ -1,0 +1,81 @@
+# ============================================================================
+# io_budget.mk
+# Bridge and SDRAM interface budgets from routed runs
+# ============================================================================
+
+IO_BUDGET_BUILD := $(BUILD)/io_budget
+
+.PHONY: io-budget io-budget-test io-budget-bridge-pins io-budget-sdram-pins
+
+io-budget-test:
+	python3 scripts/test_io_budget.py
+
+# ----------------------------------------------------------------------------
+# Full-size run
+# ----------------------------------------------------------------------------
+# The clock insertion delays are only in the delay file, so the run must
+# have been routed with --sdf route.sdf next to its report.
+IO_BUDGET_RUN ?= $(BUILD)/release/static/seed1
+
+io-budget:
+	@mkdir -p $(IO_BUDGET_BUILD)
+	set -o pipefail; python3 scripts/io_budget.py --log $(IO_BUDGET_RUN)/route.log \
+	  --sdf $(IO_BUDGET_RUN)/route.sdf $(IO_BUDGET_RUN)/report.json | tee $(IO_BUDGET_BUILD)/budget.txt
+
+# ----------------------------------------------------------------------------
+# Bridge pins alone
+# ----------------------------------------------------------------------------
+# Places the netlist of make bridge-pins again with a delay file, for the
+# bus clock insertion delay on the bridge pin sites. The SDRAM lines fail
+# here because the harness holds no SDRAM pins.
+IO_BUDGET_PINS := $(IO_BUDGET_BUILD)/bridge_pins
+
+io-budget-bridge-pins: $(BRIDGE_PINS)/bridge_pins.json $(BRIDGE_PINS)/bridge_pins.lpf
+	@mkdir -p $(IO_BUDGET_PINS)
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1 \
+	  --json $(BRIDGE_PINS)/bridge_pins.json --lpf $(BRIDGE_PINS)/bridge_pins.lpf \
+	  --report $(IO_BUDGET_PINS)/report.json --detailed-timing-report --sdf $(IO_BUDGET_PINS)/route.sdf \
+	  -l $(IO_BUDGET_PINS)/route.log --quiet
+	set -o pipefail; python3 scripts/io_budget.py --log $(IO_BUDGET_PINS)/route.log \
+	  --sdf $(IO_BUDGET_PINS)/route.sdf $(IO_BUDGET_PINS)/report.json | tee $(IO_BUDGET_PINS)/budget.txt
+
+# ----------------------------------------------------------------------------
+# SDRAM pins alone
+# ----------------------------------------------------------------------------
+# The controller and PLL_LR are placed on the SDRAM pins with the pin
+# registers marked as in the full-design synthesis, for the SDRAM clock
+# insertion delays. The bridge lines fail here because the harness holds no
+# bridge pins.
+IO_BUDGET_SDRAM   := $(IO_BUDGET_BUILD)/sdram_pins
+IO_BUDGET_CELLS   := /usr/local/share/yosys/ecp5
+IO_BUDGET_SOURCES := rtl/lib/ecp5/lib_pll.sv rtl/lib/ecp5/lib_sync.sv rtl/lib/ecp5/lib_reset_sync.sv \
+                     rtl/lib/ecp5/lib_ram_dp.sv rtl/core/sdram_readout.sv rtl/core/sdram_controller.sv \
+                     tests/cases/io_budget_sdram_pins.sv
+
+$(IO_BUDGET_SDRAM)/DP16KD.v: $(IO_BUDGET_CELLS)/cells_sim.v
+	@mkdir -p $(@D)
+	{ echo '(* blackbox *)'; sed -n '/^module DP16KD(/,/^endmodule/p' $<; } > $@
+	grep -q '^endmodule' $@
+
+$(IO_BUDGET_SDRAM)/pins.lpf: constraints/pins.lpf
+	@mkdir -p $(@D)
+	{ grep -E '"(sdram_[a-z_]+(\[[0-9]+\])?|usb_data\[[0-7]\]|reset_n|reference_clock_right)"' $<; \
+	  echo 'FREQUENCY PORT "reference_clock_right" 125.000000 MHz;'; } > $@
+	test $$(grep -c '^LOCATE' $@) -eq 67
+
+io-budget-sdram-pins: $(IO_BUDGET_SOURCES) $(IO_BUDGET_SDRAM)/DP16KD.v $(IO_BUDGET_SDRAM)/pins.lpf
+	yosys -q -l $(IO_BUDGET_SDRAM)/synth.log \
+	  -p "read_slang $(IO_BUDGET_CELLS)/cells_bb.v $(IO_BUDGET_SDRAM)/DP16KD.v $(IO_BUDGET_SOURCES) --top io_budget_sdram_pins" \
+	  -p "synth_ecp5 -nowidelut -top io_budget_sdram_pins" \
+	  -p "select -set pin_outputs w:sdram_cke w:sdram_cs_n w:sdram_ras_n w:sdram_cas_n w:sdram_we_n w:sdram_ba w:sdram_a w:sdram_dqm" \
+	  -p "select -assert-count 24 @pin_outputs %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i" \
+	  -p "setattr -set syn_useioff 1 @pin_outputs %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i" \
+	  -p "select -assert-count 32 w:sdram_dq %co1:+TRELLIS_FF[DI] t:TRELLIS_FF %i" \
+	  -p "setattr -set syn_useioff 1 w:sdram_dq %co1:+TRELLIS_FF[DI] t:TRELLIS_FF %i" \
+	  -p "write_json $(IO_BUDGET_SDRAM)/harness.json"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1 \
+	  --json $(IO_BUDGET_SDRAM)/harness.json --lpf $(IO_BUDGET_SDRAM)/pins.lpf \
+	  --report $(IO_BUDGET_SDRAM)/report.json --detailed-timing-report --sdf $(IO_BUDGET_SDRAM)/route.sdf \
+	  -l $(IO_BUDGET_SDRAM)/route.log --quiet
+	set -o pipefail; python3 scripts/io_budget.py --log $(IO_BUDGET_SDRAM)/route.log \
+	  --sdf $(IO_BUDGET_SDRAM)/route.sdf $(IO_BUDGET_SDRAM)/report.json | tee $(IO_BUDGET_SDRAM)/budget.txt

@@ -1,0 +1,476 @@
+#!/usr/bin/env python3
+# ============================================================================
+# io_budget.py
+# Bridge and SDRAM interface budgets of a routed run
+# ============================================================================
+"""Usage: io_budget.py --log ROUTE.log --sdf ROUTE.sdf REPORT.json"""
+
+import argparse
+import json
+import re
+import sys
+
+# ----------------------------------------------------------------------------
+# Assumed figures (ns), min and max
+# ----------------------------------------------------------------------------
+# The routed design does not give these figures. They must be confirmed
+# against the data sheets of the FPGA, the bridge device and the SDRAM used,
+# and they follow Elasticity Subsystem Interface, sections 1.4 and 2.2.
+INPUT_BUFFER     = (0.50, 1.20)   # LVCMOS33 pad to I/O cell or fabric
+OUTPUT_BUFFER    = (1.50, 3.50)   # LVCMOS33, 8 mA, pad loaded by one device
+BUFFER_SKEW      = 0.30           # between two pads of one standard and bank
+GLOBAL_NETWORK   = (0.50, 1.50)   # DCC and primary clock network to a sink
+IO_CLOCK_TO_OUT  = (0.30, 0.60)   # I/O cell output register to its buffer
+IO_INPUT_SETUP   = 0.20           # I/O cell input register, pad side
+IO_INPUT_HOLD    = 0.60
+FABRIC_HOLD      = 0.25
+PLL_PHASE_ERROR  = 0.25           # between two outputs of one PLL, each way
+
+BUS_PERIOD          = 1000.0 / 60.0
+BUS_DEVICE_OUTPUT   = (1.00, 7.15)
+BUS_DEVICE_SETUP    = 8.00
+BUS_DEVICE_HOLD     = 0.00
+BUS_BOARD           = 0.50
+
+SDRAM_PERIOD   = 8.00
+SDRAM_ACCESS   = 5.40             # tAC at CAS latency 3
+SDRAM_HOLD_OUT = 2.70             # tOH
+SDRAM_SETUP    = 1.50             # tIS
+SDRAM_HOLD     = 0.80             # tIH
+SDRAM_BOARD    = (0.40, 0.60)
+
+# Setup of the I/O cell output register data input in the nextpnr model
+IO_OUTPUT_SETUP = 0.10
+
+BUS_IO_INPUTS  = ["usb_data[%d]" % bit for bit in range(8)] + ["usb_rxf_n"]
+BUS_IO_OUTPUTS = ["usb_data[%d]" % bit for bit in range(8)] + \
+                 ["usb_rd_n", "usb_wr_n", "usb_oe_n", "usb_siwu_n"]
+BUS_DATA       = ["usb_data[%d]" % bit for bit in range(8)]
+
+SDRAM_COMMAND = ["sdram_cke", "sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n"] + \
+                ["sdram_ba[%d]" % bit for bit in range(2)] + \
+                ["sdram_a[%d]" % bit for bit in range(13)] + \
+                ["sdram_dqm[%d]" % bit for bit in range(4)]
+SDRAM_DATA    = ["sdram_dq[%d]" % bit for bit in range(32)]
+
+INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+"
+                          r"\(([-0-9.]+):[-0-9.]+:([-0-9.]+)\)\s+\(([-0-9.]+):[-0-9.]+:([-0-9.]+)\)\)\s*$")
+INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(\S*)\)\s*$")
+PAD = re.compile(r"^Info: pin '(.+)\$tr_io' constrained to Bel '(\S+)'\.")
+IO_CELL = re.compile(r"^Info: IOLOGIC component \S+ connected to PIO Bel (\S+)")
+IOPATH = re.compile(r"^\s*\(IOPATH\s+(\S+)\s+(\S+)\s+"
+                    r"\(([-0-9.]+):[-0-9.]+:([-0-9.]+)\)\s+\(([-0-9.]+):[-0-9.]+:([-0-9.]+)\)\)\s*$")
+
+
+class Missing(Exception):
+    pass
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def span(values):
+    values = list(values)
+    return (min(value[0] for value in values), max(value[1] for value in values))
+
+
+def add(*ranges):
+    return (sum(item[0] for item in ranges), sum(item[1] for item in ranges))
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+class Report:
+    def __init__(self, path, log):
+        self.pads = {}
+        self.io_cells = set()
+        routed = False
+        with open(log) as handle:
+            for line in handle:
+                match = PAD.match(line)
+                if match:
+                    self.pads[match.group(1)] = match.group(2)
+                match = IO_CELL.match(line)
+                if match:
+                    self.io_cells.add(match.group(1))
+                routed |= line.startswith("Info: Routing complete.")
+        if not routed:
+            raise Missing("%s: routing did not complete" % log)
+        with open(path) as handle:
+            data = json.load(handle)
+        if not isinstance(data.get("detailed_net_timings"), list):
+            raise Missing("%s has no detailed_net_timings section" % path)
+        self.endpoints = []
+        self.drivers = []
+        for net in data["detailed_net_timings"]:
+            self.drivers.append((net["driver"], net["port"], net["event"], net["net"]))
+            for end in net["endpoints"]:
+                self.endpoints.append((net["driver"], net["port"], net["event"],
+                                       end["cell"], end["port"], end["event"],
+                                       float(end["delay"][0]), float(end["delay"][1])))
+
+    def io_output_register(self, pin):
+        found = [end for end in self.endpoints if end[3] == pin + "$tr_io$IOL" and end[4] == "TXDATA0"]
+        if not found:
+            raise Missing("%s: no register in the I/O cell" % pin)
+        return found[0][5]
+
+    def io_input_register(self, pin):
+        if self.pads.get(pin) not in self.io_cells:
+            raise Missing("%s: no input register in the I/O cell" % pin)
+
+    def pad(self, pin, port):
+        found = [end for end in self.endpoints
+                 if end[3] == pin + "$tr_io" and end[4] == port and end[2] != "<async>"]
+        if not found:
+            raise Missing("%s: no routed path to pad port %s" % (pin, port))
+        return (min(end[6] for end in found), max(end[7] for end in found)), found
+
+    def between(self, launch_cells, port, capture_event):
+        found = [end for end in self.endpoints
+                 if end[0] in launch_cells and end[1] == port and end[5] == capture_event]
+        if not found:
+            raise Missing("no routed path from the read capture registers into %s" % capture_event)
+        return (min(end[6] for end in found), max(end[7] for end in found))
+
+
+# ----------------------------------------------------------------------------
+# Delay file
+# ----------------------------------------------------------------------------
+class DelayFile:
+    def __init__(self, path):
+        self.into = {}
+        self.out_of = {}
+        self.arcs = {}
+        self.buffers = {}
+        instance = None
+        with open(path) as handle:
+            for line in handle:
+                match = INTERCONNECT.match(line)
+                if match:
+                    source, sink = unescape(match.group(1)), unescape(match.group(2))
+                    low = min(float(match.group(3)), float(match.group(5))) / 1000.0
+                    high = max(float(match.group(4)), float(match.group(6))) / 1000.0
+                    self.into[sink] = (source, (low, high))
+                    self.out_of.setdefault(source, []).append((sink, (low, high)))
+                    continue
+                match = INSTANCE.match(line)
+                if match:
+                    instance = unescape(match.group(1))
+                    continue
+                match = IOPATH.match(line)
+                if match:
+                    low = min(float(match.group(3)), float(match.group(5))) / 1000.0
+                    high = max(float(match.group(4)), float(match.group(6))) / 1000.0
+                    if match.group(1) == "CLKI" and match.group(2) == "CLKO":
+                        self.buffers[instance] = (low, high)
+                    elif match.group(1) != "CLK":
+                        self.arcs.setdefault(instance + "/" + match.group(1), []).append(
+                            (instance + "/" + match.group(2), (low, high)))
+        if not self.into:
+            raise Missing("%s has no INTERCONNECT entries" % path)
+
+    def clock_route(self, sink):
+        """Walks back from a clock input through clock buffers to the pin or
+        PLL output. Returns the source and the routed (min, max)."""
+        total = (0.0, 0.0)
+        cursor = sink
+        buffers = 0
+        for _ in range(8):
+            if cursor not in self.into:
+                raise Missing("no routed clock into %s" % cursor)
+            source, delay = self.into[cursor]
+            cell, port = source.rsplit("/", 1)
+            total = add(total, delay)
+            if port != "CLKO":
+                return source, total, buffers
+            if delay != (0.0, 0.0):
+                raise Missing("global network delay %.3f ns into %s is now modelled, "
+                              "so its assumed figure must go" % (delay[1], cursor))
+            if cell not in self.buffers:
+                raise Missing("clock buffer %s has no delay entry" % cell)
+            total = add(total, self.buffers[cell])
+            buffers += 1
+            cursor = cell + "/CLKI"
+        raise Missing("clock route into %s does not end" % sink)
+
+    def from_pin(self, source):
+        """Unclocked paths from a pad output through logic to the register
+        inputs they reach, as (min, max) over every path and register."""
+        arrival = {}
+        endpoints = set()
+        pending = [(source, (0.0, 0.0))]
+        while pending:
+            node, time = pending.pop()
+            for sink, delay in self.out_of.get(node, []):
+                reach = add(time, delay)
+                if sink in self.arcs:
+                    for output, cell_delay in self.arcs[sink]:
+                        step = add(reach, cell_delay)
+                        known = arrival.get(output)
+                        if known is None or step[0] < known[0] or step[1] > known[1]:
+                            arrival[output] = step if known is None else (min(known[0], step[0]),
+                                                                           max(known[1], step[1]))
+                            pending.append((output, arrival[output]))
+                else:
+                    known = arrival.get(sink)
+                    arrival[sink] = reach if known is None else (min(known[0], reach[0]),
+                                                                 max(known[1], reach[1]))
+                    endpoints.add(sink)
+        if not endpoints:
+            raise Missing("no routed path from %s" % source)
+        return span(arrival[sink] for sink in endpoints), sorted(endpoints)
+
+    def clock_span(self, sinks):
+        routes = [self.clock_route(sink) for sink in sinks]
+        sources = sorted(set(route[0] for route in routes))
+        if len(sources) != 1:
+            raise Missing("clock sinks %s come from %s" % (", ".join(sinks[:2]), ", ".join(sources)))
+        if len(set(route[2] for route in routes)) != 1:
+            raise Missing("clock sinks %s are reached through different buffers" % ", ".join(sinks[:2]))
+        network = GLOBAL_NETWORK if routes[0][2] else (0.0, 0.0)
+        return sources[0], span(route[1] for route in routes), network
+
+
+# ----------------------------------------------------------------------------
+# Budget
+# ----------------------------------------------------------------------------
+class Budget:
+    def __init__(self):
+        self.rows = {}
+
+    def line(self, name, figure, relation, bound):
+        margin = bound - figure if relation == "<=" else figure - bound
+        if name not in self.rows or (self.rows[name][0] == "line" and margin < self.rows[name][1][3]):
+            self.rows[name] = ("line", (figure, relation, bound, margin))
+
+    def figure(self, name, value, source):
+        if name in self.rows and self.rows[name][0] == "figure":
+            value = span([value, self.rows[name][1][0]])
+        self.rows[name] = ("figure", (value, source))
+
+    def missing(self, name, reason):
+        self.rows[name] = ("missing", reason)
+
+    def run(self, name, compute):
+        """Runs one group of lines and turns a missing figure into a failure."""
+        try:
+            compute()
+        except Missing as error:
+            self.missing(name, error)
+        except (KeyError, ValueError, IndexError, TypeError) as error:
+            self.missing(name, "unreadable report entry (%s)" % error)
+
+    def print(self):
+        failed = 0
+        for name, (kind, data) in self.rows.items():
+            if kind == "figure":
+                print("%-46s %5.2f to %5.2f ns  %s" % (name, data[0][0], data[0][1], data[1]))
+            elif kind == "missing":
+                failed += 1
+                print("%-46s missing: %s  FAIL" % (name, data))
+            else:
+                figure, relation, bound, margin = data
+                status = "ok" if margin >= 0 else "FAIL"
+                failed += status == "FAIL"
+                print("%-46s %8.2f ns  %s %7.2f ns  margin %6.2f ns  %s"
+                      % (name, figure, relation, bound, margin, status))
+        return failed
+
+
+def bridge(report, delays, budget):
+    state = {}
+
+    def clock():
+        events = set(report.io_output_register(pin) for pin in BUS_IO_OUTPUTS)
+        for pin in BUS_IO_INPUTS:
+            report.io_input_register(pin)
+        if len(events) != 1:
+            raise Missing("bridge pin registers on clocks %s" % ", ".join(sorted(events)))
+        state["event"] = events.pop()
+        if delays is None:
+            raise Missing("no delay file, so the bus clock insertion delay is unknown")
+        sinks = [pin + "$tr_io$IOL/CLK" for pin in sorted(set(BUS_IO_INPUTS + BUS_IO_OUTPUTS))]
+        source, routed, network = delays.clock_span(sinks)
+        if source != "usb_clock$tr_io/O":
+            raise Missing("bridge pin registers clocked from %s" % source)
+        budget.figure("bus clock, pin to DCC and global, routed", routed, "delay file")
+        state["clock"] = add(INPUT_BUFFER, routed, network)
+        budget.figure("bus clock insertion t_clk", state["clock"], "with assumed buffer and network")
+
+    budget.run("bus clock insertion t_clk", clock)
+
+    def flag():
+        if delays is None:
+            raise Missing("no delay file")
+        state["flag"], reached = delays.from_pin("usb_txe_n$tr_io/O")
+        budget.figure("usb_txe_n pin to %d registers, routed" % len(reached), state["flag"], "delay file")
+
+    def enable():
+        state["enable"] = span(report.pad(pin, "T")[0] for pin in BUS_DATA)
+        budget.figure("usb_data output enable to pad, routed", state["enable"], "report")
+
+    budget.run("usb_txe_n pin to registers", flag)
+    budget.run("usb_data output enable to pad", enable)
+
+    if "clock" not in state:
+        for name in ("bridge input setup", "bridge input hold", "bridge output setup", "bridge output hold"):
+            budget.missing(name, "t_clk unknown")
+        return
+    clock_low, clock_high = state["clock"]
+    input_window = BUS_PERIOD - BUS_DEVICE_OUTPUT[1]
+    output_window = BUS_PERIOD - BUS_DEVICE_SETUP - 2 * BUS_BOARD
+
+    budget.line("bridge input setup, I/O cell registers",
+                INPUT_BUFFER[1] - clock_low + IO_INPUT_SETUP, "<=", input_window)
+    budget.line("bridge input hold, I/O cell registers",
+                INPUT_BUFFER[0] - clock_high - IO_INPUT_HOLD, ">=", -BUS_DEVICE_OUTPUT[0])
+    if "flag" in state:
+        total = add(INPUT_BUFFER, state["flag"])
+        budget.line("bridge input setup, usb_txe_n", total[1] - clock_low + IO_OUTPUT_SETUP, "<=", input_window)
+        budget.line("bridge input hold, usb_txe_n", total[0] - clock_high - FABRIC_HOLD, ">=",
+                    -BUS_DEVICE_OUTPUT[0])
+
+    output = add(IO_CLOCK_TO_OUT, OUTPUT_BUFFER)
+    budget.line("bridge output setup, I/O cell registers", clock_high + output[1], "<=", output_window)
+    budget.line("bridge output hold, I/O cell registers", clock_low + output[0], ">=", BUS_DEVICE_HOLD)
+    if "enable" in state:
+        total = add(state["enable"], OUTPUT_BUFFER)
+        budget.line("bridge output enable setup, one cycle",
+                    clock_high + total[1], "<=", output_window + BUS_PERIOD)
+        budget.line("bridge output enable hold", clock_low + total[0], ">=", BUS_DEVICE_HOLD)
+
+
+def sdram(report, delays, budget):
+    state = {}
+
+    def clocks():
+        for pin in SDRAM_COMMAND:
+            report.io_output_register(pin)
+        for pin in SDRAM_DATA:
+            report.io_input_register(pin)
+        if delays is None:
+            raise Missing("no delay file, so the SDRAM clock insertion delays are unknown")
+        sinks = [pin + "$tr_io$IOL/CLK" for pin in SDRAM_COMMAND]
+        sinks += [end[0] + "/CLK" for pin in SDRAM_DATA for end in report.pad(pin, "I")[1]]
+        core_source, core, core_network = delays.clock_span(sinks)
+        pin_source, pad_route, pad_network = delays.clock_span(["sdram_clock$tr_io/I"])
+        capture_source, capture, capture_network = delays.clock_span(
+            [pin + "$tr_io$IOL/CLK" for pin in SDRAM_DATA])
+        if pin_source != core_source:
+            raise Missing("sdram_clock pin from %s, controller from %s" % (pin_source, core_source))
+        if capture_source.rsplit("/", 1)[0] != core_source.rsplit("/", 1)[0] or capture_source == core_source:
+            raise Missing("capture clock from %s, not a second output of %s" % (capture_source, core_source))
+        budget.figure("SDRAM clock, PLL to registers, routed", core, core_source)
+        budget.figure("sdram_clock, PLL to pad, routed", pad_route, pin_source)
+        budget.figure("capture clock, PLL to registers, routed", capture, capture_source)
+        state["core"] = add(core, core_network)
+        state["pin"] = add(pad_route, pad_network, OUTPUT_BUFFER, SDRAM_BOARD)
+        state["capture"] = add(capture, capture_network)
+        budget.figure("SDRAM clock insertion C", state["core"], "with assumed network")
+        budget.figure("sdram_clock at the SDRAM K", state["pin"], "with assumed buffer and board")
+        budget.figure("capture clock insertion Q", state["capture"], "with assumed network")
+
+    budget.run("SDRAM clocks", clocks)
+
+    def write_data():
+        data = span(report.pad(pin, "I")[0] for pin in SDRAM_DATA)
+        enable = span(report.pad(pin, "T")[0] for pin in SDRAM_DATA)
+        budget.figure("write data register to pad, routed", data, "report")
+        budget.figure("write data enable to pad, routed", enable, "report")
+        state["write"] = span([data, enable])
+
+    budget.run("SDRAM write data", write_data)
+
+    def transfer():
+        cells = set(pin + "$tr_io$IOL" for pin in SDRAM_DATA)
+        event = report.io_output_register(SDRAM_COMMAND[0])
+        state["transfer"] = report.between(cells, "INFF", event)
+        budget.figure("read capture to SDRAM clock register, routed", state["transfer"], "report")
+
+    budget.run("SDRAM read transfer", transfer)
+
+    if "core" not in state:
+        for name in ("SDRAM command setup", "SDRAM command hold", "SDRAM write data setup",
+                     "SDRAM write data hold", "SDRAM read capture setup", "SDRAM read capture hold",
+                     "SDRAM read transfer setup", "SDRAM read transfer hold"):
+            budget.missing(name, "clock insertion unknown")
+        return
+    core, pin, capture = state["core"], state["pin"], state["capture"]
+
+    command = add(core, IO_CLOCK_TO_OUT, OUTPUT_BUFFER, SDRAM_BOARD)
+    budget.line("SDRAM command setup at the SDRAM", command[1] + SDRAM_SETUP, "<=", SDRAM_PERIOD + pin[0])
+    budget.line("SDRAM command hold at the SDRAM", command[0] - pin[1], ">=", SDRAM_HOLD)
+
+    if "write" in state:
+        write = add(core, state["write"], OUTPUT_BUFFER, SDRAM_BOARD)
+        budget.line("SDRAM write data setup at the SDRAM", write[1] + SDRAM_SETUP, "<=", SDRAM_PERIOD + pin[0])
+        budget.line("SDRAM write data hold at the SDRAM", write[0] - pin[1], ">=", SDRAM_HOLD)
+
+    # The capture edge is the 90 degree edge after the next SDRAM clock edge,
+    # 1.25 periods after the edge that launched the data.
+    edge = (1.25 * SDRAM_PERIOD + capture[0] - PLL_PHASE_ERROR,
+            1.25 * SDRAM_PERIOD + capture[1] + PLL_PHASE_ERROR)
+    valid = add(pin, SDRAM_BOARD, INPUT_BUFFER)
+    budget.line("SDRAM read capture setup", valid[1] + SDRAM_ACCESS + IO_INPUT_SETUP, "<=", edge[0])
+    budget.line("SDRAM read capture hold", valid[0] + SDRAM_PERIOD + SDRAM_HOLD_OUT - edge[1],
+                ">=", IO_INPUT_HOLD)
+
+    if "transfer" in state:
+        launch = (0.25 * SDRAM_PERIOD + capture[0] - PLL_PHASE_ERROR + state["transfer"][0],
+                  0.25 * SDRAM_PERIOD + capture[1] + PLL_PHASE_ERROR + state["transfer"][1])
+        budget.line("SDRAM read transfer setup, 90 to 0 degrees", launch[1], "<=", SDRAM_PERIOD + core[0])
+        budget.line("SDRAM read transfer hold, 90 to 0 degrees", launch[0] - core[1], ">=", FABRIC_HOLD)
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report")
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--sdf", required=True)
+    arguments = parser.parse_args()
+    budget = Budget()
+
+    try:
+        report = Report(arguments.report, arguments.log)
+    except (Missing, OSError, ValueError) as error:
+        budget.missing("routed run", error)
+        budget.print()
+        print("FAIL: interface budget not computed")
+        return 1
+
+    try:
+        delays = DelayFile(arguments.sdf)
+    except (Missing, OSError) as error:
+        budget.missing("delay file", error)
+        delays = None
+
+    # Buffer and network delays track each other across the die, so each is
+    # one value, taken at both ends of its range, with the skew between pads
+    # as the only spread.
+    global INPUT_BUFFER, OUTPUT_BUFFER, GLOBAL_NETWORK
+    assumed = INPUT_BUFFER, OUTPUT_BUFFER, GLOBAL_NETWORK
+    for network in assumed[2]:
+        for output in assumed[1]:
+            for value in assumed[0]:
+                INPUT_BUFFER = (value - BUFFER_SKEW / 2, value + BUFFER_SKEW / 2)
+                OUTPUT_BUFFER = (output - BUFFER_SKEW / 2, output + BUFFER_SKEW / 2)
+                GLOBAL_NETWORK = (network, network)
+                bridge(report, delays, budget)
+                sdram(report, delays, budget)
+    INPUT_BUFFER, OUTPUT_BUFFER, GLOBAL_NETWORK = assumed
+    failed = budget.print()
+    if failed:
+        print("FAIL: %d interface budget lines failed or missing" % failed)
+        return 1
+    print("PASS: every interface budget line met")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,95 @@
+// ============================================================================
+// io_budget_sdram_pins.sv
+// SDRAM controller and its PLL on the SDRAM pins
+// ============================================================================
+
+module io_budget_sdram_pins (
+  input  logic        reference_clock_right,
+  input  logic        reset_n,
+  output logic        sdram_clock,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  inout  wire  [31:0] sdram_dq,
+  output logic [3:0]  sdram_dqm,
+  output logic [7:0]  usb_data
+);
+
+  logic [3:0]  right_clocks;
+  logic        locked;
+  logic        clock;
+  logic [31:0] stimulus;
+  logic [31:0] dq_out;
+  logic        dq_enable;
+  logic [31:0] readout_word;
+  logic        readout_valid;
+  logic        capture_ready;
+  logic        readout_available;
+  logic [23:0] capture_address;
+  logic        capture_wrapped;
+  logic        capture_flushed;
+
+  // PLL_LR as in efifo_top
+  lib_pll #(
+    .INPUT_DIVIDER    (1),
+    .FEEDBACK_DIVIDER (2),
+    .OUTPUT_DIVIDER   ('{2, 4, 4, 4}),
+    .OUTPUT_PHASE     ('{0, 0, 0, 1})
+  ) u_pll_lr (
+    .clock_in  (reference_clock_right),
+    .clock_out (right_clocks),
+    .locked    (locked)
+  );
+
+  assign clock       = right_clocks[2];
+  assign sdram_clock = right_clocks[2];
+
+  // Pseudo-random inputs keep every part of the controller in the netlist
+  always_ff @(posedge clock) begin
+    stimulus <= {stimulus[30:0], stimulus[31] ^ stimulus[21] ^ stimulus[1] ^ stimulus[0] ^ !reset_n ^ locked};
+  end
+
+  assign sdram_dq = dq_enable ? dq_out : 'z;
+  assign usb_data = readout_word[7:0] ^ readout_word[31:24] ^ capture_address[7:0]
+                  ^ {4'b0, readout_valid, readout_available, capture_wrapped, capture_flushed ^ capture_ready};
+
+  sdram_controller u_sdram (
+    .clock             (clock),
+    .reset_n           (reset_n),
+    .capture_clock     (right_clocks[3]),
+    .capture_arm       (stimulus[3]),
+    .capture_word      (stimulus),
+    .capture_valid     (stimulus[5]),
+    .capture_last      (stimulus[7]),
+    .capture_ready     (capture_ready),
+    .capture_address   (capture_address),
+    .capture_wrapped   (capture_wrapped),
+    .capture_flushed   (capture_flushed),
+    .stall             (stimulus[9]),
+    .usb_clock         (clock),
+    .bus_reset_n       (reset_n),
+    .readout_request   (stimulus[11]),
+    .readout_address   (stimulus[23:0]),
+    .readout_length    ({1'b0, stimulus[31:8]}),
+    .readout_word      (readout_word),
+    .readout_valid     (readout_valid),
+    .readout_ready     (stimulus[13]),
+    .readout_available (readout_available),
+    .cke               (sdram_cke),
+    .cs_n              (sdram_cs_n),
+    .ras_n             (sdram_ras_n),
+    .cas_n             (sdram_cas_n),
+    .we_n              (sdram_we_n),
+    .ba                (sdram_ba),
+    .a                 (sdram_a),
+    .dqm               (sdram_dqm),
+    .dq_out            (dq_out),
+    .dq_enable         (dq_enable),
+    .dq_in             (sdram_dq)
+  );
+
+endmodule
