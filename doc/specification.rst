@@ -1067,12 +1067,54 @@ inside a RAM has no routed path at all. The periods are 20 ns at 50 MHz,
 The table is generated from constraints/crossings.csv, which
 scripts/pnr_summary.py also reads to check every routed run. Each row is
 matched by its clock pair and by the cell that drives the last net into the
-destination register, as nextpnr reports it. For a Gray count or a
-synchronized bit that cell is the source register. The held fields of a
-request (X15 and X22) are used by logic of the destination domain, so their
-rows name the cells of that logic as yosys names them. A row with no routed
-path fails the check, and so does a routed path between two clocks that no
-row claims.
+destination register, as nextpnr reports it. A row with no routed path fails
+the check, and so does a routed path between two clocks that no row claims.
+
+nextpnr gives every net a single launch clock. A net driven by logic that
+mixes two domains therefore shows only one of its crossings, and under a
+name that changes with the netlist. For this reason every net that crosses
+clock domains must be driven directly by a register of exactly one source
+domain, or by a reset synchronizer, and must enter registers of the
+destination domain with no logic that mixes in a signal of another domain.
+Each row then names the source register. The one cell allowed between the
+source register and an asynchronous reset input is the inverter that the
+ECP5 mapping places before the LSR input, and yosys names it after the
+source net. The fields of a trace command (X15) load straight into transmit
+registers when the synchronized sequence steps, and the command acts on
+that copy one cycle later, together with the echo. The capture reset of
+each side (X21, X23) is built from the other domain's reset alone, taken
+into the local domain by a lib_reset_sync and combined with the local reset
+in a second lib_reset_sync. The readout request fields (X22), which the bus
+side reduces to the first eight-word block, the burst count and its read
+pointer, load straight into SDRAM registers while the synchronized request
+is low, and these hold once it is seen high. The SDRAM side takes the
+request from that copy in the next clock, as before, so the readout keeps
+its timing. The lane lock (X28) leaves a flip-flop of the receive lane, one
+receive cycle after the lock that clears the classifier, so it is high in
+every cycle in which the lane delivers a word.
+
+The rule is checked on the synthesized netlist by ``make check-domains``
+(scripts/crossing_domains.py). The cone of logic behind every input of a
+flip-flop, block RAM, distributed RAM write port and I/O register is traced
+back to registers, RAM outputs and pins, and the check fails when a cone
+holds a register of another clock domain. Three cases pass: the input is
+driven straight by that register, the only cell in between is a one-input
+inverter in front of an LSR input, or the register is a RAM that a memory
+row of the table names with the same two clocks. A cell, pin or net that the
+check does not know is a failure. The netlist of the current design breaks
+the rule at the following crossings, whose rows therefore name LUTs.
+
+========== ===================================================================
+ No.        Logic in the crossing
+========== ===================================================================
+ X8         The flush of each port is a LUT of two engine state bits, which
+            drives the asynchronous reset of the receive flush synchronizer
+            and the flush seen synchronizer.
+ X23        The receive, transmit and SDRAM reset assertions each pass a LUT
+            that combines a bus register with the device reset pin and one or
+            two PLL lock outputs before the lib_reset_sync of the domain.
+========== ===================================================================
+
 The receive PLL lock (X11) comes from the PLL itself, with no source
 register, and is synchronized in two stages into the transmit word clock, so
 it has no routed bound. The release of each domain reset (X23) is
@@ -1514,16 +1556,25 @@ to the trigger column plus the post-trigger count and the events of the cycle
 of that column, and then stops. A stop request ends the capture before the
 cycle in which it is taken.
 
-Units. The events of one cycle enter a batch queue of 16 cycles as one entry.
-Their records leave the queue one per cycle into the event unit under
-assembly, which is written at the next unit boundary once it holds four
-records or no further record waits. A column record is written as soon as it
-is recorded, into the unit of its pair, so an event unit never falls between
-the two columns of a pair. A cycle whose events find the batch queue full
-loses them, and a unit that finds the FIFO full is dropped. Both losses are
-counted in an overrun record. After a dropped unit every further unit is
-dropped until the overrun unit has been written, so the overrun record comes
-before every unit recorded after the gap.
+Units. A column record is written in the cycle in which it is recorded,
+into the unit of its pair, so an event unit never falls between the two
+columns of a pair. The events of one cycle enter a batch queue of 16 cycles
+as one entry. Their records leave the queue in order, one per cycle, into
+the event unit under assembly, each two cycles after its own cycle at the
+earliest and only while that unit holds fewer than four records and is not
+being written. The unit is written at the first unit boundary at which it
+holds four records or no record of an earlier cycle waits in the queue. A
+cycle is a unit boundary when none of its column records starts a unit, no
+pair is half filled at its end, and the capture FIFO has taken the last
+event unit and any due group header in earlier cycles. The FIFO takes one
+entry per cycle, in this order: the first column record of the cycle, the
+second column record of an earlier cycle, the two halves of an event unit, and a
+group header, which is due once the first unit of the next group has been
+taken. A cycle whose events find the batch queue full loses them, and a
+unit that finds the FIFO full is dropped. Both losses are counted in an
+overrun record. After a dropped unit every further unit is dropped until
+the overrun unit has been written, so the overrun record comes before every
+unit recorded after the gap.
 
 Stop. When the capture stops, a pair with one column becomes a single column
 unit, the waiting events and any overrun record are written, and the last
@@ -1571,9 +1622,9 @@ table.
                                                    the wrapped flag clears
  capture_word[31:0]               in     SDRAM     capture word
  capture_valid                    in     SDRAM     a word is offered, and it moves in a clock
-                                                   with capture_ready high
+                                                   with capture_ready high and capture_arm low
  capture_last                     in     SDRAM     with the last word of a stopped capture
- capture_ready                    out    SDRAM     the controller takes a word
+ capture_ready                    out    SDRAM     register, the controller takes a word
  capture_address[23:0]            out    SDRAM     address of the next word taken
  capture_wrapped                  out    SDRAM     the ring has been written around since the
                                                    arm
@@ -1667,12 +1718,14 @@ buffer of the controller and the capture FIFO take the stall (section
 
 Capture words enter a buffer of 16 words and receive the address
 capture_address, which counts to 16,777,079 and returns to 0 with
-capture_wrapped set. capture_ready is low during the power-up sequence,
-from the clock after the buffer reaches 15 words, in the clock of
-capture_arm, and until that arm has taken effect. A burst is due when the buffer holds the
-words to the end of the eight-word block of its oldest word. Its WRITE
-carries the column of the block, and its words follow on the data pins in
-the same clock and the seven after it.
+capture_wrapped set. capture_ready is a register. It is low during the
+power-up sequence, from the clock after the buffer reaches 15 words, and
+from the clock after capture_arm until that arm has taken effect. A word
+offered in the clock of capture_arm does not move, so it belongs to the new
+capture. A burst is due when the buffer holds the words to the end of the
+eight-word block of its oldest word. Its WRITE carries the column of the
+block, and its words follow on the data pins in the same clock and the seven
+after it.
 
 After capture_last every word in the buffer is written, and the words of
 the last burst beyond the end of the capture are masked by DQM.
@@ -1681,6 +1734,34 @@ effect once the buffer is empty, so words left by a capture that ended
 without capture_last are written at their addresses first. While stall is
 high no new WRITE is chosen, the buffer fills and capture_ready falls, and
 refresh goes on.
+
+The ring writer is placed in the middle of the die and the controller next
+to the SDRAM pins on the top edge, so a register slice (capture_slice)
+between them gives the crossing a clock of its own. It runs in the SDRAM
+clock with the SDRAM reset, which empties it. Every signal between the ring
+writer and the slice and between the slice and the controller leaves a
+flip-flop, and the handshake rule of the controller ports holds on both
+sides of the slice. The slice registers the word with its valid and last
+bits, keeps a skid entry of one word for the clock in which the controller's
+ready falls, and offers its own ready from a register, so a word can pass
+in every clock. An arm waits in the slice until every word taken before it
+has reached the controller, and the slice takes no word while the arm
+waits. The delays that the slice adds are given in the following table.
+
+============================================== ==================================
+ Signal                                         Delay in SDRAM clocks
+============================================== ==================================
+ word, from the ring writer to the controller   1
+ capture_arm                                    1, or more while earlier words
+                                                wait in the slice
+ capture_address, capture_wrapped and           1
+ capture_flushed, back to the ring writer
+============================================== ==================================
+
+The controller clears capture_wrapped only when the arm takes effect, so the
+ring writer ignores the flag from its arm until it has seen the flag low.
+The capture FIFO registers the output of its block RAM next to the RAM, so
+an entry reaches the ring writer's logic three clocks after its read.
 
 11.2.5 Bank Interleave
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1751,12 +1832,12 @@ seeds 1 and 2).
 =========================== ================== =====================
  Item                        Result             Target or estimate
 =========================== ================== =====================
- LUTs, carry and RAM LUTs    1,242              1,500
+ LUTs, carry and RAM LUTs    1,245              1,500
  included
  flip-flops                  721
  DP16KD                      2                  2
- SDRAM clock                 186.5, 180.3 MHz   166.7 MHz
- bus clock                   203.3, 209.5 MHz   80 MHz
+ SDRAM clock                 171.6, 177.9 MHz   166.7 MHz
+ bus clock                   177.8, 185.3 MHz   80 MHz
 =========================== ================== =====================
 
 11.3 Bridge

@@ -5,7 +5,7 @@
 
 SDRAM_BUILD := $(BUILD)/sdram
 
-SDRAM_RTL := rtl/core/sdram_readout.sv rtl/core/sdram_controller.sv
+SDRAM_RTL := rtl/core/sdram_readout.sv rtl/core/sdram_controller.sv rtl/core/capture_slice.sv
 
 SDRAM_SOURCES      := rtl/lib/generic/lib_sync.sv \
                       rtl/lib/generic/lib_reset_sync.sv \
@@ -22,12 +22,14 @@ SDRAM_HEADERS  := tb/models/sdram/sdram_model.h
 SDRAM_TB       := tests/unit/sdram/sdram_tb.sv
 SDRAM_CELLS    := /usr/local/share/yosys/ecp5
 
-SDRAM_TESTS := power_up stream capture_rate wrap partial readout reset_readout stall
+SDRAM_TESTS := power_up stream capture_rate wrap partial readout reset_readout stall arm_order \
+               reset_capture
 
 # Each check of the testbench with the test that spoils it
 SDRAM_SPOILS := power_up:power_up stream:efficiency stream:data stream:address \
                 capture_rate:stall_bound wrap:wrap partial:masked partial:flushed \
-                readout:readout readout:length reset_readout:zero_fill stall:stall
+                readout:readout readout:length reset_readout:zero_fill stall:stall \
+                arm_order:arm_order reset_capture:slice_reset
 
 .PHONY: sdram-lint sdram-parse sdram-unit-test sdram-ooc sdram-io
 
@@ -46,11 +48,13 @@ sdram-lint: $(SDRAM_SOURCES) $(SDRAM_ECP5_SOURCES) $(SDRAM_BUILD)/DP16KD.v
 	verilator --lint-only -Wall --top-module sdram_controller syn/lint_cells.vlt $(SDRAM_ECP5_SOURCES) \
 	  $(SDRAM_CELLS)/cells_bb.v $(SDRAM_BUILD)/DP16KD.v \
 	  >$(SDRAM_BUILD)/lint_ecp5.log 2>&1 || { cat $(SDRAM_BUILD)/lint_ecp5.log; exit 1; }
-	! grep -h '^%' $(SDRAM_BUILD)/lint_generic.log $(SDRAM_BUILD)/lint_ecp5.log
+	verilator --lint-only -Wall --top-module capture_slice rtl/core/capture_slice.sv \
+	  >$(SDRAM_BUILD)/lint_slice.log 2>&1 || { cat $(SDRAM_BUILD)/lint_slice.log; exit 1; }
+	! grep -h '^%' $(SDRAM_BUILD)/lint_generic.log $(SDRAM_BUILD)/lint_ecp5.log $(SDRAM_BUILD)/lint_slice.log
 
 sdram-parse: $(SDRAM_SOURCES)
 	@mkdir -p $(SDRAM_BUILD)
-	yosys -q -l $(SDRAM_BUILD)/parse.log -p "read_slang $(SDRAM_SOURCES) --top sdram_controller; hierarchy -check"
+	yosys -q -l $(SDRAM_BUILD)/parse.log -p "read_slang $(SDRAM_SOURCES) --top sdram_controller --top capture_slice; hierarchy -check"
 
 # ----------------------------------------------------------------------------
 # Model self-test and testbench
@@ -60,19 +64,20 @@ $(SDRAM_BUILD)/model_test: tests/unit/sdram/model_test.cc tb/models/sdram/sdram_
 	g++ -std=c++17 -O2 -Wall -Wextra -Werror -Itb/models/sdram -o $@ \
 	  tests/unit/sdram/model_test.cc tb/models/sdram/sdram_model.cc
 
-# Builds the testbench around the controller source given as the first
-# argument into the folder given as the second.
+# Builds the testbench around the controller and slice sources given as
+# the first and second argument into the folder given as the third.
 define sdram_testbench
-	@mkdir -p $(2)
+	@mkdir -p $(3)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 \
-	  --top-module sdram_tb -Mdir $(2) -o sdram_tb \
+	  --top-module sdram_tb -Mdir $(3) -o sdram_tb \
 	  -CFLAGS "-std=c++17 -O2 -I$(abspath tb/models/sdram)" \
-	  $(filter-out rtl/core/sdram_controller.sv,$(SDRAM_SOURCES)) $(1) $(SDRAM_MODEL_SV) $(SDRAM_TB) \
-	  $(abspath $(SDRAM_MODEL)) >$(2)/build.log 2>&1 || { tail -n 30 $(2)/build.log; exit 1; }
+	  $(filter-out rtl/core/sdram_controller.sv rtl/core/capture_slice.sv,$(SDRAM_SOURCES)) $(1) $(2) \
+	  $(SDRAM_MODEL_SV) $(SDRAM_TB) \
+	  $(abspath $(SDRAM_MODEL)) >$(3)/build.log 2>&1 || { tail -n 30 $(3)/build.log; exit 1; }
 endef
 
 $(SDRAM_BUILD)/obj/sdram_tb: $(SDRAM_SOURCES) $(SDRAM_MODEL) $(SDRAM_MODEL_SV) $(SDRAM_HEADERS) $(SDRAM_TB)
-	$(call sdram_testbench,rtl/core/sdram_controller.sv,$(SDRAM_BUILD)/obj)
+	$(call sdram_testbench,rtl/core/sdram_controller.sv,rtl/core/capture_slice.sv,$(SDRAM_BUILD)/obj)
 
 # Planted fault: ACTIVE to WRITE or READ one clock short of tRCD
 $(SDRAM_BUILD)/mutant/sdram_controller.sv: rtl/core/sdram_controller.sv
@@ -82,13 +87,24 @@ $(SDRAM_BUILD)/mutant/sdram_controller.sv: rtl/core/sdram_controller.sv
 
 $(SDRAM_BUILD)/mutant/obj/sdram_tb: $(SDRAM_BUILD)/mutant/sdram_controller.sv $(SDRAM_SOURCES) $(SDRAM_MODEL) \
                                     $(SDRAM_MODEL_SV) $(SDRAM_HEADERS) $(SDRAM_TB)
-	$(call sdram_testbench,$(SDRAM_BUILD)/mutant/sdram_controller.sv,$(SDRAM_BUILD)/mutant/obj)
+	$(call sdram_testbench,$(SDRAM_BUILD)/mutant/sdram_controller.sv,rtl/core/capture_slice.sv,$(SDRAM_BUILD)/mutant/obj)
+
+# Planted fault: the slice passes an arm on before the words taken ahead of it
+$(SDRAM_BUILD)/slice_mutant/capture_slice.sv: rtl/core/capture_slice.sv
+	@mkdir -p $(@D)
+	sed 's/assign arm_send   = arm_wanted \&\& !sink_valid_next \&\& !skid_valid_next;/assign arm_send   = arm_wanted;/' $< > $@
+	! cmp -s $< $@
+
+$(SDRAM_BUILD)/slice_mutant/obj/sdram_tb: $(SDRAM_BUILD)/slice_mutant/capture_slice.sv $(SDRAM_SOURCES) \
+                                          $(SDRAM_MODEL) $(SDRAM_MODEL_SV) $(SDRAM_HEADERS) $(SDRAM_TB)
+	$(call sdram_testbench,rtl/core/sdram_controller.sv,$(SDRAM_BUILD)/slice_mutant/capture_slice.sv,$(SDRAM_BUILD)/slice_mutant/obj)
 
 # Every step runs even after a failing one. The model's planted faults must
 # each be named, every test must pass, every spoilt check must fail with its
-# own name, and the model must report tRCD on the controller mutant.
+# own name, the model must report tRCD on the controller mutant, and the
+# slice mutant must put a word at a wrong address.
 sdram-unit-test: sdram-lint sdram-parse $(SDRAM_BUILD)/model_test $(SDRAM_BUILD)/obj/sdram_tb \
-                 $(SDRAM_BUILD)/mutant/obj/sdram_tb
+                 $(SDRAM_BUILD)/mutant/obj/sdram_tb $(SDRAM_BUILD)/slice_mutant/obj/sdram_tb
 	@failed=0; \
 	$(SDRAM_BUILD)/model_test > $(SDRAM_BUILD)/model_test.log 2>&1; \
 	grep -E '^(caught|MISSED|FAIL)' $(SDRAM_BUILD)/model_test.log; \
@@ -113,6 +129,10 @@ sdram-unit-test: sdram-lint sdram-parse $(SDRAM_BUILD)/model_test $(SDRAM_BUILD)
 	if grep -q '^SDRAM VIOLATION .*: tRCD: ' $(SDRAM_BUILD)/mutant.log && ! grep -qx PASS $(SDRAM_BUILD)/mutant.log; then \
 	  echo "caught mutant: $$(grep -m 1 '^SDRAM VIOLATION' $(SDRAM_BUILD)/mutant.log)"; \
 	else echo "MISSED mutant: the model did not report tRCD"; failed=1; fi; \
+	timeout 600 $(SDRAM_BUILD)/slice_mutant/obj/sdram_tb +test=arm_order > $(SDRAM_BUILD)/slice_mutant.log 2>&1; \
+	if grep -q '^FAIL address:' $(SDRAM_BUILD)/slice_mutant.log && ! grep -qx PASS $(SDRAM_BUILD)/slice_mutant.log; then \
+	  echo "caught slice mutant: $$(grep -m 1 '^FAIL address:' $(SDRAM_BUILD)/slice_mutant.log)"; \
+	else echo "MISSED slice mutant: no word at a wrong address"; failed=1; fi; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------

@@ -10,3 +10,13 @@ hold-probe:
 .PHONY: summary-test
 summary-test:
 	python3 scripts/test_pnr_summary.py
+
+# ----------------------------------------------------------------------------
+# Clock domains of the synthesized netlist
+# ----------------------------------------------------------------------------
+.PHONY: check-domains domains-test
+check-domains: $(BUILD)/synth/efifo_top.json
+	python3 scripts/crossing_domains.py $(BUILD)/synth/efifo_top.json
+
+domains-test:
+	python3 scripts/test_crossing_domains.py

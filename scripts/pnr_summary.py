@@ -11,7 +11,12 @@ clocks by run with the hold violations of each run. With --crossings, each
 run's report.json (next to its log, written with --detailed-timing-report)
 is checked against the crossing table: every routed path between two clocks
 must belong to a listed crossing, every listed crossing must have routed
-paths, and each is held to its own bounds. Fails when a run did not finish,
+paths, and each is held to its own bounds. A crossing is matched by the
+driver of its net, and the report gives each net one launch clock, so a net
+driven by logic of two domains hides one of its crossings. Every crossing
+net must therefore come straight from a register of one domain. The only
+cell allowed in between is the inverter that the ECP5 mapping places before
+an asynchronous reset input. Fails when a run did not finish,
 when a report section is missing, when any clock misses its target, when a
 hold violation is reported, or when a crossing breaks its bound."""
 

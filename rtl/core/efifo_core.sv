@@ -494,6 +494,15 @@ module efifo_core
   logic        capture_wrapped;
   logic        capture_flushed;
 
+  logic        controller_arm;
+  logic [31:0] controller_word;
+  logic        controller_valid;
+  logic        controller_ready;
+  logic        controller_last;
+  logic [23:0] controller_address;
+  logic        controller_wrapped;
+  logic        controller_flushed;
+
   logic [PORTS-1:0][2:0]              misaligned_gray;
   logic [PORTS-1:0][2:0]              spacing_gray;
   logic [PORTS-1:0][2:0]              dropped_gray;
@@ -552,6 +561,32 @@ module efifo_core
   );
 
   // ------------------------------------------------------------------
+  // Capture register slice
+  // ------------------------------------------------------------------
+  // The ring writer sits mid-die and the controller next to the SDRAM pins,
+  // so every capture signal crosses the die in a cycle of its own.
+  capture_slice u_capture_slice (
+    .clock          (sdram_clock),
+    .reset_n        (sdram_reset_n),
+    .source_arm     (capture_arm),
+    .source_word    (capture_word),
+    .source_valid   (capture_valid),
+    .source_ready   (capture_ready),
+    .source_last    (capture_last),
+    .source_address (capture_address),
+    .source_wrapped (capture_wrapped),
+    .source_flushed (capture_flushed),
+    .sink_arm       (controller_arm),
+    .sink_word      (controller_word),
+    .sink_valid     (controller_valid),
+    .sink_ready     (controller_ready),
+    .sink_last      (controller_last),
+    .sink_address   (controller_address),
+    .sink_wrapped   (controller_wrapped),
+    .sink_flushed   (controller_flushed)
+  );
+
+  // ------------------------------------------------------------------
   // SDRAM controller
   // ------------------------------------------------------------------
   // A testbench forces the stall to hold capture bursts back
@@ -563,14 +598,14 @@ module efifo_core
     .clock             (sdram_clock),
     .reset_n           (sdram_reset_n),
     .capture_clock     (sdram_capture_clock),
-    .capture_arm       (capture_arm),
-    .capture_word      (capture_word),
-    .capture_valid     (capture_valid),
-    .capture_last      (capture_last),
-    .capture_ready     (capture_ready),
-    .capture_address   (capture_address),
-    .capture_wrapped   (capture_wrapped),
-    .capture_flushed   (capture_flushed),
+    .capture_arm       (controller_arm),
+    .capture_word      (controller_word),
+    .capture_valid     (controller_valid),
+    .capture_last      (controller_last),
+    .capture_ready     (controller_ready),
+    .capture_address   (controller_address),
+    .capture_wrapped   (controller_wrapped),
+    .capture_flushed   (controller_flushed),
     .stall             (sdram_stall),
     .usb_clock         (usb_clock),
     .bus_reset_n       (bus_reset_n),

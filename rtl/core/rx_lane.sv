@@ -64,6 +64,7 @@ module rx_lane
   logic        block_fail;
   logic        block_locked;
   logic        block_locked_late;
+  logic        lane_locked;
   logic        align_locked;
   logic        block_hunt;
   logic        align_slip;
@@ -101,7 +102,7 @@ module rx_lane
     .clear           (block_mode),
     .group           (rx_group),
     .group_valid     (rx_group_valid),
-    .realign_enable  (!locked),
+    .realign_enable  (!lane_locked),
     .character       (character),
     .character_valid (character_valid),
     .comma           (comma),
@@ -243,15 +244,22 @@ module rx_lane
   end
 
   assign align_locked = block_mode ? block_locked : word_locked;
-  assign locked       = block_mode ? block_locked_late && trained : word_locked;
+  assign lane_locked  = block_mode ? block_locked_late && trained : word_locked;
 
+  // The lock output leaves a flip-flop, because the trace unit synchronizes
+  // it into the transmit word clock. It lags the lock that clears the
+  // classifier by one cycle, in step with the classifier output.
   always_ff @(posedge rx_clock or negedge rx_reset_n) begin
-    if (!rx_reset_n)
+    if (!rx_reset_n) begin
+      locked     <= 1'b0;
       code_error <= 1'b0;
-    else if (block_mode)
-      code_error <= block_fail && block_locked;
-    else
-      code_error <= decoded_valid && decoded_error && locked;
+    end else begin
+      locked <= lane_locked;
+      if (block_mode)
+        code_error <= block_fail && block_locked;
+      else
+        code_error <= decoded_valid && decoded_error && lane_locked;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -275,7 +283,7 @@ module rx_lane
   classifier u_classifier (
     .clock      (rx_clock),
     .reset_n    (rx_reset_n),
-    .clear      (!locked),
+    .clear      (!lane_locked),
     .data       (class_data),
     .control    (class_control),
     .code_error (class_error),

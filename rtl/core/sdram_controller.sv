@@ -217,11 +217,11 @@ module sdram_controller #(
   logic [4:0]  drain;
   logic [4:0]  buffered;
   logic [4:0]  uncommitted;
-  logic        buffer_full;
   logic        buffer_empty;
   logic [23:0] head;
   logic        accept;
   logic        arm_pending;
+  logic        arm_pending_next;
   logic        arm_apply;
   logic        flush_pending;
   logic        beat_data;
@@ -230,11 +230,11 @@ module sdram_controller #(
   logic [2:0]  beats_left;
 
   // Entries are freed beat by beat, while a burst takes its words at once
-  assign buffered      = fill - drain;
+  assign buffered         = fill - drain;
   // A word offered with the arm pulse belongs to the new capture
-  assign capture_ready = initialized && !arm_pending && !capture_arm && !buffer_full;
-  assign accept        = capture_valid && capture_ready;
-  assign arm_apply     = arm_pending && buffer_empty && !beat_busy && !held_write;
+  assign accept           = capture_valid && capture_ready && !capture_arm;
+  assign arm_apply        = arm_pending && buffer_empty && !beat_busy && !held_write;
+  assign arm_pending_next = (arm_pending || capture_arm) && !arm_apply;
 
   always_ff @(posedge clock) begin
     if (accept) buffer[fill[3:0]] <= capture_word;
@@ -243,7 +243,7 @@ module sdram_controller #(
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       fill            <= '0;
-      buffer_full     <= 1'b0;
+      capture_ready   <= 1'b0;
       buffer_empty    <= 1'b1;
       capture_address <= '0;
       capture_wrapped <= 1'b0;
@@ -251,10 +251,12 @@ module sdram_controller #(
       flush_pending   <= 1'b0;
       capture_flushed <= 1'b0;
     end else begin
-      // One cycle late, so the buffer stops at 15 words unless a beat frees
-      // one, and reads empty a cycle after its last word has gone
-      buffer_full  <= buffered >= 5'd15;
-      buffer_empty <= buffered == '0 && !accept;
+      // Ready leaves from a flip-flop, because the ring writer sits far from
+      // the SDRAM pins. It is formed from the count of the cycle before, so
+      // the buffer holds 16 words at most, and the buffer reads empty a
+      // cycle after its last word has gone.
+      capture_ready <= initialized && !arm_pending_next && buffered < 5'd15;
+      buffer_empty  <= buffered == '0 && !accept;
 
       if (accept) begin
         fill            <= fill + 5'd1;
@@ -262,9 +264,8 @@ module sdram_controller #(
         if (capture_address == RING_LAST) capture_wrapped <= 1'b1;
       end
 
-      if (capture_arm) arm_pending <= 1'b1;
+      arm_pending <= arm_pending_next;
       if (arm_apply) begin
-        arm_pending     <= 1'b0;
         capture_address <= '0;
         capture_wrapped <= 1'b0;
       end

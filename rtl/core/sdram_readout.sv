@@ -43,8 +43,8 @@ module sdram_readout #(
 
   // Request fields, held from the request until the next one
   logic                 request;
-  logic [23:0]          request_address;
-  logic [24:0]          request_length;
+  logic [23:3]          request_address;
+  logic [21:0]          request_bursts;
   logic [ADDRESS:0]     request_pointer;
   logic                 acknowledge;
 
@@ -116,7 +116,7 @@ module sdram_readout #(
       bus_state       <= BUS_IDLE;
       request         <= 1'b0;
       request_address <= '0;
-      request_length  <= '0;
+      request_bursts  <= '0;
       request_pointer <= '0;
       read_pointer    <= '0;
       read_gray       <= '0;
@@ -131,8 +131,8 @@ module sdram_readout #(
 
       case (bus_state)
         BUS_IDLE: if (readout_request) begin
-          request_address <= readout_address;
-          request_length  <= readout_length;
+          request_address <= readout_address[23:3];
+          request_bursts  <= 22'((25'(readout_address[2:0]) + readout_length + 25'd7) >> 3);
           request_pointer <= read_pointer;
           remaining       <= readout_length;
           skip            <= readout_address[2:0];
@@ -214,6 +214,9 @@ module sdram_readout #(
   logic             start;
   logic [ADDRESS:0] reserved;
   logic [ADDRESS:0] read_synced_binary;
+  logic [23:3]      copied_address;
+  logic [21:0]      copied_bursts;
+  logic [ADDRESS:0] copied_pointer;
 
   lib_sync u_request_sync (
     .clock   (clock),
@@ -228,6 +231,19 @@ module sdram_readout #(
     .d       (read_gray),
     .q       (read_gray_synced)
   );
+
+  // The request fields load straight into these registers while the
+  // synchronized request is low and hold once it is high. The bus side holds
+  // them from before the request until the acknowledge, so the copy taken in
+  // the clock that first sees the request is settled, and no logic of this
+  // clock touches a field before it has been registered here.
+  always_ff @(posedge clock) begin
+    if (!request_synced) begin
+      copied_address <= request_address;
+      copied_bursts  <= request_bursts;
+      copied_pointer <= request_pointer;
+    end
+  end
 
   // A request is taken only after the power-up sequence, which lasts far
   // longer than the bus needs to see the SDRAM side leave, so a request
@@ -256,9 +272,9 @@ module sdram_readout #(
 
       if (start) begin
         serving         <= 1'b1;
-        read_address    <= request_address[23:3];
-        bursts          <= 22'((25'(request_address[2:0]) + request_length + 25'd7) >> 3);
-        reserve_pointer <= request_pointer;
+        read_address    <= copied_address;
+        bursts          <= copied_bursts;
+        reserve_pointer <= copied_pointer;
       end else begin
         if (read_accept) begin
           read_address    <= read_address + 21'd1;
@@ -278,8 +294,8 @@ module sdram_readout #(
   // cleared by the reset would jump under a bus side still reading it.
   always_ff @(posedge clock) begin
     if (start) begin
-      write_pointer <= request_pointer;
-      write_gray    <= to_gray(request_pointer);
+      write_pointer <= copied_pointer;
+      write_gray    <= to_gray(copied_pointer);
     end else if (read_valid) begin
       write_pointer <= write_pointer + 1'b1;
       write_gray    <= to_gray(write_pointer + 1'b1);

@@ -43,6 +43,7 @@ module trace_fifo #(
   logic [ADDRESS:0] read_pointer;
   logic [ADDRESS:0] read_gray;
   logic [ADDRESS:0] read_gray_synced;
+  logic [WIDTH-1:0] memory_data;
 
   // ------------------------------------------------------------------
   // Storage
@@ -61,8 +62,14 @@ module trace_fifo #(
     .read_clock    (read_clock),
     .read_enable   (read_enable),
     .read_address  (read_pointer[ADDRESS-1:0]),
-    .read_data     (read_data)
+    .read_data     (memory_data)
   );
+
+  // The block RAM output is registered next to the RAM. Its clock-to-output
+  // time of over 4 ns leaves too little of the SDRAM clock for a route to
+  // the ring writer's logic. The RAM holds its output between reads, and so
+  // does this register.
+  always_ff @(posedge read_clock) read_data <= memory_data;
 
   // ------------------------------------------------------------------
   // Write side

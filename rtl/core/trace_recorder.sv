@@ -100,6 +100,13 @@ module trace_recorder
   logic                             primed;
   logic                             take_command;
   logic                             skip_command;
+  logic                             command_taken;
+  logic [1:0]                       taken_command;
+  logic [1:0]                       taken_port;
+  logic [1:0]                       taken_source;
+  logic [31:0]                      taken_mask;
+  logic [31:0]                      taken_compare;
+  logic [21:0]                      taken_post;
 
   lib_sync #(.WIDTH(2)) u_command_sync (
     .clock   (clock),
@@ -109,8 +116,9 @@ module trace_recorder
   );
 
   assign sequence_binary = {sequence_synced[1], sequence_synced[1] ^ sequence_synced[0]};
-  assign take_command    = primed && sequence_binary == command_echo + 2'd1;
-  assign skip_command    = primed && sequence_binary != command_echo && !take_command;
+  assign take_command    = primed && !command_taken && sequence_binary == command_echo + 2'd1;
+  assign skip_command    = primed && !command_taken && sequence_binary != command_echo
+                        && !take_command;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -122,9 +130,31 @@ module trace_recorder
     end
   end
 
+  // The bus fields load straight into these registers, with an enable from
+  // this domain alone, so each field crosses on a net of its own register.
+  // The command acts one cycle later on the copy.
+  always_ff @(posedge clock) begin
+    if (take_command) begin
+      taken_command <= command;
+      taken_port    <= command_port;
+      taken_source  <= command_source;
+      taken_mask    <= command_mask;
+      taken_compare <= command_compare;
+      taken_post    <= command_post;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) command_taken <= 1'b0;
+    else          command_taken <= take_command;
+  end
+
+  // The echo steps with the action, after every field has been taken, so
+  // the status copy never shows the new echo with the old state.
   always_ff @(posedge clock or negedge copy_reset_n) begin
-    if (!copy_reset_n)                    command_echo <= '0;
-    else if (take_command || skip_command) command_echo <= sequence_binary;
+    if (!copy_reset_n)      command_echo <= '0;
+    else if (command_taken) command_echo <= command_echo + 2'd1;
+    else if (skip_command)  command_echo <= sequence_binary;
   end
 
   // ------------------------------------------------------------------
@@ -350,17 +380,17 @@ module trace_recorder
       arm            <= 1'b0;
       recording_done <= 1'b0;
 
-      if (take_command) begin
-        case (command)
+      if (command_taken) begin
+        case (taken_command)
           COMMAND_ARM:
             if (state == STATE_IDLE) begin
               state           <= STATE_RUNNING;
               capture_id      <= capture_id + 1'b1;
-              port            <= command_port;
-              source          <= command_source;
-              mask            <= command_mask;
-              compare         <= command_compare;
-              post            <= command_post;
+              port            <= taken_port;
+              source          <= taken_source;
+              mask            <= taken_mask;
+              compare         <= taken_compare;
+              post            <= taken_post;
               cycle_time      <= '0;
               column          <= '0;
               triggered       <= 1'b0;

@@ -51,6 +51,7 @@ module trace_ring_writer (
   logic [145:0] entry;
   logic         entry_valid;
   logic         read_issued;
+  logic         read_landed;
   logic [1:0]   wanted;
   logic [1:0]   tag;
   logic [287:0] unit_data;
@@ -65,7 +66,9 @@ module trace_ring_writer (
   logic         skid_valid;
   logic [31:0]  skid_word;
   logic         skid_last;
+  logic         wrapped_stale;
   logic         take;
+  logic         moved;
   logic         unit_end;
   logic         advance;
   logic         load_padding;
@@ -76,6 +79,7 @@ module trace_ring_writer (
   // place is free, so the unit register never waits on capture_ready.
   assign tag          = entry[145:144];
   assign take         = state[EMIT] && !skid_valid;
+  assign moved        = capture_valid && capture_ready && !capture_arm;
   assign final_word   = last_group && !more_units && last_word;
   assign unit_end     = take && last_word && more_units;
   assign advance      = unit_end || state[WAIT];
@@ -85,17 +89,19 @@ module trace_ring_writer (
   // ------------------------------------------------------------------
   // Entry register
   // ------------------------------------------------------------------
-  // The block RAM output goes straight into a register. Its clock-to-output
-  // time leaves no room for logic before the next edge at 125 MHz.
+  // The FIFO registers the block RAM output, so an entry arrives three
+  // cycles after its read.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       entry       <= '0;
       read_issued <= 1'b0;
+      read_landed <= 1'b0;
       entry_valid <= 1'b0;
     end else begin
       entry       <= read_data;
       read_issued <= read_enable;
-      entry_valid <= read_issued;
+      read_landed <= read_issued;
+      entry_valid <= read_landed;
     end
   end
 
@@ -258,13 +264,29 @@ module trace_ring_writer (
   // Unit shift register
   // ------------------------------------------------------------------
   // Words leave from bit 0 and the register shifts by a word, so the
-  // output needs no word select.
+  // output needs no word select. It also loads at the end of a group and in
+  // WAIT cycles before the unit has arrived. Those values are overwritten
+  // before use, and allowing them keeps the enable to a single gate.
+  logic unit_shift;
+  logic unit_load;
+  logic unit_clear;
+
+  assign unit_shift = take && !last_word;
+  assign unit_load  = take || state[WAIT];
+  assign unit_clear = !state[WAIT] && next_padding;
+
   always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n)          unit_data <= '0;
-    else if (load_fetched) unit_data <= {entry[143:0], fetched_half};
-    else if (load_padding) unit_data <= '0;
-    else if (take)         unit_data <= {32'h0, unit_data[287:32]};
-    else if (header_entry) unit_data[31:0] <= entry[31:0];
+    if (!reset_n) begin
+      unit_data <= '0;
+    end else begin
+      if (unit_load)
+        unit_data[287:32] <= unit_shift ? {32'h0, unit_data[287:64]}
+                           : unit_clear ? '0 : {entry[143:0], fetched_half[143:32]};
+      if (unit_load)
+        unit_data[31:0] <= unit_shift ? unit_data[63:32] : unit_clear ? '0 : fetched_half[31:0];
+      else if (header_entry)
+        unit_data[31:0] <= entry[31:0];
+    end
   end
 
   // ------------------------------------------------------------------
@@ -278,7 +300,7 @@ module trace_ring_writer (
       skid_valid    <= 1'b0;
       skid_word     <= '0;
       skid_last     <= 1'b0;
-    end else if (!capture_valid || capture_ready) begin
+    end else if (!capture_valid || moved) begin
       if (skid_valid) begin
         capture_word  <= skid_word;
         capture_last  <= skid_last;
@@ -299,11 +321,18 @@ module trace_ring_writer (
   // ------------------------------------------------------------------
   // Ring status
   // ------------------------------------------------------------------
-  // The controller clears its wrapped flag one cycle after capture_arm, so
-  // the flag is not taken in that cycle.
+  // The controller clears its wrapped flag only when it applies the arm,
+  // some cycles later, so the flag is ignored from the arm until it has
+  // been seen low.
   always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) wrapped <= 1'b0;
-    else          wrapped <= capture_wrapped && (active || stopped) && !capture_arm;
+    if (!reset_n) begin
+      wrapped       <= 1'b0;
+      wrapped_stale <= 1'b0;
+    end else begin
+      if (capture_arm)           wrapped_stale <= 1'b1;
+      else if (!capture_wrapped) wrapped_stale <= 1'b0;
+      wrapped <= capture_wrapped && (active || stopped) && !capture_arm && !wrapped_stale;
+    end
   end
 
 endmodule

@@ -68,20 +68,40 @@ module trace_unit
   // out of reset, so a reset of either ends the capture and clears both
   // FIFO pointers. The status copies and the command echo see the device
   // reset alone.
+  //
+  // Each domain's reset enters the other domain alone through a reset
+  // synchronizer, and only there is it combined with the local reset. The
+  // combination drives a second synchronizer rather than the capture logic,
+  // so the gate carries no crossing and a glitch on it cannot release a
+  // reset.
+  logic tx_sdram_reset_n;
+  logic sdram_tx_reset_n;
   logic tx_capture_reset_n;
   logic sdram_capture_reset_n;
   logic tx_copy_reset_n;
   logic sdram_copy_reset_n;
 
+  lib_reset_sync u_sdram_reset_to_tx (
+    .clock         (tx_clock),
+    .async_reset_n (sdram_reset_n),
+    .reset_n       (tx_sdram_reset_n)
+  );
+
+  lib_reset_sync u_tx_reset_to_sdram (
+    .clock         (sdram_clock),
+    .async_reset_n (tx_reset_n),
+    .reset_n       (sdram_tx_reset_n)
+  );
+
   lib_reset_sync u_tx_capture_reset (
     .clock         (tx_clock),
-    .async_reset_n (tx_reset_n && sdram_reset_n),
+    .async_reset_n (tx_reset_n && tx_sdram_reset_n),
     .reset_n       (tx_capture_reset_n)
   );
 
   lib_reset_sync u_sdram_capture_reset (
     .clock         (sdram_clock),
-    .async_reset_n (tx_reset_n && sdram_reset_n),
+    .async_reset_n (sdram_reset_n && sdram_tx_reset_n),
     .reset_n       (sdram_capture_reset_n)
   );
 

@@ -738,7 +738,7 @@ module lanes_tb;
   // 257b line
   // --------------------------------------------------------------------------
 
-  localparam int BLOCK_PIPELINE = 3;      // group cycle to word output, one more to lock
+  localparam int BLOCK_PIPELINE = 3;      // group cycle to word output, two more to lock
 
   typedef struct {
     longint      start;                   // line bit of the header
@@ -930,7 +930,7 @@ module lanes_tb;
   task automatic receive_check_257b();
     rx_event_t event_now;
     event_now.first      = group_first[(cycle - BLOCK_PIPELINE) % 4096];
-    event_now.lock_first = group_first[(cycle - BLOCK_PIPELINE - 1) % 4096];
+    event_now.lock_first = group_first[(cycle - BLOCK_PIPELINE - 2) % 4096];
     if (event_now.first >= 0) last_first = event_now.first;
     event_now.last       = last_first + 9;
     event_now.locked     = rx_locked;

@@ -52,10 +52,21 @@ module sdram_tb;
   // ------------------------------------------------------------------
   // Device under test and SDRAM model
   // ------------------------------------------------------------------
-  logic        capture_arm   = 1'b0;
-  logic [31:0] capture_word  = '0;
-  logic        capture_valid = 1'b0;
-  logic        capture_last  = 1'b0;
+  // The source stands for the ring writer and reaches the controller
+  // through the register slice of the design.
+  logic        offer_arm   = 1'b0;
+  logic [31:0] offer_word  = '0;
+  logic        offer_valid = 1'b0;
+  logic        offer_last  = 1'b0;
+  logic        offer_ready;
+  logic [23:0] offer_address;
+  logic        offer_wrapped;
+  logic        offer_flushed;
+
+  logic        capture_arm;
+  logic [31:0] capture_word;
+  logic        capture_valid;
+  logic        capture_last;
   logic        capture_ready;
   logic [23:0] capture_address;
   logic        capture_wrapped;
@@ -84,6 +95,27 @@ module sdram_tb;
   logic [31:0] dq_read;
   logic        dq_read_enable;
   int          violations;
+
+  capture_slice u_slice (
+    .clock          (sdram_clock),
+    .reset_n        (sdram_reset_n),
+    .source_arm     (offer_arm),
+    .source_word    (offer_word),
+    .source_valid   (offer_valid),
+    .source_ready   (offer_ready),
+    .source_last    (offer_last),
+    .source_address (offer_address),
+    .source_wrapped (offer_wrapped),
+    .source_flushed (offer_flushed),
+    .sink_arm       (capture_arm),
+    .sink_word      (capture_word),
+    .sink_valid     (capture_valid),
+    .sink_ready     (capture_ready),
+    .sink_last      (capture_last),
+    .sink_address   (capture_address),
+    .sink_wrapped   (capture_wrapped),
+    .sink_flushed   (capture_flushed)
+  );
 
   sdram_controller dut (
     .clock             (sdram_clock),
@@ -179,8 +211,16 @@ module sdram_tb;
   // ------------------------------------------------------------------
   // Capture source
   // ------------------------------------------------------------------
-  // Offers the words of one capture at a given rate and checks the address
-  // that the controller gives each accepted word.
+  // Offers the words of one capture at a given rate. Every word handed to
+  // the slice is queued with its index and address, and the controller
+  // must take the queue in order, each word at its address.
+  typedef struct {
+    logic [31:0] word;
+    int unsigned index;
+    int unsigned address;
+  } sent_t;
+
+  sent_t       in_flight [$];
   int unsigned source_total    = 0;
   int unsigned source_sent     = 0;
   int unsigned source_start    = 0;
@@ -196,12 +236,13 @@ module sdram_tb;
   int          flushed_pulses  = 0;
   bit          wrap_seen       = 1'b0;
   int unsigned wrap_sequence   = 0;
+  int unsigned taken           = 0;
 
   always @(posedge sdram_clock) begin
     sdram_cycle++;
     if (capture_flushed) flushed_pulses++;
 
-    if (capture_valid && !capture_ready) begin
+    if (offer_valid && !offer_ready) begin
       stall_run++;
       if (stall_run > longest_stall) longest_stall = stall_run;
     end else begin
@@ -211,31 +252,48 @@ module sdram_tb;
     if (!capture_wrapped) wrap_seen = 1'b0;
     else if (!wrap_seen) begin
       wrap_seen     = 1'b1;
-      wrap_sequence = source_sent;
+      wrap_sequence = taken;
     end
 
-    if (capture_valid && capture_ready) begin
-      automatic int unsigned expected = ring_address(source_start, source_sent);
-      if (spoiled("address") && source_sent == 100) expected++;
-      check("address", capture_address == 24'(expected),
-            $sformatf("word %0d accepted at %0d, expected %0d", source_sent, capture_address, expected));
+    // Controller side
+    if (!sdram_reset_n) begin
+      in_flight.delete();
+    end else if (capture_valid && capture_ready && !capture_arm) begin
+      if (in_flight.size() == 0) begin
+        check("address", 1'b0, $sformatf("word %08h taken at %0d that was never sent", capture_word,
+                                         capture_address));
+      end else begin
+        automatic sent_t       sent     = in_flight.pop_front();
+        automatic int unsigned expected = sent.address;
+        if (spoiled("address") && sent.index == 100) expected++;
+        check("address", capture_address == 24'(expected) && capture_word == sent.word,
+              $sformatf("word %0d (%08h) taken at %0d, expected %08h at %0d", sent.index, capture_word,
+                        capture_address, sent.word, expected));
+      end
       if (first_accept < 0) first_accept = sdram_cycle;
       last_accept = sdram_cycle;
+      taken++;
+    end
+
+    // Source side, where a word offered with an arm does not move
+    if (offer_valid && offer_ready && !offer_arm) begin
+      in_flight.push_back('{offer_word, source_sent, ring_address(source_start, source_sent)});
       source_sent++;
     end
 
-    if (!capture_valid || capture_ready) begin
+    if (!offer_valid || (offer_ready && !offer_arm)) begin
       automatic bit offer = source_running && source_sent < source_total
                          && (source_rate >= 1.0 || $urandom_range(9999) < int'(source_rate * 10000.0));
-      capture_valid <= offer;
-      capture_word  <= pattern(source_sent, source_seed);
-      capture_last  <= offer && source_last && source_sent == source_total - 1;
+      offer_valid <= offer;
+      offer_word  <= pattern(source_sent, source_seed);
+      offer_last  <= offer && source_last && source_sent == source_total - 1;
     end
   end
 
   task automatic arm(int unsigned start);
-    @(posedge sdram_clock) #1 capture_arm = 1'b1;
-    @(posedge sdram_clock) #1 capture_arm = 1'b0;
+    @(posedge sdram_clock) #1 offer_arm = 1'b1;
+    @(posedge sdram_clock) #1 offer_arm = 1'b0;
+    wait (dut.arm_pending);
     wait (!dut.arm_pending);
     // A start near the end of the ring is forced into the address registers
     // once the arm has cleared them, so the wrap needs no 64 MB of data.
@@ -254,6 +312,7 @@ module sdram_tb;
     source_start   = start;
     source_total   = words;
     source_sent    = 0;
+    taken          = 0;
     source_seed    = seed;
     source_last    = last;
     source_rate    = rate;
@@ -554,6 +613,57 @@ module sdram_tb;
     verify_capture("data", 0, words, 10);
   endtask
 
+  // An arm that meets words still held in the slice, with bursts stalled,
+  // must leave those words at the addresses of their own capture.
+  task automatic test_arm_order();
+    int held;
+    stall = 1'b1;
+    capture(4096, 18, 13, 1'b0, 1.0);
+    while (source_sent < 18) @(posedge sdram_clock);
+    repeat (4) @(posedge sdram_clock);
+    held = int'(u_slice.sink_valid) + int'(u_slice.skid_valid);
+    if (spoiled("arm_order")) held = 0;
+    check("arm_order", held == 2 && in_flight.size() == 2,
+          $sformatf("%0d words held in the slice and %0d in flight at the arm, expected 2", held,
+                    in_flight.size()));
+    fork
+      begin
+        repeat (200) @(posedge sdram_clock);
+        #1 stall = 1'b0;
+      end
+    join_none
+    capture(0, 50, 14, 1'b1, 1.0);
+    wait_capture("arm_order", 100);
+    verify_capture("data", 4096, 18, 13);
+    verify_capture("data", 0, 50, 14);
+  endtask
+
+  // An SDRAM reset empties the slice, so no word of the capture it ends
+  // reaches the controller afterwards.
+  task automatic test_reset_capture();
+    int held;
+    stall = 1'b1;
+    capture(8192, 18, 15, 1'b0, 1.0);
+    while (source_sent < 18) @(posedge sdram_clock);
+    repeat (4) @(posedge sdram_clock);
+    source_running = 1'b0;
+    @(negedge sdram_clock);
+    sdram_hold = 1'b1;
+    #100;
+    held = int'(u_slice.sink_valid) + int'(u_slice.skid_valid) + int'(u_slice.sink_arm)
+         + int'(u_slice.source_ready);
+    if (spoiled("slice_reset")) held++;
+    check("slice_reset", held == 0, $sformatf("slice not empty and closed in reset (%0d)", held));
+    #1 stall = 1'b0;
+    sdram_hold = 1'b0;
+    wait (readout_available);
+    capture(0, 100, 16, 1'b1, 1.0);
+    wait_capture("reset_capture", 50);
+    verify_capture("data", 0, 100, 16);
+    check("slice_reset", capture_address == 24'd100,
+          $sformatf("next address %0d after the capture that follows the reset", capture_address));
+  endtask
+
   // ------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------
@@ -574,6 +684,8 @@ module sdram_tb;
       "readout":       test_readout();
       "reset_readout": test_reset_readout();
       "stall":         test_stall();
+      "arm_order":     test_arm_order();
+      "reset_capture": test_reset_capture();
       default:         check("test", 1'b0, {"unknown test ", test});
     endcase
 

@@ -387,7 +387,10 @@ module trace_tb;
   // ------------------------------------------------------------------
   // SDRAM controller stub
   // ------------------------------------------------------------------
-  // The ring size is a stub setting, so a wrap needs only a few groups.
+  // The ring size is a stub setting, so a wrap needs only a few groups. The
+  // wrapped flag clears a few clocks after the arm, as it reaches the ring
+  // writer from the controller through the register slice.
+  localparam int WRAP_CLEAR_DELAY = 6;
   int unsigned ring_words    = 16_777_080;
   logic [31:0] ring [int];
   logic [31:0] stream [$];
@@ -400,6 +403,8 @@ module trace_tb;
   bit          last_taken    = 0;
   longint      words_taken   = 0;
   longint      sdram_cycles  = 0;
+  int          wrap_clear    = 0;
+  bit          ring_wrapped  = 0;
 
   assign capture_ready = stub_ready && !capture_arm;
 
@@ -412,10 +417,17 @@ module trace_tb;
       capture_wrapped <= 1'b0;
       stub_ready      <= 1'b0;
       flush_delay      = 0;
+      wrap_clear       = 0;
+      ring_wrapped     = 0;
     end else begin
+      if (wrap_clear > 0) begin
+        wrap_clear--;
+        if (wrap_clear == 0) capture_wrapped <= 1'b0;
+      end
       if (capture_arm) begin
         capture_address <= '0;
-        capture_wrapped <= 1'b0;
+        wrap_clear       = WRAP_CLEAR_DELAY;
+        ring_wrapped     = 0;
         stream.delete();
         arm_count++;
         last_taken = 0;
@@ -430,6 +442,7 @@ module trace_tb;
         if (capture_address == 24'(ring_words - 1)) begin
           capture_address <= '0;
           capture_wrapped <= 1'b1;
+          ring_wrapped     = 1;
         end else begin
           capture_address <= capture_address + 1'b1;
         end
@@ -444,6 +457,16 @@ module trace_tb;
       refresh_count = (refresh_count + 1) % 976;
       stub_ready <= !hold_ready && refresh_count >= 31 && $urandom_range(99) >= stall_percent;
     end
+  end
+
+  // The ring writer's wrapped flag follows the stub's by a clock, and a
+  // flag left from the capture before the arm must not show
+  bit ring_wrapped_before = 0;
+
+  always @(posedge sdram_clock) begin
+    if (sdram_reset_n && u_trace.sdram_wrapped)
+      check("wrapped", ring_wrapped_before, "ring writer reports a wrap that the capture has not made");
+    ring_wrapped_before = ring_wrapped;
   end
 
   // ------------------------------------------------------------------
