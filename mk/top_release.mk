@@ -36,4 +36,5 @@ release:
 	$(MAKE) --no-print-directory port-ooc lanes-timing tx257-timing bridge-ooc bridge-pins \
 	  trace-ooc sdram-ooc sdram-io hold-probe
 	$(MAKE) --no-print-directory io-budget
+	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory model

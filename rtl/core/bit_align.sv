@@ -199,6 +199,101 @@ module bit_align #(
   assign centre = best_start + TAP_BITS'(((32'(best_length) - 1) * STRIDE) >> 1);
 
   // --------------------------------------------------------------------------
+  // Timer
+  // --------------------------------------------------------------------------
+
+  // The timer is loaded from a short action code rather than inside the
+  // training sequence. Every reload value is one less than a power of two, so
+  // each timer bit then maps to a single LUT.
+  typedef enum logic [2:0] {
+    TIMER_HOLD,
+    TIMER_COUNT,
+    TIMER_STEP,
+    TIMER_SETTLE,
+    TIMER_WINDOW,
+    TIMER_COMMA,
+    TIMER_LOCK
+  } timer_action_t;
+
+  timer_action_t timer_action;
+
+  always_comb begin
+    timer_action = TIMER_HOLD;
+    case (state)
+      DESCEND: begin
+        if (!timer_zero)    timer_action = TIMER_COUNT;
+        else if (tap != '0) timer_action = TIMER_STEP;
+        else                timer_action = TIMER_SETTLE;
+      end
+
+      SETTLE_WAIT: begin
+        if (steps_left != '0) begin
+          if (!timer_zero)             timer_action = TIMER_COUNT;
+          else if (steps_left == 6'd1) timer_action = TIMER_SETTLE;
+          else                         timer_action = TIMER_STEP;
+        end else if (!returning && !mode && character_valid) begin
+          if (!timer_zero)                  timer_action = TIMER_COUNT;
+          else if (alignment_held && !slip) timer_action = TIMER_WINDOW;
+          else                              timer_action = TIMER_COMMA;
+        end
+      end
+
+      SEARCH: begin
+        if (character_valid) timer_action = comma ? TIMER_WINDOW : TIMER_COUNT;
+      end
+
+      MEASURE: begin
+        if (character_valid) timer_action = TIMER_COUNT;
+      end
+
+      HUNT, TRY: ;
+
+      EVALUATE: timer_action = TIMER_STEP;
+
+      CENTRE: begin
+        if (!timer_zero)        timer_action = TIMER_COUNT;
+        else if (tap != centre) timer_action = TIMER_STEP;
+        else                    timer_action = TIMER_LOCK;
+      end
+
+      ACQUIRE: begin
+        if (!locked && mode) begin
+          if (!restoring && block_end && settled && blocks_zero) timer_action = TIMER_STEP;
+        end else if (!locked && character_valid) begin
+          timer_action = timer_zero ? TIMER_STEP : TIMER_COUNT;
+        end
+      end
+
+      default: begin
+        if (!locked) timer_action = TIMER_STEP;
+      end
+    endcase
+
+    // Next setting
+    if (tap_done && (probing || (mode && !tap_pass && !position_known && tap == '0) ||
+                     tap < TAP_BITS'(TAPS - STRIDE)))
+      timer_action = TIMER_STEP;
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      timer <= TIMER_BITS'(STEP_SPACING - 1);
+    end else if (clear) begin
+      timer <= TIMER_BITS'(STEP_SPACING - 1);
+    end else begin
+      case (timer_action)
+        TIMER_COUNT:  timer <= timer - 1'b1;
+        TIMER_STEP:   timer <= TIMER_BITS'(STEP_SPACING - 1);
+        TIMER_SETTLE: timer <= TIMER_BITS'(SETTLE - 1);
+        TIMER_WINDOW: timer <= TIMER_BITS'(WINDOW - 1);
+        TIMER_COMMA:  timer <= TIMER_BITS'(COMMA_TIMEOUT - 1);
+        TIMER_LOCK:   timer <= TIMER_BITS'(LOCK_TIMEOUT - 1);
+        default: ;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Training sequence
   // --------------------------------------------------------------------------
 
@@ -208,7 +303,6 @@ module bit_align #(
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state          <= DESCEND;
-      timer          <= TIMER_BITS'(STEP_SPACING - 1);
       tap            <= TAP_BITS'(TAPS - 1);
       steps_left     <= '0;
       alignment_held <= 1'b0;
@@ -222,7 +316,6 @@ module bit_align #(
       good_position  <= '0;
     end else if (clear) begin
       state          <= DESCEND;
-      timer          <= TIMER_BITS'(STEP_SPACING - 1);
       tap            <= TAP_BITS'(TAPS - 1);
       steps_left     <= '0;
       alignment_held <= 1'b0;
@@ -238,15 +331,11 @@ module bit_align #(
 
       case (state)
         DESCEND: begin
-          if (!timer_zero) begin
-            timer <= timer - 1'b1;
-          end else if (tap != '0) begin
+          if (timer_zero && tap != '0) begin
             delay_step <= 1'b1;
             tap        <= tap - 1'b1;
-            timer      <= TIMER_BITS'(STEP_SPACING - 1);
-          end else begin
+          end else if (timer_zero) begin
             state          <= SETTLE_WAIT;
-            timer          <= TIMER_BITS'(SETTLE - 1);
             alignment_held <= 1'b0;
             position_known <= 1'b0;
             delay_up       <= 1'b1;
@@ -258,13 +347,9 @@ module bit_align #(
             alignment_held <= 1'b0;
 
           if (steps_left != '0) begin
-            if (!timer_zero) begin
-              timer <= timer - 1'b1;
-            end else begin
+            if (timer_zero) begin
               delay_step <= 1'b1;
               steps_left <= steps_left - 1'b1;
-              timer      <= steps_left == 6'd1 ? TIMER_BITS'(SETTLE - 1)
-                                               : TIMER_BITS'(STEP_SPACING - 1);
             end
           end else if (returning) begin
             delay_up  <= 1'b1;
@@ -275,44 +360,25 @@ module bit_align #(
               state     <= position_known ? TRY : HUNT;
               neighbour <= 1'b0;
             end
-          end else if (character_valid) begin
-            if (timer_zero && alignment_held && !slip) begin
-              state <= MEASURE;
-              timer <= TIMER_BITS'(WINDOW - 1);
-            end else if (timer_zero) begin
-              state <= SEARCH;
-              timer <= TIMER_BITS'(COMMA_TIMEOUT - 1);
-            end else begin
-              timer <= timer - 1'b1;
-            end
+          end else if (character_valid && timer_zero) begin
+            state <= alignment_held && !slip ? MEASURE : SEARCH;
           end
         end
 
         SEARCH: begin
-          if (character_valid) begin
-            if (comma) begin
-              state <= MEASURE;
-              timer <= TIMER_BITS'(WINDOW - 1);
-            end else begin
-              timer <= timer - 1'b1;
-            end
-          end
+          if (character_valid && comma)
+            state <= MEASURE;
         end
 
-        MEASURE: begin
-          if (character_valid)
-            timer <= timer - 1'b1;
-        end
+        MEASURE: ;
 
-        HUNT: begin
-        end
+        HUNT: ;
 
         TRY: begin
           if (moved) neighbour <= 1'b1;
         end
 
         EVALUATE: begin
-          timer    <= TIMER_BITS'(STEP_SPACING - 1);
           delay_up <= 1'b0;
           if (32'(best_length) * STRIDE >= MIN_EYE) begin
             state <= CENTRE;
@@ -323,15 +389,11 @@ module bit_align #(
         end
 
         CENTRE: begin
-          if (!timer_zero) begin
-            timer <= timer - 1'b1;
-          end else if (tap != centre) begin
+          if (timer_zero && tap != centre) begin
             delay_step <= 1'b1;
             tap        <= tap - 1'b1;
-            timer      <= TIMER_BITS'(STEP_SPACING - 1);
-          end else begin
+          end else if (timer_zero) begin
             state   <= ACQUIRE;
-            timer   <= TIMER_BITS'(LOCK_TIMEOUT - 1);
             settled <= 1'b0;
           end
         end
@@ -347,25 +409,18 @@ module bit_align #(
                 settled <= 1'b1;
               end else if (blocks_zero) begin
                 state <= DESCEND;
-                timer <= TIMER_BITS'(STEP_SPACING - 1);
                 tap   <= TAP_BITS'(TAPS - 1);
               end
             end
-          end else if (character_valid) begin
-            if (timer_zero) begin
-              state <= DESCEND;
-              timer <= TIMER_BITS'(STEP_SPACING - 1);
-              tap   <= TAP_BITS'(TAPS - 1);
-            end else begin
-              timer <= timer - 1'b1;
-            end
+          end else if (character_valid && timer_zero) begin
+            state <= DESCEND;
+            tap   <= TAP_BITS'(TAPS - 1);
           end
         end
 
         default: begin
           if (!locked) begin
             state <= DESCEND;
-            timer <= TIMER_BITS'(STEP_SPACING - 1);
             tap   <= TAP_BITS'(TAPS - 1);
           end
         end
@@ -390,7 +445,6 @@ module bit_align #(
         end
         if (probing) begin
           state      <= SETTLE_WAIT;
-          timer      <= TIMER_BITS'(STEP_SPACING - 1);
           tap        <= TAP_BITS'(STRIDE);
           steps_left <= 6'(PROBE - STRIDE);
           delay_up   <= 1'b0;
@@ -398,7 +452,6 @@ module bit_align #(
           returning  <= 1'b1;
         end else if (mode && !tap_pass && !position_known && tap == '0) begin
           state      <= SETTLE_WAIT;
-          timer      <= TIMER_BITS'(STEP_SPACING - 1);
           tap        <= TAP_BITS'(PROBE);
           steps_left <= 6'(PROBE - 1);
           delay_step <= 1'b1;
@@ -407,7 +460,6 @@ module bit_align #(
           state <= EVALUATE;
         end else begin
           state      <= SETTLE_WAIT;
-          timer      <= TIMER_BITS'(STEP_SPACING - 1);
           tap        <= tap + TAP_BITS'(STRIDE);
           steps_left <= 6'(STRIDE - 1);
           delay_step <= 1'b1;

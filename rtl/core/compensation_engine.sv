@@ -263,6 +263,31 @@ module compensation_engine
   assign landing        = make_entry(landing_words);
   assign landing_offset = landing_index - consumed;
 
+  // Window entry update
+  //
+  // Each entry is written as an AND-OR of one-hot selects with its hold on
+  // the flop enable, which takes far fewer LUTs than a priority mux. A pop of
+  // three is not decoded, because no decision consumes more than two.
+  logic               window_clear;
+  logic [DEPTH-1:0]   window_load;
+  entry_t [DEPTH-1:0] window_next;
+
+  always_comb begin
+    window_clear = restart || rebase || flush_held;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      logic take_landing;
+      logic take_two;
+      logic take_one;
+      take_landing      = !window_clear && landing_valid && landing_offset == COUNT_BITS'(slot);
+      take_two          = !window_clear && !take_landing && popped && pop[1] && slot + 2 < DEPTH;
+      take_one          = !window_clear && !take_landing && popped && pop == 2'd1 && slot + 1 < DEPTH;
+      window_load[slot] = window_clear || take_landing || (popped && pop != 2'd0);
+      window_next[slot] = ({$bits(entry_t){take_landing}} & landing) |
+                          ({$bits(entry_t){take_two}} & window[(slot + 2) % DEPTH]) |
+                          ({$bits(entry_t){take_one}} & window[(slot + 1) % DEPTH]);
+    end
+  end
+
   always_ff @(posedge tx_clock or negedge tx_reset_n) begin
     if (!tx_reset_n) begin
       fetch            <= '0;
@@ -283,20 +308,16 @@ module compensation_engine
       if (restart) begin
         fetch         <= '0;
         landing_valid <= 1'b0;
-        window        <= '0;
       end else if (rebase || flush_held) begin
         fetch         <= consumed;
         landing_valid <= 1'b0;
-        window        <= '0;
       end else begin
         landing_valid <= read_confirmed;
         fetch         <= fetch_now + COUNT_BITS'(read_enable && !speculative);
-        for (int slot = 0; slot < DEPTH; slot++) begin
-          if (popped && slot + int'(pop) < DEPTH) window[slot] <= window[slot + int'(pop)];
-          else if (popped)                        window[slot] <= '0;
-          if (landing_valid && landing_offset == COUNT_BITS'(slot)) window[slot] <= landing;
-        end
       end
+
+      for (int slot = 0; slot < DEPTH; slot++)
+        if (window_load[slot]) window[slot] <= window_next[slot];
     end
   end
 
