@@ -113,17 +113,26 @@ typedef struct {
  * accepted one returns 0.
  *
  * Records are placed by these rules:
- * - The events of a cycle are taken before its column records, so an event
- *   numbered by the next column recorded gets the first column of its own
- *   cycle or a later one. Events of one cycle are ordered by kind, port and
- *   lane, and a trigger record comes after the events of its cycle.
- * - Column records fill pairs in stream order. Waiting events go into event
- *   units of up to four, back to back, as soon as no pair is half filled.
+ * - The events of a cycle, ordered by kind, port and lane with a trigger
+ *   record last, make one entry of the batch queue. An event numbered by
+ *   the next column recorded gets the first column of its own cycle or a
+ *   later one.
+ * - Column records fill pairs in stream order, in the cycle in which they
+ *   are recorded.
+ * - The packer is stepped cycle by cycle. An entry reaches the serializer
+ *   in the cycle after it was queued at the earliest, one record a cycle
+ *   moves on into the unit under assembly, and that unit is written at the
+ *   first unit boundary at which it holds four records or nothing else
+ *   waits. A cycle is no boundary while a pair is open or started in it,
+ *   while the last event unit is still being written and while a group
+ *   header waits, and the FIFO write port takes the column records first.
+ *   An overrun is not predicted, so the queue and the FIFO never fill.
  * - A column trigger compares every column record, deleted ones included.
  *   The trigger column is the column that the trigger record names, and
  *   the capture stops after the column numbered trigger column plus the
  *   post-trigger count. A half-filled pair is then written as a single
- *   column, waiting events follow, and padding completes the group.
+ *   column, every record still waiting follows, four to a unit, and
+ *   padding completes the group.
  * - The wrapped bit is set once the number of groups written reaches the
  *   ring size, so a capture that fills the ring exactly stops at address 0
  *   with the bit set.

@@ -11,6 +11,7 @@
 #include <cstdarg>
 #include <cstdio>
 #include <cstring>
+#include <deque>
 #include <new>
 #include <string>
 #include <vector>
@@ -146,8 +147,18 @@ struct efifo_capture {
   uint64_t next_column = 0;
   bool have_pending = false;
   Record pending{};
-  std::vector<efifo_event_record> waiting;
   uint64_t last_column = 0;
+
+  // packer: batch queue, serializer, unit under assembly and FIFO write port
+  uint64_t packer_cycle = 0;
+  uint64_t units_taken = 0;
+  std::deque<std::vector<efifo_event_record>> queue;
+  std::deque<efifo_event_record> serial;
+  std::vector<efifo_event_record> assembly;
+  bool second_held = false;
+  bool event_busy = false;
+  bool event_half = false;
+  bool header_pending = false;
 
   std::string last_error;
 
@@ -172,33 +183,115 @@ struct efifo_capture {
     open_units = 0;
   }
 
-  void write_waiting() {
-    for (size_t first = 0; first < waiting.size(); first += EFIFO_EVENTS_PER_UNIT) {
-      unsigned count = unsigned(std::min<size_t>(EFIFO_EVENTS_PER_UNIT, waiting.size() - first));
-      write_unit(EFIFO_UNIT_EVENTS, event_unit(&waiting[first], count));
-    }
-    waiting.clear();
+  // A unit that opens any group but the first makes the header of the group before it due
+  bool take_unit() { return units_taken++ % EFIFO_GROUP_UNITS == 0 && units_taken > 1; }
+
+  bool packer_idle() const {
+    return queue.empty() && serial.empty() && assembly.empty() && !second_held && !event_busy && !header_pending;
   }
 
+  void reset_packer(uint64_t at) {
+    packer_cycle = at;
+    units_taken = 0;
+    queue.clear();
+    serial.clear();
+    assembly.clear();
+    second_held = event_busy = event_half = header_pending = false;
+  }
+
+  // One packer cycle
+  void step(uint64_t at, const std::vector<Record> &records, std::vector<efifo_event_record> &entry) {
+    size_t count = records.size();
+    bool starts_unit = (count == 1 && !have_pending) || count == 2;
+    bool pending_after = starts_unit ? (count == 1 || have_pending) : (have_pending && count == 0);
+    bool boundary = !starts_unit && !pending_after && !event_busy && !header_pending;
+    bool waiting = !serial.empty() || !queue.empty();
+    bool ready = assembly.size() == EFIFO_EVENTS_PER_UNIT || (!assembly.empty() && !waiting);
+    bool take = boundary && ready;
+    bool append = !serial.empty() && assembly.size() != EFIFO_EVENTS_PER_UNIT && !take;
+    bool pop = !queue.empty() && (serial.empty() || (append && serial.size() == 1));
+
+    // FIFO write port: first column record, held second record, event unit halves, header
+    bool second_write = second_held && count == 0;
+    bool event_write = event_busy && count == 0 && !second_write;
+    bool header_write = header_pending && count == 0 && !second_held && !event_busy;
+    bool header_due = false;
+
+    for (const Record &record : records) {
+      if (have_pending) {
+        write_unit(EFIFO_UNIT_PAIR, column_unit(pending, &record));
+        have_pending = false;
+      } else {
+        header_due = take_unit();
+        pending = record;
+        have_pending = true;
+      }
+    }
+    if (take) {
+      header_due = take_unit();
+      write_unit(EFIFO_UNIT_EVENTS, event_unit(assembly.data(), unsigned(assembly.size())));
+      assembly.clear();
+    }
+
+    if (append) {
+      assembly.push_back(serial.front());
+      serial.pop_front();
+    }
+    if (pop) {
+      serial.assign(queue.front().begin(), queue.front().end());
+      queue.pop_front();
+    }
+    if (!entry.empty()) queue.push_back(std::move(entry));
+
+    if (take) {
+      event_busy = true;
+      event_half = false;
+    } else if (event_write) {
+      if (event_half) event_busy = false;
+      event_half = true;
+    }
+    second_held = count == 2 || (second_held && !second_write);
+    if (header_write) header_pending = false;
+    if (header_due) header_pending = true;
+    packer_cycle = at + 1;
+  }
+
+  // Cycles without records up to the one before at
+  void advance(uint64_t at) {
+    std::vector<efifo_event_record> none;
+    while (packer_cycle < at && !packer_idle()) step(packer_cycle, {}, none);
+    packer_cycle = std::max(packer_cycle, at);
+  }
+
+  // Everything still waiting follows the last column unit, four records to a unit
   void finish() {
     if (have_pending) write_unit(EFIFO_UNIT_SINGLE, column_unit(pending, nullptr));
     have_pending = false;
-    write_waiting();
+    std::vector<efifo_event_record> rest(assembly.begin(), assembly.end());
+    rest.insert(rest.end(), serial.begin(), serial.end());
+    for (const auto &entry : queue) rest.insert(rest.end(), entry.begin(), entry.end());
+    for (size_t first = 0; first < rest.size(); first += EFIFO_EVENTS_PER_UNIT) {
+      unsigned count = unsigned(std::min<size_t>(EFIFO_EVENTS_PER_UNIT, rest.size() - first));
+      write_unit(EFIFO_UNIT_EVENTS, event_unit(&rest[first], count));
+    }
+    reset_packer(packer_cycle);
     while (open_units != 0) write_unit(EFIFO_UNIT_PADDING, UnitWords{});
     running = false;
     stopped = true;
   }
 
-  void fire(uint64_t column, uint64_t at) {
+  void fire(std::vector<efifo_event_record> &entry, uint64_t column, uint64_t at) {
     triggered = true;
     last_column = column + post_count;
-    waiting.push_back({EFIFO_EVENT_TRIGGER, port, 0, time_of(at), uint32_t(column)});
+    entry.push_back({EFIFO_EVENT_TRIGGER, port, 0, time_of(at), uint32_t(column)});
   }
 
-  // One cycle: its events first, then its column records
+  // One cycle: its events and trigger make one queue entry, numbered from
+  // the first column of the cycle, and its column records follow
   void process_cycle() {
     gathering = false;
     floor = cycle + 1;
+    if (running) advance(cycle);
     if (running && stop_write) finish();
 
     if (running) {
@@ -212,35 +305,30 @@ struct efifo_capture {
         return left.lane < right.lane;
       });
 
+      std::vector<efifo_event_record> entry;
       bool fires = trigger_write && !triggered;
       for (const EventInput &event : events) {
-        waiting.push_back({event.kind, event.port, event.lane, time_of(cycle), uint32_t(event.column)});
+        entry.push_back({event.kind, event.port, event.lane, time_of(cycle), uint32_t(event.column)});
         if (source == EFIFO_TRIGGER_EVENT && !triggered && event.port == port && ((mask >> event.kind) & 1))
           fires = true;
       }
-      if (fires) fire(next_column, cycle);
-      if (!have_pending) write_waiting();
+      if (fires) fire(entry, next_column, cycle);
 
-      for (const auto &entry : columns) {
+      std::vector<Record> recorded;
+      bool last = false;
+      for (const auto &column : columns) {
         uint64_t number = next_column++;
-        const Record &record = entry.first;
+        const Record &record = column.first;
         if (source == EFIFO_TRIGGER_COLUMN && !triggered && ((record[0] ^ compare) & mask & 0xFFFFFFFFu) == 0)
-          fire(number, cycle);
-
-        if (have_pending) {
-          write_unit(EFIFO_UNIT_PAIR, column_unit(pending, &record));
-          have_pending = false;
-          write_waiting();
-        } else {
-          pending = record;
-          have_pending = true;
-        }
-
+          fire(entry, number, cycle);
+        recorded.push_back(record);
         if (triggered && number == last_column) {
-          finish();
+          last = true;
           break;
         }
       }
+      step(cycle, recorded, entry);
+      if (last) finish();
     }
 
     events.clear();
@@ -420,7 +508,7 @@ int efifo_capture_arm(efifo_capture *capture, uint64_t cycle, int port, int sour
   state.floor = cycle;
   state.next_column = 0;
   state.have_pending = false;
-  state.waiting.clear();
+  state.reset_packer(cycle);
   return 0;
 }
 

@@ -309,29 +309,33 @@ MODEL_TEST(capture_every_event_kind) {
 
   expect_status(test, capture, EFIFO_TRACE_TRIGGERED | EFIFO_TRACE_STOPPED, 145, 1);
   test.check(efifo_capture_columns(capture) == 12, "%" PRIu64 " column records", efifo_capture_columns(capture));
-  expect_codes(test, capture, 0, {0, 2, 2, 2, 0, 2, 0, 2, 2, 0, 2, 2, 0, 0, 3, 3});
+  expect_codes(test, capture, 0, {0, 2, 0, 0, 2, 0, 2, 0, 2, 2, 0, 3, 3, 3, 3, 3});
 
+  // Side lost is taken at 5005. The four records of 5006 fill a unit by
+  // 5012, which opens a pair, so it waits for 5016. Deletion to dropped
+  // column fill the next unit by 5020 and wait for 5024, underflow to lost
+  // drain for 5032, and side present and the trigger go alone at 5035.
   expect_columns(test, capture, 0, 0, EFIFO_UNIT_PAIR, {0, 1});
   expect_events(test, capture, 0, 1, {event(6, port, 0, 2, 1)});
-  expect_events(test, capture, 0, 2,
+  expect_columns(test, capture, 0, 2, EFIFO_UNIT_PAIR, {2, 3});
+  expect_columns(test, capture, 0, 3, EFIFO_UNIT_PAIR, {4, 5});
+  expect_events(test, capture, 0, 4,
                 {event(8, port, 0, 6, 2), event(11, port, 3, 6, 2), event(12, port, 1, 6, 2), event(15, port, 2, 6, 2)});
-  expect_events(test, capture, 0, 3, {event(0, port, 0, 8, 2)});
-  expect_columns(test, capture, 0, 4, EFIFO_UNIT_PAIR, {2, 3});
-  expect_events(test, capture, 0, 5, {event(1, port, 0, 12, 4)});
-  expect_columns(test, capture, 0, 6, EFIFO_UNIT_PAIR, {4, 5});
-  expect_events(test, capture, 0, 7, {event(9, port, 0, 13, 5), event(10, port, 0, 13, 5), event(2, port, 0, 16, 5)});
-  expect_events(test, capture, 0, 8, {event(3, port, 0, 20, 6), event(4, port, 0, 20, 6)});
-  expect_columns(test, capture, 0, 9, EFIFO_UNIT_PAIR, {6, 7});
-  expect_events(test, capture, 0, 10, {event(5, port, 0, 24, 7), event(7, port, 0, 24, 7)});
-  expect_events(test, capture, 0, 11, {event(13, port, 0, 26, 8)});
-  expect_columns(test, capture, 0, 12, EFIFO_UNIT_PAIR, {8, 9});
-  expect_columns(test, capture, 0, 13, EFIFO_UNIT_PAIR, {10, 11});
+  expect_columns(test, capture, 0, 5, EFIFO_UNIT_PAIR, {6, 7});
+  expect_events(test, capture, 0, 6,
+                {event(0, port, 0, 8, 2), event(1, port, 0, 12, 4), event(9, port, 0, 13, 5), event(10, port, 0, 13, 5)});
+  expect_columns(test, capture, 0, 7, EFIFO_UNIT_PAIR, {8, 9});
+  expect_events(test, capture, 0, 8,
+                {event(2, port, 0, 16, 5), event(3, port, 0, 20, 6), event(4, port, 0, 20, 6), event(5, port, 0, 24, 7)});
+  expect_events(test, capture, 0, 9, {event(7, port, 0, 24, 7), event(13, port, 0, 26, 8)});
+  expect_columns(test, capture, 0, 10, EFIFO_UNIT_PAIR, {10, 11});
 
   expect_round_trip(test, capture);
   efifo_capture_destroy(capture);
 }
 
-// Six events waiting at one boundary fill two event units back to back
+// Six events of one cycle fill a unit of four, taken when the pair closes,
+// and the last two go with the trigger record at the stop
 MODEL_TEST(capture_event_unit_limit) {
   efifo_capture *capture = efifo_capture_create(4);
   efifo_capture_arm(capture, 0, 0, EFIFO_TRIGGER_BIT, 0, 0, 1);
@@ -342,12 +346,96 @@ MODEL_TEST(capture_event_unit_limit) {
   efifo_capture_trigger(capture, 4);
   feed(capture, 8, numbered(1), 0);
 
-  expect_codes(test, capture, 0, {2, 2, 2, 0, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
-  expect_events(test, capture, 0, 0,
+  expect_codes(test, capture, 0, {0, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
+  expect_columns(test, capture, 0, 0, EFIFO_UNIT_PAIR, {0, 1});
+  expect_events(test, capture, 0, 1,
                 {event(8, 0, 0, 2, 0), event(10, 0, 0, 2, 0), event(11, 0, 0, 2, 0), event(11, 0, 1, 2, 0)});
-  expect_events(test, capture, 0, 1, {event(11, 0, 2, 2, 0), event(11, 0, 3, 2, 0)});
-  expect_events(test, capture, 0, 2, {event(13, 0, 0, 4, 0)});
-  expect_columns(test, capture, 0, 3, EFIFO_UNIT_PAIR, {0, 1});
+  expect_events(test, capture, 0, 2, {event(11, 0, 2, 2, 0), event(11, 0, 3, 2, 0), event(13, 0, 0, 4, 0)});
+  expect_round_trip(test, capture);
+  efifo_capture_destroy(capture);
+}
+
+// ---------------------------------------------------------------------------
+// Unit boundaries
+// ---------------------------------------------------------------------------
+// Columns every four cycles from cycle 100. A lone event of cycle c can be
+// written from c + 3. The event in the cycle of column 0 waits for its pair
+// to close, the one between columns 2 and 3 follows their pair, and the one
+// at 121 misses the boundary before column 6 and follows the pair of 6 and 7.
+MODEL_TEST(capture_unit_boundary) {
+  efifo_capture *capture = efifo_capture_create(4);
+  efifo_capture_arm(capture, 100, 0, EFIFO_TRIGGER_BIT, 0, 0, 0);
+  for (uint32_t number = 0; number < 12; ++number) {
+    uint64_t cycle = 100 + 4 * number;
+    if (number == 0) efifo_capture_event(capture, cycle, EFIFO_EVENT_DROPPED, 0, 0);
+    feed(capture, cycle, numbered(number), OP_SENT);
+    if (number == 2) efifo_capture_event(capture, cycle + 2, EFIFO_EVENT_DROPPED, 0, 0);
+    if (number == 5) efifo_capture_event(capture, cycle + 1, EFIFO_EVENT_DROPPED, 0, 0);
+  }
+  efifo_capture_stop(capture, 148);
+  expect_codes(test, capture, 0, {0, 2, 0, 2, 0, 0, 2, 0, 0, 3, 3, 3, 3, 3, 3, 3});
+  expect_columns(test, capture, 0, 0, EFIFO_UNIT_PAIR, {0, 1});
+  expect_events(test, capture, 0, 1, {event(10, 0, 0, 0, 0)});
+  expect_columns(test, capture, 0, 2, EFIFO_UNIT_PAIR, {2, 3});
+  expect_events(test, capture, 0, 3, {event(10, 0, 0, 10, 3)});
+  expect_columns(test, capture, 0, 5, EFIFO_UNIT_PAIR, {6, 7});
+  expect_events(test, capture, 0, 6, {event(10, 0, 0, 21, 6)});
+  expect_round_trip(test, capture);
+  efifo_capture_destroy(capture);
+
+  // Five records of cycle 9 fill a unit by 15, which is taken in the
+  // boundary after the pair of columns 0 and 1. The fifth is ready at 17,
+  // but the first unit is still being written then, so it follows the pair
+  // opened at 18. An underflow at 14 joins the fifth record in that unit.
+  for (int underflow = 0; underflow < 2; ++underflow) {
+    capture = efifo_capture_create(4);
+    efifo_capture_arm(capture, 9, 0, EFIFO_TRIGGER_BIT, 0, 0, 0);
+    efifo_capture_event(capture, 9, EFIFO_EVENT_CODING_ERROR, 0, 1);
+    efifo_capture_event(capture, 9, EFIFO_EVENT_CODING_ERROR, 0, 0);
+    efifo_capture_event(capture, 9, EFIFO_EVENT_DROPPED, 0, 0);
+    efifo_capture_event(capture, 9, EFIFO_EVENT_MARKER_SPACING, 0, 0);
+    efifo_capture_event(capture, 9, EFIFO_EVENT_MISALIGNED, 0, 0);
+    for (uint32_t number = 0; number < 6; ++number) {
+      feed(capture, 10 + 4 * number, numbered(number), OP_SENT);
+      if (number == 1 && underflow) efifo_capture_event(capture, 14, EFIFO_EVENT_UNDERFLOW, 0, 0);
+    }
+    efifo_capture_stop(capture, 40);
+    expect_codes(test, capture, 0, {0, 2, 0, 2, 0, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
+    expect_events(test, capture, 0, 1,
+                  {event(8, 0, 0, 0, 0), event(9, 0, 0, 0, 0), event(10, 0, 0, 0, 0), event(11, 0, 0, 0, 0)});
+    expect_columns(test, capture, 0, 2, EFIFO_UNIT_PAIR, {2, 3});
+    if (underflow)
+      expect_events(test, capture, 0, 3, {event(11, 0, 1, 0, 0), event(2, 0, 0, 5, 1)});
+    else
+      expect_events(test, capture, 0, 3, {event(11, 0, 1, 0, 0)});
+    expect_round_trip(test, capture);
+    efifo_capture_destroy(capture);
+  }
+
+  // The event unit taken at 125 opens group 1, so the header of group 0 is
+  // due. Its halves take 126 and 127 and the header 128, so the fifth
+  // record, ready at 127, misses 128 and follows the pair opened at 129.
+  capture = efifo_capture_create(4);
+  efifo_capture_arm(capture, 0, 0, EFIFO_TRIGGER_BIT, 0, 0, 0);
+  for (uint32_t number = 0; number < 32; ++number) {
+    if (number == 30) {
+      efifo_capture_event(capture, 119, EFIFO_EVENT_MISALIGNED, 0, 0);
+      efifo_capture_event(capture, 119, EFIFO_EVENT_MARKER_SPACING, 0, 0);
+      efifo_capture_event(capture, 119, EFIFO_EVENT_DROPPED, 0, 0);
+      efifo_capture_event(capture, 119, EFIFO_EVENT_CODING_ERROR, 0, 0);
+      efifo_capture_event(capture, 119, EFIFO_EVENT_CODING_ERROR, 0, 1);
+    }
+    feed(capture, 4 * number, numbered(number), OP_SENT);
+  }
+  feed(capture, 129, numbered(32), OP_SENT);
+  feed(capture, 133, numbered(33), OP_SENT);
+  efifo_capture_stop(capture, 140);
+  expect_codes(test, capture, 0, std::vector<int>(16, 0));
+  expect_codes(test, capture, 1, {2, 0, 2, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
+  expect_events(test, capture, 1, 0,
+                {event(8, 0, 0, 119, 30), event(9, 0, 0, 119, 30), event(10, 0, 0, 119, 30), event(11, 0, 0, 119, 30)});
+  expect_columns(test, capture, 1, 1, EFIFO_UNIT_PAIR, {32, 33});
+  expect_events(test, capture, 1, 2, {event(11, 0, 1, 119, 30)});
   expect_round_trip(test, capture);
   efifo_capture_destroy(capture);
 }
@@ -371,17 +459,20 @@ MODEL_TEST(capture_deletion_and_insertion) {
   efifo_capture_stop(capture, 16);
   test.check(efifo_capture_columns(capture) == 5, "%" PRIu64 " column records", efifo_capture_columns(capture));
 
-  expect_codes(test, capture, 0, {0, 2, 0, 2, 1, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
-  expect_events(test, capture, 0, 1, {event(0, 1, 0, 4, 1)});
-  expect_events(test, capture, 0, 3, {event(1, 1, 0, 12, 4)});
+  // The deleted IDLE closes the first pair and the SOF opens the next, so
+  // the deletion record waits for that pair. The insertion record follows
+  // the single column of the stop.
+  expect_codes(test, capture, 0, {0, 0, 2, 1, 2, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
+  expect_events(test, capture, 0, 2, {event(0, 1, 0, 4, 1)});
+  expect_events(test, capture, 0, 4, {event(1, 1, 0, 12, 4)});
   efifo_capture_unit unit;
   efifo_capture_unit_at(capture, 0, 0, &unit);
   test.check(EFIFO_WORD_DATA(unit.columns[0][0]) == OS_IDLE && EFIFO_WORD_DATA(unit.columns[1][0]) == OS_IDLE,
              "first pair 0x%08x 0x%08x", EFIFO_WORD_DATA(unit.columns[0][0]), EFIFO_WORD_DATA(unit.columns[1][0]));
-  efifo_capture_unit_at(capture, 0, 2, &unit);
+  efifo_capture_unit_at(capture, 0, 1, &unit);
   test.check(EFIFO_WORD_DATA(unit.columns[0][0]) == OS_SOFN3 && EFIFO_WORD_DATA(unit.columns[1][0]) == OS_R_RDY,
              "second pair 0x%08x 0x%08x", EFIFO_WORD_DATA(unit.columns[0][0]), EFIFO_WORD_DATA(unit.columns[1][0]));
-  efifo_capture_unit_at(capture, 0, 4, &unit);
+  efifo_capture_unit_at(capture, 0, 3, &unit);
   test.check(EFIFO_WORD_DATA(unit.columns[0][0]) == OS_R_RDY && unit.columns[0][3] == (uint64_t(8) << 32 | OS_R_RDY),
              "inserted copy 0x%09" PRIx64, unit.columns[0][3]);
   expect_round_trip(test, capture);
@@ -405,10 +496,10 @@ MODEL_TEST(capture_trigger_on_event) {
   feed(capture, 112, numbered(3), 0);
 
   expect_status(test, capture, EFIFO_TRACE_TRIGGERED | EFIFO_TRACE_STOPPED, 145, 1);
-  expect_codes(test, capture, 0, {0, 2, 2, 1, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
+  expect_codes(test, capture, 0, {0, 2, 1, 2, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
   expect_events(test, capture, 0, 1, {event(7, 0, 0, 1, 1), event(11, 1, 2, 1, 1)});
-  expect_events(test, capture, 0, 2, {event(6, 0, 0, 6, 2), event(13, 0, 0, 6, 2)});
-  expect_columns(test, capture, 0, 3, EFIFO_UNIT_SINGLE, {2});
+  expect_columns(test, capture, 0, 2, EFIFO_UNIT_SINGLE, {2});
+  expect_events(test, capture, 0, 3, {event(6, 0, 0, 6, 2), event(13, 0, 0, 6, 2)});
   expect_round_trip(test, capture);
   efifo_capture_destroy(capture);
 }
@@ -429,10 +520,10 @@ MODEL_TEST(capture_trigger_on_bank_error) {
   feed(capture, 212, numbered(3), 0);
 
   expect_status(test, capture, EFIFO_TRACE_TRIGGERED | EFIFO_TRACE_STOPPED, 145, 1);
-  expect_codes(test, capture, 0, {0, 2, 2, 0, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
+  expect_codes(test, capture, 0, {0, 2, 0, 2, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
   expect_events(test, capture, 0, 1, {event(11, 1, 3, 1, 1), event(15, 0, 3, 1, 1)});
-  expect_events(test, capture, 0, 2, {event(12, 1, 0, 6, 2), event(15, 1, 3, 6, 2), event(13, 1, 0, 6, 2)});
-  expect_columns(test, capture, 0, 3, EFIFO_UNIT_PAIR, {2, 3});
+  expect_columns(test, capture, 0, 2, EFIFO_UNIT_PAIR, {2, 3});
+  expect_events(test, capture, 0, 3, {event(12, 1, 0, 6, 2), event(15, 1, 3, 6, 2), event(13, 1, 0, 6, 2)});
   expect_round_trip(test, capture);
   efifo_capture_destroy(capture);
 }
@@ -461,8 +552,8 @@ MODEL_TEST(capture_trigger_on_column) {
   feed(capture, 4, ordered_set(OS_IDLE), EFIFO_OP_DELETED);
   feed(capture, 4, ordered_set(OS_IDLE), OP_AFTER_DELETION);
   feed(capture, 8, ordered_set(OS_IDLE), OP_SENT);
-  expect_codes(test, capture, 0, {0, 2, 1, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
-  expect_events(test, capture, 0, 1, {event(0, 0, 0, 4, 1), event(13, 0, 0, 4, 1)});
+  expect_codes(test, capture, 0, {0, 1, 2, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
+  expect_events(test, capture, 0, 2, {event(0, 0, 0, 4, 1), event(13, 0, 0, 4, 1)});
   test.check(efifo_capture_columns(capture) == 3, "%" PRIu64 " column records", efifo_capture_columns(capture));
   efifo_capture_destroy(capture);
 }
@@ -486,9 +577,9 @@ MODEL_TEST(capture_trigger_bit) {
     expect_status(test, capture, EFIFO_TRACE_TRIGGERED | EFIFO_TRACE_STOPPED, 145, 1);
     test.check(efifo_capture_columns(capture) == 3, "source %d: %" PRIu64 " column records", source,
                efifo_capture_columns(capture));
-    expect_codes(test, capture, 0, {0, 2, 2, 1, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
+    expect_codes(test, capture, 0, {0, 2, 1, 2, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3});
     expect_events(test, capture, 0, 1, {event(13, 1, 0, 1, 1)});
-    expect_events(test, capture, 0, 2, {event(6, 1, 0, 5, 2)});
+    expect_events(test, capture, 0, 3, {event(6, 1, 0, 5, 2)});
     efifo_capture_destroy(capture);
   }
 }
@@ -580,7 +671,8 @@ MODEL_TEST(capture_ring_wrap) {
   efifo_capture_trigger(capture, 0);
   for (uint32_t number = 0; number < 120; ++number) feed(capture, 4 * number, numbered(number), 0);
   expect_status(test, capture, done, 0, 3);
-  expect_events(test, capture, 0, 0, {event(13, 0, 0, 0, 0)});
+  expect_columns(test, capture, 0, 0, EFIFO_UNIT_PAIR, {0, 1});
+  expect_events(test, capture, 0, 1, {event(13, 0, 0, 0, 0)});
   expect_columns(test, capture, 2, 15, EFIFO_UNIT_PAIR, {92, 93});
   expect_round_trip(test, capture);
   efifo_capture_destroy(capture);
@@ -849,11 +941,14 @@ MODEL_TEST(capture_random_streams) {
         efifo_ring_unit(decoded, group, index, &unit);
         if (unit.code == EFIFO_UNIT_EVENTS) {
           for (int record = 0; record < unit.count; ++record) {
-            events.push_back(unit.events[record]);
+            const efifo_event_record &item = unit.events[record];
+            if (!events.empty())
+              test.check(item.time >= events.back().time, "trial %d: event of time %u written after one of time %u",
+                         trial, item.time, events.back().time);
+            events.push_back(item);
             uint32_t before = columns.empty() ? 0 : columns.back() + 1;
-            uint32_t column = unit.events[record].column;
-            test.check(columns.empty() || (column <= before && column + 2 >= before),
-                       "trial %d: event of column %u written after %u column records", trial, column, before);
+            test.check(columns.empty() || item.column <= before,
+                       "trial %d: event of column %u written before column record %u", trial, item.column, before);
           }
         }
         for (int record = 0; record < unit.count && unit.code != EFIFO_UNIT_EVENTS; ++record)

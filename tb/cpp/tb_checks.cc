@@ -9,8 +9,13 @@
 #include "tb_code.h"
 #include "tb_tests.h"
 
+#include "verilated.h"
+
 #include <algorithm>
 #include <cstdlib>
+#include <map>
+#include <regex>
+#include <tuple>
 
 namespace tb {
 
@@ -58,6 +63,49 @@ Column abort_column() {
 
 bool carried(const Word &word) {
   return word.control == 0 || (word.control == OS_CONTROL && (word.data >> 24) == K28_5);
+}
+
+// ----------------------------------------------------------------------------
+// Bank flips of the +ram_flip plusargs
+// ----------------------------------------------------------------------------
+// The deskew bank lies before the probe, so a write with exactly two of its
+// 47 code bits flipped reaches the written column as ERROR. Each allows one
+// such word in its port and lane. The write cannot be located from the
+// probe, so the allowance is bound to the lane and the number of flips.
+constexpr int RAM_FLIPS = 8;
+constexpr int CODE_BITS = 47;
+constexpr int PIECE_BITS = 18;
+constexpr uint64_t CLASS_FIELD = uint64_t(7) << 36;
+
+struct DeskewFlips {
+  bool parsed = false;
+  std::array<std::array<int, 4>, 4> uncorrectable{};
+};
+
+DeskewFlips &deskew_flips() {
+  static DeskewFlips flips;
+  if (flips.parsed) return flips;
+  flips.parsed = true;
+
+  static const std::regex deskew_spec(R"(g_port\[([0-3])\]\.u_port\.u_deskew\.g_lane\[([0-3])\]\.u_bank\.)"
+                                      R"(g_piece\[([0-2])\]\.u_ram:([0-9]+)((:[0-9]+)+))");
+  std::map<std::tuple<int, int, unsigned long>, int> code_bits;
+  for (int index = 0; index < RAM_FLIPS; ++index) {
+    std::string name = "ram_flip" + std::to_string(index) + "=";
+    std::string match = Verilated::commandArgsPlusMatch(name.c_str());
+    if (match.compare(0, name.size() + 1, "+" + name) != 0) continue;
+    std::smatch fields;
+    std::string spec = match.substr(name.size() + 1);
+    if (!std::regex_match(spec, fields, deskew_spec)) continue;
+    int piece = std::stoi(fields[3]);
+    auto &count = code_bits[{std::stoi(fields[1]), std::stoi(fields[2]), std::stoul(fields[4])}];
+    std::string bits = fields[5];
+    for (size_t at = 0; at < bits.size(); at = bits.find(':', at + 1))
+      if (PIECE_BITS * piece + std::stoi(bits.substr(at + 1)) < CODE_BITS) ++count;
+  }
+  for (const auto &entry : code_bits)
+    if (entry.second == 2) flips.uncorrectable[std::get<0>(entry.first)][std::get<1>(entry.first)]++;
+  return flips;
 }
 
 }  // namespace
@@ -124,6 +172,29 @@ bool ProbeChecker::plausible(uint64_t source_index, uint64_t time_ps) const {
 void ProbeChecker::write(uint64_t time_ps, const std::array<uint64_t, 4> &words) {
   if (synced_) {
     if (matches(next_, words)) {
+      accept(next_, time_ps, words);
+      ++next_;
+      return;
+    }
+
+    // One lane as ERROR, everything else as the stimulus, where a planted
+    // double error allows it
+    const SourceColumn *stimulus = source_.find(next_);
+    int error_lane = -1;
+    for (int lane = 0; stimulus && lane < 4; ++lane) {
+      uint64_t word = words[lane] & 0xFFFFFFFFFFull;
+      if (word == stimulus->expected[lane] ||
+          (stimulus->alternate[lane] != 0 && word == stimulus->alternate[lane]))
+        continue;
+      bool error_class = (word | CLASS_FIELD) == word && (stimulus->expected[lane] | CLASS_FIELD) == word &&
+                         (stimulus->expected[lane] & CLASS_FIELD) != CLASS_FIELD;
+      error_lane = error_lane < 0 && error_class ? lane : 4;
+    }
+    int *allowed = error_lane >= 0 && error_lane < 4 ? &deskew_flips().uncorrectable[port_][error_lane] : nullptr;
+    if (allowed && *allowed > 0) {
+      --*allowed;
+      report_.info(time_ps, "port %d lane %d column %llu written as ERROR, as the planted double error of its deskew "
+                   "bank allows", port_, error_lane, wide(next_));
       accept(next_, time_ps, words);
       ++next_;
       return;
