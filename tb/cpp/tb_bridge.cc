@@ -113,6 +113,16 @@ void BridgeDevice::run_next(const std::function<void()> &script) {
   std::rotate(steps_.begin(), steps_.begin() + long(before), steps_.end());
 }
 
+// The shell applies the force at its poll times, which the caller picks so
+// that neither end falls on an edge of usb_clock.
+void BridgeDevice::hold_bus_reset(uint64_t from_ps, uint64_t to_ps) { bus_resets_.push_back({from_ps, to_ps}); }
+
+bool BridgeDevice::bus_reset_forced(uint64_t time_ps) const {
+  for (const auto &window : bus_resets_)
+    if (time_ps >= window.first && time_ps < window.second) return true;
+  return false;
+}
+
 int BridgeDevice::edge(uint64_t time_ps, int strobes, int data) {
   ++cycle_;
   int rd_n = strobes & 1;
@@ -130,6 +140,20 @@ int BridgeDevice::edge(uint64_t time_ps, int strobes, int data) {
     if (reset && (strobes & 0xF) != 0xF)
       report_.error(CHECK_BRIDGE, time_ps, "bridge strobes %X are not idle while reset_n is low", unsigned(strobes & 0xF));
     check_strobes(time_ps, rd_n, wr_n, oe_n, siwu_n, data & 0xFF);
+  }
+
+  // Forced bus domain reset
+  bool held = bus_reset_forced(time_ps);
+  if (held && (strobes & 0xF) != 0xF)
+    report_.error(CHECK_BRIDGE, time_ps, "bridge strobes %X are not idle while the bus domain is held in reset",
+                  unsigned(strobes & 0xF));
+  if (held && !in_bus_reset_) drop(time_ps);
+  in_bus_reset_ = held;
+
+  // Edges counted from the time at which a request is offered
+  if (!sending_.empty()) {
+    Pending &front = sending_.front();
+    if (front.request.present_ps && front.sent == 0 && time_ps > front.request.present_ps) ++front.edges;
   }
 
   // Transfers at this edge, with the flags driven since the last one
@@ -157,8 +181,11 @@ int BridgeDevice::edge(uint64_t time_ps, int strobes, int data) {
 
   run_script(time_ps);
 
-  // Flags and data for the next cycle
+  // Flags and data for the next cycle. A request with a present time is
+  // offered from the last edge before that time on, with no gaps.
   bool gap = std::bernoulli_distribution(traffic_.gap_chance)(random_);
+  if (!sending_.empty() && sending_.front().request.present_ps)
+    gap = time_ps + BUS_CYCLE_PS <= sending_.front().request.present_ps;
   rxf_n_ = (queue_.empty() || gap || cycle_ < hold_until_) ? 1 : 0;
   data_ = rxf_n_ ? 0 : queue_.front();
   txe_n_ = std::bernoulli_distribution(traffic_.full_chance)(random_) ? 1 : 0;
@@ -199,7 +226,10 @@ void BridgeDevice::host_byte(uint64_t time_ps) {
   }
 
   Pending &pending = sending_.front();
-  if (pending.sent == 0) pending.reply.request_start_ps = time_ps;
+  if (pending.sent == 0) {
+    pending.reply.request_start_ps = time_ps;
+    pending.reply.first_edge = pending.edges;
+  }
   if (int(pending.sent) == pending.request.pause_after) hold_until_ = cycle_ + uint64_t(pending.request.pause_cycles);
   if (++pending.sent < pending.request.bytes.size()) return;
 
@@ -264,6 +294,41 @@ void BridgeDevice::complete(uint64_t time_ps, bool good) {
       pending.reply.words.push_back(get32(pending.bytes, offset));
   }
   if (pending.done) pending.done(pending.reply);
+}
+
+// A bus domain reset drops the reply in progress, and the host purges every
+// request that it has not queued for after the release.
+void BridgeDevice::drop(uint64_t time_ps) {
+  uint64_t release_ps = 0;
+  for (const auto &window : bus_resets_)
+    if (time_ps > window.first && time_ps < window.second) release_ps = window.second;
+
+  std::vector<Pending> dropped;
+  for (Pending &pending : waiting_) dropped.push_back(std::move(pending));
+  waiting_.clear();
+  std::deque<Pending> kept;
+  for (Pending &pending : sending_) {
+    if (pending.sent == 0 && pending.request.present_ps >= release_ps) kept.push_back(std::move(pending));
+    else dropped.push_back(std::move(pending));
+  }
+  sending_ = std::move(kept);
+  queue_.clear();
+  for (const Pending &pending : sending_)
+    queue_.insert(queue_.end(), pending.request.bytes.begin(), pending.request.bytes.end());
+  hold_until_ = 0;
+  siwu_due_ = false;
+
+  for (Pending &pending : dropped) {
+    pending.reply.dropped = true;
+    pending.reply.end_ps = time_ps;
+    for (size_t offset = 2; pending.request.command == COMMAND_BULK && offset + 4 <= pending.bytes.size();
+         offset += 4)
+      pending.reply.words.push_back(get32(pending.bytes, offset));
+    report_.info(time_ps, "bus domain reset drops %s with %zu of %zu request bytes sent and %zu reply bytes "
+                 "received", pending.request.label.c_str(), pending.sent, pending.request.bytes.size(),
+                 pending.received);
+    if (pending.done) pending.done(pending.reply);
+  }
 }
 
 // ----------------------------------------------------------------------------

@@ -13,6 +13,7 @@
 #include <functional>
 #include <random>
 #include <string>
+#include <utility>
 #include <vector>
 
 namespace tb {
@@ -39,6 +40,7 @@ struct Request {
   uint32_t length = 0;
   int pause_after = -1;
   int pause_cycles = 0;
+  uint64_t present_ps = 0;
   std::string label;
 };
 
@@ -57,6 +59,8 @@ struct Reply {
   uint64_t status_ps = 0;
   uint64_t end_ps = 0;
   uint64_t status_cycles = 0;
+  bool dropped = false;
+  int first_edge = 0;
 };
 
 // ----------------------------------------------------------------------------
@@ -86,6 +90,10 @@ class BridgeDevice {
   void shift(uint64_t from_ps, uint64_t delta_ps);
   void run_next(const std::function<void()> &script);
 
+  // Bus domain held in reset by the shell, not through reset_n
+  void hold_bus_reset(uint64_t from_ps, uint64_t to_ps);
+  bool bus_reset_forced(uint64_t time_ps) const;
+
   bool script_done() const { return steps_.empty() && sending_.empty() && waiting_.empty(); }
   uint64_t bytes_read() const { return bytes_read_; }
   uint64_t bytes_written() const { return bytes_written_; }
@@ -110,6 +118,7 @@ class BridgeDevice {
     Reply reply;
     size_t received = 0;
     uint64_t request_end_cycle = 0;
+    int edges = 0;
     std::vector<uint8_t> bytes;
   };
 
@@ -117,6 +126,7 @@ class BridgeDevice {
   void host_byte(uint64_t time_ps);
   void reply_byte(uint64_t time_ps, uint8_t value);
   void complete(uint64_t time_ps, bool good);
+  void drop(uint64_t time_ps);
   void run_script(uint64_t time_ps);
   size_t reply_length(const Pending &pending) const;
 
@@ -138,6 +148,8 @@ class BridgeDevice {
   int previous_siwu_n_ = 1;
   int previous_reset_n_ = 0;
   bool siwu_due_ = false;
+  bool in_bus_reset_ = false;
+  std::vector<std::pair<uint64_t, uint64_t>> bus_resets_;
   uint64_t siwu_due_ps_ = 0;
   uint64_t bytes_read_ = 0;
   uint64_t bytes_written_ = 0;

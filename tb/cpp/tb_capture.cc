@@ -69,51 +69,56 @@ unsigned long long wide(uint64_t value) { return (unsigned long long)value; }
 // Probes
 // ----------------------------------------------------------------------------
 // The engine load of a column reaches the input register of the recorder one
-// cycle later, which is the cycle whose record it becomes.
+// cycle later, which is the cycle whose record it becomes. A load is paired
+// with the model only once its cycle has come, so that a capture that starts
+// in that cycle already has its run.
 void Bench::trace_tick(uint64_t, int loads, int deletions, int recorder, uint64_t events) {
   ++trace_cycle_;
   if (settings_.captures.empty()) return;
   uint64_t cycle = trace_cycle_;
   int port = settings_.captures.front().port;
   if ((loads >> port) & 1) dut_loads_.push_back({cycle + 1, ((deletions >> port) & 1) != 0});
+
+  auto record = [&]() {
+    bool recording = recorder & PROBE_RECORDING;
+    bool running = recorder & PROBE_RUNNING;
+    bool record_cycle = recording && !(recorder & PROBE_STOP);
+    if (recording && (runs_.empty() || runs_.back().finished)) {
+      if (runs_.size() >= settings_.captures.size()) {
+        if (!capture_extra_) report_.error(CHECK_CAPTURE, 0, "the recorder started a capture that no write armed");
+        capture_extra_ = true;
+        return;
+      }
+      CaptureRun run;
+      run.plan = settings_.captures[runs_.size()];
+      run.arm_cycle = cycle;
+      runs_.push_back(run);
+    }
+    if (runs_.empty() || runs_.back().finished) return;
+
+    CaptureRun &run = runs_.back();
+    if ((recorder & PROBE_TRIGGER) && record_cycle && run.trigger_cycle == UINT64_MAX) run.trigger_cycle = cycle;
+    if ((recorder & PROBE_STOP) && run.stop_cycle == UINT64_MAX) run.stop_cycle = cycle;
+    if (record_cycle) {
+      run.last_cycle = cycle;
+      auto bit = [events](int index) { return ((events >> index) & 1) != 0; };
+      if (bit(EVENT_UNDERFLOW)) run.events.push_back({cycle, EFIFO_EVENT_UNDERFLOW, 0});
+      if (bit(EVENT_OVERFLOW)) run.events.push_back({cycle, EFIFO_EVENT_OVERFLOW, 0});
+      if (bit(EVENT_DRAIN)) run.events.push_back({cycle, EFIFO_EVENT_LOST_DRAIN, 0});
+      if (bit(EVENT_SIDE_LOST)) run.events.push_back({cycle, EFIFO_EVENT_SIDE_LOST, 0});
+      if (bit(EVENT_SIDE_PRESENT)) run.events.push_back({cycle, EFIFO_EVENT_SIDE_PRESENT, 0});
+      for (int index = 0; index < 3; ++index)
+        if (bit(EVENT_PORT_FIRST + index)) run.events.push_back({cycle, EFIFO_EVENT_MISALIGNED + index, 0});
+      for (int lane = 0; lane < 4; ++lane) {
+        if (bit(EVENT_CODING_FIRST + lane)) run.events.push_back({cycle, EFIFO_EVENT_CODING_ERROR, lane});
+        if (bit(EVENT_LOCK_FIRST + lane)) run.events.push_back({cycle, EFIFO_EVENT_LOCK_LOST, lane});
+        if (bit(EVENT_BANK_FIRST + lane)) run.events.push_back({cycle, int(KIND_BANK_ERROR), lane});
+      }
+    }
+    if (!running) run.finished = true;
+  };
+  record();
   match_columns();
-
-  bool recording = recorder & PROBE_RECORDING;
-  bool running = recorder & PROBE_RUNNING;
-  bool record_cycle = recording && !(recorder & PROBE_STOP);
-  if (recording && (runs_.empty() || runs_.back().finished)) {
-    if (runs_.size() >= settings_.captures.size()) {
-      if (!capture_extra_) report_.error(CHECK_CAPTURE, 0, "the recorder started a capture that no write armed");
-      capture_extra_ = true;
-      return;
-    }
-    CaptureRun run;
-    run.plan = settings_.captures[runs_.size()];
-    run.arm_cycle = cycle;
-    runs_.push_back(run);
-  }
-  if (runs_.empty() || runs_.back().finished) return;
-
-  CaptureRun &run = runs_.back();
-  if ((recorder & PROBE_TRIGGER) && record_cycle && run.trigger_cycle == UINT64_MAX) run.trigger_cycle = cycle;
-  if ((recorder & PROBE_STOP) && run.stop_cycle == UINT64_MAX) run.stop_cycle = cycle;
-  if (record_cycle) {
-    run.last_cycle = cycle;
-    auto bit = [events](int index) { return ((events >> index) & 1) != 0; };
-    if (bit(EVENT_UNDERFLOW)) run.events.push_back({cycle, EFIFO_EVENT_UNDERFLOW, 0});
-    if (bit(EVENT_OVERFLOW)) run.events.push_back({cycle, EFIFO_EVENT_OVERFLOW, 0});
-    if (bit(EVENT_DRAIN)) run.events.push_back({cycle, EFIFO_EVENT_LOST_DRAIN, 0});
-    if (bit(EVENT_SIDE_LOST)) run.events.push_back({cycle, EFIFO_EVENT_SIDE_LOST, 0});
-    if (bit(EVENT_SIDE_PRESENT)) run.events.push_back({cycle, EFIFO_EVENT_SIDE_PRESENT, 0});
-    for (int index = 0; index < 3; ++index)
-      if (bit(EVENT_PORT_FIRST + index)) run.events.push_back({cycle, EFIFO_EVENT_MISALIGNED + index, 0});
-    for (int lane = 0; lane < 4; ++lane) {
-      if (bit(EVENT_CODING_FIRST + lane)) run.events.push_back({cycle, EFIFO_EVENT_CODING_ERROR, lane});
-      if (bit(EVENT_LOCK_FIRST + lane)) run.events.push_back({cycle, EFIFO_EVENT_LOCK_LOST, lane});
-      if (bit(EVENT_BANK_FIRST + lane)) run.events.push_back({cycle, int(KIND_BANK_ERROR), lane});
-    }
-  }
-  if (!running) run.finished = true;
 }
 
 // Every column of the recorded port is paired with the model's column of
@@ -124,7 +129,7 @@ void Bench::match_columns() {
   int op = 0;
   while (model_->pop_column(port, words, op)) model_columns_.push_back({words, op});
 
-  while (!dut_loads_.empty() && !model_columns_.empty()) {
+  while (!dut_loads_.empty() && dut_loads_.front().first <= trace_cycle_ && !model_columns_.empty()) {
     bool deleted = model_columns_.front().second == EFIFO_OP_DELETED;
     if (deleted && model_columns_.size() < 2) break;
     std::pair<uint64_t, bool> load = dut_loads_.front();
@@ -513,18 +518,221 @@ std::string Bench::event_kinds(const CaptureWalk &walk) const {
 
 namespace tb {
 
+namespace {
+
+constexpr uint32_t ADDRESS_STATUS     = 0x0010;
+constexpr uint32_t STATUS_SDRAM_RESET = 0x08000000;
+constexpr uint32_t POST_RESET_VALUE   = 1800000;
+constexpr uint32_t MASK_MARK          = 0x00A5A500;
+
+// The shell polls tb_core_force every 100 ns from time 0, and usb_clock has
+// an edge at every multiple of its half period. A forced reset therefore
+// starts and ends on a poll that is not an edge, so that the first edge
+// after the release is well defined.
+constexpr uint64_t FORCE_POLL_PS = 100 * NS;
+constexpr uint64_t FORCE_HELD_PS = 1 * US;
+
+// Rising edge after the release at which the first request byte is taken.
+// The bridge leaves a bus domain reset with usb_oe_n high and raises its
+// first read strobe for the third edge, while a bridge that was not reset
+// is listening already.
+constexpr int FIRST_EDGE_BUS   = 3;
+constexpr int FIRST_EDGE_SDRAM = 1;
+
+constexpr uint32_t BUS_READOUT_WORDS  = 1000;
+constexpr uint64_t BUS_READOUT_CUT_PS = 20 * US;
+constexpr uint64_t BUS_EVIDENCE       = 32;
+
+uint64_t force_time(uint64_t time_ps) {
+  uint64_t poll = (time_ps / FORCE_POLL_PS + 1) * FORCE_POLL_PS;
+  while (poll % USB_HALF_PERIOD_PS == 0 || (poll + FORCE_HELD_PS) % USB_HALF_PERIOD_PS == 0) poll += FORCE_POLL_PS;
+  return poll;
+}
+
+}  // namespace
+
 // ----------------------------------------------------------------------------
-// capture_resets
+// capture_resets and capture_bus_reset
 // ----------------------------------------------------------------------------
-// The SDRAM domain reset bit ends the first capture, a register access and
-// a readout request follow its release at once, and a second capture armed
-// during the power-up sequence is read back and compared. A forced SDRAM
-// reset then cuts a readout, which must keep its length and end in zeros.
+// capture_resets: the SDRAM domain reset bit ends the first capture, a
+// register access and a readout request follow its release, and a second
+// capture armed during the power-up sequence is read back and compared. A
+// forced SDRAM reset then cuts a readout, which must keep its length and
+// end in zeros. Two more forced SDRAM resets are each followed by requests
+// offered from the first bus cycle after the release.
+//
+// capture_bus_reset: the bus domain alone is forced into reset twice in a
+// capture, twice in a readout and twice with the bus idle, each release
+// followed by requests offered from its first bus cycle.
 void Bench::script_capture_resets() {
-  report_.enable(CHECK_CAPTURE, 12);
   const CapturePlan &first = settings_.captures[0];
   uint32_t control = uint32_t(first.port);
 
+  // Status, read data under a mask and, for the first request offered from
+  // a release, the edge that took its first byte. Every request after a
+  // bus domain reset is offered from the release, because the host purges
+  // whatever else it holds.
+  auto checked = [this](Request request, uint64_t release_ps, int edge, int status, uint32_t data, uint32_t mask,
+                        std::function<void(const Reply &)> then) {
+    request.present_ps = release_ps;
+    bridge_->access(request, [this, request, edge, status, data, mask, then](const Reply &reply) {
+      if (edge)
+        report_.info(reply.request_start_ps, "%s offered from the release, first byte taken at edge %d, status %02X",
+                     request.label.c_str(), reply.first_edge, unsigned(reply.status));
+      if (!reply.complete)
+        report_.error(CHECK_CAPTURE, reply.end_ps, "%s got no complete reply", request.label.c_str());
+      else if (edge && reply.first_edge != edge)
+        report_.error(CHECK_CAPTURE, reply.request_start_ps, "%s offered from the release: first byte taken at "
+                      "rising edge %d after it, expected %d", request.label.c_str(), reply.first_edge, edge);
+      else if (reply.status != status)
+        report_.error(CHECK_CAPTURE, reply.end_ps, "%s answered status %02X, expected %02X", request.label.c_str(),
+                      unsigned(reply.status), unsigned(status));
+      else if (request.command == COMMAND_READ && (reply.data & mask) != data)
+        report_.error(CHECK_CAPTURE, reply.end_ps, "%s returned %08X, expected %08X under mask %08X",
+                      request.label.c_str(), unsigned(reply.data), unsigned(data), unsigned(mask));
+      else if (!then)
+        report_.evidence(CHECK_CAPTURE);
+      if (then && reply.complete) then(reply);
+    });
+  };
+
+  // Reset windows, with the steps that follow added once the release time
+  // is known
+  auto forced_reset = [this](bool bus, uint64_t delay_ps, std::function<void(uint64_t)> after) {
+    bridge_->at(0, [this, bus, delay_ps, after](uint64_t time_ps) {
+      uint64_t from = force_time(time_ps + delay_ps);
+      uint64_t to = from + FORCE_HELD_PS;
+      if (bus) bridge_->hold_bus_reset(from, to);
+      else sdram_resets_.push_back({from, to});
+      report_.info(time_ps, "%s domain forced into reset from %s to %s", bus ? "bus" : "SDRAM",
+                   format_time(from).c_str(), format_time(to).c_str());
+      bridge_->run_next([after, to]() { after(to); });
+    });
+  };
+
+  // ------------------------------------------------------------------
+  // Bus domain alone
+  // ------------------------------------------------------------------
+  if (settings_.bus_domain_reset) {
+    report_.enable(CHECK_CAPTURE, BUS_EVIDENCE);
+
+    bridge_->at(first.arm_ps, nullptr);
+    expect(write_request(ADDRESS_POST, first.post), STATUS_DONE, -1, CHECK_CAPTURE);
+    expect(write_request(ADDRESS_CONTROL, control | CONTROL_ARM), STATUS_DONE, -1, CHECK_CAPTURE);
+    expect(write_request(ADDRESS_MASK, MASK_MARK), STATUS_DONE, -1, CHECK_CAPTURE);
+    expect(read_request(ADDRESS_TRACE_STATUS), STATUS_DONE, EFIFO_TRACE_RUNNING, CHECK_CAPTURE);
+
+    // Mid-capture, a register read first. The capture runs on, so the
+    // readout is refused, and the written registers are back at reset.
+    bridge_->at(first.arm_ps + 10 * US, nullptr);
+    forced_reset(true, 2 * US, [this, checked](uint64_t release_ps) {
+      checked(read_request(ADDRESS_POST), release_ps, FIRST_EDGE_BUS, STATUS_DONE, POST_RESET_VALUE, ~0u, nullptr);
+      checked(bulk_request(0, 8), release_ps, 0, STATUS_RUNNING, 0, 0, nullptr);
+      checked(read_request(ADDRESS_MASK), release_ps, 0, STATUS_DONE, 0, ~0u, nullptr);
+    });
+    bridge_->at(first.arm_ps + 20 * US, nullptr);
+    expect(read_request(ADDRESS_TRACE_STATUS), STATUS_DONE, EFIFO_TRACE_RUNNING, CHECK_CAPTURE);
+    expect(read_request(ADDRESS_CONTROL), STATUS_DONE, control | CONTROL_ARM, CHECK_CAPTURE);
+
+    // Three triggers, of which the last two are ignored, leave the command
+    // sequence one step short of its reset value
+    bridge_->at(first.trigger_ps, nullptr);
+    for (int count = 0; count < 3; ++count)
+      expect(write_request(ADDRESS_CONTROL, control | CONTROL_ARM | CONTROL_TRIGGER), STATUS_DONE, -1,
+             CHECK_CAPTURE);
+    expect(write_request(ADDRESS_MASK, MASK_MARK), STATUS_DONE, -1, CHECK_CAPTURE);
+
+    // Mid-capture after the trigger, a readout request first
+    bridge_->at(first.trigger_ps + 10 * US, nullptr);
+    forced_reset(true, 2 * US, [this, checked](uint64_t release_ps) {
+      checked(bulk_request(0, 8), release_ps, FIRST_EDGE_BUS, STATUS_RUNNING, 0, 0, nullptr);
+      checked(read_request(ADDRESS_POST), release_ps, 0, STATUS_DONE, POST_RESET_VALUE, ~0u, nullptr);
+      checked(read_request(ADDRESS_MASK), release_ps, 0, STATUS_DONE, 0, ~0u, nullptr);
+    });
+    bridge_->at(first.trigger_ps + 20 * US, nullptr);
+    expect(read_request(ADDRESS_TRACE_STATUS), STATUS_DONE, EFIFO_TRACE_RUNNING | EFIFO_TRACE_TRIGGERED,
+           CHECK_CAPTURE);
+    expect(read_request(ADDRESS_CONTROL), STATUS_DONE, control | CONTROL_ARM, CHECK_CAPTURE);
+
+    bridge_->at(first.read_ps, nullptr);
+    poll_capture(0, std::make_shared<CaptureResult>(), first.read_ps + POLL_LIMIT_PS);
+
+    // Reference readout
+    bridge_->at(0, nullptr);
+    auto reference = std::make_shared<std::vector<uint32_t>>();
+    Request readout = bulk_request(0, BUS_READOUT_WORDS);
+    checked(readout, 0, 0, STATUS_DONE, 0, 0, [this, reference](const Reply &reply) {
+      if (reply.words.size() != BUS_READOUT_WORDS) {
+        report_.error(CHECK_CAPTURE, reply.end_ps, "reference readout of %u words gave %zu", BUS_READOUT_WORDS,
+                      reply.words.size());
+        return;
+      }
+      *reference = reply.words;
+      report_.evidence(CHECK_CAPTURE);
+    });
+
+    // A readout cut by the reset must have sent the reference words up to
+    // the cut, and the next one all of them
+    auto cut = [this, reference](const Reply &reply) {
+      size_t same = 0;
+      while (same < reply.words.size() && same < reference->size() && reply.words[same] == (*reference)[same]) ++same;
+      if (!reply.dropped)
+        report_.error(CHECK_CAPTURE, reply.end_ps, "readout of %u words ended before the bus domain reset, so the "
+                      "reset cut nothing", BUS_READOUT_WORDS);
+      else if (reply.words.empty() || same != reply.words.size())
+        report_.error(CHECK_CAPTURE, reply.end_ps, "readout cut by the bus domain reset: %zu words received, the "
+                      "first %zu as the reference", reply.words.size(), same);
+      else {
+        report_.info(reply.end_ps, "readout cut by the bus domain reset after %zu words, all as the reference",
+                     reply.words.size());
+        report_.evidence(CHECK_CAPTURE);
+      }
+    };
+    auto whole = [this, reference](const Reply &reply) {
+      if (reply.words != *reference)
+        report_.error(CHECK_CAPTURE, reply.end_ps, "readout of %u words after the bus domain reset gave %zu words "
+                      "that differ from the reference", BUS_READOUT_WORDS, reply.words.size());
+      else
+        report_.evidence(CHECK_CAPTURE);
+    };
+
+    // In a readout, a register read first
+    forced_reset(true, BUS_READOUT_CUT_PS, [this, checked, readout, cut, whole](uint64_t release_ps) {
+      bridge_->access(readout, cut);
+      checked(read_request(ADDRESS_POST), release_ps, FIRST_EDGE_BUS, STATUS_DONE, POST_RESET_VALUE, ~0u, nullptr);
+      checked(readout, release_ps, 0, STATUS_DONE, 0, 0, whole);
+    });
+
+    // In a readout, a readout request first
+    forced_reset(true, BUS_READOUT_CUT_PS, [this, checked, readout, cut, whole](uint64_t release_ps) {
+      bridge_->access(readout, cut);
+      checked(readout, release_ps, FIRST_EDGE_BUS, STATUS_DONE, 0, 0, whole);
+    });
+
+    // Idle, once to end whatever a readout left behind and once after three
+    // writes of arm 0, which again leave the command sequence one step
+    // short of its reset value. No capture may start.
+    forced_reset(true, 2 * US, [this, checked, control](uint64_t release_ps) {
+      checked(read_request(ADDRESS_POST), release_ps, FIRST_EDGE_BUS, STATUS_DONE, POST_RESET_VALUE, ~0u, nullptr);
+      for (int count = 0; count < 3; ++count)
+        checked(write_request(ADDRESS_CONTROL, control), release_ps, 0, STATUS_DONE, 0, 0, nullptr);
+    });
+    forced_reset(true, 2 * US, [this, checked, control](uint64_t release_ps) {
+      checked(read_request(ADDRESS_POST), release_ps, FIRST_EDGE_BUS, STATUS_DONE, POST_RESET_VALUE, ~0u, nullptr);
+      checked(read_request(ADDRESS_CONTROL), release_ps, 0, STATUS_DONE, control, ~0u, nullptr);
+      bridge_->at(release_ps + 10 * US, nullptr);
+      expect(read_request(ADDRESS_TRACE_STATUS), STATUS_DONE, EFIFO_TRACE_TRIGGERED | EFIFO_TRACE_STOPPED,
+             CHECK_CAPTURE);
+    });
+
+    bridge_->at(0, [this](uint64_t time_ps) { capture_script_end_ps_ = time_ps; });
+    return;
+  }
+
+  // ------------------------------------------------------------------
+  // SDRAM domain
+  // ------------------------------------------------------------------
+  report_.enable(CHECK_CAPTURE, 18);
   bridge_->at(first.arm_ps, nullptr);
   expect(write_request(ADDRESS_POST, first.post), STATUS_DONE, -1, CHECK_CAPTURE);
   expect(write_request(ADDRESS_CONTROL, control | CONTROL_ARM), STATUS_DONE, -1, CHECK_CAPTURE);
@@ -587,6 +795,26 @@ void Bench::script_capture_resets() {
                     "neither the word read before nor zero", zero, RESET_READOUT_WORDS, unsigned(reply.words[zero]));
     else
       report_.evidence(CHECK_CAPTURE);
+  });
+
+  // First cycle after a release: a register read first, then a readout
+  // request first. The power-up sequence that follows a release lasts
+  // 100.6 us, in which status bit 27 reads 1 and a readout answers 0x03, so
+  // each reset waits for the sequence before it to end.
+  bridge_->at(0, nullptr);
+  checked(read_request(ADDRESS_STATUS), 0, 0, STATUS_DONE, 0, STATUS_SDRAM_RESET, nullptr);
+  forced_reset(false, 2 * US, [checked](uint64_t release_ps) {
+    checked(read_request(ADDRESS_STATUS), release_ps, FIRST_EDGE_SDRAM, STATUS_DONE, STATUS_SDRAM_RESET,
+            STATUS_SDRAM_RESET, nullptr);
+    checked(bulk_request(0, 8), 0, 0, STATUS_RESET, 0, 0, nullptr);
+  });
+  bridge_->at(0, [this](uint64_t time_ps) {
+    bridge_->run_next([this, time_ps]() { bridge_->at(time_ps + 110 * US, nullptr); });
+  });
+  checked(read_request(ADDRESS_STATUS), 0, 0, STATUS_DONE, 0, STATUS_SDRAM_RESET, nullptr);
+  forced_reset(false, 2 * US, [checked](uint64_t release_ps) {
+    checked(bulk_request(0, 8), release_ps, FIRST_EDGE_SDRAM, STATUS_RESET, 0, 0, nullptr);
+    checked(read_request(ADDRESS_STATUS), 0, 0, STATUS_DONE, STATUS_SDRAM_RESET, STATUS_SDRAM_RESET, nullptr);
   });
   bridge_->at(0, [this](uint64_t time_ps) { capture_script_end_ps_ = time_ps; });
 }

@@ -9,13 +9,15 @@
 
 namespace tb {
 
-// Bit 0 stalls the controller, bit 1 holds the SDRAM domain in reset
+// Bit 0 stalls the controller, bit 1 holds the SDRAM domain in reset and
+// bit 2 the bus domain
 int Bench::core_force(uint64_t time_ps) const {
   int forced = 0;
   for (const auto &stall : stalls_)
     if (time_ps >= stall.first && time_ps < stall.second) forced |= 1;
   for (const auto &reset : sdram_resets_)
     if (time_ps >= reset.first && time_ps < reset.second) forced |= 2;
+  if (bridge_ && bridge_->bus_reset_forced(time_ps)) forced |= 4;
   return forced;
 }
 

@@ -607,6 +607,22 @@ void capture_resets(TestSettings &test) {
   test.duration_ps = arm + 200 * US + readout_time(40 * US) + 2 * 500 * US + CAPTURE_MARGIN_PS;
 }
 
+// Port 0 is armed at link-up and triggered 30 us later, with the bus domain
+// forced into reset before and after the trigger, then twice in readouts of
+// 1,000 words and twice with the bus idle. The 2 ms leave room for two
+// readouts that never end, which the device gives up after 0.6 ms each.
+void capture_bus_reset(TestSettings &test) {
+  test.summary = "bus domain reset alone in a capture and in a readout";
+  test.ppm = {{200.0, -200.0}};
+  test.bus = BUS_CAPTURE_RESETS;
+  test.bus_domain_reset = true;
+  test.bridge_fast = true;
+  uint64_t start = startup_bound(test);
+  CapturePlan plan = bit_capture(start, start + 30 * US, 500);
+  test.captures.push_back(plan);
+  test.duration_ps = plan.read_ps + readout_time(plan.read_ps - start) + 2000 * US + CAPTURE_MARGIN_PS;
+}
+
 // The ring of 16,777,080 words fills in about 0.3 s of 8b/10b traffic, so a
 // trigger at 300 ms leaves it wrapped, and the whole ring is read back.
 void capture_wrap_long(TestSettings &test) {
@@ -618,6 +634,24 @@ void capture_wrap_long(TestSettings &test) {
   plan.wrapped_words = EFIFO_RING_WORDS_TB;
   test.captures.push_back(plan);
   test.duration_ps = plan.read_ps + 1500000 * US;
+}
+
+// All sixteen lanes at +/-200 ppm with 64 characters of skew and full-length
+// frames, and port 0 captured at the full column rate for 20 ms
+void capture_sustained_long(TestSettings &test) {
+  drift(test);
+  test.summary = "+/-200 ppm on every lane, port 0 captured for 20 ms and read back whole";
+  test.traffic.frame_max = 537;
+  test.traffic.run_chance = 0.1;
+  test.traffic.run_max = 200;
+  test.traffic.marker_max = 3800;
+  test.bus = BUS_CAPTURE;
+  test.bridge_fast = true;
+  test.count_operations = true;
+  uint64_t start = startup_bound(test);
+  test.captures.push_back(bit_capture(start, start + 20000 * US, 1000));
+  uint64_t read = test.captures.back().read_ps;
+  test.duration_ps = read + readout_time(read - start) + CAPTURE_MARGIN_PS;
 }
 
 const std::map<std::string, Builder> &table() {
@@ -661,8 +695,10 @@ const std::map<std::string, Builder> &table() {
       {"capture_triggers", capture_triggers},
       {"capture_overflow", capture_overflow},
       {"capture_resets", capture_resets},
+      {"capture_bus_reset", capture_bus_reset},
       {"secded_top", secded_top},
       {"capture_wrap_long", capture_wrap_long},
+      {"capture_sustained_long", capture_sustained_long},
   };
   return tests;
 }

@@ -209,6 +209,7 @@ struct TestSettings {
 
   std::vector<CapturePlan> captures;
   bool bridge_fast = false;
+  bool bus_domain_reset = false;
 
   // Bank words flipped by the +ram_flip plusargs of the test, as corrected
   // and uncorrectable errors of each port

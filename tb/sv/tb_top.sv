@@ -169,7 +169,7 @@ module tb_top;
 
   assign sdram_dq = sdram_read_enable ? sdram_read : 'z;
 
-  // Controller stall and SDRAM domain reset, forced by the capture tests
+  // Controller stall, SDRAM and bus domain resets, forced by the capture tests
   initial begin
     int forced;
     wait (started);
@@ -180,6 +180,8 @@ module tb_top;
       else release dut.u_core.sdram_stall;
       if (forced[1]) force dut.u_core.sdram_reset_n = 1'b0;
       else release dut.u_core.sdram_reset_n;
+      if (forced[2]) force dut.u_core.bus_reset_n = 1'b0;
+      else release dut.u_core.bus_reset_n;
     end
   end
 
