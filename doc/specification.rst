@@ -923,14 +923,22 @@ delay.
 7.2 Resets
 ----------
 
-Every clock domain has its own reset synchronizer (lib_reset_sync), which
-asserts the reset at once and releases it on the second edge of the domain's
+Every clock domain has its own reset synchronizers (lib_reset_sync), which
+assert the reset at once and release it on the second edge of the domain's
 clock. The receive reset nets are rx_word_reset_n and rx_sclk_reset_n, and
 the transmit reset nets tx_word_reset_n and tx_sclk_reset_n. The two domains
-of a bank crossing share one reset source, so both of its pointers clear
-together. The configuration copies and the toggle flops of the clock
-monitor see the device reset alone. The reset domains are listed in the
-following table.
+of a bank crossing share their reset causes, so both of its pointers clear
+together. The configuration copies, the bus domain and the toggle flops of
+the clock monitor see the device reset alone.
+
+The receive, transmit and SDRAM domains have causes of two kinds. The reset
+pin and the PLL locks carry no clock and pass one gate into a lib_reset_sync
+of the domain. The domain reset bit is a bus register and has a
+lib_reset_sync of its own in every domain that it resets. The two
+synchronized resets are joined in one flop of the domain, which drives the
+domain's reset net. These domains therefore enter reset at once and leave it
+on the third edge of their clock after the last cause has ended. The reset
+domains are listed in the following table.
 
 ========================= =================== ============================ =================================================
  Domain                    Clock               Asserted while               Effect of this reset alone
@@ -1084,7 +1092,13 @@ registers when the synchronized sequence steps, and the command acts on
 that copy one cycle later, together with the echo. The capture reset of
 each side (X21, X23) is built from the other domain's reset alone, taken
 into the local domain by a lib_reset_sync and combined with the local reset
-in a second lib_reset_sync. The readout request fields (X22), which the bus
+in a second lib_reset_sync. The flush of each port (X8) is copied into a
+transmit flop of the elastic bank, and only that flop crosses. The copy holds
+the flush at the receive side for one more transmit cycle, so a column that
+arrives in that cycle is discarded with those that arrived during the flush,
+and the engine starts again from the next marker as after any flush. Each
+domain reset bit (X23) drives a lib_reset_sync of its own in every domain
+that it resets (section 7.2). The readout request fields (X22), which the bus
 side reduces to the first eight-word block, the burst count and its read
 pointer, load straight into SDRAM registers while the synchronized request
 is low, and these hold once it is seen high. The SDRAM side takes the
@@ -1101,25 +1115,17 @@ holds a register of another clock domain. Three cases pass: the input is
 driven straight by that register, the only cell in between is a one-input
 inverter in front of an LSR input, or the register is a RAM that a memory
 row of the table names with the same two clocks. A cell, pin or net that the
-check does not know is a failure. The netlist of the current design breaks
-the rule at the following crossings, whose rows therefore name LUTs.
-
-========== ===================================================================
- No.        Logic in the crossing
-========== ===================================================================
- X8         The flush of each port is a LUT of two engine state bits, which
-            drives the asynchronous reset of the receive flush synchronizer
-            and the flush seen synchronizer.
- X23        The receive, transmit and SDRAM reset assertions each pass a LUT
-            that combines a bus register with the device reset pin and one or
-            two PLL lock outputs before the lib_reset_sync of the domain.
-========== ===================================================================
+check does not know is a failure. The reset pin and the PLL lock outputs
+carry no clock, so logic may combine them with each other and with
+registers of the destination domain. The netlist of the current design
+meets the rule.
 
 The receive PLL lock (X11) comes from the PLL itself, with no source
 register, and is synchronized in two stages into the transmit word clock, so
 it has no routed bound. The release of each domain reset (X23) is
-synchronized by the lib_reset_sync of that domain. The status copies of the
-trace unit see the device reset pin alone, so their resets cross no clock.
+synchronized by the lib_reset_sync of each of its causes. The status copies
+of the trace unit see the device reset pin alone, so their resets cross no
+clock.
 
 The crossings inside a RAM (X1, X6, X17, X21 and X22) need no routed bound,
 because a word is read at least one read cycle after it was written, far more than the

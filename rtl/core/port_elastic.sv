@@ -46,6 +46,7 @@ module port_elastic
     return result;
   endfunction
 
+  logic                  tx_flush;
   logic                  flush_reset_n;
   logic                  waiting;
   logic                  taken;
@@ -63,12 +64,19 @@ module port_elastic
   // Flush into the receive domain
   // --------------------------------------------------------------------------
 
+  // The engine's flush is an OR of two state flops, so it is registered once
+  // more to leave the transmit domain from a single flop
+  always_ff @(posedge tx_clock or negedge tx_reset_n) begin
+    if (!tx_reset_n) tx_flush <= 1'b1;
+    else             tx_flush <= flush;
+  end
+
   // Asserts at once, so the count clears even with the receive clock stopped
   lib_reset_sync #(
     .STAGES (2)
   ) u_flush_sync (
     .clock         (rx_clock),
-    .async_reset_n (!flush),
+    .async_reset_n (!tx_flush),
     .reset_n       (flush_reset_n)
   );
 
@@ -81,7 +89,7 @@ module port_elastic
   ) u_flush_taken_sync (
     .clock   (rx_clock),
     .reset_n (rx_reset_n),
-    .d       (flush),
+    .d       (tx_flush),
     .q       (taken)
   );
 

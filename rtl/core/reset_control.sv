@@ -27,37 +27,81 @@ module reset_control (
   output logic       bus_reset_n
 );
 
-  logic [1:0] rx_source_n;
-  logic       tx_source_n;
+  localparam int DOMAINS = 8;
+
+  logic [DOMAINS-1:0] domain_clock;
+  logic [DOMAINS-1:0] device_source_n;
+  logic [DOMAINS-1:0] register_source_n;
+  logic [DOMAINS-1:0] domain_reset_n;
 
   // ------------------------------------------------------------------
   // Sources
   // ------------------------------------------------------------------
-  // The two domains of a crossing share one source so that both pointers
-  // clear together. Configuration copies see the device reset only. The
-  // monitor's lost flag stays out of the receive sources, because it starts
-  // as lost after every transmit reset and would make every lane retrain.
-  // The domain reset bits come straight from bus domain flops, which are
-  // glitch free, so they join the sources without a synchronizer of their own.
-  assign rx_source_n = {2{reset_n}} & rx_pll_locked & ~domain_reset[1:0];
-  assign tx_source_n = reset_n & &tx_pll_locked & !domain_reset[2];
+  // The two domains of a crossing share their sources so that both pointers
+  // clear together. The monitor's lost flag stays out of the receive
+  // sources, because it starts as lost after every transmit reset and would
+  // make every lane retrain.
+  //
+  // The pin and the PLL locks carry no clock and share one gate. The domain
+  // reset bits are bus flops and get a synchronizer of their own, because a
+  // gate that mixed them with anything else would carry the bus domain into
+  // the asynchronous reset under another net's name.
+  //
+  // Domains from bit 0: receive word, receive half-rate, transmit word,
+  // transmit half-rate, SDRAM
+  assign domain_clock = {sdram_clock, tx_sclk, tx_word_clock, rx_sclk, rx_word_clock};
+
+  assign device_source_n = {reset_n & tx_pll_locked[1],
+                            {3{reset_n & &tx_pll_locked}},
+                            {2{{2{reset_n}} & rx_pll_locked}}};
+
+  assign register_source_n = ~{domain_reset[3], {3{domain_reset[2]}}, {2{domain_reset[1:0]}}};
 
   // ------------------------------------------------------------------
-  // Receive domains
+  // Receive, transmit and SDRAM domains
+  // ------------------------------------------------------------------
+  for (genvar domain = 0; domain < DOMAINS; domain++) begin : g_domain
+    logic device_reset_n;
+    logic register_reset_n;
+    logic joined_reset_n;
+    logic released;
+
+    lib_reset_sync u_device (
+      .clock         (domain_clock[domain]),
+      .async_reset_n (device_source_n[domain]),
+      .reset_n       (device_reset_n)
+    );
+
+    lib_reset_sync u_register (
+      .clock         (domain_clock[domain]),
+      .async_reset_n (register_source_n[domain]),
+      .reset_n       (register_reset_n)
+    );
+
+    assign joined_reset_n = device_reset_n && register_reset_n;
+
+    // Both inputs of the gate are flops of this clock, so a false release can
+    // only appear just after an edge, where this flop does not sample. The
+    // flop gives the domain a reset net driven by a register, at the cost of
+    // a third edge before the release.
+    always_ff @(posedge domain_clock[domain] or negedge joined_reset_n) begin
+      if (!joined_reset_n) released <= 1'b0;
+      else                 released <= 1'b1;
+    end
+
+    assign domain_reset_n[domain] = released;
+  end
+
+  assign rx_word_reset_n = domain_reset_n[1:0];
+  assign rx_sclk_reset_n = domain_reset_n[3:2];
+  assign tx_word_reset_n = domain_reset_n[4];
+  assign tx_sclk_reset_n = domain_reset_n[6:5];
+  assign sdram_reset_n   = domain_reset_n[7];
+
+  // ------------------------------------------------------------------
+  // Configuration copies and bus
   // ------------------------------------------------------------------
   for (genvar side = 0; side < 2; side++) begin : g_rx
-    lib_reset_sync u_word (
-      .clock         (rx_word_clock[side]),
-      .async_reset_n (rx_source_n[side]),
-      .reset_n       (rx_word_reset_n[side])
-    );
-
-    lib_reset_sync u_sclk (
-      .clock         (rx_sclk[side]),
-      .async_reset_n (rx_source_n[side]),
-      .reset_n       (rx_sclk_reset_n[side])
-    );
-
     lib_reset_sync u_config (
       .clock         (rx_word_clock[side]),
       .async_reset_n (reset_n),
@@ -65,36 +109,10 @@ module reset_control (
     );
   end
 
-  // ------------------------------------------------------------------
-  // Transmit domains
-  // ------------------------------------------------------------------
-  lib_reset_sync u_tx_word (
-    .clock         (tx_word_clock),
-    .async_reset_n (tx_source_n),
-    .reset_n       (tx_word_reset_n)
-  );
-
-  for (genvar side = 0; side < 2; side++) begin : g_tx
-    lib_reset_sync u_sclk (
-      .clock         (tx_sclk[side]),
-      .async_reset_n (tx_source_n),
-      .reset_n       (tx_sclk_reset_n[side])
-    );
-  end
-
   lib_reset_sync u_tx_config (
     .clock         (tx_word_clock),
     .async_reset_n (reset_n),
     .reset_n       (tx_config_reset_n)
-  );
-
-  // ------------------------------------------------------------------
-  // SDRAM and bus
-  // ------------------------------------------------------------------
-  lib_reset_sync u_sdram (
-    .clock         (sdram_clock),
-    .async_reset_n (reset_n & tx_pll_locked[1] & !domain_reset[3]),
-    .reset_n       (sdram_reset_n)
   );
 
   lib_reset_sync u_bus (
