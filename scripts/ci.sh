@@ -27,7 +27,7 @@ run_step parse       make parse &
 run_step model-test  make model-test &
 run_step unit-tests  make -j4 unit-tests &
 run_step tb-short    make tb-short &
-run_step pack        make pack &
+run_step pack        make pack check-domains &
 wait
 
 # Planted faults need the steps above to be green first

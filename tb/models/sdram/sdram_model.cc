@@ -379,7 +379,14 @@ void Model::execute(Command command, const Pins &pins) {
           longest_refresh_gap_ps_ = time_ps_ - last_refresh_ps_;
         if (refreshes_counted_ == 0) first_counted_refresh_ps_ = time_ps_;
         refreshes_counted_++;
+        refresh_credit_++;
         last_refresh_ps_ = time_ps_;
+        recent_refresh_ps_.push_back(time_ps_);
+        while (recent_refresh_ps_.front() + timing_.refresh_interval_ps <= time_ps_) recent_refresh_ps_.pop_front();
+        if (recent_refresh_ps_.size() > static_cast<size_t>(1 + timing_.refresh_pulled_in))
+          fail("refresh interval", std::to_string(recent_refresh_ps_.size()) +
+                                       " AUTO REFRESH commands within one refresh interval, at most " +
+                                       std::to_string(timing_.refresh_pulled_in) + " may be pulled in");
       }
       break;
     }
@@ -417,6 +424,8 @@ void Model::execute(Command command, const Pins &pins) {
         refresh_counting_ = true;
         refresh_start_ps_ = time_ps_;
         refreshes_counted_ = 0;
+        refresh_credit_ = 0;
+        recent_refresh_ps_.clear();
         overdue_reported_ = false;
       }
       break;
@@ -430,10 +439,13 @@ void Model::execute(Command command, const Pins &pins) {
 // Refresh rate
 // ------------------------------------------------------------------
 // The refreshes owed grow by one every 7.8125 us from the mode register
-// load. The part lets at most eight be postponed or pulled in.
+// load. The part lets at most eight be postponed or pulled in. Refreshing
+// faster than the schedule is allowed, so a refresh more than eight ahead
+// earns no credit against later postponement, and a burst is caught by the
+// count within one interval when the command is taken.
 void Model::check_refresh_rate() {
   uint64_t due = (time_ps_ - refresh_start_ps_) / timing_.refresh_interval_ps;
-  int64_t owed = static_cast<int64_t>(due) - static_cast<int64_t>(refreshes_counted_);
+  int64_t owed = static_cast<int64_t>(due) - static_cast<int64_t>(refresh_credit_);
   if (owed > timing_.refresh_postponed) {
     if (!overdue_reported_)
       fail("refresh interval", std::to_string(owed) + " AUTO REFRESH commands owed, at most " +
@@ -442,11 +454,7 @@ void Model::check_refresh_rate() {
   } else {
     overdue_reported_ = false;
   }
-  if (-owed > timing_.refresh_pulled_in) {
-    fail("refresh interval", std::to_string(-owed) + " AUTO REFRESH commands ahead of the schedule, at most " +
-                                 std::to_string(timing_.refresh_pulled_in) + " may be pulled in");
-    refreshes_counted_ = due + timing_.refresh_pulled_in;
-  }
+  if (-owed > timing_.refresh_pulled_in) refresh_credit_ = due + timing_.refresh_pulled_in;
 }
 
 void Model::finish(uint64_t time_ps) {

@@ -7,6 +7,7 @@
 #define SDRAM_MODEL_H
 
 #include <cstdint>
+#include <deque>
 #include <functional>
 #include <string>
 #include <unordered_map>
@@ -156,6 +157,8 @@ class Model {
   bool refresh_counting_ = false;
   uint64_t refresh_start_ps_ = 0;
   uint64_t refreshes_counted_ = 0;
+  uint64_t refresh_credit_ = 0;
+  std::deque<uint64_t> recent_refresh_ps_;
   uint64_t last_refresh_ps_ = 0;
   uint64_t first_counted_refresh_ps_ = 0;
   uint64_t longest_refresh_gap_ps_ = 0;

@@ -387,6 +387,20 @@ bool legal() {
   return data && b.model.violations() == 0 && b.model.unwritten_reads() == 8;
 }
 
+// The controller refreshes every 975 clocks (7.800 us), a little faster than
+// the 7.8125 us schedule, which must stay legal however long it runs
+bool fast_refresh() {
+  Bench b;
+  b.power_up();
+  for (int refresh = 0; refresh < 8000; refresh++) {
+    b.idle(974);
+    b.command(Command::refresh);
+  }
+  b.model.finish(b.time_ps);
+  if (b.model.violations() != 0) std::printf("FAIL fast refresh: %s\n", b.model.messages().front().c_str());
+  return b.model.violations() == 0;
+}
+
 }  // namespace
 
 int main() {
@@ -407,6 +421,9 @@ int main() {
   }
   bool clean = legal();
   std::printf("%s legal traffic\n", clean ? "clean" : "FAIL");
+  bool fast = fast_refresh();
+  std::printf("%s refresh every 7.800 us for 62.4 ms\n", fast ? "clean" : "FAIL");
+  clean = clean && fast;
   std::printf("%d planted faults missed\n", missed);
   if (missed == 0 && clean) std::printf("PASS\n");
   return missed == 0 && clean ? 0 : 1;
