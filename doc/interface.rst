@@ -241,7 +241,9 @@ the host without waiting for the latency timer of the bridge device.
 The turnaround of the bridge with both flags low is given in the following
 table. The first read strobe after the bus reset comes at the third rising
 edge after the release, and a trace control write adds the time that the
-trace unit takes for its commands.
+trace unit takes for its commands. After a bus reset the trace unit takes no
+command before the twelfth rising edge after the release, so a trace control
+write that completes earlier waits until then.
 
 ===================================================== ============
  Interval                                              Bus cycles
@@ -837,6 +839,15 @@ order can occur and both are correct.
                                              is free.
  reset_n during a request or reply           The request or reply is dropped and the bridge waits
                                              for a new command byte.
+ bus domain reset alone during a capture     The capture runs on. The trace status reads 0 until the
+                                             fourth rising edge after the release and then as
+                                             before the reset, so a bulk readout that follows is
+                                             refused with 0x04 while the capture runs.
+ bus domain reset alone during a bulk        The reply is dropped. The SDRAM side ends the readout,
+ readout                                     and the next bulk readout is answered in full.
+ bus domain reset alone during a trace       No capture starts or stops that no write asked for. A
+ control write or while idle                 command cut by the reset is carried out or not, and
+                                             the status tells which.
 =========================================== ===========================================================
 
 7 Implementation Status

@@ -975,7 +975,9 @@ domains are listed in the following table.
                                                                             release.
  bus                       usb_clock           reset_n is low               Registers return to their reset values, counters
                                                                             to zero, and the bridge drops a request that it
-                                                                            has not finished.
+                                                                            has not finished. A capture runs on, and the
+                                                                            SDRAM side ends a bulk readout in progress
+                                                                            (section 11).
  clock monitor heartbeat   rx_sclk[s]          reset_n is low               The heartbeat stops, and the side is reported
                                                                             lost until its clock has toggled for 256
                                                                             transmit word cycles.
@@ -1103,7 +1105,12 @@ side reduces to the first eight-word block, the burst count and its read
 pointer, load straight into SDRAM registers while the synchronized request
 is low, and these hold once it is seen high. The SDRAM side takes the
 request from that copy in the next clock, as before, so the readout keeps
-its timing. The lane lock (X28) leaves a flip-flop of the receive lane, one
+its timing. A live flag of the bus side, which the bus reset clears, crosses
+in two stages (X22), so the SDRAM side can end a readout that the bus side
+has dropped. The transmit reset enters the bus domain alone through a
+lib_reset_sync and is joined with the bus reset in a second one (X15), whose
+output clears the trace command sequence only while both domains are in
+reset. The lane lock (X28) leaves a flip-flop of the receive lane, one
 receive cycle after the lock that clears the classifier, so it is high in
 every cycle in which the lane delivers a word.
 
@@ -1169,7 +1176,11 @@ in the following table.
                echoed within 48 bus cycles is withdrawn. After a reset of its
                domain the transmit side takes no command for 16 cycles, so a
                withdrawn command is never carried out later. The echo sees the
-               device reset alone.
+               device reset alone. The sequence and its fields are cleared
+               only while the bus and transmit domains are both in reset. A
+               bus reset alone steps the sequence back by two, which the
+               transmit side takes as nothing to do, and no command is taken
+               until 12 bus cycles after its release.
  X17 to X20    As X1 to X4.
  X21           Both sides are held in the capture reset while either domain is
                in reset, so a reset of either side ends the capture and clears
@@ -1179,7 +1190,9 @@ in the following table.
                sequence is not done is answered with zeros alone. The SDRAM
                side takes a request only after its power-up sequence, and its
                write pointer, which no reset clears, is loaded again at every
-               request.
+               request. A bus reset alone ends the readout at the SDRAM side,
+               which takes no request until 31 SDRAM clocks after it sees the
+               bus side out of reset.
  X23           Not applicable.
  X24           A receive side in reset reads as not aligned, so its ports
                are handled as lost. The transmit copy resets to not aligned.
@@ -1600,6 +1613,28 @@ copies are fresh. A capture runs from the arm until the SDRAM side reports
 it stopped, including the time in which the SDRAM side has not yet taken the
 arm.
 
+A bus reset alone leaves the capture as it is. The command sequence, its
+fields and the bus side's view of the domain resets are cleared only while
+the transmit domain is in reset as well, as under the device reset, so the
+sequence keeps its value and never reads as a new command. While the bus
+reset lasts, the sequence steps back by two. The transmit side stands at the
+sequence or one step behind it, so it takes this step as nothing to do, and
+a command cut by the reset is either carried out before the step or not at
+all. The step also changes the echo, which reloads the transmit status copy.
+A command is taken from the twelfth bus edge after the release, and one that
+arrives earlier waits until then.
+
+The bus side of each status copy is cleared by the bus reset. The transmit
+copy reloads on the third bus edge after the release. The SDRAM copy reloads
+then only when its handshake had a transfer outstanding, so while it holds
+its reset value the status uses a register that keeps the last SDRAM copy
+from before the reset. That register is cleared while either domain is in
+reset, as the SDRAM status is. A bus reset in the bus cycle after an SDRAM
+status change can miss that change until the next one. The status reads 0
+until the fourth bus edge after the release and then as before the reset.
+This is before the bridge can have taken a request, so a readout during a
+running capture is refused as usual.
+
 11.2 SDRAM Controller
 ---------------------
 
@@ -1817,6 +1852,13 @@ that follows it lasts far longer than the synchronizer. The FIFO write
 pointer is not cleared by the SDRAM reset, because a pointer that jumps to
 zero could be read as a valid level by a bus side still running. It is
 loaded again at the next request.
+
+A bus reset alone clears the bus side and drops the reply. The SDRAM side
+sees it through a bus flag that the bus reset clears, taken in two stages.
+While the flag is low it asks for no burst and ends the readout, and it
+takes no request until 31 SDRAM clocks after the flag is high again. Every
+burst that the controller had already chosen has landed in the FIFO by then,
+so the next readout is served in full from its own pointer.
 
 11.2.8 Pins, Size and Timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -23,7 +23,7 @@ SDRAM_TB       := tests/unit/sdram/sdram_tb.sv
 SDRAM_CELLS    := /usr/local/share/yosys/ecp5
 
 SDRAM_TESTS := power_up stream capture_rate wrap partial readout reset_readout stall arm_order \
-               reset_capture
+               reset_capture bus_reset_readout
 
 # Each check of the testbench with the test that spoils it
 SDRAM_SPOILS := power_up:power_up stream:efficiency stream:data stream:address \

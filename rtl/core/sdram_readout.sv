@@ -62,6 +62,7 @@ module sdram_readout #(
   } bus_state_t;
 
   bus_state_t       bus_state;
+  logic             bus_live;
   logic             acknowledge_synced;
   logic [ADDRESS:0] write_gray_synced;
   logic [ADDRESS:0] write_synced_binary;
@@ -106,6 +107,11 @@ module sdram_readout #(
   assign drop      = stored && skip != '0;
   assign fetch     = stored && skip == '0 && remaining != '0 && room;
   assign fill_zero = bus_state == BUS_RUN && zero_fill && remaining != '0 && room;
+
+  always_ff @(posedge usb_clock or negedge bus_reset_n) begin
+    if (!bus_reset_n) bus_live <= 1'b0;
+    else              bus_live <= 1'b1;
+  end
 
   // The memory output register is the word register, and zeros replace it
   // once the SDRAM side has been lost.
@@ -217,6 +223,9 @@ module sdram_readout #(
   logic [23:3]      copied_address;
   logic [21:0]      copied_bursts;
   logic [ADDRESS:0] copied_pointer;
+  logic             bus_running;
+  logic             abandon;
+  logic [4:0]       drain_count;
 
   lib_sync u_request_sync (
     .clock   (clock),
@@ -245,10 +254,31 @@ module sdram_readout #(
     end
   end
 
+  // A bus reset alone leaves this side serving a request that the bus side
+  // has forgotten, with a read pointer that no longer moves. The bus side's
+  // live flag is therefore synchronized here, ends the readout and holds
+  // off the next request until the bursts already chosen by the controller
+  // have landed.
+  lib_sync u_bus_live_sync (
+    .clock   (clock),
+    .reset_n (reset_n),
+    .d       (bus_live),
+    .q       (bus_running)
+  );
+
+  assign abandon = !bus_running;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)                 drain_count <= '0;
+    else if (abandon)             drain_count <= '1;
+    else if (drain_count != '0)   drain_count <= drain_count - 5'd1;
+  end
+
   // A request is taken only after the power-up sequence, which lasts far
   // longer than the bus needs to see the SDRAM side leave, so a request
   // raised before a reset of this side is never served after it.
-  assign start    = request_synced && !acknowledge && !starting && !serving && initialized;
+  assign start    = request_synced && !acknowledge && !starting && !serving && initialized
+                 && drain_count == '0 && !abandon;
   assign reserved = reserve_pointer - read_synced_binary;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -270,13 +300,16 @@ module sdram_readout #(
       if (starting) acknowledge <= 1'b1;
       else if (!request_synced) acknowledge <= 1'b0;
 
-      if (start) begin
+      if (abandon) begin
+        serving <= 1'b0;
+        bursts  <= '0;
+      end else if (start) begin
         serving         <= 1'b1;
         read_address    <= copied_address;
         bursts          <= copied_bursts;
         reserve_pointer <= copied_pointer;
       end else begin
-        if (read_accept) begin
+        if (read_accept && serving) begin
           read_address    <= read_address + 21'd1;
           bursts          <= bursts - 22'd1;
           reserve_pointer <= reserve_pointer + (ADDRESS + 1)'(8);
@@ -284,7 +317,7 @@ module sdram_readout #(
         if (serving && bursts == '0 && reserve_pointer == write_pointer) serving <= 1'b0;
       end
 
-      read_request <= serving && bursts != '0 && !read_accept
+      read_request <= serving && !abandon && bursts != '0 && !read_accept
                    && reserved <= (ADDRESS + 1)'(DEPTH - 8);
     end
   end

@@ -51,12 +51,16 @@ module trace_control (
   localparam logic [1:0] COMMAND_TRIGGER = 2'd2;
 
   // An answer takes about 20 cycles and at most about 40 after a domain
-  // reset, so the limit keeps trace_done within 64 cycles of the request.
+  // reset, so the limit keeps trace_done within 64 cycles of the request,
+  // also for a request that waits for RESYNC_LIMIT after a bus reset.
   localparam int WAIT_LIMIT   = 48;
   localparam int SETTLE_LIMIT = 15;
+  localparam int FRESH_LIMIT  = 4;
+  localparam int RESYNC_LIMIT = 12;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
+    STATE_HOLD,
     STATE_DECIDE,
     STATE_WAIT
   } state_t;
@@ -69,10 +73,38 @@ module trace_control (
   logic [5:0] wait_count;
   logic [3:0] settle_count;
   logic       settled;
+  logic [3:0] release_count;
+  logic       fresh;
+  logic       resynced;
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+  // The transmit side keeps its command echo through a bus reset, so the
+  // command sequence, its fields and the domain readiness must keep theirs
+  // too. A sequence cleared by a bus reset alone would read as the next
+  // command whenever the echo stands at 3. These registers are cleared only
+  // when the bus and the transmit domain are both in reset, as the device
+  // reset does. The transmit reset enters alone through a reset
+  // synchronizer and is joined to the bus reset in front of a second one.
+  logic bus_tx_reset_n;
+  logic sequence_reset_n;
+
+  lib_reset_sync u_tx_reset_sync (
+    .clock         (clock),
+    .async_reset_n (tx_reset_n),
+    .reset_n       (bus_tx_reset_n)
+  );
+
+  lib_reset_sync u_sequence_reset (
+    .clock         (clock),
+    .async_reset_n (reset_n || bus_tx_reset_n),
+    .reset_n       (sequence_reset_n)
+  );
 
   lib_sync #(.WIDTH(2)) u_ready_sync (
     .clock   (clock),
-    .reset_n (reset_n),
+    .reset_n (sequence_reset_n),
     .d       ({tx_reset_n, sdram_reset_n}),
     .q       ({tx_ready, sdram_ready})
   );
@@ -85,24 +117,67 @@ module trace_control (
   // The copies of a domain just out of reset may still carry values from
   // before it, so the status reads 0 until they have been refreshed. A
   // capture whose arm the SDRAM side has not yet taken counts as running.
-  logic same_capture;
-  logic running;
-  logic stopped;
+  //
+  // A bus reset alone leaves the domains and the settle count alone. It
+  // clears the bus side of both copies, which reload on the third cycle
+  // after the release, well before the bridge can have taken a request.
+  //
+  // The SDRAM copy reloads then only when its handshake has a transfer
+  // outstanding, because the SDRAM status changes only at an arm, a wrap or
+  // a stop. A copy still at its reset value is therefore read from the value
+  // kept from before the bus reset. A capture reset clears the SDRAM status,
+  // so the kept value is cleared while either domain is seen in reset.
+  logic        valid;
+  logic        same_capture;
+  logic        running;
+  logic        stopped;
+  logic [28:0] sdram_copy;
+  logic [28:0] sdram_kept;
+  logic        sdram_loaded;
+  logic [1:0]  view_capture_id;
+  logic        view_active;
+  logic        view_stopped;
+  logic        view_wrapped;
+  logic [23:0] view_stop_address;
+
+  assign sdram_copy = {sdram_capture_id, sdram_active, sdram_stopped, sdram_wrapped, sdram_stop_address};
 
   always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n)      settle_count <= '0;
-    else if (!ready)   settle_count <= '0;
-    else if (!settled) settle_count <= settle_count + 1'b1;
+    if (!reset_n)                sdram_loaded <= 1'b0;
+    else if (sdram_copy != '0)   sdram_loaded <= 1'b1;
+  end
+
+  always_ff @(posedge clock or negedge sequence_reset_n) begin
+    if (!sequence_reset_n) sdram_kept <= '0;
+    else if (!ready)       sdram_kept <= '0;
+    else if (sdram_loaded) sdram_kept <= sdram_copy;
+  end
+
+  assign {view_capture_id, view_active, view_stopped, view_wrapped, view_stop_address}
+           = sdram_loaded ? sdram_copy : sdram_kept;
+
+  always_ff @(posedge clock or negedge sequence_reset_n) begin
+    if (!sequence_reset_n) settle_count <= '0;
+    else if (!ready)       settle_count <= '0;
+    else if (!settled)     settle_count <= settle_count + 1'b1;
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)       release_count <= '0;
+    else if (!resynced) release_count <= release_count + 1'b1;
   end
 
   assign settled      = settle_count == 4'(SETTLE_LIMIT);
-  assign same_capture = tx_capture_id == sdram_capture_id;
-  assign running      = settled && (tx_running || !same_capture || sdram_active);
-  assign stopped      = settled && !running && sdram_stopped;
+  assign fresh        = release_count >= 4'(FRESH_LIMIT);
+  assign resynced     = release_count == 4'(RESYNC_LIMIT);
+  assign valid        = settled && fresh;
+  assign same_capture = tx_capture_id == view_capture_id;
+  assign running      = valid && (tx_running || !same_capture || view_active);
+  assign stopped      = valid && !running && view_stopped;
 
-  assign trace_status       = {settled && tx_overrun, settled && same_capture && sdram_wrapped,
-                               stopped, settled && tx_triggered, running};
-  assign trace_stop_address = stopped ? sdram_stop_address : '0;
+  assign trace_status       = {valid && tx_overrun, valid && same_capture && view_wrapped,
+                               stopped, valid && tx_triggered, running};
+  assign trace_stop_address = stopped ? view_stop_address : '0;
 
   // ------------------------------------------------------------------
   // Command handshake
@@ -111,39 +186,104 @@ module trace_control (
   // until the answer. A withdrawn command steps the sequence back, which
   // the transmit side takes as nothing to do. The Gray code is a register
   // of its own, because it crosses to the transmit word clock.
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) command_sequence <= '0;
-    else          command_sequence <= sequence_count ^ (sequence_count >> 1);
+  //
+  // A bus reset steps the sequence back by two while it lasts, and no
+  // command is taken until RESYNC_LIMIT cycles after the release. The
+  // transmit side stands at the sequence or one step behind it, so it takes
+  // the step as nothing to do whatever it has done with a command cut by the
+  // reset. Its echo changes, so the transmit status copy reloads at the
+  // release even where its handshake would otherwise sit idle. A request
+  // waits in STATE_HOLD meanwhile, because the fields of a cut command must
+  // stay until the transmit side has seen the step.
+  logic step_up;
+  logic step_down;
+  logic step_back;
+  logic take;
+  logic reset_seen;
+  logic reset_seen_last;
+
+  // The release count is cleared at once by the bus reset, so it is taken
+  // through two stages like any asynchronous input.
+  lib_sync u_reset_seen (
+    .clock   (clock),
+    .reset_n (sequence_reset_n),
+    .d       (release_count == '0),
+    .q       (reset_seen)
+  );
+
+  always_ff @(posedge clock or negedge sequence_reset_n) begin
+    if (!sequence_reset_n) reset_seen_last <= 1'b0;
+    else                   reset_seen_last <= reset_seen;
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      state           <= STATE_IDLE;
+  always_ff @(posedge clock or negedge sequence_reset_n) begin
+    if (!sequence_reset_n) command_sequence <= '0;
+    else                   command_sequence <= sequence_count ^ (sequence_count >> 1);
+  end
+
+  always_ff @(posedge clock or negedge sequence_reset_n) begin
+    if (!sequence_reset_n) begin
       sequence_count  <= '0;
-      wait_count      <= '0;
       command         <= '0;
       command_port    <= '0;
       command_source  <= '0;
       command_mask    <= '0;
       command_compare <= '0;
       command_post    <= '0;
-      trace_done      <= 1'b0;
-      trace_refused   <= 1'b0;
+    end else begin
+      if (step_back)      sequence_count <= sequence_count + 2'd2;
+      else if (step_up)   sequence_count <= sequence_count + 1'b1;
+      else if (step_down) sequence_count <= sequence_count - 1'b1;
+
+      if (take) begin
+        command         <= trace_command;
+        command_port    <= trace_port;
+        command_source  <= trace_source;
+        command_mask    <= trace_mask;
+        command_compare <= trace_compare;
+        command_post    <= trace_post;
+      end
+    end
+  end
+
+  assign step_back = reset_seen && !reset_seen_last;
+  assign take      = (state == STATE_IDLE && trace_request || state == STATE_HOLD) && resynced;
+
+  always_comb begin
+    step_up   = 1'b0;
+    step_down = 1'b0;
+    case (state)
+      STATE_DECIDE:
+        case (command)
+          COMMAND_ARM, COMMAND_TRIGGER:
+            step_up = ready && !(command == COMMAND_ARM && running);
+          COMMAND_STOP:
+            step_up = ready;
+          default: ;
+        endcase
+      STATE_WAIT:
+        step_down = tx_echo != sequence_count && (!ready || wait_count == 6'(WAIT_LIMIT));
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state         <= STATE_IDLE;
+      wait_count    <= '0;
+      trace_done    <= 1'b0;
+      trace_refused <= 1'b0;
     end else begin
       trace_done    <= 1'b0;
       trace_refused <= 1'b0;
 
       case (state)
         STATE_IDLE:
-          if (trace_request) begin
-            command         <= trace_command;
-            command_port    <= trace_port;
-            command_source  <= trace_source;
-            command_mask    <= trace_mask;
-            command_compare <= trace_compare;
-            command_post    <= trace_post;
-            state           <= STATE_DECIDE;
-          end
+          if (take)               state <= STATE_DECIDE;
+          else if (trace_request) state <= STATE_HOLD;
+
+        STATE_HOLD:
+          if (take) state <= STATE_DECIDE;
 
         STATE_DECIDE: begin
           wait_count <= '0;
@@ -156,18 +296,13 @@ module trace_control (
               end else if (command == COMMAND_ARM && running) begin
                 trace_done <= 1'b1;
               end else begin
-                sequence_count <= sequence_count + 1'b1;
-                state          <= STATE_WAIT;
+                state <= STATE_WAIT;
               end
             // A stop has nothing to do while a domain is in reset, because
             // the reset has ended the capture.
             COMMAND_STOP:
-              if (!ready) begin
-                trace_done <= 1'b1;
-              end else begin
-                sequence_count <= sequence_count + 1'b1;
-                state          <= STATE_WAIT;
-              end
+              if (!ready) trace_done <= 1'b1;
+              else        state      <= STATE_WAIT;
             default: trace_done <= 1'b1;
           endcase
         end
@@ -177,11 +312,10 @@ module trace_control (
           if (tx_echo == sequence_count) begin
             trace_done <= 1'b1;
             state      <= STATE_IDLE;
-          end else if (!ready || wait_count == 6'(WAIT_LIMIT)) begin
-            sequence_count <= sequence_count - 1'b1;
-            trace_done     <= 1'b1;
-            trace_refused  <= command != COMMAND_STOP;
-            state          <= STATE_IDLE;
+          end else if (step_down) begin
+            trace_done    <= 1'b1;
+            trace_refused <= command != COMMAND_STOP;
+            state         <= STATE_IDLE;
           end
         end
       endcase

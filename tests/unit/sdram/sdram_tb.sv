@@ -34,6 +34,7 @@ module sdram_tb;
 
   logic device_reset_n = 1'b0;
   logic sdram_hold     = 1'b0;
+  logic bus_hold       = 1'b0;
   logic sdram_reset_n;
   logic bus_reset_n;
 
@@ -45,7 +46,7 @@ module sdram_tb;
 
   lib_reset_sync u_bus_reset (
     .clock         (usb_clock),
-    .async_reset_n (device_reset_n),
+    .async_reset_n (device_reset_n && !bus_hold),
     .reset_n       (bus_reset_n)
   );
 
@@ -591,6 +592,32 @@ module sdram_tb;
     verify_readout("readout", 0, 100);
   endtask
 
+  // The bus side alone is reset in mid-readout. The next request is raised
+  // on the eleventh bus edge after the release, the first at which the
+  // bridge can have received a whole bulk readout request.
+  task automatic test_bus_reset_readout();
+    int unsigned length = 3000;
+    capture(0, length, 11, 1'b1, 1.0);
+    wait_capture("bus_reset_readout", 100);
+
+    ready_percent = 25;
+    readout(0, length);
+    while (received.size() < 500) @(posedge usb_clock);
+    @(negedge usb_clock);
+    bus_hold = 1'b1;
+    #1000;
+    consumer_running = 1'b0;
+    check("bus_reset_readout", received.size() < length, "the readout ended before the bus reset");
+    $display("bus reset during readout after %0d words", received.size());
+    bus_hold = 1'b0;
+    @(posedge bus_reset_n);
+    repeat (10) @(posedge usb_clock);
+
+    readout(0, length);
+    wait_readout("length", length, 500);
+    verify_readout("bus_reset_readout", 0, length);
+  endtask
+
   task automatic test_stall();
     int unsigned words = 40_000;
     longint      writes;
@@ -683,6 +710,7 @@ module sdram_tb;
       "partial":       test_partial();
       "readout":       test_readout();
       "reset_readout": test_reset_readout();
+      "bus_reset_readout": test_bus_reset_readout();
       "stall":         test_stall();
       "arm_order":     test_arm_order();
       "reset_capture": test_reset_capture();

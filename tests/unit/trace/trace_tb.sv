@@ -28,13 +28,14 @@ module trace_tb;
   logic reset_n    = 1'b0;
   logic tx_hold    = 1'b0;
   logic sdram_hold = 1'b0;
+  logic bus_hold   = 1'b0;
   logic bus_reset_n;
   logic tx_reset_n;
   logic sdram_reset_n;
 
   lib_reset_sync u_bus_reset (
     .clock         (usb_clock),
-    .async_reset_n (reset_n),
+    .async_reset_n (reset_n && !bus_hold),
     .reset_n       (bus_reset_n)
   );
 
@@ -1044,6 +1045,75 @@ module trace_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Bus reset alone
+  // ------------------------------------------------------------------
+  task automatic hold_bus(int cycles);
+    bus_hold = 1'b1;
+    wait_bus(cycles);
+    bus_hold = 1'b0;
+    @(posedge bus_reset_n);
+  endtask
+
+  // A bus reset in a capture leaves it running, and the status reads it as
+  // running by the fifth bus edge after the release. Four resets while idle
+  // meet the command echo at every value, because the stop between them
+  // steps it once and the reset twice, and none may start a capture. An arm
+  // raised in the first bus cycle after the last release is carried out.
+  task automatic scenario_bus_reset();
+    capture_t   capture;
+    windows_t   window;
+    logic [4:0] previous_status;
+    bit         refused;
+    int         request_cycle;
+    int         done_cycle;
+    int         arms;
+    capture = settings(2, 0, '0, '0, 30);
+    window  = no_windows();
+    start_log(2);
+    expect_accepted(ARM, capture, window.arm_request, window.arm_done, "bus_reset_capture");
+    wait_tx(400);
+    arms = arm_count;
+    hold_bus(30);
+    wait_bus(5);
+    check("bus_reset_capture", trace_status == 5'b00001,
+          $sformatf("status 0x%02h five bus cycles after the release", trace_status));
+    wait_tx(200);
+    check("bus_reset_capture", arm_count == arms, "the bus reset armed a capture");
+    expect_accepted(TRIGGER, capture, window.trigger_request, window.trigger_done, "bus_reset_capture");
+    wait_stopped("bus_reset_capture", 20000);
+    verify_capture("bus_reset_capture", capture, window, 1);
+
+    // A bus reset in the bus cycle after an SDRAM status change leaves the
+    // status stale until the next change, so each round starts two cycles
+    // after the last command or status change.
+    for (int round = 0; round < 4; round++) begin
+      wait_bus(2);
+      previous_status = trace_status;
+      arms            = arm_count;
+      hold_bus(10);
+      wait_bus(5);
+      check("bus_reset_idle", trace_status == previous_status,
+            $sformatf("status 0x%02h after the release, 0x%02h before", trace_status, previous_status));
+      wait_tx(200);
+      check("bus_reset_idle", arm_count == arms, $sformatf("a capture started that no command armed, round %0d", round));
+      command(STOP, capture, refused, request_cycle, done_cycle, "bus_reset_idle");
+      check("bus_reset_idle", !refused, "stop refused");
+    end
+
+    hold_bus(10);
+    start_log(1);
+    capture = settings(1, 0, '0, '0, 20);
+    window  = no_windows();
+    arms    = arm_count;
+    expect_accepted(ARM, capture, window.arm_request, window.arm_done, "bus_reset_arm");
+    wait_tx(300);
+    check("bus_reset_arm", arm_count == arms + 1, $sformatf("%0d captures armed, expected 1", arm_count - arms));
+    expect_accepted(TRIGGER, capture, window.trigger_request, window.trigger_done, "bus_reset_arm");
+    wait_stopped("bus_reset_arm", 20000);
+    verify_capture("bus_reset_arm", capture, window, 1);
+  endtask
+
+  // ------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------
   initial begin
@@ -1097,6 +1167,7 @@ module trace_tb;
     scenario_after_reset(0);
     scenario_reset_during(1);
     scenario_reset_during(0);
+    scenario_bus_reset();
 
     // Every kind and unit shape has been recorded and checked at least once
     for (int kind = 0; kind < 16; kind++)
