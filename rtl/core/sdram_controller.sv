@@ -178,6 +178,7 @@ module sdram_controller #(
   logic        held_activate;
   logic        held_read;
   logic        held_write;
+  logic        write_held;
   logic        held_refresh;
   logic [3:0]  held_activate_on;
   logic [3:0]  held_precharge_on;
@@ -223,6 +224,7 @@ module sdram_controller #(
   logic        arm_pending;
   logic        arm_pending_next;
   logic        arm_apply;
+  logic        address_last;
   logic        flush_pending;
   logic        beat_data;
   logic        beat_busy;
@@ -233,7 +235,7 @@ module sdram_controller #(
   assign buffered         = fill - drain;
   // A word offered with the arm pulse belongs to the new capture
   assign accept           = capture_valid && capture_ready && !capture_arm;
-  assign arm_apply        = arm_pending && buffer_empty && !beat_busy && !held_write;
+  assign arm_apply        = arm_pending && buffer_empty && !beat_busy && !write_held;
   assign arm_pending_next = (arm_pending || capture_arm) && !arm_apply;
 
   always_ff @(posedge clock) begin
@@ -247,6 +249,7 @@ module sdram_controller #(
       buffer_empty    <= 1'b1;
       capture_address <= '0;
       capture_wrapped <= 1'b0;
+      address_last    <= 1'b0;
       arm_pending     <= 1'b0;
       flush_pending   <= 1'b0;
       capture_flushed <= 1'b0;
@@ -258,21 +261,25 @@ module sdram_controller #(
       capture_ready <= initialized && !arm_pending_next && buffered < 5'd15;
       buffer_empty  <= buffered == '0 && !accept;
 
+      // The end of the ring is flagged a word ahead, so the address and
+      // wrapped enables carry no 24-bit compare.
       if (accept) begin
         fill            <= fill + 5'd1;
-        capture_address <= capture_address == RING_LAST ? '0 : capture_address + 24'd1;
-        if (capture_address == RING_LAST) capture_wrapped <= 1'b1;
+        capture_address <= address_last ? '0 : capture_address + 24'd1;
+        address_last    <= capture_address == RING_LAST - 24'd1;
+        if (address_last) capture_wrapped <= 1'b1;
       end
 
       arm_pending <= arm_pending_next;
       if (arm_apply) begin
         capture_address <= '0;
         capture_wrapped <= 1'b0;
+        address_last    <= 1'b0;
       end
 
       capture_flushed <= 1'b0;
       if (accept && capture_last) flush_pending <= 1'b1;
-      else if (flush_pending && buffer_empty && !beat_busy && !held_write) begin
+      else if (flush_pending && buffer_empty && !beat_busy && !write_held) begin
         flush_pending   <= 1'b0;
         capture_flushed <= 1'b1;
       end
@@ -590,6 +597,7 @@ module sdram_controller #(
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       held_kind         <= KIND_NONE;
+      write_held        <= 1'b0;
       held_bank         <= '0;
       held_address      <= '0;
       held_count        <= '0;
@@ -600,6 +608,7 @@ module sdram_controller #(
       held_read_on      <= '0;
     end else begin
       held_kind    <= chosen_kind;
+      write_held   <= chosen_kind == KIND_WRITE;
       held_bank    <= chosen_bank;
       held_address <= chosen_address;
       held_count   <= write_count;
