@@ -56,18 +56,19 @@ The findings of the first review are listed in the following table.
                  about 1,000 it is never reached and below 5                                                       test registers
                  the bank drains before a lost clock is
                  detected.
- R11   minor     Capture records with flags do not pack two     Column records hold the 144 column bits, and       capture tests of the top level
-                 records into nine SDRAM words.                 deletions and insertions are event records.        (capture_midtraffic and capture_triggers
-                                                                                                                   fail on event unit placement); the full-
-                                                                                                                   length capture run is not done
+ R11   minor     Capture records with flags do not pack two     Column records hold the 144 column bits, and       capture tests of the top level,
+                 records into nine SDRAM words.                 deletions and insertions are event records.        capture_sustained_long; the full-length run
+                                                                                                                   that wraps the ring is not done
  R12   minor     The reference inputs were not on GPLL input    The reference clocks use the C/D pairs. Receive    first full place and route
                  pairs, and CLKDIV_x1 cannot divide ECLK0.      banks use ECLK0. nextpnr gives the transmit bank   (runs/pnr_first), pin plan check
                                                                 of an edge ECLK0 too, so the transmit half-rate    check_constraints.py
                                                                 clocks come from the PLLs (a listed risk).
- R13   minor     The bridge clock has neither a clock pin nor   The bridge pin registers sit in the I/O cells,     make bridge-pins; the routed budget is
-                 a PLL, so its input hold depends on the        and the interface budget is taken from routed      open, because nextpnr reports no clock
-                 insertion delay of general routing.            delays, with input delay cells where hold needs    insertion delay
-                                                                them.
+ R13   minor     The bridge clock has neither a clock pin nor   The bridge pin registers sit in the I/O cells,     make io-budget, make bridge-pins; fails
+                 a PLL, so its input hold depends on the        and the interface budget is taken from the routed
+                 insertion delay of general routing.            delay file. Under the assumed device figures
+                                                                input hold misses by 3.01 ns and output setup by
+                                                                1.05 ns, which input delay cells or a clock pin
+                                                                must fix (open).
 ===== ========= ============================================== ================================================== ============================================
 
 3 Second Review
@@ -152,4 +153,23 @@ RTL were written and run. Each was fixed where the table says.
                  for a Gray pointer, whose bits must arrive     kind in constraints/crossings.csv and checked per
                  together, and the worst path per clock pair    source register in the routed report (section 9).
                  hides the crossing it belongs to.
+ D14   serious   nextpnr gives each net one launch clock, so    Every crossing net is driven by a register of one  make check-domains in CI
+                 logic that mixes two domains hides one         domain and enters the other with no mixing logic   (scripts/crossing_domains.py, 108 breaks on
+                 crossing. The trace capture resets combined    (section 9). The trace recorder takes the command  0cba99a, none now), make domains-test, make
+                 both domains in one LUT (X23 had no routed     into transmit registers and acts a cycle later,    pnr-seeds
+                 path), and the trace command opcode met        and every reset cause has its own synchronizer.
+                 transmit state in a LUT (192 unlisted paths).
+ D15   serious   A bus domain reset alone let a readout         The command sequence and the trace settle count    top-level test capture_bus_reset, trace
+                 through during a running capture, left a cut   clear only when both domains are in reset, the     unit bus_reset, SDRAM unit
+                 readout busy on the SDRAM side, and with the   sequence steps back by two in a bus reset, and a   bus_reset_readout
+                 command echo at 3 started a capture that no    bus-side flag ends the SDRAM side of a readout
+                 write armed.                                   (sections 7.2, 11).
+ D16   minor     The SDRAM model counted the controller's       Pulled-in refreshes are counted within one         SDRAM model test (fast refresh),
+                 refresh every 975 clocks as pulled in and      interval, and a surplus beyond eight earns no      capture_sustained_long
+                 failed after 39 ms, although refreshing        credit against postponement.
+                 faster than 7.8125 us is legal.
+ D17   minor     The SDRAM clock missed 125 MHz at full size:   A register slice between the ring writer and the   SDRAM unit tests arm_order and slice_reset,
+                 the ready of the controller crossed the die    controller, a registered ready, a registered       make pnr-seeds (runs/pnr_closure)
+                 combinationally, and later a 24-bit end-of-    capture FIFO output and an end-of-ring flag set a
+                 ring compare fed the wrapped enable.           word ahead.
 ===== ========= ============================================== ================================================== ============================================

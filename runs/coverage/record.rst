@@ -252,3 +252,22 @@ coverage were not measured. The generic wrappers in ``rtl/lib/generic`` are
 not in the top-level build, so they are not counted. A file with only
 continuous assignments is shown as having no lines, so a module of that kind
 that is compiled but never instantiated would not be noticed here.
+
+7 Run on Commit fa66847
+=======================
+
+``make coverage`` was run again on commit fa66847, with 257b, the trace
+unit, the SDRAM controller and the register slice built, over the 36 short
+tests (``COVERAGE_JOBS=4``). Every test passed, and the report gave the
+following total::
+
+    total                                 3222     3078     95.5
+    line coverage 95.53 % (3078/3222), minimum 90 %: pass
+
+Of the 144 lines not covered, the largest groups are the SECDED encoder and
+decoder functions (shown as not covered, as in section 4), the trace
+packer's overrun and flush corners, the bus-reset branches of the trace
+control, the readout's abandon path, the bit alignment's give-up branches,
+and the end-of-ring branch of the SDRAM controller, which only the unit test
+and a full ring reach.
+

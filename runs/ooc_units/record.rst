@@ -50,3 +50,40 @@ The bridge figure includes 263 LUT equivalents of test event sources in the
 harness. Without them the bridge, the register block and the counters take
 about 3,360 LUT equivalents against the estimate of 2,000, most of it in the
 front ends of the 48 counters.
+
+3 Runs on Commit fa66847
+========================
+
+The units were run again on commit fa66847, after the register slice, the
+registered capture FIFO output, the size rework of the engine and the bit
+alignment, and the single-domain crossings. The machine ran four
+full-size routes, coverage and two long tests at the same time. The
+results are given in the following table.
+
+=================== ============================ ============ ============ ==========
+ Unit                Command                      Logic         Clock        Fmax
+=================== ============================ ============ ============ ==========
+ port unit           ``make port-ooc``, seed 1    5,754 LUT4    rx word      75.6 MHz
+                                                                tx word      82.8 MHz
+ port unit           ``make port-ooc``, seed 2    5,754 LUT4    rx word      81.8 MHz
+                                                                tx word      79.3 MHz
+ receive lane        ``make lanes-timing``        1,361 LUT eq. rx word      110.2 MHz
+ transmit lane       ``make tx257-timing``        479 LUT4      tx word      88.0, 87.4 MHz
+ trace unit          ``make trace-ooc``           4,736 COMB    tx word      89.5 MHz
+                                                                SDRAM        167.6 MHz
+                                                                bus          203.5 MHz
+ SDRAM controller    ``make sdram-ooc``, seed 1   1,365 COMB    SDRAM        174.5 MHz
+                                                                bus          189.4 MHz
+ SDRAM controller    ``make sdram-ooc``, seed 2   1,365 COMB    SDRAM        179.9 MHz
+                                                                bus          186.4 MHz
+ bridge, registers   ``make bridge-ooc``          3,626 LUT eq. bus          93.9 MHz
+ and counters
+=================== ============================ ============ ============ ==========
+
+Every unit meets its target. The trace unit's SDRAM side passes with
+0.5 % to spare. Its worst path is now the DP16KD clock-to-out of the
+capture FIFO into the new fabric register, which a registered RAM output
+(REGMODE) would remove. The port unit lost 1,517 LUT4 to the engine
+rework, and its receive word clock on seed 1 is 6.7 MHz lower than
+before, within the spread between seeds.
+

@@ -104,3 +104,50 @@ groups, all of which matched::
 
 The training of a 257b port after power-up took up to about 1.3 ms of the run
 before traffic passed, within the bound of 18.1 ms that the test allows.
+
+5 Runs on Commit ad21be0 and a Sustained Capture
+================================================
+
+The long tests were run again on commit ad21be0, with the reworked engine
+and bit alignment and the new crossings, together with the new
+``capture_sustained_long``. The results are given in the following table.
+
+======================== ============ ========== ==========
+ Test                     Simulated    Wall       Checks
+======================== ============ ========== ==========
+ long_sweep               5,136 us     249 s      15 of 15
+ r3_min_gap_long          3,217 us     147 s      16 of 16
+ r6_lost_clock_long       2,507 us     103 s      16 of 16
+ r3_overflow              13,794 us    637 s      17 of 17
+ drift_257b_long          26,301 us    1,132 s    17 of 17
+ capture_sustained_long   103,565 us   5,498 s    16 of 17
+======================== ============ ========== ==========
+
+``drift_257b_long`` gave the same operations and group count as on commit
+19bb387 (78, 78, 77 and 77 operations, 21,036,180 groups matched).
+
+``capture_sustained_long`` runs all sixteen lanes in 8b/10b with +200 ppm on
+the host side, -200 ppm on the line side, 64 characters of lane skew and
+frames of up to 537 words, and captures port 0 at the full column rate for
+20 ms before it reads the capture back through the bridge pins. The capture
+and every lane were clean::
+
+    INFO  21235.409 us  capture 0: trace status 06, stop address 1137960
+    INFO  103554.883 us  capture 0: 7848 groups, 251034 column records and 48 event records equal the prediction
+    model_codes    pass     82845968          0
+    model port 0: in 1291540 out 1294534 deleted 258 inserted 0 underflow 0 overflow 0
+    model port 2: in 1292088 out 1294534 deleted 0 inserted 255 underflow 0 overflow 0
+
+The capture wrote 1,137,960 words (4,551,840 bytes) from the arm at
+1,134.8 us to the stop at 21,235.4 us, or 226.5 MB/s, with no overrun
+record. The requirements estimate 245 MB/s for 8b/10b, and the column
+records of the design take 4.53 words per column. The readout moved the
+same bytes through the bridge in about 82 ms of bus time, or 55 MB/s with
+the device's flags busy 5 % of the time, which would read the full ring of
+67,108,320 bytes in about 1.2 s.
+
+The one failed check was the SDRAM model, which counted the controller's
+refresh every 975 clocks as refreshes pulled in ahead of the schedule and
+reported it from 39.1 ms on, during the readout. Refreshing faster than the
+schedule is legal, and the model was corrected (commit b3ab2e9).
+
