@@ -14,25 +14,25 @@ device takes back. The machine ran four full-size routes and the long tests
 at the same time, which changes no figure. The results are given in the
 following table.
 
-=================== ============================ ============ ============ ==========
- Unit                Command                      Logic         Clock        Fmax
-=================== ============================ ============ ============ ==========
- port unit           ``make port-ooc``, seed 1    7,271 LUT4    rx word      82.3 MHz
-                                                                tx word      83.9 MHz
- port unit           ``make port-ooc``, seed 2    7,271 LUT4    rx word      82.9 MHz
-                                                                tx word      76.3 MHz
- receive lane        ``make lanes-timing``        1,482 LUT eq. rx word      109.4 MHz
- transmit lane       ``make lanes-timing``        478 LUT4      tx word      88.0 MHz
- trace unit          ``make trace-ooc``           4,689 COMB    tx word      87.9 MHz
-                                                                SDRAM        155.8 MHz
-                                                                bus          236.0 MHz
- SDRAM controller    ``make sdram-ooc``, seed 1   1,360 COMB    SDRAM        186.5 MHz
-                                                                bus          203.3 MHz
- SDRAM controller    ``make sdram-ooc``, seed 2   1,360 COMB    SDRAM        180.3 MHz
-                                                                bus          209.5 MHz
- bridge, registers   ``make bridge-ooc``          3,626 LUT eq. bus          93.9 MHz
+=================== ============================ ============== ============ ===============
+ Unit                Command                      Logic          Clock        Fmax
+=================== ============================ ============== ============ ===============
+ port unit           ``make port-ooc``, seed 1    7,271 LUT4     rx word      82.3 MHz
+                                                                 tx word      83.9 MHz
+ port unit           ``make port-ooc``, seed 2    7,271 LUT4     rx word      82.9 MHz
+                                                                 tx word      76.3 MHz
+ receive lane        ``make lanes-timing``        1,482 LUT eq.  rx word      109.4 MHz
+ transmit lane       ``make lanes-timing``        478 LUT4       tx word      88.0 MHz
+ trace unit          ``make trace-ooc``           4,689 COMB     tx word      87.9 MHz
+                                                                 SDRAM        155.8 MHz
+                                                                 bus          236.0 MHz
+ SDRAM controller    ``make sdram-ooc``, seed 1   1,360 COMB     SDRAM        186.5 MHz
+                                                                 bus          203.3 MHz
+ SDRAM controller    ``make sdram-ooc``, seed 2   1,360 COMB     SDRAM        180.3 MHz
+                                                                 bus          209.5 MHz
+ bridge, registers   ``make bridge-ooc``          3,626 LUT eq.  bus          93.9 MHz
  and counters
-=================== ============================ ============ ============ ==========
+=================== ============================ ============== ============ ===============
 
 2 Misses
 ========
@@ -60,25 +60,25 @@ alignment, and the single-domain crossings. The machine ran four
 full-size routes, coverage and two long tests at the same time. The
 results are given in the following table.
 
-=================== ============================ ============ ============ ==========
- Unit                Command                      Logic         Clock        Fmax
-=================== ============================ ============ ============ ==========
- port unit           ``make port-ooc``, seed 1    5,754 LUT4    rx word      75.6 MHz
-                                                                tx word      82.8 MHz
- port unit           ``make port-ooc``, seed 2    5,754 LUT4    rx word      81.8 MHz
-                                                                tx word      79.3 MHz
- receive lane        ``make lanes-timing``        1,361 LUT eq. rx word      110.2 MHz
- transmit lane       ``make tx257-timing``        479 LUT4      tx word      88.0, 87.4 MHz
- trace unit          ``make trace-ooc``           4,736 COMB    tx word      89.5 MHz
-                                                                SDRAM        167.6 MHz
-                                                                bus          203.5 MHz
- SDRAM controller    ``make sdram-ooc``, seed 1   1,365 COMB    SDRAM        174.5 MHz
-                                                                bus          189.4 MHz
- SDRAM controller    ``make sdram-ooc``, seed 2   1,365 COMB    SDRAM        179.9 MHz
-                                                                bus          186.4 MHz
- bridge, registers   ``make bridge-ooc``          3,626 LUT eq. bus          93.9 MHz
+=================== ============================ ============== ============ ===============
+ Unit                Command                      Logic          Clock        Fmax
+=================== ============================ ============== ============ ===============
+ port unit           ``make port-ooc``, seed 1    5,754 LUT4     rx word      75.6 MHz
+                                                                 tx word      82.8 MHz
+ port unit           ``make port-ooc``, seed 2    5,754 LUT4     rx word      81.8 MHz
+                                                                 tx word      79.3 MHz
+ receive lane        ``make lanes-timing``        1,361 LUT eq.  rx word      110.2 MHz
+ transmit lane       ``make tx257-timing``        479 LUT4       tx word      88.0, 87.4 MHz
+ trace unit          ``make trace-ooc``           4,736 COMB     tx word      89.5 MHz
+                                                                 SDRAM        167.6 MHz
+                                                                 bus          203.5 MHz
+ SDRAM controller    ``make sdram-ooc``, seed 1   1,365 COMB     SDRAM        174.5 MHz
+                                                                 bus          189.4 MHz
+ SDRAM controller    ``make sdram-ooc``, seed 2   1,365 COMB     SDRAM        179.9 MHz
+                                                                 bus          186.4 MHz
+ bridge, registers   ``make bridge-ooc``          3,626 LUT eq.  bus          93.9 MHz
  and counters
-=================== ============================ ============ ============ ==========
+=================== ============================ ============== ============ ===============
 
 Every unit meets its target. The trace unit's SDRAM side passes with
 0.5 % to spare. Its worst path is now the DP16KD clock-to-out of the

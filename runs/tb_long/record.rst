@@ -151,3 +151,17 @@ refresh every 975 clocks as refreshes pulled in ahead of the schedule and
 reported it from 39.1 ms on, during the readout. Refreshing faster than the
 schedule is legal, and the model was corrected (commit b3ab2e9).
 
+``capture_sustained_long`` was run again on commit b3ab2e9, with the
+corrected SDRAM model and the new domain reset synchronizers, and passed
+all 17 checks in 103,565 us of simulated time and 5,925 s of wall time::
+
+    INFO  103554.883 us  capture 0: 7848 groups, 251037 column records and 51 event records equal the prediction
+    model port 0: in 1291540 out 1294534 deleted 259 inserted 0 underflow 0 overflow 0
+    model port 2: in 1292088 out 1294534 deleted 0 inserted 257 underflow 0 overflow 0
+    sdram          pass            1          0
+    17 passed, 0 failed
+
+The stop address, and so the capture rate of 226.5 MB/s, was the same as in
+the first run. The release of each domain reset one edge later moved the
+servo's operations by one per port.
+

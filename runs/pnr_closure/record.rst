@@ -1,0 +1,151 @@
+==========================================================
+ Full-Size Closure of the SDRAM Clock and the Crossings
+==========================================================
+
+1 Starting Point
+================
+
+The routes of commit 0cba99a (runs/pnr_257b) met every clock except the
+SDRAM clock on seeds 1 and 4 (112.13 and 108.97 MHz against 125). Seeds 2
+and 3 did not finish routing at 86 % of the logic cells, and the crossing
+check failed on an X23 row with no routed path and on 192 unlisted paths
+from the bus clock into the trace unit.
+
+2 Changes
+=========
+
+The changes made before the routes of this record are given in the
+following table.
+
+========================================= ==========================================================
+ Change                                    Effect
+========================================= ==========================================================
+ capture_slice between the ring writer     each die crossing of the SDRAM clock gets a clock of its
+ and the controller, registered            own; trace unit out of context 171.9 MHz against 166.7
+ capture_ready and capture FIFO output     (155.8 before)
+ engine window written as AND-OR of        engine 5,133 to 3,724 LUT equivalents, bit alignment 496
+ one-hot selects, bit alignment timer      to 373, whole design 63,710 to 56,612 LUT4, proved
+ from an action code                       equivalent by k-induction (make equiv)
+ every crossing net driven by a            every crossing visible under a register name in the
+ register of one domain                    routed report; make check-domains finds no break
+========================================= ==========================================================
+
+3 Router and Placer Trials
+==========================
+
+Two settings aimed at the congestion were tried once each on the 0cba99a
+netlist, seed 2, before the size was cut. With ``--router router2`` the
+overused wires fell to 147 and then rose to 2,318 by iteration 119, so the
+run was stopped. With ``--placer heap --placer-heap-beta 0.8`` (a lower
+placement density than the default 0.9) the router still had about 80,000
+arcs left after 30 minutes of routing, at 51 s per 1,000 iterations, so
+this run was stopped too. Neither setting was kept.
+
+4 Routes of Commit ad21be0
+==========================
+
+The netlist of commit ad21be0 (56,612 LUT4, 2,661 CCU2C, 34,368
+flip-flops, 109 DP16KD) fills 65,282 of 83,640 logic cells (78 %). It was
+placed and routed with ``make pnr-seeds`` (static placer, router1) on seeds
+1 to 4, four runs side by side. Seeds 2 and 4 finished in about 45 minutes
+of routing. Seeds 1 and 3 still had 247,457 and 222,529 arcs to route after
+68,000 and 119,000 iterations, at 114 and 168 s per 1,000 iterations, and
+were stopped. Router2 was then run on seeds 1 and 3 from the same netlist.
+The overused wires fell to 1,384 and 352 and rose again to 3,202 and 3,041,
+and both runs were stopped. The routed results of seeds 2 and 4 are given in
+the following table in MHz.
+
+=========================== ========= ========= =========
+ Clock                       Target    Seed 2    Seed 4
+=========================== ========= ========= =========
+ transmit word               50        56.91     56.46
+ host receive word           50        71.47     67.97
+ line receive word           50        71.26     73.34
+ left transmit half-rate     125       145.31    152.35
+ right transmit half-rate    125       132.08    133.56
+ host receive half-rate      125       222.57    203.83
+ line receive half-rate      125       175.01    181.39
+ SDRAM                       125       99.32     111.89
+ bus                         60        72.22     72.32
+ hold violations                       0         0
+=========================== ========= ========= =========
+
+Every clock except the SDRAM clock is met on both seeds, and every row of
+the crossing table is met with no unlisted crossing on either seed (the
+tightest routed rows are the X23 reset assertions at 6.11 ns of 8 ns). The
+SDRAM path of both seeds now runs inside the controller, from the held
+command through the arm logic into the enable of capture_wrapped, through
+a 24-bit end-of-ring compare whose carry chain was placed in the middle of
+the die::
+
+    Info:   clk-to-q  0.40  0.40 Source u_core.u_sdram.chosen_kind_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+    Info:    routing  1.43  3.14 Net u_core.u_sdram.beat_data_LUT4_Z_B[3] (10,3) -> (30,5)
+    Info:    routing  2.28  7.06 Net u_core.u_sdram.capture_wrapped_..._CCU2C_COUT_S1[1] (39,13) -> (55,35)
+    Info:    routing  2.05 10.07 Net u_core.u_sdram.capture_wrapped_TRELLIS_FF_Q_CE (49,35) -> (39,13)
+    Info: 1.48 ns logic, 8.59 ns routing
+
+The end of the ring is now a register set a word ahead, and the arm and
+flush logic take a registered copy of the write decode (commit fa66847).
+
+The interface budget check (``scripts/io_budget.py``) on seed 2 fails five
+lines under the assumed device figures: bridge input hold by 3.01 ns and
+output setup by 1.05 ns, SDRAM command hold by 1.00 ns, write data hold by
+0.23 ns and read capture setup by 2.05 ns.
+
+5 Routes of Commit fa66847
+==========================
+
+The netlist of commit fa66847 (56,886 LUT4, 2,659 CCU2C, 34,452
+flip-flops, 109 DP16KD) fills 65,552 of 83,640 logic cells (78 %). It was
+placed and routed with ``make pnr-seeds`` on seeds 1 to 4, four runs side by
+side on a machine that also ran CI, coverage, the unit timing runs and a
+long test. Seeds 1 and 4 routed their 281,853 and 281,467 arcs in 5,104 s
+and 2,297 s and met every clock, as given in the following table in MHz.
+
+=========================== ========= ========= =========
+ Clock                       Target    Seed 1    Seed 4
+=========================== ========= ========= =========
+ transmit word               50        57.19     57.98
+ host receive word           50        67.29     68.15
+ line receive word           50        67.79     69.21
+ left transmit half-rate     125       145.37    141.96
+ right transmit half-rate    125       136.20    153.35
+ host receive half-rate      125       217.53    197.32
+ line receive half-rate      125       234.96    198.85
+ SDRAM                       125       143.10    141.52
+ bus                         60        73.49     76.69
+ hold violations                       0         0
+=========================== ========= ========= =========
+
+The SDRAM clock now has 13 % of margin on both seeds. Its worst path runs
+from the read pointer of the capture FIFO through the ring writer's read
+logic into the clock enable of a DP16KD, 1.55 ns of logic and about 5.5 ns
+of routing. The least margin of the design is on the transmit word clock,
+from a port's lost flag across the die. Every row of the crossing table is
+met with no unlisted crossing on both seeds, after the rows of the domain
+reset bits were made to accept either register name (commit 7c44dfb). On
+seed 4 the tightest rows are the capture resets at 5.51 ns of 8 ns. The
+summary reads::
+
+    $glbnet$sdram_clock$TRELLIS_IO_OUT          125.00  143.10    141.52
+    hold violations                                          0         0
+    2 passed, 0 failed
+
+Seeds 2 and 3 did not converge. After 85 minutes of routing they still had
+248,264 and 245,611 arcs left at more than 160 s per 1,000 iterations, and
+they were left running when this record was written. As on ad21be0, the
+static placer gives some seeds a placement that router1 cannot finish at
+78 % of the logic cells, while the others route in 40 to 85 minutes.
+
+The interface budget check on seed 4 fails the same five lines with the
+same margins as on seed 2 of ad21be0, because the I/O cells and the clock
+routes to them did not change.
+
+placement.png is drawn from seed 1 by scripts/placement_picture.py. Every
+logic tile is used, with no region left free.
+
+6 Not Checked
+=============
+
+The smoke test on the synthesized netlist and the four-state run were not
+done.

@@ -33,21 +33,24 @@ per step and a closing `N passed, M failed` line.
 | lint | `lint` | Verilator `-Wall` lint of the core and of the top level with both wrapper sets |
 | parse | `parse` | yosys `read_slang` of every RTL file |
 | model-test | `model-test` | unit tests of the reference model, judged against `tests/known_failures.txt` |
-| unit-tests | `unit-tests` | unit testbenches of the lanes, the transmit lane in 257b, the port unit (compared with the model), the bridge, the SDRAM controller with its checking model and the trace unit, the self-test of the place-and-route summary and the hold probe, four at a time |
+| unit-tests | `unit-tests` | unit testbenches of the lanes, the transmit lane in 257b, the port unit (compared with the model), the bridge, the SDRAM controller with its checking model and the trace unit, the self-tests of the place-and-route summary, the interface budget check and the clock-domain check, and the hold probe, four at a time |
 | tb-short | `tb-short` | short top-level tests on Verilator through the real pins, in 8b/10b and 257b |
-| pack | `pack` | `synth_ecp5 -nowidelut` of the whole design and `nextpnr-ecp5 --pack-only` |
+| pack | `pack check-domains` | `synth_ecp5 -nowidelut` of the whole design, `nextpnr-ecp5 --pack-only`, and the check that every clock crossing of the netlist leaves a register of one domain (`scripts/crossing_domains.py`) |
 | mutation | `mutation` | planted faults of `tests/mutation/faults.csv`, each of which must be caught |
 
 Other targets: `make release` rebuilds every full-size result from the
 committed files, outside CI: `make pnr-seeds` (place and route on seeds 1 to
-4, placer by `RELEASE_PLACER`, then clocks, hold and every clock crossing
-checked by `scripts/pnr_summary.py` against `constraints/crossings.csv`),
+4, placer by `RELEASE_PLACER`, each stopped after `RELEASE_TIMEOUT`
+seconds, then clocks, hold and every clock crossing checked by
+`scripts/pnr_summary.py` against `constraints/crossings.csv`),
 `make tb-long` (long top-level runs), `make coverage` (line coverage, 90 %
 bar), the out-of-context runs `make port-ooc`, `make lanes-timing`, `make
 tx257-timing`, `make bridge-ooc`, `make trace-ooc` and `make sdram-ooc`, the
 I/O register checks `make bridge-pins` and `make sdram-io`, `make
-hold-probe` and `make model` (Murphi protocol models, needs the `rumur`
-package). `make pnr` places and routes once, with `TOP_SEED` and
+hold-probe`, `make io-budget` (bridge and SDRAM interface budgets from the
+routed seed 1), `make equiv` (equivalence proofs of the reworked engine and
+bit alignment, about 15 minutes) and `make model` (Murphi protocol models,
+needs the `rumur` package). `make pnr` places and routes once, with `TOP_SEED` and
 `TOP_PLACER`, and `make pin-plan` regenerates the pin plan from the Trellis
 database.
 
@@ -56,7 +59,9 @@ inputs changes.
 
 ## Status
 
-Figures name the commit or run that made them. Every unit of the
+Figures name the commit or run that made them. The RTL is that of commit
+fa66847; the commits after it change records, documents and the name
+patterns of the crossing table only. Every unit of the
 requirements is built: all sixteen lanes in 8b/10b and 257b mode, from the
 LVDS pins through bit alignment, word or block lock, classification,
 deskew, the elastic bank and the compensation engine to the re-encoded or
@@ -68,20 +73,25 @@ register map, the counters and the domain resets.
 
 | Item | Figure | Source |
 |---|---|---|
-| All sixteen lanes end to end through the pins in both modes, every code group compared with the reference model | 35 short tests: 32 pass and the three listed failures below fail; 257b tests compare 1.2 to 3.7 million transmit groups each | `make tb-short`, CI dry run on commit 04ff3f7 |
+| All sixteen lanes end to end through the pins in both modes, every code group compared with the reference model | 36 short tests pass, none listed as failing; 257b tests compare 1.2 to 3.7 million transmit groups each | `make tb-short`, CI dry run on commit fa66847 |
 | 257b: smoke, drift (+200/-200 ppm, 64 characters of skew), servo, errors, R2, R3, R5, R6, resets, mixed modes, mode change on one port, R1, R7 and R8 on the pins | each test passes | same |
+| Capture path at the top level, read back through the bridge pins and compared record by record and unit by unit with the predictor | `capture_midtraffic`, `capture_triggers`, `capture_overflow` (drops announced in an overrun record), `capture_resets` (SDRAM domain reset in mid-capture and in a readout, access at the first bridge edge after the release) and `capture_bus_reset` (bus domain reset alone in mid-capture, in a readout and idle, access at the third edge as specified) pass; the SDRAM model on the pins sees no command violation | same |
+| SECDED at the top level | `secded_top`: single and double errors injected into elastic and deskew bank RAMs, counters and pins as predicted | same |
 | Pin-to-pin latency with 64 characters of skew, limit 5 us | at most 3.14 us in 8b/10b and 3.81 us in 257b (specification estimates 3.18 and 4.28 us) | `drift`, `r5_skew`, `latency_257b` |
-| Long runs on all sixteen lanes | `long_sweep` (5.1 ms swept over +/-200 ppm), `r3_min_gap_long`, `r6_lost_clock_long` and `r3_overflow` pass | `make tb-long`, commit 19bb387 |
-| 257b servo over 25 ms at +/-200 ppm | 26.3 ms: 78 deletions per host port against 78.0 and 78.7 needed, 77 insertions per line port against 78.7 and 79.0, 21.0 million transmit groups matched, latency at most 3.808 us | `drift_257b_long`, commit 19bb387, `runs/tb_long/record.rst` |
-| Reference model unit tests | 105 of 105 pass, including `r1_mask_location` and `r4_257b_ripple` | `make model-test` |
-| Unit testbenches | lanes (10 seeds, 257b training 0.84 ms mean and 1.49 ms longest over 200 trainings), transmit lane in 257b (4 seeds), port unit (16 runs and 5 protocol cases), bridge (288,817 checks, 34 planted faults caught), SDRAM controller (8 tests; a controller with tRCD shortened by one clock is caught), trace unit (3 seeds, planted faults caught) | `make unit-tests` |
-| Capture path at the top level | `capture_overflow` (906 dropped columns announced in 2 overrun records, nothing lost silently) and `capture_resets` (SDRAM domain reset in mid-capture and in a readout, the reply keeping its length with zeros) pass; the SDRAM model on the pins sees no command violation in any test | `make tb-short` |
+| Long runs on all sixteen lanes | `long_sweep` (5.1 ms swept over +/-200 ppm), `r3_min_gap_long`, `r6_lost_clock_long`, `r3_overflow` and `drift_257b_long` pass | long suite on commit ad21be0, `runs/tb_long/record.rst` |
+| 257b servo over 25 ms at +/-200 ppm | 26.3 ms: 78 deletions per host port against 78.0 and 78.7 needed, 77 insertions per line port against 78.7 and 79.0, latency at most 3.808 us | `drift_257b_long`, commits 19bb387 and ad21be0 |
+| Reference model unit tests | 106 of 106 pass | `make model-test` |
+| Unit testbenches | lanes (10 seeds), transmit lane in 257b (4 seeds), port unit (12 runs and 5 protocol cases), bridge (288,817 checks, 34 planted faults caught), SDRAM controller (11 tests with the register slice; a tRCD shortened by one clock and a slice that passes an arm early are caught), trace unit (3 seeds with a bus reset scenario, planted faults caught) | `make unit-tests` |
 | SDRAM write efficiency, 96.9 % required by the budget | 98.32 % (491.6 MB/s) with refresh | `make sdram-unit-test` |
 | Bridge throughput, one byte per bus cycle | 60.0 MB/s with free flags | `make bridge-unit-test` |
-| Out-of-context timing | every unit meets its clock with a third of margin except the trace unit's SDRAM side (155.8 MHz against 166.7); port unit 76.3 to 83.9 MHz, receive lane 109.4 MHz, transmit lane 88.0 MHz, SDRAM controller 180.3 to 186.5 MHz, bridge 93.9 MHz | commit 19bb387, `runs/ooc_units/record.rst` |
-| Hold check of the place-and-route summary | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
-| Clock crossings | each crossing of `constraints/crossings.csv` checked against its own bound; the released 8b/10b netlist (49f4ca2) met every row | `make summary-test`, `runs/timing_checks/record.rst` |
-| CI on a clean clone with an empty HOME | 7 of 7 steps pass in 23 minutes while four full-size routes shared the machine | `.ci/run`, commit 04ff3f7 |
+| Out-of-context timing, a third of margin | trace unit 171.9 MHz on the SDRAM clock (target 166.7), SDRAM controller 174.5 and 179.9 MHz, port unit 80.5 to 82.1 MHz, receive lane 110.2 MHz (target 66.7) | `make trace-ooc`, `sdram-ooc`, `port-ooc`, `lanes-timing`, `runs/ooc_units/record.rst` |
+| Clock-domain rule on the netlist | every crossing net leaves a register of one domain: no break on commit fa66847, 108 on commit 0cba99a | `make check-domains` (CI pack step) |
+| Full-size place and route, every clock with hold, on the committed seed and one other | seeds 1 and 4 of commit fa66847: least margin 57.19 MHz on the 50 MHz transmit word clock, SDRAM clock 143.10 and 141.52 MHz against 125, bus 73.49 and 76.69 MHz against 60, no hold violation; 65,552 of 83,640 logic cells (78 %), 34,452 flip-flops, 109 of 208 DP16KD against 114 planned | `make pnr-seeds`, `runs/pnr_closure/record.rst` |
+| Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1 and 4 of commit fa66847 | same |
+| Line coverage of the RTL, 90 % bar | 95.53 % over the 36 short tests | `make coverage`, commit fa66847, `runs/coverage/record.rst` |
+| Hold check | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
+| Equivalence of the reworked engine and bit alignment | k-induction closes at depth 2 against commit 0146a5b; planted differences fail | `make equiv` |
+| CI on a clean clone with an empty HOME | 7 of 7 steps pass; 30 minutes while four full-size routes, two long runs and coverage shared the machine | `.ci/run`, commit fa66847 |
 | Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, same run |
 | Pins: every port placed with its I/O standard | 111 ports, 149 pins | `scripts/check_constraints.py` |
 | Protocol models of the column protocol and the engine pipeline | six runs pass within five minutes each | `make model`, `runs/model/record.rst` |
@@ -92,25 +102,23 @@ Each open item is listed with its reason.
 
 | Item | Reason |
 |---|---|
-| Full-size place and route of the whole design | not met on commit 0cba99a: seeds 1 and 4 meet every clock except the SDRAM clock (112.13 and 108.97 MHz against 125), with no hold violation; least margin elsewhere 61.26 MHz on the 50 MHz transmit word clock; 72,380 logic cells (86 %), 33,887 flip-flops, 109 of 208 DP16KD; the SDRAM path is the combinational ready between the controller and the trace ring writer across the die, which needs a registered stage; seeds 2 and 3 did not finish routing because of congestion; the crossing check fails on one X23 row without a routed path and on 192 unlisted paths from the bus clock into trace-unit enables that are not yet analysed (`runs/pnr_257b/record.rst`); the last netlist that met every clock on four seeds is the 8b/10b one of commit 49f4ca2 |
-| `capture_midtraffic`, `capture_triggers` (listed failures) | every column and event record matches the prediction, but the design writes the column pair recorded meanwhile before an event unit, while the predictor places the event unit one unit boundary earlier; the interface (section 5.4) and the specification (section 11.1) disagree on this placement, and one of them, with the predictor or the RTL, must be changed |
-| `secded_top` (listed failure) | the bank error counters read the injected counts and the pins match the model, but the testbench's probe check does not accept the ERROR class that a double error in a deskew bank gives the written word |
-| Full-length run with capture | the run that fills the 64 MB ring and wraps it (about 0.27 s of traffic, hours of simulation) is not done; `capture_wrap_long` is in the long suite but was not run to the end, so the simulated capture rate and the readout time of the full ring are not measured |
-| Capture resets | the bus domain cannot be reset alone from the pins (only `reset_n` resets it), so the bus-domain case of `capture_resets` is not done; the access after an SDRAM reset arrives a few bus cycles after the release rather than in the first cycle |
-| Trace unit timing | its SDRAM-clock side reaches 155.8 MHz out of context against the 166.7 MHz target; the capture FIFO's DP16KD output is not registered by the RAM wrapper |
-| Sizes against the estimates | receive lane 1,482 LUT equivalents (about 23,700 for sixteen lanes against 16,000), trace unit about 4,700 against 2,500, bridge, registers and counters about 3,360 against 2,000, port units above their share; the design uses 86 % of the logic cells, which makes routing slow |
+| Full-size place and route on all four seeds | on commit fa66847 seeds 1 and 4 meet every clock (above), but seeds 2 and 3 did not converge: after 85 minutes of routing they still had about 248,000 and 246,000 arcs left and were not waited for, as seeds 1 and 3 of commit ad21be0 before them. At 78 % of the logic cells the static placer gives some seeds a placement that router1 cannot finish; router2 and the heap placer at a lower density did not converge either (`runs/pnr_closure/record.rst`) |
+| Full-length run with capture | the run that fills the 64 MB ring and wraps it is not done. The testbench simulates 20 to 25 us per second, so the 0.3 s of traffic would take about 3.4 hours and the readout of the full ring through the bridge (1.12 s of bus time) about 12.6 hours; a profile of `smoke` shows about 14,200 time slots per simulated microsecond, 5,500 of them from the DELAYF models and most of the rest from the receive shells' bit events, with 38 % of the time in Verilator's trigger evaluation and 21 % in its timing scheduler, so only a combined DELAYF and IDDRX2F model or an event loop without `--timing` would bring the run to a few hours. `capture_wrap_long` stays in the long suite and cannot finish within its 24-hour limit, so `make tb-long` fails on it. `capture_sustained_long` shows the sixteen lanes sustained at +/-200 ppm with port 0 captured at the full column rate for 20 ms (commit b3ab2e9): 251,037 column records and 51 event records equal the prediction, no overrun, 226.5 MB/s written (the requirements estimate 245 MB/s), and the readout ran at 55 MB/s, which would read the full ring in about 1.2 s (`runs/tb_long/record.rst`). |
+| Interface timing budgets | `make io-budget` fails five lines on seed 2 of commit ad21be0 and seed 4 of commit fa66847 under the assumed device figures (marked in the interface): bridge input hold by 3.01 ns and output setup by 1.05 ns, because the bus clock reaches the I/O registers 2.4 to 4.5 ns late through general routing, and SDRAM command hold by 1.00 ns, write data hold by 0.23 ns and read capture setup by 2.05 ns. Input delay cells on the bridge inputs and other SDRAM clock phases are needed; the assumed buffer and network delays of the FPGA are estimates |
+| Sizes against the estimates | compensation engine 3,724 LUT equivalents per port (classifier and engine estimated at 2,800), receive lane 1,361 (1,000), trace unit about 4,700 (2,500), bridge, registers and counters about 3,360 (2,000); the design fills 78 % of the logic cells |
+| Bus domain reset alone | the configuration copies of the ports keep the previous configuration while the registers read their reset values; a bus reset overlapping a transmit domain reset can still clear the command sequence while the echo is kept; a bus reset in the bus cycle after an SDRAM status change leaves the status stale until the next change |
 | Transmit half-rate clocks | come from PLL outputs, not CLKDIVF, because nextpnr 0.11 gives both banks of an edge ECLK0; the ODDRX2F pairing of a PLL clock with its edge clock is a hardware risk |
 | PLL output phases | ecppll and the Lattice convention for CPHASE differ; no interface may rely on the SDRAM read-capture phase yet |
 | DELAYF tap delay | 25 ps per tap is assumed; the lane does not track the eye after training and does not re-centre when the eye changes |
 | ECP5 gearing start-up | the ECLKSYNCB stop and CLKDIVF reset sequence that fixes the word phase of IDDRX2F and ODDRX2F is not implemented; bit alignment absorbs the offset |
 | Hold analysis | nextpnr applies the clock-to-clock delay of clocks related through logic with the opposite sign (`runs/timing_checks/record.rst`); no clock of the design is derived through logic, so the reported hold figures stand, but a clean report would not prove hold for such a clock |
+| Crossing names | the routed crossing check and `check-domains` match rows by the cell names that yosys gives; a renamed register needs its row changed, and the checks fail rather than pass when a row matches nothing |
 | Crossings inside distributed RAM | nextpnr gives the bank-crossing RAM (X1, X17) no timing arc from its write clock, so those crossings rest on the read following the pointer, not on a routed figure |
 | Edge-clock paths | the 250 MHz paths into IDDRX2F and ODDRX2F are not timed by nextpnr |
-| Release checks | a smoke test on the synthesized netlist, a four-state Icarus run (Icarus 13 rejects named assignment patterns and packed array parameters used in the RTL), interface timing budgets (SDRAM, bridge R13) and line coverage of the current RTL are not done; coverage was 91.98 % on commit 65c6642, before 257b and the capture path |
-| Testbench | the restart check added to the stream checker never fires in the short tests, because every restart falls inside a disturbance window where stream errors are excused; the allowance for an insertion decided just before a loss report can hide an insertion in the first slot after the report; FILLGEN marker spacing and the SEEK conditions are left to the model comparison and the marker spacing check |
+| Release checks | a smoke test on the synthesized netlist and a four-state Icarus run (Icarus 13 rejects named assignment patterns and packed array parameters used in the RTL) are not done |
+| Testbench | the restart check of the stream checker never fires in the short tests, because every restart falls inside a disturbance window where stream errors are excused; the allowance for an insertion decided just before a loss report can hide an insertion in the first slot after the report; the SECDED probe allowance is tied to the port, lane and number of flipped bits, not to the write; the capture predictor has no model of an overrun or of bank error events; one run of `capture_resets` exited with status 1 and no summary at 1,383 us and was not seen again in five later runs |
+| Equivalence proofs | they rely on every register keeping its name and encoding; the bounded tasks from reset (40 and 600 cycles) do not finish within an hour |
 | Trace event floods | receive events leave a 16-entry queue at one record per cycle, so a flood loses records (counted in an overrun record); a receive count with 8 or more unconsumed steps would be lost silently, which cannot happen at +/-200 ppm |
-| Lane lock into the trace | `rx_lane.locked` is a LUT output feeding the trace's lane-lock synchronizer (X28), so a glitch could record a false lane lock loss |
-| Heap placer | not run on the current design; with the bridge built its routing converged far more slowly than the static placer's |
 | Protocol models | SIGNAL and DATA columns, the servo sums, deskew and 257b are left out to keep each run under five minutes |
 
 The first place and route, which missed one clock with the static placer, is
