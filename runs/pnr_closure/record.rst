@@ -133,7 +133,7 @@ summary reads::
 
 Seeds 2 and 3 did not converge. After 85 minutes of routing they still had
 248,264 and 245,611 arcs left at more than 160 s per 1,000 iterations, and
-they were left running when this record was written. As on ad21be0, the
+they were stopped. As on ad21be0, the
 static placer gives some seeds a placement that router1 cannot finish at
 78 % of the logic cells, while the others route in 40 to 85 minutes.
 
