@@ -91,7 +91,7 @@ register map, the counters and the domain resets.
 | Line coverage of the RTL, 90 % bar | 95.53 % over the 36 short tests | `make coverage`, commit fa66847, `runs/coverage/record.rst` |
 | Hold check | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
 | Equivalence of the reworked engine and bit alignment | k-induction closes at depth 2 against commit 0146a5b; planted differences fail | `make equiv` |
-| CI on a clean clone with an empty HOME | 7 of 7 steps pass; 30 minutes while four full-size routes, two long runs and coverage shared the machine | `.ci/run`, commit fa66847 |
+| CI on a clean clone with an empty HOME | 7 of 7 steps pass in about 22 minutes (30 minutes on commit fa66847 while four full-size routes, two long runs and coverage shared the machine) | `.ci/run`, commit 81ca380 |
 | Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, same run |
 | Pins: every port placed with its I/O standard | 111 ports, 149 pins | `scripts/check_constraints.py` |
 | Protocol models of the column protocol and the engine pipeline | six runs pass within five minutes each | `make model`, `runs/model/record.rst` |
