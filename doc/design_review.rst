@@ -172,4 +172,8 @@ RTL were written and run. Each was fixed where the table says.
                  the ready of the controller crossed the die    controller, a registered ready, a registered       make pnr-seeds (runs/pnr_closure)
                  combinationally, and later a 24-bit end-of-    capture FIFO output and an end-of-ring flag set a
                  ring compare fed the wrapped enable.           word ahead.
+ D18   serious   At 78 % of the logic cells the static placer   The release places with the heap placer at its     make pnr-seeds (runs/pnr_closure, section
+                 spread the design over every tile, and         default density; every seed of commit fa66847      6)
+                 router1 did not converge on two seeds in four  converged in 23 to 39 minutes of routing and met
+                 (about 246,000 arcs left after 85 minutes).    every clock.
 ===== ========= ============================================== ================================================== ============================================

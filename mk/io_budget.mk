@@ -15,7 +15,7 @@ io-budget-test:
 # ----------------------------------------------------------------------------
 # The clock insertion delays are only in the delay file, so the run must
 # have been routed with --sdf route.sdf next to its report.
-IO_BUDGET_RUN ?= $(BUILD)/release/static/seed1
+IO_BUDGET_RUN ?= $(BUILD)/release/heap/seed1
 
 io-budget:
 	@mkdir -p $(IO_BUDGET_BUILD)

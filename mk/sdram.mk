@@ -139,7 +139,8 @@ sdram-unit-test: sdram-lint sdram-parse $(SDRAM_BUILD)/model_test $(SDRAM_BUILD)
 # Out-of-context timing on the device
 # ----------------------------------------------------------------------------
 # The SDRAM clocks aim a third above 125 MHz and the bus clock is held to
-# the 80 MHz of the bridge. The static placer is the one the release uses.
+# the 80 MHz of the bridge. The units alone keep the static placer; the
+# full-size release moved to the heap placer (runs/pnr_closure/record.rst).
 SDRAM_OOC_SEEDS ?= 1 2
 
 sdram-ooc: $(SDRAM_ECP5_SOURCES) $(SDRAM_BUILD)/DP16KD.v tests/unit/sdram/sdram_ooc.sdc

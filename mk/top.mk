@@ -17,7 +17,7 @@ TOP_LPF          := constraints/pins.lpf constraints/timing.lpf
 
 TOP_DEVICE := --85k --package CABGA756 --speed 8
 TOP_SEED   ?= 1
-TOP_PLACER ?= static
+TOP_PLACER ?= heap
 
 .PHONY: lint parse synth pack pnr pin-plan FORCE
 

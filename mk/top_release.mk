@@ -4,7 +4,10 @@
 # ============================================================================
 
 RELEASE_SEEDS  ?= 1 2 3 4
-RELEASE_PLACER ?= static
+# The heap placer at its default density: at 78 % of the logic cells the
+# static placer spread cells over every tile and router1 did not converge on
+# two seeds in four (runs/pnr_closure/record.rst, section 6)
+RELEASE_PLACER ?= heap
 RELEASE_PNR    := $(BUILD)/release/$(RELEASE_PLACER)
 
 .PHONY: pnr-seeds

@@ -141,10 +141,66 @@ The interface budget check on seed 4 fails the same five lines with the
 same margins as on seed 2 of ad21be0, because the I/O cells and the clock
 routes to them did not change.
 
-placement.png is drawn from seed 1 by scripts/placement_picture.py. Every
-logic tile is used, with no region left free.
+6 Heap Placer on Commit fa66847
+===============================
 
-6 Not Checked
+The static placer was run again on seeds 1 to 4 without routing
+(``--no-route --write``) and the placements were compared by a wire-demand
+estimate (half-perimeter of each net spread over its bounding box). The
+two seeds that did not converge did not have the highest peak: seed 1,
+which routed, peaked at 191 in the middle row against 124 and 130 for seeds
+2 and 3, so the estimate does not tell the failing placements apart. The
+placement also showed the domain reset nets driving every flip-flop's LSR
+through one inverter each in general routing (15,335 loads on the transmit
+word domain, 4,952 on each receive word domain, 2,658 on the bus domain).
+
+The heap placer at its default density (0.9) was then run on the same
+netlist with the commands of ``make pnr-seeds`` and ``--placer heap``,
+four seeds side by side on a machine that also ran two long tests. Every
+seed converged, in 1,409 to 2,363 s of routing (489,370 to 565,754
+iterations), and met every clock with no hold violation, as given in the
+following table in MHz.
+
+=========================== ========= ========= ========= ========= =========
+ Clock                       Target    Seed 1    Seed 2    Seed 3    Seed 4
+=========================== ========= ========= ========= ========= =========
+ transmit word               50        60.78     64.51     64.55     63.34
+ host receive word           50        73.16     73.64     71.53     71.08
+ line receive word           50        73.20     65.36     70.48     65.11
+ left transmit half-rate     125       168.27    163.27    142.51    175.81
+ right transmit half-rate    125       165.29    152.63    169.12    163.80
+ host receive half-rate      125       190.51    177.18    207.08    196.43
+ line receive half-rate      125       225.89    196.04    194.06    175.93
+ SDRAM                       125       133.21    126.76    133.48    127.88
+ bus                         60        82.84     71.81     76.89     76.11
+ hold violations                       0         0         0         0
+=========================== ========= ========= ========= ========= =========
+
+Every row of the crossing table is met on every seed with no unlisted
+crossing; the tightest rows are the X23 capture reset from the transmit
+domain at 4.14 ns of 8 ns (seed 4) and the transmit reset assertion at 3.35
+ns of 8 ns (seed 1). The summary ends with ``4 passed, 0 failed``. The
+least margin is now on the SDRAM clock of seed 2, 1.4 %, on a path inside
+the controller from the committed count through the room compare into the
+write mask, eight levels with 5.55 ns of routing::
+
+    Info:   clk-to-q  0.40  0.40 Source u_core.u_sdram.write_count_..._TRELLIS_FF_Q_1.Q
+    Info:      logic  0.35  3.65 Source u_core.u_sdram.write_count_..._CCU2C_B0$CCU2_COMB1.FCO
+    Info:      setup  0.00  7.89 Source u_core.u_sdram.write_mask_TRELLIS_FF_Q_5.DI
+    Info: 2.34 ns logic, 5.55 ns routing
+
+The transmit word clock of seed 1 has its worst path inside transmit lane
+1 (3.63 ns of logic, 12.82 ns of routing), and seed 2 from a port's lost
+flag into the engine of the other port of its side. The release placer is
+now the heap placer (``RELEASE_PLACER``, ``TOP_PLACER``). The interface
+budget check on seed 2 fails the five lines above with the same margins
+and a sixth, the hold of ``usb_txe_n`` into its fabric registers by
+0.30 ns.
+
+placement.png is drawn from seed 1 of the heap placer by
+scripts/placement_picture.py.
+
+7 Not Checked
 =============
 
 The smoke test on the synthesized netlist and the four-state run were not

@@ -60,8 +60,8 @@ inputs changes.
 ## Status
 
 Figures name the commit or run that made them. The RTL is that of commit
-fa66847; the commits after it change records, documents and the name
-patterns of the crossing table only. Every unit of the
+fa66847; the commits after it change records, documents, the name
+patterns of the crossing table, the release placer and the testbench only. Every unit of the
 requirements is built: all sixteen lanes in 8b/10b and 257b mode, from the
 LVDS pins through bit alignment, word or block lock, classification,
 deskew, the elastic bank and the compensation engine to the re-encoded or
@@ -86,8 +86,8 @@ register map, the counters and the domain resets.
 | Bridge throughput, one byte per bus cycle | 60.0 MB/s with free flags | `make bridge-unit-test` |
 | Out-of-context timing, a third of margin | trace unit 171.9 MHz on the SDRAM clock (target 166.7), SDRAM controller 174.5 and 179.9 MHz, port unit 80.5 to 82.1 MHz, receive lane 110.2 MHz (target 66.7) | `make trace-ooc`, `sdram-ooc`, `port-ooc`, `lanes-timing`, `runs/ooc_units/record.rst` |
 | Clock-domain rule on the netlist | every crossing net leaves a register of one domain: no break on commit fa66847, 108 on commit 0cba99a | `make check-domains` (CI pack step) |
-| Full-size place and route, every clock with hold, on the committed seed and one other | seeds 1 and 4 of commit fa66847: least margin 57.19 MHz on the 50 MHz transmit word clock, SDRAM clock 143.10 and 141.52 MHz against 125, bus 73.49 and 76.69 MHz against 60, no hold violation; 65,552 of 83,640 logic cells (78 %), 34,452 flip-flops, 109 of 208 DP16KD against 114 planned | `make pnr-seeds`, `runs/pnr_closure/record.rst` |
-| Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1 and 4 of commit fa66847 | same |
+| Full-size place and route, every clock with hold, on seeds 1 to 4 | heap placer on the netlist of commit fa66847: every clock met on all four seeds, least margin 126.76 MHz on the 125 MHz SDRAM clock (seed 2) and 60.78 MHz on the 50 MHz transmit word clock (seed 1), bus 71.81 to 82.84 MHz against 60, no hold violation, routing converged in 23 to 39 minutes; 65,552 of 83,640 logic cells (78 %), 34,375 flip-flops, 109 of 208 DP16KD against 114 planned | `make pnr-seeds`, `runs/pnr_closure/record.rst` section 6 |
+| Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1 to 4 (tightest 4.14 ns of 8 ns) | same |
 | Line coverage of the RTL, 90 % bar | 95.53 % over the 36 short tests | `make coverage`, commit fa66847, `runs/coverage/record.rst` |
 | Hold check | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
 | Equivalence of the reworked engine and bit alignment | k-induction closes at depth 2 against commit 0146a5b; planted differences fail | `make equiv` |
@@ -102,9 +102,8 @@ Each open item is listed with its reason.
 
 | Item | Reason |
 |---|---|
-| Full-size place and route on all four seeds | on commit fa66847 seeds 1 and 4 meet every clock (above), but seeds 2 and 3 did not converge: after 85 minutes of routing they still had about 248,000 and 246,000 arcs left and were not waited for, as seeds 1 and 3 of commit ad21be0 before them. At 78 % of the logic cells the static placer gives some seeds a placement that router1 cannot finish; router2 and the heap placer at a lower density did not converge either (`runs/pnr_closure/record.rst`) |
 | Full-length run with capture | the run that fills the 64 MB ring and wraps it is not done. The testbench simulates 20 to 25 us per second, so the 0.3 s of traffic would take about 3.4 hours and the readout of the full ring through the bridge (1.12 s of bus time) about 12.6 hours; a profile of `smoke` shows about 14,200 time slots per simulated microsecond, 5,500 of them from the DELAYF models and most of the rest from the receive shells' bit events, with 38 % of the time in Verilator's trigger evaluation and 21 % in its timing scheduler, so only a combined DELAYF and IDDRX2F model or an event loop without `--timing` would bring the run to a few hours. `capture_wrap_long` stays in the long suite and cannot finish within its 24-hour limit, so `make tb-long` fails on it. `capture_sustained_long` shows the sixteen lanes sustained at +/-200 ppm with port 0 captured at the full column rate for 20 ms (commit b3ab2e9): 251,037 column records and 51 event records equal the prediction, no overrun, 226.5 MB/s written (the requirements estimate 245 MB/s), and the readout ran at 55 MB/s, which would read the full ring in about 1.2 s (`runs/tb_long/record.rst`). |
-| Interface timing budgets | `make io-budget` fails five lines on seed 2 of commit ad21be0 and seed 4 of commit fa66847 under the assumed device figures (marked in the interface): bridge input hold by 3.01 ns and output setup by 1.05 ns, because the bus clock reaches the I/O registers 2.4 to 4.5 ns late through general routing, and SDRAM command hold by 1.00 ns, write data hold by 0.23 ns and read capture setup by 2.05 ns. Input delay cells on the bridge inputs and other SDRAM clock phases are needed; the assumed buffer and network delays of the FPGA are estimates |
+| Interface timing budgets | `make io-budget` fails five lines on seed 2 of commit ad21be0 and seed 4 of commit fa66847 (static placer), and a sixth, the hold of `usb_txe_n` into its fabric registers by 0.30 ns, on seed 2 of the heap placer, under the assumed device figures (marked in the interface): bridge input hold by 3.01 ns and output setup by 1.05 ns, because the bus clock reaches the I/O registers 2.4 to 4.5 ns late through general routing, and SDRAM command hold by 1.00 ns, write data hold by 0.23 ns and read capture setup by 2.05 ns. Input delay cells on the bridge inputs and other SDRAM clock phases are needed; the assumed buffer and network delays of the FPGA are estimates |
 | Sizes against the estimates | compensation engine 3,724 LUT equivalents per port (classifier and engine estimated at 2,800), receive lane 1,361 (1,000), trace unit about 4,700 (2,500), bridge, registers and counters about 3,360 (2,000); the design fills 78 % of the logic cells |
 | Bus domain reset alone | the configuration copies of the ports keep the previous configuration while the registers read their reset values; a bus reset overlapping a transmit domain reset can still clear the command sequence while the echo is kept; a bus reset in the bus cycle after an SDRAM status change leaves the status stale until the next change |
 | Transmit half-rate clocks | come from PLL outputs, not CLKDIVF, because nextpnr 0.11 gives both banks of an edge ECLK0; the ODDRX2F pairing of a PLL clock with its edge clock is a hardware risk |
