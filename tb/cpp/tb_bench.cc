@@ -67,6 +67,7 @@ void Bench::configure() {
   for (int side = 0; side < 2; ++side) {
     clocks_[side].set_offset(settings_.ppm[side]);
     if (settings_.hold_ps) clocks_[side].stop(0, settings_.hold_ps);
+    if (settings_.quiet_from_ps != UINT64_MAX) clocks_[side].stop(settings_.quiet_from_ps, UINT64_MAX);
     if (settings_.sweep)
       clocks_[side].set_sweep(settings_.sweep_ppm[side], settings_.sweep_period_ps, settings_.sweep_phase[side]);
     for (int lane = 0; lane < 8; ++lane)
@@ -159,6 +160,7 @@ void Bench::configure() {
   }
   bursts_armed_.assign(settings_.bursts.size(), false);
   if (settings_.overflow_from_ps != UINT64_MAX) windows_.open(0xF, settings_.overflow_from_ps, settings_.duration_ps);
+  if (settings_.quiet_from_ps != UINT64_MAX) windows_.open(0xF, settings_.quiet_from_ps - 1 * US, UINT64_MAX);
 
   // Checks and the evidence each needs
   bool frames = !traffic.sequences_only;
@@ -218,8 +220,12 @@ int Bench::jitter(int side, int lane) {
   return int(jitter_random_[side][lane]() % uint64_t(2 * spread + 1)) - spread;
 }
 
+int Bench::transmit_sampled(uint64_t time_ps) const {
+  return valid_ && time_ps < settings_.quiet_from_ps;
+}
+
 void Bench::sink_bit(int side, int lane, int value, uint64_t time_ps) {
-  if (!valid_) return;
+  if (!valid_ || time_ps >= settings_.quiet_from_ps) return;
   side &= 1;
   lane &= 7;
   if (output_modes_[output_port(side, lane)]) block_receivers_[side][lane].bit(value, time_ps);
@@ -249,7 +255,8 @@ void Bench::probe_write(int port, uint64_t time_ps, const std::array<uint64_t, 4
 }
 
 void Bench::tx_tick(uint64_t time_ps, int reset, int lost, int decision, int mode) {
-  if (!valid_) return;
+  // The model follows the transmit pins, which are no longer sampled
+  if (!valid_ || time_ps >= settings_.quiet_from_ps) return;
   model_->tick(time_ps, reset, lost, decision, mode);
   check_schedule(time_ps, reset, decision, mode);
   for (int port = 0; port < 4; ++port) {
@@ -361,6 +368,7 @@ void Bench::lost_changed(int side, bool lost, uint64_t time_ps) {
 // Received words
 // ----------------------------------------------------------------------------
 bool Bench::transmit_quiet(uint64_t time_ps) const {
+  if (time_ps >= settings_.quiet_from_ps) return true;
   if (transmit_in_reset_ && time_ps >= transmit_reset_ps_) return true;
   if (quiet_window(time_ps)) return true;
   for (const ResetPulse &pulse : settings_.resets)
@@ -447,6 +455,11 @@ int Bench::done(uint64_t time_ps) {
     trim();
   }
   if (settings_.anchored) check_checkpoints(time_ps);
+  if (!quiet_checked_ && time_ps >= settings_.quiet_from_ps) {
+    quiet_checked_ = true;
+    model_->check_flow(time_ps, 0xF);
+    report_.info(time_ps, "forwarded clocks stopped and transmit pins no longer sampled for the rest of the test");
+  }
 
   if (report_.errors() > ERROR_LIMIT) {
     report_.info(time_ps, "stopping early after %llu errors", wide(report_.errors()));
@@ -471,6 +484,10 @@ void Bench::finish(uint64_t time_ps) {
   if (settings_.bus == BUS_CONFIG_KEPT_257B) quiet &= ~0x3u;
   for (const ModeChange &change : settings_.mode_changes) quiet &= ~(1u << change.port);
   for (const StopPlan &stop : settings_.stops) quiet &= ~side_ports(stop.side);
+  if (settings_.quiet_from_ps != UINT64_MAX) {
+    if (!quiet_checked_) report_.error(CHECK_MODEL_STATE, time_ps, "the test ended before its quiet time");
+    quiet = 0;
+  }
   for (const BurstPlan &burst : settings_.bursts) quiet &= ~(1u << burst.port);
   model_->finish(time_ps, quiet);
 

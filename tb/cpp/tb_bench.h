@@ -48,6 +48,7 @@ class Bench {
   int source_code(int side, int lane, uint64_t time_ps);
   int lane_delay(int side, int lane) const { return lane_delay_ps_[side][lane]; }
   int jitter(int side, int lane);
+  int transmit_sampled(uint64_t time_ps) const;
   void sink_bit(int side, int lane, int value, uint64_t time_ps);
   void tx_tick(uint64_t time_ps, int reset, int lost, int decision, int mode);
   void probe_write(int port, uint64_t time_ps, const std::array<uint64_t, 4> &words);
@@ -232,6 +233,7 @@ class Bench {
   uint64_t reset_recovery_ps_ = 0;
   uint64_t burst_recovery_ps_ = 0;
   bool plan_changed_ = false;
+  bool quiet_checked_ = false;
 
   std::array<ForwardedClock, 2> clocks_;
   std::array<std::array<int, 8>, 2> lane_delay_ps_{};

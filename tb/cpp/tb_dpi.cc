@@ -72,6 +72,8 @@ int tb_lane_delay_ps(int side, int lane) { return bench ? bench->lane_delay(side
 
 int tb_jitter_ps(int side, int lane) { return bench ? bench->jitter(side & 1, lane & 7) : 0; }
 
+int tb_transmit_sampled(unsigned long long time_ps) { return bench ? bench->transmit_sampled(time_ps) : 1; }
+
 void tb_sink_bit(int side, int lane, int value, unsigned long long time_ps) {
   if (bench) bench->sink_bit(side, lane, value, time_ps);
 }

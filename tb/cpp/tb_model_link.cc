@@ -267,8 +267,21 @@ void ModelLink::check_violations(uint64_t time_ps) {
   }
 }
 
+// Ports in quiet_ports must not have underflowed or overflowed so far
+void ModelLink::check_flow(uint64_t time_ps, unsigned quiet_ports) {
+  for (int port = 0; port < EFIFO_PORTS; ++port) {
+    efifo_counters counters;
+    std::memset(&counters, 0, sizeof counters);
+    efifo_model_counters(model_, port, &counters);
+    if (((quiet_ports >> port) & 1) && (counters.underflows != 0 || counters.overflows != 0))
+      report_.error(CHECK_MODEL_STATE, time_ps, "model port %d counted %llu underflows and %llu overflows",
+                    port, (unsigned long long)counters.underflows, (unsigned long long)counters.overflows);
+  }
+}
+
 void ModelLink::finish(uint64_t time_ps, unsigned quiet_ports) {
   check_violations(time_ps);
+  check_flow(time_ps, quiet_ports);
   report_.evidence(CHECK_MODEL_STATE, ticks_ > 0 ? 1 : 0);
   if (efifo_model_misuse(model_) != 0)
     report_.error(CHECK_MODEL_STATE, time_ps, "model refused %llu calls",
@@ -288,9 +301,6 @@ void ModelLink::finish(uint64_t time_ps, unsigned quiet_ports) {
     if (excused_[port] != 0)
       report_.info(time_ps, "model port %d: %llu underflow or overflow violations inside disturbance windows",
                    port, (unsigned long long)excused_[port]);
-    if (((quiet_ports >> port) & 1) && (counters.underflows != 0 || counters.overflows != 0))
-      report_.error(CHECK_MODEL_STATE, time_ps, "model port %d counted %llu underflows and %llu overflows",
-                    port, (unsigned long long)counters.underflows, (unsigned long long)counters.overflows);
     if (counters.columns_out == 0)
       report_.error(CHECK_MODEL_STATE, time_ps, "model port %d sent no column", port);
 

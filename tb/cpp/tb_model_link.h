@@ -37,6 +37,7 @@ class ModelLink {
   void received(int port, int lane, uint32_t code, uint64_t time_ps);
   void received_group(int port, int lane, uint32_t group, uint64_t time_ps);
   int mode(int port) const { return modes_[port]; }
+  void check_flow(uint64_t time_ps, unsigned quiet_ports);
   void finish(uint64_t time_ps, unsigned quiet_ports);
   void quiet(uint64_t start_ps, uint64_t end_ps) { quiet_.push_back({start_ps, end_ps}); }
   void shift_quiet(uint64_t from_ps, uint64_t delta_ps) {

@@ -623,24 +623,25 @@ void capture_bus_reset(TestSettings &test) {
   test.duration_ps = plan.read_ps + readout_time(plan.read_ps - start) + 2000 * US + CAPTURE_MARGIN_PS;
 }
 
-// The ring of 16,777,080 words fills in about 0.3 s of 8b/10b traffic, so a
-// trigger at 300 ms leaves it wrapped, and the whole ring is read back.
-void capture_wrap_long(TestSettings &test) {
-  test.summary = "capture around the full ring, read back whole";
+// All ports in 257b at +/-200 ppm with 64 characters of skew, port 0 armed
+// at link-up and triggered by register 100 us later. A 257b column takes
+// 64.3 ns against 80 ns in 8b/10b, so the readout bound is scaled by 5/4.
+void capture_257b(TestSettings &test) {
+  in_257b(test);
+  drift(test);
+  test.summary = "257b, port 0 captured at +/-200 ppm with 64 characters of skew, register trigger";
   test.bus = BUS_CAPTURE;
   test.bridge_fast = true;
+  power_up(test);
   uint64_t start = startup_bound(test);
-  CapturePlan plan = bit_capture(start, start + 300000 * US, 1000);
-  plan.wrapped_words = EFIFO_RING_WORDS_TB;
-  test.captures.push_back(plan);
-  test.duration_ps = plan.read_ps + 1500000 * US;
+  test.captures.push_back(bit_capture(start, start + 100 * US, 300));
+  uint64_t read = test.captures.back().read_ps;
+  test.duration_ps = read + readout_time((read - start) * 5 / 4) + CAPTURE_MARGIN_PS;
 }
 
-// All sixteen lanes at +/-200 ppm with 64 characters of skew and full-length
-// frames, and port 0 captured at the full column rate for 20 ms
-void capture_sustained_long(TestSettings &test) {
+// Traffic of the sustained capture runs: drift with full-length frames
+void sustained_capture(TestSettings &test) {
   drift(test);
-  test.summary = "+/-200 ppm on every lane, port 0 captured for 20 ms and read back whole";
   test.traffic.frame_max = 537;
   test.traffic.run_chance = 0.1;
   test.traffic.run_max = 200;
@@ -648,10 +649,56 @@ void capture_sustained_long(TestSettings &test) {
   test.bus = BUS_CAPTURE;
   test.bridge_fast = true;
   test.count_operations = true;
+}
+
+// All sixteen lanes at +/-200 ppm with 64 characters of skew and full-length
+// frames, port 0 captured at the full column rate until the ring of
+// 16,777,080 words has filled and wrapped: at the 226.5 MB/s measured over
+// 20 ms the ring fills in 0.296 s, so a trigger 310 ms after the arm leaves
+// about 5 % of it overwritten. The lanes have no jitter and no sub-bit delay,
+// so the eight lanes of a side change together and the run takes about half
+// the time steps; the short tests keep both. Once the capture has stopped the
+// forwarded clocks stop and the transmit pins are no longer sampled, so the
+// readout of the whole ring (about 1.2 s of bus time) runs on the SDRAM and
+// bus clocks alone.
+void capture_wrap_long(TestSettings &test) {
+  sustained_capture(test);
+  test.summary = "+/-200 ppm on every lane, port 0 captured around the full ring and read back whole";
+  test.jitter_ps = 0;
+  test.lane_delay_max_ps = 0;
+  uint64_t start = startup_bound(test);
+  CapturePlan plan = bit_capture(start, start + 310000 * US, 1000);
+  plan.wrapped_words = EFIFO_RING_WORDS_TB;
+  test.captures.push_back(plan);
+  test.quiet_from_ps = plan.read_ps;
+  test.duration_ps = plan.read_ps + 1600000 * US;
+}
+
+// All sixteen lanes at +/-200 ppm with 64 characters of skew and full-length
+// frames, and port 0 captured at the full column rate for 20 ms. The readout
+// runs with the forwarded clocks stopped, as in capture_wrap_long.
+void capture_sustained_long(TestSettings &test) {
+  sustained_capture(test);
+  test.summary = "+/-200 ppm on every lane, port 0 captured for 20 ms and read back whole";
   uint64_t start = startup_bound(test);
   test.captures.push_back(bit_capture(start, start + 20000 * US, 1000));
   uint64_t read = test.captures.back().read_ps;
+  test.quiet_from_ps = read;
   test.duration_ps = read + readout_time(read - start) + CAPTURE_MARGIN_PS;
+}
+
+// The 257b counterpart of capture_sustained_long: every port in 257b, all
+// lanes at +/-200 ppm, port 0 captured at the full column rate for 20 ms
+void capture_sustained_257b_long(TestSettings &test) {
+  in_257b(test);
+  sustained_capture(test);
+  test.summary = "257b, +/-200 ppm on every lane, port 0 captured for 20 ms and read back whole";
+  power_up(test);
+  uint64_t start = startup_bound(test);
+  test.captures.push_back(bit_capture(start, start + 20000 * US, 1000));
+  uint64_t read = test.captures.back().read_ps;
+  test.quiet_from_ps = read;
+  test.duration_ps = read + readout_time((read - start) * 5 / 4) + CAPTURE_MARGIN_PS;
 }
 
 const std::map<std::string, Builder> &table() {
@@ -699,6 +746,8 @@ const std::map<std::string, Builder> &table() {
       {"secded_top", secded_top},
       {"capture_wrap_long", capture_wrap_long},
       {"capture_sustained_long", capture_sustained_long},
+      {"capture_257b", capture_257b},
+      {"capture_sustained_257b_long", capture_sustained_257b_long},
   };
   return tests;
 }

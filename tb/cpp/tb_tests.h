@@ -209,6 +209,12 @@ struct TestSettings {
 
   std::vector<CapturePlan> captures;
   bool bridge_fast = false;
+
+  // From this time both forwarded clocks stop for the rest of the test and
+  // the transmit pins are no longer sampled or checked, so that a long
+  // readout runs on the SDRAM and bus clocks alone. Flow errors of the model
+  // are checked at this time, before the clocks stop.
+  uint64_t quiet_from_ps = UINT64_MAX;
   bool bus_domain_reset = false;
 
   // Bank words flipped by the +ram_flip plusargs of the test, as corrected

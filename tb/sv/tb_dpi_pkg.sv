@@ -33,6 +33,7 @@ package tb_dpi_pkg;
   // ------------------------------------------------------------------
   // Transmit lanes and probes
   // ------------------------------------------------------------------
+  import "DPI-C" function int  tb_transmit_sampled(input longint unsigned time_ps);
   import "DPI-C" function void tb_sink_bit(input int side, input int lane, input int value,
                                            input longint unsigned time_ps);
   import "DPI-C" function void tb_tx_tick(input longint unsigned time_ps, input int reset,

@@ -17,6 +17,7 @@ module tb_transmit_side #(
   import tb_dpi_pkg::*;
 
   localparam int SAMPLE_PS = 1000;
+  localparam int QUIET_POLL_PS = 1000000;
 
   // An edge that arrives while a sample is pending would be lost, so a
   // half period shorter than SAMPLE_PS stops the run
@@ -24,6 +25,11 @@ module tb_transmit_side #(
     logic level;
     wait (start);
     forever begin
+      // Once the test no longer samples the pins, the sampler only polls
+      if (tb_transmit_sampled($time) == 0) begin
+        #(QUIET_POLL_PS);
+        continue;
+      end
       @(clock);
       level = clock;
       #(SAMPLE_PS);
