@@ -1,13 +1,24 @@
 # ============================================================================
 # equiv.mk
-# Equivalence proofs of the reworked engine and bit alignment
+# Equivalence proofs of the reworked engine, bit alignment and SDRAM controller
 # ============================================================================
 
 # The units were reworked for size after this revision
 EQUIV_REVISION ?= 0146a5b
+# The write mask of the SDRAM controller was rewritten for depth after this one
+EQUIV_SDRAM_REVISION ?= fa66847
+EQUIV_SDRAM_SUBMODULES := rtl/lib/generic/lib_sync.sv rtl/lib/generic/lib_ram_dp.sv rtl/core/sdram_readout.sv
 
-.PHONY: equiv
+.PHONY: equiv equiv-sdram
 
 equiv:
 	EQUIV_BUILD=$(BUILD)/equiv tests/formal/equiv/equiv.sh bit_align prove $(EQUIV_REVISION)
 	EQUIV_BUILD=$(BUILD)/equiv tests/formal/equiv/equiv.sh compensation_engine prove $(EQUIV_REVISION)
+	$(MAKE) --no-print-directory equiv-sdram
+
+# The proof, then a planted difference in the mask, which must stay unproven
+equiv-sdram:
+	EQUIV_BUILD=$(BUILD)/equiv tests/formal/equiv/equiv_struct.sh sdram_controller $(EQUIV_SDRAM_REVISION) "" \
+	  -- $(EQUIV_SDRAM_SUBMODULES)
+	EQUIV_BUILD=$(BUILD)/equiv tests/formal/equiv/equiv_struct.sh sdram_controller $(EQUIV_SDRAM_REVISION) \
+	  "s/uncommitted\[2:0\] > 3'(i - k)/uncommitted[2:0] >= 3'(i - k)/" -- $(EQUIV_SDRAM_SUBMODULES)

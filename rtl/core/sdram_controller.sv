@@ -295,8 +295,25 @@ module sdram_controller #(
   logic       write_due;
   logic [3:0] write_count;
   logic [7:0] write_mask;
+  logic [7:0] mask_next;
+  logic       fits;
 
   assign room = 4'd8 - {1'b0, head[2:0]};
+
+  // Bit i of the next burst's mask is set when i lies in [head, head +
+  // uncommitted) within the burst. It is written bit by bit so that no carry
+  // chain lies between the counts and the mask. Bit 7 is set exactly when
+  // the uncommitted words fill the rest of the burst (uncommitted >= room).
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      mask_next[i] = 1'b0;
+      for (int k = 0; k <= i; k++)
+        if (head[2:0] == 3'(k))
+          mask_next[i] = uncommitted[4] || uncommitted[3] || uncommitted[2:0] > 3'(i - k);
+    end
+  end
+
+  assign fits = mask_next[7];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -304,15 +321,10 @@ module sdram_controller #(
       write_count <= '0;
       write_mask  <= '0;
     end else begin
-      write_due <= !stall && !arm_apply
-                && (uncommitted >= 5'(room) || ((flush_pending || arm_pending) && uncommitted != '0));
-      if (uncommitted >= 5'(room)) begin
-        write_count <= room;
-        write_mask  <= 8'hFF << head[2:0];
-      end else begin
-        write_count <= uncommitted[3:0];
-        write_mask  <= 8'((9'd1 << uncommitted[3:0]) - 9'd1) << head[2:0];
-      end
+      write_due   <= !stall && !arm_apply
+                  && (fits || ((flush_pending || arm_pending) && uncommitted != '0));
+      write_count <= fits ? room : {1'b0, uncommitted[2:0]};
+      write_mask  <= mask_next;
     end
   end
 
