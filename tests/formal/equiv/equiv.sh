@@ -13,21 +13,8 @@ edit=${4:-}
 out=${EQUIV_BUILD:-build/equiv}/$module
 root=$PWD
 
-mkdir -p "$out"
-
-# Reference under its own module name
-git show "$revision:rtl/core/$module.sv" | sed -E "s/^module $module( |#|\$)/module ${module}_reference\1/" >"$out/reference.sv"
-grep -qE "^module ${module}_reference( |#|\$)" "$out/reference.sv" || { echo "FAIL $module: no reference at $revision"; exit 1; }
-
-# Design, with the planted edit if one is given
-cp "rtl/core/$module.sv" "$out/design.sv"
-if [ -n "$edit" ]; then
-  sed -i "$edit" "$out/design.sv"
-  if cmp -s "rtl/core/$module.sv" "$out/design.sv"; then
-    echo "FAIL $module: the edit does not apply"
-    exit 1
-  fi
-fi
+# Reference under its own module name, design with the planted edit
+. tests/formal/equiv/sources.sh
 
 sed -e "s|@ROOT@|$root|g" -e "s|@OUT@|$root/$out|g" "tests/formal/equiv/$module.sby" >"$out/$module.sby"
 rm -rf "$out/$task"

@@ -19,17 +19,7 @@ shift 3 || true
 sources=("$@")
 out=${EQUIV_BUILD:-build/equiv}/${module}_struct
 
-mkdir -p "$out"
-git show "$revision:rtl/core/$module.sv" | sed -E "s/^module $module( |#|\$)/module ${module}_reference\1/" >"$out/reference.sv"
-grep -qE "^module ${module}_reference( |#|\$)" "$out/reference.sv" || { echo "FAIL $module: no reference at $revision"; exit 1; }
-cp "rtl/core/$module.sv" "$out/design.sv"
-if [ -n "$edit" ]; then
-  sed -i "$edit" "$out/design.sv"
-  if cmp -s "rtl/core/$module.sv" "$out/design.sv"; then
-    echo "FAIL $module: the edit does not apply"
-    exit 1
-  fi
-fi
+. tests/formal/equiv/sources.sh
 
 log="$out/equiv${edit:+_edit}.log"
 status=0
