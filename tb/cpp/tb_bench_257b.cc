@@ -237,6 +237,9 @@ void Bench::shift_schedule(uint64_t from_ps, uint64_t delta_ps) {
   move(settings_.duration_ps);
   move(settings_.overflow_from_ps);
   move(settings_.overflow_due_ps);
+  move(settings_.quiet_from_ps);
+  if (settings_.quiet_from_ps != UINT64_MAX)
+    for (ForwardedClock &clock : clocks_) clock.stop(settings_.quiet_from_ps, UINT64_MAX);
   for (auto &entry : deferred_) move(entry.first);
   bridge_->shift(from_ps, delta_ps);
   windows_.shift(from_ps, delta_ps);
