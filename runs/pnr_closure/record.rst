@@ -197,10 +197,49 @@ budget check on seed 2 fails the five lines above with the same margins
 and a sixth, the hold of ``usb_txe_n`` into its fabric registers by
 0.30 ns.
 
-placement.png is drawn from seed 1 of the heap placer by
+7 Routes of Commit f82e661
+==========================
+
+Commit f82e661 writes the burst mask of the SDRAM controller bit by bit, so
+that the path of seed 2 above has no carry chain (proved equivalent to
+fa66847 by ``make equiv-sdram``). The netlist has 56,839 LUT4 and 2,654
+CCU2C (47 and 5 fewer) and fills 65,487 logic cells. ``make pnr-seeds``
+with the heap placer routed seeds 1 to 4 in 3,319, 2,667, 2,715 and 1,783 s,
+side by side with a CI run and two long tests, and every seed met every
+clock with no hold violation, as given in the following table in MHz.
+
+=========================== ========= ========= ========= ========= =========
+ Clock                       Target    Seed 1    Seed 2    Seed 3    Seed 4
+=========================== ========= ========= ========= ========= =========
+ transmit word               50        65.73     61.66     61.97     63.05
+ host receive word           50        70.23     71.18     71.45     71.31
+ line receive word           50        67.87     65.53     66.06     64.88
+ left transmit half-rate     125       162.02    155.57    161.08    163.64
+ right transmit half-rate    125       156.57    152.21    157.31    151.93
+ host receive half-rate      125       210.48    238.10    214.92    210.57
+ line receive half-rate      125       170.27    183.28    185.56    198.53
+ SDRAM                       125       128.77    135.24    139.55    133.01
+ bus                         60        71.03     71.31     70.55     72.79
+ hold violations                       0         0         0         0
+=========================== ========= ========= ========= ========= =========
+
+Every crossing row is met on every seed with no unlisted crossing; the
+tightest is the X23 capture reset from the transmit domain at 6.98 ns of
+8 ns on seed 3. The least SDRAM margin, 3.0 % on seed 1, is now a path from
+the controller's initialized flag through the readout's start logic, which
+the placer put about 70 columns to the right of the controller, and back
+into a clock enable, 0.94 ns of logic and 6.83 ns of routing::
+
+    Info:   clk-to-q  0.40  0.40 Source u_core.u_sdram.initialized_TRELLIS_FF_Q.Q
+    Info:    routing  3.14  3.53 Net u_core.u_sdram.chosen_address_LUT4_Z_2_D[1] (14,4) -> (85,4)
+    Info:    routing  1.68  5.88 Net u_core.u_sdram.chosen_address_..._C[2] (85,4) -> (53,3)
+    Info:    routing  1.71  7.77 Net u_core.u_sdram.read_accept_LUT4_A_Z (53,3) -> (86,4)
+    Info: 0.94 ns logic, 6.83 ns routing
+
+placement.png is drawn from seed 1 of this commit by
 scripts/placement_picture.py.
 
-7 Not Checked
+8 Not Checked
 =============
 
 The smoke test on the synthesized netlist and the four-state run were not

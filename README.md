@@ -60,8 +60,10 @@ inputs changes.
 ## Status
 
 Figures name the commit or run that made them. The RTL is that of commit
-fa66847; the commits after it change records, documents, the name
-patterns of the crossing table, the release placer and the testbench only. Every unit of the
+f82e661, which differs from fa66847 only in the SDRAM controller's write
+mask, proved equivalent to it (`make equiv-sdram`). Figures that name
+commit fa66847 were made on that RTL. The commits after f82e661 change
+records, documents, scripts and the testbench only. Every unit of the
 requirements is built: all sixteen lanes in 8b/10b and 257b mode, from the
 LVDS pins through bit alignment, word or block lock, classification,
 deskew, the elastic bank and the compensation engine to the re-encoded or
@@ -75,7 +77,7 @@ register map, the counters and the domain resets.
 |---|---|---|
 | All sixteen lanes end to end through the pins in both modes, every code group compared with the reference model | 36 short tests pass, none listed as failing; 257b tests compare 1.2 to 3.7 million transmit groups each | `make tb-short`, CI dry run on commit fa66847 |
 | 257b: smoke, drift (+200/-200 ppm, 64 characters of skew), servo, errors, R2, R3, R5, R6, resets, mixed modes, mode change on one port, R1, R7 and R8 on the pins | each test passes | same |
-| Capture path at the top level, read back through the bridge pins and compared record by record and unit by unit with the predictor | `capture_midtraffic`, `capture_triggers`, `capture_overflow` (drops announced in an overrun record), `capture_resets` (SDRAM domain reset in mid-capture and in a readout, access at the first bridge edge after the release) and `capture_bus_reset` (bus domain reset alone in mid-capture, in a readout and idle, access at the third edge as specified) pass; the SDRAM model on the pins sees no command violation | same |
+| Capture path at the top level, read back through the bridge pins and compared record by record and unit by unit with the predictor | `capture_midtraffic`, `capture_triggers`, `capture_overflow` (drops announced in an overrun record), `capture_resets` (SDRAM domain reset in mid-capture and in a readout, access at the first bridge edge after the release) and `capture_bus_reset` (bus domain reset alone in mid-capture, in a readout and idle, access at the third edge as specified) and `capture_257b` (a 257b port at +/-200 ppm, 1,840 column records equal the prediction) pass; the SDRAM model on the pins sees no command violation | same |
 | SECDED at the top level | `secded_top`: single and double errors injected into elastic and deskew bank RAMs, counters and pins as predicted | same |
 | Pin-to-pin latency with 64 characters of skew, limit 5 us | at most 3.14 us in 8b/10b and 3.81 us in 257b (specification estimates 3.18 and 4.28 us) | `drift`, `r5_skew`, `latency_257b` |
 | Long runs on all sixteen lanes | `long_sweep` (5.1 ms swept over +/-200 ppm), `r3_min_gap_long`, `r6_lost_clock_long`, `r3_overflow` and `drift_257b_long` pass | long suite on commit ad21be0, `runs/tb_long/record.rst` |
@@ -86,11 +88,11 @@ register map, the counters and the domain resets.
 | Bridge throughput, one byte per bus cycle | 60.0 MB/s with free flags | `make bridge-unit-test` |
 | Out-of-context timing, a third of margin | trace unit 171.9 MHz on the SDRAM clock (target 166.7), SDRAM controller 174.5 and 179.9 MHz, port unit 80.5 to 82.1 MHz, receive lane 110.2 MHz (target 66.7) | `make trace-ooc`, `sdram-ooc`, `port-ooc`, `lanes-timing`, `runs/ooc_units/record.rst` |
 | Clock-domain rule on the netlist | every crossing net leaves a register of one domain: no break on commit fa66847, 108 on commit 0cba99a | `make check-domains` (CI pack step) |
-| Full-size place and route, every clock with hold, on seeds 1 to 4 | heap placer on the netlist of commit fa66847: every clock met on all four seeds, least margin 126.76 MHz on the 125 MHz SDRAM clock (seed 2) and 60.78 MHz on the 50 MHz transmit word clock (seed 1), bus 71.81 to 82.84 MHz against 60, no hold violation, routing converged in 23 to 39 minutes; 65,552 of 83,640 logic cells (78 %), 34,375 flip-flops, 109 of 208 DP16KD against 114 planned | `make pnr-seeds`, `runs/pnr_closure/record.rst` section 6 |
-| Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1 to 4 (tightest 4.14 ns of 8 ns) | same |
+| Full-size place and route, every clock with hold, on seeds 1 to 4 | heap placer, commit f82e661: every clock met on all four seeds, least margin 128.77 MHz on the 125 MHz SDRAM clock (seed 1) and 61.66 MHz on the 50 MHz transmit word clock (seed 2), bus 70.55 to 72.79 MHz against 60, no hold violation; 65,487 of 83,640 logic cells (78 %), 34,375 flip-flops, 109 of 208 DP16KD against 114 planned. Commit fa66847 met every clock on all four seeds as well (least 126.76 MHz on the SDRAM clock) | `make pnr-seeds`, `runs/pnr_closure/record.rst` sections 6 and 7 |
+| Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1 to 4 of commits fa66847 and f82e661 (tightest 6.98 ns of 8 ns) | same |
 | Line coverage of the RTL, 90 % bar | 95.53 % over the 36 short tests | `make coverage`, commit fa66847, `runs/coverage/record.rst` |
 | Hold check | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
-| Equivalence of the reworked engine and bit alignment | k-induction closes at depth 2 against commit 0146a5b; planted differences fail | `make equiv` |
+| Equivalence of the reworked engine, bit alignment and SDRAM write mask | k-induction closes at depth 2 against commit 0146a5b; the SDRAM controller is proved equal to commit fa66847 by yosys equiv (18,327 pairs); planted differences fail | `make equiv`, `make equiv-sdram` |
 | CI on a clean clone with an empty HOME | 7 of 7 steps pass in about 22 minutes (30 minutes on commit fa66847 while four full-size routes, two long runs and coverage shared the machine) | `.ci/run`, commit 81ca380 |
 | Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, same run |
 | Pins: every port placed with its I/O standard | 111 ports, 149 pins | `scripts/check_constraints.py` |
