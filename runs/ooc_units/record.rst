@@ -87,3 +87,14 @@ capture FIFO into the new fabric register, which a registered RAM output
 rework, and its receive word clock on seed 1 is 6.7 MHz lower than
 before, within the spread between seeds.
 
+
+4 SDRAM Controller of Commit f82e661
+====================================
+
+``make sdram-ooc`` was run on commit f82e661, whose controller writes the
+burst mask bit by bit, on a machine that also ran two long tests. It gave
+1,383 COMB and 778 flip-flops, 178.3 MHz (seed 1) and 171.7 MHz (seed 2) on
+the SDRAM clock against 166.7, and 192.3 and 192.8 MHz on the bus clock
+against 80. Against commit fa66847 seed 1 gained 3.8 MHz and seed 2 lost
+8.2 MHz; out of context the worst path is not the write mask, so the change
+shows at full size only (runs/pnr_closure, section 7).
