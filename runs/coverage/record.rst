@@ -271,3 +271,19 @@ control, the readout's abandon path, the bit alignment's give-up branches,
 and the end-of-ring branch of the SDRAM controller, which only the unit test
 and a full ring reach.
 
+
+8 Run on Commit d9679d3
+=======================
+
+``make coverage`` was run on commit d9679d3 (RTL of f82e661, with the
+SDRAM write mask written bit by bit) over the 37 short tests, now including
+``capture_257b``, with ``COVERAGE_JOBS=8`` in 1,001 s on a machine that also
+ran two long tests. All 37 tests passed, and the report gave::
+
+    total                                 3224     3080     95.5
+    line coverage 95.53 % (3080/3224), minimum 90 %: pass
+
+The SDRAM controller counts two lines more than on commit fa66847 (333
+against 331), both in the new mask logic and both covered; its seven lines
+not covered are the same as before. The other lines not covered are the
+same groups as in section 7.

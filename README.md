@@ -90,7 +90,7 @@ register map, the counters and the domain resets.
 | Clock-domain rule on the netlist | every crossing net leaves a register of one domain: no break on commit fa66847, 108 on commit 0cba99a | `make check-domains` (CI pack step) |
 | Full-size place and route, every clock with hold, on seeds 1 to 4 | heap placer, commit f82e661: every clock met on all four seeds, least margin 128.77 MHz on the 125 MHz SDRAM clock (seed 1) and 61.66 MHz on the 50 MHz transmit word clock (seed 2), bus 70.55 to 72.79 MHz against 60, no hold violation; 65,487 of 83,640 logic cells (78 %), 34,375 flip-flops, 109 of 208 DP16KD against 114 planned. Commit fa66847 met every clock on all four seeds as well (least 126.76 MHz on the SDRAM clock) | `make pnr-seeds`, `runs/pnr_closure/record.rst` sections 6 and 7 |
 | Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1 to 4 of commits fa66847 and f82e661 (tightest 6.98 ns of 8 ns) | same |
-| Line coverage of the RTL, 90 % bar | 95.53 % over the 36 short tests | `make coverage`, commit fa66847, `runs/coverage/record.rst` |
+| Line coverage of the RTL, 90 % bar | 95.53 % (3,080 of 3,224 lines) over the 37 short tests | `make coverage`, commit d9679d3, `runs/coverage/record.rst` section 8 |
 | Hold check | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
 | Equivalence of the reworked engine, bit alignment and SDRAM write mask | k-induction closes at depth 2 against commit 0146a5b; the SDRAM controller is proved equal to commit fa66847 by yosys equiv (18,327 pairs); planted differences fail | `make equiv`, `make equiv-sdram` |
 | CI on a clean clone with an empty HOME | 7 of 7 steps pass in about 22 minutes (30 minutes on commit fa66847 while four full-size routes, two long runs and coverage shared the machine) | `.ci/run`, commit 81ca380 |
