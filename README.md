@@ -75,7 +75,7 @@ register map, the counters and the domain resets.
 
 | Item | Figure | Source |
 |---|---|---|
-| All sixteen lanes end to end through the pins in both modes, every code group compared with the reference model | 36 short tests pass, none listed as failing; 257b tests compare 1.2 to 3.7 million transmit groups each | `make tb-short`, CI dry run on commit fa66847 |
+| All sixteen lanes end to end through the pins in both modes, every code group compared with the reference model | 37 short tests pass, none listed as failing; 257b tests compare 1.2 to 3.7 million transmit groups each | `make tb-short`, CI dry run on commit d7e03f3 |
 | 257b: smoke, drift (+200/-200 ppm, 64 characters of skew), servo, errors, R2, R3, R5, R6, resets, mixed modes, mode change on one port, R1, R7 and R8 on the pins | each test passes | same |
 | Capture path at the top level, read back through the bridge pins and compared record by record and unit by unit with the predictor | `capture_midtraffic`, `capture_triggers`, `capture_overflow` (drops announced in an overrun record), `capture_resets` (SDRAM domain reset in mid-capture and in a readout, access at the first bridge edge after the release) and `capture_bus_reset` (bus domain reset alone in mid-capture, in a readout and idle, access at the third edge as specified) and `capture_257b` (a 257b port at +/-200 ppm, 1,840 column records equal the prediction) pass; the SDRAM model on the pins sees no command violation | same |
 | SECDED at the top level | `secded_top`: single and double errors injected into elastic and deskew bank RAMs, counters and pins as predicted | same |
@@ -93,7 +93,7 @@ register map, the counters and the domain resets.
 | Line coverage of the RTL, 90 % bar | 95.53 % (3,080 of 3,224 lines) over the 37 short tests | `make coverage`, commit d9679d3, `runs/coverage/record.rst` section 8 |
 | Hold check | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
 | Equivalence of the reworked engine, bit alignment and SDRAM write mask | k-induction closes at depth 2 against commit 0146a5b; the SDRAM controller is proved equal to commit fa66847 by yosys equiv (18,327 pairs); planted differences fail | `make equiv`, `make equiv-sdram` |
-| CI on a clean clone with an empty HOME | 7 of 7 steps pass in about 22 minutes (30 minutes on commit fa66847 while four full-size routes, two long runs and coverage shared the machine) | `.ci/run`, commit 81ca380 |
+| CI on a clean clone with an empty HOME | 7 of 7 steps pass in about 22 minutes on commit 81ca380; 27 minutes (1,635 s) on commit d7e03f3 while four full-size routes and two long runs shared the machine | `.ci/run` |
 | Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, same run |
 | Pins: every port placed with its I/O standard | 111 ports, 149 pins | `scripts/check_constraints.py` |
 | Protocol models of the column protocol and the engine pipeline | six runs pass within five minutes each | `make model`, `runs/model/record.rst` |
