@@ -165,3 +165,63 @@ The stop address, and so the capture rate of 226.5 MB/s, was the same as in
 the first run. The release of each domain reset one edge later moved the
 servo's operations by one per port.
 
+
+6 Quiet Readout, a 257b Capture and the Full Ring
+=================================================
+
+The long captures now stop both forwarded clocks once the capture has
+stopped (tb/README.rst), so that the readout runs without the receive
+shells, the delay cells and the transmit samplers. The first run of
+``capture_sustained_long`` with this change failed ``model_codes``: the
+model was still stepped after the transmit pins were no longer sampled, so
+200,001 predicted codes per lane stayed unpaired. The model is no longer
+stepped from the quiet time on. A run that ends before its quiet time fails
+(``+duration_us=300`` gives "the test ended before its quiet time").
+
+The runs of this section are given in the following table. The testbench
+is that of commit 07b94f8 except where a run names another.
+
+============================== ======== ============ ========== ==========
+ Test                           RTL      Simulated    Wall       Checks
+============================== ======== ============ ========== ==========
+ long_sweep                     f82e661  5,136 us     274 s      15 of 15
+ r3_min_gap_long                f82e661  3,217 us     151 s      16 of 16
+ r6_lost_clock_long             f82e661  2,507 us     106 s      16 of 16
+ r3_overflow                    f82e661  13,794 us    827 s      17 of 17
+ drift_257b_long                f82e661  26,269 us    1,429 s    17 of 17
+ capture_sustained_long         f82e661  103,565 us   1,877 s    17 of 17
+ capture_sustained_257b_long    f82e661  124,002 us   2,073 s    18 of 18
+============================== ======== ============ ========== ==========
+
+The five tests without a capture ran side by side with two other long
+tests. ``drift_257b_long`` made 78 and 79 deletions on the host ports against
+78.0 and 78.7 needed and 76 insertions on each line port against 78.7 and
+78.5, with 21,010,572 transmit groups matched.
+
+``capture_sustained_long`` gave the same capture as on commit b3ab2e9: stop
+address 1,137,960, and 251,037 column records and 51 event records equal to
+the prediction. Its wall time fell from 5,925 s to 1,877 s.
+
+``capture_sustained_257b_long`` runs every port in 257b with the same
+traffic, +200 ppm on the host side and -200 ppm on the line side, and
+captures port 0 for 20 ms::
+
+    INFO   1475.016 us  capture 0 armed
+    INFO  21575.000 us  forwarded clocks stopped and transmit pins no longer sampled for the rest of the test
+    INFO  21575.712 us  capture 0: trace status 06, stop address 1415780
+    INFO  123991.215 us  capture 0: 9764 groups, 312333 column records and 65 event records equal the prediction
+    operations     pass            4          0
+    capture        pass            4          0
+    18 passed, 0 failed
+
+The capture wrote 1,415,780 words (5,663,120 bytes) in the 20,100.7 us from
+the arm to the stop, or 281.7 MB/s, against the 295 MB/s that the
+requirements estimate for 257b and the 282.1 MB/s of column records with
+group headers in the specification (section 10.8); 312,333 columns in that
+time are 15.54 M columns/s. The readout of those bytes took 102.4 ms of bus
+time, 55.3 MB/s. A first run with the testbench before commit 07b94f8 kept
+the forwarded clocks running until 38,699 us, because the checkpoint of the
+257b start-up moved the capture plan but not the quiet time, and gave the
+same capture and 18 of 18 checks. Up to the quiet time the servo made 64
+deletions on each host port against 63.0 and 63.9 needed, and 61 insertions
+on each line port against 64.0 and 63.8.

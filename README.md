@@ -80,8 +80,8 @@ register map, the counters and the domain resets.
 | Capture path at the top level, read back through the bridge pins and compared record by record and unit by unit with the predictor | `capture_midtraffic`, `capture_triggers`, `capture_overflow` (drops announced in an overrun record), `capture_resets` (SDRAM domain reset in mid-capture and in a readout, access at the first bridge edge after the release) and `capture_bus_reset` (bus domain reset alone in mid-capture, in a readout and idle, access at the third edge as specified) and `capture_257b` (a 257b port at +/-200 ppm, 1,840 column records equal the prediction) pass; the SDRAM model on the pins sees no command violation | same |
 | SECDED at the top level | `secded_top`: single and double errors injected into elastic and deskew bank RAMs, counters and pins as predicted | same |
 | Pin-to-pin latency with 64 characters of skew, limit 5 us | at most 3.14 us in 8b/10b and 3.81 us in 257b (specification estimates 3.18 and 4.28 us) | `drift`, `r5_skew`, `latency_257b` |
-| Long runs on all sixteen lanes | `long_sweep` (5.1 ms swept over +/-200 ppm), `r3_min_gap_long`, `r6_lost_clock_long`, `r3_overflow` and `drift_257b_long` pass | long suite on commit ad21be0, `runs/tb_long/record.rst` |
-| 257b servo over 25 ms at +/-200 ppm | 26.3 ms: 78 deletions per host port against 78.0 and 78.7 needed, 77 insertions per line port against 78.7 and 79.0, latency at most 3.808 us | `drift_257b_long`, commits 19bb387 and ad21be0 |
+| Long runs on all sixteen lanes | `long_sweep` (5.1 ms swept over +/-200 ppm), `r3_min_gap_long`, `r6_lost_clock_long`, `r3_overflow` and `drift_257b_long` pass; `capture_sustained_long` and `capture_sustained_257b_long` below | long suite on RTL f82e661 (commits ad21be0 and 19bb387 before), `runs/tb_long/record.rst` section 6 |
+| 257b servo over 25 ms at +/-200 ppm | 26.3 ms: 78 and 79 deletions on the host ports against 78.0 and 78.7 needed, 76 insertions on each line port against 78.7 and 78.5, latency at most 3.804 us | `drift_257b_long` on RTL f82e661 (77 to 78 operations per port on commits 19bb387 and ad21be0) |
 | Reference model unit tests | 106 of 106 pass | `make model-test` |
 | Unit testbenches | lanes (10 seeds), transmit lane in 257b (4 seeds), port unit (12 runs and 5 protocol cases), bridge (288,817 checks, 34 planted faults caught), SDRAM controller (11 tests with the register slice; a tRCD shortened by one clock and a slice that passes an arm early are caught), trace unit (3 seeds with a bus reset scenario, planted faults caught) | `make unit-tests` |
 | SDRAM write efficiency, 96.9 % required by the budget | 98.32 % (491.6 MB/s) with refresh | `make sdram-unit-test` |
