@@ -106,7 +106,7 @@ Each open item is listed with its reason.
 | Item | Reason |
 |---|---|
 | Full-length run with capture | the run that fills the 64 MB ring and wraps it is not done. The testbench simulates 20 to 25 us per second, so the 0.3 s of traffic would take about 3.4 hours and the readout of the full ring through the bridge (1.12 s of bus time) about 12.6 hours; a profile of `smoke` shows about 14,200 time slots per simulated microsecond, 5,500 of them from the DELAYF models and most of the rest from the receive shells' bit events, with 38 % of the time in Verilator's trigger evaluation and 21 % in its timing scheduler, so only a combined DELAYF and IDDRX2F model or an event loop without `--timing` would bring the run to a few hours. `capture_wrap_long` stays in the long suite and cannot finish within its 24-hour limit, so `make tb-long` fails on it. `capture_sustained_long` shows the sixteen lanes sustained at +/-200 ppm with port 0 captured at the full column rate for 20 ms (commit b3ab2e9): 251,037 column records and 51 event records equal the prediction, no overrun, 226.5 MB/s written (the requirements estimate 245 MB/s), and the readout ran at 55 MB/s, which would read the full ring in about 1.2 s (`runs/tb_long/record.rst`). |
-| Interface timing budgets | `make io-budget` fails five lines on seed 2 of commit ad21be0 and seed 4 of commit fa66847 (static placer), and a sixth, the hold of `usb_txe_n` into its fabric registers by 0.30 ns, on seed 2 of the heap placer, under the assumed device figures (marked in the interface): bridge input hold by 3.01 ns and output setup by 1.05 ns, because the bus clock reaches the I/O registers 2.4 to 4.5 ns late through general routing, and SDRAM command hold by 1.00 ns, write data hold by 0.23 ns and read capture setup by 2.05 ns. Input delay cells on the bridge inputs and other SDRAM clock phases are needed; the assumed buffer and network delays of the FPGA are estimates |
+| Interface timing budgets | `make io-budget` fails five lines on seed 2 of commit ad21be0 and seed 4 of commit fa66847 (static placer), and a sixth, the hold of `usb_txe_n` into its fabric registers (by 0.30 ns on heap seed 2 of fa66847, by 0.02 and 0.25 ns on heap seeds 1 and 2 of f82e661), under the assumed device figures (marked in the interface): bridge input hold by 3.01 ns and output setup by 1.05 ns, because the bus clock reaches the I/O registers 2.4 to 4.5 ns late through general routing, and SDRAM command hold by 1.00 ns, write data hold by 0.23 ns and read capture setup by 2.05 ns. Input delay cells on the bridge inputs and other SDRAM clock phases are needed; the assumed buffer and network delays of the FPGA are estimates |
 | Sizes against the estimates | compensation engine 3,724 LUT equivalents per port (classifier and engine estimated at 2,800), receive lane 1,361 (1,000), trace unit about 4,700 (2,500), bridge, registers and counters about 3,360 (2,000); the design fills 78 % of the logic cells |
 | Bus domain reset alone | the configuration copies of the ports keep the previous configuration while the registers read their reset values; a bus reset overlapping a transmit domain reset can still clear the command sequence while the echo is kept; a bus reset in the bus cycle after an SDRAM status change leaves the status stale until the next change |
 | Transmit half-rate clocks | come from PLL outputs, not CLKDIVF, because nextpnr 0.11 gives both banks of an edge ECLK0; the ODDRX2F pairing of a PLL clock with its edge clock is a hardware risk |
@@ -119,6 +119,7 @@ Each open item is listed with its reason.
 | Edge-clock paths | the 250 MHz paths into IDDRX2F and ODDRX2F are not timed by nextpnr |
 | Release checks | a smoke test on the synthesized netlist and a four-state Icarus run (Icarus 13 rejects named assignment patterns and packed array parameters used in the RTL) are not done |
 | Testbench | the restart check of the stream checker never fires in the short tests, because every restart falls inside a disturbance window where stream errors are excused; the allowance for an insertion decided just before a loss report can hide an insertion in the first slot after the report; the SECDED probe allowance is tied to the port, lane and number of flipped bits, not to the write; the capture predictor has no model of an overrun or of bank error events; one run of `capture_resets` exited with status 1 and no summary at 1,383 us and was not seen again in eleven later runs (seeds 11 to 16 among them, on RTL f82e661) |
+| Long capture runs | the readout of `capture_wrap_long`, `capture_sustained_long` and `capture_sustained_257b_long` runs with the forwarded clocks stopped, so a long readout is not checked against running traffic (the short capture tests read back with traffic running); `capture_wrap_long` runs without jitter and sub-bit lane delays to halve its time steps |
 | Equivalence proofs | they rely on every register keeping its name and encoding; the bounded tasks from reset (40 and 600 cycles) do not finish within an hour |
 | Trace event floods | receive events leave a 16-entry queue at one record per cycle, so a flood loses records (counted in an overrun record); a receive count with 8 or more unconsumed steps would be lost silently, which cannot happen at +/-200 ppm |
 | Protocol models | SIGNAL and DATA columns, the servo sums, deskew and 257b are left out to keep each run under five minutes |
