@@ -176,4 +176,10 @@ RTL were written and run. Each was fixed where the table says.
                  spread the design over every tile, and         default density; every seed of commit fa66847      6)
                  router1 did not converge on two seeds in four  converged in 23 to 39 minutes of routing and met
                  (about 246,000 arcs left after 85 minutes).    every clock.
+ D19   minor     The full-ring readout of capture_wrap_long     The testbench ends every readout request at the    capture_wrap_long (not yet repeated with
+                 let one request cross the end of the ring; a   end of the ring (Elasticity Subsystem Interface,   the change)
+                 bulk readout goes on into the SDRAM above the  section 2.3).
+                 ring, so 180 unwritten words were stored over
+                 the first group after the wrap and the
+                 capture check failed.
 ===== ========= ============================================== ================================================== ============================================

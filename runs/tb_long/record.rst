@@ -225,3 +225,40 @@ the forwarded clocks running until 38,699 us, because the checkpoint of the
 same capture and 18 of 18 checks. Up to the quiet time the servo made 64
 deletions on each host port against 63.0 and 63.9 needed, and 61 insertions
 on each line port against 64.0 and 63.8.
+
+``capture_wrap_long`` (testbench of commit ced3ec5, RTL of fa66847) ran all
+sixteen lanes at +200 and -200 ppm with 64 characters of skew, captured
+port 0 from the arm at 1,134.8 us to the stop at 311,235.4 us, and read the
+whole ring back through the bridge pins. It simulated 1,529,425 us in
+16,295 s of wall time (1.9 GB of memory) and passed 16 of 17 checks::
+
+    INFO  311235.408 us  capture 0: trace status 0E, stop address 795180
+    INFO  1529414.463 us  capture 0: 3701279 column records and 779 event records read, ...
+    ERROR capture       1529414.463 us  capture 0: group 110220 unit 0 holds an event count word of 1520805155
+    ERROR capture       1529414.463 us  capture 0: overrun bit 0 and 1 overrun records, none expected
+    model_codes    pass    248981808          0
+    flow           pass     15538527          0
+    sdram          pass            1          0
+    capture        FAIL            3          5
+
+The SDRAM model took 17,572,264 write beats, the full ring of 16,777,080
+words and 795,180 more, in 310.1 ms, or 226.7 MB/s, with 196,074 refreshes
+(mean interval 7,800 ns, longest 7,872 ns) and no command violation. The
+trace status shows the wrapped bit and no overrun. The traffic checks held
+over the 311 ms: 248,981,808 transmit groups matched, no underflow or
+overflow, 776 and 778 deletions on the host ports and 776 and 774 insertions
+on the line ports (about 777 needed at 200 ppm over 311 ms), latency at
+most 3.171 us. The readout
+of 67,108,320 bytes took 1,218 ms of bus time, 55.1 MB/s.
+
+The failing group is number 110,220 from the stop address, the one at ring
+address 0, written first after the wrap. The testbench read the ring in
+requests of 256 words from the stop address on and stored each word at its
+address modulo the ring. A bulk readout wraps at the end of the SDRAM, word
+16,777,215, not at the end of the ring (Elasticity Subsystem Interface,
+section 2.3), so the request from word 16,777,004 returned 180 words from
+above the ring, which were never written, and the testbench stored them at
+ring addresses 0 to 179, over the first group after the wrap and the start
+of the next. The testbench now ends each request at the end of the ring.
+The run has not been repeated with the change, so the full ring is not yet
+shown to equal the prediction.

@@ -231,9 +231,12 @@ void Bench::read_ring(size_t index, std::shared_ptr<CaptureResult> result, uint6
   result->words = words;
 
   bridge_->run_next([this, index, result, start, words]() {
-    for (uint32_t offset = 0; offset < words; offset += READOUT_CHUNK) {
-      uint32_t length = std::min(READOUT_CHUNK, words - offset);
+    // A bulk readout wraps at the end of the SDRAM, not at the end of the
+    // ring (interface section 2.3), so no request may cross the ring's end
+    uint32_t length = 0;
+    for (uint32_t offset = 0; offset < words; offset += length) {
       uint32_t address = (start + offset) % EFIFO_RING_WORDS;
+      length = std::min({READOUT_CHUNK, words - offset, EFIFO_RING_WORDS - address});
       Request request = bulk_request(address, length);
       bridge_->access(request, [this, result, address, length, request](const Reply &reply) {
         if (!reply.complete || reply.status != STATUS_DONE || reply.words.size() != length) {
