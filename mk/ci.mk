@@ -12,7 +12,7 @@ unit-tests: lanes-unit-test port-unit-test tx257-unit-test bridge-unit-test sdra
 
 .PHONY: mutation check-constraints check-flow
 mutation:
-	BUILD=$(BUILD) python3 scripts/mutation.py run --jobs 4
+	BUILD=$(BUILD) python3 scripts/mutation.py run --jobs 5
 
 check-constraints:
 	python3 scripts/check_constraints.py

@@ -22,16 +22,16 @@ run_step() {
 }
 
 # Independent groups
+# The planted faults run beside the other steps, because they check their
+# own copy of the unchanged design before any fault counts as caught.
 run_step lint        make lint &
 run_step parse       make parse &
 run_step model-test  make model-test &
 run_step unit-tests  make -j4 unit-tests &
 run_step tb-short    make tb-short &
 run_step pack        make pack check-domains &
+run_step mutation    make mutation &
 wait
-
-# Planted faults need the steps above to be green first
-run_step mutation    make mutation
 
 # Summary
 passed=0

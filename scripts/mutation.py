@@ -198,6 +198,9 @@ CHECKS = {
     "flow": ["check-flow"],
 }
 
+# Rough run times in seconds, so that the longest checks start first
+COST = {"lanes-unit-test": 350, "tb-smoke": 300, "port-unit-test": 70, "lint": 30}
+
 
 def run_checks(source, build, checks, stop_on_failure):
     failed = []
@@ -215,14 +218,17 @@ def run_checks(source, build, checks, stop_on_failure):
     return failed
 
 
-def baseline(build, kinds):
+def baseline_tree(build):
     # Every check must pass on the unchanged design, or a planted fault
-    # would look caught by a check that fails anyway.
+    # would look caught by a check that fails anyway. Each check has a build
+    # folder of its own, so the checks can run side by side.
     dest = os.path.join(build, "mutation", "baseline")
-    source = os.path.join(dest, "tree")
-    copy_tree(source)
-    checks = sorted({check for kind in kinds for check in CHECKS[kind]})
-    return run_checks(source, dest, checks, False)
+    copy_tree(os.path.join(dest, "tree"))
+    return dest
+
+
+def baseline_check(dest, check):
+    return run_checks(os.path.join(dest, "tree"), os.path.join(dest, check), [check], False)
 
 
 def run_one(row, build):
@@ -240,10 +246,12 @@ def run(build, jobs):
     if not kinds & {"constraint", "flow"}:
         raise SystemExit("no planted fault in constraints or flow settings")
     build = os.path.abspath(build)
+    dest = baseline_tree(build)
+    checks = sorted({check for kind in kinds for check in CHECKS[kind]}, key=lambda check: -COST.get(check, 0))
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        base = pool.submit(baseline, build, kinds)
+        base = [pool.submit(baseline_check, dest, check) for check in checks]
         results = {row["id"]: pool.submit(run_one, row, build) for row in rows}
-        broken = base.result()
+        broken = [check for future in base for check in future.result()]
     if broken:
         print(f"baseline: {', '.join(broken)} fail on the unchanged design")
         print(f"0 passed, {len(rows)} failed")
