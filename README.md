@@ -94,7 +94,7 @@ register map, the counters and the domain resets.
 | Line coverage of the RTL, 90 % bar | 95.53 % (3,080 of 3,224 lines) over the 37 short tests | `make coverage`, commit d9679d3, `runs/coverage/record.rst` section 8 |
 | Hold check | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
 | Equivalence of the reworked engine, bit alignment and SDRAM write mask | k-induction closes at depth 2 against commit 0146a5b; the SDRAM controller is proved equal to commit fa66847 by yosys equiv (18,327 pairs); planted differences fail | `make equiv`, `make equiv-sdram` |
-| CI on a clean clone with an empty HOME | 7 of 7 steps pass in about 22 minutes on commit 81ca380; 27 minutes (1,635 s) on commit d7e03f3 while four full-size routes and two long runs shared the machine | `.ci/run` |
+| CI on a clean clone with an empty HOME | 7 of 7 steps pass in 863 s (14.4 minutes) on commit 1782c91, where the planted faults run beside the other steps, while a long run and two other builds shared the machine; 1,635 s on commit d7e03f3 with the planted faults after the other steps | `.ci/run` |
 | Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, same run |
 | Pins: every port placed with its I/O standard | 111 ports, 149 pins | `scripts/check_constraints.py` |
 | Protocol models of the column protocol and the engine pipeline | six runs pass within five minutes each | `make model`, `runs/model/record.rst` |
