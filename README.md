@@ -25,8 +25,8 @@ CI runs `.ci/run`, which installs its packages and calls
 
     make ci
 
-`make ci` runs these steps, the first six in parallel, and prints one line
-per step and a closing `N passed, M failed` line.
+`make ci` runs these steps in parallel and prints one line per step and a
+closing `N passed, M failed` line.
 
 | Step | Make target | Content |
 |---|---|---|
@@ -36,7 +36,7 @@ per step and a closing `N passed, M failed` line.
 | unit-tests | `unit-tests` | unit testbenches of the lanes, the transmit lane in 257b, the port unit (compared with the model), the bridge, the SDRAM controller with its checking model and the trace unit, the self-tests of the place-and-route summary, the interface budget check and the clock-domain check, and the hold probe, four at a time |
 | tb-short | `tb-short` | short top-level tests on Verilator through the real pins, in 8b/10b and 257b |
 | pack | `pack check-domains` | `synth_ecp5 -nowidelut` of the whole design, `nextpnr-ecp5 --pack-only`, and the check that every clock crossing of the netlist leaves a register of one domain (`scripts/crossing_domains.py`) |
-| mutation | `mutation` | planted faults of `tests/mutation/faults.csv`, each of which must be caught |
+| mutation | `mutation` | planted faults of `tests/mutation/faults.csv`, each of which must be caught by a check that passes on an unchanged copy of the design |
 
 Other targets: `make release` rebuilds every full-size result from the
 committed files, outside CI: `make pnr-seeds` (place and route on seeds 1 to
@@ -49,8 +49,9 @@ tx257-timing`, `make bridge-ooc`, `make trace-ooc` and `make sdram-ooc`, the
 I/O register checks `make bridge-pins` and `make sdram-io`, `make
 hold-probe`, `make io-budget` (bridge and SDRAM interface budgets from the
 routed seed 1), `make equiv` (equivalence proofs of the reworked engine and
-bit alignment, about 15 minutes) and `make model` (Murphi protocol models,
-needs the `rumur` package). `make pnr` places and routes once, with `TOP_SEED` and
+bit alignment, about 15 minutes), `make four-state` (four-state Icarus run
+of the elaborated design from reset, about 7 minutes) and `make model`
+(Murphi protocol models, needs the `rumur` package). `make pnr` places and routes once, with `TOP_SEED` and
 `TOP_PLACER`, and `make pin-plan` regenerates the pin plan from the Trellis
 database.
 
@@ -92,6 +93,7 @@ register map, the counters and the domain resets.
 | Full-size place and route, every clock with hold, on seeds 1 to 4 | heap placer, commit f82e661: every clock met on all four seeds, least margin 128.77 MHz on the 125 MHz SDRAM clock (seed 1) and 61.66 MHz on the 50 MHz transmit word clock (seed 2), bus 70.55 to 72.79 MHz against 60, no hold violation; 65,487 of 83,640 logic cells (78 %), 34,375 flip-flops, 109 of 208 DP16KD against 114 planned. Commit fa66847 met every clock on all four seeds as well (least 126.76 MHz on the SDRAM clock) | `make pnr-seeds`, `runs/pnr_closure/record.rst` sections 6 and 7 |
 | Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1 to 4 of commits fa66847 and f82e661 (tightest 6.98 ns of 8 ns) | same |
 | Line coverage of the RTL, 90 % bar | 95.53 % (3,080 of 3,224 lines) over the 37 short tests | `make coverage`, commit d9679d3, `runs/coverage/record.rst` section 8 |
+| Four-state run after reset (Icarus) | no unknown output: 89 signals (87 pins and both data output enables) sampled 240,000 times from the reset release to 120 us after it, with the SDRAM power-up seen on the pins; a register whose reset is removed is caught | `make four-state`, `make four-state-planted` on RTL f82e661, `runs/four_state/record.rst` |
 | Hold check | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
 | Equivalence of the reworked engine, bit alignment and SDRAM write mask | k-induction closes at depth 2 against commit 0146a5b; the SDRAM controller is proved equal to commit fa66847 by yosys equiv (18,327 pairs); planted differences fail | `make equiv`, `make equiv-sdram` |
 | CI on a clean clone with an empty HOME | 7 of 7 steps pass in 863 s (14.4 minutes) on commit 1782c91, where the planted faults run beside the other steps, while a long run and two other builds shared the machine; 1,635 s on commit d7e03f3 with the planted faults after the other steps | `.ci/run` |
