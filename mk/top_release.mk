@@ -44,4 +44,6 @@ release:
 	  trace-ooc sdram-ooc sdram-io hold-probe
 	$(MAKE) --no-print-directory io-budget
 	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory four-state four-state-planted
+	$(MAKE) --no-print-directory gate-smoke gate-smoke-planted
 	$(MAKE) --no-print-directory model

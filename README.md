@@ -50,7 +50,9 @@ I/O register checks `make bridge-pins` and `make sdram-io`, `make
 hold-probe`, `make io-budget` (bridge and SDRAM interface budgets from the
 routed seed 1), `make equiv` (equivalence proofs of the reworked engine and
 bit alignment, about 15 minutes), `make four-state` (four-state Icarus run
-of the elaborated design from reset, about 7 minutes) and `make model`
+of the elaborated design from reset, about 7 minutes), `make gate-smoke`
+(smoke test on the synthesized netlist, about an hour, mostly the Verilator
+build) and `make model`
 (Murphi protocol models, needs the `rumur` package). `make pnr` places and routes once, with `TOP_SEED` and
 `TOP_PLACER`, and `make pin-plan` regenerates the pin plan from the Trellis
 database.
@@ -94,6 +96,7 @@ register map, the counters and the domain resets.
 | Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1 to 4 of commits fa66847 and f82e661 (tightest 6.98 ns of 8 ns) | same |
 | Line coverage of the RTL, 90 % bar | 95.53 % (3,080 of 3,224 lines) over the 37 short tests | `make coverage`, commit d9679d3, `runs/coverage/record.rst` section 8 |
 | Four-state run after reset (Icarus) | no unknown output: 89 signals (87 pins and both data output enables) sampled 240,000 times from the reset release to 120 us after it, with the SDRAM power-up seen on the pins; a register whose reset is removed is caught | `make four-state`, `make four-state-planted` on RTL f82e661, `runs/four_state/record.rst` |
+| Smoke test on the synthesized netlist | the smoke test passes 15 of 15 checks on the pins of the `synth_ecp5` netlist run beside the RTL, and the two copies agree on 416,000 transmit and SDRAM samples and 24,961 bridge samples; a complemented LUT4 on host lane 0 is caught by the pin comparison and by three checkers | `make gate-smoke`, `make gate-smoke-planted` on RTL f82e661, `runs/gate_smoke/record.rst` |
 | Hold check | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
 | Equivalence of the reworked engine, bit alignment and SDRAM write mask | k-induction closes at depth 2 against commit 0146a5b; the SDRAM controller is proved equal to commit fa66847 by yosys equiv (18,327 pairs); planted differences fail | `make equiv`, `make equiv-sdram` |
 | CI on a clean clone with an empty HOME | 7 of 7 steps pass in 863 s (14.4 minutes) on commit 1782c91, where the planted faults run beside the other steps, while a long run and two other builds shared the machine; 1,635 s on commit d7e03f3 with the planted faults after the other steps | `.ci/run` |
@@ -119,7 +122,7 @@ Each open item is listed with its reason.
 | Crossing names | the routed crossing check and `check-domains` match rows by the cell names that yosys gives; a renamed register needs its row changed, and the checks fail rather than pass when a row matches nothing |
 | Crossings inside distributed RAM | nextpnr gives the bank-crossing RAM (X1, X17) no timing arc from its write clock, so those crossings rest on the read following the pointer, not on a routed figure |
 | Edge-clock paths | the 250 MHz paths into IDDRX2F and ODDRX2F are not timed by nextpnr |
-| Release checks | a smoke test on the synthesized netlist and a four-state Icarus run (Icarus 13 rejects named assignment patterns and packed array parameters used in the RTL) are not done |
+| Release checks | the netlist smoke test runs without delays, in two states and on the smoke test alone, with the testbench's primitive models in both copies; the four-state run covers one power-up reset with idle inputs and runs on a yosys elaboration with three primitive models adapted for Icarus 13, which rejects named assignment patterns and unpacked array parameters (`runs/gate_smoke/record.rst` section 4, `runs/four_state/record.rst` section 6) |
 | Testbench | the restart check of the stream checker never fires in the short tests, because every restart falls inside a disturbance window where stream errors are excused; the allowance for an insertion decided just before a loss report can hide an insertion in the first slot after the report; the SECDED probe allowance is tied to the port, lane and number of flipped bits, not to the write; the capture predictor has no model of an overrun or of bank error events; one run of `capture_resets` exited with status 1 and no summary at 1,383 us and was not seen again in eleven later runs (seeds 11 to 16 among them, on RTL f82e661) |
 | Long capture runs | the readout of `capture_wrap_long`, `capture_sustained_long` and `capture_sustained_257b_long` runs with the forwarded clocks stopped, so a long readout is not checked against running traffic (the short capture tests read back with traffic running); `capture_wrap_long` runs without jitter and sub-bit lane delays to halve its time steps |
 | Equivalence proofs | they rely on every register keeping its name and encoding; the bounded tasks from reset (40 and 600 cycles) do not finish within an hour |
