@@ -37,10 +37,12 @@ endef
 # ----------------------------------------------------------------------------
 # The DP16KD declaration sits among the installed simulation models, which
 # neither Verilator nor slang reads whole, so it is cut out into the build.
+# The lint and pack steps of CI can both make it at once, so each writes a
+# copy of its own and renames it into place.
 $(TOP_SYNTH)/DP16KD.v: $(ECP5_CELLS)/cells_sim.v
 	mkdir -p $(@D)
-	{ echo '(* blackbox *)'; sed -n '/^module DP16KD(/,/^endmodule/p' $<; } > $@
-	grep -q '^endmodule' $@
+	copy=$@.$$$$; { echo '(* blackbox *)'; sed -n '/^module DP16KD(/,/^endmodule/p' $<; } > $$copy \
+	  && grep -q '^endmodule' $$copy && mv $$copy $@
 
 lint: $(TOP_SYNTH)/DP16KD.v
 	mkdir -p $(TOP_LINT)
