@@ -9,16 +9,14 @@ FOUR_STATE_RTL   := rtl/core/efifo_pkg.sv \
                     $(filter-out rtl/core/efifo_pkg.sv,$(sort $(wildcard rtl/core/*.sv))) \
                     $(sort $(wildcard rtl/lib/ecp5/*.sv)) \
                     $(sort $(wildcard rtl/io/*.sv)) rtl/top/efifo_top.sv
-FOUR_STATE_MODELS := tests/four_state/models/DELAYF.sv tests/four_state/models/DP16KD.sv \
-                     tests/four_state/models/EHXPLLL.sv \
-                     $(addprefix tb/models/ecp5/,CLKDIVF.sv DCCA.sv ECLKSYNCB.sv IDDRX2F.sv ODDRX2F.sv)
+FOUR_STATE_MODELS := $(sort $(wildcard tb/models/ecp5/*.sv))
 FOUR_STATE_TB    := tests/four_state/four_state_tb.sv
 FOUR_STATE_LIMIT ?= 1800
 
 # Register whose reset is removed in the planted run
 FOUR_STATE_PLANT ?= u_core.u_sdram.power_stable
 
-.PHONY: four-state four-state-planted four-state-models
+.PHONY: four-state four-state-planted
 
 # ----------------------------------------------------------------------------
 # Elaboration
@@ -101,18 +99,3 @@ four-state-planted: $(FOUR_STATE)/planted/sim.vvp
 	  status=$$?; echo "four-state-planted: exit status $$status"; test $$status -ne 0 -a $$status -ne 124
 	grep -Eq '^four-state: 89 outputs checked .*, [1-9][0-9]* X/Z samples, ' $(FOUR_STATE)/planted/run.log
 	grep -q '^four-state: FAIL unknown outputs' $(FOUR_STATE)/planted/run.log
-
-# ----------------------------------------------------------------------------
-# Model self-test with the Icarus variants
-# ----------------------------------------------------------------------------
-# The self-test of the project models needs Verilator, so the variants are
-# run through it there
-$(FOUR_STATE)/models/ecp5_models_test: $(FOUR_STATE_MODELS) tb/models/ecp5/test/ecp5_models_test.sv
-	mkdir -p $(@D)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 \
-	  --top-module ecp5_models_test -Mdir $(@D)/obj -o ../ecp5_models_test \
-	  $(FOUR_STATE_MODELS) tb/models/ecp5/test/ecp5_models_test.sv > $(@D)/build.log
-
-four-state-models: $(FOUR_STATE)/models/ecp5_models_test
-	$< | tee $(FOUR_STATE)/models/run.log
-	grep -Eq '^ecp5 models: [1-9][0-9]* passed, 0 failed$$' $(FOUR_STATE)/models/run.log

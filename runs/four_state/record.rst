@@ -47,8 +47,10 @@ The netlist instantiates the ECP5 primitives with the parameters of the
 yosys declarations. The block RAM declaration carries parameters that no model of the project
 knows, so the lines that set them to their defaults (the identity input
 multiplexers, zero INITVAL, static INIT_DATA and WID 0) are removed with
-sed. A parameter at any other value stays and stops the compile. The
-primitives are simulated by the models in the following table.
+sed. A parameter at any other value stays and stops the compile. In the
+run of section 4 the primitives were simulated by the models in the
+following table. The three variants have since been folded into the
+testbench models, which both simulators now read (section 7).
 
 ============ ====================================== ================================================
  Primitive    Model                                  Difference from the testbench model
@@ -280,3 +282,36 @@ testbench: the block RAM array and its outputs, the DDR registers, the edge
 clock divider and the edge clock stop. A fault that leaves one of them
 uninitialized cannot show here. The PLL model reaches lock after 272 input
 periods, far sooner than the device.
+
+7 Shared Models
+===============
+
+After the runs of sections 4 and 5, the three variants of section 1 were
+folded into tb/models/ecp5, and ``make four-state`` now compiles every model
+of that folder. The testbench models took the forms of the variants: the
+per-output figures of EHXPLLL come from functions, string parameters are
+untyped, each delayed DELAYF transition is handed to an automatic task, and
+the DP16KD chip select is read from the bytes of its string. The DP16KD error
+injection is compiled only when ``__ICARUS__`` is not defined, so Icarus
+runs have none. Verilator lint with all warnings flags an untyped string
+parameter compared with a longer string, so those comparisons are made once
+in local parameters with the width warning turned off around them.
+
+The checks in the following table were run on the shared models, with the
+RTL of commit f82e661.
+
+=============================== ================================================
+ Command                         Result
+=============================== ================================================
+ ``make tb-shell-lint``          no warning
+ ``make tb-models-test``         ``ecp5 models: 30 passed, 0 failed``
+ ``make four-state``             89 outputs, 240,000 samples, 0 X/Z samples,
+                                 0 X/Z changes, every output known from
+                                 188,000 ps
+ ``make four-state-planted``     exit status 1, FAIL unknown outputs from
+                                 4,025,500 ps, 200,000 X/Z samples, 102,204
+                                 X/Z changes
+=============================== ================================================
+
+Each figure equals that of sections 4 and 5. The ``four-state-models``
+target, which ran the self-test on the variants, was removed with them.

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module DELAYF #(
-  parameter string DEL_MODE  = "USER_DEFINED",
+  parameter        DEL_MODE  = "USER_DEFINED",
   parameter int    DEL_VALUE = 0
 ) (
   input  logic A,
@@ -52,21 +52,20 @@ module DELAYF #(
   // A transition keeps the delay of the tap at its arrival, so several can
   // be in flight when the delay exceeds a bit time
 
+  // Icarus cannot declare automatic variables in a fork, so each transition
+  // is handed to an automatic task with its value and delay
   /* verilator lint_off ZERODLY */
-  always @(A) begin
-    if (tap == 0) begin
-      Z = A;
-    end else begin
-      fork
-        automatic logic   value = A;
-        automatic longint delay = longint'(tap * TAP_PS);
-        begin
-          #(delay);
-          Z = value;
-        end
-      join_none
-    end
-  end
+  task automatic deliver(input logic value, input longint delay);
+    #(delay);
+    Z = value;
+  endtask
   /* verilator lint_on ZERODLY */
+
+  always @(A) begin
+    if (tap == 0) Z = A;
+    else fork
+      deliver(A, longint'(tap * TAP_PS));
+    join_none
+  end
 
 endmodule

@@ -6,16 +6,16 @@
 module DP16KD #(
   parameter int    DATA_WIDTH_A        = 18,
   parameter int    DATA_WIDTH_B        = 18,
-  parameter string REGMODE_A           = "NOREG",
-  parameter string REGMODE_B           = "NOREG",
-  parameter string RESETMODE           = "SYNC",
-  parameter string CSDECODE_A          = "0b000",
-  parameter string CSDECODE_B          = "0b000",
-  parameter string WRITEMODE_A         = "NORMAL",
-  parameter string WRITEMODE_B         = "NORMAL",
+  parameter        REGMODE_A           = "NOREG",
+  parameter        REGMODE_B           = "NOREG",
+  parameter        RESETMODE           = "SYNC",
+  parameter        CSDECODE_A          = "0b000",
+  parameter        CSDECODE_B          = "0b000",
+  parameter        WRITEMODE_A         = "NORMAL",
+  parameter        WRITEMODE_B         = "NORMAL",
   /* verilator lint_off UNUSEDPARAM */
-  parameter string ASYNC_RESET_RELEASE = "SYNC",
-  parameter string GSR                 = "ENABLED"
+  parameter        ASYNC_RESET_RELEASE = "SYNC",
+  parameter        GSR                 = "ENABLED"
   /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
@@ -56,10 +56,22 @@ module DP16KD #(
       $fatal(1, "DP16KD: only RESETMODE \"SYNC\" is modelled");
   end
 
-  function automatic logic [2:0] chip_select(string decode);
-    for (int i = 0; i < 3; i++)
-      chip_select[2 - i] = decode.getc(2 + i) == "1";
+  // The decode string is read as bytes, because Icarus has no string
+  // methods. It ends in the three select bits, CS2 first.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [2:0] chip_select(input [39:0] decode);
+    return {decode[23:16] == "1", decode[15:8] == "1", decode[7:0] == "1"};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The string parameters are untyped for Icarus, so each takes the width of
+  // its value and a comparison pads the shorter side with zeros
+  /* verilator lint_off WIDTHEXPAND */
+  localparam bit THROUGH_A = WRITEMODE_A == "WRITETHROUGH";
+  localparam bit BEFORE_A  = WRITEMODE_A == "READBEFOREWRITE";
+  localparam bit THROUGH_B = WRITEMODE_B == "WRITETHROUGH";
+  localparam bit BEFORE_B  = WRITEMODE_B == "READBEFOREWRITE";
+  /* verilator lint_on WIDTHEXPAND */
 
   localparam logic [2:0] SELECT_A = chip_select(CSDECODE_A);
   localparam logic [2:0] SELECT_B = chip_select(CSDECODE_B);
@@ -121,12 +133,19 @@ module DP16KD #(
   // +ram_flip0=PATH:WRITE:BIT[:BIT] up to +ram_flip7 flips the given bits,
   // 0 to 17, of the word stored by port A write number WRITE, counted from
   // 1, in the block whose instance path ends in PATH.
+  int unsigned writes_a;
+  logic [17:0] flip_a;
+
+`ifdef __ICARUS__
+  // Icarus has no string methods or queues, so its runs have no error
+  // injection
+  initial writes_a = 0;
+  assign flip_a = '0;
+`else
   localparam int FLIPS = 8;
 
   int unsigned flip_write [FLIPS];
   logic [17:0] flip_mask  [FLIPS];
-  int unsigned writes_a;
-  logic [17:0] flip_a;
   string       instance_path;
   string       flip_spec;
   string       flip_fields [$];
@@ -180,6 +199,7 @@ module DP16KD #(
     for (int index = 0; index < FLIPS; index++)
       if (flip_write[index] != 0 && flip_write[index] == writes_a + 1) flip_a |= flip_mask[index];
   end
+`endif
 
   // ------------------------------------------------------------------
   // Port A
@@ -194,9 +214,9 @@ module DP16KD #(
         if (flip_a != '0)
           $display("%0t %m: write %0d to row %0d stored with bits %h flipped", $time, writes_a + 1, row_a,
                    flip_a);
-        if (WRITEMODE_A == "WRITETHROUGH")
+        if (THROUGH_A)
           data_out_a <= merge(memory[row_a], data_in_a ^ flip_a, byte_enable_a);
-        else if (WRITEMODE_A == "READBEFOREWRITE")
+        else if (BEFORE_A)
           data_out_a <= memory[row_a];
       end else begin
         data_out_a <= memory[row_a];
@@ -213,9 +233,9 @@ module DP16KD #(
     end else if (CEB && selected_b) begin
       if (WEB) begin
         memory[row_b] <= merge(memory[row_b], data_in_b, byte_enable_b);
-        if (WRITEMODE_B == "WRITETHROUGH")
+        if (THROUGH_B)
           data_out_b <= merge(memory[row_b], data_in_b, byte_enable_b);
-        else if (WRITEMODE_B == "READBEFOREWRITE")
+        else if (BEFORE_B)
           data_out_b <= memory[row_b];
       end else begin
         data_out_b <= memory[row_b];

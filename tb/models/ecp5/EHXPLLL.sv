@@ -10,10 +10,10 @@ module EHXPLLL #(
   parameter int    CLKOS_DIV        = 8,
   parameter int    CLKOS2_DIV       = 8,
   parameter int    CLKOS3_DIV       = 8,
-  parameter string CLKOP_ENABLE     = "ENABLED",
-  parameter string CLKOS_ENABLE     = "DISABLED",
-  parameter string CLKOS2_ENABLE    = "DISABLED",
-  parameter string CLKOS3_ENABLE    = "DISABLED",
+  parameter        CLKOP_ENABLE     = "ENABLED",
+  parameter        CLKOS_ENABLE     = "DISABLED",
+  parameter        CLKOS2_ENABLE    = "DISABLED",
+  parameter        CLKOS3_ENABLE    = "DISABLED",
   parameter int    CLKOP_CPHASE     = 0,
   parameter int    CLKOS_CPHASE     = 0,
   parameter int    CLKOS2_CPHASE    = 0,
@@ -22,25 +22,25 @@ module EHXPLLL #(
   parameter int    CLKOS_FPHASE     = 0,
   parameter int    CLKOS2_FPHASE    = 0,
   parameter int    CLKOS3_FPHASE    = 0,
-  parameter string FEEDBK_PATH      = "CLKOP",
-  parameter string OUTDIVIDER_MUXA  = "DIVA",
-  parameter string OUTDIVIDER_MUXB  = "DIVB",
-  parameter string OUTDIVIDER_MUXC  = "DIVC",
-  parameter string OUTDIVIDER_MUXD  = "DIVD",
-  parameter string DPHASE_SOURCE    = "DISABLED",
-  parameter string PLLRST_ENA       = "DISABLED",
+  parameter        FEEDBK_PATH      = "CLKOP",
+  parameter        OUTDIVIDER_MUXA  = "DIVA",
+  parameter        OUTDIVIDER_MUXB  = "DIVB",
+  parameter        OUTDIVIDER_MUXC  = "DIVC",
+  parameter        OUTDIVIDER_MUXD  = "DIVD",
+  parameter        DPHASE_SOURCE    = "DISABLED",
+  parameter        PLLRST_ENA       = "DISABLED",
   /* verilator lint_off UNUSEDPARAM */
-  parameter string CLKOP_TRIM_POL   = "RISING",
+  parameter        CLKOP_TRIM_POL   = "RISING",
   parameter int    CLKOP_TRIM_DELAY = 0,
-  parameter string CLKOS_TRIM_POL   = "RISING",
+  parameter        CLKOS_TRIM_POL   = "RISING",
   parameter int    CLKOS_TRIM_DELAY = 0,
   parameter int    PLL_LOCK_MODE    = 0,
   parameter int    PLL_LOCK_DELAY   = 200,
-  parameter string STDBY_ENABLE     = "DISABLED",
-  parameter string REFIN_RESET      = "DISABLED",
-  parameter string SYNC_ENABLE      = "DISABLED",
-  parameter string INT_LOCK_STICKY  = "ENABLED",
-  parameter string INTFB_WAKE       = "DISABLED"
+  parameter        STDBY_ENABLE     = "DISABLED",
+  parameter        REFIN_RESET      = "DISABLED",
+  parameter        SYNC_ENABLE      = "DISABLED",
+  parameter        INT_LOCK_STICKY  = "ENABLED",
+  parameter        INTFB_WAKE       = "DISABLED"
   /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic CLKI,
@@ -83,26 +83,37 @@ module EHXPLLL #(
   // ------------------------------------------------------------------
   // Divider arithmetic
   // ------------------------------------------------------------------
-  localparam int DIVIDER [4] = '{CLKOP_DIV, CLKOS_DIV, CLKOS2_DIV, CLKOS3_DIV};
-  localparam bit ENABLED [4] = '{CLKOP_ENABLE  == "ENABLED", CLKOS_ENABLE  == "ENABLED",
-                                 CLKOS2_ENABLE == "ENABLED", CLKOS3_ENABLE == "ENABLED"};
+  // Icarus has no unpacked array parameters, so the figures of each output
+  // come from functions. String parameters are left untyped, because Icarus
+  // cannot compare strings of different lengths in a constant function.
+  localparam bit [3:0] ENABLED = {CLKOS3_ENABLE == "ENABLED", CLKOS2_ENABLE == "ENABLED",
+                                   CLKOS_ENABLE  == "ENABLED", CLKOP_ENABLE  == "ENABLED"};
+
+  function automatic int divider(int k);
+    case (k)
+      0:       return CLKOP_DIV;
+      1:       return CLKOS_DIV;
+      2:       return CLKOS2_DIV;
+      default: return CLKOS3_DIV;
+    endcase
+  endfunction
 
   // Zero phase is CPHASE = DIV - 1, in VCO cycles
-  localparam real PHASE [4] = '{
-    CLKOP_CPHASE  + CLKOP_FPHASE  / 8.0 - (CLKOP_DIV  - 1),
-    CLKOS_CPHASE  + CLKOS_FPHASE  / 8.0 - (CLKOS_DIV  - 1),
-    CLKOS2_CPHASE + CLKOS2_FPHASE / 8.0 - (CLKOS2_DIV - 1),
-    CLKOS3_CPHASE + CLKOS3_FPHASE / 8.0 - (CLKOS3_DIV - 1)
-  };
-
-  function automatic int feedback_output(string path);
-    case (path)
-      "CLKOP", "INT_OP":   return 0;
-      "CLKOS", "INT_OS":   return 1;
-      "CLKOS2", "INT_OS2": return 2;
-      "CLKOS3", "INT_OS3": return 3;
-      default:             return -1;
+  function automatic real phase(int k);
+    case (k)
+      0:       return CLKOP_CPHASE  + CLKOP_FPHASE  / 8.0 - (CLKOP_DIV  - 1);
+      1:       return CLKOS_CPHASE  + CLKOS_FPHASE  / 8.0 - (CLKOS_DIV  - 1);
+      2:       return CLKOS2_CPHASE + CLKOS2_FPHASE / 8.0 - (CLKOS2_DIV - 1);
+      default: return CLKOS3_CPHASE + CLKOS3_FPHASE / 8.0 - (CLKOS3_DIV - 1);
     endcase
+  endfunction
+
+  function automatic int feedback_output(input [63:0] path);
+    if (path == "CLKOP" || path == "INT_OP")   return 0;
+    if (path == "CLKOS" || path == "INT_OS")   return 1;
+    if (path == "CLKOS2" || path == "INT_OS2") return 2;
+    if (path == "CLKOS3" || path == "INT_OS3") return 3;
+    return -1;
   endfunction
 
   function automatic int gcd(int a, int b);
@@ -114,17 +125,22 @@ module EHXPLLL #(
     return a;
   endfunction
 
-  localparam int FEEDBACK = feedback_output(FEEDBK_PATH) < 0 ? 0 : feedback_output(FEEDBK_PATH);
+  // An untyped string parameter takes the width of its value, and is padded
+  // with zeros where it meets a longer string
+  /* verilator lint_off WIDTHEXPAND */
+  localparam int FEEDBACK_FOUND = feedback_output(FEEDBK_PATH);
   localparam bit EXTERNAL = FEEDBK_PATH == "CLKOP"  || FEEDBK_PATH == "CLKOS"
                          || FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "CLKOS3";
+  /* verilator lint_on WIDTHEXPAND */
+  localparam int FEEDBACK = FEEDBACK_FOUND < 0 ? 0 : FEEDBACK_FOUND;
 
   // VCO cycles per comparison, and per pattern of all enabled outputs
-  localparam int PFD_VCO = CLKFB_DIV * DIVIDER[FEEDBACK];
+  localparam int PFD_VCO = CLKFB_DIV * divider(FEEDBACK);
 
   function automatic int pattern_cycles();
     int cycles = PFD_VCO;
     for (int k = 0; k < 4; k++)
-      if (ENABLED[k]) cycles = cycles / gcd(cycles, DIVIDER[k]) * DIVIDER[k];
+      if (ENABLED[k]) cycles = cycles / gcd(cycles, divider(k)) * divider(k);
     return cycles;
   endfunction
 
@@ -135,7 +151,7 @@ module EHXPLLL #(
   // Supported configuration
   // ------------------------------------------------------------------
   initial begin
-    if (feedback_output(FEEDBK_PATH) < 0)
+    if (FEEDBACK_FOUND < 0)
       $fatal(1, "EHXPLLL: FEEDBK_PATH \"%s\" is not modelled", FEEDBK_PATH);
     if (DPHASE_SOURCE != "DISABLED")
       $fatal(1, "EHXPLLL: dynamic phase shift is not modelled");
@@ -266,9 +282,9 @@ module EHXPLLL #(
     vco = window / PATTERN_VCO;
     for (int k = 0; k < 4; k++) begin
       if (!ENABLED[k]) continue;
-      half[k]      = vco * DIVIDER[k] / 2.0;
-      shift        = PHASE[k] - PHASE[FEEDBACK];
-      shift        = shift - DIVIDER[k] * $floor(shift / DIVIDER[k]);
+      half[k]      = vco * divider(k) / 2.0;
+      shift        = phase(k) - phase(FEEDBACK);
+      shift        = shift - divider(k) * $floor(shift / divider(k));
       offset[k]    = vco * shift;
       index[k]     = longint'($ceil(($realtime - base - offset[k]) / half[k]));
       level[k]     = index[k][0];
@@ -291,8 +307,8 @@ module EHXPLLL #(
     if (vco_mhz < 400.0 || vco_mhz > 800.0)
       $error("VCO at %0.3f MHz is outside 400 to 800 MHz", vco_mhz);
     for (int k = 0; k < 4; k++)
-      if (ENABLED[k] && vco_mhz / DIVIDER[k] > 400.0)
-        $error("output %0d at %0.3f MHz is above 400 MHz", k, vco_mhz / DIVIDER[k]);
+      if (ENABLED[k] && vco_mhz / divider(k) > 400.0)
+        $error("output %0d at %0.3f MHz is above 400 MHz", k, vco_mhz / divider(k));
     if (EXTERNAL && !feedback_seen)
       $error("CLKFB has not toggled, it must carry %s", FEEDBK_PATH);
   endtask

@@ -122,7 +122,7 @@ Each open item is listed with its reason.
 | Crossing names | the routed crossing check and `check-domains` match rows by the cell names that yosys gives; a renamed register needs its row changed, and the checks fail rather than pass when a row matches nothing |
 | Crossings inside distributed RAM | nextpnr gives the bank-crossing RAM (X1, X17) no timing arc from its write clock, so those crossings rest on the read following the pointer, not on a routed figure |
 | Edge-clock paths | the 250 MHz paths into IDDRX2F and ODDRX2F are not timed by nextpnr |
-| Release checks | the netlist smoke test runs without delays, in two states and on the smoke test alone, with the testbench's primitive models in both copies; the four-state run covers one power-up reset with idle inputs and runs on a yosys elaboration with three primitive models adapted for Icarus 13, which rejects named assignment patterns and unpacked array parameters (`runs/gate_smoke/record.rst` section 4, `runs/four_state/record.rst` section 6) |
+| Release checks | the netlist smoke test runs without delays, in two states and on the smoke test alone, with the testbench's primitive models in both copies; the four-state run covers one power-up reset with idle inputs and runs on a yosys elaboration, because Icarus 13 rejects the named assignment patterns of the RTL, with the testbench's primitive models, whose RAM error injection is left out under Icarus (`runs/gate_smoke/record.rst` section 4, `runs/four_state/record.rst` section 6) |
 | Testbench | the restart check of the stream checker never fires in the short tests, because every restart falls inside a disturbance window where stream errors are excused; the allowance for an insertion decided just before a loss report can hide an insertion in the first slot after the report; the SECDED probe allowance is tied to the port, lane and number of flipped bits, not to the write; the capture predictor has no model of an overrun or of bank error events; one run of `capture_resets` exited with status 1 and no summary at 1,383 us and was not seen again in eleven later runs (seeds 11 to 16 among them, on RTL f82e661) |
 | Long capture runs | the readout of `capture_wrap_long`, `capture_sustained_long` and `capture_sustained_257b_long` runs with the forwarded clocks stopped, so a long readout is not checked against running traffic (the short capture tests read back with traffic running); `capture_wrap_long` runs without jitter and sub-bit lane delays to halve its time steps |
 | Equivalence proofs | they rely on every register keeping its name and encoding; the bounded tasks from reset (40 and 600 cycles) do not finish within an hour |
