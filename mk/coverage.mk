@@ -21,7 +21,7 @@ COVERAGE_SHELL := $(shell sed -e 's/\#.*//' -e '/^\/\//d' tb/files.f 2>/dev/null
 COVERAGE_CPP   := $(sort $(wildcard tb/cpp/*.cc)) $(sort $(wildcard model/src/*.cc)) \
                   tb/models/sdram/sdram_model.cc tb/models/sdram/sdram_dpi.cc
 COVERAGE_HEADERS := $(wildcard tb/cpp/*.h) model/include/efifo_model.h model/include/efifo_capture.h \
-                    tb/models/sdram/sdram_model.h
+                    tb/models/sdram/sdram_model.h $(wildcard tb/sv/*.svh)
 
 # The 257b tests need the decision probe of the port units
 COVERAGE_DEFINES := $(if $(shell grep -l probe_decision rtl/core/efifo_core.sv 2>/dev/null),+define+TB_DECISION_PROBE)

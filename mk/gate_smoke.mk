@@ -26,7 +26,7 @@ GATE_SHELL := $(shell sed -e 's/\#.*//' -e '/^\/\//d' tb/gate/files.f 2>/dev/nul
 GATE_CPP   := $(sort $(wildcard tb/cpp/*.cc)) $(sort $(wildcard model/src/*.cc)) \
               tb/models/sdram/sdram_model.cc tb/models/sdram/sdram_dpi.cc
 GATE_HEADERS := $(wildcard tb/cpp/*.h) model/include/efifo_model.h model/include/efifo_capture.h \
-                tb/models/sdram/sdram_model.h
+                tb/models/sdram/sdram_model.h $(wildcard tb/sv/*.svh)
 GATE_DEFINES := $(if $(shell grep -l probe_decision rtl/core/efifo_core.sv 2>/dev/null),+define+TB_DECISION_PROBE)
 
 .PHONY: gate-smoke gate-smoke-planted gate-build

@@ -168,41 +168,7 @@ module tb_gate_top;
   // Every delay is guarded to be positive
   /* verilator lint_off ZERODLY */
 
-  // ------------------------------------------------------------------
-  // Reset pin
-  // ------------------------------------------------------------------
-  initial begin
-    reset_n = 1'b0;
-    wait (started);
-    forever begin
-      reset_n = tb_reset_n($time) != 0;
-      #(RESET_POLL_PS);
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Reference oscillator, fanned out to both reference pins
-  // ------------------------------------------------------------------
-  logic reference_clock;
-
-  initial begin
-    int half;
-    reference_clock = 1'b0;
-    wait (started);
-    forever begin
-      half = tb_reference_half_period_ps($time);
-      if (half < 0) $fatal(1, "negative reference half period %0d ps", half);
-      if (half == 0) begin
-        #(STOP_POLL_PS);
-      end else begin
-        #(half);
-        reference_clock = !reference_clock;
-      end
-    end
-  end
-
-  assign reference_clock_left  = reference_clock;
-  assign reference_clock_right = reference_clock;
+  `include "tb/sv/tb_sources.svh"
 
   // ------------------------------------------------------------------
   // Bridge clock and bridge device, on the netlist's pins
@@ -280,81 +246,12 @@ module tb_gate_top;
     end
   end
 
-  // ------------------------------------------------------------------
-  // Receive sides
-  // ------------------------------------------------------------------
-  tb_receive_side #(.SIDE(0)) u_host_receive (
-    .start (started),
-    .clock (host_rx_clock),
-    .lane  (host_rx_lane)
-  );
-
-  tb_receive_side #(.SIDE(1)) u_line_receive (
-    .start (started),
-    .clock (line_rx_clock),
-    .lane  (line_rx_lane)
-  );
-
-  // ------------------------------------------------------------------
-  // Transmit sides, on the netlist's pins
-  // ------------------------------------------------------------------
-  tb_transmit_side #(.SIDE(0)) u_host_transmit (
-    .start (started),
-    .clock (host_tx_clock),
-    .lane  (host_tx_lane)
-  );
-
-  tb_transmit_side #(.SIDE(1)) u_line_transmit (
-    .start (started),
-    .clock (line_tx_clock),
-    .lane  (line_tx_lane)
-  );
+  `include "tb/sv/tb_sides.svh"
 
   // ------------------------------------------------------------------
   // Probes, from the RTL copy
   // ------------------------------------------------------------------
-`ifdef TB_DECISION_PROBE
-  wire [31:0] probe_decision = 32'(dut.u_core.probe_decision);
-  wire [31:0] probe_mode     = 32'(dut.u_core.probe_mode);
-`else
-  wire [31:0] probe_decision = '1;
-  wire [31:0] probe_mode     = '1;
-`endif
-
-  always @(posedge dut.u_core.tx_word_clock) begin
-    if (started)
-      tb_tx_tick($time, int'(dut.u_core.probe_tx_reset),
-                 int'({dut.u_core.probe_unaligned, 2'b00, dut.u_core.probe_lost}),
-                 int'(probe_decision), int'(probe_mode));
-  end
-
-  always @(posedge dut.u_core.tx_word_clock) begin
-    if (started)
-      tb_trace_tick($time, int'(dut.u_core.tx_word_load), int'(dut.u_core.deletion),
-                    int'({dut.u_core.u_trace.u_recorder.fire,
-                         dut.u_core.u_trace.u_recorder.running,
-                         dut.u_core.u_trace.u_recorder.trigger_request,
-                         dut.u_core.u_trace.u_recorder.stop_request,
-                         dut.u_core.u_trace.u_recorder.recording}),
-                    64'({dut.u_core.u_trace.u_recorder.input_bank_errors,
-                         dut.u_core.u_trace.u_recorder.input_lock_lost,
-                         dut.u_core.u_trace.u_recorder.input_code_errors,
-                         dut.u_core.u_trace.u_recorder.input_port_events,
-                         dut.u_core.u_trace.u_recorder.input_side_present,
-                         dut.u_core.u_trace.u_recorder.input_side_lost,
-                         dut.u_core.u_trace.u_recorder.input_tx_events}));
-  end
-
-  for (genvar port = 0; port < 4; port++) begin : g_probe
-    always @(posedge dut.u_core.rx_word_clock[port / 2]) begin
-      if (started && dut.u_core.probe_write[port])
-        tb_probe_write(port, $time,
-                       64'(dut.u_core.probe_column[port][39:0]),
-                       64'(dut.u_core.probe_column[port][79:40]),
-                       64'(dut.u_core.probe_column[port][119:80]),
-                       64'(dut.u_core.probe_column[port][159:120]));
-    end
-  end
+  `include "tb/sv/tb_probes.svh"
 
   // ------------------------------------------------------------------
   // Pin comparison
