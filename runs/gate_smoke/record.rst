@@ -102,3 +102,28 @@ synthesis fault inside their parameters would show only through the checks
 of the RTL-side model of that primitive. Only the smoke test is run, which
 covers 8b/10b traffic at one setting. Tests that force internal signals are
 refused, because the netlist has no such nets left.
+
+5 Repeat with the Shared Testbench Parts
+========================================
+
+The primitive models were then shared with the four-state run, and the
+reset, clock, side and probe blocks of both testbench tops were moved into
+includes (tb/sv/tb_sources.svh, tb_sides.svh and tb_probes.svh). Both
+targets were run again with the testbench of commit 6ec1958 on a netlist
+synthesized from the RTL of commit f82e661 in an empty build folder, with
+the same cell counts as section 1. The results equal those of sections 2
+and 3::
+
+    15 passed, 0 failed
+    GATE  compared 416000 transmit/SDRAM samples and 24961 bridge samples, 197313 lane changes, 0 mismatches (0 transmit/SDRAM, 0 bridge), 0 sampling races
+    gate-smoke: pass, 15 passed, 0 failed, 416000 + 24961 samples equal
+    gate-smoke-planted: failed as expected, 103688 mismatches from 2252500 ps, test verdict 12 passed, 3 failed, status 1
+
+The clean run took 145 s of wall time, against 43 s in section 2, with the
+planted run and a long top-level test on the machine at the same time. The
+builds ran side by side under one ``make -j2``. Their compile stage was
+stopped once and restarted by hand in the object folders, so no build time
+is given for this repeat. Verilator splits the generated code into four
+parts of each kind for four build jobs, and the last part alone compiled for
+about 15 minutes.
+

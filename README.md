@@ -95,8 +95,8 @@ register map, the counters and the domain resets.
 | Full-size place and route, every clock with hold, on seeds 1 to 4 | heap placer, commit f82e661: every clock met on all four seeds, least margin 128.77 MHz on the 125 MHz SDRAM clock (seed 1) and 61.66 MHz on the 50 MHz transmit word clock (seed 2), bus 70.55 to 72.79 MHz against 60, no hold violation; 65,487 of 83,640 logic cells (78 %), 34,375 flip-flops, 109 of 208 DP16KD against 114 planned. Commit fa66847 met every clock on all four seeds as well (least 126.76 MHz on the SDRAM clock) | `make pnr-seeds`, `runs/pnr_closure/record.rst` sections 6 and 7 |
 | Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1 to 4 of commits fa66847 and f82e661 (tightest 6.98 ns of 8 ns) | same |
 | Line coverage of the RTL, 90 % bar | 95.53 % (3,080 of 3,224 lines) over the 37 short tests | `make coverage`, commit d9679d3, `runs/coverage/record.rst` section 8 |
-| Four-state run after reset (Icarus) | no unknown output: 89 signals (87 pins and both data output enables) sampled 240,000 times from the reset release to 120 us after it, with the SDRAM power-up seen on the pins; a register whose reset is removed is caught | `make four-state`, `make four-state-planted` on RTL f82e661, `runs/four_state/record.rst` |
-| Smoke test on the synthesized netlist | the smoke test passes 15 of 15 checks on the pins of the `synth_ecp5` netlist run beside the RTL, and the two copies agree on 416,000 transmit and SDRAM samples and 24,961 bridge samples; a complemented LUT4 on host lane 0 is caught by the pin comparison and by three checkers | `make gate-smoke`, `make gate-smoke-planted` on RTL f82e661, `runs/gate_smoke/record.rst` |
+| Four-state run after reset (Icarus) | no unknown output: 89 signals (87 pins and both data output enables) sampled 240,000 times from the reset release to 120 us after it, with the SDRAM power-up seen on the pins; a register whose reset is removed is caught | `make four-state`, `make four-state-planted` on RTL f82e661, repeated with the shared models of commit 36e8a38, `runs/four_state/record.rst` |
+| Smoke test on the synthesized netlist | the smoke test passes 15 of 15 checks on the pins of the `synth_ecp5` netlist run beside the RTL, and the two copies agree on 416,000 transmit and SDRAM samples and 24,961 bridge samples; a complemented LUT4 on host lane 0 is caught by the pin comparison and by three checkers | `make gate-smoke`, `make gate-smoke-planted` on RTL f82e661, repeated with the testbench of commit 6ec1958, `runs/gate_smoke/record.rst` |
 | Hold check | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
 | Equivalence of the reworked engine, bit alignment and SDRAM write mask | k-induction closes at depth 2 against commit 0146a5b; the SDRAM controller is proved equal to commit fa66847 by yosys equiv (18,327 pairs); planted differences fail | `make equiv`, `make equiv-sdram` |
 | CI on a clean clone with an empty HOME | 7 of 7 steps pass in 399 s (6.7 minutes) on commit 9f40c26 with one long run sharing the machine; 863 s on commit 1782c91 under a heavier load. The run on commit b3cc4da failed its lint step, because lint, parse and pack cut the same DP16KD declaration into the build at once, and each step now writes its own copy and renames it | `.ci/run` |
@@ -123,7 +123,7 @@ Each open item is listed with its reason.
 | Crossings inside distributed RAM | nextpnr gives the bank-crossing RAM (X1, X17) no timing arc from its write clock, so those crossings rest on the read following the pointer, not on a routed figure |
 | Edge-clock paths | the 250 MHz paths into IDDRX2F and ODDRX2F are not timed by nextpnr |
 | Release checks | the netlist smoke test runs without delays, in two states and on the smoke test alone, with the testbench's primitive models in both copies; the four-state run covers one power-up reset with idle inputs and runs on a yosys elaboration, because Icarus 13 rejects the named assignment patterns of the RTL, with the testbench's primitive models, whose RAM error injection is left out under Icarus (`runs/gate_smoke/record.rst` section 4, `runs/four_state/record.rst` section 6) |
-| Testbench | the restart check of the stream checker never fires in the short tests, because every restart falls inside a disturbance window where stream errors are excused; the allowance for an insertion decided just before a loss report can hide an insertion in the first slot after the report; the SECDED probe allowance is tied to the port, lane and number of flipped bits, not to the write; the capture predictor has no model of an overrun or of bank error events; one run of `capture_resets` exited with status 1 and no summary at 1,383 us and was not seen again in eleven later runs (seeds 11 to 16 among them, on RTL f82e661) |
+| Testbench | the restart check of the stream checker never fires in the short tests, because every restart falls inside a disturbance window where stream errors are excused; the allowance for an insertion decided just before a loss report can hide an insertion in the first slot after the report; the SECDED probe allowance is tied to the port, lane and number of flipped bits, not to the write; the capture predictor has no model of an overrun or of bank error events; one run of `capture_resets` exited with status 1 and no summary at 1,383 us and was not seen again in eleven later runs (seeds 11 to 16 among them, on RTL f82e661) nor in fourteen runs of the testbench of commit 6ec1958 (seeds 21 to 30 and four with the test's own seed, 16 of 16 checks each), so its cause is unknown |
 | Long capture runs | the readout of `capture_wrap_long`, `capture_sustained_long` and `capture_sustained_257b_long` runs with the forwarded clocks stopped, so a long readout is not checked against running traffic (the short capture tests read back with traffic running); `capture_wrap_long` runs without jitter and sub-bit lane delays to halve its time steps |
 | Equivalence proofs | they rely on every register keeping its name and encoding; the bounded tasks from reset (40 and 600 cycles) do not finish within an hour |
 | Trace event floods | receive events leave a 16-entry queue at one record per cycle, so a flood loses records (counted in an overrun record); a receive count with 8 or more unconsumed steps would be lost silently, which cannot happen at +/-200 ppm |
