@@ -262,3 +262,42 @@ ring addresses 0 to 179, over the first group after the wrap and the start
 of the next. The testbench now ends each request at the end of the ring.
 The run has not been repeated with the change, so the full ring is not yet
 shown to equal the prediction.
+
+The run was repeated with the testbench of commit 154cbb7, which ends each
+readout request at the end of the ring, on RTL f82e661. It simulated
+1,529,214 us in 16,415 s of wall time (4 h 34 min, 2.2 GB of memory) and
+passed 16 of 17 checks::
+
+    INFO  311235.408 us  capture 0: trace status 0E, stop address 795180
+    INFO  1529203.888 us  capture 0: armed at cycle 56809, 3876770 columns and 0 events at the probes, 16777080 words read
+    INFO  1529203.888 us  capture 0: 3701320 column records and 741 event records read, events: 740 of kind 0, 1 of kind 13
+    INFO  1529203.888 us  capture 0: predicted status 0E, stop address 795180, 3876760 column records
+    ERROR capture       1529203.888 us  capture 0: event record 0 of kind 0 names column 176498, but its unit follows column record 1060
+    model_codes    pass    248981808          0
+    bridge         pass     67305135          0
+    sdram          pass            1          0
+    capture        FAIL            3          1
+
+The capture and traffic figures equal those of the first run (17,572,264
+write beats, no violation, 776 and 778 deletions, 776 and 774 insertions);
+the SDRAM model counted 196,047 refreshes, mean interval 7,800 ns, longest
+7,872 ns. The readout no longer stored unwritten
+words: the status and stop address equal the prediction, and every one of
+the 3,701,320 column records and 741 event records read equals the
+predicted record in content and order. The capture check failed its next
+step, which requires every column before the one that an event record names
+to lie in an earlier unit. The testbench numbered the column records from
+the oldest one read, but after the wrap the oldest surviving record is
+column 175,440 from the arm (3,876,760 recorded less 3,701,320 read), so
+the first deletion event, at column 176,498, was compared with position
+1,060 instead of 176,500. The check now adds that offset, and requires a
+ring without the wrapped bit to hold every recorded column. It stopped
+before the last step, the comparison of the places of the units with the
+prediction, so that step has not run on a wrapped ring. The short tests pass
+with the change (37 of 37); capture_wrap_long has not been repeated with it.
+The new count check was run once on a bad input: a copy of the testbench
+that takes one column more than the predictor recorded failed
+capture_triggers with "537 column records read of 538 recorded, wrapped
+bit 0" and the same for its two other captures (16 of 17 checks, exit
+status 1).
+

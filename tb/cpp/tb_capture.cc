@@ -478,12 +478,25 @@ void Bench::compare_capture(size_t index, CaptureResult &result, uint64_t time_p
   expected.ring.shrink_to_fit();
   if (!same_records(index, walk, want, time_ps)) return;
 
+  // The walk numbers its column records from the oldest one read. A wrapped
+  // ring has lost the oldest records, so its first one is that many columns
+  // after the arm; a ring that did not wrap must hold every column.
+  uint64_t recorded = efifo_capture_columns(prediction.get());
+  bool wrapped = (result.status & EFIFO_TRACE_WRAPPED) != 0;
+  if (walk.columns.size() > recorded || (!wrapped && walk.columns.size() != recorded)) {
+    report_.error(CHECK_CAPTURE, time_ps, "capture %zu: %zu column records read of %llu recorded, wrapped bit %d",
+                  index, walk.columns.size(), wide(recorded), int(wrapped));
+    return;
+  }
+  uint64_t first_column = recorded - walk.columns.size();
+
   // Every column before the one that an event names lies in an earlier unit
   for (size_t event = 0; event < walk.events.size(); ++event)
-    if (walk.events[event].kind != KIND_OVERRUN && walk.event_positions[event] < walk.events[event].column) {
+    if (walk.events[event].kind != KIND_OVERRUN &&
+        first_column + walk.event_positions[event] < walk.events[event].column) {
       report_.error(CHECK_CAPTURE, time_ps, "capture %zu: event record %zu of kind %u names column %u, but its "
                     "unit follows column record %llu", index, event, walk.events[event].kind,
-                    walk.events[event].column, wide(walk.event_positions[event]));
+                    walk.events[event].column, wide(first_column + walk.event_positions[event]));
       return;
     }
 

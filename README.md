@@ -110,7 +110,7 @@ Each open item is listed with its reason.
 
 | Item | Reason |
 |---|---|
-| Full-length run with capture | `capture_wrap_long` ran on RTL fa66847: all sixteen lanes at +/-200 ppm for 311 ms with port 0 captured at the full column rate, the 64 MB ring filled and wrapped (17,572,260 words written, 226.7 MB/s, wrapped bit set, no overrun, no SDRAM command violation), every traffic check held (248,981,808 transmit groups matched, no underflow or overflow), and the whole ring was read back through the pins in 1,218 ms of bus time (55.1 MB/s); 16 of 17 checks passed in 4.5 hours. The capture check failed on the first group after the wrap, because the testbench let one 256-word readout cross the end of the ring, where a bulk readout goes on into the SDRAM above it rather than wrapping, and stored 180 unwritten words over ring addresses 0 to 179. The testbench now ends each request at the ring's end; the run has not been repeated, so the whole ring is not yet shown equal to the prediction (`runs/tb_long/record.rst` section 6) |
+| Full-length run with capture | `capture_wrap_long` ran on RTL f82e661 with the testbench of commit 154cbb7: all sixteen lanes at +/-200 ppm for 311 ms with port 0 captured at the full column rate, the 64 MB ring filled and wrapped (17,572,264 write beats, 226.7 MB/s, status 0E with the wrapped bit, stop address 795,180 as predicted, no SDRAM command violation), every traffic check held (248,981,808 transmit groups matched, no underflow or overflow), and the whole ring was read back through the pins (16,777,080 words, 1,218 ms of bus time, 55.1 MB/s); all 3,701,320 column records and 741 event records read equal the prediction in content and order. 16 of 17 checks passed in 4 h 34 min. The capture check then failed its event-position check, because the testbench numbered the column records from the oldest one read rather than from the arm, and stopped before the comparison of unit places. The check now adds the 175,440 column records that the wrap overwrote; the run has not been repeated with it (`runs/tb_long/record.rst` section 6) |
 | Interface timing budgets | `make io-budget` fails five lines on seed 2 of commit ad21be0 and seed 4 of commit fa66847 (static placer), and a sixth, the hold of `usb_txe_n` into its fabric registers (by 0.30 ns on heap seed 2 of fa66847, by 0.02 and 0.25 ns on heap seeds 1 and 2 of f82e661), under the assumed device figures (marked in the interface): bridge input hold by 3.01 ns and output setup by 1.05 ns, because the bus clock reaches the I/O registers 2.4 to 4.5 ns late through general routing, and SDRAM command hold by 1.00 ns, write data hold by 0.23 ns and read capture setup by 2.05 ns. Input delay cells on the bridge inputs and other SDRAM clock phases are needed; the assumed buffer and network delays of the FPGA are estimates |
 | Sizes against the estimates | compensation engine 3,724 LUT equivalents per port (classifier and engine estimated at 2,800), receive lane 1,361 (1,000), trace unit about 4,700 (2,500), bridge, registers and counters about 3,360 (2,000); the design fills 78 % of the logic cells |
 | Bus domain reset alone | the configuration copies of the ports keep the previous configuration while the registers read their reset values; a bus reset overlapping a transmit domain reset can still clear the command sequence while the echo is kept; a bus reset in the bus cycle after an SDRAM status change leaves the status stale until the next change |
