@@ -187,4 +187,32 @@ RTL were written and run. Each was fixed where the table says.
                  one read, which after the wrap is not the      every recorded column.
                  first column after the arm, so a correct
                  event record failed.
+ D21   serious   The SDRAM command and write data hold failed   Every data pin holds its write data, tristate and  make io-budget-sdram-pins, make io-budget
+                 by 1.00 and 0.23 ns and the read capture       read registers in its I/O cell on the controller   on the full-size run, SDRAM unit tests, tb-
+                 setup by 2.05 ns under the assumed figures,    clock, and the sdram_clock pin runs from PLL_LR    short
+                 because the sdram_clock pin shared the edge    CLKOS3 3.75 ns behind (Elasticity Subsystem
+                 of the pin registers and the 90 degree         Interface, section 1.4).
+                 capture edge fell outside the read window.
+ D22   serious   The bridge input registers missed the          Every bridge input is sampled at the falling edge  make io-budget-bridge-pins, bridge unit
+                 device's hold by 3.01 ns, and usb_txe_n by     in its I/O cell, and usb_txe_n goes from that      tests, tb-short
+                 1.12 ns, because the bus clock reaches them    register to the skid buffer choice (Elasticity
+                 through general routing.                       Subsystem Interface, section 2.2).
+ D23   minor     nextpnr times an I/O cell input register with  scripts/io_budget.py follows these paths through   scripts/test_io_budget.py (long usb_txe_n
+                 an inverted clock as a rising-edge register,   the delay file and checks them against the         route)
+                 so the paths from the falling-edge registers   shortest low time of usb_clock.
+                 into the fabric got a whole period.
+ D24   serious   The read capture window is 0.30 ns wide, and   None yet. The terms are listed with the budget,    open, README known issues
+                 the hop from the clock tree into the           and a read phase trained at power-up with the
+                 sdram_clock pad, the skew between banks 0 and  dynamic phase shift of the PLL is the fix
+                 1 (sdram_dq[31]) and the jitter between two    (Elasticity Subsystem Interface, section 1.4).
+                 PLL outputs are not in the budget, so any of
+                 them can take the 0.10 ns of hold margin.
+ D25   minor     The first beat of a write burst leaves a       The budget takes the enable time as t_ob, which    make io-budget-sdram-pins
+                 released pin, so it takes the enable time of   is marked as assumed.
+                 the driver, not t_ob.
+ D26   minor     The read latency rule was stated against the   The rule is stated in controller edges, beat k at  SDRAM unit tests, tb-short capture tests
+                 sdram_clock edge, which at the slow corner     edge p + 4 + k after a READ on the pins from edge
+                 reaches the part after the next controller     p (specification section 11.2.8).
+                 edge reaches the read registers, so the rule
+                 named the wrong edge.
 ===== ========= ============================================== ================================================== ============================================

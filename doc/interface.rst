@@ -86,15 +86,15 @@ as long as the bus or SDRAM domain is in reset, with the levels of section 7.
 1.4 SDRAM Timing Budget
 -----------------------
 
-The controller launches commands, addresses and byte masks from registers in
-the I/O cells on the SDRAM clock, and write data and the data output enable
-from fabric registers on the same clock. Read data are captured in the I/O
-cells on the capture clock, 90 degrees behind, and taken into the SDRAM clock
-by a fabric register (specification section 11.2.8). PLL_LR CLKOS2 reaches
-the controller registers through one global buffer, and the sdram_clock pin
-is driven from the same global network, so the pin and the registers share
-their insertion delay. CLKOS3 reaches the capture registers through a second
-global buffer.
+Every SDRAM pin register sits in the I/O cell of its pin and runs on the
+SDRAM clock (PLL_LR CLKOS2 through one global buffer): the command,
+address and mask registers, and on each data pin the write data, tristate
+and read registers. The sdram_clock pin is driven by a second output of the
+same PLL (CLKOS3) through a global buffer of its own, 3.75 ns behind the
+SDRAM clock (specification section 11.2.8). The part therefore takes a
+command or a write beat 3.75 ns after the edge that launched it. Counted in
+SDRAM clock edges, with the READ on the pins from edge p, the read
+registers take beat k at edge p + 4 + k.
 
 The figures on which the budget rests are given in the following table. A
 figure marked assumed is not given by the routed design. The SDRAM figures are
@@ -107,19 +107,21 @@ as well.
  Parameter                                       Value            Basis
 =============================================== ================ ===================================
  SDRAM clock period                              8.0 ns           125 MHz
+ sdram_clock pin behind the SDRAM clock, P       3.75 ns          PLL_LR CPHASE and FPHASE
  access time from clock tAC, CAS latency 3       5.4 ns maximum   assumed
  output hold from clock tOH                      2.7 ns minimum   assumed
  input setup tIS at the SDRAM                    1.5 ns           assumed
  input hold tIH at the SDRAM                     0.8 ns           assumed
  board delay b of the clock and of each signal   0.4 to 0.6 ns    assumed
  LVCMOS33 input buffer t_ib                      0.5 to 1.2 ns    assumed, no delay in the model
- LVCMOS33 output buffer t_ob, 8 mA               1.5 to 3.5 ns    assumed, no delay in the model
+ LVCMOS33 output buffer t_ob, 8 mA               1.5 to 3.5 ns    assumed, no delay in the model,
+                                                                  also taken as the enable time of
+                                                                  the data drivers
  skew between two pads of one bank               0.3 ns           assumed
  DCC and primary clock network t_g               0.5 to 1.5 ns    assumed, the model gives 0 ns
  I/O cell output register to its buffer t_co     0.3 to 0.6 ns    assumed, no arc in the model
  I/O cell input register setup t_su              0.2 ns           assumed, no check in the model
  I/O cell input register hold t_h                0.6 ns           assumed, no check in the model
- fabric register hold                            0.25 ns          0.21 to 0.23 ns in the model
  phase error between two outputs of one PLL      0.25 ns          assumed, either way
 =============================================== ================ ===================================
 
@@ -128,73 +130,82 @@ die. Each of t_ib, t_ob and t_g is therefore taken as one value at either end
 of its range, and two pads differ by the skew alone. Every condition is
 checked at all eight corners, and the worst margin is given.
 
-C is the insertion delay from PLL_LR to the controller registers, Q the
-insertion delay of the capture clock, and K the delay from PLL_LR to the
-clock pin of the SDRAM, with t_ob and the board. t_wd is the routed delay
-from a write data or output enable register to its pad, and t_rt the routed
-delay from a capture register to the SDRAM clock register. The capture edge
-is the 90 degree edge after the next SDRAM clock edge, 10.0 ns after the edge
-that launches the data. The routed design must meet the conditions in the
-following table.
+C is the insertion delay from PLL_LR to the pin registers, with t_g. K is
+the delay from the SDRAM clock edge at PLL_LR to the sdram_clock edge at the
+SDRAM, with P, the phase error, the routed path to the pad, t_g, t_ob and
+the board. The routed design must meet the conditions in the following
+table.
 
 =============================== ==================================================================
  Path                            Condition on the routed design
 =============================== ==================================================================
- command setup at the SDRAM      C(max) + t_co(max) + t_ob + b(max) + tIS <= 8.0 + K(min)
- command hold at the SDRAM       C(min) + t_co(min) + t_ob + b(min) - K(max) >= tIH
- write data setup at the SDRAM   C(max) + t_wd(max) + t_ob + b(max) + tIS <= 8.0 + K(min)
- write data hold at the SDRAM    C(min) + t_wd(min) + t_ob + b(min) - K(max) >= tIH
- read capture setup              K(max) + b(max) + t_ib + tAC + t_su <= 10.0 + Q(min) - 0.25
- read capture hold               K(min) + b(min) + t_ib + 8.0 + tOH - 10.0 - Q(max) - 0.25 >= t_h
- read transfer setup             2.0 + Q(max) + 0.25 + t_rt(max) <= 8.0 + C(min)
- read transfer hold              2.0 + Q(min) - 0.25 + t_rt(min) - C(max) >= 0.25
+ command setup at the SDRAM      C(max) + t_co(max) + t_ob + b(max) + tIS <= K(min)
+ command hold at the SDRAM       C(min) + t_co(min) + t_ob + b(min) + 8.0 - K(max) >= tIH
+ write data setup at the SDRAM   the same as command setup
+ write data hold at the SDRAM    the same as command hold
+ read capture setup              K(max) + b(max) + t_ib + tAC + t_su <= 16.0 + C(min)
+ read capture hold               K(min) + b(min) + t_ib + 8.0 + tOH - 16.0 - C(max) >= t_h
 =============================== ==================================================================
 
-nextpnr writes the data paths into its report (--detailed-timing-report),
-but the routes of the clock nets only into its delay file (--sdf). The
-full-size run of commit 0cba99a, seed 1, wrote no delay file, so C, K and Q
-are missing from it and ``make io-budget`` fails on that run. The SDRAM
-controller and PLL_LR were therefore placed alone on the SDRAM pins with
-their pin registers marked as in the full-design synthesis, with the
-controller and library sources of commit 0cba99a (``make io-budget-sdram-pins``,
-seed 1). The routed figures
-of both runs are given in the following table.
+The read data pass from the read registers to the fabric within the SDRAM
+clock, and nextpnr times that path like any other. nextpnr writes the data
+paths into its report (--detailed-timing-report), but the routes of the
+clock nets only into its delay file (--sdf), and neither holds the PLL
+phases, which ``scripts/io_budget.py`` reads from the synthesized netlist.
+The SDRAM controller and PLL_LR placed alone on the SDRAM pins with the
+pin registers marked as in the full-design synthesis
+(``make io-budget-sdram-pins``, seed 1) give the routed figures in the
+following table.
 
-============================================= =================== =====================
- Figure                                        0cba99a, seed 1     SDRAM pins alone
-============================================= =================== =====================
- PLL_LR to the DCC, routed part of C, K, Q     not reported        0.15 ns
- DCC and global network to every sink          not reported        0 ns in the model
- write data register to pad, t_wd              1.07 to 1.87 ns     1.07 to 1.57 ns
- output enable register to pad, t_wd           1.62 to 4.15 ns     2.25 to 4.28 ns
- capture register to SDRAM clock register,     1.17 to 1.36 ns     1.18 to 1.51 ns
- t_rt
-============================================= =================== =====================
+============================================= =====================
+ Figure                                        SDRAM pins alone
+============================================= =====================
+ PLL_LR to the DCC, routed part of C and K     0.15 ns
+ DCC and global network to every sink          0 ns in the model
+ sdram_clock pad from its DCC                  0 ns in the model
+============================================= =====================
 
-With the assumed figures, the run of the SDRAM pins alone gives the results
-in the following table.
+With the assumed figures the run gives the results in the following table.
 
 =============================== ========== ============= ==========
  Path                            Figure     Bound         Margin
 =============================== ========== ============= ==========
- command setup at the SDRAM      5.00 ns    <= 10.40 ns   5.40 ns
- command hold at the SDRAM       -0.20 ns   >= 0.80 ns    -1.00 ns
- write data setup at the SDRAM   8.68 ns    <= 10.40 ns   1.72 ns
- write data hold at the SDRAM    0.57 ns    >= 0.80 ns    -0.23 ns
- read capture setup              12.45 ns   <= 10.40 ns   -2.05 ns
- read capture hold               2.95 ns    >= 0.60 ns    2.35 ns
- read transfer setup             4.41 ns    <= 8.65 ns    4.24 ns
- read transfer hold              2.93 ns    >= 0.25 ns    2.68 ns
+ command setup at the SDRAM      5.00 ns    <= 5.90 ns    0.90 ns
+ command hold at the SDRAM       3.80 ns    >= 0.80 ns    3.00 ns
+ write data setup at the SDRAM   5.00 ns    <= 5.90 ns    0.90 ns
+ write data hold at the SDRAM    3.80 ns    >= 0.80 ns    3.00 ns
+ read capture setup              16.45 ns   <= 16.65 ns   0.20 ns
+ read capture hold               0.70 ns    >= 0.60 ns    0.10 ns
 =============================== ========== ============= ==========
 
-The budget is not met. The sdram_clock pin shares the insertion delay of the
-pin registers, so commands and write data change at the SDRAM within t_co
-and the pad skew of its clock edge, and both hold conditions fail. At the
-slow buffer corner the read data arrive after the capture edge. The read
-capture margins add up to 0.30 ns, so a capture edge about 2 ns later would
-meet both, with nothing to spare. The SDRAM clock at the pin and the capture
-phase must be chosen again before the interface is relied on, and the PLL
-output phases themselves are not yet confirmed on the device.
+The budget is met. The read capture window is 0.30 ns wide under the
+assumed figures, because the sdram_clock path holds t_ob and the read data
+path t_ib, and neither is seen by the read registers. P was chosen in the
+PLL's steps of 0.25 ns to place the capture edge inside it, and moving P by
+one step either way fails one of the two lines. The commands and write
+data have at least 0.9 ns of margin. The relative phase of two outputs of
+one PLL with the same divider does not depend on the convention for CPHASE.
+
+The terms in the following table are not in the budget. Each of them can
+take the 0.10 ns of read capture hold margin or the 0.20 ns of setup
+margin, so the read capture is not shown to hold on the device until they
+are bounded from the ECP5 data sheet or a vendor timing run, or until the
+read phase is trained at power-up with the dynamic phase shift of the PLL.
+
+=============================================== ====================================================
+ Term                                            Reason it is left out
+=============================================== ====================================================
+ clock tree to the sdram_clock pad               the pad takes its clock through its data input,
+                                                 which nextpnr gives 0 ns, like the clock inputs
+                                                 of the I/O cells
+ skew between bank 0 and bank 1                  sdram_dq[31] is in bank 1 and the sdram_clock pad
+                                                 in bank 0, and only the skew within a bank is given
+ jitter between PLL_LR CLKOS2 and CLKOS3         no figure is assumed, and a trained phase would not
+                                                 absorb it
+ turn-off time of the part's data outputs        the controller waits 12 clocks from a READ to a
+                                                 WRITE, and with tHZ = tAC the part has let go
+                                                 5.4 ns before the FPGA drives
+=============================================== ====================================================
 
 2 Bridge
 ========
@@ -214,9 +225,12 @@ both low. While the flags allow it, the bridge moves one byte per cycle in
 either direction, or 60 MB/s.
 
 The bridge drives usb_oe_n low one cycle before its first read strobe, and it
-never drives usb_data while usb_oe_n is low. It registers usb_rxf_n and
-usb_data in the I/O cells, so it learns whether a byte moved one cycle after
-the edge, when the strobe for the next edge has already left. It therefore
+never drives usb_data while usb_oe_n is low. It samples usb_rxf_n, usb_txe_n
+and usb_data in the I/O cells at the falling edge of usb_clock that follows
+the rising edge at which the device launched them (section 2.2), and the
+rest of the bridge sees them at the next rising edge. It therefore learns
+whether a byte moved one cycle after the edge, when the strobe for the next
+edge has already left. It therefore
 holds usb_rd_n low, whatever usb_rxf_n does, only while the request needs
 more bytes than the strobe in flight, and it never reads a byte of the next
 request. A byte strobed while usb_rxf_n is high is not taken. When this
@@ -225,9 +239,10 @@ one cycle later.
 
 The device samples usb_txe_n at the edge of the write strobe, and a byte
 offered while usb_txe_n is high is offered again at the next edge. The bridge
-takes usb_txe_n straight from its pin to choose the byte and the strobe for
-the next edge, through two LUT ahead of the pin registers, and all its other
-logic follows a registered copy of the flag one cycle later. A skid buffer of four
+takes usb_txe_n from its falling-edge sample to choose the byte and the
+strobe for the next edge, through two LUT ahead of the pin registers, and
+all its other logic follows a registered copy of the flag one cycle later.
+A skid buffer of four
 bytes between the reply and the pins holds the byte on the pins, the byte
 after it and one byte more for the refill, so a reply leaves at one byte per
 cycle. The bridge drives usb_data from the cycle after usb_oe_n has gone
@@ -279,88 +294,100 @@ The bus clock enters on a general-purpose pin and reaches the global network
 through general routing, so its insertion delay t_clk from the pin to the
 bridge registers counts in every path. t_clk holds the input buffer t_ib, the
 routed delay from the pin to the DCC and the network delay t_g of section
-1.4. With t_in the delay from an input pin to its register, t_out the delay
-from a register to its output pin, and t_su and t_h the setup and hold times
-of the registers, the routed design must meet the conditions in the
-following table. The conditions are checked at the corners of section 1.4.
+1.4. Every bridge input is sampled at the falling edge of usb_clock that
+follows the rising edge at which the device launched it, one high time
+later, and every output leaves from a rising edge. With t_in the delay from
+an input pin to its register, t_out the delay from a register to its output
+pin, t_su and t_h the setup and hold times of the I/O cell registers, and
+t_f the routed delay from a falling-edge input register into the fabric,
+with its clock to output and the register setup, the routed design must
+meet the conditions in the following table. The conditions are checked at
+the corners of section 1.4.
 
 =================== ==============================================================
  Path                Condition on the routed design
 =================== ==============================================================
- input setup         t_in(max) - t_clk(min) + t_su <= 16.67 - 7.15 = 9.52 ns
- input hold          t_in(min) - t_clk(max) - t_h >= -1.0 ns
+ input setup         t_in(max) - t_clk(min) + t_su <= 7.5 - 7.15 = 0.35 ns
+ input hold          t_in(min) - t_clk(max) - t_h >= -1.0 - 7.5 = -8.5 ns
+ inputs into the     t_f(max) <= 7.5 ns
+ fabric
  output setup        t_clk(max) + t_out(max) <= 16.67 - 8.0 - 1.0 = 7.67 ns
  output hold         t_clk(min) + t_out(min) >= 0 ns
  output enable       t_clk(max) + t_out(max) <= 7.67 + 16.67 = 24.33 ns
  setup
 =================== ==============================================================
 
+nextpnr times an I/O cell input register with an inverted clock as a
+rising-edge register, so it gives the paths from the falling-edge registers
+into the fabric a whole period. ``scripts/io_budget.py`` therefore follows
+them through the delay file and checks them against the shortest low time,
+and it reads the clock edge of every input register from the synthesized
+netlist.
+
 The bridge keeps its pin registers in the I/O cells wherever the protocol
 allows, so that t_in and t_out are the delays of the I/O cells and buffers
-alone. The place of every register is given in the following table, with the
-routed delay of the two paths that pass through the fabric in the full-size
-run of commit 0cba99a, seed 1.
+alone. The place of every register is given in the following table.
 
-========================== ========== ========================================
- Pin                        Register   Routed path in the fabric
-========================== ========== ========================================
- usb_data, input            I/O cell
+========================== ================= ===============================================
+ Pin                        Register          Path in the fabric
+========================== ================= ===============================================
+ usb_data, input            I/O cell,         into a rising-edge register
+                            falling edge
  usb_data, output           I/O cell
- usb_data, output enable    fabric     register to pin, 4.77 to 5.65 ns
-                                       through 1 LUT
- usb_rxf_n                  I/O cell
- usb_txe_n                  fabric     pin to the usb_wr_n register, 9.16 ns
-                                       through 2 LUT with setup
+ usb_data, output enable    fabric            register to pin through 1 LUT
+ usb_rxf_n                  I/O cell,         into a rising-edge register
+                            falling edge
+ usb_txe_n                  I/O cell,         through 2 LUT into the usb_data and usb_wr_n
+                            falling edge      registers, and into a rising-edge register
  usb_rd_n, usb_wr_n,        I/O cell
  usb_oe_n, usb_siwu_n
-========================== ========== ========================================
+========================== ================= ===============================================
 
-usb_txe_n must reach the usb_data and usb_wr_n registers in the cycle of its
-edge (section 2.1), so it is not registered at the pin. The output enable
-serves all eight data pins from one register and reaches their tristate
-control through an inverter, which keeps it out of the I/O cells. It leads
-the first write strobe and trails the last by a cycle, so its path has a
-cycle of slack.
+usb_txe_n must reach the usb_data and usb_wr_n registers at the rising edge
+after the one at which the device launched it (section 2.1), so its path
+from the falling-edge register has one low time. The output enable serves
+all eight data pins from one register and reaches their tristate control
+through an inverter, which keeps it out of the I/O cells. It leads the
+first write strobe and trails the last by a cycle, so its path has a cycle
+of slack.
 
-The full-size run of commit 0cba99a, seed 1, wrote no delay file, so t_clk
-is missing from it and ``make io-budget`` fails on that run. The bridge and
-the register block were therefore placed alone with the bridge pins on their
-sites, from the sources of commit 0cba99a (``make io-budget-bridge-pins``,
-seed 1). The routed figures of both runs are given in the following table.
-
-============================================= =================== =====================
- Figure                                        0cba99a, seed 1     bridge pins alone
-============================================= =================== =====================
- usb_clock pin to the DCC, routed part of      not reported        1.51 to 1.61 ns
- t_clk
- DCC and global network to every sink          not reported        0 ns in the model
- t_clk with t_ib and t_g                       not reported        2.36 to 4.46 ns
- usb_txe_n pin to every register it reaches    9.06 ns maximum     1.55 to 4.44 ns
- usb_data output enable register to pad        4.77 to 5.65 ns     1.81 to 2.19 ns
-============================================= =================== =====================
-
-With the assumed figures, the run of the bridge pins alone gives the results
+The bridge and the register block placed alone with the bridge pins on
+their sites (``make io-budget-bridge-pins``, seed 1) give the routed figures
 in the following table.
+
+============================================= =====================
+ Figure                                        bridge pins alone
+============================================= =====================
+ usb_clock pin to the DCC, routed part of      1.51 to 1.61 ns
+ t_clk
+ DCC and global network to every sink          0 ns in the model
+ t_clk with t_ib and t_g                       2.36 to 4.46 ns
+ t_f, falling-edge registers into the fabric   1.30 to 4.57 ns
+ usb_data output enable register to pad        1.76 to 2.24 ns
+============================================= =====================
+
+With the assumed figures the run gives the results in the following table.
 
 ========================================= ========== ============= ==========
  Path                                      Figure     Bound         Margin
 ========================================= ========== ============= ==========
- input setup, I/O cell registers           -1.51 ns   <= 9.52 ns    11.02 ns
- input hold, I/O cell registers            -4.01 ns   >= -1.00 ns   -3.01 ns
- input setup, usb_txe_n                    2.83 ns    <= 9.52 ns    6.68 ns
- input hold, usb_txe_n                     -2.12 ns   >= -1.00 ns   -1.12 ns
+ input setup, falling edge                 -1.51 ns   <= 0.35 ns    1.86 ns
+ input hold, falling edge                  -4.01 ns   >= -8.50 ns   4.49 ns
+ inputs into the fabric, one low time      4.67 ns    <= 7.50 ns    2.83 ns
  output setup, I/O cell registers          8.71 ns    <= 7.67 ns    -1.05 ns
  output hold, I/O cell registers           4.01 ns    >= 0 ns       4.01 ns
- output enable setup                       10.30 ns   <= 24.33 ns   14.03 ns
- output enable hold                        5.51 ns    >= 0 ns       5.51 ns
+ output enable setup                       10.36 ns   <= 24.33 ns   13.97 ns
+ output enable hold                        5.46 ns    >= 0 ns       5.46 ns
 ========================================= ========== ============= ==========
 
-The budget is not met. The insertion delay of the bus clock exceeds the
-1.0 ns that the device leaves for input hold, by 3.01 ns at the I/O cell
-registers of usb_data and usb_rxf_n, and no input delay cell is placed on
-these pins. At the slow corner the output registers miss the device setup
-by 1.05 ns. In the full-size run the usb_txe_n path is 4.62 ns longer than
-alone, which leaves its input setup about 2 ns of margin.
+The budget is not met. At the slow corner the output registers miss the
+device setup by 1.05 ns, because t_clk(max) is 4.46 ns and the device asks
+for 8.0 ns of setup in a 16.67 ns period. Launching the outputs from the
+falling edge would miss their hold by 4.3 ns. An earlier bus clock needs a
+clock input pin or a PLL, and bank 4 has no clock input pin while the
+design uses all four PLLs, so the line stays open. The inputs, which missed
+their hold by 3.01 ns when they were sampled at the rising edge, now meet
+both setup and hold.
 
 2.3 Packets
 -----------

@@ -905,9 +905,9 @@ phases. The clocks are listed in the following table as built.
  right transmit half-rate   tx_sclk[1]         125   PLL_LR CLKOS (divider 4)        transmit bank crossing read
                                                                                      side and gearbox of bank 3
  SDRAM                      sdram_core_clock   125   PLL_LR CLKOS2 (divider 4)       SDRAM controller, ring
-                                                                                     writer, sdram_clock pin
- SDRAM capture              right_clocks[3]    125   PLL_LR CLKOS3 (divider 4,       SDRAM read data capture
-                                                     90 degrees)
+                                                                                     writer, SDRAM pin registers
+ SDRAM pin                  right_clocks[3]    125   PLL_LR CLKOS3 (divider 4,       sdram_clock pin alone,
+                                                     3.75 ns behind), DCCA           through a DCCA
  bus                        usb_clock          60    usb_clock pin (AM28),           bridge, registers, counters,
                                                      general routing                 readout
 ========================== ================== ===== =============================== ==============================
@@ -1140,10 +1140,9 @@ write to read time of the RAM. The engine may read the elastic bank one
 address ahead of the synchronized write count, but it keeps such a read only
 when the count has passed the address at the next edge. nextpnr gives
 the distributed RAM of X1 and X17 no timing arc from its write clock, so the
-check confirms only that no routed path joins the two clocks there. The SDRAM
-capture clock and the SDRAM clock come from one PLL with a fixed phase of 90
-degrees, so the transfer of read data between them (X29) is bounded by the
-6 ns from a capture edge to the next SDRAM clock edge.
+check confirms only that no routed path joins the two clocks there. The
+SDRAM pin clock drives the sdram_clock pin alone, and the read data are
+taken in the SDRAM clock, so no register crosses between the two.
 
 The behaviour of every crossing while one of its sides is in reset is given
 in the following table.
@@ -1201,8 +1200,6 @@ in the following table.
                within eight cycles, before a command can be taken.
  X28           A receive side in reset reads as unlocked, which a running
                capture records as a lane lock loss.
- X29           Both clocks come from PLL_LR, and the read data pass with no
-               reset.
 ============= ================================================================
 
 10 Sizes and Budgets
@@ -1645,8 +1642,8 @@ the four banks in turn. The controller writes the capture as a ring with BL8
 bursts and CAS latency 3, and refreshes the part 8,192 times in 64 ms with
 priority over the capture. The ring holds 115,704 groups of 145 words, or
 16,777,080 words from address 0, and the last 136 words of the part are not
-written. Read data are captured in the 90 degree clock and moved into the
-SDRAM clock. After the SDRAM reset the controller runs the power-up sequence
+written. Read data are taken in the SDRAM clock by the registers in the
+data pins' I/O cells (section 11.2.8). After the SDRAM reset the controller runs the power-up sequence
 of the part and loads its mode register.
 
 The controller (sdram_controller) runs in the SDRAM clock with the SDRAM
@@ -1658,7 +1655,6 @@ table.
  Port                             Dir.   Clock     Function
 ================================ ====== ========= ==============================================
  clock, reset_n                   in     SDRAM     SDRAM clock and SDRAM reset
- capture_clock                    in               SDRAM capture clock, 90 degrees behind
  capture_arm                      in     SDRAM     pulse, the next word goes to address 0 and
                                                    the wrapped flag clears
  capture_word[31:0]               in     SDRAM     capture word
@@ -1688,8 +1684,9 @@ table.
  ba[1:0], a[12:0]                 out    SDRAM     bank and address pins
  dqm[3:0]                         out    SDRAM     byte masks
  dq_out[31:0]                     out    SDRAM     write data
- dq_enable                        out    SDRAM     output enable of the data pins
- dq_in[31:0]                      in     capture   data pins
+ dq_tristate[31:0]                out    SDRAM     tristate control of each data pin, high
+                                                   releases the pin
+ dq_in[31:0]                      in     SDRAM     data pins
 ================================ ====== ========= ==============================================
 
 11.2.1 Power-Up
@@ -1823,11 +1820,11 @@ the ring.
 The readout asks for bursts of eight words from the eight-word block that
 holds the readout address. A READ carries the column of its block and is
 chosen when no capture burst is due. DQM stays low outside write bursts, so
-no read beat is masked. The register on each data pin samples in the 90
-degree clock, near the middle of the data eye, and a register in the SDRAM
-clock takes the word 6 ns later. The first word of a burst is valid in the
-SDRAM clock 5 clocks after its READ reaches the pins, CAS latency 3 and the
-two registers, and the other seven follow in consecutive clocks.
+no read beat is masked. The register in each data pin's I/O cell samples
+in the SDRAM clock, and a fabric register takes the word one clock later.
+The first word of a burst is valid in the SDRAM clock 5 clocks after its
+READ reaches the pins, CAS latency 3 and the two registers, and the other
+seven follow in consecutive clocks.
 
 11.2.7 Readout Crossing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1864,15 +1861,29 @@ so the next readout is served in full from its own pointer.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every command, address and mask register drives its pin alone and can be
-placed in the I/O cell of its pin. The four mask registers hold one value
-and are kept apart in synthesis for that reason. The data pins hold the 90
-degree capture register in their I/O cells. The write data and output
-enable registers stay in the fabric, because an ECP5 I/O cell has one clock
-for its input and output registers. ``make sdram-io`` packs the controller
-on the pins of the pin plan, with the attribute syn_useioff set on these 56
-registers, and requires all of them in I/O cells. The full-design synthesis
-sets the attribute on the same 56 registers, found by the same rule, and
-stops when it finds another number or another load on one of these pins.
+placed in the I/O cell of its pin. Each data pin has a write data register,
+a tristate register and a read register of its own in its I/O cell, all on
+the SDRAM clock, because an ECP5 I/O cell has one clock and one set or
+reset for its registers. The read and write data registers therefore take
+the SDRAM reset as well. The four mask registers and the 32 tristate
+registers hold one value each and are kept apart in synthesis for that
+reason. The data pads are BB buffers (lib_bidir_pad), so that each tristate
+register drives its buffer directly, with no inverter between. The write
+data registers load on every edge, because the output and tristate
+registers of an I/O cell share one clock enable. ``make sdram-io`` packs
+the controller on the pins of the pin plan, with the attribute syn_useioff
+set on these 120 registers, and requires all 56 I/O cells to hold them. The
+full-design synthesis sets the attribute on the same registers, found by
+the same rule, and stops when it finds another number.
+
+The sdram_clock pin is driven by PLL_LR CLKOS3 through a DCCA, on a global
+network of its own, 3.75 ns behind the controller clock (CPHASE 1 and
+FPHASE 7 against CPHASE 0 and FPHASE 0 of CLKOS2, both with divider 4). The
+part takes a command or a write beat at the sdram_clock edge 3.75 ns after
+the controller edge that launched it. With the READ on the pins from
+controller edge p, the read registers take beat k at controller edge
+p + 4 + k. The timing budget that sets this phase is given in
+Elasticity Subsystem Interface, section 1.4.
 Out of context the controller takes the resources and reaches the clock
 frequencies given in the following table (``make sdram-ooc``, static placer,
 seeds 1 and 2).

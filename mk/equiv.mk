@@ -5,8 +5,11 @@
 
 # The units were reworked for size after this revision
 EQUIV_REVISION ?= 0146a5b
-# The write mask of the SDRAM controller was rewritten for depth after this one
+# The write mask of the SDRAM controller was rewritten for depth after this
+# one, in the design revision. The pin registers changed after that, so the
+# proof is of the committed design revision, not of the working tree.
 EQUIV_SDRAM_REVISION ?= fa66847
+EQUIV_SDRAM_DESIGN   ?= f82e661
 EQUIV_SDRAM_SUBMODULES := rtl/lib/generic/lib_sync.sv rtl/lib/generic/lib_ram_dp.sv rtl/core/sdram_readout.sv
 
 .PHONY: equiv equiv-sdram
@@ -18,7 +21,9 @@ equiv:
 
 # The proof, then a planted difference in the mask, which must stay unproven
 equiv-sdram:
-	EQUIV_BUILD=$(BUILD)/equiv tests/formal/equiv/equiv_struct.sh sdram_controller $(EQUIV_SDRAM_REVISION) "" \
+	EQUIV_BUILD=$(BUILD)/equiv EQUIV_DESIGN_REVISION=$(EQUIV_SDRAM_DESIGN) \
+	  tests/formal/equiv/equiv_struct.sh sdram_controller $(EQUIV_SDRAM_REVISION) "" \
 	  -- $(EQUIV_SDRAM_SUBMODULES)
-	EQUIV_BUILD=$(BUILD)/equiv tests/formal/equiv/equiv_struct.sh sdram_controller $(EQUIV_SDRAM_REVISION) \
+	EQUIV_BUILD=$(BUILD)/equiv EQUIV_DESIGN_REVISION=$(EQUIV_SDRAM_DESIGN) \
+	  tests/formal/equiv/equiv_struct.sh sdram_controller $(EQUIV_SDRAM_REVISION) \
 	  "s/uncommitted\[2:0\] > 3'(i - k)/uncommitted[2:0] >= 3'(i - k)/" -- $(EQUIV_SDRAM_SUBMODULES)

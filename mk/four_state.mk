@@ -30,9 +30,9 @@ $(FOUR_STATE)/DP16KD.v: $(FOUR_STATE_CELLS)/cells_sim.v
 # register keeps its reset and no state or memory is re-encoded. Parallel
 # multiplexers become trees of two-way ones, because write_verilog gives
 # them a casez that takes the default when a select bit is X.
-$(FOUR_STATE)/elaborated.il: $(FOUR_STATE_RTL) $(FOUR_STATE)/DP16KD.v tests/four_state/bwmux_map.v
+$(FOUR_STATE)/elaborated.il: $(FOUR_STATE_RTL) syn/ecp5_pads.v $(FOUR_STATE)/DP16KD.v tests/four_state/bwmux_map.v
 	yosys -q -l $(FOUR_STATE)/elaborate.log -p "\
-	  read_slang --top efifo_top $(FOUR_STATE_RTL) $(FOUR_STATE_CELLS)/cells_bb.v $(FOUR_STATE)/DP16KD.v; \
+	  read_slang --top efifo_top $(FOUR_STATE_RTL) $(FOUR_STATE_CELLS)/cells_bb.v syn/ecp5_pads.v $(FOUR_STATE)/DP16KD.v; \
 	  hierarchy -check -top efifo_top; \
 	  proc; \
 	  techmap -map tests/four_state/bwmux_map.v t:\$$bwmux; \
@@ -90,12 +90,12 @@ $(FOUR_STATE)/planted/sim.vvp: $(FOUR_STATE)/planted/efifo_top.v $(FOUR_STATE_TB
 
 four-state: $(FOUR_STATE)/sim.vvp
 	set -o pipefail; timeout $(FOUR_STATE_LIMIT) vvp -n $< | tee $(FOUR_STATE)/run.log
-	grep -Eq '^four-state: 89 outputs checked .*, [1-9][0-9]* samples, 0 X/Z samples, 0 X/Z changes, end reached$$' \
+	grep -Eq '^four-state: 120 outputs checked .*, [1-9][0-9]* samples, 0 X/Z samples, 0 X/Z changes, end reached$$' \
 	  $(FOUR_STATE)/run.log
 
 # The run must reach its summary and fail on an unknown output
 four-state-planted: $(FOUR_STATE)/planted/sim.vvp
 	set -o pipefail; timeout $(FOUR_STATE_LIMIT) vvp -n $< | tee $(FOUR_STATE)/planted/run.log; \
 	  status=$$?; echo "four-state-planted: exit status $$status"; test $$status -ne 0 -a $$status -ne 124
-	grep -Eq '^four-state: 89 outputs checked .*, [1-9][0-9]* X/Z samples, ' $(FOUR_STATE)/planted/run.log
+	grep -Eq '^four-state: 120 outputs checked .*, [1-9][0-9]* X/Z samples, ' $(FOUR_STATE)/planted/run.log
 	grep -q '^four-state: FAIL unknown outputs' $(FOUR_STATE)/planted/run.log

@@ -15,12 +15,14 @@ io-budget-test:
 # ----------------------------------------------------------------------------
 # The clock insertion delays are only in the delay file, so the run must
 # have been routed with --sdf route.sdf next to its report.
-IO_BUDGET_RUN ?= $(BUILD)/release/heap/seed1
+IO_BUDGET_RUN     ?= $(BUILD)/release/heap/seed1
+IO_BUDGET_NETLIST ?= $(BUILD)/synth/efifo_top.json
 
 io-budget:
 	@mkdir -p $(IO_BUDGET_BUILD)
 	set -o pipefail; python3 scripts/io_budget.py --log $(IO_BUDGET_RUN)/route.log \
-	  --sdf $(IO_BUDGET_RUN)/route.sdf $(IO_BUDGET_RUN)/report.json | tee $(IO_BUDGET_BUILD)/budget.txt
+	  --sdf $(IO_BUDGET_RUN)/route.sdf --netlist $(IO_BUDGET_NETLIST) $(IO_BUDGET_RUN)/report.json \
+	  | tee $(IO_BUDGET_BUILD)/budget.txt
 
 # ----------------------------------------------------------------------------
 # Bridge pins alone
@@ -37,7 +39,8 @@ io-budget-bridge-pins: $(BRIDGE_PINS)/bridge_pins.json $(BRIDGE_PINS)/bridge_pin
 	  --report $(IO_BUDGET_PINS)/report.json --detailed-timing-report --sdf $(IO_BUDGET_PINS)/route.sdf \
 	  -l $(IO_BUDGET_PINS)/route.log --quiet
 	set -o pipefail; python3 scripts/io_budget.py --log $(IO_BUDGET_PINS)/route.log \
-	  --sdf $(IO_BUDGET_PINS)/route.sdf $(IO_BUDGET_PINS)/report.json | tee $(IO_BUDGET_PINS)/budget.txt
+	  --sdf $(IO_BUDGET_PINS)/route.sdf --netlist $(BRIDGE_PINS)/bridge_pins.json $(IO_BUDGET_PINS)/report.json \
+	  | tee $(IO_BUDGET_PINS)/budget.txt
 
 # ----------------------------------------------------------------------------
 # SDRAM pins alone
@@ -49,8 +52,9 @@ io-budget-bridge-pins: $(BRIDGE_PINS)/bridge_pins.json $(BRIDGE_PINS)/bridge_pin
 IO_BUDGET_SDRAM   := $(IO_BUDGET_BUILD)/sdram_pins
 IO_BUDGET_CELLS   := /usr/local/share/yosys/ecp5
 IO_BUDGET_SOURCES := rtl/lib/ecp5/lib_pll.sv rtl/lib/ecp5/lib_sync.sv rtl/lib/ecp5/lib_reset_sync.sv \
-                     rtl/lib/ecp5/lib_ram_dp.sv rtl/core/sdram_readout.sv rtl/core/sdram_controller.sv \
-                     tests/cases/io_budget_sdram_pins.sv
+                     rtl/lib/ecp5/lib_ram_dp.sv rtl/lib/ecp5/lib_bidir_pad.sv rtl/lib/ecp5/lib_clock_gate.sv \
+                     rtl/core/sdram_readout.sv \
+                     rtl/core/sdram_controller.sv tests/cases/io_budget_sdram_pins.sv
 
 $(IO_BUDGET_SDRAM)/DP16KD.v: $(IO_BUDGET_CELLS)/cells_sim.v
 	@mkdir -p $(@D)
@@ -63,19 +67,24 @@ $(IO_BUDGET_SDRAM)/pins.lpf: constraints/pins.lpf
 	  echo 'FREQUENCY PORT "reference_clock_right" 125.000000 MHz;'; } > $@
 	test $$(grep -c '^LOCATE' $@) -eq 67
 
-io-budget-sdram-pins: $(IO_BUDGET_SOURCES) $(IO_BUDGET_SDRAM)/DP16KD.v $(IO_BUDGET_SDRAM)/pins.lpf
+io-budget-sdram-pins: $(IO_BUDGET_SOURCES) syn/ecp5_pads.v $(IO_BUDGET_SDRAM)/DP16KD.v $(IO_BUDGET_SDRAM)/pins.lpf
 	yosys -q -l $(IO_BUDGET_SDRAM)/synth.log \
-	  -p "read_slang $(IO_BUDGET_CELLS)/cells_bb.v $(IO_BUDGET_SDRAM)/DP16KD.v $(IO_BUDGET_SOURCES) --top io_budget_sdram_pins" \
+	  -p "read_slang $(IO_BUDGET_CELLS)/cells_bb.v syn/ecp5_pads.v $(IO_BUDGET_SDRAM)/DP16KD.v $(IO_BUDGET_SOURCES) --top io_budget_sdram_pins" \
 	  -p "synth_ecp5 -nowidelut -top io_budget_sdram_pins" \
 	  -p "select -set pin_outputs w:sdram_cke w:sdram_cs_n w:sdram_ras_n w:sdram_cas_n w:sdram_we_n w:sdram_ba w:sdram_a w:sdram_dqm" \
 	  -p "select -assert-count 24 @pin_outputs %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i" \
 	  -p "setattr -set syn_useioff 1 @pin_outputs %ci1:+TRELLIS_FF[Q] t:TRELLIS_FF %i" \
-	  -p "select -assert-count 32 w:sdram_dq %co1:+TRELLIS_FF[DI] t:TRELLIS_FF %i" \
-	  -p "setattr -set syn_useioff 1 w:sdram_dq %co1:+TRELLIS_FF[DI] t:TRELLIS_FF %i" \
+	  -p "select -set dq_pads w:sdram_dq %co1:+TRELLIS_IO[B] t:TRELLIS_IO %i" \
+	  -p "select -set dq_outputs @dq_pads %ci2:+TRELLIS_IO[I,T]:+TRELLIS_FF[Q] t:TRELLIS_FF %i" \
+	  -p "select -set dq_inputs @dq_pads %co2:+TRELLIS_IO[O]:+TRELLIS_FF[DI] t:TRELLIS_FF %i" \
+	  -p "select -assert-count 64 @dq_outputs" \
+	  -p "select -assert-count 32 @dq_inputs" \
+	  -p "setattr -set syn_useioff 1 @dq_outputs @dq_inputs" \
 	  -p "write_json $(IO_BUDGET_SDRAM)/harness.json"
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1 \
 	  --json $(IO_BUDGET_SDRAM)/harness.json --lpf $(IO_BUDGET_SDRAM)/pins.lpf \
 	  --report $(IO_BUDGET_SDRAM)/report.json --detailed-timing-report --sdf $(IO_BUDGET_SDRAM)/route.sdf \
 	  -l $(IO_BUDGET_SDRAM)/route.log --quiet
 	set -o pipefail; python3 scripts/io_budget.py --log $(IO_BUDGET_SDRAM)/route.log \
-	  --sdf $(IO_BUDGET_SDRAM)/route.sdf $(IO_BUDGET_SDRAM)/report.json | tee $(IO_BUDGET_SDRAM)/budget.txt
+	  --sdf $(IO_BUDGET_SDRAM)/route.sdf --netlist $(IO_BUDGET_SDRAM)/harness.json $(IO_BUDGET_SDRAM)/report.json \
+	  | tee $(IO_BUDGET_SDRAM)/budget.txt

@@ -29,7 +29,7 @@ SDRAM_TESTS := power_up stream capture_rate wrap partial readout reset_readout s
 SDRAM_SPOILS := power_up:power_up stream:efficiency stream:data stream:address \
                 capture_rate:stall_bound wrap:wrap partial:masked partial:flushed \
                 readout:readout readout:length reset_readout:zero_fill stall:stall \
-                arm_order:arm_order reset_capture:slice_reset
+                arm_order:arm_order reset_capture:slice_reset stream:tristate
 
 .PHONY: sdram-lint sdram-parse sdram-unit-test sdram-ooc sdram-io
 
@@ -162,15 +162,15 @@ sdram-ooc: $(SDRAM_ECP5_SOURCES) $(SDRAM_BUILD)/DP16KD.v tests/unit/sdram/sdram_
 # Pin registers in the I/O cells
 # ----------------------------------------------------------------------------
 # The controller is packed on the real SDRAM pins of the pin plan. Its clock
-# and capture clock take two bridge sites, which only the packer sees.
-sdram-io: $(SDRAM_ECP5_SOURCES) $(SDRAM_BUILD)/DP16KD.v tests/unit/sdram/sdram_io_harness.sv constraints/pins.lpf
+# takes a bridge site, which only the packer sees.
+sdram-io: $(SDRAM_ECP5_SOURCES) $(SDRAM_BUILD)/DP16KD.v tests/unit/sdram/sdram_io_harness.sv constraints/pins.lpf \
+          rtl/lib/ecp5/lib_bidir_pad.sv syn/ecp5_pads.v
 	@mkdir -p $(SDRAM_BUILD)/io
 	{ grep -E '"(sdram_(cke|cs_n|ras_n|cas_n|we_n|ba|a|dq|dqm)(\[[0-9]+\])?|usb_data\[[0-9]\]|reset_n)"' constraints/pins.lpf; \
-	  grep -E '"usb_clock"' constraints/pins.lpf | sed 's/"usb_clock"/"clock"/'; \
-	  grep -E '"usb_rxf_n"' constraints/pins.lpf | sed 's/"usb_rxf_n"/"capture_clock"/'; } > $(SDRAM_BUILD)/io/pins.lpf
-	test $$(grep -c '^LOCATE' $(SDRAM_BUILD)/io/pins.lpf) -eq 67
+	  grep -E '"usb_clock"' constraints/pins.lpf | sed 's/"usb_clock"/"clock"/'; } > $(SDRAM_BUILD)/io/pins.lpf
+	test $$(grep -c '^LOCATE' $(SDRAM_BUILD)/io/pins.lpf) -eq 66
 	yosys -q -l $(SDRAM_BUILD)/io/synth.log \
-	  -p "read_slang $(SDRAM_BUILD)/DP16KD.v $(SDRAM_ECP5_SOURCES) tests/unit/sdram/sdram_io_harness.sv --top sdram_io_harness; synth_ecp5 -nowidelut -top sdram_io_harness -json $(SDRAM_BUILD)/io/harness.json"
+	  -p "read_slang $(SDRAM_BUILD)/DP16KD.v syn/ecp5_pads.v $(SDRAM_ECP5_SOURCES) rtl/lib/ecp5/lib_bidir_pad.sv tests/unit/sdram/sdram_io_harness.sv --top sdram_io_harness; synth_ecp5 -nowidelut -top sdram_io_harness -json $(SDRAM_BUILD)/io/harness.json"
 	python3 tests/unit/sdram/io_registers.py mark $(SDRAM_BUILD)/io/harness.json $(SDRAM_BUILD)/io/marked.json
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(SDRAM_BUILD)/io/marked.json \
 	  --lpf $(SDRAM_BUILD)/io/pins.lpf --pack-only --report $(SDRAM_BUILD)/io/pack.json \

@@ -54,7 +54,7 @@ lint: $(TOP_SYNTH)/DP16KD.v
 	  2>&1 | tee $(TOP_LINT)/top_generic.log
 	set -o pipefail; verilator --lint-only -Wall --top-module efifo_top syn/lint_cells.vlt \
 	  $(TOP_CORE_SOURCES) $(TOP_ECP5_LIB) $(TOP_IO_SOURCES) \
-	  $(ECP5_CELLS)/cells_bb.v $(TOP_SYNTH)/DP16KD.v \
+	  $(ECP5_CELLS)/cells_bb.v syn/ecp5_pads.v $(TOP_SYNTH)/DP16KD.v \
 	  2>&1 | tee $(TOP_LINT)/top_ecp5.log
 
 # ----------------------------------------------------------------------------
@@ -68,12 +68,12 @@ TOP_GENERIC_CORE_LIB := $(addprefix rtl/lib/generic/,lib_sync.sv lib_reset_sync.
 parse: $(TOP_SYNTH)/DP16KD.v
 	mkdir -p $(TOP_LINT)
 	yosys -q -l $(TOP_LINT)/parse_generic.log -p "read_slang --top efifo_core $(TOP_CORE_SOURCES) $(TOP_GENERIC_CORE_LIB); hierarchy -check -top efifo_core"
-	yosys -q -l $(TOP_LINT)/parse_ecp5.log -p "read_slang --top efifo_top $(TOP_CORE_SOURCES) $(TOP_ECP5_LIB) $(TOP_IO_SOURCES) $(ECP5_CELLS)/cells_bb.v $(TOP_SYNTH)/DP16KD.v"
+	yosys -q -l $(TOP_LINT)/parse_ecp5.log -p "read_slang --top efifo_top $(TOP_CORE_SOURCES) $(TOP_ECP5_LIB) $(TOP_IO_SOURCES) $(ECP5_CELLS)/cells_bb.v syn/ecp5_pads.v $(TOP_SYNTH)/DP16KD.v"
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-TOP_SYNTH_INPUTS := $(TOP_CORE_SOURCES) $(TOP_ECP5_LIB) $(TOP_IO_SOURCES) syn/synth.tcl
+TOP_SYNTH_INPUTS := $(TOP_CORE_SOURCES) $(TOP_ECP5_LIB) $(TOP_IO_SOURCES) syn/synth.tcl syn/ecp5_pads.v
 
 $(TOP_SYNTH)/inputs.sha: FORCE
 	$(call content_stamp,$(TOP_SYNTH_INPUTS),synth_ecp5 -nowidelut)

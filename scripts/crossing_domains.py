@@ -32,10 +32,12 @@ UNCLOCKED_SINKS = {
     "CLKDIVF": ("RST", "ALIGNWD"),
     "ECLKSYNCB": ("STOP",),
     "$_TBUF_": ("A", "E"),
+    "TRELLIS_IO": ("I", "T"),
+    "DCCA": ("CE",),
 }
 
 # Outputs that carry pin data or a PLL status with no clock
-UNCLOCKED_SOURCES = {("DELAYF", "Z"), ("$_TBUF_", "Y"), ("EHXPLLL", "LOCK")}
+UNCLOCKED_SOURCES = {("DELAYF", "Z"), ("$_TBUF_", "Y"), ("EHXPLLL", "LOCK"), ("TRELLIS_IO", "O")}
 
 # Clock pins, and pad pins that carry line data with no clock
 CLOCK_PINS = {
@@ -48,12 +50,13 @@ CLOCK_PINS = {
     "EHXPLLL": {"CLKI", "CLKFB"},
     "CLKDIVF": {"CLKI"},
     "ECLKSYNCB": {"ECLKI"},
+    "DCCA": {"CLKI"},
 }
 PAD_PINS = {"IDDRX2F": {"D"}, "DELAYF": {"A"}}
 
 # Clock outputs, never data of a domain
 CLOCK_OUTPUTS = {("EHXPLLL", "CLKOP"), ("EHXPLLL", "CLKOS"), ("EHXPLLL", "CLKOS2"),
-                 ("EHXPLLL", "CLKOS3"), ("CLKDIVF", "CDIVX"), ("ECLKSYNCB", "ECLKO")}
+                 ("EHXPLLL", "CLKOS3"), ("CLKDIVF", "CDIVX"), ("ECLKSYNCB", "ECLKO"), ("DCCA", "CLKO")}
 
 # Inputs behind each output of a carry cell
 CARRY_INPUTS = {"S0": ("A0", "B0", "C0", "D0", "CIN"),
@@ -342,7 +345,7 @@ def check(netlist, domains, memories):
     for name, cell in sorted(netlist.cells.items()):
         kind = cell["type"]
         connections = cell["connections"]
-        if kind in LOGIC:
+        if kind in LOGIC or kind == "$scopeinfo":
             continue
         if kind not in CLOCK_PINS and kind not in UNCLOCKED_SINKS:
             failures.append(f"{name}: cell type {kind} is not known")

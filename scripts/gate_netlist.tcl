@@ -71,7 +71,7 @@ if {$plant ne ""} {
 # Write
 # ----------------------------------------------------------------------------
 # The testbench reads the tristate enables by name
-select -assert-count 1 efifo_top_gate/w:sdram_dq_enable
+select -assert-count 1 efifo_top_gate/w:sdram_dq_tristate
 select -assert-count 1 efifo_top_gate/w:usb_data_enable
 
 select efifo_top_gate

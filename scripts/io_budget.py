@@ -3,7 +3,7 @@
 # io_budget.py
 # Bridge and SDRAM interface budgets of a routed run
 # ============================================================================
-"""Usage: io_budget.py --log ROUTE.log --sdf ROUTE.sdf REPORT.json"""
+"""Usage: io_budget.py --log ROUTE.log --sdf ROUTE.sdf --netlist NETLIST.json REPORT.json"""
 
 import argparse
 import json
@@ -23,10 +23,11 @@ GLOBAL_NETWORK   = (0.50, 1.50)   # DCC and primary clock network to a sink
 IO_CLOCK_TO_OUT  = (0.30, 0.60)   # I/O cell output register to its buffer
 IO_INPUT_SETUP   = 0.20           # I/O cell input register, pad side
 IO_INPUT_HOLD    = 0.60
-FABRIC_HOLD      = 0.25
+REGISTER_SETUP   = 0.10           # largest data setup of a register in the nextpnr model
 PLL_PHASE_ERROR  = 0.25           # between two outputs of one PLL, each way
 
 BUS_PERIOD          = 1000.0 / 60.0
+BUS_PHASE_MINIMUM   = 7.50            # high and low time of usb_clock
 BUS_DEVICE_OUTPUT   = (1.00, 7.15)
 BUS_DEVICE_SETUP    = 8.00
 BUS_DEVICE_HOLD     = 0.00
@@ -39,10 +40,7 @@ SDRAM_SETUP    = 1.50             # tIS
 SDRAM_HOLD     = 0.80             # tIH
 SDRAM_BOARD    = (0.40, 0.60)
 
-# Setup of the I/O cell output register data input in the nextpnr model
-IO_OUTPUT_SETUP = 0.10
-
-BUS_IO_INPUTS  = ["usb_data[%d]" % bit for bit in range(8)] + ["usb_rxf_n"]
+BUS_IO_INPUTS  = ["usb_data[%d]" % bit for bit in range(8)] + ["usb_rxf_n", "usb_txe_n"]
 BUS_IO_OUTPUTS = ["usb_data[%d]" % bit for bit in range(8)] + \
                  ["usb_rd_n", "usb_wr_n", "usb_oe_n", "usb_siwu_n"]
 BUS_DATA       = ["usb_data[%d]" % bit for bit in range(8)]
@@ -56,7 +54,8 @@ SDRAM_DATA    = ["sdram_dq[%d]" % bit for bit in range(32)]
 INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+"
                           r"\(([-0-9.]+):[-0-9.]+:([-0-9.]+)\)\s+\(([-0-9.]+):[-0-9.]+:([-0-9.]+)\)\)\s*$")
 INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(\S*)\)\s*$")
-PAD = re.compile(r"^Info: pin '(.+)\$tr_io' constrained to Bel '(\S+)'\.")
+PAD = re.compile(r"^Info: pin '(.+)' constrained to Bel '(\S+)'\.")
+FEEDS = re.compile(r"^Info: (\S+) feeds TRELLIS_IO (\S+), removing")
 IO_CELL = re.compile(r"^Info: IOLOGIC component \S+ connected to PIO Bel (\S+)")
 IOPATH = re.compile(r"^\s*\(IOPATH\s+(\S+)\s+(\S+)\s+"
                     r"\(([-0-9.]+):[-0-9.]+:([-0-9.]+)\)\s+\(([-0-9.]+):[-0-9.]+:([-0-9.]+)\)\)\s*$")
@@ -85,6 +84,7 @@ def add(*ranges):
 class Report:
     def __init__(self, path, log):
         self.pads = {}
+        self.cells = {}
         self.io_cells = set()
         routed = False
         with open(log) as handle:
@@ -92,6 +92,9 @@ class Report:
                 match = PAD.match(line)
                 if match:
                     self.pads[match.group(1)] = match.group(2)
+                match = FEEDS.match(line)
+                if match:
+                    self.cells[match.group(1)] = match.group(2)
                 match = IO_CELL.match(line)
                 if match:
                     self.io_cells.add(match.group(1))
@@ -111,29 +114,34 @@ class Report:
                                        end["cell"], end["port"], end["event"],
                                        float(end["delay"][0]), float(end["delay"][1])))
 
-    def io_output_register(self, pin):
-        found = [end for end in self.endpoints if end[3] == pin + "$tr_io$IOL" and end[4] == "TXDATA0"]
+    def io(self, pin):
+        """Name of the I/O buffer cell of a pin: the pad instance of the
+        source, or the buffer that nextpnr makes for a top-level port."""
+        return self.cells.get(pin, pin + "$tr_io")
+
+    def io_output_register(self, pin, port="TXDATA0"):
+        found = [end for end in self.endpoints if end[3] == self.io(pin) + "$IOL" and end[4] == port]
         if not found:
-            raise Missing("%s: no register in the I/O cell" % pin)
+            raise Missing("%s: no %s register in the I/O cell" % (pin, "tristate" if port == "TSDATA0" else "output"))
         return found[0][5]
 
     def io_input_register(self, pin):
-        if self.pads.get(pin) not in self.io_cells:
+        """Clock event of the input register in the I/O cell, seen as the
+        driver of the register's output, because the log names only one
+        register of a cell that holds several."""
+        if self.pads.get(self.io(pin)) not in self.io_cells:
+            raise Missing("%s: no register in the I/O cell" % pin)
+        found = [driver for driver in self.drivers if driver[0] == self.io(pin) + "$IOL" and driver[1] == "INFF"]
+        if not found:
             raise Missing("%s: no input register in the I/O cell" % pin)
+        return found[0][2]
 
     def pad(self, pin, port):
         found = [end for end in self.endpoints
-                 if end[3] == pin + "$tr_io" and end[4] == port and end[2] != "<async>"]
+                 if end[3] == self.io(pin) and end[4] == port and end[2] != "<async>"]
         if not found:
             raise Missing("%s: no routed path to pad port %s" % (pin, port))
         return (min(end[6] for end in found), max(end[7] for end in found)), found
-
-    def between(self, launch_cells, port, capture_event):
-        found = [end for end in self.endpoints
-                 if end[0] in launch_cells and end[1] == port and end[5] == capture_event]
-        if not found:
-            raise Missing("no routed path from the read capture registers into %s" % capture_event)
-        return (min(end[6] for end in found), max(end[7] for end in found))
 
 
 # ----------------------------------------------------------------------------
@@ -145,6 +153,7 @@ class DelayFile:
         self.out_of = {}
         self.arcs = {}
         self.buffers = {}
+        self.clock_to_out = {}
         instance = None
         with open(path) as handle:
             for line in handle:
@@ -166,11 +175,15 @@ class DelayFile:
                     high = max(float(match.group(4)), float(match.group(6))) / 1000.0
                     if match.group(1) == "CLKI" and match.group(2) == "CLKO":
                         self.buffers[instance] = (low, high)
-                    elif match.group(1) != "CLK":
+                    elif match.group(1) == "CLK":
+                        self.clock_to_out[instance + "/" + match.group(2)] = (low, high)
+                    else:
                         self.arcs.setdefault(instance + "/" + match.group(1), []).append(
                             (instance + "/" + match.group(2), (low, high)))
         if not self.into:
             raise Missing("%s has no INTERCONNECT entries" % path)
+        self.global_delays = sorted(sink for source, sinks in self.out_of.items() if source.endswith("/CLKO")
+                                    for sink, delay in sinks if delay != (0.0, 0.0))
 
     def clock_route(self, sink):
         """Walks back from a clock input through clock buffers to the pin or
@@ -196,9 +209,9 @@ class DelayFile:
             cursor = cell + "/CLKI"
         raise Missing("clock route into %s does not end" % sink)
 
-    def from_pin(self, source):
-        """Unclocked paths from a pad output through logic to the register
-        inputs they reach, as (min, max) over every path and register."""
+    def reach(self, source):
+        """Paths from a cell output through logic to the register inputs
+        they reach, as (min, max) over every path and register."""
         arrival = {}
         endpoints = set()
         pending = [(source, (0.0, 0.0))]
@@ -224,6 +237,9 @@ class DelayFile:
         return span(arrival[sink] for sink in endpoints), sorted(endpoints)
 
     def clock_span(self, sinks):
+        if self.global_delays:
+            raise Missing("global network delay into %s is now modelled, so its assumed figure must go"
+                          % self.global_delays[0])
         routes = [self.clock_route(sink) for sink in sinks]
         sources = sorted(set(route[0] for route in routes))
         if len(sources) != 1:
@@ -232,6 +248,53 @@ class DelayFile:
             raise Missing("clock sinks %s are reached through different buffers" % ", ".join(sinks[:2]))
         network = GLOBAL_NETWORK if routes[0][2] else (0.0, 0.0)
         return sources[0], span(route[1] for route in routes), network
+
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+def number(value):
+    if isinstance(value, int):
+        return value
+    if isinstance(value, str) and value and set(value) <= {"0", "1"}:
+        return int(value, 2)
+    return int(value)
+
+
+class Netlist:
+    """The synthesized netlist, for what the routed report leaves out: the
+    PLL output phases and the clock edge of the bridge input registers."""
+
+    def __init__(self, path):
+        with open(path) as handle:
+            data = json.load(handle)
+        tops = [module for module in data.get("modules", {}).values()
+                if number(module.get("attributes", {}).get("top", 0)) == 1]
+        if len(tops) != 1:
+            raise Missing("%s has %d top modules" % (path, len(tops)))
+        self.cells = tops[0]["cells"]
+        self.ports = tops[0]["ports"]
+
+    def pll_phase(self, cell, port):
+        """Phase of a PLL output in VCO periods, and its divider."""
+        if cell not in self.cells or self.cells[cell]["type"] != "EHXPLLL":
+            raise Missing("no EHXPLLL named %s in the netlist" % cell)
+        parameters = self.cells[cell]["parameters"]
+        return (number(parameters[port + "_CPHASE"]) + number(parameters[port + "_FPHASE"]) / 8.0,
+                number(parameters[port + "_DIV"]))
+
+    def input_register_edge(self, pin):
+        """Clock edge of the I/O cell register that the pin alone feeds."""
+        name, bit = (pin[:-1].split("[") + ["0"])[:2] if "[" in pin else (pin, "0")
+        if name not in self.ports:
+            raise Missing("no port %s in the netlist" % name)
+        net = self.ports[name]["bits"][int(bit)]
+        found = [cell for cell in self.cells.values()
+                 if cell["type"] == "TRELLIS_FF" and cell["connections"]["DI"] == [net]
+                 and number(cell.get("attributes", {}).get("syn_useioff", 0)) == 1]
+        if len(found) != 1:
+            raise Missing("%s feeds %d I/O cell registers" % (pin, len(found)))
+        return "falling" if found[0]["parameters"].get("CLKMUX", "CLK").strip() == "INV" else "rising"
 
 
 # ----------------------------------------------------------------------------
@@ -260,7 +323,7 @@ class Budget:
             compute()
         except Missing as error:
             self.missing(name, error)
-        except (KeyError, ValueError, IndexError, TypeError) as error:
+        except (KeyError, ValueError, IndexError, TypeError, AttributeError) as error:
             self.missing(name, "unreadable report entry (%s)" % error)
 
     def print(self):
@@ -280,21 +343,26 @@ class Budget:
         return failed
 
 
-def bridge(report, delays, budget):
+def bridge(report, delays, netlist, budget):
     state = {}
 
     def clock():
         events = set(report.io_output_register(pin) for pin in BUS_IO_OUTPUTS)
-        for pin in BUS_IO_INPUTS:
-            report.io_input_register(pin)
+        # nextpnr reports an inverted I/O cell input clock as a rising edge,
+        # so the edge is read from the netlist
+        events |= set(report.io_input_register(pin) for pin in BUS_IO_INPUTS)
         if len(events) != 1:
             raise Missing("bridge pin registers on clocks %s" % ", ".join(sorted(events)))
-        state["event"] = events.pop()
+        if netlist is None:
+            raise Missing("no netlist, so the edge of the input registers is unknown")
+        edges = set(netlist.input_register_edge(pin) for pin in BUS_IO_INPUTS)
+        if edges != {"falling"}:
+            raise Missing("bridge input registers on the %s edge" % " and ".join(sorted(edges)))
         if delays is None:
             raise Missing("no delay file, so the bus clock insertion delay is unknown")
-        sinks = [pin + "$tr_io$IOL/CLK" for pin in sorted(set(BUS_IO_INPUTS + BUS_IO_OUTPUTS))]
+        sinks = [report.io(pin) + "$IOL/CLK" for pin in sorted(set(BUS_IO_INPUTS + BUS_IO_OUTPUTS))]
         source, routed, network = delays.clock_span(sinks)
-        if source != "usb_clock$tr_io/O":
+        if source != report.io("usb_clock") + "/O":
             raise Missing("bridge pin registers clocked from %s" % source)
         budget.figure("bus clock, pin to DCC and global, routed", routed, "delay file")
         state["clock"] = add(INPUT_BUFFER, routed, network)
@@ -302,36 +370,44 @@ def bridge(report, delays, budget):
 
     budget.run("bus clock insertion t_clk", clock)
 
-    def flag():
-        if delays is None:
-            raise Missing("no delay file")
-        state["flag"], reached = delays.from_pin("usb_txe_n$tr_io/O")
-        budget.figure("usb_txe_n pin to %d registers, routed" % len(reached), state["flag"], "delay file")
-
     def enable():
         state["enable"] = span(report.pad(pin, "T")[0] for pin in BUS_DATA)
         budget.figure("usb_data output enable to pad, routed", state["enable"], "report")
 
-    budget.run("usb_txe_n pin to registers", flag)
     budget.run("usb_data output enable to pad", enable)
+
+    # nextpnr times the falling-edge input registers as rising-edge ones,
+    # so their paths into the fabric are followed here through the delay file
+    def half_cycle():
+        if delays is None:
+            raise Missing("no delay file")
+        paths = []
+        for pin in BUS_IO_INPUTS:
+            source = report.io(pin) + "$IOL/INFF"
+            if source not in delays.clock_to_out:
+                raise Missing("no clock to output of the input register of %s" % pin)
+            paths.append(add(delays.clock_to_out[source], delays.reach(source)[0]))
+        state["half"] = span(paths)
+        budget.figure("bridge input registers into the fabric, routed", state["half"], "delay file")
+
+    budget.run("bridge input registers into the fabric", half_cycle)
 
     if "clock" not in state:
         for name in ("bridge input setup", "bridge input hold", "bridge output setup", "bridge output hold"):
             budget.missing(name, "t_clk unknown")
         return
     clock_low, clock_high = state["clock"]
-    input_window = BUS_PERIOD - BUS_DEVICE_OUTPUT[1]
     output_window = BUS_PERIOD - BUS_DEVICE_SETUP - 2 * BUS_BOARD
 
-    budget.line("bridge input setup, I/O cell registers",
-                INPUT_BUFFER[1] - clock_low + IO_INPUT_SETUP, "<=", input_window)
-    budget.line("bridge input hold, I/O cell registers",
-                INPUT_BUFFER[0] - clock_high - IO_INPUT_HOLD, ">=", -BUS_DEVICE_OUTPUT[0])
-    if "flag" in state:
-        total = add(INPUT_BUFFER, state["flag"])
-        budget.line("bridge input setup, usb_txe_n", total[1] - clock_low + IO_OUTPUT_SETUP, "<=", input_window)
-        budget.line("bridge input hold, usb_txe_n", total[0] - clock_high - FABRIC_HOLD, ">=",
-                    -BUS_DEVICE_OUTPUT[0])
+    # The inputs are sampled on the falling edge that follows the rising
+    # edge at which the device launched them, one high time later.
+    budget.line("bridge input setup, falling edge",
+                INPUT_BUFFER[1] - clock_low + IO_INPUT_SETUP, "<=", BUS_PHASE_MINIMUM - BUS_DEVICE_OUTPUT[1])
+    budget.line("bridge input hold, falling edge",
+                INPUT_BUFFER[0] - clock_high - IO_INPUT_HOLD, ">=", -BUS_DEVICE_OUTPUT[0] - BUS_PHASE_MINIMUM)
+    if "half" in state:
+        budget.line("bridge inputs into the fabric, one low time",
+                    state["half"][1] + REGISTER_SETUP, "<=", BUS_PHASE_MINIMUM)
 
     output = add(IO_CLOCK_TO_OUT, OUTPUT_BUFFER)
     budget.line("bridge output setup, I/O cell registers", clock_high + output[1], "<=", output_window)
@@ -343,86 +419,64 @@ def bridge(report, delays, budget):
         budget.line("bridge output enable hold", clock_low + total[0], ">=", BUS_DEVICE_HOLD)
 
 
-def sdram(report, delays, budget):
+def sdram(report, delays, netlist, budget):
     state = {}
 
     def clocks():
-        for pin in SDRAM_COMMAND:
+        for pin in SDRAM_COMMAND + SDRAM_DATA:
             report.io_output_register(pin)
         for pin in SDRAM_DATA:
+            report.io_output_register(pin, "TSDATA0")
             report.io_input_register(pin)
         if delays is None:
             raise Missing("no delay file, so the SDRAM clock insertion delays are unknown")
-        sinks = [pin + "$tr_io$IOL/CLK" for pin in SDRAM_COMMAND]
-        sinks += [end[0] + "/CLK" for pin in SDRAM_DATA for end in report.pad(pin, "I")[1]]
+        sinks = [report.io(pin) + "$IOL/CLK" for pin in SDRAM_COMMAND + SDRAM_DATA]
         core_source, core, core_network = delays.clock_span(sinks)
-        pin_source, pad_route, pad_network = delays.clock_span(["sdram_clock$tr_io/I"])
-        capture_source, capture, capture_network = delays.clock_span(
-            [pin + "$tr_io$IOL/CLK" for pin in SDRAM_DATA])
-        if pin_source != core_source:
-            raise Missing("sdram_clock pin from %s, controller from %s" % (pin_source, core_source))
-        if capture_source.rsplit("/", 1)[0] != core_source.rsplit("/", 1)[0] or capture_source == core_source:
-            raise Missing("capture clock from %s, not a second output of %s" % (capture_source, core_source))
+        pin_source, pad_route, pad_network = delays.clock_span([report.io("sdram_clock") + "/I"])
+        pll, core_port = core_source.rsplit("/", 1)
+        if pin_source.rsplit("/", 1)[0] != pll or pin_source == core_source:
+            raise Missing("sdram_clock pin from %s, not a second output of %s" % (pin_source, pll))
+        if core_network != pad_network:
+            raise Missing("sdram_clock pin and controller registers on different kinds of network")
+        if netlist is None:
+            raise Missing("no netlist, so the phase of the sdram_clock pin is unknown")
+        core_phase, core_divider = netlist.pll_phase(pll, core_port)
+        pin_phase, pin_divider = netlist.pll_phase(pll, pin_source.rsplit("/", 1)[1])
+        if core_divider != pin_divider:
+            raise Missing("sdram_clock pin divider %d, controller %d" % (pin_divider, core_divider))
+        phase = ((pin_phase - core_phase) * SDRAM_PERIOD / core_divider) % SDRAM_PERIOD
+        budget.figure("sdram_clock pin behind the controller clock", (phase, phase), "PLL phases")
         budget.figure("SDRAM clock, PLL to registers, routed", core, core_source)
         budget.figure("sdram_clock, PLL to pad, routed", pad_route, pin_source)
-        budget.figure("capture clock, PLL to registers, routed", capture, capture_source)
         state["core"] = add(core, core_network)
-        state["pin"] = add(pad_route, pad_network, OUTPUT_BUFFER, SDRAM_BOARD)
-        state["capture"] = add(capture, capture_network)
+        state["pin"] = add((phase - PLL_PHASE_ERROR, phase + PLL_PHASE_ERROR), pad_route, pad_network,
+                           OUTPUT_BUFFER, SDRAM_BOARD)
         budget.figure("SDRAM clock insertion C", state["core"], "with assumed network")
-        budget.figure("sdram_clock at the SDRAM K", state["pin"], "with assumed buffer and board")
-        budget.figure("capture clock insertion Q", state["capture"], "with assumed network")
+        budget.figure("sdram_clock at the SDRAM K", state["pin"], "with phase, assumed buffer and board")
 
     budget.run("SDRAM clocks", clocks)
 
-    def write_data():
-        data = span(report.pad(pin, "I")[0] for pin in SDRAM_DATA)
-        enable = span(report.pad(pin, "T")[0] for pin in SDRAM_DATA)
-        budget.figure("write data register to pad, routed", data, "report")
-        budget.figure("write data enable to pad, routed", enable, "report")
-        state["write"] = span([data, enable])
-
-    budget.run("SDRAM write data", write_data)
-
-    def transfer():
-        cells = set(pin + "$tr_io$IOL" for pin in SDRAM_DATA)
-        event = report.io_output_register(SDRAM_COMMAND[0])
-        state["transfer"] = report.between(cells, "INFF", event)
-        budget.figure("read capture to SDRAM clock register, routed", state["transfer"], "report")
-
-    budget.run("SDRAM read transfer", transfer)
-
     if "core" not in state:
         for name in ("SDRAM command setup", "SDRAM command hold", "SDRAM write data setup",
-                     "SDRAM write data hold", "SDRAM read capture setup", "SDRAM read capture hold",
-                     "SDRAM read transfer setup", "SDRAM read transfer hold"):
+                     "SDRAM write data hold", "SDRAM read capture setup", "SDRAM read capture hold"):
             budget.missing(name, "clock insertion unknown")
         return
-    core, pin, capture = state["core"], state["pin"], state["capture"]
+    core, pin = state["core"], state["pin"]
 
-    command = add(core, IO_CLOCK_TO_OUT, OUTPUT_BUFFER, SDRAM_BOARD)
-    budget.line("SDRAM command setup at the SDRAM", command[1] + SDRAM_SETUP, "<=", SDRAM_PERIOD + pin[0])
-    budget.line("SDRAM command hold at the SDRAM", command[0] - pin[1], ">=", SDRAM_HOLD)
+    # Commands and write data leave the I/O cells at a controller edge and
+    # are taken by the next sdram_clock edge, K after it.
+    launch = add(core, IO_CLOCK_TO_OUT, OUTPUT_BUFFER, SDRAM_BOARD)
+    for kind in ("command", "write data"):
+        budget.line("SDRAM %s setup at the SDRAM" % kind, launch[1] + SDRAM_SETUP, "<=", pin[0])
+        budget.line("SDRAM %s hold at the SDRAM" % kind, launch[0] + SDRAM_PERIOD - pin[1], ">=", SDRAM_HOLD)
 
-    if "write" in state:
-        write = add(core, state["write"], OUTPUT_BUFFER, SDRAM_BOARD)
-        budget.line("SDRAM write data setup at the SDRAM", write[1] + SDRAM_SETUP, "<=", SDRAM_PERIOD + pin[0])
-        budget.line("SDRAM write data hold at the SDRAM", write[0] - pin[1], ">=", SDRAM_HOLD)
-
-    # The capture edge is the 90 degree edge after the next SDRAM clock edge,
-    # 1.25 periods after the edge that launched the data.
-    edge = (1.25 * SDRAM_PERIOD + capture[0] - PLL_PHASE_ERROR,
-            1.25 * SDRAM_PERIOD + capture[1] + PLL_PHASE_ERROR)
+    # The read registers take the data two controller edges after the edge
+    # that precedes the sdram_clock edge launching them.
     valid = add(pin, SDRAM_BOARD, INPUT_BUFFER)
-    budget.line("SDRAM read capture setup", valid[1] + SDRAM_ACCESS + IO_INPUT_SETUP, "<=", edge[0])
-    budget.line("SDRAM read capture hold", valid[0] + SDRAM_PERIOD + SDRAM_HOLD_OUT - edge[1],
+    budget.line("SDRAM read capture setup", valid[1] + SDRAM_ACCESS + IO_INPUT_SETUP, "<=",
+                2 * SDRAM_PERIOD + core[0])
+    budget.line("SDRAM read capture hold", valid[0] + SDRAM_PERIOD + SDRAM_HOLD_OUT - 2 * SDRAM_PERIOD - core[1],
                 ">=", IO_INPUT_HOLD)
-
-    if "transfer" in state:
-        launch = (0.25 * SDRAM_PERIOD + capture[0] - PLL_PHASE_ERROR + state["transfer"][0],
-                  0.25 * SDRAM_PERIOD + capture[1] + PLL_PHASE_ERROR + state["transfer"][1])
-        budget.line("SDRAM read transfer setup, 90 to 0 degrees", launch[1], "<=", SDRAM_PERIOD + core[0])
-        budget.line("SDRAM read transfer hold, 90 to 0 degrees", launch[0] - core[1], ">=", FABRIC_HOLD)
 
 
 # ----------------------------------------------------------------------------
@@ -433,12 +487,13 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--log", required=True)
     parser.add_argument("--sdf", required=True)
+    parser.add_argument("--netlist", required=True)
     arguments = parser.parse_args()
     budget = Budget()
 
     try:
         report = Report(arguments.report, arguments.log)
-    except (Missing, OSError, ValueError) as error:
+    except (Missing, OSError, ValueError, KeyError, IndexError, TypeError, AttributeError) as error:
         budget.missing("routed run", error)
         budget.print()
         print("FAIL: interface budget not computed")
@@ -449,6 +504,12 @@ def main():
     except (Missing, OSError) as error:
         budget.missing("delay file", error)
         delays = None
+
+    try:
+        netlist = Netlist(arguments.netlist)
+    except (Missing, OSError, ValueError, KeyError, IndexError, TypeError, AttributeError) as error:
+        budget.missing("netlist", error)
+        netlist = None
 
     # Buffer and network delays track each other across the die, so each is
     # one value, taken at both ends of its range, with the skew between pads
@@ -461,8 +522,8 @@ def main():
                 INPUT_BUFFER = (value - BUFFER_SKEW / 2, value + BUFFER_SKEW / 2)
                 OUTPUT_BUFFER = (output - BUFFER_SKEW / 2, output + BUFFER_SKEW / 2)
                 GLOBAL_NETWORK = (network, network)
-                bridge(report, delays, budget)
-                sdram(report, delays, budget)
+                bridge(report, delays, netlist, budget)
+                sdram(report, delays, netlist, budget)
     INPUT_BUFFER, OUTPUT_BUFFER, GLOBAL_NETWORK = assumed
     failed = budget.print()
     if failed:

@@ -16,6 +16,7 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "scripts", "crossing_domains.py")
 DESIGN = os.path.join(ROOT, "tests", "cases", "crossing_domains", "two_clocks.sv")
+PADS = os.path.join(ROOT, "syn", "ecp5_pads.v")
 
 GROUPS = """clock,period_ns,net
 clock_a,10.0,^clock_a\\$TRELLIS_IO_IN$
@@ -31,7 +32,7 @@ X2,test request,clock_a,clock_b,request,two stages,bit,
 def synthesize(folder, fault):
     output = os.path.join(folder, f"fault_{fault}.json")
     subprocess.run(["yosys", "-q", "-p",
-                    f"read_slang -G FAULT={fault} {DESIGN} --top two_clocks; "
+                    f"read_slang -G FAULT={fault} {PADS} {DESIGN} --top two_clocks; "
                     f"synth_ecp5 -nowidelut -top two_clocks -json {output}"],
                    check=True, cwd=folder)
     return output
@@ -75,7 +76,7 @@ def main():
         bare = write(os.path.join(bare_dir, "crossings.csv"), TABLE)
 
         try:
-            clean, mixed, between = (synthesize(folder, fault) for fault in (0, 1, 2))
+            clean, mixed, between, pad = (synthesize(folder, fault) for fault in (0, 1, 2, 3))
         except (OSError, subprocess.CalledProcessError) as error:
             print(f"FAIL synthesis of the test design: {error}")
             sys.exit(1)
@@ -90,6 +91,7 @@ def main():
         faults = [
             ("logic mixing the two domains", mixed, table, "mixes clock_b"),
             ("source logic before the synchronizer", between, table, "stands between clock_a"),
+            ("pad output mixing the two domains", pad, table, "u_pad.I"),
             ("two-clock RAM missing from the table", clean, bare, "memory.0.0"),
             ("cell of an unknown type", edited(folder, clean, "unknown.json", lambda module: module["cells"][
                 first_cell(module, "TRELLIS_DPR16X4")].update(type="TRELLIS_RAMW")), table, "is not known"),

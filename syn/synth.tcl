@@ -23,6 +23,7 @@ set sources [concat \
   [lsort [glob rtl/io/*.sv]] \
   rtl/top/efifo_top.sv \
   $cells/cells_bb.v \
+  syn/ecp5_pads.v \
   $output/DP16KD.v]
 
 read_slang --top efifo_top {*}$sources
@@ -35,20 +36,24 @@ synth_ecp5 -nowidelut -top efifo_top -json $output/efifo_top.json
 # ----------------------------------------------------------------------------
 # SDRAM pin registers
 # ----------------------------------------------------------------------------
-# The command, address and mask registers drive their pins alone, and each
-# read capture register is the only load of its data pin, so nextpnr places
-# them in the I/O cells. The write data and output enable registers stay in
-# the fabric, because an I/O cell has one clock for both directions. The
-# bridge sets the attribute on its own pin registers in its source.
+# The command, address and mask registers drive their pins alone. Each data
+# pin has its own write data and tristate registers, and its read register is
+# the only load of the pad, all on the SDRAM clock, so nextpnr places every
+# one of them in the I/O cell of its pin. The bridge sets the attribute on
+# its own pin registers in its source.
 select -set pin_outputs w:sdram_cke w:sdram_cs_n w:sdram_ras_n w:sdram_cas_n w:sdram_we_n \
   w:sdram_ba w:sdram_a w:sdram_dqm
 select -assert-none @pin_outputs %co1 t:* %i
 select -assert-count 24 @pin_outputs %ci1:+TRELLIS_FF\[Q\] t:TRELLIS_FF %i
 setattr -set syn_useioff 1 @pin_outputs %ci1:+TRELLIS_FF\[Q\] t:TRELLIS_FF %i
 
-select -assert-count 32 w:sdram_dq %co1 t:* %i
-select -assert-count 32 w:sdram_dq %co1:+TRELLIS_FF\[DI\] t:TRELLIS_FF %i
-setattr -set syn_useioff 1 w:sdram_dq %co1:+TRELLIS_FF\[DI\] t:TRELLIS_FF %i
+select -set dq_pads w:sdram_dq %co1:+TRELLIS_IO\[B\] t:TRELLIS_IO %i
+select -set dq_outputs @dq_pads %ci2:+TRELLIS_IO\[I,T\]:+TRELLIS_FF\[Q\] t:TRELLIS_FF %i
+select -set dq_inputs @dq_pads %co2:+TRELLIS_IO\[O\]:+TRELLIS_FF\[DI\] t:TRELLIS_FF %i
+select -assert-count 32 @dq_pads
+select -assert-count 64 @dq_outputs
+select -assert-count 32 @dq_inputs
+setattr -set syn_useioff 1 @dq_outputs @dq_inputs
 
 write_json $output/efifo_top.json
 

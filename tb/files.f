@@ -3,6 +3,7 @@
 // Testbench shell, ECP5 primitive models and SDRAM model
 // ============================================================================
 
+tb/models/ecp5/BB.sv
 tb/models/ecp5/CLKDIVF.sv
 tb/models/ecp5/DCCA.sv
 tb/models/ecp5/DELAYF.sv

@@ -66,9 +66,16 @@ module bridge (
   // These registers are placed in the I/O cells, which holds only while no
   // other logic reads an output register. listening, reading and writing
   // are therefore copies of opposite sense, which synthesis cannot merge
-  // with them. usb_txe_n is not registered at its pin (see the skid buffer).
-  (* syn_useioff *) logic [7:0] data_sample;
-  (* syn_useioff *) logic       rxf_sample;
+  // with them.
+  //
+  // The inputs are sampled on the falling edge, because the bus clock
+  // reaches the I/O cells through general routing, later than the device
+  // holds its outputs. A rising-edge copy in the fabric gives the rest of
+  // the bridge the value of the rising edge, and usb_txe_n goes from its
+  // falling-edge register straight to the skid buffer choice.
+  (* syn_useioff *) logic [7:0] data_pin;
+  (* syn_useioff *) logic       rxf_pin;
+  (* syn_useioff *) logic       txe_pin;
   (* syn_useioff *) logic [7:0] data_register;
   (* syn_useioff *) logic       rd_register;
   (* syn_useioff *) logic       wr_register;
@@ -88,6 +95,20 @@ module bridge (
   logic       read_pending;
   logic       write_pending;
   logic       txe_sample;
+  logic [7:0] data_sample;
+  logic       rxf_sample;
+
+  always_ff @(negedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      data_pin <= '0;
+      rxf_pin  <= 1'b1;
+      txe_pin  <= 1'b1;
+    end else begin
+      data_pin <= data_in;
+      rxf_pin  <= rxf_n;
+      txe_pin  <= txe_n;
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -99,8 +120,8 @@ module bridge (
       oe_register   <= 1'b1;
       siwu_register <= 1'b1;
     end else begin
-      data_sample   <= data_in;
-      rxf_sample    <= rxf_n;
+      data_sample   <= data_pin;
+      rxf_sample    <= rxf_pin;
       data_register <= data_next;
       rd_register   <= !read_next;
       wr_register   <= !write_next;
@@ -133,7 +154,7 @@ module bridge (
       writing       <= write_next;
       read_pending  <= reading;
       write_pending <= writing;
-      txe_sample    <= txe_n;
+      txe_sample    <= txe_pin;
       data_enable   <= drive_next;
     end
   end
@@ -269,9 +290,10 @@ module bridge (
   // ------------------------------------------------------------------
   // The device samples usb_txe_n at the edge of the strobe, and the bridge
   // must offer the same byte again at the next edge when it was refused.
-  // The byte and strobe for the next edge are therefore chosen by the pin
-  // itself, in a multiplexer ahead of the pin registers. Everything
-  // else follows the registered flag one cycle later: head is the oldest
+  // The byte and strobe for the next edge are therefore chosen by the
+  // falling-edge sample of the pin, in a multiplexer ahead of the pin
+  // registers, half a cycle later. Everything else follows the registered
+  // flag one cycle later: head is the oldest
   // byte not yet known to be taken, and current is the byte on the pins.
   logic [3:0][7:0] skid;
   logic [2:0]      head;
@@ -302,7 +324,7 @@ module bridge (
     end
   end
 
-  // The choices are kept as nets, so that the pin passes through no more
+  // The choices are kept as nets, so that the flag passes through no more
   // than two LUT on its way to the pin registers.
   (* keep *) logic [7:0] byte_held;
   (* keep *) logic [7:0] byte_taken;
@@ -314,7 +336,7 @@ module bridge (
   assign write_held  = data_enable && state == STATE_REPLY && ahead != '0;
   assign write_taken = data_enable && state == STATE_REPLY && ahead > 3'd1;
 
-  assign take       = writing && !txe_n;
+  assign take       = writing && !txe_pin;
   assign data_next  = take ? byte_taken : byte_held;
   assign write_next = take ? write_taken : write_held;
 

@@ -29,7 +29,6 @@ module efifo_core
 
   // SDRAM
   input  logic                  sdram_clock,
-  input  logic                  sdram_capture_clock,
   output logic                  sdram_cke,
   output logic                  sdram_cs_n,
   output logic                  sdram_ras_n,
@@ -40,7 +39,7 @@ module efifo_core
   output logic [3:0]            sdram_dqm,
   input  logic [31:0]           sdram_dq_in,
   output logic [31:0]           sdram_dq_out,
-  output logic                  sdram_dq_enable,
+  output logic [31:0]           sdram_dq_tristate,
 
   // USB FIFO bridge
   input  logic                  usb_clock,
@@ -597,7 +596,6 @@ module efifo_core
   sdram_controller u_sdram (
     .clock             (sdram_clock),
     .reset_n           (sdram_reset_n),
-    .capture_clock     (sdram_capture_clock),
     .capture_arm       (controller_arm),
     .capture_word      (controller_word),
     .capture_valid     (controller_valid),
@@ -625,7 +623,7 @@ module efifo_core
     .a                 (sdram_a),
     .dqm               (sdram_dqm),
     .dq_out            (sdram_dq_out),
-    .dq_enable         (sdram_dq_enable),
+    .dq_tristate       (sdram_dq_tristate),
     .dq_in             (sdram_dq_in)
   );
 

@@ -9,7 +9,6 @@ module sdram_controller #(
 ) (
   input  logic        clock,
   input  logic        reset_n,
-  input  logic        capture_clock,
 
   // Capture stream from the trace unit
   input  logic        capture_arm,
@@ -43,7 +42,7 @@ module sdram_controller #(
   output logic [12:0] a,
   output logic [3:0]  dqm,
   output logic [31:0] dq_out,
-  output logic        dq_enable,
+  output logic [31:0] dq_tristate,
   input  logic [31:0] dq_in
 );
 
@@ -705,34 +704,46 @@ module sdram_controller #(
       we_n          <= 1'b1;
       ba            <= '0;
       a             <= '0;
-      dq_enable     <= 1'b0;
     end else begin
       cke                        <= power_stable;
       {cs_n, ras_n, cas_n, we_n} <= pin_command;
       ba                         <= held_bank;
       a                          <= held_address;
-      dq_enable                  <= beat_busy || held_write;
     end
   end
 
-  // The write data need no reset, because the bus is released until a burst
-  always_ff @(posedge clock) begin
-    if (beat_data) dq_out <= buffer[drain[3:0]];
+  // One tristate register per data pin, kept apart like the masks. The
+  // write data load on every edge, because an I/O cell has one clock enable
+  // for its output and tristate registers, and a beat that carries no data
+  // is masked. The write data and read registers take the reset of the
+  // tristate register only because the three share one I/O cell.
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_tristate
+    (* keep *) always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) dq_tristate[bit_index] <= 1'b1;
+      else          dq_tristate[bit_index] <= !(beat_busy || held_write);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) dq_out <= '0;
+    else          dq_out <= buffer[drain[3:0]];
   end
 
   // ------------------------------------------------------------------
   // Read data
   // ------------------------------------------------------------------
-  // The 90 degree clock samples the pins near the middle of the data eye.
-  // The transfer into the SDRAM clock is a timed path of 6 ns, not a
-  // crossing, because both clocks come from one PLL.
+  // The pin registers take beat k at edge p + 4 + k after a READ on the
+  // pins from edge p, because the sdram_clock pin runs 3.75 ns behind
   logic [31:0]                 read_capture;
   logic [31:0]                 read_word;
   logic                        read_valid;
   logic [READ_DELAY+BURST-2:0] read_pipe;
   logic                        read_accept;
 
-  always_ff @(posedge capture_clock) read_capture <= dq_in;
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) read_capture <= '0;
+    else          read_capture <= dq_in;
+  end
 
   always_ff @(posedge clock) read_word <= read_capture;
 

@@ -68,13 +68,16 @@ module efifo_top (
     .locked    (tx_pll_locked[0])
   );
 
-  // 125 MHz in, VCO 500 MHz: 250, 125, and 125 MHz for the SDRAM, the
-  // last one at 90 degrees for its read data
+  // 125 MHz in, VCO 500 MHz: 250, 125, and 125 MHz twice for the SDRAM.
+  // The sdram_clock pin runs 3.75 ns behind the controller, which centres
+  // commands at the part and read data at the pin registers (interface
+  // budget of the SDRAM).
   lib_pll #(
-    .INPUT_DIVIDER    (1),
-    .FEEDBACK_DIVIDER (2),
-    .OUTPUT_DIVIDER   ('{2, 4, 4, 4}),
-    .OUTPUT_PHASE     ('{0, 0, 0, 1})
+    .INPUT_DIVIDER     (1),
+    .FEEDBACK_DIVIDER  (2),
+    .OUTPUT_DIVIDER    ('{2, 4, 4, 4}),
+    .OUTPUT_PHASE      ('{0, 0, 0, 1}),
+    .OUTPUT_FINE_PHASE ('{0, 0, 0, 7})
   ) u_pll_lr (
     .clock_in  (reference_clock_right),
     .clock_out (right_clocks),
@@ -83,7 +86,14 @@ module efifo_top (
 
   assign tx_word_clock    = left_clocks[1];
   assign sdram_core_clock = right_clocks[2];
-  assign sdram_clock      = right_clocks[2];
+
+  // A primary clock buffer puts the pin clock on a global network like the
+  // controller clock, so that both see a network delay of the same kind
+  lib_clock_gate u_sdram_pin_clock (
+    .clock       (right_clocks[3]),
+    .enable      (1'b1),
+    .gated_clock (sdram_clock)
+  );
 
   // ------------------------------------------------------------------
   // Receive PLLs
@@ -197,11 +207,22 @@ module efifo_top (
   // Bidirectional pins
   // ------------------------------------------------------------------
   logic [31:0] sdram_dq_out;
-  logic        sdram_dq_enable;
+  logic [31:0] sdram_dq_tristate;
+  logic [31:0] sdram_dq_in;
   logic [7:0]  usb_data_out;
   logic        usb_data_enable;
 
-  assign sdram_dq = sdram_dq_enable ? sdram_dq_out : 'z;
+  // The SDRAM data pads take their tristate control straight from a
+  // register, so that it can sit in the I/O cell with the data registers
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_sdram_dq
+    lib_bidir_pad u_pad (
+      .data_out (sdram_dq_out[bit_index]),
+      .tristate (sdram_dq_tristate[bit_index]),
+      .data_in  (sdram_dq_in[bit_index]),
+      .pad      (sdram_dq[bit_index])
+    );
+  end
+
   assign usb_data = usb_data_enable ? usb_data_out : 'z;
 
   // ------------------------------------------------------------------
@@ -225,7 +246,6 @@ module efifo_top (
     .tx_sclk_reset_n     (tx_sclk_reset_n),
     .tx_group            (tx_group),
     .sdram_clock         (sdram_core_clock),
-    .sdram_capture_clock (right_clocks[3]),
     .sdram_cke           (sdram_cke),
     .sdram_cs_n          (sdram_cs_n),
     .sdram_ras_n         (sdram_ras_n),
@@ -234,9 +254,9 @@ module efifo_top (
     .sdram_ba            (sdram_ba),
     .sdram_a             (sdram_a),
     .sdram_dqm           (sdram_dqm),
-    .sdram_dq_in         (sdram_dq),
+    .sdram_dq_in         (sdram_dq_in),
     .sdram_dq_out        (sdram_dq_out),
-    .sdram_dq_enable     (sdram_dq_enable),
+    .sdram_dq_tristate   (sdram_dq_tristate),
     .usb_clock           (usb_clock),
     .usb_data_in         (usb_data),
     .usb_data_out        (usb_data_out),

@@ -150,9 +150,9 @@ module tb_gate_top;
     .reset_n               (reset_n)
   );
 
-  // The netlist keeps the top-level enable nets of its tristate buffers
-  wire gate_sdram_dq_enable = gate.sdram_dq_enable;
-  wire gate_usb_data_enable = gate.usb_data_enable;
+  // The netlist keeps the top-level control nets of its tristate buffers
+  wire [31:0] gate_sdram_dq_tristate = gate.sdram_dq_tristate;
+  wire        gate_usb_data_enable   = gate.usb_data_enable;
 
   // ------------------------------------------------------------------
   // Start-up
@@ -224,7 +224,7 @@ module tb_gate_top;
     .a               (sdram_a),
     .dqm             (sdram_dqm),
     .dq_write        (sdram_dq),
-    .dq_write_enable (gate_sdram_dq_enable),
+    .dq_write_enable (!gate_sdram_dq_tristate[0]),
     .dq_read         (sdram_read),
     .dq_read_enable  (sdram_read_enable),
     .violations      (sdram_violations)
@@ -256,15 +256,15 @@ module tb_gate_top;
   // ------------------------------------------------------------------
   // Pin comparison
   // ------------------------------------------------------------------
-  // Transmit and SDRAM pins, 76 bits
-  wire [75:0] rtl_grid = {rtl_host_tx_lane, rtl_host_tx_clock, rtl_line_tx_lane,
-                          rtl_line_tx_clock, rtl_sdram_clock, rtl_sdram_cke, rtl_sdram_cs_n,
-                          rtl_sdram_ras_n, rtl_sdram_cas_n, rtl_sdram_we_n, rtl_sdram_ba,
-                          rtl_sdram_a, rtl_sdram_dqm, rtl_sdram_dq, dut.sdram_dq_enable};
-  wire [75:0] gate_grid = {host_tx_lane, host_tx_clock, line_tx_lane, line_tx_clock,
-                           sdram_clock, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
-                           sdram_we_n, sdram_ba, sdram_a, sdram_dqm, sdram_dq,
-                           gate_sdram_dq_enable};
+  // Transmit and SDRAM pins, 107 bits
+  wire [106:0] rtl_grid = {rtl_host_tx_lane, rtl_host_tx_clock, rtl_line_tx_lane,
+                           rtl_line_tx_clock, rtl_sdram_clock, rtl_sdram_cke, rtl_sdram_cs_n,
+                           rtl_sdram_ras_n, rtl_sdram_cas_n, rtl_sdram_we_n, rtl_sdram_ba,
+                           rtl_sdram_a, rtl_sdram_dqm, rtl_sdram_dq, dut.sdram_dq_tristate};
+  wire [106:0] gate_grid = {host_tx_lane, host_tx_clock, line_tx_lane, line_tx_clock,
+                            sdram_clock, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
+                            sdram_we_n, sdram_ba, sdram_a, sdram_dqm, sdram_dq,
+                            gate_sdram_dq_tristate};
 
   // Bridge pins, 13 bits
   wire [12:0] rtl_bridge = {rtl_usb_rd_n, rtl_usb_wr_n, rtl_usb_oe_n, rtl_usb_siwu_n,
@@ -283,7 +283,7 @@ module tb_gate_top;
   longint  lane_toggles      = 0;
   longint  first_mismatch_ps = -1;
 
-  function automatic void mismatch(string group, logic [75:0] rtl, logic [75:0] netlist);
+  function automatic void mismatch(string group, logic [106:0] rtl, logic [106:0] netlist);
     if (first_mismatch_ps < 0) first_mismatch_ps = longint'($time);
     if (grid_mismatches + bridge_mismatches <= REPORT_LIMIT)
       $display("GATE  %0t ps %s pins differ: rtl %h netlist %h, bits %h", $time, group, rtl,
@@ -329,7 +329,7 @@ module tb_gate_top;
       bridge_samples++;
       if (rtl_bridge != gate_bridge) begin
         bridge_mismatches++;
-        mismatch("bridge", 76'(rtl_bridge), 76'(gate_bridge));
+        mismatch("bridge", 107'(rtl_bridge), 107'(gate_bridge));
       end
     end
   end

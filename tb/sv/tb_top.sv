@@ -127,7 +127,7 @@ module tb_top;
     .a               (sdram_a),
     .dqm             (sdram_dqm),
     .dq_write        (sdram_dq),
-    .dq_write_enable (dut.sdram_dq_enable),
+    .dq_write_enable (!dut.sdram_dq_tristate[0]),
     .dq_read         (sdram_read),
     .dq_read_enable  (sdram_read_enable),
     .violations      (sdram_violations)

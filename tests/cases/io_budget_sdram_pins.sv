@@ -24,7 +24,8 @@ module io_budget_sdram_pins (
   logic        clock;
   logic [31:0] stimulus;
   logic [31:0] dq_out;
-  logic        dq_enable;
+  logic [31:0] dq_tristate;
+  logic [31:0] dq_in;
   logic [31:0] readout_word;
   logic        readout_valid;
   logic        capture_ready;
@@ -35,32 +36,45 @@ module io_budget_sdram_pins (
 
   // PLL_LR as in efifo_top
   lib_pll #(
-    .INPUT_DIVIDER    (1),
-    .FEEDBACK_DIVIDER (2),
-    .OUTPUT_DIVIDER   ('{2, 4, 4, 4}),
-    .OUTPUT_PHASE     ('{0, 0, 0, 1})
+    .INPUT_DIVIDER     (1),
+    .FEEDBACK_DIVIDER  (2),
+    .OUTPUT_DIVIDER    ('{2, 4, 4, 4}),
+    .OUTPUT_PHASE      ('{0, 0, 0, 1}),
+    .OUTPUT_FINE_PHASE ('{0, 0, 0, 7})
   ) u_pll_lr (
     .clock_in  (reference_clock_right),
     .clock_out (right_clocks),
     .locked    (locked)
   );
 
-  assign clock       = right_clocks[2];
-  assign sdram_clock = right_clocks[2];
+  assign clock = right_clocks[2];
+
+  lib_clock_gate u_sdram_pin_clock (
+    .clock       (right_clocks[3]),
+    .enable      (1'b1),
+    .gated_clock (sdram_clock)
+  );
 
   // Pseudo-random inputs keep every part of the controller in the netlist
   always_ff @(posedge clock) begin
     stimulus <= {stimulus[30:0], stimulus[31] ^ stimulus[21] ^ stimulus[1] ^ stimulus[0] ^ !reset_n ^ locked};
   end
 
-  assign sdram_dq = dq_enable ? dq_out : 'z;
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_sdram_dq
+    lib_bidir_pad u_pad (
+      .data_out (dq_out[bit_index]),
+      .tristate (dq_tristate[bit_index]),
+      .data_in  (dq_in[bit_index]),
+      .pad      (sdram_dq[bit_index])
+    );
+  end
+
   assign usb_data = readout_word[7:0] ^ readout_word[31:24] ^ capture_address[7:0]
                   ^ {4'b0, readout_valid, readout_available, capture_wrapped, capture_flushed ^ capture_ready};
 
   sdram_controller u_sdram (
     .clock             (clock),
     .reset_n           (reset_n),
-    .capture_clock     (right_clocks[3]),
     .capture_arm       (stimulus[3]),
     .capture_word      (stimulus),
     .capture_valid     (stimulus[5]),
@@ -88,8 +102,8 @@ module io_budget_sdram_pins (
     .a                 (sdram_a),
     .dqm               (sdram_dqm),
     .dq_out            (dq_out),
-    .dq_enable         (dq_enable),
-    .dq_in             (sdram_dq)
+    .dq_tristate       (dq_tristate),
+    .dq_in             (dq_in)
   );
 
 endmodule

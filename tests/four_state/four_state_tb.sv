@@ -153,10 +153,10 @@ module four_state_tb;
     sdram_ba, sdram_a, sdram_dqm,                                           \
     usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n,                               \
     host_tx_clock, host_tx_lane, line_tx_clock, line_tx_lane,               \
-    dut.sdram_dq_enable, dut.usb_data_enable                                \
+    dut.sdram_dq_tristate, dut.usb_data_enable                              \
   }
 
-  localparam int DRIVEN  = 49;
+  localparam int DRIVEN  = 80;
   localparam int BUS     = 40;
   localparam int OUTPUTS = DRIVEN + BUS;
 
@@ -182,23 +182,23 @@ module four_state_tb;
   // Bit names in the order of driven_pins and bus_pins, from bit 0
   function automatic string driven_name(input int i);
     if (i == 0)  return "usb_data_enable";
-    if (i == 1)  return "sdram_dq_enable";
-    if (i < 10)  return $sformatf("line_tx_lane[%0d]", i - 2);
-    if (i == 10) return "line_tx_clock";
-    if (i < 19)  return $sformatf("host_tx_lane[%0d]", i - 11);
-    if (i == 19) return "host_tx_clock";
-    if (i == 20) return "usb_siwu_n";
-    if (i == 21) return "usb_oe_n";
-    if (i == 22) return "usb_wr_n";
-    if (i == 23) return "usb_rd_n";
-    if (i < 28)  return $sformatf("sdram_dqm[%0d]", i - 24);
-    if (i < 41)  return $sformatf("sdram_a[%0d]", i - 28);
-    if (i < 43)  return $sformatf("sdram_ba[%0d]", i - 41);
-    if (i == 43) return "sdram_we_n";
-    if (i == 44) return "sdram_cas_n";
-    if (i == 45) return "sdram_ras_n";
-    if (i == 46) return "sdram_cs_n";
-    if (i == 47) return "sdram_cke";
+    if (i < 33)  return $sformatf("sdram_dq_tristate[%0d]", i - 1);
+    if (i < 41)  return $sformatf("line_tx_lane[%0d]", i - 33);
+    if (i == 41) return "line_tx_clock";
+    if (i < 50)  return $sformatf("host_tx_lane[%0d]", i - 42);
+    if (i == 50) return "host_tx_clock";
+    if (i == 51) return "usb_siwu_n";
+    if (i == 52) return "usb_oe_n";
+    if (i == 53) return "usb_wr_n";
+    if (i == 54) return "usb_rd_n";
+    if (i < 59)  return $sformatf("sdram_dqm[%0d]", i - 55);
+    if (i < 72)  return $sformatf("sdram_a[%0d]", i - 59);
+    if (i < 74)  return $sformatf("sdram_ba[%0d]", i - 72);
+    if (i == 74) return "sdram_we_n";
+    if (i == 75) return "sdram_cas_n";
+    if (i == 76) return "sdram_ras_n";
+    if (i == 77) return "sdram_cs_n";
+    if (i == 78) return "sdram_cke";
     return "sdram_clock";
   endfunction
 
@@ -284,8 +284,8 @@ module four_state_tb;
       endcase
   end
 
-  // Transmit pins in the order of driven_pins, bits 2 to 19
-  wire [17:0] tx_pins = driven_pins[19:2];
+  // Transmit pins in the order of driven_pins, bits 33 to 50
+  wire [17:0] tx_pins = driven_pins[50:33];
   logic [17:0] tx_previous = '0;
   logic [17:0] tx_toggled  = '0;
 
@@ -327,8 +327,8 @@ module four_state_tb;
       $display("four-state: FAIL unknown outputs, the first at %0t ps", first_x_time);
       failures++;
     end
-    $display("four-state: %0d outputs checked (%0d pins, 2 output enables) from %0t ps to %0t ps, %0d samples, %0d X/Z samples, %0d X/Z changes, end reached",
-             OUTPUTS, OUTPUTS - 2, CHECK_START, RUN_END, samples, unknowns, glitches);
+    $display("four-state: %0d outputs checked (%0d pins, 33 tristate and output enables) from %0t ps to %0t ps, %0d samples, %0d X/Z samples, %0d X/Z changes, end reached",
+             OUTPUTS, OUTPUTS - 33, CHECK_START, RUN_END, samples, unknowns, glitches);
     if (failures != 0) $fatal(1, "four-state: %0d checks failed", failures);
     $finish;
   end

@@ -4,10 +4,11 @@
 // ============================================================================
 
 module lib_pll #(
-  parameter int INPUT_DIVIDER     = 1,
-  parameter int FEEDBACK_DIVIDER  = 1,
-  parameter int OUTPUT_DIVIDER[4] = '{8, 0, 0, 0},
-  parameter int OUTPUT_PHASE[4]   = '{0, 0, 0, 0}
+  parameter int INPUT_DIVIDER        = 1,
+  parameter int FEEDBACK_DIVIDER     = 1,
+  parameter int OUTPUT_DIVIDER[4]    = '{8, 0, 0, 0},
+  parameter int OUTPUT_PHASE[4]      = '{0, 0, 0, 0},
+  parameter int OUTPUT_FINE_PHASE[4] = '{0, 0, 0, 0}
 ) (
   input  logic       clock_in,
   output logic [3:0] clock_out,
@@ -32,19 +33,19 @@ module lib_pll #(
     .CLKOP_ENABLE     ("ENABLED"),
     .CLKOP_DIV        (OUTPUT_DIVIDER[0]),
     .CLKOP_CPHASE     (OUTPUT_PHASE[0]),
-    .CLKOP_FPHASE     (0),
+    .CLKOP_FPHASE     (OUTPUT_FINE_PHASE[0]),
     .CLKOS_ENABLE     (enable(OUTPUT_DIVIDER[1])),
     .CLKOS_DIV        (divider_or_default(OUTPUT_DIVIDER[1])),
     .CLKOS_CPHASE     (OUTPUT_PHASE[1]),
-    .CLKOS_FPHASE     (0),
+    .CLKOS_FPHASE     (OUTPUT_FINE_PHASE[1]),
     .CLKOS2_ENABLE    (enable(OUTPUT_DIVIDER[2])),
     .CLKOS2_DIV       (divider_or_default(OUTPUT_DIVIDER[2])),
     .CLKOS2_CPHASE    (OUTPUT_PHASE[2]),
-    .CLKOS2_FPHASE    (0),
+    .CLKOS2_FPHASE    (OUTPUT_FINE_PHASE[2]),
     .CLKOS3_ENABLE    (enable(OUTPUT_DIVIDER[3])),
     .CLKOS3_DIV       (divider_or_default(OUTPUT_DIVIDER[3])),
     .CLKOS3_CPHASE    (OUTPUT_PHASE[3]),
-    .CLKOS3_FPHASE    (0),
+    .CLKOS3_FPHASE    (OUTPUT_FINE_PHASE[3]),
     .OUTDIVIDER_MUXA  ("DIVA"),
     .OUTDIVIDER_MUXB  ("DIVB"),
     .OUTDIVIDER_MUXC  ("DIVC"),

@@ -4,10 +4,11 @@
 // ============================================================================
 
 module lib_pll #(
-  parameter int INPUT_DIVIDER     = 1,
-  parameter int FEEDBACK_DIVIDER  = 1,
-  parameter int OUTPUT_DIVIDER[4] = '{8, 0, 0, 0},
-  parameter int OUTPUT_PHASE[4]   = '{0, 0, 0, 0}
+  parameter int INPUT_DIVIDER        = 1,
+  parameter int FEEDBACK_DIVIDER     = 1,
+  parameter int OUTPUT_DIVIDER[4]    = '{8, 0, 0, 0},
+  parameter int OUTPUT_PHASE[4]      = '{0, 0, 0, 0},
+  parameter int OUTPUT_FINE_PHASE[4] = '{0, 0, 0, 0}
 ) (
   input  logic       clock_in,
   output logic [3:0] clock_out,
@@ -54,7 +55,7 @@ module lib_pll #(
         wait (input_period > 0);
         vco_period = input_period * INPUT_DIVIDER
                    / (FEEDBACK_DIVIDER * OUTPUT_DIVIDER[0]);
-        #(vco_period * OUTPUT_PHASE[k]);
+        #(vco_period * (OUTPUT_PHASE[k] + OUTPUT_FINE_PHASE[k] / 8.0));
         forever begin
           vco_period = input_period * INPUT_DIVIDER
                      / (FEEDBACK_DIVIDER * OUTPUT_DIVIDER[0]);

@@ -16,7 +16,8 @@ module two_clocks #(
   output logic [3:0] field_copy,
   output logic [3:0] memory_copy,
   output logic       flag_copy,
-  output logic       fault_copy
+  output logic       fault_copy,
+  inout  wire        pad
 );
 
   // ------------------------------------------------------------------
@@ -86,5 +87,20 @@ module two_clocks #(
 
   assign flag_copy  = flag_sync[1];
   assign fault_copy = mixed;
+
+  // ------------------------------------------------------------------
+  // Bidirectional pad of the destination domain
+  // ------------------------------------------------------------------
+  logic pad_in;
+  logic pad_seen;
+
+  BB u_pad (
+    .I (FAULT == 3 ? local_bit ^ flag : local_bit),
+    .T (request_seen),
+    .O (pad_in),
+    .B (pad)
+  );
+
+  always_ff @(posedge clock_b) pad_seen <= pad_in;
 
 endmodule

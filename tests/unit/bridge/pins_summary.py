@@ -9,9 +9,9 @@ import re
 import sys
 
 # Registers that must sit in I/O cells: eight data pins, each with its input
-# and output register, and usb_rxf_n, usb_rd_n, usb_wr_n, usb_oe_n and
+# and output register, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n and
 # usb_siwu_n
-IO_CELLS = 13
+IO_CELLS = 14
 
 # Interface budget less the clock insertion delay, which nextpnr does not
 # report (Elasticity Subsystem Interface, section 2.2)

@@ -11,15 +11,16 @@
 import json
 import sys
 
-OUTPUTS = 24
-INPUTS = 32
+COMMANDS = 24
+DATA_PINS = 32
+CELLS = COMMANDS + DATA_PINS
+REGISTERS = COMMANDS + 3 * DATA_PINS
 MARK = "00000000000000000000000000000001"
 
 
-# Command, address and mask registers drive their pin alone. The read
-# capture register is the only load of its data pin. The write data stay in
-# the fabric, because an ECP5 I/O cell has one clock for both directions and
-# the capture register takes the 90 degree clock.
+# Command, address and mask registers drive their pin alone. Each data pad
+# takes its write data and tristate control from registers of its own, and
+# its read register is the only load of the pad, all on one clock.
 def mark(source, target):
     design = json.load(open(source))
     module = design["modules"]["sdram_io_harness"]
@@ -34,21 +35,31 @@ def mark(source, target):
             if cell["port_directions"].get(port) == "input":
                 for bit in bits:
                     loads[bit] = loads.get(bit, 0) + 1
-    outputs = inputs = 0
+    pad_inputs = {}
+    pad_outputs = {}
+    for cell in module["cells"].values():
+        if cell["type"] == "TRELLIS_IO" and pins.get(cell["connections"]["B"][0]) == "inout":
+            for port in ("I", "T"):
+                pad_inputs[cell["connections"][port][0]] = port
+            pad_outputs[cell["connections"]["O"][0]] = "O"
+    commands = data = 0
     for cell in module["cells"].values():
         if cell["type"] != "TRELLIS_FF":
             continue
         q = cell["connections"]["Q"][0]
         d = cell["connections"]["DI"][0]
         if pins.get(q) == "output" and loads.get(q, 0) == 0:
-            cell["attributes"]["syn_useioff"] = MARK
-            outputs += 1
-        elif pins.get(d) == "inout" and loads.get(d, 0) == 1:
-            cell["attributes"]["syn_useioff"] = MARK
-            inputs += 1
+            commands += 1
+        elif q in pad_inputs and loads.get(q, 0) == 1:
+            data += 1
+        elif d in pad_outputs and loads.get(d, 0) == 1:
+            data += 1
+        else:
+            continue
+        cell["attributes"]["syn_useioff"] = MARK
     json.dump(design, open(target, "w"))
-    print(f"{outputs} output registers of {OUTPUTS}, {inputs} read capture registers of {INPUTS}")
-    return 0 if outputs == OUTPUTS and inputs == INPUTS else 1
+    print(f"{commands} command registers of {COMMANDS}, {data} data pin registers of {3 * DATA_PINS}")
+    return 0 if commands == COMMANDS and data == 3 * DATA_PINS else 1
 
 
 def check(path):
@@ -59,11 +70,11 @@ def check(path):
         return 1
     used = report["utilization"].get("SIOLOGIC", {}).get("used", 0) + \
         report["utilization"].get("IOLOGIC", {}).get("used", 0)
-    print(f"{used} registers packed into I/O cells, {OUTPUTS + INPUTS} expected")
-    if used != OUTPUTS + INPUTS:
+    print(f"{used} I/O cells with registers, {CELLS} expected")
+    if used != CELLS:
         print("FAIL: a pin register is not in its I/O cell")
         return 1
-    print("PASS: every command, address, mask and read capture register is in its I/O cell")
+    print(f"PASS: the {REGISTERS} command, address, mask and data pin registers are in their I/O cells")
     return 0
 
 

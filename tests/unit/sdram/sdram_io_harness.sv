@@ -5,7 +5,6 @@
 
 module sdram_io_harness (
   input  logic        clock,
-  input  logic        capture_clock,
   input  logic        reset_n,
   output logic        sdram_cke,
   output logic        sdram_cs_n,
@@ -21,7 +20,8 @@ module sdram_io_harness (
 
   logic [31:0] stimulus;
   logic [31:0] dq_out;
-  logic        dq_enable;
+  logic [31:0] dq_tristate;
+  logic [31:0] dq_in;
   logic [31:0] readout_word;
   logic        readout_valid;
   logic        capture_ready;
@@ -35,14 +35,21 @@ module sdram_io_harness (
     stimulus <= {stimulus[30:0], stimulus[31] ^ stimulus[21] ^ stimulus[1] ^ stimulus[0] ^ !reset_n};
   end
 
-  assign sdram_dq = dq_enable ? dq_out : 'z;
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_sdram_dq
+    lib_bidir_pad u_pad (
+      .data_out (dq_out[bit_index]),
+      .tristate (dq_tristate[bit_index]),
+      .data_in  (dq_in[bit_index]),
+      .pad      (sdram_dq[bit_index])
+    );
+  end
+
   assign usb_data = readout_word[7:0] ^ readout_word[31:24] ^ capture_address[7:0]
                   ^ {4'b0, readout_valid, readout_available, capture_wrapped, capture_flushed ^ capture_ready};
 
   sdram_controller u_sdram (
     .clock             (clock),
     .reset_n           (reset_n),
-    .capture_clock     (capture_clock),
     .capture_arm       (stimulus[3]),
     .capture_word      (stimulus),
     .capture_valid     (stimulus[5]),
@@ -70,8 +77,8 @@ module sdram_io_harness (
     .a                 (sdram_a),
     .dqm               (sdram_dqm),
     .dq_out            (dq_out),
-    .dq_enable         (dq_enable),
-    .dq_in             (sdram_dq)
+    .dq_tristate       (dq_tristate),
+    .dq_in             (dq_in)
   );
 
 endmodule

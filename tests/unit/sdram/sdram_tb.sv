@@ -19,17 +19,17 @@ module sdram_tb;
   // ------------------------------------------------------------------
   // Clocks and resets
   // ------------------------------------------------------------------
-  logic sdram_clock   = 1'b0;
-  logic capture_clock = 1'b0;
-  logic usb_clock     = 1'b0;
+  logic sdram_clock = 1'b0;
+  logic pin_clock   = 1'b0;
+  logic usb_clock   = 1'b0;
 
   always #4.0   sdram_clock = !sdram_clock;
   always #8.333 usb_clock   = !usb_clock;
 
-  // 90 degrees behind the SDRAM clock
+  // The part's clock, 3.75 ns behind the controller as at the pins
   initial begin
-    #2.0;
-    forever #4.0 capture_clock = !capture_clock;
+    #3.75;
+    forever #4.0 pin_clock = !pin_clock;
   end
 
   logic device_reset_n = 1'b0;
@@ -91,7 +91,7 @@ module sdram_tb;
   logic [12:0] a;
   logic [3:0]  dqm;
   logic [31:0] dq_out;
-  logic        dq_enable;
+  logic [31:0] dq_tristate;
   logic [31:0] dq_in;
   logic [31:0] dq_read;
   logic        dq_read_enable;
@@ -121,7 +121,6 @@ module sdram_tb;
   sdram_controller dut (
     .clock             (sdram_clock),
     .reset_n           (sdram_reset_n),
-    .capture_clock     (capture_clock),
     .capture_arm       (capture_arm),
     .capture_word      (capture_word),
     .capture_valid     (capture_valid),
@@ -149,12 +148,12 @@ module sdram_tb;
     .a                 (a),
     .dqm               (dqm),
     .dq_out            (dq_out),
-    .dq_enable         (dq_enable),
+    .dq_tristate       (dq_tristate),
     .dq_in             (dq_in)
   );
 
   sdram_model #(.NAME("unit")) u_model (
-    .clock           (sdram_clock),
+    .clock           (pin_clock),
     .cke             (cke),
     .cs_n            (cs_n),
     .ras_n           (ras_n),
@@ -164,7 +163,7 @@ module sdram_tb;
     .a               (a),
     .dqm             (dqm),
     .dq_write        (dq_out),
-    .dq_write_enable (dq_enable),
+    .dq_write_enable (!dq_tristate[0]),
     .dq_read         (dq_read),
     .dq_read_enable  (dq_read_enable),
     .violations      (violations)
@@ -240,8 +239,15 @@ module sdram_tb;
   int unsigned taken           = 0;
 
   always @(posedge sdram_clock) begin
+    logic [31:0] released;
+
     sdram_cycle++;
     if (capture_flushed) flushed_pulses++;
+
+    // Every data pin has its own tristate register, and all must agree
+    released = dq_tristate;
+    if (spoiled("tristate") && sdram_cycle == 20_000) released[7] = !released[7];
+    if (released != '0 && released != '1) check("tristate", 1'b0, $sformatf("tristate registers %08h", released));
 
     if (offer_valid && !offer_ready) begin
       stall_run++;

@@ -86,6 +86,7 @@ module ecp5_models_test;
   logic tx_word_clock;
   logic sdram_clock;
   logic shifted_clock;
+  logic fine_feedback;
   logic tx_lock;
 
   always #4000 reference = !reference;
@@ -112,6 +113,35 @@ module ecp5_models_test;
     .ENCLKOS3(1'b0), .CLKOP(tx_edge_clock), .CLKOS(tx_word_clock), .CLKOS2(sdram_clock),
     .CLKOS3(shifted_clock), .LOCK(tx_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
+
+  // Fine phase of the SDRAM pin clock
+  logic fine_clock;
+
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(2), .CLKOP_DIV(2), .CLKOP_CPHASE(1),
+    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(4), .CLKOS3_CPHASE(4), .CLKOS3_FPHASE(7),
+    .FEEDBK_PATH("CLKOP")
+  ) u_fine_pll (
+    .CLKI(reference), .CLKFB(fine_feedback), .PHASESEL1(1'b0), .PHASESEL0(1'b0),
+    .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0),
+    .PLLWAKESYNC(1'b0), .RST(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0),
+    .ENCLKOS3(1'b0), .CLKOP(fine_feedback), .CLKOS(), .CLKOS2(), .CLKOS3(fine_clock),
+    .LOCK(), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  // ------------------------------------------------------------------
+  // BB
+  // ------------------------------------------------------------------
+  logic pad_data    = 1'b0;
+  logic pad_release = 1'b1;
+  logic pad_drive   = 1'b0;
+  logic pad_value   = 1'b0;
+  logic pad_read;
+  wire  pad;
+
+  BB u_pad (.I(pad_data), .T(pad_release), .O(pad_read), .B(pad));
+
+  assign pad = pad_drive ? pad_value : 1'bz;
 
   // ------------------------------------------------------------------
   // DCCA and DP16KD
@@ -342,6 +372,22 @@ module ecp5_models_test;
     check(tx_edge_clock && tx_word_clock && sdram_clock, "EHXPLLL zero-phase outputs rise with CLKI");
     @(posedge shifted_clock);
     check(($time - last_reference_rise) == 2000, "EHXPLLL CPHASE one above DIV - 1 delays by one VCO cycle");
+
+    @(posedge reference);
+    @(posedge fine_clock);
+    check(($time - last_reference_rise) == 3750, "EHXPLLL FPHASE 7 adds seven eighths of a VCO cycle");
+
+    // BB drives with T low and reads the pad with T high
+    pad_data = 1'b1; pad_release = 1'b0;
+    #10;
+    check(pad === 1'b1 && pad_read == 1'b1, "BB drives I onto the pad");
+    pad_release = 1'b1; pad_drive = 1'b1; pad_value = 1'b0;
+    #10;
+    check(pad === 1'b0 && pad_read == 1'b0, "BB releases the pad and reads it");
+    pad_value = 1'b1;
+    #10;
+    check(pad_read == 1'b1, "BB follows the pad");
+    pad_drive = 1'b0;
 
     // DCCA stops and restarts without a short pulse
     @(posedge reference) #1000 gate_enable = 1'b0;

@@ -1,0 +1,16 @@
+// ============================================================================
+// BB.sv
+// ECP5 bidirectional buffer, simulation model
+// ============================================================================
+
+module BB (
+  input  logic I,
+  input  logic T,
+  output logic O,
+  inout  wire  B
+);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule
