@@ -1057,6 +1057,25 @@ constraints/pins.lpf.
 
 .. include:: pin_plan.inc.rst
 
+8.4 Floorplan
+-------------
+
+The placer is left free except for the bridge. syn/floorplan.py, run by
+nextpnr before packing, holds every bridge LUT and fabric register in the
+region of the following table, beside the bank 4 pins. nextpnr times the
+falling-edge input registers in the I/O cells as rising-edge ones, so
+without the region it would give the path from usb_txe_n through the skid
+buffer choice into the output registers a whole period, where the design
+has one low time of usb_clock (Elasticity Subsystem Interface, section
+2.2). The script fails when it finds fewer than 100 bridge cells.
+
+============ ================ =========================================
+ Region       Tiles            Cells
+============ ================ =========================================
+ bridge       X94 to X125,     LUT4, CCU2C and fabric TRELLIS_FF of
+              Y84 to Y94       u_core.u_bridge
+============ ================ =========================================
+
 9 Clock Domain Crossings
 ========================
 

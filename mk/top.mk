@@ -14,6 +14,7 @@ TOP_IO_SOURCES   := $(sort $(wildcard rtl/io/*.sv)) rtl/top/efifo_top.sv
 TOP_GENERIC_LIB  := $(sort $(wildcard rtl/lib/generic/*.sv))
 TOP_ECP5_LIB     := $(sort $(wildcard rtl/lib/ecp5/*.sv))
 TOP_LPF          := constraints/pins.lpf constraints/timing.lpf
+TOP_FLOORPLAN    := syn/floorplan.py
 
 TOP_DEVICE := --85k --package CABGA756 --speed 8
 TOP_SEED   ?= 1
@@ -102,11 +103,11 @@ pack: $(TOP_PNR)/pack.json
 # Place and route
 # ----------------------------------------------------------------------------
 $(TOP_PNR)/route.sha: FORCE $(TOP_SYNTH)/efifo_top.json
-	$(call content_stamp,$(TOP_SYNTH)/efifo_top.json $(TOP_LPF),$(TOP_DEVICE) --placer $(TOP_PLACER) --seed $(TOP_SEED))
+	$(call content_stamp,$(TOP_SYNTH)/efifo_top.json $(TOP_LPF) $(TOP_FLOORPLAN),$(TOP_DEVICE) --placer $(TOP_PLACER) --seed $(TOP_SEED))
 
 $(TOP_PNR)/efifo_top.config: $(TOP_PNR)/route.sha $(TOP_SYNTH)/efifo_top.json
 	nextpnr-ecp5 $(TOP_DEVICE) --json $(TOP_SYNTH)/efifo_top.json \
-	  $(addprefix --lpf ,$(TOP_LPF)) --placer $(TOP_PLACER) --seed $(TOP_SEED) \
+	  $(addprefix --lpf ,$(TOP_LPF)) --pre-pack $(TOP_FLOORPLAN) --placer $(TOP_PLACER) --seed $(TOP_SEED) \
 	  --textcfg $@.new --report $(TOP_PNR)/report.json -l $(TOP_PNR)/route.log > /dev/null
 	mv $@.new $@
 

@@ -13,7 +13,7 @@ RELEASE_PNR    := $(BUILD)/release/$(RELEASE_PLACER)
 .PHONY: pnr-seeds
 
 $(RELEASE_PNR)/seed%/route.sha: FORCE $(TOP_SYNTH)/efifo_top.json
-	$(call content_stamp,$(TOP_SYNTH)/efifo_top.json $(TOP_LPF),$(TOP_DEVICE) --placer $(RELEASE_PLACER) --seed $*)
+	$(call content_stamp,$(TOP_SYNTH)/efifo_top.json $(TOP_LPF) $(TOP_FLOORPLAN),$(TOP_DEVICE) --placer $(RELEASE_PLACER) --seed $*)
 
 # A seed whose routing has not converged in RELEASE_TIMEOUT seconds is
 # stopped, and the summary fails on its unfinished log.
@@ -21,7 +21,7 @@ RELEASE_TIMEOUT ?= 10800
 
 $(RELEASE_PNR)/seed%/route.log: $(RELEASE_PNR)/seed%/route.sha $(TOP_SYNTH)/efifo_top.json
 	timeout $(RELEASE_TIMEOUT) nextpnr-ecp5 $(TOP_DEVICE) --json $(TOP_SYNTH)/efifo_top.json \
-	  $(addprefix --lpf ,$(TOP_LPF)) --placer $(RELEASE_PLACER) --seed $* \
+	  $(addprefix --lpf ,$(TOP_LPF)) --pre-pack $(TOP_FLOORPLAN) --placer $(RELEASE_PLACER) --seed $* \
 	  --textcfg $(@D)/efifo_top.config --report $(@D)/report.json --detailed-timing-report \
 	  --sdf $(@D)/route.sdf \
 	  -l $@.new > /dev/null || true

@@ -59,6 +59,18 @@ setparam {*}[concat {*}[lmap name $dropped {list -unset $name}]] efifo_top_gate/
 # ----------------------------------------------------------------------------
 # The named LUT4 gets the complement of its truth table, so that a run on
 # this netlist shows that the comparison and the checkers catch a fault.
+# The SDRAM data pads are BB cells that synth_ecp5 maps to TRELLIS_IO. They
+# go back to BB, which the testbench models, once each is checked to be
+# bidirectional.
+set pads [split [string trim [tee -q -s result.string select -list efifo_top_gate/t:TRELLIS_IO]] "\n"]
+foreach pad $pads {
+  set cell [lindex [split $pad /] 1]
+  if {[rtlil::get_param -string efifo_top_gate $cell DIR] ne "BIDIR"} { error "$cell: DIR is not BIDIR" }
+}
+log "checked [llength $pads] TRELLIS_IO"
+setparam -unset DIR efifo_top_gate/t:TRELLIS_IO
+chtype -set BB efifo_top_gate/t:TRELLIS_IO
+
 if {$plant ne ""} {
   set init [rtlil::get_param efifo_top_gate $plant INIT]
   if {[string length $init] != 16} { error "$plant: INIT $init is not a LUT4 table" }

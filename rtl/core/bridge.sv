@@ -293,8 +293,8 @@ module bridge (
   // The byte and strobe for the next edge are therefore chosen by the
   // falling-edge sample of the pin, in a multiplexer ahead of the pin
   // registers, half a cycle later. Everything else follows the registered
-  // flag one cycle later: head is the oldest
-  // byte not yet known to be taken, and current is the byte on the pins.
+  // flag one cycle later: head is the oldest byte not yet known to be
+  // taken, and current is the byte on the pins.
   logic [3:0][7:0] skid;
   logic [2:0]      head;
   logic [2:0]      fill;

@@ -315,3 +315,29 @@ RTL of commit f82e661.
 
 Each figure equals that of sections 4 and 5. The ``four-state-models``
 target, which ran the self-test on the variants, was removed with them.
+
+8 SDRAM Data Pads
+=================
+
+Commit bc90e46 gave each SDRAM data pin a BB buffer with a tristate
+register of its own, so the run now checks the 32 tristate registers in
+place of the single data output enable. A BB model was added to
+tb/models/ecp5 and its self-test, and the transmit pins moved to bits 33 to
+50 of the checked signals. The results of the following table were run on
+that commit.
+
+=============================== ================================================
+ Command                         Result
+=============================== ================================================
+ ``make tb-models-test``         ``ecp5 models: 34 passed, 0 failed``
+ ``make four-state``             120 outputs, 240,000 samples, 0 X/Z samples,
+                                 0 X/Z changes, every output known from
+                                 188,000 ps, every transmit pin toggled
+ ``make four-state-planted``     exit status 1, FAIL unknown outputs from
+                                 4,025,500 ps, 200,000 X/Z samples, 102,204
+                                 X/Z changes
+=============================== ================================================
+
+The first run on the commit failed its toggle check, because the testbench
+still took the transmit pins from bits 2 to 19, which now hold tristate
+registers. The check was seen to fail there and passed once the bits moved.

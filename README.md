@@ -63,10 +63,16 @@ inputs changes.
 ## Status
 
 Figures name the commit or run that made them. The RTL is that of commit
-f82e661, which differs from fa66847 only in the SDRAM controller's write
-mask, proved equivalent to it (`make equiv-sdram`). Figures that name
-commit fa66847 were made on that RTL. The commits after f82e661 change
-records, documents, scripts and the testbench only. Every unit of the
+bc90e46, which differs from f82e661 in the SDRAM and bridge pin registers,
+the SDRAM data pads and the phase of the sdram_clock pin
+(`runs/io_budget/record.rst`). On bc90e46 CI, the short tests, the unit
+tests, the four-state run and the place and route on four seeds were
+repeated, and so was the smoke test on the synthesized netlist. The long
+runs and the line coverage were not, and their figures name the earlier
+RTL. Commit f82e661 differs from
+fa66847 only in the SDRAM controller's write mask, proved equivalent to it
+(`make equiv-sdram`), so figures that name fa66847 were made on that RTL
+as well. Every unit of the
 requirements is built: all sixteen lanes in 8b/10b and 257b mode, from the
 LVDS pins through bit alignment, word or block lock, classification,
 deskew, the elastic bank and the compensation engine to the re-encoded or
@@ -78,7 +84,7 @@ register map, the counters and the domain resets.
 
 | Item | Figure | Source |
 |---|---|---|
-| All sixteen lanes end to end through the pins in both modes, every code group compared with the reference model | 37 short tests pass, none listed as failing; 257b tests compare 1.2 to 3.7 million transmit groups each | `make tb-short`, CI dry run on commit d7e03f3 |
+| All sixteen lanes end to end through the pins in both modes, every code group compared with the reference model | 37 short tests pass, none listed as failing; 257b tests compare 1.2 to 3.7 million transmit groups each | `make tb-short` on commit bc90e46, CI dry run on commit d7e03f3 |
 | 257b: smoke, drift (+200/-200 ppm, 64 characters of skew), servo, errors, R2, R3, R5, R6, resets, mixed modes, mode change on one port, R1, R7 and R8 on the pins | each test passes | same |
 | Capture path at the top level, read back through the bridge pins and compared record by record and unit by unit with the predictor | `capture_midtraffic`, `capture_triggers`, `capture_overflow` (drops announced in an overrun record), `capture_resets` (SDRAM domain reset in mid-capture and in a readout, access at the first bridge edge after the release) and `capture_bus_reset` (bus domain reset alone in mid-capture, in a readout and idle, access at the third edge as specified) and `capture_257b` (a 257b port at +/-200 ppm, 1,840 column records equal the prediction) pass; the SDRAM model on the pins sees no command violation | same |
 | SECDED at the top level | `secded_top`: single and double errors injected into elastic and deskew bank RAMs, counters and pins as predicted | same |
@@ -91,14 +97,14 @@ register map, the counters and the domain resets.
 | Capture rate at the full column rate with all sixteen lanes at +/-200 ppm | 226.5 MB/s in 8b/10b (requirements estimate 245 MB/s) and 281.7 MB/s in 257b (estimate 295 MB/s, column records with group headers 282.1 MB/s), no overrun, every record equal to the prediction; readout 55 MB/s | `capture_sustained_long`, `capture_sustained_257b_long` on RTL f82e661, `runs/tb_long/record.rst` section 6 |
 | Bridge throughput, one byte per bus cycle | 60.0 MB/s with free flags | `make bridge-unit-test` |
 | Out-of-context timing, a third of margin | trace unit 171.9 MHz on the SDRAM clock (target 166.7), SDRAM controller 174.5 and 179.9 MHz, port unit 80.5 to 82.1 MHz, receive lane 110.2 MHz (target 66.7) | `make trace-ooc`, `sdram-ooc`, `port-ooc`, `lanes-timing`, `runs/ooc_units/record.rst` |
-| Clock-domain rule on the netlist | every crossing net leaves a register of one domain: no break on commit fa66847, 108 on commit 0cba99a | `make check-domains` (CI pack step) |
+| Clock-domain rule on the netlist | every crossing net leaves a register of one domain: no break on commits fa66847 and bc90e46, 108 on commit 0cba99a | `make check-domains` (CI pack step) |
 | Full-size place and route, every clock with hold, on seeds 1 to 4 | heap placer, commit f82e661: every clock met on all four seeds, least margin 128.77 MHz on the 125 MHz SDRAM clock (seed 1) and 61.66 MHz on the 50 MHz transmit word clock (seed 2), bus 70.55 to 72.79 MHz against 60, no hold violation; 65,487 of 83,640 logic cells (78 %), 34,375 flip-flops, 109 of 208 DP16KD against 114 planned. Commit fa66847 met every clock on all four seeds as well (least 126.76 MHz on the SDRAM clock) | `make pnr-seeds`, `runs/pnr_closure/record.rst` sections 6 and 7 |
 | Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1 to 4 of commits fa66847 and f82e661 (tightest 6.98 ns of 8 ns) | same |
 | Line coverage of the RTL, 90 % bar | 95.53 % (3,080 of 3,224 lines) over the 37 short tests | `make coverage`, commit d9679d3, `runs/coverage/record.rst` section 8 |
-| Four-state run after reset (Icarus) | no unknown output: 89 signals (87 pins and both data output enables) sampled 240,000 times from the reset release to 120 us after it, with the SDRAM power-up seen on the pins; a register whose reset is removed is caught | `make four-state`, `make four-state-planted` on RTL f82e661, repeated with the shared models of commit 36e8a38, `runs/four_state/record.rst` |
-| Smoke test on the synthesized netlist | the smoke test passes 15 of 15 checks on the pins of the `synth_ecp5` netlist run beside the RTL, and the two copies agree on 416,000 transmit and SDRAM samples and 24,961 bridge samples; a complemented LUT4 on host lane 0 is caught by the pin comparison and by three checkers | `make gate-smoke`, `make gate-smoke-planted` on RTL f82e661, repeated with the testbench of commit 6ec1958, `runs/gate_smoke/record.rst` |
+| Four-state run after reset (Icarus) | no unknown output: 120 signals (87 pins, the 32 SDRAM tristate registers and the bridge data output enable) sampled 240,000 times from the reset release to 120 us after it, with the SDRAM power-up seen on the pins; a register whose reset is removed is caught | `make four-state`, `make four-state-planted` on RTL bc90e46 (89 signals on RTL f82e661), `runs/four_state/record.rst` |
+| Smoke test on the synthesized netlist | the smoke test passes 15 of 15 checks on the pins of the `synth_ecp5` netlist run beside the RTL, and the two copies agree on 416,000 transmit and SDRAM samples and 24,961 bridge samples; a complemented LUT4 on host lane 0 is caught by the pin comparison and by three checkers | `make gate-smoke`, `make gate-smoke-planted` on RTL f82e661, repeated with the testbench of commit 6ec1958 and on RTL bc90e46 (clean run), `runs/gate_smoke/record.rst` |
 | Hold check | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
-| Equivalence of the reworked engine, bit alignment and SDRAM write mask | k-induction closes at depth 2 against commit 0146a5b; the SDRAM controller is proved equal to commit fa66847 by yosys equiv (18,327 pairs); planted differences fail | `make equiv`, `make equiv-sdram` |
+| Equivalence of the reworked engine, bit alignment and SDRAM write mask | k-induction closes at depth 2 against commit 0146a5b; the SDRAM controller of commit f82e661 is proved equal to that of commit fa66847 by yosys equiv (18,327 pairs, repeated on commit bc90e46); planted differences fail | `make equiv`, `make equiv-sdram` |
 | CI on a clean clone with an empty HOME | 7 of 7 steps pass in 772 s (12.9 minutes) on commit 504b8ee with the machine otherwise idle; 885 s on commit a4c3050 and 399 s on commit 9f40c26 with one long run, 863 s on commit 1782c91 under a heavier load. The run on commit b3cc4da failed its lint step, because lint, parse and pack cut the same DP16KD declaration into the build at once, and each step now writes its own copy and renames it | `.ci/run` |
 | Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, same run |
 | Pins: every port placed with its I/O standard | 111 ports, 149 pins | `scripts/check_constraints.py` |
@@ -111,11 +117,11 @@ Each open item is listed with its reason.
 | Item | Reason |
 |---|---|
 | Full-length run with capture | `capture_wrap_long` ran on RTL f82e661 with the testbench of commit 154cbb7: all sixteen lanes at +/-200 ppm for 311 ms with port 0 captured at the full column rate, the 64 MB ring filled and wrapped (17,572,264 write beats, 226.7 MB/s, status 0E with the wrapped bit, stop address 795,180 as predicted, no SDRAM command violation), every traffic check held (248,981,808 transmit groups matched, no underflow or overflow), and the whole ring was read back through the pins (16,777,080 words, 1,218 ms of bus time, 55.1 MB/s); all 3,701,320 column records and 741 event records read equal the prediction in content and order. 16 of 17 checks passed in 4 h 34 min. The capture check then failed its event-position check, because the testbench numbered the column records from the oldest one read rather than from the arm, and stopped before the comparison of unit places. The check now adds the 175,440 column records that the wrap overwrote; the run has not been repeated with it (`runs/tb_long/record.rst` section 6) |
-| Interface timing budgets | `make io-budget` fails five lines on seed 2 of commit ad21be0 and seed 4 of commit fa66847 (static placer), and a sixth, the hold of `usb_txe_n` into its fabric registers (by 0.30 ns on heap seed 2 of fa66847, by 0.02 and 0.25 ns on heap seeds 1 and 2 of f82e661), under the assumed device figures (marked in the interface): bridge input hold by 3.01 ns and output setup by 1.05 ns, because the bus clock reaches the I/O registers 2.4 to 4.5 ns late through general routing, and SDRAM command hold by 1.00 ns, write data hold by 0.23 ns and read capture setup by 2.05 ns. Input delay cells on the bridge inputs and other SDRAM clock phases are needed; the assumed buffer and network delays of the FPGA are estimates |
+| Interface timing budgets | one line fails: the bridge output setup, by 1.05 ns alone on the bridge pins, because the bus clock reaches the I/O cells 2.4 to 4.5 ns late through general routing; bank 4 has no clock input pin, usb_clock is already its pin nearest the centre, and all four PLLs are in use. Since commit bc90e46 every SDRAM line and the bridge inputs meet the budget under the assumed device figures (marked in the interface), alone on their pins: SDRAM read capture by 0.20 ns (setup) and 0.10 ns (hold), commands and write data by 0.90 and 3.00 ns, bridge inputs by 1.86 and 4.49 ns, the bridge inputs into the fabric by 2.83 ns of one low time (`runs/io_budget/record.rst`); FULLSIZE. The hop from the clock tree into the sdram_clock pad, the skew between banks 0 and 1 (sdram_dq[31]) and the jitter between two PLL_LR outputs are not in the budget, and each can take the 0.10 ns of read hold margin, so the SDRAM read capture is not shown to hold on the device; a read phase trained at power-up with the PLL's dynamic phase shift is the fix and is not built |
 | Sizes against the estimates | compensation engine 3,724 LUT equivalents per port (classifier and engine estimated at 2,800), receive lane 1,361 (1,000), trace unit about 4,700 (2,500), bridge, registers and counters about 3,360 (2,000); the design fills 78 % of the logic cells |
 | Bus domain reset alone | the configuration copies of the ports keep the previous configuration while the registers read their reset values; a bus reset overlapping a transmit domain reset can still clear the command sequence while the echo is kept; a bus reset in the bus cycle after an SDRAM status change leaves the status stale until the next change |
 | Transmit half-rate clocks | come from PLL outputs, not CLKDIVF, because nextpnr 0.11 gives both banks of an edge ECLK0; the ODDRX2F pairing of a PLL clock with its edge clock is a hardware risk |
-| PLL output phases | ecppll and the Lattice convention for CPHASE differ; no interface may rely on the SDRAM read-capture phase yet |
+| PLL output phases | ecppll and the Lattice convention for CPHASE differ by an offset that depends on the divider alone, so the 3.75 ns between CLKOS2 and CLKOS3 (both divider 4) holds under either; no PLL phase is confirmed on the device |
 | DELAYF tap delay | 25 ps per tap is assumed; the lane does not track the eye after training and does not re-centre when the eye changes |
 | ECP5 gearing start-up | the ECLKSYNCB stop and CLKDIVF reset sequence that fixes the word phase of IDDRX2F and ODDRX2F is not implemented; bit alignment absorbs the offset |
 | Hold analysis | nextpnr applies the clock-to-clock delay of clocks related through logic with the opposite sign (`runs/timing_checks/record.rst`); no clock of the design is derived through logic, so the reported hold figures stand, but a clean report would not prove hold for such a clock |
