@@ -188,8 +188,8 @@ RTL were written and run. Each was fixed where the table says.
                  first column after the arm, so a correct
                  event record failed.
  D21   serious   The SDRAM command and write data hold failed   Every data pin holds its write data, tristate and  make io-budget-sdram-pins, make io-budget
-                 by 1.00 and 0.23 ns and the read capture       read registers in its I/O cell on the controller   on the full-size run, SDRAM unit tests, tb-
-                 setup by 2.05 ns under the assumed figures,    clock, and the sdram_clock pin runs from PLL_LR    short
+                 by 1.00 and 0.23 ns and the read capture       read registers in its I/O cell on the controller   on the full-size runs (runs/io_budget),
+                 setup by 2.05 ns under the assumed figures,    clock, and the sdram_clock pin runs from PLL_LR    SDRAM unit tests, tb-short
                  because the sdram_clock pin shared the edge    CLKOS3 3.75 ns behind (Elasticity Subsystem
                  of the pin registers and the 90 degree         Interface, section 1.4).
                  capture edge fell outside the read window.
@@ -201,12 +201,13 @@ RTL were written and run. Each was fixed where the table says.
                  an inverted clock as a rising-edge register,   the delay file and checks them against the         route)
                  so the paths from the falling-edge registers   shortest low time of usb_clock.
                  into the fabric got a whole period.
- D24   serious   The read capture window is 0.30 ns wide, and   None yet. The terms are listed with the budget,    open, README known issues
-                 the hop from the clock tree into the           and a read phase trained at power-up with the
-                 sdram_clock pad, the skew between banks 0 and  dynamic phase shift of the PLL is the fix
-                 1 (sdram_dq[31]) and the jitter between two    (Elasticity Subsystem Interface, section 1.4).
-                 PLL outputs are not in the budget, so any of
-                 them can take the 0.10 ns of hold margin.
+ D24   serious   The read capture window is 0.30 ns wide, and   None yet. The terms are listed with the budget. A  open, listed in README.md
+                 the difference between the network delays to   read phase trained at power-up with the dynamic
+                 the sdram_clock pad and to the pin registers,  phase shift of the PLL would remove the first
+                 the skew between banks 0 and 1 (sdram_dq[31])  two, and the jitter must be bounded from the data
+                 and the jitter between two PLL outputs are     sheet (Elasticity Subsystem Interface, section
+                 not in the budget, so any of them can take     1.4).
+                 the 0.10 ns of hold margin.
  D25   minor     The first beat of a write burst leaves a       The budget takes the enable time as t_ob, which    make io-budget-sdram-pins
                  released pin, so it takes the enable time of   is marked as assumed.
                  the driver, not t_ob.

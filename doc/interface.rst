@@ -91,10 +91,9 @@ SDRAM clock (PLL_LR CLKOS2 through one global buffer): the command,
 address and mask registers, and on each data pin the write data, tristate
 and read registers. The sdram_clock pin is driven by a second output of the
 same PLL (CLKOS3) through a global buffer of its own, 3.75 ns behind the
-SDRAM clock (specification section 11.2.8). The part therefore takes a
-command or a write beat 3.75 ns after the edge that launched it. Counted in
-SDRAM clock edges, with the READ on the pins from edge p, the read
-registers take beat k at edge p + 4 + k.
+SDRAM clock. The part takes a command or a write beat nominally 3.75 ns
+after the edge that launched it, and the read registers take each beat at
+the edge given in specification section 11.2.8.
 
 The figures on which the budget rests are given in the following table. A
 figure marked assumed is not given by the routed design. The SDRAM figures are
@@ -179,33 +178,33 @@ With the assumed figures the run gives the results in the following table.
 =============================== ========== ============= ==========
 
 The budget is met. The read capture window is 0.30 ns wide under the
-assumed figures, because the sdram_clock path holds t_ob and the read data
-path t_ib, and neither is seen by the read registers. P was chosen in the
+assumed figures, because the full ranges of t_ob and t_ib lie in the read
+path and not in the clock of the read registers. P was chosen in the
 PLL's steps of 0.25 ns to place the capture edge inside it, and moving P by
 one step either way fails one of the two lines. The commands and write
 data have at least 0.9 ns of margin. The relative phase of two outputs of
 one PLL with the same divider does not depend on the convention for CPHASE.
 
-The terms in the following table are not in the budget. Each of them can
-take the 0.10 ns of read capture hold margin or the 0.20 ns of setup
-margin, so the read capture is not shown to hold on the device until they
-are bounded from the ECP5 data sheet or a vendor timing run, or until the
-read phase is trained at power-up with the dynamic phase shift of the PLL.
+The terms in the following table are not in the budget, and each can take
+the 0.10 ns of read capture hold margin or the 0.20 ns of setup margin. The
+read capture is therefore not shown to hold on the device. A read phase
+trained at power-up with the dynamic phase shift of the PLL would remove
+the first two, and the jitter must be bounded from the ECP5 data sheet.
 
 =============================================== ====================================================
  Term                                            Reason it is left out
 =============================================== ====================================================
- clock tree to the sdram_clock pad               the pad takes its clock through its data input,
-                                                 which nextpnr gives 0 ns, like the clock inputs
+ difference between the network delay to the     the pad takes its clock through its data input,
+ sdram_clock pad and to the pin registers        which nextpnr gives 0 ns, like the clock inputs
                                                  of the I/O cells
  skew between bank 0 and bank 1                  sdram_dq[31] is in bank 1 and the sdram_clock pad
                                                  in bank 0, and only the skew within a bank is given
- jitter between PLL_LR CLKOS2 and CLKOS3         no figure is assumed, and a trained phase would not
-                                                 absorb it
- turn-off time of the part's data outputs        the controller waits 12 clocks from a READ to a
-                                                 WRITE, and with tHZ = tAC the part has let go
-                                                 5.4 ns before the FPGA drives
+ jitter between PLL_LR CLKOS2 and CLKOS3         no figure is assumed
 =============================================== ====================================================
+
+The turn-off time of the part's data outputs is not in the script either.
+The controller waits 12 clocks from a READ to a WRITE, so with tHZ equal to
+tAC the part has let go of the bus 5.4 ns before the FPGA drives it.
 
 2 Bridge
 ========
@@ -217,7 +216,8 @@ the readout of the SDRAM.
 2.1 Cycle Timing
 ----------------
 
-Every bridge signal is sampled and launched at the rising edge of usb_clock.
+The device launches and samples every bridge signal at the rising edge of
+usb_clock.
 A byte moves from the bridge device to the subsystem at every rising edge at
 which usb_rxf_n, usb_oe_n and usb_rd_n are all low, and from the subsystem to
 the bridge device at every rising edge at which usb_txe_n and usb_wr_n are
@@ -230,10 +230,9 @@ and usb_data in the I/O cells at the falling edge of usb_clock that follows
 the rising edge at which the device launched them (section 2.2), and the
 rest of the bridge sees them at the next rising edge. It therefore learns
 whether a byte moved one cycle after the edge, when the strobe for the next
-edge has already left. It therefore
-holds usb_rd_n low, whatever usb_rxf_n does, only while the request needs
-more bytes than the strobe in flight, and it never reads a byte of the next
-request. A byte strobed while usb_rxf_n is high is not taken. When this
+edge has already left. For this reason it holds usb_rd_n low, whatever
+usb_rxf_n does, only while the request needs more bytes than the strobe in
+flight, and it never reads a byte of the next request. A byte strobed while usb_rxf_n is high is not taken. When this
 happens to the strobe of the last byte of a request, the next strobe comes
 one cycle later.
 
@@ -242,10 +241,9 @@ offered while usb_txe_n is high is offered again at the next edge. The bridge
 takes usb_txe_n from its falling-edge sample to choose the byte and the
 strobe for the next edge, through two LUT ahead of the pin registers, and
 all its other logic follows a registered copy of the flag one cycle later.
-A skid buffer of four
-bytes between the reply and the pins holds the byte on the pins, the byte
-after it and one byte more for the refill, so a reply leaves at one byte per
-cycle. The bridge drives usb_data from the cycle after usb_oe_n has gone
+A skid buffer of four bytes between the reply and the pins holds the byte
+on the pins, the byte after it and one byte more for the refill, so a reply
+leaves at one byte per cycle. The bridge drives usb_data from the cycle after usb_oe_n has gone
 high, raises its first write strobe one cycle after that, and turns its
 drivers off one cycle before usb_oe_n goes low again.
 
@@ -277,18 +275,18 @@ The figures on which the interface budget rests are given in the following
 table. The assumed figures are those of an FT232H-style device and must be
 confirmed against the data sheet of the device used.
 
-============================================= ================ ==================
- Parameter                                     Value            Basis
-============================================= ================ ==================
- usb_clock period                              16.67 ns         60 MHz
- usb_clock high and low time                   7.5 ns minimum   assumed
- usb_clock to usb_data, usb_rxf_n and          1.0 to 7.15 ns   assumed
- usb_txe_n valid
- usb_data, usb_rd_n, usb_wr_n and usb_oe_n     8.0 ns           assumed
- setup to usb_clock at the device
- the same, hold at the device                  0 ns             assumed
- board delay of the clock and of each signal   0.5 ns           assumed, matched
-============================================= ================ ==================
+=================================================== ================ ==================
+ Parameter                                           Value            Basis
+=================================================== ================ ==================
+ usb_clock period                                    16.67 ns         60 MHz
+ usb_clock high and low time                         7.5 ns minimum   assumed
+ usb_clock to usb_data, usb_rxf_n, usb_txe_n valid   1.0 to 7.15 ns   assumed
+ usb_data, usb_rd_n, usb_wr_n and usb_oe_n setup     8.0 ns           assumed
+ the same, hold at the device                        0 ns             assumed
+ board delay of the clock and of each signal         0.5 ns           assumed, matched
+ setup of a fabric or I/O cell register, t_r         0.1 ns           largest in the
+                                                                      nextpnr model
+=================================================== ================ ==================
 
 The bus clock enters on a general-purpose pin and reaches the global network
 through general routing, so its insertion delay t_clk from the pin to the
@@ -298,24 +296,22 @@ routed delay from the pin to the DCC and the network delay t_g of section
 follows the rising edge at which the device launched it, one high time
 later, and every output leaves from a rising edge. With t_in the delay from
 an input pin to its register, t_out the delay from a register to its output
-pin, t_su and t_h the setup and hold times of the I/O cell registers, and
-t_f the routed delay from a falling-edge input register into the fabric,
-with its clock to output and the register setup, the routed design must
-meet the conditions in the following table. The conditions are checked at
+pin, t_su and t_h the setup and hold times of the I/O cell input registers,
+and t_f the delay from the clock of a falling-edge input register through
+the routed path to the register it reaches, the routed design must meet the
+conditions in the following table. The conditions are checked at
 the corners of section 1.4.
 
-=================== ==============================================================
- Path                Condition on the routed design
-=================== ==============================================================
- input setup         t_in(max) - t_clk(min) + t_su <= 7.5 - 7.15 = 0.35 ns
- input hold          t_in(min) - t_clk(max) - t_h >= -1.0 - 7.5 = -8.5 ns
- inputs into the     t_f(max) <= 7.5 ns
- fabric
- output setup        t_clk(max) + t_out(max) <= 16.67 - 8.0 - 1.0 = 7.67 ns
- output hold         t_clk(min) + t_out(min) >= 0 ns
- output enable       t_clk(max) + t_out(max) <= 7.67 + 16.67 = 24.33 ns
- setup
-=================== ==============================================================
+======================== ==============================================================
+ Path                     Condition on the routed design
+======================== ==============================================================
+ input setup              t_in(max) - t_clk(min) + t_su <= 7.5 - 7.15 = 0.35 ns
+ input hold               t_in(min) - t_clk(max) - t_h >= -1.0 - 7.5 = -8.5 ns
+ inputs into the fabric   t_f(max) + t_r <= 7.5 ns
+ output setup             t_clk(max) + t_out(max) <= 16.67 - 8.0 - 1.0 = 7.67 ns
+ output hold              t_clk(min) + t_out(min) >= 0 ns
+ output enable setup      t_clk(max) + t_out(max) <= 7.67 + 16.67 = 24.33 ns
+======================== ==============================================================
 
 nextpnr times an I/O cell input register with an inverted clock as a
 rising-edge register, so it gives the paths from the falling-edge registers
@@ -339,8 +335,8 @@ alone. The place of every register is given in the following table.
                             falling edge
  usb_txe_n                  I/O cell,         through 2 LUT into the usb_data and usb_wr_n
                             falling edge      registers, and into a rising-edge register
- usb_rd_n, usb_wr_n,        I/O cell
- usb_oe_n, usb_siwu_n
+ usb_rd_n, usb_wr_n         I/O cell
+ usb_oe_n, usb_siwu_n       I/O cell
 ========================== ================= ===============================================
 
 usb_txe_n must reach the usb_data and usb_wr_n registers at the rising edge
@@ -355,16 +351,15 @@ The bridge and the register block placed alone with the bridge pins on
 their sites (``make io-budget-bridge-pins``, seed 1) give the routed figures
 in the following table.
 
-============================================= =====================
- Figure                                        bridge pins alone
-============================================= =====================
- usb_clock pin to the DCC, routed part of      1.51 to 1.61 ns
- t_clk
- DCC and global network to every sink          0 ns in the model
- t_clk with t_ib and t_g                       2.36 to 4.46 ns
- t_f, falling-edge registers into the fabric   1.30 to 4.57 ns
- usb_data output enable register to pad        1.76 to 2.24 ns
-============================================= =====================
+================================================ =====================
+ Figure                                           bridge pins alone
+================================================ =====================
+ usb_clock pin to the DCC, routed part of t_clk   1.51 to 1.61 ns
+ DCC and global network to every sink             0 ns in the model
+ t_clk with t_ib and t_g                          2.36 to 4.46 ns
+ t_f, falling-edge registers into the fabric      1.30 to 4.57 ns
+ usb_data output enable register to pad           1.76 to 2.24 ns
+================================================ =====================
 
 With the assumed figures the run gives the results in the following table.
 
@@ -383,11 +378,10 @@ With the assumed figures the run gives the results in the following table.
 The budget is not met. At the slow corner the output registers miss the
 device setup by 1.05 ns, because t_clk(max) is 4.46 ns and the device asks
 for 8.0 ns of setup in a 16.67 ns period. Launching the outputs from the
-falling edge would miss their hold by 4.3 ns. An earlier bus clock needs a
-clock input pin or a PLL, and bank 4 has no clock input pin while the
-design uses all four PLLs, so the line stays open. The inputs, which missed
-their hold by 3.01 ns when they were sampled at the rising edge, now meet
-both setup and hold.
+falling edge would miss their hold by 4.3 to 5.2 ns, with the high time
+between 7.5 and 9.17 ns. An earlier bus clock needs a clock input pin or a
+PLL, and bank 4 has no clock input pin while the design uses all four
+PLLs, so the line stays open.
 
 2.3 Packets
 -----------

@@ -906,8 +906,8 @@ phases. The clocks are listed in the following table as built.
                                                                                      side and gearbox of bank 3
  SDRAM                      sdram_core_clock   125   PLL_LR CLKOS2 (divider 4)       SDRAM controller, ring
                                                                                      writer, SDRAM pin registers
- SDRAM pin                  right_clocks[3]    125   PLL_LR CLKOS3 (divider 4,       sdram_clock pin alone,
-                                                     3.75 ns behind), DCCA           through a DCCA
+ SDRAM pin                  right_clocks[3]    125   PLL_LR CLKOS3 (divider 4,       sdram_clock pin alone
+                                                     3.75 ns behind), DCCA
  bus                        usb_clock          60    usb_clock pin (AM28),           bridge, registers, counters,
                                                      general routing                 readout
 ========================== ================== ===== =============================== ==============================
@@ -1061,13 +1061,14 @@ constraints/pins.lpf.
 -------------
 
 The placer is left free except for the bridge. syn/floorplan.py, run by
-nextpnr before packing, holds every bridge LUT and fabric register in the
-region of the following table, beside the bank 4 pins. nextpnr times the
-falling-edge input registers in the I/O cells as rising-edge ones, so
-without the region it would give the path from usb_txe_n through the skid
+nextpnr before packing, holds every bridge LUT4, CCU2C and fabric
+TRELLIS_FF in the region of the following table, beside the bank 4 pins.
+nextpnr times the falling-edge input registers in the I/O cells as
+rising-edge ones and so allows the path from usb_txe_n through the skid
 buffer choice into the output registers a whole period, where the design
 has one low time of usb_clock (Elasticity Subsystem Interface, section
-2.2). The script fails when it finds fewer than 100 bridge cells.
+2.2). The region keeps that logic beside the pins. The script fails when it
+finds fewer than 100 bridge cells.
 
 ============ ================ =========================================
  Region       Tiles            Cells
@@ -1662,8 +1663,9 @@ bursts and CAS latency 3, and refreshes the part 8,192 times in 64 ms with
 priority over the capture. The ring holds 115,704 groups of 145 words, or
 16,777,080 words from address 0, and the last 136 words of the part are not
 written. Read data are taken in the SDRAM clock by the registers in the
-data pins' I/O cells (section 11.2.8). After the SDRAM reset the controller runs the power-up sequence
-of the part and loads its mode register.
+data pins' I/O cells (section 11.2.8). After the SDRAM reset the
+controller runs the power-up sequence of the part and loads its mode
+register.
 
 The controller (sdram_controller) runs in the SDRAM clock with the SDRAM
 reset. It contains the readout crossing (sdram_readout), whose bus side runs
@@ -1841,9 +1843,9 @@ holds the readout address. A READ carries the column of its block and is
 chosen when no capture burst is due. DQM stays low outside write bursts, so
 no read beat is masked. The register in each data pin's I/O cell samples
 in the SDRAM clock, and a fabric register takes the word one clock later.
-The first word of a burst is valid in the SDRAM clock 5 clocks after its
-READ reaches the pins, CAS latency 3 and the two registers, and the other
-seven follow in consecutive clocks.
+With the READ on the pins from edge p, the first word of a burst is valid
+in the SDRAM clock at edge p + 5, one clock after the read register takes
+it (section 11.2.8), and the other seven follow in consecutive clocks.
 
 11.2.7 Readout Crossing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1884,9 +1886,9 @@ placed in the I/O cell of its pin. Each data pin has a write data register,
 a tristate register and a read register of its own in its I/O cell, all on
 the SDRAM clock, because an ECP5 I/O cell has one clock and one set or
 reset for its registers. The read and write data registers therefore take
-the SDRAM reset as well. The four mask registers and the 32 tristate
-registers hold one value each and are kept apart in synthesis for that
-reason. The data pads are BB buffers (lib_bidir_pad), so that each tristate
+the SDRAM reset as well. The four mask registers share one value, as do
+the 32 tristate registers, and every copy is kept in synthesis so that each
+can sit in its own I/O cell. The data pads are BB buffers (lib_bidir_pad), so that each tristate
 register drives its buffer directly, with no inverter between. The write
 data registers load on every edge, because the output and tristate
 registers of an I/O cell share one clock enable. ``make sdram-io`` packs
@@ -1898,25 +1900,25 @@ the same rule, and stops when it finds another number.
 The sdram_clock pin is driven by PLL_LR CLKOS3 through a DCCA, on a global
 network of its own, 3.75 ns behind the controller clock (CPHASE 1 and
 FPHASE 7 against CPHASE 0 and FPHASE 0 of CLKOS2, both with divider 4). The
-part takes a command or a write beat at the sdram_clock edge 3.75 ns after
-the controller edge that launched it. With the READ on the pins from
-controller edge p, the read registers take beat k at controller edge
-p + 4 + k. The timing budget that sets this phase is given in
+part takes a command or a write beat at the sdram_clock edge nominally
+3.75 ns after the controller edge that launched it. With the READ on the
+pins from controller edge p, the read registers take beat k at controller
+edge p + 4 + k. The timing budget that sets this phase is given in
 Elasticity Subsystem Interface, section 1.4.
-Out of context the controller takes the resources and reaches the clock
-frequencies given in the following table (``make sdram-ooc``, static placer,
-seeds 1 and 2).
 
-=========================== ================== =====================
- Item                        Result             Target or estimate
-=========================== ================== =====================
- LUTs, carry and RAM LUTs    1,245              1,500
- included
- flip-flops                  721
- DP16KD                      2                  2
- SDRAM clock                 171.6, 177.9 MHz   166.7 MHz
- bus clock                   177.8, 185.3 MHz   80 MHz
-=========================== ================== =====================
+Out of context the controller of commit bc90e46 takes the resources and
+reaches the clock frequencies given in the following table (``make
+sdram-ooc``, static placer, seeds 1 and 2).
+
+=================================== ================== =====================
+ Item                                Result             Target or estimate
+=================================== ================== =====================
+ LUTs, with carry and RAM LUTs       1,267              1,500
+ flip-flops                          809
+ DP16KD                              2                  2
+ SDRAM clock                         172.2, 183.8 MHz   166.7 MHz
+ bus clock                           192.4, 189.5 MHz   80 MHz
+=================================== ================== =====================
 
 11.3 Bridge
 -----------

@@ -69,9 +69,9 @@ module efifo_top (
   );
 
   // 125 MHz in, VCO 500 MHz: 250, 125, and 125 MHz twice for the SDRAM.
-  // The sdram_clock pin runs 3.75 ns behind the controller, which centres
-  // commands at the part and read data at the pin registers (interface
-  // budget of the SDRAM).
+  // The sdram_clock pin runs 3.75 ns behind the controller, the one step
+  // of the PLL that meets the read capture setup and hold at the pin
+  // registers (interface budget of the SDRAM).
   lib_pll #(
     .INPUT_DIVIDER     (1),
     .FEEDBACK_DIVIDER  (2),

@@ -323,8 +323,8 @@ Commit bc90e46 gave each SDRAM data pin a BB buffer with a tristate
 register of its own, so the run now checks the 32 tristate registers in
 place of the single data output enable. A BB model was added to
 tb/models/ecp5 and its self-test, and the transmit pins moved to bits 33 to
-50 of the checked signals. The results of the following table were run on
-that commit.
+50 of the checked signals. The commands of the following table were run
+on that commit.
 
 =============================== ================================================
  Command                         Result
@@ -338,6 +338,6 @@ that commit.
                                  X/Z changes
 =============================== ================================================
 
-The first run on the commit failed its toggle check, because the testbench
+A run before the testbench change failed its toggle check, because it
 still took the transmit pins from bits 2 to 19, which now hold tristate
-registers. The check was seen to fail there and passed once the bits moved.
+registers.

@@ -5,13 +5,14 @@
 1 Cause
 =======
 
-The interface budget check (``scripts/io_budget.py``) failed six lines on
-every routed run up to commit f82e661, with the margins given in
-``runs/pnr_closure/record.rst`` sections 4 to 7. On the SDRAM side the
+The interface budget check (``scripts/io_budget.py``) failed five lines on
+every routed run up to commit f82e661, and on some seeds a sixth (the
+usb_txe_n hold), with the margins given in ``runs/pnr_closure/record.rst``
+sections 4 to 7. On the SDRAM side the
 sdram_clock pin took the same global clock as the pin registers, so
 commands and write data changed at the part within t_co and the pad skew
-of its clock edge, and the 90 degree capture edge fell 2.05 ns before the
-end of the read data eye at the slow corner. On the bridge side the bus
+of its clock edge, and at the slow corner the 90 degree capture edge fell
+2.05 ns before the read data became valid. On the bridge side the bus
 clock reaches the I/O cells 2.4 to 4.5 ns late through general routing,
 which is more than the 1.0 ns that the device holds its outputs, so the
 input registers missed hold by 3.01 ns and the usb_txe_n path by 1.12 ns.
@@ -55,8 +56,8 @@ on the bridge pins (``make io-budget-bridge-pins``), both seed 1, give the
 margins in the following table, before and after the change, under the
 assumed figures of Elasticity Subsystem Interface, sections 1.4 and 2.2.
 The first phase tried, 3.25 ns, left the read capture hold at -0.40 ns and
-its setup at 0.70 ns, and 3.75 ns centres the 0.30 ns window within the
-PLL's steps of 0.25 ns.
+its setup at 0.70 ns. 3.75 ns, the only step of 0.25 ns that meets both
+lines, leaves 0.20 ns of setup and 0.10 ns of hold.
 
 ========================================= ================ ================
  Line                                      Commit 0cba99a   This change
@@ -89,9 +90,11 @@ sdram_clock phase and an sdram_clock pin on the controller's own PLL output.
 4 Not Checked
 =============
 
-The hop from the clock tree into the sdram_clock pad, the skew between
-banks 0 and 1 (sdram_dq[31] is in bank 1) and the jitter between two
-outputs of PLL_LR are not in the budget, and each can take the 0.10 ns of
-read capture hold margin. The read capture is therefore not shown to hold
-on the device, and a read phase trained at power-up is the fix. The PLL
+The difference between the network delays to the sdram_clock pad and to
+the pin registers, the skew between banks 0 and 1 (sdram_dq[31] is in bank
+1) and the jitter between two outputs of PLL_LR are not in the budget, and
+each can take the 0.10 ns of read capture hold margin. The read capture is
+therefore not shown to hold on the device. A read phase trained at
+power-up would remove the first two terms, and the jitter must be bounded
+from the data sheet. The PLL
 phases themselves are not confirmed on the device.

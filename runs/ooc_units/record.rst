@@ -98,3 +98,12 @@ the SDRAM clock against 166.7, and 192.3 and 192.8 MHz on the bus clock
 against 80. Against commit fa66847 seed 1 gained 3.8 MHz and seed 2 lost
 8.2 MHz; out of context the worst path is not the write mask, so the change
 shows at full size only (runs/pnr_closure, section 7).
+
+5 SDRAM Controller of Commit bc90e46
+====================================
+
+With a tristate register per data pin and a write data register that loads
+on every edge, ``make sdram-ooc`` on commit bc90e46 gives 1,381 COMB and
+809 flip-flops (31 tristate registers more than commit f82e661), 172.2 MHz
+(seed 1) and 183.8 MHz (seed 2) on the SDRAM clock against 166.7, and 192.4
+and 189.5 MHz on the bus clock against 80.

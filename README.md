@@ -65,14 +65,14 @@ inputs changes.
 Figures name the commit or run that made them. The RTL is that of commit
 bc90e46, which differs from f82e661 in the SDRAM and bridge pin registers,
 the SDRAM data pads and the phase of the sdram_clock pin
-(`runs/io_budget/record.rst`). On bc90e46 CI, the short tests, the unit
-tests, the four-state run and the place and route on four seeds were
-repeated, and so was the smoke test on the synthesized netlist. The long
-runs and the line coverage were not, and their figures name the earlier
-RTL. Commit f82e661 differs from
-fa66847 only in the SDRAM controller's write mask, proved equivalent to it
-(`make equiv-sdram`), so figures that name fa66847 were made on that RTL
-as well. Every unit of the
+(`runs/io_budget/record.rst`). On commit bc90e46 the CI steps, the short
+and unit tests, the four-state run, the smoke test on the synthesized
+netlist, the SDRAM equivalence proof and place and route on four seeds were
+repeated, and commit 40071c2 added a placement region for the bridge. The
+long runs and the line coverage were not repeated, and their figures name
+the earlier RTL. Commit f82e661 differs from fa66847 only in the SDRAM
+controller's write mask, proved equivalent to it (`make equiv-sdram`), so
+figures that name fa66847 were made on that RTL as well. Every unit of the
 requirements is built: all sixteen lanes in 8b/10b and 257b mode, from the
 LVDS pins through bit alignment, word or block lock, classification,
 deskew, the elastic bank and the compensation engine to the re-encoded or
@@ -96,7 +96,7 @@ register map, the counters and the domain resets.
 | SDRAM write efficiency, 96.9 % required by the budget | 98.32 % (491.6 MB/s) with refresh | `make sdram-unit-test` |
 | Capture rate at the full column rate with all sixteen lanes at +/-200 ppm | 226.5 MB/s in 8b/10b (requirements estimate 245 MB/s) and 281.7 MB/s in 257b (estimate 295 MB/s, column records with group headers 282.1 MB/s), no overrun, every record equal to the prediction; readout 55 MB/s | `capture_sustained_long`, `capture_sustained_257b_long` on RTL f82e661, `runs/tb_long/record.rst` section 6 |
 | Bridge throughput, one byte per bus cycle | 60.0 MB/s with free flags | `make bridge-unit-test` |
-| Out-of-context timing, a third of margin | trace unit 171.9 MHz on the SDRAM clock (target 166.7), SDRAM controller 174.5 and 179.9 MHz, port unit 80.5 to 82.1 MHz, receive lane 110.2 MHz (target 66.7) | `make trace-ooc`, `sdram-ooc`, `port-ooc`, `lanes-timing`, `runs/ooc_units/record.rst` |
+| Out-of-context timing, a third of margin | trace unit 171.9 MHz on the SDRAM clock (target 166.7), SDRAM controller 172.2 and 183.8 MHz (commit bc90e46), port unit 80.5 to 82.1 MHz, receive lane 110.2 MHz (target 66.7) | `make trace-ooc`, `sdram-ooc`, `port-ooc`, `lanes-timing`, `runs/ooc_units/record.rst` |
 | Clock-domain rule on the netlist | every crossing net leaves a register of one domain: no break on commits fa66847 and bc90e46, 108 on commit 0cba99a | `make check-domains` (CI pack step) |
 | Full-size place and route, every clock with hold, on seeds 1 to 4 | heap placer, commit f82e661: every clock met on all four seeds, least margin 128.77 MHz on the 125 MHz SDRAM clock (seed 1) and 61.66 MHz on the 50 MHz transmit word clock (seed 2), bus 70.55 to 72.79 MHz against 60, no hold violation; 65,487 of 83,640 logic cells (78 %), 34,375 flip-flops, 109 of 208 DP16KD against 114 planned. Commit fa66847 met every clock on all four seeds as well (least 126.76 MHz on the SDRAM clock) | `make pnr-seeds`, `runs/pnr_closure/record.rst` sections 6 and 7 |
 | Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1 to 4 of commits fa66847 and f82e661 (tightest 6.98 ns of 8 ns) | same |
