@@ -127,3 +127,23 @@ is given for this repeat. Verilator splits the generated code into four
 parts of each kind for four build jobs, and the last part alone compiled for
 about 15 minutes.
 
+
+6 SDRAM Data Pads
+=================
+
+Commit bc90e46 put BB buffers on the SDRAM data pins, which synth_ecp5 maps
+to TRELLIS_IO. scripts/gate_netlist.tcl checks that each of the 32 is
+bidirectional and gives it back to BB, which the testbench models, and the
+pin comparison now holds the 32 tristate registers in place of the single
+output enable, 107 bits in all. The first build stopped in
+scripts/gate_cells.py, because the installed TRELLIS_IO model names a
+module that exists only as an error for an unknown direction. Both targets
+were then run on the netlist of commit bc90e46, with the results below::
+
+    15 passed, 0 failed
+    GATE  compared 416000 transmit/SDRAM samples and 24961 bridge samples, 197313 lane changes, 0 mismatches (0 transmit/SDRAM, 0 bridge), 0 sampling races
+    gate-smoke: pass, 15 passed, 0 failed, 416000 + 24961 samples equal
+    gate-smoke-planted: failed as expected, 103688 mismatches from 2252500 ps, test verdict 12 passed, 3 failed, status 1
+
+The Verilator build of the clean copy took 58 minutes of wall time beside
+four place and route runs, and its run 112 s.

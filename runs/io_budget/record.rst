@@ -87,7 +87,31 @@ register on the rising edge, a long usb_txe_n route into the fabric, a
 tristate or read register missing from an SDRAM data I/O cell, a wrong
 sdram_clock phase and an sdram_clock pin on the controller's own PLL output.
 
-4 Not Checked
+4 Full-Size Runs
+================
+
+``make io-budget`` was run on seed 1 of the four routes of commit bc90e46
+(``runs/pnr_closure/record.rst`` sections 8 and 9), and the script on the
+other seeds. Every SDRAM line has the margin of the harness on every seed,
+because the pin registers, the pads and the two global buffers route the
+same way. The bridge lines differ, as given in the following table.
+
+============================================ ============== ===================
+ Line                                         No region      Bridge region
+============================================ ============== ===================
+ bridge inputs into the fabric, one low time  6.81 to 8.16   3.60 to 4.46 ns
+                                              ns, fails on
+                                              seeds 1 and 3
+ bridge input setup and hold                  met            met
+ bridge output setup                          -1.05 to       -1.45 to -1.13 ns
+                                              -1.13 ns
+============================================ ============== ===================
+
+The usb_txe_n path, which nextpnr gives a whole period, was placed up to
+8.16 ns long until the bridge was held beside its pins (specification
+section 8.4).
+
+5 Not Checked
 =============
 
 The difference between the network delays to the sdram_clock pad and to

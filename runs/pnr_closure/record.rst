@@ -236,11 +236,80 @@ into a clock enable, 0.94 ns of logic and 6.83 ns of routing::
     Info:    routing  1.71  7.77 Net u_core.u_sdram.read_accept_LUT4_A_Z (53,3) -> (86,4)
     Info: 0.94 ns logic, 6.83 ns routing
 
-placement.png is drawn from seed 1 of this commit by
+8 Routes of Commit bc90e46
+==========================
+
+Commit bc90e46 moved every SDRAM data pin register into its I/O cell,
+drives the sdram_clock pin from PLL_LR CLKOS3 and samples the bridge inputs
+at the falling edge (``runs/io_budget/record.rst``). The netlist has 56,768
+LUT4, 2,654 CCU2C and 34,493 flip-flops and fills 65,384 logic cells.
+``make pnr-seeds`` with the heap placer routed seeds 1 to 4 in 3,875, 3,887,
+3,970 and 6,345 s of router time, side by side with a CI run, the netlist
+smoke test build and a long test. Every seed met every clock with no hold
+violation, as given in the following table in MHz.
+
+=========================== ========= ========= ========= ========= =========
+ Clock                       Target    Seed 1    Seed 2    Seed 3    Seed 4
+=========================== ========= ========= ========= ========= =========
+ transmit word               50        65.07     66.39     64.45     63.25
+ host receive word           50        71.42     73.82     73.76     71.30
+ line receive word           50        68.58     68.47     73.25     66.49
+ left transmit half-rate     125       158.28    165.54    154.51    155.16
+ right transmit half-rate    125       156.45    169.23    155.69    158.53
+ host receive half-rate      125       195.81    184.84    198.37    194.44
+ line receive half-rate      125       218.34    242.72    212.81    225.78
+ SDRAM                       125       132.05    136.74    128.87    150.81
+ bus                         60        79.86     78.19     70.74     81.43
+ hold violations                       0         0         0         0
+=========================== ========= ========= ========= ========= =========
+
+Every crossing row is met on every seed with no unlisted crossing; the
+tightest is the X23 capture reset from the transmit domain at 5.65 ns of
+8 ns on seed 2. Seed 4 left about 92,000 arcs unrouted for 20 minutes at
+more than 100 s per 1,000 iterations and then converged.
+
+The interface budget on these routes failed the path from the falling-edge
+usb_txe_n register into the output registers, which nextpnr gives a whole
+period: 7.83, 7.12, 8.16 and 6.81 ns on seeds 1 to 4 against one low time of
+7.5 ns. Section 9 gives the fix.
+
+9 Bridge Region
+===============
+
+syn/floorplan.py now holds the bridge's LUTs and fabric registers in tiles
+X94 to X125, Y84 to Y94, beside its pins (specification section 8.4), in
+``make pnr`` and ``make pnr-seeds``. The netlist is that of section 8,
+byte for byte. The runs, side by side with a long test and the planted
+netlist smoke build, give the results of the following table in MHz.
+
+=========================== ========= ========= ========= ========= =========
+ Clock                       Target    Seed 1    Seed 2    Seed 3    Seed 4
+=========================== ========= ========= ========= ========= =========
+ transmit word               50        62.78     62.35     62.04     62.54
+ host receive word           50        72.49     72.88     76.31     72.43
+ line receive word           50        75.07     74.18     74.09     70.11
+ left transmit half-rate     125       155.06    161.00    152.11    168.98
+ right transmit half-rate    125       151.24    166.06    171.94    168.12
+ host receive half-rate      125       175.25    191.90    177.05    196.66
+ line receive half-rate      125       235.07    232.56    224.01    235.52
+ SDRAM                       125       127.93    130.87    140.73    135.14
+ bus                         60        70.41     75.17     79.43     71.24
+ hold violations                       0         0         0         0
+=========================== ========= ========= ========= ========= =========
+
+Seeds 1 to 4 took 3,065, 4,859, 4,905 and 5,545 s of router time, and the
+summary ends with ``4 passed, 0 failed``. Every crossing row is met with no
+unlisted crossing; the tightest is the X23 capture reset from the transmit
+domain at 7.41 ns of 8 ns on seed 4. The path from the
+falling-edge usb_txe_n register into the output registers is now 4.46,
+3.75, 4.26 and 3.60 ns on seeds 1 to 4, against 7.5 ns, and every
+other interface line keeps its margin except the bridge output setup,
+whose bus clock route from the pin to its DCC took 1.78 to 2.02 ns on
+seeds 1 and 2 (1.57 to 1.70 ns before), so it misses by 1.45 ns there, by
+1.13 ns on seed 3 and by 1.37 ns on seed 4. placement.png is drawn from seed 1 of this run by
 scripts/placement_picture.py.
 
-8 Not Checked
-=============
+10 Not Checked
+==============
 
-The smoke test on the synthesized netlist and the four-state run were not
-done.
+The long runs and the line coverage were not repeated on commit bc90e46.

@@ -98,14 +98,14 @@ register map, the counters and the domain resets.
 | Bridge throughput, one byte per bus cycle | 60.0 MB/s with free flags | `make bridge-unit-test` |
 | Out-of-context timing, a third of margin | trace unit 171.9 MHz on the SDRAM clock (target 166.7), SDRAM controller 172.2 and 183.8 MHz (commit bc90e46), port unit 80.5 to 82.1 MHz, receive lane 110.2 MHz (target 66.7) | `make trace-ooc`, `sdram-ooc`, `port-ooc`, `lanes-timing`, `runs/ooc_units/record.rst` |
 | Clock-domain rule on the netlist | every crossing net leaves a register of one domain: no break on commits fa66847 and bc90e46, 108 on commit 0cba99a | `make check-domains` (CI pack step) |
-| Full-size place and route, every clock with hold, on seeds 1 to 4 | heap placer, commit f82e661: every clock met on all four seeds, least margin 128.77 MHz on the 125 MHz SDRAM clock (seed 1) and 61.66 MHz on the 50 MHz transmit word clock (seed 2), bus 70.55 to 72.79 MHz against 60, no hold violation; 65,487 of 83,640 logic cells (78 %), 34,375 flip-flops, 109 of 208 DP16KD against 114 planned. Commit fa66847 met every clock on all four seeds as well (least 126.76 MHz on the SDRAM clock) | `make pnr-seeds`, `runs/pnr_closure/record.rst` sections 6 and 7 |
-| Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1 to 4 of commits fa66847 and f82e661 (tightest 6.98 ns of 8 ns) | same |
+| Full-size place and route, every clock with hold, on seeds 1 to 4 | heap placer with the bridge region, commit 40071c2 (netlist of bc90e46): every clock met on all four seeds, least margin 127.93 MHz on the 125 MHz SDRAM clock (seed 1) and 62.04 MHz on the 50 MHz transmit word clock (seed 3), bus 70.41 to 79.43 MHz against 60, no hold violation; without the region every clock was met on all four seeds of bc90e46 as well; 65,384 of 83,640 logic cells (78 %), 34,351 flip-flops placed, 109 of 208 DP16KD against 114 planned. Commits f82e661 and fa66847 met every clock on all four seeds | `make pnr-seeds`, `runs/pnr_closure/record.rst` sections 6 to 9 |
+| Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on every routed seed of commits fa66847, f82e661, bc90e46 and 40071c2 (tightest 7.41 ns of 8 ns, on seed 4 of 40071c2) | same |
 | Line coverage of the RTL, 90 % bar | 95.53 % (3,080 of 3,224 lines) over the 37 short tests | `make coverage`, commit d9679d3, `runs/coverage/record.rst` section 8 |
 | Four-state run after reset (Icarus) | no unknown output: 120 signals (87 pins, the 32 SDRAM tristate registers and the bridge data output enable) sampled 240,000 times from the reset release to 120 us after it, with the SDRAM power-up seen on the pins; a register whose reset is removed is caught | `make four-state`, `make four-state-planted` on RTL bc90e46 (89 signals on RTL f82e661), `runs/four_state/record.rst` |
-| Smoke test on the synthesized netlist | the smoke test passes 15 of 15 checks on the pins of the `synth_ecp5` netlist run beside the RTL, and the two copies agree on 416,000 transmit and SDRAM samples and 24,961 bridge samples; a complemented LUT4 on host lane 0 is caught by the pin comparison and by three checkers | `make gate-smoke`, `make gate-smoke-planted` on RTL f82e661, repeated with the testbench of commit 6ec1958 and on RTL bc90e46 (clean run), `runs/gate_smoke/record.rst` |
+| Smoke test on the synthesized netlist | the smoke test passes 15 of 15 checks on the pins of the `synth_ecp5` netlist run beside the RTL, and the two copies agree on 416,000 transmit and SDRAM samples and 24,961 bridge samples; a complemented LUT4 on host lane 0 is caught by the pin comparison and by three checkers | `make gate-smoke`, `make gate-smoke-planted` on RTL f82e661, repeated with the testbench of commit 6ec1958 and on RTL bc90e46 (107 compared bits), `runs/gate_smoke/record.rst` |
 | Hold check | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
 | Equivalence of the reworked engine, bit alignment and SDRAM write mask | k-induction closes at depth 2 against commit 0146a5b; the SDRAM controller of commit f82e661 is proved equal to that of commit fa66847 by yosys equiv (18,327 pairs, repeated on commit bc90e46); planted differences fail | `make equiv`, `make equiv-sdram` |
-| CI on a clean clone with an empty HOME | 7 of 7 steps pass in 772 s (12.9 minutes) on commit 504b8ee with the machine otherwise idle; 885 s on commit a4c3050 and 399 s on commit 9f40c26 with one long run, 863 s on commit 1782c91 under a heavier load. The run on commit b3cc4da failed its lint step, because lint, parse and pack cut the same DP16KD declaration into the build at once, and each step now writes its own copy and renames it | `.ci/run` |
+| CI on a clean clone with an empty HOME | 7 of 7 steps pass in about 794 s (13.2 minutes) on commit be88be9 with four place and route runs, a netlist smoke build and a long test on the machine; 772 s on commit 504b8ee with the machine otherwise idle; 885 s on commit a4c3050 and 399 s on commit 9f40c26 with one long run, 863 s on commit 1782c91 under a heavier load. The run on commit b3cc4da failed its lint step, because lint, parse and pack cut the same DP16KD declaration into the build at once, and each step now writes its own copy and renames it | `.ci/run` |
 | Planted faults (two RTL, one constraint, one flow setting) | 4 of 4 caught | `make mutation`, same run |
 | Pins: every port placed with its I/O standard | 111 ports, 149 pins | `scripts/check_constraints.py` |
 | Protocol models of the column protocol and the engine pipeline | six runs pass within five minutes each | `make model`, `runs/model/record.rst` |
@@ -117,7 +117,7 @@ Each open item is listed with its reason.
 | Item | Reason |
 |---|---|
 | Full-length run with capture | `capture_wrap_long` ran on RTL f82e661 with the testbench of commit 154cbb7: all sixteen lanes at +/-200 ppm for 311 ms with port 0 captured at the full column rate, the 64 MB ring filled and wrapped (17,572,264 write beats, 226.7 MB/s, status 0E with the wrapped bit, stop address 795,180 as predicted, no SDRAM command violation), every traffic check held (248,981,808 transmit groups matched, no underflow or overflow), and the whole ring was read back through the pins (16,777,080 words, 1,218 ms of bus time, 55.1 MB/s); all 3,701,320 column records and 741 event records read equal the prediction in content and order. 16 of 17 checks passed in 4 h 34 min. The capture check then failed its event-position check, because the testbench numbered the column records from the oldest one read rather than from the arm, and stopped before the comparison of unit places. The check now adds the 175,440 column records that the wrap overwrote; the run has not been repeated with it (`runs/tb_long/record.rst` section 6) |
-| Interface timing budgets | one line fails: the bridge output setup, by 1.05 ns alone on the bridge pins, because the bus clock reaches the I/O cells 2.4 to 4.5 ns late through general routing; bank 4 has no clock input pin, usb_clock is already its pin nearest the centre, and all four PLLs are in use. Since commit bc90e46 every SDRAM line and the bridge inputs meet the budget under the assumed device figures (marked in the interface), alone on their pins: SDRAM read capture by 0.20 ns (setup) and 0.10 ns (hold), commands and write data by 0.90 and 3.00 ns, bridge inputs by 1.86 and 4.49 ns, the bridge inputs into the fabric by 2.83 ns of one low time (`runs/io_budget/record.rst`); FULLSIZE. The hop from the clock tree into the sdram_clock pad, the skew between banks 0 and 1 (sdram_dq[31]) and the jitter between two PLL_LR outputs are not in the budget, and each can take the 0.10 ns of read hold margin, so the SDRAM read capture is not shown to hold on the device; a read phase trained at power-up with the PLL's dynamic phase shift is the fix and is not built |
+| Interface timing budgets | one line fails: the bridge output setup, by 1.05 ns alone on the bridge pins and by 1.13 to 1.45 ns on the full-size routes of commit 40071c2 (`runs/pnr_closure/record.rst` section 9), because the bus clock reaches the I/O cells 2.4 to 4.5 ns late through general routing; bank 4 has no clock input pin, usb_clock is already its pin nearest the centre, and all four PLLs are in use. Since commit bc90e46 every SDRAM line and the bridge inputs meet the budget under the assumed device figures (marked in the interface), alone on their pins: SDRAM read capture by 0.20 ns (setup) and 0.10 ns (hold), commands and write data by 0.90 and 3.00 ns, bridge inputs by 1.86 and 4.49 ns, the bridge inputs into the fabric by 2.83 ns of one low time (`runs/io_budget/record.rst`), and the full-size routes give the same SDRAM and bridge input margins, with the bridge inputs into the fabric at 3.60 to 4.46 ns of 7.5 ns once the bridge is held beside its pins (up to 8.16 ns before). The hop from the clock tree into the sdram_clock pad, the skew between banks 0 and 1 (sdram_dq[31]) and the jitter between two PLL_LR outputs are not in the budget, and each can take the 0.10 ns of read hold margin, so the SDRAM read capture is not shown to hold on the device; a read phase trained at power-up with the PLL's dynamic phase shift is the fix and is not built |
 | Sizes against the estimates | compensation engine 3,724 LUT equivalents per port (classifier and engine estimated at 2,800), receive lane 1,361 (1,000), trace unit about 4,700 (2,500), bridge, registers and counters about 3,360 (2,000); the design fills 78 % of the logic cells |
 | Bus domain reset alone | the configuration copies of the ports keep the previous configuration while the registers read their reset values; a bus reset overlapping a transmit domain reset can still clear the command sequence while the echo is kept; a bus reset in the bus cycle after an SDRAM status change leaves the status stale until the next change |
 | Transmit half-rate clocks | come from PLL outputs, not CLKDIVF, because nextpnr 0.11 gives both banks of an edge ECLK0; the ODDRX2F pairing of a PLL clock with its edge clock is a hardware risk |
