@@ -58,7 +58,7 @@ The findings of the first review are listed in the following table.
                  detected.
  R11   minor     Capture records with flags do not pack two     Column records hold the 144 column bits, and       capture tests of the top level,
                  records into nine SDRAM words.                 deletions and insertions are event records.        capture_sustained_long, capture_wrap_long
-                                                                                                                   (16 of 17 checks, runs/tb_long, section 6)
+                                                                                                                   (17 of 17 checks, runs/tb_long, section 6)
  R12   minor     The reference inputs were not on GPLL input    The reference clocks use the C/D pairs. Receive    first full place and route
                  pairs, and CLKDIV_x1 cannot divide ECLK0.      banks use ECLK0. nextpnr gives the transmit bank   (runs/pnr_first), pin plan check
                                                                 of an edge ECLK0 too, so the transmit half-rate    check_constraints.py
@@ -176,15 +176,15 @@ RTL were written and run. Each was fixed where the table says.
                  spread the design over every tile, and         default density; every seed of commit fa66847      6)
                  router1 did not converge on two seeds in four  converged in 23 to 39 minutes of routing and met
                  (about 246,000 arcs left after 85 minutes).    every clock.
- D19   minor     The full-ring readout of capture_wrap_long     The testbench ends every readout request at the    capture_wrap_long with the change: every
-                 let one request cross the end of the ring; a   end of the ring (Elasticity Subsystem Interface,   record read equals the prediction
-                 bulk readout goes on into the SDRAM above the  section 2.3).                                      (runs/tb_long, section 6)
+ D19   minor     The full-ring readout of capture_wrap_long     The testbench ends every readout request at the    capture_wrap_long with the change, 17 of 17
+                 let one request cross the end of the ring; a   end of the ring (Elasticity Subsystem Interface,   checks: every record read equals the
+                 bulk readout goes on into the SDRAM above the  section 2.3).                                      prediction (runs/tb_long, section 6)
                  ring, so 180 unwritten words were stored over
                  the first group after the wrap and the
                  capture check failed.
- D20   minor     The event-position check of capture_wrap_long  The check adds the column records that the wrap    short capture tests; capture_wrap_long (not
-                 numbered the column records from the oldest    overwrote, and a ring that did not wrap must hold  yet repeated with the change)
-                 one read, which after the wrap is not the      every recorded column.
+ D20   minor     The event-position check of capture_wrap_long  The check adds the column records that the wrap    short capture tests; capture_wrap_long with
+                 numbered the column records from the oldest    overwrote, and a ring that did not wrap must hold  the change, 17 of 17 checks (runs/tb_long,
+                 one read, which after the wrap is not the      every recorded column.                             section 6)
                  first column after the arm, so a correct
                  event record failed.
  D21   serious   The SDRAM command and write data hold failed   Every data pin holds its write data, tristate and  make io-budget-sdram-pins, make io-budget

@@ -301,3 +301,22 @@ capture_triggers with "537 column records read of 538 recorded, wrapped
 bit 0" and the same for its two other captures (16 of 17 checks, exit
 status 1).
 
+
+The run was repeated with the testbench of commit 504b8ee on RTL f82e661
+and passed every check::
+
+    capture 0: trace status 0E, stop address 795180
+    capture 0: 3701320 column records and 741 event records read, events: 740 of kind 0, 1 of kind 13
+    capture 0: 115704 groups, 3876760 column records and 741 event records equal the prediction
+    sdram sdram: 191151731 clocks, ..., 17572264 write beats (4 masked), 17276520 read beats, refresh mean 7800 ns, longest 7872 ns, 0 violations
+    test capture_wrap_long simulated 1529214.0 us in 16085.7 s wall time
+    17 passed, 0 failed
+
+The event positions, counted from the arm, and the places of the units in
+the groups now equal the prediction on a wrapped ring, and every traffic
+check held as in the two runs before (248,981,808 transmit groups equal to
+the model, 67,305,135 bridge bytes checked). The run took 4 h 28 min of
+wall time and 2.2 GB of memory on a machine that also placed and routed the
+design on four seeds and built the netlist smoke test. It was not repeated
+on the RTL of commit bc90e46, whose SDRAM data pins take the read data two
+controller edges after the READ as the 90 degree capture did.
