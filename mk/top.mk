@@ -29,8 +29,8 @@ TOP_PLACER ?= heap
 # so a stage reruns on new content and never on a new date alone.
 define content_stamp
 	@mkdir -p $(@D)
-	@set -o pipefail; { echo '$(2)'; cat $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@set -o pipefail; { echo '$(2)'; cat $(1); } | sha256sum > $@.new.$$$$ \
+	  && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # ----------------------------------------------------------------------------

@@ -44,7 +44,7 @@ pnr-seeds: $(TOP_SYNTH)/efifo_top.json
 # Every full-size result, outside CI
 # ----------------------------------------------------------------------------
 .PHONY: release release-pnr release-io release-long release-coverage release-units \
-        release-equiv release-four-state release-gate release-model
+        release-equiv release-four-state release-gate release-model release-netlist
 
 # The groups run side by side, and -k lets every group finish and report
 # when another fails. The long suite runs all its tests at once, so that the
@@ -53,7 +53,12 @@ release:
 	$(MAKE) --no-print-directory -k -j 9 release-io release-long release-coverage release-units \
 	  release-equiv release-four-state release-gate release-model
 
-release-pnr:
+# The netlist is made once, before the two groups that use it: two sub-makes
+# that each found it missing ran the synthesis at once and lost one stamp.
+release-netlist:
+	$(MAKE) --no-print-directory $(TOP_SYNTH)/efifo_top.json
+
+release-pnr: release-netlist
 	$(MAKE) --no-print-directory pnr-seeds
 
 release-io: release-pnr
@@ -75,7 +80,7 @@ release-equiv:
 release-four-state:
 	$(MAKE) --no-print-directory four-state four-state-planted
 
-release-gate:
+release-gate: release-netlist
 	$(MAKE) --no-print-directory gate-smoke gate-smoke-planted
 
 release-model:
