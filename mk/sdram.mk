@@ -131,19 +131,24 @@ sdram-unit-test: sdram-lint sdram-parse $(SDRAM_BUILD)/model_test $(SDRAM_BUILD)
                  $(SDRAM_BUILD)/mutant/obj/sdram_tb $(SDRAM_BUILD)/slice_mutant/obj/sdram_tb \
                  $(SDRAM_BUILD)/training_mutant/obj/sdram_tb
 	@failed=0; \
-	$(SDRAM_BUILD)/model_test > $(SDRAM_BUILD)/model_test.log 2>&1; \
+	if tests/unit/sdram/run_case.sh $(SDRAM_BUILD)/model_test.log $(SDRAM_BUILD)/model_test; \
+	then ok=1; else ok=0; fi; \
 	grep -E '^(caught|MISSED|FAIL)' $(SDRAM_BUILD)/model_test.log; \
-	if grep -qx PASS $(SDRAM_BUILD)/model_test.log; then echo "PASS model_test"; \
-	else echo "FAIL model_test"; failed=1; fi; \
+	if [ $$ok -eq 1 ]; then echo "PASS model_test"; \
+	else echo "FAIL model_test"; tail -n 1 $(SDRAM_BUILD)/model_test.log; failed=1; fi; \
 	for run in $(SDRAM_TESTS); do \
 	  name=$${run%%:*}; offset=0; log=$$name; \
 	  case $$run in *:*) offset=$${run##*:}; log=$${name}_$$offset;; esac; \
-	  timeout 600 $(SDRAM_BUILD)/obj/sdram_tb +test=$$name +read_offset_ps=$$offset \
-	    > $(SDRAM_BUILD)/$$log.log 2>&1; \
+	  if tests/unit/sdram/run_case.sh $(SDRAM_BUILD)/$$log.log \
+	       $(SDRAM_BUILD)/obj/sdram_tb +test=$$name +read_offset_ps=$$offset; \
+	  then ok=1; else ok=0; fi; \
 	  grep -E '^(write|capture at|reset during|power-up|idle|read training)' $(SDRAM_BUILD)/$$log.log; \
-	  if grep -qx PASS $(SDRAM_BUILD)/$$log.log; then echo "PASS $$log"; \
-	  else echo "FAIL $$log"; grep -E '^(FAIL|SDRAM VIOLATION)' $(SDRAM_BUILD)/$$log.log | head -5; failed=1; fi; \
+	  if [ $$ok -eq 1 ]; then echo "PASS $$log"; \
+	  else echo "FAIL $$log"; grep -E '^(FAIL|SDRAM VIOLATION|exit status)' $(SDRAM_BUILD)/$$log.log | head -5; failed=1; fi; \
 	done; \
+	if tests/unit/sdram/run_case.sh $(SDRAM_BUILD)/runner_planted.log tests/cases/sdram_runner/pass_then_exit_1.sh; \
+	then echo "MISSED runner: a run that printed PASS and exited 1 was judged a pass"; failed=1; \
+	else echo "caught runner: a run that printed PASS and exited 1 is judged a failure"; fi; \
 	for pair in $(SDRAM_SPOILS); do \
 	  name=$${pair%%:*}; check=$${pair##*:}; \
 	  timeout 600 $(SDRAM_BUILD)/obj/sdram_tb +test=$$name +spoil=$$check +words=20000 \

@@ -149,7 +149,7 @@ Each open item is listed with its reason.
 | Crossings inside distributed RAM | nextpnr gives the bank-crossing RAM (X1, X17) no timing arc from its write clock, so those crossings rest on the read following the pointer, not on a routed figure |
 | Edge-clock paths | the 250 MHz paths into IDDRX2F and ODDRX2F are not timed by nextpnr |
 | Release checks | the netlist smoke test runs without delays, in two states and on the smoke test alone, with the testbench's primitive models in both copies; the four-state run covers one power-up reset with idle inputs and runs on a yosys elaboration, because Icarus 13 rejects the named assignment patterns of the RTL, with the testbench's primitive models, whose RAM error injection is left out under Icarus (`runs/gate_smoke/record.rst` section 4, `runs/four_state/record.rst` section 6) |
-| Testbench | the SEEK and START replay of the restart check runs unexcused only in `lost_clock_restart`, and the other tests excuse it inside their disturbance windows; lost_clock takes the decision of an insertion from the engine's insertion pulse; the deskew double-error window of 60 ns is set for 8b/10b ports; the SDRAM unit runner judges a run by its PASS line alone, without its exit status; the capture predictor takes the capture FIFO release count from the design, no test fills the batch queue, and receive events other than bank errors are taken from the input register of the recorder; the transmit release check of the capture predictor counts what is left over and does not prove that a dropped column came from the decision cut by the reset; the SDRAM model's read window has fixed edges, with no jitter or pin spread; one run of `capture_resets` exited with status 1 and no summary at 1,383 us (RTL f82e661) and was not seen again in eleven later runs on RTL f82e661, fourteen with the testbench of commit 6ec1958, nor 41 runs on seeds 101 to 141 and four sanitizer runs with the testbench of commit 69966c0, and no exit path of the testbench that ends that way was found (`tb/README.rst` section 9), so its cause is unknown |
+| Testbench | the SEEK and START replay of the restart check runs unexcused only in `lost_clock_restart`, and the other tests excuse it inside their disturbance windows; lost_clock takes the decision of an insertion from the engine's insertion pulse; the deskew double-error window of 60 ns is set for 8b/10b ports; the capture predictor takes the capture FIFO release count from the design, no test fills the batch queue, and receive events other than bank errors are taken from the input register of the recorder; the transmit release check of the capture predictor counts what is left over and does not prove that a dropped column came from the decision cut by the reset; the SDRAM model's read window has fixed edges, with no jitter or pin spread; one run of `capture_resets` exited with status 1 and no summary at 1,383 us (RTL f82e661) and was not seen again in eleven later runs on RTL f82e661, fourteen with the testbench of commit 6ec1958, nor 41 runs on seeds 101 to 141 and four sanitizer runs with the testbench of commit 69966c0, and no exit path of the testbench that ends that way was found (`tb/README.rst` section 9), so its cause is unknown |
 | Long capture runs | the readout of `capture_wrap_long`, `capture_sustained_long` and `capture_sustained_257b_long` runs with the forwarded clocks stopped, so a long readout is not checked against running traffic (the short capture tests read back with traffic running); `capture_wrap_long` runs without jitter and sub-bit lane delays to halve its time steps |
 | Equivalence proofs | they rely on every register keeping its name and encoding; the bounded tasks from reset (40 and 600 cycles) do not finish within an hour |
 | Trace event floods | receive events leave a 16-entry queue at one record per cycle, so a flood loses records, which an overrun record counts. A receive count 8 steps ahead of the recorder would be lost without a record. No count steps in more than 12 of 16 cycles (Elasticity Subsystem Interface, section 5.3), so this cannot happen at 200 ppm, and every capture test fails on a backlog of 8; the largest backlog in the short tests was 1 step |
