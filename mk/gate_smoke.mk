@@ -29,7 +29,15 @@ GATE_HEADERS := $(wildcard tb/cpp/*.h) model/include/efifo_model.h model/include
                 tb/models/sdram/sdram_model.h $(wildcard tb/sv/*.svh)
 GATE_DEFINES := $(if $(shell grep -l probe_decision rtl/core/efifo_core.sv 2>/dev/null),+define+TB_DECISION_PROBE)
 
-.PHONY: gate-smoke gate-smoke-planted gate-build
+.PHONY: gate-smoke gate-smoke-planted gate-build gate-files-test
+
+# Both file lists name the same models; a list without the edge clock bridge
+# model must fail the check.
+gate-files-test:
+	python3 scripts/check_gate_files.py
+	if python3 scripts/check_gate_files.py tb/files.f tests/cases/gate_files/files_without_bridge.f; \
+	then echo "MISSED: a list without ECLKBRIDGECS passed"; exit 1; \
+	else echo "caught: a list without ECLKBRIDGECS fails"; fi
 .SECONDARY: $(GATE_BUILD)/clean/gate_cells.v $(GATE_BUILD)/planted/gate_cells.v
 
 # ----------------------------------------------------------------------------

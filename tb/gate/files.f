@@ -8,6 +8,7 @@ tb/models/ecp5/CLKDIVF.sv
 tb/models/ecp5/DCCA.sv
 tb/models/ecp5/DELAYF.sv
 tb/models/ecp5/DP16KD.sv
+tb/models/ecp5/ECLKBRIDGECS.sv
 tb/models/ecp5/ECLKSYNCB.sv
 tb/models/ecp5/EHXPLLL.sv
 tb/models/ecp5/IDDRX2F.sv
