@@ -1248,9 +1248,10 @@ constraints/pins.lpf.
 8.4 Floorplan
 -------------
 
-The placer is left free except for the bridge. syn/floorplan.py, run by
-nextpnr before packing, holds every bridge LUT4, CCU2C and fabric
-TRELLIS_FF in the region of the following table, beside the bank 4 pins.
+The placer is left free except for the bridge and the capture FIFO RAMs.
+syn/floorplan.py, run by nextpnr before packing, holds every bridge LUT4,
+CCU2C and fabric TRELLIS_FF in the region of the following table, beside
+the bank 4 pins.
 nextpnr times the falling-edge input registers in the I/O cells as
 rising-edge ones and so allows the path from usb_txe_n through the skid
 buffer choice into the output registers a whole period, where the design
@@ -1264,6 +1265,17 @@ finds fewer than 100 bridge cells.
  bridge       X94 to X125,     LUT4, CCU2C and fabric TRELLIS_FF of
               Y84 to Y94       u_core.u_bridge
 ============ ================ =========================================
+
+The nine DP16KD of the capture FIFO (u_core.u_trace.u_fifo.u_memory) have
+fixed sites: piece 0 to piece 8 at X49/Y22/EBR0, X51/Y22/EBR1,
+X53/Y22/EBR2, X55/Y22/EBR3, X58/Y22/EBR0, X60/Y22/EBR1, X62/Y22/EBR2,
+X64/Y22/EBR3 and X69/Y22/EBR0, the block RAM row nearest the ring writer,
+which reads them in the SDRAM clock domain with one read enable. Left free,
+one route of commit 1645bdb put five of them in rows Y46 and Y70, and the
+read enable net took 3.68 ns to the farthest, which missed the SDRAM
+clock. A region does not serve here, because the heap placer of nextpnr
+0.11 places a block RAM outside the region that it is constrained to. The
+script fails unless it finds pieces 0 to 8.
 
 Every other unit is placed by nextpnr. The receive lanes sit beside their
 banks on the left and right edges, the ports between them, the transmit
