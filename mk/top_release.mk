@@ -12,6 +12,10 @@ RELEASE_PNR    := $(BUILD)/release/$(RELEASE_PLACER)
 
 .PHONY: pnr-seeds
 
+# Make counts the stamps as intermediate files and deleted them after the
+# run, so the next run placed and routed every seed again
+.PRECIOUS: $(RELEASE_PNR)/seed%/route.sha
+
 $(RELEASE_PNR)/seed%/route.sha: FORCE $(TOP_SYNTH)/efifo_top.json
 	$(call content_stamp,$(TOP_SYNTH)/efifo_top.json $(TOP_LPF) $(TOP_FLOORPLAN),$(TOP_DEVICE) --placer $(RELEASE_PLACER) --seed $* --write)
 
@@ -31,26 +35,33 @@ $(RELEASE_PNR)/seed%/efifo_top.bit: $(RELEASE_PNR)/seed%/route.log
 	ecppack --compress $(@D)/efifo_top.config $@
 
 # The summary judges the routes before any bitstream is packed, so that a
-# seed that did not finish is reported rather than stopping the pack
+# seed that did not finish is reported rather than stopping the pack. A
+# seed that finished with a missed clock is still packed and drawn, and the
+# target fails afterwards on the summary's verdict.
 pnr-seeds: $(TOP_SYNTH)/efifo_top.json
 	$(MAKE) --no-print-directory -j 4 $(RELEASE_SEEDS:%=$(RELEASE_PNR)/seed%/route.log)
 	python3 scripts/pnr_summary.py --crossings constraints/crossings.csv \
-	  $(RELEASE_SEEDS:%=$(RELEASE_PNR)/seed%/route.log)
-	$(MAKE) --no-print-directory -j 4 $(RELEASE_SEEDS:%=$(RELEASE_PNR)/seed%/efifo_top.bit)
+	  $(RELEASE_SEEDS:%=$(RELEASE_PNR)/seed%/route.log) > $(RELEASE_PNR)/summary.txt; \
+	  echo $$? > $(RELEASE_PNR)/summary.status; cat $(RELEASE_PNR)/summary.txt
+	finished=""; for seed in $(RELEASE_SEEDS); do \
+	  if grep -q 'Program finished normally' $(RELEASE_PNR)/seed$$seed/route.log; then \
+	    finished="$$finished $(RELEASE_PNR)/seed$$seed/efifo_top.bit"; fi; done; \
+	  test -z "$$finished" || $(MAKE) --no-print-directory -k -j 4 $$finished
 	python3 scripts/placement_picture.py --units $(RELEASE_PNR)/seed1/routed.json \
 	  $(RELEASE_PNR)/placement_units.png
+	test "$$(cat $(RELEASE_PNR)/summary.status)" = 0
 
 # ----------------------------------------------------------------------------
 # Every full-size result, outside CI
 # ----------------------------------------------------------------------------
-.PHONY: release release-pnr release-io release-long release-coverage release-units \
+.PHONY: release release-pnr release-long release-coverage release-units \
         release-equiv release-four-state release-gate release-model release-netlist
 
 # The groups run side by side, and -k lets every group finish and report
 # when another fails. The long suite runs all its tests at once, so that the
 # longest (capture_wrap_long, about 4.5 hours) starts at the beginning.
 release:
-	$(MAKE) --no-print-directory -k -j 9 release-io release-long release-coverage release-units \
+	$(MAKE) --no-print-directory -k -j 9 release-pnr release-long release-coverage release-units \
 	  release-equiv release-four-state release-gate release-model
 
 # The netlist is made once, before the two groups that use it: two sub-makes
@@ -58,11 +69,11 @@ release:
 release-netlist:
 	$(MAKE) --no-print-directory $(TOP_SYNTH)/efifo_top.json
 
+# The interface budgets are taken from seed 1 even when another seed
+# misses, and the group fails afterwards on the seeds' verdict
 release-pnr: release-netlist
-	$(MAKE) --no-print-directory pnr-seeds
-
-release-io: release-pnr
-	$(MAKE) --no-print-directory io-budget
+	$(MAKE) --no-print-directory pnr-seeds; status=$$?; \
+	  $(MAKE) --no-print-directory io-budget && test $$status = 0
 
 release-long:
 	$(MAKE) --no-print-directory TB_JOBS=8 tb-long

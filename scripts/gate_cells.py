@@ -18,6 +18,7 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "a
 NAME = r"(\\\S+|[A-Za-z_][\w$]*)"
 INSTANCE = re.compile(r"^\s+" + NAME + r"\s+(#\(|\\\S+\s*\(|[A-Za-z_][\w$]*\s*\()")
 MODULE = re.compile(r"^module\s+" + NAME, re.M)
+FF_INITIAL = "initial Q = srval;"
 
 
 def instantiated(text):
@@ -82,10 +83,22 @@ def main():
         wanted.append(name)
         pending += sorted(instantiated(library[name][1]).keys() - set(wanted))
 
+    # Verilator starts every RTL variable at zero, and an asynchronous reset
+    # acts only at its edge or at the next clock, so the RTL copy powers up
+    # with its registers at zero. The netlist's flip-flops start at zero as
+    # well, or a set register such as the gearing stop is 1 in the netlist
+    # and 0 in the RTL until the first clock edge, and the two copies part.
+    texts = {name: library[name][1] for name in wanted}
+    if "TRELLIS_FF" in texts:
+        count = texts["TRELLIS_FF"].count(FF_INITIAL)
+        if count != 1:
+            sys.exit(f"gate_cells: TRELLIS_FF holds '{FF_INITIAL}' {count} times, expected once")
+        texts["TRELLIS_FF"] = texts["TRELLIS_FF"].replace(FF_INITIAL, "initial Q = 1'b0;")
+
     with open(args.output, "w") as output:
         output.write("// Cut from the installed yosys simulation models by gate_cells.py\n\n")
         for name in wanted:
-            output.write(f"// {library[name][0]}\n{library[name][1]}\n\n")
+            output.write(f"// {library[name][0]}\n{texts[name]}\n\n")
 
     for name in sorted(types):
         source = "testbench model" if name in shared else "yosys model"

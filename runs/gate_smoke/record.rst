@@ -147,3 +147,46 @@ were then run on the netlist of commit bc90e46, with the results below::
 
 The Verilator build of the clean copy took 58 minutes of wall time beside
 four place and route runs, and its run 112 s.
+
+7 Start State of the Two Copies
+===============================
+
+The release run of commit 22b6ca0, whose RTL adds the gearing start-up,
+failed the smoke test on the netlist. The netlist's pins kept every
+invariant of the smoke test, but 2,959 of 317,992 transmit codes differed
+from the model, and the pin comparison counted 349,388 mismatches. The
+first was a single pulse on host_tx_clock at 2,284.5 ns, and from 3,420.5
+ns the sixteen data lanes of the two copies differed while the forwarded
+clocks agreed. ::
+
+    GATE  2284500 ps transmit/SDRAM pins differ: rtl 0040278000f00000000ffffffff netlist 0000278000f00000000ffffffff, bits 004000000000000000000000000
+    GATE  3420500 ps transmit/SDRAM pins differ: rtl 7fffe78000f00000000ffffffff netlist 0040278000f00000000ffffffff, bits 7fbfc0000000000000000000000
+    model_codes    FAIL       317992       2959
+    gate-smoke: FAIL, exit status 1; test verdict 15 passed, 1 failed; 349388 mismatches and 0 sampling races
+
+The two copies did not start from the same state. Verilator starts every
+RTL variable at zero, and an asynchronous reset acts only at its edge or at
+the next clock, so the stop register of the left transmit gearing
+start-up, whose reset value is 1, was 0 in the RTL until the first edge of
+the transmit word clock. The yosys model of TRELLIS_FF starts at its set or
+reset value, as the device does after configuration, so the netlist held
+the edge clock stopped from the start. The first edge clock cycles after
+PLL_LL began to run passed ECLKSYNCB in the RTL copy alone, and the
+start-up of the two copies then became ready in different cycles. The
+domain resets were released apart, and the netlist's compensation engines
+chose their sites in other cycles than the RTL copy, whose decisions the
+model follows. The model codes and not the invariants therefore failed.
+
+scripts/gate_cells.py now starts the cut TRELLIS_FF model at zero, as the
+RTL copy starts, and fails unless it finds the initial statement that it
+replaces. On the netlist of the release run the smoke test then passed::
+
+    16 passed, 0 failed
+    GATE  compared 416000 transmit/SDRAM samples and 24961 bridge samples, 196601 lane changes, 0 mismatches (0 transmit/SDRAM, 0 bridge), 0 sampling races
+    gate-smoke: pass, 16 passed, 0 failed, 416000 + 24961 samples equal
+
+The Verilator build took 18 min 24 s with 10 jobs and the run 40 s. The
+smoke test now compares the copies from an equal start, so it does not show
+what the netlist does from its configured state, in which set registers
+start at 1. The four-state run starts the RTL from unknown values, and no
+run starts the netlist from its configured state.
