@@ -27,7 +27,7 @@ run_step() {
 run_step lint        make lint &
 run_step parse       make parse &
 run_step model-test  make model-test &
-run_step unit-tests  make -j4 unit-tests &
+run_step unit-tests  make -j6 unit-tests &
 run_step tb-short    make tb-short &
 run_step pack        make pack check-domains &
 run_step mutation    make mutation &
