@@ -1281,11 +1281,10 @@ Every other unit is placed by nextpnr. The receive lanes sit beside their
 banks on the left and right edges, the ports between them, the transmit
 lanes along the bottom half beside their transmit banks, and the trace
 unit, the register block and the counters under the SDRAM pins at the top.
-The placement of the units on seed 1 of the heap placer (netlist of commit
-bc90e46 with the region of commit 40071c2, routed with its netlist written
-out) is given in the following table, as printed by
+The placement of the units on seed 1 of the release route (commit 22b6ca0,
+heap placer) is given in the following table, as printed by
 ``scripts/placement_picture.py --units``, which also draws
-runs/pnr_closure/placement_units.png in the colours given. The extent holds
+runs/release/placement_units.png in the colours given. The extent holds
 the middle 90 % of a unit's cells, so a few synchronizers beside other pins
 do not widen it. ``make pnr-seeds`` draws the same picture of seed 1 of
 every release route.
@@ -1293,20 +1292,20 @@ every release route.
 =============================== ========= ======= ======= =========================
  Unit                            Colour    Tiles   Cells   Extent
 =============================== ========= ======= ======= =========================
- port 0 (H0)                     #e6194b   829     7,654   X36 to X60, Y26 to Y68
- port 1 (H1)                     #f58230   908     8,216   X22 to X62, Y47 to Y91
- port 2 (L0)                     #3cb44b   860     7,746   X67 to X91, Y13 to Y77
- port 3 (L1)                     #0082c8   875     7,768   X66 to X100, Y43 to Y92
- host receive lanes              #ffe119   1,596   14,826  X4 to X38, Y4 to Y65
- line receive lanes              #46f0f0   1,608   14,826  X89 to X122, Y4 to Y59
- line transmit lanes (H0, H1)    #f032e6   854     8,164   X64 to X118, Y61 to Y91
- host transmit lanes (L0, L1)    #911eb4   783     7,648   X7 to X36, Y63 to Y92
- receive and transmit banks      #808000   385     3,526   X2 to X124, Y20 to Y92
- trace unit                      #aa6e28   838     7,710   X48 to X78, Y4 to Y49
- SDRAM controller                #000080   240     2,240   X3 to X94, Y2 to Y77
- bridge                          #ff0000   25      279     X94 to X97, Y84 to Y93
- registers and counters          #800000   435     4,345   X39 to X84, Y4 to Y49
- other                           #a0a0a0   380     5,244   X7 to X120, Y2 to Y68
+ port 0 (H0)                     #e6194b   820     7,694   X19 to X80, Y23 to Y48
+ port 1 (H1)                     #f58230   911     8,407   X25 to X74, Y28 to Y75
+ port 2 (L0)                     #3cb44b   858     7,817   X71 to X115, Y3 to Y42
+ port 3 (L1)                     #0082c8   845     7,738   X79 to X107, Y29 to Y64
+ host receive lanes              #ffe119   1,585   14,813  X3 to X29, Y8 to Y91
+ line receive lanes              #46f0f0   1,576   14,783  X96 to X123, Y5 to Y90
+ line transmit lanes (H0, H1)    #f032e6   834     8,133   X64 to X88, Y51 to Y92
+ host transmit lanes (L0, L1)    #911eb4   779     7,695   X25 to X61, Y49 to Y92
+ receive and transmit banks      #808000   422     3,803   X3 to X124, Y20 to Y88
+ trace unit                      #aa6e28   709     6,589   X32 to X85, Y7 to Y49
+ SDRAM controller                #000080   367     3,380   X5 to X74, Y2 to Y56
+ bridge                          #ff0000   22      282     X94 to X97, Y84 to Y93
+ registers and counters          #800000   498     4,882   X31 to X106, Y4 to Y56
+ other                           #a0a0a0   392     5,506   X6 to X119, Y3 to Y89
 =============================== ========= ======= ======= =========================
 
 A tile takes the colour of the unit with most cells in it. The SDRAM
