@@ -8,8 +8,8 @@
 ``make release`` was run on commit 22b6ca0 from a clean clone with an empty
 build folder. Its RTL equals that of commit 9959894. The groups ran side by
 side on one machine of 15 cores under ``make -k -j 9``, so that each group
-reported when another failed. The results are given in the following
-table.
+reported when another failed. The run took 4 hours of wall time, most of
+it ``capture_wrap_long``. The results are given in the following table.
 
 =========================== ========= ===============================================
  Group                       Result    Figure
@@ -23,8 +23,8 @@ table.
  out-of-context units        miss      trace unit 162.42 MHz on the SDRAM clock
                                        against 166.7, every other unit met
                                        (section 4)
- long suite                  running   seven of eight pass, capture_wrap_long
-                                       still running (section 5)
+ long suite                  pass      8 of 8, capture_wrap_long included
+                                       (section 5)
  line coverage               pass      95.36 % (3,273 of 3,432 lines)
  four-state run              pass      no unknown output, planted register caught
  netlist smoke test          fail      15 of 16 checks, ``model_codes`` fails,
@@ -148,18 +148,18 @@ saw the summary fail on its planted hold violation.
 test passes only with exit status 0 and a complete summary
 (scripts/run_verdict.py). The results are given in the following table.
 
-============================= ======== ============ ========= ============ ==================
- Test                          Result   Simulated    Wall      Codes        Checks
-============================= ======== ============ ========= ============ ==================
- long_sweep                    pass     5,136 us     284 s     4,101,936    16 passed
- r3_min_gap_long               pass     3,217 us     180 s     2,566,736    17 passed
- r6_lost_clock_long            pass     2,507 us     142 s     1,998,736    17 passed
- r3_overflow                   pass     13,794 us    659 s     11,028,336   18 passed
- drift_257b_long               pass     26,217 us    1,190 s   20,968,580   18 passed
- capture_sustained_long        pass     103,565 us   1,726 s   16,980,992   18 passed
- capture_sustained_257b_long   pass     124,002 us   1,806 s   17,255,124   19 passed
- capture_wrap_long             running
-============================= ======== ============ ========= ============ ==================
+============================= ======== ============== ========== ============= ===========
+ Test                         Result   Simulated      Wall       Codes         Checks
+============================= ======== ============== ========== ============= ===========
+ long_sweep                   pass     5,136 us       284 s      4,101,936     16 passed
+ r3_min_gap_long              pass     3,217 us       180 s      2,566,736     17 passed
+ r6_lost_clock_long           pass     2,507 us       142 s      1,998,736     17 passed
+ r3_overflow                  pass     13,794 us      659 s      11,028,336    18 passed
+ drift_257b_long              pass     26,217 us      1,190 s    20,968,580    18 passed
+ capture_sustained_long       pass     103,565 us     1,726 s    16,980,992    18 passed
+ capture_sustained_257b_long  pass     124,002 us     1,806 s    17,255,124    19 passed
+ capture_wrap_long            pass     1,530,228 us   13,328 s   248,980,992   18 passed
+============================= ======== ============== ========== ============= ===========
 
 The codes column counts the transmit codes or groups compared with the
 model, none of which differed. In ``drift_257b_long`` the host ports
@@ -174,7 +174,18 @@ entries free. ::
     INFO  103554.883 us  capture 0: 7848 groups, 251034 column records, 48 event records and 0 overrun records equal the prediction
     INFO  123991.215 us  capture 0: 9764 groups, 312331 column records, 64 event records and 0 overrun records equal the prediction
 
-``capture_wrap_long`` was still running when this record was written.
+``capture_wrap_long`` ran all sixteen lanes at +/-200 ppm for 311 ms with
+port 0 captured at the full column rate, wrapped the 64 MB ring (status 0E,
+stop address 795,325 as predicted, 17,572,416 write beats) and read it back
+whole through the bridge pins, 16,777,080 words, with no SDRAM command
+violation. Every record read back equals the prediction. ::
+
+    INFO  1530217.081 us  capture 0: 115704 groups, 3876759 column records, 741 event records and 0 overrun records equal the prediction
+    INFO  1530228.000 us  trace recorder: no receive event backlog
+    tb-long: 8 passed, 0 failed, 0 listed as known failures
+
+``make release`` ended with an error, because its place and route, unit
+and netlist smoke groups failed as given above.
 
 6 Line Coverage
 ===============

@@ -100,14 +100,14 @@ the domain resets.
 | Bus domain reset alone at the top level | `bus_reset_config` (the transmit copy of the mode back to 8b/10b 76 ns after the assertion, bound 200 ns, every register at its reset value from the first access), `bus_reset_transmit` (each arm acts once across a transmit reset overlap), `bus_reset_sdram_status` (16 trials one bus cycle apart around an SDRAM status change), `bus_reset_training` (both training copies through a bus reset alone) | same, and `bus_reset_transmit` on the testbench of commit 2abb519 |
 | Testbench checks seen to fail on planted faults | a restart past its start in `lost_clock_restart` (restart check), an insertion decided after a loss report and seen 184 ns after it (lost_clock), a deskew double-error allowance bound to another write (probe_content), and runs without a complete summary in the top-level, list and model-test judges: 4 of 4 targets caught | `make tb-plants` on commit 1e84885, `tb/README.rst` section 9 |
 | Pin-to-pin latency with 64 characters of skew, limit 5 us | at most 3.14 us in 8b/10b and 3.81 us in 257b (specification estimates 3.18 and 4.28 us) | `drift`, `r5_skew`, `latency_257b` |
-| Long runs on all sixteen lanes | `long_sweep` (5 ms swept over +/-200 ppm, 16 of 16 checks), `r3_min_gap_long` (17), `r6_lost_clock_long` (17), `r3_overflow` (18) and `drift_257b_long` (18) pass; `capture_sustained_long` and `capture_sustained_257b_long` below | release run of commit 22b6ca0, `runs/release/record.rst` section 5 |
+| Long runs on all sixteen lanes | `long_sweep` (5 ms swept over +/-200 ppm, 16 of 16 checks), `r3_min_gap_long` (17), `r6_lost_clock_long` (17), `r3_overflow` (18) and `drift_257b_long` (18) pass; `capture_wrap_long`, `capture_sustained_long` and `capture_sustained_257b_long` below; the long suite ends `8 passed, 0 failed` | release run of commit 22b6ca0, `runs/release/record.rst` section 5 |
 | 257b servo over 25 ms at +/-200 ppm | 26.2 ms: 79 and 78 deletions on the host ports, 75 and 76 insertions on the line ports, no underflow or overflow, latency at most 3.816 us | `drift_257b_long`, release run of commit 22b6ca0 |
 | Reference model unit tests | 106 of 106 pass | `make model-test` |
 | Unit testbenches | lanes (10 seeds), transmit lane in 257b (4 seeds), port unit (12 runs and 5 protocol cases), bridge (288,817 checks, 34 planted faults caught), domain copies through a bus reset alone (3 seeds, about 14,500 checks each, 2 planted faults caught), SDRAM controller (11 tests with the register slice; a tRCD shortened by one clock and a slice that passes an arm early are caught), trace unit (3 seeds with bus reset, overlap and status scenarios, 8 planted faults caught) | `make unit-tests` on commit 852718b, trace unit on commit d722356 |
 | Bus domain reset alone, unit level | configuration copies at the register reset values by the 8th word clock edge after the assertion (bound 10) in 120 resets over 3 seeds; status and lane lock copies never other than the value before or after a change, and equal to it within 10 bus cycles, in 120 resets around the change; counters 0 after the reset and exact after it; after 48 overlaps of the bus reset with a transmit or SDRAM reset in four orders, the first accepted arm arms one capture of the written port, answered within 34 transmit word cycles; in 48 resets from before to after an SDRAM stop the trace status reads only running or stopped and the stop address within 10 bus cycles. Planted faults caught: copies on the bus reset, counters without the start drain, a command taken against the echo, the sequence on the bus reset, the SDRAM status copy on the bus reset | `make copies-unit-test` on commit 852718b, `make trace-unit-test` on commit d722356 |
 | Gearing start-up, unit level | 466 of 492 cases pass on each wrapper set with 26 listed misses (known issues); the START bound removed, the READY limit lengthened, the DDR cells left out of the reset and the held steps cut to one cycle are each caught by their named check | `make gearing-unit-test` on the testbench of commit 6a14bd0 |
 | SDRAM write efficiency, 96.9 % required by the budget | 98.32 % (491.6 MB/s) with refresh | `make sdram-unit-test` |
-| Full-length run with capture, the ring filled and wrapped | `capture_wrap_long` passes 17 of 17 checks: all sixteen lanes at +/-200 ppm for 311 ms with port 0 captured at the full column rate, 248,981,808 transmit groups equal to the model with no underflow or overflow, the 64 MB ring written around (17,572,264 write beats, status 0E with the wrapped bit, stop address 795,180 as predicted, no SDRAM command violation) and read back whole through the pins (16,777,080 words, 55.1 MB/s); 115,704 groups with 3,701,320 column records and 741 event records read equal the prediction in content, order, event position and unit place. 4 h 28 min of wall time | `capture_wrap_long` with the testbench of commit 504b8ee on RTL f82e661, `runs/tb_long/record.rst` section 6 |
+| Full-length run with capture, the ring filled and wrapped | `capture_wrap_long` passes 18 of 18 checks: all sixteen lanes at +/-200 ppm for 311 ms with port 0 captured at the full column rate, 248,980,992 transmit groups equal to the model with no underflow or overflow, the 64 MB ring written around (17,572,416 write beats, status 0E with the wrapped bit, stop address 795,325 as predicted, no SDRAM command violation) and read back whole through the pins (16,777,080 words); 115,704 groups with 3,876,759 column records and 741 event records equal the prediction in content, order, event position and unit place. 3 h 42 min of wall time | `capture_wrap_long`, release run of commit 22b6ca0, `runs/release/record.rst` section 5 |
 | Capture rate at the full column rate with all sixteen lanes at +/-200 ppm | 226.5 MB/s in 8b/10b (requirements estimate 245 MB/s) and 281.7 MB/s in 257b (estimate 295 MB/s, column records with group headers 282.1 MB/s), no overrun, every record equal to the prediction; readout 55 MB/s (RTL f82e661). On the release RTL 251,034 column records in 8b/10b and 312,331 in 257b read back equal to the prediction, with no overrun record and at least 980 capture FIFO entries free | `capture_sustained_long`, `capture_sustained_257b_long`, `runs/tb_long/record.rst` section 6, release run of commit 22b6ca0 |
 | LVDS lane budgets under assumed ECP5 figures | receive: 0.35 ns on either side of the trained point, and the tested delay range holds a whole passing run at any phase for taps of 23.3 ps or more; transmit: the lanes of a port within 0.32 ns of each other against one character (20 ns) | derived in `doc/interface.rst` sections 1.2.1 and 1.2.2 |
 | Interface budgets on the release route | every bridge input line and every SDRAM command, write data and trained window line is met on seed 1 (least margin 0.30 ns, SDRAM write data hold) | `make io-budget`, release run of commit 22b6ca0, `runs/release/record.rst` section 3 |
