@@ -87,7 +87,11 @@ starts at the lost flag of port 2, whose net crosses the die in 4.93 ns. ::
 The pnr-seeds target stopped at the summary, so the bitstreams were packed
 and the placement picture drawn by hand afterwards with the committed rules
 (``make build/release/heap/seedN/efifo_top.bit`` and
-scripts/placement_picture.py). ecppack packed all four seeds without error.
+scripts/placement_picture.py). The first attempt started placement again on
+every seed, because make had deleted the route stamps as intermediate
+files. It was stopped before any routed file was written, the stamps were
+written again from the same inputs, and ecppack then packed all four seeds
+without error.
 placement_units.png is drawn from seed 1, one square per tile in the
 colour of the unit that holds most of its cells. The colours and the extent
 of each unit are given in Elasticity Subsystem Specification, section 8.4.
