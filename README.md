@@ -122,7 +122,7 @@ the domain resets.
 | Smoke test on the synthesized netlist | the smoke test passes 16 of 16 checks on the pins of the `synth_ecp5` netlist run beside the RTL, and the two copies agree on 416,000 transmit and SDRAM samples and 24,961 bridge samples, with both copies started from zero; a complemented LUT4 on host lane 0 is caught by the pin comparison and by the checkers | `make release-gate` from a clean clone of commit 834ee04, whose netlist equals that of the release run, `runs/gate_smoke/record.rst` section 7 |
 | Hold check | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
 | Equivalence of the reworked engine, bit alignment and SDRAM write mask | k-induction closes against commit 0146a5b (bit alignment in 1 s, engine in 666 s); the SDRAM controller of commit f82e661 is proved equal to that of commit fa66847 by yosys equiv (18,327 pairs); planted differences fail | `make equiv`, `make equiv-sdram`, release run of commit 22b6ca0 |
-| CI on a clean clone with an empty HOME | 7 of 7 steps pass in 794 s (13.2 minutes, the unit tests six at a time the longest step at 762 s) on commit e2e9585 with one long test and the end of two netlist smoke builds on the machine; 7 of 7 steps pass in about 1,356 s (22.6 minutes, the unit tests four at a time the longest step) on commit 9959894 with the machine otherwise idle; 7 of 7 steps pass in about 884 s (14.7 minutes) on commit 36e19c0 with the machine otherwise idle, and in about 794 s on commit be88be9 with four place and route runs, a netlist smoke build and a long test on the machine; 772 s on commit 504b8ee with the machine otherwise idle; 885 s on commit a4c3050 and 399 s on commit 9f40c26 with one long run, 863 s on commit 1782c91 under a heavier load. The run on commit b3cc4da failed its lint step, because lint, parse and pack cut the same DP16KD declaration into the build at once, and each step now writes its own copy and renames it | `.ci/run` |
+| CI on a clean clone with an empty HOME | 7 of 7 steps pass in 661 s (11.0 minutes, tb-short the longest step at 659 s and the unit tests 639 s) on commit fcf9036 with the machine otherwise idle; 7 of 7 steps pass in 794 s (13.2 minutes, the unit tests six at a time the longest step at 762 s) on commit e2e9585 with one long test and the end of two netlist smoke builds on the machine; 7 of 7 steps pass in about 1,356 s (22.6 minutes, the unit tests four at a time the longest step) on commit 9959894 with the machine otherwise idle; 7 of 7 steps pass in about 884 s (14.7 minutes) on commit 36e19c0 with the machine otherwise idle, and in about 794 s on commit be88be9 with four place and route runs, a netlist smoke build and a long test on the machine; 772 s on commit 504b8ee with the machine otherwise idle; 885 s on commit a4c3050 and 399 s on commit 9f40c26 with one long run, 863 s on commit 1782c91 under a heavier load. The run on commit b3cc4da failed its lint step, because lint, parse and pack cut the same DP16KD declaration into the build at once, and each step now writes its own copy and renames it | `.ci/run` |
 | Planted faults drawn by `scripts/mutation.py` (eight RTL, one constraint, one flow setting) | 9 of 9 active rows caught: F001 to F004 as before, and F005 to F010 drawn from the 257b receive and transmit lanes, the trace unit, the SDRAM controller and the bridge, F008 caught by the lint step and the others by their unit testbenches; F007 is listed as equivalent under Verilator and F010 was drawn in its place | `make mutation`, CI dry runs on commits 945caea and e2e9585 |
 | Pins: every port placed with its I/O standard | 111 ports, 149 pins | `scripts/check_constraints.py` |
 | Protocol models of the column protocol and the engine pipeline | six runs pass, 37 to 274 s each | `make model`, release run of commit 22b6ca0, `runs/model/record.rst` |
