@@ -1351,7 +1351,13 @@ each side (X21, X23) is built from the other domain's reset alone, taken
 into the local domain by a lib_reset_sync and combined with the local reset
 in a second lib_reset_sync. On the transmit side the SDRAM domain is
 represented by in_service of the controller, which the SDRAM reset clears
-and a failed training holds low (section 11.2.9). The bus side of the trace
+and a failed training holds low (section 11.2.9). On the SDRAM side the
+transmit domain is represented by tx_in_service of the trace unit, a
+transmit register that the transmit reset clears at once and that is set
+one transmit cycle after the release. It drives the two stages alone, so
+the placer puts it beside them, where a synchronizer on the transmit reset
+net itself took up to 8.17 ns from the net's driver against the 8 ns bound
+of X23 (seed 3 of the release route of commit 22b6ca0). The bus side of the trace
 control takes the same flag in two stages (X16). The flush of each port (X8) is copied into a
 transmit flop of the elastic bank, and only that flop crosses. The copy holds
 the flush at the receive side for one more transmit cycle, so a column that
@@ -1751,11 +1757,11 @@ capture rate of section 10.8, 295 MB/s or 73.75 M words/s, which is
  33         a complete group, its header and 16 units of two entries
  2          the next unit, which releases the header
  4.1        arrivals during the longest stall, 248 ns x 16.4 M/s
- 1.7        arrivals while the counts cross, four transmit word cycles and
-            three SDRAM clocks
+ 1.8        arrivals while the counts cross, four transmit word cycles and
+            four SDRAM clocks
  3          kept in hand, because the free count is registered and one unit
             of up to three entries can be taken in the cycle it trails
- 43.8       total, so 44 entries or 22 units
+ 43.9       total, so 44 entries or 22 units
 ========== =================================================================
 
 A FIFO of 16 units could not hold one complete group, so the FIFO must be
@@ -2103,7 +2109,13 @@ waits. The delays that the slice adds are given in the following table.
 The controller clears capture_wrapped only when the arm takes effect, so the
 ring writer ignores the flag from its arm until it has seen the flag low.
 The capture FIFO registers the output of its block RAM next to the RAM, so
-an entry reaches the ring writer's logic three clocks after its read.
+an entry reaches the ring writer's logic three clocks after its read. The
+FIFO registers two comparisons of the synchronized published count, one
+with the read pointer and one with the pointer after a read, and the read
+enable chooses between them by the read of the previous clock, so that
+the read enable of the nine RAMs depends on registers through that choice
+and the request count of the ring writer alone. A published entry can be read three SDRAM clocks after its count
+reaches the synchronizer, one clock later than with a direct comparison.
 
 11.2.5 Bank Interleave
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -108,44 +108,67 @@ module register_block
   // cycle more, and a trace control write waits for the trace unit.
   logic        request;
   logic        write;
-  logic [15:0] address;
+  logic [7:2]  address;
   logic [31:0] value;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      request <= 1'b0;
-      write   <= 1'b0;
-      address <= '0;
-      value   <= '0;
-    end else begin
-      request <= bus_request;
-      if (bus_request) begin
-        write   <= bus_write;
-        address <= bus_address;
-        value   <= bus_write_data;
-      end
-    end
-  end
-
-  logic       aligned_address;
   logic       global_space;
   logic       port_space;
   logic       trace_space;
   logic       bank_space;
+  logic       counter_access;
+  logic [5:0] counter_index;
   logic [2:0] index;
   logic [1:0] port;
   logic [3:0] offset;
 
-  // Bank error counters of port p at 0x0400 + 0x10 x p, corrected at
-  // offset 0 and uncorrectable at offset 4
-  assign aligned_address = address[1:0] == 2'b00;
-  assign global_space    = aligned_address && address[15:5] == '0;
-  assign port_space      = aligned_address && address[15:8] == 8'h01;
-  assign trace_space     = aligned_address && address[15:5] == 11'h010;
-  assign bank_space      = aligned_address && address[15:6] == 10'h010 && !address[3];
-  assign index           = address[4:2];
-  assign port            = address[7:6];
-  assign offset          = address[5:2];
+  // The address is decoded as it is registered, so that the spaces, the
+  // counter select and the counter entry leave registers. Bank error
+  // counters of port p lie at 0x0400 + 0x10 x p, corrected at offset 0 and
+  // uncorrectable at offset 4. Counter k of port p is entry 4k + p, then
+  // the coding errors and the corrected and uncorrectable bank errors.
+  logic       next_aligned;
+  logic       next_port_space;
+  logic       next_bank_space;
+  logic [3:0] next_offset;
+
+  assign next_aligned    = bus_address[1:0] == 2'b00;
+  assign next_port_space = next_aligned && bus_address[15:8] == 8'h01;
+  assign next_bank_space = next_aligned && bus_address[15:6] == 10'h010 && !bus_address[3];
+  assign next_offset     = bus_address[5:2];
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      request        <= 1'b0;
+      write          <= 1'b0;
+      address        <= '0;
+      value          <= '0;
+      // the decode of address 0
+      global_space   <= 1'b1;
+      port_space     <= 1'b0;
+      trace_space    <= 1'b0;
+      bank_space     <= 1'b0;
+      counter_access <= 1'b0;
+      counter_index  <= {4'(0 - COUNTER_FIRST), 2'd0};
+    end else begin
+      request <= bus_request;
+      if (bus_request) begin
+        write          <= bus_write;
+        address        <= bus_address[7:2];
+        value          <= bus_write_data;
+        global_space   <= next_aligned && bus_address[15:5] == '0;
+        port_space     <= next_port_space;
+        trace_space    <= next_aligned && bus_address[15:5] == 11'h010;
+        bank_space     <= next_bank_space;
+        counter_access <= (next_port_space && next_offset >= 4'(COUNTER_FIRST)) || next_bank_space;
+        counter_index  <= next_bank_space ? {3'b101, bus_address[2], bus_address[5:4]}
+                                          : {next_offset - 4'(COUNTER_FIRST), bus_address[7:6]};
+      end
+    end
+  end
+
+  assign index  = address[4:2];
+  assign port   = address[7:6];
+  assign offset = address[5:2];
 
   // ------------------------------------------------------------------
   // Configuration registers
@@ -221,7 +244,6 @@ module register_block
   logic       trace_writable;
   logic [1:0] trace_write_status;
   logic [1:0] status_next;
-  logic       counter_access;
   logic       counter_read;
   logic       control_write;
   logic       do_write;
@@ -264,7 +286,6 @@ module register_block
       status_next = port_in_range ? STATUS_DONE : STATUS_RANGE;
   end
 
-  assign counter_access = (port_space && offset >= 4'(COUNTER_FIRST)) || bank_space;
   assign counter_read   = request && !write && counter_access;
   assign control_write  = request && write && trace_writable && index == TRACE_CONTROL
                        && status_next == STATUS_DONE;
@@ -389,15 +410,11 @@ module register_block
   logic [5:0]           sweep;
   logic [5:0]           visit;
   logic                 visit_read;
-  logic [5:0]           counter_index;
   logic                 counter_clear;
   logic                 clear_visit;
   logic                 counter_wait;
   logic [8:0]           pending;
 
-  // Counter k of port p is entry 4k + p, then the coding errors and the
-  // corrected and uncorrectable bank errors
-  assign counter_index = bank_space ? {3'b101, address[2], address[5:4]} : {offset - 4'(COUNTER_FIRST), port};
   assign counter_clear = do_write && counter_access;
   assign clear_visit   = counter_clear && counter_index == visit;
 

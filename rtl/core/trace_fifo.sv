@@ -109,16 +109,35 @@ module trace_fifo #(
   );
 
   // The Gray codes are compared directly, which keeps a conversion out of
-  // the 125 MHz path.
-  assign read_available = published_gray_synced != read_gray;
+  // the 125 MHz path, and both comparisons are registered, one against the
+  // read pointer as it stands and one against the pointer after a read, so
+  // that the read enable depends on registers through one multiplexer. The
+  // registered comparisons see the published count one cycle late, which
+  // only delays a read: the published count never moves backwards.
+  logic [ADDRESS:0] read_gray_next;
+  logic             available_stay;
+  logic             available_step;
+  logic             read_stepped;
+
+  assign read_available = read_stepped ? available_step : available_stay;
 
   always_ff @(posedge read_clock or negedge read_reset_n) begin
     if (!read_reset_n) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
-    end else if (read_enable) begin
-      read_pointer <= read_pointer + 1'b1;
-      read_gray    <= to_gray(read_pointer + 1'b1);
+      read_pointer   <= '0;
+      read_gray      <= '0;
+      read_gray_next <= (ADDRESS + 1)'(1);
+      available_stay <= 1'b0;
+      available_step <= 1'b0;
+      read_stepped   <= 1'b0;
+    end else begin
+      available_stay <= published_gray_synced != read_gray;
+      available_step <= published_gray_synced != read_gray_next;
+      read_stepped   <= read_enable;
+      if (read_enable) begin
+        read_pointer   <= read_pointer + 1'b1;
+        read_gray      <= read_gray_next;
+        read_gray_next <= to_gray(read_pointer + (ADDRESS + 1)'(2));
+      end
     end
   end
 

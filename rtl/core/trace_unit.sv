@@ -88,9 +88,22 @@ module trace_unit
     .reset_n       (tx_sdram_reset_n)
   );
 
+  // The transmit reset reaches the SDRAM domain from a register of its
+  // own. The transmit reset net spans the die, and a synchronizer on it
+  // took up to 8.17 ns from its driver against the 8 ns of the SDRAM clock.
+  // This register follows the transmit reset at once and one transmit
+  // cycle after its release, and drives the two synchronizer stages alone,
+  // so it is placed beside them.
+  logic tx_in_service;
+
+  always_ff @(posedge tx_clock or negedge tx_reset_n) begin
+    if (!tx_reset_n) tx_in_service <= 1'b0;
+    else             tx_in_service <= 1'b1;
+  end
+
   lib_reset_sync u_tx_reset_to_sdram (
     .clock         (sdram_clock),
-    .async_reset_n (tx_reset_n),
+    .async_reset_n (tx_in_service),
     .reset_n       (sdram_tx_reset_n)
   );
 
