@@ -287,8 +287,11 @@ module register_block
   end
 
   assign counter_read   = request && !write && counter_access;
-  assign control_write  = request && write && trace_writable && index == TRACE_CONTROL
-                       && status_next == STATUS_DONE;
+  // A trace control write is decided from its own space and value alone,
+  // which is what status_next gives for it, so that the command and the
+  // answer do not wait on the range check of a port write.
+  assign control_write  = request && write && trace_space && index == TRACE_CONTROL
+                       && trace_write_status == STATUS_DONE;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) do_write <= 1'b0;
