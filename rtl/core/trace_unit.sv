@@ -93,12 +93,15 @@ module trace_unit
   // took up to 8.17 ns from its driver against the 8 ns of the SDRAM clock.
   // This register follows the transmit reset at once and one transmit
   // cycle after its release, and drives the two synchronizer stages alone,
-  // so it is placed beside them.
+  // so it is placed beside them. It loads the reset itself, which is 1
+  // whenever it loads at all, because yosys merged a register that loads a
+  // constant 1 with the running flags of the transmit banks, and the merged
+  // register then drove their crossings too.
   logic tx_in_service;
 
   always_ff @(posedge tx_clock or negedge tx_reset_n) begin
     if (!tx_reset_n) tx_in_service <= 1'b0;
-    else             tx_in_service <= 1'b1;
+    else             tx_in_service <= tx_reset_n;
   end
 
   lib_reset_sync u_tx_reset_to_sdram (
