@@ -48,8 +48,8 @@ bar), the out-of-context runs `make port-ooc`, `make lanes-timing`, `make
 tx257-timing`, `make bridge-ooc`, `make trace-ooc` and `make sdram-ooc`, the
 I/O register checks `make bridge-pins` and `make sdram-io`, `make
 hold-probe`, `make io-budget` (bridge and SDRAM interface budgets from the
-routed seed 1), `make equiv` (equivalence proofs of the reworked engine and
-bit alignment, about 15 minutes), `make four-state` (four-state Icarus run
+routed seed 1), `make equiv` (equivalence proofs of the reworked engine,
+bit alignment, SDRAM controller and register block, about 25 minutes), `make four-state` (four-state Icarus run
 of the elaborated design from reset, about 7 minutes), `make gate-smoke`
 (smoke test on the synthesized netlist, about an hour, mostly the Verilator
 build) and `make model`
@@ -66,20 +66,27 @@ inputs changes.
 ## Status
 
 Figures name the commit or run that made them. The RTL described here is
-that of commit 9959894. Release 1.0 was run on it with `make release` from
-a clean checkout of commit 22b6ca0, which keeps that RTL and adds the fixed
-capture FIFO RAM sites of the floorplan, fixes of the release flow, of two
-test runners and of the crossing table, and documents
-(`runs/release/record.rst`). The later commits change only the release
-flow, the cell models of the netlist smoke test, the parallelism of the CI
-unit tests and the documents, so the figures of that run stand for them. The netlist smoke test failed in the
-release run, because its two copies started from different states, and
-passed on the same netlist after the fix in `scripts/gate_cells.py`,
-rerun from a clean clone of commit 834ee04
-(`runs/gate_smoke/record.rst` section 7). The release meets every clock
-with hold and every crossing row on seeds 1 and 2, and misses crossing X23
-on seed 3 and the bus clock on seed 4, the trace unit out of context, the
-bridge output setup and the SDRAM read capture budget (known issues).
+that of commit a167760. The first release run, of commit 22b6ca0
+(`runs/release/record.rst`), missed crossing X23 on seed 3, the bus clock
+on seed 4 and the trace unit out of context. Commit 70f7325 cuts those three
+paths, and `make release` was run on it from a clean checkout
+(`runs/release2/record.rst`). Its place and route group showed a fourth
+path, of the trace control write, which missed the bus clock on seed 2,
+and a register that yosys had merged with the transmit banks' write awake
+flags, which gave two unlisted crossings; commits de9f4df and a167760 fix
+both, and the place and route group was run again alone from a clean
+checkout of commit a167760. The other groups of the release stand for
+commit a167760 as follows: the register block of a167760 is proved equal
+to that of 70f7325 by `make equiv-registers`, and the one other RTL change
+loads the transmit reset into tx_in_service in place of a constant 1,
+which it equals whenever the register loads, so every simulation result of
+70f7325 holds; the netlist smoke test ran on the netlist of 70f7325 and not
+on that of a167760. The full-size routes of commit a167760 meet every clock with
+hold and every crossing row on seeds 1, 2 and 3, and seed 4 had not
+finished; the trace unit now meets its clock out of context; the bridge
+output setup and the SDRAM read capture budget still miss, and
+capture_wrap_long and one protocol model did not complete on this release
+(known issues). The commits after a167760 change only documents.
 Every unit of the requirements is built: all sixteen lanes in 8b/10b and
 257b mode, from the LVDS pins through bit alignment, word or block lock,
 classification, deskew, the elastic bank and the compensation engine to the
@@ -100,32 +107,32 @@ the domain resets.
 | Bus domain reset alone at the top level | `bus_reset_config` (the transmit copy of the mode back to 8b/10b 76 ns after the assertion, bound 200 ns, every register at its reset value from the first access), `bus_reset_transmit` (each arm acts once across a transmit reset overlap), `bus_reset_sdram_status` (16 trials one bus cycle apart around an SDRAM status change), `bus_reset_training` (both training copies through a bus reset alone) | same, and `bus_reset_transmit` on the testbench of commit 2abb519 |
 | Testbench checks seen to fail on planted faults | a restart past its start in `lost_clock_restart` (restart check), an insertion decided after a loss report and seen 184 ns after it (lost_clock), a deskew double-error allowance bound to another write (probe_content), and runs without a complete summary in the top-level, list and model-test judges: 4 of 4 targets caught | `make tb-plants` on commit 1e84885, `tb/README.rst` section 9 |
 | Pin-to-pin latency with 64 characters of skew, limit 5 us | at most 3.14 us in 8b/10b and 3.81 us in 257b (specification estimates 3.18 and 4.28 us) | `drift`, `r5_skew`, `latency_257b` |
-| Long runs on all sixteen lanes | `long_sweep` (5 ms swept over +/-200 ppm, 16 of 16 checks), `r3_min_gap_long` (17), `r6_lost_clock_long` (17), `r3_overflow` (18) and `drift_257b_long` (18) pass; `capture_wrap_long`, `capture_sustained_long` and `capture_sustained_257b_long` below; the long suite ends `8 passed, 0 failed` | release run of commit 22b6ca0, `runs/release/record.rst` section 5 |
-| 257b servo over 25 ms at +/-200 ppm | 26.2 ms: 79 and 78 deletions on the host ports, 75 and 76 insertions on the line ports, no underflow or overflow, latency at most 3.816 us | `drift_257b_long`, release run of commit 22b6ca0 |
+| Long runs on all sixteen lanes | `long_sweep` (5 ms swept over +/-200 ppm, 16 of 16 checks), `r3_min_gap_long` (17), `r6_lost_clock_long` (17), `r3_overflow` (18) and `drift_257b_long` (18) pass; `capture_wrap_long`, `capture_sustained_long` and `capture_sustained_257b_long` below; on commit 22b6ca0 the long suite ended `8 passed, 0 failed`, and on commit 70f7325 seven of the eight passed with capture_wrap_long as given below | release runs of commits 22b6ca0 and 70f7325, `runs/release/record.rst` section 5, `runs/release2/record.rst` section 7 |
+| 257b servo over 25 ms at +/-200 ppm | 26.2 ms: 79 and 78 deletions on the host ports, 75 and 76 insertions on the line ports, no underflow or overflow, latency at most 3.816 us, the same on both release runs | `drift_257b_long`, release runs of commits 22b6ca0 and 70f7325 |
 | Reference model unit tests | 106 of 106 pass | `make model-test` |
 | Unit testbenches | lanes (10 seeds), transmit lane in 257b (4 seeds), port unit (12 runs and 5 protocol cases), bridge (288,817 checks, 34 planted faults caught), domain copies through a bus reset alone (3 seeds, about 14,500 checks each, 2 planted faults caught), SDRAM controller (11 tests with the register slice; a tRCD shortened by one clock and a slice that passes an arm early are caught), trace unit (3 seeds with bus reset, overlap and status scenarios, 8 planted faults caught) | `make unit-tests` on commit 852718b, trace unit on commit d722356 |
 | Bus domain reset alone, unit level | configuration copies at the register reset values by the 8th word clock edge after the assertion (bound 10) in 120 resets over 3 seeds; status and lane lock copies never other than the value before or after a change, and equal to it within 10 bus cycles, in 120 resets around the change; counters 0 after the reset and exact after it; after 48 overlaps of the bus reset with a transmit or SDRAM reset in four orders, the first accepted arm arms one capture of the written port, answered within 34 transmit word cycles; in 48 resets from before to after an SDRAM stop the trace status reads only running or stopped and the stop address within 10 bus cycles. Planted faults caught: copies on the bus reset, counters without the start drain, a command taken against the echo, the sequence on the bus reset, the SDRAM status copy on the bus reset | `make copies-unit-test` on commit 852718b, `make trace-unit-test` on commit d722356 |
 | Gearing start-up, unit level | 466 of 492 cases pass on each wrapper set with 26 listed misses (known issues); the START bound removed, the READY limit lengthened, the DDR cells left out of the reset and the held steps cut to one cycle are each caught by their named check | `make gearing-unit-test` on the testbench of commit 6a14bd0 |
 | SDRAM write efficiency, 96.9 % required by the budget | 98.32 % (491.6 MB/s) with refresh | `make sdram-unit-test` |
-| Full-length run with capture, the ring filled and wrapped | `capture_wrap_long` passes 18 of 18 checks: all sixteen lanes at +/-200 ppm for 311 ms with port 0 captured at the full column rate, 248,980,992 transmit groups equal to the model with no underflow or overflow, the 64 MB ring written around (17,572,416 write beats, status 0E with the wrapped bit, stop address 795,325 as predicted, no SDRAM command violation) and read back whole through the pins (16,777,080 words); 115,704 groups with 3,876,759 column records and 741 event records equal the prediction in content, order, event position and unit place. 3 h 42 min of wall time | `capture_wrap_long`, release run of commit 22b6ca0, `runs/release/record.rst` section 5 |
-| Capture rate at the full column rate with all sixteen lanes at +/-200 ppm | 226.5 MB/s in 8b/10b (requirements estimate 245 MB/s) and 281.7 MB/s in 257b (estimate 295 MB/s, column records with group headers 282.1 MB/s), no overrun, every record equal to the prediction; readout 55 MB/s (RTL f82e661). On the release RTL 251,034 column records in 8b/10b and 312,331 in 257b read back equal to the prediction, with no overrun record and at least 980 capture FIFO entries free | `capture_sustained_long`, `capture_sustained_257b_long`, `runs/tb_long/record.rst` section 6, release run of commit 22b6ca0 |
+| Full-length run with capture, the ring filled and wrapped | on commit 22b6ca0 `capture_wrap_long` passes 18 of 18 checks: all sixteen lanes at +/-200 ppm for 311 ms with port 0 captured at the full column rate, 248,980,992 transmit groups equal to the model with no underflow or overflow, the 64 MB ring written around (17,572,416 write beats, status 0E with the wrapped bit, stop address 795,325 as predicted, no SDRAM command violation) and read back whole through the pins (16,777,080 words); 115,704 groups with 3,876,759 column records and 741 event records equal the prediction in content, order, event position and unit place. 3 h 42 min of wall time. On commit 70f7325 it filled and wrapped the ring with status 0E and the predicted stop address 795,325 at 311.2 ms and had not finished its readback when this README was written (known issues) | `capture_wrap_long`, release runs of commits 22b6ca0 and 70f7325, `runs/release/record.rst` section 5 |
+| Capture rate at the full column rate with all sixteen lanes at +/-200 ppm | 226.5 MB/s in 8b/10b (requirements estimate 245 MB/s) and 281.7 MB/s in 257b (estimate 295 MB/s, column records with group headers 282.1 MB/s), no overrun, every record equal to the prediction; readout 55 MB/s (RTL f82e661). On the RTL of both release runs 251,034 column records in 8b/10b and 312,331 in 257b read back equal to the prediction, with no overrun record, and at least 980 capture FIFO entries free on commit 22b6ca0 | `capture_sustained_long`, `capture_sustained_257b_long`, `runs/tb_long/record.rst` section 6, release runs of commits 22b6ca0 and 70f7325 |
 | LVDS lane budgets under assumed ECP5 figures | receive: 0.35 ns on either side of the trained point, and the tested delay range holds a whole passing run at any phase for taps of 23.3 ps or more; transmit: the lanes of a port within 0.32 ns of each other against one character (20 ns) | derived in `doc/interface.rst` sections 1.2.1 and 1.2.2 |
-| Interface budgets on the release route | every bridge input line and every SDRAM command, write data and trained window line is met on seed 1 (least margin 0.30 ns, SDRAM write data hold) | `make io-budget`, release run of commit 22b6ca0, `runs/release/record.rst` section 3 |
+| Interface budgets on the release route | every bridge input line and every SDRAM command, write data and trained window line is met on seed 1 (least margin 0.30 ns, SDRAM write data hold), the same lines on both release routes | `make io-budget` on seed 1 of commit a167760, `runs/release2/record.rst` section 5; release run of commit 22b6ca0 |
 | Bridge throughput, one byte per bus cycle | 60.0 MB/s with free flags | `make bridge-unit-test` |
-| Out-of-context timing, a third of margin | SDRAM controller 192.64 and 192.72 MHz (target 166.7), port unit 75.57 to 82.78 MHz, receive lane 110.23 MHz, transmit lane in 257b 87.43 and 87.95 MHz, bridge 89.61 MHz on the bus clock (target 80); the trace unit misses (known issues) | release run of commit 22b6ca0, `runs/release/record.rst` section 4 |
+| Out-of-context timing, a third of margin | SDRAM controller 192.6 and 192.7 MHz (target 166.7), trace unit 169.7 MHz on the SDRAM clock (target 166.7; 162.42 on commit 22b6ca0 before the registered FIFO comparisons), port unit 75.6 to 82.8 MHz, receive lane 110.2 MHz, transmit lane in 257b 87.4 and 88.0 MHz, bridge 94.2 MHz on the bus clock (target 80) | release run of commit 70f7325, `runs/release2/record.rst` section 6 |
 | Clock-domain rule on the netlist | every crossing net leaves a register of one domain: no break on commits fa66847, bc90e46 and 10eb018 (101,297 inputs checked on 10eb018), 108 on commit 0cba99a | `make check-domains` (CI pack step) |
-| Full-size place and route, every clock with hold, on the committed seed and at least one other | heap placer with the bridge region and the fixed capture FIFO RAM sites: seeds 1 and 2 meet every clock with no hold violation, least margin 57.22 MHz on the 50 MHz transmit word clock and 139.41 MHz on the 125 MHz SDRAM clock (seed 1); seeds 3 and 4 have no hold violation and miss as listed in the known issues; 66,380 of 83,640 logic cells (79 %), 34,683 flip-flops, 109 of 208 DP16KD | `make pnr-seeds`, release run of commit 22b6ca0, `runs/release/record.rst` section 2 |
-| Bitstreams | all four routed seeds pack with ecppack | release run of commit 22b6ca0 |
-| Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1, 2 and 4; seed 3 misses one X23 row (known issues) | same |
-| Line coverage of the RTL, 90 % bar | 95.36 % (3,273 of 3,432 lines) over the 49 short tests, each of which passed | `make coverage`, release run of commit 22b6ca0 |
-| Four-state run after reset (Icarus) | no unknown output: 120 signals (87 pins, the 32 SDRAM tristate registers and the bridge data output enable) sampled 240,000 times from the reset release to 120 us after it, every output known from 157.5 ns, with the SDRAM power-up seen on the pins; a register whose reset is removed is caught. On commit 35de738 one host transmit word was unknown at 4.064 us, which the DDR cell reset of the gearing start-up removes | `make four-state` and `make four-state-planted` in the release run of commit 22b6ca0, `runs/gearing/record.rst` section 6, `runs/four_state/record.rst` |
-| Smoke test on the synthesized netlist | the smoke test passes 16 of 16 checks on the pins of the `synth_ecp5` netlist run beside the RTL, and the two copies agree on 416,000 transmit and SDRAM samples and 24,961 bridge samples, with both copies started from zero; a complemented LUT4 on host lane 0 is caught by the pin comparison and by the checkers | `make release-gate` from a clean clone of commit 834ee04, whose netlist equals that of the release run, `runs/gate_smoke/record.rst` section 7 |
+| Full-size place and route, every clock with hold, on the committed seed and at least one other | heap placer with the bridge region and the fixed capture FIFO RAM sites: seeds 1, 2 and 3 meet every clock with no hold violation, least margins 60.39 MHz on the 50 MHz transmit word clock (seed 2), 130.75 MHz on the 125 MHz SDRAM clock (seed 3) and 66.34 MHz on the 60 MHz bus clock (seed 3); seed 4 had not finished routing (known issues); 66,321 of 83,640 logic cells (79 %), 34,698 flip-flops, 109 of 208 DP16KD | `make release-pnr` from a clean checkout of commit a167760, `runs/release2/record.rst` section 5 |
+| Bitstreams | seeds 1, 2 and 3 of commit a167760 pack with ecppack, run by hand with the rule's command while seed 4 routed; all four seeds of commit 22b6ca0 packed | `runs/release2/record.rst` section 5, `runs/release/record.rst` section 2 |
+| Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1, 2 and 3 of commit a167760; X23 from the transmit domain at 1.26 to 1.82 ns against 8 ns (8.17 ns on seed 3 of commit 22b6ca0) | `make release-pnr` from a clean checkout of commit a167760 |
+| Line coverage of the RTL, 90 % bar | 95.40 % (3,298 of 3,457 lines) over the 49 short tests, each of which passed | `make coverage`, release run of commit 70f7325 |
+| Four-state run after reset (Icarus) | no unknown output: 120 signals (87 pins, the 32 SDRAM tristate registers and the bridge data output enable) sampled 240,000 times from the reset release to 120 us after it, every output known from 157.5 ns, with the SDRAM power-up seen on the pins; a register whose reset is removed is caught. On commit 35de738 one host transmit word was unknown at 4.064 us, which the DDR cell reset of the gearing start-up removes | `make four-state` and `make four-state-planted` in the release run of commit 70f7325, `runs/gearing/record.rst` section 6, `runs/four_state/record.rst` |
+| Smoke test on the synthesized netlist | the smoke test passes 16 of 16 checks on the pins of the `synth_ecp5` netlist of commit 70f7325 run beside the RTL, and the two copies agree on 416,000 transmit and SDRAM samples and 24,961 bridge samples, with both copies started from zero; a complemented LUT4 on host lane 0 is caught by the pin comparison and by the checkers. Not run on the netlist of commit a167760 (known issues) | `make release-gate` in the release run of commit 70f7325, `runs/release2/record.rst` section 8 |
 | Hold check | a planted hold violation is reported by nextpnr and fails the summary | `make hold-probe`, `runs/timing_checks/record.rst` |
-| Equivalence of the reworked engine, bit alignment and SDRAM write mask | k-induction closes against commit 0146a5b (bit alignment in 1 s, engine in 666 s); the SDRAM controller of commit f82e661 is proved equal to that of commit fa66847 by yosys equiv (18,327 pairs); planted differences fail | `make equiv`, `make equiv-sdram`, release run of commit 22b6ca0 |
-| CI on a clean clone with an empty HOME | 7 of 7 steps pass in 661 s (11.0 minutes, tb-short the longest step at 659 s and the unit tests 639 s) on commit fcf9036 with the machine otherwise idle; 7 of 7 steps pass in 794 s (13.2 minutes, the unit tests six at a time the longest step at 762 s) on commit e2e9585 with one long test and the end of two netlist smoke builds on the machine; 7 of 7 steps pass in about 1,356 s (22.6 minutes, the unit tests four at a time the longest step) on commit 9959894 with the machine otherwise idle; 7 of 7 steps pass in about 884 s (14.7 minutes) on commit 36e19c0 with the machine otherwise idle, and in about 794 s on commit be88be9 with four place and route runs, a netlist smoke build and a long test on the machine; 772 s on commit 504b8ee with the machine otherwise idle; 885 s on commit a4c3050 and 399 s on commit 9f40c26 with one long run, 863 s on commit 1782c91 under a heavier load. The run on commit b3cc4da failed its lint step, because lint, parse and pack cut the same DP16KD declaration into the build at once, and each step now writes its own copy and renames it | `.ci/run` |
+| Equivalence of the reworked engine, bit alignment, SDRAM write mask and register block | k-induction closes against commit 0146a5b (bit alignment in 3 s, engine in 1,161 s); the SDRAM controller of commit f82e661 is proved equal to that of commit fa66847 by yosys equiv (18,327 pairs); the register block of the working tree is proved equal to that of commit 70f7325 (8,065 pairs, 2 minutes); planted differences fail | `make equiv`, `make equiv-sdram` in the release run of commit 70f7325; `make equiv-registers` on commit 02f5427 |
+| CI on a clean clone with an empty HOME | a dry run on commit 70f7325 with the release run of that commit on the machine (load average above 20) failed: tb-short stopped errors_257b, r6_lost_clock_257b and domain_reset_257b at its 600 s limit per test, and the six other steps passed; the 49 short tests then passed in `make tb-short` on commits 70f7325 and a167760 with a lighter load. 7 of 7 steps pass in 661 s (11.0 minutes, tb-short the longest step at 659 s and the unit tests 639 s) on commit fcf9036 with the machine otherwise idle; 7 of 7 steps pass in 794 s (13.2 minutes, the unit tests six at a time the longest step at 762 s) on commit e2e9585 with one long test and the end of two netlist smoke builds on the machine; 7 of 7 steps pass in about 1,356 s (22.6 minutes, the unit tests four at a time the longest step) on commit 9959894 with the machine otherwise idle; 7 of 7 steps pass in about 884 s (14.7 minutes) on commit 36e19c0 with the machine otherwise idle, and in about 794 s on commit be88be9 with four place and route runs, a netlist smoke build and a long test on the machine; 772 s on commit 504b8ee with the machine otherwise idle; 885 s on commit a4c3050 and 399 s on commit 9f40c26 with one long run, 863 s on commit 1782c91 under a heavier load. The run on commit b3cc4da failed its lint step, because lint, parse and pack cut the same DP16KD declaration into the build at once, and each step now writes its own copy and renames it | `.ci/run` |
 | Planted faults drawn by `scripts/mutation.py` (eight RTL, one constraint, one flow setting) | 9 of 9 active rows caught: F001 to F004 as before, and F005 to F010 drawn from the 257b receive and transmit lanes, the trace unit, the SDRAM controller and the bridge, F008 caught by the lint step and the others by their unit testbenches; F007 is listed as equivalent under Verilator and F010 was drawn in its place | `make mutation`, CI dry runs on commits 945caea and e2e9585 |
 | Pins: every port placed with its I/O standard | 111 ports, 149 pins | `scripts/check_constraints.py` |
-| Protocol models of the column protocol and the engine pipeline | six runs pass, 37 to 274 s each | `make model`, release run of commit 22b6ca0, `runs/model/record.rst` |
+| Protocol models of the column protocol and the engine pipeline | six runs pass, 37 to 274 s each, on commit 22b6ca0; on commit 70f7325 five pass within the 300 s limit (81 to 252 s) and column_unlock_runs timed out twice with other runs on the machine (known issues) | `make model`, release runs of commits 22b6ca0 and 70f7325, `runs/model/record.rst`, `runs/release2/record.rst` section 8 |
 
 ### Known issues
 
@@ -135,10 +142,10 @@ Each open item is listed with its reason.
 |---|---|
 | SDRAM read capture (review finding D24) | under the assumed figures of Elasticity Subsystem Interface, section 1.4, the centre of the read window moves over 6.2 ns across the corners, and the trained delay line spans 3.175 ns, so it follows 4.6 ns of it: at the tap that the training picks the capture misses by 1.30 ns (`make io-budget-sdram-pins` on commit 2db45b2, `runs/io_budget/record.rst` section 7). The training needs a passing run of 57 taps (specification section 11.2.9), so at those corners it fails at power-up, status bit 27 stays set and arm and bulk readout are refused, rather than capturing wrong data. The three terms of D24 are bounded by assumed figures only (-0.45 to 0.95 ns, 0.3 ns and 0.2 ns each way), because no ECP5 data-sheet figure for PLL jitter, duty cycle or clock skew was found. Three attempts are recorded: the fixed phase of 3.75 ns (commit bc90e46) misses setup by 1.25 ns and hold by 0.85 ns with the D24 terms in; the trained delay line (this RTL) misses by 1.30 ns at the corners; a trained step of the sdram_clock phase is held by the command hold margin of 0.60 ns against the 1.29 ns needed at the fast end, so it was not built. A read register clock of its own with a trained PLL phase would need the write data and tristate registers out of the data pin I/O cells and a free PLL output |
 | Bridge output setup | misses by 1.05 ns alone on the bridge pins, by 1.13 to 1.45 ns on the full-size routes of commit 40071c2 and by 1.05 ns on seed 1 of the release route, because the bus clock reaches the I/O cells 2.4 to 4.5 ns late through general routing; bank 4 has no clock input pin. Three further attempts are recorded in `runs/bridge_output/record.rst`: 16 mA with FAST slew changes no routed figure and no data-sheet buffer delay was found for it; a falling-edge launch needs 5.16 to 6.46 ns of output delay against the 3.18 ns of DELAYF and was not built; a bus PLL at PLL_LR meets every bridge line on the bridge pins (0.52 ns of output setup, harness of commit 69b6089) but needs PLL_LR freed, the right transmit edge clock through an edge clock bridge that the left transmit bank now uses, and P = 5.0 ns, so it is not built (review finding D34). The Trellis timing database gives the I/O cell output register 1.018 ns clock-to-out against the 0.3 to 0.6 ns assumed, which would take up to 0.52 ns more of every output margin |
-| Full-size timing on seeds 3 and 4 | on the release route seed 3 misses crossing row X23 (capture reset from the transmit domain) with 8.17 ns against 8.00 ns, and seed 4 misses the 60 MHz bus clock at 59.17 MHz on a path of 16.9 ns from the registered bus address through the register read decode and a carry chain into the SDRAM ready register. The requirements ask for the committed seed and one other, which seeds 1 and 2 give. Both fixes change the RTL (a register stage in the register read path, a reset synchronizer nearer the transmit domain) and are not built (`runs/release/record.rst` section 2) |
-| Trace unit out of context | 162.42 MHz on the SDRAM clock against 166.7 on seed 1, on the path from the published count synchronizer of the capture FIFO through the flush logic into the read enable of the RAMs; seeds 2 and 3 of the same RTL reached 173.88 and 167.64 MHz. A register stage or a copy of the read enable per RAM is not built. At full size the SDRAM clock is met on all four seeds, because the RAMs have fixed sites beside the ring writer |
-| Release runs | `make release` ran on commit 22b6ca0 from a clean checkout. Its place and route group stopped at the failing summary, so the bitstreams, the placement picture and the interface budgets were made by hand afterwards with the committed rules, and the flow now makes them before it fails. Its netlist smoke group failed (start state, `runs/gate_smoke/record.rst` section 7), and the smoke test passed after the fix, rerun alone from a clean clone of commit 834ee04 whose synthesis gave the same netlist. `make equiv-sdram` proves the controller of commit f82e661 against that of fa66847 and does not cover the trained read capture |
-| Sizes against the estimates | compensation engine 3,724 LUT equivalents per port (classifier and engine estimated at 2,800), receive lane 1,361 (1,000), trace unit about 4,700 (2,500), bridge, registers and counters about 3,360 (2,000), SDRAM controller with the read training 1,512 (1,500, `make sdram-ooc` on commit 9ac3dec); the design fills 79 % of the logic cells (66,380 of 83,640 on the release route of commit 22b6ca0) |
+| Full-size place and route of commit a167760 | seeds 1, 2 and 3 meet every clock, hold and crossing; seed 4 had not finished routing when this README was written, with 17,100 overused wires after 3,500 s and the long test on the machine, so the release does not yet give all four seeds. The requirements ask for the committed seed and one other, which seeds 1 to 3 give. On commit 70f7325 seed 2 missed the bus clock at 58.70 MHz on the trace control write path, which commit de9f4df cuts (`runs/release2/record.rst` sections 3 and 5) |
+| Full-length capture run on the release RTL | `capture_wrap_long` on commit 70f7325 reached the end of its capture as predicted and had not finished reading the ring back through the pins when this README was written; its complete pass is from commit 22b6ca0, whose capture FIFO read a published entry one SDRAM clock sooner. `capture_sustained_long` and `capture_sustained_257b_long` passed on 70f7325 with the same record counts as on 22b6ca0 |
+| Release runs | `make release` ran from clean checkouts on commit 22b6ca0 (`runs/release/record.rst`) and on commit 70f7325 (`runs/release2/record.rst`). On 70f7325 its place and route group failed: seed 2 missed the bus clock at 58.70 MHz on the trace control write path, both finished seeds reported two unlisted crossings from a merged register, and seeds 1 and 3 were stopped by hand after about 8,000 s of routing with 22,488 and 16,158 overused wires, to leave the machine to the next commit. Routing took 4,730 and 7,074 s on seeds 2 and 4 with the other groups on the machine, against 998 to 2,184 s on the first release. The fixes are in commits de9f4df and a167760, whose place and route group ran alone (above); the netlist smoke test and the out-of-context runs were not repeated on a167760, whose netlist and trace unit differ from those of 70f7325. The protocol model group of 70f7325 first failed because rumur was not installed, then, run again alone in the same clone, five models passed within the 300 s limit and column_unlock_runs timed out at that limit twice with place and route and a long test on the machine (274 s on the first release run), so the model group does not pass on this release. `make equiv-sdram` proves the controller of commit f82e661 against that of fa66847 and does not cover the trained read capture |
+| Sizes against the estimates | compensation engine 3,724 LUT equivalents per port (classifier and engine estimated at 2,800), receive lane 1,361 (1,000), trace unit about 4,700 (2,500), bridge, registers and counters about 3,360 (2,000), SDRAM controller with the read training 1,512 (1,500, `make sdram-ooc` on commit 9ac3dec); the design fills 79 % of the logic cells (66,321 of 83,640 on seed 2 of commit a167760) |
 | Bus domain reset alone | built and tested at the top level (`bus_reset_config`, `bus_reset_transmit`, `bus_reset_sdram_status`, `bus_reset_training`). The bus reset alone reaches the registers asynchronously, so a configuration copy can sample a mixed value at the assertion, which the next transfer replaces within the bound; the pins cannot make this reset, and no simulation shows the mixed value. Status bit 27 reads 1 during the bus reset and for 2 bus cycles after it, because the readout keeps its synchronizer on the bus reset. `bus_reset_transmit` and `bus_reset_sdram_status` pass on the RTL before the fix as well, so the old faults are caught only by the trace unit testbench |
 | Right transmit half-rate clock | comes from PLL_LR CLKOS, not CLKDIVF, because nextpnr 0.11 chooses the edge clock network itself and gives both banks of the right edge ECLK0, so CLKDIV_R0 serves the receive bank alone (`make edge-clock-trial`, `runs/gearing/record.rst`); the ODDRX2F pairing of a PLL clock with its edge clock on bank 3 remains a hardware risk. The left transmit bank divides its edge clock on CLKDIV_L1 through the left edge bridge, and nextpnr writes no ECLKBRIDGECS mode bit, so the arrangement is not known to work on the device |
 | PLL output phases | ecppll and the Lattice convention for CPHASE differ by an offset that depends on the divider alone, so the 5.0 ns between CLKOS2 and CLKOS3 (both divider 4) holds under either; no PLL phase is confirmed on the device |
