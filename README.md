@@ -82,8 +82,7 @@ loads the transmit reset into tx_in_service in place of a constant 1,
 which it equals whenever the register loads, so every simulation result of
 70f7325 holds; the netlist smoke test ran on the netlist of 70f7325 and not
 on that of a167760. The full-size routes of commit a167760 meet every clock with
-hold and every crossing row on seeds 1, 2 and 3, and seed 4 had not
-finished; the trace unit now meets its clock out of context; the bridge
+hold and every crossing row on seeds 1 to 4; the trace unit now meets its clock out of context; the bridge
 output setup and the SDRAM read capture budget still miss, and
 capture_wrap_long and one protocol model did not complete on this release
 (known issues). The commits after a167760 change only documents.
@@ -121,9 +120,9 @@ the domain resets.
 | Bridge throughput, one byte per bus cycle | 60.0 MB/s with free flags | `make bridge-unit-test` |
 | Out-of-context timing, a third of margin | SDRAM controller 192.6 and 192.7 MHz (target 166.7), trace unit 169.7 MHz on the SDRAM clock (target 166.7; 162.42 on commit 22b6ca0 before the registered FIFO comparisons), port unit 75.6 to 82.8 MHz, receive lane 110.2 MHz, transmit lane in 257b 87.4 and 88.0 MHz, bridge 94.2 MHz on the bus clock (target 80) | release run of commit 70f7325, `runs/release2/record.rst` section 6 |
 | Clock-domain rule on the netlist | every crossing net leaves a register of one domain: no break on commits fa66847, bc90e46 and 10eb018 (101,297 inputs checked on 10eb018), 108 on commit 0cba99a | `make check-domains` (CI pack step) |
-| Full-size place and route, every clock with hold, on the committed seed and at least one other | heap placer with the bridge region and the fixed capture FIFO RAM sites: seeds 1, 2 and 3 meet every clock with no hold violation, least margins 60.39 MHz on the 50 MHz transmit word clock (seed 2), 130.75 MHz on the 125 MHz SDRAM clock (seed 3) and 66.34 MHz on the 60 MHz bus clock (seed 3); seed 4 had not finished routing (known issues); 66,321 of 83,640 logic cells (79 %), 34,698 flip-flops, 109 of 208 DP16KD | `make release-pnr` from a clean checkout of commit a167760, `runs/release2/record.rst` section 5 |
-| Bitstreams | seeds 1, 2 and 3 of commit a167760 pack with ecppack, run by hand with the rule's command while seed 4 routed; all four seeds of commit 22b6ca0 packed | `runs/release2/record.rst` section 5, `runs/release/record.rst` section 2 |
-| Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1, 2 and 3 of commit a167760; X23 from the transmit domain at 1.26 to 1.82 ns against 8 ns (8.17 ns on seed 3 of commit 22b6ca0) | `make release-pnr` from a clean checkout of commit a167760 |
+| Full-size place and route, every clock with hold, on the committed seed and at least one other | heap placer with the bridge region and the fixed capture FIFO RAM sites: seeds 1 to 4 meet every clock with no hold violation, least margins 60.39 MHz on the 50 MHz transmit word clock (seed 2), 128.12 MHz on the 125 MHz SDRAM clock (seed 4) and 66.34 MHz on the 60 MHz bus clock (seed 3); 66,321 of 83,640 logic cells (79 %), 34,698 flip-flops, 109 of 208 DP16KD | `make release-pnr` from a clean checkout of commit a167760, `runs/release2/record.rst` section 5 |
+| Bitstreams | all four routed seeds of commit a167760 pack with ecppack | `make release-pnr` from a clean checkout of commit a167760, `runs/release2/record.rst` section 5 |
+| Clock crossings in the routed design | every row of `constraints/crossings.csv` met, with no unlisted crossing, on seeds 1 to 4 of commit a167760; X23 from the transmit domain at 1.26 to 1.82 ns against 8 ns (8.17 ns on seed 3 of commit 22b6ca0) | `make release-pnr` from a clean checkout of commit a167760 |
 | Line coverage of the RTL, 90 % bar | 95.40 % (3,298 of 3,457 lines) over the 49 short tests, each of which passed | `make coverage`, release run of commit 70f7325 |
 | Four-state run after reset (Icarus) | no unknown output: 120 signals (87 pins, the 32 SDRAM tristate registers and the bridge data output enable) sampled 240,000 times from the reset release to 120 us after it, every output known from 157.5 ns, with the SDRAM power-up seen on the pins; a register whose reset is removed is caught. On commit 35de738 one host transmit word was unknown at 4.064 us, which the DDR cell reset of the gearing start-up removes | `make four-state` and `make four-state-planted` in the release run of commit 70f7325, `runs/gearing/record.rst` section 6, `runs/four_state/record.rst` |
 | Smoke test on the synthesized netlist | the smoke test passes 16 of 16 checks on the pins of the `synth_ecp5` netlist of commit 70f7325 run beside the RTL, and the two copies agree on 416,000 transmit and SDRAM samples and 24,961 bridge samples, with both copies started from zero; a complemented LUT4 on host lane 0 is caught by the pin comparison and by the checkers. Not run on the netlist of commit a167760 (known issues) | `make release-gate` in the release run of commit 70f7325, `runs/release2/record.rst` section 8 |
@@ -142,7 +141,7 @@ Each open item is listed with its reason.
 |---|---|
 | SDRAM read capture (review finding D24) | under the assumed figures of Elasticity Subsystem Interface, section 1.4, the centre of the read window moves over 6.2 ns across the corners, and the trained delay line spans 3.175 ns, so it follows 4.6 ns of it: at the tap that the training picks the capture misses by 1.30 ns (`make io-budget-sdram-pins` on commit 2db45b2, `runs/io_budget/record.rst` section 7). The training needs a passing run of 57 taps (specification section 11.2.9), so at those corners it fails at power-up, status bit 27 stays set and arm and bulk readout are refused, rather than capturing wrong data. The three terms of D24 are bounded by assumed figures only (-0.45 to 0.95 ns, 0.3 ns and 0.2 ns each way), because no ECP5 data-sheet figure for PLL jitter, duty cycle or clock skew was found. Three attempts are recorded: the fixed phase of 3.75 ns (commit bc90e46) misses setup by 1.25 ns and hold by 0.85 ns with the D24 terms in; the trained delay line (this RTL) misses by 1.30 ns at the corners; a trained step of the sdram_clock phase is held by the command hold margin of 0.60 ns against the 1.29 ns needed at the fast end, so it was not built. A read register clock of its own with a trained PLL phase would need the write data and tristate registers out of the data pin I/O cells and a free PLL output |
 | Bridge output setup | misses by 1.05 ns alone on the bridge pins, by 1.13 to 1.45 ns on the full-size routes of commit 40071c2 and by 1.05 ns on seed 1 of the release route, because the bus clock reaches the I/O cells 2.4 to 4.5 ns late through general routing; bank 4 has no clock input pin. Three further attempts are recorded in `runs/bridge_output/record.rst`: 16 mA with FAST slew changes no routed figure and no data-sheet buffer delay was found for it; a falling-edge launch needs 5.16 to 6.46 ns of output delay against the 3.18 ns of DELAYF and was not built; a bus PLL at PLL_LR meets every bridge line on the bridge pins (0.52 ns of output setup, harness of commit 69b6089) but needs PLL_LR freed, the right transmit edge clock through an edge clock bridge that the left transmit bank now uses, and P = 5.0 ns, so it is not built (review finding D34). The Trellis timing database gives the I/O cell output register 1.018 ns clock-to-out against the 0.3 to 0.6 ns assumed, which would take up to 0.52 ns more of every output margin |
-| Full-size place and route of commit a167760 | seeds 1, 2 and 3 meet every clock, hold and crossing; seed 4 had not finished routing when this README was written, with 17,100 overused wires after 3,500 s and the long test on the machine, so the release does not yet give all four seeds. The requirements ask for the committed seed and one other, which seeds 1 to 3 give. On commit 70f7325 seed 2 missed the bus clock at 58.70 MHz on the trace control write path, which commit de9f4df cuts (`runs/release2/record.rst` sections 3 and 5) |
+| Place and route runs of the release | the four seeds of commit a167760 meet every clock, hold and crossing, but routing took 2,630 to 3,652 s per seed with other runs on the machine, against 998 to 2,184 s on the first release, and router2 did not converge on this design. On commit 70f7325 seed 2 missed the bus clock at 58.70 MHz on the trace control write path, which commit de9f4df cuts (`runs/release2/record.rst` sections 3 and 5) |
 | Full-length capture run on the release RTL | `capture_wrap_long` on commit 70f7325 reached the end of its capture as predicted and had not finished reading the ring back through the pins when this README was written; its complete pass is from commit 22b6ca0, whose capture FIFO read a published entry one SDRAM clock sooner. `capture_sustained_long` and `capture_sustained_257b_long` passed on 70f7325 with the same record counts as on 22b6ca0 |
 | Release runs | `make release` ran from clean checkouts on commit 22b6ca0 (`runs/release/record.rst`) and on commit 70f7325 (`runs/release2/record.rst`). On 70f7325 its place and route group failed: seed 2 missed the bus clock at 58.70 MHz on the trace control write path, both finished seeds reported two unlisted crossings from a merged register, and seeds 1 and 3 were stopped by hand after about 8,000 s of routing with 22,488 and 16,158 overused wires, to leave the machine to the next commit. Routing took 4,730 and 7,074 s on seeds 2 and 4 with the other groups on the machine, against 998 to 2,184 s on the first release. The fixes are in commits de9f4df and a167760, whose place and route group ran alone (above); the netlist smoke test and the out-of-context runs were not repeated on a167760, whose netlist and trace unit differ from those of 70f7325. The protocol model group of 70f7325 first failed because rumur was not installed, then, run again alone in the same clone, five models passed within the 300 s limit and column_unlock_runs timed out at that limit twice with place and route and a long test on the machine (274 s on the first release run), so the model group does not pass on this release. `make equiv-sdram` proves the controller of commit f82e661 against that of fa66847 and does not cover the trained read capture |
 | Sizes against the estimates | compensation engine 3,724 LUT equivalents per port (classifier and engine estimated at 2,800), receive lane 1,361 (1,000), trace unit about 4,700 (2,500), bridge, registers and counters about 3,360 (2,000), SDRAM controller with the read training 1,512 (1,500, `make sdram-ooc` on commit 9ac3dec); the design fills 79 % of the logic cells (66,321 of 83,640 on seed 2 of commit a167760) |
