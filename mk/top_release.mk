@@ -94,5 +94,9 @@ release-four-state:
 release-gate: release-netlist
 	$(MAKE) --no-print-directory gate-smoke gate-smoke-planted
 
+# The groups of a release run side by side on every core, so a model check
+# takes longer than alone (column_unlock_runs: 274 s alone, over 300 s in the
+# release of commit 70f7325). The limit is there to stop a check that hangs,
+# so the release gives it 1,800 s; a time-out still fails the group.
 release-model:
-	$(MAKE) --no-print-directory model
+	$(MAKE) --no-print-directory MURPHI_TIMEOUT=1800 model
