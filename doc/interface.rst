@@ -66,7 +66,7 @@ side's forwarded clock may differ from the reference by up to 200 ppm, and
 the lanes of a receive port may be up to 64 characters apart. The receiver
 centres each lane on its own, so no phase relation between a lane and its
 clock is needed within the 1.6 unit intervals of the input delay
-(specification section 2.6).
+(Elasticity Subsystem Specification, section 2.6).
 
 A transmit port forwards its clock with the same edge alignment, and its
 four lanes leave within one character of each other. Port 0 (H0) leaves on
@@ -82,9 +82,9 @@ IDDRX2F, which takes the data on the edge clock of its bank. The edge clock
 is the forwarded clock through ECLKSYNCB with no delay cell. The far end
 sends the clock edge aligned with the data, and bit alignment moves each
 lane's delay until the sampling point lies in the middle of the passing
-settings (specification section 2.6). A fixed offset between a lane and its
-clock therefore costs no margin. The budget rests on the width of the eye
-and on the range of the delay line.
+settings (Elasticity Subsystem Specification, section 2.6). A fixed offset
+between a lane and its clock therefore costs no margin. The budget rests on
+the width of the eye and on the range of the delay line.
 
 The figures of the receive budget are given in the following table. All of
 them are assumed. The ECP5 figures are those of the ECP5 and ECP5-5G Family
@@ -105,8 +105,10 @@ of 400 MHz, as quoted in ECP5 and ECP5-5G High-Speed I/O Interface, section
  jitter between a lane and its clock, peak         0.10 ns      assumed
  to peak
  delay tap                                         25 ps        assumed
- tested delay settings                             0 to 124     specification section 2.6
- distance between tested settings, STRIDE          4 taps       specification section 2.6
+ tested delay settings                             0 to 124     Elasticity Subsystem
+                                                                Specification, section 2.6
+ distance between tested settings, STRIDE          4 taps       Elasticity Subsystem
+                                                                Specification, section 2.6
 ================================================= ============ ===========================
 
 The eye at the pins is the unit interval less the transmitter's invalid
@@ -159,8 +161,8 @@ leave from ODDRX2F cells of one bank on one edge clock and one half-rate
 clock. The forwarded clock is an ODDRX2F that sends a fixed pattern, so its
 edges fall on the bit boundaries of the lanes. The lanes take one load
 pulse, one transmit bank crossing and one gearbox, so they leave the logic
-in the same cycle (specification section 10.7). What remains between them
-at the pins is the output skew of one bank.
+in the same cycle (Elasticity Subsystem Specification, section 10.7). What
+remains between them at the pins is the output skew of one bank.
 
 The figures of the transmit budget are given in the following table. They
 are assumed from the same sources as those of section 1.2.1.
@@ -177,7 +179,8 @@ are assumed from the same sources as those of section 1.2.1.
 
 Each lane changes within 0.16 ns of the forwarded clock edge, so two lanes
 of a port leave at most 0.32 ns apart. This is within the 0.5 ns assumed in
-specification section 10.7 and leaves 19.68 ns of the one-character limit.
+Elasticity Subsystem Specification, section 10.7, and leaves 19.68 ns of the
+one-character limit.
 
 The far end is taken to be an ECP5 DDRX2 receiver like that of section
 1.2.1, with its own delay training. A fixed offset between a lane and its
@@ -192,16 +195,43 @@ transmit budget is met under these assumed figures.
 ---------
 
 A low level on reset_n asserts every domain reset at once, and each domain
-leaves reset on its own clock (specification section 7.2). While the
-transmit domain is in reset the transmit lanes are held at 0 and
-line_tx_clock keeps running. host_tx_clock comes from the edge clock of
-bank 6, which the gearing start-up holds, so it is low while reset_n is low
-or PLL_LL is unlocked. After every PLL_LL lock it runs for about 0.6 us and
-then stops for at least 240 ns (12 transmit word cycles) while the transmit
+leaves reset on its own clock (Elasticity Subsystem Specification, section
+7.2). The level of every output pin group while the domain that governs it
+is in reset is given in the following table. The SDRAM and bridge pin
+registers take their reset asynchronously, so their levels hold also while
+the clock of the domain is stopped.
+
+========================== ==================== =============================================
+ Pins                       Governed by          Level
+========================== ==================== =============================================
+ host_tx_lane[7:0],         transmit domain      0, and 0 after the release until the bank
+ line_tx_lane[7:0]                               crossing holds five groups
+ host_tx_clock              reset_n and the      low while reset_n is low or PLL_LL is
+                            PLL_LL lock          unlocked, running during a transmit reset
+                                                 set by the domain reset register
+ line_tx_clock              no reset             running whenever PLL_LR runs
+ sdram_clock                no reset             running whenever PLL_LR runs
+ sdram_cke                  SDRAM domain         low
+ sdram_cs_n, sdram_ras_n,   SDRAM domain         high, COMMAND INHIBIT
+ sdram_cas_n, sdram_we_n
+ sdram_ba[1:0],             SDRAM domain         0
+ sdram_a[12:0]
+ sdram_dqm[3:0]             SDRAM domain         high
+ sdram_dq[31:0]             SDRAM domain         released
+ usb_rd_n, usb_wr_n,        bus domain           high
+ usb_oe_n, usb_siwu_n
+ usb_data[7:0]              bus domain           released
+========================== ==================== =============================================
+
+host_tx_clock comes from the edge clock of bank 6, which the gearing
+start-up holds. After every PLL_LL lock it runs for about 0.6 us and then
+stops for at least 240 ns (12 transmit word cycles) while the transmit
 domain is still in reset. The far end sees its forwarded clock stop for that
 time after every transmit PLL lock, and its own lost-clock handling must
-cover it. The SDRAM and bridge pins stay idle
-as long as the bus or SDRAM domain is in reset, with the levels of section 7.
+cover it. After the release of the SDRAM reset the command pins keep CKE
+low and COMMAND INHIBIT for the first 50 us of the power-up sequence, and
+then send NOP with CKE high (Elasticity Subsystem Specification, section
+11.2.1).
 
 1.4 SDRAM Timing Budget
 -----------------------
@@ -220,8 +250,8 @@ registers sample at the falling edge of the SDRAM clock 2.5 periods after
 the controller edge that precedes the sdram_clock edge launching the beat.
 After every power-up sequence the controller writes a pattern, reads it back
 at every tap and sets the centre of the longest run of passing taps
-(specification section 11.2.9), which removes every delay that is the same for all pins and does not change after
-training.
+(Elasticity Subsystem Specification, section 11.2.9), which removes every delay
+that is the same for all pins and does not change after training.
 
 The figures on which the budget rests are given in the following table. A
 figure marked assumed is not given by the routed design. The SDRAM figures
@@ -388,11 +418,12 @@ setup, 0.47 ns short. The RTL centres on the run that it sees, which with
 no spread between pins covers taps 0 to 50, and tap 25 leaves 0.63 ns.
 Centring on a run that an end of the line cuts gives away setup margin that
 tap 0 would keep (1.25 ns). At both ends the run is shorter than the 57 taps
-that the training accepts (specification section 11.2.9), so the training
-fails there and the SDRAM side stays out of service. The shortfall of 1.6 ns
-does not depend on P, so no phase step of the PLL closes both ends. The
-largest contributions to the movement are t_ob (2.0 ns), A (1.4 ns), e
-(0.8 ns), t_ib (0.7 ns) and the phase error (0.5 ns). The read capture can be shown to hold only once the confirmed
+that the training accepts (Elasticity Subsystem Specification, section
+11.2.9), so the training fails there and the SDRAM side stays out of
+service. The shortfall of 1.6 ns does not depend on P, so no phase step of
+the PLL closes both ends. The largest contributions to the movement are
+t_ob (2.0 ns), A (1.4 ns), e (0.8 ns), t_ib (0.7 ns) and the phase error
+(0.5 ns). The read capture can be shown to hold only once the confirmed
 figures move the window by less than 4.6 ns, or with a coarse step added to
 the training.
 
@@ -450,9 +481,9 @@ table. The first read strobe after the bus reset comes at the third rising
 edge after the release, and a trace control write adds the time that the
 trace unit takes for its commands. After a bus reset the trace unit takes no
 command before the twelfth rising edge after the release, nor before the
-transmit side has answered the step of the command sequence (specification
-section 7.2), so a trace control write that completes earlier waits until
-then.
+transmit side has answered the step of the command sequence (Elasticity
+Subsystem Specification, section 7.2), so a trace control write that
+completes earlier waits until then.
 
 ===================================================== ============
  Interval                                              Bus cycles
@@ -666,9 +697,25 @@ several apply, the lowest code is given.
  0x04   capture running, readout refused
 ====== ======================================================================
 
-Only the arm and trigger bits of the trace control register and the bulk
-readout need a domain other than the bus domain. Every other register lives
-in the bus domain, so its access never returns 0x03.
+Only the accesses in the following table need a domain other than the bus
+domain. Every other access is served in the bus domain and never returns
+0x03. The bus side sees the transmit word reset and in_service of the SDRAM
+controller, which is low in the SDRAM reset and after a failed read
+training, each through a two-stage synchronizer.
+
+============================ =========================== ===================================================
+ Access                       Domains needed              Refused with 0x03 while
+============================ =========================== ===================================================
+ trace control write with     transmit word, SDRAM        the transmit word domain is in reset or in_service
+ bit 4 set (arm)              in service                  is low. The power-up sequence and the read
+                                                          training do not refuse it.
+ trace control write with     transmit word, SDRAM        as for the arm. The arm or stop of the same write
+ bit 5 set (trigger)          in service                  is carried out or refused first (section 3.3).
+ trace control write with     none                        never, because a reset of either domain ends the
+ bits 5:4 clear (stop)                                    capture
+ bulk readout                 SDRAM, powered up and       status bit 27 reads 1
+                              trained
+============================ =========================== ===================================================
 
 3 Register Map
 ==============
@@ -712,16 +759,20 @@ first copies arrive after the device reset.
  23:16    engine state          state of port p in bits 17 + 2p and 16 + 2p: 0 FILLGEN,
                                 1 SEEK, 2 START, 3 TRAFFIC
  27:24    in reset              domain in reset or without its clock, with the bit
-                                order of the domain reset register. The SDRAM bit
-                                stays 1 until the power-up sequence and the read
-                                training of the SDRAM are done, and after a failed
-                                training until the next SDRAM reset
+                                order of the domain reset register. Bits 25:24 also
+                                read 1 for a side reported lost in bits 1:0, which
+                                includes both sides while the transmit domain is in
+                                reset and for 256 transmit word cycles after its
+                                release. Bit 27 stays 1 until the power-up sequence
+                                and the read training of the SDRAM are done, about
+                                123 us after the release of the SDRAM reset, and
+                                after a failed training until the next SDRAM reset
  others   reserved              read as 0
 ======== ===================== =========================================================
 
 The domain reset register holds a domain in reset while its bit is set. Its
 bits are listed in the following table, and the effect of each reset is that
-of specification section 7.2.
+of Elasticity Subsystem Specification, section 7.2.
 
 ===== ============== ======================================================
  Bit   Domain         Effect while set
@@ -736,25 +787,26 @@ of specification section 7.2.
 The lane lock register holds the word or block lock of lane l of port p in
 bit 4p + l.
 
-A bus domain reset alone (specification section 7.2) returns every RW
-register to its reset value and every counter to 0 at once. The status, lane
-lock, trace status and stop address registers are copies of other domains
-that the bus reset does not clear, so a read in the first cycle after the
-release returns the current state of those domains, as at any other time.
-Such a copy follows its domain within 10 bus cycles, and the PLL lock bits
-and status bit 26 within 2 bus cycles. Status bit 27 reads 1 during the bus
-reset and for 2 bus cycles after its release. The port configuration copies
-in the receive and transmit word domains hold the register reset values
-within 10 word cycles of the bus reset assertion, so every port runs with
-the values that its registers read.
+A bus domain reset alone (Elasticity Subsystem Specification, section 7.2)
+returns every RW register to its reset value and every counter to 0 at
+once. The status, lane lock, trace status and stop address registers are
+copies of other domains that the bus reset does not clear, so a read in the
+first cycle after the release returns the current state of those domains,
+as at any other time. Such a copy follows its domain within 10 bus cycles,
+and the PLL lock bits and status bit 26 within 2 bus cycles. Status bit 27
+reads 1 during the bus reset and for 2 bus cycles after its release. The
+port configuration copies in the receive and transmit word domains hold the
+register reset values within 10 word cycles of the bus reset assertion, so
+every port runs with the values that its registers read.
 
 3.2 Port Registers
 ------------------
 
 The registers of port p start at 0x0100 + 0x40 x p, so port 0 is at 0x0100
 and port 3 at 0x01C0. Their offsets are listed in the following table. The
-ranges of the configuration registers are those of specification section 4,
-and the counters are described in section 4 of this document.
+ranges of the configuration registers are those of Elasticity Subsystem
+Specification, section 4, and the counters are described in section 4 of
+this document.
 
 ======== ======================= ====== ======= ======== ===============================
  Offset   Register                Bits   Reset   Access   Domain
@@ -790,7 +842,7 @@ The trace registers are listed in the following table.
  0x0200    control              9:0    0x000        RW       bus, copied to tx word and SDRAM
  0x0204    trigger mask         31:0   0x00000000   RW       bus, copied to tx word
  0x0208    trigger compare      31:0   0x00000000   RW       bus, copied to tx word
- 0x020C    post-trigger count   21:0   1,800,000    RW       bus, copied to tx word
+ 0x020C    post-trigger count   21:0   0x1B7740     RW       bus, copied to tx word
  0x0210    trace status         4:0    0x00         RO       copy of tx word and SDRAM
  0x0214    stop address         23:0   0x000000     RO       copy of SDRAM
  0x0218    read training        18:0   0x00000      RO       copy of SDRAM
@@ -802,28 +854,64 @@ The fields of the control register are given in the following table.
 ======== ========== ==============================================================
  Bits     Field      Meaning
 ======== ========== ==============================================================
- 1:0      port       port recorded, taken when the capture is armed
- 4        arm        a write of 1 starts a capture, a write of 0 stops a running
-                     capture at once, and a read gives 1 while the capture runs
- 5        trigger    a write of 1 triggers a running capture, reads as 0
- 9:8      source     trigger source, taken when the capture is armed: 0 the
-                     trigger bit alone, 1 an event of a kind selected in the
-                     trigger mask, 2 a column whose lane 0 data, ANDed with the
-                     trigger mask, equal the trigger compare value ANDed with it,
-                     3 reserved
- others   reserved   read as 0
+ 1:0      port       port to record
+ 4        arm        a write of 1 arms a capture and a write of 0 stops a running
+                     capture. A read gives bit 0 of the trace status (running)
+ 5        trigger    a write of 1 sends a trigger after the command of bit 4.
+                     Reads as 0
+ 9:8      source     trigger source: 0 the trigger bit alone, 1 an event of a
+                     kind selected in the trigger mask, 2 a column whose lane 0
+                     data, ANDed with the trigger mask, equal the trigger compare
+                     value ANDed with it. A write of 3 is refused with 0x02
+ others   reserved   read as 0, a write that sets one is refused with 0x02
 ======== ========== ==============================================================
 
+A control write that passes the range check sends its commands to the trace
+unit one after the other. The arm or the stop chosen by bit 4 is sent first,
+and the trigger follows when bit 5 is set. A refused arm is not followed by
+its trigger. The outcome of each setting of bits 5:4 is given in the
+following table, with the port and source fields added to the value.
+
+======= ================ ===========================================================
+ Value   Commands         Outcome
+======= ================ ===========================================================
+ 0x00    stop             a running capture stops
+ 0x10    arm              a capture is armed when none runs, and the arm is ignored
+                          otherwise
+ 0x20    stop, trigger    a running capture stops, and the trigger then finds no
+                          capture and is ignored
+ 0x30    arm, trigger     a running capture is triggered, because its arm is
+                          ignored. With no capture running, a new capture is armed
+                          and triggered at once
+======= ================ ===========================================================
+
+Note that a write of 0x20 stops the capture rather than triggering it. A
+running capture is triggered with 0x30 and the port and source of that
+capture.
+
+Every setting of a capture is taken at the arm: the port and source of the
+arm write, and the trigger mask, trigger compare and post-trigger count
+registers as they stand then. A write to any of them while a capture runs
+acts only from the next arm. The port and source fields read back the
+values of the last control write that completed with 0x00, also a stop, an
+ignored arm or an ignored trigger, and a bus reset returns them to 0. A
+write that completes with 0x02 or 0x03 leaves them unchanged. Note that
+after an ignored arm they can differ from the port and source of the
+running capture.
+
 For an event trigger, bit k of the trigger mask selects event kind k of
-section 5.3, for the recorded port. The post-trigger count is the number of
-column records written after the trigger column, from 0 to 3,600,000, which
-keeps the trigger within the 3,702,528 columns that the ring holds. The
-fields of the trace status register are given in the following table.
+section 5.3, for the recorded port. Bits 13, 14 and 31:16 select nothing.
+The post-trigger count is the number of column records written after the
+trigger column, from 0 to 3,600,000 (0x36EE80), and its reset value is
+1,800,000. The limit keeps the trigger within the 3,702,528 columns that the
+ring holds. A value above it is refused with 0x02.
+
+The fields of the trace status register are given in the following table.
 
 ===== =========== ======================================================
  Bit   Field       Meaning
 ===== =========== ======================================================
- 0     running     armed and not yet stopped
+ 0     running     armed, and not yet reported stopped by the SDRAM side
  1     triggered   the trigger has been seen
  2     stopped     the capture has ended and the stop address is valid
  3     wrapped     the ring has been written around at least once
@@ -831,14 +919,14 @@ fields of the trace status register are given in the following table.
 ===== =========== ======================================================
 
 The stop address is the word address that follows the last group written. It
-reads as 0 until a capture has stopped.
+reads 0 whenever bit 2 of the trace status reads 0.
 
 The read training register gives the result of the read capture training
-that follows every power-up sequence of the SDRAM (specification section
-11.2.9). It reads 0 from an SDRAM reset until the training or its skip has
-ended, and then changes once, with every field at its final value. A bus
-reset alone does not change it. Its fields are given in the following
-table.
+that follows every power-up sequence of the SDRAM (Elasticity Subsystem
+Specification, section 11.2.9). It reads 0 from an SDRAM reset until the
+training or its skip has ended, and then changes once, with every field at
+its final value. A bus reset alone does not change it. Its fields are given
+in the following table.
 
 ======== ========== ==============================================================
  Bits     Field      Meaning
@@ -935,7 +1023,8 @@ The events are listed in the following table.
  marker spacing      rx word   once for each marker spacing event (section 6)
  corrected bank      rx word,  once for each bank word read with one flipped bit, in the
  error               tx word   deskew bank (rx word) or the elastic bank (tx word)
-                               of each lane, at its first read (specification section 4)
+                               of each lane, at its first read (Elasticity Subsystem
+                               Specification, section 4)
  uncorrectable       rx word,  once for each bank word read with two flipped bits, which
  bank error          tx word   is delivered as an ERROR word
 =================== ========= =========================================================
@@ -977,10 +1066,11 @@ bit of the trace status is clear.
 
 A column record holds the 32 data bits and 4 control bits of each of the
 four lanes of a column, 4 x 36 = 144 bits. The class and flag are not
-recorded, because the classifier rules of specification section 2.3 give
-them again. A column pair unit holds 288 bits, and word k of the unit holds
-unit bits 32k + 31 to 32k, for k from 0 to 8. The lanes of the two records
-are placed in the unit as shown in the following table.
+recorded, because the classifier rules of Elasticity Subsystem
+Specification, section 2.3, give them again. A column pair unit holds 288
+bits, and word k of the unit holds unit bits 32k + 31 to 32k, for k from 0
+to 8. The lanes of the two records are placed in the unit as shown in the
+following table.
 
 =========== =============== ======
  Unit bits   Record          Lane
@@ -1121,61 +1211,124 @@ order can occur and both are correct.
 =========================================== ===========================================================
  Requests that meet                          Outcome
 =========================================== ===========================================================
- counter clear and an increment in the       The clear is applied first, so the counter holds the
- same bus cycle                              increment.
- counter read and an increment in the        The read returns the value before the increment.
- same bus cycle
+ counter clear and an event of the counter   Edge P is the usb_clock edge at which the last byte of
+                                             the write request moves, and the clear takes effect at
+                                             edge P + 4. An event pulsed in its own domain at or
+                                             before edge P is cleared, and one pulsed after edge P + 1
+                                             is counted. For an event between the two edges the order
+                                             is free.
+ counter read and an event of the counter    With P the edge of the last byte of the read request, the
+                                             read returns every event pulsed at or before edge P and
+                                             none pulsed after edge P + 1. For an event between the
+                                             two edges the order is free. An event that the read
+                                             leaves out is counted afterwards.
  events of several ports or lanes in one     Every event is counted.
  bus cycle
  counter at 0xFFFFFFFF and an increment      The counter stays at 0xFFFFFFFF.
  configuration write while the domain of     The write completes with 0x00. The copy reaches the
- the port is in reset or without its clock   domain when its clock runs, and the latest value always
-                                             arrives, while a value that is overwritten within about
-                                             six destination cycles may never be seen there.
- trace arm or trigger write, or bulk         0x03, with no effect.
+ the port is in reset or without its clock   domain within 6 Td + 3 Ts of the write, or of the restart
+                                             of a stopped clock, with Td the period of the domain and
+                                             Ts that of the bus clock (170 ns for a configuration
+                                             copy, Elasticity Subsystem Specification, section 9). The
+                                             latest value always arrives, while a value that is
+                                             overwritten within that bound may never be seen there.
+ a write to a port register during traffic   The new value applies from the first slot after the copy
+                                             arrives. The order of that slot against the write is
+                                             free.
+ mode write to the recorded port while a     The capture runs on with the settings of its arm. The new
+ capture runs                                mode restarts the engine of the port in FILLGEN with its
+                                             elastic bank flushed (Elasticity Subsystem Specification,
+                                             section 3.1), and the lanes of the port align again, so
+                                             the capture records the generated fill and a lane lock
+                                             lost record for each lane that held lock. No record marks
+                                             the change of mode, and the records of both modes have
+                                             the same layout. The order of the change against the
+                                             columns recorded is free.
+ trace arm or trigger write, or bulk         0x03, with no effect (section 2.4).
  readout, while a domain that it needs is
  in reset or without its clock
- such an access in the first cycles after    The bus sees the release within 4 bus cycles. An access
- the domain reset ends                       before that completes with 0x03 and one after it with
-                                             0x00.
+ such an access in the first cycles after    The bus side sees the release of the transmit reset or of
+ the domain reset ends                       in_service within 4 bus cycles. An arm or trigger before
+                                             that completes with 0x03 and one after it with 0x00.
+                                             After an SDRAM reset a bulk readout is refused until
+                                             status bit 27 reads 0 (section 3.1).
  a domain entering reset during such an      The access completes with 0x00 when the domain took it
  access                                      before the reset, and with 0x03 otherwise. A reset of the
                                              transmit or SDRAM domain ends a capture, so an arm that
                                              was taken has no lasting effect either way.
+ trace arm during the SDRAM power-up         The arm is accepted with 0x00, because in_service rises
+ sequence and read training                  in the first SDRAM clock after the reset, although status
+                                             bit 27 reads 1 and a bulk readout is refused. The
+                                             capture runs, but the
+                                             controller takes its words only once the training has
+                                             passed, as status bit 27 falls (section 3.1), and writes
+                                             them from address 0. The capture FIFO is full after about
+                                             80 us of 8b/10b columns or 65 us of 257b columns. Units
+                                             that find it full meanwhile are dropped and marked by an
+                                             overrun record and the overrun bit. A failed training
+                                             ends the capture as an SDRAM reset does, and later arms
+                                             are refused (section 2.4).
+ trace status and stop address during a      Both read 0 from at most 2 bus cycles after the assertion
+ transmit or SDRAM domain reset              until 17 bus cycles after the release, 2 for the
+                                             synchronizer and 15 until both status copies are fresh,
+                                             and one SDRAM clock more after an SDRAM reset. The same
+                                             holds while in_service is low after a failed training.
+                                             The reset has ended the capture, so the status then reads
+                                             0 until the next arm, and the stop address until the next
+                                             capture stops.
+ trace status read while a capture ends      Bit 0 reads 1 until the SDRAM side reports the capture
+                                             stopped, and bit 2 reads 1 from then on, with the stop
+                                             address valid in the same read. No read shows both bits
+                                             or neither, because the SDRAM side clears its active flag
+                                             and sets its stopped flag in one copy, and bit 2 is
+                                             formed only while bit 0 is 0. A stop write completes
+                                             before the last group is written, so bit 0 can still read
+                                             1 after it.
+ arm write meeting the end of a capture      An arm is ignored with 0x00 while bit 0 of the trace
+                                             status reads 1, also after the capture has reached its
+                                             last column, and arms a new capture once bit 2 reads 1.
+                                             The order is free, so bit 2 must be seen before an arm
+                                             that has to take effect.
+ stop write meeting the end of a capture     A stop taken before the last column of the capture ends
+                                             it before the cycle in which it is taken, and one taken
+                                             later is ignored. The order is free. In either order the
+                                             write completes with 0x00 and the capture stops once,
+                                             with a valid stop address.
  bulk readout while a capture runs           0x04, with no data.
  trace write or readout during another       Cannot happen, because requests are served one at a time.
  request
- trigger and readout                         Cannot meet, because readout is refused while the
-                                             capture runs and a trigger acts only while it runs.
- a second trigger, or a trigger while not    Ignored.
- running
- arm write of 1 while running                No effect, status 0x00.
+ trigger and readout                         Cannot meet, because readout is refused while the capture
+                                             runs and a trigger acts only while it runs.
+ a second trigger of a running capture       Ignored, status 0x00. A trigger bit that finds no capture
+                                             running is ignored as well, also after the stop of its
+                                             own write (section 3.3).
+ arm write of 1 while running                No effect on the capture, status 0x00. The port and
+                                             source of the write are read back all the same (section
+                                             3.3).
  SDRAM reset during a bulk readout           The reply keeps its length, and words not yet read are
                                              sent as zero.
  capture and SDRAM refresh                   Refresh goes first, and the capture FIFO absorbs the
-                                             stall (specification section 10.10). A unit that finds
-                                             the FIFO full is dropped and sets the overrun bit.
- a marker next to a deletion site            The FILL or SEQ column just before or after a marker
-                                             may be deleted. The marker is never deleted and keeps
-                                             its place among the other columns.
+                                             stall (Elasticity Subsystem Specification, section
+                                             10.10). A unit that finds the FIFO full is dropped and
+                                             sets the overrun bit.
+ a marker next to a deletion site            The FILL or SEQ column just before or after a marker may
+                                             be deleted. The marker is never deleted and keeps its
+                                             place among the other columns.
  a deletion request and a lost clock         The deletion request is kept until an operation carries
                                              it out. A pending insertion request is cleared, and none
                                              is raised while the side is lost.
- a deletion and an insertion request         The request raised last replaces the other
-                                             (specification section 3.2).
- a write to a port register during           The new value applies from the first slot after the
- traffic                                     copy arrives. The order of that slot against the write
-                                             is free.
- reset_n during a request or reply           The request or reply is dropped and the bridge waits
-                                             for a new command byte.
- bus domain reset alone during a capture     The capture runs on. The trace status keeps following
-                                             the capture through the reset, so a bulk readout that
-                                             follows is refused with 0x04 while the capture runs.
+ a deletion and an insertion request         The request raised last replaces the other (Elasticity
+                                             Subsystem Specification, section 3.2).
+ reset_n during a request or reply           The request or reply is dropped and the bridge waits for
+                                             a new command byte.
+ bus domain reset alone during a capture     The capture runs on. The trace status keeps following the
+                                             capture through the reset, so a bulk readout that follows
+                                             is refused with 0x04 while the capture runs.
  bus domain reset alone during a bulk        The reply is dropped. The SDRAM side ends the readout,
  readout                                     and the next bulk readout is answered in full.
  bus domain reset alone during a trace       No capture starts or stops that no write asked for. A
- control write or while idle, also when it   command cut by the reset is carried out or not, and
- overlaps a transmit or SDRAM domain reset   the status tells which. The first trace control write
+ control write or while idle, also when it   command cut by the reset is carried out or not, and the
+ overlaps a transmit or SDRAM domain reset   status tells which. The first trace control write
                                              accepted after the resets is carried out once.
 =========================================== ===========================================================
 
@@ -1190,10 +1343,3 @@ and trigger commands of the trace control register to the trace unit and
 reads the trace status and stop address from it, and the bridge asks the
 readout unit of the SDRAM controller for the words of a bulk readout. The 48
 counters share one adder and keep their counts in a block RAM (section 4).
-
-A receive side reported lost reads as in reset in status bits 25 and 24.
-Status bit 27 reads 1 while the SDRAM domain is in reset and until the
-power-up sequence and the read training of the SDRAM are done, about
-123 us after its release, and a bulk readout answers 0x03 meanwhile. After
-a failed training the bit stays 1 and an arm answers 0x03 as well, until
-the next SDRAM reset.
