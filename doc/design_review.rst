@@ -7,9 +7,9 @@
 
 The architecture was reviewed before design work against the requirements
 alone, by working concrete cases through it. A second set of cases was later
-worked through the plan and the requirements. Every finding that held is
+worked through the architecture and the requirements. Every finding that held is
 listed below with its failing case, its severity, the fix and the test or run
-that covers it. A test that is not yet written is shown as planned.
+that covers it, or says that none does.
 
 2 First Review
 ==============
@@ -58,10 +58,10 @@ The findings of the first review are listed in the following table.
                  detected.
  R11   minor     Capture records with flags do not pack two     Column records hold the 144 column bits, and       capture tests of the top level,
                  records into nine SDRAM words.                 deletions and insertions are event records.        capture_sustained_long, capture_wrap_long
-                                                                                                                   (17 of 17 checks, runs/tb_long, section 6)
+                                                                                                                   (17 of 17 checks, Long Top-Level Runs, section 6)
  R12   minor     The reference inputs were not on GPLL input    The reference clocks use the C/D pairs. Receive    first full place and route
-                 pairs, and CLKDIV_x1 cannot divide ECLK0.      banks use ECLK0. nextpnr gives both banks of the   (runs/pnr_first), make edge-clock-trial
-                                                                right edge ECLK0, so the right transmit half-rate  (runs/gearing), pin plan check
+                 pairs, and CLKDIV_x1 cannot divide ECLK0.      banks use ECLK0. nextpnr gives both banks of the   (First Full-Size Place and Route), make edge-clock-trial
+                                                                right edge ECLK0, so the right transmit half-rate  (Edge Clock Dividers and Gearing Start-Up), pin plan check
                                                                 clock comes from PLL_LR (a listed risk), and the   check_constraints.py
                                                                 left transmit bank divides its edge clock on
                                                                 CLKDIV_L1 through the left edge bridge
@@ -70,15 +70,15 @@ The findings of the first review are listed in the following table.
                  a PLL, so its input hold depends on the        inputs are sampled at the falling edge, and the    output setup fails
                  insertion delay of general routing.            budget is taken from the routed delay file. Input
                                                                 hold is met. Output setup misses by 1.05 ns after
-                                                                three further attempts (runs/bridge_output), and
-                                                                stays open.
+                                                                three further attempts and stays open (Bridge
+                                                                Output Setup).
 ===== ========= ============================================== ================================================== ============================================
 
 3 Second Review
 ===============
 
 The cases of the second review are listed in the following table. Every case
-held for the plan, and each was fixed in the specification, the model and the
+held for the architecture, and each was fixed in the specification, the model and the
 RTL.
 
 ===== ========= ============================================== ================================================== ============================================
@@ -126,14 +126,15 @@ RTL were written and run. Each was fixed where the table says.
  D5    serious   A lane losing lock stopped the port's writes,  A port without alignment is handled like a lost    top-level test errors
                  and the engine inserted fill copies without    side (section 3.7).
                  end or underflowed.
- D6    serious   The clock monitor starts as lost after every   Receive domains reset on the device reset and      top-level tests reset_midtraffic,
-                 transmit reset, and its flag reset the         their PLL lock only (section 7.2).                 r6_lost_clock
-                 receive domains, so every lane retrained.
+ D6    serious   The clock monitor starts as lost after every   Receive domains reset on the device reset, their  top-level tests reset_midtraffic,
+                 transmit reset, and its flag reset the         PLL lock, their gearing ready and their domain     r6_lost_clock
+                 receive domains, so every lane retrained.      reset bit, never on the clock monitor (section
+                                                                7.2).
  D7    serious   A drain ended one column early when a PLL      Lost is reported within 16 cycles of the clock     protocol cases pll_unlock_in_traffic,
                  unlock was reported at once, and a drain cut   stopping or the PLL unlocking, a started drain     present_during_drain, write_after_relock,
                  short by the side returning replayed columns.  runs to the end, and a flush needs an acknowledge  flush_after_short_transmit_reset
                                                                 (section 3.6).
- D8    minor     The first full place and route missed the      Bank-crossing synchronizers carry no reset         runs/pnr_first, release runs
+ D8    minor     The first full place and route missed the      Bank-crossing synchronizers carry no reset         First Full-Size Place and Route, release runs
                  host transmit half-rate clock at 114 MHz on a  (section 9).
                  reset release that crossed the die twice.
  D9    minor     The model test of R1 read the 257b mask with   The test reads the mask in transmission order,     model tests r1_mask_location, b257_blocks
@@ -147,7 +148,7 @@ RTL were written and run. Each was fixed where the table says.
  D11   minor     The capture FIFO of 16 units cannot hold one   The FIFO holds 1,024 half-unit entries in 9        trace unit test, forced overflow
                  group, because a group header needs all 16     DP16KD, and section 10.10 derives the 22 units
                  unit codes before it is written.               needed.
- D12   minor     nextpnr 0.11.1 applies the clock-to-clock      No clock of the design is derived through logic.   make hold-probe, runs/timing_checks
+ D12   minor     nextpnr 0.11.1 applies the clock-to-clock      No clock of the design is derived through logic.   make hold-probe, Hold and Clock-Crossing Checks of the Routed Design
                  delay of clocks related through logic with     The hold probe records the behaviour, and the
                  the opposite sign, so a late capture clock     summary fails on any reported hold violation.
                  hides a hold violation and a late launch
@@ -158,7 +159,7 @@ RTL were written and run. Each was fixed where the table says.
                  hides the crossing it belongs to.
  D14   serious   nextpnr gives each net one launch clock, so    Every crossing net is driven by a register of one  make check-domains in CI
                  logic that mixes two domains hides one         domain and enters the other with no mixing logic   (scripts/crossing_domains.py, 108 breaks on
-                 crossing. The trace capture resets combined    (section 9). The trace recorder takes the command  0cba99a, none now), make domains-test, make
+                 crossing. The trace capture resets combined    (section 9). The trace recorder takes the command  0cba99a, none on a167760), make domains-test, make
                  both domains in one LUT (X23 had no routed     into transmit registers and acts a cycle later,    pnr-seeds
                  path), and the trace command opcode met        and every reset cause has its own synchronizer.
                  transmit state in a LUT (192 unlisted paths).
@@ -172,26 +173,26 @@ RTL were written and run. Each was fixed where the table says.
                  failed after 39 ms, although refreshing        credit against postponement.
                  faster than 7.8125 us is legal.
  D17   minor     The SDRAM clock missed 125 MHz at full size:   A register slice between the ring writer and the   SDRAM unit tests arm_order and slice_reset,
-                 the ready of the controller crossed the die    controller, a registered ready, a registered       make pnr-seeds (runs/pnr_closure)
+                 the ready of the controller crossed the die    controller, a registered ready, a registered       make pnr-seeds (Full-Size Closure of the SDRAM Clock and the Crossings)
                  combinationally, and later a 24-bit end-of-    capture FIFO output and an end-of-ring flag set a
                  ring compare fed the wrapped enable.           word ahead.
- D18   serious   At 78 % of the logic cells the static placer   The release places with the heap placer at its     make pnr-seeds (runs/pnr_closure, section
+ D18   serious   At 78 % of the logic cells the static placer   The release places with the heap placer at its     make pnr-seeds (Full-Size Closure of the SDRAM Clock and the Crossings, section
                  spread the design over every tile, and         default density; every seed of commit fa66847      6)
                  router1 did not converge on two seeds in four  converged in 23 to 39 minutes of routing and met
                  (about 246,000 arcs left after 85 minutes).    every clock.
  D19   minor     The full-ring readout of capture_wrap_long     The testbench ends every readout request at the    capture_wrap_long with the change, 17 of 17
                  let one request cross the end of the ring; a   end of the ring (Elasticity Subsystem Interface,   checks: every record read equals the
-                 bulk readout goes on into the SDRAM above the  section 2.3).                                      prediction (runs/tb_long, section 6)
+                 bulk readout goes on into the SDRAM above the  section 2.3).                                      prediction (Long Top-Level Runs, section 6)
                  ring, so 180 unwritten words were stored over
                  the first group after the wrap and the
                  capture check failed.
  D20   minor     The event-position check of capture_wrap_long  The check adds the column records that the wrap    short capture tests; capture_wrap_long with
-                 numbered the column records from the oldest    overwrote, and a ring that did not wrap must hold  the change, 17 of 17 checks (runs/tb_long,
+                 numbered the column records from the oldest    overwrote, and a ring that did not wrap must hold  the change, 17 of 17 checks (Long Top-Level Runs,
                  one read, which after the wrap is not the      every recorded column.                             section 6)
                  first column after the arm, so a correct
                  event record failed.
  D21   serious   The SDRAM command and write data hold failed   Every data pin holds its write data, tristate and  make io-budget-sdram-pins, make io-budget
-                 by 1.00 and 0.23 ns and the read capture       read registers in its I/O cell on the controller   on the full-size runs (runs/io_budget),
+                 by 1.00 and 0.23 ns and the read capture       read registers in its I/O cell on the controller   on the full-size runs (Interface Budgets of the SDRAM and the Bridge),
                  setup by 2.05 ns under the assumed figures,    clock, and the sdram_clock pin runs from PLL_LR    SDRAM unit tests, tb-short
                  because the sdram_clock pin shared the edge    CLKOS3 3.75 ns behind (Elasticity Subsystem
                  of the pin registers and the 90 degree         Interface, section 1.4).
@@ -206,13 +207,13 @@ RTL were written and run. Each was fixed where the table says.
                  into the fabric got a whole period.
  D24   serious   The read capture window is 0.30 ns wide, and   Every data pin reaches its read register through   scripts/test_io_budget.py (29 planted
                  the difference between the network delays to   a DELAYF, one control moves all 32, the read       faults), make io-budget-sdram-pins
-                 the sdram_clock pad and to the pin registers,  registers sample at the falling edge, sdram_clock  (runs/io_budget, section 7). The trained
+                 the sdram_clock pad and to the pin registers,  registers sample at the falling edge, sdram_clock  (Interface Budgets of the SDRAM and the Bridge, section 7). The trained
                  the skew between banks 0 and 1 (sdram_dq[31])  runs 5.0 ns behind, and a training after every     window is met by 1.40 ns, but the trained
                  and the jitter between two PLL outputs are     power-up sequence sets the centre of the longest   tap misses by 1.30 ns at the corners, so
                  not in the budget, so any of them can take     run of passing taps. The three terms are bounded   the finding stays open.
                  the 0.10 ns of hold margin.                    by assumed figures of -0.45 to 0.95 ns, 0.3 ns     make io-budget on seed 1 of the release
                                                                 and 0.2 ns each way (Elasticity Subsystem          route gives the same 1.30 ns miss
-                                                                Interface, section 1.4).                           (runs/release, section 3).
+                                                                Interface, section 1.4).                           (Release Run of Commit 22b6ca0, section 3).
  D25   minor     The first beat of a write burst leaves a       The budget takes the enable time as t_ob, which    make io-budget-sdram-pins
                  released pin, so it takes the enable time of   is marked as assumed.
                  the driver, not t_ob.
@@ -263,14 +264,14 @@ RTL were written and run. Each was fixed where the table says.
                  no longer drives that reset, so the next
                  routed check would fail.
  D33   minor     The SDRAM budget results were introduced as    The lead-in names the trained run, and the slow    make io-budget-sdram-pins on commit 2db45b2
-                 those of the earlier arrangement, and the      end gives tap 8 of the script (1.05 ns, 0.47 ns    (runs/io_budget, section 7.3)
+                 those of the earlier arrangement, and the      end gives tap 8 of the script (1.05 ns, 0.47 ns    (Interface Budgets of the SDRAM and the Bridge, section 7.3)
                  slow end was given as 1.25 ns of setup at tap  short) and tap 25 of the RTL (0.63 ns).
                  0, which neither the script nor the RTL
                  picks.
  D34   minor     The bus PLL plan put the sdram_clock pin 3.75  The record states that the plan must be redone     none, the plan is not built
                  ns behind, while the trained capture needs     with P = 5.0 ns and one bridge assignment for
                  5.0 ns, routed the right transmit edge clock   both edges before it could be built
-                 through BRGECLKSYNC1, which the left transmit  (runs/bridge_output, section 3.1).
+                 through BRGECLKSYNC1, which the left transmit  (Bridge Output Setup, section 3.1).
                  bank takes in the gearing start-up, and took
                  the right transmit half-rate clock from a
                  CLKDIVF.
@@ -294,12 +295,12 @@ RTL were written and run. Each was fixed where the table says.
                  cut a high phase below 1 ns at a device reset
                  in reset_midtraffic_257b.
  D39   minor     A short absence restarted a receive start-up,  The monitor reports a side lost while its          not exercised by a test, listed in
-                 holding the receive domain in reset up to      start-up is not ready (section 3.6).               README.md
+                 holding the receive domain in reset up to      start-up is not ready (section 3.6).               the known issues
                  about 0.9 us before the clock monitor
                  reported the side lost, so the engines could
                  underflow.
  D40   minor     A forwarded clock that stops low in the last   None yet. The cases stay in the gearing unit       gearing unit testbench, 26 listed misses of
-                 8 cycles of WAIT is not seen before STOP       testbench as listed misses.                        492 cases; open, listed in README.md
+                 8 cycles of WAIT is not seen before STOP       testbench as listed misses.                        492 cases; open, listed in the known issues
                  rises, and ECLKSYNCB takes STOP only at a
                  falling edge, so a clock that returns in the
                  held steps reaches the CLKDIVF while its
