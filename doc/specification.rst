@@ -872,50 +872,68 @@ reference is a 125 MHz LVDS oscillator fanned out on the board to the two
 transmit PLLs, so both transmit edges run at one frequency with unrelated
 phases. The clocks are listed in the following table as built.
 
-========================== ================== ===== =============================== ==============================
- Clock                      Net                MHz   Source                          Logic
-========================== ================== ===== =============================== ==============================
- host receive edge          u_host_rx.eclk     250   host_rx_clock (N6, PCLKT7_1),   IDDRX2F of bank 7
+========================== ================== ===== =============================== ============================== ========= ============= =============
+ Clock                      Net                MHz   Source                          Logic                          CPHASE,   Phase (ns),   Phase (ns),
+                                                                                                                    FPHASE    Lattice       ecppll
+========================== ================== ===== =============================== ============================== ========= ============= =============
+ host receive edge          u_host_rx.eclk     250   host_rx_clock (N6, PCLKT7_1),   IDDRX2F of bank 7              no PLL
                                                      ECLKSYNCB on bank 7 ECLK0
- host receive half-rate     rx_sclk[0]         125   CLKDIV_L0, edge clock           capture register, gearbox,
+ host receive half-rate     rx_sclk[0]         125   CLKDIV_L0, edge clock           capture register, gearbox,     no PLL
                                                      divided by 2                    receive bank crossing write
                                                                                      side, heartbeats of the clock
                                                                                      monitor and the start-up
- host receive word          rx_word_clock[0]   50    PLL_UL CLKOP from               receive bank crossing read
+ host receive word          rx_word_clock[0]   50    PLL_UL CLKOP from               receive bank crossing read     5, 0      0 (feedback)  0 (feedback)
                                                      host_rx_clock (input            side, delay control, lanes,
                                                      divider 5, VCO 600 MHz,         deskew and elastic bank
                                                      output divider 12)              write side of ports 0 and 1
- line receive edge          u_line_rx.eclk     250   line_rx_clock (N27,             IDDRX2F of bank 2
+ line receive edge          u_line_rx.eclk     250   line_rx_clock (N27,             IDDRX2F of bank 2              no PLL
                                                      PCLKT2_1), ECLKSYNCB on bank
                                                      2 ECLK0
- line receive half-rate     rx_sclk[1]         125   CLKDIV_R0, edge clock           as host, for the line side
+ line receive half-rate     rx_sclk[1]         125   CLKDIV_R0, edge clock           as host, for the line side     no PLL
                                                      divided by 2
- line receive word          rx_word_clock[1]   50    PLL_UR CLKOP from               as host, for ports 2 and 3
+ line receive word          rx_word_clock[1]   50    PLL_UR CLKOP from               as host, for ports 2 and 3     5, 0      0 (feedback)  0 (feedback)
                                                      line_rx_clock
- transmit word              tx_word_clock      50    PLL_LL CLKOS from               elastic bank read side,
+ transmit word              tx_word_clock      50    PLL_LL CLKOS from               elastic bank read side,        0, 0      4.0           0
                                                      reference_clock_left            engines, transmit lanes,
                                                      (VCO 500 MHz, output            transmit bank crossing
                                                      divider 10)                     write side, clock monitor,
                                                                                      trace, gearing start-up of
                                                                                      every bank
- left transmit edge         u_host_tx.eclk     250   PLL_LL CLKOP (divider 2),       ODDRX2F of bank 6
+ left transmit edge         u_host_tx.eclk     250   PLL_LL CLKOP (divider 2),       ODDRX2F of bank 6              0, 0      0 (feedback)  0 (feedback)
                                                      ECLKBRIDGECS1 and ECLKSYNCB
                                                      on bank 6 ECLK1
- left transmit half-rate    tx_sclk[0]         125   CLKDIV_L1, edge clock           transmit bank crossing read
+ left transmit half-rate    tx_sclk[0]         125   CLKDIV_L1, edge clock           transmit bank crossing read    no PLL
                                                      divided by 2                    side and gearbox of bank 6
- right transmit edge        u_line_tx.eclk     250   PLL_LR CLKOP from               ODDRX2F of bank 3
+ right transmit edge        u_line_tx.eclk     250   PLL_LR CLKOP from               ODDRX2F of bank 3              0, 0      0 (feedback)  0 (feedback)
                                                      reference_clock_right
                                                      (VCO 500 MHz, divider 2),
                                                      ECLKSYNCB on bank 3 ECLK0
- right transmit half-rate   tx_sclk[1]         125   PLL_LR CLKOS (divider 4)        transmit bank crossing read
+ right transmit half-rate   tx_sclk[1]         125   PLL_LR CLKOS (divider 4)        transmit bank crossing read    0, 0      4.0           0
                                                                                      side and gearbox of bank 3
- SDRAM                      sdram_core_clock   125   PLL_LR CLKOS2 (divider 4)       SDRAM controller, ring
+ SDRAM                      sdram_core_clock   125   PLL_LR CLKOS2 (divider 4)       SDRAM controller, ring         0, 0      4.0           0
                                                                                      writer, SDRAM pin registers
- SDRAM pin                  right_clocks[3]    125   PLL_LR CLKOS3 (divider 4,       sdram_clock pin alone
+ SDRAM pin                  right_clocks[3]    125   PLL_LR CLKOS3 (divider 4,       sdram_clock pin alone          2, 4      1.0           5.0
                                                      5.0 ns behind), DCCA
- bus                        usb_clock          60    usb_clock pin (AM28),           bridge, registers, counters,
+ bus                        usb_clock          60    usb_clock pin (AM28),           bridge, registers, counters,   no PLL
                                                      general routing                 readout
-========================== ================== ===== =============================== ==============================
+========================== ================== ===== =============================== ============================== ========= ============= =============
+
+The phase of a PLL output is given against CLKOP of the same PLL, the
+feedback output, which the loop holds in phase with the reference input.
+CPHASE counts VCO periods (2 ns at 500 MHz, 1.67 ns at 600 MHz) and FPHASE
+eighths of a period. The Lattice convention, which the primitive model of
+the testbench follows (ECP5 Primitive Models, sections 2 and 3.1), puts
+zero phase at CPHASE = DIV - 1, and ecppll puts it at the CPHASE of CLKOP.
+The two differ by an offset that depends on the divider alone, so the
+5.0 ns between the SDRAM clock and the SDRAM pin clock, whose dividers are
+equal, holds under either. No PLL phase has been confirmed on the device.
+The dividers and phases are set in efifo_top.sv, and lib_pll passes them
+to EHXPLLL unchanged. Each is the setting that ecppll writes for the same
+frequencies, with a phase of 225 degrees requested for PLL_LR CLKOS3.
+CPHASE 5 on CLKOP of both receive PLLs (divider 12) is the value that
+ecppll writes for a 250 MHz input and a 50 MHz output. CLKOP is the only
+output of a receive PLL and its feedback, so in the primitive model this
+setting moves no clock.
 
 A half-rate clock that a CLKDIVF divides from its bank's edge clock keeps a
 fixed word phase against that edge clock once the start-up sequence of
@@ -976,63 +994,127 @@ clock, set at the end of the bank's gearing start-up described below, and
 likewise has a lib_reset_sync of its own in every domain that waits for it. The synchronized resets are joined in one flop of
 the domain, which drives the domain's reset net. These domains therefore
 enter reset at once and leave it on the third edge of their clock after the
-last cause has ended. The reset domains are listed in the following table.
+last cause has ended. The reset domains are listed in the following table,
+with their synchronizers and the edge of their clock, counted from the end
+of the cause, on which the reset is released.
 
-========================= =================== ============================ =================================================
- Domain                    Clock               Asserted while               Effect of this reset alone
-========================= =================== ============================ =================================================
- receive, side s           rx_word_clock[s],   reset_n is low, the receive  The lanes of the side lose lock and train again,
-                           rx_sclk[s]          PLL is unlocked, the side's  deskew of its two ports restarts and the receive
-                                               gearing is not ready, or     bank crossing empties. The elastic bank write
-                                               the side's domain reset bit  count and the configuration copies are kept. The
-                                               is set                       ports lose their alignment, and a PLL unlock is
-                                                                            also reported as a lost side, so the engines
-                                                                            drain and then send generated fill (section
-                                                                            3.6). The other side and the transmit lanes are
-                                                                            not disturbed.
- receive configuration     rx_word_clock[s]    reset_n is low               The port configuration copies of the side hold
-                                                                            the register reset values.
- transmit                  tx_word_clock,      reset_n is low, either       Every engine enters FILLGEN and every elastic
-                           tx_sclk[1:0]        transmit PLL is unlocked,    bank is flushed. Both transmit bank crossings
-                                               the left transmit gearing    empty and the lanes are held at 0. line_tx_clock
-                                               is not ready, or the         keeps running, and host_tx_clock stops while the
-                                               transmit domain reset bit    left transmit gearing holds its edge clock
-                                               is set                       (below). The clock monitor restarts with both
-                                                                            sides lost, so the engines stay in FILLGEN for
-                                                                            256 transmit word cycles after the release. The
-                                                                            receive sides are not reset and their lanes keep
-                                                                            lock. Registers and counters are kept.
- transmit configuration    tx_word_clock       reset_n is low               The port configuration copies of the transmit
-                                                                            side hold the register reset values.
- SDRAM                     SDRAM clock         reset_n is low, PLL_LR is    The controller drops CKE at once, holds the
-                                               unlocked, or the SDRAM       pins idle and runs its power-up sequence again
-                                               domain reset bit is set      after the release. A running capture ends and
-                                                                            the contents of the ring are lost. A bulk
-                                                                            readout in progress is completed with zero
-                                                                            words. Status bit 27 reads 1 until the
-                                                                            power-up sequence and the read training are
-                                                                            done, about 123 us after the release
-                                                                            (section 11.2.9). After a failed training it
-                                                                            stays 1 until the next SDRAM reset.
- bus                       usb_clock           reset_n is low               Registers return to their reset values, counters
-                                                                            to zero, and the bridge drops a request that it
-                                                                            has not finished. The port configuration copies
-                                                                            take the register reset values, and the status
-                                                                            copies go on following their domains. A domain
-                                                                            held in reset by its domain reset bit leaves
-                                                                            reset, because the bit clears. A capture runs
-                                                                            on, and the SDRAM side ends a bulk readout in
-                                                                            progress (section 11).
- bus configuration         usb_clock           reset_n is low               The bus sides of the handshake copies, the trace
-                                                                            command sequence with its fields, and the bus
-                                                                            copies of the PLL locks and domain resets hold
-                                                                            their reset values.
- clock monitor heartbeat   rx_sclk[s]          reset_n is low               The heartbeat stops, and the side is reported
-                                                                            lost until its clock has toggled for 256
-                                                                            transmit word cycles.
- flush, port p             rx_word_clock of    the engine flushes the port  The elastic bank write count and the receive
-                           the port's side     (section 3.6)                copy of the read count are held at zero.
-========================= =================== ============================ =================================================
+========================== =================== ============================ =========================== ================== =================================================
+ Domain                     Clock               Asserted while               Synchronizers               Released on        Effect of this reset alone
+========================== =================== ============================ =========================== ================== =================================================
+ receive, side s            rx_word_clock[s],   reset_n is low, the receive  one lib_reset_sync of 2     3rd edge           The lanes of the side lose lock and train again,
+                            rx_sclk[s]          PLL is unlocked, the side's  stages per cause in each                       deskew of its two ports restarts and the receive
+                                                gearing is not ready, or     clock, joined in one flop                      bank crossing empties. The elastic bank write
+                                                the side's domain reset bit                                                 count and the configuration copies are kept. The
+                                                is set                                                                      ports lose their alignment, and a PLL unlock is
+                                                                                                                            also reported as a lost side, so the engines
+                                                                                                                            drain and then send generated fill (section
+                                                                                                                            3.6). The other side and the transmit lanes are
+                                                                                                                            not disturbed.
+ receive configuration      rx_word_clock[s]    reset_n is low               lib_reset_sync, 2 stages    2nd edge           The port configuration copies of the side hold
+                                                                             in rx_word_clock[s]                            the register reset values.
+ transmit                   tx_word_clock,      reset_n is low, either       one lib_reset_sync of 2     3rd edge           Every engine enters FILLGEN and every elastic
+                            tx_sclk[1:0]        transmit PLL is unlocked,    stages per cause in each                       bank is flushed. Both transmit bank crossings
+                                                the left transmit gearing    clock, joined in one flop                      empty and the lanes are held at 0. line_tx_clock
+                                                is not ready, or the                                                        keeps running, and host_tx_clock stops while the
+                                                transmit domain reset bit                                                   left transmit gearing holds its edge clock
+                                                is set                                                                      (below). The clock monitor restarts with both
+                                                                                                                            sides lost, so the engines stay in FILLGEN for
+                                                                                                                            256 transmit word cycles after the release. The
+                                                                                                                            receive sides are not reset and their lanes keep
+                                                                                                                            lock. Registers and counters are kept.
+ transmit configuration     tx_word_clock       reset_n is low               lib_reset_sync, 2 stages    2nd edge           The port configuration copies of the transmit
+                                                                             in tx_word_clock                               side hold the register reset values.
+ SDRAM                      SDRAM clock         reset_n is low, PLL_LR is    one lib_reset_sync of 2     3rd edge           The controller drops CKE at once, holds the pins
+                                                unlocked, or the SDRAM       stages per cause in each                       idle and runs its power-up sequence again after
+                                                domain reset bit is set      clock, joined in one flop                      the release. A running capture ends and the
+                                                                                                                            contents of the ring are lost. A bulk readout in
+                                                                                                                            progress is completed with zero words. Status
+                                                                                                                            bit 27 reads 1 until the power-up sequence and
+                                                                                                                            the read training are done, about 123 us after
+                                                                                                                            the release (section 11.2.9). After a failed
+                                                                                                                            training it stays 1 until the next SDRAM reset.
+ bus                        usb_clock           reset_n is low               lib_reset_sync, 2 stages    2nd edge           Registers return to their reset values, counters
+                                                                             in usb_clock                                   to zero, and the bridge drops a request that it
+                                                                                                                            has not finished. The port configuration copies
+                                                                                                                            take the register reset values, and the status
+                                                                                                                            copies go on following their domains. A domain
+                                                                                                                            held in reset by its domain reset bit leaves
+                                                                                                                            reset, because the bit clears. A capture runs
+                                                                                                                            on, and the SDRAM side ends a bulk readout in
+                                                                                                                            progress (section 11).
+ bus configuration          usb_clock           reset_n is low               lib_reset_sync of its own,  2nd edge           The bus sides of the handshake copies outside
+                                                                             2 stages in usb_clock                          the trace unit, and the bus copies of the PLL
+                                                                                                                            locks and domain resets, hold their reset
+                                                                                                                            values.
+ trace bus copies           usb_clock           reset_n is low               lib_reset_sync in the       2nd edge           The trace command sequence with its fields, the
+                                                                             trace unit, 2 stages in                        synchronized domain readiness and the bus sides
+                                                                             usb_clock                                      of both trace status copies hold their reset
+                                                                                                                            values (X13, X15).
+ trace transmit copies      tx_word_clock       reset_n is low               lib_reset_sync in the       2nd edge           The synchronized command sequence, the command
+                                                                             trace unit, 2 stages in                        echo and the transmit side of the trace transmit
+                                                                             tx_word_clock                                  status copy hold their reset values.
+ SDRAM copies               SDRAM clock         reset_n is low               two lib_reset_sync of 2     2nd edge           The SDRAM sides of the trace SDRAM status copy,
+                                                                             stages in the SDRAM clock,                     the read delay copy and the read training copy
+                                                                             one in the trace unit and                      hold their reset values, 0x040 for the read
+                                                                             one for X31 and X32                            delay.
+ capture, transmit side     tx_word_clock       the transmit domain is in    lib_reset_sync of           2nd edge after     The recorder, the packer and the write side of
+                                                reset, or in_service of the  in_service, 2 stages,       the later of the   the capture FIFO are held, so a running capture
+                                                SDRAM controller is low      joined with the transmit    transmit reset     ends and the write pointer clears (X21, X23).
+                                                (SDRAM reset or failed       reset in a second           and the
+                                                training)                    lib_reset_sync, 2 stages,   synchronized
+                                                                             both in tx_word_clock       in_service
+ capture, SDRAM side        SDRAM clock         in_service is low, or        lib_reset_sync of           2nd edge after     The read side of the capture FIFO and the ring
+                                                tx_in_service is low         tx_in_service, 2 stages,    the later of       writer are held, and the read pointer clears.
+                                                (transmit domain in reset,   joined with in_service in   in_service and
+                                                and for one transmit cycle   a second lib_reset_sync, 2  the synchronized
+                                                after its release)           stages, both in the SDRAM   tx_in_service
+                                                                             clock
+ gearing sequencer, bank b  tx_word_clock       reset_n is low or the PLL    lib_reset_sync in           2nd edge           The sequencer holds its reset step, with the
+                                                of the bank is unlocked      lib_gearing_sync, 2 stages                     edge clock stopped, the DDR cells in reset and
+                                                (PLL_UL, PLL_UR, PLL_LL)     in tx_word_clock                               the ready flag low, so every domain that waits
+                                                                                                                            for the bank is held in reset. The three
+                                                                                                                            heartbeat stages clear. The start-up runs again
+                                                                                                                            after the release (below).
+ gearing heartbeat, bank b  rx_sclk[s],         reset_n is low               lib_reset_sync in           2nd edge once the  The heartbeat count of the bank is held at zero.
+                            tx_sclk[0]                                       lib_gearing_sync, 2 stages  half-rate clock
+                                                                             in the half-rate clock      runs, from WAIT
+                                                                                                         on
+ clock monitor heartbeat    rx_sclk[s]          reset_n is low               lib_reset_sync, 2 stages    2nd edge           The heartbeat stops, and the side is reported
+                                                                             in rx_sclk[s]                                  lost until its clock has toggled for 256
+                                                                                                                            transmit word cycles.
+ flush, port p              rx_word_clock of    the engine flushes the port  lib_reset_sync of the       2nd edge           The elastic bank write count and the receive
+                            the port's side     (section 3.6)                transmit flush flop, 2                         copy of the read count are held at zero.
+                                                                             stages in the receive word
+                                                                             clock
+========================== =================== ============================ =========================== ================== =================================================
+
+The release of every reset at power-up is given in the following table, for
+usb_clock running and reset_n rising well before the PLLs lock. The bus is
+released first, and the SDRAM domain before the transmit domain, which
+waits for PLL_LR as well as for the left transmit gearing. The gearing
+sequencers run on the transmit word clock, so no bank starts before PLL_LL
+runs. The lock times are not known, so a receive side can leave reset
+before or after the SDRAM and transmit domains.
+
+=========================== ===============================================================
+ Reset                       Released at power-up on
+=========================== ===============================================================
+ bus                         2nd usb_clock edge after reset_n rises, together with the bus
+                             configuration and the trace bus copies
+ copies and heartbeats       2nd edge of their own clock after reset_n rises, once that
+                             clock runs (receive and transmit configuration, trace transmit
+                             copies, SDRAM copies, clock monitor and gearing heartbeats)
+ gearing sequencer, bank b   2nd transmit word edge after the PLL of the bank locks
+ SDRAM                       3rd SDRAM clock edge after PLL_LR locks
+ transmit                    3rd edge after the left transmit gearing ready flag rises,
+                             about 52 transmit word cycles (1.04 us) after PLL_LL locks,
+                             and not before PLL_LR has locked
+ receive, side s             3rd edge after the gearing ready flag of the side rises, about
+                             1.04 us after its receive PLL locks
+ capture                     2nd edge after the later of the transmit and SDRAM domains has
+                             left reset and its flag (in_service or tx_in_service) has
+                             crossed
+=========================== ===============================================================
 
 The domain reset bits are part of the register map of Elasticity Subsystem
 Interface, section 3.1. Setting a receive bit reports the side lost, so it
@@ -1278,39 +1360,46 @@ clock. A region does not serve here, because the heap placer of nextpnr
 script fails unless it finds pieces 0 to 8.
 
 Every other unit is placed by nextpnr. The receive lanes sit beside their
-banks on the left and right edges, the ports between them, the transmit
-lanes along the bottom half beside their transmit banks, and the trace
-unit, the register block and the counters under the SDRAM pins at the top.
-The placement of the units on seed 1 of the release route (commit 22b6ca0,
-heap placer) is given in the following table, as printed by
-``scripts/placement_picture.py --units``, which also draws
-runs/release/placement_units.png in the colours given. The extent holds
-the middle 90 % of a unit's cells, so a few synchronizers beside other pins
-do not widen it. ``make pnr-seeds`` draws the same picture of seed 1 of
-every release route.
+banks on the left and right edges, and the ports between them. The
+transmit lanes fill the bottom half between the two columns of receive
+lanes, the host transmit lanes (L0, L1) left of the middle and the line
+transmit lanes (H0, H1) right of it, so the receive lanes of each edge lie
+between the transmit lanes and their bank. The trace unit, the register
+block and the counters sit under the SDRAM pins at the top. The placement
+of the units on seed 1 of the place and route of commit a167760 (heap
+placer, Second Release Run, Commits 70f7325 and a167760, section 5) is
+given in the following table, as printed by
+``scripts/placement_picture.py --units`` from the routed netlist of that
+seed. The extent holds the middle 90 % of a unit's cells, so a few
+synchronizers beside other pins do not widen it.
 
-=============================== ========= ======= ======= =========================
- Unit                            Colour    Tiles   Cells   Extent
-=============================== ========= ======= ======= =========================
- port 0 (H0)                     #e6194b   820     7,694   X19 to X80, Y23 to Y48
- port 1 (H1)                     #f58230   911     8,407   X25 to X74, Y28 to Y75
- port 2 (L0)                     #3cb44b   858     7,817   X71 to X115, Y3 to Y42
- port 3 (L1)                     #0082c8   845     7,738   X79 to X107, Y29 to Y64
- host receive lanes              #ffe119   1,585   14,813  X3 to X29, Y8 to Y91
- line receive lanes              #46f0f0   1,576   14,783  X96 to X123, Y5 to Y90
- line transmit lanes (H0, H1)    #f032e6   834     8,133   X64 to X88, Y51 to Y92
- host transmit lanes (L0, L1)    #911eb4   779     7,695   X25 to X61, Y49 to Y92
- receive and transmit banks      #808000   422     3,803   X3 to X124, Y20 to Y88
- trace unit                      #aa6e28   709     6,589   X32 to X85, Y7 to Y49
- SDRAM controller                #000080   367     3,380   X5 to X74, Y2 to Y56
- bridge                          #ff0000   22      282     X94 to X97, Y84 to Y93
- registers and counters          #800000   498     4,882   X31 to X106, Y4 to Y56
- other                           #a0a0a0   392     5,506   X6 to X119, Y3 to Y89
-=============================== ========= ======= ======= =========================
+==== =============================== ========= ======= ======= =========================
+ No.  Unit                            Colour    Tiles   Cells   Extent
+==== =============================== ========= ======= ======= =========================
+ 1    port 0 (H0)                     #e6194b   845     7,759   X20 to X60, Y21 to Y44
+ 2    port 1 (H1)                     #f58230   863     8,214   X22 to X67, Y28 to Y69
+ 3    port 2 (L0)                     #3cb44b   834     7,785   X81 to X109, Y5 to Y47
+ 4    port 3 (L1)                     #0082c8   900     8,155   X65 to X101, Y29 to Y62
+ 5    host receive lanes              #ffe119   1,591   14,824  X4 to X28, Y11 to Y90
+ 6    line receive lanes              #46f0f0   1,587   14,841  X96 to X123, Y8 to Y90
+ 7    line transmit lanes (H0, H1)    #f032e6   828     8,111   X64 to X89, Y49 to Y91
+ 8    host transmit lanes (L0, L1)    #911eb4   782     7,665   X32 to X64, Y66 to Y92
+ 9    receive and transmit banks      #808000   400     3,767   X2 to X123, Y25 to Y91
+ 10   trace unit                      #fabebe   786     6,954   X30 to X93, Y3 to Y47
+ 11   SDRAM controller                #000080   275     2,680   X3 to X90, Y2 to Y22
+ 12   bridge                          #000000   26      283     X94 to X98, Y84 to Y93
+ 13   registers and counters          #008080   493     4,906   X27 to X95, Y3 to Y51
+ 14   other                           #a0a0a0   397     5,534   X7 to X119, Y2 to Y90
+==== =============================== ========= ======= ======= =========================
 
-A tile takes the colour of the unit with most cells in it. The SDRAM
-controller spreads along the top edge with its 56 pin registers and reaches
-down to its readout FIFO, so its extent is wide although it owns few tiles.
+The same script draws the picture of the placement, one square per tile in
+the colour of the unit with most cells in it. It outlines the bridge region
+and rings the nine capture FIFO RAM sites in black, both read from
+syn/floorplan.py, and adds a strip of swatches numbered as in the table.
+On this seed each of the nine sites holds a block RAM of the trace unit.
+``make pnr-seeds`` draws the picture of seed 1 of every release route. The
+SDRAM controller spreads along the top edge with its pin registers, so its
+extent is wide although it owns few tiles.
 
 9 Clock Domain Crossings
 ========================
@@ -1334,6 +1423,10 @@ scripts/pnr_summary.py also reads to check every routed run. Each row is
 matched by its clock pair and by the cell that drives the last net into the
 destination register, as nextpnr reports it. A row with no routed path fails
 the check, and so does a routed path between two clocks that no row claims.
+X11, the receive PLL lock, has no row. The LOCK output is driven by the PLL
+itself and not by a register of any clock, so the routed design holds no
+path of that crossing for a row to match, and a row without a path fails
+the check. Its synchronizer is described below.
 
 nextpnr gives every net a single launch clock. A net driven by logic that
 mixes two domains therefore shows only one of its crossings, and under a
@@ -1461,7 +1554,6 @@ in the following table.
  X13           The copy keeps following its source through a reset of either
                side other than the device reset. A bus reset alone does not
                clear it.
- X16           The bus side sees the domain as in reset and not ready.
  X14           The counts are reset only by the device reset, so a domain
                reset adds no count.
  X15           An arm or a trigger is refused with 0x03 while the bus side sees
@@ -1474,6 +1566,7 @@ in the following table.
                as nothing to do. No command is taken until 12 bus cycles after
                the release of a bus reset, nor while the echo copy differs
                from the sequence.
+ X16           The bus side sees the domain as in reset and not ready.
  X17 to X20    As X1 to X4.
  X21           Both sides are held in the capture reset while either domain is
                in reset, so a reset of either side ends the capture and clears
@@ -1489,11 +1582,38 @@ in the following table.
  X23           Not applicable.
  X24           A receive side in reset reads as not aligned, so its ports
                are handled as lost. The transmit copy resets to not aligned.
+ X25           The delay control is reset with the receive side and holds MOVE
+               low, so no step is taken while the side is in reset. The delay
+               lines have no reset and keep their taps, and the training after
+               the release first steps down to tap 0 (section 2.6). A reset
+               that asserts while MOVE is high ends the pulse at once, and the
+               step then taken can go either way, because DIRECTION changes at
+               the same time. The descent to tap 0 covers it.
+ X26           The synchronizer is cleared by the transmit reset, which
+               reports both sides lost in any case (X10). A receive reset
+               leaves it alone. A bus reset alone clears the domain reset
+               bits, and a side forced lost by its bit is reported lost until
+               its clock has toggled for 256 transmit word cycles after the
+               cleared bit has crossed.
  X27           The counts are reset only by the device reset. The recorder's
                copies of them are cleared by the capture reset and catch up
                within eight cycles, before a command can be taken.
  X28           A receive side in reset reads as unlocked, which a running
                capture records as a lane lock loss.
+ X29           The heartbeat count sees the device reset alone, through a
+               lib_reset_sync in its half-rate clock, and the three stages are
+               cleared with the sequencer while reset_n is low or the PLL of
+               the bank is unlocked. A receive, transmit or domain reset
+               touches neither. While the sequence holds the edge clock, in
+               STOP, RESET and RELEASE, the heartbeat stops and the silence
+               count is held at 0.
+ X30           The ready flag is cleared by the sequencer reset and when the
+               heartbeat falls silent in READY. Each domain that waits for it
+               takes it through a lib_reset_sync of its own, so the domain
+               reset asserts at once when the flag falls and is released on
+               the 3rd edge of the domain clock after it rises (section 7.2).
+               A reset of a waiting domain leaves the sequencer and its flag
+               alone, so it does not restart the start-up.
  X31           The SDRAM side keeps its copy through an SDRAM reset, because
                its reset is the device reset, and the controller takes it in
                the first clock after the release. A bus reset alone returns
