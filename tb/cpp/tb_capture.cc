@@ -258,9 +258,12 @@ void Bench::release_columns(uint64_t time_ps) {
   if (settings_.captures.empty()) return;
   match_columns();
 
-  // Planted fault: one more model column than the cut decision made
-  if (capture_plant() == PLANT_RELEASE_COLUMN && !model_columns_.empty())
+  // Planted fault: one more model column than the cut decision made. Most
+  // releases cut no decision, so the plant then leaves two columns.
+  if (capture_plant() == PLANT_RELEASE_COLUMN) {
+    if (model_columns_.empty()) model_columns_.push_back({{0, 0, 0, 0}, 0});
     model_columns_.push_back(model_columns_.back());
+  }
 
   size_t columns = model_columns_.size();
   bool deletion = columns == 2 && model_columns_.front().second == EFIFO_OP_DELETED;
