@@ -211,9 +211,10 @@ RTL were written and run. Each was fixed where the table says.
                  the skew between banks 0 and 1 (sdram_dq[31])  runs 5.0 ns behind, and a training after every     window is met by 1.40 ns, but the trained
                  and the jitter between two PLL outputs are     power-up sequence sets the centre of the longest   tap misses by 1.30 ns at the corners, so
                  not in the budget, so any of them can take     run of passing taps. The three terms are bounded   the finding stays open.
-                 the 0.10 ns of hold margin.                    by assumed figures of -0.45 to 0.95 ns, 0.3 ns     make io-budget on seed 1 of the release
+                 the 0.10 ns of hold margin.                    by assumed figures of -0.45 to 0.95 ns, 0.3 ns     make io-budget on seed 1 of each release
                                                                 and 0.2 ns each way (Elasticity Subsystem          route gives the same 1.30 ns miss
-                                                                Interface, section 1.4).                           (Release Run of Commit 22b6ca0, section 3).
+                                                                Interface, section 1.4).                           (Release Run of Commit 22b6ca0, section 3, and
+                                                                                                                   Release Run of Commit 6a1a1c9, section 3).
  D25   minor     The first beat of a write burst leaves a       The budget takes the enable time as t_ob, which    make io-budget-sdram-pins
                  released pin, so it takes the enable time of   is marked as assumed.
                  the driver, not t_ob.

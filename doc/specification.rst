@@ -1327,6 +1327,14 @@ constraints/pins.lpf.
 
 .. include:: pin_plan.inc.rst
 
+The LVDS receive pins and the reference clock pairs use the on-die 100 ohm
+differential termination (DIFFRESISTOR=100), and the LVDS transmit pins
+have none, so the far end terminates them. The constraints set no drive
+strength, slew rate or pull mode on the LVCMOS33 pins, which therefore keep
+the defaults of nextpnr and the device. The SDRAM and bridge budgets take
+their output buffer delays as assumed figures (Elasticity Subsystem
+Interface, sections 1.4 and 2.2).
+
 8.4 Floorplan
 -------------
 

@@ -5,7 +5,7 @@
 1 Runs
 ======
 
-The first release run, of commit 22b6ca0 (runs/release/record.rst), left
+The first release run, of commit 22b6ca0 (Release Run of Commit 22b6ca0), left
 three timing misses whose fixes change the RTL: crossing row X23 on seed 3,
 the bus clock on seed 4 and the trace unit out of context. Commit 70f7325
 holds the three fixes, and ``make release`` was run on it from a clean
@@ -26,7 +26,8 @@ The runs are given in the following table.
                                            models 5 of 6 (section 8)
  router2 on seeds 1 and 3       70f7325    did not converge in 32 iterations (section 4)
  make release-pnr               a167760    seeds 1 to 4 meet every clock, hold and
-                                           crossing (section 5) (section 5)
+                                           crossing (section 5), and the group fails
+                                           on two interface budget lines
  CI dry run                     70f7325    six steps pass, tb-short stops three tests
                                            at its 600 s limit with the release on the
                                            machine (section 9)
@@ -167,10 +168,10 @@ on the two interface budget lines below. ``make io-budget`` on seed 1 gives the 
 release: every bridge input line and every SDRAM command, write and window
 line is met (least margin 0.30 ns, SDRAM write data hold), and the bridge
 output setup (-1.05 ns) and the SDRAM read capture at the corners (-1.30
-ns) fail as listed in the known issues. placement_units.png is drawn from
-seed 1 by scripts/placement_picture.py, one square per tile in the colour
-of the unit that holds most of its cells, with the colours of Elasticity
-Subsystem Specification, section 8.4.
+ns) fail as listed in the known issues. The release run of commit 6a1a1c9
+routed the same netlist on the same seeds with the same results, and the
+placement picture of seed 1 is kept with its record (Release Run of Commit
+6a1a1c9, section 2).
 
 6 Out-of-Context Units
 ======================
