@@ -29,9 +29,10 @@ TB_DEFINES := $(if $(shell grep -l probe_decision rtl/core/efifo_core.sv 2>/dev/
 
 TB_SHORT := $(shell awk '!/^\#/ && $$2 == "short" {print $$1}' $(TB_LIST))
 TB_LONG  := $(shell awk '!/^\#/ && $$2 == "long" {print $$1}' $(TB_LIST))
+TB_WHOLE := $(shell awk '!/^\#/ && $$2 == "whole" {print $$1}' $(TB_LIST))
 TB_SMOKE := smoke
 
-.PHONY: tb-build tb-smoke tb-short tb-long tb-run-short tb-run-long tb-codec-test training-off-planted
+.PHONY: tb-build tb-smoke tb-short tb-long tb-whole tb-run-short tb-run-long tb-run-whole tb-codec-test training-off-planted
 
 # ----------------------------------------------------------------------------
 # Verilator binary
@@ -68,7 +69,7 @@ $(TB_BUILD)/logs/%.status: $(TB_BINARY) $(TB_LIST)
 	@mkdir -p $(@D)
 	@echo "tb: running $*"
 	@args=$$(awk -v name=$* '$$1 == name {for (i = 3; i <= NF; i++) printf "%s ", $$i}' $(TB_LIST)); \
-	limit=$$(awk -v name=$* '$$1 == name {print $$2}' $(TB_LIST) | grep -qx long \
+	limit=$$(awk -v name=$* '$$1 == name {print $$2}' $(TB_LIST) | grep -qxE "long|whole" \
 	         && echo $(TB_LONG_TIMEOUT) || echo $(TB_TIMEOUT)); \
 	start=$$(date +%s); \
 	timeout $$limit $(TB_BINARY) +test=$* $$args > $(TB_BUILD)/logs/$*.log 2>&1; \
@@ -77,6 +78,7 @@ $(TB_BUILD)/logs/%.status: $(TB_BINARY) $(TB_LIST)
 
 tb-run-short: $(TB_SHORT:%=$(TB_BUILD)/logs/%.status)
 tb-run-long: $(TB_LONG:%=$(TB_BUILD)/logs/%.status)
+tb-run-whole: $(TB_WHOLE:%=$(TB_BUILD)/logs/%.status)
 tb-run-smoke: $(TB_BUILD)/logs/smoke.status
 
 # ----------------------------------------------------------------------------
@@ -85,7 +87,7 @@ tb-run-smoke: $(TB_BUILD)/logs/smoke.status
 # Logs and status files of the suite are removed first, so that a test that
 # did not run leaves nothing behind. A test passes only with exit status 0
 # and a complete summary (scripts/run_verdict.py).
-tb-smoke tb-short tb-long: tb-%: tb-build
+tb-smoke tb-short tb-long tb-whole: tb-%: tb-build
 	@rm -f $(foreach name,$(TB_$(shell echo $* | tr a-z A-Z)),$(TB_BUILD)/logs/$(name).status $(TB_BUILD)/logs/$(name).log)
 	$(MAKE) --no-print-directory -j $(TB_JOBS) tb-run-$*
 	@passed=0; failed=0; results=$(TB_BUILD)/logs/results_$*.log; rm -f $$results; \
@@ -105,6 +107,25 @@ tb-smoke tb-short tb-long: tb-%: tb-build
 	echo "$$passed passed, $$failed failed"; \
 	echo "$$passed passed, $$failed failed" >> $$results; \
 	python3 scripts/check_results.py tb-$* $$results --tests $(TB_$(shell echo $* | tr a-z A-Z))
+	$(if $(filter long,$*),$(MAKE) --no-print-directory ring-digests)
+
+# ----------------------------------------------------------------------------
+# The parts of capture_wrap_long captured the same ring and read all of it
+# ----------------------------------------------------------------------------
+TB_WRAP_PARTS := $(filter capture_wrap_long_%,$(TB_LONG))
+RING_CASES    := tests/cases/ring_digests
+
+.PHONY: ring-digests ring-digests-test
+ring-digests:
+	python3 scripts/check_ring_digests.py $(TB_WRAP_PARTS:%=$(TB_BUILD)/logs/%.log)
+
+# Two parts of one ring pass, and each bad case beside the first part fails
+ring-digests-test:
+	python3 scripts/check_ring_digests.py $(RING_CASES)/part_1.log $(RING_CASES)/part_2.log
+	@for case in other_ring no_digest unparsed part_1; do \
+	  if python3 scripts/check_ring_digests.py $(RING_CASES)/part_1.log $(RING_CASES)/$$case.log > /dev/null; \
+	  then echo "MISSED: $$case passed"; exit 1; else echo "caught: $$case fails"; fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Read training turned off, each run must fail its readout comparison

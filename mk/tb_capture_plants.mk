@@ -9,17 +9,19 @@ TB_CAPTURE_PLANT_BUILD  := $(BUILD)/tb_plants
 TB_CAPTURE_PLANT_BINARY := $(TB_CAPTURE_PLANT_BUILD)/obj/Vtb_top
 
 # Plant, test and the failure that the plant must cause
-TB_CAPTURE_PLANTS := overrun bank flood release
+TB_CAPTURE_PLANTS := overrun bank flood release memory
 
 TB_CAPTURE_PLANT_TEST_overrun := capture_overflow
 TB_CAPTURE_PLANT_TEST_bank    := secded_top
 TB_CAPTURE_PLANT_TEST_flood   := capture_overflow
 TB_CAPTURE_PLANT_TEST_release := bus_reset_transmit
+TB_CAPTURE_PLANT_TEST_memory  := capture_midtraffic
 
 TB_CAPTURE_PLANT_FAILURE_overrun := ^ERROR .*capture 0: event record [0-9]+ reads kind 14 .*, predicted kind 1[34] 
 TB_CAPTURE_PLANT_FAILURE_bank    := ^ERROR .*capture 0: event record [0-9]+ reads kind 15 port 1 lane ([0-3]) .*, predicted kind 15 port 1 lane
 TB_CAPTURE_PLANT_FAILURE_flood   := ^ERROR .*marker spacing count of port 0 is [0-9]+ steps behind
 TB_CAPTURE_PLANT_FAILURE_release := ^ERROR .*transmit release: 0 engine loads and 2 model columns unpaired
+TB_CAPTURE_PLANT_FAILURE_memory  := ^ERROR .*capture 0: 1 words read through the pins differ from the SDRAM model.s memory, the first at address 0$$
 
 .PHONY: tb-capture-planted
 

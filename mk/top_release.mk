@@ -58,8 +58,10 @@ pnr-seeds: $(TOP_SYNTH)/efifo_top.json
         release-equiv release-four-state release-gate release-model release-netlist
 
 # The groups run side by side, and -k lets every group finish and report
-# when another fails. The long suite runs all its tests at once, so that the
-# longest (capture_wrap_long, about 4.5 hours) starts at the beginning.
+# when another fails. The long suite runs all its fifteen tests at once, so
+# that the eight parts of capture_wrap_long, the longest, start at the
+# beginning. The whole readout of capture_wrap_long in one run (make
+# tb-whole, about 7 hours) is not part of the release.
 release:
 	$(MAKE) --no-print-directory -k -j 9 release-pnr release-long release-coverage release-units \
 	  release-equiv release-four-state release-gate release-model
@@ -76,7 +78,7 @@ release-pnr: release-netlist
 	  $(MAKE) --no-print-directory io-budget && test $$status = 0
 
 release-long:
-	$(MAKE) --no-print-directory TB_JOBS=8 tb-long
+	$(MAKE) --no-print-directory TB_JOBS=15 tb-long
 
 release-coverage:
 	$(MAKE) --no-print-directory coverage

@@ -58,6 +58,7 @@ class Bench {
 
   int reset_n(uint64_t time_ps);
   int forwarded_half_period(int side, uint64_t time_ps);
+  int forwarded_poll(int side) const { return clocks_[side & 1].stopped_poll(); }
   int source_code(int side, int lane, uint64_t time_ps);
   int lane_delay(int side, int lane) const { return lane_delay_ps_[side][lane]; }
   int jitter(int side, int lane);
@@ -173,6 +174,8 @@ class Bench {
     bool failed = false;
     uint32_t first = 0;
     uint32_t words = 0;
+    uint32_t pins_from = 0;
+    uint32_t pins_to = 0;
     std::vector<uint32_t> ring;
   };
 
@@ -204,6 +207,8 @@ class Bench {
   void schedule_capture(size_t index);
   void poll_capture(size_t index, std::shared_ptr<CaptureResult> result, uint64_t deadline_ps);
   void read_ring(size_t index, std::shared_ptr<CaptureResult> result, uint64_t time_ps);
+  bool memory_word(uint32_t address, uint32_t *value) const;
+  void check_pins_against_memory(size_t index, const CaptureResult &result, uint64_t time_ps);
   bool same_records(size_t index, const CaptureWalk &read, const CaptureWalk &want, uint64_t time_ps);
   std::string event_kinds(const CaptureWalk &walk) const;
   void walk_ring(const CaptureResult &result, CaptureWalk &walk) const;

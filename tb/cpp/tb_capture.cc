@@ -88,6 +88,7 @@ CapturePlant capture_plant() {
   if (match == "+capture_plant=overrun") return PLANT_OVERRUN_LEFT_OUT;
   if (match == "+capture_plant=bank") return PLANT_BANK_LANE;
   if (match == "+capture_plant=release") return PLANT_RELEASE_COLUMN;
+  if (match == "+capture_plant=memory") return PLANT_MEMORY_WORD;
 #endif
   return PLANT_NONE;
 }
@@ -359,13 +360,36 @@ void Bench::read_ring(size_t index, std::shared_ptr<CaptureResult> result, uint6
   result->first = start;
   result->words = words;
 
+  // A run that reads one part of the ring through the pins takes the rest
+  // from the SDRAM model's memory, so that the whole ring is still compared
+  const CapturePlan &plan = settings_.captures[index];
+  uint32_t parts = std::max<uint32_t>(1, plan.readout_parts);
+  uint64_t groups = words / EFIFO_GROUP_WORDS;
+  result->pins_from = plan.readout_part == 0 ? 0 : uint32_t(groups * plan.readout_part / parts) * EFIFO_GROUP_WORDS;
+  result->pins_to =
+      plan.readout_part + 1 >= parts ? words : uint32_t(groups * (plan.readout_part + 1) / parts) * EFIFO_GROUP_WORDS;
+  if (parts > 1) {
+    uint32_t unwritten = 0;
+    for (uint32_t offset = 0; offset < words; ++offset) {
+      if (offset >= result->pins_from && offset < result->pins_to) continue;
+      uint32_t address = (start + offset) % EFIFO_RING_WORDS;
+      if (!memory_word(address, &result->ring[address])) ++unwritten;
+    }
+    report_.info(time_ps, "capture %zu: part %u of %u, ring words %u to %u read through the pins, the other %u "
+                 "from the SDRAM model", index, plan.readout_part + 1, parts, result->pins_from, result->pins_to - 1,
+                 words - (result->pins_to - result->pins_from));
+    if (unwritten)
+      report_.error(CHECK_CAPTURE, time_ps, "capture %zu: %u ring words outside the part were never written", index,
+                    unwritten);
+  }
+
   bridge_->run_next([this, index, result, start, words]() {
     // A bulk readout wraps at the end of the SDRAM, not at the end of the
     // ring (interface section 2.3), so no request may cross the ring's end
     uint32_t length = 0;
-    for (uint32_t offset = 0; offset < words; offset += length) {
+    for (uint32_t offset = result->pins_from; offset < result->pins_to; offset += length) {
       uint32_t address = (start + offset) % EFIFO_RING_WORDS;
-      length = std::min({READOUT_CHUNK, words - offset, EFIFO_RING_WORDS - address});
+      length = std::min({READOUT_CHUNK, result->pins_to - offset, EFIFO_RING_WORDS - address});
       Request request = bulk_request(address, length);
       bridge_->access(request, [this, result, address, length, request](const Reply &reply) {
         if (!reply.complete || reply.status != STATUS_DONE || reply.words.size() != length) {
@@ -379,11 +403,55 @@ void Bench::read_ring(size_t index, std::shared_ptr<CaptureResult> result, uint6
       });
     }
     bridge_->at(0, [this, index, result](uint64_t time_ps) {
+      check_pins_against_memory(index, *result, time_ps);
       compare_capture(index, *result, time_ps);
       result->ring.clear();
       result->ring.shrink_to_fit();
     });
   });
+}
+
+// Word address to bank, row and column (specification section 11.1)
+bool Bench::memory_word(uint32_t address, uint32_t *value) const {
+  *value = 0;
+  return sdram_ && sdram_->peek((address >> 9) & 3u, address >> 11, address & 511u, value);
+}
+
+// The words read through the pins against the SDRAM model's memory, and a
+// digest of the whole ring in read order, which is the same in every run
+// of a test whose parts read different words through the pins
+void Bench::check_pins_against_memory(size_t index, const CaptureResult &result, uint64_t time_ps) {
+  if (result.failed) return;
+  // Planted: the first word read through the pins changed in the memory
+  if (capture_plant() == PLANT_MEMORY_WORD && sdram_ && result.pins_to > result.pins_from) {
+    uint32_t address = (result.first + result.pins_from) % EFIFO_RING_WORDS;
+    uint32_t stored = 0;
+    memory_word(address, &stored);
+    sdram_->poke((address >> 9) & 3u, address >> 11, address & 511u, stored ^ 1u);
+  }
+  uint32_t differ = 0;
+  uint32_t first_differ = 0;
+  for (uint32_t offset = result.pins_from; offset < result.pins_to; ++offset) {
+    uint32_t address = (result.first + offset) % EFIFO_RING_WORDS;
+    uint32_t stored = 0;
+    if (!memory_word(address, &stored) || stored != result.ring[address]) {
+      if (differ++ == 0) first_differ = address;
+    }
+  }
+  if (differ)
+    report_.error(CHECK_CAPTURE, time_ps, "capture %zu: %u words read through the pins differ from the SDRAM model's "
+                  "memory, the first at address %u", index, differ, first_differ);
+  uint64_t digest = 0xcbf29ce484222325ull;
+  for (uint32_t offset = 0; offset < result.words; ++offset) {
+    uint32_t word = result.ring[(result.first + offset) % EFIFO_RING_WORDS];
+    for (int byte = 0; byte < 4; ++byte) {
+      digest ^= (word >> (8 * byte)) & 0xFFu;
+      digest *= 0x100000001b3ull;
+    }
+  }
+  report_.info(time_ps, "capture %zu: %u words through the pins equal the SDRAM model's memory, ring digest "
+               "%016llX over %u words from address %u", index, result.pins_to - result.pins_from - differ,
+               (unsigned long long)digest, result.words, result.first);
 }
 
 // ----------------------------------------------------------------------------

@@ -70,7 +70,7 @@ struct CapturePrediction {
   std::vector<uint32_t> addresses;
 };
 
-enum CapturePlant { PLANT_NONE, PLANT_OVERRUN_LEFT_OUT, PLANT_BANK_LANE, PLANT_RELEASE_COLUMN };
+enum CapturePlant { PLANT_NONE, PLANT_OVERRUN_LEFT_OUT, PLANT_BANK_LANE, PLANT_RELEASE_COLUMN, PLANT_MEMORY_WORD };
 
 CapturePrediction predict_capture(const CaptureInput &input, CapturePlant plant = PLANT_NONE);
 

@@ -29,6 +29,15 @@ double ForwardedClock::ppm(uint64_t time_ps) const {
   return offset_ppm_ + sweep_ppm_ * triangle;
 }
 
+// A stopped clock is asked again after 1 ns, so that a restart is taken
+// within 1 ns of its time. A stop without restart, which ends the traffic of
+// a long capture test before its readout, is asked every microsecond: at one
+// poll a nanosecond on each side the two polls were half the time steps of
+// the readout.
+int ForwardedClock::stopped_poll() const {
+  return restart_ps_ == UINT64_MAX ? QUIET_POLL_PS : STOPPED_POLL_PS;
+}
+
 // Half periods are whole picoseconds, so the ideal edge time is carried as a
 // fraction and each call returns the rounded distance to the next edge. This
 // keeps the average frequency exact at any offset.

@@ -15,6 +15,8 @@ constexpr int REFERENCE_HALF_PERIOD_PS = 4000;
 constexpr int USB_HALF_PERIOD_PS = 8333;
 constexpr int UNIT_INTERVAL_PS = 2000;
 constexpr uint64_t CHARACTER_PS = 10 * UNIT_INTERVAL_PS;
+constexpr int STOPPED_POLL_PS = 1000;
+constexpr int QUIET_POLL_PS = 1000000;
 
 class ForwardedClock {
  public:
@@ -23,6 +25,7 @@ class ForwardedClock {
   void stop(uint64_t start_ps, uint64_t restart_ps);
 
   int half_period(uint64_t time_ps);
+  int stopped_poll() const;
   double ppm(uint64_t time_ps) const;
   bool stopped(uint64_t time_ps) const { return time_ps >= stop_ps_ && time_ps < restart_ps_; }
   bool stop_pending() const { return stop_ps_ != UINT64_MAX; }

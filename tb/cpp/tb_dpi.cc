@@ -78,6 +78,10 @@ int tb_forwarded_half_period_ps(int side, unsigned long long time_ps) {
   return bench ? bench->forwarded_half_period(side, time_ps) : tb::FORWARDED_HALF_PERIOD_PS;
 }
 
+int tb_forwarded_poll_ps(int side) {
+  return bench ? bench->forwarded_poll(side) : tb::STOPPED_POLL_PS;
+}
+
 int tb_reference_half_period_ps(unsigned long long) {
   return tb::REFERENCE_HALF_PERIOD_PS;
 }

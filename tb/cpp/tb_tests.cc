@@ -817,6 +817,24 @@ void capture_wrap_long(TestSettings &test) {
   test.duration_ps = plan.read_ps + 1600000 * US;
 }
 
+// capture_wrap_long in eight runs of the same capture, each of which reads
+// one eighth of the ring through the pins and takes the rest from the SDRAM
+// model's memory, so that each still compares the whole ring with the
+// prediction. The whole readout through the pins takes about 1.2 s of bus
+// time, which one run reads back at about 76 us a second; in eight parts the
+// runs take the time of the capture and an eighth of the readout side by
+// side. Each run prints a digest of the ring, which is the same in all eight.
+constexpr uint32_t WRAP_PARTS = 8;
+
+template <uint32_t PART>
+void capture_wrap_long_part(TestSettings &test) {
+  capture_wrap_long(test);
+  test.summary = "+/-200 ppm on every lane, port 0 captured around the full ring, part " + std::to_string(PART) +
+                 " of " + std::to_string(WRAP_PARTS) + " read back through the pins";
+  test.captures.back().readout_part = PART - 1;
+  test.captures.back().readout_parts = WRAP_PARTS;
+}
+
 // All sixteen lanes at +/-200 ppm with 64 characters of skew and full-length
 // frames, and port 0 captured at the full column rate for 20 ms. The readout
 // runs with the forwarded clocks stopped, as in capture_wrap_long.
@@ -889,6 +907,14 @@ const std::map<std::string, Builder> &table() {
       {"capture_bus_reset", capture_bus_reset},
       {"secded_top", secded_top},
       {"capture_wrap_long", capture_wrap_long},
+      {"capture_wrap_long_1", capture_wrap_long_part<1>},
+      {"capture_wrap_long_2", capture_wrap_long_part<2>},
+      {"capture_wrap_long_3", capture_wrap_long_part<3>},
+      {"capture_wrap_long_4", capture_wrap_long_part<4>},
+      {"capture_wrap_long_5", capture_wrap_long_part<5>},
+      {"capture_wrap_long_6", capture_wrap_long_part<6>},
+      {"capture_wrap_long_7", capture_wrap_long_part<7>},
+      {"capture_wrap_long_8", capture_wrap_long_part<8>},
       {"capture_sustained_long", capture_sustained_long},
       {"capture_257b", capture_257b},
       {"capture_sustained_257b_long", capture_sustained_257b_long},

@@ -162,6 +162,11 @@ struct CapturePlan {
   bool expect_overrun = false;
   int bank_errors = -1;
   uint32_t wrapped_words = 0;
+  // Part of the ring read through the pins, by whole groups: part
+  // readout_part of readout_parts. The other words are taken from the SDRAM
+  // model's memory.
+  uint32_t readout_part = 0;
+  uint32_t readout_parts = 1;
 };
 
 struct ModeChange {

@@ -19,6 +19,7 @@ package tb_dpi_pkg;
   import "DPI-C" function int  tb_reset_n(input longint unsigned time_ps);
   import "DPI-C" function int  tb_forwarded_half_period_ps(input int side,
                                                            input longint unsigned time_ps);
+  import "DPI-C" function int  tb_forwarded_poll_ps(input int side);
   import "DPI-C" function int  tb_reference_half_period_ps(input longint unsigned time_ps);
   import "DPI-C" function int  tb_usb_clock_half_period_ps();
 

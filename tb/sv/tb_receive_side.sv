@@ -20,7 +20,6 @@ module tb_receive_side #(
   // by up to EDGES bit times
   localparam int     EDGE_BITS = 10;
   localparam int     EDGES     = 1 << EDGE_BITS;
-  localparam int     POLL_PS   = 1000;
   localparam longint NEVER     = 64'h7fff_ffff_ffff_ffff;
 
   longint          edge_time [EDGES];
@@ -43,7 +42,7 @@ module tb_receive_side #(
     half = tb_forwarded_half_period_ps(SIDE, $time);
     if (half < 0) $fatal(1, "negative half period %0d ps", half);
     toggle_due = half > 0;
-    clock_due  = now + (toggle_due ? longint'(half) : longint'(POLL_PS));
+    clock_due  = now + (toggle_due ? longint'(half) : longint'(tb_forwarded_poll_ps(SIDE)));
   endtask
 
   // Transition time of a lane's next bit, once its clock edge has happened
