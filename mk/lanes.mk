@@ -59,13 +59,22 @@ $(LANES_BUILD)/deskew/deskew_window_tb: $(DESKEW_SOURCES) tests/unit/lanes/deske
 	  --top-module deskew_window_tb -Mdir $(LANES_BUILD)/deskew -o deskew_window_tb \
 	  $(DESKEW_SOURCES) tests/unit/lanes/deskew_window_tb.sv
 
-lanes-unit-test: lanes-lint lanes-parse $(LANES_BUILD)/obj/lanes_tb $(LANES_BUILD)/deskew/deskew_window_tb
+# Each seed is a target of its own, so that make -j runs the seeds side by
+# side, and each is run again at every call
+LANES_SEED_RUNS := $(LANES_SEEDS:%=$(LANES_BUILD)/unit_%.status)
+
+.PHONY: lanes-again
+lanes-again:
+
+$(LANES_BUILD)/unit_%.status: $(LANES_BUILD)/obj/lanes_tb lanes-again
+	@rm -f $@
+	set -o pipefail; $(LANES_BUILD)/obj/lanes_tb +seed=$* | tee $(LANES_BUILD)/unit_$*.log
+	grep -qx PASS $(LANES_BUILD)/unit_$*.log
+	@echo pass > $@
+
+lanes-unit-test: lanes-lint lanes-parse $(LANES_BUILD)/deskew/deskew_window_tb $(LANES_SEED_RUNS)
 	set -o pipefail; $(LANES_BUILD)/deskew/deskew_window_tb | tee $(LANES_BUILD)/deskew_window.log
 	grep -qx PASS $(LANES_BUILD)/deskew_window.log
-	set -o pipefail; for seed in $(LANES_SEEDS); do \
-	  $(LANES_BUILD)/obj/lanes_tb +seed=$$seed | tee $(LANES_BUILD)/unit_$$seed.log || exit 1; \
-	  grep -qx PASS $(LANES_BUILD)/unit_$$seed.log || exit 1; \
-	done
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing on the device

@@ -63,42 +63,47 @@ $(TRACE_BUILD)/obj/trace_tb: $(TRACE_SOURCES) $(TRACE_TB)
 	  || { tail -n 30 $(TRACE_BUILD)/build.log; exit 1; }
 
 # Every seed must pass. Every planted fault is built into a copy of the
-# sources and must make the run fail.
-trace-unit-test: trace-lint trace-parse $(TRACE_BUILD)/obj/trace_tb
-	set -o pipefail; for seed in $(TRACE_SEEDS); do \
-	  $(TRACE_BUILD)/obj/trace_tb +seed=$$seed | tee $(TRACE_BUILD)/unit_$$seed.log || exit 1; \
-	  grep -qx PASS $(TRACE_BUILD)/unit_$$seed.log || exit 1; \
-	done
-	@failed=0; \
-	for name in $(TRACE_FAULTS); do \
-	  case "$$name" in \
-	    swapped_records)      fault='$(TRACE_FAULT_swapped_records)' ;; \
-	    single_as_pair)       fault='$(TRACE_FAULT_single_as_pair)' ;; \
-	    no_lock_lost)         fault='$(TRACE_FAULT_no_lock_lost)' ;; \
-	    accepted_in_reset)    fault='$(TRACE_FAULT_accepted_in_reset)' ;; \
-	    overrun_column)       fault='$(TRACE_FAULT_overrun_column)' ;; \
-	    echo_ignored)         fault='$(TRACE_FAULT_echo_ignored)' ;; \
-	    sequence_bus_reset)   fault='$(TRACE_FAULT_sequence_bus_reset)' ;; \
-	    sdram_copy_bus_reset) fault='$(TRACE_FAULT_sdram_copy_bus_reset)' ;; \
-	  esac; \
-	  file=$${fault%%|*}; edit=$${fault#*|}; mutant=$(TRACE_BUILD)/fault_$$name; \
-	  rm -rf $$mutant; mkdir -p $$mutant/src; cp $(TRACE_SOURCES) $$mutant/src/; \
-	  sed "$$edit" $$file > $$mutant/src/$$(basename $$file); \
-	  if [ "$$(diff $$file $$mutant/src/$$(basename $$file) | grep -c '^<')" != 1 ]; then \
-	    echo "MISSED $$name: the substitution does not change exactly one line"; failed=1; continue; \
-	  fi; \
-	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 \
-	    -Itests/unit/trace --top-module trace_tb -Mdir $$mutant/obj -o trace_tb \
-	    $(addprefix $$mutant/src/,$(notdir $(TRACE_SOURCES))) tests/unit/trace/trace_tb.sv \
-	    >$$mutant/build.log 2>&1 || { echo "MISSED $$name: build failed"; failed=1; continue; }; \
-	  $$mutant/obj/trace_tb +seed=1 >$$mutant/run.log 2>&1; \
-	  if grep -q '^FAIL ' $$mutant/run.log && ! grep -qx PASS $$mutant/run.log; then \
-	    echo "caught $$name: $$(grep -m 1 '^FAIL ' $$mutant/run.log)"; \
-	  else \
-	    echo "MISSED $$name"; failed=1; \
-	  fi; \
-	done; \
-	exit $$failed
+# sources and must make the run fail. The seeds and the faults are targets
+# of their own, so that make -j runs them side by side, and each is run
+# again at every call.
+TRACE_SEED_RUNS  := $(TRACE_SEEDS:%=$(TRACE_BUILD)/unit_%.status)
+TRACE_FAULT_RUNS := $(TRACE_FAULTS:%=$(TRACE_BUILD)/fault_%.status)
+
+.PHONY: trace-again
+trace-again:
+
+$(TRACE_BUILD)/unit_%.status: $(TRACE_BUILD)/obj/trace_tb trace-again
+	@rm -f $@
+	set -o pipefail; $(TRACE_BUILD)/obj/trace_tb +seed=$* | tee $(TRACE_BUILD)/unit_$*.log
+	grep -qx PASS $(TRACE_BUILD)/unit_$*.log
+	@echo pass > $@
+
+$(TRACE_BUILD)/fault_%.status: $(TRACE_SOURCES) $(TRACE_TB) trace-again
+	@rm -f $@; \
+	fault='$(TRACE_FAULT_$*)'; \
+	file=$${fault%%|*}; edit=$${fault#*|}; mutant=$(TRACE_BUILD)/fault_$*; \
+	rm -rf $$mutant; mkdir -p $$mutant/src; cp $(TRACE_SOURCES) $$mutant/src/; \
+	if [ -z "$$fault" ]; then \
+	  echo "MISSED $*: no substitution" > $@; exit 0; \
+	fi; \
+	sed "$$edit" $$file > $$mutant/src/$$(basename $$file); \
+	if [ "$$(diff $$file $$mutant/src/$$(basename $$file) | grep -c '^<')" != 1 ]; then \
+	  echo "MISSED $*: the substitution does not change exactly one line" > $@; exit 0; \
+	fi; \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 \
+	  -Itests/unit/trace --top-module trace_tb -Mdir $$mutant/obj -o trace_tb \
+	  $(addprefix $$mutant/src/,$(notdir $(TRACE_SOURCES))) tests/unit/trace/trace_tb.sv \
+	  >$$mutant/build.log 2>&1 || { echo "MISSED $*: build failed" > $@; exit 0; }; \
+	$$mutant/obj/trace_tb +seed=1 >$$mutant/run.log 2>&1; \
+	if grep -q '^FAIL ' $$mutant/run.log && ! grep -qx PASS $$mutant/run.log; then \
+	  echo "caught $*: $$(grep -m 1 '^FAIL ' $$mutant/run.log)" > $@; \
+	else \
+	  echo "MISSED $*" > $@; \
+	fi
+
+trace-unit-test: trace-lint trace-parse $(TRACE_SEED_RUNS) $(TRACE_FAULT_RUNS)
+	@cat $(TRACE_FAULT_RUNS)
+	@test $$(cat $(TRACE_FAULT_RUNS) | grep -c '^caught') -eq $(words $(TRACE_FAULTS))
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing on the device

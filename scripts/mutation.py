@@ -227,13 +227,15 @@ COST = {"lanes-unit-test": 350, "tb-smoke": 300, "bridge-unit-test": 250, "sdram
         "trace-unit-test": 200, "tx257-unit-test": 150, "port-unit-test": 70, "lint": 30}
 
 
+# Each check runs under make -j4, so that the seeds and planted faults of a
+# unit testbench run side by side
 def run_checks(source, build, checks, stop_on_failure):
     failed = []
     for check in checks:
         log = os.path.join(build, f"{check}.log")
         os.makedirs(build, exist_ok=True)
         with open(log, "w") as handle:
-            result = subprocess.run(["make", "-C", source, check,
+            result = subprocess.run(["make", "-C", source, "-j4", check,
                                      f"BUILD={os.path.join(build, 'build')}"],
                                     stdout=handle, stderr=subprocess.STDOUT)
         if result.returncode != 0:

@@ -33,7 +33,7 @@ closing `N passed, M failed` line.
 | lint | `lint` | Verilator `-Wall` lint of the core and of the top level with both wrapper sets |
 | parse | `parse` | yosys `read_slang` of every RTL file |
 | model-test | `model-test` | unit tests of the reference model, judged against `tests/known_failures.txt` |
-| unit-tests | `unit-tests` | unit testbenches of the lanes, the transmit lane in 257b, the port unit (compared with the model), the bridge, the domain copies through a bus reset, the SDRAM controller with its checking model and read training, the trace unit and the gearing start-up, the self-tests of the place-and-route summary, the interface budget check, the clock-domain check and the edge clock site check, the check that the netlist smoke test reads the same primitive models as the top-level testbench, and the hold probe, six at a time |
+| unit-tests | `unit-tests` | unit testbenches of the lanes, the transmit lane in 257b, the port unit (compared with the model), the bridge, the domain copies through a bus reset, the SDRAM controller with its checking model and read training, the trace unit and the gearing start-up, the self-tests of the place-and-route summary, the interface budget check, the clock-domain check, the edge clock site check and the ring digest check of the long suite, the check that the netlist smoke test reads the same primitive models as the top-level testbench, and the hold probe, six at a time |
 | tb-short | `tb-short` | short top-level tests on Verilator through the real pins, in 8b/10b and 257b |
 | pack | `pack check-domains` | `synth_ecp5 -nowidelut` of the whole design, `nextpnr-ecp5 --pack-only`, the check that every edge clock cell is packed on the site of its BEL attribute (`scripts/check_edge_clocks.py`), and the check that every clock crossing of the netlist leaves a register of one domain (`scripts/crossing_domains.py`) |
 | mutation | `mutation` | planted faults of `tests/mutation/faults.csv`, each of which must be caught by a check that passes on an unchanged copy of the design |
@@ -43,7 +43,11 @@ committed files, outside CI: `make pnr-seeds` (place and route on seeds 1 to
 4, placer by `RELEASE_PLACER`, each stopped after `RELEASE_TIMEOUT`
 seconds, then clocks, hold and every clock crossing checked by
 `scripts/pnr_summary.py` against `constraints/crossings.csv`),
-`make tb-long` (long top-level runs), `make coverage` (line coverage, 90 %
+`make tb-long` (long top-level runs, capture_wrap_long among them in eight
+parts that each read one eighth of the ring through the pins, then `make
+ring-digests`, which requires the same ring in all eight; `make tb-whole`
+runs capture_wrap_long with the whole readout through the pins, about 7
+hours, outside the release), `make coverage` (line coverage, 90 %
 bar), the out-of-context runs `make port-ooc`, `make lanes-timing`, `make
 tx257-timing`, `make bridge-ooc`, `make trace-ooc` and `make sdram-ooc`, the
 I/O register checks `make bridge-pins` and `make sdram-io`, `make
