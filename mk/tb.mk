@@ -7,7 +7,10 @@ TB_BUILD   := $(BUILD)/tb
 TB_BINARY  := $(TB_BUILD)/obj/Vtb_top
 TB_LIST    := tests/top/tests.list
 TB_JOBS    ?= 8
-TB_TIMEOUT ?= 600
+# The limit of a short test stops a hang. The longest short tests take about
+# 300 s beside the other CI steps, and with eight long runs on the machine as
+# well four of them passed 600 s in a CI dry run of commit cba116e.
+TB_TIMEOUT ?= 1200
 TB_LONG_TIMEOUT ?= 86400
 
 MODEL_SOURCES ?= $(sort $(wildcard model/src/*.cc))

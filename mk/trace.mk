@@ -65,7 +65,9 @@ $(TRACE_BUILD)/obj/trace_tb: $(TRACE_SOURCES) $(TRACE_TB)
 # Every seed must pass. Every planted fault is built into a copy of the
 # sources and must make the run fail. The seeds and the faults are targets
 # of their own, so that make -j runs them side by side, and each is run
-# again at every call.
+# again at every call. The faults start after every seed has passed, so
+# that a run that fails on a seed, as a planted fault of make mutation
+# does, builds no fault copy.
 TRACE_SEED_RUNS  := $(TRACE_SEEDS:%=$(TRACE_BUILD)/unit_%.status)
 TRACE_FAULT_RUNS := $(TRACE_FAULTS:%=$(TRACE_BUILD)/fault_%.status)
 
@@ -78,7 +80,7 @@ $(TRACE_BUILD)/unit_%.status: $(TRACE_BUILD)/obj/trace_tb trace-again
 	grep -qx PASS $(TRACE_BUILD)/unit_$*.log
 	@echo pass > $@
 
-$(TRACE_BUILD)/fault_%.status: $(TRACE_SOURCES) $(TRACE_TB) trace-again
+$(TRACE_BUILD)/fault_%.status: $(TRACE_SOURCES) $(TRACE_TB) trace-again | $(TRACE_SEED_RUNS)
 	@rm -f $@; \
 	fault='$(TRACE_FAULT_$*)'; \
 	file=$${fault%%|*}; edit=$${fault#*|}; mutant=$(TRACE_BUILD)/fault_$*; \
