@@ -58,7 +58,9 @@ The findings of the first review are listed in the following table.
                  detected.
  R11   minor     Capture records with flags do not pack two     Column records hold the 144 column bits, and       capture tests of the top level,
                  records into nine SDRAM words.                 deletions and insertions are event records.        capture_sustained_long, capture_wrap_long
-                                                                                                                   (17 of 17 checks, Long Top-Level Runs, section 6)
+                                                                                                                   (17 of 17 checks, Long Top-Level Runs, section 6),
+                                                                                                                   capture_wrap_long_1 to _8 (Long Suite of Commit
+                                                                                                                   1c36677)
  R12   minor     The reference inputs were not on GPLL input    The reference clocks use the C/D pairs. Receive    first full place and route
                  pairs, and CLKDIV_x1 cannot divide ECLK0.      banks use ECLK0. nextpnr gives both banks of the   (First Full-Size Place and Route), make edge-clock-trial
                                                                 right edge ECLK0, so the right transmit half-rate  (Edge Clock Dividers and Gearing Start-Up), pin plan check
@@ -182,15 +184,15 @@ RTL were written and run. Each was fixed where the table says.
                  (about 246,000 arcs left after 85 minutes).    every clock.
  D19   minor     The full-ring readout of capture_wrap_long     The testbench ends every readout request at the    capture_wrap_long with the change, 17 of 17
                  let one request cross the end of the ring; a   end of the ring (Elasticity Subsystem Interface,   checks: every record read equals the
-                 bulk readout goes on into the SDRAM above the  section 2.3).                                      prediction (Long Top-Level Runs, section 6)
-                 ring, so 180 unwritten words were stored over
-                 the first group after the wrap and the
-                 capture check failed.
+                 bulk readout goes on into the SDRAM above the  section 2.3).                                      prediction (Long Top-Level Runs, section 6);
+                 ring, so 180 unwritten words were stored over                                                     capture_wrap_long_8 of the long suite, whose
+                 the first group after the wrap and the                                                            part crosses the end of the ring, 18 of 18
+                 capture check failed.                                                                             checks (Long Suite of Commit 1c36677)
  D20   minor     The event-position check of capture_wrap_long  The check adds the column records that the wrap    short capture tests; capture_wrap_long with
                  numbered the column records from the oldest    overwrote, and a ring that did not wrap must hold  the change, 17 of 17 checks (Long Top-Level Runs,
-                 one read, which after the wrap is not the      every recorded column.                             section 6)
-                 first column after the arm, so a correct
-                 event record failed.
+                 one read, which after the wrap is not the      every recorded column.                             section 6);
+                 first column after the arm, so a correct                                                          capture_wrap_long_1 to _8, 18 of 18 checks each
+                 event record failed.                                                                              (Long Suite of Commit 1c36677)
  D21   serious   The SDRAM command and write data hold failed   Every data pin holds its write data, tristate and  make io-budget-sdram-pins, make io-budget
                  by 1.00 and 0.23 ns and the read capture       read registers in its I/O cell on the controller   on the full-size runs (Interface Budgets of the SDRAM and the Bridge),
                  setup by 2.05 ns under the assumed figures,    clock, and the sdram_clock pin runs from PLL_LR    SDRAM unit tests, tb-short
