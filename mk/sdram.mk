@@ -76,21 +76,24 @@ $(SDRAM_BUILD)/model_test: tests/unit/sdram/model_test.cc tb/models/sdram/sdram_
 
 # Builds the testbench around the controller, slice and training sources
 # given as the first, second and fourth argument into the folder given as
-# the third.
+# the third, with the C++ optimization level of the fifth. The planted
+# faults run one short test each, so they are built at -O0: on commit
+# 9c4a08c a build at -O0 took 48 to 52 s of processor time against 115 to
+# 123 s at -O2, and the whole test list ran 9 times slower.
 SDRAM_SWAPPED := rtl/core/sdram_controller.sv rtl/core/capture_slice.sv rtl/core/sdram_training.sv
 
 define sdram_testbench
 	@mkdir -p $(3)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 \
 	  --top-module sdram_tb -Mdir $(3) -o sdram_tb \
-	  -CFLAGS "-std=c++17 -O2 -I$(abspath tb/models/sdram)" \
+	  -CFLAGS "-std=c++17 $(5) -I$(abspath tb/models/sdram)" -MAKEFLAGS "OPT_FAST=$(5) OPT_GLOBAL=$(5)" \
 	  $(filter-out $(SDRAM_SWAPPED),$(SDRAM_SOURCES)) $(1) $(2) $(4) \
 	  $(SDRAM_MODEL_SV) $(SDRAM_TB) \
 	  $(abspath $(SDRAM_MODEL)) >$(3)/build.log 2>&1 || { tail -n 30 $(3)/build.log; exit 1; }
 endef
 
 $(SDRAM_BUILD)/obj/sdram_tb: $(SDRAM_SOURCES) $(SDRAM_MODEL) $(SDRAM_MODEL_SV) $(SDRAM_HEADERS) $(SDRAM_TB)
-	$(call sdram_testbench,rtl/core/sdram_controller.sv,rtl/core/capture_slice.sv,$(SDRAM_BUILD)/obj,rtl/core/sdram_training.sv)
+	$(call sdram_testbench,rtl/core/sdram_controller.sv,rtl/core/capture_slice.sv,$(SDRAM_BUILD)/obj,rtl/core/sdram_training.sv,-O2)
 
 # Planted fault: ACTIVE to WRITE or READ one clock short of tRCD
 $(SDRAM_BUILD)/mutant/sdram_controller.sv: rtl/core/sdram_controller.sv
@@ -100,7 +103,7 @@ $(SDRAM_BUILD)/mutant/sdram_controller.sv: rtl/core/sdram_controller.sv
 
 $(SDRAM_BUILD)/mutant/obj/sdram_tb: $(SDRAM_BUILD)/mutant/sdram_controller.sv $(SDRAM_SOURCES) $(SDRAM_MODEL) \
                                     $(SDRAM_MODEL_SV) $(SDRAM_HEADERS) $(SDRAM_TB)
-	$(call sdram_testbench,$(SDRAM_BUILD)/mutant/sdram_controller.sv,rtl/core/capture_slice.sv,$(SDRAM_BUILD)/mutant/obj,rtl/core/sdram_training.sv)
+	$(call sdram_testbench,$(SDRAM_BUILD)/mutant/sdram_controller.sv,rtl/core/capture_slice.sv,$(SDRAM_BUILD)/mutant/obj,rtl/core/sdram_training.sv,-O0)
 
 # Planted fault: the slice passes an arm on before the words taken ahead of it
 $(SDRAM_BUILD)/slice_mutant/capture_slice.sv: rtl/core/capture_slice.sv
@@ -110,7 +113,7 @@ $(SDRAM_BUILD)/slice_mutant/capture_slice.sv: rtl/core/capture_slice.sv
 
 $(SDRAM_BUILD)/slice_mutant/obj/sdram_tb: $(SDRAM_BUILD)/slice_mutant/capture_slice.sv $(SDRAM_SOURCES) \
                                           $(SDRAM_MODEL) $(SDRAM_MODEL_SV) $(SDRAM_HEADERS) $(SDRAM_TB)
-	$(call sdram_testbench,rtl/core/sdram_controller.sv,$(SDRAM_BUILD)/slice_mutant/capture_slice.sv,$(SDRAM_BUILD)/slice_mutant/obj,rtl/core/sdram_training.sv)
+	$(call sdram_testbench,rtl/core/sdram_controller.sv,$(SDRAM_BUILD)/slice_mutant/capture_slice.sv,$(SDRAM_BUILD)/slice_mutant/obj,rtl/core/sdram_training.sv,-O0)
 
 # Planted fault: the training takes the first tap of the run, not its centre
 $(SDRAM_BUILD)/training_mutant/sdram_training.sv: rtl/core/sdram_training.sv
@@ -120,7 +123,7 @@ $(SDRAM_BUILD)/training_mutant/sdram_training.sv: rtl/core/sdram_training.sv
 
 $(SDRAM_BUILD)/training_mutant/obj/sdram_tb: $(SDRAM_BUILD)/training_mutant/sdram_training.sv $(SDRAM_SOURCES) \
                                              $(SDRAM_MODEL) $(SDRAM_MODEL_SV) $(SDRAM_HEADERS) $(SDRAM_TB)
-	$(call sdram_testbench,rtl/core/sdram_controller.sv,rtl/core/capture_slice.sv,$(SDRAM_BUILD)/training_mutant/obj,$(SDRAM_BUILD)/training_mutant/sdram_training.sv)
+	$(call sdram_testbench,rtl/core/sdram_controller.sv,rtl/core/capture_slice.sv,$(SDRAM_BUILD)/training_mutant/obj,$(SDRAM_BUILD)/training_mutant/sdram_training.sv,-O0)
 
 # Every step runs even after a failing one. The model's planted faults must
 # each be named, every test must pass, every spoilt check must fail with its

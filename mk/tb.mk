@@ -42,12 +42,21 @@ TB_SMOKE := smoke
 # ----------------------------------------------------------------------------
 tb-build: $(TB_BINARY)
 
+# The optimization level is given to the per-cycle code, the testbench and
+# the reference model (OPT_FAST, OPT_GLOBAL), not in CFLAGS, so that the
+# constructors and initial code that Verilator writes to its __Slow files
+# are compiled without optimization. On commit 9c4a08c the build took 536 s
+# of processor time instead of 845 s, and smoke and capture_overflow gave
+# the same output with 1 to 2 % more processor time (29.2 against 28.9 s,
+# 80.1 against 78.3 s). Four build jobs split the model into four parts,
+# so that the short tests start sooner in CI.
+
 $(TB_BINARY): $(TB_RTL) $(TB_SHELL) tb/files.f $(TB_CPP) $(TB_HEADERS) $(MODEL_SOURCES)
 	mkdir -p $(TB_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --no-sched-zero-delay --inline-mult -1 \
-	  --top-module tb_top -Mdir $(TB_BUILD)/obj -o Vtb_top --build-jobs 2 $(TB_DEFINES) \
-	  -CFLAGS "-std=c++17 -O2 -I$(abspath tb/cpp) -I$(abspath model/include) -I$(abspath tb/models/sdram)" \
+	  --top-module tb_top -Mdir $(TB_BUILD)/obj -o Vtb_top --build-jobs 4 $(TB_DEFINES) \
+	  -CFLAGS "-std=c++17 -I$(abspath tb/cpp) -I$(abspath model/include) -I$(abspath tb/models/sdram)" \
 	  -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
 	  $(TB_RTL) -f tb/files.f $(abspath $(TB_CPP) $(MODEL_SOURCES)) \
 	  2>&1 | tee $(TB_BUILD)/build.log; test $${PIPESTATUS[0]} -eq 0
@@ -207,7 +216,7 @@ $(TB_PLANT_BUILD)/insertion_after_loss/obj/Vtb_top: $(TB_RTL) $(TB_SHELL) tb/fil
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --no-sched-zero-delay --inline-mult -1 \
 	  --top-module tb_top -Mdir $(@D) -o Vtb_top --build-jobs 2 $(TB_DEFINES) \
-	  -CFLAGS "-std=c++17 -O2 -I$(abspath tb/cpp) -I$(abspath model/include) -I$(abspath tb/models/sdram)" \
+	  -CFLAGS "-std=c++17 -I$(abspath tb/cpp) -I$(abspath model/include) -I$(abspath tb/models/sdram)" \
 	  -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
 	  $(patsubst $(TB_PLANT_FILE_insertion_after_loss),$(TB_PLANT_BUILD)/insertion_after_loss/src/$(notdir \
 	    $(TB_PLANT_FILE_insertion_after_loss)),$(TB_RTL)) -f tb/files.f $(abspath $(TB_CPP) $(MODEL_SOURCES)) \

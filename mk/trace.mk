@@ -67,7 +67,10 @@ $(TRACE_BUILD)/obj/trace_tb: $(TRACE_SOURCES) $(TRACE_TB)
 # of their own, so that make -j runs them side by side, and each is run
 # again at every call. The faults start after every seed has passed, so
 # that a run that fails on a seed, as a planted fault of make mutation
-# does, builds no fault copy.
+# does, builds no fault copy. A fault copy runs one seed once, so it is
+# compiled without optimization: on commit 9c4a08c the testbench took 88 s
+# of processor time to build and 46 s to run seed 1 at -O0, against 279 s
+# and 4 s at the -Os of the seed build.
 TRACE_SEED_RUNS  := $(TRACE_SEEDS:%=$(TRACE_BUILD)/unit_%.status)
 TRACE_FAULT_RUNS := $(TRACE_FAULTS:%=$(TRACE_BUILD)/fault_%.status)
 
@@ -93,6 +96,7 @@ $(TRACE_BUILD)/fault_%.status: $(TRACE_SOURCES) $(TRACE_TB) trace-again | $(TRAC
 	  echo "MISSED $*: the substitution does not change exactly one line" > $@; exit 0; \
 	fi; \
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
 	  -Itests/unit/trace --top-module trace_tb -Mdir $$mutant/obj -o trace_tb \
 	  $(addprefix $$mutant/src/,$(notdir $(TRACE_SOURCES))) tests/unit/trace/trace_tb.sv \
 	  >$$mutant/build.log 2>&1 || { echo "MISSED $*: build failed" > $@; exit 0; }; \

@@ -10,37 +10,46 @@ logs=$build/ci
 mkdir -p "$logs"
 rm -f "$logs"/*.status
 
+# Each step runs in a subshell of its own, so the second line of times, the
+# processor time of its finished children, is that of the step. times writes
+# to a file, because in a pipe or a command substitution it would run in a
+# new subshell with no finished children.
 run_step() {
   local name=$1
   shift
-  local start=$SECONDS
-  if "$@" >"$logs/$name.log" 2>&1; then
-    echo "pass $((SECONDS - start))" >"$logs/$name.status"
-  else
-    echo "fail $((SECONDS - start))" >"$logs/$name.status"
-  fi
+  local start=$SECONDS result=pass cpu
+  "$@" >"$logs/$name.log" 2>&1 || result=fail
+  times >"$logs/$name.times"
+  cpu=$(awk 'NR == 2 {
+    total = 0
+    for (i = 1; i <= 2; i++) {
+      split($i, part, "m"); sub("s", "", part[2]); total += part[1] * 60 + part[2]
+    }
+    printf "%d", total
+  }' "$logs/$name.times")
+  echo "$result $((SECONDS - start)) ${cpu:-unknown}" >"$logs/$name.status"
 }
 
 # Independent groups
-# The planted faults run beside the other steps, because they check their
-# own copy of the unchanged design before any fault counts as caught.
+# The planted faults run in the make of the unit tests, whose unit
+# testbenches on this unchanged checkout are the ones that must pass before
+# a fault counts as caught by them (mutation-ci in mk/ci.mk).
 run_step lint        make lint &
 run_step parse       make parse &
 run_step model-test  make model-test &
-run_step unit-tests  make -j6 unit-tests &
+run_step unit-tests  make -j7 unit-tests mutation-ci &
 run_step tb-short    make tb-short &
 run_step pack        make pack check-domains &
-run_step mutation    make mutation &
 wait
 
 # Summary
 passed=0
 failed=0
-printf '%-12s %-6s %s\n' step result seconds
+printf '%-12s %-6s %8s %12s\n' step result seconds cpu-seconds
 for status in "$logs"/*.status; do
   name=$(basename "$status" .status)
-  read -r result seconds <"$status"
-  printf '%-12s %-6s %s\n' "$name" "$result" "$seconds"
+  read -r result seconds cpu <"$status"
+  printf '%-12s %-6s %8s %12s\n' "$name" "$result" "$seconds" "$cpu"
   if [ "$result" = pass ]; then
     passed=$((passed + 1))
   else

@@ -6,7 +6,7 @@
 """Usage:
   mutation.py draw --count N --seed S [--kind rtl|constraint|flow] [--files PATH,...]
   mutation.py apply ID DEST
-  mutation.py run [--jobs N]
+  mutation.py run [--jobs N] [--baseline-done "CHECK ..."]
 """
 
 import csv
@@ -228,16 +228,21 @@ COST = {"lanes-unit-test": 350, "tb-smoke": 300, "bridge-unit-test": 250, "sdram
 
 
 # Each check runs under make -j4, so that the seeds and planted faults of a
-# unit testbench run side by side
-def run_checks(source, build, checks, stop_on_failure):
+# unit testbench run side by side. The make flags of a calling make are not
+# passed on, so the check's make has its own jobs.
+def run_checks(source, build, checks, stop_on_failure, started=None):
     failed = []
+    env = {key: value for key, value in os.environ.items()
+           if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     for check in checks:
+        if started:
+            started(check)
         log = os.path.join(build, f"{check}.log")
         os.makedirs(build, exist_ok=True)
         with open(log, "w") as handle:
             result = subprocess.run(["make", "-C", source, "-j4", check,
                                      f"BUILD={os.path.join(build, 'build')}"],
-                                    stdout=handle, stderr=subprocess.STDOUT)
+                                    stdout=handle, stderr=subprocess.STDOUT, env=env)
         if result.returncode != 0:
             failed.append(check)
             if stop_on_failure:
@@ -245,26 +250,56 @@ def run_checks(source, build, checks, stop_on_failure):
     return failed
 
 
-def baseline_tree(build):
-    # Every check must pass on the unchanged design, or a planted fault
-    # would look caught by a check that fails anyway. Each check has a build
-    # folder of its own, so the checks can run side by side.
-    dest = os.path.join(build, "mutation", "baseline")
-    copy_tree(os.path.join(dest, "tree"))
-    return dest
+class Baseline:
+    """Checks of the unchanged design.
+
+    A planted fault counts as caught only by a check that passes on the
+    unchanged design, or it would look caught by a check that fails anyway.
+    A check is run on an unchanged copy when a planted fault first reaches
+    it, beside that fault's run, so a check that no fault reaches (the
+    top-level smoke test after a unit testbench has caught the fault) is
+    not built. Checks named as done have passed on this unchanged checkout
+    as prerequisites of the calling make target, and are not run again.
+    """
+
+    def __init__(self, build, jobs, done):
+        from concurrent.futures import ThreadPoolExecutor
+        import threading
+        self.dest = os.path.join(build, "mutation", "baseline")
+        self.done = set(done)
+        self.pool = ThreadPoolExecutor(max_workers=jobs)
+        self.lock = threading.Lock()
+        self.futures = {}
+        self.copied = False
+
+    def start(self, check):
+        with self.lock:
+            if check in self.done or check in self.futures:
+                return
+            if not self.copied:
+                copy_tree(os.path.join(self.dest, "tree"))
+                self.copied = True
+            self.futures[check] = self.pool.submit(
+                run_checks, os.path.join(self.dest, "tree"),
+                os.path.join(self.dest, check), [check], False)
+
+    def passed(self, check):
+        if check in self.done:
+            return True
+        self.start(check)
+        return not self.futures[check].result()
+
+    def close(self):
+        self.pool.shutdown(wait=True)
 
 
-def baseline_check(dest, check):
-    return run_checks(os.path.join(dest, "tree"), os.path.join(dest, check), [check], False)
-
-
-def run_one(row, build):
+def run_one(row, build, baseline):
     dest = os.path.join(build, "mutation", row["id"])
     apply(row["id"], os.path.join(dest, "tree"))
-    return run_checks(os.path.join(dest, "tree"), dest, checks_for(row), True)
+    return run_checks(os.path.join(dest, "tree"), dest, checks_for(row), True, baseline.start)
 
 
-def run(build, jobs):
+def run(build, jobs, done=()):
     from concurrent.futures import ThreadPoolExecutor
     rows = [row for row in read_rows() if row["status"] == "active"]
     if len(rows) < 3:
@@ -272,20 +307,32 @@ def run(build, jobs):
     kinds = {row["kind"] for row in rows}
     if not kinds & {"constraint", "flow"}:
         raise SystemExit("no planted fault in constraints or flow settings")
+    every = {check for row in rows for check in checks_for(row)}
+    unknown = sorted(set(done) - every)
+    if unknown:
+        raise SystemExit(f"checks named as done are no check of a planted fault: {', '.join(unknown)}")
     build = os.path.abspath(build)
-    dest = baseline_tree(build)
-    checks = sorted({check for row in rows for check in checks_for(row)}, key=lambda check: -COST.get(check, 0))
+    baseline = Baseline(build, jobs, done)
+    # The rows whose first check costs most start first
+    order = sorted(rows, key=lambda row: -max(COST.get(check, 0) for check in checks_for(row)))
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        base = [pool.submit(baseline_check, dest, check) for check in checks]
-        results = {row["id"]: pool.submit(run_one, row, build) for row in rows}
-        broken = [check for future in base for check in future.result()]
+        futures = {row["id"]: pool.submit(run_one, row, build, baseline) for row in order}
+        results = {ident: future.result() for ident, future in futures.items()}
+    caught_by = sorted({failed[0] for failed in results.values() if failed})
+    broken = [check for check in caught_by if not baseline.passed(check)]
+    baseline.close()
+    if done:
+        print(f"baseline: {', '.join(sorted(done))} left to the calling make, which needs them to pass on this checkout")
+    run_here = sorted(baseline.futures)
+    if run_here:
+        print(f"baseline: {', '.join(run_here)} run on an unchanged copy")
     if broken:
         print(f"baseline: {', '.join(broken)} fail on the unchanged design")
         print(f"0 passed, {len(rows)} failed")
         return 1
     missed = 0
     for row in rows:
-        caught = results[row["id"]].result()
+        caught = results[row["id"]]
         verdict = f"caught by {caught[0]}" if caught else "NOT CAUGHT"
         print(f"{row['id']} {row['kind']:10} {row['operator']:22} {row['file']}: {verdict}")
         missed += 0 if caught else 1
@@ -308,7 +355,8 @@ def main(argv):
         return 0
     if command == "run":
         options = dict(zip(argv[2::2], argv[3::2]))
-        return run(os.environ.get("BUILD", "build"), int(options.get("--jobs", "3")))
+        done = options.get("--baseline-done", "").split()
+        return run(os.environ.get("BUILD", "build"), int(options.get("--jobs", "3")), done)
     raise SystemExit(__doc__)
 
 

@@ -25,20 +25,21 @@ CI runs `.ci/run`, which installs its packages and calls
 
     make ci
 
-`make ci` runs these steps in parallel and prints one line per step and a
-closing `N passed, M failed` line.
+`make ci` runs these steps in parallel and prints one line per step, with
+its wall time and the processor time of its processes, and a closing `N
+passed, M failed` line.
 
 | Step | Make target | Content |
 |---|---|---|
 | lint | `lint` | Verilator `-Wall` lint of the core and of the top level with both wrapper sets |
 | parse | `parse` | yosys `read_slang` of every RTL file |
 | model-test | `model-test` | unit tests of the reference model, judged against `tests/known_failures.txt` |
-| unit-tests | `unit-tests` | unit testbenches of the lanes, the transmit lane in 257b, the port unit (compared with the model), the bridge, the domain copies through a bus reset, the SDRAM controller with its checking model and read training, the trace unit and the gearing start-up, the self-tests of the place-and-route summary, the interface budget check, the clock-domain check, the edge clock site check and the ring digest check of the long suite, the check that the netlist smoke test reads the same primitive models as the top-level testbench, and the hold probe, six at a time |
+| unit-tests | `unit-tests mutation-ci` | unit testbenches of the lanes, the transmit lane in 257b, the port unit (compared with the model), the bridge, the domain copies through a bus reset, the SDRAM controller with its checking model and read training, the trace unit and the gearing start-up, the self-tests of the place-and-route summary, the interface budget check, the clock-domain check, the edge clock site check and the ring digest check of the long suite, the check that the netlist smoke test reads the same primitive models as the top-level testbench, and the hold probe, seven at a time; in the same make, the planted faults of `tests/mutation/faults.csv`, each of which must be caught by a check that passes on the unchanged design: a unit testbench is the target of this make on this checkout, and lint, the constraint and flow checks and the smoke test, when a fault reaches them, run on an unchanged copy |
 | tb-short | `tb-short` | short top-level tests on Verilator through the real pins, in 8b/10b and 257b |
 | pack | `pack check-domains` | `synth_ecp5 -nowidelut` of the whole design, `nextpnr-ecp5 --pack-only`, the check that every edge clock cell is packed on the site of its BEL attribute (`scripts/check_edge_clocks.py`), and the check that every clock crossing of the netlist leaves a register of one domain (`scripts/crossing_domains.py`) |
-| mutation | `mutation` | planted faults of `tests/mutation/faults.csv`, each of which must be caught by a check that passes on an unchanged copy of the design |
 
-Other targets: `make release` rebuilds every full-size result from the
+Other targets: `make mutation` runs the planted faults alone, each check
+that catches one run on an unchanged copy. `make release` rebuilds every full-size result from the
 committed files, outside CI: `make pnr-seeds` (place and route on seeds 1 to
 4, placer by `RELEASE_PLACER`, each stopped after `RELEASE_TIMEOUT`
 seconds, then clocks, hold and every clock crossing checked by
