@@ -60,7 +60,8 @@ The findings of the first review are listed in the following table.
                  records into nine SDRAM words.                 deletions and insertions are event records.        capture_sustained_long, capture_wrap_long
                                                                                                                    (17 of 17 checks, Long Top-Level Runs, section 6),
                                                                                                                    capture_wrap_long_1 to _8 (Long Suite of Commit
-                                                                                                                   1c36677)
+                                                                                                                   1c36677, Release Run of Commit 9c4a08c,
+                                                                                                                   section 6)
  R12   minor     The reference inputs were not on GPLL input    The reference clocks use the C/D pairs. Receive    first full place and route
                  pairs, and CLKDIV_x1 cannot divide ECLK0.      banks use ECLK0. nextpnr gives both banks of the   (First Full-Size Place and Route), make edge-clock-trial
                                                                 right edge ECLK0, so the right transmit half-rate  (Edge Clock Dividers and Gearing Start-Up), pin plan check
@@ -187,12 +188,14 @@ RTL were written and run. Each was fixed where the table says.
                  bulk readout goes on into the SDRAM above the  section 2.3).                                      prediction (Long Top-Level Runs, section 6);
                  ring, so 180 unwritten words were stored over                                                     capture_wrap_long_8 of the long suite, whose
                  the first group after the wrap and the                                                            part crosses the end of the ring, 18 of 18
-                 capture check failed.                                                                             checks (Long Suite of Commit 1c36677)
+                 capture check failed.                                                                             checks (Long Suite of Commit 1c36677, Release
+                                                                                                                   Run of Commit 9c4a08c, section 6)
  D20   minor     The event-position check of capture_wrap_long  The check adds the column records that the wrap    short capture tests; capture_wrap_long with
                  numbered the column records from the oldest    overwrote, and a ring that did not wrap must hold  the change, 17 of 17 checks (Long Top-Level Runs,
                  one read, which after the wrap is not the      every recorded column.                             section 6);
                  first column after the arm, so a correct                                                          capture_wrap_long_1 to _8, 18 of 18 checks each
-                 event record failed.                                                                              (Long Suite of Commit 1c36677)
+                 event record failed.                                                                              (Long Suite of Commit 1c36677, Release Run of
+                                                                                                                   Commit 9c4a08c, section 6)
  D21   serious   The SDRAM command and write data hold failed   Every data pin holds its write data, tristate and  make io-budget-sdram-pins, make io-budget
                  by 1.00 and 0.23 ns and the read capture       read registers in its I/O cell on the controller   on the full-size runs (Interface Budgets of the SDRAM and the Bridge),
                  setup by 2.05 ns under the assumed figures,    clock, and the sdram_clock pin runs from PLL_LR    SDRAM unit tests, tb-short
@@ -215,8 +218,9 @@ RTL were written and run. Each was fixed where the table says.
                  not in the budget, so any of them can take     run of passing taps. The three terms are bounded   the finding stays open.
                  the 0.10 ns of hold margin.                    by assumed figures of -0.45 to 0.95 ns, 0.3 ns     make io-budget on seed 1 of each release
                                                                 and 0.2 ns each way (Elasticity Subsystem          route gives the same 1.30 ns miss
-                                                                Interface, section 1.4).                           (Release Run of Commit 22b6ca0, section 3, and
-                                                                                                                   Release Run of Commit 6a1a1c9, section 3).
+                                                                Interface, section 1.4).                           (Release Run of Commit 22b6ca0, section 3,
+                                                                                                                   Release Run of Commit 6a1a1c9, section 3, and
+                                                                                                                   Release Run of Commit 9c4a08c, section 3).
  D25   minor     The first beat of a write burst leaves a       The budget takes the enable time as t_ob, which    make io-budget-sdram-pins
                  released pin, so it takes the enable time of   is marked as assumed.
                  the driver, not t_ob.
