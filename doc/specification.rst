@@ -908,8 +908,9 @@ phases. The clocks are listed in the following table as built.
                                                      reference_clock_right
                                                      (VCO 500 MHz, divider 2),
                                                      ECLKSYNCB on bank 3 ECLK0
- right transmit half-rate   tx_sclk[1]         125   PLL_LR CLKOS (divider 4)        transmit bank crossing read    0, 0      4.0           0
-                                                                                     side and gearbox of bank 3
+ right transmit half-rate   tx_sclk[1]         125   CLKDIV_R1, PLL_LR CLKOP         transmit bank crossing read    no PLL
+                                                     through a second ECLKSYNCB on   side and gearbox of bank 3
+                                                     bank 3 ECLK1, divided by 2
  SDRAM                      sdram_core_clock   125   PLL_LR CLKOS2 (divider 4)       SDRAM controller, ring         0, 0      4.0           0
                                                                                      writer, SDRAM pin registers
  SDRAM pin                  right_clocks[3]    125   PLL_LR CLKOS3 (divider 4,       sdram_clock pin alone          2, 4      1.0           5.0
@@ -938,21 +939,26 @@ setting moves no clock.
 A half-rate clock that a CLKDIVF divides from its bank's edge clock keeps a
 fixed word phase against that edge clock once the start-up sequence of
 section 7.2 has run, so the word boundary of every IDDRX2F and ODDRX2F of the
-bank is the same after each start. This holds for both receive banks and the
-left transmit bank. PLL_LL CLKOS2 is not used.
+bank is the same after each start. This holds for every bank, and no word
+boundary rests on the phase between two PLL outputs. PLL_LL CLKOS2 and
+PLL_LR CLKOS are not used.
 
-The right transmit half-rate clock is still a PLL output, and the word phase
-of its ODDRX2F cells against the edge clock is not fixed. nextpnr chooses
-the edge clock network of every bank itself and ignores BEL and LOC
-attributes on ECLKSYNCB and CLKDIVF. It gives the first edge clock of a bank
-ECLK0, and ECLK1 only to a clock that arrives through an edge clock bridge
-whose output is ECLK1, which the left bridge (ECLKBRIDGECS1) is and the
-right bridge (ECLKBRIDGECS0) is not. A CLKDIVF is then placed on the divider
-with the index of that network, and each divider takes one of the two banks
-of its edge. Both right banks are therefore on ECLK0, and CLKDIV_R0 can
-divide only one of them. The left transmit clock passes ECLKBRIDGECS1 with
-both inputs tied to PLL_LL CLKOP and SEL low, which puts it on ECLK1 of
-bank 6 and its divider on CLKDIV_L1.
+nextpnr chooses the edge clock network of every bank itself and ignores BEL
+and LOC attributes on the ECLKSYNCB of DDR cells. It gives the first edge
+clock of a bank ECLK0, and ECLK1 only to a clock that arrives through an
+edge clock bridge whose output is ECLK1, which the left bridge
+(ECLKBRIDGECS1) is and the right bridge (ECLKBRIDGECS0) is not. A CLKDIVF
+on such a clock is placed on the divider with the index of that network,
+and each divider takes one of the two banks of its edge. Both right banks
+are therefore on ECLK0, and CLKDIV_R0 can divide only one of them. The left
+transmit clock passes ECLKBRIDGECS1 with both inputs tied to PLL_LL CLKOP
+and SEL low, which puts it on ECLK1 of bank 6 and its divider on
+CLKDIV_L1. The right transmit bank has a second ECLKSYNCB, on ECLK1 of bank
+3, which takes the same PLL_LR CLKOP and the same STOP as the ECLKSYNCB of
+its DDR cells and drives its CLKDIVF alone. nextpnr keeps the BEL attribute
+of an ECLKSYNCB that drives no DDR cell and routes it to CLKDIV_R1 through
+bank 3 ECLK1. The two edge clocks of bank 3 are buffers of one source of
+the same kind, and their skew is not in the timing database.
 
 The sites of the edge clock cells are given as BEL attributes in the RTL and
 are listed in the following table. Because nextpnr overrides them, the pack
@@ -965,7 +971,9 @@ step compares every cell of the packed netlist with its attribute
  7, host receive   none                   X0/Y46/ECLKSYNC0_BK7     X0/Y46/CLKDIV0
  2, line receive   none                   X126/Y46/ECLKSYNC0_BK2   X126/Y46/CLKDIV0
  6, host transmit  X0/Y46/ECLKBRIDGECS1   X0/Y46/BRGECLKSYNC1      X0/Y46/CLKDIV1
- 3, line transmit  none                   X126/Y47/ECLKSYNC0_BK3   none
+ 3, line transmit  none                   X126/Y47/ECLKSYNC0_BK3,  X126/Y46/CLKDIV1
+                                          X126/Y47/ECLKSYNC1_BK3
+                                          for the divider
 ================= ====================== ======================== ==================
 
 Bank 4 has no clock input pin and no PLL is left, so the bus clock reaches

@@ -9,7 +9,8 @@ ci:
 
 unit-tests: lanes-unit-test port-unit-test tx257-unit-test bridge-unit-test copies-unit-test \
             sdram-unit-test trace-unit-test summary-test hold-probe io-budget-test domains-test \
-            edge-clocks-test gearing-unit-test gate-files-test ring-digests-test
+            edge-clocks-test gearing-unit-test gate-files-test ring-digests-test resets-test \
+            line-phase-test line-phase-checker-test
 
 .PHONY: mutation mutation-ci mutation-faults check-constraints check-flow
 mutation:

@@ -22,6 +22,16 @@ domains-test:
 	python3 scripts/test_crossing_domains.py
 
 # ----------------------------------------------------------------------------
+# Reset domains of the synthesized netlist
+# ----------------------------------------------------------------------------
+.PHONY: check-resets resets-test
+check-resets: $(BUILD)/synth/efifo_top.json
+	python3 scripts/reset_domains.py $(BUILD)/synth/efifo_top.json
+
+resets-test:
+	python3 scripts/test_reset_domains.py
+
+# ----------------------------------------------------------------------------
 # Edge clock sites of the packed netlist
 # ----------------------------------------------------------------------------
 .PHONY: edge-clocks-test

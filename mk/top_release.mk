@@ -55,7 +55,7 @@ pnr-seeds: $(TOP_SYNTH)/efifo_top.json
 # Every full-size result, outside CI
 # ----------------------------------------------------------------------------
 .PHONY: release release-pnr release-long release-coverage release-units \
-        release-equiv release-four-state release-gate release-model release-netlist
+        release-equiv release-four-state release-gate release-model release-netlist release-checks
 
 # The groups run side by side, and -k lets every group finish and report
 # when another fails. The long suite runs all its fifteen tests at once, so
@@ -63,8 +63,8 @@ pnr-seeds: $(TOP_SYNTH)/efifo_top.json
 # beginning. The whole readout of capture_wrap_long in one run (make
 # tb-whole, about 7 hours) is not part of the release.
 release:
-	$(MAKE) --no-print-directory -k -j 9 release-pnr release-long release-coverage release-units \
-	  release-equiv release-four-state release-gate release-model
+	$(MAKE) --no-print-directory -k -j 10 release-pnr release-long release-coverage release-units \
+	  release-equiv release-four-state release-gate release-model release-checks
 
 # The netlist is made once, before the two groups that use it: two sub-makes
 # that each found it missing ran the synthesis at once and lost one stamp.
@@ -92,6 +92,11 @@ release-equiv:
 
 release-four-state:
 	$(MAKE) --no-print-directory four-state four-state-planted
+
+# The clock and reset domain checks of the netlist and the line word phase
+# against the PLL phase, with both wrapper sets
+release-checks: release-netlist
+	$(MAKE) --no-print-directory check-domains check-resets line-phase-test
 
 release-gate: release-netlist
 	$(MAKE) --no-print-directory gate-smoke gate-smoke-planted

@@ -39,7 +39,7 @@ run_step parse       make parse &
 run_step model-test  make model-test &
 run_step unit-tests  make -j7 unit-tests mutation-ci &
 run_step tb-short    make tb-short &
-run_step pack        make pack check-domains &
+run_step pack        make pack check-domains check-resets &
 wait
 
 # Summary

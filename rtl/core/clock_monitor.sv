@@ -28,6 +28,7 @@ module clock_monitor #(
     logic                              toggle_previous;
     logic                              locked_synced;
     logic                              force_synced;
+    logic                              gearing_synced;
     logic [$clog2(SILENT_CYCLES):0]    silent;
     logic [$clog2(PRESENT_CYCLES)-1:0] present;
     logic                              alive;
@@ -76,6 +77,15 @@ module clock_monitor #(
       .q       (force_synced)
     );
 
+    // The start-up sequencer clears its ready flag at once on a lock loss,
+    // between edges of this clock, so the flag is synchronized like the lock
+    lib_sync u_gearing_sync (
+      .clock   (clock),
+      .reset_n (clock_reset_n),
+      .d       (gearing_ready[side]),
+      .q       (gearing_synced)
+    );
+
     assign alive = silent < ($clog2(SILENT_CYCLES) + 1)'(SILENT_CYCLES);
 
     always_ff @(posedge clock or negedge clock_reset_n) begin
@@ -92,7 +102,7 @@ module clock_monitor #(
 
         // A gearing restart holds the receive domain in reset before the
         // heartbeat falls silent, so the side counts as lost from its start
-        if (!locked_synced || !alive || force_synced || !gearing_ready[side]) begin
+        if (!locked_synced || !alive || force_synced || !gearing_synced) begin
           present    <= '0;
           lost[side] <= 1'b1;
         end else if (lost[side]) begin

@@ -291,6 +291,7 @@ module efifo_core
     port_unit #(.PORT(port)) u_port (
       .rx_clock              (rx_word_clock[port / 2]),
       .rx_reset_n            (rx_word_reset_n[port / 2]),
+      .rx_device_reset_n     (rx_config_reset_n[port / 2]),
       .rx_word               (rx_word[port]),
       .rx_word_valid         (rx_word_valid[port]),
       .rx_locked             (rx_locked[port]),

@@ -9,6 +9,7 @@ module port_elastic
   // Receive word clock
   input  logic                   rx_clock,
   input  logic                   rx_reset_n,
+  input  logic                   rx_device_reset_n,
   input  lane_word_t [LANES-1:0] column,
   input  logic                   column_valid,
   input  logic                   aligned,
@@ -47,7 +48,6 @@ module port_elastic
   endfunction
 
   logic                  tx_flush;
-  logic                  flush_reset_n;
   logic                  waiting;
   logic                  taken;
   logic                  write_enable;
@@ -71,18 +71,12 @@ module port_elastic
     else             tx_flush <= flush;
   end
 
-  // Asserts at once, so the count clears even with the receive clock stopped
-  lib_reset_sync #(
-    .STAGES (2)
-  ) u_flush_sync (
-    .clock         (rx_clock),
-    .async_reset_n (!tx_flush),
-    .reset_n       (flush_reset_n)
-  );
-
   // After its own reset the receive side writes nothing until it has taken a
   // flush. The flush is acknowledged only once taken, so the engine holds it
-  // while the receive domain is still in reset.
+  // while the receive domain is still in reset. The count clears at an edge
+  // of the receive clock while the flush is taken, and the engine waits for
+  // the acknowledge and a zero count, so a receive clock that is stopped
+  // holds the engine in generated fill until the flush is taken.
   lib_sync #(
     .WIDTH  (1),
     .STAGES (2)
@@ -113,21 +107,25 @@ module port_elastic
   // --------------------------------------------------------------------------
 
   assign full         = rx_write_count - rx_read_count >= COUNT_BITS'(BANK_DEPTH);
-  assign write_enable = column_valid && flush_reset_n && !waiting && !full;
+  assign write_enable = column_valid && !taken && !waiting && !full;
 
   // The receive domain reset leaves the count alone, only the flush clears it
-  always_ff @(posedge rx_clock or negedge flush_reset_n) begin
-    if (!flush_reset_n) begin
+  always_ff @(posedge rx_clock or negedge rx_device_reset_n) begin
+    if (!rx_device_reset_n) begin
       rx_write_count <= '0;
       rx_write_gray  <= '0;
-      dropped        <= 1'b0;
-    end else begin
-      if (write_enable) begin
-        rx_write_count <= rx_write_count + 1'b1;
-        rx_write_gray  <= to_gray(rx_write_count + 1'b1);
-      end
-      dropped <= column_valid && !waiting && full;
+    end else if (taken) begin
+      rx_write_count <= '0;
+      rx_write_gray  <= '0;
+    end else if (write_enable) begin
+      rx_write_count <= rx_write_count + 1'b1;
+      rx_write_gray  <= to_gray(rx_write_count + 1'b1);
     end
+  end
+
+  always_ff @(posedge rx_clock or negedge rx_reset_n) begin
+    if (!rx_reset_n) dropped <= 1'b0;
+    else             dropped <= column_valid && !taken && !waiting && full;
   end
 
   assign probe_write  = write_enable;
@@ -149,14 +147,14 @@ module port_elastic
   assign column_mark  = column[0].word_class == CLASS_MARK;
   assign spacing_next = spacing_count + 13'd1;
 
-  always_ff @(posedge rx_clock or negedge flush_reset_n) begin
-    if (!flush_reset_n) begin
+  always_ff @(posedge rx_clock or negedge rx_reset_n) begin
+    if (!rx_reset_n) begin
       spacing_armed  <= 1'b0;
       spacing_count  <= '0;
       marker_spacing <= 1'b0;
     end else begin
       marker_spacing <= 1'b0;
-      if (!aligned || waiting) begin
+      if (!aligned || waiting || taken) begin
         spacing_armed <= 1'b0;
       end else if (write_enable) begin
         if (column_mark) begin
@@ -212,7 +210,7 @@ module port_elastic
     .STAGES (2)
   ) u_read_count_sync (
     .clock   (rx_clock),
-    .reset_n (flush_reset_n),
+    .reset_n (rx_device_reset_n),
     .d       (tx_read_gray),
     .q       (rx_read_gray)
   );

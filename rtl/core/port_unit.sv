@@ -14,6 +14,7 @@ module port_unit
   // Receive word clock
   input  logic                   rx_clock,
   input  logic                   rx_reset_n,
+  input  logic                   rx_device_reset_n,
   input  lane_word_t [LANES-1:0] rx_word,
   input  logic       [LANES-1:0] rx_word_valid,
   input  logic       [LANES-1:0] rx_locked,
@@ -114,26 +115,27 @@ module port_unit
   assign probe_mode = tx_config.mode;
 
   port_elastic u_elastic (
-    .rx_clock       (rx_clock),
-    .rx_reset_n     (rx_reset_n),
-    .column         (aligned_column),
-    .column_valid   (aligned_valid),
-    .aligned        (port_aligned),
-    .dropped        (dropped),
-    .marker_spacing (marker_spacing),
-    .probe_write    (probe_write),
-    .probe_column   (probe_column),
-    .tx_clock       (tx_clock),
-    .tx_reset_n     (tx_reset_n),
-    .flush          (flush),
-    .flush_seen     (flush_seen),
-    .read_enable    (read_enable),
-    .read_address   (read_address),
-    .read_column    (read_column),
-    .write_count    (write_count),
-    .consumed_count (consumed_count),
-    .corrected      (elastic_corrected),
-    .uncorrectable  (elastic_uncorrectable)
+    .rx_clock          (rx_clock),
+    .rx_reset_n        (rx_reset_n),
+    .rx_device_reset_n (rx_device_reset_n),
+    .column            (aligned_column),
+    .column_valid      (aligned_valid),
+    .aligned           (port_aligned),
+    .dropped           (dropped),
+    .marker_spacing    (marker_spacing),
+    .probe_write       (probe_write),
+    .probe_column      (probe_column),
+    .tx_clock          (tx_clock),
+    .tx_reset_n        (tx_reset_n),
+    .flush             (flush),
+    .flush_seen        (flush_seen),
+    .read_enable       (read_enable),
+    .read_address      (read_address),
+    .read_column       (read_column),
+    .write_count       (write_count),
+    .consumed_count    (consumed_count),
+    .corrected         (elastic_corrected),
+    .uncorrectable     (elastic_uncorrectable)
   );
 
   compensation_engine u_engine (

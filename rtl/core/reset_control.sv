@@ -32,11 +32,11 @@ module reset_control (
 
   localparam int DOMAINS = 8;
 
-  logic [DOMAINS-1:0] domain_clock;
-  logic [DOMAINS-1:0] device_source_n;
-  logic [DOMAINS-1:0] register_source_n;
-  logic [DOMAINS-1:0][1:0] gearing_source_n;
-  logic [DOMAINS-1:0] domain_reset_n;
+  logic [DOMAINS-1:0]      domain_clock;
+  logic [DOMAINS-1:0][1:0] lock_source;
+  logic [DOMAINS-1:0][1:0] gearing_source;
+  logic [DOMAINS-1:0]      register_source;
+  logic [DOMAINS-1:0]      domain_reset_n;
 
   // ------------------------------------------------------------------
   // Sources
@@ -46,68 +46,72 @@ module reset_control (
   // sources, because it starts as lost after every transmit reset and would
   // make every lane retrain.
   //
-  // The pin and the PLL locks carry no clock and share one gate. The domain
-  // reset bits are bus flops and get a synchronizer of their own, because a
-  // gate that mixed them with anything else would carry the bus domain into
-  // the asynchronous reset under another net's name.
+  // Only the pin asserts a domain reset at once. The PLL locks, the domain
+  // reset bits and the gearing ready flags are sampled by the domain clock,
+  // so a domain enters reset at one of its own edges. A reset that fell
+  // between edges could clear a register inside the setup window of a
+  // register that the reset keeps, such as a write count and its Gray copy,
+  // and the two would take different steps.
   //
   // Domains from bit 0: receive word, receive half-rate, transmit word,
   // transmit half-rate, SDRAM
   assign domain_clock = {sdram_clock, tx_sclk, tx_word_clock, rx_sclk, rx_word_clock};
 
-  assign device_source_n = {reset_n & tx_pll_locked[1],
-                            {3{reset_n & &tx_pll_locked}},
-                            {2{{2{reset_n}} & rx_pll_locked}}};
+  assign lock_source = {{1'b1, tx_pll_locked[1]},
+                        {3{tx_pll_locked}},
+                        {2{1'b1, rx_pll_locked[1], 1'b1, rx_pll_locked[0]}}};
 
-  assign register_source_n = ~{domain_reset[3], {3{domain_reset[2]}}, {2{domain_reset[1:0]}}};
+  // A receive side waits for its own bank, every transmit domain for both
+  // transmit banks
+  assign gearing_source = {2'b11,
+                           {3{tx_gearing_ready}},
+                           {2{1'b1, rx_gearing_ready[1], 1'b1, rx_gearing_ready[0]}}};
 
-  // The gearing ready flags are registers of the start-up sequencers, and
-  // each flag gets a synchronizer of its own in every domain that it holds
-  // for the same reason. A receive side waits for its own bank, every
-  // transmit domain for both transmit banks.
-  assign gearing_source_n = {2'b11,
-                             {3{tx_gearing_ready}},
-                             {2{1'b1, rx_gearing_ready[1], 1'b1, rx_gearing_ready[0]}}};
+  assign register_source = {domain_reset[3], {3{domain_reset[2]}}, {2{domain_reset[1:0]}}};
 
   // ------------------------------------------------------------------
   // Receive, transmit and SDRAM domains
   // ------------------------------------------------------------------
   for (genvar domain = 0; domain < DOMAINS; domain++) begin : g_domain
-    logic device_reset_n;
-    logic register_reset_n;
-    logic [1:0] gearing_reset_n;
-    logic joined_reset_n;
-    logic released;
+    logic       device_reset_n;
+    logic [1:0] lock_synced;
+    logic [1:0] gearing_synced;
+    logic       register_synced;
+    logic       released;
 
     lib_reset_sync u_device (
       .clock         (domain_clock[domain]),
-      .async_reset_n (device_source_n[domain]),
+      .async_reset_n (reset_n),
       .reset_n       (device_reset_n)
     );
 
-    lib_reset_sync u_register (
-      .clock         (domain_clock[domain]),
-      .async_reset_n (register_source_n[domain]),
-      .reset_n       (register_reset_n)
+    // Each source is a flop or a PLL output of its own and gets a
+    // synchronizer of its own, with no gate in front
+    lib_sync #(.WIDTH(2)) u_lock_sync (
+      .clock   (domain_clock[domain]),
+      .reset_n (device_reset_n),
+      .d       (lock_source[domain]),
+      .q       (lock_synced)
     );
 
-    for (genvar bank = 0; bank < 2; bank++) begin : g_gearing
-      lib_reset_sync u_gearing (
-        .clock         (domain_clock[domain]),
-        .async_reset_n (gearing_source_n[domain][bank]),
-        .reset_n       (gearing_reset_n[bank])
-      );
-    end
+    lib_sync #(.WIDTH(2)) u_gearing_sync (
+      .clock   (domain_clock[domain]),
+      .reset_n (device_reset_n),
+      .d       (gearing_source[domain]),
+      .q       (gearing_synced)
+    );
 
-    assign joined_reset_n = device_reset_n && register_reset_n && &gearing_reset_n;
+    lib_sync u_register_sync (
+      .clock   (domain_clock[domain]),
+      .reset_n (device_reset_n),
+      .d       (register_source[domain]),
+      .q       (register_synced)
+    );
 
-    // Every input of the gate is a flop of this clock, so a false release can
-    // only appear just after an edge, where this flop does not sample. The
-    // flop gives the domain a reset net driven by a register, at the cost of
-    // a third edge before the release.
-    always_ff @(posedge domain_clock[domain] or negedge joined_reset_n) begin
-      if (!joined_reset_n) released <= 1'b0;
-      else                 released <= 1'b1;
+    // The domain reset net is driven by a register of its own clock
+    always_ff @(posedge domain_clock[domain] or negedge device_reset_n) begin
+      if (!device_reset_n) released <= 1'b0;
+      else                 released <= &lock_synced && &gearing_synced && !register_synced;
     end
 
     assign domain_reset_n[domain] = released;

@@ -69,11 +69,14 @@ module trace_unit
   // FIFO pointers. Both sides of the status copies, the command echo and
   // the command sequence see the device reset alone.
   //
-  // Each domain's reset enters the other domain alone through a reset
+  // Each domain's reset enters the other domain alone through a
   // synchronizer, and only there is it combined with the local reset. The
-  // combination drives a second synchronizer rather than the capture logic,
+  // combination drives a reset synchronizer rather than the capture logic,
   // so the gate carries no crossing and a glitch on it cannot release a
-  // reset.
+  // reset. The other domain's reset is sampled rather than taken at once,
+  // so the capture registers enter reset at an edge of their own clock and
+  // the status copies, which the capture reset keeps, never see them change
+  // between edges.
   logic tx_sdram_reset_n;
   logic sdram_tx_reset_n;
   logic tx_capture_reset_n;
@@ -82,10 +85,11 @@ module trace_unit
   logic sdram_copy_reset_n;
   logic bus_copy_reset_n;
 
-  lib_reset_sync u_sdram_reset_to_tx (
-    .clock         (tx_clock),
-    .async_reset_n (sdram_reset_n),
-    .reset_n       (tx_sdram_reset_n)
+  lib_sync u_sdram_reset_to_tx (
+    .clock   (tx_clock),
+    .reset_n (tx_copy_reset_n),
+    .d       (sdram_reset_n),
+    .q       (tx_sdram_reset_n)
   );
 
   // The transmit reset reaches the SDRAM domain from a register of its
@@ -104,10 +108,11 @@ module trace_unit
     else             tx_in_service <= tx_reset_n;
   end
 
-  lib_reset_sync u_tx_reset_to_sdram (
-    .clock         (sdram_clock),
-    .async_reset_n (tx_in_service),
-    .reset_n       (sdram_tx_reset_n)
+  lib_sync u_tx_reset_to_sdram (
+    .clock   (sdram_clock),
+    .reset_n (sdram_copy_reset_n),
+    .d       (tx_in_service),
+    .q       (sdram_tx_reset_n)
   );
 
   lib_reset_sync u_tx_capture_reset (

@@ -4,27 +4,21 @@
 // ============================================================================
 
 module tx_bank #(
-  parameter int    LANES            = 8,
-  parameter int    DEPTH            = 16,
-  parameter int    PRIME            = 5,
-  parameter bit    DIVIDED          = 1'b1,
-  parameter string BRIDGE_LOCATION  = "",
-  parameter string SYNC_LOCATION    = "",
-  parameter string DIVIDER_LOCATION = ""
+  parameter int    LANES                 = 8,
+  parameter int    DEPTH                 = 16,
+  parameter int    PRIME                 = 5,
+  parameter string BRIDGE_LOCATION       = "",
+  parameter string SYNC_LOCATION         = "",
+  parameter string DIVIDER_SYNC_LOCATION = "",
+  parameter string DIVIDER_LOCATION      = ""
 ) (
-  // A divided bank leaves sclk_source unused, the other the start-up inputs
   input  logic                  eclk_source,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                  sclk_source,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic                  sclk,
   input  logic                  sclk_reset_n,
 
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                  sequence_clock,
   input  logic                  reset_n,
   input  logic                  locked,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic                  gearing_ready,
 
   input  logic                  word_clock,
@@ -37,6 +31,7 @@ module tx_bank #(
 
   logic                  eclk;
   logic                  eclk_stop;
+  logic                  divider_reset;
   logic                  ddr_reset;
   logic [LANES-1:0][9:0] fifo_group;
   logic [$clog2(DEPTH):0] fifo_level;
@@ -60,33 +55,42 @@ module tx_bank #(
     .clock_out (eclk)
   );
 
-  // A bank without a divider of its own takes a PLL output as its half-rate
-  // clock, and its word phase against the edge clock is not fixed.
-  if (DIVIDED) begin : g_divided
-    logic divider_reset;
+  // nextpnr puts both banks of the right edge on ECLK0, whose divider the
+  // receive bank takes. A second ECLKSYNCB on ECLK1 of the same bank takes
+  // the same source and the same stop and feeds the divider of ECLK1, so the
+  // half-rate clock still follows the edge clock of the DDR cells.
+  if (DIVIDER_SYNC_LOCATION != "") begin : g_divider_sync
+    logic divider_eclk;
 
+    lib_edge_clock #(.LOCATION(DIVIDER_SYNC_LOCATION)) u_edge_clock (
+      .clock_in  (eclk_source),
+      .stop      (eclk_stop),
+      .clock_out (divider_eclk)
+    );
+
+    lib_clock_divider #(.LOCATION(DIVIDER_LOCATION)) u_divider (
+      .clock_in  (divider_eclk),
+      .reset     (divider_reset),
+      .clock_out (sclk)
+    );
+  end else begin : g_divider_direct
     lib_clock_divider #(.LOCATION(DIVIDER_LOCATION)) u_divider (
       .clock_in  (eclk),
       .reset     (divider_reset),
       .clock_out (sclk)
     );
-
-    lib_gearing_sync u_gearing (
-      .clock         (sequence_clock),
-      .reset_n       (reset_n),
-      .locked        (locked),
-      .divided_clock (sclk),
-      .stop          (eclk_stop),
-      .divider_reset (divider_reset),
-      .ddr_reset     (ddr_reset),
-      .ready         (gearing_ready)
-    );
-  end else begin : g_external
-    assign sclk          = sclk_source;
-    assign eclk_stop     = 1'b0;
-    assign ddr_reset     = 1'b0;
-    assign gearing_ready = 1'b1;
   end
+
+  lib_gearing_sync u_gearing (
+    .clock         (sequence_clock),
+    .reset_n       (reset_n),
+    .locked        (locked),
+    .divided_clock (sclk),
+    .stop          (eclk_stop),
+    .divider_reset (divider_reset),
+    .ddr_reset     (ddr_reset),
+    .ready         (gearing_ready)
+  );
 
   // ------------------------------------------------------------------
   // Crossing from the word clock

@@ -50,8 +50,8 @@ module efifo_top (
   // ------------------------------------------------------------------
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] left_clocks;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] right_clocks;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] tx_pll_locked;
   logic       tx_word_clock;
   logic       sdram_core_clock;
@@ -68,14 +68,14 @@ module efifo_top (
     .locked    (tx_pll_locked[0])
   );
 
-  // 125 MHz in, VCO 500 MHz: 250, 125, and 125 MHz twice for the SDRAM.
+  // 125 MHz in, VCO 500 MHz: 250 MHz, and 125 MHz twice for the SDRAM.
   // The sdram_clock pin runs 5.0 ns behind the controller (CPHASE 2,
   // FPHASE 4), which puts the falling-edge read capture in the middle of
   // the data window with the delay lines at their middle tap.
   lib_pll #(
     .INPUT_DIVIDER     (1),
     .FEEDBACK_DIVIDER  (2),
-    .OUTPUT_DIVIDER    ('{2, 4, 4, 4}),
+    .OUTPUT_DIVIDER    ('{2, 0, 4, 4}),
     .OUTPUT_PHASE      ('{0, 0, 0, 2}),
     .OUTPUT_FINE_PHASE ('{0, 0, 0, 4})
   ) u_pll_lr (
@@ -195,17 +195,15 @@ module efifo_top (
   logic [1:0][7:0][9:0] tx_group;
   logic [1:0]           tx_gearing_ready;
 
-  // The left edge divides its own edge clock on CLKDIV_L1. The right edge
-  // takes its half-rate clock from PLL_LR, because nextpnr puts both right
-  // banks on ECLK0 and so leaves CLKDIV_R0 to the receive bank alone.
+  // Each bank divides its own edge clock source: the left bank on CLKDIV_L1
+  // through the left edge bridge, the right bank on CLKDIV_R1 through a
+  // second ECLKSYNCB on ECLK1 of bank 3.
   tx_bank #(
-    .DIVIDED          (1'b1),
     .BRIDGE_LOCATION  ("X0/Y46/ECLKBRIDGECS1"),
     .SYNC_LOCATION    ("X0/Y46/BRGECLKSYNC1"),
     .DIVIDER_LOCATION ("X0/Y46/CLKDIV1")
   ) u_host_tx (
     .eclk_source    (left_clocks[0]),
-    .sclk_source    (1'b0),
     .sclk           (tx_sclk[0]),
     .sclk_reset_n   (tx_sclk_reset_n[0]),
     .sequence_clock (tx_word_clock),
@@ -220,16 +218,16 @@ module efifo_top (
   );
 
   tx_bank #(
-    .DIVIDED       (1'b0),
-    .SYNC_LOCATION ("X126/Y47/ECLKSYNC0_BK3")
+    .SYNC_LOCATION         ("X126/Y47/ECLKSYNC0_BK3"),
+    .DIVIDER_SYNC_LOCATION ("X126/Y47/ECLKSYNC1_BK3"),
+    .DIVIDER_LOCATION      ("X126/Y46/CLKDIV1")
   ) u_line_tx (
     .eclk_source    (right_clocks[0]),
-    .sclk_source    (right_clocks[1]),
     .sclk           (tx_sclk[1]),
     .sclk_reset_n   (tx_sclk_reset_n[1]),
-    .sequence_clock (1'b0),
-    .reset_n        (1'b1),
-    .locked         (1'b1),
+    .sequence_clock (tx_word_clock),
+    .reset_n        (reset_n),
+    .locked         (tx_pll_locked[1]),
     .gearing_ready  (tx_gearing_ready[1]),
     .word_clock     (tx_word_clock),
     .word_reset_n   (tx_word_reset_n),

@@ -21,6 +21,9 @@ module lib_pll #(
   realtime input_period;
   int      stable;
 
+  // Testbench hook, extra delay of the first edge of each output in ps
+  realtime phase_trim [4] = '{0.0, 0.0, 0.0, 0.0};
+
   // Input period and lock, times in ps
   initial begin
     clock_out    = '0;
@@ -55,7 +58,7 @@ module lib_pll #(
         wait (input_period > 0);
         vco_period = input_period * INPUT_DIVIDER
                    / (FEEDBACK_DIVIDER * OUTPUT_DIVIDER[0]);
-        #(vco_period * (OUTPUT_PHASE[k] + OUTPUT_FINE_PHASE[k] / 8.0));
+        #(vco_period * (OUTPUT_PHASE[k] + OUTPUT_FINE_PHASE[k] / 8.0) + phase_trim[k]);
         forever begin
           vco_period = input_period * INPUT_DIVIDER
                      / (FEEDBACK_DIVIDER * OUTPUT_DIVIDER[0]);

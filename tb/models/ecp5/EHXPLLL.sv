@@ -270,6 +270,9 @@ module EHXPLLL #(
   longint  window_end;
   bit      checked = 1'b0;
 
+  // Testbench hook, extra delay of each output in ps, set at time zero
+  real     phase_trim [4] = '{0.0, 0.0, 0.0, 0.0};
+
   function automatic longint edge_time(real first, real step, longint j);
     return longint'(first + j * step);
   endfunction
@@ -285,7 +288,7 @@ module EHXPLLL #(
       half[k]      = vco * divider(k) / 2.0;
       shift        = phase(k) - phase(FEEDBACK);
       shift        = shift - divider(k) * $floor(shift / divider(k));
-      offset[k]    = vco * shift;
+      offset[k]    = vco * shift + phase_trim[k];
       index[k]     = longint'($ceil(($realtime - base - offset[k]) / half[k]));
       level[k]     = index[k][0];
       next_edge[k] = edge_time(base + offset[k], half[k], index[k]);

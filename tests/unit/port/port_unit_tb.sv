@@ -42,6 +42,7 @@ module port_unit_tb
   logic         rx_clock = 1'b0;
   logic         tx_clock = 1'b0;
   logic         rx_reset_n = 1'b0;
+  logic         rx_device_reset_n = 1'b0;
   logic         tx_reset_n = 1'b0;
   logic         rx_running = 1'b1;
   port_config_t port_config = PORT_CONFIG_RESET;
@@ -129,9 +130,12 @@ module port_unit_tb
     end
   end
 
+  // The device reset of the receive side is released with the first
+  // receive reset and never asserted again
   initial begin
     repeat (8) @(posedge rx_clock);
-    rx_reset_n <= 1'b1;
+    rx_reset_n        <= 1'b1;
+    rx_device_reset_n <= 1'b1;
     if (case_mode) begin
       if (parse_errors == 0) run_case();
       else case_done = 1'b1;
@@ -171,6 +175,7 @@ module port_unit_tb
   ) u_dut (
     .rx_clock      (rx_clock),
     .rx_reset_n    (rx_reset_n),
+    .rx_device_reset_n (rx_device_reset_n),
     .rx_word       (rx_word),
     .rx_word_valid (rx_word_valid),
     .rx_locked     (lanes_locked),
@@ -858,7 +863,7 @@ module port_unit_tb
 
   always @(posedge rx_clock) begin
     if (marker_spacing) spacing_seen++;
-    if (!u_dut.port_aligned || u_dut.u_elastic.waiting || !u_dut.u_elastic.flush_reset_n) begin
+    if (!u_dut.port_aligned || u_dut.u_elastic.waiting || u_dut.u_elastic.taken) begin
       last_marker = -1;
     end else if (probe_write) begin
       automatic column_t column = column_t'(probe_column);
