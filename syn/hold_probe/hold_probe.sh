@@ -13,8 +13,10 @@ yosys -q -l "$out/yosys.log" \
   -p "read_verilog syn/hold_probe/hold_probe.v" \
   -p "synth_ecp5 -top hold_probe -json $out/hold_probe.json"
 
-# nextpnr exits with an error on a hold violation, which is expected here
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --seed 1 \
+# nextpnr exits with an error on a hold violation, which is expected here.
+# The heap placer is used because the static placer stopped once on its
+# density penalty assertion (std::isfinite) with the few cells of this design.
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer heap --seed 1 \
   --json "$out/hold_probe.json" --lpf syn/hold_probe/hold_probe.lpf \
   --log "$out/route.log" --quiet || true
 
