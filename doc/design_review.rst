@@ -313,4 +313,19 @@ RTL were written and run. Each was fixed where the table says.
                  held steps reaches the CLKDIVF while its
                  reset is high, or the word phase is lost
                  while ready still rises.
+ D41   serious   The right transmit bank took its half-rate     The bank divides PLL_LR CLKOP on CLKDIV_R1         make line-phase-test, CLKOS at 32 phase
+                 clock from PLL_LR CLKOS and its edge clock     through a second ECLKSYNCB on bank 3 ECLK1 with    steps on both wrapper sets, passes 38 of 64
+                 from CLKOP, so its word boundary rested on     the same source and stop, and runs the gearing     runs on commit d1e64ee and 64 of 64 on
+                 the phase between two PLL outputs. With the    start-up (specification section 7.1). PLL_LR       commit 5da9150. The pack step finds 10 of
+                 generic wrappers every line lane sent the      CLKOS is not used.                                 10 edge clock cells on their sites.
+                 halves of each 4-bit word swapped (D2 D3 D0
+                 D1) from the third code group on.
+ D42   serious   A domain reset bit or a PLL lock loss          Only the pin asserts a domain reset at once, and   make check-resets finds 17,077 violations
+                 asserted the receive, transmit and SDRAM       every other cause passes a lib_sync into the flop  on commit d1e64ee and none on commit
+                 resets between edges, so a register that the   that drives the domain reset. The flush clears     5da9150, with 64 accepted by row R1. make
+                 reset clears could change inside the setup     the write count at a receive edge, and the         resets-test passes 13 cases.
+                 window of state that the reset keeps: the      capture resets sample the other domain's flag
+                 elastic write count, its Gray copy and the     (specification sections 7.2 and 9.1).
+                 bank RAM write enables, and the event count
+                 sources.
 ===== ========= ============================================== ================================================== ============================================

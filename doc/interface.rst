@@ -63,7 +63,9 @@ Each lane carries 500 Mb/s, two bits in every period of its 250 MHz forwarded
 clock. Data change on both edges of the clock and are edge aligned with it.
 Bit 9 of a 10-bit code group, the bit named a, is sent first. A receive
 side's forwarded clock may differ from the reference by up to 200 ppm, and
-the lanes of a receive port may be up to 64 characters apart. The receiver
+the lanes of a receive port may be up to 64 characters apart. In 257b mode
+the 64 characters include any difference between the block phases of the
+lanes. The receiver
 centres each lane on its own, so no phase relation between a lane and its
 clock is needed within the 1.6 unit intervals of the input delay
 (Elasticity Subsystem Specification, section 2.6).
@@ -198,8 +200,10 @@ A low level on reset_n asserts every domain reset at once, and each domain
 leaves reset on its own clock (Elasticity Subsystem Specification, section
 7.2). The level of every output pin group while the domain that governs it
 is in reset is given in the following table. The SDRAM and bridge pin
-registers take their reset asynchronously, so their levels hold also while
-the clock of the domain is stopped.
+registers take their reset asynchronously, so once the reset has asserted
+their levels hold also while the clock of the domain is stopped. The reset
+pin asserts it at once, and every other cause on the third edge of the
+domain clock.
 
 ========================== ==================== =============================================
  Pins                       Governed by          Level
@@ -209,7 +213,9 @@ the clock of the domain is stopped.
  host_tx_clock              reset_n and the      low while reset_n is low or PLL_LL is
                             PLL_LL lock          unlocked, running during a transmit reset
                                                  set by the domain reset register
- line_tx_clock              no reset             running whenever PLL_LR runs
+ line_tx_clock              reset_n and the      low while reset_n is low or PLL_LR is
+                            PLL_LR lock          unlocked, running during a transmit reset
+                                                 set by the domain reset register
  sdram_clock                no reset             running whenever PLL_LR runs
  sdram_cke                  SDRAM domain         low
  sdram_cs_n, sdram_ras_n,   SDRAM domain         high, COMMAND INHIBIT
@@ -223,12 +229,12 @@ the clock of the domain is stopped.
  usb_data[7:0]              bus domain           released
 ========================== ==================== =============================================
 
-host_tx_clock comes from the edge clock of bank 6, which the gearing
-start-up holds. After every PLL_LL lock it runs for about 0.6 us and then
-stops for at least 240 ns (12 transmit word cycles) while the transmit
-domain is still in reset. The far end sees its forwarded clock stop for that
-time after every transmit PLL lock, and its own lost-clock handling must
-cover it. After the release of the SDRAM reset the command pins keep CKE
+host_tx_clock and line_tx_clock come from the edge clocks of banks 6 and
+3, which the gearing start-up holds. After every lock of the bank's PLL
+(PLL_LL, PLL_LR) the clock runs for about 0.6 us and then stops for at
+least 240 ns (12 transmit word cycles) while the transmit domain is still
+in reset. The far end sees its forwarded clock stop for that time after
+every transmit PLL lock, and its own lost-clock handling must cover it. After the release of the SDRAM reset the command pins keep CKE
 low and COMMAND INHIBIT for the first 50 us of the power-up sequence, and
 then send NOP with CKE high (Elasticity Subsystem Specification, section
 11.2.1).
@@ -447,7 +453,8 @@ A byte moves from the bridge device to the subsystem at every rising edge at
 which usb_rxf_n, usb_oe_n and usb_rd_n are all low, and from the subsystem to
 the bridge device at every rising edge at which usb_txe_n and usb_wr_n are
 both low. While the flags allow it, the bridge moves one byte per cycle in
-either direction, or 60 MB/s.
+either direction, or 60 MB/s, and the first word of a bulk readout follows
+the status byte after at most 32 bus cycles, while the SDRAM side reads it.
 
 The bridge drives usb_oe_n low one cycle before its first read strobe, and it
 never drives usb_data while usb_oe_n is low. It samples usb_rxf_n, usb_txe_n
@@ -473,11 +480,13 @@ high, raises its first write strobe one cycle after that, and turns its
 drivers off one cycle before usb_oe_n goes low again.
 
 The bridge pulses usb_siwu_n low for one cycle after the last byte of every
-reply, two cycles after the edge that took it, so that a short reply reaches
-the host without waiting for the latency timer of the bridge device.
+reply, so that a short reply reaches the host without waiting for the latency
+timer of the bridge device. The bridge device samples usb_siwu_n low at the
+second rising edge after the edge that took the last reply byte.
 
 The turnaround of the bridge with both flags low is given in the following
-table. The first read strobe after the bus reset comes at the third rising
+table. Each interval is counted between the rising edges at which its two
+bytes move. The first read strobe after the bus reset comes at the third rising
 edge after the release, and a trace control write adds the time that the
 trace unit takes for its commands. After a bus reset the trace unit takes no
 command before the twelfth rising edge after the release, nor before the
@@ -492,6 +501,7 @@ completes earlier waits until then.
  write or read
  the same, counter read                                9
  the same, bulk readout                                5
+ status byte to first word, bulk readout               at most 32
  last reply byte to first byte of the next request     4
 ===================================================== ============
 
@@ -882,7 +892,8 @@ following table, with the port and source fields added to the value.
                           capture and is ignored
  0x30    arm, trigger     a running capture is triggered, because its arm is
                           ignored. With no capture running, a new capture is armed
-                          and triggered at once
+                          and then triggered by the trigger command that follows
+                          (Elasticity Subsystem Specification, section 11.1)
 ======= ================ ===========================================================
 
 Note that a write of 0x20 stops the capture rather than triggering it. A

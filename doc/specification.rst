@@ -220,8 +220,8 @@ The transmit lane sends byte 31:24 of a word first. The first character of a
 word appears on tx_group two cycles after the cycle in which word_load is
 asserted, and a load always starts a new word. When no load arrives by the
 end of a word, an IDLE word is sent. A K character that 8b/10b cannot encode
-is sent as K30.7. After a transmit reset the lane sends D21.5 and then IDLE
-words with negative running disparity, placed so that a load sampled at the
+is sent as K30.7. After a transmit reset the lane sends one or two D21.5
+characters and then IDLE words with negative running disparity, placed so that a load sampled at the
 fifth edge after the reset starts a word.
 
 The transmit lane in 257b mode follows section 5.4.
@@ -831,9 +831,9 @@ spacing rules are given in the following table.
 =========================== ==================
 
 The lower bound keeps a lane from pairing a marker with its neighbour. The
-lanes of a port are at most 28 columns apart (section 10.2), and the deskew
+lanes of a port are at most 20 columns apart (section 10.2), and the deskew
 window is 29 columns, so a wrong pairing needs a spacing of at most
-28 + 29 = 57 columns. The receiver's limit of 59 is more than twice the
+20 + 29 = 49 columns. The receiver's limit of 59 is more than twice the
 window, and the 5 columns between 59 and 64 are left for the deletions of the
 hops before it. The upper bound leaves 4,096 - 4,000 = 96 columns for
 insertions. At 200 ppm a hop inserts one column in 5,000, which is less than
@@ -984,35 +984,39 @@ delay.
 7.2 Resets
 ----------
 
-Every clock domain has its own reset synchronizers (lib_reset_sync), which
-assert the reset at once and release it on the second edge of the domain's
-clock. The receive reset nets are rx_word_reset_n and rx_sclk_reset_n, and
+Every clock domain has its own reset synchronizers. A lib_reset_sync
+asserts its reset at once and releases it on the second edge of the domain's
+clock, and a lib_sync samples its input on two edges. The receive reset nets are rx_word_reset_n and rx_sclk_reset_n, and
 the transmit reset nets tx_word_reset_n and tx_sclk_reset_n. The two domains
 of a bank crossing share their reset causes, so both of its pointers clear
 together. The configuration copies, both sides of every handshake copy
 between the bus domain and another domain, the bus domain and the toggle
 flops of the clock monitor see the device reset alone.
 
-The receive, transmit and SDRAM domains have causes of three kinds. The
-reset pin and the PLL locks carry no clock and pass one gate into a
-lib_reset_sync of the domain. The domain reset bit is a bus register and has
-a lib_reset_sync of its own in every domain that it resets. The gearing
-ready flag of each bank with a CLKDIVF is a register of the transmit word
-clock, set at the end of the bank's gearing start-up described below, and
-likewise has a lib_reset_sync of its own in every domain that waits for it. The synchronized resets are joined in one flop of
-the domain, which drives the domain's reset net. These domains therefore
-enter reset at once and leave it on the third edge of their clock after the
-last cause has ended. The reset domains are listed in the following table,
+The receive, transmit and SDRAM domains have causes of four kinds. The reset
+pin has a lib_reset_sync in each domain and asserts the domain reset at
+once. The PLL locks, the domain reset bit, which is a bus register, and the
+gearing ready flag of each bank, a register of the transmit word clock set at
+the end of the bank's gearing start-up described below, each have a lib_sync
+of their own in every domain that they reset. The samples are joined in one
+flop of the domain, which drives the domain's reset net. These domains
+therefore enter reset at once when the pin falls and on the third edge of
+their clock after any other cause, and leave it on the third edge after the
+last cause has ended. A domain whose clock is stopped when a cause other
+than the pin arrives enters reset on the third edge after its clock returns.
+The causes other than the pin are sampled because a domain reset that fell
+between two edges could clear a register inside the setup window of a
+register, RAM write port or count that the reset keeps (section 9.1). The reset domains are listed in the following table,
 with their synchronizers and the edge of their clock, counted from the end
 of the cause, on which the reset is released.
 
 ========================== =================== ============================ =========================== ================== =================================================
  Domain                     Clock               Asserted while               Synchronizers               Released on        Effect of this reset alone
 ========================== =================== ============================ =========================== ================== =================================================
- receive, side s            rx_word_clock[s],   reset_n is low, the receive  one lib_reset_sync of 2     3rd edge           The lanes of the side lose lock and train again,
-                            rx_sclk[s]          PLL is unlocked, the side's  stages per cause in each                       deskew of its two ports restarts and the receive
-                                                gearing is not ready, or     clock, joined in one flop                      bank crossing empties. The elastic bank write
-                                                the side's domain reset bit                                                 count and the configuration copies are kept. The
+ receive, side s            rx_word_clock[s],   reset_n is low, the receive  lib_reset_sync of the pin   3rd edge           The lanes of the side lose lock and train again,
+                            rx_sclk[s]          PLL is unlocked, the side's  and a lib_sync of 2 stages                     deskew of its two ports restarts and the receive
+                                                gearing is not ready, or     per other cause in each                        bank crossing empties. The elastic bank write
+                                                the side's domain reset bit  clock, joined in one flop                      count and the configuration copies are kept. The
                                                 is set                                                                      ports lose their alignment, and a PLL unlock is
                                                                                                                             also reported as a lost side, so the engines
                                                                                                                             drain and then send generated fill (section
@@ -1020,22 +1024,22 @@ of the cause, on which the reset is released.
                                                                                                                             not disturbed.
  receive configuration      rx_word_clock[s]    reset_n is low               lib_reset_sync, 2 stages    2nd edge           The port configuration copies of the side hold
                                                                              in rx_word_clock[s]                            the register reset values.
- transmit                   tx_word_clock,      reset_n is low, either       one lib_reset_sync of 2     3rd edge           Every engine enters FILLGEN and every elastic
-                            tx_sclk[1:0]        transmit PLL is unlocked,    stages per cause in each                       bank is flushed. Both transmit bank crossings
-                                                the left transmit gearing    clock, joined in one flop                      empty and the lanes are held at 0. line_tx_clock
-                                                is not ready, or the                                                        keeps running, and host_tx_clock stops while the
-                                                transmit domain reset bit                                                   left transmit gearing holds its edge clock
-                                                is set                                                                      (below). The clock monitor restarts with both
+ transmit                   tx_word_clock,      reset_n is low, either       lib_reset_sync of the pin   3rd edge           Every engine enters FILLGEN and every elastic
+                            tx_sclk[1:0]        transmit PLL is unlocked,    and a lib_sync of 2 stages                     bank is flushed. Both transmit bank crossings
+                                                either transmit gearing is   per other cause in each                        empty and the lanes are held at 0. Each
+                                                not ready, or the transmit   clock, joined in one flop                      forwarded transmit clock keeps running unless
+                                                domain reset bit is set                                                     the gearing of its bank holds its edge clock
+                                                                                                                            (below). The clock monitor restarts with both
                                                                                                                             sides lost, so the engines stay in FILLGEN for
                                                                                                                             256 transmit word cycles after the release. The
                                                                                                                             receive sides are not reset and their lanes keep
                                                                                                                             lock. Registers and counters are kept.
  transmit configuration     tx_word_clock       reset_n is low               lib_reset_sync, 2 stages    2nd edge           The port configuration copies of the transmit
                                                                              in tx_word_clock                               side hold the register reset values.
- SDRAM                      SDRAM clock         reset_n is low, PLL_LR is    one lib_reset_sync of 2     3rd edge           The controller drops CKE at once, holds the pins
-                                                unlocked, or the SDRAM       stages per cause in each                       idle and runs its power-up sequence again after
-                                                domain reset bit is set      clock, joined in one flop                      the release. A running capture ends and the
-                                                                                                                            contents of the ring are lost. A bulk readout in
+ SDRAM                      SDRAM clock         reset_n is low, PLL_LR is    lib_reset_sync of the pin   3rd edge           The controller drops CKE at once, holds the pins
+                                                unlocked, or the SDRAM       and a lib_sync of 2 stages                     idle and runs its power-up sequence again after
+                                                domain reset bit is set      per other cause in each                        the release. A running capture ends and the
+                                                                             clock, joined in one flop                      contents of the ring are lost. A bulk readout in
                                                                                                                             progress is completed with zero words. Status
                                                                                                                             bit 27 reads 1 until the power-up sequence and
                                                                                                                             the read training are done, about 123 us after
@@ -1065,41 +1069,40 @@ of the cause, on which the reset is released.
                                                                              stages in the SDRAM clock,                     the read delay copy and the read training copy
                                                                              one in the trace unit and                      hold their reset values, 0x040 for the read
                                                                              one for X31 and X32                            delay.
- capture, transmit side     tx_word_clock       the transmit domain is in    lib_reset_sync of           2nd edge after     The recorder, the packer and the write side of
-                                                reset, or in_service of the  in_service, 2 stages,       the later of the   the capture FIFO are held, so a running capture
-                                                SDRAM controller is low      joined with the transmit    transmit reset     ends and the write pointer clears (X21, X23).
-                                                (SDRAM reset or failed       reset in a second           and the
-                                                training)                    lib_reset_sync, 2 stages,   synchronized
-                                                                             both in tx_word_clock       in_service
- capture, SDRAM side        SDRAM clock         in_service is low, or        lib_reset_sync of           2nd edge after     The read side of the capture FIFO and the ring
-                                                tx_in_service is low         tx_in_service, 2 stages,    the later of       writer are held, and the read pointer clears.
-                                                (transmit domain in reset,   joined with in_service in   in_service and
-                                                and for one transmit cycle   a second lib_reset_sync, 2  the synchronized
-                                                after its release)           stages, both in the SDRAM   tx_in_service
-                                                                             clock
- gearing sequencer, bank b  tx_word_clock       reset_n is low or the PLL    lib_reset_sync in           2nd edge           The sequencer holds its reset step, with the
-                                                of the bank is unlocked      lib_gearing_sync, 2 stages                     edge clock stopped, the DDR cells in reset and
-                                                (PLL_UL, PLL_UR, PLL_LL)     in tx_word_clock                               the ready flag low, so every domain that waits
-                                                                                                                            for the bank is held in reset. The three
-                                                                                                                            heartbeat stages clear. The start-up runs again
-                                                                                                                            after the release (below).
+ capture, transmit side     tx_word_clock       the transmit domain is in    lib_sync of in_service, 2   2nd edge after     The recorder, the packer and the write side of
+                                                reset, or in_service of the  stages, joined with the     the later of the   the capture FIFO are held, so a running capture
+                                                SDRAM controller is low      transmit reset in a         transmit reset     ends and the write pointer clears (X21, X23).
+                                                (SDRAM reset or failed       lib_reset_sync, 2 stages,   and the
+                                                training)                    both in tx_word_clock       synchronized
+                                                                                                         in_service
+ capture, SDRAM side        SDRAM clock         in_service is low, or        lib_sync of tx_in_service,  2nd edge after     The read side of the capture FIFO and the ring
+                                                tx_in_service is low         2 stages, joined with       the later of       writer are held, and the read pointer clears.
+                                                (transmit domain in reset,   in_service in a             in_service and
+                                                and for one transmit cycle   lib_reset_sync, 2 stages,   the synchronized
+                                                after its release)           both in the SDRAM clock     tx_in_service
+ gearing sequencer, bank b  tx_word_clock       reset_n is low or the PLL    lib_reset_sync in           2nd edge           The sequencer holds its reset step at once, with
+                                                of the bank is unlocked      lib_gearing_sync, 2 stages                     the edge clock stopped, the DDR cells in reset
+                                                (PLL_UL, PLL_UR, PLL_LL,     in tx_word_clock                               and the ready flag low, so every domain that
+                                                PLL_LR)                                                                     waits for the bank enters reset on its third
+                                                                                                                            edge. The three heartbeat stages clear. The
+                                                                                                                            start-up runs again after the release (below).
  gearing heartbeat, bank b  rx_sclk[s],         reset_n is low               lib_reset_sync in           2nd edge once the  The heartbeat count of the bank is held at zero.
-                            tx_sclk[0]                                       lib_gearing_sync, 2 stages  half-rate clock
+                            tx_sclk[b]                                       lib_gearing_sync, 2 stages  half-rate clock
                                                                              in the half-rate clock      runs, from WAIT
                                                                                                          on
  clock monitor heartbeat    rx_sclk[s]          reset_n is low               lib_reset_sync, 2 stages    2nd edge           The heartbeat stops, and the side is reported
                                                                              in rx_sclk[s]                                  lost until its clock has toggled for 256
                                                                                                                             transmit word cycles.
- flush, port p              rx_word_clock of    the engine flushes the port  lib_reset_sync of the       2nd edge           The elastic bank write count and the receive
-                            the port's side     (section 3.6)                transmit flush flop, 2                         copy of the read count are held at zero.
-                                                                             stages in the receive word
-                                                                             clock
+ flush, port p              rx_word_clock of    the engine flushes the port  lib_sync of the transmit    2nd edge           The elastic bank write count is cleared at each
+                            the port's side     (section 3.6)                flush flop, 2 stages in                        edge while the flush is seen, and nothing is
+                                                                             the receive word clock,                        written. The count and the receive copy of the
+                                                                             reset by the receive reset                     read count see the device reset alone.
 ========================== =================== ============================ =========================== ================== =================================================
 
 The release of every reset at power-up is given in the following table, for
 usb_clock running and reset_n rising well before the PLLs lock. The bus is
 released first, and the SDRAM domain before the transmit domain, which
-waits for PLL_LR as well as for the left transmit gearing. The gearing
+waits for both transmit gearings. The gearing
 sequencers run on the transmit word clock, so no bank starts before PLL_LL
 runs. The lock times are not known, so a receive side can leave reset
 before or after the SDRAM and transmit domains.
@@ -1114,9 +1117,9 @@ before or after the SDRAM and transmit domains.
                              copies, SDRAM copies, clock monitor and gearing heartbeats)
  gearing sequencer, bank b   2nd transmit word edge after the PLL of the bank locks
  SDRAM                       3rd SDRAM clock edge after PLL_LR locks
- transmit                    3rd edge after the left transmit gearing ready flag rises,
-                             about 52 transmit word cycles (1.04 us) after PLL_LL locks,
-                             and not before PLL_LR has locked
+ transmit                    3rd edge after the later of the two transmit gearing ready
+                             flags rises, about 52 transmit word cycles (1.04 us) after the
+                             later of PLL_LL and PLL_LR locks
  receive, side s             3rd edge after the gearing ready flag of the side rises, about
                              1.04 us after its receive PLL locks
  capture                     2nd edge after the later of the transmit and SDRAM domains has
@@ -1187,7 +1190,7 @@ the constant words that it sends are never unknown. The
 sequencer runs on the transmit word clock, which keeps running while an edge
 clock is stopped and while a forwarded clock is missing. It is held in reset
 while reset_n is low or the PLL of its bank is unlocked (PLL_UL and PLL_UR
-for the receive banks, PLL_LL for the left transmit bank), so the start-up
+for the receive banks, PLL_LL and PLL_LR for the transmit banks), so the start-up
 runs after power-up and after every lock. It also runs after every recovery
 from a lost clock, by the rules given below. The steps are listed in the
 following table, in transmit word cycles of 20 ns.
@@ -1260,16 +1263,17 @@ that ECLKSYNCB is assumed to take to stop. The sequencer reset sets STOP and
 the DDR cell reset at once and clears the CLKDIVF RST, so a reset or lock
 loss in mid sequence releases the divider with the clock still held.
 
-The left transmit bank forwards host_tx_clock through an ODDRX2F on its own
-edge clock, so that clock stops with the bank. It is held low while reset_n
-is low and while PLL_LL is unlocked. After every PLL_LL lock it starts about
-4 cycles (80 ns) later, runs for about 31 cycles (0.6 us) and then stops for
-the 12 held cycles (at least 240 ns) before it runs on. The transmit domain
-is in reset through all of this, because it waits for the left transmit
-ready flag, and the host transmit lanes are held at 0. The far end therefore
-sees its forwarded clock stop for at least 240 ns shortly after every PLL_LL
-lock, and its own lost-clock handling must cover this. line_tx_clock is not
-stopped by any sequence.
+Each transmit bank forwards its clock (host_tx_clock on the left,
+line_tx_clock on the right) through an ODDRX2F on its own edge clock, so
+that clock stops with the bank. It is held low while reset_n is low and
+while the PLL of the bank (PLL_LL, PLL_LR) is unlocked. After every lock of
+that PLL it starts about 4 cycles (80 ns) later, runs for about 31 cycles
+(0.6 us) and then stops for the 12 held cycles (at least 240 ns) before it
+runs on. The transmit domain is in reset through all of this, because it
+waits for the ready flags of both transmit banks, and the transmit lanes
+are held at 0. The far end therefore sees its forwarded clock stop for at
+least 240 ns shortly after every lock of the PLL of the bank, and its own
+lost-clock handling must cover this.
 
 8 Pins and Banks
 ================
@@ -1457,13 +1461,13 @@ source net. The fields of a trace command (X15) load straight into transmit
 registers when the synchronized sequence steps, and the command acts on
 that copy one cycle later, together with the echo. The capture reset of
 each side (X21, X23) is built from the other domain's reset alone, taken
-into the local domain by a lib_reset_sync and combined with the local reset
-in a second lib_reset_sync. On the transmit side the SDRAM domain is
+into the local domain by a lib_sync and combined with the local reset in a
+lib_reset_sync. On the transmit side the SDRAM domain is
 represented by in_service of the controller, which the SDRAM reset clears
 and a failed training holds low (section 11.2.9). On the SDRAM side the
 transmit domain is represented by tx_in_service of the trace unit, a
-transmit register that the transmit reset clears at once and that is set
-one transmit cycle after the release. It drives the two stages alone, so
+transmit register that the transmit reset clears and that is set one
+transmit cycle after the release. It drives the two stages alone, so
 the placer puts it beside them, where a synchronizer on the transmit reset
 net itself took up to 8.17 ns from the net's driver against the 8 ns bound
 of X23 (seed 3 of the release route of commit 22b6ca0). The bus side of the trace
@@ -1472,8 +1476,8 @@ transmit flop of the elastic bank, and only that flop crosses. The copy holds
 the flush at the receive side for one more transmit cycle, so a column that
 arrives in that cycle is discarded with those that arrived during the flush,
 and the engine starts again from the next marker as after any flush. Each
-domain reset bit (X23) drives a lib_reset_sync of its own in every domain
-that it resets (section 7.2). The readout request fields (X22), which the bus
+domain reset bit (X23) drives a lib_sync of its own in every domain that it
+resets (section 7.2). The readout request fields (X22), which the bus
 side reduces to the first eight-word block, the burst count and its read
 pointer, load straight into SDRAM registers while the synchronized request
 is low, and these hold once it is seen high. The SDRAM side takes the
@@ -1487,8 +1491,7 @@ every cycle in which the lane delivers a word. The gearing heartbeat of each
 bank with a CLKDIVF (X29) is the top bit of a count in the half-rate clock,
 and it crosses into the transmit word clock in three stages like the clock
 monitor toggle. The gearing ready flag (X30) is a register of the start-up
-sequencer with a lib_reset_sync of its own in every domain that waits for
-it. The STOP input of ECLKSYNCB and the RST input of CLKDIVF are driven
+sequencer with a lib_sync of its own in every domain that waits for it. The STOP input of ECLKSYNCB and the RST input of CLKDIVF are driven
 straight by sequencer registers. They have no clock at the primitive, and
 their timing is set by the steps of the sequence (section 7.2).
 
@@ -1507,10 +1510,10 @@ meets the rule.
 
 The receive PLL lock (X11) comes from the PLL itself, with no source
 register, and is synchronized in two stages into the transmit word clock, so
-it has no routed bound. The locks of the receive PLLs and of PLL_LL also
-reset the start-up sequencers through a lib_reset_sync in the transmit word
-clock. The release of each domain reset (X23) is
-synchronized by the lib_reset_sync of each of its causes. Both sides of
+it has no routed bound. The locks of the receive PLLs and of both transmit
+PLLs also reset the start-up sequencers through a lib_reset_sync in the
+transmit word clock. The assertion and the release of a domain reset by its
+register bit (X23) are synchronized by the lib_sync of the bit. Both sides of
 every handshake copy (X12, X13, X31, X32) see the device reset pin alone,
 through a lib_reset_sync in each clock, so their resets cross no clock and a
 domain reset never leaves the request and the acknowledge out of step.
@@ -1556,10 +1559,13 @@ in the following table.
                own side is released.
  X5, X6        A receive side in reset writes no column, so the count holds.
                While the transmit side is in reset the bank is flushed, the
-               count is held at zero and the transmit copy is zero.
- X7            The receive copy is cleared by the flush, and the transmit
-               count is cleared by the transmit reset and by the flush.
- X8, X9        The flush asserts even with the receive clock stopped.
+               count is cleared once the receive side takes the flush, and the
+               transmit copy is zero.
+ X7            The receive copy sees the device reset alone and follows the
+               transmit count, which the transmit reset and the flush clear.
+ X8, X9        The receive side takes the flush only while its clock runs and
+               its domain is out of reset. Until the acknowledge returns with a
+               zero count, the engine holds the flush and stays in FILLGEN.
  X10, X11      While the transmit side is in reset both sides read as lost.
  X12           The copy keeps its value through a receive or transmit reset,
                because its reset is the device reset. A bus reset alone
@@ -1625,9 +1631,9 @@ in the following table.
                count is held at 0.
  X30           The ready flag is cleared by the sequencer reset and when the
                heartbeat falls silent in READY. Each domain that waits for it
-               takes it through a lib_reset_sync of its own, so the domain
-               reset asserts at once when the flag falls and is released on
-               the 3rd edge of the domain clock after it rises (section 7.2).
+               takes it through a lib_sync of its own, so the domain reset
+               asserts on the 3rd edge of the domain clock after the flag falls
+               and is released on the 3rd edge after it rises (section 7.2).
                A reset of a waiting domain leaves the sequencer and its flag
                alone, so it does not restart the start-up.
  X31           The SDRAM side keeps its copy through an SDRAM reset, because
@@ -1640,6 +1646,54 @@ in the following table.
                and the new result follows once, at the end of the training or
                its skip.
 ============= ================================================================
+
+9.1 Reset Domains
+-----------------
+
+A reset-domain crossing is a path from a register that a reset clears
+asynchronously to a register, RAM write port, I/O register or DDR cell of
+the same clock that this reset does not clear. The reset can clear the
+source between two edges, inside the setup window of the reader, so that the
+bits of a count, its Gray copy or the write enables of the three RAMs of a
+lane bank take different steps. The design has none but the row of the
+table below. Every domain reset other than the reset pin is asserted by a
+register of the domain's own clock (section 7.2), the flush clears the
+elastic bank count at a receive edge, and each capture reset samples the
+other domain's flag.
+
+The rule is checked on the synthesized netlist by ``make check-resets``
+(scripts/reset_domains.py). The cone behind every input of a flip-flop,
+DP16KD write port, distributed RAM write port and DDR cell is traced back to
+the source registers of the same clock. The asynchronous causes of a
+source's reset are the pins, PLL lock outputs and registers of other clocks
+behind its reset net, through reset synchronizers. The check fails when a
+source has a cause that does not also reset the reader asynchronously. Three
+cases pass. The reset pin clears every count, pointer and flag of the design
+and is exempt. A source that drives the first stage of a synchronizer (a
+flip-flop that loads on every edge, with no logic in front, and feeds only
+such flip-flops of the same clock) is taken as a crossing, like a source of
+another clock, which the checks of this section cover. A violation that a
+row of constraints/reset_crossings.csv names is accepted and reported with
+its row, and a row that names no violation fails the check. The accepted row
+is listed in the following table.
+
+===== ==================================== ==========================================================
+ No.   Crossing                             Reason
+===== ==================================== ==========================================================
+ R1    receive DDR cells into the capture   The start-up sequencer resets the IDDRX2F cells at once
+       register of their bank (32 bits per  at the pin and at a lock loss of the bank's PLL. The pin
+       bank)                                resets the half-rate domain at once, and a lock loss
+                                            resets it and the lanes and ports of the side on the
+                                            third edge of their clocks, before a value captured in
+                                            between can reach the elastic bank. In the held steps of
+                                            the start-up the half-rate clock is stopped, so the
+                                            capture register takes no value while the cells are
+                                            reset then.
+===== ==================================== ==========================================================
+
+The start-up sequencer is the one block that takes a PLL lock at once, so
+that it stops its edge clock at once. Its ready flag reaches every domain,
+the clock monitor included, through a lib_sync.
 
 10 Sizes and Budgets
 ====================
@@ -1659,10 +1713,10 @@ is one every 400 us in 8b/10b mode.
 
 The lanes of a port may arrive up to 64 characters apart, which is 1.28 us.
 In 8b/10b mode that is 64 / 4 = 16 columns. In 257b mode it is
-1.28 us / 64.25 ns = 19.9 columns, and the block phase of each lane adds up to
-8 columns because words arrive a block at a time, so the lanes are at most
-28 columns apart. The deskew window of 29 columns covers this with one column
-for the time at which a marker is recorded. It is 29 x 4 = 116 receive word
+1.28 us / 64.25 ns = 19.9 columns. Words arrive a block at a time, and the
+64 characters include any difference between the block phases of the lanes,
+so the lanes are at most 20 columns apart. The deskew window of 29 columns
+covers this with one column for the time at which a marker is recorded. It is 29 x 4 = 116 receive word
 cycles in 8b/10b mode and 29 x 3.21 = 93 cycles in 257b mode.
 
 10.3 Bank Depth
