@@ -11,8 +11,8 @@ LINE_PHASE_SUMMARY    := tests/unit/line_phase/line_phase_summary.py
 LINE_PHASE_SETS       := generic ecp5
 LINE_PHASE_STEPS      := 32
 LINE_PHASE_STEP_PS    := 250
-LINE_PHASE_JOBS       ?= 15
-LINE_PHASE_BUILD_JOBS ?= 8
+LINE_PHASE_JOBS       ?= 4
+LINE_PHASE_BUILD_JOBS ?= 4
 LINE_PHASE_TIMEOUT    ?= 60
 
 LINE_PHASE_RTL     := rtl/core/efifo_pkg.sv \

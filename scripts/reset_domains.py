@@ -25,9 +25,9 @@ walked like its data.
 The causes of an asynchronous reset, relative to the clock C of its register,
 are found by walking back from the reset net through logic. A flip-flop with
 an asynchronous reset is passed through into its own reset net. A flip-flop
-of another clock whose data input is not constant is a cause as well, since
-it can assert the reset at its own edges, and a flip-flop of C without an
-asynchronous reset adds nothing. Every other driver, a pin or a PLL LOCK among them, is a
+of another clock is a cause as well, since it can assert the reset at its
+own edges, and a flip-flop of C without an asynchronous reset adds
+nothing. Every other driver, a pin or a PLL LOCK among them, is a
 cause named by its net.
 
 The cone of every input of a register R other than its clock and its
@@ -305,8 +305,7 @@ class Check:
                 reset = async_reset(cell)
                 if reset is not None:
                     behind = [reset]
-                other_clock = self.domains.of(self.netlist.bit(name, "CLK")) != register.clock
-                if other_clock and not constant(self.netlist.bit(name, "DI")):
+                if self.domains.of(self.netlist.bit(name, "CLK")) != register.clock:
                     found.add(bit)
             else:
                 found.add(bit)

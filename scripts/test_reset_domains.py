@@ -59,7 +59,7 @@ def main():
     passed = 0
     with tempfile.TemporaryDirectory() as folder:
         try:
-            clean, lock, soft, memory, other, stage = (synthesize(folder, fault) for fault in range(6))
+            clean, lock, soft, memory, other, stage, kill = (synthesize(folder, fault) for fault in range(7))
         except (OSError, subprocess.CalledProcessError) as error:
             print(f"FAIL synthesis of the test design: {error}")
             sys.exit(1)
@@ -95,6 +95,8 @@ def main():
              ("causes lock", "other_sink_TRELLIS_FF_Q.DI <- lock_source")),
             ("source into a first stage that also drives logic", stage, (),
              ("causes lock", "flag_sync")),
+            ("source cleared by a set-once flag of another clock", kill, (),
+             ("causes kill_b", "plain_sink_TRELLIS_FF_Q.DI <- kill_source")),
             ("source reset by the device pin with another pin exempt", clean, ("--exempt", "other_reset_n"),
              ("causes reset_n", "exempt_sink_TRELLIS_FF_Q.DI <-", "exempt causes other_reset_n")),
         ]

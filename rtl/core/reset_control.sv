@@ -11,6 +11,8 @@ module reset_control (
   input  logic [1:0] tx_pll_locked,
   input  logic [1:0] rx_gearing_ready,
   input  logic [1:0] tx_gearing_ready,
+  input  logic [1:0] rx_gearing_reset,
+  input  logic [1:0] tx_gearing_reset,
 
   input  logic [1:0] rx_word_clock,
   input  logic [1:0] rx_sclk,
@@ -69,6 +71,13 @@ module reset_control (
 
   assign register_source = {domain_reset[3], {3{domain_reset[2]}}, {2{domain_reset[1:0]}}};
 
+  // A sequencer reset stops the half-rate clock of its bank at once, before
+  // the half-rate domain could sample the fall of the ready flag, and the
+  // gearbox would send stale words when the sequence runs the clock again.
+  // The DDR cell reset of the bank, which the sequencer reset sets at once
+  // with the fall of ready, therefore resets the bank's own half-rate domain
+  // at once, and the sampled ready flag holds it until the start-up is done.
+
   // ------------------------------------------------------------------
   // Receive, transmit and SDRAM domains
   // ------------------------------------------------------------------
@@ -77,6 +86,7 @@ module reset_control (
     logic [1:0] lock_synced;
     logic [1:0] gearing_synced;
     logic       register_synced;
+    logic       held_reset_n;
     logic       released;
 
     lib_reset_sync u_device (
@@ -108,10 +118,34 @@ module reset_control (
       .q       (register_synced)
     );
 
+    if (domain == 2 || domain == 3) begin : g_rx_held
+      logic gearing_reset_n;
+
+      lib_reset_sync u_gearing_reset (
+        .clock         (domain_clock[domain]),
+        .async_reset_n (!rx_gearing_reset[domain - 2]),
+        .reset_n       (gearing_reset_n)
+      );
+
+      assign held_reset_n = device_reset_n && gearing_reset_n;
+    end else if (domain == 5 || domain == 6) begin : g_tx_held
+      logic gearing_reset_n;
+
+      lib_reset_sync u_gearing_reset (
+        .clock         (domain_clock[domain]),
+        .async_reset_n (!tx_gearing_reset[domain - 5]),
+        .reset_n       (gearing_reset_n)
+      );
+
+      assign held_reset_n = device_reset_n && gearing_reset_n;
+    end else begin : g_device
+      assign held_reset_n = device_reset_n;
+    end
+
     // The domain reset net is driven by a register of its own clock
-    always_ff @(posedge domain_clock[domain] or negedge device_reset_n) begin
-      if (!device_reset_n) released <= 1'b0;
-      else                 released <= &lock_synced && &gearing_synced && !register_synced;
+    always_ff @(posedge domain_clock[domain] or negedge held_reset_n) begin
+      if (!held_reset_n) released <= 1'b0;
+      else               released <= &lock_synced && &gearing_synced && !register_synced;
     end
 
     assign domain_reset_n[domain] = released;

@@ -17,6 +17,7 @@ module rx_bank #(
   input  logic                  reset_n,
   input  logic                  locked,
   output logic                  gearing_ready,
+  output logic                  gearing_reset,
 
   output logic                  sclk,
   input  logic                  sclk_reset_n,
@@ -68,6 +69,8 @@ module rx_bank #(
     .ddr_reset     (ddr_reset),
     .ready         (gearing_ready)
   );
+
+  assign gearing_reset = ddr_reset;
 
   // ------------------------------------------------------------------
   // Per-lane delay and capture

@@ -20,6 +20,7 @@ module tx_bank #(
   input  logic                  reset_n,
   input  logic                  locked,
   output logic                  gearing_ready,
+  output logic                  gearing_reset,
 
   input  logic                  word_clock,
   input  logic                  word_reset_n,
@@ -91,6 +92,8 @@ module tx_bank #(
     .ddr_reset     (ddr_reset),
     .ready         (gearing_ready)
   );
+
+  assign gearing_reset = ddr_reset;
 
   // ------------------------------------------------------------------
   // Crossing from the word clock

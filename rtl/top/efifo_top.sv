@@ -143,6 +143,7 @@ module efifo_top (
   logic [1:0][7:0][9:0] rx_group;
   logic [1:0][7:0]      rx_group_valid;
   logic [1:0]           rx_gearing_ready;
+  logic [1:0]           rx_gearing_reset;
 
   // Every start-up sequence runs on the transmit word clock, which keeps
   // running while an edge clock is stopped or a forwarded clock is lost
@@ -156,6 +157,7 @@ module efifo_top (
     .reset_n        (reset_n),
     .locked         (rx_pll_locked[0]),
     .gearing_ready  (rx_gearing_ready[0]),
+    .gearing_reset  (rx_gearing_reset[0]),
     .sclk           (rx_sclk[0]),
     .sclk_reset_n   (rx_sclk_reset_n[0]),
     .word_clock     (rx_word_clock[0]),
@@ -176,6 +178,7 @@ module efifo_top (
     .reset_n        (reset_n),
     .locked         (rx_pll_locked[1]),
     .gearing_ready  (rx_gearing_ready[1]),
+    .gearing_reset  (rx_gearing_reset[1]),
     .sclk           (rx_sclk[1]),
     .sclk_reset_n   (rx_sclk_reset_n[1]),
     .word_clock     (rx_word_clock[1]),
@@ -194,6 +197,7 @@ module efifo_top (
   logic                 tx_word_reset_n;
   logic [1:0][7:0][9:0] tx_group;
   logic [1:0]           tx_gearing_ready;
+  logic [1:0]           tx_gearing_reset;
 
   // Each bank divides its own edge clock source: the left bank on CLKDIV_L1
   // through the left edge bridge, the right bank on CLKDIV_R1 through a
@@ -210,6 +214,7 @@ module efifo_top (
     .reset_n        (reset_n),
     .locked         (tx_pll_locked[0]),
     .gearing_ready  (tx_gearing_ready[0]),
+    .gearing_reset  (tx_gearing_reset[0]),
     .word_clock     (tx_word_clock),
     .word_reset_n   (tx_word_reset_n),
     .tx_group       (tx_group[0]),
@@ -229,6 +234,7 @@ module efifo_top (
     .reset_n        (reset_n),
     .locked         (tx_pll_locked[1]),
     .gearing_ready  (tx_gearing_ready[1]),
+    .gearing_reset  (tx_gearing_reset[1]),
     .word_clock     (tx_word_clock),
     .word_reset_n   (tx_word_reset_n),
     .tx_group       (tx_group[1]),
@@ -280,6 +286,7 @@ module efifo_top (
     .rx_sclk              (rx_sclk),
     .rx_pll_locked        (rx_pll_locked),
     .rx_gearing_ready     (rx_gearing_ready),
+    .rx_gearing_reset     (rx_gearing_reset),
     .rx_word_reset_n      (rx_word_reset_n),
     .rx_sclk_reset_n      (rx_sclk_reset_n),
     .rx_group             (rx_group),
@@ -290,6 +297,7 @@ module efifo_top (
     .tx_sclk              (tx_sclk),
     .tx_pll_locked        (tx_pll_locked),
     .tx_gearing_ready     (tx_gearing_ready),
+    .tx_gearing_reset     (tx_gearing_reset),
     .tx_word_reset_n      (tx_word_reset_n),
     .tx_sclk_reset_n      (tx_sclk_reset_n),
     .tx_group             (tx_group),

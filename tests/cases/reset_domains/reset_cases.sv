@@ -34,7 +34,7 @@ module reset_cases #(
   input  logic        write,
   input  logic [8:0]  write_address,
   input  logic [8:0]  read_address,
-  output logic [9:0]  sinks,
+  output logic [10:0] sinks,
   output logic [15:0] memory_data
 );
 
@@ -71,6 +71,14 @@ module reset_cases #(
 
   always_ff @(posedge clock_a) clear_sync <= clear;
 
+  // A flag of clock_b that is set once and never cleared
+  logic kill_b;
+
+  always_ff @(posedge clock_b or negedge reset_n) begin
+    if (!reset_n)  kill_b <= 1'b0;
+    else if (clear) kill_b <= 1'b1;
+  end
+
   // ------------------------------------------------------------------
   // Sources of clock_a
   // ------------------------------------------------------------------
@@ -97,6 +105,13 @@ module reset_cases #(
   always_ff @(posedge clock_a or negedge soft_domain_reset_n) begin
     if (!soft_domain_reset_n) soft_source <= 1'b0;
     else                      soft_source <= data[3];
+  end
+
+  logic kill_source;
+
+  always_ff @(posedge clock_a or posedge kill_b) begin
+    if (kill_b) kill_source <= 1'b0;
+    else        kill_source <= data[2];
   end
 
   // ------------------------------------------------------------------
@@ -132,6 +147,7 @@ module reset_cases #(
     case (FAULT)
       1:       plain_sink <= lock_source ^ data[0];
       2:       plain_sink <= soft_source ^ data[0];
+      6:       plain_sink <= kill_source ^ data[0];
       default: plain_sink <= data[0] ^ data[1];
     endcase
   end
@@ -151,7 +167,7 @@ module reset_cases #(
     flag_sink <= FAULT == 5 ? flag_sync[0] ^ data[1] : data[1];
   end
 
-  assign sinks = {flag_sink, flag_sync[1], remote_sync[1], soft_source, same_sink, plain_sink, other_sink,
+  assign sinks = {kill_source, flag_sink, flag_sync[1], remote_sync[1], soft_source, same_sink, plain_sink, other_sink,
                   exempt_sink, clear_sink, lock_source};
 
   // ------------------------------------------------------------------

@@ -34,9 +34,9 @@ passed, M failed` line.
 | lint | `lint` | Verilator `-Wall` lint of the core and of the top level with both wrapper sets |
 | parse | `parse` | yosys `read_slang` of every RTL file |
 | model-test | `model-test` | unit tests of the reference model, judged against `tests/known_failures.txt` |
-| unit-tests | `unit-tests mutation-ci` | unit testbenches of the lanes, the transmit lane in 257b, the port unit (compared with the model), the bridge, the domain copies through a bus reset, the SDRAM controller with its checking model and read training, the trace unit and the gearing start-up, the self-tests of the place-and-route summary, the interface budget check, the clock-domain check, the edge clock site check and the ring digest check of the long suite, the check that the netlist smoke test reads the same primitive models as the top-level testbench, and the hold probe, seven at a time; in the same make, the planted faults of `tests/mutation/faults.csv`, each of which must be caught by a check that passes on the unchanged design: a unit testbench is the target of this make on this checkout, and lint, the constraint and flow checks and the smoke test, when a fault reaches them, run on an unchanged copy |
+| unit-tests | `unit-tests mutation-ci` | unit testbenches of the lanes, the transmit lane in 257b, the port unit (compared with the model), the bridge, the domain copies through a bus reset, the SDRAM controller with its checking model and read training, the trace unit and the gearing start-up, the line word phase of efifo_top against the PLL phase with both wrapper sets (`make line-phase-test`) and the self-test of its lane checker, the self-tests of the place-and-route summary, the interface budget check, the clock-domain check, the reset-domain check, the edge clock site check and the ring digest check of the long suite, the check that the netlist smoke test reads the same primitive models as the top-level testbench, and the hold probe, seven at a time; in the same make, the planted faults of `tests/mutation/faults.csv`, each of which must be caught by a check that passes on the unchanged design: a unit testbench is the target of this make on this checkout, and lint, the constraint and flow checks and the smoke test, when a fault reaches them, run on an unchanged copy |
 | tb-short | `tb-short` | short top-level tests on Verilator through the real pins, in 8b/10b and 257b |
-| pack | `pack check-domains` | `synth_ecp5 -nowidelut` of the whole design, `nextpnr-ecp5 --pack-only`, the check that every edge clock cell is packed on the site of its BEL attribute (`scripts/check_edge_clocks.py`), and the check that every clock crossing of the netlist leaves a register of one domain (`scripts/crossing_domains.py`) |
+| pack | `pack check-domains check-resets` | `synth_ecp5 -nowidelut` of the whole design, `nextpnr-ecp5 --pack-only`, the check that every edge clock cell is packed on the site of its BEL attribute (`scripts/check_edge_clocks.py`), the check that every clock crossing of the netlist leaves a register of one domain (`scripts/crossing_domains.py`), and the check that no register, RAM write port or DDR cell reads a register of its clock that a reset clears asynchronously without clearing the reader (`scripts/reset_domains.py`, with the accepted rows of `constraints/reset_crossings.csv`) |
 
 Other targets: `make mutation` runs the planted faults alone, each check
 that catches one run on an unchanged copy. `make release` rebuilds every full-size result from the
@@ -174,10 +174,12 @@ Each open item is listed with its reason.
 | Sizes against the estimates | LUT4 cells of the out-of-context runs in the release runs of commits 6a1a1c9 and 9c4a08c, which give the same figures: port unit 5,522 per port (classifier and engine estimated at 2,800), receive lane 1,361 (1,000), trace unit 4,591 (2,500), bridge, registers and counters 4,112 in their harness (2,000), SDRAM controller with the read training 1,566 (1,500); the design fills 79 % of the logic cells (66,321 of 83,640 on seed 1) |
 | Bus domain reset alone | built and tested at the top level (`bus_reset_config`, `bus_reset_transmit`, `bus_reset_sdram_status`, `bus_reset_training`). The bus reset alone reaches the registers asynchronously, so a configuration copy can sample a mixed value at the assertion, which the next transfer replaces within the bound; the pins cannot make this reset, and no simulation shows the mixed value. Status bit 27 reads 1 during the bus reset and for 2 bus cycles after it, because the readout keeps its synchronizer on the bus reset. `bus_reset_transmit` and `bus_reset_sdram_status` pass on the RTL before the fix as well, so the old faults are caught only by the trace unit testbench |
 | Trace control register | a control write sends the arm or stop of bit 4 first and then the trigger of bit 5, so a write of 0x20 stops a running capture, and a running capture is triggered with 0x30. An arm ignored because a capture runs completes with 0x00 and its port and source are read back, so they can differ from those of the running capture. An arm is accepted while the SDRAM read training runs (status bit 27 reads 1), and the capture FIFO then fills in about 80 us and drops units, marked by an overrun record, until the training passes. A change of line format on the recorded port leaves no record (Elasticity Subsystem Interface, sections 3.3 and 6) |
-| Right transmit half-rate clock | comes from PLL_LR CLKOS, not CLKDIVF, because nextpnr 0.11 chooses the edge clock network itself and gives both banks of the right edge ECLK0, so CLKDIV_R0 serves the receive bank alone (`make edge-clock-trial`, Edge Clock Dividers and Gearing Start-Up); the ODDRX2F pairing of a PLL clock with its edge clock on bank 3 remains a hardware risk. The left transmit bank divides its edge clock on CLKDIV_L1 through the left edge bridge, and nextpnr writes no ECLKBRIDGECS mode bit, so the arrangement is not known to work on the device |
+| Transmit edge clocks | every bank divides its own edge clock source, and no word boundary rests on the phase between two PLL outputs (review finding D41). The DDR cells of bank 3 take ECLK0 and their divider takes ECLK1 of the same bank, through two ECLKSYNCB cells with one source (PLL_LR CLKOP) and one STOP, because nextpnr 0.11 gives both right banks ECLK0 and CLKDIV_R0 to the receive bank; the skew between the two edge clock networks of bank 3 is not in the timing database and is taken to be small. The left transmit bank divides its edge clock on CLKDIV_L1 through the left edge bridge, and nextpnr writes no ECLKBRIDGECS mode bit. Neither arrangement is known to work on the device |
 | PLL output phases | ecppll and the Lattice convention for CPHASE differ by an offset that depends on the divider alone, so the 5.0 ns between CLKOS2 and CLKOS3 (both divider 4) holds under either; no PLL phase is confirmed on the device |
 | DELAYF tap delay | 25 ps per tap is assumed; the lane does not track the eye after training and does not re-centre when the eye changes |
-| ECP5 gearing start-up | the ECLKSYNCB stop with the CLKDIVF and lane DDR cell reset runs on both receive banks and the left transmit bank. The gearing unit testbench (`make gearing-unit-test`) passes 466 of 492 cases on each wrapper set, and 26 are listed misses (`tests/unit/gearing/known_misses.txt`): a forwarded clock that stops low in the last 8 cycles of WAIT is not seen before STOP rises, and because ECLKSYNCB takes STOP only at a falling edge of its input, a clock that returns in the held steps reaches the divider while its reset is high (13 cases) or loses the word phase while ready still rises (11 cases); 2 are a model artefact. No fix is built. The 80 ns allowed for the stop and the margin of the 8-cycle START bound are assumed, and the top-level tests do not exercise the START bound or the READY limit, because the PLL model unlocks before the heartbeat falls silent. A receive side is reported lost while its sequencer is not ready (commit 5eef9cf), which no test exercises. host_tx_clock stops for at least 240 ns about 0.7 us after every PLL_LL lock and is low while PLL_LL is unlocked (Elasticity Subsystem Interface, section 1.3). The DDR cell RST pins are not timed. Bit alignment still absorbs the receive word offset, and the fixed word phase is not used by the lanes |
+| ECP5 gearing start-up | the ECLKSYNCB stop with the CLKDIVF and lane DDR cell reset runs on every bank. The gearing unit testbench (`make gearing-unit-test`) passes 466 of 492 cases on each wrapper set, and 26 are listed misses (`tests/unit/gearing/known_misses.txt`): a forwarded clock that stops low in the last 8 cycles of WAIT is not seen before STOP rises, and because ECLKSYNCB takes STOP only at a falling edge of its input, a clock that returns in the held steps reaches the divider while its reset is high (13 cases) or loses the word phase while ready still rises (11 cases); 2 are a model artefact. No fix is built. The 80 ns allowed for the stop and the margin of the 8-cycle START bound are assumed, and the top-level tests do not exercise the START bound or the READY limit, because the PLL model unlocks before the heartbeat falls silent. A receive side is reported lost while its sequencer is not ready (commit 5eef9cf), which no test exercises. host_tx_clock and line_tx_clock stop for at least 240 ns about 0.7 us after every lock of PLL_LL and PLL_LR and are low while their PLL is unlocked (Elasticity Subsystem Interface, section 1.3). The sequencer is the one block that takes a PLL lock at once, and its ready flag reaches every domain through a synchronizer. The DDR cell RST pins are not timed. Bit alignment still absorbs the receive word offset, and the fixed word phase is not used by the lanes |
+| Reset-domain check | `make check-resets` covers the assertion of a reset, not its release, and counts two resets with the same causes as one even when they are released by different synchronizers. DP16KD read ports and output registers are neither sinks nor sources, and a source of another clock is left to the clock-domain checks, so a multi-bit Gray source that a reset clears without clearing its reader of another clock is not found by it. A flip-flop that loads on every edge with no logic in front and feeds only such flip-flops is taken as a synchronizer, so a plain two-register pipeline of one bit passes the same way. The reset pin is exempt, on the argument that it clears every count, pointer and flag, which the check does not prove. Row R1 (receive DDR cells into the capture register, 64 violations) is accepted by the argument of Elasticity Subsystem Specification, section 9.1, which no test exercises. Cell names are those that yosys gives |
+| Line phase test | the ECP5 ODDRX2F model takes its word at every rising edge of the edge clock that finds the half-rate clock low, so with the ECP5 wrappers a word boundary that rests on a PLL phase still passes at every phase step; only the generic half of `make line-phase-test` detects it (38 of 64 runs on commit d1e64ee, all failures on the generic set) |
 | Hold analysis | nextpnr applies the clock-to-clock delay of clocks related through logic with the opposite sign (Hold and Clock-Crossing Checks of the Routed Design); no clock of the design is derived through logic, so the reported hold figures stand, but a clean report would not prove hold for such a clock |
 | Crossing names | the routed crossing check and `check-domains` match rows by the cell names that yosys gives; a renamed register needs its row changed, and the checks fail rather than pass when a row matches nothing |
 | Crossings inside distributed RAM | nextpnr gives the bank-crossing RAM (X1, X17) no timing arc from its write clock, so those crossings rest on the read following the pointer, not on a routed figure |
