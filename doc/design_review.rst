@@ -328,4 +328,29 @@ RTL were written and run. Each was fixed where the table says.
                  elastic write count, its Gray copy and the     (specification sections 7.2 and 9.1).
                  bank RAM write enables, and the event count
                  sources.
+ D43   medium    With every reset cause but the pin sampled, a  The DDR cell reset of each bank resets the bank's  a probe of efifo_top with the ECP5 models
+                 transmit PLL lock loss stopped the half-rate   own half-rate domain at once through a             on commit fa5d6aa: 0 nonzero samples on
+                 clock before its domain sampled the cause.     lib_reset_sync, and the sampled ready flag holds   either bank
+                 When the start-up ran the clock again, both    it until the start-up is done (specification
+                 transmit banks sent stale gearbox bits for     section 7.2).
+                 three half-rate cycles while the transmit
+                 domain was in reset (12 and 20 nonzero lane
+                 samples after a 3 us reference stop, commit
+                 5da9150).
+ D44   low       A domain reset bit pulse of 16 ns between two  None. The pins cannot reset the bus domain alone.  not exercised, listed in the known issues
+                 transmit word edges, which a bus reset alone
+                 can make one bus cycle after the bit was set,
+                 can reset the two transmit half-rate domains
+                 and not the transmit word domain, so the bank
+                 crossings no longer share one reset event.
+ D45   low       make check-resets missed a source cleared by   Every register of another clock behind a reset is  make resets-test, set-once case caught; the
+                 a set-once flag of another clock, and takes a  a cause. The synchronizer rule is kept and         pipeline case listed in the known issues
+                 plain two-bank register pipeline of a multi-   listed.
+                 bit count as a synchronizer.
+ D46   low       The flush clears the transmit read count in    None. The columns are discarded by the flush, so   listed in the known issues
+                 one step, and the receive copy can sample a    no data is lost.
+                 mixed value one cycle before the flush is
+                 taken, so full can be wrong for that cycle
+                 and count a dropped column. Found by
+                 reasoning, not simulated.
 ===== ========= ============================================== ================================================== ============================================

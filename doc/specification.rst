@@ -1002,11 +1002,21 @@ of their own in every domain that they reset. The samples are joined in one
 flop of the domain, which drives the domain's reset net. These domains
 therefore enter reset at once when the pin falls and on the third edge of
 their clock after any other cause, and leave it on the third edge after the
-last cause has ended. A domain whose clock is stopped when a cause other
-than the pin arrives enters reset on the third edge after its clock returns.
-The causes other than the pin are sampled because a domain reset that fell
-between two edges could clear a register inside the setup window of a
-register, RAM write port or count that the reset keeps (section 9.1). The reset domains are listed in the following table,
+last other cause has ended and not before the fifth edge after the pin
+rises. A domain whose clock is stopped when a cause other than the pin
+arrives enters reset on the third edge after its clock returns. The causes
+other than the pin are sampled because a domain reset that fell between two
+edges could clear a register inside the setup window of a register, RAM
+write port or count that the reset keeps (section 9.1).
+
+The half-rate domains are the exception. A reset of the start-up sequencer
+of a bank stops the bank's half-rate clock at once, before the domain could
+sample the fall of the ready flag, and the gearbox would then send the words
+that it held when the sequence runs the clock again. The DDR cell reset of
+the bank, which the sequencer reset sets at the same moment, therefore
+resets the bank's own half-rate domain at once through a lib_reset_sync of
+its own, and the sampled ready flag holds the domain in reset until the
+start-up is done. The reset domains are listed in the following table,
 with their synchronizers and the edge of their clock, counted from the end
 of the cause, on which the reset is released.
 
@@ -1082,8 +1092,9 @@ of the cause, on which the reset is released.
                                                 after its release)           both in the SDRAM clock     tx_in_service
  gearing sequencer, bank b  tx_word_clock       reset_n is low or the PLL    lib_reset_sync in           2nd edge           The sequencer holds its reset step at once, with
                                                 of the bank is unlocked      lib_gearing_sync, 2 stages                     the edge clock stopped, the DDR cells in reset
-                                                (PLL_UL, PLL_UR, PLL_LL,     in tx_word_clock                               and the ready flag low, so every domain that
-                                                PLL_LR)                                                                     waits for the bank enters reset on its third
+                                                (PLL_UL, PLL_UR, PLL_LL,     in tx_word_clock                               and the ready flag low. The half-rate domain of
+                                                PLL_LR)                                                                     the bank enters reset at once, and every other
+                                                                                                                            domain that waits for the bank on its third
                                                                                                                             edge. The three heartbeat stages clear. The
                                                                                                                             start-up runs again after the release (below).
  gearing heartbeat, bank b  rx_sclk[s],         reset_n is low               lib_reset_sync in           2nd edge once the  The heartbeat count of the bank is held at zero.
@@ -1656,8 +1667,9 @@ the same clock that this reset does not clear. The reset can clear the
 source between two edges, inside the setup window of the reader, so that the
 bits of a count, its Gray copy or the write enables of the three RAMs of a
 lane bank take different steps. The design has none but the row of the
-table below. Every domain reset other than the reset pin is asserted by a
-register of the domain's own clock (section 7.2), the flush clears the
+table below. Every domain reset other than the reset pin and the start-up
+of a bank is asserted by a register of the domain's own clock (section 7.2),
+the flush clears the
 elastic bank count at a receive edge, and each capture reset samples the
 other domain's flag.
 
@@ -1680,20 +1692,19 @@ is listed in the following table.
 ===== ==================================== ==========================================================
  No.   Crossing                             Reason
 ===== ==================================== ==========================================================
- R1    receive DDR cells into the capture   The start-up sequencer resets the IDDRX2F cells at once
-       register of their bank (32 bits per  at the pin and at a lock loss of the bank's PLL. The pin
-       bank)                                resets the half-rate domain at once, and a lock loss
-                                            resets it and the lanes and ports of the side on the
-                                            third edge of their clocks, before a value captured in
-                                            between can reach the elastic bank. In the held steps of
-                                            the start-up the half-rate clock is stopped, so the
-                                            capture register takes no value while the cells are
-                                            reset then.
+ R1    receive bank crossing RAM, written   The start-up sequencer resets the half-rate domain of its
+       by a half-rate domain that the       bank at once, with the DDR cells (section 7.2), so a
+       start-up resets at once              write that it meets can leave one entry mixed. The same
+                                            sequencer reset holds the read side of the crossing in
+                                            reset from the third edge of its clock until the start-up
+                                            is done, and both pointers restart at zero, so the entry
+                                            is written again before it is read.
 ===== ==================================== ==========================================================
 
 The start-up sequencer is the one block that takes a PLL lock at once, so
 that it stops its edge clock at once. Its ready flag reaches every domain,
-the clock monitor included, through a lib_sync.
+the clock monitor included, through a lib_sync, and its DDR cell reset
+reaches the half-rate domain of its bank through a lib_reset_sync.
 
 10 Sizes and Budgets
 ====================

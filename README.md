@@ -178,8 +178,9 @@ Each open item is listed with its reason.
 | PLL output phases | ecppll and the Lattice convention for CPHASE differ by an offset that depends on the divider alone, so the 5.0 ns between CLKOS2 and CLKOS3 (both divider 4) holds under either; no PLL phase is confirmed on the device |
 | DELAYF tap delay | 25 ps per tap is assumed; the lane does not track the eye after training and does not re-centre when the eye changes |
 | ECP5 gearing start-up | the ECLKSYNCB stop with the CLKDIVF and lane DDR cell reset runs on every bank. The gearing unit testbench (`make gearing-unit-test`) passes 466 of 492 cases on each wrapper set, and 26 are listed misses (`tests/unit/gearing/known_misses.txt`): a forwarded clock that stops low in the last 8 cycles of WAIT is not seen before STOP rises, and because ECLKSYNCB takes STOP only at a falling edge of its input, a clock that returns in the held steps reaches the divider while its reset is high (13 cases) or loses the word phase while ready still rises (11 cases); 2 are a model artefact. No fix is built. The 80 ns allowed for the stop and the margin of the 8-cycle START bound are assumed, and the top-level tests do not exercise the START bound or the READY limit, because the PLL model unlocks before the heartbeat falls silent. A receive side is reported lost while its sequencer is not ready (commit 5eef9cf), which no test exercises. host_tx_clock and line_tx_clock stop for at least 240 ns about 0.7 us after every lock of PLL_LL and PLL_LR and are low while their PLL is unlocked (Elasticity Subsystem Interface, section 1.3). The sequencer is the one block that takes a PLL lock at once, and its ready flag reaches every domain through a synchronizer. The DDR cell RST pins are not timed. Bit alignment still absorbs the receive word offset, and the fixed word phase is not used by the lanes |
-| Reset-domain check | `make check-resets` covers the assertion of a reset, not its release, and counts two resets with the same causes as one even when they are released by different synchronizers. DP16KD read ports and output registers are neither sinks nor sources, and a source of another clock is left to the clock-domain checks, so a multi-bit Gray source that a reset clears without clearing its reader of another clock is not found by it. A flip-flop that loads on every edge with no logic in front and feeds only such flip-flops is taken as a synchronizer, so a plain two-register pipeline of one bit passes the same way. The reset pin is exempt, on the argument that it clears every count, pointer and flag, which the check does not prove. Row R1 (receive DDR cells into the capture register, 64 violations) is accepted by the argument of Elasticity Subsystem Specification, section 9.1, which no test exercises. Cell names are those that yosys gives |
-| Line phase test | the ECP5 ODDRX2F model takes its word at every rising edge of the edge clock that finds the half-rate clock low, so with the ECP5 wrappers a word boundary that rests on a PLL phase still passes at every phase step; only the generic half of `make line-phase-test` detects it (38 of 64 runs on commit d1e64ee, all failures on the generic set) |
+| Reset-domain check | `make check-resets` covers the assertion of a reset, not its release, and counts two resets with the same causes as one even when they are released by different synchronizers. DP16KD read ports and output registers are neither sinks nor sources, and a source of another clock is left to the clock-domain checks, so a multi-bit Gray source that a reset clears without clearing its reader of another clock is not found by it. A flip-flop that loads on every edge with no logic in front and feeds only such flip-flops is taken as a synchronizer, so a plain two-register pipeline of one or more bits passes the same way (review finding D45). A source that a reset clears less often than its reader is not a violation by the rule, which is how the stale transmit words of review finding D43 passed it. The reset pin is exempt, on the argument that it clears every count, pointer and flag, which the check does not prove. Row R1 (the receive bank crossing RAM written by a half-rate domain that the start-up resets at once, 560 violations) is accepted by the argument of Elasticity Subsystem Specification, section 9.1, which no test exercises. Cell names are those that yosys gives |
+| Line phase test | the ECP5 ODDRX2F model takes its word at every rising edge of the edge clock that finds the half-rate clock low, so with the ECP5 wrappers a word boundary that rests on a PLL phase still passes at every phase step; only the generic half of `make line-phase-test` detects it (38 of 64 runs on commit d1e64ee, all failures on the generic set). Since no bank takes a PLL half-rate clock, the sweep moves a PLL output that no logic uses and guards only against its return; the skew between the two edge clock networks of bank 3 is not modelled |
+| Domain resets | every domain reset but the pin and a bank's own start-up asserts on the third edge of its clock, so a domain whose clock stops first enters reset only when the clock returns. When the heartbeat of a receive bank falls silent without a lock loss, the half-rate domain enters reset on the third edge after its clock returns and one bank crossing write can be taken while the read side is in reset, which nothing downstream reads (review). A domain reset bit pulse of 16 ns, which only a bus reset alone can make, can reset the two transmit half-rate domains without the transmit word domain (review finding D44). At a flush the receive copy of the read count can be mixed for one cycle before the flush is taken, which can count one dropped column (review finding D46, by reasoning, not simulated) |
 | Hold analysis | nextpnr applies the clock-to-clock delay of clocks related through logic with the opposite sign (Hold and Clock-Crossing Checks of the Routed Design); no clock of the design is derived through logic, so the reported hold figures stand, but a clean report would not prove hold for such a clock |
 | Crossing names | the routed crossing check and `check-domains` match rows by the cell names that yosys gives; a renamed register needs its row changed, and the checks fail rather than pass when a row matches nothing |
 | Crossings inside distributed RAM | nextpnr gives the bank-crossing RAM (X1, X17) no timing arc from its write clock, so those crossings rest on the read following the pointer, not on a routed figure |
