@@ -328,14 +328,14 @@ RTL were written and run. Each was fixed where the table says.
                  elastic write count, its Gray copy and the     (specification sections 7.2 and 9.1).
                  bank RAM write enables, and the event count
                  sources.
- D43   medium    With every reset cause but the pin sampled, a  The DDR cell reset of each bank resets the bank's  a probe of efifo_top with the ECP5 models
-                 transmit PLL lock loss stopped the half-rate   own half-rate domain at once through a             on commit fa5d6aa: 0 nonzero samples on
-                 clock before its domain sampled the cause.     lib_reset_sync, and the sampled ready flag holds   either bank
+ D43   medium    With every reset cause but the pin sampled, a  The DDR cell reset of each bank resets the bank's  make relock-test: both banks fail on commit
+                 transmit PLL lock loss stopped the half-rate   own half-rate domain at once through a             5da9150 and pass on commit fa5d6aa
+                 clock before its domain sampled the cause.     lib_reset_sync, and the sampled ready flag holds
                  When the start-up ran the clock again, both    it until the start-up is done (specification
                  transmit banks sent stale gearbox bits for     section 7.2).
                  three half-rate cycles while the transmit
-                 domain was in reset (12 and 20 nonzero lane
-                 samples after a 3 us reference stop, commit
+                 domain was in reset (16 and 20 nonzero sample
+                 times after a 3 us reference stop, commit
                  5da9150).
  D44   low       A domain reset bit pulse of 16 ns between two  None. The pins cannot reset the bus domain alone.  not exercised, listed in the known issues
                  transmit word edges, which a bus reset alone

@@ -10,7 +10,7 @@ ci:
 unit-tests: lanes-unit-test port-unit-test tx257-unit-test bridge-unit-test copies-unit-test \
             sdram-unit-test trace-unit-test summary-test hold-probe io-budget-test domains-test \
             edge-clocks-test gearing-unit-test gate-files-test ring-digests-test resets-test \
-            line-phase-test line-phase-checker-test
+            line-phase-test line-phase-checker-test relock-test
 
 .PHONY: mutation mutation-ci mutation-faults check-constraints check-flow
 mutation:

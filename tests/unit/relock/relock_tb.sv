@@ -190,7 +190,7 @@ module relock_tb;
                                   stamp(last_nonzero)));
 
     foreach (reasons[n]) joined = {joined, n == 0 ? "" : ", ", reasons[n]};
-    if (reasons.size() > 0) $display("relock %s: %s", bank_name, joined);
+    if (reasons.size() > 0) $display("relock %s failures: %s", bank_name, joined);
 
     $display("relock %s: %s, %0d lane samples checked in reset, %0d nonzero at %0d sample times, unlock %s, reset %s, relock %s, release %s, %0d lane changes before the stop, %0d after the release",
              bank_name, reasons.size() == 0 ? "PASS" : "FAIL", checked, nonzero, nonzero_times,

@@ -34,7 +34,7 @@ passed, M failed` line.
 | lint | `lint` | Verilator `-Wall` lint of the core and of the top level with both wrapper sets |
 | parse | `parse` | yosys `read_slang` of every RTL file |
 | model-test | `model-test` | unit tests of the reference model, judged against `tests/known_failures.txt` |
-| unit-tests | `unit-tests mutation-ci` | unit testbenches of the lanes, the transmit lane in 257b, the port unit (compared with the model), the bridge, the domain copies through a bus reset, the SDRAM controller with its checking model and read training, the trace unit and the gearing start-up, the line word phase of efifo_top against the PLL phase with both wrapper sets (`make line-phase-test`) and the self-test of its lane checker, the self-tests of the place-and-route summary, the interface budget check, the clock-domain check, the reset-domain check, the edge clock site check and the ring digest check of the long suite, the check that the netlist smoke test reads the same primitive models as the top-level testbench, and the hold probe, seven at a time; in the same make, the planted faults of `tests/mutation/faults.csv`, each of which must be caught by a check that passes on the unchanged design: a unit testbench is the target of this make on this checkout, and lint, the constraint and flow checks and the smoke test, when a fault reaches them, run on an unchanged copy |
+| unit-tests | `unit-tests mutation-ci` | unit testbenches of the lanes, the transmit lane in 257b, the port unit (compared with the model), the bridge, the domain copies through a bus reset, the SDRAM controller with its checking model and read training, the trace unit and the gearing start-up, the line word phase of efifo_top against the PLL phase with both wrapper sets (`make line-phase-test`) and the self-test of its lane checker, the transmit lanes across a transmit PLL lock loss and relock (`make relock-test`), the self-tests of the place-and-route summary, the interface budget check, the clock-domain check, the reset-domain check, the edge clock site check and the ring digest check of the long suite, the check that the netlist smoke test reads the same primitive models as the top-level testbench, and the hold probe, seven at a time; in the same make, the planted faults of `tests/mutation/faults.csv`, each of which must be caught by a check that passes on the unchanged design: a unit testbench is the target of this make on this checkout, and lint, the constraint and flow checks and the smoke test, when a fault reaches them, run on an unchanged copy |
 | tb-short | `tb-short` | short top-level tests on Verilator through the real pins, in 8b/10b and 257b |
 | pack | `pack check-domains check-resets` | `synth_ecp5 -nowidelut` of the whole design, `nextpnr-ecp5 --pack-only`, the check that every edge clock cell is packed on the site of its BEL attribute (`scripts/check_edge_clocks.py`), the check that every clock crossing of the netlist leaves a register of one domain (`scripts/crossing_domains.py`), and the check that no register, RAM write port or DDR cell reads a register of its clock that a reset clears asynchronously without clearing the reader (`scripts/reset_domains.py`, with the accepted rows of `constraints/reset_crossings.csv`) |
 
