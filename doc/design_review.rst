@@ -316,17 +316,17 @@ RTL were written and run. Each was fixed where the table says.
  D41   serious   The right transmit bank took its half-rate     The bank divides PLL_LR CLKOP on CLKDIV_R1         make line-phase-test, CLKOS at 32 phase
                  clock from PLL_LR CLKOS and its edge clock     through a second ECLKSYNCB on bank 3 ECLK1 with    steps on both wrapper sets, passes 38 of 64
                  from CLKOP, so its word boundary rested on     the same source and stop, and runs the gearing     runs on commit d1e64ee and 64 of 64 on
-                 the phase between two PLL outputs. With the    start-up (specification section 7.1). PLL_LR       commit 5da9150. The pack step finds 10 of
-                 generic wrappers every line lane sent the      CLKOS is not used.                                 10 edge clock cells on their sites.
-                 halves of each 4-bit word swapped (D2 D3 D0
-                 D1) from the third code group on.
- D42   serious   A domain reset bit or a PLL lock loss          Only the pin asserts a domain reset at once, and   make check-resets finds 17,077 violations
-                 asserted the receive, transmit and SDRAM       every other cause passes a lib_sync into the flop  on commit d1e64ee and none on commit
-                 resets between edges, so a register that the   that drives the domain reset. The flush clears     5da9150, with 64 accepted by row R1. make
-                 reset clears could change inside the setup     the write count at a receive edge, and the         resets-test passes 13 cases.
-                 window of state that the reset keeps: the      capture resets sample the other domain's flag
-                 elastic write count, its Gray copy and the     (specification sections 7.2 and 9.1).
-                 bank RAM write enables, and the event count
+                 the phase between two PLL outputs. With the    start-up (specification section 7.1). PLL_LR       commit fa5d6aa. The pack step finds 10 of
+                 generic wrappers every line lane sent the      CLKOS is not used.                                 10 edge clock cells on their sites, and the
+                 halves of each 4-bit word swapped (D2 D3 D0                                                       release run of commit fa5d6aa meets every
+                 D1) from the third code group on.                                                                 clock on four seeds.
+ D42   serious   A domain reset bit or a PLL lock loss          Only the pin and a bank's own start-up assert a    make check-resets finds 17,077 violations
+                 asserted the receive, transmit and SDRAM       domain reset at once, and every other cause        on commit d1e64ee and none on commit
+                 resets between edges, so a register that the   passes a lib_sync into the flop that drives the    fa5d6aa, with 560 accepted by row R1. make
+                 reset clears could change inside the setup     domain reset. The flush clears the write count at  resets-test passes 14 cases.
+                 window of state that the reset keeps: the      a receive edge, and the capture resets sample the
+                 elastic write count, its Gray copy and the     other domain's flag (specification sections 7.2
+                 bank RAM write enables, and the event count    and 9.1).
                  sources.
  D43   medium    With every reset cause but the pin sampled, a  The DDR cell reset of each bank resets the bank's  make relock-test: both banks fail on commit
                  transmit PLL lock loss stopped the half-rate   own half-rate domain at once through a             5da9150 and pass on commit fa5d6aa

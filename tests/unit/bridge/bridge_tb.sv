@@ -42,6 +42,8 @@ module bridge_tb;
     .tx_pll_locked     (2'b11),
     .rx_gearing_ready  (2'b11),
     .tx_gearing_ready  (2'b11),
+    .rx_gearing_reset  (2'b00),
+    .tx_gearing_reset  (2'b00),
     .rx_word_clock     ({2{rx_clock}}),
     .rx_sclk           ({2{sdram_clock}}),
     .tx_word_clock     (tx_clock),
