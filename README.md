@@ -106,8 +106,10 @@ pass. `make release` fails in one group, place and route, because two
 interface budget lines still miss: the bridge output setup and the SDRAM
 read capture at the corners (known issues).
 
-The later commits add `make relock-test` to the unit tests and change
-documents, not the RTL, constraints or synthesis scripts.
+The later commits add `make relock-test` to the unit tests, tie the new
+gearing reset inputs of reset_control in the bridge and copies unit
+testbenches, and change documents, not the RTL, constraints or synthesis
+scripts.
 
 Every unit of the requirements is built: all sixteen lanes in 8b/10b and
 257b mode, from the LVDS pins through bit alignment, word or block lock,
@@ -159,8 +161,8 @@ of Commit 1c36677).
 | Smoke test on the synthesized netlist | the smoke test passes 16 of 16 checks on the pins of the `synth_ecp5` netlist of commit fa5d6aa, run beside the RTL, and the two copies agree on 416,000 transmit and SDRAM samples and 24,961 bridge samples, with both copies started from zero; a complemented LUT4 in front of host lane 0 gives 103,436 mismatches from 3.26 us and fails 3 checks | `make release-gate` in the release run of commit fa5d6aa, Release Run of Commit fa5d6aa, section 5 |
 | Hold check | a planted hold violation is reported by nextpnr and fails the summary, with the heap placer since commit 2454ebb | `make hold-probe` in the release run of commit fa5d6aa, Hold and Clock-Crossing Checks of the Routed Design |
 | Equivalence of the reworked engine, bit alignment, SDRAM write mask and register block | k-induction closes against commit 0146a5b (bit alignment in 1 s, engine in 586 s with the other release groups on the machine); the SDRAM controller is proved equal to that of commit fa66847 by yosys equiv (18,327 pairs); the register block is proved equal to that of commit 70f7325 (8,065 pairs); planted differences leave 13 and 1 pairs unproven | `make equiv` in the release run of commit fa5d6aa, Release Run of Commit fa5d6aa, section 5 |
-| CI on a clean clone with an empty HOME, about twenty minutes | 6 of 6 steps pass in 931 s (15.5 minutes) on commit c467091 with nothing else on the machine, 11,687 s of processor time in all: pack 922 s (its synthesis 876 s in one thread, the longest step), tb-short 865 s, unit tests with the planted faults 815 s; the longest short tests took 393 to 437 s of their 1,200 s limit. The CI dry run of commit c62f0c4, before the planted faults shared the unit testbenches and the testbench builds were cut, took 1,467 s | `.ci/run`, Release Run of Commit 9c4a08c, section 8; Long Suite of Commit 1c36677, section 5 |
-| Planted faults drawn by `scripts/mutation.py` (eight RTL, one constraint, one flow setting) | 9 of 9 active rows caught: F001 to F004 as before, and F005 to F010 drawn from the 257b receive and transmit lanes, the trace unit, the SDRAM controller and the bridge, F008 caught by the lint step and the others by their unit testbenches; F007 is listed as equivalent under Verilator and F010 was drawn in its place | `make mutation`, CI dry runs on commits 945caea and e2e9585; `make mutation-ci` in the CI dry run of commit c467091 with the same verdicts (Release Run of Commit 9c4a08c, section 8) |
+| CI on a clean clone with an empty HOME, about twenty minutes | 6 of 6 steps pass in 588 s (9.8 minutes) on commit 17b29a3 with nothing else on the machine, 7,558 s of processor time in all: pack 584 s (the longest step), tb-short 563 s, unit tests with the planted faults 507 s. The CI dry run of commit c467091 took 931 s on another machine of this kind. The dry run of commit 882385e failed in its unit tests on bridge-unit-test, whose reset_control had the new gearing reset inputs unconnected, and that of commit 5da9150 on a stop of the static placer in the hold probe | `.ci/run`, CI dry runs on commits 17b29a3, 882385e and 5da9150 |
+| Planted faults drawn by `scripts/mutation.py` (eight RTL, one constraint, one flow setting) | 9 of 9 active rows caught: F001 to F004 as before, and F005 to F010 drawn from the 257b receive and transmit lanes, the trace unit, the SDRAM controller and the bridge, F008 caught by the lint step and the others by their unit testbenches; F007 is listed as equivalent under Verilator and F010 was drawn in its place | `make mutation`, CI dry runs on commits 945caea and e2e9585; `make mutation-ci` in the CI dry runs of commits c467091 and 17b29a3 with the same verdicts |
 | Pins: every port placed with its I/O standard | 111 ports, 149 pins; 146 checks pass | `scripts/check_constraints.py` on commit 2221cfa |
 | Protocol models of the column protocol and the engine pipeline | six runs pass, 35 to 305 s each, within the 1,800 s limit of the release with the place and route and the long suite on the machine; 37 to 274 s alone on commit 22b6ca0 | `make model` in the release run of commit fa5d6aa, Release Run of Commit fa5d6aa, section 5, Model Check of the Compensation Path |
 
